@@ -1,0 +1,494 @@
+Blencathra-IAD specification
+============================
+
+Blencathra-IAD detects one desired sidelink transmission of one or two layers
+in the presence of one overlapping single-layer interferer, on a 20 MHz
+carrier of 51 resource blocks (RBs) at 30 kHz received on two antennas. It
+stores one slot of the FFT's output grid, estimates both transmitters'
+channels and the residual covariance from the DMRS, whitens every resource
+element (RE), searches the joint candidates of the interferer symbol and one
+desired layer in parallel lanes, and sends 8-bit max-log LLRs on a 128-bit
+stream.
+
+The block is one level, ``iad``, placed and routed flat on the ASAP7 kit with
+a seven-layer stack (M1 to M7). What you see at the ports and registers is in
+the interface document (*Blencathra-IAD interface*). This document gives the
+processing, the fixed-point arithmetic, the schedule, the memories, the
+floorplan and the clocking.
+
+Notation
+--------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift right (floor
+division by a power of two), ``<<`` a shift left. ``sat_N(x)`` clamps ``x`` to
+the signed N-bit range, ``[-2^(N-1), 2^(N-1)-1]``. ``usat_N(x)`` clamps to
+``[0, 2^N-1]``. A complex value has an I part and a Q part, each an integer;
+operations on complex values act on both parts. For complex ``a`` and ``b``:
+
+- ``a*b`` is ``(aI*bI - aQ*bQ, aI*bQ + aQ*bI)``
+- ``conj(a)*b`` is ``(aI*bI + aQ*bQ, aI*bQ - aQ*bI)``
+- ``|a|^2`` is ``aI*aI + aQ*aQ``
+
+The reference model (``model/``) computes exactly these operations, and the
+RTL must give the same bits.
+
+Grid, slot and allocation
+-------------------------
+
+A slot has 14 OFDM symbols, ``l = 0..13``. Symbol 0 (AGC) and symbol 13
+(guard) carry nothing for the block. The carrier has 612 subcarriers,
+``k = 0..611``, grouped in 306 subcarrier pairs ``p = k div 2`` and in 51 RBs
+``rb = k div 12`` (six pairs per RB).
+
+The resource pool starts at RB 0. Subchannel ``j`` covers RBs
+``j*SUBCH_SIZE`` to ``(j+1)*SUBCH_SIZE - 1``. A transmission's allocation is
+its first subchannel and its subchannel count from the descriptor, so it is
+the contiguous RB range ``[rb0, rb1)`` with ``rb0 = first*SUBCH_SIZE`` and
+``rb1 = (first+count)*SUBCH_SIZE``. A descriptor whose desired allocation
+ends beyond RB 51 is dropped (interface, *Descriptor acceptance*). An
+interferer allocation is clipped to RB 51.
+
+The PSSCH occupies symbols 1 to ``last``, where ``last = PSSCH_LEN`` in a slot
+without PSFCH and ``last = PSSCH_LEN - 3`` in a slot with PSFCH (the
+descriptor's PSFCH flag).
+
+Each transmitter's PSCCH lies in the first ``PSCCH_RB`` RBs of its allocation
+(``[rb0, rb0 + min(PSCCH_RB, rb1 - rb0))``) in symbols 1 to ``PSCCH_SYM``.
+``PSCCH_RB = 0`` or ``PSCCH_SYM = 0`` means no PSCCH. These REs carry no
+PSSCH and no PSSCH DMRS.
+
+DMRS
+----
+
+The descriptor gives each transmitter a DMRS pattern index, which selects one
+of the four ``DMRS_PATTERN`` registers. A pattern is a mask of symbols 1 to
+12. Only symbols up to ``last`` count, and of those only the four lowest. The
+``d``-th counted symbol (``d = 0..3``) is that transmitter's DMRS symbol
+``d``.
+
+DMRS uses one comb: in a DMRS symbol, the even subcarrier ``2p`` of every
+pair of the allocation carries DMRS, and the odd subcarrier ``2p+1`` carries
+PSSCH. The DMRS value of pair ``p`` in symbol ``l`` is
+
+``s_p = (1 - 2*c(2p), 1 - 2*c(2p+1))``
+
+a complex value with parts of +1 or -1, where ``c(n)`` is the Gold sequence
+of length 31 with ``Nc = 1600``:
+
+- ``x1(n+31) = x1(n+3) xor x1(n)``, with ``x1(0) = 1`` and ``x1(1..30) = 0``
+- ``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)``, with
+  ``x2(i)`` bit ``i`` of ``c_init``
+- ``c(n) = x1(n+1600) xor x2(n+1600)``
+- ``c_init = (2^17 * (14*slot + l + 1) * (2*N_ID + 1) + 2*N_ID) mod 2^31``
+
+``slot`` is the descriptor's slot number and ``N_ID`` that transmitter's
+16-bit scrambling identity. Layer 1 of a two-layer transmission uses the
+frequency cover ``w_p = +1`` for even ``p`` and ``-1`` for odd ``p``; layer 0
+and the interferer use ``+1``.
+
+A transmitter's DMRS span in its DMRS symbol ``l`` is its allocation, less its
+PSCCH RBs when ``l <= PSCCH_SYM``. The span always starts on an even pair and
+holds a whole number of RBs.
+
+Channel estimation
+------------------
+
+For each DMRS symbol of each transmitter, the channel estimator reads the
+grid words of the span, and for each pair ``p`` and antenna ``a`` despreads
+the DMRS RE (``y`` is the RE on subcarrier ``2p``):
+
+``d_{p,a} = conj(s_p) * y_{2p,a}`` (17 bits)
+
+Pairs ``2n`` and ``2n+1`` form OCC group ``n``. For the desired transmitter:
+
+- ``e0_n = (d_{2n} + d_{2n+1}) >>> 1``
+- ``e1_n = (d_{2n} - d_{2n+1}) >>> 1`` (two layers only)
+
+and for the interferer ``e_n = (d_{2n} + d_{2n+1}) >>> 1``. Each group
+estimate is then smoothed across the groups of the span,
+
+``h_n = sat_16((e_{n-1} + 2*e_n + e_{n+1}) >>> 2)``
+
+where the group before the first and the group after the last are replaced by
+the first and the last group. ``h_n`` is written for both pairs of group
+``n``, for each antenna and layer. The layer-1 fields of a one-layer
+transmission are written as 0. Because ``|s_p|^2 = 2``, an estimate is the
+channel times the square root of two.
+
+Covariance estimation
+---------------------
+
+After the estimator has written desired DMRS symbol ``d`` (symbol ``l``), the
+covariance estimator reads the span again and, for each pair ``p`` and
+antenna ``a``, forms the residual of the DMRS RE:
+
+- ``x_{p,a} = h0_{p,a} + w_p * h1_{p,a}`` (one layer: ``h0_{p,a}``)
+- ``t_{p,a} = x_{p,a} * s_p``
+- ``r_{p,a} = sat_14(y_{2p,a} - (t_{p,a} >>> 1))``
+
+and per pair the products
+
+- ``P11 = |r_0|^2 >>> 7``, ``P22 = |r_1|^2 >>> 7``
+- ``P21 = (r_1I*r_0I + r_1Q*r_0Q) >>> 7`` (I part) and
+  ``(r_1Q*r_0I - r_1I*r_0Q) >>> 7`` (Q part), which is ``conj(r_0)*r_1``
+
+Three 24-bit accumulators (four with the two parts of ``P21``) sum the six
+pairs of each RB. The accumulator is cleared on the RB's first pair, which is
+one of the two loops that close in one cycle. The covariance word of RB
+``rb`` is
+
+- ``a = usat_16(acc11 >>> 3)``, ``c = usat_16(acc22 >>> 3)``
+- ``bI = sat_16(acc21I_part >>> 3)``, ``bQ = sat_16(acc21Q_part >>> 3)``
+
+written at word ``51*d + rb``. The covariance is ``6/1024`` of the residual
+power per RB in grid units.
+
+The interferer's data on the desired DMRS REs is not removed. Where the
+interferer's DMRS symbols differ from the desired's, its data therefore adds
+``h_i h_i^H`` to the covariance, which the design review lists as open.
+
+Detection
+---------
+
+Which REs
+~~~~~~~~~
+
+An RE on subcarrier ``k = 2p + q`` of symbol ``l`` is detected when
+
+- ``1 <= l <= last``, and ``rb`` lies in the desired allocation
+- it is not in the desired transmitter's PSCCH
+- it is not a desired DMRS RE (``q = 0`` in a desired DMRS symbol)
+
+REs are detected symbol by symbol from symbol 1, and within a symbol by
+ascending subcarrier. This is also the order of the LLR stream.
+
+Estimates used
+~~~~~~~~~~~~~~
+
+An RE uses, for each transmitter, the DMRS symbol nearest to ``l`` (the
+earlier one on a tie) among that transmitter's DMRS symbols. In the PSCCH RBs
+of a transmitter, DMRS symbols at or before ``PSCCH_SYM`` are left out of the
+choice. The covariance is the word of the desired DMRS symbol chosen and the
+RE's RB.
+
+The interferer's estimate is taken as zero (``h_i = 0``) outside the
+interferer's allocation, in the interferer's PSCCH, and when the descriptor
+has no interferer. The interferer's PSCCH power is then left in the residual.
+
+Candidates and modes
+~~~~~~~~~~~~~~~~~~~~
+
+``Qd`` and ``Qi`` are the desired and interferer constellation sizes (4, 16,
+64, 256), ``md = log2(Qd)`` and ``nl`` the desired layer count. The joint
+count is ``nl * Qd * Qi``. If it exceeds 512 the interferer is *folded* into
+the covariance and not enumerated. With no interferer, or folded, ``Qe = 1``,
+otherwise ``Qe = Qi``. The candidates per RE are ``C = nl * Qd * Qe``, a power
+of two from 4 to 512, and the RE takes ``T = max(4, ceil(C / LANES))``
+cycles in the lanes.
+
+Modulation scaling
+~~~~~~~~~~~~~~~~~~
+
+Constellation points are odd integers per part. Each channel column is scaled
+by ``k_Q`` of its modulation: ``f = (h * k_Q) >>> 15`` per part, with ``k_Q``
+of 16384, 7327, 3575 and 1777 for QPSK, 16QAM, 64QAM and 256QAM. This gives
+``f0`` and ``f1`` (desired layers, ``k_Qd``) and ``fi`` (interferer, ``k_Qi``;
+zero when the interferer is not enumerated).
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``RSQ(x)`` for an integer ``x >= 1`` returns a mantissa ``T`` and an even
+shift ``s``:
+
+- ``n = floor(log2(x))``, ``s = n - (n mod 2)``
+- ``i = x >> (s - 7)`` if ``s >= 7``, else ``x << (7 - s)``, so
+  ``128 <= i <= 511``
+- ``T = ROM[i - 128]``, with
+  ``ROM[j] = min(65535, floor(65536 * sqrt(128 / (j + 128.5)) + 0.5))``
+
+so that ``1 / sqrt(x)`` is about ``T * 2^(-16 - s/2)``. The ROM file is
+generated by the model's script.
+
+Covariance, fold and whitening
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The covariance word gives ``a``, ``c`` and ``b = (bI, bQ)``. When folded, with
+the unscaled interferer estimate ``h_i``:
+
+- ``a' = a + ((3 * |h_i0|^2) >>> 10)``, ``c' = c + ((3 * |h_i1|^2) >>> 10)``
+- ``b' = b + ((3 * conj(h_i0) * h_i1) >>> 10)`` per part
+
+and otherwise ``a' = a``, ``c' = c``, ``b' = b``. The factor ``3/1024`` is
+``6/1024`` of the interferer's power, which is half of ``|h_i|^2``.
+
+The covariance is normalized by an even shift ``e``: ``e = 0`` if
+``max(a', c') < 2^16``, else the smallest even ``e`` with
+``max(a', c') >> e < 2^16``. Then ``A = a' >> e`` (1 if that is 0),
+``C = c' >> e``, ``B = b' >>> e``, and
+``det = A*C - |B|^2`` (1 if below 1). ``(TA, sA) = RSQ(A)`` and
+``(TD, sD) = RSQ(A * det)``.
+
+Each of the four vectors ``v`` in ``y``, ``f0``, ``f1`` and ``fi`` (antenna 0
+and 1) is whitened as
+
+- ``w_0 = sat_16((v_0 * TA) >>> (14 + sA/2 + e/2))``
+- ``u = A * v_1 - B * v_0``
+- ``w_1 = sat_16((u * TD) >>> (14 + sD/2 + e/2))``
+
+which is the inverse Cholesky factor applied to ``v``, scaled so that the
+whitened noise has a standard deviation of about 52 per complex value. The
+results are ``z`` (from ``y``), ``g0``, ``g1`` and ``gi``.
+
+Triangular factor
+~~~~~~~~~~~~~~~~~
+
+For two layers there are two orderings. Ordering 0 slices layer 0 and
+enumerates layer 1 (``gs = g0``, ``ge = g1``). Ordering 1 slices layer 1 and
+enumerates layer 0 (``gs = g1``, ``ge = g0``). For each:
+
+- ``n = |gs_0|^2 + |gs_1|^2`` (1 if 0), ``(Tn, sn) = RSQ(n)``
+- ``p12 = conj(gs_0)*ge_0 + conj(gs_1)*ge_1``,
+  ``p22 = gs_0*ge_1 - gs_1*ge_0``
+- ``pz1 = conj(gs_0)*z_0 + conj(gs_1)*z_1``, ``pz2 = gs_0*z_1 - gs_1*z_0``
+- ``pi1 = conj(gs_0)*gi_0 + conj(gs_1)*gi_1``, ``pi2 = gs_0*gi_1 - gs_1*gi_0``
+- each of these becomes ``X(p) = sat_16((p * Tn) >>> (16 + sn/2))``, giving
+  ``r12``, ``r22``, ``z1``, ``z2``, ``gi1`` and ``gi2``
+- ``r11 = usat_16((n * Tn) >> (16 + sn/2))``
+- ``inv = usat_16((Tn << 2) >> (sn/2))``
+
+For one layer there is only ordering 0, with no rotation: ``z1 = z_0``,
+``z2 = z_1``, ``r12 = g0_0``, ``r22 = g0_1``, ``gi1 = gi_0``, ``gi2 = gi_1``,
+``r11 = 0`` and ``inv = 0``.
+
+Candidates
+~~~~~~~~~~
+
+Candidate ``c`` of an RE, ``0 <= c < C``, is ``c = o*Qd*Qe + ie*Qe + ii``:
+ordering ``o``, enumerated desired index ``ie`` and interferer index ``ii``.
+
+A constellation index of ``m`` bits maps to bits ``b0..b(m-1)``, with ``b0``
+the most significant bit of the index, and to a point by the usual rules (I
+from ``b0, b2, ...``, Q from ``b1, b3, ...``):
+
+- QPSK: ``I = 1-2*b0``, ``Q = 1-2*b1``
+- 16QAM: ``I = (1-2*b0)*(2-(1-2*b2))``
+- 64QAM: ``I = (1-2*b0)*(4-(1-2*b2)*(2-(1-2*b4)))``
+- 256QAM: ``I = (1-2*b0)*(8-(1-2*b2)*(4-(1-2*b4)*(2-(1-2*b6))))``
+
+and Q alike from the odd bits. ``xe`` is the point of ``ie`` in ``Qd``, and
+``xi`` the point of ``ii`` in ``Qi`` (zero when ``Qe = 1``). With the
+constants of ordering ``o``, a lane computes
+
+- ``u1 = sat_16(z1 - gi1*xi - r12*xe)``, ``u2 = sat_16(z2 - gi2*xi - r22*xe)``
+- for two layers, per part, ``v = (u1 * inv) >>> 14`` and
+  ``xs = clamp(2*(v >>> 5) + 1, -(M-1), M-1)`` with ``M = sqrt(Qd)``, then
+  ``e1 = sat_16(u1 - r11*xs)`` (``r11`` real); for one layer ``e1 = u1``
+- ``metric = usat_16((|e1|^2 + |u2|^2) >> 10)``
+
+The candidate's bits are the bits of ``ie`` for the enumerated layer and, for
+two layers, the bits that map to ``xs`` for the sliced layer (layer 1 in
+ordering 0, layer 0 in ordering 1).
+
+LLRs
+~~~~
+
+For each desired layer ``L`` and bit ``k``, ``min0`` and ``min1`` are the
+smallest metrics over the RE's candidates whose bit is 0 and 1 (65535 if
+none). The LLR is
+
+``llr = clamp((min1 - min0) >>> LLR_SHIFT, -127, 127)``
+
+positive where bit 0 is the more likely. An RE gives ``nl * md`` LLRs: layer
+0's bits ``b0..b(md-1)``, then layer 1's. Every candidate is counted, so the
+minima do not depend on which lane evaluated it.
+
+Schedule
+--------
+
+Transmissions are processed one at a time, in descriptor order, with the
+configuration that the core holds when the transmission starts. One
+transmission's processing is a loop over its symbols ``l = 1..last``:
+
+1. Every DMRS symbol (desired, then interferer, in ascending order) that a
+   detected RE of symbol ``l`` uses and that is not yet processed is
+   processed: it waits until that symbol of the transmission's slot is in the
+   grid store, the estimator writes it, and, for a desired DMRS symbol, the
+   covariance estimator then writes its covariance.
+2. Symbol ``l`` waits until it is in the grid store, and its REs are issued
+   to the per-RE unit, one RE each ``T`` cycles.
+
+A transmission ends when its last LLR beat has left. A descriptor with a
+desired subchannel count of 0 ends at once and gives no LLRs. Because the
+channel and covariance memories hold one transmission's estimates and a
+transmission starts only after the one before it ends, no transmission's
+estimates are overwritten while they are still read.
+
+Each issued RE holds one credit of the LLR packer's queue (16 entries) until
+its LLRs leave the queue, so the pipeline between the issue point and the
+packer never stalls. ``llr_ready`` low stops the issue of REs once the
+credits are spent.
+
+Throughput
+~~~~~~~~~~
+
+In steady state, with ``llr_ready`` high, an RE takes ``T`` cycles. A full
+slot at 16 lanes and 512 candidates (7,344 REs of 51 RBs and 12 symbols less
+DMRS, at 32 cycles) takes about 0.16 ms at 1.45 GHz.
+
+Grid store and slots
+--------------------
+
+The grid store holds symbols 1 to 12 of one slot: word ``w = 306*(l-1) + p``
+in macro ``w mod 16`` at address ``w div 16``. Each stored symbol carries a
+tag: the slot number it belongs to and a valid flag. The tag of symbol ``l``
+becomes invalid when the writer writes the first beat of ``l``, and takes the
+writer's slot when the writer has written all 306 beats of ``l``. A
+transmission of slot ``X`` may use symbol ``l`` only while its tag is valid
+and equal to ``X``.
+
+The scheduler keeps an *open slot* ``D``: the slot of the transmissions being
+processed. The writer's slot ``W`` is the slot of the latest ``grid_first``.
+The writer must not overwrite symbol ``l`` of slot ``D`` while slot ``D`` is
+open and still needs ``l``. It holds ``grid_ready`` low at the first beat of
+such a symbol. Slot ``D`` needs symbol ``l`` when ``l >= hold_from``, where
+``hold_from`` is 1 while any descriptor of slot ``D`` other than the active
+one waits in the queue, or the last-flagged descriptor of slot ``D`` has not
+started, and otherwise the symbol that the active transmission is detecting.
+Slot ``D`` closes when its last-flagged descriptor ends, or when no
+descriptor of slot ``D`` is active or at the head of the queue for
+``RELEASE_WAIT * 256`` cycles. The interface document gives the descriptor
+rule that goes with this.
+
+Under the planned load (a slot's descriptors arrive before its symbol 12 is
+written, and a slot's detection takes less than one slot), the writer never
+holds ``grid_ready`` low.
+
+Memories
+--------
+
++--------------------+--------------------------+----------------------------+------------------------------------+
+| Memory             | Macros                   | Word                       | Address map                        |
++====================+==========================+============================+====================================+
+| Grid               | 16 x ``fakeram_256x128`` | 2 subcarriers x 2 antennas | ``w = 306*(l-1) + p``, macro       |
+|                    |                          | x 32 bits                  | ``w mod 16``, address ``w div 16`` |
++--------------------+--------------------------+----------------------------+------------------------------------+
+| Desired channel    | 5 x ``fakeram_256x128``  | 2 layers x 2 antennas x    | ``w = 306*d + p``, macro           |
+|                    |                          | 32 bits                    | ``w mod 5``, address ``w div 5``   |
++--------------------+--------------------------+----------------------------+------------------------------------+
+| Interferer channel | 5 x ``fakeram_256x64``   | 2 antennas x 32 bits       | as the desired channel             |
++--------------------+--------------------------+----------------------------+------------------------------------+
+| Covariance         | 1 x ``fakeram_256x64``   | ``a``, ``c``, ``bI``,      | ``w = 51*d + rb``                  |
+|                    |                          | ``bQ`` at 16 bits          |                                    |
++--------------------+--------------------------+----------------------------+------------------------------------+
+
+A 32-bit complex field holds I in its low 16 bits and Q in its high 16 bits.
+A grid word holds, from bit 0: subcarrier ``2p`` antenna 0, ``2p`` antenna 1,
+``2p+1`` antenna 0, ``2p+1`` antenna 1, as the grid beat does. A desired
+channel word holds layer 0 antenna 0, layer 0 antenna 1, layer 1 antenna 0,
+layer 1 antenna 1. An interferer word holds antenna 0, antenna 1. A
+covariance word holds ``a``, ``c``, ``bI`` and ``bQ`` from bit 0.
+
+Each macro is single-ported, and reads return the old word when a write hits
+the same address. Every macro input comes from a flip-flop, and every read
+word is captured in a flip-flop with at most one 2:1 selection between. The
+kit's macro model ORs a write into the old word, so the project's own model
+(``tb/models``) replaces it in simulation: a write stores the word, a read
+returns the word before any write of that cycle, and ``rd_out`` holds while
+``ce_in`` is low.
+
+The writer has priority on the grid macros. A read that meets a write on the
+same macro waits a cycle. Within the core only one reader works at a time,
+because estimation, covariance and detection are sequential.
+
+Units
+-----
+
++-----------------------------+----------------------------------------------------------------+
+| Module                      | Job                                                            |
++=============================+================================================================+
+| ``iad_grid_writer``         | Accept beats, count symbols, tag symbols, hold ``grid_ready``  |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_grid_store``          | The 16 grid macros, write and read ports, read arbitration     |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_descriptor_queue``    | Four-entry descriptor queue                                    |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_scheduler``           | Slot and descriptor rules, DMRS and detection order, RE issue  |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_dmrs_sequence``       | Gold sequence from ``c_init``, two bits a cycle                |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_channel_estimator``   | Despreading, smoothing, the channel macros and their read port |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_covariance``          | Residuals, per-RB accumulation, the covariance macro           |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_whitening``           | Fold, normalization, whitening and triangular factors          |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_rsqrt``               | Reciprocal square root with its ROM                            |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_candidate_lane``      | One candidate a cycle, slicing, per-bit running minima         |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_lane_merge``          | Minima merge at the end of the chain, LLRs                     |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_llr_packer``          | LLR queue, 16 LLRs a beat, first and last beats, credits       |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_ring_node``           | Ring protocol, registers, snapshot, ring side of the crossings |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_config_sync``         | Core side of the crossings, configuration applied between      |
+|                             | transmissions                                                  |
++-----------------------------+----------------------------------------------------------------+
+| ``iad_sram_256x128``,       | The only modules that name macros or kit cells                 |
+| ``iad_sram_256x64``,        |                                                                |
+| ``iad_clock_gate``,         |                                                                |
+| ``iad_sync``,               |                                                                |
+| ``iad_reset_sync``          |                                                                |
++-----------------------------+----------------------------------------------------------------+
+
+The lanes form a chain. An RE's constants enter lane 0 and move one lane per
+cycle, so lane ``j`` starts an RE one cycle after lane ``j-1``. Lane ``j``
+evaluates candidates ``j, j + LANES, j + 2*LANES, ...`` below ``C``, one per
+cycle, for ``T`` cycles. At the end of an RE each lane merges its minima with
+those arriving from the lane before it and passes the result on, so no bus
+fans out to every lane. Each lane's running-minimum compare-select closes in
+one cycle. Everything else is feed-forward. The per-RE unit takes one RE
+every four cycles at most, and lane 0 holds the next RE's constants while it
+finishes the current one, so the lanes start the next RE in the cycle after
+they finish.
+
+``LANES`` is a parameter of ``iad`` with the values 8, 11, 13, 16 and 19. Only
+these keep every candidate count within 5% of ``max(4, C / LANES)`` cycles.
+It is set from the first synthesis so that the placed cells come nearest
+85,000 (see the runs table).
+
+Clocks, resets and modes
+------------------------
+
++--------------+--------------------------+-------------------------------------------+
+| Clock        | Period                   | Domain                                    |
++==============+==========================+===========================================+
+| ``clk_core`` | 689.6 ps (1.45 GHz)      | everything except the ring node           |
++--------------+--------------------------+-------------------------------------------+
+| ``clk_ring`` | 4 ns (250 MHz),          | ring node and configuration registers     |
+|              | asynchronous             |                                           |
++--------------+--------------------------+-------------------------------------------+
+
+Each reset port passes a two-stage synchronizer in its own domain, and the
+synchronized reset is used synchronously by every other register. While a
+domain's synchronized reset is asserted, its ready and valid outputs are held
+low from the synchronizer's output register. Every clock gate's enable is
+ORed with its domain's synchronized reset, so registers behind a closed gate
+are reset too. Each reset also reaches the other domain through a reset
+synchronizer there, which clears that side's handshake registers. The
+interface document gives what each reset clears and its minimum length.
+
+The only crossings are the configuration transfer (ring to core) and the
+status transfer (core to ring). Each is a four-phase request and acknowledge
+handshake with two-stage synchronizers, with the data held stable from before
+the request until the acknowledge.
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In ``shift`` mode both
+are 1, and both clocks run at 10 ns. ``scan_mode`` takes the domain resets
+straight from the ports, and ``scan_en`` enables every clock gate. The block
+has 16 scan chains of balanced length, stitched by location after the first
+global placement. The ``clk_ring`` registers form the head of chain 15,
+followed by a lockup latch and then ``clk_core`` registers. No chain ends on a
+synchronizer's first stage, and the reset synchronizers are not scanned.
