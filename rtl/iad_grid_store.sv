@@ -1,0 +1,179 @@
+// Grid store
+module iad_grid_store (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         wr_valid,
+  input  logic [3:0]   wr_macro,
+  input  logic [7:0]   wr_addr,
+  input  logic [127:0] wr_data,
+  input  logic         a_rd_req,
+  input  logic [3:0]   a_rd_sym,
+  input  logic [8:0]   a_rd_pair,
+  output logic         a_rd_gnt,
+  output logic         a_rd_valid,
+  output logic [127:0] a_rd_data,
+  input  logic         b_rd_req,
+  input  logic [3:0]   b_rd_sym,
+  input  logic [8:0]   b_rd_pair,
+  output logic         b_rd_gnt,
+  output logic         b_rd_valid,
+  output logic [127:0] b_rd_data
+);
+
+  localparam int MACROS = 16;
+  localparam int PAIRS_OF_MACROS = 8;
+
+  logic [11:0]  a_base;
+  logic [11:0]  b_base;
+  logic [3:0]   a_macro;
+  logic [3:0]   b_macro;
+  logic [11:0]  a_word;
+  logic [11:0]  b_word;
+  logic         read;
+  logic         read_port;
+  logic [3:0]   read_macro;
+  logic [7:0]   read_addr;
+
+  // macro inputs
+  logic [MACROS-1:0] macro_ce;
+  logic [MACROS-1:0] macro_we;
+  logic [7:0]        macro_addr [MACROS];
+  logic [127:0]      macro_wdata;
+  logic [127:0]      macro_rdata [MACROS];
+
+  // read pipeline
+  logic         issue_valid;
+  logic         issue_port;
+  logic [3:0]   issue_macro;
+  logic         access_valid;
+  logic         access_port;
+  logic [3:0]   access_macro;
+  logic         capture_valid;
+  logic         capture_port;
+  logic [2:0]   capture_pair;
+  logic [127:0] capture [PAIRS_OF_MACROS];
+  logic         out_valid;
+  logic         out_port;
+  logic [127:0] out_data;
+
+  // Offset of symbol l, 306*(l-1)
+  function automatic logic [11:0] symbol_base(input logic [3:0] sym);
+    logic [11:0] base;
+    unique case (sym)
+      4'd1:    base = 12'd0;
+      4'd2:    base = 12'd306;
+      4'd3:    base = 12'd612;
+      4'd4:    base = 12'd918;
+      4'd5:    base = 12'd1224;
+      4'd6:    base = 12'd1530;
+      4'd7:    base = 12'd1836;
+      4'd8:    base = 12'd2142;
+      4'd9:    base = 12'd2448;
+      4'd10:   base = 12'd2754;
+      4'd11:   base = 12'd3060;
+      4'd12:   base = 12'd3366;
+      default: base = 12'd0;
+    endcase
+    return base;
+  endfunction
+
+  // Map both requests to a macro and an address
+  assign a_base = symbol_base(a_rd_sym);
+  assign b_base = symbol_base(b_rd_sym);
+  assign a_word = a_base + 12'(a_rd_pair);
+  assign b_word = b_base + 12'(b_rd_pair);
+
+  assign a_macro = a_word[3:0];
+  assign b_macro = b_word[3:0];
+
+  // Grant a read unless the writer takes its macro; port A goes first
+  assign a_rd_gnt = a_rd_req & ~(wr_valid & (wr_macro == a_macro));
+  assign b_rd_gnt = b_rd_req & ~a_rd_req & ~(wr_valid & (wr_macro == b_macro));
+  assign read = a_rd_gnt | b_rd_gnt;
+  assign read_port = ~a_rd_gnt;
+  assign read_macro = a_rd_gnt ? a_macro : b_macro;
+  assign read_addr = a_rd_gnt ? a_word[11:4] : b_word[11:4];
+
+  // Register every macro input
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro_input
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        macro_ce[m] <= 1'b0;
+        macro_we[m] <= 1'b0;
+      end else begin
+        macro_ce[m] <= (wr_valid & (wr_macro == 4'(m))) | (read & (read_macro == 4'(m)));
+        macro_we[m] <= wr_valid & (wr_macro == 4'(m));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (wr_valid & (wr_macro == 4'(m))) begin
+        macro_addr[m] <= wr_addr;
+      end else if (read & (read_macro == 4'(m))) begin
+        macro_addr[m] <= read_addr;
+      end
+    end
+
+    iad_sram_256x128 u_sram (
+      .clk   (clk),
+      .ce    (macro_ce[m]),
+      .we    (macro_we[m]),
+      .addr  (macro_addr[m]),
+      .wdata (macro_wdata),
+      .rdata (macro_rdata[m])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      macro_wdata <= wr_data;
+    end
+  end
+
+  // Follow each read through the macro
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+      access_valid <= 1'b0;
+      capture_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      issue_valid <= read;
+      access_valid <= issue_valid;
+      capture_valid <= access_valid;
+      out_valid <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_port <= read_port;
+    issue_macro <= read_macro;
+    access_port <= issue_port;
+    access_macro <= issue_macro;
+    capture_port <= access_port;
+    capture_pair <= access_macro[3:1];
+    out_port <= capture_port;
+  end
+
+  // Capture the word beside each face-to-face pair of macros
+  for (genvar k = 0; k < PAIRS_OF_MACROS; k++) begin : g_capture
+    always_ff @(posedge clk) begin
+      if (access_valid & (access_macro[3:1] == 3'(k))) begin
+        capture[k] <= access_macro[0] ? macro_rdata[2*k+1] : macro_rdata[2*k];
+      end
+    end
+  end
+
+  // Select the pair's word
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      out_data <= capture[capture_pair];
+    end
+  end
+
+  assign a_rd_valid = out_valid & ~out_port;
+  assign b_rd_valid = out_valid & out_port;
+  assign a_rd_data = out_data;
+  assign b_rd_data = out_data;
+
+endmodule

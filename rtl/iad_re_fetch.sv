@@ -1,0 +1,305 @@
+// Per-RE fetch and issue
+module iad_re_fetch (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               tx_start,
+  input  logic               start,
+  input  logic [3:0]         sym,
+  input  logic [8:0]         pair_lo,
+  input  logic [8:0]         pair_count,
+  input  logic [5:0]         rb_lo,
+  input  logic               q0_detect,
+  input  logic               last_symbol,
+  input  logic [5:0]         des_pscch_end,
+  input  logic [1:0]         des_d_in,
+  input  logic [1:0]         des_d_out,
+  input  logic               int_valid,
+  input  logic [5:0]         int_lo,
+  input  logic [5:0]         int_pscch_end,
+  input  logic [5:0]         int_hi,
+  input  logic [1:0]         int_d_in,
+  input  logic [1:0]         int_d_out,
+  input  logic               int_in_zero,
+  input  logic               int_out_zero,
+  input  logic [3:0]         llr_shift,
+  input  logic [6:0]         cycles,
+  input  logic               two_layers,
+  input  logic               fold,
+  input  logic               enum_int,
+  input  logic [1:0]         qd,
+  input  logic [1:0]         qi,
+  output logic               reads_done,
+  output logic               idle,
+  output logic               gs_rd_req,
+  output logic [3:0]         gs_rd_sym,
+  output logic [8:0]         gs_rd_pair,
+  input  logic               gs_rd_gnt,
+  input  logic               gs_rd_valid,
+  input  logic [127:0]       gs_rd_data,
+  output logic               ch_rd_req,
+  output logic [1:0]         ch_rd_des_d,
+  output logic [1:0]         ch_rd_int_d,
+  output logic [8:0]         ch_rd_pair,
+  input  logic               ch_rd_valid,
+  input  logic [127:0]       ch_rd_des,
+  input  logic [63:0]        ch_rd_int,
+  output logic               cv_rd_req,
+  output logic [1:0]         cv_rd_d,
+  output logic [5:0]         cv_rd_rb,
+  input  logic               cv_rd_valid,
+  input  logic [63:0]        cv_rd_data,
+  output logic               re_valid,
+  output iad_pkg::re_t       re,
+  input  logic               credit_return
+);
+
+  localparam int DEPTH = 4;
+  localparam logic [4:0] CREDITS = 5'(iad_pkg::CREDITS);
+
+  typedef struct packed {
+    logic [1:0] des_d;
+    logic [1:0] int_d;
+    logic       hi_zero;
+  } rb_choice_t;
+
+  // request side
+  logic         busy;
+  logic [8:0]   remaining;
+  logic [2:0]   pair_in_rb;
+  logic [5:0]   rb;
+  logic [5:0]   rb_next;
+  rb_choice_t   choice;
+  rb_choice_t   choice_next;
+  rb_choice_t   choice_start;
+  logic         take;
+  logic         last_take;
+  logic         busy_next;
+  logic [2:0]   allocated;
+  logic [2:0]   pending_grid;
+  logic [2:0]   pending_channel;
+  logic [2:0]   pending_covariance;
+
+  // fetched pairs
+  logic [1:0]   side_pointer;
+  logic [1:0]   grid_pointer;
+  logic [1:0]   channel_pointer;
+  logic [1:0]   covariance_pointer;
+  logic [1:0]   read_pointer;
+  logic [2:0]   grid_fill;
+  logic [2:0]   channel_fill;
+  logic [2:0]   covariance_fill;
+  logic         side_q0 [DEPTH];
+  logic         side_hi_zero [DEPTH];
+  logic         side_last [DEPTH];
+  logic [127:0] grid_word [DEPTH];
+  logic [127:0] channel_des [DEPTH];
+  logic [63:0]  channel_int [DEPTH];
+  logic [63:0]  covariance_word [DEPTH];
+
+  // issue side
+  logic         half_issued;
+  logic         first_pending;
+  logic [4:0]   credits;
+  logic [6:0]   gap;
+  logic         gap_zero;
+  logic         head_complete;
+  logic         issue;
+  logic         issue_q1;
+  logic         pop;
+  logic [127:0] head_grid;
+  logic [63:0]  head_int;
+
+  // Choose each transmitter's estimate for an RB
+  function automatic rb_choice_t choose(input logic [5:0] at);
+    rb_choice_t c;
+    logic in_int;
+    logic in_int_pscch;
+    in_int = int_valid & (at >= int_lo) & (at < int_hi);
+    in_int_pscch = at < int_pscch_end;
+    c.des_d = (at < des_pscch_end) ? des_d_in : des_d_out;
+    c.int_d = in_int_pscch ? int_d_in : int_d_out;
+    c.hi_zero = ~in_int | (in_int_pscch ? int_in_zero : int_out_zero);
+    return c;
+  endfunction
+
+  assign rb_next = rb + 6'd1;
+  assign choice_next = choose(rb_next);
+  assign choice_start = choose(rb_lo);
+
+  // Take a pair when the grid port grants it
+  assign take = gs_rd_req & gs_rd_gnt;
+  assign last_take = take & (remaining == 9'd1);
+  assign busy_next = start ? (pair_count != 9'd0) : (busy & ~last_take);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      gs_rd_req <= 1'b0;
+    end else begin
+      busy <= busy_next;
+      gs_rd_req <= busy_next & ((allocated + {2'b00, take} - {2'b00, pop}) < 3'(DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      gs_rd_sym <= sym;
+      gs_rd_pair <= pair_lo;
+      remaining <= pair_count;
+      pair_in_rb <= 3'd0;
+      rb <= rb_lo;
+      choice <= choice_start;
+    end else if (take) begin
+      gs_rd_pair <= gs_rd_pair + 9'd1;
+      remaining <= remaining - 9'd1;
+      if (pair_in_rb == 3'd5) begin
+        pair_in_rb <= 3'd0;
+        rb <= rb_next;
+        choice <= choice_next;
+      end else begin
+        pair_in_rb <= pair_in_rb + 3'd1;
+      end
+    end
+  end
+
+  // Read the channel and covariance of the pair in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ch_rd_req <= 1'b0;
+      cv_rd_req <= 1'b0;
+    end else begin
+      ch_rd_req <= take;
+      cv_rd_req <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      ch_rd_des_d <= choice.des_d;
+      ch_rd_int_d <= choice.int_d;
+      ch_rd_pair <= gs_rd_pair;
+      cv_rd_d <= choice.des_d;
+      cv_rd_rb <= rb;
+    end
+  end
+
+  // Note what the pair needs when it is taken
+  always_ff @(posedge clk) begin
+    if (take) begin
+      side_q0[side_pointer] <= q0_detect;
+      side_hi_zero[side_pointer] <= choice.hi_zero;
+      side_last[side_pointer] <= last_symbol & (remaining == 9'd1);
+    end
+  end
+
+  // Queue the answers of each port in request order
+  always_ff @(posedge clk) begin
+    if (gs_rd_valid) begin
+      grid_word[grid_pointer] <= gs_rd_data;
+    end
+    if (ch_rd_valid) begin
+      channel_des[channel_pointer] <= ch_rd_des;
+      channel_int[channel_pointer] <= ch_rd_int;
+    end
+    if (cv_rd_valid) begin
+      covariance_word[covariance_pointer] <= cv_rd_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_pointer <= 2'd0;
+      grid_pointer <= 2'd0;
+      channel_pointer <= 2'd0;
+      covariance_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      allocated <= 3'd0;
+      grid_fill <= 3'd0;
+      channel_fill <= 3'd0;
+      covariance_fill <= 3'd0;
+      pending_grid <= 3'd0;
+      pending_channel <= 3'd0;
+      pending_covariance <= 3'd0;
+    end else begin
+      side_pointer <= side_pointer + {1'b0, take};
+      grid_pointer <= grid_pointer + {1'b0, gs_rd_valid};
+      channel_pointer <= channel_pointer + {1'b0, ch_rd_valid};
+      covariance_pointer <= covariance_pointer + {1'b0, cv_rd_valid};
+      read_pointer <= read_pointer + {1'b0, pop};
+      allocated <= allocated + {2'b00, take} - {2'b00, pop};
+      grid_fill <= grid_fill + {2'b00, gs_rd_valid} - {2'b00, pop};
+      channel_fill <= channel_fill + {2'b00, ch_rd_valid} - {2'b00, pop};
+      covariance_fill <= covariance_fill + {2'b00, cv_rd_valid} - {2'b00, pop};
+      pending_grid <= pending_grid + {2'b00, take} - {2'b00, gs_rd_valid};
+      pending_channel <= pending_channel + {2'b00, take} - {2'b00, ch_rd_valid};
+      pending_covariance <= pending_covariance + {2'b00, take} - {2'b00, cv_rd_valid};
+    end
+  end
+
+  assign reads_done = ~busy & (pending_grid == 3'd0) & (pending_channel == 3'd0) & (pending_covariance == 3'd0);
+  assign idle = ~busy & (allocated == 3'd0) & (credits == CREDITS);
+
+  // Issue one RE every T cycles while a credit is left
+  assign head_complete = (grid_fill != 3'd0) & (channel_fill != 3'd0) & (covariance_fill != 3'd0);
+  assign issue = head_complete & (credits != 5'd0) & gap_zero;
+  assign issue_q1 = half_issued | ~side_q0[read_pointer];
+  assign pop = issue & issue_q1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_issued <= 1'b0;
+      first_pending <= 1'b0;
+      credits <= CREDITS;
+      gap <= 7'd0;
+      gap_zero <= 1'b1;
+      re_valid <= 1'b0;
+    end else begin
+      if (pop) begin
+        half_issued <= 1'b0;
+      end else if (issue) begin
+        half_issued <= 1'b1;
+      end
+      if (tx_start) begin
+        first_pending <= 1'b1;
+      end else if (issue) begin
+        first_pending <= 1'b0;
+      end
+      credits <= credits - {4'd0, issue} + {4'd0, credit_return};
+      if (issue) begin
+        gap <= cycles - 7'd1;
+      end else if (!gap_zero) begin
+        gap <= gap - 7'd1;
+      end
+      gap_zero <= ~issue & (gap <= 7'd1);
+      re_valid <= issue;
+    end
+  end
+
+  // Build the RE from the head pair
+  assign head_grid = grid_word[read_pointer];
+  assign head_int = side_hi_zero[read_pointer] ? 64'd0 : channel_int[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      re.first <= first_pending;
+      re.last <= side_last[read_pointer] & issue_q1;
+      re.llr_shift <= llr_shift;
+      re.cycles <= cycles;
+      re.two_layers <= two_layers;
+      re.fold <= fold;
+      re.enum_int <= enum_int;
+      re.qd <= qd;
+      re.qi <= qi;
+      re.cov <= covariance_word[read_pointer];
+      re.hi1 <= head_int[63:32];
+      re.hi0 <= head_int[31:0];
+      re.h1a1 <= channel_des[read_pointer][127:96];
+      re.h1a0 <= channel_des[read_pointer][95:64];
+      re.h0a1 <= channel_des[read_pointer][63:32];
+      re.h0a0 <= channel_des[read_pointer][31:0];
+      re.y1 <= issue_q1 ? head_grid[127:96] : head_grid[63:32];
+      re.y0 <= issue_q1 ? head_grid[95:64] : head_grid[31:0];
+    end
+  end
+
+endmodule
