@@ -1,0 +1,486 @@
+// Channel estimator
+module iad_channel_estimator (
+  input  logic         clk,
+  input  logic         rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic         est_start,
+  input  logic         est_interferer,
+  input  logic         est_two_layers,
+  input  logic [4:0]   est_slot,
+  input  logic [3:0]   est_sym,
+  input  logic [1:0]   est_d,
+  input  logic [15:0]  est_nid,
+  input  logic [8:0]   est_pair_lo,
+  input  logic [8:0]   est_pair_hi,
+  output logic         est_done,
+
+  output logic         gs_rd_req,
+  output logic [3:0]   gs_rd_sym,
+  output logic [8:0]   gs_rd_pair,
+  input  logic         gs_rd_gnt,
+  input  logic         gs_rd_valid,
+  input  logic [127:0] gs_rd_data,
+
+  input  logic         ch_rd_req,
+  input  logic [1:0]   ch_rd_des_d,
+  input  logic [1:0]   ch_rd_int_d,
+  input  logic [8:0]   ch_rd_pair,
+  output logic         ch_rd_valid,
+  output logic [127:0] ch_rd_des,
+  output logic [63:0]  ch_rd_int,
+
+  input  logic         cvch_rd_req,
+  input  logic [1:0]   cvch_rd_des_d,
+  input  logic [1:0]   cvch_rd_int_d,
+  input  logic [8:0]   cvch_rd_pair,
+  output logic         cvch_rd_valid,
+  output logic [127:0] cvch_rd_des,
+  output logic [63:0]  cvch_rd_int
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PREPARE,
+    RUN
+  } state_t;
+
+  state_t      state;
+  logic        job_interferer;
+  logic        job_two_layers;
+  logic [8:0]  pair_last;
+  logic [8:0]  skip_left;
+  logic        seq_ready;
+  logic [1:0]  seq_bits;
+  logic        seq_advance;
+  logic        seq_advance8;
+  logic        prepared;
+
+  logic [3:0]  req_sym;
+  logic [8:0]  req_pair;
+  logic        resp_valid;
+  logic [8:0]  resp_pair;
+
+  logic        a_valid;
+  logic        a_odd;
+  logic        a_last;
+  logic [1:0]  a_bits;
+  logic signed [15:0] a_y [4];
+
+  logic        b_valid;
+  logic        b_odd;
+  logic        b_last;
+  logic signed [17:0] b_d [4];
+  logic signed [17:0] d_even [4];
+
+  logic        c_valid;
+  logic        c_last;
+  logic signed [17:0] c_e [8];
+
+  logic        window_empty;
+  logic [1:0]  flush_pipe;
+  logic        flush;
+  logic        emit;
+  logic signed [17:0] win_left [8];
+  logic signed [17:0] win_mid [8];
+  logic signed [19:0] smooth_sum [8];
+  logic signed [17:0] smooth_shift [8];
+  logic [15:0] h [8];
+
+  logic        second_write;
+  logic        final_group;
+  logic        write_now;
+  logic        final_write;
+  logic [2:0]  wr_mac;
+  logic [7:0]  wr_addr;
+
+  logic [4:0]  des_ce;
+  logic [4:0]  int_ce;
+  logic        mem_we;
+  logic [7:0]  des_addr;
+  logic [7:0]  int_addr;
+  logic [127:0] mem_wdata;
+  logic [127:0] des_rdata [5];
+  logic [63:0]  int_rdata [5];
+
+  logic [8:0]  rd1_pair;
+  logic [1:0]  rd1_des_d;
+  logic [1:0]  rd1_int_d;
+  logic [5:0]  rd2_quot;
+  logic [2:0]  rd2_pair_low;
+  logic [1:0]  rd2_des_d;
+  logic [1:0]  rd2_int_d;
+  logic [2:0]  rd2_rem;
+  logic [2:0]  des_sum;
+  logic [2:0]  int_sum;
+  logic        des_wrap;
+  logic        int_wrap;
+  logic [2:0]  rd_des_mac;
+  logic [2:0]  rd_int_mac;
+  logic [7:0]  rd_des_addr;
+  logic [7:0]  rd_int_addr;
+  logic [5:0]  rd_valid_pipe_ch;
+  logic [5:0]  rd_valid_pipe_cv;
+  logic [2:0]  des_mac3;
+  logic [2:0]  int_mac3;
+  logic [2:0]  des_mac4;
+  logic [2:0]  int_mac4;
+  logic [1:0]  des_mac5;
+  logic [1:0]  int_mac5;
+  logic [127:0] des_cap01;
+  logic [127:0] des_cap23;
+  logic [127:0] des_cap4;
+  logic [63:0]  int_cap01;
+  logic [63:0]  int_cap23;
+  logic [63:0]  int_cap4;
+  logic [127:0] des_out;
+  logic [63:0]  int_out;
+
+  function automatic logic [7:0] base_addr(input logic [1:0] d);
+    case (d)
+      2'd0: base_addr = 8'd0;
+      2'd1: base_addr = 8'd61;
+      2'd2: base_addr = 8'd122;
+      default: base_addr = 8'd183;
+    endcase
+  endfunction
+
+  // Job control
+  assign resp_valid = (state == RUN) && gs_rd_valid;
+  assign prepared = seq_ready && (skip_left == 9'd0);
+  assign seq_advance8 = (state == PREPARE) && seq_ready && (skip_left >= 9'd8);
+  assign seq_advance = seq_advance8 || ((state == PREPARE) && seq_ready && (skip_left != 9'd0)) || resp_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      est_done <= 1'b0;
+    end else begin
+      est_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (est_start && (est_pair_lo == est_pair_hi)) begin
+            est_done <= 1'b1;
+          end else if (est_start) begin
+            state <= PREPARE;
+          end
+        end
+        PREPARE: begin
+          if (prepared) begin
+            state <= RUN;
+          end
+        end
+        default: begin
+          if (final_write) begin
+            state <= IDLE;
+            est_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && est_start) begin
+      job_interferer <= est_interferer;
+      job_two_layers <= est_two_layers && !est_interferer;
+      pair_last <= est_pair_hi - 9'd1;
+      skip_left <= est_pair_lo;
+    end else if (seq_advance8) begin
+      skip_left <= skip_left - 9'd8;
+    end else if ((state == PREPARE) && seq_ready && (skip_left != 9'd0)) begin
+      skip_left <= skip_left - 9'd1;
+    end
+  end
+
+  iad_dmrs_sequence u_sequence (
+    .clk      (clk),
+    .rst      (rst),
+    .start    ((state == IDLE) && est_start),
+    .slot     (est_slot),
+    .sym      (est_sym),
+    .nid      (est_nid),
+    .advance  (seq_advance),
+    .advance8 (seq_advance8),
+    .ready    (seq_ready),
+    .bits     (seq_bits)
+  );
+
+  // Request the span's grid words
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gs_rd_req <= 1'b0;
+      gs_rd_sym <= 4'd0;
+      gs_rd_pair <= 9'd0;
+    end else if ((state == PREPARE) && prepared) begin
+      gs_rd_req <= 1'b1;
+      gs_rd_sym <= req_sym;
+      gs_rd_pair <= req_pair;
+    end else if (gs_rd_req && gs_rd_gnt && (gs_rd_pair == pair_last)) begin
+      gs_rd_req <= 1'b0;
+      gs_rd_sym <= 4'd0;
+      gs_rd_pair <= 9'd0;
+    end else if (gs_rd_req && gs_rd_gnt) begin
+      gs_rd_pair <= gs_rd_pair + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && est_start) begin
+      req_sym <= est_sym;
+      req_pair <= est_pair_lo;
+    end
+  end
+
+  // Count the responses
+  always_ff @(posedge clk) begin
+    if ((state == PREPARE) && prepared) begin
+      resp_pair <= req_pair;
+    end else if (resp_valid) begin
+      resp_pair <= resp_pair + 9'd1;
+    end
+  end
+
+  // Capture the even subcarrier
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= resp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_odd <= resp_pair[0];
+    a_last <= (resp_pair == pair_last);
+    a_bits <= seq_bits;
+    for (int i = 0; i < 4; i++) begin
+      a_y[i] <= gs_rd_data[16*i +: 16];
+    end
+  end
+
+  // Despread both antennas
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_odd <= a_odd;
+    b_last <= a_last;
+    for (int a = 0; a < 2; a++) begin
+      b_d[2*a] <= (a_bits[0] ? -18'(a_y[2*a]) : 18'(a_y[2*a]))
+                + (a_bits[1] ? -18'(a_y[2*a+1]) : 18'(a_y[2*a+1]));
+      b_d[2*a+1] <= (a_bits[0] ? -18'(a_y[2*a+1]) : 18'(a_y[2*a+1]))
+                  + (a_bits[1] ? 18'(a_y[2*a]) : -18'(a_y[2*a]));
+    end
+  end
+
+  // Form the OCC group estimates
+  always_ff @(posedge clk) begin
+    if (b_valid && !b_odd) begin
+      d_even <= b_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid && b_odd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_last <= b_last;
+    for (int i = 0; i < 4; i++) begin
+      c_e[i] <= 18'((19'(d_even[i]) + 19'(b_d[i])) >>> 1);
+      c_e[4+i] <= job_two_layers ? 18'((19'(d_even[i]) - 19'(b_d[i])) >>> 1) : 18'd0;
+    end
+  end
+
+  // Smooth across the groups with edge replication
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_pipe <= 2'd0;
+      window_empty <= 1'b1;
+    end else begin
+      flush_pipe <= {flush_pipe[0], c_valid && c_last};
+      if ((state == IDLE) && est_start) begin
+        window_empty <= 1'b1;
+      end else if (c_valid) begin
+        window_empty <= 1'b0;
+      end
+    end
+  end
+
+  assign flush = flush_pipe[1];
+  assign emit = (c_valid && !window_empty) || flush;
+
+  always_ff @(posedge clk) begin
+    if (c_valid) begin
+      win_left <= window_empty ? c_e : win_mid;
+      win_mid <= c_e;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      smooth_sum[i] = 20'(win_left[i]) + (20'(win_mid[i]) <<< 1) + 20'(flush ? win_mid[i] : c_e[i]);
+      smooth_shift[i] = 18'(smooth_sum[i] >>> 2);
+      if (smooth_shift[i] > 18'sd32767) begin
+        h[i] = 16'h7fff;
+      end else if (smooth_shift[i] < -18'sd32768) begin
+        h[i] = 16'h8000;
+      end else begin
+        h[i] = smooth_shift[i][15:0];
+      end
+    end
+  end
+
+  // Write both pairs of each group
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      mem_wdata <= {h[7], h[6], h[5], h[4], h[3], h[2], h[1], h[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_write <= 1'b0;
+      final_group <= 1'b0;
+      final_write <= 1'b0;
+    end else begin
+      second_write <= emit;
+      final_group <= flush;
+      final_write <= second_write && final_group;
+    end
+  end
+
+  assign write_now = emit || second_write;
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && est_start) begin
+      wr_mac <= {1'b0, est_d};
+      wr_addr <= base_addr(est_d);
+    end else if (seq_advance8) begin
+      wr_mac <= (wr_mac >= 3'd2) ? wr_mac - 3'd2 : wr_mac + 3'd3;
+      wr_addr <= wr_addr + ((wr_mac >= 3'd2) ? 8'd2 : 8'd1);
+    end else if (((state == PREPARE) && seq_ready && (skip_left != 9'd0)) || write_now) begin
+      wr_mac <= (wr_mac == 3'd4) ? 3'd0 : wr_mac + 3'd1;
+      wr_addr <= wr_addr + ((wr_mac == 3'd4) ? 8'd1 : 8'd0);
+    end
+  end
+
+  // Take read requests from either port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_valid_pipe_ch <= 6'd0;
+      rd_valid_pipe_cv <= 6'd0;
+    end else begin
+      rd_valid_pipe_ch <= {rd_valid_pipe_ch[4:0], ch_rd_req && !cvch_rd_req};
+      rd_valid_pipe_cv <= {rd_valid_pipe_cv[4:0], cvch_rd_req};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd1_pair <= cvch_rd_req ? cvch_rd_pair : ch_rd_pair;
+    rd1_des_d <= cvch_rd_req ? cvch_rd_des_d : ch_rd_des_d;
+    rd1_int_d <= cvch_rd_req ? cvch_rd_int_d : ch_rd_int_d;
+  end
+
+  // Divide the pair by five
+  always_ff @(posedge clk) begin
+    rd2_quot <= 6'((18'(rd1_pair) * 18'd205) >> 10);
+    rd2_pair_low <= rd1_pair[2:0];
+    rd2_des_d <= rd1_des_d;
+    rd2_int_d <= rd1_int_d;
+  end
+
+  // Place the words of both memories
+  assign rd2_rem = rd2_pair_low - 3'(rd2_quot[2:0] * 3'd5);
+  assign des_sum = rd2_rem + {1'b0, rd2_des_d};
+  assign int_sum = rd2_rem + {1'b0, rd2_int_d};
+  assign des_wrap = (des_sum >= 3'd5);
+  assign int_wrap = (int_sum >= 3'd5);
+  assign rd_des_mac = des_wrap ? des_sum - 3'd5 : des_sum;
+  assign rd_int_mac = int_wrap ? int_sum - 3'd5 : int_sum;
+  assign rd_des_addr = base_addr(rd2_des_d) + {2'd0, rd2_quot} + {7'd0, des_wrap};
+  assign rd_int_addr = base_addr(rd2_int_d) + {2'd0, rd2_quot} + {7'd0, int_wrap};
+
+  // Drive the macro inputs, writes first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      des_ce <= 5'd0;
+      int_ce <= 5'd0;
+      mem_we <= 1'b0;
+    end else if (write_now) begin
+      des_ce <= job_interferer ? 5'd0 : 5'(5'd1 << wr_mac);
+      int_ce <= job_interferer ? 5'(5'd1 << wr_mac) : 5'd0;
+      mem_we <= 1'b1;
+    end else begin
+      des_ce <= (rd_valid_pipe_ch[1] || rd_valid_pipe_cv[1]) ? 5'(5'd1 << rd_des_mac) : 5'd0;
+      int_ce <= (rd_valid_pipe_ch[1] || rd_valid_pipe_cv[1]) ? 5'(5'd1 << rd_int_mac) : 5'd0;
+      mem_we <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    des_addr <= write_now ? wr_addr : rd_des_addr;
+    int_addr <= write_now ? wr_addr : rd_int_addr;
+    des_mac3 <= rd_des_mac;
+    int_mac3 <= rd_int_mac;
+    des_mac4 <= des_mac3;
+    int_mac4 <= int_mac3;
+    des_mac5 <= des_mac4[2:1];
+    int_mac5 <= int_mac4[2:1];
+  end
+
+  for (genvar m = 0; m < 5; m++) begin : g_macro
+    iad_sram_256x128 u_des (
+      .clk   (clk),
+      .ce    (des_ce[m]),
+      .we    (mem_we),
+      .addr  (des_addr),
+      .wdata (mem_wdata),
+      .rdata (des_rdata[m])
+    );
+
+    iad_sram_256x64 u_int (
+      .clk   (clk),
+      .ce    (int_ce[m]),
+      .we    (mem_we),
+      .addr  (int_addr),
+      .wdata (mem_wdata[63:0]),
+      .rdata (int_rdata[m])
+    );
+  end
+
+  // Capture the read words behind one 2:1 selection
+  always_ff @(posedge clk) begin
+    des_cap01 <= des_mac4[0] ? des_rdata[1] : des_rdata[0];
+    des_cap23 <= des_mac4[0] ? des_rdata[3] : des_rdata[2];
+    des_cap4 <= des_rdata[4];
+    int_cap01 <= int_mac4[0] ? int_rdata[1] : int_rdata[0];
+    int_cap23 <= int_mac4[0] ? int_rdata[3] : int_rdata[2];
+    int_cap4 <= int_rdata[4];
+  end
+
+  always_ff @(posedge clk) begin
+    des_out <= des_mac5[1] ? des_cap4 : (des_mac5[0] ? des_cap23 : des_cap01);
+    int_out <= int_mac5[1] ? int_cap4 : (int_mac5[0] ? int_cap23 : int_cap01);
+  end
+
+  assign ch_rd_valid = rd_valid_pipe_ch[5];
+  assign cvch_rd_valid = rd_valid_pipe_cv[5];
+  assign ch_rd_des = des_out;
+  assign ch_rd_int = int_out;
+  assign cvch_rd_des = des_out;
+  assign cvch_rd_int = int_out;
+
+endmodule

@@ -1,0 +1,442 @@
+// Covariance estimator
+module iad_covariance #(
+  parameter int CHANNEL_LATENCY = 6
+) (
+  input  logic         clk,
+  input  logic         rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic         cov_start,
+  input  logic         cov_two_layers,
+  input  logic [4:0]   cov_slot,
+  input  logic [3:0]   cov_sym,
+  input  logic [1:0]   cov_d,
+  input  logic [15:0]  cov_nid,
+  input  logic [5:0]   cov_rb_lo,
+  input  logic [5:0]   cov_rb_hi,
+  output logic         cov_done,
+
+  output logic         gs_rd_req,
+  output logic [3:0]   gs_rd_sym,
+  output logic [8:0]   gs_rd_pair,
+  input  logic         gs_rd_gnt,
+  input  logic         gs_rd_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0] gs_rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic         cvch_rd_req,
+  output logic [1:0]   cvch_rd_des_d,
+  output logic [1:0]   cvch_rd_int_d,
+  output logic [8:0]   cvch_rd_pair,
+  input  logic         cvch_rd_valid,
+  input  logic [127:0] cvch_rd_des,
+
+  input  logic         cv_rd_req,
+  input  logic [1:0]   cv_rd_d,
+  input  logic [5:0]   cv_rd_rb,
+  output logic         cv_rd_valid,
+  output logic [63:0]  cv_rd_data
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PREPARE,
+    RUN
+  } state_t;
+
+  state_t      state;
+  logic        job_two_layers;
+  logic [1:0]  job_d;
+  logic [3:0]  job_sym;
+  logic [8:0]  pair_lo;
+  logic [8:0]  pair_last;
+  logic [7:0]  final_addr;
+  logic [8:0]  skip_left;
+  logic        skip_one;
+  logic        seq_ready;
+  logic [1:0]  seq_bits;
+  logic        seq_advance;
+  logic        seq_advance8;
+  logic        prepared;
+  logic        resp_valid;
+  logic [8:0]  resp_pair;
+
+  logic signed [15:0] y_line [CHANNEL_LATENCY+1][4];
+  logic [1:0]  s_line [CHANNEL_LATENCY];
+  logic [1:0]  s_now;
+  logic [2:0]  rb_pair;
+
+  logic signed [15:0] h0 [4];
+  logic signed [15:0] h1 [4];
+  logic signed [16:0] x [4];
+
+  logic        t_valid;
+  logic        t_first;
+  logic        t_last;
+  logic signed [18:0] t [4];
+
+  logic        r_valid;
+  logic        r_first;
+  logic        r_last;
+  logic signed [18:0] r_diff [4];
+  logic signed [13:0] r [4];
+
+  logic        p_valid;
+  logic        p_first;
+  logic        p_last;
+  logic [26:0] p_square [4];
+  logic signed [27:0] p_cross [4];
+
+  logic        q_valid;
+  logic        q_first;
+  logic        q_last;
+  logic [20:0] q11;
+  logic [20:0] q22;
+  logic signed [21:0] q21_i;
+  logic signed [21:0] q21_q;
+
+  logic        acc_last;
+  logic [23:0] acc11;
+  logic [23:0] acc22;
+  logic signed [23:0] acc21_i;
+  logic signed [23:0] acc21_q;
+  logic [20:0] acc11_shift;
+  logic [20:0] acc22_shift;
+  logic signed [20:0] acc21_i_shift;
+  logic signed [20:0] acc21_q_shift;
+  logic [15:0] word_a;
+  logic [15:0] word_c;
+  logic [15:0] word_bi;
+  logic [15:0] word_bq;
+
+  logic [7:0]  wr_addr;
+  logic        final_write;
+  logic        mem_ce;
+  logic        mem_we;
+  logic [7:0]  mem_addr;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_rdata;
+  logic [2:0]  rd_valid_pipe;
+
+  function automatic logic [7:0] base_addr(input logic [1:0] d);
+    case (d)
+      2'd0: base_addr = 8'd0;
+      2'd1: base_addr = 8'd51;
+      2'd2: base_addr = 8'd102;
+      default: base_addr = 8'd153;
+    endcase
+  endfunction
+
+  // Job control
+  assign resp_valid = (state == RUN) && gs_rd_valid;
+  assign prepared = seq_ready && (skip_left == 9'd0);
+  assign seq_advance8 = (state == PREPARE) && seq_ready && (skip_left >= 9'd8);
+  assign skip_one = (state == PREPARE) && seq_ready && (skip_left != 9'd0);
+  assign seq_advance = skip_one || resp_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      cov_done <= 1'b0;
+    end else begin
+      cov_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (cov_start && (cov_rb_lo == cov_rb_hi)) begin
+            cov_done <= 1'b1;
+          end else if (cov_start) begin
+            state <= PREPARE;
+          end
+        end
+        PREPARE: begin
+          if (prepared) begin
+            state <= RUN;
+          end
+        end
+        default: begin
+          if (final_write) begin
+            state <= IDLE;
+            cov_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && cov_start) begin
+      job_two_layers <= cov_two_layers;
+      job_d <= cov_d;
+      job_sym <= cov_sym;
+      pair_lo <= {1'b0, cov_rb_lo, 2'd0} + {2'd0, cov_rb_lo, 1'b0};
+      pair_last <= {1'b0, cov_rb_hi, 2'd0} + {2'd0, cov_rb_hi, 1'b0} - 9'd1;
+      final_addr <= base_addr(cov_d) + {2'd0, cov_rb_hi} - 8'd1;
+      skip_left <= {1'b0, cov_rb_lo, 2'd0} + {2'd0, cov_rb_lo, 1'b0};
+    end else if (seq_advance8) begin
+      skip_left <= skip_left - 9'd8;
+    end else if (skip_one) begin
+      skip_left <= skip_left - 9'd1;
+    end
+  end
+
+  iad_dmrs_sequence u_sequence (
+    .clk      (clk),
+    .rst      (rst),
+    .start    ((state == IDLE) && cov_start),
+    .slot     (cov_slot),
+    .sym      (cov_sym),
+    .nid      (cov_nid),
+    .advance  (seq_advance),
+    .advance8 (seq_advance8),
+    .ready    (seq_ready),
+    .bits     (seq_bits)
+  );
+
+  // Request the span's grid words
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gs_rd_req <= 1'b0;
+      gs_rd_sym <= 4'd0;
+      gs_rd_pair <= 9'd0;
+    end else if ((state == PREPARE) && prepared) begin
+      gs_rd_req <= 1'b1;
+      gs_rd_sym <= job_sym;
+      gs_rd_pair <= pair_lo;
+    end else if (gs_rd_req && gs_rd_gnt && (gs_rd_pair == pair_last)) begin
+      gs_rd_req <= 1'b0;
+      gs_rd_sym <= 4'd0;
+      gs_rd_pair <= 9'd0;
+    end else if (gs_rd_req && gs_rd_gnt) begin
+      gs_rd_pair <= gs_rd_pair + 9'd1;
+    end
+  end
+
+  // Read the channel of each returned pair
+  always_ff @(posedge clk) begin
+    if ((state == PREPARE) && prepared) begin
+      resp_pair <= pair_lo;
+    end else if (resp_valid) begin
+      resp_pair <= resp_pair + 9'd1;
+    end
+  end
+
+  assign cvch_rd_req = resp_valid;
+  assign cvch_rd_pair = resp_pair;
+  assign cvch_rd_des_d = job_d;
+  assign cvch_rd_int_d = job_d;
+
+  // Delay the grid word and DMRS bits to meet the channel
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      y_line[0][i] <= gs_rd_data[16*i +: 16];
+    end
+    s_line[0] <= seq_bits;
+    for (int k = 1; k <= CHANNEL_LATENCY; k++) begin
+      y_line[k] <= y_line[k-1];
+    end
+    for (int k = 1; k < CHANNEL_LATENCY; k++) begin
+      s_line[k] <= s_line[k-1];
+    end
+  end
+
+  assign s_now = s_line[CHANNEL_LATENCY-1];
+
+  // Count the pairs of each RB
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && cov_start) begin
+      rb_pair <= 3'd0;
+    end else if (cvch_rd_valid) begin
+      rb_pair <= (rb_pair == 3'd5) ? 3'd0 : rb_pair + 3'd1;
+    end
+  end
+
+  // Rebuild the DMRS term of each antenna
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      h0[2*a] = cvch_rd_des[32*a +: 16];
+      h0[2*a+1] = cvch_rd_des[32*a+16 +: 16];
+      h1[2*a] = cvch_rd_des[64+32*a +: 16];
+      h1[2*a+1] = cvch_rd_des[64+32*a+16 +: 16];
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (!job_two_layers) begin
+        x[i] = 17'(h0[i]);
+      end else if (rb_pair[0]) begin
+        x[i] = 17'(h0[i]) - 17'(h1[i]);
+      end else begin
+        x[i] = 17'(h0[i]) + 17'(h1[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t_valid <= 1'b0;
+    end else begin
+      t_valid <= cvch_rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t_first <= (rb_pair == 3'd0);
+    t_last <= (rb_pair == 3'd5);
+    for (int a = 0; a < 2; a++) begin
+      t[2*a] <= (s_now[0] ? -19'(x[2*a]) : 19'(x[2*a]))
+              + (s_now[1] ? 19'(x[2*a+1]) : -19'(x[2*a+1]));
+      t[2*a+1] <= (s_now[0] ? -19'(x[2*a+1]) : 19'(x[2*a+1]))
+                + (s_now[1] ? -19'(x[2*a]) : 19'(x[2*a]));
+    end
+  end
+
+  // Form the residuals
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      r_diff[i] = 19'(y_line[CHANNEL_LATENCY][i]) - (t[i] >>> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= t_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_first <= t_first;
+    r_last <= t_last;
+    for (int i = 0; i < 4; i++) begin
+      if (r_diff[i] > 19'sd8191) begin
+        r[i] <= 14'sd8191;
+      end else if (r_diff[i] < -19'sd8192) begin
+        r[i] <= -14'sd8192;
+      end else begin
+        r[i] <= 14'(r_diff[i]);
+      end
+    end
+  end
+
+  // Multiply the residual parts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= r_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p_first <= r_first;
+    p_last <= r_last;
+    for (int i = 0; i < 4; i++) begin
+      p_square[i] <= 27'(28'(r[i]) * 28'(r[i]));
+    end
+    p_cross[0] <= 28'(r[2]) * 28'(r[0]);
+    p_cross[1] <= 28'(r[3]) * 28'(r[1]);
+    p_cross[2] <= 28'(r[3]) * 28'(r[0]);
+    p_cross[3] <= 28'(r[2]) * 28'(r[1]);
+  end
+
+  // Sum the pair products
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q_valid <= 1'b0;
+    end else begin
+      q_valid <= p_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    q_first <= p_first;
+    q_last <= p_last;
+    q11 <= 21'((28'(p_square[0]) + 28'(p_square[1])) >> 7);
+    q22 <= 21'((28'(p_square[2]) + 28'(p_square[3])) >> 7);
+    q21_i <= 22'((29'(p_cross[0]) + 29'(p_cross[1])) >>> 7);
+    q21_q <= 22'((29'(p_cross[2]) - 29'(p_cross[3])) >>> 7);
+  end
+
+  // Accumulate the RB, clearing on its first pair
+  always_ff @(posedge clk) begin
+    if (q_valid) begin
+      acc11 <= (q_first ? 24'd0 : acc11) + 24'(q11);
+      acc22 <= (q_first ? 24'd0 : acc22) + 24'(q22);
+      acc21_i <= (q_first ? 24'sd0 : acc21_i) + 24'(q21_i);
+      acc21_q <= (q_first ? 24'sd0 : acc21_q) + 24'(q21_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_last <= 1'b0;
+    end else begin
+      acc_last <= q_valid && q_last;
+    end
+  end
+
+  // Scale and saturate the RB's word
+  assign acc11_shift = acc11[23:3];
+  assign acc22_shift = acc22[23:3];
+  assign acc21_i_shift = acc21_i[23:3];
+  assign acc21_q_shift = acc21_q[23:3];
+  assign word_a = (acc11_shift > 21'd65535) ? 16'hffff : acc11_shift[15:0];
+  assign word_c = (acc22_shift > 21'd65535) ? 16'hffff : acc22_shift[15:0];
+  assign word_bi = (acc21_i_shift > 21'sd32767) ? 16'h7fff : ((acc21_i_shift < -21'sd32768) ? 16'h8000 : acc21_i_shift[15:0]);
+  assign word_bq = (acc21_q_shift > 21'sd32767) ? 16'h7fff : ((acc21_q_shift < -21'sd32768) ? 16'h8000 : acc21_q_shift[15:0]);
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && cov_start) begin
+      wr_addr <= base_addr(cov_d) + {2'd0, cov_rb_lo};
+    end else if (acc_last) begin
+      wr_addr <= wr_addr + 8'd1;
+    end
+  end
+
+  // Drive the macro inputs, writes first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_ce <= 1'b0;
+      mem_we <= 1'b0;
+      final_write <= 1'b0;
+    end else begin
+      mem_ce <= acc_last || cv_rd_req;
+      mem_we <= acc_last;
+      final_write <= acc_last && (wr_addr == final_addr);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_addr <= acc_last ? wr_addr : base_addr(cv_rd_d) + {2'd0, cv_rd_rb};
+    if (acc_last) begin
+      mem_wdata <= {word_bq, word_bi, word_c, word_a};
+    end
+  end
+
+  iad_sram_256x64 u_cov (
+    .clk   (clk),
+    .ce    (mem_ce),
+    .we    (mem_we),
+    .addr  (mem_addr),
+    .wdata (mem_wdata),
+    .rdata (mem_rdata)
+  );
+
+  // Capture the read word
+  always_ff @(posedge clk) begin
+    cv_rd_data <= mem_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_valid_pipe <= 3'd0;
+    end else begin
+      rd_valid_pipe <= {rd_valid_pipe[1:0], cv_rd_req};
+    end
+  end
+
+  assign cv_rd_valid = rd_valid_pipe[2];
+
+endmodule

@@ -1,0 +1,102 @@
+// DMRS Gold sequence
+module iad_dmrs_sequence (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [4:0]  slot,
+  input  logic [3:0]  sym,
+  input  logic [15:0] nid,
+  input  logic        advance,
+  input  logic        advance8,
+  output logic        ready,
+  output logic [1:0]  bits
+);
+
+  import iad_dmrs_jump_pkg::*;
+
+  logic [8:0]  line_index;
+  logic [13:0] scramble;
+  logic [15:0] nid_hold;
+  logic [13:0] product;
+  logic        load_product;
+  logic        load_state;
+  logic [30:0] c_init;
+  logic [30:0] x2_start;
+  logic [30:0] x1;
+  logic [30:0] x2;
+  logic [30:0] x1_next2;
+  logic [30:0] x2_next2;
+  logic [30:0] x1_next16;
+  logic [30:0] x2_next16;
+
+  // Latch the c_init factors
+  always_ff @(posedge clk) begin
+    if (start) begin
+      line_index <= {slot, 4'd0} - {3'd0, slot, 1'b0} + {5'd0, sym} + 9'd1;
+      scramble <= {nid[12:0], 1'b1};
+      nid_hold <= nid;
+    end
+  end
+
+  // Multiply modulo 2^14, the only part that reaches c_init
+  always_ff @(posedge clk) begin
+    if (load_product) begin
+      product <= 14'(line_index * scramble);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_product <= 1'b0;
+      load_state <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      load_product <= start;
+      load_state <= load_product;
+      if (start) begin
+        ready <= 1'b0;
+      end else if (load_state) begin
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  // Jump x2 by 1600 steps
+  assign c_init = {product, nid_hold, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < 31; i++) begin
+      x2_start[i] = ^(X2_JUMP[i] & c_init);
+    end
+  end
+
+  // Step one pair
+  assign x1_next2 = {x1[4] ^ x1[1], x1[3] ^ x1[0], x1[30:2]};
+  assign x2_next2 = {x2[4] ^ x2[3] ^ x2[2] ^ x2[1], x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:2]};
+
+  // Step eight pairs
+  always_comb begin
+    x1_next16[14:0] = x1[30:16];
+    x2_next16[14:0] = x2[30:16];
+    for (int j = 0; j < 16; j++) begin
+      x1_next16[15 + j] = x1[j + 3] ^ x1[j];
+      x2_next16[15 + j] = x2[j + 3] ^ x2[j + 2] ^ x2[j + 1] ^ x2[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_state) begin
+      x1 <= X1_START;
+      x2 <= x2_start;
+    end else if (advance8) begin
+      x1 <= x1_next16;
+      x2 <= x2_next16;
+    end else if (advance) begin
+      x1 <= x1_next2;
+      x2 <= x2_next2;
+    end
+  end
+
+  assign bits = x1[1:0] ^ x2[1:0];
+
+endmodule

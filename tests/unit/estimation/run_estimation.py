@@ -1,0 +1,256 @@
+#!/usr/bin/env python3
+"""Random channel and covariance estimation jobs through the RTL, checked word by word."""
+
+import argparse
+import pathlib
+import random
+import subprocess
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+sys.path.insert(0, str(HERE))
+
+import ref_estimation as ref  # noqa: E402
+
+RTL = [
+    "rtl/iad_dmrs_jump_pkg.sv",
+    "rtl/iad_dmrs_sequence.sv",
+    "rtl/iad_sram_256x128.sv",
+    "rtl/iad_sram_256x64.sv",
+    "tb/models/fakeram_256x128.v",
+    "tb/models/fakeram_256x64.v",
+    "rtl/iad_channel_estimator.sv",
+    "rtl/iad_covariance.sv",
+    "tests/unit/estimation/tb_estimation.sv",
+]
+
+
+def build(build_dir, source_root):
+    obj = build_dir / "obj"
+    cmd = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "tb", "-Wno-fatal", "-Wno-lint",
+           "-Wno-style", "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique", "-Mdir", str(obj)] + [str(source_root / f) for f in RTL]
+    print("building the bench:", " ".join(cmd[:6]), "...")
+    subprocess.run(cmd, check=True, cwd=ROOT, stdout=subprocess.DEVNULL)
+    return obj / "Vtb"
+
+
+def complex_gauss(rng, sigma):
+    return (round(rng.gauss(0, sigma)), round(rng.gauss(0, sigma)))
+
+
+def clip16(v):
+    return max(-32768, min(32767, v))
+
+
+def make_grid(rng, symbol_ids):
+    """Grid words [(sym-1)*306 + p] with a random kind of content per symbol."""
+    grid = [0] * (12 * 306)
+    kinds = {}
+    for sym in range(1, 13):
+        kind = rng.choice(["random", "extreme", "dmrs", "dmrs", "dmrs_strong"])
+        kinds[sym] = kind
+        slot, nid, two_layers = symbol_ids[sym]
+        s = ref.dmrs(slot, sym, nid)
+        sigma = 9000 if kind == "dmrs_strong" else 1448
+        h0 = [complex_gauss(rng, sigma) for _ in range(2)]
+        h1 = [complex_gauss(rng, sigma) for _ in range(2)] if two_layers else [(0, 0), (0, 0)]
+        drift = [complex_gauss(rng, 20) for _ in range(2)]
+        for p in range(306):
+            fields = []
+            for a in range(2):
+                if kind == "random":
+                    fields.append((rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)))
+                elif kind == "extreme":
+                    fields.append((rng.choice([-32768, 32767, -32767, 0, 1, -1]), rng.choice([-32768, 32767, -32767, 0, 1, -1])))
+                else:
+                    w = -1 if p & 1 else 1
+                    x = (h0[a][0] + drift[a][0] * p // 16 + w * h1[a][0], h0[a][1] + drift[a][1] * p // 16 + w * h1[a][1])
+                    t = ref.mul(x, s[p])
+                    noise = complex_gauss(rng, 40)
+                    fields.append((clip16(t[0] + noise[0]), clip16(t[1] + noise[1])))
+            for a in range(2):
+                fields.append((rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)))
+            grid[(sym - 1) * 306 + p] = ref.pack(fields)
+    return grid, kinds
+
+
+def make_jobs(rng, count, symbol_ids):
+    jobs = []
+    while len(jobs) < count:
+        sym = rng.randrange(1, 13)
+        slot, nid, two_layers = symbol_ids[sym]
+        if rng.random() < 0.2:
+            slot = rng.randrange(20)
+            nid = rng.randrange(1 << 16)
+            two_layers = rng.randrange(2)
+        roll = rng.random()
+        if roll < 0.1:
+            rb_lo, rb_hi = 0, 51
+        elif roll < 0.15:
+            rb_lo = rng.randrange(52)
+            rb_hi = rb_lo
+        elif roll < 0.25:
+            rb_lo = rng.choice([0, 50, rng.randrange(51)])
+            rb_hi = rb_lo + 1
+        else:
+            rb_lo = rng.randrange(51)
+            rb_hi = rng.randrange(rb_lo + 1, 52)
+        d = rng.randrange(4)
+        interferer = 1 if rng.random() < 0.3 else 0
+        job = dict(kind=0, interferer=interferer, two_layers=two_layers if not interferer else rng.randrange(2),
+                   slot=slot, sym=sym, d=d, nid=nid, lo=6 * rb_lo, hi=6 * rb_hi)
+        jobs.append(job)
+        if not interferer and rng.random() < 0.7:
+            jobs.append(dict(kind=1, interferer=0, two_layers=two_layers, slot=slot, sym=sym, d=d, nid=nid,
+                             lo=rb_lo, hi=rb_hi))
+    return jobs[:count]
+
+
+def job_word(job):
+    return (job["kind"] | job["interferer"] << 1 | job["two_layers"] << 2 | job["slot"] << 3 | job["sym"] << 8
+            | job["d"] << 12 | job["nid"] << 14 | job["lo"] << 30 | job["hi"] << 39)
+
+
+class Memory:
+    def __init__(self):
+        self.des = [[None] * 306 for _ in range(4)]
+        self.intf = [[None] * 306 for _ in range(4)]
+        self.cov = [[None] * 51 for _ in range(4)]
+
+
+def expected_after(memory, job, grid, model):
+    words_of = [grid[(job["sym"] - 1) * 306 + p] for p in range(306)]
+    s = model.dmrs(job["slot"], job["sym"], job["nid"])
+    if job["kind"] == 0:
+        if job["lo"] == job["hi"]:
+            return
+        words = model.channel_span(words_of, s, job["lo"], job["hi"], job["two_layers"], job["interferer"])
+        target = memory.intf if job["interferer"] else memory.des
+        for p, w in words.items():
+            target[job["d"]][p] = w
+    else:
+        if job["lo"] == job["hi"]:
+            return
+        channel = memory.des[job["d"]]
+        words = model.covariance_span(words_of, channel, s, job["lo"], job["hi"], job["two_layers"])
+        for rb, w in words.items():
+            memory.cov[job["d"]][rb] = w
+
+
+def run_case(binary, run_dir, seed, job_count, latency, withhold, model, log_limit):
+    rng = random.Random(seed)
+    symbol_ids = {sym: (rng.randrange(20), rng.randrange(1 << 16), rng.randrange(2)) for sym in range(1, 13)}
+    grid, kinds = make_grid(rng, symbol_ids)
+    jobs = make_jobs(rng, job_count, symbol_ids)
+    run_dir.mkdir(parents=True, exist_ok=True)
+    (run_dir / "grid.hex").write_text("".join(f"{w:032x}\n" for w in grid))
+    (run_dir / "jobs.hex").write_text(f"{len(jobs):016x}\n" + "".join(f"{job_word(j):016x}\n" for j in jobs))
+    out = run_dir / "out.txt"
+    if out.exists():
+        out.unlink()
+    cmd = [str(binary), "+grid=grid.hex", "+jobs=jobs.hex", "+out=out.txt", f"+latency={latency}",
+           f"+withhold={withhold}", f"+seed={seed}", f"+verilator+seed+{seed}"]
+    result = subprocess.run(cmd, cwd=run_dir, capture_output=True, text=True)
+    if result.returncode != 0 or not out.exists():
+        print(result.stdout[-2000:], result.stderr[-2000:])
+        return 1, {}
+
+    lines = out.read_text().split("\n")
+    memory = Memory()
+    mismatches = 0
+    checked = 0
+    cycles = {}
+    finished = False
+    job_index = 0
+    for line in lines:
+        if not line:
+            continue
+        part = line.split()
+        if part[0] == "J":
+            job_index = int(part[1])
+            job = jobs[job_index - 1]
+            cycles[job_index] = int(part[2])
+            expected_after(memory, job, grid, model)
+        elif part[0] == "D":
+            n = int(part[2])
+            d, p = divmod(n, 306)
+            int_d = int(part[3])
+            des = int(part[4], 16)
+            intf = int(part[5], 16)
+            for name, want, got in (("desired", memory.des[d][p], des), ("interferer", memory.intf[int_d][p], intf)):
+                if want is None:
+                    continue
+                checked += 1
+                if want != got:
+                    mismatches += 1
+                    if mismatches <= log_limit:
+                        dd = d if name == "desired" else int_d
+                        print(f"  seed {seed} after job {job_index} {jobs[job_index - 1]}: {name} d {dd} pair {p}: "
+                              f"got {got:x} want {want:x}")
+        elif part[0] == "C":
+            n = int(part[2])
+            d, rb = divmod(n, 51)
+            want = memory.cov[d][rb]
+            got = int(part[3], 16)
+            if want is None:
+                continue
+            checked += 1
+            if want != got:
+                mismatches += 1
+                if mismatches <= log_limit:
+                    print(f"  seed {seed} after job {job_index} {jobs[job_index - 1]}: covariance d {d} rb {rb}: "
+                          f"got {got:016x} want {want:016x}")
+        elif part[0] == "E":
+            finished = True
+            if int(part[1]) != 0:
+                print(f"  seed {seed}: bench reported {part[1]} protocol errors")
+                mismatches += int(part[1])
+    if not finished or job_index != len(jobs):
+        print(f"  seed {seed}: bench output incomplete ({job_index} of {len(jobs)} jobs)")
+        mismatches += 1
+    stats = dict(checked=checked, cycles=cycles, jobs=jobs, kinds=kinds)
+    return mismatches, stats
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seeds", type=int, default=6)
+    parser.add_argument("--first-seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=40)
+    parser.add_argument("--withhold", type=int, default=25)
+    parser.add_argument("--model", choices=["reference", "project"], default="reference")
+    parser.add_argument("--build", default=str(ROOT / "build" / "estimation"))
+    parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--source-root", default=str(ROOT), help="tree to take rtl/, tb/ and tests/ from")
+    args = parser.parse_args()
+
+    build_dir = pathlib.Path(args.build).resolve()
+    build_dir.mkdir(parents=True, exist_ok=True)
+    binary = build_dir / "obj" / "Vtb"
+    if not args.no_build:
+        binary = build(build_dir, pathlib.Path(args.source_root).resolve())
+
+    if args.model == "project":
+        sys.path.insert(0, str(ROOT / "model"))
+        import model_adapter
+        model = model_adapter
+    else:
+        model = ref
+
+    total = 0
+    for seed in range(args.first_seed, args.first_seed + args.seeds):
+        latency = [1, 2, 3, 4, 7, 12][seed % 6]
+        mismatches, stats = run_case(binary, build_dir / f"run_{seed}", seed, args.jobs, latency, args.withhold,
+                                     model, 10)
+        total += mismatches
+        est_cycles = [c for j, c in stats.get("cycles", {}).items() if stats["jobs"][j - 1]["kind"] == 0]
+        cov_cycles = [c for j, c in stats.get("cycles", {}).items() if stats["jobs"][j - 1]["kind"] == 1]
+        print(f"seed {seed}: grid latency {latency}, {stats.get('checked', 0)} words checked, {mismatches} mismatches, "
+              f"estimation up to {max(est_cycles, default=0)} cycles, covariance up to {max(cov_cycles, default=0)} cycles")
+    print(f"estimation unit test: {'PASS' if total == 0 else 'FAIL'} ({total} mismatches)")
+    return 0 if total == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
