@@ -232,7 +232,6 @@ def main():
         binary = build(build_dir, pathlib.Path(args.source_root).resolve())
 
     if args.model == "project":
-        sys.path.insert(0, str(ROOT / "model"))
         import model_adapter
         model = model_adapter
     else:
