@@ -1,0 +1,331 @@
+#!/usr/bin/env python3
+"""Per-RE unit test vectors: formulas of the per-RE unit, RE generation, packing and comparison."""
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+K_Q = (16384, 7327, 3575, 1777)
+ROM = [min(65535, math.floor(65536 * math.sqrt(128 / (j + 128.5)) + 0.5)) for j in range(384)]
+LATENCY = 23
+
+# packed layouts, most significant field first
+RE_FIELDS = [("first", 1), ("last", 1), ("llr_shift", 4), ("cycles", 7), ("two_layers", 1), ("fold", 1),
+             ("enum_int", 1), ("qd", 2), ("qi", 2), ("cov", 64), ("hi1", 32), ("hi0", 32), ("h1a1", 32),
+             ("h1a0", 32), ("h0a1", 32), ("h0a0", 32), ("y1", 32), ("y0", 32)]
+ORDER_FIELDS = [("inv", 16), ("r11", 16), ("r22", 32), ("r12", 32), ("gi2", 32), ("gi1", 32), ("z2", 32),
+                ("z1", 32)]
+REC_HEAD = [("first", 1), ("last", 1), ("llr_shift", 4), ("cycles", 7), ("two_layers", 1), ("enum_int", 1),
+            ("qd", 2), ("qi", 2)]
+REC_WIDTH = sum(w for _, w in REC_HEAD) + 2 * sum(w for _, w in ORDER_FIELDS)
+RE_WIDTH = sum(w for _, w in RE_FIELDS)
+
+
+def sat(x, bits):
+    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, x))
+
+
+def usat(x, bits):
+    return max(0, min((1 << bits) - 1, x))
+
+
+def rsq(x):
+    assert x >= 1
+    n = x.bit_length() - 1
+    s = n - (n % 2)
+    i = x >> (s - 7) if s >= 7 else x << (7 - s)
+    return ROM[i - 128], s
+
+
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def cjmul(a, b):
+    return (a[0] * b[0] + a[1] * b[1], a[0] * b[1] - a[1] * b[0])
+
+
+def cadd(a, b):
+    return (a[0] + b[0], a[1] + b[1])
+
+
+def csub(a, b):
+    return (a[0] - b[0], a[1] - b[1])
+
+
+def signed16(v):
+    v &= 0xFFFF
+    return v - 0x10000 if v & 0x8000 else v
+
+
+def unpack_complex(word):
+    return (signed16(word), signed16(word >> 16))
+
+
+def pack_complex(c):
+    return (c[0] & 0xFFFF) | ((c[1] & 0xFFFF) << 16)
+
+
+def per_re(re):
+    """Return the lane constants of one RE as a dict of rec_t fields (complex fields as (I, Q))."""
+    y = [unpack_complex(re["y0"]), unpack_complex(re["y1"])]
+    h0 = [unpack_complex(re["h0a0"]), unpack_complex(re["h0a1"])]
+    h1 = [unpack_complex(re["h1a0"]), unpack_complex(re["h1a1"])]
+    hi = [unpack_complex(re["hi0"]), unpack_complex(re["hi1"])]
+    kd = K_Q[re["qd"]]
+    ki = K_Q[re["qi"]]
+
+    def scale(vec, k):
+        return [((c[0] * k) >> 15, (c[1] * k) >> 15) for c in vec]
+
+    f0 = scale(h0, kd)
+    f1 = scale(h1, kd)
+    fi = scale(hi, ki) if re["enum_int"] else [(0, 0), (0, 0)]
+
+    cov = re["cov"]
+    a = cov & 0xFFFF
+    c = (cov >> 16) & 0xFFFF
+    b = (signed16(cov >> 32), signed16(cov >> 48))
+    if re["fold"]:
+        a += (3 * (hi[0][0] ** 2 + hi[0][1] ** 2)) >> 10
+        c += (3 * (hi[1][0] ** 2 + hi[1][1] ** 2)) >> 10
+        x = cjmul(hi[0], hi[1])
+        b = (b[0] + ((3 * x[0]) >> 10), b[1] + ((3 * x[1]) >> 10))
+    e = 0
+    while max(a, c) >> e >= 1 << 16:
+        e += 2
+    big_a = (a >> e) or 1
+    big_c = c >> e
+    big_b = (b[0] >> e, b[1] >> e)
+    det = big_a * big_c - big_b[0] ** 2 - big_b[1] ** 2
+    if det < 1:
+        det = 1
+    ta, sa = rsq(big_a)
+    td, sd = rsq(big_a * det)
+
+    def whiten(v):
+        w0 = tuple(sat((p * ta) >> (14 + sa // 2 + e // 2), 16) for p in v[0])
+        u = csub((big_a * v[1][0], big_a * v[1][1]), cmul(big_b, v[0]))
+        w1 = tuple(sat((p * td) >> (14 + sd // 2 + e // 2), 16) for p in u)
+        return [w0, w1]
+
+    z = whiten(y)
+    g0 = whiten(f0)
+    g1 = whiten(f1)
+    gi = whiten(fi)
+
+    zero = {"inv": 0, "r11": 0, "r22": (0, 0), "r12": (0, 0), "gi2": (0, 0), "gi1": (0, 0), "z2": (0, 0),
+            "z1": (0, 0)}
+    if re["two_layers"]:
+        orders = []
+        for gs, ge in ((g0, g1), (g1, g0)):
+            n = gs[0][0] ** 2 + gs[0][1] ** 2 + gs[1][0] ** 2 + gs[1][1] ** 2
+            n = n or 1
+            tn, sn = rsq(n)
+
+            def big_x(p):
+                return tuple(sat((q * tn) >> (16 + sn // 2), 16) for q in p)
+
+            def dot1(t):
+                return cadd(cjmul(gs[0], t[0]), cjmul(gs[1], t[1]))
+
+            def dot2(t):
+                return csub(cmul(gs[0], t[1]), cmul(gs[1], t[0]))
+
+            orders.append({
+                "r12": big_x(dot1(ge)), "r22": big_x(dot2(ge)),
+                "z1": big_x(dot1(z)), "z2": big_x(dot2(z)),
+                "gi1": big_x(dot1(gi)), "gi2": big_x(dot2(gi)),
+                "r11": usat((n * tn) >> (16 + sn // 2), 16),
+                "inv": usat((tn << 2) >> (sn // 2), 16),
+            })
+    else:
+        orders = [{"z1": z[0], "z2": z[1], "r12": g0[0], "r22": g0[1], "gi1": gi[0], "gi2": gi[1], "r11": 0,
+                   "inv": 0}, zero]
+    rec = {name: re[name] for name, _ in REC_HEAD}
+    rec["order0"] = orders[0]
+    rec["order1"] = orders[1]
+    return rec
+
+
+def pack(fields, values):
+    word = 0
+    for name, width in fields:
+        word = (word << width) | (values[name] & ((1 << width) - 1))
+    return word
+
+
+def unpack(fields, word):
+    values = {}
+    for name, width in reversed(fields):
+        values[name] = word & ((1 << width) - 1)
+        word >>= width
+    return values
+
+
+def pack_rec(rec):
+    orders = []
+    for order in (rec["order1"], rec["order0"]):
+        values = {k: (pack_complex(v) if isinstance(v, tuple) else v) for k, v in order.items()}
+        orders.append(pack(ORDER_FIELDS, values))
+    word = pack(REC_HEAD, rec)
+    order_width = sum(w for _, w in ORDER_FIELDS)
+    return (((word << order_width) | orders[0]) << order_width) | orders[1]
+
+
+def rec_fields(word):
+    """Flatten a packed rec_t into named 16-bit parts for comparison."""
+    order_width = sum(w for _, w in ORDER_FIELDS)
+    mask = (1 << order_width) - 1
+    flat = unpack(REC_HEAD, word >> (2 * order_width))
+    for index, order_word in ((0, word & mask), (1, (word >> order_width) & mask)):
+        for name, value in unpack(ORDER_FIELDS, order_word).items():
+            if name in ("inv", "r11"):
+                flat[f"order{index}.{name}"] = value
+            else:
+                flat[f"order{index}.{name}.I"] = signed16(value)
+                flat[f"order{index}.{name}.Q"] = signed16(value >> 16)
+    return flat
+
+
+# RE generation
+EXTREMES = (-32768, -32767, -16384, -1, 0, 1, 16383, 32767)
+
+
+def random_part(rng, style):
+    if style == "full":
+        return rng.randint(-32768, 32767)
+    if style == "extreme":
+        return rng.choice(EXTREMES)
+    if style == "small":
+        return rng.randint(-64, 64)
+    if style == "zero":
+        return 0
+    return sat(int(rng.gauss(0, 2900)), 16)
+
+
+def random_complex(rng, style):
+    return pack_complex((random_part(rng, style), random_part(rng, style)))
+
+
+def random_cov(rng, style):
+    if style == "zero":
+        a, c, bi, bq = 0, 0, 0, 0
+    elif style == "full":
+        a, c = rng.randint(0, 65535), rng.randint(0, 65535)
+        bi, bq = rng.randint(-32768, 32767), rng.randint(-32768, 32767)
+    elif style == "extreme":
+        a, c = rng.choice((0, 1, 65535, 32768)), rng.choice((0, 1, 65535, 32768))
+        bi, bq = rng.choice(EXTREMES), rng.choice(EXTREMES)
+    elif style == "small":
+        a, c = rng.randint(0, 20), rng.randint(0, 20)
+        bi, bq = rng.randint(-20, 20), rng.randint(-20, 20)
+    else:
+        # positive semidefinite, near the noise level of a typical grid
+        a, c = rng.randint(1, 4000), rng.randint(1, 4000)
+        limit = int(math.sqrt(a * c))
+        bi = rng.randint(-limit, limit)
+        rest = int(math.sqrt(max(0, a * c - bi * bi)))
+        bq = rng.randint(-rest, rest)
+    return (a & 0xFFFF) | ((c & 0xFFFF) << 16) | ((bi & 0xFFFF) << 32) | ((bq & 0xFFFF) << 48)
+
+
+STYLES = ("full", "extreme", "small", "zero", "typical")
+
+
+def random_re(rng):
+    re = {
+        "first": rng.randint(0, 1), "last": rng.randint(0, 1), "llr_shift": rng.randint(0, 15),
+        "cycles": rng.randint(4, 64), "two_layers": rng.randint(0, 1), "qd": rng.randint(0, 3),
+        "qi": rng.randint(0, 3),
+    }
+    interferer = rng.choice(("none", "present", "present", "zero_estimate"))
+    if interferer == "none":
+        re["fold"] = 0
+        re["enum_int"] = 0
+    else:
+        joint = (2 if re["two_layers"] else 1) * (4 << (2 * re["qd"])) * (4 << (2 * re["qi"]))
+        re["fold"] = int(joint > 512)
+        re["enum_int"] = 1 - re["fold"]
+    style = rng.choice(STYLES)
+    mixed = rng.random() < 0.3
+    for name in ("y0", "y1", "h0a0", "h0a1", "h1a0", "h1a1", "hi0", "hi1"):
+        re[name] = random_complex(rng, rng.choice(STYLES) if mixed else style)
+    if interferer != "present":
+        re["hi0"] = 0
+        re["hi1"] = 0
+    if not re["two_layers"] and rng.random() < 0.7:
+        re["h1a0"] = 0
+        re["h1a1"] = 0
+    re["cov"] = random_cov(rng, rng.choice(STYLES) if mixed else style)
+    return re
+
+
+def generate(args):
+    rng = random.Random(args.seed)
+    args.out.mkdir(parents=True, exist_ok=True)
+    res = [random_re(rng) for _ in range(args.count)]
+    with open(args.out / "re.hex", "w") as handle:
+        for re in res:
+            handle.write(f"{pack(RE_FIELDS, re):0{(RE_WIDTH + 3) // 4}x}\n")
+    with open(args.out / "gap.hex", "w") as handle:
+        for _ in res:
+            handle.write(f"{rng.choice((4, 4, 4, 5, 6, 7, 9, 32)):02x}\n")
+    with open(args.out / "expected.hex", "w") as handle:
+        for re in res:
+            handle.write(f"{pack_rec(per_re(re)):0{(REC_WIDTH + 3) // 4}x}\n")
+    print(f"generated {args.count} REs with seed {args.seed} in {args.out}")
+
+
+def compare(args):
+    expected = [int(line, 16) for line in (args.out / "expected.hex").read_text().split()]
+    inputs = [int(line, 16) for line in (args.out / "re.hex").read_text().split()]
+    observed = []
+    for line in (args.out / "observed.txt").read_text().splitlines():
+        latency, word = line.split()
+        observed.append((int(latency), int(word, 16)))
+    failed = 0
+    shown = 0
+    if len(observed) != len(expected):
+        print(f"FAIL: {len(observed)} outputs for {len(expected)} REs")
+        failed += abs(len(observed) - len(expected))
+    for index, (want, (latency, got)) in enumerate(zip(expected, observed)):
+        problems = []
+        if latency != LATENCY:
+            problems.append(f"latency {latency}, expected {LATENCY}")
+        want_fields = rec_fields(want)
+        got_fields = rec_fields(got)
+        for name, value in want_fields.items():
+            if got_fields[name] != value:
+                problems.append(f"{name}: got {got_fields[name]}, expected {value}")
+        if problems:
+            failed += 1
+            if shown < args.show:
+                shown += 1
+                re = unpack(RE_FIELDS, inputs[index])
+                print(f"RE {index}: " + ", ".join(f"{k}={v:#x}" for k, v in re.items()))
+                for problem in problems:
+                    print(f"  {problem}")
+    passed = len(expected) - failed if failed <= len(expected) else 0
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("command", choices=("generate", "compare"))
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--count", type=int, default=3000)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--show", type=int, default=10)
+    args = parser.parse_args()
+    if args.command == "generate":
+        generate(args)
+        return 0
+    return compare(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
