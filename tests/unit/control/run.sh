@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Build and run the control unit bench
+set -euo pipefail
+root="$(cd "$(dirname "$0")/../../.." && pwd)"
+rtl="${RTL_DIR:-$root/rtl}"
+out="${OUT_DIR:-$root/build/control/unit}"
+seeds="${SEEDS:-1 2}"
+mkdir -p "$out"
+
+# Lint the units on their own
+echo "control unit: lint"
+for top in iad_grid_writer iad_grid_store iad_descriptor_queue iad_scheduler; do
+  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module "$top" \
+    "$rtl/iad_pkg.sv" "$rtl/iad_sram_256x128.sv" "$root/tb/models/fakeram_256x128.v" \
+    "$rtl/iad_grid_writer.sv" "$rtl/iad_grid_store.sv" "$rtl/iad_descriptor_queue.sv" \
+    "$rtl/iad_re_fetch.sv" "$rtl/iad_scheduler.sv" > "$out/lint_$top.log" 2>&1 || true
+  echo "  $top: $(grep -c '^%Warning' "$out/lint_$top.log" || true) warnings, $(grep '^%Error' "$out/lint_$top.log" | grep -vc Exiting || true) errors"
+done
+
+# Build once
+echo "control unit: building"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+  -j 4 --Mdir "$out/obj" --top-module tb_control -o tb_control \
+  "$rtl/iad_pkg.sv" "$rtl/iad_sram_256x128.sv" "$root/tb/models/fakeram_256x128.v" \
+  "$rtl/iad_grid_writer.sv" "$rtl/iad_grid_store.sv" "$rtl/iad_descriptor_queue.sv" \
+  "$rtl/iad_re_fetch.sv" "$rtl/iad_scheduler.sv" \
+  "$root/tests/unit/control/tb_control.sv" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+
+# Run each seed
+passed=0
+failed=0
+for seed in $seeds; do
+  echo "control unit: seed $seed"
+  if "$out/obj/tb_control" +verilator+rand+reset+2 +verilator+seed+"$seed" ${PLUSARGS:-} > "$out/seed_$seed.log" 2>&1 \
+      && grep -q '^PASS$' "$out/seed_$seed.log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    grep -m 20 'ERROR' "$out/seed_$seed.log" || tail -5 "$out/seed_$seed.log"
+  fi
+  grep '^test \|checks,' "$out/seed_$seed.log" || true
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
