@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/whitening}
-count=${COUNT:-3000}
+count=${COUNT:-4000}
 seed=${SEED:-1}
 reference=${REFERENCE:-$root/tests/unit/whitening/whitening_ref.py}
 

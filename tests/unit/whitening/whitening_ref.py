@@ -1,11 +1,18 @@
 #!/usr/bin/env python3
-"""Per-RE unit test vectors: formulas of the per-RE unit, RE generation, packing and comparison."""
+"""Per-RE unit test vectors: RE generation, expected records from the reference model, comparison.
+
+The script also carries its own copy of the unit's formulas and reports any RE where it and the reference model
+disagree, as a check on both.
+"""
 
 import argparse
 import math
 import random
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
+import iad_model  # noqa: E402
 
 K_Q = (16384, 7327, 3575, 1777)
 ROM = [min(65535, math.floor(65536 * math.sqrt(128 / (j + 128.5)) + 0.5)) for j in range(384)]
@@ -263,20 +270,78 @@ def random_re(rng):
     return re
 
 
+def directed_res():
+    """Every layer count, modulation pair and interferer case with all-zero, extreme and full-scale values."""
+    res = []
+    fills = {
+        "zero": (0, 0, 0),
+        "minimum": (pack_complex((-32768, -32768)), 0xFFFF, -32768),
+        "maximum": (pack_complex((32767, 32767)), 0xFFFF, 32767),
+        "mixed": (pack_complex((-32768, 32767)), 0x0001, 32767),
+    }
+    for two_layers in (0, 1):
+        for qd in range(4):
+            for qi in range(4):
+                for interferer in (0, 1):
+                    for fill, (part, diagonal, cross) in fills.items():
+                        joint = (2 if two_layers else 1) * (4 << (2 * qd)) * (4 << (2 * qi))
+                        fold = int(interferer and joint > 512)
+                        re = {"first": 1, "last": 0, "llr_shift": 2, "cycles": 4, "two_layers": two_layers,
+                              "fold": fold, "enum_int": int(interferer and not fold), "qd": qd, "qi": qi}
+                        for name in ("y0", "y1", "h0a0", "h0a1", "h1a0", "h1a1", "hi0", "hi1"):
+                            re[name] = part
+                        if not interferer:
+                            re["hi0"] = re["hi1"] = 0
+                        re["cov"] = diagonal | (diagonal << 16) | ((cross & 0xFFFF) << 32) | ((cross & 0xFFFF) << 48)
+                        res.append(re)
+    # a folded interferer that drives B to its largest magnitude at each normalization shift
+    for magnitude in (4655, 4674, 6600, 9350, 13200, 18700, 26400, 32767):
+        for sign in (1, -1):
+            for cross in (32767, -32768):
+                re = {"first": 0, "last": 1, "llr_shift": 0, "cycles": 8, "two_layers": 1, "fold": 1,
+                      "enum_int": 0, "qd": 3, "qi": 3}
+                for name in ("y0", "y1", "h0a0", "h0a1", "h1a0", "h1a1"):
+                    re[name] = pack_complex((1000, -1000))
+                re["hi0"] = pack_complex((magnitude, 0))
+                re["hi1"] = pack_complex((sign * magnitude, 0))
+                re["cov"] = ((cross & 0xFFFF) << 32) | ((cross & 0xFFFF) << 48)
+                res.append(re)
+    return res
+
+
 def generate(args):
     rng = random.Random(args.seed)
+    model_rng = random.Random(args.seed + 1000)
     args.out.mkdir(parents=True, exist_ok=True)
-    res = [random_re(rng) for _ in range(args.count)]
+    words = [pack(RE_FIELDS, re) for re in directed_res()]
+    while len(words) < args.count:
+        if rng.random() < 0.5:
+            words.append(pack(RE_FIELDS, random_re(rng)))
+        else:
+            words.append(iad_model.pack_re(iad_model.random_re(model_rng, 16)))
+    words = words[:args.count]
+    disagreements = 0
+    expected = []
+    for index, word in enumerate(words):
+        model_word = iad_model.pack_rec(iad_model.per_re_unit(iad_model.unpack_re(word)))
+        own_word = pack_rec(per_re(unpack(RE_FIELDS, word)))
+        if own_word != model_word:
+            disagreements += 1
+            if disagreements <= args.show:
+                print(f"RE {index}: the reference model and the unit's formulas disagree")
+        expected.append(model_word)
     with open(args.out / "re.hex", "w") as handle:
-        for re in res:
-            handle.write(f"{pack(RE_FIELDS, re):0{(RE_WIDTH + 3) // 4}x}\n")
+        for word in words:
+            handle.write(f"{word:0{(RE_WIDTH + 3) // 4}x}\n")
     with open(args.out / "gap.hex", "w") as handle:
-        for _ in res:
+        for _ in words:
             handle.write(f"{rng.choice((4, 4, 4, 5, 6, 7, 9, 32)):02x}\n")
     with open(args.out / "expected.hex", "w") as handle:
-        for re in res:
-            handle.write(f"{pack_rec(per_re(re)):0{(REC_WIDTH + 3) // 4}x}\n")
-    print(f"generated {args.count} REs with seed {args.seed} in {args.out}")
+        for word in expected:
+            handle.write(f"{word:0{(REC_WIDTH + 3) // 4}x}\n")
+    print(f"generated {len(words)} REs with seed {args.seed} in {args.out}, expected records from the reference model")
+    print(f"reference model against the unit's formulas: {disagreements} disagreements")
+    return 1 if disagreements else 0
 
 
 def compare(args):
@@ -317,13 +382,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("command", choices=("generate", "compare"))
     parser.add_argument("--out", type=Path, required=True)
-    parser.add_argument("--count", type=int, default=3000)
+    parser.add_argument("--count", type=int, default=4000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--show", type=int, default=10)
     args = parser.parse_args()
     if args.command == "generate":
-        generate(args)
-        return 0
+        return generate(args)
     return compare(args)
 
 
