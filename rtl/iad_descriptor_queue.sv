@@ -19,24 +19,27 @@ module iad_descriptor_queue (
   logic        ready;
   logic        push;
   logic        pop;
-  logic [2:0]  kept;
 
   assign desc_ready = ready;
   assign push = desc_valid & ready;
   assign pop = head_pop & (count != 3'd0);
-  assign kept = count - {2'b00, pop};
 
   // Shift towards the head on a pop and write the port into the first free entry.
   // The free entry takes the port's word whether or not it is valid, so only the count waits for desc_valid.
+  // Both outcomes are formed first and the pop picks one, because it arrives late from the scheduler.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic [63:0] kept_word;
+    logic [63:0] shifted_word;
+
+    assign kept_word = (ready & (count == 3'(i))) ? desc_data : entry[i];
+    if (i < ENTRIES - 1) begin : g_shift
+      assign shifted_word = (ready & (count == 3'(i + 1))) ? desc_data : entry[i+1];
+    end else begin : g_last
+      assign shifted_word = entry[i];
+    end
+
     always_ff @(posedge clk) begin
-      if (ready & (kept == 3'(i))) begin
-        entry[i] <= desc_data;
-      end else if (pop) begin
-        if (i < ENTRIES - 1) begin
-          entry[i] <= entry[i+1];
-        end
-      end
+      entry[i] <= pop ? shifted_word : kept_word;
     end
   end
 
@@ -46,7 +49,7 @@ module iad_descriptor_queue (
       count <= 3'd0;
       ready <= 1'b1;
     end else begin
-      count <= kept + {2'b00, push};
+      count <= count + {2'b00, push} - {2'b00, pop};
       ready <= pop | (count <= 3'd2) | ((count == 3'd3) & ~push);
     end
   end

@@ -23,8 +23,12 @@ module iad_grid_store (
   localparam int MACROS = 16;
   localparam int PAIRS_OF_MACROS = 8;
 
+  logic [3:0]   a_sym;
+  logic [3:0]   b_sym;
   logic [11:0]  a_base;
   logic [11:0]  b_base;
+  logic         a_base_ok;
+  logic         b_base_ok;
   logic [3:0]   a_macro;
   logic [3:0]   b_macro;
   logic [11:0]  a_word;
@@ -77,9 +81,27 @@ module iad_grid_store (
     return base;
   endfunction
 
+  // Keep each port's symbol offset in a flop.
+  // A request for another symbol waits one cycle while the offset loads, which keeps the lookup off the address path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_sym <= 4'd0;
+      b_sym <= 4'd0;
+    end else begin
+      a_sym <= a_rd_sym;
+      b_sym <= b_rd_sym;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_base <= symbol_base(a_rd_sym);
+    b_base <= symbol_base(b_rd_sym);
+  end
+
+  assign a_base_ok = a_sym == a_rd_sym;
+  assign b_base_ok = b_sym == b_rd_sym;
+
   // Map both requests to a macro and an address
-  assign a_base = symbol_base(a_rd_sym);
-  assign b_base = symbol_base(b_rd_sym);
   assign a_word = a_base + 12'(a_rd_pair);
   assign b_word = b_base + 12'(b_rd_pair);
 
@@ -87,14 +109,16 @@ module iad_grid_store (
   assign b_macro = b_word[3:0];
 
   // Grant a read unless the writer takes its macro; port A goes first
-  assign a_rd_gnt = a_rd_req & ~(wr_valid & (wr_macro == a_macro));
-  assign b_rd_gnt = b_rd_req & ~a_rd_req & ~(wr_valid & (wr_macro == b_macro));
+  assign a_rd_gnt = a_rd_req & a_base_ok & ~(wr_valid & (wr_macro == a_macro));
+  assign b_rd_gnt = b_rd_req & b_base_ok & ~a_rd_req & ~(wr_valid & (wr_macro == b_macro));
   assign read = a_rd_gnt | b_rd_gnt;
   assign read_port = ~a_rd_gnt;
   assign read_macro = a_rd_gnt ? a_macro : b_macro;
-  assign read_addr = a_rd_gnt ? a_word[11:4] : b_word[11:4];
+  assign read_addr = a_rd_req ? a_word[11:4] : b_word[11:4];
 
-  // Register every macro input
+  // Register every macro input.
+  // An address flop takes the read address whether or not the read is granted: only ce depends on the grant,
+  // which keeps the grant off the address path.
   for (genvar m = 0; m < MACROS; m++) begin : g_macro_input
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -107,11 +131,7 @@ module iad_grid_store (
     end
 
     always_ff @(posedge clk) begin
-      if (wr_valid & (wr_macro == 4'(m))) begin
-        macro_addr[m] <= wr_addr;
-      end else if (read & (read_macro == 4'(m))) begin
-        macro_addr[m] <= read_addr;
-      end
+      macro_addr[m] <= (wr_valid & (wr_macro == 4'(m))) ? wr_addr : read_addr;
     end
 
     iad_sram_256x128 u_sram (
@@ -124,10 +144,9 @@ module iad_grid_store (
     );
   end
 
+  // Take the write word every cycle; the writer holds it between beats.
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      macro_wdata <= wr_data;
-    end
+    macro_wdata <= wr_data;
   end
 
   // Follow each read through the macro

@@ -100,6 +100,10 @@ module iad_scheduler #(
 
   state_t          state;
   logic [2:0]      step;
+  logic            at_latch;
+  logic            at_setup;
+  logic            at_est_start;
+  logic            at_cov_start;
   logic [5:0]      subch_size;
   logic [3:0]      pssch_len;
   logic [5:0]      pscch_rb;
@@ -414,13 +418,22 @@ module iad_scheduler #(
       job_index <= 2'd0;
       est_start <= 1'b0;
       cov_start <= 1'b0;
+      at_latch <= 1'b0;
+      at_setup <= 1'b0;
+      at_est_start <= 1'b0;
+      at_cov_start <= 1'b0;
     end else begin
       est_start <= 1'b0;
       cov_start <= 1'b0;
+      at_latch <= 1'b0;
+      at_setup <= 1'b0;
+      at_est_start <= 1'b0;
+      at_cov_start <= 1'b0;
       unique case (state)
         S_IDLE: begin
           if (head_valid & cfg_valid & head_takes) begin
             state <= S_LATCH;
+            at_latch <= 1'b1;
             sched_idle <= 1'b0;
           end
         end
@@ -430,6 +443,7 @@ module iad_scheduler #(
             sched_idle <= 1'b1;
           end else begin
             state <= S_SETUP;
+            at_setup <= 1'b1;
             step <= 3'd0;
           end
         end
@@ -437,6 +451,8 @@ module iad_scheduler #(
           step <= step + 3'd1;
           if (step == 3'd5) begin
             state <= S_DECIDE;
+          end else begin
+            at_setup <= 1'b1;
           end
         end
         S_DECIDE: begin
@@ -483,6 +499,7 @@ module iad_scheduler #(
         S_JOB_WAIT_SYM: begin
           if (symbol_ok[job.sym]) begin
             state <= S_EST_START;
+            at_est_start <= 1'b1;
           end
         end
         S_EST_START: begin
@@ -492,6 +509,7 @@ module iad_scheduler #(
         S_EST_WAIT: begin
           if (est_done & ~job.interferer) begin
             state <= S_COV_START;
+            at_cov_start <= 1'b1;
           end else if (est_done & (job_index == 2'd3)) begin
             state <= S_DETECT;
           end else if (est_done) begin
@@ -555,9 +573,19 @@ module iad_scheduler #(
     end
   end
 
+  // The wide enables come from their own flops, which must follow the state.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (at_latch == (state == S_LATCH));
+      assert (at_setup == (state == S_SETUP));
+      assert (at_est_start == (state == S_EST_START));
+      assert (at_cov_start == (state == S_COV_START));
+    end
+  end
+
   // Latch the configuration and the descriptor once the configuration can no longer change
   always_ff @(posedge clk) begin
-    if (state == S_LATCH) begin
+    if (at_latch) begin
       subch_size <= cfg.subch_size;
       pssch_len <= cfg.pssch_len;
       pscch_rb <= cfg.pscch_rb;
@@ -584,7 +612,7 @@ module iad_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == S_SETUP) begin
+    if (at_setup) begin
       unique case (step)
         3'd0: begin
           last_sym <= pssch_len - (active.psfch ? 4'd3 : 4'd0);
@@ -638,7 +666,7 @@ module iad_scheduler #(
     end
 
     // Extract the four lowest DMRS symbols up to the last, one a cycle
-    if ((state == S_SETUP) & (step >= 3'd2)) begin
+    if (at_setup & (step >= 3'd2)) begin
       des_remaining <= des_remaining & ~(12'd1 << (lowest(des_remaining) - 4'd1));
       int_remaining <= int_remaining & ~(12'd1 << (lowest(int_remaining) - 4'd1));
       des_s[3] <= lowest(des_remaining);
@@ -782,7 +810,7 @@ module iad_scheduler #(
 
   // Drive the estimator and covariance jobs
   always_ff @(posedge clk) begin
-    if (state == S_EST_START) begin
+    if (at_est_start) begin
       est_interferer <= job.interferer;
       est_two_layers <= ~job.interferer & active.two_layers;
       est_slot <= active.slot;
@@ -792,7 +820,7 @@ module iad_scheduler #(
       est_pair_lo <= times_six(job_rb_lo);
       est_pair_hi <= times_six(job_rb_hi);
     end
-    if (state == S_COV_START) begin
+    if (at_cov_start) begin
       cov_two_layers <= active.two_layers;
       cov_slot <= active.slot;
       cov_sym <= job.sym;
