@@ -80,17 +80,17 @@ module iad_channel_estimator (
   logic signed [17:0] c_e [8];
 
   logic        window_empty;
-  logic [1:0]  flush_pipe;
+  logic [3:0]  flush_pipe;
   logic        flush;
   logic        emit;
   logic signed [17:0] win_left [8];
   logic signed [17:0] win_mid [8];
+  logic signed [17:0] win_right [8];
   logic signed [19:0] smooth_sum [8];
   logic signed [17:0] smooth_shift [8];
   logic [15:0] h [8];
 
   logic        second_write;
-  logic        final_group;
   logic        write_now;
   logic        final_write;
   logic [2:0]  wr_mac;
@@ -307,10 +307,10 @@ module iad_channel_estimator (
   // Smooth across the groups with edge replication
   always_ff @(posedge clk) begin
     if (rst) begin
-      flush_pipe <= 2'd0;
+      flush_pipe <= 4'd0;
       window_empty <= 1'b1;
     end else begin
-      flush_pipe <= {flush_pipe[0], c_valid && c_last};
+      flush_pipe <= {flush_pipe[2:0], c_valid && c_last};
       if ((state == IDLE) && est_start) begin
         window_empty <= 1'b1;
       end else if (c_valid) begin
@@ -320,18 +320,27 @@ module iad_channel_estimator (
   end
 
   assign flush = flush_pipe[1];
-  assign emit = (c_valid && !window_empty) || flush;
 
   always_ff @(posedge clk) begin
-    if (c_valid) begin
-      win_left <= window_empty ? c_e : win_mid;
-      win_mid <= c_e;
+    if (rst) begin
+      emit <= 1'b0;
+    end else begin
+      emit <= (c_valid && !window_empty) || flush;
+    end
+  end
+
+  // Shift the window, replicating the first and last groups
+  always_ff @(posedge clk) begin
+    if (c_valid || flush) begin
+      win_left <= win_mid;
+      win_mid <= window_empty ? c_e : win_right;
+      win_right <= flush ? win_right : c_e;
     end
   end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      smooth_sum[i] = 20'(win_left[i]) + (20'(win_mid[i]) <<< 1) + 20'(flush ? win_mid[i] : c_e[i]);
+      smooth_sum[i] = 20'(win_left[i]) + (20'(win_mid[i]) <<< 1) + 20'(win_right[i]);
       smooth_shift[i] = 18'(smooth_sum[i] >>> 2);
       if (smooth_shift[i] > 18'sd32767) begin
         h[i] = 16'h7fff;
@@ -353,12 +362,10 @@ module iad_channel_estimator (
   always_ff @(posedge clk) begin
     if (rst) begin
       second_write <= 1'b0;
-      final_group <= 1'b0;
       final_write <= 1'b0;
     end else begin
       second_write <= emit;
-      final_group <= flush;
-      final_write <= second_write && final_group;
+      final_write <= second_write && flush_pipe[3];
     end
   end
 

@@ -64,13 +64,18 @@ module iad_covariance #(
   logic        resp_valid;
   logic [8:0]  resp_pair;
 
-  logic signed [15:0] y_line [CHANNEL_LATENCY+1][4];
-  logic [1:0]  s_line [CHANNEL_LATENCY];
+  logic signed [15:0] y_line [CHANNEL_LATENCY+2][4];
+  logic [1:0]  s_line [CHANNEL_LATENCY+1];
   logic [1:0]  s_now;
   logic [2:0]  rb_pair;
 
   logic signed [15:0] h0 [4];
   logic signed [15:0] h1 [4];
+  logic signed [16:0] x_sum [4];
+
+  logic        x_valid;
+  logic        x_first;
+  logic        x_last;
   logic signed [16:0] x [4];
 
   logic        t_valid;
@@ -234,15 +239,15 @@ module iad_covariance #(
       y_line[0][i] <= gs_rd_data[16*i +: 16];
     end
     s_line[0] <= seq_bits;
-    for (int k = 1; k <= CHANNEL_LATENCY; k++) begin
+    for (int k = 1; k <= CHANNEL_LATENCY + 1; k++) begin
       y_line[k] <= y_line[k-1];
     end
-    for (int k = 1; k < CHANNEL_LATENCY; k++) begin
+    for (int k = 1; k <= CHANNEL_LATENCY; k++) begin
       s_line[k] <= s_line[k-1];
     end
   end
 
-  assign s_now = s_line[CHANNEL_LATENCY-1];
+  assign s_now = s_line[CHANNEL_LATENCY];
 
   // Count the pairs of each RB
   always_ff @(posedge clk) begin
@@ -253,7 +258,7 @@ module iad_covariance #(
     end
   end
 
-  // Rebuild the DMRS term of each antenna
+  // Combine the layers with the cover
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       h0[2*a] = cvch_rd_des[32*a +: 16];
@@ -263,26 +268,41 @@ module iad_covariance #(
     end
     for (int i = 0; i < 4; i++) begin
       if (!job_two_layers) begin
-        x[i] = 17'(h0[i]);
+        x_sum[i] = 17'(h0[i]);
       end else if (rb_pair[0]) begin
-        x[i] = 17'(h0[i]) - 17'(h1[i]);
+        x_sum[i] = 17'(h0[i]) - 17'(h1[i]);
       end else begin
-        x[i] = 17'(h0[i]) + 17'(h1[i]);
+        x_sum[i] = 17'(h0[i]) + 17'(h1[i]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      t_valid <= 1'b0;
+      x_valid <= 1'b0;
     end else begin
-      t_valid <= cvch_rd_valid;
+      x_valid <= cvch_rd_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    t_first <= (rb_pair == 3'd0);
-    t_last <= (rb_pair == 3'd5);
+    x_first <= (rb_pair == 3'd0);
+    x_last <= (rb_pair == 3'd5);
+    x <= x_sum;
+  end
+
+  // Apply the DMRS value
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t_valid <= 1'b0;
+    end else begin
+      t_valid <= x_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t_first <= x_first;
+    t_last <= x_last;
     for (int a = 0; a < 2; a++) begin
       t[2*a] <= (s_now[0] ? -19'(x[2*a]) : 19'(x[2*a]))
               + (s_now[1] ? 19'(x[2*a+1]) : -19'(x[2*a+1]));
@@ -294,7 +314,7 @@ module iad_covariance #(
   // Form the residuals
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      r_diff[i] = 19'(y_line[CHANNEL_LATENCY][i]) - (t[i] >>> 1);
+      r_diff[i] = 19'(y_line[CHANNEL_LATENCY+1][i]) - (t[i] >>> 1);
     end
   end
 
