@@ -56,6 +56,7 @@ module iad_channel_estimator (
   logic [1:0]  seq_bits;
   logic        seq_advance;
   logic        seq_advance8;
+  logic        skip_one;
   logic        prepared;
 
   logic [3:0]  req_sym;
@@ -151,7 +152,8 @@ module iad_channel_estimator (
   assign resp_valid = (state == RUN) && gs_rd_valid;
   assign prepared = seq_ready && (skip_left == 9'd0);
   assign seq_advance8 = (state == PREPARE) && seq_ready && (skip_left >= 9'd8);
-  assign seq_advance = seq_advance8 || ((state == PREPARE) && seq_ready && (skip_left != 9'd0)) || resp_valid;
+  assign skip_one = (state == PREPARE) && seq_ready && (skip_left != 9'd0);
+  assign seq_advance = skip_one || resp_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,7 +192,7 @@ module iad_channel_estimator (
       skip_left <= est_pair_lo;
     end else if (seq_advance8) begin
       skip_left <= skip_left - 9'd8;
-    end else if ((state == PREPARE) && seq_ready && (skip_left != 9'd0)) begin
+    end else if (skip_one) begin
       skip_left <= skip_left - 9'd1;
     end
   end
@@ -319,6 +321,7 @@ module iad_channel_estimator (
     end
   end
 
+  // Flush two cycles after the last group, so that its writes follow the second write of the group before.
   assign flush = flush_pipe[1];
 
   always_ff @(posedge clk) begin
@@ -371,6 +374,7 @@ module iad_channel_estimator (
 
   assign write_now = emit || second_write;
 
+  // Step the write position with the skip and each write
   always_ff @(posedge clk) begin
     if ((state == IDLE) && est_start) begin
       wr_mac <= {1'b0, est_d};
@@ -378,13 +382,13 @@ module iad_channel_estimator (
     end else if (seq_advance8) begin
       wr_mac <= (wr_mac >= 3'd2) ? wr_mac - 3'd2 : wr_mac + 3'd3;
       wr_addr <= wr_addr + ((wr_mac >= 3'd2) ? 8'd2 : 8'd1);
-    end else if (((state == PREPARE) && seq_ready && (skip_left != 9'd0)) || write_now) begin
+    end else if (skip_one || write_now) begin
       wr_mac <= (wr_mac == 3'd4) ? 3'd0 : wr_mac + 3'd1;
       wr_addr <= wr_addr + ((wr_mac == 3'd4) ? 8'd1 : 8'd0);
     end
   end
 
-  // Take read requests from either port
+  // Take read requests from either port, answered six cycles later
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_valid_pipe_ch <= 6'd0;
@@ -401,7 +405,7 @@ module iad_channel_estimator (
     rd1_int_d <= cvch_rd_req ? cvch_rd_int_d : ch_rd_int_d;
   end
 
-  // Divide the pair by five
+  // Divide the pair by five as a product with 205/1024, which is exact for every pair below 1024.
   always_ff @(posedge clk) begin
     rd2_quot <= 6'((18'(rd1_pair) * 18'd205) >> 10);
     rd2_pair_low <= rd1_pair[2:0];

@@ -219,7 +219,7 @@ module iad_covariance #(
     end
   end
 
-  // Read the channel of each returned pair
+  // Read the channel of each pair once its grid word is back, so that any grid latency works
   always_ff @(posedge clk) begin
     if ((state == PREPARE) && prepared) begin
       resp_pair <= pair_lo;
@@ -233,7 +233,7 @@ module iad_covariance #(
   assign cvch_rd_des_d = job_d;
   assign cvch_rd_int_d = job_d;
 
-  // Delay the grid word and DMRS bits to meet the channel
+  // Delay the grid word and DMRS bits by the channel port's fixed latency
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       y_line[0][i] <= gs_rd_data[16*i +: 16];
@@ -444,7 +444,7 @@ module iad_covariance #(
     .rdata (mem_rdata)
   );
 
-  // Capture the read word
+  // Capture the read word, three cycles after the request
   always_ff @(posedge clk) begin
     cv_rd_data <= mem_rdata;
   end
