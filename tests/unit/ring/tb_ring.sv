@@ -171,7 +171,7 @@ module tb_ring;
     checks++;
     if (!condition) begin
       errors++;
-      $display("ERROR %0t ps: %s", $realtime, what);
+      $display("ERROR %0.1f ns: %s", $realtime / 1000.0, what);
     end
   endtask
 
@@ -255,17 +255,17 @@ module tb_ring;
       checks++;
       if (!ring_out_valid) begin
         errors++;
-        $display("ERROR %0t ps: ring word lost", $realtime);
+        $display("ERROR %0.1f ns: ring word lost", $realtime / 1000.0);
       end else if (expect_compare && (ring_out_data != expect_data)) begin
         errors++;
-        $display("ERROR %0t ps: ring word 0x%04h passed as 0x%04h", $realtime, expect_data, ring_out_data);
+        $display("ERROR %0.1f ns: ring word 0x%04h passed as 0x%04h", $realtime / 1000.0, expect_data, ring_out_data);
       end else if (expect_static_read && (ring_out_data != model_reg[expect_address])) begin
         errors++;
-        $display("ERROR %0t ps: read of 0x%02h gave 0x%04h", $realtime, expect_address, ring_out_data);
+        $display("ERROR %0.1f ns: read of 0x%02h gave 0x%04h", $realtime / 1000.0, expect_address, ring_out_data);
       end
     end else if (ring_out_valid) begin
       errors++;
-      $display("ERROR %0t ps: ring_out_valid without a word", $realtime);
+      $display("ERROR %0.1f ns: ring_out_valid without a word", $realtime / 1000.0);
     end
     expect_valid = ring_in_valid & ~rst_ring;
     expect_data = ring_in_data;
@@ -304,16 +304,16 @@ module tb_ring;
         checks++;
         if (!previous_idle) begin
           errors++;
-          $display("ERROR %0t ps: configuration applied while the scheduler was busy", $realtime);
+          $display("ERROR %0.1f ns: configuration applied while the scheduler was busy", $realtime / 1000.0);
         end
       end
       if (cfg_valid && !previous_valid && !model_committed) begin
         errors++;
-        $display("ERROR %0t ps: cfg_valid rose with nothing committed since the ring reset", $realtime);
+        $display("ERROR %0.1f ns: cfg_valid rose with nothing committed since the ring reset", $realtime / 1000.0);
       end
       if (!cfg_valid && previous_valid && !previous_reset) begin
         errors++;
-        $display("ERROR %0t ps: cfg_valid fell outside a reset", $realtime);
+        $display("ERROR %0.1f ns: cfg_valid fell outside a reset", $realtime / 1000.0);
       end
     end
     previous_cfg = cfg;
