@@ -257,8 +257,9 @@ module iad #(
     .b_rd_data  (b_rd_data)
   );
 
-  // Descriptor queue, clocked only on a push or a pop
-  assign queue_enable = desc_valid | head_pop | rst;
+  // Clock the queue while it holds a descriptor or one arrives. The pop comes late from the
+  // scheduler and is only possible while the queue holds one, so it stays out of the enable.
+  assign queue_enable = desc_valid | head_valid | rst;
 
   iad_clock_gate u_queue_gate (
     .clk         (clk_core),
