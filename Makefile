@@ -1,0 +1,121 @@
+# Blencathra-IAD build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place picture early check check-selftest FORCE
+
+PYTHON ?= python3
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLOW_DIR := build/flow
+CPUS ?= 4-7
+THREADS ?= 4
+
+# Design sources
+# The stand-in top serves until the RTL's top holds the macros through their wrappers.
+WRAPPERS := rtl/iad_sram_256x128.sv rtl/iad_sram_256x64.sv rtl/iad_clock_gate.sv rtl/iad_sync.sv rtl/iad_reset_sync.sv
+RTL_READY := $(shell test -f rtl/iad.sv && grep -qs "iad_sram_256x" $(filter-out $(WRAPPERS),$(wildcard rtl/*.sv)) && echo yes)
+ifeq ($(RTL_READY),yes)
+DESIGN_FILES := rtl/iad_pkg.sv $(filter-out rtl/iad_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+else
+DESIGN_FILES := rtl/iad_pkg.sv $(WRAPPERS) $(FLOW_DIR)/standin/iad.sv
+endif
+
+# Slow-corner Liberty for synthesis, LVT first, macros last
+SYNTH_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# Floorplan settings
+export PLATFORM_DIR
+export FLOW_DIR
+export FLOW_KIT := $(FLOW_DIR)/kit
+export FLOW_TECH_LEF := $(FLOW_KIT)/tech7.lef
+export FLOW_NETLIST := $(FLOW_DIR)/synth.v
+export FLOW_SDC := constraints/func.sdc
+export FLOW_UTILIZATION := 0.60
+export FLOW_ASPECT := 1.6
+export FLOW_TAP_DISTANCE := 20
+export FLOW_CHANNEL := 15.12
+export FLOW_HALO := 0.54
+export FLOW_CHANNEL_DENSITY := 50
+export FLOW_GRID_MACROS := *grid*
+export FLOW_COVARIANCE_MACROS := *cov*
+# The reset synchronizers are not scanned: their instances are read from the sources
+RESET_SYNCS := $(shell grep -ho "iad_reset_sync *u_[A-Za-z0-9_]*" $(DESIGN_FILES) | awk '{print $$2}')
+export FLOW_SCAN_EXCLUDE := $(foreach name,$(RESET_SYNCS),*$(name).stage*)
+export FLOW_DENSITY := 0.65
+export FLOW_THREADS := $(THREADS)
+FLOW_SETTINGS := $(sort $(filter FLOW_%,$(.VARIABLES)))
+SETTINGS_TEXT := $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
+
+# Run a step, keep its log and add its wall time to times.txt
+define timed
+	@echo "flow: $(1) started"
+	@start=$$(date +%s.%N); \
+	if ! $(2) > $(FLOW_DIR)/$(1).log 2>&1; then tail -25 $(FLOW_DIR)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1).log"; exit 1; fi; \
+	end=$$(date +%s.%N); \
+	seconds=$$(echo "$$end - $$start" | bc); \
+	echo "$(1) $$seconds" >> $(FLOW_DIR)/times.txt; \
+	echo "flow: $(1) done in $$seconds s"
+endef
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.png
+
+# Stand-in top
+$(FLOW_DIR)/standin/iad.sv: flow/standin.py
+	$(PYTHON) flow/standin.py $(FLOW_DIR)/standin
+
+# Seven-layer kit views
+$(FLOW_KIT)/stamp: FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/tech_lef.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
+$(FLOW_KIT)/tech7.lef: $(FLOW_KIT)/stamp
+	$(PYTHON) flow/tech_lef.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $@
+	grep -v -w -e M8 -e M9 $(PLATFORM_DIR)/openRoad/make_tracks.tcl > $(FLOW_KIT)/tracks.tcl
+	grep -v -w -e V7 -e V8 $(PLATFORM_DIR)/setRC.tcl > $(FLOW_KIT)/rc.tcl
+
+# Stage stamps: a stage is redone when the content of its inputs or settings changes
+$(FLOW_DIR)/synth.stamp: $(DESIGN_FILES) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk $(SYNTH_LIBS) "$(THREADS)"
+$(FLOW_DIR)/1_floorplan.stamp: $(FLOW_DIR)/synth.v $(FLOW_KIT)/tech7.lef FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/synth.v $(FLOW_KIT)/tech7.lef $(FLOW_KIT)/tracks.tcl constraints/func.sdc flow/kit.tcl flow/floorplan.tcl "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/2_pins.stamp: $(FLOW_DIR)/1_floorplan.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/1_floorplan.def flow/pins.tcl "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/3_pdn.stamp: $(FLOW_DIR)/2_pins.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/2_pins.def flow/pdn.tcl "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/4_scan.stamp: $(FLOW_DIR)/3_pdn.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/3_pdn.def flow/scan_swap.tcl "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/5_place.stamp: $(FLOW_DIR)/4_scan.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_scan.def $(FLOW_KIT)/rc.tcl flow/place.tcl "$(SETTINGS_TEXT)"
+
+# Tool commands for each step
+include tools/flow.mk
+
+# Picture of the placement
+$(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
+	$(call timed,picture,QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$@ taskset -c $(CPUS) openroad -no_init -exit flow/picture.tcl)
+
+# Floorplan and scan targets on the placed design
+check: $(FLOW_DIR)/5_place.odb
+	QT_QPA_PLATFORM=offscreen CHECK_DEF=$(FLOW_DIR)/5_place.def taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The check must fail on a placement with a rotated macro, a pin moved off its edge and an SDC with a dead name
+check-selftest: $(FLOW_DIR)/5_place.odb
+	$(PYTHON) scripts/spoil_placement.py $(FLOW_DIR)/5_place.def $(FLOW_DIR)/spoiled.def $(FLOW_SDC) $(FLOW_DIR)/spoiled.sdc
+	if QT_QPA_PLATFORM=offscreen CHECK_DEF=$(FLOW_DIR)/spoiled.def CHECK_SDC=$(FLOW_DIR)/spoiled.sdc taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl; \
+	then echo "check-selftest: the check passed a spoiled placement"; exit 1; \
+	else echo "check-selftest: the check failed the spoiled placement, as it should"; fi
+
+# Sign-off's early run on the placed design
+early: $(FLOW_DIR)/5_place.odb
+	$(PYTHON) flow/early_config.py $(FLOW_DIR)/early $(DESIGN_FILES)
+	signoff run $(FLOW_DIR)/early/iad.toml --early $(FLOW_DIR)/5_place.def
+
+FORCE:

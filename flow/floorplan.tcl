@@ -1,0 +1,173 @@
+# Floorplan
+
+source [file join [file dirname [info script]] kit.tcl]
+set out $::env(FLOW_DIR)
+set utilization $::env(FLOW_UTILIZATION)
+set aspect $::env(FLOW_ASPECT)
+
+# Read the kit and the netlist
+foreach file $lef_files { read_lef $file }
+foreach file $liberty_files { read_liberty $file }
+read_verilog $::env(FLOW_NETLIST)
+link_design iad
+read_sdc $::env(FLOW_SDC)
+set_dont_use $barred_cells
+
+# Sum the areas, counting each flop at the size of its scan twin
+set block [ord::get_db_block]
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+    continue
+  }
+  if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / 1e6}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+puts [format "floorplan: %d macros of %.0f um2, cells of %.0f um2 with scan flops" [llength $macros] $macro_area $cell_area]
+
+# Size the core at the planned fill, long edge north
+# Taps take one site every tap distance of row, which the check measures after tapcell.
+set site {}
+foreach lib [$db getLibs] {
+  if {[set found [$lib findSite asap7sc7p5t]] ne "NULL"} { set site $found }
+}
+set site_width [expr {[$site getWidth] / 1e3}]
+set row_height [expr {[$site getHeight] / 1e3}]
+set tap_distance $::env(FLOW_TAP_DISTANCE)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set tap_area [expr {($core_area - $macro_area) * $site_width / $tap_distance}]
+set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
+set width [expr {sqrt($core_area * $aspect)}]
+set height [expr {$core_area / $width}]
+
+# Snap the core to whole sites and rows, on a grid that keeps macro pins on M4 tracks
+set step_x [expr {$site_width * 8}]
+set step_y [expr {$row_height * 8}]
+set width [expr {ceil($width / $step_x) * $step_x}]
+set height [expr {ceil($height / $step_y) * $step_y}]
+set margin [expr {$row_height * 8}]
+set die_x [expr {$width + 2 * $margin}]
+set die_y [expr {$height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_x $die_y] \
+  -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+source $::env(FLOW_KIT)/tracks.tcl
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $width $height $die_x $die_y]
+
+# Sort the macros into the grid and channel banks by name and size
+set grid_macros {}
+set desired_macros {}
+set interferer_macros {}
+set covariance_macros {}
+foreach name [lsort -dictionary [lmap inst $macros { $inst getName }]] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x128" && [string match $::env(FLOW_GRID_MACROS) $name]} {
+    lappend grid_macros $inst
+  } elseif {$master eq "fakeram_256x128"} {
+    lappend desired_macros $inst
+  } elseif {[string match $::env(FLOW_COVARIANCE_MACROS) $name]} {
+    lappend covariance_macros $inst
+  } else {
+    lappend interferer_macros $inst
+  }
+}
+puts "floorplan: [llength $grid_macros] grid, [llength $desired_macros] desired, [llength $interferer_macros] interferer, [llength $covariance_macros] covariance macros"
+if {[llength $grid_macros] != 16 || [llength $desired_macros] != 5 || [llength $interferer_macros] != 5 || [llength $covariance_macros] != 1} {
+  error "floorplan: the netlist's macros do not match the plan of 16 + 5 + 5 + 1"
+}
+
+# Measure the banks
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / 1e3}]
+set core_y0 [expr {[$core yMin] / 1e3}]
+set core_x1 [expr {[$core xMax] / 1e3}]
+set core_y1 [expr {[$core yMax] / 1e3}]
+set tall [$db findMaster fakeram_256x128]
+set macro_width [expr {[$tall getWidth] / 1e3}]
+set macro_height [expr {[$tall getHeight] / 1e3}]
+set short_height [expr {[[$db findMaster fakeram_256x64] getHeight] / 1e3}]
+set channel $::env(FLOW_CHANNEL)
+set pair_width [expr {2 * $macro_width + $channel}]
+set west_right [expr {$core_x0 + 4 * $pair_width}]
+set east_left [expr {$core_x1 - 2 * $pair_width}]
+set bank_top [expr {$core_y0 + 2 * $macro_height}]
+puts [format "floorplan: west bank to x %.2f, east bank from x %.2f, banks to y %.2f" $west_right $east_left $bank_top]
+if {$east_left - $west_right < 20.0 || $core_y1 - $bank_top < 20.0} {
+  error "floorplan: the core leaves under 20 um between the banks or above them"
+}
+
+# Place a macro in a bank slot, slots counted along each row of face-to-face pairs
+proc place_in_slot {inst bank_left slot stack} {
+  set column [expr {$slot % 4}]
+  set row [expr {$slot / 4}]
+  set side [expr {$column % 2}]
+  set x [expr {$bank_left + ($column / 2) * $::pair_width + $side * ($::macro_width + $::channel)}]
+  set y [expr {$::core_y0 + $row * $::macro_height + $stack * $::short_height}]
+  set orient [expr {$side ? "R0" : "MY"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Place the grid bank, two rows of eight from the west edge
+set index 0
+foreach inst $grid_macros {
+  set half [expr {$index / 8}]
+  set column [expr {$index % 8}]
+  place_in_slot $inst [expr {$core_x0 + ($column / 4) * 2 * $pair_width}] [expr {$half * 4 + $column % 4}] 0
+  incr index
+}
+
+# Place the channel bank, two rows of two pairs at the east edge
+# Each desired macro faces the interferer macros of its neighbouring address, and two short macros share a slot.
+place_in_slot [lindex $desired_macros 0] $east_left 0 0
+place_in_slot [lindex $interferer_macros 0] $east_left 1 0
+place_in_slot [lindex $interferer_macros 1] $east_left 1 1
+place_in_slot [lindex $desired_macros 1] $east_left 2 0
+place_in_slot [lindex $interferer_macros 2] $east_left 3 0
+place_in_slot [lindex $interferer_macros 3] $east_left 3 1
+place_in_slot [lindex $desired_macros 2] $east_left 4 0
+place_in_slot [lindex $desired_macros 3] $east_left 5 0
+place_in_slot [lindex $desired_macros 4] $east_left 6 0
+place_in_slot [lindex $interferer_macros 4] $east_left 7 0
+place_in_slot [lindex $covariance_macros 0] $east_left 7 1
+
+# Cut the rows around the macros and place taps and end caps
+set halo $::env(FLOW_HALO)
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Cap the density in the channels
+# The channels hold the macros' own registers; a cap keeps the placer from filling them with unrelated logic.
+set channel_density $::env(FLOW_CHANNEL_DENSITY)
+foreach bank_left [list $core_x0 [expr {$core_x0 + 2 * $pair_width}] $east_left] {
+  foreach pair {0 1} {
+    set x [expr {$bank_left + $pair * $pair_width + $macro_width}]
+    create_blockage -region [list $x $core_y0 [expr {$x + $channel}] $bank_top] -max_density $channel_density
+  }
+}
+
+# Report and save
+set tap_area 0.0
+set taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+    set master [$inst getMaster]
+    set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    incr taps
+  }
+}
+puts [format "floorplan: %d taps of %.0f um2, planned fill %.1f%%" $taps $tap_area \
+  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($width * $height)}]]
+write_db $out/1_floorplan.odb
+write_def $out/1_floorplan.def

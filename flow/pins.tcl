@@ -1,0 +1,63 @@
+# Pins by interface and edge
+
+source [file join [file dirname [info script]] kit.tcl]
+set out $::env(FLOW_DIR)
+foreach file $liberty_files { read_liberty $file }
+read_db $out/1_floorplan.odb
+read_sdc $::env(FLOW_SDC)
+
+# Find the bank edges from the placed macros
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_x [expr {[$die xMax] / 1e3}]
+set die_y [expr {[$die yMax] / 1e3}]
+set west_right 0.0
+set east_left $die_x
+set bank_top 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / 1e3}]
+  set x1 [expr {[$box xMax] / 1e3}]
+  if {[string match $::env(FLOW_GRID_MACROS) [$inst getName]]} {
+    set west_right [expr {max($west_right, $x1)}]
+  } else {
+    set east_left [expr {min($east_left, $x0)}]
+  }
+  set bank_top [expr {max($bank_top, [$box yMax] / 1e3)}]
+}
+puts [format "pins: west bank ends at %.2f, east bank starts at %.2f, banks reach %.2f" $west_right $east_left $bank_top]
+
+# Collect the ports of each interface
+proc ports_matching {pattern} {
+  lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name]} continue
+    set name
+  }]
+}
+set grid_ports [ports_matching grid_*]
+set desc_ports [ports_matching desc_*]
+set llr_ports [ports_matching llr_*]
+set ring_ports [concat [ports_matching ring_*] clk_ring rst_ring_n]
+set south_ports [concat clk_core rst_core_n [ports_matching scan_*]]
+puts "pins: [llength $grid_ports] grid, [llength $desc_ports] desc, [llength $llr_ports] llr, [llength $ring_ports] ring, [llength $south_ports] south"
+
+# Put the streams on the north edge, grid west, descriptors in the middle, LLRs east
+set gap 2.0
+set_io_pin_constraint -pin_names $grid_ports -region [format "top:%.3f-%.3f" $gap [expr {$west_right - $gap}]]
+set_io_pin_constraint -pin_names $desc_ports -region [format "top:%.3f-%.3f" [expr {$west_right + $gap}] [expr {$east_left - $gap}]]
+set_io_pin_constraint -pin_names $llr_ports -region [format "top:%.3f-%.3f" [expr {$east_left + $gap}] [expr {$die_x - $gap}]]
+
+# Put the ring on the west edge beside the ring node, above the grid bank
+set_io_pin_constraint -pin_names $ring_ports -region [format "left:%.3f-%.3f" [expr {$bank_top + $gap}] [expr {$die_y - $gap}]]
+
+# Put the core clock, reset and scan ports at the south centre
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" [expr {$west_right + $gap}] [expr {$east_left - $gap}]]
+
+# Place on M5 north and south, M4 west
+place_pins -hor_layers M4 -ver_layers M5
+
+# Save
+write_db $out/2_pins.odb
+write_def $out/2_pins.def

@@ -1,0 +1,40 @@
+# Global and detailed placement
+
+source [file join [file dirname [info script]] kit.tcl]
+set out $::env(FLOW_DIR)
+set_thread_count $::env(FLOW_THREADS)
+foreach file $liberty_files { read_liberty $file }
+read_db $out/4_scan.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_KIT)/rc.tcl
+set_dont_use $barred_cells
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M6
+
+# Place globally for timing
+global_placement -timing_driven -density $::env(FLOW_DENSITY) -pad_left 1 -pad_right 1
+
+# Lift the channel density caps before legalization
+# The legalizer takes a capped area as closed and would push the macros' own registers out of the channels.
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+
+# Repair slew and load, the scan enable's tree included, then legalize
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+# Report placed timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Save
+write_db $out/5_place.odb
+write_def $out/5_place.def
