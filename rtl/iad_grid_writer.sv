@@ -143,12 +143,15 @@ module iad_grid_writer (
     done_slot[1] <= done_slot[0];
   end
 
-  // Clear a tag at the first beat of its symbol and set it after the last
+  // Clear a tag at the first beat of its symbol and set it after the last.
+  // A slot number that comes round again also clears the tags it left, so no stale symbol passes for a new one.
   for (genvar l = 1; l <= 12; l++) begin : g_tag
     always_ff @(posedge clk) begin
       if (rst) begin
         tag_valid[l] <= 1'b0;
         tag_slot[l] <= 5'd0;
+      end else if (beat & beat_first & (tag_slot[l] == beat_slot)) begin
+        tag_valid[l] <= 1'b0;
       end else if (store & pair_is_0 & (position_sym == 4'(l))) begin
         tag_valid[l] <= 1'b0;
       end else if (done_valid[1] & (done_sym[1] == 4'(l))) begin

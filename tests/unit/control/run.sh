@@ -5,6 +5,7 @@ root="$(cd "$(dirname "$0")/../../.." && pwd)"
 rtl="${RTL_DIR:-$root/rtl}"
 out="${OUT_DIR:-$root/build/control/unit}"
 seeds="${SEEDS:-1 2}"
+lanes="${LANES:-16}"
 mkdir -p "$out"
 
 # Lint the units on their own
@@ -20,7 +21,7 @@ done
 # Build once
 echo "control unit: building"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-  -j 4 --Mdir "$out/obj" --top-module tb_control -o tb_control \
+  -j 4 --Mdir "$out/obj" --top-module tb_control -o tb_control -GLANES="$lanes" \
   "$rtl/iad_pkg.sv" "$rtl/iad_sram_256x128.sv" "$root/tb/models/fakeram_256x128.v" \
   "$rtl/iad_grid_writer.sv" "$rtl/iad_grid_store.sv" "$rtl/iad_descriptor_queue.sv" \
   "$rtl/iad_re_fetch.sv" "$rtl/iad_scheduler.sv" \

@@ -1,9 +1,10 @@
 // Control unit bench
 `timescale 1ps / 1ps
 
-module tb_control;
+module tb_control #(
+  parameter int LANES = 16
+);
 
-  localparam int LANES = 16;
   localparam int CH_LATENCY = 3;
   localparam int CV_LATENCY = 2;
 
@@ -245,10 +246,14 @@ module tb_control;
   // ---------------------------------------------------------------- data encodings
 
   // Each 32-bit field names the slot, symbol, field and pair it came from.
+  // The generation tells a slot from an earlier pass of the same slot number.
+  int generation [32];
+  int pass_base;
+
   function automatic logic [127:0] grid_word(input int slot, input int sym, input int pair);
     logic [127:0] w;
     for (int j = 0; j < 4; j++) begin
-      w[32*j +: 32] = {5'(slot), 4'(sym), 2'(j), 12'h5a5, 9'(pair)};
+      w[32*j +: 32] = {5'(slot), 4'(sym), 2'(j), 12'(generation[slot]), 9'(pair)};
     end
     return w;
   endfunction
@@ -319,6 +324,9 @@ module tb_control;
   // ---------------------------------------------------------------- reference
 
   iad_pkg::re_t expected_re [$];
+  bit           expected_loose [$];
+  bit           loose_predict = 1'b0;
+  bit           active_loose = 1'b0;
   int           expected_job [$];
   int           started [$];
   int           tx_count = 0;
@@ -466,6 +474,7 @@ module tb_control;
         end
         r.cov = cov_word(dd, dlist[dd], rb);
         expected_re.push_back(r);
+        expected_loose.push_back(loose_predict);
       end
       // DMRS jobs: desired then interferer, ascending, each once
       for (int k = 0; k < 4; k++) begin
@@ -492,6 +501,7 @@ module tb_control;
     if (!rst && u_sched.tx_start) begin
       started.push_back(int'(head.slot) * 1000 + int'(head.des_first) * 10 + int'(head.des_count));
       tx_count++;
+      active_loose = loose_predict;
       predict(head, cfg);
     end
   end
@@ -537,7 +547,7 @@ module tb_control;
       if (a_rd_valid) begin
         int p;
         p = pending.pop_front();
-        check(a_rd_data == grid_word(slot, sym, p),
+        check(active_loose || a_rd_data == grid_word(slot, sym, p),
               $sformatf("port A word of symbol %0d pair %0d is %h", sym, p, a_rd_data[31:0]));
         got++;
       end
@@ -655,10 +665,23 @@ module tb_control;
         issued++;
         in_flight++;
         if (in_flight > max_in_flight) max_in_flight = in_flight;
+        check(in_flight <= iad_pkg::CREDITS, $sformatf("%0d REs hold credits", in_flight));
         if (expected_re.size() == 0) begin
           fail("RE issued with none expected");
         end else begin
           want = expected_re.pop_front();
+          // A transmission whose slot was cut short is only checked for its count and its first and last marks.
+          if (expected_loose.pop_front()) begin
+            want.y0 = re.y0;
+            want.y1 = re.y1;
+            want.h0a0 = re.h0a0;
+            want.h0a1 = re.h0a1;
+            want.h1a0 = re.h1a0;
+            want.h1a1 = re.h1a1;
+            want.hi0 = re.hi0;
+            want.hi1 = re.hi1;
+            want.cov = re.cov;
+          end
           check(re == want, $sformatf("RE %0d: got y0 %h h0a0 %h hi0 %h cov %h first %0d last %0d T %0d, want y0 %h h0a0 %h hi0 %h cov %h first %0d last %0d T %0d",
                 issued, re.y0, re.h0a0, re.hi0, re.cov[15:0], re.first, re.last, re.cycles,
                 want.y0, want.h0a0, want.hi0, want.cov[15:0], want.first, want.last, want.cycles));
@@ -695,9 +718,10 @@ module tb_control;
   end
 
   // Send the beats of one slot, optionally cut short
-  task automatic send_slot(input int slot, input int beats, input int gap_percent);
+  task automatic send_slot(input int slot, input int beats, input int gap_percent, input bit with_first = 1'b1);
     int b;
     b = 0;
+    generation[slot]++;
     while (b < beats) begin
       @(negedge clk);
       if (gap_percent != 0 && $urandom_range(0, 99) < gap_percent) begin
@@ -707,7 +731,7 @@ module tb_control;
       beat_sym = b / 306;
       beat_pair = b % 306;
       grid_valid = 1'b1;
-      grid_first = b == 0;
+      grid_first = with_first && b == 0;
       grid_slot = (b == 0) ? 5'(slot) : 5'($urandom);
       grid_data = grid_word(slot, b / 306, b % 306);
       #1;
@@ -740,6 +764,23 @@ module tb_control;
     desc_valid = 1'b0;
   endtask
 
+  // Offer descriptors back to back
+  task automatic send_burst(input iad_pkg::desc_t list [$]);
+    int i;
+    i = 0;
+    while (i < list.size()) begin
+      @(negedge clk);
+      desc_valid = 1'b1;
+      desc_data = 64'(list[i]);
+      #1;
+      if (desc_ready) begin
+        i++;
+      end
+    end
+    @(negedge clk);
+    desc_valid = 1'b0;
+  endtask
+
   task automatic reset_units();
     @(negedge clk);
     rst = 1'b1;
@@ -747,6 +788,7 @@ module tb_control;
     desc_valid = 1'b0;
     repeat (10) @(negedge clk);
     expected_re.delete();
+    expected_loose.delete();
     expected_job.delete();
     started.delete();
     grid_stalls = 0;
@@ -802,6 +844,9 @@ module tb_control;
       int_sym[k] = 0;
       cov_sym_of[k] = 0;
     end
+    for (int k = 0; k < 32; k++) begin
+      generation[k] = 0;
+    end
 
     // One transmission with an interferer, default pool
     begin_test("basic");
@@ -851,6 +896,21 @@ module tb_control;
         repeat (20) @(negedge clk);
         send_desc(make_desc(9, 0, 2, 1, 3, 1, 1, 3, 2, 1, 0, 0));
         send_desc(make_desc(9, 1, 1, 1, 1, 0, 1, 1, 0, 3, 0, 1));
+      end
+      begin
+        int issued_before;
+        // Hold the credits as a stopped LLR stream would
+        wait (issued > 100);
+        lanes_stall = 1'b1;
+        for (int i = 0; i < 2000 && in_flight < iad_pkg::CREDITS; i++) begin
+          @(negedge clk);
+        end
+        repeat (100) @(negedge clk);
+        issued_before = issued;
+        repeat (3000) @(negedge clk);
+        check(issued == issued_before, "no RE is issued once the credits are spent");
+        check(in_flight == iad_pkg::CREDITS, $sformatf("%0d credits spent while the lanes stall", in_flight));
+        lanes_stall = 1'b0;
       end
     join
     settle(400000);
@@ -903,22 +963,21 @@ module tb_control;
     fork
       send_slot(6, 4284, 0);
       begin
+        iad_pkg::desc_t list [$];
         repeat (20) @(negedge clk);
-        for (int i = 0; i < 4; i++) begin
-          send_desc(make_desc(6, i, 1, 0, 0, 0, 0, 0, 0, 0, 0, i == 4));
+        for (int i = 0; i < 5; i++) begin
+          list.push_back(make_desc(6, i, 1, 0, 0, 0, 0, 0, 0, 0, 0, i == 4));
         end
+        send_burst(list);
+      end
+      begin
+        wait (u_queue.count == 3'd4);
         repeat (3) @(negedge clk);
         check(!desc_ready, "desc_ready low with four entries queued");
         check(sched_idle && head_valid, "nothing starts without a configuration");
         repeat (500) @(negedge clk);
         check(!desc_ready && u_queue.count == 3'd4, "queue still full without a configuration");
-        fork
-          send_desc(make_desc(6, 4, 1, 0, 0, 0, 0, 0, 0, 0, 0, 1));
-          begin
-            repeat (30) @(negedge clk);
-            cfg_valid = 1'b1;
-          end
-        join
+        cfg_valid = 1'b1;
       end
     join
     settle(400000);
@@ -978,6 +1037,61 @@ module tb_control;
     settle(400000);
     end_test(1, 2);
 
+    // Stray beats before any slot are dropped
+    begin_test("stray");
+    c = default_cfg();
+    cfg = c;
+    reset_units();
+    cfg_valid = 1'b1;
+    send_slot(16, 700, 0, 1'b0);
+    repeat (5) @(negedge clk);
+    check(!writer_valid && tag_valid == '0, "beats before the first grid_first leave no slot and no tag");
+    send_desc(make_desc(16, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 1));
+    settle(10000);
+    end_test(1, 0);
+
+    // A slot cut short by the next grid_first: its transmission must not hang
+    begin_test("cut");
+    reset_units();
+    cfg_valid = 1'b1;
+    loose_predict = 1'b1;
+    fork
+      begin
+        send_slot(14, 1000, 0);
+        send_slot(15, 4284, 0);
+      end
+      begin
+        repeat (200) @(negedge clk);
+        send_desc(make_desc(14, 0, 2, 0, 1, 1, 1, 0, 0, 1, 0, 1));
+        wait (started.size() == 1);
+        @(negedge clk);
+        loose_predict = 1'b0;
+        wait (u_writer.writer_slot == 5'd15);
+        send_desc(make_desc(15, 1, 2, 1, 0, 0, 2, 1, 2, 0, 0, 1));
+      end
+    join
+    settle(400000);
+    end_test(0, 2);
+
+    // A slot number that comes round again must not pass the old symbols for new ones
+    begin_test("again");
+    reset_units();
+    cfg_valid = 1'b1;
+    pass_base = generation[5];
+    fork
+      begin
+        send_slot(5, 4284, 0);
+        send_slot(5, 4284, 0);
+      end
+      begin
+        wait (generation[5] == pass_base + 2 && u_writer.position_sym == 4'd1);
+        send_desc(make_desc(5, 0, 2, 0, 0, 1, 2, 0, 0, 1, 0, 1));
+      end
+    join
+    settle(400000);
+    end_test(0, 1);
+
+    $display("largest number of REs holding credits: %0d", max_in_flight);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("PASS");

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Control mutants: plant one fault at a time in copies of the control RTL and expect the bench to fail."""
+import os
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+WORK = ROOT / "build" / "control" / "mutants"
+SOURCES = ["iad_pkg.sv", "iad_sram_256x128.sv", "iad_grid_writer.sv", "iad_grid_store.sv",
+           "iad_descriptor_queue.sv", "iad_re_fetch.sv", "iad_scheduler.sv"]
+
+# file, original text, faulty text, what it breaks
+MUTANTS = [
+    ("iad_scheduler.sv", "low_d = (ok[0] & (~ok[1] | (far[0] <= far[1]))) ? 2'd0 : 2'd1;",
+     "low_d = (ok[0] & (~ok[1] | (far[0] < far[1]))) ? 2'd0 : 2'd1;", "later DMRS on a tie"),
+    ("iad_grid_writer.sv", "      ready <= ~hazard;", "      ready <= 1'b1;", "no hold"),
+    ("iad_scheduler.sv", "drop_count <= drop_count + 16'd1;", "drop_count <= drop_count;", "drops not counted"),
+    ("iad_re_fetch.sv", "gap <= cycles - 7'd1;", "gap <= cycles - 7'd2;", "RE every T-1 cycles"),
+    ("iad_descriptor_queue.sv", "(count <= 3'd2)", "(count <= 3'd3)", "queue overfills"),
+    ("iad_scheduler.sv", "release_due <= release_high == cfg.release_wait;", "release_due <= 1'b1;",
+     "slot closes at once"),
+    ("iad_re_fetch.sv", "c.hi_zero = ~in_int | (in_int_pscch ? int_in_zero : int_out_zero);",
+     "c.hi_zero = ~in_int;", "interferer PSCCH kept"),
+    ("iad_scheduler.sv", "c2_need_des_in <= (des_pscch_length != 6'd0) & ~c1_pscch_sym;",
+     "c2_need_des_in <= 1'b0;", "PSCCH-RB estimate skipped"),
+    ("iad_grid_writer.sv", "      end else if (beat & beat_first & (tag_slot[l] == beat_slot)) begin",
+     "      end else if (1'b0) begin", "old tags of a slot kept"),
+    ("iad_re_fetch.sv", "issue = head_complete & (credits != 5'd0) & gap_zero;",
+     "issue = head_complete & gap_zero;", "credits ignored"),
+    ("iad_grid_store.sv", "assign b_rd_gnt = b_rd_req & b_base_ok & ~a_rd_req & ~(wr_valid & (wr_macro == b_macro));",
+     "assign b_rd_gnt = b_rd_req & b_base_ok & ~a_rd_req;", "reader beats the writer"),
+    ("iad_scheduler.sv", "last_sym <= pssch_len - (active.psfch ? 4'd3 : 4'd0);",
+     "last_sym <= pssch_len;", "PSFCH ignored"),
+]
+
+
+def main():
+    caught = 0
+    missed = 0
+    for file, original, faulty, what in MUTANTS:
+        directory = WORK / what.replace(" ", "_")
+        shutil.rmtree(directory, ignore_errors=True)
+        (directory / "rtl").mkdir(parents=True)
+        for name in SOURCES:
+            shutil.copy(ROOT / "rtl" / name, directory / "rtl" / name)
+        target = directory / "rtl" / file
+        text = target.read_text()
+        if text.count(original) != 1:
+            print(f"mutant '{what}': the fault did not apply", flush=True)
+            missed += 1
+            continue
+        target.write_text(text.replace(original, faulty))
+        environment = dict(os.environ, RTL_DIR=str(directory / "rtl"), OUT_DIR=str(directory / "run"), SEEDS="1")
+        result = subprocess.run([str(ROOT / "tests" / "unit" / "control" / "run.sh")], env=environment,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1800)
+        failed_run = result.returncode != 0 and "0 passed, 1 failed" in result.stdout
+        if failed_run:
+            caught += 1
+            first = next((line for line in result.stdout.splitlines() if "ERROR" in line), "failed")
+            print(f"mutant '{what}': caught ({first.strip()[:110]})", flush=True)
+        else:
+            missed += 1
+            print(f"mutant '{what}': MISSED", flush=True)
+    print(f"{caught} caught, {missed} missed")
+    return 0 if missed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
