@@ -1,0 +1,104 @@
+// Lane merge and LLRs
+module iad_lane_merge (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+
+  // last lane of the chain
+  input  logic [1:0][7:0][1:0][15:0] minima,
+  input  logic [8:0]                 re,
+  input  logic                       slice_last,
+  input  logic                       minima_last,
+
+  // one LLR record per RE
+  output logic                       llr_valid,
+  output iad_pkg::llr_rec_t          llr_rec
+);
+
+  // Keep the RE fields until the minima are final
+  logic       held_first;
+  logic       held_last;
+  logic [3:0] held_shift;
+  logic       held_two_layers;
+  logic [1:0] held_qd;
+  logic       final_minima;
+
+  always_ff @(posedge clk) begin
+    if (slice_last) begin
+      held_first <= re[8];
+      held_last <= re[7];
+      held_shift <= re[6:3];
+      held_two_layers <= re[2];
+      held_qd <= re[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_minima <= 1'b0;
+    end else begin
+      final_minima <= minima_last;
+    end
+  end
+
+  // Form the LLR of each layer and bit
+  logic [1:0][7:0][7:0] layer_llr;
+
+  for (genvar layer = 0; layer < 2; layer++) begin : g_layer
+    for (genvar k = 0; k < 8; k++) begin : g_bit
+      logic signed [16:0] difference;
+      logic signed [16:0] shifted;
+
+      assign difference = $signed({1'b0, minima[layer][k][1]}) - $signed({1'b0, minima[layer][k][0]});
+      assign shifted = difference >>> held_shift;
+      assign layer_llr[layer][k] = shifted > 17'sd127 ? 8'sd127 : shifted < -17'sd127 ? -8'sd127 : shifted[7:0];
+    end
+  end
+
+  // Order the LLRs: layer 0's bits, then layer 1's
+  logic [3:0]        desired_bits;
+  logic [15:0][7:0]  ordered;
+
+  assign desired_bits = {1'b0, held_qd, 1'b0} + 4'd2;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      ordered[j] = 8'd0;
+      if (j < 8 && 4'(j) < desired_bits) begin
+        ordered[j] = layer_llr[0][j % 8];
+      end else if (held_two_layers && 5'(j) < {desired_bits, 1'b0}) begin
+        for (int qd = 0; qd < 4; qd++) begin
+          if (held_qd == 2'(qd) && j >= 2 * qd + 2) begin
+            ordered[j] = layer_llr[1][(j - 2 * qd - 2) % 8];
+          end
+        end
+      end
+    end
+  end
+
+  // Register the record
+  logic record_clk;
+
+  iad_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (final_minima | rst),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    llr_rec.first <= held_first;
+    llr_rec.last <= held_last;
+    llr_rec.count <= held_two_layers ? {desired_bits, 1'b0} : {1'b0, desired_bits};
+    llr_rec.llr <= ordered;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      llr_valid <= 1'b0;
+    end else begin
+      llr_valid <= final_minima;
+    end
+  end
+
+endmodule
