@@ -149,7 +149,9 @@ module iad_grid_store (
     macro_wdata <= wr_data;
   end
 
-  // Follow each read through the macro
+  // Follow each read through the macro.
+  // A read granted in cycle c has its word in the output flop in cycle c+4: macro inputs in c+1, macro output
+  // in c+2, pair capture in c+3.
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= 1'b0;

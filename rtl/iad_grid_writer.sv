@@ -64,12 +64,11 @@ module iad_grid_writer (
     end
   end
 
+  // Take the port every cycle, so that grid_valid drives only one flop.
   always_ff @(posedge clk) begin
-    if (grid_valid & ready) begin
-      beat_first <= grid_first;
-      beat_slot <= grid_slot;
-      beat_data <= grid_data;
-    end
+    beat_first <= grid_first;
+    beat_slot <= grid_slot;
+    beat_data <= grid_data;
   end
 
   // Write beats of symbols 1 to 12

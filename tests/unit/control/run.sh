@@ -18,6 +18,16 @@ for top in iad_grid_writer iad_grid_store iad_descriptor_queue iad_scheduler; do
   echo "  $top: $(grep -c '^%Warning' "$out/lint_$top.log" || true) warnings, $(grep '^%Error' "$out/lint_$top.log" | grep -vc Exiting || true) errors"
 done
 
+# Elaborate the units in Yosys
+echo "control unit: read_slang"
+for top in iad_grid_writer iad_grid_store iad_descriptor_queue iad_scheduler; do
+  yosys -p "read_slang $rtl/iad_pkg.sv $rtl/iad_sram_256x128.sv $root/tb/models/fakeram_256x128.v \
+    $rtl/iad_grid_writer.sv $rtl/iad_grid_store.sv $rtl/iad_descriptor_queue.sv $rtl/iad_re_fetch.sv \
+    $rtl/iad_scheduler.sv --top $top; proc; check" > "$out/slang_$top.log" 2>&1 \
+    || { echo "  $top: read_slang failed"; tail -5 "$out/slang_$top.log"; exit 1; }
+  echo "  $top: $(grep -o 'Build succeeded.*' "$out/slang_$top.log")"
+done
+
 # Build once
 echo "control unit: building"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \

@@ -2,11 +2,11 @@
 `timescale 1ps / 1ps
 
 module tb_control #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter int CH_LATENCY = 6,
+  parameter int CV_LATENCY = 3
 );
 
-  localparam int CH_LATENCY = 3;
-  localparam int CV_LATENCY = 2;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
