@@ -326,7 +326,9 @@ module tb_ring;
   int  core_resets_in_transfer = 0;
   int  ring_resets_in_transfer = 0;
   int  status_resets_in_transfer = 0;
+  int  status_core_resets_in_transfer = 0;
   logic previous_core_rst_ring = 1'b0;
+  logic previous_rst = 1'b0;
   logic previous_ring_rst_core = 1'b0;
 
   always @(posedge clk_ring) begin
@@ -343,7 +345,11 @@ module tb_ring;
     if (ring_rst_core && !previous_ring_rst_core && (status_req || u_config_sync.status_ack_sync)) begin
       status_resets_in_transfer++;
     end
+    if (rst && !previous_rst && (status_req || u_config_sync.status_ack_sync)) begin
+      status_core_resets_in_transfer++;
+    end
     previous_ring_rst_core = ring_rst_core;
+    previous_rst = rst;
   end
 
   // Scheduler stand-in: idle pattern and a saturating drop count
@@ -643,8 +649,10 @@ module tb_ring;
     expect_drop_count("final");
 
     $display("ring bench: %0d configurations applied, %0d ring words", applied, words_seen);
-    $display("ring bench: resets within a transfer: core %0d, ring %0d, ring during a status transfer %0d",
-             core_resets_in_transfer, ring_resets_in_transfer, status_resets_in_transfer);
+    $display("ring bench: resets within a configuration transfer: core %0d, ring %0d",
+             core_resets_in_transfer, ring_resets_in_transfer);
+    $display("ring bench: resets within a status transfer: core %0d, ring %0d",
+             status_core_resets_in_transfer, status_resets_in_transfer);
     $display("ring bench: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("PASS");
