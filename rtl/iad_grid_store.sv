@@ -83,19 +83,28 @@ module iad_grid_store (
 
   // Keep each port's symbol offset in a flop.
   // A request for another symbol waits one cycle while the offset loads, which keeps the lookup off the address path.
+  // Both load only with a request, so an idle port's symbol field is never taken.
   always_ff @(posedge clk) begin
     if (rst) begin
       a_sym <= 4'd0;
       b_sym <= 4'd0;
     end else begin
-      a_sym <= a_rd_sym;
-      b_sym <= b_rd_sym;
+      if (a_rd_req) begin
+        a_sym <= a_rd_sym;
+      end
+      if (b_rd_req) begin
+        b_sym <= b_rd_sym;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    a_base <= symbol_base(a_rd_sym);
-    b_base <= symbol_base(b_rd_sym);
+    if (a_rd_req) begin
+      a_base <= symbol_base(a_rd_sym);
+    end
+    if (b_rd_req) begin
+      b_base <= symbol_base(b_rd_sym);
+    end
   end
 
   assign a_base_ok = a_sym == a_rd_sym;

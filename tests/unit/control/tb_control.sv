@@ -1097,8 +1097,18 @@ module tb_control #(
       $display("PASS");
     end else begin
       $display("FAIL");
+      $error("%0d errors", errors);
     end
     $finish;
+  end
+
+  // No control output is unknown once out of reset
+  always @(posedge clk) begin
+    if (!rst && $isunknown({grid_ready, desc_ready, sched_idle, drop_count, head_valid, head_pop, hold_valid, hold_slot,
+                            hold_from, wr_valid, tag_valid, writer_valid, a_rd_gnt, a_rd_valid, b_rd_req, b_rd_gnt,
+                            b_rd_valid, est_start, cov_start, ch_rd_req, cv_rd_req, re_valid})) begin
+      fail("a control output is unknown");
+    end
   end
 
   // Trace the scheduler on request
