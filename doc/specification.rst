@@ -97,7 +97,7 @@ For each DMRS symbol of each transmitter, the channel estimator reads the
 grid words of the span, and for each pair ``p`` and antenna ``a`` despreads
 the DMRS RE (``y`` is the RE on subcarrier ``2p``):
 
-``d_{p,a} = conj(s_p) * y_{2p,a}`` (17 bits)
+``d_{p,a} = conj(s_p) * y_{2p,a}`` (18 bits)
 
 Pairs ``2n`` and ``2n+1`` form OCC group ``n``. For the desired transmitter:
 
@@ -396,6 +396,10 @@ kit's macro model ORs a write into the old word, so the project's own model
 (``tb/models``) replaces it in simulation: a write stores the word, a read
 returns the word before any write of that cycle, and ``rd_out`` holds while
 ``ce_in`` is low.
+
+Read latencies, from the request to the captured word, are 6 cycles for the
+channel memories and 3 for the covariance memory. The grid store's latency is
+fixed too, and its readers work with any latency.
 
 The writer has priority on the grid macros. A read that meets a write on the
 same macro waits a cycle. Within the core only one reader works at a time,
