@@ -26,9 +26,6 @@ class Noise:
     def __init__(self, seed):
         self.rng = random.Random(seed)
 
-    def uniform(self):
-        return self.rng.random()
-
     def integer(self, n):
         return min(n - 1, int(self.rng.random() * n))
 
