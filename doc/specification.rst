@@ -171,6 +171,10 @@ of a transmitter, DMRS symbols at or before ``PSCCH_SYM`` are left out of the
 choice. The covariance is the word of the desired DMRS symbol chosen and the
 RE's RB.
 
+Every DMRS pattern that the configuration uses must keep at least one DMRS
+symbol after ``PSCCH_SYM``. Otherwise the PSCCH RBs have no estimate and their
+LLRs are undefined.
+
 The interferer's estimate is taken as zero (``h_i = 0``) outside the
 interferer's allocation, in the interferer's PSCCH, and when the descriptor
 has no interferer. The interferer's PSCCH power is then left in the residual.
@@ -257,7 +261,8 @@ enumerates layer 0 (``gs = g1``, ``ge = g0``). For each:
 - ``r11 = usat_16((n * Tn) >> (16 + sn/2))``
 - ``inv = usat_16((Tn << 2) >> (sn/2))``
 
-For one layer there is only ordering 0, with no rotation: ``z1 = z_0``,
+For one layer there is only ordering 0, and the constants of ordering 1 are
+all zero. Ordering 0 then has no rotation: ``z1 = z_0``,
 ``z2 = z_1``, ``r12 = g0_0``, ``r22 = g0_1``, ``gi1 = gi_0``, ``gi2 = gi_1``,
 ``r11 = 0`` and ``inv = 0``.
 
@@ -287,8 +292,8 @@ constants of ordering ``o``, a lane computes
 - ``metric = usat_16((|e1|^2 + |u2|^2) >> 10)``
 
 The candidate's bits are the bits of ``ie`` for the enumerated layer and, for
-two layers, the bits that map to ``xs`` for the sliced layer (layer 1 in
-ordering 0, layer 0 in ordering 1).
+two layers, the bits that map to ``xs`` for the sliced layer (layer 0 in
+ordering 0, layer 1 in ordering 1).
 
 LLRs
 ~~~~
@@ -319,7 +324,8 @@ transmission's processing is a loop over its symbols ``l = 1..last``:
    to the per-RE unit, one RE each ``T`` cycles.
 
 A transmission ends when its last LLR beat has left. A descriptor with a
-desired subchannel count of 0 ends at once and gives no LLRs. Because the
+desired subchannel count of 0, or one whose allocation holds no detected RE,
+ends at once and gives no LLRs. Because the
 channel and covariance memories hold one transmission's estimates and a
 transmission starts only after the one before it ends, no transmission's
 estimates are overwritten while they are still read.
@@ -354,7 +360,8 @@ open and still needs ``l``. It holds ``grid_ready`` low at the first beat of
 such a symbol. Slot ``D`` needs symbol ``l`` when ``l >= hold_from``, where
 ``hold_from`` is 1 while any descriptor of slot ``D`` other than the active
 one waits in the queue, or the last-flagged descriptor of slot ``D`` has not
-started, and otherwise the symbol that the active transmission is detecting.
+started, and otherwise the lower of the symbol that the active transmission is
+detecting and its lowest DMRS symbol not yet processed.
 Slot ``D`` closes when its last-flagged descriptor ends, or when no
 descriptor of slot ``D`` is active or at the head of the queue for
 ``RELEASE_WAIT * 256`` cycles. The interface document gives the descriptor
