@@ -134,6 +134,7 @@ module iad_whitening (
   end
 
   // Fold products and modulation scaling, cycles 1 to 4
+  logic [3:0]         bank1_phase;
   part_t              desired_factor;
   part_t              interferer_factor;
   part_t              fold_hi [4];
@@ -145,8 +146,12 @@ module iad_whitening (
   scaled_t            f1 [4];
   scaled_t            fi [4];
 
-  assign desired_factor = scale_factor(pass[0].qd);
-  assign interferer_factor = pass[0].enum_int ? scale_factor(pass[0].qi) : '0;
+  always_ff @(posedge gated_clk) begin
+    if (at[0]) begin
+      desired_factor <= scale_factor(re.qd);
+      interferer_factor <= re.enum_int ? scale_factor(re.qi) : '0;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -154,17 +159,26 @@ module iad_whitening (
     end
   end
 
+  // Select from flops of their own, away from the wide fan-out of the RE position.
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      bank1_phase <= '0;
+    end else begin
+      bank1_phase <= at[3:0];
+    end
+  end
+
   always_comb begin
-    bank1_a[0] = pick(at[4:1], fold_hi[0], fold_hi[1], in_h0[2], in_h1[3]);
-    bank1_b[0] = pick(at[4:1], fold_hi[0], fold_hi[3], desired_factor, desired_factor);
-    bank1_a[1] = pick(at[4:1], fold_hi[1], fold_hi[0], in_h0[3], in_hi[0]);
-    bank1_b[1] = pick(at[4:1], fold_hi[1], fold_hi[3], desired_factor, interferer_factor);
-    bank1_a[2] = pick(at[4:1], fold_hi[2], fold_hi[1], in_h1[0], in_hi[1]);
-    bank1_b[2] = pick(at[4:1], fold_hi[2], fold_hi[2], desired_factor, interferer_factor);
-    bank1_a[3] = pick(at[4:1], fold_hi[3], in_h0[0], in_h1[1], in_hi[2]);
-    bank1_b[3] = pick(at[4:1], fold_hi[3], desired_factor, desired_factor, interferer_factor);
-    bank1_a[4] = pick(at[4:1], fold_hi[0], in_h0[1], in_h1[2], in_hi[3]);
-    bank1_b[4] = pick(at[4:1], fold_hi[2], desired_factor, desired_factor, interferer_factor);
+    bank1_a[0] = pick(bank1_phase, fold_hi[0], fold_hi[1], in_h0[2], in_h1[3]);
+    bank1_b[0] = pick(bank1_phase, fold_hi[0], fold_hi[3], desired_factor, desired_factor);
+    bank1_a[1] = pick(bank1_phase, fold_hi[1], fold_hi[0], in_h0[3], in_hi[0]);
+    bank1_b[1] = pick(bank1_phase, fold_hi[1], fold_hi[3], desired_factor, interferer_factor);
+    bank1_a[2] = pick(bank1_phase, fold_hi[2], fold_hi[1], in_h1[0], in_hi[1]);
+    bank1_b[2] = pick(bank1_phase, fold_hi[2], fold_hi[2], desired_factor, interferer_factor);
+    bank1_a[3] = pick(bank1_phase, fold_hi[3], in_h0[0], in_h1[1], in_hi[2]);
+    bank1_b[3] = pick(bank1_phase, fold_hi[3], desired_factor, desired_factor, interferer_factor);
+    bank1_a[4] = pick(bank1_phase, fold_hi[0], in_h0[1], in_h1[2], in_hi[3]);
+    bank1_b[4] = pick(bank1_phase, fold_hi[2], desired_factor, desired_factor, interferer_factor);
   end
 
   always_comb begin
@@ -378,14 +392,25 @@ module iad_whitening (
     end
   end
 
-  // Whitening products A*v1 and B*v0, beats f0, f1, y, fi in cycles 9 to 12
+  // Whitening products A*v1 and B*v0, beats f0, f1, y, fi in cycles 9 to 12, each beat loaded the cycle before
   part_t              beat [4];
   logic signed [33:0] cross_product [6];
   part_t              beat_v0 [2];
 
-  always_comb begin
+  always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 4; k++) begin
-      beat[k] = pick(at[12:9], 16'(late_f0[k]), 16'(late_f1[k]), late_y[k], 16'(late_fi[k]));
+      if (at[8]) begin
+        beat[k] <= 16'(late_f0[k]);
+      end
+      if (at[9]) begin
+        beat[k] <= 16'(late_f1[k]);
+      end
+      if (at[10]) begin
+        beat[k] <= late_y[k];
+      end
+      if (at[11]) begin
+        beat[k] <= 16'(late_fi[k]);
+      end
     end
   end
 
@@ -411,8 +436,8 @@ module iad_whitening (
     v0_ta[1] <= beat_v0[1] * signed'({1'b0, ta});
   end
 
-  // u*TD in two registered halves and w_0, cycles 11 to 14
-  logic signed [34:0] u_td [4];
+  // u*TD and w_0, cycles 11 to 14
+  logic signed [50:0] u_td [2];
   part_t              w0 [2];
   part_t              slot [4][4];
 
@@ -424,19 +449,16 @@ module iad_whitening (
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 2; k++) begin
-      u_td[2*k] <= signed'(u[k][34:17]) * signed'({1'b0, td});
-      u_td[2*k+1] <= signed'({1'b0, u[k][16:0]}) * signed'({1'b0, td});
+      u_td[k] <= u[k] * signed'({1'b0, td});
     end
   end
 
   // w_1, cycles 12 to 15; slots 0 to 3 take g0, g1, z and gi
-  logic signed [51:0] u_td_sum [2];
-  part_t              w1 [2];
+  part_t w1 [2];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      u_td_sum[k] = (52'(u_td[2*k]) <<< 17) + 52'(u_td[2*k+1]);
-      w1[k] = saturate(u_td_sum[k] >>> (6'd14 + 6'(late_td_shift)));
+      w1[k] = saturate(52'(u_td[k]) >>> (6'd14 + 6'(late_td_shift)));
     end
   end
 
@@ -454,15 +476,21 @@ module iad_whitening (
   end
 
   // Squares of g0 in cycle 13 and g1 in cycle 14
+  logic               square_select;
   part_t              square_operand [4];
   logic signed [31:0] square [4];
   logic [32:0]        square_sum;
   logic [32:0]        n0;
   logic [32:0]        n1;
 
+  // Select from a flop of its own, away from the wide fan-out of the RE position.
+  always_ff @(posedge gated_clk) begin
+    square_select <= at[12];
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      square_operand[k] = at[13] ? slot[0][k] : slot[1][k];
+      square_operand[k] = square_select ? slot[0][k] : slot[1][k];
     end
   end
 
@@ -484,16 +512,15 @@ module iad_whitening (
   end
 
   // RSQ(n) of ordering 0 from cycle 15 and of ordering 1 from cycle 16
-  logic [32:0]        rsqrt2_value;
-  logic [15:0]        rsqrt2_mantissa;
-  logic [4:0]         rsqrt2_shift;
-  logic [15:0]        first_tn0;
-  logic [4:0]         first_sn0;
-  logic [15:0]        tn0;
-  logic [4:0]         sn0;
-  logic [15:0]        tn1;
-  logic signed [16:0] tn1_negative;
-  logic [4:0]         sn1;
+  logic [32:0] rsqrt2_value;
+  logic [15:0] rsqrt2_mantissa;
+  logic [4:0]  rsqrt2_shift;
+  logic [15:0] first_tn0;
+  logic [4:0]  first_sn0;
+  logic [15:0] tn0;
+  logic [4:0]  sn0;
+  logic [15:0] tn1;
+  logic [4:0]  sn1;
 
   assign rsqrt2_value = at[15] ? n0 : n1;
 
@@ -515,59 +542,64 @@ module iad_whitening (
       tn0 <= first_tn0;
       sn0 <= first_sn0;
       tn1 <= rsqrt2_mantissa;
-      tn1_negative <= -signed'({1'b0, rsqrt2_mantissa});
       sn1 <= rsqrt2_shift;
     end
   end
 
-  // Align the whitened vectors for the dot products
-  part_t g0_copy [4];
-  part_t g1_copy [4];
-  part_t z_copy [4];
-  part_t gi_copy [2];
-  part_t gi [4];
+  // Dot product operands, loaded the cycle before use. Units 0 to 3 form p1 I, p1 Q, p2 I and p2 Q for (g0, z),
+  // (g1, z), (g0, gi) and (g1, gi) in cycles 16 to 19; unit 4 forms the four parts of (g0, g1), shared by both
+  // orderings. Term k of type t multiplies gs part k by target part k xor t, so unit 4 steps its copy of g1
+  // through the orders k, k^1, k^2 and k^3. A one-layer RE keeps z, g0 and gi here for its output.
+  localparam logic [3:0] NEGATE [4] = '{4'b0000, 4'b1010, 4'b0110, 4'b1100};
+
+  logic               two_layers_early;
+  logic               two_layers_late;
+  part_t              operand_g0 [4];
+  part_t              operand_gs [4];
+  part_t              operand_target [4];
+  part_t              operand_shared [4];
+  logic signed [31:0] dot_product [5][4];
+
+  assign two_layers_early = pass[4].two_layers;
+  assign two_layers_late = pass[5].two_layers;
 
   always_ff @(posedge gated_clk) begin
     if (at[15]) begin
-      g0_copy <= slot[0];
-      g1_copy <= slot[1];
-      z_copy <= slot[2];
-      gi_copy[0] <= slot[3][0];
-      gi_copy[1] <= slot[3][1];
+      operand_g0 <= slot[0];
+      operand_gs <= slot[0];
+      operand_target <= slot[2];
+      operand_shared <= slot[1];
     end
-  end
-
-  assign gi[0] = gi_copy[0];
-  assign gi[1] = gi_copy[1];
-  assign gi[2] = slot[3][2];
-  assign gi[3] = slot[3][3];
-
-  // Dot products, cycles 16 to 19. Units 0 to 3 form p1 I, p1 Q, p2 I and p2 Q for (g0, z), (g1, z), (g0, gi)
-  // and (g1, gi) in turn; unit 4 forms the four parts of (g0, g1), shared by both orderings. Term k of type t
-  // multiplies gs part k by target part k xor t.
-  localparam logic [3:0] NEGATE [4] = '{4'b0000, 4'b1010, 4'b0110, 4'b1100};
-
-  part_t              gs [4];
-  part_t              target [4];
-  part_t              shared_target [4];
-  logic signed [31:0] dot_product [5][4];
-
-  always_comb begin
+    if (at[16]) begin
+      operand_gs <= slot[1];
+    end
+    if (at[17]) begin
+      operand_gs <= two_layers_early ? operand_g0 : slot[3];
+    end
+    if (at[17] && two_layers_early) begin
+      operand_target <= slot[3];
+    end
     for (int k = 0; k < 4; k++) begin
-      gs[k] = (at[16] | at[18]) ? g0_copy[k] : g1_copy[k];
-      target[k] = (at[16] | at[17]) ? z_copy[k] : gi[k];
-      shared_target[k] = pick(at[19:16], g1_copy[k], g1_copy[k^1], g1_copy[k^2], g1_copy[k^3]);
+      if (at[18] && two_layers_early) begin
+        operand_gs[k] <= operand_shared[k^2];
+      end
+      if (at[16] || at[18]) begin
+        operand_shared[k] <= operand_shared[k^1];
+      end
+      if (at[17]) begin
+        operand_shared[k] <= operand_shared[k^3];
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int t = 0; t < 4; t++) begin
       for (int k = 0; k < 4; k++) begin
-        dot_product[t][k] <= gs[k] * target[k^t];
+        dot_product[t][k] <= operand_gs[k] * operand_target[k^t];
       end
     end
     for (int k = 0; k < 4; k++) begin
-      dot_product[4][k] <= g0_copy[k] * shared_target[k];
+      dot_product[4][k] <= operand_g0[k] * operand_shared[k];
     end
   end
 
@@ -600,65 +632,74 @@ module iad_whitening (
     end
   end
 
-  // Scale by Tn in two registered halves, cycles 18 to 21. Units 0 to 3 take the dot sums, 4 and 5 the shared
-  // sum for orderings 0 and 1 (ordering 1 uses conj(p12) and -p22, so it scales by -Tn1), and 6 gives r11.
-  logic signed [33:0] scale_value [7];
-  logic signed [16:0] scale_factor_of [7];
-  logic [4:0]         scale_shift [7];
-  logic signed [34:0] scale_high [7];
-  logic signed [34:0] scale_low [7];
-  logic [4:0]         final_shift [7];
-  logic               ordering0;
-
-  assign ordering0 = at[18] | at[20];
-
-  always_comb begin
-    for (int x = 0; x < 4; x++) begin
-      scale_value[x] = dot_sum[x];
-      scale_factor_of[x] = ordering0 ? signed'({1'b0, tn0}) : signed'({1'b0, tn1});
-      scale_shift[x] = ordering0 ? sn0 : sn1;
-    end
-    scale_value[4] = dot_sum[4];
-    scale_factor_of[4] = signed'({1'b0, tn0});
-    scale_shift[4] = sn0;
-    scale_value[5] = dot_sum[4];
-    scale_factor_of[5] = at[18] ? signed'({1'b0, tn1}) : tn1_negative;
-    scale_shift[5] = sn1;
-    scale_value[6] = at[18] ? signed'({1'b0, n0}) : signed'({1'b0, n1});
-    scale_factor_of[6] = at[18] ? signed'({1'b0, tn0}) : signed'({1'b0, tn1});
-    scale_shift[6] = at[18] ? sn0 : sn1;
-  end
+  // Scaling factors, loaded the cycle before use: Tn0, Tn1, Tn0, Tn1 for units 0 to 3 and r11 in cycles 18 to 21,
+  // Tn0 for unit 4, and Tn1 then -Tn1 for unit 5, which serves ordering 1 with conj(p12) and -p22.
+  logic signed [16:0] factor_main [3];
+  logic [4:0]         shift_main;
+  logic signed [16:0] factor_conj;
+  logic [32:0]        r11_value;
 
   always_ff @(posedge gated_clk) begin
-    for (int x = 0; x < 7; x++) begin
-      scale_high[x] <= signed'(scale_value[x][33:17]) * scale_factor_of[x];
-      scale_low[x] <= signed'({1'b0, scale_value[x][16:0]}) * scale_factor_of[x];
-      final_shift[x] <= scale_shift[x];
+    for (int copy = 0; copy < 3; copy++) begin
+      if (at[17] || at[19]) begin
+        factor_main[copy] <= signed'({1'b0, first_tn0});
+      end
+      if (at[18] || at[20]) begin
+        factor_main[copy] <= signed'({1'b0, tn1});
+      end
+    end
+    if (at[17] || at[19]) begin
+      shift_main <= first_sn0;
+    end
+    if (at[18] || at[20]) begin
+      shift_main <= sn1;
+    end
+    if (at[17]) begin
+      factor_conj <= signed'({1'b0, rsqrt2_mantissa});
+      r11_value <= n0;
+    end
+    if (at[18]) begin
+      factor_conj <= -signed'({1'b0, tn1});
+      r11_value <= n1;
     end
   end
 
-  // Add the halves, shift by 16 + sn/2 and saturate, cycles 19 to 22
-  logic signed [51:0] scaled_sum [7];
+  // Scale by Tn, cycles 18 to 21; three copies of the main factor share its load
+  logic signed [49:0] scaled_product [7];
+  logic [4:0]         product_shift [3];
+
+  always_ff @(posedge gated_clk) begin
+    for (int x = 0; x < 4; x++) begin
+      scaled_product[x] <= dot_sum[x] * factor_main[x/2];
+    end
+    scaled_product[4] <= dot_sum[4] * signed'({1'b0, tn0});
+    scaled_product[5] <= dot_sum[4] * factor_conj;
+    scaled_product[6] <= signed'({1'b0, r11_value}) * factor_main[2];
+    product_shift[0] <= shift_main;
+    product_shift[1] <= sn0;
+    product_shift[2] <= sn1;
+  end
+
+  // Shift by 16 + sn/2 and saturate, cycles 19 to 22
+  logic signed [49:0] scaled_sum [7];
   part_t              scaled [6];
   logic [15:0]        r11;
 
   always_comb begin
-    for (int x = 0; x < 7; x++) begin
-      scaled_sum[x] = ((52'(scale_high[x]) <<< 17) + 52'(scale_low[x])) >>> (6'd16 + 6'(final_shift[x]));
+    for (int x = 0; x < 4; x++) begin
+      scaled_sum[x] = scaled_product[x] >>> (6'd16 + 6'(product_shift[0]));
     end
+    scaled_sum[4] = scaled_product[4] >>> (6'd16 + 6'(product_shift[1]));
+    scaled_sum[5] = scaled_product[5] >>> (6'd16 + 6'(product_shift[2]));
+    scaled_sum[6] = scaled_product[6] >>> (6'd16 + 6'(product_shift[0]));
     for (int x = 0; x < 6; x++) begin
-      scaled[x] = saturate(scaled_sum[x]);
+      scaled[x] = saturate(52'(scaled_sum[x]));
     end
-    r11 = saturate_unsigned(scaled_sum[6]);
+    r11 = saturate_unsigned(52'(scaled_sum[6]));
   end
 
   // Collect the lane constants; a one-layer RE takes its vectors unrotated in cycle 19
   iad_pkg::order_t order [2];
-  logic            two_layers_early;
-  logic            two_layers_late;
-
-  assign two_layers_early = pass[4].two_layers;
-  assign two_layers_late = pass[5].two_layers;
 
   always_ff @(posedge gated_clk) begin
     if (at[19] && two_layers_early) begin
@@ -671,12 +712,12 @@ module iad_whitening (
       order[1].inv <= inverse(tn1, sn1);
     end
     if (at[19] && !two_layers_early) begin
-      order[0].z1 <= {z_copy[1], z_copy[0]};
-      order[0].z2 <= {z_copy[3], z_copy[2]};
-      order[0].r12 <= {g0_copy[1], g0_copy[0]};
-      order[0].r22 <= {g0_copy[3], g0_copy[2]};
-      order[0].gi1 <= {gi[1], gi[0]};
-      order[0].gi2 <= {gi[3], gi[2]};
+      order[0].z1 <= {operand_target[1], operand_target[0]};
+      order[0].z2 <= {operand_target[3], operand_target[2]};
+      order[0].r12 <= {operand_g0[1], operand_g0[0]};
+      order[0].r22 <= {operand_g0[3], operand_g0[2]};
+      order[0].gi1 <= {operand_gs[1], operand_gs[0]};
+      order[0].gi2 <= {operand_gs[3], operand_gs[2]};
       order[0].r11 <= '0;
       order[0].inv <= '0;
       order[1] <= '0;
