@@ -626,7 +626,7 @@ module iad_scheduler #(
           int_bits <= {1'b0, active.int_mod, 1'b0} + 4'd2;
         end
         3'd1: begin
-          range_bad <= (active.des_count != 3'd0) & (rb1_wide > RB_LIMIT);
+          range_bad <= rb1_wide > RB_LIMIT;
           rb0 <= rb0_wide;
           rb1 <= rb1_wide[5:0];
           ri0 <= ri0_wide[5:0];

@@ -947,6 +947,7 @@ module tb_control #(
       begin
         repeat (100) @(negedge clk);
         send_desc(make_desc(4, 4, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0));
+        send_desc(make_desc(4, 6, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0));
         send_desc(make_desc(3, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0));
         send_desc(make_desc(4, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1));
         repeat (20) @(negedge clk);
@@ -954,7 +955,7 @@ module tb_control #(
       end
     join
     settle(100000);
-    end_test(3, 2);
+    end_test(4, 2);
 
     // Queue full while no configuration is held
     begin_test("queue");
