@@ -34,16 +34,25 @@ module iad_whitening (
            (fourth & {16{select[3]}});
   endfunction
 
-  function automatic part_t saturate(input logic signed [51:0] value);
-    logic overflow;
-    overflow = value[51:15] != {37{value[51]}};
-    return overflow ? {value[51], {15{~value[51]}}} : value[15:0];
+  // Shift right and saturate. The shifter only has to deliver 16 bits: the quotient overflows exactly when a bit
+  // from shift + 15 up differs from the sign.
+  function automatic part_t shift_saturate(input logic signed [51:0] value, input logic [5:0] shift);
+    logic [51:0] beyond;
+    part_t       quotient;
+    beyond = {52{1'b1}} << (shift + 6'd15);
+    quotient = 16'(value >>> shift);
+    if (|((value ^ {52{value[51]}}) & beyond)) begin
+      return {value[51], {15{~value[51]}}};
+    end
+    return quotient;
   endfunction
 
-  function automatic logic [15:0] saturate_unsigned(input logic signed [51:0] value);
-    logic overflow;
-    overflow = value[51:16] != '0;
-    return value[51] ? '0 : (overflow ? 16'hffff : value[15:0]);
+  function automatic logic [15:0] shift_saturate_unsigned(input logic [49:0] value, input logic [5:0] shift);
+    logic [49:0] beyond;
+    logic [15:0] quotient;
+    beyond = {50{1'b1}} << (shift + 6'd16);
+    quotient = 16'(value >> shift);
+    return |(value & beyond) ? 16'hffff : quotient;
   endfunction
 
   function automatic part_t scale_factor(input logic [1:0] modulation);
@@ -141,7 +150,8 @@ module iad_whitening (
   part_t              bank1_a [5];
   part_t              bank1_b [5];
   logic signed [31:0] bank1_product [5];
-  logic signed [31:0] fold_product [8];
+  logic signed [31:0] fold_product [4];
+  logic signed [31:0] fold_cross;
   scaled_t            f0 [4];
   scaled_t            f1 [4];
   scaled_t            fi [4];
@@ -187,18 +197,16 @@ module iad_whitening (
     end
   end
 
-  // Products 0 to 3 are the squares of hi0I, hi0Q, hi1I, hi1Q. Products 4 to 7 are hi0I*hi1I, hi0Q*hi1Q,
+  // Cycle 1 gives the squares of hi0I, hi0Q, hi1I, hi1Q and hi0I*hi1I, which is held; cycle 2 gives hi0Q*hi1Q,
   // hi0I*hi1Q and hi0Q*hi1I.
   always_ff @(posedge gated_clk) begin
+    for (int m = 0; m < 4; m++) begin
+      fold_product[m] <= bank1_product[m];
+    end
     if (at[1]) begin
-      for (int m = 0; m < 5; m++) begin
-        fold_product[m] <= bank1_product[m];
-      end
+      fold_cross <= bank1_product[4];
     end
     if (at[2]) begin
-      fold_product[5] <= bank1_product[0];
-      fold_product[6] <= bank1_product[1];
-      fold_product[7] <= bank1_product[2];
       f0[0] <= bank1_product[3][29:15];
       f0[1] <= bank1_product[4][29:15];
     end
@@ -218,7 +226,7 @@ module iad_whitening (
     end
   end
 
-  // Fold the interferer into the covariance, cycle 3
+  // Fold the interferer into the covariance, a and c in cycle 2, b in cycle 3
   logic signed [35:0] fold_sum [4];
   logic [22:0]        fold_a;
   logic [22:0]        fold_c;
@@ -230,15 +238,17 @@ module iad_whitening (
                        (36'(fold_product[1]) <<< 1) + 36'({in_a, 10'b0});
   assign fold_sum[1] = 36'(fold_product[2]) + 36'(fold_product[3]) + (36'(fold_product[2]) <<< 1) +
                        (36'(fold_product[3]) <<< 1) + 36'({in_c, 10'b0});
-  assign fold_sum[2] = 36'(fold_product[4]) + 36'(fold_product[5]) + (36'(fold_product[4]) <<< 1) +
-                       (36'(fold_product[5]) <<< 1) + (36'(in_bi) <<< 10);
-  assign fold_sum[3] = 36'(fold_product[6]) - 36'(fold_product[7]) + (36'(fold_product[6]) <<< 1) -
-                       (36'(fold_product[7]) <<< 1) + (36'(in_bq) <<< 10);
+  assign fold_sum[2] = 36'(fold_cross) + 36'(fold_product[0]) + (36'(fold_cross) <<< 1) +
+                       (36'(fold_product[0]) <<< 1) + (36'(in_bi) <<< 10);
+  assign fold_sum[3] = 36'(fold_product[1]) - 36'(fold_product[2]) + (36'(fold_product[1]) <<< 1) -
+                       (36'(fold_product[2]) <<< 1) + (36'(in_bq) <<< 10);
 
   always_ff @(posedge gated_clk) begin
-    if (at[3]) begin
+    if (at[2]) begin
       fold_a <= fold_sum[0][32:10];
       fold_c <= fold_sum[1][32:10];
+    end
+    if (at[3]) begin
       fold_bi <= fold_sum[2][33:10];
       fold_bq <= fold_sum[3][33:10];
     end
@@ -443,7 +453,7 @@ module iad_whitening (
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      w0[k] = saturate(52'(v0_ta[k]) >>> (5'd14 + late_ta_shift));
+      w0[k] = shift_saturate(52'(v0_ta[k]), 6'd14 + 6'(late_ta_shift));
     end
   end
 
@@ -458,7 +468,7 @@ module iad_whitening (
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      w1[k] = saturate(52'(u_td[k]) >>> (6'd14 + 6'(late_td_shift)));
+      w1[k] = shift_saturate(52'(u_td[k]), 6'd14 + 6'(late_td_shift));
     end
   end
 
@@ -681,21 +691,16 @@ module iad_whitening (
   end
 
   // Shift by 16 + sn/2 and saturate, cycles 19 to 22
-  logic signed [49:0] scaled_sum [7];
-  part_t              scaled [6];
-  logic [15:0]        r11;
+  part_t       scaled [6];
+  logic [15:0] r11;
 
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      scaled_sum[x] = scaled_product[x] >>> (6'd16 + 6'(product_shift[0]));
+      scaled[x] = shift_saturate(52'(scaled_product[x]), 6'd16 + 6'(product_shift[0]));
     end
-    scaled_sum[4] = scaled_product[4] >>> (6'd16 + 6'(product_shift[1]));
-    scaled_sum[5] = scaled_product[5] >>> (6'd16 + 6'(product_shift[2]));
-    scaled_sum[6] = scaled_product[6] >>> (6'd16 + 6'(product_shift[0]));
-    for (int x = 0; x < 6; x++) begin
-      scaled[x] = saturate(52'(scaled_sum[x]));
-    end
-    r11 = saturate_unsigned(52'(scaled_sum[6]));
+    scaled[4] = shift_saturate(52'(scaled_product[4]), 6'd16 + 6'(product_shift[1]));
+    scaled[5] = shift_saturate(52'(scaled_product[5]), 6'd16 + 6'(product_shift[2]));
+    r11 = shift_saturate_unsigned(scaled_product[6], 6'd16 + 6'(product_shift[0]));
   end
 
   // Collect the lane constants; a one-layer RE takes its vectors unrotated in cycle 19
