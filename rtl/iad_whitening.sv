@@ -556,43 +556,69 @@ module iad_whitening (
     end
   end
 
-  // Dot product operands, loaded the cycle before use. Units 0 to 3 form p1 I, p1 Q, p2 I and p2 Q for (g0, z),
-  // (g1, z), (g0, gi) and (g1, gi) in cycles 16 to 19; unit 4 forms the four parts of (g0, g1), shared by both
-  // orderings. Term k of type t multiplies gs part k by target part k xor t, so unit 4 steps its copy of g1
-  // through the orders k, k^1, k^2 and k^3. A one-layer RE keeps z, g0 and gi here for its output.
+  // Dot product operands, loaded the cycle before use. The combination unit forms p1 and p2 of (g0, z), (g1, z),
+  // (g0, gi) and (g1, gi) in cycles 16 to 19, three products to each complex product. The shared unit forms one
+  // part of p12 or p22 of (g0, g1) a cycle, for both orderings: term k of part t multiplies g0 part k by g1 part
+  // k xor t, so it steps its copy of g1 through the orders k, k^1, k^2 and k^3. A one-layer RE keeps z, g0 and gi
+  // here for its output.
   localparam logic [3:0] NEGATE [4] = '{4'b0000, 4'b1010, 4'b0110, 4'b1100};
 
   logic               two_layers_early;
   logic               two_layers_late;
+  logic               gs_load;
+  part_t              gs_next [4];
+  logic               target_load;
+  part_t              target_next [4];
   part_t              operand_g0 [4];
   part_t              operand_gs [4];
+  logic signed [16:0] gs_minus [2];
+  logic signed [16:0] gs_plus [2];
   part_t              operand_target [4];
+  logic signed [16:0] target_minus [2];
+  logic signed [16:0] target_plus [2];
   part_t              operand_shared [4];
-  logic signed [31:0] dot_product [5][4];
 
   assign two_layers_early = pass[4].two_layers;
   assign two_layers_late = pass[5].two_layers;
 
+  always_comb begin
+    gs_load = at[15] | at[16] | at[17] | (at[18] & two_layers_early);
+    target_load = at[15] | (at[17] & two_layers_early);
+    for (int k = 0; k < 4; k++) begin
+      if (at[15]) begin
+        gs_next[k] = slot[0][k];
+      end else if (at[16]) begin
+        gs_next[k] = slot[1][k];
+      end else if (at[17]) begin
+        gs_next[k] = two_layers_early ? operand_g0[k] : slot[3][k];
+      end else begin
+        gs_next[k] = operand_shared[k^2];
+      end
+      target_next[k] = at[15] ? slot[2][k] : slot[3][k];
+    end
+  end
+
+  // Form the sums and differences of each complex part as the operands load.
   always_ff @(posedge gated_clk) begin
+    if (gs_load) begin
+      operand_gs <= gs_next;
+      for (int j = 0; j < 2; j++) begin
+        gs_minus[j] <= 17'(gs_next[2*j]) - 17'(gs_next[2*j+1]);
+        gs_plus[j] <= 17'(gs_next[2*j]) + 17'(gs_next[2*j+1]);
+      end
+    end
+    if (target_load) begin
+      operand_target <= target_next;
+      for (int j = 0; j < 2; j++) begin
+        target_minus[j] <= 17'(target_next[2*j+1]) - 17'(target_next[2*j]);
+        target_plus[j] <= 17'(target_next[2*j]) + 17'(target_next[2*j+1]);
+      end
+    end
     if (at[15]) begin
       operand_g0 <= slot[0];
-      operand_gs <= slot[0];
-      operand_target <= slot[2];
       operand_shared <= slot[1];
     end
-    if (at[16]) begin
-      operand_gs <= slot[1];
-    end
-    if (at[17]) begin
-      operand_gs <= two_layers_early ? operand_g0 : slot[3];
-    end
-    if (at[17] && two_layers_early) begin
-      operand_target <= slot[3];
-    end
     for (int k = 0; k < 4; k++) begin
-      if (at[18] && two_layers_early) begin
-        operand_gs[k] <= operand_shared[k^2];
-      end
       if (at[16] || at[18]) begin
         operand_shared[k] <= operand_shared[k^1];
       end
@@ -602,44 +628,50 @@ module iad_whitening (
     end
   end
 
+  // Combination products: for antenna j, conj(gs_j)*t_j takes tI(gsI - gsQ), gsI(tQ - tI) and gsQ(tI + tQ); the
+  // products gs_0*t_1 and gs_1*t_0 take tI(gsI + gsQ), gsI(tQ - tI) and gsQ(tI + tQ) across the antennas.
+  logic signed [32:0] conj_product [2][3];
+  logic signed [32:0] cross_term [2][3];
+  logic signed [31:0] shared_product [4];
+
   always_ff @(posedge gated_clk) begin
-    for (int t = 0; t < 4; t++) begin
-      for (int k = 0; k < 4; k++) begin
-        dot_product[t][k] <= operand_gs[k] * operand_target[k^t];
-      end
+    for (int j = 0; j < 2; j++) begin
+      conj_product[j][0] <= operand_target[2*j] * gs_minus[j];
+      conj_product[j][1] <= operand_gs[2*j] * target_minus[j];
+      conj_product[j][2] <= operand_gs[2*j+1] * target_plus[j];
+      cross_term[j][0] <= operand_target[2*(1-j)] * gs_plus[j];
+      cross_term[j][1] <= operand_gs[2*j] * target_minus[1-j];
+      cross_term[j][2] <= operand_gs[2*j+1] * target_plus[1-j];
     end
     for (int k = 0; k < 4; k++) begin
-      dot_product[4][k] <= operand_g0[k] * operand_shared[k];
+      shared_product[k] <= operand_g0[k] * operand_shared[k];
     end
   end
 
-  // Signed sums, cycles 17 to 20
-  logic [3:0]         negate [5];
-  logic signed [31:0] term [5][4];
+  // Sums, cycles 17 to 20: p1 I, p1 Q, p2 I, p2 Q of the combination, then the shared part
+  logic [3:0]         shared_negate;
+  logic signed [31:0] shared_term [4];
   logic signed [33:0] dot_sum [5];
 
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      negate[t] = NEGATE[t];
-    end
-    negate[4] = ({4{at[17]}} & NEGATE[0]) | ({4{at[18]}} & NEGATE[1]) | ({4{at[19]}} & NEGATE[2]) |
-                ({4{at[20]}} & NEGATE[3]);
-  end
+  assign shared_negate = ({4{at[17]}} & NEGATE[0]) | ({4{at[18]}} & NEGATE[1]) | ({4{at[19]}} & NEGATE[2]) |
+                         ({4{at[20]}} & NEGATE[3]);
 
-  // Negate a term as its complement plus one, the ones added at the end.
+  // Negate a shared term as its complement plus one, the ones added at the end.
   always_comb begin
-    for (int unit = 0; unit < 5; unit++) begin
-      for (int k = 0; k < 4; k++) begin
-        term[unit][k] = negate[unit][k] ? ~dot_product[unit][k] : dot_product[unit][k];
-      end
+    for (int k = 0; k < 4; k++) begin
+      shared_term[k] = shared_negate[k] ? ~shared_product[k] : shared_product[k];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int unit = 0; unit < 5; unit++) begin
-      dot_sum[unit] <= 34'(term[unit][0]) + 34'(term[unit][1]) + 34'(term[unit][2]) + 34'(term[unit][3]) +
-                       34'(negate[unit][0]) + 34'(negate[unit][1]) + 34'(negate[unit][2]) + 34'(negate[unit][3]);
-    end
+    dot_sum[0] <= 34'(conj_product[0][0]) + 34'(conj_product[0][2]) + 34'(conj_product[1][0]) +
+                  34'(conj_product[1][2]);
+    dot_sum[1] <= 34'(conj_product[0][0]) + 34'(conj_product[0][1]) + 34'(conj_product[1][0]) +
+                  34'(conj_product[1][1]);
+    dot_sum[2] <= 34'(cross_term[0][0]) - 34'(cross_term[0][2]) - 34'(cross_term[1][0]) + 34'(cross_term[1][2]);
+    dot_sum[3] <= 34'(cross_term[0][0]) + 34'(cross_term[0][1]) - 34'(cross_term[1][0]) - 34'(cross_term[1][1]);
+    dot_sum[4] <= 34'(shared_term[0]) + 34'(shared_term[1]) + 34'(shared_term[2]) + 34'(shared_term[3]) +
+                  34'(shared_negate[0]) + 34'(shared_negate[1]) + 34'(shared_negate[2]) + 34'(shared_negate[3]);
   end
 
   // Scaling factors, loaded the cycle before use: Tn0, Tn1, Tn0, Tn1 for units 0 to 3 and r11 in cycles 18 to 21,
