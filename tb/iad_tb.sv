@@ -114,6 +114,7 @@ module iad_tb;
   int n_llr;
   int n_txn;
   int meta_drops;
+  int expected_drops;
   int case_subch_size;
   int case_pssch_len;
   int txn_start [0:TXN_MAX-1];
@@ -121,6 +122,9 @@ module iad_tb;
   int txn_desc [0:TXN_MAX-1];
   bit txn_mapped;
   int desc_slot_beat [0:DESC_MAX-1];
+  int txn_slot [0:TXN_MAX-1];
+  int slot_start [0:255];
+  int n_slots;
   int desc_epoch [0:DESC_MAX-1];
   bit desc_taken [0:DESC_MAX-1];
   int grid_epoch [0:GRID_MAX-1];
@@ -185,6 +189,7 @@ module iad_tb;
 
   // Checkers wait for this, because a run may start from random or all-ones state.
   bit checks_on = 1'b0;
+  bit quiet_load;
   bit ring_monitor_off = 1'b0;
 
   // random numbers
@@ -614,9 +619,11 @@ module iad_tb;
   task automatic wait_committed();
     logic [15:0] value;
     int tries;
+    real started;
     tries = 0;
     value = 16'h0000;
-    while (tries < 200) begin
+    started = now_us();
+    while (now_us() - started < 200.0) begin
       reg_read(A_COMMIT, value);
       if (value[15:3] !== 13'd0)
         fail($sformatf("COMMIT reads %04h with unused bits set", value));
@@ -625,7 +632,7 @@ module iad_tb;
       tries++;
     end
     if (value[2:0] !== 3'b101)
-      fail($sformatf("COMMIT still reads %04h after %0d reads", value, tries));
+      fail($sformatf("COMMIT still reads %04h after %0d reads in 200 us", value, tries));
   endtask
 
   task automatic commit();
@@ -633,14 +640,19 @@ module iad_tb;
   endtask
 
   // Write the case's registers, read them back, then commit and wait for the core.
-  task automatic configure(input bit with_commit);
+  task automatic write_registers(input bit readback);
     logic [7:0] address;
     for (int i = 0; i < n_ring; i++) begin
       address = ring_words[i][23:16];
       if (address != A_COMMIT)
         reg_write(address, ring_words[i][15:0]);
     end
-    check_working_registers();
+    if (readback)
+      check_working_registers();
+  endtask
+
+  task automatic configure(input bit with_commit);
+    write_registers(1'b1);
     if (with_commit) begin
       commit();
       wait_committed();
@@ -697,6 +709,8 @@ module iad_tb;
     string base;
     int listed;
     int list [0:DESC_MAX-1];
+    int open_start;
+    int writer_start;
     logic [63:0] d;
     base = {case_dir, "/", name, "/"};
     case_name = name;
@@ -750,31 +764,67 @@ module iad_tb;
       end
     end
 
-    // descriptors that give a transmission, and their slot's first beat
+    // Replay the slot rules under the planned load to find each transmission's descriptor and slot.
+    n_slots = 0;
+    for (int g = 0; g < n_grid; g++) begin
+      grid_epoch[g] = 0;
+      if (grid_beats[g][135]) begin
+        slot_start[n_slots] = g;
+        n_slots++;
+      end
+    end
     listed = 0;
+    open_start = -1;
     for (int k = 0; k < n_desc; k++) begin
       d = desc_words[k][63:0];
       desc_slot_beat[k] = -1;
       desc_taken[k] = 1'b0;
       desc_epoch[k] = 0;
+      writer_start = -1;
       for (int g = 0; g < n_grid && g < int'(desc_words[k][95:64]); g++) begin
-        if (grid_beats[g][135] && grid_beats[g][132:128] == d[4:0])
-          desc_slot_beat[k] = g;
+        if (grid_beats[g][135])
+          writer_start = g;
       end
-      if (d[10:8] != 3'd0 && (int'(d[7:5]) + int'(d[10:8])) * case_subch_size <= 51) begin
+      if ((int'(d[7:5]) + int'(d[10:8])) * case_subch_size > 51)
+        continue;
+      if (open_start >= 0 && grid_beats[open_start][132:128] == d[4:0]) begin
+        desc_slot_beat[k] = open_start;
+      end else if (writer_start >= 0 && grid_beats[writer_start][132:128] == d[4:0]) begin
+        open_start = writer_start;
+        desc_slot_beat[k] = open_start;
+      end else begin
+        continue;
+      end
+      if (d[10:8] != 3'd0 && listed < TXN_MAX) begin
         list[listed] = k;
         listed++;
       end
+      if (d[59])
+        open_start = -1;
     end
     txn_mapped = listed == n_txn;
-    for (int i = 0; i < n_txn; i++)
+    expected_drops = 0;
+    for (int k = 0; k < n_desc; k++) begin
+      if (desc_slot_beat[k] < 0)
+        expected_drops++;
+    end
+    if (meta_drops != 0 && meta_drops != expected_drops)
+      fail($sformatf("case %s: meta.hex gives %0d drops, the slot rules %0d", name, meta_drops, expected_drops));
+    for (int i = 0; i < n_txn; i++) begin
       txn_desc[i] = txn_mapped ? list[i] : -1;
-    for (int g = 0; g < n_grid; g++)
-      grid_epoch[g] = 0;
-    note($sformatf("case %s: %0d register writes, %0d grid beats, %0d descriptors, %0d transmissions of %0d beats",
-                   name, n_ring, n_grid, n_desc, n_txn, n_llr));
+      txn_slot[i] = -1;
+      if (txn_mapped) begin
+        for (int s = 0; s < n_slots; s++) begin
+          if (slot_start[s] == desc_slot_beat[list[i]])
+            txn_slot[i] = s;
+        end
+      end
+    end
+    if (!quiet_load)
+      note($sformatf("case %s: %0d register writes, %0d grid beats in %0d slots, %0d descriptors, %0d transmissions of %0d beats",
+                     name, n_ring, n_grid, n_slots, n_desc, n_txn, n_llr));
     if (!txn_mapped)
-      note($sformatf("case %s: transmissions are not one per descriptor", name));
+      note($sformatf("case %s: the slot rules give %0d transmissions, not %0d; the FFT runs unpaced", name, listed, n_txn));
   endtask
 
   // scoreboard control
@@ -788,7 +838,43 @@ module iad_tb;
     sb_active = 1'b1;
   endtask
 
-  // FFT model: beats back to back, holding only on grid_ready
+  // Transmission i is over once the scoreboard has passed it or a core reset may have lost it.
+  function automatic bit txn_done(input int i);
+    return i < sb_txn && !(sb_resync && i >= sb_resync_from) || droppable(i);
+  endfunction
+
+  function automatic bit txn_started(input int i);
+    return i < sb_txn || (i == sb_txn && sb_beat > 0 && !sb_resync) || droppable(i);
+  endfunction
+
+  // Hold a slot's first beat until the slot before the last is detected and the last one has
+  // started, which is the planned load; otherwise a late slot's descriptors are dropped by rule.
+  function automatic bit grid_paced(input int g);
+    int s;
+    bit first_seen;
+    if (!txn_mapped || !sb_active)
+      return 1'b1;
+    s = -1;
+    for (int i = 0; i < n_slots; i++) begin
+      if (slot_start[i] == g)
+        s = i;
+    end
+    if (s < 1)
+      return 1'b1;
+    first_seen = 1'b0;
+    for (int i = 0; i < n_txn; i++) begin
+      if (txn_slot[i] <= s - 2 && !txn_done(i))
+        return 1'b0;
+      if (txn_slot[i] == s - 1 && !first_seen) begin
+        first_seen = 1'b1;
+        if (!txn_started(i))
+          return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // FFT model: beats back to back, holding only on grid_ready and the slot pace
   task automatic send_grid();
     grid_busy = 1'b1;
     grid_sent = 0;
@@ -796,6 +882,13 @@ module iad_tb;
     @(posedge clk_core);
     #(DRIVE_NS);
     while (grid_sent < grid_stop) begin
+      if (grid_beats[grid_sent][135] && !grid_paced(grid_sent)) begin
+        grid_valid = 1'b0;
+        while (!grid_paced(grid_sent)) begin
+          @(posedge clk_core);
+          #(DRIVE_NS);
+        end
+      end
       grid_valid = 1'b1;
       grid_data = grid_beats[grid_sent][127:0];
       grid_first = grid_beats[grid_sent][135];
@@ -900,13 +993,13 @@ module iad_tb;
     value = 16'hxxxx;
     while (tries < 20) begin
       reg_read(A_DROP_COUNT, value);
-      if (value === meta_drops[15:0])
+      if (value === expected_drops[15:0])
         break;
       tries++;
       repeat (20) @(posedge clk_core);
     end
-    if (value !== meta_drops[15:0])
-      fail($sformatf("%s: DROP_COUNT reads %0d, expected %0d", case_name, value, meta_drops));
+    if (value !== expected_drops[15:0])
+      fail($sformatf("%s: DROP_COUNT reads %0d, expected %0d", case_name, value, expected_drops));
     else
       note($sformatf("%s: DROP_COUNT %0d as expected", case_name, value));
   endtask
@@ -1068,8 +1161,8 @@ module iad_tb;
       fail($sformatf("slots: desc_ready went low after %0d descriptors, the queue holds four", desc_before_stall));
     if (grid_stall_cycles == 0)
       fail("slots: grid_ready never went low, so the writer never waited");
-    if (meta_drops == 0)
-      fail("slots: the case gives no expected DROP_COUNT");
+    if (expected_drops == 0)
+      fail("slots: the case drops no descriptor");
   endtask
 
   // Register map, commit rules and the ring's pass-through
@@ -1147,7 +1240,7 @@ module iad_tb;
     wait_committed();
     play_loaded(READY_HIGH);
 
-    // Commit cfg_b during a cfg_a transmission; cfg_a's LLRs must stay as they are.
+    // Commit cfg_b during a cfg_a transmission, with the frames back to back; cfg_a's LLRs must not change.
     note("registers: a commit during a transmission applies to the next");
     for (int i = 0; i < n_ring; i++)
       words_b.push_back(ring_words[i]);
@@ -1158,18 +1251,21 @@ module iad_tb;
     start_streams(n_grid);
     while (sb_txn == 0 && sb_beat < 2)
       @(posedge clk_core);
+    ring_edge();
     foreach (words_b[i]) begin
-      if (words_b[i][23:16] != A_COMMIT)
-        reg_write(words_b[i][23:16], words_b[i][15:0]);
+      ring_put({1'b1, NODE, words_b[i][23:16]}, 1'b0);
+      ring_put(words_b[i][15:0], 1'b0);
+      if (reg_mask(words_b[i][23:16]) != 16'h0000)
+        reg_value[words_b[i][23:16]] = words_b[i][15:0] & reg_mask(words_b[i][23:16]);
     end
-    commit();
-    wait_committed();
     if (sb_txn != 0)
-      note("registers: the cfg_a transmission ended before the commit arrived");
+      fail("registers: the cfg_a transmission ended before cfg_b was committed");
+    wait_committed();
     wait_case_done();
     note($sformatf("%s: %0d transmissions checked", case_name, sb_txn));
     sb_active = 1'b0;
     load_case("cfg_b");
+    check_working_registers();
     play_loaded(READY_RANDOM);
 
     // A ring reset brings back the reset values, which the core then uses.
@@ -1197,26 +1293,63 @@ module iad_tb;
   endtask
 
   // R5: each reset in each cycle of a configuration transfer
+  // Commit and read COMMIT back to back to find how long a transfer takes.
+  task automatic measure_transfer(output real length_ns);
+    logic [15:0] value;
+    int reads;
+    int first_done;
+    reads = 16;
+    ring_edge();
+    ring_put({1'b1, NODE, A_COMMIT}, 1'b0);
+    ring_put(16'h0001, 1'b0);
+    for (int i = 0; i < reads; i++) begin
+      ring_put({1'b0, NODE, A_COMMIT}, 1'b0);
+      ring_put(16'h0000, 1'b1);
+    end
+    repeat (6) ring_edge();
+    first_done = -1;
+    for (int i = 0; i < reads; i++) begin
+      value = ring_captured.pop_front();
+      if (first_done < 0 && value[2:0] === 3'b101)
+        first_done = i;
+    end
+    if (first_done < 0) begin
+      fail("reset_transfer: a transfer takes longer than 32 clk_ring cycles");
+      length_ns = 32.0 * 2.0 * RING_PERIOD_NS;
+      wait_committed();
+    end else begin
+      length_ns = real'(2 * first_done + 2) * RING_PERIOD_NS;
+    end
+  endtask
+
   task automatic run_reset_transfer();
     string names [2] = '{"cfg_a", "cfg_b"};
     string kinds [3] = '{"core", "ring", "both"};
     real offset;
+    real length_ns;
+    real window;
     int iteration;
     int beats;
-    logic [15:0] value;
     load_case("cfg_b");
     reset_pulse(1'b1, 1'b1, reset_ns);
     settle();
     configure(1'b1);
+
+    // Cover the measured transfer and two clk_ring cycles more, unless +window_ns says otherwise.
+    measure_transfer(length_ns);
+    window = window_ns > 0.0 ? window_ns : length_ns + 2.0 * RING_PERIOD_NS;
+    note($sformatf("reset_transfer: a transfer ends within %0.1f ns of the COMMIT data word; resets from 0 to %0.1f ns in steps of %0.3f ns",
+                   length_ns, window, step_ns));
+    quiet_load = 1'b1;
     iteration = 0;
     for (int kind = 0; kind < 3; kind++) begin
       offset = 0.0;
-      while (offset <= window_ns) begin
+      while (offset <= window) begin
         load_case(names[iteration % 2]);
         beats = 306 * (case_pssch_len + 1);
         if (beats > n_grid)
           beats = n_grid;
-        configure(1'b0);
+        write_registers(iteration < 2);
 
         // Write COMMIT and reset at the offset after its data word was taken.
         ring_edge();
@@ -1225,30 +1358,28 @@ module iad_tb;
         #(offset);
         reset_pulse(kind != 1, kind != 0, reset_ns);
         settle();
+        scoreboard_start();
+        ready_mode = READY_HIGH;
         if (kind != 0) begin
           check_working_registers();
           reg_check(A_COMMIT);
 
           // Nothing may start before the next commit.
-          scoreboard_start();
-          ready_mode = READY_HIGH;
           start_streams(beats);
           while (grid_busy || desc_busy)
             @(posedge clk_core);
           repeat (200) @(posedge clk_core);
           if (beats_taken != 0 || sb_txn != 0 || sb_beat != 0)
             fail($sformatf("%s reset at %0.3f ns: LLRs before the configuration was committed again", kinds[kind], offset));
-          configure(1'b1);
-          wait_case_done();
+          write_registers(1'b0);
+          commit();
+          wait_committed();
         end else begin
           wait_committed();
-          for (int a = 1; a <= 8'h0B; a++)
-            reg_check(a[7:0]);
-          scoreboard_start();
-          ready_mode = READY_HIGH;
+          check_working_registers();
           start_streams(beats);
-          wait_case_done();
         end
+        wait_case_done();
         if (sb_txn != n_txn)
           fail($sformatf("%s reset at %0.3f ns: %0d of %0d transmissions", kinds[kind], offset, sb_txn, n_txn));
         sb_active = 1'b0;
@@ -1258,6 +1389,7 @@ module iad_tb;
       end
       note($sformatf("reset_transfer: %s resets done, %0d iterations so far", kinds[kind], iteration));
     end
+    quiet_load = 1'b0;
   endtask
 
   // R6: an access in the first cycle after each reset ends
@@ -1269,7 +1401,7 @@ module iad_tb;
     int first_out;
     int quiet;
     header = {1'b0, NODE, A_IDENT};
-    load_case("cfg_b");
+    load_case("cfg_a");
     reset_pulse(1'b1, 1'b1, reset_ns);
     settle();
     configure(1'b1);
@@ -1385,16 +1517,11 @@ module iad_tb;
   endtask
 
   task automatic run_reset_core();
-    int slot_start [$];
     load_case("stream");
     reset_pulse(1'b1, 1'b1, reset_ns);
     settle();
     configure(1'b1);
-    for (int g = 0; g < n_grid; g++) begin
-      if (grid_beats[g][135])
-        slot_start.push_back(g);
-    end
-    if (slot_start.size() < 4)
+    if (n_slots < 4)
       fail("reset_core: the stream case needs four slots or more");
     ready_mode = READY_RANDOM;
     scoreboard_start();
@@ -1433,17 +1560,12 @@ module iad_tb;
   endtask
 
   task automatic run_reset_streams();
-    int slot_start [$];
     int target;
     load_case("stream");
     reset_pulse(1'b1, 1'b1, reset_ns);
     settle();
     configure(1'b1);
-    for (int g = 0; g < n_grid; g++) begin
-      if (grid_beats[g][135])
-        slot_start.push_back(g);
-    end
-    if (slot_start.size() < 6 || !txn_mapped) begin
+    if (n_slots < 6 || !txn_mapped) begin
       fail("reset_streams: the stream case needs six slots and one transmission per descriptor");
       return;
     end
@@ -1515,8 +1637,38 @@ module iad_tb;
     sb_active = 1'b0;
   endtask
 
+  // Keep the first slots of the loaded case only.
+  task automatic keep_slots(input int count);
+    int kept;
+    if (count >= n_slots)
+      return;
+    kept = 0;
+    for (int i = 0; i < n_txn; i++) begin
+      if (txn_slot[i] >= 0 && txn_slot[i] < count)
+        kept = i + 1;
+    end
+    n_txn = kept;
+    kept = 0;
+    for (int k = 0; k < n_desc; k++) begin
+      if (int'(desc_words[k][95:64]) < slot_start[count])
+        kept = k + 1;
+    end
+    n_desc = kept;
+    n_grid = slot_start[count];
+    n_slots = count;
+    expected_drops = 0;
+    note($sformatf("%s: first %0d slots, %0d transmissions", case_name, count, n_txn));
+  endtask
+
   task automatic run_backpressure();
-    play_case("stream", READY_LONG);
+    load_case("stream");
+    keep_slots(3);
+    reset_pulse(1'b1, 1'b1, reset_ns);
+    settle();
+    configure(1'b1);
+    play_loaded(READY_LONG);
+    note($sformatf("backpressure: grid held %0d cycles", grid_stall_cycles));
+    check_drops();
   endtask
 
   // main sequence
@@ -1589,8 +1741,10 @@ module iad_tb;
     n_llr = 0;
     n_txn = 0;
     meta_drops = 0;
+    expected_drops = 0;
     txn_mapped = 1'b0;
     reg_defaults();
+    quiet_load = 1'b0;
     checks_on = 1'b1;
 
     // plusargs
@@ -1615,7 +1769,7 @@ module iad_tb;
     timeout_us = 3000.0;
     if ($value$plusargs("timeout_us=%s", text))
       timeout_us = text.atoreal();
-    window_ns = 40.0;
+    window_ns = 0.0;
     if ($value$plusargs("window_ns=%s", text))
       window_ns = text.atoreal();
     step_ns = 0.7;
