@@ -3,8 +3,9 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 
-$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
-	$(call timed,synth,SYNTH_TOP=iad SYNTH_FILES="$(DESIGN_FILES)" SYNTH_SDC=constraints/func.sdc SYNTH_NETLIST=$@ \
+$(FLOW_NETLIST): $(FLOW_DIR)/synth.stamp
+	@mkdir -p $(dir $@)
+	$(call timed,synth,SYNTH_TOP=iad SYNTH_FILES="$(DESIGN_FILES)" SYNTH_SDC=constraints/func.sdc SYNTH_NETLIST=$@ SYNTH_PARAMETERS="$(PARAMETERS)" \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(THREADS) taskset -c $(CPUS) $(GATESYN) tools/synth.tcl)
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(FLOW_DIR)/synth.log
 

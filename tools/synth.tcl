@@ -21,7 +21,9 @@ set_register_policy keep
 set_keep_registers
 
 # Read the design
-read_rtl -top $top {*}$sources
+set parameters {}
+foreach setting $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $setting }
+read_rtl -top $top {*}$parameters {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $constraints
 
