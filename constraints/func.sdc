@@ -65,7 +65,11 @@ set_output_delay {*}$ring_edge -max 1600 [get_ports {ring_out_data* ring_out_val
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_data* ring_out_valid}]
 
 # Bound the reset inputs
-# The resets are asynchronous and enter through two-stage synchronizers; one core period bounds their wires.
+# The resets are asynchronous and enter through two-stage synchronizers in both domains. Each gets a
+# zero input delay on its own clock so that its paths are clocked, and one core period bounds every
+# path from it, the one into the other domain's synchronizer included.
+set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
+set_input_delay {*}$ring_edge 0 [get_ports rst_ring_n]
 set_max_delay 689.6 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # The synchronizers take any arrival, so the resets get no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
