@@ -1,0 +1,25 @@
+#!/usr/bin/env python3
+# Spoiled copies of a placement and its constraints for the check's self-test
+
+import re
+import sys
+
+
+def main():
+    placed, spoiled, constraints, spoiled_constraints = sys.argv[1:5]
+    text = open(placed).read()
+    macro = re.search(r"^(\s*- \S+ fakeram_256x128 \+ (?:FIRM|FIXED|PLACED) \( \d+ \d+ \) )(N|FN)( ;)", text, flags=re.MULTILINE)
+    if not macro:
+        sys.exit("spoil: no placed fakeram_256x128 in the DEF")
+    text = text[:macro.start()] + macro.group(1) + "S" + macro.group(3) + text[macro.end():]
+    open(spoiled, "w").write(text)
+    print(f"spoil: turned{macro.group(1).split('+')[0].strip()[1:]} to S in {spoiled}")
+
+    sdc = open(constraints).read()
+    sdc += "\n# Spoiled: a bound on a register that does not exist\nset_max_delay 100 -to [get_cells u_no_such_unit.q_reg*]\n"
+    open(spoiled_constraints, "w").write(sdc)
+    print(f"spoil: added a dead name to {spoiled_constraints}")
+
+
+if __name__ == "__main__":
+    main()
