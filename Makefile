@@ -1,6 +1,7 @@
 # Blencathra-IAD build
 
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture early check check-selftest FORCE
 
@@ -10,6 +11,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 FLOW_DIR := build/flow
 CPUS ?= 4-7
 THREADS ?= 4
+PARAMETERS ?=
 
 # Design sources
 # The stand-in top serves until the RTL's top holds the macros through their wrappers.
@@ -34,8 +36,8 @@ SYNTH_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 export PLATFORM_DIR
 export FLOW_DIR
 export FLOW_KIT := $(FLOW_DIR)/kit
-export FLOW_TECH_LEF := $(FLOW_KIT)/tech7.lef
-export FLOW_NETLIST := $(FLOW_DIR)/synth.v
+export FLOW_TECH_LEF := $(FLOW_KIT)/asap7_tech_7m.lef
+export FLOW_NETLIST := $(FLOW_DIR)/synth/iad.v
 export FLOW_SDC := constraints/func.sdc
 export FLOW_UTILIZATION := 0.60
 export FLOW_ASPECT := 1.6
@@ -55,6 +57,7 @@ SETTINGS_TEXT := $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
 
 # Run a step, keep its log and add its wall time to times.txt
 define timed
+	@mkdir -p $(FLOW_DIR)
 	@echo "flow: $(1) started"
 	@start=$$(date +%s.%N); \
 	if ! $(2) > $(FLOW_DIR)/$(1).log 2>&1; then tail -25 $(FLOW_DIR)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1).log"; exit 1; fi; \
@@ -64,7 +67,7 @@ define timed
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-synth: $(FLOW_DIR)/synth.v
+synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.png
 
@@ -76,16 +79,16 @@ $(FLOW_DIR)/standin/iad.sv: flow/standin.py
 $(FLOW_KIT)/stamp: FORCE
 	@$(PYTHON) flow/stamp.py $@ flow/tech_lef.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
-$(FLOW_KIT)/tech7.lef: $(FLOW_KIT)/stamp
+$(FLOW_TECH_LEF): $(FLOW_KIT)/stamp
 	$(PYTHON) flow/tech_lef.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $@
 	grep -v -w -e M8 -e M9 $(PLATFORM_DIR)/openRoad/make_tracks.tcl > $(FLOW_KIT)/tracks.tcl
 	grep -v -w -e V7 -e V8 $(PLATFORM_DIR)/setRC.tcl > $(FLOW_KIT)/rc.tcl
 
 # Stage stamps: a stage is redone when the content of its inputs or settings changes
 $(FLOW_DIR)/synth.stamp: $(DESIGN_FILES) FORCE
-	@$(PYTHON) flow/stamp.py $@ $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk $(SYNTH_LIBS) "$(THREADS)"
-$(FLOW_DIR)/1_floorplan.stamp: $(FLOW_DIR)/synth.v $(FLOW_KIT)/tech7.lef FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/synth.v $(FLOW_KIT)/tech7.lef $(FLOW_KIT)/tracks.tcl constraints/func.sdc flow/kit.tcl flow/floorplan.tcl "$(SETTINGS_TEXT)"
+	@$(PYTHON) flow/stamp.py $@ $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk $(SYNTH_LIBS) "$(THREADS) $(PARAMETERS)"
+$(FLOW_DIR)/1_floorplan.stamp: $(FLOW_NETLIST) $(FLOW_TECH_LEF) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_NETLIST) $(FLOW_TECH_LEF) $(FLOW_KIT)/tracks.tcl constraints/func.sdc flow/kit.tcl flow/floorplan.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/2_pins.stamp: $(FLOW_DIR)/1_floorplan.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/1_floorplan.def flow/pins.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/3_pdn.stamp: $(FLOW_DIR)/2_pins.odb FORCE
@@ -104,18 +107,25 @@ $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
 
 # Floorplan and scan targets on the placed design
 check: $(FLOW_DIR)/5_place.odb
-	QT_QPA_PLATFORM=offscreen CHECK_DEF=$(FLOW_DIR)/5_place.def taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl
+	for mode in func shift; do \
+	  CHECK_DEF=$(FLOW_DIR)/5_place.def CHECK_SDC=constraints/$$mode.sdc taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl \
+	    | tee $(FLOW_DIR)/check_$$mode.log | grep "^check:" || exit 1; \
+	done
 
-# The check must fail on a placement with a rotated macro, a pin moved off its edge and an SDC with a dead name
+# The check must fail on a placement with a macro turned to S and on an SDC with a dead name, for those reasons
 check-selftest: $(FLOW_DIR)/5_place.odb
 	$(PYTHON) scripts/spoil_placement.py $(FLOW_DIR)/5_place.def $(FLOW_DIR)/spoiled.def $(FLOW_SDC) $(FLOW_DIR)/spoiled.sdc
-	if QT_QPA_PLATFORM=offscreen CHECK_DEF=$(FLOW_DIR)/spoiled.def CHECK_SDC=$(FLOW_DIR)/spoiled.sdc taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl; \
-	then echo "check-selftest: the check passed a spoiled placement"; exit 1; \
-	else echo "check-selftest: the check failed the spoiled placement, as it should"; fi
+	if CHECK_DEF=$(FLOW_DIR)/spoiled.def CHECK_SDC=$(FLOW_DIR)/spoiled.sdc taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/check_spoiled.log 2>&1; then \
+	  echo "check-selftest: the check passed a spoiled placement"; exit 1; fi
+	grep "^check: FAIL" $(FLOW_DIR)/check_spoiled.log
+	grep -q "FAIL .* is turned R180" $(FLOW_DIR)/check_spoiled.log
+	grep -q "FAIL .*u_no_such_unit.* matches nothing" $(FLOW_DIR)/check_spoiled.log
+	@echo "check-selftest: the check failed the spoiled placement for both planted faults, as it should"
 
 # Sign-off's early run on the placed design
 early: $(FLOW_DIR)/5_place.odb
-	$(PYTHON) flow/early_config.py $(FLOW_DIR)/early $(DESIGN_FILES)
+	$(PYTHON) flow/early_config.py signoff/iad.toml $(FLOW_DIR)/early/iad.toml $(FLOW_NETLIST) $(FLOW_TECH_LEF)
 	signoff run $(FLOW_DIR)/early/iad.toml --early $(FLOW_DIR)/5_place.def
 
 FORCE:
