@@ -362,10 +362,18 @@ such a symbol. Slot ``D`` needs symbol ``l`` when ``l >= hold_from``, where
 one waits in the queue, or the last-flagged descriptor of slot ``D`` has not
 started, and otherwise the lower of the symbol that the active transmission is
 detecting and its lowest DMRS symbol not yet processed.
-Slot ``D`` closes when its last-flagged descriptor ends, or when no
+A ``grid_first`` also clears every tag that carries its slot number, so an
+earlier pass of that slot number is never taken for new data. Slot ``D``
+closes when its last-flagged descriptor ends, or when no
 descriptor of slot ``D`` is active or at the head of the queue for
 ``RELEASE_WAIT * 256`` cycles. The interface document gives the descriptor
 rule that goes with this.
+
+If a symbol that an active transmission needs can no longer arrive, because
+the writer has moved on to another slot, the transmission does not wait for
+it, and its LLRs from that symbol are undefined. This happens only when a
+slot is cut short by an early ``grid_first``. With gaps in the grid stream,
+``grid_ready`` can fall one beat before the held symbol.
 
 Under the planned load (a slot's descriptors arrive before its symbol 12 is
 written, and a slot's detection takes less than one slot), the writer never
@@ -404,9 +412,10 @@ kit's macro model ORs a write into the old word, so the project's own model
 returns the word before any write of that cycle, and ``rd_out`` holds while
 ``ce_in`` is low.
 
-Read latencies, from the request to the captured word, are 6 cycles for the
-channel memories and 3 for the covariance memory. The grid store's latency is
-fixed too, and its readers work with any latency.
+Read latencies, from the request to the captured word, are 4 cycles for the
+grid store (from the grant), 6 for the channel memories and 3 for the
+covariance memory. The grid store grants port B (the RE fetch) only while
+port A (estimator and covariance) does not request.
 
 The writer has priority on the grid macros. A read that meets a write on the
 same macro waits a cycle. Within the core only one reader works at a time,
