@@ -829,6 +829,9 @@ module iad_tb;
 
   // scoreboard control
   task automatic scoreboard_start();
+    beats_taken = 0;
+    grid_stall_cycles = 0;
+    desc_stall_cycles = 0;
     sb_txn = 0;
     sb_beat = 0;
     sb_resync = 1'b0;
@@ -1565,16 +1568,22 @@ module iad_tb;
     reset_pulse(1'b1, 1'b1, reset_ns);
     settle();
     configure(1'b1);
-    if (n_slots < 6 || !txn_mapped) begin
-      fail("reset_streams: the stream case needs six slots and one transmission per descriptor");
+    if (n_slots < 5 || !txn_mapped) begin
+      fail("reset_streams: the stream case needs five slots and one transmission per descriptor");
       return;
     end
     ready_mode = READY_RANDOM;
     scoreboard_start();
     start_streams(n_grid);
 
-    // core reset with a grid beat on offer
-    core_reset_when_grid(slot_start[0] + 1500);
+    // both resets with a grid beat on offer
+    while (grid_sent < slot_start[0] + 1500)
+      @(posedge clk_core);
+    #(0.1);
+    note($sformatf("both resets at grid beat %0d, grid_valid %b", grid_sent, grid_valid));
+    reset_pulse(1'b1, 1'b1, reset_ns);
+    settle();
+    configure(1'b1);
 
     // core reset as a descriptor is offered
     target = -1;
@@ -1597,7 +1606,7 @@ module iad_tb;
     reset_pulse(1'b1, 1'b0, reset_ns);
     ready_force_low = 1'b0;
 
-    // ring reset between a header and its data word, while slot 3 is detected
+    // Reset the ring between a header and its data word while slot 3 is detected; nothing may be lost.
     wait_llr_of_slot(int'(grid_beats[slot_start[3]][132:128]));
     ring_data_gap = 6;
     ring_background = 1'b1;
@@ -1609,7 +1618,7 @@ module iad_tb;
       @(posedge clk_ring);
     @(posedge clk_ring);
     #(0.3);
-    note("ring reset between a header and its data word");
+    note($sformatf("ring reset between a header and its data word, transmission %0d beat %0d", sb_txn, sb_beat));
     ring_background = 1'b0;
     ring_aborted = 1'b1;
     reset_pulse(1'b0, 1'b1, reset_ns);
@@ -1619,15 +1628,6 @@ module iad_tb;
     ring_captured.delete();
     check_working_registers();
     reg_check(A_COMMIT);
-    configure(1'b1);
-
-    // both resets together, in the middle of traffic
-    while (grid_sent < slot_start[4] + 1500)
-      @(posedge clk_core);
-    #(0.1);
-    note($sformatf("both resets together at grid beat %0d", grid_sent));
-    reset_pulse(1'b1, 1'b1, reset_ns);
-    settle();
     configure(1'b1);
 
     wait_case_done();
@@ -1796,11 +1796,11 @@ module iad_tb;
       "workload": run_workload();
       "sweep": run_sweep();
       "review": begin
-        review_cases = '{"basic", "review"};
+        review_cases = '{"review_r1", "review_r2", "review_r3", "review_pscch", "basic"};
         run_cases(review_cases, READY_RANDOM);
       end
       "modulations": begin
-        modulation_cases = '{"modes", "cand32"};
+        modulation_cases = '{"mod_none", "mod_fold", "mod_int", "alloc_edges", "cand32"};
         run_cases(modulation_cases, READY_RANDOM);
       end
       "slots": run_slots();
