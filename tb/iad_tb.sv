@@ -326,7 +326,7 @@ module iad_tb;
 
   // watchdog
   always @(posedge clk_core) begin
-    if (core_cycle - last_progress > stall_limit) begin
+    if (core_cycle - last_progress > longint'(stall_limit)) begin
       $display("BENCH FAIL %s: nothing moved for %0d cycles (grid %0d/%0d, descriptors %0d/%0d, transmissions %0d/%0d)",
                test_name, stall_limit, grid_sent, n_grid, desc_sent, n_desc, sb_txn, n_txn);
       $finish;
@@ -483,7 +483,7 @@ module iad_tb;
           note($sformatf("ring words pass the node in %0d clk_ring cycles", ring_latency));
           if (ring_latency < 1 || ring_latency > 2)
             fail($sformatf("ring latency %0d cycles", ring_latency));
-        end else if (ring_cycle - sent != ring_latency) begin
+        end else if (ring_cycle - sent != longint'(ring_latency)) begin
           fail($sformatf("ring word %04h out after %0d cycles, not %0d", ring_out_data, ring_cycle - sent, ring_latency));
         end
         if (capture)
@@ -594,6 +594,16 @@ module iad_tb;
     ring_frame(1'b1, NODE, address, data, value, ok);
     if (ok && reg_mask(address) != 16'h0000)
       reg_value[address] = data & reg_mask(address);
+  endtask
+
+  // The monitor checks that both words of a frame for another node come out unchanged.
+  task automatic other_node_frame(input bit write, input logic [6:0] node, input logic [7:0] address,
+                                  input logic [15:0] data);
+    logic [15:0] value;
+    bit ok;
+    ring_frame(write, node, address, data, value, ok);
+    if (!ok)
+      fail($sformatf("frame for node %02h did not pass", node));
   endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [15:0] value);
@@ -749,15 +759,15 @@ module iad_tb;
     case_pssch_len = 12;
     for (int i = 0; i < n_ring; i++) begin
       if (ring_words[i][23:16] == A_SUBCH_SIZE)
-        case_subch_size = ring_words[i][5:0];
+        case_subch_size = int'(ring_words[i][5:0]);
       if (ring_words[i][23:16] == A_PSSCH_LEN)
-        case_pssch_len = ring_words[i][3:0];
+        case_pssch_len = int'(ring_words[i][3:0]);
     end
 
     // expected transmissions
     for (int i = 0; i < n_txn; i++) begin
-      txn_start[i] = txn_words[i][15:0];
-      txn_beats[i] = txn_words[i][31:16];
+      txn_start[i] = int'(txn_words[i][15:0]);
+      txn_beats[i] = int'(txn_words[i][31:16]);
       if (txn_beats[i] == 0 || txn_start[i] + txn_beats[i] > n_llr) begin
         $display("BENCH FAIL %s: case %s has a bad txn.hex line %0d", test_name, name, i);
         $finish;
@@ -1130,6 +1140,8 @@ module iad_tb;
     for (int t = 0; t < n_txn; t++) begin
       measure(t, re_cycles, candidates, res);
       measured[candidates] = re_cycles;
+      if (res < 100)
+        fail($sformatf("sweep transmission %0d has %0d REs, too few to measure", t, res));
     end
     for (int c = 4; c <= 512; c = c * 2) begin
       if (!measured.exists(c))
@@ -1170,10 +1182,8 @@ module iad_tb;
 
   // Register map, commit rules and the ring's pass-through
   task automatic run_registers();
-    logic [15:0] value;
     logic [15:0] shift_b;
     logic [23:0] words_b [$];
-    bit ok;
     load_case("cfg_a");
     reset_pulse(1'b1, 1'b1, reset_ns);
     settle();
@@ -1201,9 +1211,9 @@ module iad_tb;
     check_working_registers();
 
     note("registers: frames for other nodes pass unchanged");
-    ring_frame(1'b1, 7'h2B, A_LLR_SHIFT, 16'h0007, value, ok);
-    ring_frame(1'b0, 7'h15, A_IDENT, 16'h5A5A, value, ok);
-    ring_frame(1'b1, 7'h00, A_SUBCH_SIZE, 16'h0011, value, ok);
+    other_node_frame(1'b1, 7'h2B, A_LLR_SHIFT, 16'h0007);
+    other_node_frame(1'b0, 7'h15, A_IDENT, 16'h5A5A);
+    other_node_frame(1'b1, 7'h00, A_SUBCH_SIZE, 16'h0011);
     check_working_registers();
 
     note("registers: COMMIT without bit 0 does not commit");
