@@ -2,58 +2,66 @@
 module iad_candidate_lane #(
   parameter int INDEX = 0
 ) (
-  input  logic                       clk,
-  input  logic                       lane_clk,
-  input  logic                       rst,
-  input  logic                       scan_en,
+  input  logic                  clk,
+  input  logic                  lane_clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
 
   // slot chain from the lane before
-  input  logic                       up_active,
-  input  logic                       up_first,
-  input  logic                       up_last,
-  input  logic [9:0]                 up_index,
-  input  logic                       up_two_layers,
-  input  logic                       up_enum_int,
-  input  logic [1:0]                 up_qd,
-  input  logic [1:0]                 up_qi,
+  input  logic                  up_active,
+  input  logic                  up_first,
+  input  logic                  up_last,
+  input  logic [9:0]            up_index,
+  input  logic                  up_two_layers,
+  input  logic                  up_enum_int,
+  input  logic [1:0]            up_qd,
+  input  logic [1:0]            up_qi,
 
   // constants from the lane before, per ordering
-  input  logic [1:0][31:0]           up_z1,
-  input  logic [1:0][31:0]           up_z2,
-  input  logic [1:0][31:0]           up_gi1,
-  input  logic [1:0][31:0]           up_gi2,
-  input  logic [1:0][31:0]           up_r12,
-  input  logic [1:0][31:0]           up_r22,
-  input  logic [1:0][15:0]           up_inv,
-  input  logic [1:0][15:0]           up_r11,
-  input  logic [8:0]                 up_re,
-  input  logic [1:0][7:0][1:0][15:0] up_minima,
+  input  logic [1:0][37:0]      up_c1,
+  input  logic [1:0][37:0]      up_c2,
+  input  logic [1:0][31:0]      up_gi1,
+  input  logic [1:0][31:0]      up_gi2,
+  input  logic [1:0][31:0]      up_r12,
+  input  logic [1:0][31:0]      up_r22,
+  input  logic [1:0][15:0]      up_inv,
+  input  logic [1:0][15:0]      up_r11,
+  input  logic [8:0]            up_re,
+
+  // minima of the lanes before, final in the cycle after their last slot
+  input  logic [15:0]           up_best,
+  input  logic [1:0][7:0]       up_best_bits,
+  input  logic [1:0][7:0][15:0] up_other,
 
   // the same, to the lane after
-  output logic                       dn_active,
-  output logic                       dn_first,
-  output logic                       dn_last,
-  output logic [9:0]                 dn_index,
-  output logic                       dn_two_layers,
-  output logic                       dn_enum_int,
-  output logic [1:0]                 dn_qd,
-  output logic [1:0]                 dn_qi,
-  output logic [1:0][31:0]           dn_z1,
-  output logic [1:0][31:0]           dn_z2,
-  output logic [1:0][31:0]           dn_gi1,
-  output logic [1:0][31:0]           dn_gi2,
-  output logic [1:0][31:0]           dn_r12,
-  output logic [1:0][31:0]           dn_r22,
-  output logic [1:0][15:0]           dn_inv,
-  output logic [1:0][15:0]           dn_r11,
-  output logic [8:0]                 dn_re,
-  output logic [1:0][7:0][1:0][15:0] dn_minima,
+  output logic                  dn_active,
+  output logic                  dn_first,
+  output logic                  dn_last,
+  output logic [9:0]            dn_index,
+  output logic                  dn_two_layers,
+  output logic                  dn_enum_int,
+  output logic [1:0]            dn_qd,
+  output logic [1:0]            dn_qi,
+  output logic [1:0][37:0]      dn_c1,
+  output logic [1:0][37:0]      dn_c2,
+  output logic [1:0][31:0]      dn_gi1,
+  output logic [1:0][31:0]      dn_gi2,
+  output logic [1:0][31:0]      dn_r12,
+  output logic [1:0][31:0]      dn_r22,
+  output logic [1:0][15:0]      dn_inv,
+  output logic [1:0][15:0]      dn_r11,
+  output logic [8:0]            dn_re,
+  output logic [15:0]           dn_best,
+  output logic [1:0][7:0]       dn_best_bits,
+  output logic [1:0][7:0][15:0] dn_other,
 
   // lane state
-  output logic                       busy,
-  output logic                       slice_last,
-  output logic                       minima_last
+  output logic                  busy,
+  output logic                  slice_last,
+  output logic                  minima_last
 );
+
+  // Half-levels: a point part x is odd, and the lane works with h = (x - 1) / 2.
 
   // signed saturation to 16 bits
   function automatic logic signed [15:0] sat16(input logic signed [22:0] x);
@@ -66,41 +74,49 @@ module iad_candidate_lane #(
     return x[15:0];
   endfunction
 
-  // constellation level from the sign and Gray bits of one axis
-  function automatic logic signed [4:0] axis_point(input logic sign, input logic [2:0] gray, input logic [1:0] q);
+  // A part of 8192 or more in size saturates the metric, so the squares need only 14 bits.
+  function automatic logic near(input logic signed [22:0] x);
+    return x >= -23'sd8191 && x <= 23'sd8191;
+  endfunction
+
+  // |x|^2 of a complex value with 14-bit parts
+  function automatic logic [26:0] power(input logic signed [13:0] x_i, input logic signed [13:0] x_q);
+    return 27'(x_i * x_i) + 27'(x_q * x_q);
+  endfunction
+
+  // half-level of one axis from its sign and Gray bits
+  function automatic logic signed [3:0] axis_half(input logic sign, input logic [2:0] gray, input logic [1:0] q);
     logic [2:0] level;
-    logic [4:0] magnitude;
     level[2] = gray[2];
     level[1] = ~(level[2] ^ gray[1]);
     level[0] = ~(level[1] ^ gray[0]);
     level = level >> (2'd3 - q);
-    magnitude = {1'b0, level, 1'b1};
-    return sign ? -$signed(magnitude) : $signed(magnitude);
+    return {sign, sign ? ~level : level};
   endfunction
 
-  // slicing level, floor(u * inv / 2^19)
+  // Gray bits of one axis from its half-level
+  function automatic logic [2:0] axis_gray(input logic [3:0] half, input logic [1:0] q);
+    logic [2:0] level;
+    level = half[3] ? ~half[2:0] : half[2:0];
+    level = level << (2'd3 - q);
+    return {level[2], ~(level[2] ^ level[1]), ~(level[1] ^ level[0])};
+  endfunction
+
   /* verilator lint_off UNUSEDSIGNAL */
+  // slicing half-level before the clamp, floor(u * inv / 2^19)
   function automatic logic signed [12:0] slice_level(input logic signed [15:0] u, input logic [15:0] gain);
     logic signed [32:0] product;
     product = u * $signed({1'b0, gain});
     return product[31:19];
   endfunction
 
-  // metric, usat_16(distance >> 10)
-  function automatic logic [15:0] metric_of(input logic [31:0] e1_power, input logic [31:0] u2_power);
-    logic [32:0] distance;
+  // metric, usat_16((|e1|^2 + |u2|^2) >> 10)
+  function automatic logic [15:0] metric_of(input logic [26:0] e1_power, input logic [26:0] u2_power);
+    logic [27:0] distance;
     distance = {1'b0, e1_power} + {1'b0, u2_power};
-    return (|distance[32:26]) ? 16'hffff : distance[25:10];
+    return distance[27:26] != 2'd0 ? 16'hffff : distance[25:10];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
-
-  // Gray bits of one axis from its clamped level
-  function automatic logic [2:0] axis_gray(input logic [3:0] level, input logic [1:0] q);
-    logic [2:0] magnitude;
-    magnitude = level[3] ? ~level[2:0] : level[2:0];
-    magnitude = magnitude << (2'd3 - q);
-    return {magnitude[2], ~(magnitude[2] ^ magnitude[1]), ~(magnitude[1] ^ magnitude[0])};
-  endfunction
 
   // Stage 0: slot, index and mode
   logic       s0_active;
@@ -171,16 +187,16 @@ module iad_candidate_lane #(
   assign desired_aligned = desired_index[7:0] << (4'd8 - desired_bits);
   assign interferer_aligned = s0_index[7:0] << (3'd6 - {s0_qi, 1'b0});
 
-  // Map both indices to points
-  logic signed [4:0] desired_i;
-  logic signed [4:0] desired_q;
-  logic signed [4:0] interferer_i;
-  logic signed [4:0] interferer_q;
+  // Map both indices to half-levels; an enumerated interferer is 64QAM at most (the fold rule)
+  logic signed [3:0] desired_i;
+  logic signed [3:0] desired_q;
+  logic signed [2:0] interferer_i;
+  logic signed [2:0] interferer_q;
 
-  assign desired_i = axis_point(desired_aligned[7], {desired_aligned[5], desired_aligned[3], desired_aligned[1]}, s0_qd);
-  assign desired_q = axis_point(desired_aligned[6], {desired_aligned[4], desired_aligned[2], desired_aligned[0]}, s0_qd);
-  assign interferer_i = s0_enum_int ? axis_point(interferer_aligned[7], {interferer_aligned[5], interferer_aligned[3], interferer_aligned[1]}, s0_qi) : 5'sd0;
-  assign interferer_q = s0_enum_int ? axis_point(interferer_aligned[6], {interferer_aligned[4], interferer_aligned[2], interferer_aligned[0]}, s0_qi) : 5'sd0;
+  assign desired_i = axis_half(desired_aligned[7], {desired_aligned[5], desired_aligned[3], desired_aligned[1]}, s0_qd);
+  assign desired_q = axis_half(desired_aligned[6], {desired_aligned[4], desired_aligned[2], desired_aligned[0]}, s0_qd);
+  assign interferer_i = s0_enum_int ? 3'(axis_half(interferer_aligned[7], {interferer_aligned[5], interferer_aligned[3], interferer_aligned[1]}, s0_qi)) : 3'sd0;
+  assign interferer_q = s0_enum_int ? 3'(axis_half(interferer_aligned[6], {interferer_aligned[4], interferer_aligned[2], interferer_aligned[0]}, s0_qi)) : 3'sd0;
 
   // Stage 1 registers
   logic              r1_valid;
@@ -188,10 +204,10 @@ module iad_candidate_lane #(
   logic              r1_last;
   logic              r1_order;
   logic [7:0]        r1_desired;
-  logic signed [4:0] r1_xe_i;
-  logic signed [4:0] r1_xe_q;
-  logic signed [4:0] r1_xi_i;
-  logic signed [4:0] r1_xi_q;
+  logic signed [3:0] r1_he_i;
+  logic signed [3:0] r1_he_q;
+  logic signed [2:0] r1_hi_i;
+  logic signed [2:0] r1_hi_q;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -208,23 +224,23 @@ module iad_candidate_lane #(
   always_ff @(posedge lane_clk) begin
     r1_order <= s0_order;
     r1_desired <= desired_aligned;
-    r1_xe_i <= desired_i;
-    r1_xe_q <= desired_q;
-    r1_xi_i <= interferer_i;
-    r1_xi_q <= interferer_q;
+    r1_he_i <= desired_i;
+    r1_he_q <= desired_q;
+    r1_hi_i <= interferer_i;
+    r1_hi_q <= interferer_q;
   end
 
   // Hold the per-ordering terms of the RE
-  logic [1:0][31:0] z1;
-  logic [1:0][31:0] z2;
+  logic [1:0][37:0] c1;
+  logic [1:0][37:0] c2;
   logic [1:0][31:0] gi1;
   logic [1:0][31:0] gi2;
   logic [1:0][31:0] r12;
   logic [1:0][31:0] r22;
 
   if (INDEX == 0) begin : g_head_terms
-    assign z1 = up_z1;
-    assign z2 = up_z2;
+    assign c1 = up_c1;
+    assign c2 = up_c2;
     assign gi1 = up_gi1;
     assign gi2 = up_gi2;
     assign r12 = up_r12;
@@ -240,8 +256,8 @@ module iad_candidate_lane #(
     );
 
     always_ff @(posedge terms_clk) begin
-      z1 <= up_z1;
-      z2 <= up_z2;
+      c1 <= up_c1;
+      c2 <= up_c2;
       gi1 <= up_gi1;
       gi2 <= up_gi2;
       r12 <= up_r12;
@@ -249,18 +265,18 @@ module iad_candidate_lane #(
     end
   end
 
-  assign dn_z1 = z1;
-  assign dn_z2 = z2;
+  assign dn_c1 = c1;
+  assign dn_c2 = c2;
   assign dn_gi1 = gi1;
   assign dn_gi2 = gi2;
   assign dn_r12 = r12;
   assign dn_r22 = r22;
 
   // Select the ordering
-  logic signed [15:0] z1_i;
-  logic signed [15:0] z1_q;
-  logic signed [15:0] z2_i;
-  logic signed [15:0] z2_q;
+  logic signed [18:0] c1_i;
+  logic signed [18:0] c1_q;
+  logic signed [18:0] c2_i;
+  logic signed [18:0] c2_q;
   logic signed [15:0] gi1_i;
   logic signed [15:0] gi1_q;
   logic signed [15:0] gi2_i;
@@ -270,10 +286,10 @@ module iad_candidate_lane #(
   logic signed [15:0] r22_i;
   logic signed [15:0] r22_q;
 
-  assign z1_i = z1[r1_order][15:0];
-  assign z1_q = z1[r1_order][31:16];
-  assign z2_i = z2[r1_order][15:0];
-  assign z2_q = z2[r1_order][31:16];
+  assign c1_i = c1[r1_order][18:0];
+  assign c1_q = c1[r1_order][37:19];
+  assign c2_i = c2[r1_order][18:0];
+  assign c2_q = c2[r1_order][37:19];
   assign gi1_i = gi1[r1_order][15:0];
   assign gi1_q = gi1[r1_order][31:16];
   assign gi2_i = gi2[r1_order][15:0];
@@ -283,39 +299,39 @@ module iad_candidate_lane #(
   assign r22_i = r22[r1_order][15:0];
   assign r22_q = r22[r1_order][31:16];
 
-  // Remove the interferer from z and rotate the desired point
-  logic signed [21:0] a1_i;
-  logic signed [21:0] a1_q;
-  logic signed [21:0] a2_i;
-  logic signed [21:0] a2_q;
-  logic signed [21:0] b1_i;
-  logic signed [21:0] b1_q;
-  logic signed [21:0] b2_i;
-  logic signed [21:0] b2_q;
+  // u = c - 2 * gi * hi - 2 * r * he, where c holds z and the odd parts of the points
+  logic signed [20:0] a1_i;
+  logic signed [20:0] a1_q;
+  logic signed [20:0] a2_i;
+  logic signed [20:0] a2_q;
+  logic signed [20:0] b1_i;
+  logic signed [20:0] b1_q;
+  logic signed [20:0] b2_i;
+  logic signed [20:0] b2_q;
 
-  assign a1_i = 22'(z1_i) - 22'(gi1_i * r1_xi_i) + 22'(gi1_q * r1_xi_q);
-  assign a1_q = 22'(z1_q) - 22'(gi1_i * r1_xi_q) - 22'(gi1_q * r1_xi_i);
-  assign a2_i = 22'(z2_i) - 22'(gi2_i * r1_xi_i) + 22'(gi2_q * r1_xi_q);
-  assign a2_q = 22'(z2_q) - 22'(gi2_i * r1_xi_q) - 22'(gi2_q * r1_xi_i);
-  assign b1_i = 22'(r12_i * r1_xe_i) - 22'(r12_q * r1_xe_q);
-  assign b1_q = 22'(r12_i * r1_xe_q) + 22'(r12_q * r1_xe_i);
-  assign b2_i = 22'(r22_i * r1_xe_i) - 22'(r22_q * r1_xe_q);
-  assign b2_q = 22'(r22_i * r1_xe_q) + 22'(r22_q * r1_xe_i);
+  assign a1_i = 21'(c1_i) - 21'(gi1_i * r1_hi_i) * 2 + 21'(gi1_q * r1_hi_q) * 2;
+  assign a1_q = 21'(c1_q) - 21'(gi1_i * r1_hi_q) * 2 - 21'(gi1_q * r1_hi_i) * 2;
+  assign a2_i = 21'(c2_i) - 21'(gi2_i * r1_hi_i) * 2 + 21'(gi2_q * r1_hi_q) * 2;
+  assign a2_q = 21'(c2_q) - 21'(gi2_i * r1_hi_q) * 2 - 21'(gi2_q * r1_hi_i) * 2;
+  assign b1_i = 21'(r12_i * r1_he_i) - 21'(r12_q * r1_he_q);
+  assign b1_q = 21'(r12_i * r1_he_q) + 21'(r12_q * r1_he_i);
+  assign b2_i = 21'(r22_i * r1_he_i) - 21'(r22_q * r1_he_q);
+  assign b2_q = 21'(r22_i * r1_he_q) + 21'(r22_q * r1_he_i);
 
-  // Stage 2 registers
+  // Stage 2 registers: partial sums
   logic               r2_valid;
   logic               r2_first;
   logic               r2_last;
   logic               r2_order;
   logic [7:0]         r2_desired;
-  logic signed [21:0] r2_a1_i;
-  logic signed [21:0] r2_a1_q;
-  logic signed [21:0] r2_a2_i;
-  logic signed [21:0] r2_a2_q;
-  logic signed [21:0] r2_b1_i;
-  logic signed [21:0] r2_b1_q;
-  logic signed [21:0] r2_b2_i;
-  logic signed [21:0] r2_b2_q;
+  logic signed [20:0] r2_a1_i;
+  logic signed [20:0] r2_a1_q;
+  logic signed [20:0] r2_a2_i;
+  logic signed [20:0] r2_a2_q;
+  logic signed [20:0] r2_b1_i;
+  logic signed [20:0] r2_b1_q;
+  logic signed [20:0] r2_b2_i;
+  logic signed [20:0] r2_b2_q;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -342,7 +358,18 @@ module iad_candidate_lane #(
     r2_b2_q <= b2_q;
   end
 
-  // Stage 3 registers: u1 and u2
+  // Finish u1 and u2
+  logic signed [22:0] u1_i;
+  logic signed [22:0] u1_q;
+  logic signed [22:0] u2_i;
+  logic signed [22:0] u2_q;
+
+  assign u1_i = 23'(r2_a1_i) - 23'(r2_b1_i) * 2;
+  assign u1_q = 23'(r2_a1_q) - 23'(r2_b1_q) * 2;
+  assign u2_i = 23'(r2_a2_i) - 23'(r2_b2_i) * 2;
+  assign u2_q = 23'(r2_a2_q) - 23'(r2_b2_q) * 2;
+
+  // Stage 3 registers: u1, and u2 on 14 bits with a flag for a saturated metric
   logic               r3_valid;
   logic               r3_first;
   logic               r3_last;
@@ -350,8 +377,9 @@ module iad_candidate_lane #(
   logic [7:0]         r3_desired;
   logic signed [15:0] r3_u1_i;
   logic signed [15:0] r3_u1_q;
-  logic signed [15:0] r3_u2_i;
-  logic signed [15:0] r3_u2_q;
+  logic signed [13:0] r3_u2_i;
+  logic signed [13:0] r3_u2_q;
+  logic               r3_u2_far;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -368,10 +396,11 @@ module iad_candidate_lane #(
   always_ff @(posedge lane_clk) begin
     r3_order <= r2_order;
     r3_desired <= r2_desired;
-    r3_u1_i <= sat16(23'(r2_a1_i) - 23'(r2_b1_i));
-    r3_u1_q <= sat16(23'(r2_a1_q) - 23'(r2_b1_q));
-    r3_u2_i <= sat16(23'(r2_a2_i) - 23'(r2_b2_i));
-    r3_u2_q <= sat16(23'(r2_a2_q) - 23'(r2_b2_q));
+    r3_u1_i <= sat16(u1_i);
+    r3_u1_q <= sat16(u1_q);
+    r3_u2_i <= u2_i[13:0];
+    r3_u2_q <= u2_q[13:0];
+    r3_u2_far <= !near(u2_i) || !near(u2_q);
   end
 
   // Hold the slicing gain, loaded as the RE's first slot enters stage 3
@@ -391,7 +420,7 @@ module iad_candidate_lane #(
 
   assign dn_inv = inv;
 
-  // Stage 4 registers
+  // Stage 4 registers: slicing levels and |u2|^2
   logic               r4_valid;
   logic               r4_first;
   logic               r4_last;
@@ -401,8 +430,7 @@ module iad_candidate_lane #(
   logic signed [12:0] r4_level_q;
   logic signed [15:0] r4_u1_i;
   logic signed [15:0] r4_u1_q;
-  logic signed [15:0] r4_u2_i;
-  logic signed [15:0] r4_u2_q;
+  logic [26:0]        r4_u2_power;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -423,8 +451,7 @@ module iad_candidate_lane #(
     r4_level_q <= slice_level(r3_u1_q, inv[r3_order]);
     r4_u1_i <= r3_u1_i;
     r4_u1_q <= r3_u1_q;
-    r4_u2_i <= r3_u2_i;
-    r4_u2_q <= r3_u2_q;
+    r4_u2_power <= r3_u2_far ? 27'h400_0000 : power(r3_u2_i, r3_u2_q);
   end
 
   // Hold r11 and the RE fields, loaded as the RE's first slot enters stage 4
@@ -447,15 +474,13 @@ module iad_candidate_lane #(
   assign dn_r11 = r11;
   assign dn_re = re;
 
-  // Clamp the sliced level to the constellation
-  logic [1:0]        re_qd;
-  logic              re_two_layers;
+  // Clamp the sliced half-level to the constellation
+  logic [1:0]         re_qd;
+  logic               re_two_layers;
   logic signed [12:0] level_low;
   logic signed [12:0] level_high;
-  logic signed [3:0] sliced_i;
-  logic signed [3:0] sliced_q;
-  logic signed [4:0] xs_i;
-  logic signed [4:0] xs_q;
+  logic signed [3:0]  sliced_i;
+  logic signed [3:0]  sliced_q;
 
   assign re_qd = re[1:0];
   assign re_two_layers = re[2];
@@ -463,17 +488,15 @@ module iad_candidate_lane #(
   assign level_low = -13'(1 << re_qd);
   assign sliced_i = r4_level_i > level_high ? level_high[3:0] : r4_level_i < level_low ? level_low[3:0] : r4_level_i[3:0];
   assign sliced_q = r4_level_q > level_high ? level_high[3:0] : r4_level_q < level_low ? level_low[3:0] : r4_level_q[3:0];
-  assign xs_i = {sliced_i, 1'b1};
-  assign xs_q = {sliced_q, 1'b1};
 
-  // Cancel the sliced layer
+  // Cancel the sliced layer: r11 * xs = r11 + 2 * r11 * h
   logic signed [16:0] r11_signed;
   logic signed [22:0] e1_i;
   logic signed [22:0] e1_q;
 
   assign r11_signed = $signed({1'b0, r11[r4_order]});
-  assign e1_i = 23'(r4_u1_i) - 23'(r11_signed * xs_i);
-  assign e1_q = 23'(r4_u1_q) - 23'(r11_signed * xs_q);
+  assign e1_i = 23'(r4_u1_i) - 23'(r11_signed) - 23'(r11_signed * sliced_i) * 2;
+  assign e1_q = 23'(r4_u1_q) - 23'(r11_signed) - 23'(r11_signed * sliced_q) * 2;
 
   // Place the enumerated and sliced bits by layer
   logic [2:0] gray_i;
@@ -492,15 +515,15 @@ module iad_candidate_lane #(
 
   assign enumerate_layer1 = re_two_layers & ~r4_order;
 
-  // Stage 5 registers
+  // Stage 5 registers: e1 on 14 bits with a flag for a saturated metric
   logic               r5_valid;
   logic               r5_first;
   logic               r5_last;
   logic [1:0][7:0]    r5_bits;
-  logic signed [15:0] r5_e1_i;
-  logic signed [15:0] r5_e1_q;
-  logic signed [15:0] r5_u2_i;
-  logic signed [15:0] r5_u2_q;
+  logic signed [13:0] r5_e1_i;
+  logic signed [13:0] r5_e1_q;
+  logic               r5_e1_far;
+  logic [26:0]        r5_u2_power;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -517,19 +540,18 @@ module iad_candidate_lane #(
   always_ff @(posedge lane_clk) begin
     r5_bits[0] <= enumerate_layer1 ? sliced_bits : enumerated_bits;
     r5_bits[1] <= enumerate_layer1 ? enumerated_bits : sliced_bits;
-    r5_e1_i <= sat16(e1_i);
-    r5_e1_q <= sat16(e1_q);
-    r5_u2_i <= r4_u2_i;
-    r5_u2_q <= r4_u2_q;
+    r5_e1_i <= e1_i[13:0];
+    r5_e1_q <= e1_q[13:0];
+    r5_e1_far <= !near(e1_i) || !near(e1_q);
+    r5_u2_power <= r4_u2_power;
   end
 
-  // Stage 6 registers: squared distances
+  // Stage 6 registers: metric
   logic            r6_valid;
   logic            r6_first;
   logic            r6_last;
   logic [1:0][7:0] r6_bits;
-  logic [31:0]     r6_e1_power;
-  logic [31:0]     r6_u2_power;
+  logic [15:0]     r6_metric;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -545,68 +567,89 @@ module iad_candidate_lane #(
 
   always_ff @(posedge lane_clk) begin
     r6_bits <= r5_bits;
-    r6_e1_power <= 32'(r5_e1_i * r5_e1_i) + 32'(r5_e1_q * r5_e1_q);
-    r6_u2_power <= 32'(r5_u2_i * r5_u2_i) + 32'(r5_u2_q * r5_u2_q);
+    r6_metric <= r5_e1_far ? 16'hffff : metric_of(power(r5_e1_i, r5_e1_q), r5_u2_power);
   end
 
-  // Stage 7 registers: metric
-  logic            r7_valid;
-  logic            r7_first;
-  logic            r7_last;
-  logic [1:0][7:0] r7_bits;
-  logic [15:0]     r7_metric;
+  // Running minima: the least metric, its bits, and per layer and bit the least metric of the other value
+  logic [15:0]           best;
+  logic [1:0][7:0]       best_bits;
+  logic [1:0][7:0][15:0] other;
+  logic [15:0]           candidate;
+  logic                  candidate_wins;
+  logic [15:0]           offer_best;
+  logic [1:0][7:0]       offer_bits;
+  logic [1:0][7:0][15:0] offer_other;
+  logic                  offer_wins;
 
-  always_ff @(posedge lane_clk) begin
-    if (rst) begin
-      r7_valid <= 1'b0;
-      r7_first <= 1'b0;
-      r7_last <= 1'b0;
-    end else begin
-      r7_valid <= r6_valid;
-      r7_first <= r6_first;
-      r7_last <= r6_last;
-    end
-  end
+  assign candidate = r6_valid ? r6_metric : 16'hffff;
 
-  always_ff @(posedge lane_clk) begin
-    r7_bits <= r6_bits;
-    r7_metric <= metric_of(r6_e1_power, r6_u2_power);
-  end
+  // Merge the candidate into the minima of the lane before, at the RE's last slot
+  assign candidate_wins = candidate < up_best;
+  assign offer_best = (r6_last && !candidate_wins) ? up_best : candidate;
+  assign offer_bits = (r6_last && !candidate_wins) ? up_best_bits : r6_bits;
 
-  // Running minima per layer, bit and value; the last slot also takes the lane before's minima
-  logic [15:0] candidate;
+  for (genvar layer = 0; layer < 2; layer++) begin : g_offer_layer
+    for (genvar k = 0; k < 8; k++) begin : g_offer_bit
+      logic differ;
 
-  assign candidate = r7_valid ? r7_metric : 16'hffff;
+      assign differ = r6_bits[layer][k] ^ up_best_bits[layer][k];
 
-  for (genvar layer = 0; layer < 2; layer++) begin : g_layer
-    for (genvar k = 0; k < 8; k++) begin : g_bit
-      logic        value;
-      logic [15:0] incoming;
-      logic [15:0] nearest;
-
-      assign value = r7_bits[layer][k];
-      assign incoming = up_minima[layer][k][value];
-      assign nearest = (r7_last && incoming < candidate) ? incoming : candidate;
-
-      for (genvar v = 0; v < 2; v++) begin : g_value
-        logic [15:0] offer;
-        logic [15:0] minimum;
-
-        assign offer = (value == (v == 1)) ? nearest : (r7_last ? up_minima[layer][k][v] : 16'hffff);
-
-        always_ff @(posedge lane_clk) begin
-          if (r7_first || offer < minimum) begin
-            minimum <= offer;
-          end
+      always_comb begin
+        if (!r6_last) begin
+          offer_other[layer][k] = 16'hffff;
+        end else if (candidate_wins) begin
+          offer_other[layer][k] = differ ? up_best : up_other[layer][k];
+        end else if (differ && candidate < up_other[layer][k]) begin
+          offer_other[layer][k] = candidate;
+        end else begin
+          offer_other[layer][k] = up_other[layer][k];
         end
-
-        assign dn_minima[layer][k][v] = minimum;
       end
     end
   end
 
-  assign busy = s0_active | r1_last | r2_last | r3_last | r4_last | r5_last | r6_last | r7_last;
+  // Merge the offer into the running minima; the RE's first slot takes the offer alone
+  assign offer_wins = offer_best < best;
+
+  for (genvar layer = 0; layer < 2; layer++) begin : g_layer
+    for (genvar k = 0; k < 8; k++) begin : g_bit
+      logic        differ;
+      logic [15:0] winner_other;
+      logic [15:0] rival;
+      logic [15:0] rival_minimum;
+
+      // the loser's least metric of the winner's other value
+      assign differ = best_bits[layer][k] ^ offer_bits[layer][k];
+      assign winner_other = offer_wins ? offer_other[layer][k] : other[layer][k];
+      assign rival = differ ? (offer_wins ? best : offer_best) : (offer_wins ? other[layer][k] : offer_other[layer][k]);
+
+      always_ff @(posedge lane_clk) begin
+        if (r6_first) begin
+          rival_minimum <= offer_other[layer][k];
+        end else if (rival < winner_other) begin
+          rival_minimum <= rival;
+        end else begin
+          rival_minimum <= winner_other;
+        end
+      end
+
+      assign other[layer][k] = rival_minimum;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (r6_first || offer_wins) begin
+      best <= offer_best;
+      best_bits <= offer_bits;
+    end
+  end
+
+  assign dn_best = best;
+  assign dn_best_bits = best_bits;
+  assign dn_other = other;
+
+  assign busy = s0_active | r1_last | r2_last | r3_last | r4_last | r5_last | r6_last;
   assign slice_last = r4_last;
-  assign minima_last = r7_last;
+  assign minima_last = r6_last;
 
 endmodule

@@ -22,6 +22,20 @@ module iad_lane_array
   output logic         credit_return
 );
 
+  // z - gi * (1 + j) - r * (1 + j), the interferer term only when enumerated; parts on 19 bits
+  function automatic logic [37:0] offset(input logic [31:0] z, input logic [31:0] gi, input logic [31:0] r,
+                                         input logic enumerated);
+    logic signed [18:0] gi_i;
+    logic signed [18:0] gi_q;
+    logic signed [18:0] part_i;
+    logic signed [18:0] part_q;
+    gi_i = enumerated ? 19'($signed(gi[15:0])) : 19'sd0;
+    gi_q = enumerated ? 19'($signed(gi[31:16])) : 19'sd0;
+    part_i = 19'($signed(z[15:0])) - (gi_i - gi_q) - (19'($signed(r[15:0])) - 19'($signed(r[31:16])));
+    part_q = 19'($signed(z[31:16])) - (gi_i + gi_q) - (19'($signed(r[15:0])) + 19'($signed(r[31:16])));
+    return {part_q, part_i};
+  endfunction
+
   // Chain links; link j feeds lane j, lane j drives link j + 1
   logic                       link_active [LANES + 1] /* verilator split_var */;
   logic                       link_first [LANES + 1] /* verilator split_var */;
@@ -31,8 +45,8 @@ module iad_lane_array
   logic                       link_enum_int [LANES + 1] /* verilator split_var */;
   logic [1:0]                 link_qd [LANES + 1] /* verilator split_var */;
   logic [1:0]                 link_qi [LANES + 1] /* verilator split_var */;
-  logic [1:0][31:0]           link_z1 [LANES + 1] /* verilator split_var */;
-  logic [1:0][31:0]           link_z2 [LANES + 1] /* verilator split_var */;
+  logic [1:0][37:0]           link_c1 [LANES + 1] /* verilator split_var */;
+  logic [1:0][37:0]           link_c2 [LANES + 1] /* verilator split_var */;
   logic [1:0][31:0]           link_gi1 [LANES + 1] /* verilator split_var */;
   logic [1:0][31:0]           link_gi2 [LANES + 1] /* verilator split_var */;
   logic [1:0][31:0]           link_r12 [LANES + 1] /* verilator split_var */;
@@ -40,9 +54,20 @@ module iad_lane_array
   logic [1:0][15:0]           link_inv [LANES + 1] /* verilator split_var */;
   logic [1:0][15:0]           link_r11 [LANES + 1] /* verilator split_var */;
   logic [8:0]                 link_re [LANES + 1] /* verilator split_var */;
-  logic [1:0][7:0][1:0][15:0] link_minima [LANES + 1] /* verilator split_var */;
+  logic [15:0]                link_best [LANES + 1] /* verilator split_var */;
+  logic [1:0][7:0]            link_best_bits [LANES + 1] /* verilator split_var */;
+  logic [1:0][7:0][15:0]      link_other [LANES + 1] /* verilator split_var */;
   logic                       lane_slice_last [LANES];
   logic                       lane_minima_last [LANES];
+
+  // Fold z and the odd parts of the points into c = z - gi * (1 + j) - r * (1 + j)
+  logic [1:0][37:0] offset1;
+  logic [1:0][37:0] offset2;
+
+  assign offset1[0] = offset(rec.order0.z1, rec.order0.gi1, rec.order0.r12, rec.enum_int);
+  assign offset1[1] = offset(rec.order1.z1, rec.order1.gi1, rec.order1.r12, rec.enum_int);
+  assign offset2[0] = offset(rec.order0.z2, rec.order0.gi2, rec.order0.r22, rec.enum_int);
+  assign offset2[1] = offset(rec.order1.z2, rec.order1.gi2, rec.order1.r22, rec.enum_int);
 
   // Hold the RE's constants for lane 0's later stages
   logic buffer_clk;
@@ -55,8 +80,8 @@ module iad_lane_array
   );
 
   always_ff @(posedge buffer_clk) begin
-    link_z1[0] <= {rec.order1.z1, rec.order0.z1};
-    link_z2[0] <= {rec.order1.z2, rec.order0.z2};
+    link_c1[0] <= offset1;
+    link_c2[0] <= offset2;
     link_gi1[0] <= {rec.order1.gi1, rec.order0.gi1};
     link_gi2[0] <= {rec.order1.gi2, rec.order0.gi2};
     link_r12[0] <= {rec.order1.r12, rec.order0.r12};
@@ -66,7 +91,9 @@ module iad_lane_array
     link_re[0] <= {rec.first, rec.last, rec.llr_shift, rec.two_layers, rec.qd};
   end
 
-  assign link_minima[0] = '1;
+  assign link_best[0] = '1;
+  assign link_best_bits[0] = '0;
+  assign link_other[0] = '1;
 
   // Count lane 0's slots; lane 0 starts in the cycle the RE arrives
   logic [6:0] remaining;
@@ -132,8 +159,8 @@ module iad_lane_array
       .up_enum_int   (link_enum_int[j]),
       .up_qd         (link_qd[j]),
       .up_qi         (link_qi[j]),
-      .up_z1         (link_z1[j]),
-      .up_z2         (link_z2[j]),
+      .up_c1         (link_c1[j]),
+      .up_c2         (link_c2[j]),
       .up_gi1        (link_gi1[j]),
       .up_gi2        (link_gi2[j]),
       .up_r12        (link_r12[j]),
@@ -141,7 +168,9 @@ module iad_lane_array
       .up_inv        (link_inv[j]),
       .up_r11        (link_r11[j]),
       .up_re         (link_re[j]),
-      .up_minima     (link_minima[j]),
+      .up_best       (link_best[j]),
+      .up_best_bits  (link_best_bits[j]),
+      .up_other      (link_other[j]),
       .dn_active     (link_active[j + 1]),
       .dn_first      (link_first[j + 1]),
       .dn_last       (link_last[j + 1]),
@@ -150,8 +179,8 @@ module iad_lane_array
       .dn_enum_int   (link_enum_int[j + 1]),
       .dn_qd         (link_qd[j + 1]),
       .dn_qi         (link_qi[j + 1]),
-      .dn_z1         (link_z1[j + 1]),
-      .dn_z2         (link_z2[j + 1]),
+      .dn_c1         (link_c1[j + 1]),
+      .dn_c2         (link_c2[j + 1]),
       .dn_gi1        (link_gi1[j + 1]),
       .dn_gi2        (link_gi2[j + 1]),
       .dn_r12        (link_r12[j + 1]),
@@ -159,7 +188,9 @@ module iad_lane_array
       .dn_inv        (link_inv[j + 1]),
       .dn_r11        (link_r11[j + 1]),
       .dn_re         (link_re[j + 1]),
-      .dn_minima     (link_minima[j + 1]),
+      .dn_best       (link_best[j + 1]),
+      .dn_best_bits  (link_best_bits[j + 1]),
+      .dn_other      (link_other[j + 1]),
       .busy          (busy),
       .slice_last    (lane_slice_last[j]),
       .minima_last   (lane_minima_last[j])
@@ -174,7 +205,9 @@ module iad_lane_array
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .minima      (link_minima[LANES]),
+    .best        (link_best[LANES]),
+    .best_bits   (link_best_bits[LANES]),
+    .other       (link_other[LANES]),
     .re          (link_re[LANES]),
     .slice_last  (lane_slice_last[LANES - 1]),
     .minima_last (lane_minima_last[LANES - 1]),

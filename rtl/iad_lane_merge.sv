@@ -5,7 +5,9 @@ module iad_lane_merge (
   input  logic                       scan_en,
 
   // last lane of the chain
-  input  logic [1:0][7:0][1:0][15:0] minima,
+  input  logic [15:0]                best,
+  input  logic [1:0][7:0]            best_bits,
+  input  logic [1:0][7:0][15:0]      other,
   input  logic [8:0]                 re,
   input  logic                       slice_last,
   input  logic                       minima_last,
@@ -49,7 +51,9 @@ module iad_lane_merge (
       logic signed [16:0] difference;
       logic signed [16:0] shifted;
 
-      assign difference = $signed({1'b0, minima[layer][k][1]}) - $signed({1'b0, minima[layer][k][0]});
+      // min1 - min0, with the least metric on the side of its own bit
+      assign difference = best_bits[layer][k] ? $signed({1'b0, best}) - $signed({1'b0, other[layer][k]})
+                                              : $signed({1'b0, other[layer][k]}) - $signed({1'b0, best});
       assign shifted = difference >>> held_shift;
       assign layer_llr[layer][k] = shifted > 17'sd127 ? 8'sd127 : shifted < -17'sd127 ? -8'sd127 : shifted[7:0];
     end
