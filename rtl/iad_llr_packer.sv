@@ -146,6 +146,8 @@ module iad_llr_packer (
         flush <= next_flush;
         opening <= next_opening;
         llr_valid <= emit;
+      end
+      if (advance && emit) begin
         llr_first <= beat_first;
         llr_last <= beat_last;
       end

@@ -57,6 +57,8 @@ module tb_lane_array;
   int     credit_pulses = 0;
   int     issue_cycle [MAX_RECORDS];
   int     rec_cycle [MAX_RECORDS];
+  int     beat_delay_min = 1000000;
+  int     beat_delay_max = 0;
   logic   held_valid = 1'b0;
   logic [129:0] held_beat;
 
@@ -135,6 +137,8 @@ module tb_lane_array;
       held_beat = {llr_first, llr_last, llr_data};
       if (llr_valid && llr_ready) begin
         checks++;
+        if (recs_seen > 0 && cycle - rec_cycle[recs_seen - 1] < beat_delay_min) beat_delay_min = cycle - rec_cycle[recs_seen - 1];
+        if (recs_seen > 0 && cycle - rec_cycle[recs_seen - 1] > beat_delay_max) beat_delay_max = cycle - rec_cycle[recs_seen - 1];
         if (beats_seen >= beat_count) begin
           fail("more beats than expected");
         end else if ({llr_first, llr_last, llr_data} !== expected_beats[beats_seen]) begin
@@ -197,7 +201,8 @@ module tb_lane_array;
       end
     end
     if (spacing_wrong != 0) fail($sformatf("%0d REs issued T apart left the lanes at another spacing", spacing_wrong));
-    $display("latency: issue to LLR record T + %0d cycles", latency);
+    $display("latency: issue to LLR record T + %0d cycles; latest record to a beat taken %0d to %0d cycles", latency,
+             beat_delay_min, beat_delay_max);
     $display("steady state: %0d back-to-back REs left the lanes exactly T cycles apart, %0d did not",
              spacing_checked - spacing_wrong, spacing_wrong);
     $display("cycles: %0d", cycle);
