@@ -1,9 +1,4 @@
-"""Lane arithmetic written out from the specification, and vectors for the lane array bench.
-
-The functions here follow the specification's Candidates and LLRs sections on their own, so that
-they can be compared with the block's reference model. `vectors` writes the records, the expected
-LLR records and the expected LLR beats that tb_lane_array.sv reads.
-"""
+"""Lane arithmetic and vectors for the lane array bench."""
 
 import argparse
 import random
