@@ -17,7 +17,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drive the inputs
-set inputs [get_ports {rst_core_n rst_ring_n grid_* desc_* llr_ready ring_in_* scan_in*}]
+set inputs [get_ports {rst_core_n rst_ring_n grid_data* grid_valid grid_first grid_slot* desc_data* desc_valid llr_ready ring_in_* scan_in*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ring scan_en scan_mode}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
 
