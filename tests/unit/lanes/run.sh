@@ -54,6 +54,27 @@ for lanes in $lanes_list; do
       echo "FAIL $name (see $out/$name.log)"
     fi
   done
+
+  # Check that the bench fails on one wrong beat and one wrong record
+  echo "== LANES=$lanes bench self-check on corrupted expectations"
+  name="steady_steady_${lanes}_14"
+  cp "$out/$name.records.hex" "$out/corrupt.records.hex"
+  cp "$out/$name.llr_recs.hex" "$out/corrupt.llr_recs.hex"
+  cp "$out/$name.beats.hex" "$out/corrupt.beats.hex"
+  cp "$out/$name.counts" "$out/corrupt.counts"
+  python3 -c 'import sys
+for path, line in zip(sys.argv[1:], (3, 7)):
+    lines = open(path).read().split()
+    lines[line] = lines[line][:-1] + format(int(lines[line][-1], 16) ^ 1, "x")
+    open(path, "w").write("\n".join(lines) + "\n")' "$out/corrupt.llr_recs.hex" "$out/corrupt.beats.hex"
+  "$obj/tb" +vectors="$out/corrupt" +mode=steady +seed=1 > "$out/corrupt_$lanes.log" 2>&1
+  if grep -q "^[0-9]* passed, 2 failed$" "$out/corrupt_$lanes.log"; then
+    passed=$((passed + 1))
+    echo "bench caught both corruptions"
+  else
+    failed=$((failed + 1))
+    echo "FAIL bench self-check (see $out/corrupt_$lanes.log)"
+  fi
 done
 
 echo "$passed passed, $failed failed"
