@@ -372,9 +372,10 @@ module iad_tb;
     sb_held_beat <= {llr_first, llr_last, llr_data};
   end
 
-  // LLR consumer
+  // Leave out beats taken while the reset port is low, because that reset cuts their transmission
+  // anyway, and before the power-up reset has acted the outputs mean nothing.
   always @(posedge clk_core) begin
-    if (llr_valid === 1'b1 && llr_ready === 1'b1)
+    if (llr_valid === 1'b1 && llr_ready === 1'b1 && rst_core_n === 1'b1)
       take_beat(llr_first, llr_last, llr_data);
     llr_ready <= next_ready();
   end
