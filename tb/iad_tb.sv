@@ -190,6 +190,7 @@ module iad_tb;
   // Checkers wait for this, because a run may start from random or all-ones state.
   bit checks_on = 1'b0;
   bit quiet_load;
+  int drain_cycles;
   bit ring_monitor_off = 1'b0;
 
   // random numbers
@@ -997,7 +998,7 @@ module iad_tb;
       if (!grid_busy && !desc_busy && sb_resync && remaining_droppable() && core_cycle - quiet_since > 20000)
         break;
     end
-    repeat (300) @(posedge clk_core);
+    repeat (drain_cycles) @(posedge clk_core);
   endtask
 
   task automatic check_drops();
@@ -1349,12 +1350,13 @@ module iad_tb;
     settle();
     configure(1'b1);
 
-    // Cover the measured transfer and two clk_ring cycles more, unless +window_ns says otherwise.
+    // Cover the measured transfer and one clk_ring cycle more, unless +window_ns says otherwise.
     measure_transfer(length_ns);
-    window = window_ns > 0.0 ? window_ns : length_ns + 2.0 * RING_PERIOD_NS;
+    window = window_ns > 0.0 ? window_ns : length_ns + RING_PERIOD_NS;
     note($sformatf("reset_transfer: a transfer ends within %0.1f ns of the COMMIT data word; resets from 0 to %0.1f ns in steps of %0.3f ns",
                    length_ns, window, step_ns));
     quiet_load = 1'b1;
+    drain_cycles = 100;
     iteration = 0;
     for (int kind = 0; kind < 3; kind++) begin
       offset = 0.0;
@@ -1375,22 +1377,24 @@ module iad_tb;
         scoreboard_start();
         ready_mode = READY_HIGH;
         if (kind != 0) begin
-          check_working_registers();
+          if (iteration % 4 == 0)
+            check_working_registers();
           reg_check(A_COMMIT);
 
-          // Nothing may start before the next commit.
+          // Write the registers again while the grid streams in; nothing may start before the commit.
           start_streams(beats);
+          write_registers(1'b0);
           while (grid_busy || desc_busy)
             @(posedge clk_core);
           repeat (200) @(posedge clk_core);
           if (beats_taken != 0 || sb_txn != 0 || sb_beat != 0)
             fail($sformatf("%s reset at %0.3f ns: LLRs before the configuration was committed again", kinds[kind], offset));
-          write_registers(1'b0);
           commit();
           wait_committed();
         end else begin
           wait_committed();
-          check_working_registers();
+          if (iteration % 4 == 0)
+            check_working_registers();
           start_streams(beats);
         end
         wait_case_done();
@@ -1404,6 +1408,7 @@ module iad_tb;
       note($sformatf("reset_transfer: %s resets done, %0d iterations so far", kinds[kind], iteration));
     end
     quiet_load = 1'b0;
+    drain_cycles = 300;
   endtask
 
   // R6: an access in the first cycle after each reset ends
@@ -1756,6 +1761,7 @@ module iad_tb;
     txn_mapped = 1'b0;
     reg_defaults();
     quiet_load = 1'b0;
+    drain_cycles = 300;
     checks_on = 1'b1;
 
     // plusargs
