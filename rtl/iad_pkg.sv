@@ -43,6 +43,7 @@ package iad_pkg;
   typedef struct packed {
     logic        first;         // first RE of the transmission
     logic        last;          // last RE of the transmission
+    logic        new_group;     // first RE issued of an OCC group
     logic [3:0]  llr_shift;
     logic [6:0]  cycles;        // T, 4 to 64
     logic        two_layers;

@@ -73,6 +73,7 @@ module iad_re_fetch (
   rb_choice_t   choice_start;
   logic         take;
   logic         last_take;
+  logic         fresh_span;
   logic         busy_next;
   logic [2:0]   allocated;
   logic [2:0]   pending_grid;
@@ -91,6 +92,7 @@ module iad_re_fetch (
   logic         side_q0 [DEPTH];
   logic         side_hi_zero [DEPTH];
   logic         side_last [DEPTH];
+  logic         side_group [DEPTH];
   logic [127:0] grid_word [DEPTH];
   logic [127:0] channel_des [DEPTH];
   logic [63:0]  channel_int [DEPTH];
@@ -138,6 +140,17 @@ module iad_re_fetch (
     end else begin
       busy <= busy_next;
       gs_rd_req <= busy_next & ((allocated + {2'b00, take} - {2'b00, pop}) < 3'(DEPTH));
+    end
+  end
+
+  // A span starts a new OCC group on its first pair even if that pair were odd.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_span <= 1'b0;
+    end else if (start) begin
+      fresh_span <= 1'b1;
+    end else if (take) begin
+      fresh_span <= 1'b0;
     end
   end
 
@@ -189,6 +202,7 @@ module iad_re_fetch (
       side_q0[side_pointer] <= q0_detect;
       side_hi_zero[side_pointer] <= choice.hi_zero;
       side_last[side_pointer] <= last_symbol & (remaining == 9'd1);
+      side_group[side_pointer] <= fresh_span | ~gs_rd_pair[0];
     end
   end
 
@@ -283,6 +297,7 @@ module iad_re_fetch (
     if (issue) begin
       re.first <= first_pending;
       re.last <= side_last[read_pointer] & issue_q1;
+      re.new_group <= first_pending | (side_group[read_pointer] & ~half_issued);
       re.llr_shift <= llr_shift;
       re.cycles <= cycles;
       re.two_layers <= two_layers;

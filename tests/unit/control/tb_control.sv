@@ -385,6 +385,7 @@ module tb_control #(
     int lc;
     int t;
     int first_index;
+    int group_key;
     int size;
     size = int'(c.subch_size);
     last = int'(c.pssch_len) - (d.psfch ? 3 : 0);
@@ -422,6 +423,7 @@ module tb_control #(
     t = ((1 << lc) + LANES - 1) / LANES;
     if (t < 4) t = 4;
     first_index = expected_re.size();
+    group_key = -1;
     if (d.des_count == 0) return;
     for (int l = 1; l <= last; l++) begin
       int use_d [4];
@@ -467,6 +469,8 @@ module tb_control #(
         r.enum_int = 1'(enum_int);
         r.qd = d.des_mod;
         r.qi = d.int_mod;
+        r.new_group = 1'(l * 1024 + sc / 4 != group_key);
+        group_key = l * 1024 + sc / 4;
         {r.y1, r.y0} = q ? grid_word(int'(d.slot), l, p)[127:64] : grid_word(int'(d.slot), l, p)[63:0];
         {r.h1a1, r.h1a0, r.h0a1, r.h0a0} = des_word(dd, dlist[dd], p);
         if (di >= 0) begin
