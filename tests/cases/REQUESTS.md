@@ -16,4 +16,8 @@ How the testbench plays a case:
 Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, mod_none, mod_fold,
 mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b, cfg_default.
 
-Open requests: none.
+Open requests:
+
+1. dmrs4: one slot without PSFCH, PSSCH_LEN 12, a desired transmitter of two layers whose pattern has four DMRS
+   symbols (1, 4, 7, 10), with an interferer on a pattern of two symbols. No case yet has a desired transmitter with
+   four DMRS symbols, so the fourth covariance job is never run. The review run plays it once it exists.
