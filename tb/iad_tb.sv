@@ -101,7 +101,6 @@ module iad_tb;
 
   // case data
   string case_name;
-  int case_serial;
   logic [31:0] meta [0:7];
   logic [23:0] ring_words [0:RING_MAX-1];
   logic [135:0] grid_beats [0:GRID_MAX-1];
@@ -726,7 +725,6 @@ module iad_tb;
     logic [63:0] d;
     base = {case_dir, "/", name, "/"};
     case_name = name;
-    case_serial++;
     foreach (meta[i])
       meta[i] = 32'd0;
     if (!file_exists({base, "meta.hex"}) || !file_exists({base, "ring.hex"}) || !file_exists({base, "grid.hex"}) ||
@@ -1750,7 +1748,6 @@ module iad_tb;
     ring_data_gap = 0;
     ring_background = 1'b0;
     ring_background_reads = 0;
-    case_serial = 0;
     n_ring = 0;
     n_grid = 0;
     n_desc = 0;
