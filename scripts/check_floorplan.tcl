@@ -41,16 +41,39 @@ if {[llength $unmatched]} {
   pass "every query in $constraints matches"
 }
 
+# Pass the clock through gates that the shift mode holds open
+# The timer passes no edge through an ICG whose SE is held at 1, and sign-off times those registers.
+# The check holds the scan flops' SE pins at 1 instead of the port, so that the gates stay open but clocked.
+set sdc_text [read [set channel [open $constraints]]][close $channel]
+if {[regexp {set_case_analysis\s+1\s+\[get_ports scan_en\]} $sdc_text]} {
+  unset_case_analysis [::check_get_ports scan_en]
+  set scan_enables [::check_get_pins -of_objects [::check_get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 $scan_enables
+  puts "check: note scan_en is held at the [llength $scan_enables] scan flops, not at the clock gates, for this check"
+}
+
 # Check that every endpoint is constrained
 # Scan inputs stay open until the chains are stitched after placement; those are counted, not failed.
 with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }
 set open_scan_inputs 0
+set held_gates 0
 set findings {}
+proc find_instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
+  return $inst
+}
 foreach line [split $setup_report "\n"] {
   if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line] || [string trim $line] eq ""} continue
+  if {[info exists scan_enables] && [regexp {^\s+(\S+)/SE$} $line -> name]} {
+    set inst [find_instance $name]
+    if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+      incr held_gates
+      continue
+    }
+  }
   if {[regexp {^\s+(\S+)/SI$} $line -> name]} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    set inst [find_instance $name]
     if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
       incr open_scan_inputs
       continue
@@ -64,6 +87,7 @@ if {[llength $findings]} {
   pass "no unconstrained endpoint, unclocked register or loop under $constraints"
 }
 puts "check: note $open_scan_inputs scan inputs are open until the chains are stitched"
+if {$held_gates} { puts "check: note $held_gates clock gates' SE pins are left out, since this check holds scan_en at the flops" }
 
 # Measure the core
 set core [$block getCoreArea]
@@ -311,8 +335,8 @@ proc scan_source {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName] -> kind]} { return [list [$net getName] $inversions] }
-    if {$kind eq "INV"} { incr inversions }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName] -> kind]} { return [list [$net getName] $inversions] }
+    if {$kind in {INV CKINV}} { incr inversions }
     set net [[$driver findITerm A] getNet]
   }
   return [list deep $inversions]
