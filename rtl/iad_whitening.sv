@@ -9,30 +9,29 @@ module iad_whitening (
   output iad_pkg::rec_t rec
 );
 
-  // REs arrive at least four cycles apart. Each multiplier bank therefore serves one RE over four cycles, and a
-  // register that loads once per RE, in cycle k after the input cycle, may be read in cycles k+1 to k+4 only.
-  localparam int LATENCY = 23;
+  // Channel-only work runs once per OCC group, started by the RE that carries new_group. Groups start at least
+  // eight cycles apart and REs at least four, so a group register loaded in cycle k after the group's first RE is
+  // read by group logic in cycles k+1 to k+8 and by per-RE logic in RE cycles k+1 to k+4 only, and a per-RE
+  // register loaded in RE cycle k is read in cycles k+1 to k+4. Each multiplier serves group work within eight
+  // consecutive cycles or per-RE work within four.
+  localparam int LATENCY = 32;
+  localparam int GROUP_SPAN = 31;
 
   typedef logic signed [15:0] part_t;
   typedef logic signed [14:0] scaled_t;
+  typedef logic signed [17:0] operand_t;
+  typedef logic signed [33:0] dot_t;
+  typedef logic [7:0][16:0] sums_t;
 
   typedef struct packed {
-    logic       first;
-    logic       last;
     logic [3:0] llr_shift;
     logic [6:0] cycles;
     logic       two_layers;
+    logic       fold;
     logic       enum_int;
     logic [1:0] qd;
     logic [1:0] qi;
-  } pass_t;
-
-  // Vectors hold antenna 0 I, antenna 0 Q, antenna 1 I, antenna 1 Q.
-  function automatic part_t pick(input logic [3:0] select, input part_t first, input part_t second,
-                                 input part_t third, input part_t fourth);
-    return (first & {16{select[0]}}) | (second & {16{select[1]}}) | (third & {16{select[2]}}) |
-           (fourth & {16{select[3]}});
-  endfunction
+  } mode_t;
 
   // Shift right and saturate. The shifter only has to deliver 16 bits: the quotient overflows exactly when a bit
   // from shift + 15 up differs from the sign.
@@ -70,13 +69,80 @@ module iad_whitening (
     return value[17:16] != '0 ? 16'hffff : value[15:0];
   endfunction
 
-  // RE position and clock gate
-  logic [LATENCY:0] at;
-  logic [LATENCY:1] at_q;
-  logic             busy;
-  logic             gated_clk;
+  // One-hot select of up to eight operands
+  function automatic operand_t choose(input logic [7:0] select, input logic [7:0][17:0] values);
+    logic [17:0] result;
+    result = '0;
+    for (int k = 0; k < 8; k++) begin
+      result = result | (values[k] & {18{select[k]}});
+    end
+    return signed'(result);
+  endfunction
+
+  // The dot products of ordering o, conj(gs_0)*v_0 + conj(gs_1)*v_1 and gs_0*v_1 - gs_1*v_0, are one quaternion
+  // product: eight products of a channel sum and a vector sum, combined as quaternion() does. The results come in
+  // the order p1 I, p1 Q, p2 Q, p2 I.
+  function automatic sums_t channel_sums(input part_t a_i, input part_t a_q, input part_t b_i, input part_t b_q);
+    sums_t sums;
+    sums[0] = 17'(a_q) + 17'(b_i);
+    sums[1] = 17'(a_i) + 17'(b_q);
+    sums[2] = 17'(a_i) - 17'(b_q);
+    sums[3] = 17'(a_q) - 17'(b_i);
+    sums[4] = 17'(b_q) - 17'(b_i);
+    sums[5] = 17'(a_i) - 17'(a_q);
+    sums[6] = 17'(a_i) + 17'(a_q);
+    sums[7] = 17'(b_i) + 17'(b_q);
+    return sums;
+  endfunction
+
+  function automatic sums_t vector_sums(input part_t v0_i, input part_t v0_q, input part_t v1_i, input part_t v1_q);
+    sums_t sums;
+    sums[0] = 17'(v0_q) + 17'(v1_q);
+    sums[1] = 17'(v0_i) + 17'(v1_i);
+    sums[2] = 17'(v0_i) - 17'(v1_i);
+    sums[3] = 17'(v0_q) - 17'(v1_q);
+    sums[4] = 17'(v1_q) - 17'(v1_i);
+    sums[5] = 17'(v0_q) + 17'(v0_i);
+    sums[6] = 17'(v1_q) + 17'(v1_i);
+    sums[7] = 17'(v0_i) - 17'(v0_q);
+    return sums;
+  endfunction
+
+  // Halve the first-phase combinations modulo 2^35: the results are even and every final sum fits 34 bits.
+  function automatic logic [3:0][33:0] quaternion_half(input dot_t first, input dot_t second, input dot_t third,
+                                                       input dot_t fourth);
+    logic [3:0][34:0] twice;
+    logic [3:0][33:0] half;
+    twice[0] = 35'(first) + 35'(second) + 35'(third) + 35'(fourth);
+    twice[1] = 35'(fourth) + 35'(first) - 35'(second) - 35'(third);
+    twice[2] = 35'(fourth) - 35'(first) - 35'(second) + 35'(third);
+    twice[3] = 35'(fourth) - 35'(first) + 35'(second) - 35'(third);
+    for (int k = 0; k < 4; k++) begin
+      half[k] = twice[k][34:1];
+    end
+    return half;
+  endfunction
+
+  function automatic logic [3:0][33:0] quaternion_final(input logic [3:0][33:0] half, input dot_t first,
+                                                        input dot_t second, input dot_t third, input dot_t fourth);
+    logic [3:0][33:0] result;
+    result[0] = half[0] + first;
+    result[1] = half[1] + second;
+    result[2] = half[2] + third;
+    result[3] = half[3] - fourth;
+    return result;
+  endfunction
+
+  // RE and group positions and clock gate
+  logic [LATENCY:0]    at;
+  logic [LATENCY:1]    at_q;
+  logic [GROUP_SPAN:0] group_at;
+  logic [GROUP_SPAN:1] group_at_q;
+  logic                busy;
+  logic                gated_clk;
 
   assign at = {at_q, re_valid};
+  assign group_at = {group_at_q, re_valid & re.new_group};
   assign busy = (|at) | rst;
 
   iad_clock_gate u_clock_gate (
@@ -89,13 +155,55 @@ module iad_whitening (
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       at_q <= '0;
+      group_at_q <= '0;
     end else begin
       at_q <= at[LATENCY-1:0];
+      group_at_q <= group_at[GROUP_SPAN-1:0];
     end
   end
 
-  // Capture the RE
-  part_t       in_y [4];
+  // Bank selects, each from flops of its own
+  logic [7:0] fold_step;
+  logic [3:0] scale_step;
+  logic [7:0] white_step;
+  logic       white_q_sum;
+  logic [7:0] dot_step;
+  logic [7:0] out_step;
+  logic [3:0] r11_step;
+  logic [3:0] re_white_step;
+  logic       re_u_step;
+  logic [3:0] re_dot_step;
+  logic [2:0] re_out_step;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      fold_step <= '0;
+      scale_step <= '0;
+      white_step <= '0;
+      white_q_sum <= 1'b0;
+      dot_step <= '0;
+      out_step <= '0;
+      r11_step <= '0;
+      re_white_step <= '0;
+      re_u_step <= 1'b0;
+      re_dot_step <= '0;
+      re_out_step <= '0;
+    end else begin
+      fold_step <= group_at[7:0];
+      scale_step <= group_at[7:4];
+      white_step <= group_at[16:9];
+      white_q_sum <= group_at[11] | group_at[14] | group_at[17];
+      dot_step <= group_at[24:17];
+      out_step <= group_at[29:22];
+      r11_step <= group_at[28:25];
+      re_white_step <= at[12:9];
+      re_u_step <= at[12];
+      re_dot_step <= at[22:19];
+      re_out_step <= at[24:22];
+    end
+  end
+
+  // Capture the group's channel, covariance and mode
   part_t       in_h0 [4];
   part_t       in_h1 [4];
   part_t       in_hi [4];
@@ -103,15 +211,10 @@ module iad_whitening (
   logic [15:0] in_c;
   part_t       in_bi;
   part_t       in_bq;
-  logic        in_fold;
-  pass_t       pass [6];
+  mode_t       mode [5];
 
   always_ff @(posedge gated_clk) begin
-    if (at[0]) begin
-      in_y[0] <= re.y0[15:0];
-      in_y[1] <= re.y0[31:16];
-      in_y[2] <= re.y1[15:0];
-      in_y[3] <= re.y1[31:16];
+    if (group_at[0]) begin
       in_h0[0] <= re.h0a0[15:0];
       in_h0[1] <= re.h0a0[31:16];
       in_h0[2] <= re.h0a1[15:0];
@@ -128,146 +231,140 @@ module iad_whitening (
       in_c <= re.cov[31:16];
       in_bi <= re.cov[47:32];
       in_bq <= re.cov[63:48];
-      in_fold <= re.fold;
-      pass[0] <= {re.first, re.last, re.llr_shift, re.cycles, re.two_layers, re.enum_int, re.qd, re.qi};
+      mode[0] <= {re.llr_shift, re.cycles, re.two_layers, re.fold, re.enum_int, re.qd, re.qi};
     end
   end
 
-  // Carry the pass-through fields in four-cycle hops
+  // Carry the mode in eight-cycle hops to the output
   always_ff @(posedge gated_clk) begin
-    for (int k = 1; k < 6; k++) begin
+    if (group_at[8]) begin
+      mode[1] <= mode[0];
+    end
+    if (group_at[16]) begin
+      mode[2] <= mode[1];
+    end
+    if (group_at[24]) begin
+      mode[3] <= mode[2];
+    end
+    if (group_at[28]) begin
+      mode[4] <= mode[3];
+    end
+  end
+
+  // Capture the RE and carry y and the first and last marks in four-cycle hops
+  part_t      y_in [4];
+  part_t      y_hold [2][4];
+  part_t      y0_late [2];
+  logic [1:0] marks [8];
+
+  always_ff @(posedge gated_clk) begin
+    if (at[0]) begin
+      y_in[0] <= re.y0[15:0];
+      y_in[1] <= re.y0[31:16];
+      y_in[2] <= re.y1[15:0];
+      y_in[3] <= re.y1[31:16];
+      marks[0] <= {re.first, re.last};
+    end
+    if (at[4]) begin
+      y_hold[0] <= y_in;
+    end
+    if (at[8]) begin
+      y_hold[1] <= y_hold[0];
+    end
+    if (at[12]) begin
+      y0_late[0] <= y_hold[1][0];
+      y0_late[1] <= y_hold[1][1];
+    end
+    for (int k = 1; k < 8; k++) begin
       if (at[4*k]) begin
-        pass[k] <= pass[k-1];
+        marks[k] <= marks[k-1];
       end
     end
   end
 
-  // Fold products and modulation scaling, cycles 1 to 4
-  logic [3:0]         bank1_phase;
-  part_t              desired_factor;
+  // Fold, determinant and A*det products, group cycles 1 to 8: squares of hi0 and hi1, then conj(hi0)*hi1
+  // (enumerated interferer: hi times k_Qi instead), A*C, BI^2 and BQ^2, A*det in halves
+  logic               fold;
   part_t              interferer_factor;
   part_t              fold_hi [4];
-  part_t              bank1_a [5];
-  part_t              bank1_b [5];
-  logic signed [31:0] bank1_product [5];
-  logic signed [31:0] fold_product [4];
-  logic signed [31:0] fold_cross;
-  scaled_t            f0 [4];
-  scaled_t            f1 [4];
-  scaled_t            fi [4];
+  part_t              cross_b [2];
+  part_t              cross_a [2];
+  logic [15:0]        norm_a;
+  logic [15:0]        norm_c;
+  operand_t           norm_bi;
+  operand_t           norm_bq;
+  logic [31:0]        det;
+  operand_t           fold_a [2];
+  operand_t           fold_b [2];
+  logic signed [35:0] fold_product [2];
 
-  always_ff @(posedge gated_clk) begin
-    if (at[0]) begin
-      desired_factor <= scale_factor(re.qd);
-      interferer_factor <= re.enum_int ? scale_factor(re.qi) : '0;
-    end
-  end
+  assign fold = mode[0].fold;
+  assign interferer_factor = mode[0].enum_int ? scale_factor(mode[0].qi) : '0;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      fold_hi[k] = in_fold ? in_hi[k] : '0;
+      fold_hi[k] = fold ? in_hi[k] : '0;
     end
+    cross_a[0] = fold ? in_hi[0] : in_hi[2];
+    cross_a[1] = fold ? in_hi[1] : in_hi[3];
+    cross_b[0] = fold ? in_hi[3] : interferer_factor;
+    cross_b[1] = fold ? in_hi[2] : interferer_factor;
   end
 
-  // Select from flops of their own, away from the wide fan-out of the RE position.
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      bank1_phase <= '0;
-    end else begin
-      bank1_phase <= at[3:0];
-    end
-  end
-
+  // Operand lists run from group cycle 8 down to group cycle 1.
   always_comb begin
-    bank1_a[0] = pick(bank1_phase, fold_hi[0], fold_hi[1], in_h0[2], in_h1[3]);
-    bank1_b[0] = pick(bank1_phase, fold_hi[0], fold_hi[3], desired_factor, desired_factor);
-    bank1_a[1] = pick(bank1_phase, fold_hi[1], fold_hi[0], in_h0[3], in_hi[0]);
-    bank1_b[1] = pick(bank1_phase, fold_hi[1], fold_hi[3], desired_factor, interferer_factor);
-    bank1_a[2] = pick(bank1_phase, fold_hi[2], fold_hi[1], in_h1[0], in_hi[1]);
-    bank1_b[2] = pick(bank1_phase, fold_hi[2], fold_hi[2], desired_factor, interferer_factor);
-    bank1_a[3] = pick(bank1_phase, fold_hi[3], in_h0[0], in_h1[1], in_hi[2]);
-    bank1_b[3] = pick(bank1_phase, fold_hi[3], desired_factor, desired_factor, interferer_factor);
-    bank1_a[4] = pick(bank1_phase, fold_hi[0], in_h0[1], in_h1[2], in_hi[3]);
-    bank1_b[4] = pick(bank1_phase, fold_hi[2], desired_factor, desired_factor, interferer_factor);
+    fold_a[0] = choose(fold_step, {{2'b00, norm_a}, 18'd0, 18'(norm_bi), {2'b00, norm_a}, 18'(cross_a[0]),
+                                   18'(in_hi[0]), 18'(in_hi[2]), 18'(in_hi[0])});
+    fold_b[0] = choose(fold_step, {{2'b00, det[15:0]}, 18'd0, 18'(norm_bi), {2'b00, norm_c}, 18'(cross_b[0]),
+                                   18'(cross_b[1]), 18'(fold_hi[2]), 18'(fold_hi[0])});
+    fold_a[1] = choose(fold_step, {{2'b00, norm_a}, 18'd0, 18'(norm_bq), 18'd0, 18'(cross_a[1]), 18'(in_hi[1]),
+                                   18'(in_hi[3]), 18'(in_hi[1])});
+    fold_b[1] = choose(fold_step, {{2'b00, det[31:16]}, 18'd0, 18'(norm_bq), 18'd0, 18'(cross_b[1]),
+                                   18'(cross_b[0]), 18'(fold_hi[3]), 18'(fold_hi[1])});
   end
 
-  always_comb begin
-    for (int m = 0; m < 5; m++) begin
-      bank1_product[m] = bank1_a[m] * bank1_b[m];
-    end
-  end
-
-  // Cycle 1 gives the squares of hi0I, hi0Q, hi1I, hi1Q and hi0I*hi1I, which is held; cycle 2 gives hi0Q*hi1Q,
-  // hi0I*hi1Q and hi0Q*hi1I.
   always_ff @(posedge gated_clk) begin
-    for (int m = 0; m < 4; m++) begin
-      fold_product[m] <= bank1_product[m];
-    end
-    if (at[1]) begin
-      fold_cross <= bank1_product[4];
-    end
-    if (at[2]) begin
-      f0[0] <= bank1_product[3][29:15];
-      f0[1] <= bank1_product[4][29:15];
-    end
-    if (at[3]) begin
-      f0[2] <= bank1_product[0][29:15];
-      f0[3] <= bank1_product[1][29:15];
-      f1[0] <= bank1_product[2][29:15];
-      f1[1] <= bank1_product[3][29:15];
-      f1[2] <= bank1_product[4][29:15];
-    end
-    if (at[4]) begin
-      f1[3] <= bank1_product[0][29:15];
-      fi[0] <= bank1_product[1][29:15];
-      fi[1] <= bank1_product[2][29:15];
-      fi[2] <= bank1_product[3][29:15];
-      fi[3] <= bank1_product[4][29:15];
+    for (int m = 0; m < 2; m++) begin
+      fold_product[m] <= fold_a[m] * fold_b[m];
     end
   end
 
-  // Fold the interferer into the covariance, a and c in cycle 2, b in cycle 3
-  logic signed [35:0] fold_sum [4];
-  logic [22:0]        fold_a;
-  logic [22:0]        fold_c;
-  logic signed [23:0] fold_bi;
-  logic signed [23:0] fold_bq;
+  // Fold the interferer into the covariance: a in group cycle 2, c in 3, bI in 4
+  logic [31:0]        fold_square;
+  logic signed [35:0] fold_cross [2];
+  logic [22:0]        fold_c_sum;
+  logic [22:0]        folded_a;
+  logic [22:0]        folded_c;
+  logic signed [23:0] folded_bi;
 
   // Adding the covariance at bit 10 before the shift gives the same floor as adding it after.
-  assign fold_sum[0] = 36'(fold_product[0]) + 36'(fold_product[1]) + (36'(fold_product[0]) <<< 1) +
-                       (36'(fold_product[1]) <<< 1) + 36'({in_a, 10'b0});
-  assign fold_sum[1] = 36'(fold_product[2]) + 36'(fold_product[3]) + (36'(fold_product[2]) <<< 1) +
-                       (36'(fold_product[3]) <<< 1) + 36'({in_c, 10'b0});
-  assign fold_sum[2] = 36'(fold_cross) + 36'(fold_product[0]) + (36'(fold_cross) <<< 1) +
-                       (36'(fold_product[0]) <<< 1) + (36'(in_bi) <<< 10);
-  assign fold_sum[3] = 36'(fold_product[1]) - 36'(fold_product[2]) + (36'(fold_product[1]) <<< 1) -
-                       (36'(fold_product[2]) <<< 1) + (36'(in_bq) <<< 10);
+  assign fold_square = fold_product[0][31:0] + fold_product[1][31:0];
+  assign fold_c_sum = 23'((34'(fold_square) + (34'(fold_square) << 1)) >> 10);
+  assign fold_cross[0] = fold_product[0] + fold_product[1] + ((fold_product[0] + fold_product[1]) <<< 1) +
+                         (36'(in_bi) <<< 10);
+  assign fold_cross[1] = fold_product[0] - fold_product[1] + ((fold_product[0] - fold_product[1]) <<< 1) +
+                         (36'(in_bq) <<< 10);
 
   always_ff @(posedge gated_clk) begin
-    if (at[2]) begin
-      fold_a <= fold_sum[0][32:10];
-      fold_c <= fold_sum[1][32:10];
+    if (group_at[2]) begin
+      folded_a <= fold ? 23'(in_a) + fold_c_sum : 23'(in_a);
     end
-    if (at[3]) begin
-      fold_bi <= fold_sum[2][33:10];
-      fold_bq <= fold_sum[3][33:10];
+    if (group_at[3]) begin
+      folded_c <= fold ? 23'(in_c) + fold_c_sum : 23'(in_c);
+    end
+    if (group_at[4]) begin
+      folded_bi <= fold ? fold_cross[0][33:10] : 24'(in_bi);
     end
   end
 
-  // Normalize by an even shift, cycle 4
+  // Normalize by an even shift: A, C and e in group cycle 4, B in 5
   logic [22:16]       magnitude;
   logic [2:0]         e_half;
-  logic [15:0]        shifted_a;
-  logic [15:0]        shifted_c;
-  logic signed [17:0] shifted_bi;
-  logic signed [17:0] shifted_bq;
-  logic [15:0]        norm_a;
-  logic [15:0]        norm_c;
-  logic signed [17:0] norm_bi;
-  logic signed [17:0] norm_bq;
   logic [2:0]         norm_e_half;
+  logic [15:0]        shifted_a;
+  logic signed [35:0] folded_bq;
 
-  assign magnitude = fold_a[22:16] | fold_c[22:16];
+  assign magnitude = folded_a[22:16] | folded_c[22:16];
 
   always_comb begin
     if (magnitude[22]) begin
@@ -283,513 +380,607 @@ module iad_whitening (
     end
   end
 
-  // B stays within 18 bits: the fold adds at most max(a', c') + 2 to each part of b.
-  assign shifted_a = 16'(fold_a >> {e_half, 1'b0});
-  assign shifted_c = 16'(fold_c >> {e_half, 1'b0});
-  assign shifted_bi = 18'(fold_bi >>> {e_half, 1'b0});
-  assign shifted_bq = 18'(fold_bq >>> {e_half, 1'b0});
+  assign shifted_a = 16'(folded_a >> {e_half, 1'b0});
+  assign folded_bq = fold ? fold_cross[1] : 36'(in_bq) <<< 10;
 
+  // B stays within 18 bits: the fold adds at most max(a', c') + 2 to each part of b.
   always_ff @(posedge gated_clk) begin
-    if (at[4]) begin
+    if (group_at[4]) begin
       norm_a <= shifted_a == '0 ? 16'd1 : shifted_a;
-      norm_c <= shifted_c;
-      norm_bi <= shifted_bi;
-      norm_bq <= shifted_bq;
+      norm_c <= 16'(folded_c >> {e_half, 1'b0});
       norm_e_half <= e_half;
     end
+    if (group_at[5]) begin
+      norm_bi <= 18'(folded_bi >>> {norm_e_half, 1'b0});
+      norm_bq <= 18'(folded_bq >>> (6'd10 + {2'b00, norm_e_half, 1'b0}));
+    end
   end
 
-  // Determinant and A*det, cycles 5 to 8
-  logic signed [17:0] bank2_a [3];
-  logic signed [17:0] bank2_b [3];
-  logic signed [35:0] bank2_product [3];
+  // Interferer column k_Qi*hi >> 15 from group cycles 3 and 4
+  scaled_t fi [4];
+
+  always_ff @(posedge gated_clk) begin
+    if (group_at[4]) begin
+      fi[0] <= mode[0].enum_int ? fold_product[0][29:15] : '0;
+      fi[1] <= mode[0].enum_int ? fold_product[1][29:15] : '0;
+    end
+    if (group_at[5]) begin
+      fi[2] <= mode[0].enum_int ? fold_product[0][29:15] : '0;
+      fi[3] <= mode[0].enum_int ? fold_product[1][29:15] : '0;
+    end
+  end
+
+  // det = A*C - |B|^2 (1 if below 1) in group cycle 7, A*det in 9
+  logic [31:0]        a_times_c;
   logic signed [36:0] det_full;
-  logic [31:0]        det;
   logic [47:0]        a_det;
 
-  always_comb begin
-    bank2_a[0] = {2'b00, norm_a};
-    bank2_b[0] = at[5] ? {2'b00, norm_c} : {2'b00, det[15:0]};
-    bank2_a[1] = at[5] ? norm_bi : {2'b00, norm_a};
-    bank2_b[1] = at[5] ? norm_bi : {2'b00, det[31:16]};
-    bank2_a[2] = norm_bq;
-    bank2_b[2] = norm_bq;
-  end
-
-  assign det_full = 37'(bank2_product[0]) - 37'(bank2_product[1]) - 37'(bank2_product[2]);
+  assign det_full = 37'({5'b0, a_times_c}) - 37'(fold_product[0]) - 37'(fold_product[1]);
 
   always_ff @(posedge gated_clk) begin
-    for (int m = 0; m < 3; m++) begin
-      bank2_product[m] <= bank2_a[m] * bank2_b[m];
+    if (group_at[6]) begin
+      a_times_c <= fold_product[0][31:0];
     end
-    det <= det_full < 37'sd1 ? 32'd1 : det_full[31:0];
-    a_det <= {bank2_product[1][31:0], 16'b0} + 48'(bank2_product[0][31:0]);
-  end
-
-  // Hold A, B and e for the whitening products
-  logic [15:0]        late_a;
-  logic signed [17:0] late_bi;
-  logic signed [17:0] late_bq;
-  logic [2:0]         late_e_half;
-
-  always_ff @(posedge gated_clk) begin
-    if (at[8]) begin
-      late_a <= norm_a;
-      late_bi <= norm_bi;
-      late_bq <= norm_bq;
-      late_e_half <= norm_e_half;
+    if (group_at[7]) begin
+      det <= det_full < 37'sd1 ? 32'd1 : det_full[31:0];
+    end
+    if (group_at[9]) begin
+      a_det <= 48'(fold_product[0][31:0]) + {fold_product[1][31:0], 16'b0};
     end
   end
 
-  // RSQ(A) from cycle 8 and RSQ(A*det) from cycle 9
-  logic [47:0] rsqrt1_value;
-  logic [15:0] rsqrt1_mantissa;
-  logic [4:0]  rsqrt1_shift;
+  // RSQ(A) from group cycle 5 and RSQ(A*det) from 10; sA/2 + e/2 and sD/2 + e/2 are kept, 14 is added later
+  logic [47:0] rsqrt_cov_value;
+  logic [15:0] rsqrt_cov_mantissa;
+  logic [4:0]  rsqrt_cov_shift;
   logic [15:0] ta;
   logic [4:0]  ta_shift;
-  logic [4:0]  late_ta_shift;
   logic [15:0] td;
   logic [4:0]  td_shift;
-  logic [4:0]  late_td_shift;
 
-  assign rsqrt1_value = at[8] ? 48'(norm_a) : a_det;
+  assign rsqrt_cov_value = group_at[5] ? 48'(norm_a) : a_det;
 
   iad_rsqrt #(
     .WIDTH (48)
   ) u_rsqrt_cov (
     .clk        (gated_clk),
-    .value      (rsqrt1_value),
-    .mantissa   (rsqrt1_mantissa),
-    .shift_half (rsqrt1_shift)
+    .value      (rsqrt_cov_value),
+    .mantissa   (rsqrt_cov_mantissa),
+    .shift_half (rsqrt_cov_shift)
   );
 
-  // Keep sA/2 + e/2 and sD/2 + e/2; the constant 14 is added in the shifters.
   always_ff @(posedge gated_clk) begin
-    if (at[9]) begin
-      ta <= rsqrt1_mantissa;
-      ta_shift <= rsqrt1_shift + 5'(late_e_half);
+    if (group_at[6]) begin
+      ta <= rsqrt_cov_mantissa;
+      ta_shift <= rsqrt_cov_shift + 5'(norm_e_half);
     end
-    if (at[10]) begin
-      td <= rsqrt1_mantissa;
-      td_shift <= rsqrt1_shift + 5'(late_e_half);
-      late_ta_shift <= ta_shift;
-    end
-    if (at[11]) begin
-      late_td_shift <= td_shift;
+    if (group_at[11]) begin
+      td <= rsqrt_cov_mantissa;
+      td_shift <= rsqrt_cov_shift + 5'(norm_e_half);
     end
   end
 
-  // Hold the vectors until their whitening beat
-  part_t   middle_y [4];
-  part_t   late_y [4];
-  scaled_t late_f0 [4];
-  scaled_t late_f1 [4];
-  scaled_t late_fi [4];
+  // Desired columns k_Qd*h >> 15, group cycles 5 to 8: h1 antenna 1, h1 antenna 0, h0 antenna 1, h0 antenna 0
+  part_t              desired_factor;
+  part_t              scale_a [2];
+  logic signed [31:0] scale_product [2];
+  scaled_t            f1 [4];
+  scaled_t            f0 [4];
+  scaled_t            f0_late;
 
-  always_ff @(posedge gated_clk) begin
-    if (at[4]) begin
-      middle_y <= in_y;
-    end
-    if (at[6]) begin
-      late_f0 <= f0;
-    end
-    if (at[7]) begin
-      late_f1 <= f1;
-    end
-    if (at[8]) begin
-      late_y <= middle_y;
-      late_fi <= fi;
-    end
-  end
-
-  // Whitening products A*v1 and B*v0, beats f0, f1, y, fi in cycles 9 to 12, each beat loaded the cycle before
-  part_t              beat [4];
-  logic signed [33:0] cross_product [6];
-  part_t              beat_v0 [2];
-
-  always_ff @(posedge gated_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (at[8]) begin
-        beat[k] <= 16'(late_f0[k]);
-      end
-      if (at[9]) begin
-        beat[k] <= 16'(late_f1[k]);
-      end
-      if (at[10]) begin
-        beat[k] <= late_y[k];
-      end
-      if (at[11]) begin
-        beat[k] <= 16'(late_fi[k]);
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    cross_product[0] <= signed'({2'b00, late_a}) * beat[2];
-    cross_product[1] <= signed'({2'b00, late_a}) * beat[3];
-    cross_product[2] <= late_bi * beat[0];
-    cross_product[3] <= late_bq * beat[1];
-    cross_product[4] <= late_bi * beat[1];
-    cross_product[5] <= late_bq * beat[0];
-    beat_v0[0] <= beat[0];
-    beat_v0[1] <= beat[1];
-  end
-
-  // u = A*v1 - B*v0 and v0*TA, cycles 10 to 13
-  logic signed [34:0] u [2];
-  logic signed [31:0] v0_ta [2];
-
-  always_ff @(posedge gated_clk) begin
-    u[0] <= 35'(cross_product[0]) - 35'(cross_product[2]) + 35'(cross_product[3]);
-    u[1] <= 35'(cross_product[1]) - 35'(cross_product[4]) - 35'(cross_product[5]);
-    v0_ta[0] <= beat_v0[0] * signed'({1'b0, ta});
-    v0_ta[1] <= beat_v0[1] * signed'({1'b0, ta});
-  end
-
-  // u*TD and w_0, cycles 11 to 14
-  logic signed [50:0] u_td [2];
-  part_t              w0 [2];
-  part_t              slot [4][4];
+  assign desired_factor = scale_factor(mode[0].qd);
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      w0[k] = shift_saturate(52'(v0_ta[k]), 6'd14 + 6'(late_ta_shift));
+    for (int m = 0; m < 2; m++) begin
+      scale_a[m] = (in_h1[2+m] & {16{scale_step[0]}}) | (in_h1[m] & {16{scale_step[1]}}) |
+                   (in_h0[2+m] & {16{scale_step[2]}}) | (in_h0[m] & {16{scale_step[3]}});
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int k = 0; k < 2; k++) begin
-      u_td[k] <= u[k] * signed'({1'b0, td});
+    for (int m = 0; m < 2; m++) begin
+      scale_product[m] <= scale_a[m] * desired_factor;
     end
   end
 
-  // w_1, cycles 12 to 15; slots 0 to 3 take g0, g1, z and gi
-  part_t w1 [2];
+  always_ff @(posedge gated_clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (group_at[6]) begin
+        f1[2+m] <= scale_product[m][29:15];
+      end
+      if (group_at[7]) begin
+        f1[m] <= scale_product[m][29:15];
+      end
+      if (group_at[8]) begin
+        f0[2+m] <= scale_product[m][29:15];
+      end
+      if (group_at[9]) begin
+        f0[m] <= scale_product[m][29:15];
+      end
+    end
+    if (group_at[16]) begin
+      f0_late <= f0[3];
+    end
+  end
+
+  // Whitening coefficients for group cycles 10 to 17 and RE cycles 10 to 13
+  logic [15:0] white_a;
+  operand_t    white_bi;
+  operand_t    white_bq;
+  logic [15:0] white_ta;
+  logic [4:0]  white_ta_shift;
+
+  always_ff @(posedge gated_clk) begin
+    if (group_at[9]) begin
+      white_a <= norm_a;
+      white_bi <= norm_bi;
+      white_bq <= norm_bq;
+      white_ta <= ta;
+      white_ta_shift <= ta_shift;
+    end
+  end
+
+  // Whiten fi, g1 and g0, group cycles 10 to 17. A u cycle forms A*v1, BI*v0 and BQ*v0 of one part of u; a TA
+  // cycle forms three parts of v0*TA. Cycles: u(fi) I and Q, TA, u(f1) I and Q, TA, u(f0) I and Q.
+  operand_t           white_coef [3];
+  operand_t           white_vector [3];
+  logic               ta_cycle;
+  dot_t               white_product [3];
+  logic signed [34:0] u_sum;
+  logic signed [51:0] u_td;
+  logic [4:0]         u_td_shift;
+  part_t              w0 [3];
+  part_t              w1;
+  part_t              gi [4];
+  part_t              g1 [4];
+  part_t              g0 [4];
+
+  assign ta_cycle = white_step[2] | white_step[5];
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      w1[k] = shift_saturate(52'(u_td[k]), 6'd14 + 6'(late_td_shift));
-    end
+    white_coef[0] = ta_cycle ? signed'({2'b00, white_ta}) : signed'({2'b00, white_a});
+    white_coef[1] = ta_cycle ? signed'({2'b00, white_ta}) : white_bi;
+    white_coef[2] = ta_cycle ? signed'({2'b00, white_ta}) : white_bq;
+    white_vector[0] = choose(white_step, {18'(f0_late), 18'(f0[2]), 18'(f1[1]), 18'(f1[3]), 18'(f1[2]), 18'(fi[0]),
+                                          18'(fi[3]), 18'(fi[2])});
+    white_vector[1] = choose(white_step, {18'(f0[1]), 18'(f0[0]), 18'(f0[0]), 18'(f1[1]), 18'(f1[0]), 18'(fi[1]),
+                                          18'(fi[1]), 18'(fi[0])});
+    white_vector[2] = choose(white_step, {18'(f0[0]), 18'(f0[1]), 18'(f0[1]), 18'(f1[0]), 18'(f1[1]), 18'(f1[0]),
+                                          18'(fi[0]), 18'(fi[1])});
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (at[11+b]) begin
-        slot[b][0] <= w0[0];
-        slot[b][1] <= w0[1];
-      end
-      if (at[12+b]) begin
-        slot[b][2] <= w1[0];
-        slot[b][3] <= w1[1];
-      end
+    for (int m = 0; m < 3; m++) begin
+      white_product[m] <= white_coef[m] * 16'(white_vector[m]);
     end
   end
 
-  // Squares of g0 in cycle 13 and g1 in cycle 14
-  logic               square_select;
-  part_t              square_operand [4];
-  logic signed [31:0] square [4];
-  logic [32:0]        square_sum;
-  logic [32:0]        n0;
-  logic [32:0]        n1;
-
-  // Select from a flop of its own, away from the wide fan-out of the RE position.
+  // u = A*v1 - BI*v0I + BQ*v0Q for I, A*v1Q - BI*v0Q - BQ*v0I for Q; then u*TD
   always_ff @(posedge gated_clk) begin
-    square_select <= at[12];
+    u_sum <= 35'(white_product[0]) - 35'(white_product[1]) +
+             (white_q_sum ? -35'(white_product[2]) : 35'(white_product[2]));
+    u_td <= u_sum * signed'({1'b0, td});
+    u_td_shift <= td_shift;
   end
 
   always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      w0[m] = shift_saturate(52'(white_product[m]), 6'd14 + 6'(white_ta_shift));
+    end
+    w1 = shift_saturate(u_td, 6'd14 + 6'(u_td_shift));
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (group_at[13]) begin
+      gi[0] <= w0[0];
+      gi[1] <= w0[1];
+      g1[0] <= w0[2];
+      gi[2] <= w1;
+    end
+    if (group_at[14]) begin
+      gi[3] <= w1;
+    end
+    if (group_at[16]) begin
+      g1[1] <= w0[0];
+      g0[0] <= w0[1];
+      g0[1] <= w0[2];
+      g1[2] <= w1;
+    end
+    if (group_at[17]) begin
+      g1[3] <= w1;
+    end
+    if (group_at[19]) begin
+      g0[2] <= w1;
+    end
+    if (group_at[20]) begin
+      g0[3] <= w1;
+    end
+  end
+
+  // Quaternion sums: channel sums of g1 and the gi sums in group cycle 18, of g0 in 21. A one-layer RE takes
+  // gs = (2, 0) for both orderings, which turns the products into copies of the vector.
+  logic  two_layers_sums;
+  part_t g1_gs [4];
+  part_t g0_gs [4];
+  sums_t g1_sums;
+  sums_t g0_sums;
+  sums_t gi_vector;
+  sums_t g0_vector;
+
+  assign two_layers_sums = mode[2].two_layers;
+
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      square_operand[k] = square_select ? slot[0][k] : slot[1][k];
+      g1_gs[k] = two_layers_sums ? g1[k] : (k == 0 ? 16'sd2 : 16'sd0);
+      g0_gs[k] = two_layers_sums ? g0[k] : (k == 0 ? 16'sd2 : 16'sd0);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (group_at[18]) begin
+      g1_sums <= channel_sums(g1_gs[0], g1_gs[1], g1_gs[2], g1_gs[3]);
+      gi_vector <= vector_sums(gi[0], gi[1], gi[2], gi[3]);
+    end
+    if (group_at[21]) begin
+      g0_sums <= channel_sums(g0_gs[0], g0_gs[1], g0_gs[2], g0_gs[3]);
+      g0_vector <= vector_sums(g0[0], g0[1], g0[2], g0[3]);
+    end
+  end
+
+  // Group dot products, cycles 18 to 25: squares of g1, gi by g1 sums, squares of g0, gi by g0 sums, g0 by g1 sums
+  operand_t          dot_a [4];
+  operand_t          dot_b [4];
+  dot_t              dot_product [4];
+  logic [3:0][33:0]  dot_half;
+  logic [3:0][33:0]  dot_result;
+  logic [32:0]       square_sum;
+  logic [32:0]       n1;
+  logic [32:0]       n0;
+  logic [1:0][33:0]  dot_hold;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      dot_a[k] = choose(dot_step, {18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k])), 18'(signed'(g0_sums[k+4])),
+                                   18'(signed'(g0_sums[k])), 18'(g0[k]), 18'(signed'(g1_sums[k+4])),
+                                   18'(signed'(g1_sums[k])), 18'(g1[k])});
+      dot_b[k] = choose(dot_step, {18'(signed'(g0_vector[k+4])), 18'(signed'(g0_vector[k])),
+                                   18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector[k])), 18'(g0[k]),
+                                   18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector[k])), 18'(g1[k])});
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 4; k++) begin
-      square[k] <= square_operand[k] * square_operand[k];
+      dot_product[k] <= 34'(dot_a[k] * dot_b[k]);
     end
+    dot_half <= quaternion_half(dot_product[0], dot_product[1], dot_product[2], dot_product[3]);
   end
 
-  assign square_sum = 33'(square[0][30:0]) + 33'(square[1][30:0]) + 33'(square[2][30:0]) + 33'(square[3][30:0]);
+  assign square_sum = 33'(dot_product[0][31:0]) + 33'(dot_product[1][31:0]) + 33'(dot_product[2][31:0]) +
+                      33'(dot_product[3][31:0]);
+  assign dot_result = quaternion_final(dot_half, dot_product[0], dot_product[1], dot_product[2], dot_product[3]);
+
+  logic [3:0][33:0] dot_sum;
 
   always_ff @(posedge gated_clk) begin
-    if (at[14]) begin
-      n0 <= square_sum == '0 ? 33'd1 : square_sum;
-    end
-    if (at[15]) begin
+    if (group_at[19]) begin
       n1 <= square_sum == '0 ? 33'd1 : square_sum;
     end
+    if (group_at[22]) begin
+      n0 <= square_sum == '0 ? 33'd1 : square_sum;
+    end
+    if (group_at[21] || group_at[24] || group_at[26]) begin
+      dot_sum <= dot_result;
+    end
+    if (group_at[29]) begin
+      dot_hold[0] <= dot_sum[0];
+      dot_hold[1] <= dot_sum[1];
+    end
   end
 
-  // RSQ(n) of ordering 0 from cycle 15 and of ordering 1 from cycle 16
-  logic [32:0] rsqrt2_value;
-  logic [15:0] rsqrt2_mantissa;
-  logic [4:0]  rsqrt2_shift;
-  logic [15:0] first_tn0;
-  logic [4:0]  first_sn0;
-  logic [15:0] tn0;
-  logic [4:0]  sn0;
+  // RSQ(n1) from group cycle 20 and RSQ(n0) from 23; a one-layer RE scales ordering 0 by 2^15 / 2^16
+  logic [32:0] rsqrt_norm_value;
+  logic [15:0] rsqrt_norm_mantissa;
+  logic [4:0]  rsqrt_norm_shift;
   logic [15:0] tn1;
   logic [4:0]  sn1;
+  logic [15:0] tn0;
+  logic [4:0]  sn0;
 
-  assign rsqrt2_value = at[15] ? n0 : n1;
+  assign rsqrt_norm_value = group_at[20] ? n1 : n0;
 
   iad_rsqrt #(
     .WIDTH (33)
   ) u_rsqrt_norm (
     .clk        (gated_clk),
-    .value      (rsqrt2_value),
-    .mantissa   (rsqrt2_mantissa),
-    .shift_half (rsqrt2_shift)
+    .value      (rsqrt_norm_value),
+    .mantissa   (rsqrt_norm_mantissa),
+    .shift_half (rsqrt_norm_shift)
   );
 
   always_ff @(posedge gated_clk) begin
-    if (at[16]) begin
-      first_tn0 <= rsqrt2_mantissa;
-      first_sn0 <= rsqrt2_shift;
+    if (group_at[21]) begin
+      tn1 <= rsqrt_norm_mantissa;
+      sn1 <= rsqrt_norm_shift;
     end
-    if (at[17]) begin
-      tn0 <= first_tn0;
-      sn0 <= first_sn0;
-      tn1 <= rsqrt2_mantissa;
-      sn1 <= rsqrt2_shift;
+    if (group_at[24]) begin
+      tn0 <= two_layers_sums ? rsqrt_norm_mantissa : 16'd32768;
+      sn0 <= two_layers_sums ? rsqrt_norm_shift : 5'd0;
     end
   end
 
-  // Dot product operands, loaded the cycle before use. The combination unit forms p1 and p2 of (g0, z), (g1, z),
-  // (g0, gi) and (g1, gi) in cycles 16 to 19, three products to each complex product. The shared unit forms one
-  // part of p12 or p22 of (g0, g1) a cycle, for both orderings: term k of part t multiplies g0 part k by g1 part
-  // k xor t, so it steps its copy of g1 through the orders k, k^1, k^2 and k^3. A one-layer RE keeps z, g0 and gi
-  // here for its output.
-  localparam logic [3:0] NEGATE [4] = '{4'b0000, 4'b1010, 4'b0110, 4'b1100};
+  // Scale the group results by Tn, cycles 23 to 30: gi of ordering 1 and 0, then r12 and r22 of ordering 1 and 0.
+  // Ordering 0's p12 is conj(p12) of ordering 1 and its p22 is -p22, taken as products by -Tn0 for two layers.
+  logic               two_layers_out;
+  logic               out_tn1;
+  logic               out_first;
+  logic               out_second;
+  logic signed [16:0] out_tn0_signed;
+  dot_t               out_a [2];
+  logic signed [16:0] out_factor [2];
+  logic signed [50:0] out_product [2];
+  logic [4:0]         out_shift;
+  part_t              out_scaled [2];
+  part_t              gi_hold [2][4];
 
-  logic               two_layers_early;
-  logic               two_layers_late;
-  logic               gs_load;
-  part_t              gs_next [4];
-  logic               target_load;
-  part_t              target_next [4];
-  part_t              operand_g0 [4];
-  part_t              operand_gs [4];
-  logic signed [16:0] gs_minus [2];
-  logic signed [16:0] gs_plus [2];
-  part_t              operand_target [4];
-  logic signed [16:0] target_minus [2];
-  logic signed [16:0] target_plus [2];
-  part_t              operand_shared [4];
+  assign two_layers_out = mode[3].two_layers;
+  assign out_tn1 = out_step[0] | out_step[1] | out_step[4] | out_step[5];
+  assign out_tn0_signed = two_layers_out ? -signed'({1'b0, tn0}) : signed'({1'b0, tn0});
 
-  assign two_layers_early = pass[4].two_layers;
-  assign two_layers_late = pass[5].two_layers;
+  assign out_first = out_step[0] | out_step[2] | out_step[4];
+  assign out_second = out_step[1] | out_step[3] | out_step[5] | out_step[6];
 
   always_comb begin
-    gs_load = at[15] | at[16] | at[17] | (at[18] & two_layers_early);
-    target_load = at[15] | (at[17] & two_layers_early);
-    for (int k = 0; k < 4; k++) begin
-      if (at[15]) begin
-        gs_next[k] = slot[0][k];
-      end else if (at[16]) begin
-        gs_next[k] = slot[1][k];
-      end else if (at[17]) begin
-        gs_next[k] = two_layers_early ? operand_g0[k] : slot[3][k];
-      end else begin
-        gs_next[k] = operand_shared[k^2];
-      end
-      target_next[k] = at[15] ? slot[2][k] : slot[3][k];
+    out_a[0] = (dot_sum[0] & {34{out_first}}) | (dot_sum[3] & {34{out_second}}) | (dot_hold[0] & {34{out_step[7]}});
+    out_a[1] = (dot_sum[1] & {34{out_first}}) | (dot_sum[2] & {34{out_second}}) | (dot_hold[1] & {34{out_step[7]}});
+    out_factor[0] = out_tn1 ? signed'({1'b0, tn1}) : out_step[6] ? out_tn0_signed : signed'({1'b0, tn0});
+    out_factor[1] = out_tn1 ? signed'({1'b0, tn1}) : out_step[6] | out_step[7] ? out_tn0_signed :
+                    signed'({1'b0, tn0});
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int m = 0; m < 2; m++) begin
+      out_product[m] <= out_a[m] * out_factor[m];
+    end
+    out_shift <= out_tn1 ? sn1 : sn0;
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      out_scaled[m] = shift_saturate(52'(out_product[m]), 6'd16 + 6'(out_shift));
     end
   end
 
-  // Form the sums and differences of each complex part as the operands load.
+  // r11 = usat((n * Tn) >> (16 + sn/2)) from halves of n, cycles 26 to 31
+  logic [17:0]        r11_a;
+  logic signed [16:0] r11_factor;
+  logic [32:0]        r11_product;
+  logic [48:0]        r11_sum;
+  logic [15:0]        r11_value;
+
+  always_comb begin
+    r11_a = (18'(n1[15:0]) & {18{r11_step[0]}}) | (18'(n1[32:16]) & {18{r11_step[1]}}) |
+            (18'(n0[15:0]) & {18{r11_step[2]}}) | (18'(n0[32:16]) & {18{r11_step[3]}});
+    r11_factor = r11_step[0] | r11_step[1] ? signed'({1'b0, tn1}) : signed'({1'b0, tn0});
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (gs_load) begin
-      operand_gs <= gs_next;
-      for (int j = 0; j < 2; j++) begin
-        gs_minus[j] <= 17'(gs_next[2*j]) - 17'(gs_next[2*j+1]);
-        gs_plus[j] <= 17'(gs_next[2*j]) + 17'(gs_next[2*j+1]);
-      end
+    r11_product <= 33'(signed'(r11_a) * r11_factor);
+    if (group_at[27] || group_at[29]) begin
+      r11_sum <= 49'(r11_product[31:0]);
     end
-    if (target_load) begin
-      operand_target <= target_next;
-      for (int j = 0; j < 2; j++) begin
-        target_minus[j] <= 17'(target_next[2*j+1]) - 17'(target_next[2*j]);
-        target_plus[j] <= 17'(target_next[2*j]) + 17'(target_next[2*j+1]);
-      end
+    if (group_at[28] || group_at[30]) begin
+      r11_sum <= r11_sum + {r11_product[32:0], 16'b0};
+    end
+  end
+
+  assign r11_value = shift_saturate_unsigned(50'(r11_sum), 6'd16 + 6'(group_at[29] ? sn1 : sn0));
+
+  // Group fields of the record, written in group cycles 28 to 31 (from holds for gi)
+  iad_pkg::order_t order_group [2];
+
+  always_ff @(posedge gated_clk) begin
+    if (group_at[24]) begin
+      gi_hold[1][0] <= out_scaled[0];
+      gi_hold[1][1] <= out_scaled[1];
+    end
+    if (group_at[25]) begin
+      gi_hold[1][2] <= out_scaled[0];
+      gi_hold[1][3] <= out_scaled[1];
+    end
+    if (group_at[26]) begin
+      gi_hold[0][0] <= out_scaled[0];
+      gi_hold[0][1] <= out_scaled[1];
+    end
+    if (group_at[27]) begin
+      gi_hold[0][2] <= out_scaled[0];
+      gi_hold[0][3] <= out_scaled[1];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (group_at[28]) begin
+      order_group[0].gi1 <= {gi_hold[0][1], gi_hold[0][0]};
+      order_group[0].gi2 <= {gi_hold[0][3], gi_hold[0][2]};
+      order_group[0].inv <= two_layers_out ? inverse(tn0, sn0) : '0;
+      order_group[1].gi1 <= two_layers_out ? {gi_hold[1][1], gi_hold[1][0]} : '0;
+      order_group[1].gi2 <= two_layers_out ? {gi_hold[1][3], gi_hold[1][2]} : '0;
+      order_group[1].inv <= two_layers_out ? inverse(tn1, sn1) : '0;
+      order_group[1].r12 <= two_layers_out ? {out_scaled[1], out_scaled[0]} : '0;
+    end
+    if (group_at[29]) begin
+      order_group[1].r22 <= two_layers_out ? {out_scaled[1], out_scaled[0]} : '0;
+      order_group[1].r11 <= two_layers_out ? r11_value : '0;
+    end
+    if (group_at[30]) begin
+      order_group[0].r22 <= {out_scaled[1], out_scaled[0]};
+    end
+    if (group_at[31]) begin
+      order_group[0].r12 <= {out_scaled[1], out_scaled[0]};
+      order_group[0].r11 <= two_layers_out ? r11_value : '0;
+    end
+  end
+
+  // Whiten y, RE cycles 10 to 15: A*y1, B*y0 in two cycles, then y0*TA; u*TD in cycles 13 and 14
+  operand_t           re_coef [2];
+  operand_t           re_vector [2];
+  dot_t               re_product [2];
+  logic signed [34:0] re_u [2];
+  logic [4:0]         re_ta_shift;
+  logic signed [51:0] re_u_td;
+  logic [4:0]         re_u_td_shift;
+  part_t              z [4];
+  part_t              z_hold [4];
+  sums_t              z_vector;
+
+  always_comb begin
+    re_coef[0] = choose({4'b0, re_white_step}, {72'd0, {2'b00, white_ta}, 18'(white_bi), 18'(white_bi),
+                                                {2'b00, white_a}});
+    re_coef[1] = choose({4'b0, re_white_step}, {72'd0, {2'b00, white_ta}, 18'(white_bq), 18'(white_bq),
+                                                {2'b00, white_a}});
+    re_vector[0] = choose({4'b0, re_white_step}, {72'd0, 18'(y0_late[0]), 18'(y_hold[1][1]), 18'(y_hold[1][0]),
+                                                  18'(y_hold[1][2])});
+    re_vector[1] = choose({4'b0, re_white_step}, {72'd0, 18'(y0_late[1]), 18'(y_hold[1][0]), 18'(y_hold[1][1]),
+                                                  18'(y_hold[1][3])});
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int m = 0; m < 2; m++) begin
+      re_product[m] <= re_coef[m] * 16'(re_vector[m]);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (at[11]) begin
+      re_u[0] <= 35'(re_product[0]);
+      re_u[1] <= 35'(re_product[1]);
+    end
+    if (at[12]) begin
+      re_u[0] <= re_u[0] - 35'(re_product[0]) + 35'(re_product[1]);
+    end
+    if (at[13]) begin
+      re_u[1] <= re_u[1] - 35'(re_product[0]) - 35'(re_product[1]);
+      re_ta_shift <= white_ta_shift;
+    end
+    re_u_td <= 52'(re_u_step ? re_u[0] : re_u[1]) * 52'(signed'({1'b0, td}));
+    re_u_td_shift <= td_shift;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (at[14]) begin
+      z[0] <= shift_saturate(52'(re_product[0]), 6'd14 + 6'(re_ta_shift));
+      z[1] <= shift_saturate(52'(re_product[1]), 6'd14 + 6'(re_ta_shift));
+      z[2] <= shift_saturate(re_u_td, 6'd14 + 6'(re_u_td_shift));
     end
     if (at[15]) begin
-      operand_g0 <= slot[0];
-      operand_shared <= slot[1];
-    end
-    for (int k = 0; k < 4; k++) begin
-      if (at[16] || at[18]) begin
-        operand_shared[k] <= operand_shared[k^1];
-      end
-      if (at[17]) begin
-        operand_shared[k] <= operand_shared[k^3];
-      end
-    end
-  end
-
-  // Combination products: for antenna j, conj(gs_j)*t_j takes tI(gsI - gsQ), gsI(tQ - tI) and gsQ(tI + tQ); the
-  // products gs_0*t_1 and gs_1*t_0 take tI(gsI + gsQ), gsI(tQ - tI) and gsQ(tI + tQ) across the antennas.
-  logic signed [32:0] conj_product [2][3];
-  logic signed [32:0] cross_term [2][3];
-  logic signed [31:0] shared_product [4];
-
-  always_ff @(posedge gated_clk) begin
-    for (int j = 0; j < 2; j++) begin
-      conj_product[j][0] <= operand_target[2*j] * gs_minus[j];
-      conj_product[j][1] <= operand_gs[2*j] * target_minus[j];
-      conj_product[j][2] <= operand_gs[2*j+1] * target_plus[j];
-      cross_term[j][0] <= operand_target[2*(1-j)] * gs_plus[j];
-      cross_term[j][1] <= operand_gs[2*j] * target_minus[1-j];
-      cross_term[j][2] <= operand_gs[2*j+1] * target_plus[1-j];
-    end
-    for (int k = 0; k < 4; k++) begin
-      shared_product[k] <= operand_g0[k] * operand_shared[k];
-    end
-  end
-
-  // Sums, cycles 17 to 20: p1 I, p1 Q, p2 I, p2 Q of the combination, then the shared part
-  logic [3:0]         shared_negate;
-  logic signed [31:0] shared_term [4];
-  logic signed [33:0] dot_sum [5];
-
-  assign shared_negate = ({4{at[17]}} & NEGATE[0]) | ({4{at[18]}} & NEGATE[1]) | ({4{at[19]}} & NEGATE[2]) |
-                         ({4{at[20]}} & NEGATE[3]);
-
-  // Negate a shared term as its complement plus one, the ones added at the end.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      shared_term[k] = shared_negate[k] ? ~shared_product[k] : shared_product[k];
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    dot_sum[0] <= 34'(conj_product[0][0]) + 34'(conj_product[0][2]) + 34'(conj_product[1][0]) +
-                  34'(conj_product[1][2]);
-    dot_sum[1] <= 34'(conj_product[0][0]) + 34'(conj_product[0][1]) + 34'(conj_product[1][0]) +
-                  34'(conj_product[1][1]);
-    dot_sum[2] <= 34'(cross_term[0][0]) - 34'(cross_term[0][2]) - 34'(cross_term[1][0]) + 34'(cross_term[1][2]);
-    dot_sum[3] <= 34'(cross_term[0][0]) + 34'(cross_term[0][1]) - 34'(cross_term[1][0]) - 34'(cross_term[1][1]);
-    dot_sum[4] <= 34'(shared_term[0]) + 34'(shared_term[1]) + 34'(shared_term[2]) + 34'(shared_term[3]) +
-                  34'(shared_negate[0]) + 34'(shared_negate[1]) + 34'(shared_negate[2]) + 34'(shared_negate[3]);
-  end
-
-  // Scaling factors, loaded the cycle before use: Tn0, Tn1, Tn0, Tn1 for units 0 to 3 and r11 in cycles 18 to 21,
-  // Tn0 for unit 4, and Tn1 then -Tn1 for unit 5, which serves ordering 1 with conj(p12) and -p22.
-  logic signed [16:0] factor_main [3];
-  logic [4:0]         shift_main;
-  logic signed [16:0] factor_conj;
-  logic [32:0]        r11_value;
-
-  always_ff @(posedge gated_clk) begin
-    for (int copy = 0; copy < 3; copy++) begin
-      if (at[17] || at[19]) begin
-        factor_main[copy] <= signed'({1'b0, first_tn0});
-      end
-      if (at[18] || at[20]) begin
-        factor_main[copy] <= signed'({1'b0, tn1});
-      end
-    end
-    if (at[17] || at[19]) begin
-      shift_main <= first_sn0;
-    end
-    if (at[18] || at[20]) begin
-      shift_main <= sn1;
-    end
-    if (at[17]) begin
-      factor_conj <= signed'({1'b0, rsqrt2_mantissa});
-      r11_value <= n0;
+      z[3] <= shift_saturate(re_u_td, 6'd14 + 6'(re_u_td_shift));
     end
     if (at[18]) begin
-      factor_conj <= -signed'({1'b0, tn1});
-      r11_value <= n1;
+      z_hold <= z;
+    end
+    if (at[19]) begin
+      z_vector <= vector_sums(z_hold[0], z_hold[1], z_hold[2], z_hold[3]);
     end
   end
 
-  // Scale by Tn, cycles 18 to 21; three copies of the main factor share its load
-  logic signed [49:0] scaled_product [7];
-  logic [4:0]         product_shift [3];
-
-  always_ff @(posedge gated_clk) begin
-    for (int x = 0; x < 4; x++) begin
-      scaled_product[x] <= dot_sum[x] * factor_main[x/2];
-    end
-    scaled_product[4] <= dot_sum[4] * signed'({1'b0, tn0});
-    scaled_product[5] <= dot_sum[4] * factor_conj;
-    scaled_product[6] <= signed'({1'b0, r11_value}) * factor_main[2];
-    product_shift[0] <= shift_main;
-    product_shift[1] <= sn0;
-    product_shift[2] <= sn1;
-  end
-
-  // Shift by 16 + sn/2 and saturate, cycles 19 to 22
-  part_t       scaled [6];
-  logic [15:0] r11;
+  // RE dot products, cycles 20 to 23: ordering 1, then ordering 0
+  operand_t         re_dot_a [4];
+  operand_t         re_dot_b [4];
+  dot_t             re_dot_product [4];
+  logic [3:0][33:0] re_dot_half;
+  logic [3:0][33:0] re_dot_sum;
 
   always_comb begin
-    for (int x = 0; x < 4; x++) begin
-      scaled[x] = shift_saturate(52'(scaled_product[x]), 6'd16 + 6'(product_shift[0]));
+    for (int k = 0; k < 4; k++) begin
+      re_dot_a[k] = choose({4'b0, re_dot_step}, {72'd0, 18'(signed'(g0_sums[k+4])), 18'(signed'(g0_sums[k])),
+                                                 18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k]))});
+      re_dot_b[k] = re_dot_step[1] | re_dot_step[3] ? 18'(signed'(z_vector[k+4])) : 18'(signed'(z_vector[k]));
     end
-    scaled[4] = shift_saturate(52'(scaled_product[4]), 6'd16 + 6'(product_shift[1]));
-    scaled[5] = shift_saturate(52'(scaled_product[5]), 6'd16 + 6'(product_shift[2]));
-    r11 = shift_saturate_unsigned(scaled_product[6], 6'd16 + 6'(product_shift[0]));
   end
 
-  // Collect the lane constants; a one-layer RE takes its vectors unrotated in cycle 19
-  iad_pkg::order_t order [2];
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      re_dot_product[k] <= 34'(re_dot_a[k] * re_dot_b[k]);
+    end
+    re_dot_half <= quaternion_half(re_dot_product[0], re_dot_product[1], re_dot_product[2], re_dot_product[3]);
+    if (at[22] || at[24]) begin
+      re_dot_sum <= quaternion_final(re_dot_half, re_dot_product[0], re_dot_product[1], re_dot_product[2],
+                                     re_dot_product[3]);
+    end
+  end
+
+  // Scale by Tn1 in RE cycles 23 and 24, by Tn0 in 25 and 26
+  logic               re_out_tn1;
+  dot_t               re_out_a [2];
+  logic signed [16:0] re_out_factor;
+  logic signed [50:0] re_out_product [2];
+  logic [4:0]         re_out_shift;
+  part_t              re_scaled [2];
+  part_t              z_order [2][4];
+  iad_pkg::order_t    order_re [2];
+
+  assign re_out_tn1 = re_out_step[0] | re_out_step[1];
+  assign re_out_a[0] = re_out_step[0] | re_out_step[2] ? dot_t'(re_dot_sum[0]) : dot_t'(re_dot_sum[3]);
+  assign re_out_a[1] = re_out_step[0] | re_out_step[2] ? dot_t'(re_dot_sum[1]) : dot_t'(re_dot_sum[2]);
+  assign re_out_factor = re_out_tn1 ? signed'({1'b0, tn1}) : signed'({1'b0, tn0});
 
   always_ff @(posedge gated_clk) begin
-    if (at[19] && two_layers_early) begin
-      order[0].z1 <= {scaled[1], scaled[0]};
-      order[0].z2 <= {scaled[3], scaled[2]};
-      order[0].r12[15:0] <= scaled[4];
-      order[1].r12[15:0] <= scaled[5];
-      order[0].r11 <= r11;
-      order[0].inv <= inverse(tn0, sn0);
-      order[1].inv <= inverse(tn1, sn1);
+    re_out_product[0] <= re_out_a[0] * re_out_factor;
+    re_out_product[1] <= re_out_a[1] * re_out_factor;
+    re_out_shift <= re_out_tn1 ? sn1 : sn0;
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      re_scaled[m] = shift_saturate(52'(re_out_product[m]), 6'd16 + 6'(re_out_shift));
     end
-    if (at[19] && !two_layers_early) begin
-      order[0].z1 <= {operand_target[1], operand_target[0]};
-      order[0].z2 <= {operand_target[3], operand_target[2]};
-      order[0].r12 <= {operand_g0[1], operand_g0[0]};
-      order[0].r22 <= {operand_g0[3], operand_g0[2]};
-      order[0].gi1 <= {operand_gs[1], operand_gs[0]};
-      order[0].gi2 <= {operand_gs[3], operand_gs[2]};
-      order[0].r11 <= '0;
-      order[0].inv <= '0;
-      order[1] <= '0;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (at[24]) begin
+      z_order[1][0] <= re_scaled[0];
+      z_order[1][1] <= re_scaled[1];
     end
-    if (at[20] && two_layers_early) begin
-      order[1].z1 <= {scaled[1], scaled[0]};
-      order[1].z2 <= {scaled[3], scaled[2]};
-      order[0].r12[31:16] <= scaled[4];
-      order[1].r12[31:16] <= scaled[5];
-      order[1].r11 <= r11;
+    if (at[25]) begin
+      z_order[1][2] <= re_scaled[0];
+      z_order[1][3] <= re_scaled[1];
     end
-    if (at[21] && two_layers_late) begin
-      order[0].gi1 <= {scaled[1], scaled[0]};
-      order[0].gi2 <= {scaled[3], scaled[2]};
-      order[0].r22[15:0] <= scaled[4];
-      order[1].r22[15:0] <= scaled[5];
+    if (at[26]) begin
+      z_order[0][0] <= re_scaled[0];
+      z_order[0][1] <= re_scaled[1];
     end
-    if (at[22] && two_layers_late) begin
-      order[1].gi1 <= {scaled[1], scaled[0]};
-      order[1].gi2 <= {scaled[3], scaled[2]};
-      order[0].r22[31:16] <= scaled[4];
-      order[1].r22[31:16] <= scaled[5];
+    if (at[27]) begin
+      z_order[0][2] <= re_scaled[0];
+      z_order[0][3] <= re_scaled[1];
+    end
+    if (at[28]) begin
+      order_re[0].z1 <= {z_order[0][1], z_order[0][0]};
+      order_re[0].z2 <= {z_order[0][3], z_order[0][2]};
+      order_re[1].z1 <= two_layers_out ? {z_order[1][1], z_order[1][0]} : '0;
+      order_re[1].z2 <= two_layers_out ? {z_order[1][3], z_order[1][2]} : '0;
     end
   end
 
   // Output
+  iad_pkg::order_t order [2];
+
+  always_comb begin
+    for (int o = 0; o < 2; o++) begin
+      order[o] = order_group[o];
+      order[o].z1 = order_re[o].z1;
+      order[o].z2 = order_re[o].z2;
+    end
+  end
+
   assign rec_valid = at[LATENCY];
-  assign rec.first = pass[5].first;
-  assign rec.last = pass[5].last;
-  assign rec.llr_shift = pass[5].llr_shift;
-  assign rec.cycles = pass[5].cycles;
-  assign rec.two_layers = pass[5].two_layers;
-  assign rec.enum_int = pass[5].enum_int;
-  assign rec.qd = pass[5].qd;
-  assign rec.qi = pass[5].qi;
+  assign rec.first = marks[7][1];
+  assign rec.last = marks[7][0];
+  assign rec.llr_shift = mode[4].llr_shift;
+  assign rec.cycles = mode[4].cycles;
+  assign rec.two_layers = mode[4].two_layers;
+  assign rec.enum_int = mode[4].enum_int;
+  assign rec.qd = mode[4].qd;
+  assign rec.qi = mode[4].qi;
   assign rec.order0 = order[0];
   assign rec.order1 = order[1];
 

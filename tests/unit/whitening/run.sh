@@ -1,27 +1,58 @@
 #!/bin/bash
-# Per-RE unit test: random REs through the RTL, compared with the unit's formulas
+# Per-RE unit test: REs in OCC groups through the RTL, compared with the reference model
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/whitening}
 count=${COUNT:-4000}
-seed=${SEED:-1}
-reference=${REFERENCE:-$root/tests/unit/whitening/whitening_ref.py}
+seeds=${SEEDS:-1 2 3}
+fault=${FAULT:-}
+reference=$root/tests/unit/whitening/whitening_ref.py
+unit=$root/rtl/iad_whitening.sv
 
-mkdir -p "$build/vectors"
+mkdir -p "$build"
 
-echo "generating $count REs"
-python3 "$reference" generate --out "$build/vectors" --count "$count" --seed "$seed"
+# Plant a bug in a copy of the unit
+if [ -n "$fault" ]; then
+  unit=$build/iad_whitening_$fault.sv
+  case "$fault" in
+    sign)
+      # add the fourth quaternion product instead of subtracting it
+      sed 's/result\[3\] = half\[3\] - fourth;/result[3] = half[3] + fourth;/' "$root/rtl/iad_whitening.sv" > "$unit" ;;
+    window)
+      # read h0's antenna-1 Q part from its first register one cycle after its read window
+      sed "s/18'(f0_late)/18'(f0[3])/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
+    *)
+      echo "unknown fault $fault (sign, window)"
+      exit 2 ;;
+  esac
+  if cmp -s "$unit" "$root/rtl/iad_whitening.sv"; then
+    echo "fault $fault: the planted change did not apply"
+    exit 2
+  fi
+  echo "fault $fault planted in $unit"
+fi
 
 echo "building the testbench"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   --top-module tb_whitening --Mdir "$build/obj" -o tb_whitening \
   "$root/rtl/iad_pkg.sv" "$root/rtl/iad_rsqrt_rom.sv" "$root/rtl/iad_rsqrt.sv" "$root/rtl/iad_clock_gate.sv" \
-  "$root/rtl/iad_whitening.sv" "$root/tests/unit/whitening/icg_model.sv" \
+  "$unit" "$root/tests/unit/whitening/icg_model.sv" \
   "$root/tests/unit/whitening/tb_whitening.sv" > "$build/verilator.log" 2>&1 || { cat "$build/verilator.log"; exit 1; }
 
-echo "simulating"
-"$build/obj/tb_whitening" +dir="$build/vectors" +count="$count" +verilator+seed+"$seed"
+failed_seeds=0
+for seed in $seeds; do
+  vectors=$build/vectors_$seed
+  mkdir -p "$vectors"
+  echo "seed $seed: generating $count REs"
+  python3 "$reference" generate --out "$vectors" --count "$count" --seed "$seed"
+  echo "seed $seed: simulating"
+  "$build/obj/tb_whitening" +dir="$vectors" +count="$count" +verilator+seed+"$seed"
+  echo "seed $seed: comparing"
+  if ! python3 "$reference" compare --out "$vectors"; then
+    failed_seeds=$((failed_seeds + 1))
+  fi
+done
 
-echo "comparing"
-python3 "$reference" compare --out "$build/vectors"
+echo "$failed_seeds of $(echo $seeds | wc -w) seeds failed"
+[ "$failed_seeds" -eq 0 ]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Per-RE unit test vectors: RE generation, expected records from the reference model, comparison.
+"""Per-RE unit test vectors: REs in OCC groups, expected records from the reference model, comparison.
 
 The script also carries its own copy of the unit's formulas and reports any RE where it and the reference model
 disagree, as a check on both.
@@ -16,11 +16,11 @@ import iad_model  # noqa: E402
 
 K_Q = (16384, 7327, 3575, 1777)
 ROM = [min(65535, math.floor(65536 * math.sqrt(128 / (j + 128.5)) + 0.5)) for j in range(384)]
-LATENCY = 23
+LATENCY = 32
 
 # packed layouts, most significant field first
-RE_FIELDS = [("first", 1), ("last", 1), ("llr_shift", 4), ("cycles", 7), ("two_layers", 1), ("fold", 1),
-             ("enum_int", 1), ("qd", 2), ("qi", 2), ("cov", 64), ("hi1", 32), ("hi0", 32), ("h1a1", 32),
+RE_FIELDS = [("first", 1), ("last", 1), ("new_group", 1), ("llr_shift", 4), ("cycles", 7), ("two_layers", 1),
+             ("fold", 1), ("enum_int", 1), ("qd", 2), ("qi", 2), ("cov", 64), ("hi1", 32), ("hi0", 32), ("h1a1", 32),
              ("h1a0", 32), ("h0a1", 32), ("h0a0", 32), ("y1", 32), ("y0", 32)]
 ORDER_FIELDS = [("inv", 16), ("r11", 16), ("r22", 32), ("r12", 32), ("gi2", 32), ("gi1", 32), ("z2", 32),
                 ("z1", 32)]
@@ -309,22 +309,100 @@ def directed_res():
     return res
 
 
-def generate(args):
+# Fields that every RE of a group shares; y, first and last are the RE's own
+GROUP_FIELDS = ("llr_shift", "cycles", "two_layers", "fold", "enum_int", "qd", "qi", "cov", "hi1", "hi0", "h1a1",
+                "h1a0", "h0a1", "h0a0")
+
+
+def model_re(rng):
+    word = iad_model.pack_re(iad_model.random_re(rng, 16))
+    return unpack(iad_model.RE_FIELDS, word)
+
+
+def group_sizes(rng, style):
+    if style == "realistic":
+        return rng.choice((2, 2, 4, 4, 4))
+    return rng.randint(1, 6)
+
+
+def transmissions(args):
+    """Yield lists of groups; a group is a list of REs sharing the group fields."""
     rng = random.Random(args.seed)
     model_rng = random.Random(args.seed + 1000)
+    directed = directed_res()
+    # directed REs, each as a group of two with a second y
+    for start in range(0, len(directed), 16):
+        groups = []
+        for re in directed[start:start + 16]:
+            second = dict(re)
+            second["y0"], second["y1"] = re["y1"], re["y0"]
+            groups.append([dict(re), second])
+        yield groups
+    while True:
+        style = rng.choice(("realistic", "realistic", "random"))
+        source = rng.choice(("own", "model"))
+        mode = random_re(rng) if source == "own" else model_re(model_rng)
+        groups = []
+        for _ in range(rng.randint(1, 12)):
+            base = random_re(rng) if source == "own" else model_re(model_rng)
+            for name in ("llr_shift", "cycles", "two_layers", "fold", "enum_int", "qd", "qi"):
+                base[name] = mode[name]
+            if not base["fold"] and not base["enum_int"]:
+                base["hi0"] = base["hi1"] = 0
+            group = []
+            for _ in range(group_sizes(rng, style)):
+                other = random_re(rng) if source == "own" else model_re(model_rng)
+                re = dict(base)
+                re["y0"], re["y1"] = other["y0"], other["y1"]
+                group.append(re)
+            groups.append(group)
+        yield groups
+
+
+def spacing(rng, dense):
+    if dense:
+        return 4
+    return rng.choice((4, 4, 4, 5, 6, 7, 8, 9, 13, 32))
+
+
+def generate(args):
+    rng = random.Random(args.seed + 2000)
     args.out.mkdir(parents=True, exist_ok=True)
-    words = [pack(RE_FIELDS, re) for re in directed_res()]
-    while len(words) < args.count:
-        if rng.random() < 0.5:
-            words.append(pack(RE_FIELDS, random_re(rng)))
-        else:
-            words.append(iad_model.pack_re(iad_model.random_re(model_rng, 16)))
-    words = words[:args.count]
+    res = []
+    gaps = []
+    sizes = []
+    for groups in transmissions(args):
+        if len(res) >= args.count:
+            break
+        dense = rng.random() < 0.4
+        flat = []
+        for group in groups:
+            for index, re in enumerate(group):
+                re["new_group"] = int(index == 0)
+                flat.append(re)
+            sizes.append(len(group))
+        for re in flat:
+            re["first"] = 0
+            re["last"] = 0
+        flat[0]["first"] = 1
+        flat[-1]["last"] = 1
+        for re in flat:
+            res.append(re)
+            gaps.append(spacing(rng, dense))
+        # Groups start at least eight cycles apart: stretch the gap after a lone RE.
+        position = len(res) - len(flat)
+        for group in groups:
+            if len(group) == 1 and gaps[position] < 8:
+                gaps[position] = 8
+            position += len(group)
+    res = res[:args.count]
+    gaps = gaps[:args.count]
+    words = [pack(RE_FIELDS, re) for re in res]
     disagreements = 0
     expected = []
-    for index, word in enumerate(words):
-        model_word = iad_model.pack_rec(iad_model.per_re_unit(iad_model.unpack_re(word)))
-        own_word = pack_rec(per_re(unpack(RE_FIELDS, word)))
+    for index, re in enumerate(res):
+        model_word = iad_model.pack_rec(iad_model.per_re_unit(iad_model.unpack_re(pack(iad_model.RE_FIELDS, re))))
+        own_word = pack_rec(per_re(re))
         if own_word != model_word:
             disagreements += 1
             if disagreements <= args.show:
@@ -334,12 +412,17 @@ def generate(args):
         for word in words:
             handle.write(f"{word:0{(RE_WIDTH + 3) // 4}x}\n")
     with open(args.out / "gap.hex", "w") as handle:
-        for _ in words:
-            handle.write(f"{rng.choice((4, 4, 4, 5, 6, 7, 9, 32)):02x}\n")
+        for gap in gaps:
+            handle.write(f"{gap:02x}\n")
     with open(args.out / "expected.hex", "w") as handle:
         for word in expected:
             handle.write(f"{word:0{(REC_WIDTH + 3) // 4}x}\n")
-    print(f"generated {len(words)} REs with seed {args.seed} in {args.out}, expected records from the reference model")
+    groups = sum(1 for re in res if re["new_group"])
+    tight = sum(1 for index in range(1, len(res)) if res[index]["new_group"] and gaps[index - 1] == 4 and
+                index >= 2 and res[index - 2]["new_group"] and gaps[index - 2] == 4)
+    print(f"generated {len(res)} REs in {groups} groups with seed {args.seed} in {args.out}, "
+          f"{sum(1 for g in gaps if g == 4)} gaps of 4 cycles, {tight} groups 8 cycles after the one before")
+    print(f"group sizes: " + ", ".join(f"{n}: {sizes.count(n)}" for n in sorted(set(sizes))))
     print(f"reference model against the unit's formulas: {disagreements} disagreements")
     return 1 if disagreements else 0
 
