@@ -190,6 +190,8 @@ module iad_tb;
   bit checks_on = 1'b0;
   bit quiet_load;
   int drain_cycles;
+  int queue_taken;
+  int junk_beats;
   bit ring_monitor_off = 1'b0;
 
   // random numbers
@@ -895,6 +897,18 @@ module iad_tb;
     @(posedge clk_core);
     #(DRIVE_NS);
     while (grid_sent < grid_stop) begin
+      // Send beats past the end of a slot, which the writer must take and drop.
+      if (grid_beats[grid_sent][135] && grid_sent > 0) begin
+        for (int j = 0; j < junk_beats; j++) begin
+          grid_valid = 1'b1;
+          grid_first = 1'b0;
+          grid_data = {rand32(), rand32(), rand32(), rand32()};
+          @(posedge clk_core);
+          while (grid_ready !== 1'b1)
+            @(posedge clk_core);
+          #(DRIVE_NS);
+        end
+      end
       if (grid_beats[grid_sent][135] && !grid_paced(grid_sent)) begin
         grid_valid = 1'b0;
         while (!grid_paced(grid_sent)) begin
@@ -1182,6 +1196,7 @@ module iad_tb;
 
   // Register map, commit rules and the ring's pass-through
   task automatic run_registers();
+    int taken;
     logic [15:0] shift_b;
     logic [23:0] words_b [$];
     load_case("cfg_a");
@@ -1281,16 +1296,74 @@ module iad_tb;
     check_working_registers();
     play_loaded(READY_RANDOM);
 
-    // A ring reset brings back the reset values, which the core then uses.
-    note("registers: ring reset, then a commit of the reset values");
+    // A ring reset brings back the reset values, and nothing leaves the queue until they are committed.
+    note("registers: ring reset; the queue holds four descriptors until the next commit");
     reset_pulse(1'b0, 1'b1, reset_ns);
     settle();
     check_working_registers();
     reg_check(A_COMMIT);
+    fill_queue(6, taken);
+    if (taken != 4)
+      fail($sformatf("registers: %0d descriptors taken while no configuration was committed, the queue holds four", taken));
     commit();
+    wait_committed();
+    while (desc_busy)
+      @(posedge clk_core);
+    wait_drop_count(16'd6);
+
+    // A core reset alone clears DROP_COUNT and gets the committed reset values again.
+    note("registers: core reset alone clears DROP_COUNT");
+    reset_pulse(1'b1, 1'b0, reset_ns);
+    settle();
+    wait_drop_count(16'd0);
     wait_committed();
     load_case("cfg_default");
     play_loaded(READY_HIGH);
+  endtask
+
+  // Offer descriptors for slot 17, which never comes, and count those taken before desc_ready stays low.
+  task automatic fill_queue(input int count, output int taken);
+    int idle;
+    desc_busy = 1'b1;
+    fork
+      begin
+        @(posedge clk_core);
+        #(DRIVE_NS);
+        for (int i = 0; i < count; i++) begin
+          desc_valid = 1'b1;
+          desc_data = 64'h0000_0000_0000_0111;
+          @(posedge clk_core);
+          while (desc_ready !== 1'b1)
+            @(posedge clk_core);
+          queue_taken++;
+          #(DRIVE_NS);
+          desc_valid = 1'b0;
+        end
+        desc_busy = 1'b0;
+      end
+    join_none
+    queue_taken = 0;
+    idle = 0;
+    while (idle < 300) begin
+      @(posedge clk_core);
+      idle = (desc_ready === 1'b1) ? 0 : idle + 1;
+    end
+    taken = queue_taken;
+    note($sformatf("registers: %0d of %0d descriptors taken before desc_ready stayed low", taken, count));
+  endtask
+
+  task automatic wait_drop_count(input logic [15:0] expected);
+    logic [15:0] value;
+    real started;
+    started = now_us();
+    value = 16'hxxxx;
+    while (now_us() - started < 20.0) begin
+      reg_read(A_DROP_COUNT, value);
+      if (value === expected)
+        break;
+    end
+    if (value !== expected)
+      fail($sformatf("DROP_COUNT reads %0d for 20 us, expected %0d", value, expected));
   endtask
 
   // Play the loaded case on the current configuration, without a reset.
@@ -1540,6 +1613,7 @@ module iad_tb;
     configure(1'b1);
     if (n_slots < 4)
       fail("reset_core: the stream case needs four slots or more");
+    junk_beats = 37;
     ready_mode = READY_RANDOM;
     scoreboard_start();
     start_streams(n_grid);
@@ -1675,6 +1749,7 @@ module iad_tb;
   endtask
 
   task automatic run_backpressure();
+    junk_beats = 37;
     load_case("stream");
     keep_slots(3);
     reset_pulse(1'b1, 1'b1, reset_ns);
@@ -1759,6 +1834,8 @@ module iad_tb;
     reg_defaults();
     quiet_load = 1'b0;
     drain_cycles = 300;
+    queue_taken = 0;
+    junk_beats = 0;
     checks_on = 1'b1;
 
     // plusargs

@@ -21,3 +21,5 @@ Open requests:
 1. dmrs4: one slot without PSFCH, PSSCH_LEN 12, a desired transmitter of two layers whose pattern has four DMRS
    symbols (1, 4, 7, 10), with an interferer on a pattern of two symbols. No case yet has a desired transmitter with
    four DMRS symbols, so the fourth covariance job is never run. The review run plays it once it exists.
+2. LLR_SHIFT of 4 or more in at least one played case, and of 8 or more in another (for example cfg_b at 5 and
+   mod_int at 9). Every case uses 1, 2 or 3 now, so bits 2 and 3 of the shift are never exercised.
