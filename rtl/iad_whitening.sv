@@ -133,6 +133,82 @@ module iad_whitening (
     return result;
   endfunction
 
+  // Registers that load in different cycles of one array, read through the arrays below
+  mode_t              mode_q_0;
+  mode_t              mode_q_1;
+  mode_t              mode_q_2;
+  mode_t              mode_q_3;
+  mode_t              mode_q_4;
+  logic [1:0]         marks_q_0;
+  part_t              y_hold_q_0 [4];
+  logic [1:0]         marks_q_1;
+  part_t              y_hold_q_1 [4];
+  logic [1:0]         marks_q_2;
+  logic [1:0]         marks_q_3;
+  logic [1:0]         marks_q_4;
+  logic [1:0]         marks_q_5;
+  logic [1:0]         marks_q_6;
+  logic [1:0]         marks_q_7;
+  logic [1:0]         marks_q_8;
+  scaled_t            fi_q_0;
+  scaled_t            fi_q_1;
+  scaled_t            fi_q_2;
+  scaled_t            fi_q_3;
+  scaled_t            f1_q_2;
+  scaled_t            f1_q_3;
+  scaled_t            f1_q_0;
+  scaled_t            f1_q_1;
+  scaled_t            f0_q_2;
+  scaled_t            f0_q_3;
+  scaled_t            f0_q_0;
+  scaled_t            f0_q_1;
+  part_t              gi_q_0;
+  part_t              gi_q_1;
+  part_t              g1_q_0;
+  part_t              gi_q_2;
+  part_t              gi_q_3;
+  part_t              g1_q_1;
+  part_t              g0_q_0;
+  part_t              g0_q_1;
+  part_t              g1_q_2;
+  part_t              g1_q_3;
+  part_t              g0_q_2;
+  part_t              g0_q_3;
+  part_t              gi_hold_q_1_0;
+  part_t              gi_hold_q_1_1;
+  part_t              gi_hold_q_1_2;
+  part_t              gi_hold_q_1_3;
+  part_t              gi_hold_q_0_0;
+  part_t              gi_hold_q_0_1;
+  part_t              gi_hold_q_0_2;
+  part_t              gi_hold_q_0_3;
+  logic [31:0]        group0_gi1;
+  logic [31:0]        group0_gi2;
+  logic [15:0]        group0_inv;
+  logic [31:0]        group1_gi1;
+  logic [31:0]        group1_gi2;
+  logic [15:0]        group1_inv;
+  logic [31:0]        group1_r12;
+  logic [31:0]        group1_r22;
+  logic [15:0]        group1_r11;
+  logic [31:0]        group0_r22;
+  logic [31:0]        group0_r12;
+  logic [15:0]        group0_r11;
+  logic signed [34:0] re_u_q_0;
+  logic signed [34:0] re_u_q_1;
+  part_t              z_q_0;
+  part_t              z_q_1;
+  part_t              z_q_2;
+  part_t              z_q_3;
+  part_t              z_order_q_1_0;
+  part_t              z_order_q_1_1;
+  part_t              z_order_q_1_2;
+  part_t              z_order_q_1_3;
+  part_t              z_order_q_0_0;
+  part_t              z_order_q_0_1;
+  part_t              z_order_q_0_2;
+  part_t              z_order_q_0_3;
+
   // RE and group positions and clock gate
   logic [LATENCY:0]    at;
   logic [LATENCY:1]    at_q;
@@ -162,44 +238,135 @@ module iad_whitening (
     end
   end
 
+  // Clock gates of the loaded register banks, one per load cycle
+  localparam int LOADS = 45;
+  localparam int LOAD_CAPTURE = 0;
+  localparam int LOAD_FOLD_A = 1;
+  localparam int LOAD_FOLD_C = 2;
+  localparam int LOAD_NORM = 3;
+  localparam int LOAD_NORM_B = 4;
+  localparam int LOAD_TA = 5;
+  localparam int LOAD_DET = 6;
+  localparam int LOAD_HOP_8 = 7;
+  localparam int LOAD_A_DET = 8;
+  localparam int LOAD_TD = 9;
+  localparam int LOAD_G_13 = 10;
+  localparam int LOAD_G_14 = 11;
+  localparam int LOAD_HOP_16 = 12;
+  localparam int LOAD_G_17 = 13;
+  localparam int LOAD_SUMS_1 = 14;
+  localparam int LOAD_N_1 = 15;
+  localparam int LOAD_G_20 = 16;
+  localparam int LOAD_SUMS_0 = 17;
+  localparam int LOAD_N_0 = 18;
+  localparam int LOAD_DOT_SUM = 19;
+  localparam int LOAD_HOP_24 = 20;
+  localparam int LOAD_HOLD_25 = 21;
+  localparam int LOAD_HOLD_26 = 22;
+  localparam int LOAD_HOLD_27 = 23;
+  localparam int LOAD_R11 = 24;
+  localparam int LOAD_OUT_28 = 25;
+  localparam int LOAD_OUT_29 = 26;
+  localparam int LOAD_OUT_30 = 27;
+  localparam int LOAD_OUT_31 = 28;
+  localparam int LOAD_RE_0 = 29;
+  localparam int LOAD_RE_4 = 30;
+  localparam int LOAD_RE_8 = 31;
+  localparam int LOAD_RE_12 = 32;
+  localparam int LOAD_RE_U_I = 33;
+  localparam int LOAD_RE_U_Q = 34;
+  localparam int LOAD_RE_16 = 35;
+  localparam int LOAD_RE_15 = 36;
+  localparam int LOAD_RE_19 = 37;
+  localparam int LOAD_RE_22 = 38;
+  localparam int LOAD_RE_DOT = 39;
+  localparam int LOAD_RE_29 = 40;
+  localparam int LOAD_RE_25 = 41;
+  localparam int LOAD_RE_26 = 42;
+  localparam int LOAD_RE_27 = 43;
+  localparam int LOAD_RE_28 = 44;
+
+  logic [LOADS-1:0] load;
+  logic [LOADS-1:0] load_clk;
+
+  assign load[LOAD_CAPTURE] = group_at[0];
+  assign load[LOAD_FOLD_A] = group_at[2];
+  assign load[LOAD_FOLD_C] = group_at[3];
+  assign load[LOAD_NORM] = group_at[4];
+  assign load[LOAD_NORM_B] = group_at[5];
+  assign load[LOAD_TA] = group_at[6];
+  assign load[LOAD_DET] = group_at[7];
+  assign load[LOAD_HOP_8] = group_at[8];
+  assign load[LOAD_A_DET] = group_at[9];
+  assign load[LOAD_TD] = group_at[11];
+  assign load[LOAD_G_13] = group_at[13];
+  assign load[LOAD_G_14] = group_at[14];
+  assign load[LOAD_HOP_16] = group_at[16];
+  assign load[LOAD_G_17] = group_at[17];
+  assign load[LOAD_SUMS_1] = group_at[18];
+  assign load[LOAD_N_1] = group_at[19];
+  assign load[LOAD_G_20] = group_at[20];
+  assign load[LOAD_SUMS_0] = group_at[21];
+  assign load[LOAD_N_0] = group_at[22];
+  assign load[LOAD_DOT_SUM] = group_at[21] | group_at[24] | group_at[26];
+  assign load[LOAD_HOP_24] = group_at[24];
+  assign load[LOAD_HOLD_25] = group_at[25];
+  assign load[LOAD_HOLD_26] = group_at[26];
+  assign load[LOAD_HOLD_27] = group_at[27];
+  assign load[LOAD_R11] = group_at[27] | group_at[28] | group_at[29] | group_at[30];
+  assign load[LOAD_OUT_28] = group_at[28];
+  assign load[LOAD_OUT_29] = group_at[29];
+  assign load[LOAD_OUT_30] = group_at[30];
+  assign load[LOAD_OUT_31] = group_at[31];
+  assign load[LOAD_RE_0] = at[0];
+  assign load[LOAD_RE_4] = at[4];
+  assign load[LOAD_RE_8] = at[8];
+  assign load[LOAD_RE_12] = at[12];
+  assign load[LOAD_RE_U_I] = at[12];
+  assign load[LOAD_RE_U_Q] = at[13] | at[14];
+  assign load[LOAD_RE_16] = at[16];
+  assign load[LOAD_RE_15] = at[15];
+  assign load[LOAD_RE_19] = at[19];
+  assign load[LOAD_RE_22] = at[22];
+  assign load[LOAD_RE_DOT] = at[23] | at[25];
+  assign load[LOAD_RE_29] = at[29];
+  assign load[LOAD_RE_25] = at[25];
+  assign load[LOAD_RE_26] = at[26];
+  assign load[LOAD_RE_27] = at[27];
+  assign load[LOAD_RE_28] = at[28];
+
+  for (genvar k = 0; k < LOADS; k++) begin : g_load
+    iad_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (load[k] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk[k])
+    );
+  end
+
   // Bank selects, each from flops of its own
-  logic [7:0] fold_step;
   logic [3:0] scale_step;
-  logic [7:0] white_step;
+  logic [7:0] white_step [3];
   logic       white_q_sum;
-  logic [7:0] dot_step;
-  logic [7:0] out_step;
+  logic [7:0] dot_step [4];
   logic [3:0] r11_step;
-  logic [3:0] re_white_step;
   logic       re_u_step;
-  logic [3:0] re_dot_step;
-  logic [2:0] re_out_step;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      fold_step <= '0;
       scale_step <= '0;
-      white_step <= '0;
+      white_step <= '{default: '0};
       white_q_sum <= 1'b0;
-      dot_step <= '0;
-      out_step <= '0;
+      dot_step <= '{default: '0};
       r11_step <= '0;
-      re_white_step <= '0;
       re_u_step <= 1'b0;
-      re_dot_step <= '0;
-      re_out_step <= '0;
     end else begin
-      fold_step <= group_at[7:0];
       scale_step <= group_at[7:4];
-      white_step <= group_at[16:9];
+      white_step <= '{default: group_at[16:9]};
       white_q_sum <= group_at[11] | group_at[14] | group_at[17];
-      dot_step <= group_at[24:17];
-      out_step <= group_at[29:22];
+      dot_step <= '{default: group_at[24:17]};
       r11_step <= group_at[28:25];
-      re_white_step <= at[12:9];
-      re_u_step <= at[12];
-      re_dot_step <= at[22:19];
-      re_out_step <= at[24:22];
+      re_u_step <= at[13];
     end
   end
 
@@ -213,73 +380,92 @@ module iad_whitening (
   part_t       in_bq;
   mode_t       mode [5];
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[0]) begin
-      in_h0[0] <= re.h0a0[15:0];
-      in_h0[1] <= re.h0a0[31:16];
-      in_h0[2] <= re.h0a1[15:0];
-      in_h0[3] <= re.h0a1[31:16];
-      in_h1[0] <= re.h1a0[15:0];
-      in_h1[1] <= re.h1a0[31:16];
-      in_h1[2] <= re.h1a1[15:0];
-      in_h1[3] <= re.h1a1[31:16];
-      in_hi[0] <= re.hi0[15:0];
-      in_hi[1] <= re.hi0[31:16];
-      in_hi[2] <= re.hi1[15:0];
-      in_hi[3] <= re.hi1[31:16];
-      in_a <= re.cov[15:0];
-      in_c <= re.cov[31:16];
-      in_bi <= re.cov[47:32];
-      in_bq <= re.cov[63:48];
-      mode[0] <= {re.llr_shift, re.cycles, re.two_layers, re.fold, re.enum_int, re.qd, re.qi};
-    end
+  always_ff @(posedge load_clk[LOAD_CAPTURE]) begin
+    in_h0[0] <= re.h0a0[15:0];
+    in_h0[1] <= re.h0a0[31:16];
+    in_h0[2] <= re.h0a1[15:0];
+    in_h0[3] <= re.h0a1[31:16];
+    in_h1[0] <= re.h1a0[15:0];
+    in_h1[1] <= re.h1a0[31:16];
+    in_h1[2] <= re.h1a1[15:0];
+    in_h1[3] <= re.h1a1[31:16];
+    in_hi[0] <= re.hi0[15:0];
+    in_hi[1] <= re.hi0[31:16];
+    in_hi[2] <= re.hi1[15:0];
+    in_hi[3] <= re.hi1[31:16];
+    in_a <= re.cov[15:0];
+    in_c <= re.cov[31:16];
+    in_bi <= re.cov[47:32];
+    in_bq <= re.cov[63:48];
+    mode_q_0 <= {re.llr_shift, re.cycles, re.two_layers, re.fold, re.enum_int, re.qd, re.qi};
   end
 
   // Carry the mode in eight-cycle hops to the output
-  always_ff @(posedge gated_clk) begin
-    if (group_at[8]) begin
-      mode[1] <= mode[0];
-    end
-    if (group_at[16]) begin
-      mode[2] <= mode[1];
-    end
-    if (group_at[24]) begin
-      mode[3] <= mode[2];
-    end
-    if (group_at[28]) begin
-      mode[4] <= mode[3];
-    end
+  always_ff @(posedge load_clk[LOAD_HOP_8]) begin
+    mode_q_1 <= mode[0];
+  end
+
+  always_ff @(posedge load_clk[LOAD_HOP_16]) begin
+    mode_q_2 <= mode[1];
+  end
+
+  always_ff @(posedge load_clk[LOAD_HOP_24]) begin
+    mode_q_3 <= mode[2];
+  end
+
+  always_ff @(posedge load_clk[LOAD_OUT_28]) begin
+    mode_q_4 <= mode[3];
   end
 
   // Capture the RE and carry y and the first and last marks in four-cycle hops
   part_t      y_in [4];
   part_t      y_hold [2][4];
   part_t      y0_late [2];
-  logic [1:0] marks [8];
+  logic [1:0] marks [9];
 
-  always_ff @(posedge gated_clk) begin
-    if (at[0]) begin
-      y_in[0] <= re.y0[15:0];
-      y_in[1] <= re.y0[31:16];
-      y_in[2] <= re.y1[15:0];
-      y_in[3] <= re.y1[31:16];
-      marks[0] <= {re.first, re.last};
-    end
-    if (at[4]) begin
-      y_hold[0] <= y_in;
-    end
-    if (at[8]) begin
-      y_hold[1] <= y_hold[0];
-    end
-    if (at[12]) begin
-      y0_late[0] <= y_hold[1][0];
-      y0_late[1] <= y_hold[1][1];
-    end
-    for (int k = 1; k < 8; k++) begin
-      if (at[4*k]) begin
-        marks[k] <= marks[k-1];
-      end
-    end
+  // The marks move with the RE's other data, at most four cycles apart: cycles 0, 4, 8, 12, 15, 19, 22, 26, 28.
+  always_ff @(posedge load_clk[LOAD_RE_0]) begin
+    y_in[0] <= re.y0[15:0];
+    y_in[1] <= re.y0[31:16];
+    y_in[2] <= re.y1[15:0];
+    y_in[3] <= re.y1[31:16];
+    marks_q_0 <= {re.first, re.last};
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_4]) begin
+    y_hold_q_0 <= y_in;
+    marks_q_1 <= marks[0];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_8]) begin
+    y_hold_q_1 <= y_hold[0];
+    marks_q_2 <= marks[1];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_12]) begin
+    y0_late[0] <= y_hold[1][0];
+    y0_late[1] <= y_hold[1][1];
+    marks_q_3 <= marks[2];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_15]) begin
+    marks_q_4 <= marks[3];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_19]) begin
+    marks_q_5 <= marks[4];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_22]) begin
+    marks_q_6 <= marks[5];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_26]) begin
+    marks_q_7 <= marks[6];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_28]) begin
+    marks_q_8 <= marks[7];
   end
 
   // Fold, determinant and A*det products, group cycles 1 to 8: squares of hi0 and hi1, then conj(hi0)*hi1
@@ -290,12 +476,17 @@ module iad_whitening (
   part_t              cross_b [2];
   part_t              cross_a [2];
   logic [15:0]        norm_a;
-  logic [15:0]        norm_c;
   operand_t           norm_bi;
   operand_t           norm_bq;
-  logic [31:0]        det;
   operand_t           fold_a [2];
   operand_t           fold_b [2];
+  operand_t           fold_a_next [2];
+  operand_t           fold_b_next [2];
+  logic [15:0]        norm_a_next;
+  logic [15:0]        norm_c_next;
+  operand_t           norm_bi_next;
+  operand_t           norm_bq_next;
+  logic [31:0]        det_next;
   logic signed [35:0] fold_product [2];
 
   assign fold = mode[0].fold;
@@ -311,16 +502,24 @@ module iad_whitening (
     cross_b[1] = fold ? in_hi[2] : interferer_factor;
   end
 
-  // Operand lists run from group cycle 8 down to group cycle 1.
+  // Register each operand a cycle ahead: the lists run from the operands of group cycle 8 (formed in 7) down to
+  // those of cycle 1 (formed from the input in cycle 0). A, C, B and det come straight from their registers' inputs.
   always_comb begin
-    fold_a[0] = choose(fold_step, {{2'b00, norm_a}, 18'd0, 18'(norm_bi), {2'b00, norm_a}, 18'(cross_a[0]),
-                                   18'(in_hi[0]), 18'(in_hi[2]), 18'(in_hi[0])});
-    fold_b[0] = choose(fold_step, {{2'b00, det[15:0]}, 18'd0, 18'(norm_bi), {2'b00, norm_c}, 18'(cross_b[0]),
-                                   18'(cross_b[1]), 18'(fold_hi[2]), 18'(fold_hi[0])});
-    fold_a[1] = choose(fold_step, {{2'b00, norm_a}, 18'd0, 18'(norm_bq), 18'd0, 18'(cross_a[1]), 18'(in_hi[1]),
-                                   18'(in_hi[3]), 18'(in_hi[1])});
-    fold_b[1] = choose(fold_step, {{2'b00, det[31:16]}, 18'd0, 18'(norm_bq), 18'd0, 18'(cross_b[1]),
-                                   18'(cross_b[0]), 18'(fold_hi[3]), 18'(fold_hi[1])});
+    fold_a_next[0] = choose(group_at[7:0], {{2'b00, norm_a}, 18'd0, norm_bi_next, {2'b00, norm_a_next},
+                                            18'(cross_a[0]), 18'(in_hi[0]), 18'(in_hi[2]), 18'(signed'(re.hi0[15:0]))});
+    fold_b_next[0] = choose(group_at[7:0], {{2'b00, det_next[15:0]}, 18'd0, norm_bi_next, {2'b00, norm_c_next},
+                                            18'(cross_b[0]), 18'(cross_b[1]), 18'(fold_hi[2]),
+                                            re.fold ? 18'(signed'(re.hi0[15:0])) : 18'd0});
+    fold_a_next[1] = choose(group_at[7:0], {{2'b00, norm_a}, 18'd0, norm_bq_next, 18'd0, 18'(cross_a[1]),
+                                            18'(in_hi[1]), 18'(in_hi[3]), 18'(signed'(re.hi0[31:16]))});
+    fold_b_next[1] = choose(group_at[7:0], {{2'b00, det_next[31:16]}, 18'd0, norm_bq_next, 18'd0, 18'(cross_b[1]),
+                                            18'(cross_b[0]), 18'(fold_hi[3]),
+                                            re.fold ? 18'(signed'(re.hi0[31:16])) : 18'd0});
+  end
+
+  always_ff @(posedge gated_clk) begin
+    fold_a <= fold_a_next;
+    fold_b <= fold_b_next;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -345,16 +544,16 @@ module iad_whitening (
   assign fold_cross[1] = fold_product[0] - fold_product[1] + ((fold_product[0] - fold_product[1]) <<< 1) +
                          (36'(in_bq) <<< 10);
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[2]) begin
-      folded_a <= fold ? 23'(in_a) + fold_c_sum : 23'(in_a);
-    end
-    if (group_at[3]) begin
-      folded_c <= fold ? 23'(in_c) + fold_c_sum : 23'(in_c);
-    end
-    if (group_at[4]) begin
-      folded_bi <= fold ? fold_cross[0][33:10] : 24'(in_bi);
-    end
+  always_ff @(posedge load_clk[LOAD_FOLD_A]) begin
+    folded_a <= fold ? 23'(in_a) + fold_c_sum : 23'(in_a);
+  end
+
+  always_ff @(posedge load_clk[LOAD_FOLD_C]) begin
+    folded_c <= fold ? 23'(in_c) + fold_c_sum : 23'(in_c);
+  end
+
+  always_ff @(posedge load_clk[LOAD_NORM]) begin
+    folded_bi <= fold ? fold_cross[0][33:10] : 24'(in_bi);
   end
 
   // Normalize by an even shift: A, C and e in group cycle 4, B in 5
@@ -384,30 +583,32 @@ module iad_whitening (
   assign folded_bq = fold ? fold_cross[1] : 36'(in_bq) <<< 10;
 
   // B stays within 18 bits: the fold adds at most max(a', c') + 2 to each part of b.
-  always_ff @(posedge gated_clk) begin
-    if (group_at[4]) begin
-      norm_a <= shifted_a == '0 ? 16'd1 : shifted_a;
-      norm_c <= 16'(folded_c >> {e_half, 1'b0});
-      norm_e_half <= e_half;
-    end
-    if (group_at[5]) begin
-      norm_bi <= 18'(folded_bi >>> {norm_e_half, 1'b0});
-      norm_bq <= 18'(folded_bq >>> (6'd10 + {2'b00, norm_e_half, 1'b0}));
-    end
+  assign norm_a_next = shifted_a == '0 ? 16'd1 : shifted_a;
+  assign norm_c_next = 16'(folded_c >> {e_half, 1'b0});
+  assign norm_bi_next = 18'(folded_bi >>> {norm_e_half, 1'b0});
+  assign norm_bq_next = 18'(folded_bq >>> (6'd10 + {2'b00, norm_e_half, 1'b0}));
+
+  always_ff @(posedge load_clk[LOAD_NORM]) begin
+    norm_a <= norm_a_next;
+    norm_e_half <= e_half;
+  end
+
+  always_ff @(posedge load_clk[LOAD_NORM_B]) begin
+    norm_bi <= norm_bi_next;
+    norm_bq <= norm_bq_next;
   end
 
   // Interferer column k_Qi*hi >> 15 from group cycles 3 and 4
   scaled_t fi [4];
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[4]) begin
-      fi[0] <= mode[0].enum_int ? fold_product[0][29:15] : '0;
-      fi[1] <= mode[0].enum_int ? fold_product[1][29:15] : '0;
-    end
-    if (group_at[5]) begin
-      fi[2] <= mode[0].enum_int ? fold_product[0][29:15] : '0;
-      fi[3] <= mode[0].enum_int ? fold_product[1][29:15] : '0;
-    end
+  always_ff @(posedge load_clk[LOAD_NORM]) begin
+    fi_q_0 <= mode[0].enum_int ? fold_product[0][29:15] : '0;
+    fi_q_1 <= mode[0].enum_int ? fold_product[1][29:15] : '0;
+  end
+
+  always_ff @(posedge load_clk[LOAD_NORM_B]) begin
+    fi_q_2 <= mode[0].enum_int ? fold_product[0][29:15] : '0;
+    fi_q_3 <= mode[0].enum_int ? fold_product[1][29:15] : '0;
   end
 
   // det = A*C - |B|^2 (1 if below 1) in group cycle 7, A*det in 9
@@ -417,16 +618,14 @@ module iad_whitening (
 
   assign det_full = 37'({5'b0, a_times_c}) - 37'(fold_product[0]) - 37'(fold_product[1]);
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[6]) begin
-      a_times_c <= fold_product[0][31:0];
-    end
-    if (group_at[7]) begin
-      det <= det_full < 37'sd1 ? 32'd1 : det_full[31:0];
-    end
-    if (group_at[9]) begin
-      a_det <= 48'(fold_product[0][31:0]) + {fold_product[1][31:0], 16'b0};
-    end
+  always_ff @(posedge load_clk[LOAD_TA]) begin
+    a_times_c <= fold_product[0][31:0];
+  end
+
+  assign det_next = det_full < 37'sd1 ? 32'd1 : det_full[31:0];
+
+  always_ff @(posedge load_clk[LOAD_A_DET]) begin
+    a_det <= 48'(fold_product[0][31:0]) + {fold_product[1][31:0], 16'b0};
   end
 
   // RSQ(A) from group cycle 5 and RSQ(A*det) from 10; sA/2 + e/2 and sD/2 + e/2 are kept, 14 is added later
@@ -449,15 +648,14 @@ module iad_whitening (
     .shift_half (rsqrt_cov_shift)
   );
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[6]) begin
-      ta <= rsqrt_cov_mantissa;
-      ta_shift <= rsqrt_cov_shift + 5'(norm_e_half);
-    end
-    if (group_at[11]) begin
-      td <= rsqrt_cov_mantissa;
-      td_shift <= rsqrt_cov_shift + 5'(norm_e_half);
-    end
+  always_ff @(posedge load_clk[LOAD_TA]) begin
+    ta <= rsqrt_cov_mantissa;
+    ta_shift <= rsqrt_cov_shift + 5'(norm_e_half);
+  end
+
+  always_ff @(posedge load_clk[LOAD_TD]) begin
+    td <= rsqrt_cov_mantissa;
+    td_shift <= rsqrt_cov_shift + 5'(norm_e_half);
   end
 
   // Desired columns k_Qd*h >> 15, group cycles 5 to 8: h1 antenna 1, h1 antenna 0, h0 antenna 1, h0 antenna 0
@@ -483,24 +681,28 @@ module iad_whitening (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int m = 0; m < 2; m++) begin
-      if (group_at[6]) begin
-        f1[2+m] <= scale_product[m][29:15];
-      end
-      if (group_at[7]) begin
-        f1[m] <= scale_product[m][29:15];
-      end
-      if (group_at[8]) begin
-        f0[2+m] <= scale_product[m][29:15];
-      end
-      if (group_at[9]) begin
-        f0[m] <= scale_product[m][29:15];
-      end
-    end
-    if (group_at[16]) begin
-      f0_late <= f0[3];
-    end
+  always_ff @(posedge load_clk[LOAD_TA]) begin
+    f1_q_2 <= scale_product[0][29:15];
+    f1_q_3 <= scale_product[1][29:15];
+  end
+
+  always_ff @(posedge load_clk[LOAD_DET]) begin
+    f1_q_0 <= scale_product[0][29:15];
+    f1_q_1 <= scale_product[1][29:15];
+  end
+
+  always_ff @(posedge load_clk[LOAD_HOP_8]) begin
+    f0_q_2 <= scale_product[0][29:15];
+    f0_q_3 <= scale_product[1][29:15];
+  end
+
+  always_ff @(posedge load_clk[LOAD_A_DET]) begin
+    f0_q_0 <= scale_product[0][29:15];
+    f0_q_1 <= scale_product[1][29:15];
+  end
+
+  always_ff @(posedge load_clk[LOAD_HOP_16]) begin
+    f0_late <= f0[3];
   end
 
   // Whitening coefficients for group cycles 10 to 17 and RE cycles 10 to 13
@@ -510,14 +712,12 @@ module iad_whitening (
   logic [15:0] white_ta;
   logic [4:0]  white_ta_shift;
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[9]) begin
-      white_a <= norm_a;
-      white_bi <= norm_bi;
-      white_bq <= norm_bq;
-      white_ta <= ta;
-      white_ta_shift <= ta_shift;
-    end
+  always_ff @(posedge load_clk[LOAD_A_DET]) begin
+    white_a <= norm_a;
+    white_bi <= norm_bi;
+    white_bq <= norm_bq;
+    white_ta <= ta;
+    white_ta_shift <= ta_shift;
   end
 
   // Whiten fi, g1 and g0, group cycles 10 to 17. A u cycle forms A*v1, BI*v0 and BQ*v0 of one part of u; a TA
@@ -535,17 +735,17 @@ module iad_whitening (
   part_t              g1 [4];
   part_t              g0 [4];
 
-  assign ta_cycle = white_step[2] | white_step[5];
+  assign ta_cycle = white_step[0][2] | white_step[0][5];
 
   always_comb begin
     white_coef[0] = ta_cycle ? signed'({2'b00, white_ta}) : signed'({2'b00, white_a});
     white_coef[1] = ta_cycle ? signed'({2'b00, white_ta}) : white_bi;
     white_coef[2] = ta_cycle ? signed'({2'b00, white_ta}) : white_bq;
-    white_vector[0] = choose(white_step, {18'(f0_late), 18'(f0[2]), 18'(f1[1]), 18'(f1[3]), 18'(f1[2]), 18'(fi[0]),
+    white_vector[0] = choose(white_step[0], {18'(f0_late), 18'(f0[2]), 18'(f1[1]), 18'(f1[3]), 18'(f1[2]), 18'(fi[0]),
                                           18'(fi[3]), 18'(fi[2])});
-    white_vector[1] = choose(white_step, {18'(f0[1]), 18'(f0[0]), 18'(f0[0]), 18'(f1[1]), 18'(f1[0]), 18'(fi[1]),
+    white_vector[1] = choose(white_step[1], {18'(f0[1]), 18'(f0[0]), 18'(f0[0]), 18'(f1[1]), 18'(f1[0]), 18'(fi[1]),
                                           18'(fi[1]), 18'(fi[0])});
-    white_vector[2] = choose(white_step, {18'(f0[0]), 18'(f0[1]), 18'(f0[1]), 18'(f1[0]), 18'(f1[1]), 18'(f1[0]),
+    white_vector[2] = choose(white_step[2], {18'(f0[0]), 18'(f0[1]), 18'(f0[1]), 18'(f1[0]), 18'(f1[1]), 18'(f1[0]),
                                           18'(fi[0]), 18'(fi[1])});
   end
 
@@ -570,31 +770,34 @@ module iad_whitening (
     w1 = shift_saturate(u_td, 6'd14 + 6'(u_td_shift));
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[13]) begin
-      gi[0] <= w0[0];
-      gi[1] <= w0[1];
-      g1[0] <= w0[2];
-      gi[2] <= w1;
-    end
-    if (group_at[14]) begin
-      gi[3] <= w1;
-    end
-    if (group_at[16]) begin
-      g1[1] <= w0[0];
-      g0[0] <= w0[1];
-      g0[1] <= w0[2];
-      g1[2] <= w1;
-    end
-    if (group_at[17]) begin
-      g1[3] <= w1;
-    end
-    if (group_at[19]) begin
-      g0[2] <= w1;
-    end
-    if (group_at[20]) begin
-      g0[3] <= w1;
-    end
+  always_ff @(posedge load_clk[LOAD_G_13]) begin
+    gi_q_0 <= w0[0];
+    gi_q_1 <= w0[1];
+    g1_q_0 <= w0[2];
+    gi_q_2 <= w1;
+  end
+
+  always_ff @(posedge load_clk[LOAD_G_14]) begin
+    gi_q_3 <= w1;
+  end
+
+  always_ff @(posedge load_clk[LOAD_HOP_16]) begin
+    g1_q_1 <= w0[0];
+    g0_q_0 <= w0[1];
+    g0_q_1 <= w0[2];
+    g1_q_2 <= w1;
+  end
+
+  always_ff @(posedge load_clk[LOAD_G_17]) begin
+    g1_q_3 <= w1;
+  end
+
+  always_ff @(posedge load_clk[LOAD_N_1]) begin
+    g0_q_2 <= w1;
+  end
+
+  always_ff @(posedge load_clk[LOAD_G_20]) begin
+    g0_q_3 <= w1;
   end
 
   // Quaternion sums: channel sums of g1 and the gi sums in group cycle 18, of g0 in 21. A one-layer RE takes
@@ -616,15 +819,14 @@ module iad_whitening (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[18]) begin
-      g1_sums <= channel_sums(g1_gs[0], g1_gs[1], g1_gs[2], g1_gs[3]);
-      gi_vector <= vector_sums(gi[0], gi[1], gi[2], gi[3]);
-    end
-    if (group_at[21]) begin
-      g0_sums <= channel_sums(g0_gs[0], g0_gs[1], g0_gs[2], g0_gs[3]);
-      g0_vector <= vector_sums(g0[0], g0[1], g0[2], g0[3]);
-    end
+  always_ff @(posedge load_clk[LOAD_SUMS_1]) begin
+    g1_sums <= channel_sums(g1_gs[0], g1_gs[1], g1_gs[2], g1_gs[3]);
+    gi_vector <= vector_sums(gi[0], gi[1], gi[2], gi[3]);
+  end
+
+  always_ff @(posedge load_clk[LOAD_SUMS_0]) begin
+    g0_sums <= channel_sums(g0_gs[0], g0_gs[1], g0_gs[2], g0_gs[3]);
+    g0_vector <= vector_sums(g0[0], g0[1], g0[2], g0[3]);
   end
 
   // Group dot products, cycles 18 to 25: squares of g1, gi by g1 sums, squares of g0, gi by g0 sums, g0 by g1 sums
@@ -636,14 +838,13 @@ module iad_whitening (
   logic [32:0]       square_sum;
   logic [32:0]       n1;
   logic [32:0]       n0;
-  logic [1:0][33:0]  dot_hold;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      dot_a[k] = choose(dot_step, {18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k])), 18'(signed'(g0_sums[k+4])),
+      dot_a[k] = choose(dot_step[k], {18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k])), 18'(signed'(g0_sums[k+4])),
                                    18'(signed'(g0_sums[k])), 18'(g0[k]), 18'(signed'(g1_sums[k+4])),
                                    18'(signed'(g1_sums[k])), 18'(g1[k])});
-      dot_b[k] = choose(dot_step, {18'(signed'(g0_vector[k+4])), 18'(signed'(g0_vector[k])),
+      dot_b[k] = choose(dot_step[k], {18'(signed'(g0_vector[k+4])), 18'(signed'(g0_vector[k])),
                                    18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector[k])), 18'(g0[k]),
                                    18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector[k])), 18'(g1[k])});
     end
@@ -662,20 +863,16 @@ module iad_whitening (
 
   logic [3:0][33:0] dot_sum;
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[19]) begin
-      n1 <= square_sum == '0 ? 33'd1 : square_sum;
-    end
-    if (group_at[22]) begin
-      n0 <= square_sum == '0 ? 33'd1 : square_sum;
-    end
-    if (group_at[21] || group_at[24] || group_at[26]) begin
-      dot_sum <= dot_result;
-    end
-    if (group_at[29]) begin
-      dot_hold[0] <= dot_sum[0];
-      dot_hold[1] <= dot_sum[1];
-    end
+  always_ff @(posedge load_clk[LOAD_N_1]) begin
+    n1 <= square_sum == '0 ? 33'd1 : square_sum;
+  end
+
+  always_ff @(posedge load_clk[LOAD_N_0]) begin
+    n0 <= square_sum == '0 ? 33'd1 : square_sum;
+  end
+
+  always_ff @(posedge load_clk[LOAD_DOT_SUM]) begin
+    dot_sum <= dot_result;
   end
 
   // RSQ(n1) from group cycle 20 and RSQ(n0) from 23; a one-layer RE scales ordering 0 by 2^15 / 2^16
@@ -698,24 +895,25 @@ module iad_whitening (
     .shift_half (rsqrt_norm_shift)
   );
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[21]) begin
-      tn1 <= rsqrt_norm_mantissa;
-      sn1 <= rsqrt_norm_shift;
-    end
-    if (group_at[24]) begin
-      tn0 <= two_layers_sums ? rsqrt_norm_mantissa : 16'd32768;
-      sn0 <= two_layers_sums ? rsqrt_norm_shift : 5'd0;
-    end
+  always_ff @(posedge load_clk[LOAD_SUMS_0]) begin
+    tn1 <= rsqrt_norm_mantissa;
+    sn1 <= rsqrt_norm_shift;
+  end
+
+  always_ff @(posedge load_clk[LOAD_HOP_24]) begin
+    tn0 <= two_layers_sums ? rsqrt_norm_mantissa : 16'd32768;
+    sn0 <= two_layers_sums ? rsqrt_norm_shift : 5'd0;
   end
 
   // Scale the group results by Tn, cycles 23 to 30: gi of ordering 1 and 0, then r12 and r22 of ordering 1 and 0.
   // Ordering 0's p12 is conj(p12) of ordering 1 and its p22 is -p22, taken as products by -Tn0 for two layers.
+  // Operands and factors are registered in the cycle before, from the dot-product sum or its input and from Tn0's
+  // register or its input.
   logic               two_layers_out;
-  logic               out_tn1;
-  logic               out_first;
-  logic               out_second;
-  logic signed [16:0] out_tn0_signed;
+  logic               out_pair_first;
+  logic               out_from_sum;
+  logic signed [16:0] tn0_next;
+  logic signed [16:0] tn0_signed;
   dot_t               out_a [2];
   logic signed [16:0] out_factor [2];
   logic signed [50:0] out_product [2];
@@ -724,25 +922,45 @@ module iad_whitening (
   part_t              gi_hold [2][4];
 
   assign two_layers_out = mode[3].two_layers;
-  assign out_tn1 = out_step[0] | out_step[1] | out_step[4] | out_step[5];
-  assign out_tn0_signed = two_layers_out ? -signed'({1'b0, tn0}) : signed'({1'b0, tn0});
+  assign out_pair_first = group_at[22] | group_at[24] | group_at[26] | group_at[29];
+  assign out_from_sum = group_at[24] | group_at[26];
+  assign tn0_next = two_layers_sums ? signed'({1'b0, rsqrt_norm_mantissa}) : 17'sd32768;
 
-  assign out_first = out_step[0] | out_step[2] | out_step[4];
-  assign out_second = out_step[1] | out_step[3] | out_step[5] | out_step[6];
+  always_ff @(posedge load_clk[LOAD_HOLD_25]) begin
+    tn0_signed <= two_layers_out ? -signed'({1'b0, tn0}) : signed'({1'b0, tn0});
+  end
 
-  always_comb begin
-    out_a[0] = (dot_sum[0] & {34{out_first}}) | (dot_sum[3] & {34{out_second}}) | (dot_hold[0] & {34{out_step[7]}});
-    out_a[1] = (dot_sum[1] & {34{out_first}}) | (dot_sum[2] & {34{out_second}}) | (dot_hold[1] & {34{out_step[7]}});
-    out_factor[0] = out_tn1 ? signed'({1'b0, tn1}) : out_step[6] ? out_tn0_signed : signed'({1'b0, tn0});
-    out_factor[1] = out_tn1 ? signed'({1'b0, tn1}) : out_step[6] | out_step[7] ? out_tn0_signed :
-                    signed'({1'b0, tn0});
+  always_ff @(posedge gated_clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (out_from_sum) begin
+        out_a[m] <= dot_t'(dot_result[m]);
+      end else begin
+        out_a[m] <= out_pair_first ? dot_t'(dot_sum[m]) : dot_t'(dot_sum[3-m]);
+      end
+    end
+    if (group_at[22] || group_at[23] || group_at[26] || group_at[27]) begin
+      out_factor[0] <= signed'({1'b0, tn1});
+      out_factor[1] <= signed'({1'b0, tn1});
+    end else if (group_at[24]) begin
+      out_factor[0] <= tn0_next;
+      out_factor[1] <= tn0_next;
+    end else if (group_at[28]) begin
+      out_factor[0] <= tn0_signed;
+      out_factor[1] <= tn0_signed;
+    end else if (group_at[29]) begin
+      out_factor[0] <= signed'({1'b0, tn0});
+      out_factor[1] <= tn0_signed;
+    end else begin
+      out_factor[0] <= signed'({1'b0, tn0});
+      out_factor[1] <= signed'({1'b0, tn0});
+    end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int m = 0; m < 2; m++) begin
       out_product[m] <= out_a[m] * out_factor[m];
     end
-    out_shift <= out_tn1 ? sn1 : sn0;
+    out_shift <= group_at[23] | group_at[24] | group_at[27] | group_at[28] ? sn1 : sn0;
   end
 
   always_comb begin
@@ -766,12 +984,10 @@ module iad_whitening (
 
   always_ff @(posedge gated_clk) begin
     r11_product <= 33'(signed'(r11_a) * r11_factor);
-    if (group_at[27] || group_at[29]) begin
-      r11_sum <= 49'(r11_product[31:0]);
-    end
-    if (group_at[28] || group_at[30]) begin
-      r11_sum <= r11_sum + {r11_product[32:0], 16'b0};
-    end
+  end
+
+  always_ff @(posedge load_clk[LOAD_R11]) begin
+    r11_sum <= group_at[28] | group_at[30] ? r11_sum + {r11_product[32:0], 16'b0} : 49'(r11_product[31:0]);
   end
 
   assign r11_value = shift_saturate_unsigned(50'(r11_sum), 6'd16 + 6'(group_at[29] ? sn1 : sn0));
@@ -779,69 +995,70 @@ module iad_whitening (
   // Group fields of the record, written in group cycles 28 to 31 (from holds for gi)
   iad_pkg::order_t order_group [2];
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[24]) begin
-      gi_hold[1][0] <= out_scaled[0];
-      gi_hold[1][1] <= out_scaled[1];
-    end
-    if (group_at[25]) begin
-      gi_hold[1][2] <= out_scaled[0];
-      gi_hold[1][3] <= out_scaled[1];
-    end
-    if (group_at[26]) begin
-      gi_hold[0][0] <= out_scaled[0];
-      gi_hold[0][1] <= out_scaled[1];
-    end
-    if (group_at[27]) begin
-      gi_hold[0][2] <= out_scaled[0];
-      gi_hold[0][3] <= out_scaled[1];
-    end
+  always_ff @(posedge load_clk[LOAD_HOP_24]) begin
+    gi_hold_q_1_0 <= out_scaled[0];
+    gi_hold_q_1_1 <= out_scaled[1];
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (group_at[28]) begin
-      order_group[0].gi1 <= {gi_hold[0][1], gi_hold[0][0]};
-      order_group[0].gi2 <= {gi_hold[0][3], gi_hold[0][2]};
-      order_group[0].inv <= two_layers_out ? inverse(tn0, sn0) : '0;
-      order_group[1].gi1 <= two_layers_out ? {gi_hold[1][1], gi_hold[1][0]} : '0;
-      order_group[1].gi2 <= two_layers_out ? {gi_hold[1][3], gi_hold[1][2]} : '0;
-      order_group[1].inv <= two_layers_out ? inverse(tn1, sn1) : '0;
-      order_group[1].r12 <= two_layers_out ? {out_scaled[1], out_scaled[0]} : '0;
-    end
-    if (group_at[29]) begin
-      order_group[1].r22 <= two_layers_out ? {out_scaled[1], out_scaled[0]} : '0;
-      order_group[1].r11 <= two_layers_out ? r11_value : '0;
-    end
-    if (group_at[30]) begin
-      order_group[0].r22 <= {out_scaled[1], out_scaled[0]};
-    end
-    if (group_at[31]) begin
-      order_group[0].r12 <= {out_scaled[1], out_scaled[0]};
-      order_group[0].r11 <= two_layers_out ? r11_value : '0;
-    end
+  always_ff @(posedge load_clk[LOAD_HOLD_25]) begin
+    gi_hold_q_1_2 <= out_scaled[0];
+    gi_hold_q_1_3 <= out_scaled[1];
   end
 
-  // Whiten y, RE cycles 10 to 15: A*y1, B*y0 in two cycles, then y0*TA; u*TD in cycles 13 and 14
+  always_ff @(posedge load_clk[LOAD_HOLD_26]) begin
+    gi_hold_q_0_0 <= out_scaled[0];
+    gi_hold_q_0_1 <= out_scaled[1];
+  end
+
+  always_ff @(posedge load_clk[LOAD_HOLD_27]) begin
+    gi_hold_q_0_2 <= out_scaled[0];
+    gi_hold_q_0_3 <= out_scaled[1];
+  end
+
+  always_ff @(posedge load_clk[LOAD_OUT_28]) begin
+    group0_gi1 <= {gi_hold[0][1], gi_hold[0][0]};
+    group0_gi2 <= {gi_hold[0][3], gi_hold[0][2]};
+    group0_inv <= two_layers_out ? inverse(tn0, sn0) : '0;
+    group1_gi1 <= two_layers_out ? {gi_hold[1][1], gi_hold[1][0]} : '0;
+    group1_gi2 <= two_layers_out ? {gi_hold[1][3], gi_hold[1][2]} : '0;
+    group1_inv <= two_layers_out ? inverse(tn1, sn1) : '0;
+    group1_r12 <= two_layers_out ? {out_scaled[1], out_scaled[0]} : '0;
+  end
+
+  always_ff @(posedge load_clk[LOAD_OUT_29]) begin
+    group1_r22 <= two_layers_out ? {out_scaled[1], out_scaled[0]} : '0;
+    group1_r11 <= two_layers_out ? r11_value : '0;
+  end
+
+  always_ff @(posedge load_clk[LOAD_OUT_30]) begin
+    group0_r22 <= {out_scaled[1], out_scaled[0]};
+  end
+
+  always_ff @(posedge load_clk[LOAD_OUT_31]) begin
+    group0_r12 <= {out_scaled[1], out_scaled[0]};
+    group0_r11 <= two_layers_out ? r11_value : '0;
+  end
+
+  // Whiten y, RE cycles 11 to 16, every operand registered in the cycle before its product: A*y1 in 11, B*y0 in
+  // 12 (I part) and 13 (Q part), y0*TA in 14; u*TD in 14 and 15
   operand_t           re_coef [2];
   operand_t           re_vector [2];
   dot_t               re_product [2];
   logic signed [34:0] re_u [2];
+  logic signed [34:0] re_u_ready;
   logic [4:0]         re_ta_shift;
   logic signed [51:0] re_u_td;
   logic [4:0]         re_u_td_shift;
   part_t              z [4];
-  part_t              z_hold [4];
   sums_t              z_vector;
 
-  always_comb begin
-    re_coef[0] = choose({4'b0, re_white_step}, {72'd0, {2'b00, white_ta}, 18'(white_bi), 18'(white_bi),
-                                                {2'b00, white_a}});
-    re_coef[1] = choose({4'b0, re_white_step}, {72'd0, {2'b00, white_ta}, 18'(white_bq), 18'(white_bq),
-                                                {2'b00, white_a}});
-    re_vector[0] = choose({4'b0, re_white_step}, {72'd0, 18'(y0_late[0]), 18'(y_hold[1][1]), 18'(y_hold[1][0]),
-                                                  18'(y_hold[1][2])});
-    re_vector[1] = choose({4'b0, re_white_step}, {72'd0, 18'(y0_late[1]), 18'(y_hold[1][0]), 18'(y_hold[1][1]),
-                                                  18'(y_hold[1][3])});
+  always_ff @(posedge gated_clk) begin
+    re_coef[0] <= choose({4'b0, at[13:10]}, {72'd0, {2'b00, white_ta}, 18'(white_bi), 18'(white_bi), {2'b00, white_a}});
+    re_coef[1] <= choose({4'b0, at[13:10]}, {72'd0, {2'b00, white_ta}, 18'(white_bq), 18'(white_bq), {2'b00, white_a}});
+    re_vector[0] <= choose({4'b0, at[13:10]}, {72'd0, 18'(y0_late[0]), 18'(y_hold[1][1]), 18'(y_hold[1][0]),
+                                               18'(y_hold[1][2])});
+    re_vector[1] <= choose({4'b0, at[13:10]}, {72'd0, 18'(y0_late[1]), 18'(y_hold[1][0]), 18'(y_hold[1][1]),
+                                               18'(y_hold[1][3])});
   end
 
   always_ff @(posedge gated_clk) begin
@@ -850,51 +1067,49 @@ module iad_whitening (
     end
   end
 
+  always_ff @(posedge load_clk[LOAD_RE_U_I]) begin
+    re_u_q_0 <= 35'(re_product[0]);
+    re_u_q_1 <= 35'(re_product[1]);
+    re_ta_shift <= white_ta_shift;
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_U_Q]) begin
+    re_u_ready <= re_u_step ? re_u[1] - 35'(re_product[0]) - 35'(re_product[1]) :
+                  re_u[0] - 35'(re_product[0]) + 35'(re_product[1]);
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (at[11]) begin
-      re_u[0] <= 35'(re_product[0]);
-      re_u[1] <= 35'(re_product[1]);
-    end
-    if (at[12]) begin
-      re_u[0] <= re_u[0] - 35'(re_product[0]) + 35'(re_product[1]);
-    end
-    if (at[13]) begin
-      re_u[1] <= re_u[1] - 35'(re_product[0]) - 35'(re_product[1]);
-      re_ta_shift <= white_ta_shift;
-    end
-    re_u_td <= 52'(re_u_step ? re_u[0] : re_u[1]) * 52'(signed'({1'b0, td}));
+    re_u_td <= 52'(re_u_ready) * 52'(signed'({1'b0, td}));
     re_u_td_shift <= td_shift;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (at[14]) begin
-      z[0] <= shift_saturate(52'(re_product[0]), 6'd14 + 6'(re_ta_shift));
-      z[1] <= shift_saturate(52'(re_product[1]), 6'd14 + 6'(re_ta_shift));
-      z[2] <= shift_saturate(re_u_td, 6'd14 + 6'(re_u_td_shift));
-    end
-    if (at[15]) begin
-      z[3] <= shift_saturate(re_u_td, 6'd14 + 6'(re_u_td_shift));
-    end
-    if (at[18]) begin
-      z_hold <= z;
-    end
-    if (at[19]) begin
-      z_vector <= vector_sums(z_hold[0], z_hold[1], z_hold[2], z_hold[3]);
-    end
+  always_ff @(posedge load_clk[LOAD_RE_15]) begin
+    z_q_0 <= shift_saturate(52'(re_product[0]), 6'd14 + 6'(re_ta_shift));
+    z_q_1 <= shift_saturate(52'(re_product[1]), 6'd14 + 6'(re_ta_shift));
+    z_q_2 <= shift_saturate(re_u_td, 6'd14 + 6'(re_u_td_shift));
   end
 
-  // RE dot products, cycles 20 to 23: ordering 1, then ordering 0
+  always_ff @(posedge load_clk[LOAD_RE_16]) begin
+    z_q_3 <= shift_saturate(re_u_td, 6'd14 + 6'(re_u_td_shift));
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_19]) begin
+    z_vector <= vector_sums(z[0], z[1], z[2], z[3]);
+  end
+
+  // RE dot products, cycles 21 to 24: ordering 1, then ordering 0, operands registered in 20 to 23
   operand_t         re_dot_a [4];
   operand_t         re_dot_b [4];
   dot_t             re_dot_product [4];
   logic [3:0][33:0] re_dot_half;
-  logic [3:0][33:0] re_dot_sum;
+  logic [3:0][33:0] re_dot_result;
+  logic [1:0][33:0] re_dot_hold;
 
-  always_comb begin
+  always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 4; k++) begin
-      re_dot_a[k] = choose({4'b0, re_dot_step}, {72'd0, 18'(signed'(g0_sums[k+4])), 18'(signed'(g0_sums[k])),
-                                                 18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k]))});
-      re_dot_b[k] = re_dot_step[1] | re_dot_step[3] ? 18'(signed'(z_vector[k+4])) : 18'(signed'(z_vector[k]));
+      re_dot_a[k] <= choose({4'b0, at[23:20]}, {72'd0, 18'(signed'(g0_sums[k+4])), 18'(signed'(g0_sums[k])),
+                                                18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k]))});
+      re_dot_b[k] <= 18'(signed'(at[21] | at[23] ? z_vector[k+4] : z_vector[k]));
     end
   end
 
@@ -903,31 +1118,38 @@ module iad_whitening (
       re_dot_product[k] <= 34'(re_dot_a[k] * re_dot_b[k]);
     end
     re_dot_half <= quaternion_half(re_dot_product[0], re_dot_product[1], re_dot_product[2], re_dot_product[3]);
-    if (at[22] || at[24]) begin
-      re_dot_sum <= quaternion_final(re_dot_half, re_dot_product[0], re_dot_product[1], re_dot_product[2],
-                                     re_dot_product[3]);
-    end
   end
 
-  // Scale by Tn1 in RE cycles 23 and 24, by Tn0 in 25 and 26
-  logic               re_out_tn1;
+  assign re_dot_result = quaternion_final(re_dot_half, re_dot_product[0], re_dot_product[1], re_dot_product[2],
+                                          re_dot_product[3]);
+
+  // Keep p2 (Q then I) for the second scaling cycle of each ordering.
+  always_ff @(posedge load_clk[LOAD_RE_DOT]) begin
+    re_dot_hold[0] <= re_dot_result[3];
+    re_dot_hold[1] <= re_dot_result[2];
+  end
+
+  // Scale by Tn1 in RE cycles 24 and 25, by Tn0 in 26 and 27, operands registered in 23 to 26
   dot_t               re_out_a [2];
-  logic signed [16:0] re_out_factor;
+  logic signed [16:0] re_out_factor [2];
   logic signed [50:0] re_out_product [2];
   logic [4:0]         re_out_shift;
   part_t              re_scaled [2];
   part_t              z_order [2][4];
   iad_pkg::order_t    order_re [2];
 
-  assign re_out_tn1 = re_out_step[0] | re_out_step[1];
-  assign re_out_a[0] = re_out_step[0] | re_out_step[2] ? dot_t'(re_dot_sum[0]) : dot_t'(re_dot_sum[3]);
-  assign re_out_a[1] = re_out_step[0] | re_out_step[2] ? dot_t'(re_dot_sum[1]) : dot_t'(re_dot_sum[2]);
-  assign re_out_factor = re_out_tn1 ? signed'({1'b0, tn1}) : signed'({1'b0, tn0});
+  always_ff @(posedge gated_clk) begin
+    for (int m = 0; m < 2; m++) begin
+      re_out_a[m] <= at[23] | at[25] ? dot_t'(re_dot_result[m]) : dot_t'(re_dot_hold[m]);
+      re_out_factor[m] <= at[23] | at[24] ? signed'({1'b0, tn1}) : signed'({1'b0, tn0});
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
-    re_out_product[0] <= re_out_a[0] * re_out_factor;
-    re_out_product[1] <= re_out_a[1] * re_out_factor;
-    re_out_shift <= re_out_tn1 ? sn1 : sn0;
+    for (int m = 0; m < 2; m++) begin
+      re_out_product[m] <= re_out_a[m] * re_out_factor[m];
+    end
+    re_out_shift <= at[24] | at[25] ? sn1 : sn0;
   end
 
   always_comb begin
@@ -936,29 +1158,112 @@ module iad_whitening (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (at[24]) begin
-      z_order[1][0] <= re_scaled[0];
-      z_order[1][1] <= re_scaled[1];
-    end
-    if (at[25]) begin
-      z_order[1][2] <= re_scaled[0];
-      z_order[1][3] <= re_scaled[1];
-    end
-    if (at[26]) begin
-      z_order[0][0] <= re_scaled[0];
-      z_order[0][1] <= re_scaled[1];
-    end
-    if (at[27]) begin
-      z_order[0][2] <= re_scaled[0];
-      z_order[0][3] <= re_scaled[1];
-    end
-    if (at[28]) begin
-      order_re[0].z1 <= {z_order[0][1], z_order[0][0]};
-      order_re[0].z2 <= {z_order[0][3], z_order[0][2]};
-      order_re[1].z1 <= two_layers_out ? {z_order[1][1], z_order[1][0]} : '0;
-      order_re[1].z2 <= two_layers_out ? {z_order[1][3], z_order[1][2]} : '0;
-    end
+  always_ff @(posedge load_clk[LOAD_RE_25]) begin
+    z_order_q_1_0 <= re_scaled[0];
+    z_order_q_1_1 <= re_scaled[1];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_26]) begin
+    z_order_q_1_2 <= re_scaled[0];
+    z_order_q_1_3 <= re_scaled[1];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_27]) begin
+    z_order_q_0_0 <= re_scaled[0];
+    z_order_q_0_1 <= re_scaled[1];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_28]) begin
+    z_order_q_0_2 <= re_scaled[0];
+    z_order_q_0_3 <= re_scaled[1];
+  end
+
+  always_ff @(posedge load_clk[LOAD_RE_29]) begin
+    order_re[0].z1 <= {z_order[0][1], z_order[0][0]};
+    order_re[0].z2 <= {z_order[0][3], z_order[0][2]};
+    order_re[1].z1 <= mode[4].two_layers ? {z_order[1][1], z_order[1][0]} : '0;
+    order_re[1].z2 <= mode[4].two_layers ? {z_order[1][3], z_order[1][2]} : '0;
+  end
+
+  // Arrays of the registers above
+  assign mode[0] = mode_q_0;
+  assign mode[1] = mode_q_1;
+  assign mode[2] = mode_q_2;
+  assign mode[3] = mode_q_3;
+  assign mode[4] = mode_q_4;
+  assign marks[0] = marks_q_0;
+  assign y_hold[0] = y_hold_q_0;
+  assign marks[1] = marks_q_1;
+  assign y_hold[1] = y_hold_q_1;
+  assign marks[2] = marks_q_2;
+  assign marks[3] = marks_q_3;
+  assign marks[4] = marks_q_4;
+  assign marks[5] = marks_q_5;
+  assign marks[6] = marks_q_6;
+  assign marks[7] = marks_q_7;
+  assign marks[8] = marks_q_8;
+  assign fi[0] = fi_q_0;
+  assign fi[1] = fi_q_1;
+  assign fi[2] = fi_q_2;
+  assign fi[3] = fi_q_3;
+  assign f1[2] = f1_q_2;
+  assign f1[3] = f1_q_3;
+  assign f1[0] = f1_q_0;
+  assign f1[1] = f1_q_1;
+  assign f0[2] = f0_q_2;
+  assign f0[3] = f0_q_3;
+  assign f0[0] = f0_q_0;
+  assign f0[1] = f0_q_1;
+  assign gi[0] = gi_q_0;
+  assign gi[1] = gi_q_1;
+  assign g1[0] = g1_q_0;
+  assign gi[2] = gi_q_2;
+  assign gi[3] = gi_q_3;
+  assign g1[1] = g1_q_1;
+  assign g0[0] = g0_q_0;
+  assign g0[1] = g0_q_1;
+  assign g1[2] = g1_q_2;
+  assign g1[3] = g1_q_3;
+  assign g0[2] = g0_q_2;
+  assign g0[3] = g0_q_3;
+  assign gi_hold[1][0] = gi_hold_q_1_0;
+  assign gi_hold[1][1] = gi_hold_q_1_1;
+  assign gi_hold[1][2] = gi_hold_q_1_2;
+  assign gi_hold[1][3] = gi_hold_q_1_3;
+  assign gi_hold[0][0] = gi_hold_q_0_0;
+  assign gi_hold[0][1] = gi_hold_q_0_1;
+  assign gi_hold[0][2] = gi_hold_q_0_2;
+  assign gi_hold[0][3] = gi_hold_q_0_3;
+  assign re_u[0] = re_u_q_0;
+  assign re_u[1] = re_u_q_1;
+  assign z[0] = z_q_0;
+  assign z[1] = z_q_1;
+  assign z[2] = z_q_2;
+  assign z[3] = z_q_3;
+  assign z_order[1][0] = z_order_q_1_0;
+  assign z_order[1][1] = z_order_q_1_1;
+  assign z_order[1][2] = z_order_q_1_2;
+  assign z_order[1][3] = z_order_q_1_3;
+  assign z_order[0][0] = z_order_q_0_0;
+  assign z_order[0][1] = z_order_q_0_1;
+  assign z_order[0][2] = z_order_q_0_2;
+  assign z_order[0][3] = z_order_q_0_3;
+
+  always_comb begin
+    order_group[0] = '0;
+    order_group[1] = '0;
+    order_group[0].gi1 = group0_gi1;
+    order_group[0].gi2 = group0_gi2;
+    order_group[0].inv = group0_inv;
+    order_group[1].gi1 = group1_gi1;
+    order_group[1].gi2 = group1_gi2;
+    order_group[1].inv = group1_inv;
+    order_group[1].r12 = group1_r12;
+    order_group[1].r22 = group1_r22;
+    order_group[1].r11 = group1_r11;
+    order_group[0].r22 = group0_r22;
+    order_group[0].r12 = group0_r12;
+    order_group[0].r11 = group0_r11;
   end
 
   // Output
@@ -973,8 +1278,8 @@ module iad_whitening (
   end
 
   assign rec_valid = at[LATENCY];
-  assign rec.first = marks[7][1];
-  assign rec.last = marks[7][0];
+  assign rec.first = marks[8][1];
+  assign rec.last = marks[8][0];
   assign rec.llr_shift = mode[4].llr_shift;
   assign rec.cycles = mode[4].cycles;
   assign rec.two_layers = mode[4].two_layers;
