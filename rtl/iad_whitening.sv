@@ -33,15 +33,18 @@ module iad_whitening (
     logic [1:0] qi;
   } mode_t;
 
-  // Shift right and saturate. The shifter only has to deliver 16 bits: the quotient overflows exactly when a bit
-  // from shift + 15 up differs from the sign.
-  function automatic part_t shift_saturate(input logic signed [51:0] value, input logic [5:0] shift);
-    logic [51:0] beyond;
-    part_t       quotient;
-    beyond = {52{1'b1}} << (shift + 6'd15);
-    quotient = 16'(value >>> shift);
-    if (|((value ^ {52{value[51]}}) & beyond)) begin
-      return {value[51], {15{~value[51]}}};
+  // Shift right by a fixed base (14 or 16) plus a variable part and saturate. The shifter only has to deliver 16
+  // bits: the quotient overflows exactly when a bit from the total shift + 15 up differs from the sign.
+  function automatic part_t shift_saturate(input logic signed [51:0] value, input logic [4:0] base,
+                                           input logic [4:0] shift);
+    logic signed [51:0] based;
+    logic [51:0]        beyond;
+    part_t              quotient;
+    based = value >>> base;
+    beyond = {52{1'b1}} << ({1'b0, shift} + 6'd15);
+    quotient = 16'(based >>> shift);
+    if (|((based ^ {52{based[51]}}) & beyond)) begin
+      return {based[51], {15{~based[51]}}};
     end
     return quotient;
   endfunction
@@ -765,9 +768,9 @@ module iad_whitening (
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      w0[m] = shift_saturate(52'(white_product[m]), 6'd14 + 6'(white_ta_shift));
+      w0[m] = shift_saturate(52'(white_product[m]), 5'd14, white_ta_shift);
     end
-    w1 = shift_saturate(u_td, 6'd14 + 6'(u_td_shift));
+    w1 = shift_saturate(u_td, 5'd14, u_td_shift);
   end
 
   always_ff @(posedge load_clk[LOAD_G_13]) begin
@@ -965,7 +968,7 @@ module iad_whitening (
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      out_scaled[m] = shift_saturate(52'(out_product[m]), 6'd16 + 6'(out_shift));
+      out_scaled[m] = shift_saturate(52'(out_product[m]), 5'd16, out_shift);
     end
   end
 
@@ -1084,13 +1087,13 @@ module iad_whitening (
   end
 
   always_ff @(posedge load_clk[LOAD_RE_15]) begin
-    z_q_0 <= shift_saturate(52'(re_product[0]), 6'd14 + 6'(re_ta_shift));
-    z_q_1 <= shift_saturate(52'(re_product[1]), 6'd14 + 6'(re_ta_shift));
-    z_q_2 <= shift_saturate(re_u_td, 6'd14 + 6'(re_u_td_shift));
+    z_q_0 <= shift_saturate(52'(re_product[0]), 5'd14, re_ta_shift);
+    z_q_1 <= shift_saturate(52'(re_product[1]), 5'd14, re_ta_shift);
+    z_q_2 <= shift_saturate(re_u_td, 5'd14, re_u_td_shift);
   end
 
   always_ff @(posedge load_clk[LOAD_RE_16]) begin
-    z_q_3 <= shift_saturate(re_u_td, 6'd14 + 6'(re_u_td_shift));
+    z_q_3 <= shift_saturate(re_u_td, 5'd14, re_u_td_shift);
   end
 
   always_ff @(posedge load_clk[LOAD_RE_19]) begin
@@ -1154,7 +1157,7 @@ module iad_whitening (
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      re_scaled[m] = shift_saturate(52'(re_out_product[m]), 6'd16 + 6'(re_out_shift));
+      re_scaled[m] = shift_saturate(52'(re_out_product[m]), 5'd16, re_out_shift);
     end
   end
 
