@@ -463,7 +463,7 @@ def pack_llr_beats(llrs):
 
 # packed structs
 
-RE_FIELDS = [('first', 1), ('last', 1), ('llr_shift', 4), ('cycles', 7), ('two_layers', 1), ('fold', 1),
+RE_FIELDS = [('first', 1), ('last', 1), ('new_group', 1), ('llr_shift', 4), ('cycles', 7), ('two_layers', 1), ('fold', 1),
              ('enum_int', 1), ('qd', 2), ('qi', 2), ('cov', 64), ('hi1', 32), ('hi0', 32), ('h1a1', 32),
              ('h1a0', 32), ('h0a1', 32), ('h0a0', 32), ('y1', 32), ('y0', 32)]
 ORDER_FIELDS = [('inv', 16), ('r11', 16), ('r22', 32), ('r12', 32), ('gi2', 32), ('gi1', 32), ('z2', 32),
@@ -721,6 +721,10 @@ def detect_transmission(config, desc, grid, lanes=16):
     if res:
         res[0]['first'] = 1
         res[-1]['last'] = 1
+    for index, re in enumerate(res):
+        group = (re['symbol'], re['subcarrier'] // 4)
+        before = res[index - 1] if index else None
+        re['new_group'] = int(before is None or (before['symbol'], before['subcarrier'] // 4) != group)
     return res
 
 
@@ -777,7 +781,7 @@ def random_re(rng, lanes):
     qi = rng.randrange(4)
     interferer = rng.randrange(4) != 0
     count, fold, enum_int = candidate_count(two_layers, qd, qi, interferer)
-    re = {'first': rng.randrange(2), 'last': rng.randrange(2), 'llr_shift': rng.randrange(16),
+    re = {'first': rng.randrange(2), 'last': rng.randrange(2), 'new_group': 1, 'llr_shift': rng.randrange(16),
           'cycles': re_cycles(count, lanes), 'two_layers': two_layers, 'fold': int(fold),
           'enum_int': int(enum_int), 'qd': qd, 'qi': qi}
     if rng.random() < 0.25:
