@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture early check check-selftest FORCE
+.PHONY: synth floorplan place picture early check check-selftest ci FORCE
 
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -125,7 +125,10 @@ check-selftest: $(FLOW_DIR)/5_place.odb
 
 # Sign-off's early run on the placed design
 early: $(FLOW_DIR)/5_place.odb
-	$(PYTHON) flow/early_config.py signoff/iad.toml $(FLOW_DIR)/early/iad.toml $(FLOW_NETLIST) $(FLOW_TECH_LEF)
-	signoff run $(FLOW_DIR)/early/iad.toml --early $(FLOW_DIR)/5_place.def
+	signoff run signoff/iad.toml --out $(FLOW_DIR)/early --early $(FLOW_DIR)/5_place.def
+
+# Continuous integration, the README's test command
+ci:
+	bash scripts/ci.sh
 
 FORCE:

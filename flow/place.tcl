@@ -26,6 +26,12 @@ repair_design -case_ports
 detailed_placement
 check_placement -verbose
 
+# Repair setup on the legal placement, then legalize the moved and resized cells
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -verbose
+detailed_placement
+check_placement -verbose
+
 # Report placed timing at the slow corner
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
