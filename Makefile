@@ -102,8 +102,9 @@ $(FLOW_DIR)/5_place.stamp: $(FLOW_DIR)/4_scan.odb FORCE
 include tools/flow.mk
 
 # Picture of the placement
-$(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
-	$(call timed,picture,QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$@ taskset -c $(CPUS) openroad -no_init -exit flow/picture.tcl)
+$(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.py
+	$(call timed,picture,$(PYTHON) flow/picture.py $(FLOW_DIR)/5_place.def $@ $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
 
 # Floorplan and scan targets on the placed design
 check: $(FLOW_DIR)/5_place.odb

@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# Placement picture by unit
+import re
+import struct
+import sys
+import zlib
+
+SCALE = 4  # pixels per micron
+
+# Unit colours, by the instance name's first part
+COLOURS = [
+    ("u_lane_array", (230, 140, 30)),
+    ("u_whitening", (60, 110, 220)),
+    ("u_channel_estimator", (40, 170, 90)),
+    ("u_covariance", (150, 200, 60)),
+    ("u_scheduler", (200, 60, 160)),
+    ("u_grid_store", (230, 210, 60)),
+    ("u_grid_writer", (120, 220, 220)),
+    ("u_descriptor_queue", (170, 90, 220)),
+    ("u_ring_node", (220, 60, 60)),
+    ("u_config_sync", (240, 120, 120)),
+]
+OTHER = (150, 150, 150)
+TAP = (70, 70, 70)
+MACRO = (235, 235, 235)
+BACKGROUND = (20, 20, 30)
+EDGE = (255, 255, 255)
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def colour_of(instance, cell):
+    if "TAPCELL" in cell:
+        return TAP
+    if cell.startswith("fakeram"):
+        return MACRO
+    name = instance.lstrip("\\")
+    for prefix, colour in COLOURS:
+        if name.startswith(prefix):
+            return colour
+    return OTHER
+
+
+def main(def_path, png_path, lef_paths):
+    sizes = lef_sizes(lef_paths)
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    width = int(die[2] * SCALE) + 1
+    height = int(die[3] * SCALE) + 1
+    pixels = [bytearray(BACKGROUND * width) for _ in range(height)]
+
+    # Paint each placed instance, macros last so their outlines stay visible
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    placed = re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", section)
+    placed.sort(key=lambda item: item[1].startswith("fakeram"))
+    for instance, cell, x, y, orient in placed:
+        w, h = sizes.get(cell, (0.054, 0.27))
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        colour = colour_of(instance, cell)
+        x0 = int(int(x) / units * SCALE)
+        y0 = int(int(y) / units * SCALE)
+        x1 = max(x0 + 1, int((int(x) / units + w) * SCALE))
+        y1 = max(y0 + 1, int((int(y) / units + h) * SCALE))
+        for row in range(max(0, y0), min(height, y1)):
+            line = pixels[height - 1 - row]
+            for column in range(max(0, x0), min(width, x1)):
+                edge = cell.startswith("fakeram") and (row in (y0, y1 - 1) or column in (x0, x1 - 1))
+                line[3 * column:3 * column + 3] = bytes(EDGE if edge else colour)
+
+    # Write the PNG
+    raw = b"".join(b"\x00" + bytes(line) for line in pixels)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(png_path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        out.write(chunk(b"IEND", b""))
+    print(f"picture: {len(placed)} instances, {width} x {height} pixels, wrote {png_path}")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2], sys.argv[3:])
