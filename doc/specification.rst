@@ -412,7 +412,7 @@ kit's macro model ORs a write into the old word, so the project's own model
 returns the word before any write of that cycle, and ``rd_out`` holds while
 ``ce_in`` is low.
 
-Read latencies, from the request to the captured word, are 4 cycles for the
+Read latencies, from the request to the captured word, are 5 cycles for the
 grid store (from the grant), 6 for the channel memories and 3 for the
 covariance memory. The grid store grants port B (the RE fetch) only while
 port A (estimator and covariance) does not request.

@@ -25,18 +25,24 @@ module iad_grid_store (
 
   logic [3:0]   a_sym;
   logic [3:0]   b_sym;
-  logic [11:0]  a_base;
-  logic [11:0]  b_base;
+  logic [11:1]  a_base;
+  logic [11:1]  b_base;
   logic         a_base_ok;
   logic         b_base_ok;
-  logic [3:0]   a_macro;
-  logic [3:0]   b_macro;
+  logic [3:0]   a_gap;
+  logic [3:0]   b_gap;
+  logic         a_hits_write;
+  logic         b_hits_write;
   logic [11:0]  a_word;
   logic [11:0]  b_word;
   logic         read;
   logic         read_port;
-  logic [3:0]   read_macro;
-  logic [7:0]   read_addr;
+
+  // write stage
+  logic         write_valid;
+  logic [3:0]   write_macro;
+  logic [7:0]   write_addr;
+  logic [127:0] write_data;
 
   // macro inputs
   logic [MACROS-1:0] macro_ce;
@@ -48,13 +54,21 @@ module iad_grid_store (
   // read pipeline
   logic         issue_valid;
   logic         issue_port;
+  logic         issue_a;
+  logic [11:0]  issue_a_word;
+  logic [11:0]  issue_b_word;
   logic [3:0]   issue_macro;
+  logic [7:0]   issue_addr;
+  logic         macro_valid;
+  logic         macro_port;
+  logic [3:0]   macro_index;
   logic         access_valid;
   logic         access_port;
-  logic [3:0]   access_macro;
+  logic [2:0]   access_pair;
   logic         capture_valid;
   logic         capture_port;
   logic [2:0]   capture_pair;
+  logic [PAIRS_OF_MACROS-1:0][1:0] access_odd;
   logic [127:0] capture [PAIRS_OF_MACROS];
   logic         out_valid;
   logic         out_port;
@@ -100,47 +114,74 @@ module iad_grid_store (
 
   always_ff @(posedge clk) begin
     if (a_rd_req) begin
-      a_base <= symbol_base(a_rd_sym);
+      a_base <= symbol_base(a_rd_sym)[11:1];
     end
     if (b_rd_req) begin
-      b_base <= symbol_base(b_rd_sym);
+      b_base <= symbol_base(b_rd_sym)[11:1];
     end
   end
 
   assign a_base_ok = a_sym == a_rd_sym;
   assign b_base_ok = b_sym == b_rd_sym;
 
-  // Map both requests to a macro and an address
-  assign a_word = a_base + 12'(a_rd_pair);
-  assign b_word = b_base + 12'(b_rd_pair);
-
-  assign a_macro = a_word[3:0];
-  assign b_macro = b_word[3:0];
+  // Find whether the write of this cycle takes a port's macro.
+  // The pair's low bits meet the gap between the write's macro and the symbol offset, so no adder sits before the grant.
+  assign a_gap = wr_macro - {a_base[3:1], 1'b0};
+  assign b_gap = wr_macro - {b_base[3:1], 1'b0};
+  assign a_hits_write = wr_valid & (a_rd_pair[3:0] == a_gap);
+  assign b_hits_write = wr_valid & (b_rd_pair[3:0] == b_gap);
 
   // Grant a read unless the writer takes its macro; port A goes first
-  assign a_rd_gnt = a_rd_req & a_base_ok & ~(wr_valid & (wr_macro == a_macro));
-  assign b_rd_gnt = b_rd_req & b_base_ok & ~a_rd_req & ~(wr_valid & (wr_macro == b_macro));
+  assign a_rd_gnt = a_rd_req & a_base_ok & ~a_hits_write;
+  assign b_rd_gnt = b_rd_req & b_base_ok & ~a_rd_req & ~b_hits_write;
   assign read = a_rd_gnt | b_rd_gnt;
   assign read_port = ~a_rd_gnt;
-  assign read_macro = a_rd_gnt ? a_macro : b_macro;
-  assign read_addr = a_rd_req ? a_word[11:4] : b_word[11:4];
+
+  // Map both requests to a word; each port has its own adder and flops, so the port choice waits a cycle.
+  // Every symbol offset is even, so the pair's low bit passes the adder.
+  assign a_word = {a_base + 11'(a_rd_pair[8:1]), a_rd_pair[0]};
+  assign b_word = {b_base + 11'(b_rd_pair[8:1]), b_rd_pair[0]};
+
+  // Register the read and the write a cycle before the macro inputs.
+  // Both take the same extra cycle, so the grant still weighs the read against the write that meets it at the macros.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      issue_valid <= read;
+      write_valid <= wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_port <= read_port;
+    issue_a <= a_rd_req;
+    issue_a_word <= a_word;
+    issue_b_word <= b_word;
+    write_macro <= wr_macro;
+    write_addr <= wr_addr;
+    write_data <= wr_data;
+  end
+
+  assign issue_macro = issue_a ? issue_a_word[3:0] : issue_b_word[3:0];
+  assign issue_addr = issue_a ? issue_a_word[11:4] : issue_b_word[11:4];
 
   // Register every macro input.
-  // An address flop takes the read address whether or not the read is granted: only ce depends on the grant,
-  // which keeps the grant off the address path.
+  // An address flop takes the read address whether or not a read is issued: only ce depends on the read.
   for (genvar m = 0; m < MACROS; m++) begin : g_macro_input
     always_ff @(posedge clk) begin
       if (rst) begin
         macro_ce[m] <= 1'b0;
         macro_we[m] <= 1'b0;
       end else begin
-        macro_ce[m] <= (wr_valid & (wr_macro == 4'(m))) | (read & (read_macro == 4'(m)));
-        macro_we[m] <= wr_valid & (wr_macro == 4'(m));
+        macro_ce[m] <= (write_valid & (write_macro == 4'(m))) | (issue_valid & (issue_macro == 4'(m)));
+        macro_we[m] <= write_valid & (write_macro == 4'(m));
       end
     end
 
     always_ff @(posedge clk) begin
-      macro_addr[m] <= (wr_valid & (wr_macro == 4'(m))) ? wr_addr : read_addr;
+      macro_addr[m] <= (write_valid & (write_macro == 4'(m))) ? write_addr : issue_addr;
     end
 
     iad_sram_256x128 u_sram (
@@ -153,44 +194,45 @@ module iad_grid_store (
     );
   end
 
-  // Take the write word every cycle; the writer holds it between beats.
   always_ff @(posedge clk) begin
-    macro_wdata <= wr_data;
+    macro_wdata <= write_data;
   end
 
   // Follow each read through the macro.
-  // A read granted in cycle c has its word in the output flop in cycle c+4: macro inputs in c+1, macro output
-  // in c+2, pair capture in c+3.
+  // A read granted in cycle c has its word in the output flop in cycle c+5: issue in c+1, macro inputs in c+2,
+  // macro output in c+3, pair capture in c+4.
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_valid <= 1'b0;
+      macro_valid <= 1'b0;
       access_valid <= 1'b0;
       capture_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      issue_valid <= read;
-      access_valid <= issue_valid;
+      macro_valid <= issue_valid;
+      access_valid <= macro_valid;
       capture_valid <= access_valid;
       out_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_port <= read_port;
-    issue_macro <= read_macro;
-    access_port <= issue_port;
-    access_macro <= issue_macro;
+    macro_port <= issue_port;
+    macro_index <= issue_macro;
+    access_port <= macro_port;
+    access_pair <= macro_index[3:1];
+    access_odd <= {PAIRS_OF_MACROS{{2{macro_index[0]}}}};
     capture_port <= access_port;
-    capture_pair <= access_macro[3:1];
+    capture_pair <= access_pair;
     out_port <= capture_port;
   end
 
-  // Capture the word beside each face-to-face pair of macros
+  // Capture the word beside each face-to-face pair of macros, every cycle.
+  // A macro holds its read word while idle, so only the pair read last cycle matters, and each pair has two copies
+  // of the select flop to keep its fan-out at 64.
   for (genvar k = 0; k < PAIRS_OF_MACROS; k++) begin : g_capture
     always_ff @(posedge clk) begin
-      if (access_valid & (access_macro[3:1] == 3'(k))) begin
-        capture[k] <= access_macro[0] ? macro_rdata[2*k+1] : macro_rdata[2*k];
-      end
+      capture[k][63:0] <= access_odd[k][0] ? macro_rdata[2*k+1][63:0] : macro_rdata[2*k][63:0];
+      capture[k][127:64] <= access_odd[k][1] ? macro_rdata[2*k+1][127:64] : macro_rdata[2*k][127:64];
     end
   end
 
