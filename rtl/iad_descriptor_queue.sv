@@ -14,51 +14,89 @@ module iad_descriptor_queue (
 
   localparam int ENTRIES = 4;
 
-  logic [63:0] entry [ENTRIES];
-  logic [2:0]  count;
-  logic        ready;
-  logic        push;
-  logic        pop;
+  logic [63:0]        entry [ENTRIES];
+  logic [ENTRIES-1:0] held;
+  logic               ready_port;
+  logic [ENTRIES-1:0] at_count;
+  logic [ENTRIES-2:0] at_count_above;
+  logic               ready;
+  logic               push;
+  logic               pop;
+  logic               grow;
+  logic               shrink;
+  logic [ENTRIES:0]   fill;
+  logic [ENTRIES:0]   fill_next;
 
-  assign desc_ready = ready;
+  assign desc_ready = ready_port;
   assign push = desc_valid & ready;
-  assign pop = head_pop & (count != 3'd0);
+  assign pop = head_pop & held[0];
+  assign grow = push & ~pop;
+  assign shrink = pop & ~push;
 
   // Shift towards the head on a pop and write the port into the first free entry.
-  // The free entry takes the port's word whether or not it is valid, so only the count waits for desc_valid.
+  // The free entry takes the port's word whether or not it is valid, so only the fill waits for desc_valid.
   // Both outcomes are formed first and the pop picks one, because it arrives late from the scheduler.
+  // The entry selects come straight from flops of the fill: at_count[i] is set while i entries are held, and
+  // at_count_above[i] while i+1 are held, so that each drives only one entry's 64 bits.
+  // at_count_above[0] is also set while the queue is empty: the head then takes the port's word on a pop as well,
+  // so the entries can take the pop unguarded.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic [63:0] kept_word;
     logic [63:0] shifted_word;
 
-    assign kept_word = (ready & (count == 3'(i))) ? desc_data : entry[i];
+    assign kept_word = at_count[i] ? desc_data : entry[i];
     if (i < ENTRIES - 1) begin : g_shift
-      assign shifted_word = (ready & (count == 3'(i + 1))) ? desc_data : entry[i+1];
+      assign shifted_word = at_count_above[i] ? desc_data : entry[i+1];
     end else begin : g_last
       assign shifted_word = entry[i];
     end
 
     always_ff @(posedge clk) begin
-      entry[i] <= pop ? shifted_word : kept_word;
+      entry[i] <= head_pop ? shifted_word : kept_word;
     end
   end
 
-  // Count entries and keep ready from a flop
+  // Step the fill, one-hot by the number of entries held.
+  // The port's ready has a flop of its own, which drives nothing else.
+  assign fill = {~ready, at_count};
+
+  always_comb begin
+    for (int k = 0; k <= ENTRIES; k++) begin
+      if (grow) begin
+        fill_next[k] = (k > 0) ? fill[k-1] : 1'b0;
+      end else if (shrink) begin
+        fill_next[k] = (k < ENTRIES) ? fill[k+1] : 1'b0;
+      end else begin
+        fill_next[k] = fill[k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= 3'd0;
+      at_count <= 4'b0001;
+      at_count_above <= 3'b001;
       ready <= 1'b1;
+      held <= 4'b0000;
+      ready_port <= 1'b1;
     end else begin
-      count <= count + {2'b00, push} - {2'b00, pop};
-      ready <= pop | (count <= 3'd2) | ((count == 3'd3) & ~push);
+      ready_port <= ~fill_next[ENTRIES];
+      at_count <= fill_next[ENTRIES-1:0];
+      at_count_above <= {fill_next[ENTRIES-1:2], fill_next[1] | fill_next[0]};
+      ready <= ~fill_next[ENTRIES];
+      if (grow) begin
+        held <= {held[ENTRIES-2:0], 1'b1};
+      end else if (shrink) begin
+        held <= {1'b0, held[ENTRIES-1:1]};
+      end
     end
   end
 
-  assign head_valid = count != 3'd0;
+  assign head_valid = held[0];
   assign head = iad_pkg::desc_t'(entry[0]);
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_status
-    assign entry_valid[i] = count > 3'(i);
+    assign entry_valid[i] = held[i];
     assign entry_slot[i] = entry[i][4:0];
   end
 
