@@ -573,16 +573,6 @@ module iad_scheduler #(
     end
   end
 
-  // The wide enables come from their own flops, which must follow the state.
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (at_latch == (state == S_LATCH));
-      assert (at_setup == (state == S_SETUP));
-      assert (at_est_start == (state == S_EST_START));
-      assert (at_cov_start == (state == S_COV_START));
-    end
-  end
-
   // Latch the configuration and the descriptor once the configuration can no longer change
   always_ff @(posedge clk) begin
     if (at_latch) begin

@@ -500,6 +500,17 @@ module tb_control #(
     end
   endtask
 
+  // Check that the scheduler's enable flops follow its state.
+  // These checks live here because the bench, unlike the block, starts in reset.
+  always @(posedge clk) begin
+    if (!rst) begin
+      check(u_sched.at_latch == (u_sched.state == u_sched.S_LATCH), "at_latch follows the state");
+      check(u_sched.at_setup == (u_sched.state == u_sched.S_SETUP), "at_setup follows the state");
+      check(u_sched.at_est_start == (u_sched.state == u_sched.S_EST_START), "at_est_start follows the state");
+      check(u_sched.at_cov_start == (u_sched.state == u_sched.S_COV_START), "at_cov_start follows the state");
+    end
+  end
+
   // Predict each transmission when the scheduler starts it
   always @(posedge clk) begin
     if (!rst && u_sched.tx_start) begin
@@ -976,12 +987,12 @@ module tb_control #(
         send_burst(list);
       end
       begin
-        wait (u_queue.count == 3'd4);
+        wait (u_queue.held == 4'hf);
         repeat (3) @(negedge clk);
         check(!desc_ready, "desc_ready low with four entries queued");
         check(sched_idle && head_valid, "nothing starts without a configuration");
         repeat (500) @(negedge clk);
-        check(!desc_ready && u_queue.count == 3'd4, "queue still full without a configuration");
+        check(!desc_ready && u_queue.held == 4'hf, "queue still full without a configuration");
         cfg_valid = 1'b1;
       end
     join
