@@ -89,11 +89,16 @@ module iad_covariance #(
   logic signed [18:0] r_diff [4];
   logic signed [13:0] r [4];
 
+  logic signed [13:0] mul_a [8];
+  logic signed [13:0] mul_b [8];
+  logic signed [6:0]  mul_high [8];
+  logic signed [7:0]  mul_low [8];
+
   logic        p_valid;
   logic        p_first;
   logic        p_last;
-  logic [26:0] p_square [4];
-  logic signed [27:0] p_cross [4];
+  logic signed [20:0] p_high [8];
+  logic signed [21:0] p_low [8];
 
   logic        q_valid;
   logic        q_first;
@@ -340,7 +345,28 @@ module iad_covariance #(
     end
   end
 
-  // Multiply the residual parts
+  // Multiply the residual parts in two halves.
+  // Each product is split at bit 7 of its second factor, and the halves meet in the pair sum, which keeps a
+  // whole 14x14 multiplier out of any one stage.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      mul_a[i] = r[i];
+      mul_b[i] = r[i];
+    end
+    mul_a[4] = r[2];
+    mul_b[4] = r[0];
+    mul_a[5] = r[3];
+    mul_b[5] = r[1];
+    mul_a[6] = r[3];
+    mul_b[6] = r[0];
+    mul_a[7] = r[2];
+    mul_b[7] = r[1];
+    for (int k = 0; k < 8; k++) begin
+      mul_high[k] = mul_b[k][13:7];
+      mul_low[k] = {1'b0, mul_b[k][6:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       p_valid <= 1'b0;
@@ -352,13 +378,10 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     p_first <= r_first;
     p_last <= r_last;
-    for (int i = 0; i < 4; i++) begin
-      p_square[i] <= 27'(28'(r[i]) * 28'(r[i]));
+    for (int k = 0; k < 8; k++) begin
+      p_high[k] <= 21'(mul_a[k]) * 21'(mul_high[k]);
+      p_low[k] <= 22'(mul_a[k]) * 22'(mul_low[k]);
     end
-    p_cross[0] <= 28'(r[2]) * 28'(r[0]);
-    p_cross[1] <= 28'(r[3]) * 28'(r[1]);
-    p_cross[2] <= 28'(r[3]) * 28'(r[0]);
-    p_cross[3] <= 28'(r[2]) * 28'(r[1]);
   end
 
   // Sum the pair products
@@ -373,10 +396,10 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     q_first <= p_first;
     q_last <= p_last;
-    q11 <= 21'((28'(p_square[0]) + 28'(p_square[1])) >> 7);
-    q22 <= 21'((28'(p_square[2]) + 28'(p_square[3])) >> 7);
-    q21_i <= 22'((29'(p_cross[0]) + 29'(p_cross[1])) >>> 7);
-    q21_q <= 22'((29'(p_cross[2]) - 29'(p_cross[3])) >>> 7);
+    q11 <= 21'((((30'(p_high[0]) + 30'(p_high[1])) <<< 7) + 30'(p_low[0]) + 30'(p_low[1])) >>> 7);
+    q22 <= 21'((((30'(p_high[2]) + 30'(p_high[3])) <<< 7) + 30'(p_low[2]) + 30'(p_low[3])) >>> 7);
+    q21_i <= 22'((((30'(p_high[4]) + 30'(p_high[5])) <<< 7) + 30'(p_low[4]) + 30'(p_low[5])) >>> 7);
+    q21_q <= 22'((((30'(p_high[6]) - 30'(p_high[7])) <<< 7) + 30'(p_low[6]) - 30'(p_low[7])) >>> 7);
   end
 
   // Accumulate the RB, clearing on its first pair
