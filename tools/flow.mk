@@ -2,11 +2,12 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+SYNTH_MARGIN ?= 80
 
 $(FLOW_NETLIST): $(FLOW_DIR)/synth.stamp
 	@mkdir -p $(dir $@)
 	$(call timed,synth,SYNTH_TOP=iad SYNTH_FILES="$(DESIGN_FILES)" SYNTH_SDC=constraints/func.sdc SYNTH_NETLIST=$@ SYNTH_PARAMETERS="$(PARAMETERS)" \
-	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(THREADS) taskset -c $(CPUS) $(GATESYN) tools/synth.tcl)
+	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(THREADS) SYNTH_MARGIN=$(SYNTH_MARGIN) taskset -c $(CPUS) $(GATESYN) tools/synth.tcl)
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(FLOW_DIR)/synth.log
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.stamp

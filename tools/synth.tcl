@@ -27,6 +27,10 @@ read_rtl -top $top {*}$parameters {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $constraints
 
+# Aim 80 ps inside the core period
+# Synthesis sizes every path to just meet its clock, and layout then adds wires and buffers.
+set_clock_uncertainty -setup [expr {20 + $::env(SYNTH_MARGIN)}] [get_clocks clk_core]
+
 # Build and report
 synthesize
 report_results
