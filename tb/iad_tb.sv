@@ -1322,6 +1322,7 @@ module iad_tb;
   endtask
 
   // Offer descriptors for slot 17, which never comes, and count those taken before desc_ready stays low.
+  // They go out ten cycles apart, so that the queue also stands still with three entries.
   task automatic fill_queue(input int count, output int taken);
     int idle;
     desc_busy = 1'b1;
@@ -1330,6 +1331,8 @@ module iad_tb;
         @(posedge clk_core);
         #(DRIVE_NS);
         for (int i = 0; i < count; i++) begin
+          repeat (10) @(posedge clk_core);
+          #(DRIVE_NS);
           desc_valid = 1'b1;
           desc_data = 64'h0000_0000_0000_0111;
           @(posedge clk_core);
