@@ -4,7 +4,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/lanes
+out=${LANES_OUT:-$root/build/lanes}
 mkdir -p "$out"
 lanes_list=${*:-"8 16"}
 model_arg=""
