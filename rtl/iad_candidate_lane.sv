@@ -103,11 +103,22 @@ module iad_candidate_lane #(
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
+  // high and low parts of u * inv, split at bit 8 of inv; the low part keeps only what reaches bit 19
+  function automatic logic signed [23:0] slice_high(input logic signed [15:0] u, input logic [15:0] gain);
+    return 24'(u * $signed({1'b0, gain[15:8]}));
+  endfunction
+
+  function automatic logic signed [15:0] slice_low(input logic signed [15:0] u, input logic [15:0] gain);
+    logic signed [23:0] product;
+    product = 24'(u * $signed({1'b0, gain[7:0]}));
+    return product[23:8];
+  endfunction
+
   // slicing half-level before the clamp, floor(u * inv / 2^19)
-  function automatic logic signed [12:0] slice_level(input logic signed [15:0] u, input logic [15:0] gain);
-    logic signed [32:0] product;
-    product = u * $signed({1'b0, gain});
-    return product[31:19];
+  function automatic logic signed [12:0] slice_level(input logic signed [23:0] high, input logic signed [15:0] low);
+    logic signed [24:0] sum;
+    sum = 25'(high) + 25'(low);
+    return sum[23:11];
   endfunction
 
   // metric, usat_16((|e1|^2 + |u2|^2) >> 10)
@@ -299,35 +310,39 @@ module iad_candidate_lane #(
   assign r22_i = r22[r1_order][15:0];
   assign r22_q = r22[r1_order][31:16];
 
-  // u = c - 2 * gi * hi - 2 * r * he, where c holds z and the odd parts of the points
-  logic signed [20:0] a1_i;
-  logic signed [20:0] a1_q;
-  logic signed [20:0] a2_i;
-  logic signed [20:0] a2_q;
+  // Products of the interferer and desired points, per part
+  logic signed [19:0] g1_i;
+  logic signed [19:0] g1_q;
+  logic signed [19:0] g2_i;
+  logic signed [19:0] g2_q;
   logic signed [20:0] b1_i;
   logic signed [20:0] b1_q;
   logic signed [20:0] b2_i;
   logic signed [20:0] b2_q;
 
-  assign a1_i = 21'(c1_i) - 21'(gi1_i * r1_hi_i) * 2 + 21'(gi1_q * r1_hi_q) * 2;
-  assign a1_q = 21'(c1_q) - 21'(gi1_i * r1_hi_q) * 2 - 21'(gi1_q * r1_hi_i) * 2;
-  assign a2_i = 21'(c2_i) - 21'(gi2_i * r1_hi_i) * 2 + 21'(gi2_q * r1_hi_q) * 2;
-  assign a2_q = 21'(c2_q) - 21'(gi2_i * r1_hi_q) * 2 - 21'(gi2_q * r1_hi_i) * 2;
+  assign g1_i = 20'(gi1_i * r1_hi_i) - 20'(gi1_q * r1_hi_q);
+  assign g1_q = 20'(gi1_i * r1_hi_q) + 20'(gi1_q * r1_hi_i);
+  assign g2_i = 20'(gi2_i * r1_hi_i) - 20'(gi2_q * r1_hi_q);
+  assign g2_q = 20'(gi2_i * r1_hi_q) + 20'(gi2_q * r1_hi_i);
   assign b1_i = 21'(r12_i * r1_he_i) - 21'(r12_q * r1_he_q);
   assign b1_q = 21'(r12_i * r1_he_q) + 21'(r12_q * r1_he_i);
   assign b2_i = 21'(r22_i * r1_he_i) - 21'(r22_q * r1_he_q);
   assign b2_q = 21'(r22_i * r1_he_q) + 21'(r22_q * r1_he_i);
 
-  // Stage 2 registers: partial sums
+  // Stage 2 registers: products and the offsets of the ordering
   logic               r2_valid;
   logic               r2_first;
   logic               r2_last;
   logic               r2_order;
   logic [7:0]         r2_desired;
-  logic signed [20:0] r2_a1_i;
-  logic signed [20:0] r2_a1_q;
-  logic signed [20:0] r2_a2_i;
-  logic signed [20:0] r2_a2_q;
+  logic signed [18:0] r2_c1_i;
+  logic signed [18:0] r2_c1_q;
+  logic signed [18:0] r2_c2_i;
+  logic signed [18:0] r2_c2_q;
+  logic signed [19:0] r2_g1_i;
+  logic signed [19:0] r2_g1_q;
+  logic signed [19:0] r2_g2_i;
+  logic signed [19:0] r2_g2_q;
   logic signed [20:0] r2_b1_i;
   logic signed [20:0] r2_b1_q;
   logic signed [20:0] r2_b2_i;
@@ -348,28 +363,49 @@ module iad_candidate_lane #(
   always_ff @(posedge lane_clk) begin
     r2_order <= r1_order;
     r2_desired <= r1_desired;
-    r2_a1_i <= a1_i;
-    r2_a1_q <= a1_q;
-    r2_a2_i <= a2_i;
-    r2_a2_q <= a2_q;
+    r2_c1_i <= c1_i;
+    r2_c1_q <= c1_q;
+    r2_c2_i <= c2_i;
+    r2_c2_q <= c2_q;
+    r2_g1_i <= g1_i;
+    r2_g1_q <= g1_q;
+    r2_g2_i <= g2_i;
+    r2_g2_q <= g2_q;
     r2_b1_i <= b1_i;
     r2_b1_q <= b1_q;
     r2_b2_i <= b2_i;
     r2_b2_q <= b2_q;
   end
 
-  // Finish u1 and u2
+  // u = c - 2 * gi * hi - 2 * r * he, where c holds z and the odd parts of the points
   logic signed [22:0] u1_i;
   logic signed [22:0] u1_q;
   logic signed [22:0] u2_i;
   logic signed [22:0] u2_q;
 
-  assign u1_i = 23'(r2_a1_i) - 23'(r2_b1_i) * 2;
-  assign u1_q = 23'(r2_a1_q) - 23'(r2_b1_q) * 2;
-  assign u2_i = 23'(r2_a2_i) - 23'(r2_b2_i) * 2;
-  assign u2_q = 23'(r2_a2_q) - 23'(r2_b2_q) * 2;
+  assign u1_i = 23'(r2_c1_i) - 23'(r2_g1_i) * 2 - 23'(r2_b1_i) * 2;
+  assign u1_q = 23'(r2_c1_q) - 23'(r2_g1_q) * 2 - 23'(r2_b1_q) * 2;
+  assign u2_i = 23'(r2_c2_i) - 23'(r2_g2_i) * 2 - 23'(r2_b2_i) * 2;
+  assign u2_q = 23'(r2_c2_q) - 23'(r2_g2_q) * 2 - 23'(r2_b2_q) * 2;
 
-  // Stage 3 registers: u1, and u2 on 14 bits with a flag for a saturated metric
+  // Hold the slicing gain, loaded as the RE's first slot enters stage 2
+  logic [1:0][15:0] inv;
+  logic             inv_clk;
+
+  iad_clock_gate u_inv_gate (
+    .clk         (clk),
+    .enable      (r1_first | rst),
+    .test_enable (scan_en),
+    .gated_clk   (inv_clk)
+  );
+
+  always_ff @(posedge inv_clk) begin
+    inv <= up_inv;
+  end
+
+  assign dn_inv = inv;
+
+  // Stage 3 registers: u1, the slicing gain of the ordering, and u2 on 14 bits with a flag for a saturated metric
   logic               r3_valid;
   logic               r3_first;
   logic               r3_last;
@@ -377,6 +413,7 @@ module iad_candidate_lane #(
   logic [7:0]         r3_desired;
   logic signed [15:0] r3_u1_i;
   logic signed [15:0] r3_u1_q;
+  logic [15:0]        r3_inv;
   logic signed [13:0] r3_u2_i;
   logic signed [13:0] r3_u2_q;
   logic               r3_u2_far;
@@ -398,36 +435,22 @@ module iad_candidate_lane #(
     r3_desired <= r2_desired;
     r3_u1_i <= sat16(u1_i);
     r3_u1_q <= sat16(u1_q);
+    r3_inv <= inv[r2_order];
     r3_u2_i <= u2_i[13:0];
     r3_u2_q <= u2_q[13:0];
     r3_u2_far <= !near(u2_i) || !near(u2_q);
   end
 
-  // Hold the slicing gain, loaded as the RE's first slot enters stage 3
-  logic [1:0][15:0] inv;
-  logic             inv_clk;
-
-  iad_clock_gate u_inv_gate (
-    .clk         (clk),
-    .enable      (r2_first | rst),
-    .test_enable (scan_en),
-    .gated_clk   (inv_clk)
-  );
-
-  always_ff @(posedge inv_clk) begin
-    inv <= up_inv;
-  end
-
-  assign dn_inv = inv;
-
-  // Stage 4 registers: slicing levels and |u2|^2
+  // Stage 4 registers: parts of the slicing products and |u2|^2
   logic               r4_valid;
   logic               r4_first;
   logic               r4_last;
   logic               r4_order;
   logic [7:0]         r4_desired;
-  logic signed [12:0] r4_level_i;
-  logic signed [12:0] r4_level_q;
+  logic signed [23:0] r4_high_i;
+  logic signed [23:0] r4_high_q;
+  logic signed [15:0] r4_low_i;
+  logic signed [15:0] r4_low_q;
   logic signed [15:0] r4_u1_i;
   logic signed [15:0] r4_u1_q;
   logic [26:0]        r4_u2_power;
@@ -447,8 +470,10 @@ module iad_candidate_lane #(
   always_ff @(posedge lane_clk) begin
     r4_order <= r3_order;
     r4_desired <= r3_desired;
-    r4_level_i <= slice_level(r3_u1_i, inv[r3_order]);
-    r4_level_q <= slice_level(r3_u1_q, inv[r3_order]);
+    r4_high_i <= slice_high(r3_u1_i, r3_inv);
+    r4_high_q <= slice_high(r3_u1_q, r3_inv);
+    r4_low_i <= slice_low(r3_u1_i, r3_inv);
+    r4_low_q <= slice_low(r3_u1_q, r3_inv);
     r4_u1_i <= r3_u1_i;
     r4_u1_q <= r3_u1_q;
     r4_u2_power <= r3_u2_far ? 27'h400_0000 : power(r3_u2_i, r3_u2_q);
@@ -474,9 +499,11 @@ module iad_candidate_lane #(
   assign dn_r11 = r11;
   assign dn_re = re;
 
-  // Clamp the sliced half-level to the constellation
+  // Finish the slicing level and clamp it to the constellation
   logic [1:0]         re_qd;
   logic               re_two_layers;
+  logic signed [12:0] level_i;
+  logic signed [12:0] level_q;
   logic signed [12:0] level_low;
   logic signed [12:0] level_high;
   logic signed [3:0]  sliced_i;
@@ -484,19 +511,12 @@ module iad_candidate_lane #(
 
   assign re_qd = re[1:0];
   assign re_two_layers = re[2];
+  assign level_i = slice_level(r4_high_i, r4_low_i);
+  assign level_q = slice_level(r4_high_q, r4_low_q);
   assign level_high = 13'((1 << re_qd) - 1);
   assign level_low = -13'(1 << re_qd);
-  assign sliced_i = r4_level_i > level_high ? level_high[3:0] : r4_level_i < level_low ? level_low[3:0] : r4_level_i[3:0];
-  assign sliced_q = r4_level_q > level_high ? level_high[3:0] : r4_level_q < level_low ? level_low[3:0] : r4_level_q[3:0];
-
-  // Cancel the sliced layer: r11 * xs = r11 + 2 * r11 * h
-  logic signed [16:0] r11_signed;
-  logic signed [22:0] e1_i;
-  logic signed [22:0] e1_q;
-
-  assign r11_signed = $signed({1'b0, r11[r4_order]});
-  assign e1_i = 23'(r4_u1_i) - 23'(r11_signed) - 23'(r11_signed * sliced_i) * 2;
-  assign e1_q = 23'(r4_u1_q) - 23'(r11_signed) - 23'(r11_signed * sliced_q) * 2;
+  assign sliced_i = level_i > level_high ? level_high[3:0] : level_i < level_low ? level_low[3:0] : level_i[3:0];
+  assign sliced_q = level_q > level_high ? level_high[3:0] : level_q < level_low ? level_low[3:0] : level_q[3:0];
 
   // Place the enumerated and sliced bits by layer
   logic [2:0] gray_i;
@@ -515,14 +535,16 @@ module iad_candidate_lane #(
 
   assign enumerate_layer1 = re_two_layers & ~r4_order;
 
-  // Stage 5 registers: e1 on 14 bits with a flag for a saturated metric
+  // Stage 5 registers: sliced half-levels, bits and r11 of the ordering
   logic               r5_valid;
   logic               r5_first;
   logic               r5_last;
   logic [1:0][7:0]    r5_bits;
-  logic signed [13:0] r5_e1_i;
-  logic signed [13:0] r5_e1_q;
-  logic               r5_e1_far;
+  logic signed [3:0]  r5_sliced_i;
+  logic signed [3:0]  r5_sliced_q;
+  logic [15:0]        r5_r11;
+  logic signed [15:0] r5_u1_i;
+  logic signed [15:0] r5_u1_q;
   logic [26:0]        r5_u2_power;
 
   always_ff @(posedge lane_clk) begin
@@ -540,18 +562,31 @@ module iad_candidate_lane #(
   always_ff @(posedge lane_clk) begin
     r5_bits[0] <= enumerate_layer1 ? sliced_bits : enumerated_bits;
     r5_bits[1] <= enumerate_layer1 ? enumerated_bits : sliced_bits;
-    r5_e1_i <= e1_i[13:0];
-    r5_e1_q <= e1_q[13:0];
-    r5_e1_far <= !near(e1_i) || !near(e1_q);
+    r5_sliced_i <= sliced_i;
+    r5_sliced_q <= sliced_q;
+    r5_r11 <= r11[r4_order];
+    r5_u1_i <= r4_u1_i;
+    r5_u1_q <= r4_u1_q;
     r5_u2_power <= r4_u2_power;
   end
 
-  // Stage 6 registers: metric
-  logic            r6_valid;
-  logic            r6_first;
-  logic            r6_last;
-  logic [1:0][7:0] r6_bits;
-  logic [15:0]     r6_metric;
+  // Cancel the sliced layer: r11 * xs = r11 + 2 * r11 * h
+  logic signed [16:0] r11_signed;
+  logic signed [22:0] e1_i;
+  logic signed [22:0] e1_q;
+
+  assign r11_signed = $signed({1'b0, r5_r11});
+  assign e1_i = 23'(r5_u1_i) - 23'(r11_signed) - 23'(r11_signed * r5_sliced_i) * 2;
+  assign e1_q = 23'(r5_u1_q) - 23'(r11_signed) - 23'(r11_signed * r5_sliced_q) * 2;
+
+  // Stage 6 registers: e1
+  logic               r6_valid;
+  logic               r6_first;
+  logic               r6_last;
+  logic [1:0][7:0]    r6_bits;
+  logic signed [22:0] r6_e1_i;
+  logic signed [22:0] r6_e1_q;
+  logic [26:0]        r6_u2_power;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -567,7 +602,69 @@ module iad_candidate_lane #(
 
   always_ff @(posedge lane_clk) begin
     r6_bits <= r5_bits;
-    r6_metric <= r5_e1_far ? 16'hffff : metric_of(power(r5_e1_i, r5_e1_q), r5_u2_power);
+    r6_e1_i <= e1_i;
+    r6_e1_q <= e1_q;
+    r6_u2_power <= r5_u2_power;
+  end
+
+  // Stage 7 registers: squares of e1 on 14 bits, each below 2^26, with a flag for a saturated metric
+  logic signed [13:0] e1_near_i;
+  logic signed [13:0] e1_near_q;
+
+  assign e1_near_i = r6_e1_i[13:0];
+  assign e1_near_q = r6_e1_q[13:0];
+
+  logic            r7_valid;
+  logic            r7_first;
+  logic            r7_last;
+  logic [1:0][7:0] r7_bits;
+  logic [25:0]     r7_e1_square_i;
+  logic [25:0]     r7_e1_square_q;
+  logic            r7_e1_far;
+  logic [26:0]     r7_u2_power;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      r7_valid <= 1'b0;
+      r7_first <= 1'b0;
+      r7_last <= 1'b0;
+    end else begin
+      r7_valid <= r6_valid;
+      r7_first <= r6_first;
+      r7_last <= r6_last;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    r7_bits <= r6_bits;
+    r7_e1_square_i <= 26'(e1_near_i * e1_near_i);
+    r7_e1_square_q <= 26'(e1_near_q * e1_near_q);
+    r7_e1_far <= !near(r6_e1_i) || !near(r6_e1_q);
+    r7_u2_power <= r6_u2_power;
+  end
+
+  // Stage 8 registers: metric
+  logic            r8_valid;
+  logic            r8_first;
+  logic            r8_last;
+  logic [1:0][7:0] r8_bits;
+  logic [15:0]     r8_metric;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      r8_valid <= 1'b0;
+      r8_first <= 1'b0;
+      r8_last <= 1'b0;
+    end else begin
+      r8_valid <= r7_valid;
+      r8_first <= r7_first;
+      r8_last <= r7_last;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    r8_bits <= r7_bits;
+    r8_metric <= r7_e1_far ? 16'hffff : metric_of({1'b0, r7_e1_square_i} + {1'b0, r7_e1_square_q}, r7_u2_power);
   end
 
   // Running minima: the least metric, its bits, and per layer and bit the least metric of the other value
@@ -581,21 +678,21 @@ module iad_candidate_lane #(
   logic [1:0][7:0][15:0] offer_other;
   logic                  offer_wins;
 
-  assign candidate = r6_valid ? r6_metric : 16'hffff;
+  assign candidate = r8_valid ? r8_metric : 16'hffff;
 
   // Merge the candidate into the minima of the lane before, at the RE's last slot
   assign candidate_wins = candidate < up_best;
-  assign offer_best = (r6_last && !candidate_wins) ? up_best : candidate;
-  assign offer_bits = (r6_last && !candidate_wins) ? up_best_bits : r6_bits;
+  assign offer_best = (r8_last && !candidate_wins) ? up_best : candidate;
+  assign offer_bits = (r8_last && !candidate_wins) ? up_best_bits : r8_bits;
 
   for (genvar layer = 0; layer < 2; layer++) begin : g_offer_layer
     for (genvar k = 0; k < 8; k++) begin : g_offer_bit
       logic differ;
 
-      assign differ = r6_bits[layer][k] ^ up_best_bits[layer][k];
+      assign differ = r8_bits[layer][k] ^ up_best_bits[layer][k];
 
       always_comb begin
-        if (!r6_last) begin
+        if (!r8_last) begin
           offer_other[layer][k] = 16'hffff;
         end else if (candidate_wins) begin
           offer_other[layer][k] = differ ? up_best : up_other[layer][k];
@@ -624,7 +721,7 @@ module iad_candidate_lane #(
       assign rival = differ ? (offer_wins ? best : offer_best) : (offer_wins ? other[layer][k] : offer_other[layer][k]);
 
       always_ff @(posedge lane_clk) begin
-        if (r6_first) begin
+        if (r8_first) begin
           rival_minimum <= offer_other[layer][k];
         end else if (rival < winner_other) begin
           rival_minimum <= rival;
@@ -638,7 +735,7 @@ module iad_candidate_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    if (r6_first || offer_wins) begin
+    if (r8_first || offer_wins) begin
       best <= offer_best;
       best_bits <= offer_bits;
     end
@@ -648,8 +745,8 @@ module iad_candidate_lane #(
   assign dn_best_bits = best_bits;
   assign dn_other = other;
 
-  assign busy = s0_active | r1_last | r2_last | r3_last | r4_last | r5_last | r6_last;
+  assign busy = s0_active | r1_last | r2_last | r3_last | r4_last | r5_last | r6_last | r7_last | r8_last;
   assign slice_last = r4_last;
-  assign minima_last = r6_last;
+  assign minima_last = r8_last;
 
 endmodule

@@ -70,7 +70,7 @@ module iad_lane_array
   assign offset2[1] = offset(rec.order1.z2, rec.order1.gi2, rec.order1.r22, rec.enum_int);
 
   // Hold the RE's constants for lane 0's later stages
-  // Lane 0 takes inv and r11 from here two and three cycles after the RE arrives, which the spacing of
+  // Lane 0 takes inv and r11 from here one and three cycles after the RE arrives, which the spacing of
   // at least four cycles allows.
   logic buffer_clk;
 

@@ -18,6 +18,12 @@ module iad_lane_merge (
 );
 
   // Keep the RE fields until the minima are final
+  // The fields pass through two registers, because the next RE's slicing can end before this RE's minima are final.
+  logic       sliced_first;
+  logic       sliced_last;
+  logic [3:0] sliced_shift;
+  logic       sliced_two_layers;
+  logic [1:0] sliced_qd;
   logic       held_first;
   logic       held_last;
   logic [3:0] held_shift;
@@ -27,11 +33,21 @@ module iad_lane_merge (
 
   always_ff @(posedge clk) begin
     if (slice_last) begin
-      held_first <= re[8];
-      held_last <= re[7];
-      held_shift <= re[6:3];
-      held_two_layers <= re[2];
-      held_qd <= re[1:0];
+      sliced_first <= re[8];
+      sliced_last <= re[7];
+      sliced_shift <= re[6:3];
+      sliced_two_layers <= re[2];
+      sliced_qd <= re[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (minima_last) begin
+      held_first <= sliced_first;
+      held_last <= sliced_last;
+      held_shift <= sliced_shift;
+      held_two_layers <= sliced_two_layers;
+      held_qd <= sliced_qd;
     end
   end
 
@@ -59,29 +75,13 @@ module iad_lane_merge (
     end
   end
 
-  // Order the LLRs: layer 0's bits, then layer 1's
-  logic [3:0]        desired_bits;
-  logic [15:0][7:0]  ordered;
-
-  assign desired_bits = {1'b0, held_qd, 1'b0} + 4'd2;
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      ordered[j] = 8'd0;
-      if (j < 8 && 4'(j) < desired_bits) begin
-        ordered[j] = layer_llr[0][j % 8];
-      end else if (held_two_layers && 5'(j) < {desired_bits, 1'b0}) begin
-        for (int qd = 0; qd < 4; qd++) begin
-          if (held_qd == 2'(qd) && j >= 2 * qd + 2) begin
-            ordered[j] = layer_llr[1][(j - 2 * qd - 2) % 8];
-          end
-        end
-      end
-    end
-  end
-
-  // Register the record
-  logic record_clk;
+  // Register the LLRs and the RE fields of the record
+  logic                 record_clk;
+  logic [1:0][7:0][7:0] record_llr;
+  logic                 record_first;
+  logic                 record_last;
+  logic                 record_two_layers;
+  logic [1:0]           record_qd;
 
   iad_clock_gate u_record_gate (
     .clk         (clk),
@@ -91,10 +91,11 @@ module iad_lane_merge (
   );
 
   always_ff @(posedge record_clk) begin
-    llr_rec.first <= held_first;
-    llr_rec.last <= held_last;
-    llr_rec.count <= held_two_layers ? {desired_bits, 1'b0} : {1'b0, desired_bits};
-    llr_rec.llr <= ordered;
+    record_llr <= layer_llr;
+    record_first <= held_first;
+    record_last <= held_last;
+    record_two_layers <= held_two_layers;
+    record_qd <= held_qd;
   end
 
   always_ff @(posedge clk) begin
@@ -104,5 +105,31 @@ module iad_lane_merge (
       llr_valid <= final_minima;
     end
   end
+
+  // Order the LLRs: layer 0's bits, then layer 1's
+  logic [3:0]       desired_bits;
+  logic [15:0][7:0] ordered;
+
+  assign desired_bits = {1'b0, record_qd, 1'b0} + 4'd2;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      ordered[j] = 8'd0;
+      if (j < 8 && 4'(j) < desired_bits) begin
+        ordered[j] = record_llr[0][j % 8];
+      end else if (record_two_layers && 5'(j) < {desired_bits, 1'b0}) begin
+        for (int qd = 0; qd < 4; qd++) begin
+          if (record_qd == 2'(qd) && j >= 2 * qd + 2) begin
+            ordered[j] = record_llr[1][(j - 2 * qd - 2) % 8];
+          end
+        end
+      end
+    end
+  end
+
+  assign llr_rec.first = record_first;
+  assign llr_rec.last = record_last;
+  assign llr_rec.count = record_two_layers ? {desired_bits, 1'b0} : {1'b0, desired_bits};
+  assign llr_rec.llr = ordered;
 
 endmodule
