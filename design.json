@@ -74,7 +74,8 @@
       "+test=reset_core",
       "+test=reset_streams",
       "+test=reset_transfer +verilator+rand+reset+2 +verilator+seed+7"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/iad_model.py",
