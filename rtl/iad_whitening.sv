@@ -365,10 +365,10 @@ module iad_whitening (
       re_u_step <= 1'b0;
     end else begin
       scale_step <= group_at[7:4];
-      white_step <= '{default: group_at[16:9]};
+      white_step <= '{default: group_at[15:8]};
       white_q_sum <= group_at[11] | group_at[14] | group_at[17];
       dot_step <= '{default: group_at[24:17]};
-      r11_step <= group_at[28:25];
+      r11_step <= group_at[27:24];
       re_u_step <= at[13];
     end
   end
@@ -667,7 +667,6 @@ module iad_whitening (
   logic signed [31:0] scale_product [2];
   scaled_t            f1 [4];
   scaled_t            f0 [4];
-  scaled_t            f0_late;
 
   assign desired_factor = scale_factor(mode[0].qd);
 
@@ -704,10 +703,6 @@ module iad_whitening (
     f0_q_1 <= scale_product[1][29:15];
   end
 
-  always_ff @(posedge load_clk[LOAD_HOP_16]) begin
-    f0_late <= f0[3];
-  end
-
   // Whitening coefficients for group cycles 10 to 17 and RE cycles 10 to 13
   logic [15:0] white_a;
   operand_t    white_bi;
@@ -724,12 +719,18 @@ module iad_whitening (
   end
 
   // Whiten fi, g1 and g0, group cycles 10 to 17. A u cycle forms A*v1, BI*v0 and BQ*v0 of one part of u; a TA
-  // cycle forms three parts of v0*TA. Cycles: u(fi) I and Q, TA, u(f1) I and Q, TA, u(f0) I and Q.
+  // cycle forms three parts of v0*TA. Cycles: u(fi) I and Q, TA, u(f1) I and Q, TA, u(f0) I and Q. Operands are
+  // registered in cycles 9 to 16.
+  operand_t           white_coef_next [3];
+  operand_t           white_vector_next [3];
   operand_t           white_coef [3];
-  operand_t           white_vector [3];
+  part_t              white_vector [3];
   logic               ta_cycle;
+  logic               coef_from_norm;
   dot_t               white_product [3];
   logic signed [34:0] u_sum;
+  logic [33:0]        u_td_low;
+  logic signed [32:0] u_td_high;
   logic signed [51:0] u_td;
   logic [4:0]         u_td_shift;
   part_t              w0 [3];
@@ -739,32 +740,54 @@ module iad_whitening (
   part_t              g0 [4];
 
   assign ta_cycle = white_step[0][2] | white_step[0][5];
+  assign coef_from_norm = white_step[0][0];
 
+  // Take A and B from the normalization registers in cycle 9, the cycle that loads the whitening copies.
   always_comb begin
-    white_coef[0] = ta_cycle ? signed'({2'b00, white_ta}) : signed'({2'b00, white_a});
-    white_coef[1] = ta_cycle ? signed'({2'b00, white_ta}) : white_bi;
-    white_coef[2] = ta_cycle ? signed'({2'b00, white_ta}) : white_bq;
-    white_vector[0] = choose(white_step[0], {18'(f0_late), 18'(f0[2]), 18'(f1[1]), 18'(f1[3]), 18'(f1[2]), 18'(fi[0]),
-                                          18'(fi[3]), 18'(fi[2])});
-    white_vector[1] = choose(white_step[1], {18'(f0[1]), 18'(f0[0]), 18'(f0[0]), 18'(f1[1]), 18'(f1[0]), 18'(fi[1]),
-                                          18'(fi[1]), 18'(fi[0])});
-    white_vector[2] = choose(white_step[2], {18'(f0[0]), 18'(f0[1]), 18'(f0[1]), 18'(f1[0]), 18'(f1[1]), 18'(f1[0]),
-                                          18'(fi[0]), 18'(fi[1])});
+    if (ta_cycle) begin
+      white_coef_next[0] = signed'({2'b00, white_ta});
+      white_coef_next[1] = signed'({2'b00, white_ta});
+      white_coef_next[2] = signed'({2'b00, white_ta});
+    end else if (coef_from_norm) begin
+      white_coef_next[0] = signed'({2'b00, norm_a});
+      white_coef_next[1] = norm_bi;
+      white_coef_next[2] = norm_bq;
+    end else begin
+      white_coef_next[0] = signed'({2'b00, white_a});
+      white_coef_next[1] = white_bi;
+      white_coef_next[2] = white_bq;
+    end
+    white_vector_next[0] = choose(white_step[0], {18'(f0[3]), 18'(f0[2]), 18'(f1[1]), 18'(f1[3]), 18'(f1[2]),
+                                                  18'(fi[0]), 18'(fi[3]), 18'(fi[2])});
+    white_vector_next[1] = choose(white_step[1], {18'(f0[1]), 18'(f0[0]), 18'(f0[0]), 18'(f1[1]), 18'(f1[0]),
+                                                  18'(fi[1]), 18'(fi[1]), 18'(fi[0])});
+    white_vector_next[2] = choose(white_step[2], {18'(f0[0]), 18'(f0[1]), 18'(f0[1]), 18'(f1[0]), 18'(f1[1]),
+                                                  18'(f1[0]), 18'(fi[0]), 18'(fi[1])});
   end
 
   always_ff @(posedge gated_clk) begin
     for (int m = 0; m < 3; m++) begin
-      white_product[m] <= white_coef[m] * 16'(white_vector[m]);
+      white_coef[m] <= white_coef_next[m];
+      white_vector[m] <= 16'(white_vector_next[m]);
     end
   end
 
-  // u = A*v1 - BI*v0I + BQ*v0Q for I, A*v1Q - BI*v0Q - BQ*v0I for Q; then u*TD
+  always_ff @(posedge gated_clk) begin
+    for (int m = 0; m < 3; m++) begin
+      white_product[m] <= white_coef[m] * white_vector[m];
+    end
+  end
+
+  // u = A*v1 - BI*v0I + BQ*v0Q for I, A*v1Q - BI*v0Q - BQ*v0I for Q; then u*TD from the low 18 and high 17 bits of u
   always_ff @(posedge gated_clk) begin
     u_sum <= 35'(white_product[0]) - 35'(white_product[1]) +
              (white_q_sum ? -35'(white_product[2]) : 35'(white_product[2]));
-    u_td <= u_sum * signed'({1'b0, td});
+    u_td_low <= u_sum[17:0] * td;
+    u_td_high <= signed'(u_sum[34:18]) * signed'({1'b0, td});
     u_td_shift <= td_shift;
   end
+
+  assign u_td = (52'(u_td_high) <<< 18) + 52'(u_td_low);
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
@@ -919,6 +942,8 @@ module iad_whitening (
   logic signed [16:0] tn0_signed;
   dot_t               out_a [2];
   logic signed [16:0] out_factor [2];
+  logic signed [34:0] out_low [2];
+  logic signed [33:0] out_high [2];
   logic signed [50:0] out_product [2];
   logic [4:0]         out_shift;
   part_t              out_scaled [2];
@@ -959,34 +984,37 @@ module iad_whitening (
     end
   end
 
+  // Multiply the low 17 and high 17 bits of the operand apart and add them ahead of the shift
   always_ff @(posedge gated_clk) begin
     for (int m = 0; m < 2; m++) begin
-      out_product[m] <= out_a[m] * out_factor[m];
+      out_low[m] <= signed'({1'b0, out_a[m][16:0]}) * out_factor[m];
+      out_high[m] <= signed'(out_a[m][33:17]) * out_factor[m];
     end
     out_shift <= group_at[23] | group_at[24] | group_at[27] | group_at[28] ? sn1 : sn0;
   end
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
+      out_product[m] = (51'(out_high[m]) <<< 17) + 51'(out_low[m]);
       out_scaled[m] = shift_saturate(52'(out_product[m]), 5'd16, out_shift);
     end
   end
 
-  // r11 = usat((n * Tn) >> (16 + sn/2)) from halves of n, cycles 26 to 31
-  logic [17:0]        r11_a;
-  logic signed [16:0] r11_factor;
+  // r11 = usat((n * Tn) >> (16 + sn/2)) from halves of n, cycles 26 to 31, operands registered in 25 to 28
+  logic [16:0]        r11_a;
+  logic [15:0]        r11_factor;
   logic [32:0]        r11_product;
   logic [48:0]        r11_sum;
   logic [15:0]        r11_value;
 
-  always_comb begin
-    r11_a = (18'(n1[15:0]) & {18{r11_step[0]}}) | (18'(n1[32:16]) & {18{r11_step[1]}}) |
-            (18'(n0[15:0]) & {18{r11_step[2]}}) | (18'(n0[32:16]) & {18{r11_step[3]}});
-    r11_factor = r11_step[0] | r11_step[1] ? signed'({1'b0, tn1}) : signed'({1'b0, tn0});
+  always_ff @(posedge gated_clk) begin
+    r11_a <= (17'(n1[15:0]) & {17{r11_step[0]}}) | (n1[32:16] & {17{r11_step[1]}}) |
+             (17'(n0[15:0]) & {17{r11_step[2]}}) | (n0[32:16] & {17{r11_step[3]}});
+    r11_factor <= r11_step[0] | r11_step[1] ? tn1 : tn0;
   end
 
   always_ff @(posedge gated_clk) begin
-    r11_product <= 33'(signed'(r11_a) * r11_factor);
+    r11_product <= r11_a * r11_factor;
   end
 
   always_ff @(posedge load_clk[LOAD_R11]) begin
@@ -1050,6 +1078,8 @@ module iad_whitening (
   logic signed [34:0] re_u [2];
   logic signed [34:0] re_u_ready;
   logic [4:0]         re_ta_shift;
+  logic [33:0]        re_u_td_low;
+  logic signed [32:0] re_u_td_high;
   logic signed [51:0] re_u_td;
   logic [4:0]         re_u_td_shift;
   part_t              z [4];
@@ -1082,9 +1112,12 @@ module iad_whitening (
   end
 
   always_ff @(posedge gated_clk) begin
-    re_u_td <= 52'(re_u_ready) * 52'(signed'({1'b0, td}));
+    re_u_td_low <= re_u_ready[17:0] * td;
+    re_u_td_high <= signed'(re_u_ready[34:18]) * signed'({1'b0, td});
     re_u_td_shift <= td_shift;
   end
+
+  assign re_u_td = (52'(re_u_td_high) <<< 18) + 52'(re_u_td_low);
 
   always_ff @(posedge load_clk[LOAD_RE_15]) begin
     z_q_0 <= shift_saturate(52'(re_product[0]), 5'd14, re_ta_shift);
@@ -1135,6 +1168,8 @@ module iad_whitening (
   // Scale by Tn1 in RE cycles 24 and 25, by Tn0 in 26 and 27, operands registered in 23 to 26
   dot_t               re_out_a [2];
   logic signed [16:0] re_out_factor [2];
+  logic signed [34:0] re_out_low [2];
+  logic signed [33:0] re_out_high [2];
   logic signed [50:0] re_out_product [2];
   logic [4:0]         re_out_shift;
   part_t              re_scaled [2];
@@ -1150,13 +1185,15 @@ module iad_whitening (
 
   always_ff @(posedge gated_clk) begin
     for (int m = 0; m < 2; m++) begin
-      re_out_product[m] <= re_out_a[m] * re_out_factor[m];
+      re_out_low[m] <= signed'({1'b0, re_out_a[m][16:0]}) * re_out_factor[m];
+      re_out_high[m] <= signed'(re_out_a[m][33:17]) * re_out_factor[m];
     end
     re_out_shift <= at[24] | at[25] ? sn1 : sn0;
   end
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
+      re_out_product[m] = (51'(re_out_high[m]) <<< 17) + 51'(re_out_low[m]);
       re_scaled[m] = shift_saturate(52'(re_out_product[m]), 5'd16, re_out_shift);
     end
   end

@@ -20,8 +20,8 @@ if [ -n "$fault" ]; then
       # add the fourth quaternion product instead of subtracting it
       sed 's/result\[3\] = half\[3\] - fourth;/result[3] = half[3] + fourth;/' "$root/rtl/iad_whitening.sv" > "$unit" ;;
     window)
-      # read h0's antenna-1 Q part from its first register one cycle after its read window
-      sed "s/18'(f0_late)/18'(f0[3])/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
+      # read y0 I from its second register one cycle after its read window
+      sed "s/18'(y0_late\[0\])/18'(y_hold[1][0])/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
     *)
       echo "unknown fault $fault (sign, window)"
       exit 2 ;;
