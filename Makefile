@@ -126,7 +126,7 @@ check-selftest: $(FLOW_DIR)/5_place.odb
 
 # Sign-off's early run on the placed design
 early: $(FLOW_DIR)/5_place.odb
-	signoff run signoff/iad.toml --out $(FLOW_DIR)/early --early $(FLOW_DIR)/5_place.def
+	signoff run signoff/iad.toml --out $(FLOW_DIR)/signoff_early --early $(FLOW_DIR)/5_place.def
 
 # Continuous integration, the README's test command
 ci:
