@@ -512,3 +512,71 @@ has 16 scan chains of balanced length, stitched by location after the first
 global placement. The ``clk_ring`` registers form the head of chain 15,
 followed by a lockup latch and then ``clk_core`` registers. No chain ends on a
 synchronizer's first stage, and the reset synchronizers are not scanned.
+
+Floorplan
+---------
+
+The core is sized so that standard cells, taps and macros fill 60% of it,
+with a 1.6:1 outline and the long edge to the north. The first placed
+synthesis at 8 lanes gives 28,593 um2 of cells with scan flip-flops, 416 um2
+of taps and 33,708 um2 of macros, so the core is about 104,500 um2:
+408.24 x 257.04 um on the row and site grid, in a die of 412.56 x 261.36 um.
+
++------------------+--------------------------------------------------------------+
+| Region           | Contents                                                     |
++==================+==============================================================+
+| West bank        | The 16 grid macros, two rows of four face-to-face pairs      |
+|                  | (FN on the left, N on the right), from the west and south    |
+|                  | core edges to x = 196.4 um and y = 170.16 um                 |
++------------------+--------------------------------------------------------------+
+| East bank        | The 5 desired-channel, 5 interferer-channel and covariance   |
+|                  | macros in face-to-face pairs, flush with the east and south  |
+|                  | edges, from x = 313.3 um                                     |
++------------------+--------------------------------------------------------------+
+| Centre           | Per-RE unit, estimators and scheduler, between the banks     |
++------------------+--------------------------------------------------------------+
+| North strip      | The 87 um above the banks: grid writer and ring node in the  |
+|                  | west, descriptor queue in the middle, the lane chain and the |
+|                  | packer toward the east under the LLR pins                    |
++------------------+--------------------------------------------------------------+
+
+A pair is two 16.72 um macros with a 15.12 um channel between their pin
+edges, 48.56 um in all, so four pairs take 194.24 um. The channel holds the
+macros' input and output registers, 128 read bits and 128 write bits on
+each side, at the M4 pin pitch of 0.288 um along 84 um. Macros are placed in
+N or FN only, because their pins lie on M4 along one vertical edge, and a
+macro abuts its neighbour only on its side without pins. Cells keep a halo
+of 0.54 um from every macro.
+
+North-edge pins are on M5 in the order grid, descriptor, LLR from west to
+east. The ring pins, ``clk_ring`` and ``rst_ring_n`` are on the west edge
+(M4), and ``clk_core``, ``rst_core_n`` and the scan ports at the south
+centre (M5). Signals route on M2 to M7.
+
+Timing budget
+-------------
+
+At SS the 689.6 ps period less 20 ps of setup uncertainty, about 54 ps of
+clock-to-output and 48 ps of setup of the scan flip-flop, and the 5% late
+derate leaves about 540 ps for logic and wire. Synthesis aims 80 ps inside
+the period, because it sizes every path to just meet its clock and layout
+then adds wires and buffers. A macro read takes 218 ps in its typical view,
+240 ps with the 10% derate, so a path from a macro may cross its channel and
+one 2:1 selection before its capture register. Port paths meet one register
+inside the port: the input budgets (275 ps grid, 380 ps descriptor, 345 ps
+LLR ready) leave at least 300 ps, which a short wire to the register fills.
+
+Power grid
+----------
+
+Standard cells have M1 rails with M2 followpins. VDD and VSS straps run on
+M7, 0.544 um wide with 0.544 um between them, in pairs at a pitch of
+10.8 um, and are the block's supply pins. On M7 (0.064 um pitch) a strap
+blocks 10 tracks, since a minimum-width wire within 0.032 um of it would
+break spacing, so the pairs take about 12% of the M7 tracks against the plan
+of 28% and the limit of 30%. M6 straps, 0.288 um wide at 10.8 um, run over
+the macro banks and join the macros' M4 supply pins. Over the rows an M6
+strap left the rails beside it without via stacks, so the M6 straps cover
+the banks only for now, and the M6 share, the via-stack pads and the IR drop
+at SS (limit 18.9 mV, fed at points on the M7 straps on a 50 um lattice)
+are still to be measured on the routed database.
