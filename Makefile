@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture early check check-selftest ci FORCE
+.PHONY: stitch
 
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -70,6 +71,7 @@ endef
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.png
+stitch: $(FLOW_DIR)/6_stitch.odb
 
 # Stand-in top
 $(FLOW_DIR)/standin/iad.sv: flow/standin.py
@@ -97,9 +99,13 @@ $(FLOW_DIR)/4_scan.stamp: $(FLOW_DIR)/3_pdn.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/3_pdn.def flow/scan_swap.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/5_place.stamp: $(FLOW_DIR)/4_scan.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_scan.def $(FLOW_KIT)/rc.tcl flow/place.tcl "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/6_stitch.stamp: $(FLOW_DIR)/5_place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_place.def flow/scan_stitch.tcl "$(SETTINGS_TEXT)"
 
 # Tool commands for each step
+# The stages after placement have their own include, since synthesis's stamp covers tools/flow.mk.
 include tools/flow.mk
+include tools/route.mk
 
 # Picture of the placement
 $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.py
