@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture early check check-selftest ci FORCE
-.PHONY: stitch
+.PHONY: stitch cts groute
 
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -72,6 +72,8 @@ synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.png
 stitch: $(FLOW_DIR)/6_stitch.odb
+cts: $(FLOW_DIR)/7_cts.odb
+groute: $(FLOW_DIR)/8_groute.odb
 
 # Stand-in top
 $(FLOW_DIR)/standin/iad.sv: flow/standin.py
@@ -101,6 +103,10 @@ $(FLOW_DIR)/5_place.stamp: $(FLOW_DIR)/4_scan.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_scan.def $(FLOW_KIT)/rc.tcl flow/place.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/6_stitch.stamp: $(FLOW_DIR)/5_place.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_place.def flow/scan_stitch.tcl "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/7_cts.stamp: $(FLOW_DIR)/6_stitch.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_stitch.def $(FLOW_KIT)/rc.tcl constraints/func.sdc flow/cts.tcl "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/8_groute.stamp: $(FLOW_DIR)/7_cts.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/7_cts.def $(FLOW_KIT)/rc.tcl constraints/func.sdc flow/groute.tcl "$(SETTINGS_TEXT)"
 
 # Tool commands for each step
 # The stages after placement have their own include, since synthesis's stamp covers tools/flow.mk.
