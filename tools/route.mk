@@ -2,7 +2,7 @@
 
 $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/6_stitch.stamp
 	$(call timed,stitch,taskset -c $(CPUS) $(LAYPNR) -exit flow/scan_stitch.tcl)
-	@grep "^stitch:" $(FLOW_DIR)/stitch.log | cut -c1-200
+	@grep "^stitch:" $(FLOW_DIR)/stitch.log | cut -c1-160
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.stamp
 	$(call timed,cts,taskset -c $(CPUS) $(LAYPNR) -exit flow/cts.tcl)
