@@ -1,11 +1,13 @@
 # Clock trees and repair
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 set out $::env(FLOW_DIR)
 set_thread_count $::env(FLOW_THREADS)
 foreach file $liberty_files { read_liberty $file }
 read_db $out/6_stitch.odb
 read_sdc $::env(FLOW_SDC)
+read_sdc constraints/lockup.sdc
 source $::env(FLOW_KIT)/rc.tcl
 set_dont_use $barred_cells
 
@@ -51,16 +53,43 @@ report_worst_slack -min -digits 1
 # Build the trees with bounded skew
 clock_tree_synthesis -max_skew 30
 
-# Hang each macro on the leaf net of its nearest register
+# Hang each macro on the tree beside its nearest register's leaf buffer
+# A macro's clock pin loads as much as fifty registers, so it gets a buffer of its own, driven from the net
+# that drives the leaf buffer and placed at the pin: the macro is then as deep in the tree as its registers.
+set db [ord::get_db]
+set macro_buffer [$db findMaster BUFx6f_ASAP7_75t_SL]
+set index 0
 dict for {macro register} $macro_pins {
+  set pin [[$block findInst $macro] findITerm clk]
   set leaf [[[$block findInst $register] findITerm CLK] getNet]
-  [[$block findInst $macro] findITerm clk] connect $leaf
+  set leaf_buffer ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+  }
+  if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} { error "cts: the leaf net [$leaf getName] of $register has no buffer" }
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_buffer_$index]
+  set net [odb::dbNet_create $block clock_macro_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
-puts "cts: [dict size $macro_pins] macro clock pins joined to the leaf nets of their nearest registers"
+puts "cts: [dict size $macro_pins] macro clock pins hung on the tree beside their nearest registers' leaf buffers"
+
+# Tie the macro buffers to the supplies and legalize them
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
 
 # Read the constraints again, with the port budgets at the trees' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc constraints/lockup.sdc
 set_propagated_clock [all_clocks]
 
 # Report the trees as built
@@ -79,6 +108,9 @@ repair_timing -hold -hold_margin 5 -verbose
 # Legalize the repair
 detailed_placement
 check_placement -verbose
+
+# Walk the chains again through the hold buffers
+walk_scan_chains cts 16 $out/7_cts_chains.txt
 
 # Report timing at the slow corner after the tree
 estimate_parasitics -placement

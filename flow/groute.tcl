@@ -9,6 +9,7 @@ read_db $out/7_cts.odb
 # Read the constraints with the port budgets at the trees' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc constraints/lockup.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_KIT)/rc.tcl
 set_dont_use $barred_cells

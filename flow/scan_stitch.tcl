@@ -1,8 +1,14 @@
 # Scan chain stitching
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 set out $::env(FLOW_DIR)
+set_thread_count $::env(FLOW_THREADS)
+foreach file $liberty_files { read_liberty $file }
 read_db $out/5_place.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_KIT)/rc.tcl
+set_dont_use $barred_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
@@ -131,7 +137,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr link
   }
 
-  # Feed the scan output buffer from the tail in place of its tie
+  # Feed the scan output buffer from the tail in place of its tie, and move it beside the tail
+  # The buffer stood at the port, so the tail's functional fanout would otherwise carry the wire across the die.
   set port_net [$block findNet "scan_out\[$chain\]"]
   set drivers [lmap iterm [$port_net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
   if {[llength $drivers] != 1} { error "stitch: scan_out\[$chain\] has [llength $drivers] drivers" }
@@ -140,6 +147,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength $inputs] != 1} { error "stitch: the driver of scan_out\[$chain\] is no buffer" }
   [lindex $inputs 0] disconnect
   [lindex $inputs 0] connect $previous
+  $buffer setLocation {*}[[$block findInst [lindex $names end]] getLocation]
 }
 
 # Tie the latch to the supplies
@@ -147,60 +155,15 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
-# Legalize the latch
+# Repair slew and load on the new scan wires, then legalize the latch and the moved buffers
+estimate_parasitics -placement
+repair_design -case_ports
 detailed_placement
 check_placement -verbose
 
-# Walk each chain from its port through the nets and report it
-# The walk reads the database alone, so it also checks the stitching above.
-set report [open $out/6_stitch_chains.txt w]
-puts $report "chain position cell"
-set seen {}
-set sync_tails 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [$block findNet "scan_in\[$chain\]"]
-  set cells {}
-  set wire 0
-  set box [[lindex [$net getBTerms] 0] getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  while 1 {
-    set next {}
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      if {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]) || ($pin eq "D" && $inst eq $lockup)} {
-        lappend next $inst
-      }
-    }
-    if {[llength $next] == 0} break
-    if {[llength $next] > 1} { error "stitch: chain $chain forks at [$net getName]" }
-    set inst [lindex $next 0]
-    if {[dict exists $seen [$inst getName]]} { error "stitch: [$inst getName] is in two chains" }
-    dict set seen [$inst getName] $chain
-    lassign [$inst getLocation] x y
-    set wire [expr {$wire + abs($x - $x0) + abs($y - $y0)}]
-    lassign [list $x $y] x0 y0
-    lappend cells [$inst getName]
-    puts $report "$chain [llength $cells] [$inst getName]"
-    set net [[$inst findITerm [expr {$inst eq $lockup ? "Q" : "QN"}]] getNet]
-  }
-  set ends_at_port 0
-  foreach iterm [$net getITerms] {
-    set buffer [$iterm getInst]
-    foreach output [$buffer getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] eq [$block findNet "scan_out\[$chain\]"]} { set ends_at_port 1 }
-    }
-  }
-  if {!$ends_at_port} { error "stitch: chain $chain does not reach scan_out\[$chain\]" }
-  if {[string match {*.stage1$_DFF*} [lindex $cells end]]} { incr sync_tails }
-  set flops [llength [lsearch -all -inline -not -exact $cells scan_lockup_$chain]]
-  puts [format "stitch: chain %2d  %4d flops  %6.0f um  head %s  tail %s" $chain $flops [expr {double($wire) / [$block getDbUnitsPerMicron]}] [lindex $cells 0] [lindex $cells end]]
-}
-close $report
-if {[dict size $seen] != $total + 1} { error "stitch: the chains hold [dict size $seen] cells, not $total flops and the latch" }
-if {$sync_tails} { error "stitch: $sync_tails chains end on a synchronizer's first stage" }
-puts "stitch: every scan flop once in 16 chains, the lockup latch [$lockup getName] in chain $ring_chain after [llength $ring_part] clk_ring flops"
+# Walk each chain from its port and report it
+walk_scan_chains stitch $chain_count $out/6_stitch_chains.txt
+puts "stitch: the lockup latch [$lockup getName] follows the [llength $ring_part] clk_ring flops in chain $ring_chain"
 
 # Save
 write_db $out/6_stitch.odb
