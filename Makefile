@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture early check check-selftest ci FORCE
-.PHONY: stitch cts groute
+.PHONY: stitch stitch-selftest cts groute
 
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
