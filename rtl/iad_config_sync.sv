@@ -70,7 +70,7 @@ module iad_config_sync (
   assign status_idle = ~status_req & ~status_ack_sync;
 
   // A ring reset clears the ring's copy, so the count is sent again once the reset ends. A core
-  // reset clears both copies, and the held count stays put while the ring may still sample it.
+  // reset clears both copies.
   always_ff @(posedge clk) begin
     if (rst) begin
       status_fresh <= 1'b0;
@@ -83,8 +83,11 @@ module iad_config_sync (
     end
   end
 
+  // A core reset also clears the ring's copy before the ring can take the held count again.
   always_ff @(posedge clk) begin
-    if (ring_rst & ~rst) begin
+    if (rst) begin
+      status_data <= '0;
+    end else if (ring_rst) begin
       status_data <= drop_count;
     end else if (~handshake_rst & status_idle & ~status_fresh & (drop_count != status_data)) begin
       status_data <= drop_count;
