@@ -281,7 +281,7 @@ def case_mod_fold():
 
 
 def case_mod_int():
-    case = Case('mod_int', {'pssch_len': 6, 'pscch_rb': 4, 'pscch_sym': 2}, 1011)
+    case = Case('mod_int', {'pssch_len': 6, 'pscch_rb': 4, 'pscch_sym': 2, 'llr_shift': 9}, 1011)
     plan = [(1, 0, 0), (2, 0, 2), (1, 1, 1), (2, 1, 0), (1, 2, 0), (2, 2, 0), (1, 0, 2), (2, 1, 1)]
     desired = [transmitter(i, 1, layers, mod, i % 4, 900 + i) for i, (layers, mod, _) in enumerate(plan[:5])]
     others = [transmitter(i, 1, 1, imod, (i + 2) % 4, 950 + i, -3.0) for i, (_, _, imod) in enumerate(plan[:5])]
@@ -355,7 +355,7 @@ def case_stream():
 
 CONFIG_A = {'subch_size': 10, 'pssch_len': 6, 'pscch_rb': 4, 'pscch_sym': 2, 'llr_shift': 3, 'release_wait': 300}
 CONFIG_A.update(patterns((2, 5), (1, 5), (1, 3, 5), (3, 6)))
-CONFIG_B = {'subch_size': 12, 'pssch_len': 7, 'pscch_rb': 6, 'pscch_sym': 1, 'llr_shift': 1, 'release_wait': 200}
+CONFIG_B = {'subch_size': 12, 'pssch_len': 7, 'pscch_rb': 6, 'pscch_sym': 1, 'llr_shift': 5, 'release_wait': 200}
 CONFIG_B.update(patterns((2, 6), (1, 4, 7), (2, 4, 6), (3, 7)))
 
 

@@ -13,13 +13,13 @@ How the testbench plays a case:
 - The bench replays the descriptor rules to map transmissions to descriptors and slots and to count the drops;
   meta.hex word 5, where it is not 0, must agree.
 
+LLR_SHIFT is 5 in cfg_b and 9 in mod_int, so every bit of the shift is exercised.
+
 Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, mod_none, mod_fold,
 mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b, cfg_default.
 
-Open requests:
+Cases not yet generated (a gap in the test plan):
 
 1. dmrs4: one slot without PSFCH, PSSCH_LEN 12, a desired transmitter of two layers whose pattern has four DMRS
    symbols (1, 4, 7, 10), with an interferer on a pattern of two symbols. No case yet has a desired transmitter with
    four DMRS symbols, so the fourth covariance job is never run. The review run plays it once it exists.
-2. LLR_SHIFT of 4 or more in at least one played case, and of 8 or more in another (for example cfg_b at 5 and
-   mod_int at 9). Every case uses 1, 2 or 3 now, so bits 2 and 3 of the shift are never exercised.
