@@ -102,11 +102,11 @@ $(FLOW_DIR)/4_scan.stamp: $(FLOW_DIR)/3_pdn.odb FORCE
 $(FLOW_DIR)/5_place.stamp: $(FLOW_DIR)/4_scan.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_scan.def $(FLOW_KIT)/rc.tcl flow/place.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/6_stitch.stamp: $(FLOW_DIR)/5_place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_place.def $(FLOW_KIT)/rc.tcl constraints/func.sdc flow/scan_chains.tcl flow/scan_stitch.tcl "$(SETTINGS_TEXT)"
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_place.def $(FLOW_KIT)/rc.tcl constraints/func.sdc flow/kit.tcl flow/scan_chains.tcl flow/scan_stitch.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/7_cts.stamp: $(FLOW_DIR)/6_stitch.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_stitch.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/scan_chains.tcl flow/cts.tcl "$(SETTINGS_TEXT)"
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_stitch.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/scan_chains.tcl flow/cts.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/8_groute.stamp: $(FLOW_DIR)/7_cts.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/7_cts.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/groute.tcl "$(SETTINGS_TEXT)"
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/7_cts.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/groute.tcl "$(SETTINGS_TEXT)"
 
 # Tool commands for each step
 # The stages after placement have their own include, since synthesis's stamp covers tools/flow.mk.

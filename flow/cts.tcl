@@ -4,7 +4,14 @@ source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 set out $::env(FLOW_DIR)
 set_thread_count $::env(FLOW_THREADS)
-foreach file $liberty_files { read_liberty $file }
+
+# Read the slow corner for setup and both corners for hold
+# The fast views differ from the slow ones by their corner's name alone; the macros have only one view.
+define_corners slow fast
+foreach file $liberty_files {
+  read_liberty -corner slow $file
+  read_liberty -corner fast [string map {_SS_ _FF_} $file]
+}
 read_db $out/6_stitch.odb
 read_sdc $::env(FLOW_SDC)
 read_sdc constraints/lockup.sdc
@@ -121,6 +128,11 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+foreach corner {slow fast} {
+  puts "cts: worst endpoints at the $corner corner"
+  report_checks -path_delay max -corner $corner -format end -digits 1
+  report_checks -path_delay min -corner $corner -format end -digits 1
+}
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1

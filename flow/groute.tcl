@@ -3,7 +3,14 @@
 source [file join [file dirname [info script]] kit.tcl]
 set out $::env(FLOW_DIR)
 set_thread_count $::env(FLOW_THREADS)
-foreach file $liberty_files { read_liberty $file }
+
+# Read the slow corner for setup and both corners for hold
+# The fast views differ from the slow ones by their corner's name alone; the macros have only one view.
+define_corners slow fast
+foreach file $liberty_files {
+  read_liberty -corner slow $file
+  read_liberty -corner fast [string map {_SS_ _FF_} $file]
+}
 read_db $out/7_cts.odb
 
 # Read the constraints with the port budgets at the trees' mean arrival
@@ -22,10 +29,16 @@ global_route -guide_file $out/8_groute.guide -congestion_report_file $out/8_grou
 estimate_parasitics -global_routing
 puts "groute: timing on the global routes"
 report_clock_skew -digits 1
+report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+foreach corner {slow fast} {
+  puts "groute: worst endpoints at the $corner corner"
+  report_checks -path_delay max -corner $corner -format end -digits 1
+  report_checks -path_delay min -corner $corner -format end -digits 1
+}
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
