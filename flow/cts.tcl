@@ -101,8 +101,11 @@ set_propagated_clock [all_clocks]
 
 # Report the trees as built
 estimate_parasitics -placement
-report_clock_skew -digits 1
-report_clock_latency -digits 1
+foreach corner {slow fast} {
+  puts "cts: clock skew and latency at the $corner corner"
+  report_clock_skew -corner $corner -digits 1
+  report_clock_latency -corner $corner -digits 1
+}
 puts "cts: after the tree, before repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -122,8 +125,11 @@ walk_scan_chains cts 16 $out/7_cts_chains.txt
 # Report timing at the slow corner after the tree
 estimate_parasitics -placement
 puts "cts: after repair"
-report_clock_skew -digits 1
-report_clock_latency -digits 1
+foreach corner {slow fast} {
+  puts "cts: clock skew and latency at the $corner corner"
+  report_clock_skew -corner $corner -digits 1
+  report_clock_latency -corner $corner -digits 1
+}
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -28,8 +28,11 @@ global_route -guide_file $out/8_groute.guide -congestion_report_file $out/8_grou
 # Report timing at the slow corner on the global routes
 estimate_parasitics -global_routing
 puts "groute: timing on the global routes"
-report_clock_skew -digits 1
-report_clock_latency -digits 1
+foreach corner {slow fast} {
+  puts "groute: clock skew and latency at the $corner corner"
+  report_clock_skew -corner $corner -digits 1
+  report_clock_latency -corner $corner -digits 1
+}
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
