@@ -20,7 +20,24 @@ lists every recorded run, newest last.
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 | D   | 87c2bb1    | placement        | -23.1    | -9,344   | -6.4     |          |           | 204,746   | 104,933 (core)       |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| E   | e04f395    | global route,    | -72.4    | -715     | -44.5    | 0        | not run   |           |                      |
+|     |            | first tree       |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| F   | 90eb039    | clock tree       | +2.0     | 0        | +11.5    |          |           | 209,230   | 104,933 (core)       |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| G   | 90eb039    | global route     | -12.9    | -1,300   | -2.5     | 0        | not run   | 209,230   | 104,933 (core)       |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| H   | 1a4d73e    | placement        | -33.7    | -7,674   | -6.5     |          |           | 213,808   | 105,711 (core)       |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| I   | 1dbc518    | clock tree, SS   | -35.4    | -5,652   | +1.7     |          |           | 227,033   | 105,711 (core)       |
+|     |            | and FF hold      |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| J   | 1dbc518    | global route     | -39.7    | -6,814   | -20.4 FF | 0        | not run   | 227,033   | 105,711 (core)       |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 
 S1 is recorded in the first synthesis record, A to D in the placed timing
-record. Timing is at SS with ideal clocks; hold is before any clock tree.
-Overflow and DRC come with routing, which no run has reached yet.
+record and E to J in the record of scan chains, clock trees and global
+routing. Timing is at SS, with ideal clocks for the placements and the clock
+trees from E on; hold in I and J is the worse of SS and FF. Overflow is what
+global routing leaves; DRC comes with detailed routing, which no run has
+reached yet.
