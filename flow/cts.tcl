@@ -23,14 +23,13 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M6
 
 # Take the macros' clock pins off their nets, noting the nearest register on the same net
-# The tree builder would put the macros on a tree of their own, clocked well before the registers around them.
+# Left on, the macros would get a tree of their own, balanced apart from the registers around them.
 set block [ord::get_db_block]
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   set net [$pin getNet]
-  lassign [$inst getLocation] macro_x macro_y
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -38,7 +37,8 @@ foreach inst [$block getInsts] {
   set best 1e18
   foreach iterm [$net getITerms] {
     set other [$iterm getInst]
-    if {[[$other getMaster] isBlock] || ![[$other getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set master [$other getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
     lassign [$other getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {
