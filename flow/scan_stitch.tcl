@@ -109,7 +109,8 @@ if {abs($last_x - $ring_x) + abs($last_y - $ring_y) < abs($first_x - $ring_x) + 
 }
 
 # Put the lockup latch between the domains, where the last ring flop stands
-# The latch opens on the low phase of clk_ring, so the first clk_core flop takes the ring data half a ring cycle late.
+# The latch is open while clk_ring is low, so it passes the ring data half a cycle after launch and keeps the first
+# clk_core flop clear of hold in shift.
 set lockup [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] scan_lockup_$ring_chain]
 [$lockup findITerm CLK] connect $ring_clock
 set last_ring [$block findInst [lindex $ring_part end]]
