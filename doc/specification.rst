@@ -477,7 +477,11 @@ they finish.
 ``LANES`` is a parameter of ``iad`` with the values 8, 11, 13, 16 and 19. Only
 these keep every candidate count within 5% of ``max(4, C / LANES)`` cycles.
 It is set from the first synthesis so that the placed cells come nearest
-85,000 (see the runs table).
+85,000 (see the runs table). Where even the smallest of these gives more than
+the 110,000 synthesized cells that the sign-off run can take, ``LANES`` goes
+below the range, to 4, 2 or 1. These powers of two divide every candidate
+count above them, so they keep the 5% bound too, but a slot of 512-candidate
+REs then takes longer than one slot to clear.
 
 Clocks, resets and modes
 ------------------------

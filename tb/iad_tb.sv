@@ -1083,7 +1083,7 @@ module iad_tb;
   endtask
 
   function automatic int lanes_from(input real re_cycles_512);
-    int allowed [5] = '{8, 11, 13, 16, 19};
+    int allowed [8] = '{1, 2, 4, 8, 11, 13, 16, 19};
     int best;
     real distance;
     real best_distance;
