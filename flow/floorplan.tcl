@@ -99,9 +99,14 @@ set macro_height [expr {[$tall getHeight] / 1e3}]
 set short_height [expr {[[$db findMaster fakeram_256x64] getHeight] / 1e3}]
 set channel $::env(FLOW_CHANNEL)
 set pair_width [expr {2 * $macro_width + $channel}]
+
+# Keep stacked macros apart by eight rows
+# Macros that touch top to bottom break the M4 spacing rule with their edge shapes, and eight rows keep the pins on M4 tracks.
+set macro_gap [expr {8 * $row_height}]
+set row_pitch [expr {$macro_height + 2 * $macro_gap}]
 set west_right [expr {$core_x0 + 4 * $pair_width}]
 set east_left [expr {$core_x1 - 2 * $pair_width}]
-set bank_top [expr {$core_y0 + 2 * $macro_height}]
+set bank_top [expr {$core_y0 + $row_pitch + $macro_height}]
 puts [format "floorplan: west bank to x %.2f, east bank from x %.2f, banks to y %.2f" $west_right $east_left $bank_top]
 if {$east_left - $west_right < 20.0 || $core_y1 - $bank_top < 20.0} {
   error "floorplan: the core leaves under 20 um between the banks or above them"
@@ -113,7 +118,7 @@ proc place_in_slot {inst bank_left slot stack} {
   set row [expr {$slot / 4}]
   set side [expr {$column % 2}]
   set x [expr {$bank_left + ($column / 2) * $::pair_width + $side * ($::macro_width + $::channel)}]
-  set y [expr {$::core_y0 + $row * $::macro_height + $stack * $::short_height}]
+  set y [expr {$::core_y0 + $row * $::row_pitch + $stack * ($::short_height + $::macro_gap)}]
   set orient [expr {$side ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
