@@ -36,18 +36,19 @@ proc ports_matching {pattern} {
     set name
   }]
 }
-set grid_ports [ports_matching grid_*]
-set desc_ports [ports_matching desc_*]
-set llr_ports [ports_matching llr_*]
+# The north edge's order is the neighbours': each interface's data bits from bit 0 westward, then its controls
+set grid_ports [concat [ports_matching grid_data*] grid_valid grid_first [ports_matching grid_slot*] grid_ready]
+set desc_ports [concat [ports_matching desc_data*] desc_valid desc_ready]
+set llr_ports [concat [ports_matching llr_data*] llr_valid llr_first llr_last llr_ready]
 set ring_ports [concat [ports_matching ring_*] clk_ring rst_ring_n]
 set south_ports [concat clk_core rst_core_n [ports_matching scan_*]]
 puts "pins: [llength $grid_ports] grid, [llength $desc_ports] desc, [llength $llr_ports] llr, [llength $ring_ports] ring, [llength $south_ports] south"
 
 # Put the streams on the north edge, grid west, descriptors in the middle, LLRs east
 set gap 2.0
-set_io_pin_constraint -pin_names $grid_ports -region [format "top:%.3f-%.3f" $gap [expr {$west_right - $gap}]]
-set_io_pin_constraint -pin_names $desc_ports -region [format "top:%.3f-%.3f" [expr {$west_right + $gap}] [expr {$east_left - $gap}]]
-set_io_pin_constraint -pin_names $llr_ports -region [format "top:%.3f-%.3f" [expr {$east_left + $gap}] [expr {$die_x - $gap}]]
+set_io_pin_constraint -group -order -pin_names $grid_ports -region [format "top:%.3f-%.3f" $gap [expr {$west_right - $gap}]]
+set_io_pin_constraint -group -order -pin_names $desc_ports -region [format "top:%.3f-%.3f" [expr {$west_right + $gap}] [expr {$east_left - $gap}]]
+set_io_pin_constraint -group -order -pin_names $llr_ports -region [format "top:%.3f-%.3f" [expr {$east_left + $gap}] [expr {$die_x - $gap}]]
 
 # Put the ring on the west edge beside the ring node, above the grid bank
 set_io_pin_constraint -pin_names $ring_ports -region [format "left:%.3f-%.3f" [expr {$bank_top + $gap}] [expr {$die_y - $gap}]]
