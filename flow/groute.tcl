@@ -11,7 +11,7 @@ foreach file $liberty_files {
   read_liberty -corner slow $file
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
-read_db $out/7_cts.odb
+read_db $out/7_shift_hold.odb
 
 # Read the constraints with the port budgets at the trees' mean arrival
 set ::clock_tree_built 1
