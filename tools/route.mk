@@ -1,4 +1,4 @@
-# Tool commands of the stages after placement: laypnr for scan stitching, clock trees and global routing
+# Tool commands of the stages after placement: laypnr for scan stitching, clock trees, routing and the final views
 
 $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/6_stitch.stamp
 	$(call timed,stitch,taskset -c $(CPUS) $(LAYPNR) -exit flow/scan_stitch.tcl)
@@ -7,6 +7,8 @@ $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/6_stitch.stamp
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.stamp
 	$(call timed,cts,taskset -c $(CPUS) $(LAYPNR) -exit flow/cts.tcl)
 	@grep -E "^(cts:|worst slack|tns)" $(FLOW_DIR)/cts.log
+	$(call timed,shift_hold,taskset -c $(CPUS) $(LAYPNR) -exit flow/shift_hold.tcl)
+	@grep -E "^(shift_hold:|worst slack|tns)" $(FLOW_DIR)/shift_hold.log
 
 $(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/8_groute.stamp
 	$(call timed,groute,taskset -c $(CPUS) $(LAYPNR) -exit flow/groute.tcl)
@@ -21,3 +23,15 @@ stitch-selftest: $(FLOW_DIR)/6_stitch.odb
 	grep "selftest: chain 3 does not reach scan_out\[3\]" $(FLOW_DIR)/stitch_selftest_open.log
 	grep "selftest: chain 5 forks" $(FLOW_DIR)/stitch_selftest_fork.log
 	@echo "stitch-selftest: the walk failed both planted faults, as it should"
+
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.stamp
+	$(call timed,route,taskset -c $(CPUS) $(LAYPNR) -exit flow/route.tcl)
+	@grep -E "^route:" $(FLOW_DIR)/route.log
+
+# The stream must not lose a via: KLayout only warns where a LEF is missing
+$(FLOW_DIR)/final/iad.gds: $(FLOW_DIR)/final.stamp
+	@mkdir -p $(FLOW_DIR)/final
+	$(call timed,final,taskset -c $(CPUS) $(LAYPNR) -exit flow/final.tcl)
+	$(call timed,stream,$(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_DIR)/final/iad.def --top iad --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $@)
+	@if grep -E "Invalid via|Cannot determine|not found" $(FLOW_DIR)/stream.log; then echo "flow: the stream lost shapes"; rm -f $@; exit 1; fi
