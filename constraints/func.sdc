@@ -64,6 +64,11 @@ set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max 1600 [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_data* ring_out_valid}]
 
+# Budget the scan ports
+# The chains only shift in the shift mode, so here their ports need no more than a zero budget on the core clock.
+set_input_delay {*}$core_edge 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge 0 [get_ports scan_out*]
+
 # Bound the reset inputs
 # The resets are asynchronous and enter through two-stage synchronizers in both domains. Each gets a
 # zero input delay on its own clock so that its paths are clocked, and one core period bounds every
