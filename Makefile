@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture early check check-selftest ci FORCE
-.PHONY: stitch stitch-selftest cts groute
+.PHONY: stitch stitch-selftest cts groute route final views signoff
 
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -32,6 +32,12 @@ SYNTH_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# Kit views for the stream
+PYTHON_EXE ?= /opt/eda/bin/python
+CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Floorplan settings
 export PLATFORM_DIR
@@ -74,6 +80,9 @@ place: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.png
 stitch: $(FLOW_DIR)/6_stitch.odb
 cts: $(FLOW_DIR)/7_cts.odb
 groute: $(FLOW_DIR)/8_groute.odb
+route: $(FLOW_DIR)/9_route.odb
+final: $(FLOW_DIR)/final/iad.gds
+views: $(FLOW_DIR)/final/views/iad_fast.lib
 
 # Stand-in top
 $(FLOW_DIR)/standin/iad.sv: flow/standin.py
@@ -104,9 +113,13 @@ $(FLOW_DIR)/5_place.stamp: $(FLOW_DIR)/4_scan.odb FORCE
 $(FLOW_DIR)/6_stitch.stamp: $(FLOW_DIR)/5_place.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_place.def $(FLOW_KIT)/rc.tcl constraints/func.sdc flow/kit.tcl flow/scan_chains.tcl flow/scan_stitch.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/7_cts.stamp: $(FLOW_DIR)/6_stitch.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_stitch.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/scan_chains.tcl flow/cts.tcl "$(SETTINGS_TEXT)"
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_stitch.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc constraints/shift.sdc flow/kit.tcl flow/scan_chains.tcl flow/cts.tcl flow/shift_hold.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/8_groute.stamp: $(FLOW_DIR)/7_cts.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/7_cts.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/groute.tcl "$(SETTINGS_TEXT)"
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/7_shift_hold.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/groute.tcl "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/9_route.stamp: $(FLOW_DIR)/8_groute.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/8_groute.def $(FLOW_DIR)/8_groute.guide $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/route.tcl "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/9_route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/9_route.def flow/final.tcl flow/stream_gds.py "$(SETTINGS_TEXT)"
 
 # Tool commands for each step
 # The stages after placement have their own include, since synthesis's stamp covers tools/flow.mk.
@@ -119,26 +132,31 @@ $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.py
 	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
 
 # Floorplan and scan targets on the placed design
-check: $(FLOW_DIR)/5_place.odb
-	for mode in func shift; do \
-	  CHECK_DEF=$(FLOW_DIR)/5_place.def CHECK_SDC=constraints/$$mode.sdc taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl \
-	    | tee $(FLOW_DIR)/check_$$mode.log | grep "^check:" || exit 1; \
-	done
+check: $(FLOW_DIR)/final/iad.gds
+	CHECK_DEF=$(FLOW_DIR)/final/iad.def CHECK_SDC="constraints/func.sdc constraints/lockup.sdc" taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl \
+	  | tee $(FLOW_DIR)/check_func.log | grep "^check:"
+	CHECK_DEF=$(FLOW_DIR)/final/iad.def CHECK_SDC=constraints/shift.sdc taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl \
+	  | tee $(FLOW_DIR)/check_shift.log | grep "^check:"
 
-# The check must fail on a placement with a macro turned to S and on an SDC with a dead name, for those reasons
-check-selftest: $(FLOW_DIR)/5_place.odb
-	$(PYTHON) scripts/spoil_placement.py $(FLOW_DIR)/5_place.def $(FLOW_DIR)/spoiled.def $(FLOW_SDC) $(FLOW_DIR)/spoiled.sdc
+# The check must fail on a placement with a macro turned to S, two north pins swapped and an SDC with a dead name, for those reasons
+check-selftest: $(FLOW_DIR)/final/iad.gds
+	$(PYTHON) scripts/spoil_placement.py $(FLOW_DIR)/final/iad.def $(FLOW_DIR)/spoiled.def $(FLOW_SDC) $(FLOW_DIR)/spoiled.sdc
 	if CHECK_DEF=$(FLOW_DIR)/spoiled.def CHECK_SDC=$(FLOW_DIR)/spoiled.sdc taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_spoiled.log 2>&1; then \
 	  echo "check-selftest: the check passed a spoiled placement"; exit 1; fi
 	grep "^check: FAIL" $(FLOW_DIR)/check_spoiled.log
 	grep -q "FAIL .* is turned R180" $(FLOW_DIR)/check_spoiled.log
 	grep -q "FAIL .*u_no_such_unit.* matches nothing" $(FLOW_DIR)/check_spoiled.log
-	@echo "check-selftest: the check failed the spoiled placement for both planted faults, as it should"
+	grep -qF "north edge out of the neighbours' order at pin 0: grid_data[1] where grid_data[0] belongs" $(FLOW_DIR)/check_spoiled.log
+	@echo "check-selftest: the check failed the spoiled placement for all three planted faults, as it should"
 
 # Sign-off's early run on the placed design
-early: $(FLOW_DIR)/5_place.odb
-	signoff run signoff/iad.toml --out $(FLOW_DIR)/signoff_early --early $(FLOW_DIR)/5_place.def
+early: $(FLOW_DIR)/7_cts.odb
+	signoff run signoff/iad.toml --out $(FLOW_DIR)/signoff_early --early $(FLOW_DIR)/7_shift_hold.def
+
+# Whole sign-off run and the project's own checks, from the sources
+signoff:
+	bash scripts/signoff.sh
 
 # Continuous integration, the README's test command
 ci:

@@ -34,7 +34,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-read_sdc $constraints
+foreach file $constraints { read_sdc $file }
 if {[llength $unmatched]} {
   foreach query $unmatched { fail "$constraints: $query matches nothing" }
 } else {
@@ -44,7 +44,8 @@ if {[llength $unmatched]} {
 # Pass the clock through gates that the shift mode holds open
 # The timer passes no edge through an ICG whose SE is held at 1, and sign-off times those registers.
 # The check holds the scan flops' SE pins at 1 instead of the port, so that the gates stay open but clocked.
-set sdc_text [read [set channel [open $constraints]]][close $channel]
+set sdc_text ""
+foreach file $constraints { append sdc_text [read [set channel [open $file]]][close $channel] }
 if {[regexp {set_case_analysis\s+1\s+\[get_ports scan_en\]} $sdc_text]} {
   unset_case_analysis [::check_get_ports scan_en]
   set scan_enables [::check_get_pins -of_objects [::check_get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
@@ -152,6 +153,7 @@ foreach a $macros {
     set overlap_x [expr {min([$boxa xMax], [$boxb xMax]) - max([$boxa xMin], [$boxb xMin])}]
     set overlap_y [expr {min([$boxa yMax], [$boxb yMax]) - max([$boxa yMin], [$boxb yMin])}]
     if {$overlap_x > 0 && $overlap_y > 0} { fail "[$a getName] overlaps [$b getName]" }
+    if {$overlap_x > 0 && $overlap_y == 0} { fail "[$a getName] and [$b getName] touch top to bottom" }
     if {$overlap_y > 0 && $overlap_x == 0} {
       lassign [expr {[$boxa xMax] == [$boxb xMin] ? [list $a $b] : [list $b $a]}] left right
       incr abutments
@@ -259,6 +261,35 @@ if {$grid_max < $desc_min && $desc_max < $llr_min} {
 } else {
   fail "north edge out of order: grid, desc and llr pins overlap"
 }
+# Check the north edge's pin order against the neighbours' order, west to east
+proc bus_bits {block base} {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${base}\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} { lappend bits $bit }
+  }
+  lmap bit [lsort -integer $bits] { format "%s\[%d\]" $base $bit }
+}
+set expected [concat [bus_bits $block grid_data] grid_valid grid_first [bus_bits $block grid_slot] grid_ready \
+  [bus_bits $block desc_data] desc_valid desc_ready \
+  [bus_bits $block llr_data] llr_valid llr_first llr_last llr_ready]
+set north {}
+foreach group {grid desc llr} {
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match ${group}_* $name]} continue
+    set box [pin_box $bterm]
+    if {$box ne ""} { lappend north [list [expr {([$box xMin] + [$box xMax]) / 2}] $name] }
+  }
+}
+set found [lmap item [lsort -integer -index 0 $north] { lindex $item 1 }]
+if {$found eq $expected} {
+  pass "north edge in the neighbours' order, [llength $found] pins"
+} else {
+  set index 0
+  while {[lindex $found $index] eq [lindex $expected $index]} { incr index }
+  fail "north edge out of the neighbours' order at pin $index: [lindex $found $index] where [lindex $expected $index] belongs"
+}
+
 foreach group {clk rst scan} {
   if {![dict exists $edges $group]} continue
   foreach point [dict get $edges $group] {
@@ -344,6 +375,7 @@ proc scan_source {net} {
 set scanned 0
 set stray 0
 set plain {}
+set lockups 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
@@ -365,6 +397,8 @@ foreach inst [$block getInsts] {
     }
   } elseif {[regexp {^DFFHQN} [$master getName]] && 1 in [lmap pattern $::env(FLOW_SCAN_EXCLUDE) { string match $pattern $name }]} {
     lappend plain $name
+  } elseif {[string match DLL* [$master getName]] && [string match scan_lockup_* $name]} {
+    incr lockups
   } else {
     fail "$name is a [$master getName], which is neither a scan flop nor a reset synchronizer"
   }
@@ -374,7 +408,7 @@ set expected [expr {2 * [llength $::env(FLOW_SCAN_EXCLUDE)]}]
 if {[llength $plain] != $expected} {
   fail "[llength $plain] plain flops in the reset synchronizers, expected $expected"
 } else {
-  pass "$scanned scan flops on scan_en, [llength $plain] reset synchronizer flops plain"
+  pass "$scanned scan flops on scan_en, [llength $plain] reset synchronizer flops plain, $lockups lockup latches"
 }
 
 # Report

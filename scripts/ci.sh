@@ -45,15 +45,19 @@ for bench in control ring lanes whitening; do
 done
 step unit_estimation python3 tests/unit/estimation/run_estimation.py
 
-# Build the full-size block through placement
-step place make place
+# Build the full-size block through detailed routing to its GDS
+step flow make final
 
-# Hold the placed design to the floorplan and scan targets
+# Hold the routed design to the floorplan, pin order and scan targets, and walk the chains
 step floorplan_check make check
 step floorplan_check_selftest make check-selftest
+step stitch_selftest make stitch-selftest
 
-# Judge constraints and taps on the placed design
-step early make early
+# Judge the routing and the timing of the routed design
+step routed signoff_step build/ci/routed --only routing,antenna,placement,macros,grid,corners,parasitics,slack,sdc,constrained,exceptions
+
+# Prove the routed netlist equal to the RTL
+step equivalence make equiv
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

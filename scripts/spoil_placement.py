@@ -12,6 +12,18 @@ def main():
     if not macro:
         sys.exit("spoil: no placed fakeram_256x128 in the DEF")
     text = text[:macro.start()] + macro.group(1) + "S" + macro.group(3) + text[macro.end():]
+    # Swap the places of two north-edge pins
+    places = {}
+    for name in ("grid_data[0]", "grid_data[1]"):
+        pin = re.search(r"^(\s*- " + re.escape(name) + r" \+ NET .*?\+ PLACED \( )(\d+ \d+)( \) N ;)", text, flags=re.MULTILINE | re.DOTALL)
+        if not pin:
+            sys.exit(f"spoil: no placed pin {name} in the DEF")
+        places[name] = pin
+    first, second = places["grid_data[0]"], places["grid_data[1]"]
+    edits = sorted([(first, second.group(2)), (second, first.group(2))], key=lambda item: item[0].start(), reverse=True)
+    for match, place in edits:
+        text = text[:match.start(2)] + place + text[match.end(2):]
+    print("spoil: swapped the places of grid_data[0] and grid_data[1]")
     open(spoiled, "w").write(text)
     print(f"spoil: turned{macro.group(1).split('+')[0].strip()[1:]} to S in {spoiled}")
 
