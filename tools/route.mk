@@ -35,3 +35,8 @@ $(FLOW_DIR)/final/iad.gds: $(FLOW_DIR)/final.stamp
 	$(call timed,stream,$(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_DIR)/final/iad.def --top iad --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $@)
 	@if grep -E "Invalid via|Cannot determine|not found" $(FLOW_DIR)/stream.log; then echo "flow: the stream lost shapes"; rm -f $@; exit 1; fi
+
+# Hand-off views, one session a corner
+$(FLOW_DIR)/final/views/iad_fast.lib: $(FLOW_DIR)/final/iad.gds flow/views.tcl constraints/func.sdc constraints/lockup.sdc
+	$(call timed,views_slow,VIEW_CORNER=slow taskset -c $(CPUS) $(LAYPNR) -exit flow/views.tcl)
+	$(call timed,views_fast,VIEW_CORNER=fast taskset -c $(CPUS) $(LAYPNR) -exit flow/views.tcl)
