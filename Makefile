@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture early check check-selftest ci FORCE
-.PHONY: stitch stitch-selftest cts groute route final views signoff
+.PHONY: stitch stitch-selftest cts groute route eco final views signoff
 
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -81,6 +81,7 @@ stitch: $(FLOW_DIR)/6_stitch.odb
 cts: $(FLOW_DIR)/7_cts.odb
 groute: $(FLOW_DIR)/8_groute.odb
 route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
 final: $(FLOW_DIR)/final/iad.gds
 views: $(FLOW_DIR)/final/views/iad_fast.lib
 
@@ -118,8 +119,10 @@ $(FLOW_DIR)/8_groute.stamp: $(FLOW_DIR)/7_cts.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/7_shift_hold.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/groute.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/9_route.stamp: $(FLOW_DIR)/8_groute.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/8_groute.def $(FLOW_DIR)/8_groute.guide $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/route.tcl "$(SETTINGS_TEXT)"
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/9_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/9_route.def flow/final.tcl flow/stream_gds.py "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/10_eco.stamp: $(FLOW_DIR)/9_route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/9_route.def constraints/func.sdc constraints/lockup.sdc flow/kit.tcl tools/eco.tcl "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/10_eco.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/10_eco.def flow/final.tcl flow/stream_gds.py "$(SETTINGS_TEXT)"
 
 # Tool commands for each step
 # The stages after placement have their own include, since synthesis's stamp covers tools/flow.mk.

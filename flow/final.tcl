@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] kit.tcl]
 set out $::env(FLOW_DIR)
 
-# Read the routed block
-read_db $out/9_route.odb
+# Read the routed block after its timing ECO
+read_db $out/10_eco.odb
 
 # Write the database and the DEF that sign-off reads, and the netlist without fill and taps
 file mkdir $out/final

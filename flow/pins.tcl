@@ -44,11 +44,22 @@ set ring_ports [concat [ports_matching ring_*] clk_ring rst_ring_n]
 set south_ports [concat clk_core rst_core_n [ports_matching scan_*]]
 puts "pins: [llength $grid_ports] grid, [llength $desc_ports] desc, [llength $llr_ports] llr, [llength $ring_ports] ring, [llength $south_ports] south"
 
-# Put the streams on the north edge, grid west, descriptors in the middle, LLRs east
+# Spread each stream evenly over its span of the north edge, in order, on M5 tracks
+# Packed together by the pin placer, the pins of one stream left its wires to detour for hundreds of picoseconds.
+proc spread_north {ports x0 x1 y} {
+  set step [expr {($x1 - $x0) / [llength $ports]}]
+  set index 0
+  foreach port $ports {
+    set x [expr {$x0 + ($index + 0.5) * $step}]
+    set x [expr {round(($x - 0.012) / 0.048) * 0.048 + 0.012}]
+    place_pin -pin_name $port -layer M5 -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
+}
 set gap 2.0
-set_io_pin_constraint -group -order -pin_names $grid_ports -region [format "top:%.3f-%.3f" $gap [expr {$west_right - $gap}]]
-set_io_pin_constraint -group -order -pin_names $desc_ports -region [format "top:%.3f-%.3f" [expr {$west_right + $gap}] [expr {$east_left - $gap}]]
-set_io_pin_constraint -group -order -pin_names $llr_ports -region [format "top:%.3f-%.3f" [expr {$east_left + $gap}] [expr {$die_x - $gap}]]
+spread_north $grid_ports $gap [expr {$west_right - $gap}] $die_y
+spread_north $desc_ports [expr {$west_right + $gap}] [expr {$east_left - $gap}] $die_y
+spread_north $llr_ports [expr {$east_left + $gap}] [expr {$die_x - $gap}] $die_y
 
 # Put the ring on the west edge beside the ring node, above the grid bank
 set_io_pin_constraint -pin_names $ring_ports -region [format "left:%.3f-%.3f" [expr {$bank_top + $gap}] [expr {$die_y - $gap}]]
