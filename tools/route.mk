@@ -28,6 +28,10 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.stamp
 	$(call timed,route,taskset -c $(CPUS) $(LAYPNR) -exit flow/route.tcl)
 	@grep -E "^route:" $(FLOW_DIR)/route.log
 
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.stamp
+	$(call timed,eco,taskset -c $(CPUS) $(LAYPNR) -exit tools/eco.tcl)
+	@grep -E "^(eco:|worst slack|tns)|RCX-09(11|12|70)" $(FLOW_DIR)/eco.log
+
 # The stream must not lose a via: KLayout only warns where a LEF is missing
 $(FLOW_DIR)/final/iad.gds: $(FLOW_DIR)/final.stamp
 	@mkdir -p $(FLOW_DIR)/final
