@@ -31,7 +31,7 @@ $(SIMS_DIR)/cells/stamp: $(KIT_MODELS) scripts/sims.mk
 scan-sim: $(SIMS_DIR)/cells/stamp
 	@test -f $(SCAN_NETLIST) || { echo "scan-sim: FAIL no netlist at $(SCAN_NETLIST)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
-	@start=$$(date +%s); \
+	@set -o pipefail; start=$$(date +%s); \
 	echo "scan-sim: walking the chains of $(SCAN_NETLIST)"; \
 	$(PYTHON) tests/scan/scan_chains.py $(SCAN_NETLIST) --models $(SIMS_DIR)/cells/*.v $(SCAN_MACROS) \
 	  --table $(SCAN_DIR)/chains.txt --include $(SCAN_DIR)/chains.svh | tee $(SCAN_DIR)/walk.log || exit 1; \
@@ -46,7 +46,8 @@ scan-sim: $(SIMS_DIR)/cells/stamp
 scan-sim-selftest: $(foreach fault,$(SCAN_FAULTS),$(SIMS_DIR)/scan_selftest/$(fault)/verdict)
 	grep -H "FAIL chain 3 is broken" $(SIMS_DIR)/scan_selftest/cut/run.log
 	grep -H "FAIL chain 4 reaches scan_out\[9\]" $(SIMS_DIR)/scan_selftest/swap/run.log
-	grep -H "FAIL chain 9 has 3262 flops" $(SIMS_DIR)/scan_selftest/swap/run.log
+	grep -H "FAIL chain 9 reaches scan_out\[4\]" $(SIMS_DIR)/scan_selftest/swap/run.log
+	grep -H -E "FAIL chain 4 has [0-9]+ flops" $(SIMS_DIR)/scan_selftest/swap/run.log
 	grep -H "^scan-sim: chain  6 .*FAIL" $(SIMS_DIR)/scan_selftest/scan-enable/run.log
 	grep -H "^scan-sim: 15 passed, 1 failed" $(SIMS_DIR)/scan_selftest/scan-enable/run.log
 	@echo "scan-sim-selftest: the check failed all three spoiled netlists for their planted faults, as it should"

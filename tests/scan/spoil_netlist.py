@@ -9,8 +9,13 @@ def chain_cells(table):
     cells = {}
     for line in open(table).read().splitlines()[1:]:
         chain, position, name = line.split()[:3]
-        cells[(int(chain), int(position))] = name
+        cells.setdefault(int(chain), []).append(name)
     return cells
+
+
+def cell_at(cells, chain, share):
+    names = [name for name in cells[chain] if "scan_lockup" not in name]
+    return names[int(share * len(names))]
 
 
 def instance_span(text, name):
@@ -42,17 +47,17 @@ def main():
     text = open(args.netlist).read()
     cells = chain_cells(args.table)
 
-    # Cut chain 3 in the middle: the scan input of its 931st flop goes to an undriven net
+    # Cut chain 3 in the middle: the scan input of its middle flop goes to an undriven net
     if args.fault == "cut":
-        name = cells[(3, 931)]
+        name = cell_at(cells, 3, 0.5)
         text = replace_pin(text, name, "SI", "scan_selftest_open")
         text = re.sub(r"(\n\s*wire\s)", r"\n wire scan_selftest_open;\1", text, count=1)
         print(f"spoil: chain 3 cut at the scan input of {name}")
 
-    # Swap the places of two flops in chains 4 and 9 by exchanging their scan inputs
+    # Swap the places of two flops near the head of chain 4 and the tail of chain 9 by exchanging their scan inputs
     elif args.fault == "swap":
-        first = cells[(4, 100)]
-        second = cells[(9, 1500)]
+        first = cell_at(cells, 4, 0.05)
+        second = cell_at(cells, 9, 0.8)
         _, _, first_net = pin_net(text, first, "SI")
         _, _, second_net = pin_net(text, second, "SI")
         text = replace_pin(text, first, "SI", second_net)
@@ -61,7 +66,7 @@ def main():
 
     # Hold one flop of chain 6 out of shift, which leaves the netlist's connections whole
     else:
-        name = cells[(6, 700)]
+        name = cell_at(cells, 6, 0.4)
         text = replace_pin(text, name, "SE", "1'b0")
         print(f"spoil: scan enable of {name} (chain 6) tied low")
 
