@@ -10,5 +10,5 @@ SIM_CPUS ?= $(CPUS)
 # takes about 5 s for it and also shows unknown bits.
 define simulate
 taskset -c $(SIM_CPUS) $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads 2 --build-threads 2 --timescale 1ns/1ps -nospecify \
-  --cache $(dir $(4))cache $(5) > $(4) 2>&1
+  --cache $(dir $(1))cache $(5) > $(4) 2>&1
 endef
