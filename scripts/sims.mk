@@ -1,6 +1,6 @@
 # Simulation checks
 
-.PHONY: scan-sim scan-sim-selftest reset-x reset-x-selftest sims-force
+.PHONY: scan-sim scan-sim-selftest reset-x reset-x-selftest reset-x-netlist reset-x-netlist-selftest sims-force
 
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -71,11 +71,12 @@ RESET_X_RTL := rtl/iad_pkg.sv rtl/iad_dmrs_jump_pkg.sv $(filter-out rtl/iad_pkg.
 RESET_X_MODELS := $(sort $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v))
 RESET_X_RUNS ?= 1:low 2:random 3:low 4:random 5:low 6:random
 RESET_X_DIR ?= $(SIMS_DIR)/reset_x
+RESET_X_SOURCES ?= $(RESET_X_RTL) $(RESET_X_MODELS)
 
 # Each run takes a seed and the llr_ready pattern
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(RESET_X_RTL) $(RESET_X_MODELS) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@printf '%s\n' $(RESET_X_SOURCES) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/files.f
 	@failed=0; \
 	for run in $(RESET_X_RUNS); do \
 	  seed=$${run%%:*}; ready=$${run##*:}; log=$(RESET_X_DIR)/seed$$seed.log; \
@@ -92,7 +93,7 @@ reset-x-selftest:
 	@mkdir -p $(SIMS_DIR)/reset_x_selftest/rtl
 	$(PYTHON) tests/reset_x/spoil_rtl.py rtl/iad_llr_packer.sv $(SIMS_DIR)/reset_x_selftest/rtl/iad_llr_packer.sv
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x RESET_X_DIR=$(SIMS_DIR)/reset_x_selftest \
-	  RESET_X_RTL="$(patsubst rtl/iad_llr_packer.sv,$(SIMS_DIR)/reset_x_selftest/rtl/iad_llr_packer.sv,$(RESET_X_RTL))" \
+	  RESET_X_SOURCES="$(patsubst rtl/iad_llr_packer.sv,$(SIMS_DIR)/reset_x_selftest/rtl/iad_llr_packer.sv,$(RESET_X_SOURCES))" \
 	  > $(SIMS_DIR)/reset_x_selftest/run.log 2>&1; then \
 	  echo "reset-x-selftest: the check passed RTL without the reset of llr_valid"; exit 1; fi
 	grep -c "FAIL .*llr_valid x" $(SIMS_DIR)/reset_x_selftest/seed*.log
@@ -100,6 +101,24 @@ reset-x-selftest:
 	@echo "reset-x-selftest: every run failed on the unknown llr_valid, as it should"
 
 
+
+# The same runs on the final netlist with the kit's cell models
+reset-x-netlist: $(SIMS_DIR)/cells/stamp
+	@test -f $(SCAN_NETLIST) || { echo "reset-x-netlist: FAIL no netlist at $(SCAN_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x RESET_X_DIR=$(SIMS_DIR)/reset_x_netlist \
+	  RESET_X_SOURCES="$(SCAN_NETLIST) $(SIMS_DIR)/cells/*.v $(SCAN_MACROS)"
+
+# The netlist check must fail when the packer's valid flop is cut off from its reset
+reset-x-netlist-selftest: $(SIMS_DIR)/cells/stamp
+	@test -f $(SCAN_NETLIST) || { echo "reset-x-netlist-selftest: FAIL no netlist at $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SIMS_DIR)/reset_x_netlist_selftest
+	$(PYTHON) tests/reset_x/spoil_netlist.py $(SCAN_NETLIST) $(SIMS_DIR)/reset_x_netlist_selftest/iad.v
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x RESET_X_DIR=$(SIMS_DIR)/reset_x_netlist_selftest \
+	  RESET_X_SOURCES="$(SIMS_DIR)/reset_x_netlist_selftest/iad.v $(SIMS_DIR)/cells/*.v $(SCAN_MACROS)" \
+	  > $(SIMS_DIR)/reset_x_netlist_selftest/run.log 2>&1; then \
+	  echo "reset-x-netlist-selftest: the check passed a netlist whose llr_valid flop has no reset"; exit 1; fi
+	@for log in $(SIMS_DIR)/reset_x_netlist_selftest/seed*.log; do grep -q "FAIL .*llr_valid x" $$log || { echo "reset-x-netlist-selftest: $$log missed it"; exit 1; }; done
+	@echo "reset-x-netlist-selftest: every run failed on the unknown llr_valid, as it should"
 
 # Netlist of the clock-tree stage, for the scan check until the final netlist exists
 CTS_DEF ?= $(FLOW_DIR)/7_cts.def
