@@ -15,4 +15,5 @@ pins = flop.group(1)
 own_output = re.search(r"\.QN\((.*?)\)", pins).group(1)
 spoiled = re.sub(r"\.D\((.*?)\)", f".D({own_output})", pins, count=1)
 open(output, "w").write(text[:flop.start(1)] + spoiled + text[flop.end(1):])
-print(f"spoil: {flop.group(0).split()[0].lstrip("\\")} takes its D from its own QN ({own_output})")
+name = flop.group(0).split()[0][1:]
+print(f"spoil: {name} takes its D from its own QN ({own_output})")
