@@ -40,7 +40,8 @@ scan-sim: $(SIMS_DIR)/cells/stamp
 	$(call simulate,$(SCAN_DIR)/files.f,scan_tb,1,$(SCAN_DIR)/shift.log,+incdir+$(SCAN_DIR)); status=$$?; \
 	grep "^scan-sim:" $(SCAN_DIR)/shift.log | grep -v "^scan-sim: cycle "; \
 	echo "scan-sim: walk and shift took $$(( $$(date +%s) - start )) s"; \
-	test $$status -eq 0 && grep -q "^scan-sim: 16 passed, 0 failed" $(SCAN_DIR)/shift.log
+	if [ $$status -ne 0 ] || ! grep -q "^scan-sim: 16 passed, 0 failed" $(SCAN_DIR)/shift.log; then \
+	  tail -5 $(SCAN_DIR)/shift.log; echo "scan-sim: FAIL, see $(SCAN_DIR)/shift.log"; exit 1; fi
 
 # The check must fail a cut chain, two flops swapped between chains and a flop held out of shift, each for its reason
 scan-sim-selftest: $(foreach fault,$(SCAN_FAULTS),$(SIMS_DIR)/scan_selftest/$(fault)/verdict)
