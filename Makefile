@@ -128,6 +128,7 @@ $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/10_eco.odb FORCE
 # The stages after placement have their own include, since synthesis's stamp covers tools/flow.mk.
 include tools/flow.mk
 include tools/route.mk
+include scripts/sims.mk
 
 # Picture of the placement
 $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.py
