@@ -4,7 +4,8 @@
 import re
 import sys
 
-DROPPED_LAYERS = {"M8", "M9", "V7", "V8"}
+# V9 and the Pad layer sit on M9, so they go with it; the router refuses a cut layer without vias.
+DROPPED_LAYERS = {"M8", "M9", "V7", "V8", "V9", "Pad"}
 
 
 def blocks(text):
