@@ -64,41 +64,37 @@ module iad_covariance #(
   logic        resp_valid;
   logic [8:0]  resp_pair;
 
-  logic signed [15:0] y_line [CHANNEL_LATENCY+2][4];
-  logic [1:0]  s_line [CHANNEL_LATENCY+1];
+  logic signed [15:0] y_line [CHANNEL_LATENCY][4];
+  logic [2:0]  s_line [CHANNEL_LATENCY-1];
   logic [1:0]  s_now;
+  logic        odd;
   logic [2:0]  rb_pair;
 
   logic signed [15:0] h0 [4];
   logic signed [15:0] h1 [4];
-  logic signed [16:0] x_sum [4];
+  logic signed [16:0] y_twice [4];
+  logic [3:0]  negate [4];
+  logic signed [18:0] twice_sum [4];
 
-  logic        x_valid;
-  logic        x_first;
-  logic        x_last;
-  logic signed [16:0] x [4];
-
-  logic        t_valid;
-  logic        t_first;
-  logic        t_last;
-  logic signed [18:0] t [4];
+  logic        d_valid;
+  logic        d_first;
+  logic        d_last;
+  logic signed [18:0] twice_residual [4];
 
   logic        r_valid;
   logic        r_first;
   logic        r_last;
-  logic signed [18:0] r_diff [4];
-  logic signed [13:0] r [4];
-
-  logic signed [13:0] mul_a [8];
-  logic signed [13:0] mul_b [8];
-  logic signed [6:0]  mul_high [8];
-  logic signed [7:0]  mul_low [8];
+  logic signed [17:0] r_diff [4];
+  logic signed [13:0] r_sat [4];
+  logic signed [14:0] root_sum [8];
+  logic signed [14:0] root [8];
 
   logic        p_valid;
   logic        p_first;
   logic        p_last;
-  logic signed [20:0] p_high [8];
-  logic signed [21:0] p_low [8];
+  logic [27:0] n11;
+  logic [27:0] n22;
+  logic [28:0] square [4:7];
 
   logic        q_valid;
   logic        q_first;
@@ -243,16 +239,25 @@ module iad_covariance #(
     for (int i = 0; i < 4; i++) begin
       y_line[0][i] <= gs_rd_data[16*i +: 16];
     end
-    s_line[0] <= seq_bits;
-    for (int k = 1; k <= CHANNEL_LATENCY + 1; k++) begin
+    s_line[0] <= {resp_pair[0], seq_bits};
+    for (int k = 1; k < CHANNEL_LATENCY; k++) begin
       y_line[k] <= y_line[k-1];
     end
-    for (int k = 1; k <= CHANNEL_LATENCY; k++) begin
+    for (int k = 1; k < CHANNEL_LATENCY - 1; k++) begin
       s_line[k] <= s_line[k-1];
     end
   end
 
-  assign s_now = s_line[CHANNEL_LATENCY];
+  // Set the term signs a cycle ahead from the DMRS bits and the pair's cover, one copy per residual
+  assign s_now = s_line[CHANNEL_LATENCY-2][1:0];
+  assign odd = s_line[CHANNEL_LATENCY-2][2];
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      negate[2*a] <= {job_two_layers & (s_now[1] ^ odd), s_now[1], job_two_layers & ~(s_now[0] ^ odd), ~s_now[0]};
+      negate[2*a+1] <= {job_two_layers & ~(s_now[1] ^ odd), ~s_now[1], job_two_layers & ~(s_now[0] ^ odd), ~s_now[0]};
+    end
+  end
 
   // Count the pairs of each RB
   always_ff @(posedge clk) begin
@@ -263,110 +268,85 @@ module iad_covariance #(
     end
   end
 
-  // Combine the layers with the cover
+  // Take y less half the estimate times the DMRS value, as one sum of signed terms.
+  // y - (t >>> 1) equals (2*y + 1 - t) >>> 1, and each negated term is its complement plus one, so the
+  // layers, the cover and the DMRS signs become one carry-save sum with no adder chain between them.
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       h0[2*a] = cvch_rd_des[32*a +: 16];
       h0[2*a+1] = cvch_rd_des[32*a+16 +: 16];
-      h1[2*a] = cvch_rd_des[64+32*a +: 16];
-      h1[2*a+1] = cvch_rd_des[64+32*a+16 +: 16];
+      h1[2*a] = job_two_layers ? cvch_rd_des[64+32*a +: 16] : 16'd0;
+      h1[2*a+1] = job_two_layers ? cvch_rd_des[64+32*a+16 +: 16] : 16'd0;
     end
     for (int i = 0; i < 4; i++) begin
-      if (!job_two_layers) begin
-        x_sum[i] = 17'(h0[i]);
-      end else if (rb_pair[0]) begin
-        x_sum[i] = 17'(h0[i]) - 17'(h1[i]);
-      end else begin
-        x_sum[i] = 17'(h0[i]) + 17'(h1[i]);
-      end
+      y_twice[i] = {y_line[CHANNEL_LATENCY-1][i], 1'b1};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      x_valid <= 1'b0;
-    end else begin
-      x_valid <= cvch_rd_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    x_first <= (rb_pair == 3'd0);
-    x_last <= (rb_pair == 3'd5);
-    x <= x_sum;
-  end
-
-  // Apply the DMRS value
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      t_valid <= 1'b0;
-    end else begin
-      t_valid <= x_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    t_first <= x_first;
-    t_last <= x_last;
     for (int a = 0; a < 2; a++) begin
-      t[2*a] <= (s_now[0] ? -19'(x[2*a]) : 19'(x[2*a]))
-              + (s_now[1] ? 19'(x[2*a+1]) : -19'(x[2*a+1]));
-      t[2*a+1] <= (s_now[0] ? -19'(x[2*a+1]) : 19'(x[2*a+1]))
-                + (s_now[1] ? -19'(x[2*a]) : 19'(x[2*a]));
+      twice_sum[2*a] = 19'(y_twice[2*a])
+                     + (19'(h0[2*a]) ^ {19{negate[2*a][0]}})
+                     + (19'(h1[2*a]) ^ {19{negate[2*a][1]}})
+                     + (19'(h0[2*a+1]) ^ {19{negate[2*a][2]}})
+                     + (19'(h1[2*a+1]) ^ {19{negate[2*a][3]}})
+                     + 19'(negate[2*a][0]) + 19'(negate[2*a][1]) + 19'(negate[2*a][2]) + 19'(negate[2*a][3]);
+      twice_sum[2*a+1] = 19'(y_twice[2*a+1])
+                       + (19'(h0[2*a+1]) ^ {19{negate[2*a+1][0]}})
+                       + (19'(h1[2*a+1]) ^ {19{negate[2*a+1][1]}})
+                       + (19'(h0[2*a]) ^ {19{negate[2*a+1][2]}})
+                       + (19'(h1[2*a]) ^ {19{negate[2*a+1][3]}})
+                       + 19'(negate[2*a+1][0]) + 19'(negate[2*a+1][1]) + 19'(negate[2*a+1][2]) + 19'(negate[2*a+1][3]);
     end
   end
 
-  // Form the residuals
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= cvch_rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_first <= (rb_pair == 3'd0);
+    d_last <= (rb_pair == 3'd5);
+    twice_residual <= twice_sum;
+  end
+
+  // Saturate the residuals and form the sums whose squares give the cross products
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      r_diff[i] = 19'(y_line[CHANNEL_LATENCY+1][i]) - (t[i] >>> 1);
+      r_diff[i] = 18'(twice_residual[i] >>> 1);
+      if (r_diff[i] > 18'sd8191) begin
+        r_sat[i] = 14'sd8191;
+      end else if (r_diff[i] < -18'sd8192) begin
+        r_sat[i] = -14'sd8192;
+      end else begin
+        r_sat[i] = 14'(r_diff[i]);
+      end
+      root_sum[i] = 15'(r_sat[i]);
     end
+    root_sum[4] = 15'(r_sat[0]) + 15'(r_sat[2]);
+    root_sum[5] = 15'(r_sat[1]) + 15'(r_sat[3]);
+    root_sum[6] = 15'(r_sat[0]) - 15'(r_sat[3]);
+    root_sum[7] = 15'(r_sat[1]) + 15'(r_sat[2]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       r_valid <= 1'b0;
     end else begin
-      r_valid <= t_valid;
+      r_valid <= d_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    r_first <= t_first;
-    r_last <= t_last;
-    for (int i = 0; i < 4; i++) begin
-      if (r_diff[i] > 19'sd8191) begin
-        r[i] <= 14'sd8191;
-      end else if (r_diff[i] < -19'sd8192) begin
-        r[i] <= -14'sd8192;
-      end else begin
-        r[i] <= 14'(r_diff[i]);
-      end
-    end
+    r_first <= d_first;
+    r_last <= d_last;
+    root <= root_sum;
   end
 
-  // Multiply the residual parts in two halves.
-  // Each product is split at bit 7 of its second factor, and the halves meet in the pair sum, which keeps a
-  // whole 14x14 multiplier out of any one stage.
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      mul_a[i] = r[i];
-      mul_b[i] = r[i];
-    end
-    mul_a[4] = r[2];
-    mul_b[4] = r[0];
-    mul_a[5] = r[3];
-    mul_b[5] = r[1];
-    mul_a[6] = r[3];
-    mul_b[6] = r[0];
-    mul_a[7] = r[2];
-    mul_b[7] = r[1];
-    for (int k = 0; k < 8; k++) begin
-      mul_high[k] = mul_b[k][13:7];
-      mul_low[k] = {1'b0, mul_b[k][6:0]};
-    end
-  end
-
+  // Square the residual parts and their sums.
+  // A square costs about half a multiplier, and four more squares give the cross products:
+  // |r0 + r1|^2 = n11 + n22 + 2*P21I and |r0 + j*r1|^2 = n11 + n22 - 2*P21Q.
   always_ff @(posedge clk) begin
     if (rst) begin
       p_valid <= 1'b0;
@@ -378,13 +358,14 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     p_first <= r_first;
     p_last <= r_last;
-    for (int k = 0; k < 8; k++) begin
-      p_high[k] <= 21'(mul_a[k]) * 21'(mul_high[k]);
-      p_low[k] <= 22'(mul_a[k]) * 22'(mul_low[k]);
+    n11 <= 28'(30'(root[0]) * 30'(root[0]) + 30'(root[1]) * 30'(root[1]));
+    n22 <= 28'(30'(root[2]) * 30'(root[2]) + 30'(root[3]) * 30'(root[3]));
+    for (int k = 4; k < 8; k++) begin
+      square[k] <= 29'(30'(root[k]) * 30'(root[k]));
     end
   end
 
-  // Sum the pair products
+  // Take the pair products apart, halving the doubled cross products with the shift
   always_ff @(posedge clk) begin
     if (rst) begin
       q_valid <= 1'b0;
@@ -396,10 +377,10 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     q_first <= p_first;
     q_last <= p_last;
-    q11 <= 21'((((30'(p_high[0]) + 30'(p_high[1])) <<< 7) + 30'(p_low[0]) + 30'(p_low[1])) >>> 7);
-    q22 <= 21'((((30'(p_high[2]) + 30'(p_high[3])) <<< 7) + 30'(p_low[2]) + 30'(p_low[3])) >>> 7);
-    q21_i <= 22'((((30'(p_high[4]) + 30'(p_high[5])) <<< 7) + 30'(p_low[4]) + 30'(p_low[5])) >>> 7);
-    q21_q <= 22'((((30'(p_high[6]) - 30'(p_high[7])) <<< 7) + 30'(p_low[6]) - 30'(p_low[7])) >>> 7);
+    q11 <= n11[27:7];
+    q22 <= n22[27:7];
+    q21_i <= 22'((31'(square[4]) + 31'(square[5]) - 31'(n11) - 31'(n22)) >> 8);
+    q21_q <= 22'((31'(n11) + 31'(n22) - 31'(square[6]) - 31'(square[7])) >> 8);
   end
 
   // Accumulate the RB, clearing on its first pair
