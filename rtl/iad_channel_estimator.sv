@@ -2,9 +2,7 @@
 module iad_channel_estimator (
   input  logic         clk,
   input  logic         rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic         est_start,
   input  logic         est_interferer,
@@ -52,6 +50,8 @@ module iad_channel_estimator (
   logic        job_two_layers;
   logic [8:0]  pair_last;
   logic [8:0]  skip_left;
+  logic        skip_eight;
+  logic        skip_any;
   logic        seq_ready;
   logic [1:0]  seq_bits;
   logic        seq_advance;
@@ -67,26 +67,32 @@ module iad_channel_estimator (
   logic        a_valid;
   logic        a_odd;
   logic        a_last;
-  logic [1:0]  a_bits;
-  logic signed [15:0] a_y [4];
+  logic signed [15:0] y_part [4][2];
+  logic [1:0]  y_carry [4];
+  logic signed [15:0] a_part [4][2];
+  logic [1:0]  a_carry [4];
 
   logic        b_valid;
   logic        b_odd;
   logic        b_last;
   logic signed [17:0] b_d [4];
+  logic        even_clk;
   logic signed [17:0] d_even [4];
 
+  logic        group_clk;
   logic        c_valid;
   logic        c_last;
   logic signed [17:0] c_e [8];
 
   logic        window_empty;
+  logic        window_start;
   logic [3:0]  flush_pipe;
   logic        flush;
   logic        emit;
-  logic signed [17:0] win_left [8];
-  logic signed [17:0] win_mid [8];
-  logic signed [17:0] win_right [8];
+  logic        step_clk;
+  logic signed [17:0] e_mid [8];
+  logic        partial_clk;
+  logic signed [19:0] partial [8];
   logic signed [19:0] smooth_sum [8];
   logic signed [17:0] smooth_shift [8];
   logic [15:0] h [8];
@@ -94,6 +100,12 @@ module iad_channel_estimator (
   logic        second_write;
   logic        write_now;
   logic        final_write;
+  logic [1:0]  job_d;
+  logic [5:0]  wr_quot;
+  logic [2:0]  wr_pair_low;
+  logic [2:0]  wr_rem;
+  logic [2:0]  wr_sum;
+  logic        wr_wrap;
   logic [2:0]  wr_mac;
   logic [7:0]  wr_addr;
 
@@ -150,9 +162,9 @@ module iad_channel_estimator (
 
   // Job control
   assign resp_valid = (state == RUN) && gs_rd_valid;
-  assign prepared = seq_ready && (skip_left == 9'd0);
-  assign seq_advance8 = (state == PREPARE) && seq_ready && (skip_left >= 9'd8);
-  assign skip_one = (state == PREPARE) && seq_ready && (skip_left != 9'd0);
+  assign prepared = seq_ready && !skip_any;
+  assign seq_advance8 = (state == PREPARE) && seq_ready && skip_eight;
+  assign skip_one = (state == PREPARE) && seq_ready && skip_any;
   assign seq_advance = skip_one || resp_valid;
 
   always_ff @(posedge clk) begin
@@ -194,6 +206,19 @@ module iad_channel_estimator (
       skip_left <= skip_left - 9'd8;
     end else if (skip_one) begin
       skip_left <= skip_left - 9'd1;
+    end
+  end
+
+  // Keep the skip tests in flops, off the path to the sequence's step select
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && est_start) begin
+      skip_eight <= est_pair_lo >= 9'd8;
+      skip_any <= est_pair_lo != 9'd0;
+    end else if (seq_advance8) begin
+      skip_eight <= (skip_left[8:3] != 6'd1);
+      skip_any <= (skip_left != 9'd8);
+    end else if (skip_one) begin
+      skip_any <= (skip_left != 9'd1);
     end
   end
 
@@ -245,7 +270,20 @@ module iad_channel_estimator (
     end
   end
 
-  // Capture the even subcarrier
+  // Capture the even subcarrier as the parts of its despread values.
+  // A negated part is kept as its complement and a carry in, which puts the despreading XOR ahead of the capture
+  // and leaves the next stage a plain sum.
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      y_part[2*a][0] = gs_rd_data[32*a +: 16] ^ {16{seq_bits[0]}};
+      y_part[2*a][1] = gs_rd_data[32*a+16 +: 16] ^ {16{seq_bits[1]}};
+      y_carry[2*a] = seq_bits;
+      y_part[2*a+1][0] = gs_rd_data[32*a+16 +: 16] ^ {16{seq_bits[0]}};
+      y_part[2*a+1][1] = gs_rd_data[32*a +: 16] ^ {16{~seq_bits[1]}};
+      y_carry[2*a+1] = {~seq_bits[1], seq_bits[0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid <= 1'b0;
@@ -257,10 +295,8 @@ module iad_channel_estimator (
   always_ff @(posedge clk) begin
     a_odd <= resp_pair[0];
     a_last <= (resp_pair == pair_last);
-    a_bits <= seq_bits;
-    for (int i = 0; i < 4; i++) begin
-      a_y[i] <= gs_rd_data[16*i +: 16];
-    end
+    a_part <= y_part;
+    a_carry <= y_carry;
   end
 
   // Despread both antennas
@@ -275,18 +311,34 @@ module iad_channel_estimator (
   always_ff @(posedge clk) begin
     b_odd <= a_odd;
     b_last <= a_last;
-    for (int a = 0; a < 2; a++) begin
-      b_d[2*a] <= (a_bits[0] ? -18'(a_y[2*a]) : 18'(a_y[2*a]))
-                + (a_bits[1] ? -18'(a_y[2*a+1]) : 18'(a_y[2*a+1]));
-      b_d[2*a+1] <= (a_bits[0] ? -18'(a_y[2*a+1]) : 18'(a_y[2*a+1]))
-                  + (a_bits[1] ? 18'(a_y[2*a]) : -18'(a_y[2*a]));
+    for (int i = 0; i < 4; i++) begin
+      b_d[i] <= 18'(19'(a_part[i][0]) + 19'(a_part[i][1]) + {18'd0, a_carry[i][0]} + {18'd0, a_carry[i][1]});
     end
   end
 
-  // Form the OCC group estimates
-  always_ff @(posedge clk) begin
-    if (b_valid && !b_odd) begin
-      d_even <= b_d;
+  // Hold the even pair, then form the OCC group estimates with the odd one
+  iad_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      ((b_valid & ~b_odd) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    d_even <= b_d;
+  end
+
+  iad_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      ((b_valid & b_odd) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      c_e[i] <= 18'((19'(d_even[i]) + 19'(b_d[i])) >>> 1);
+      c_e[4+i] <= job_two_layers ? 18'((19'(d_even[i]) - 19'(b_d[i])) >>> 1) : 18'd0;
     end
   end
 
@@ -300,19 +352,20 @@ module iad_channel_estimator (
 
   always_ff @(posedge clk) begin
     c_last <= b_last;
-    for (int i = 0; i < 4; i++) begin
-      c_e[i] <= 18'((19'(d_even[i]) + 19'(b_d[i])) >>> 1);
-      c_e[4+i] <= job_two_layers ? 18'((19'(d_even[i]) - 19'(b_d[i])) >>> 1) : 18'd0;
-    end
   end
 
-  // Smooth across the groups with edge replication
+  // Smooth across the groups with edge replication.
+  // The window keeps the middle group and the partial sum of the two older terms, e(n-1) + 2*e(n), and steps a
+  // cycle after each group arrives. The first group steps into the middle at once, so that its own step counts
+  // it three times.
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_pipe <= 4'd0;
       window_empty <= 1'b1;
+      window_start <= 1'b0;
     end else begin
       flush_pipe <= {flush_pipe[2:0], c_valid && c_last};
+      window_start <= c_valid && window_empty;
       if ((state == IDLE) && est_start) begin
         window_empty <= 1'b1;
       end else if (c_valid) begin
@@ -322,6 +375,7 @@ module iad_channel_estimator (
   end
 
   // Flush two cycles after the last group, so that its writes follow the second write of the group before.
+  // The newest group still holds the last estimate then, which the last sum counts a second time.
   assign flush = flush_pipe[1];
 
   always_ff @(posedge clk) begin
@@ -332,18 +386,33 @@ module iad_channel_estimator (
     end
   end
 
-  // Shift the window, replicating the first and last groups
-  always_ff @(posedge clk) begin
-    if (c_valid || flush) begin
-      win_left <= win_mid;
-      win_mid <= window_empty ? c_e : win_right;
-      win_right <= flush ? win_right : c_e;
+  iad_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      ((c_valid & window_empty) | emit | rst),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    e_mid <= c_e;
+  end
+
+  iad_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (emit | window_start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      partial[i] <= 20'(e_mid[i]) + (20'(c_e[i]) <<< 1);
     end
   end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      smooth_sum[i] = 20'(win_left[i]) + (20'(win_mid[i]) <<< 1) + 20'(win_right[i]);
+      smooth_sum[i] = partial[i] + 20'(c_e[i]);
       smooth_shift[i] = 18'(smooth_sum[i] >>> 2);
       if (smooth_shift[i] > 18'sd32767) begin
         h[i] = 16'h7fff;
@@ -374,15 +443,28 @@ module iad_channel_estimator (
 
   assign write_now = emit || second_write;
 
-  // Step the write position with the skip and each write
+  // Place the span's first pair while the sequence is prepared, then step with each write.
+  // Preparing takes at least three cycles, which covers the two that the placement needs.
   always_ff @(posedge clk) begin
     if ((state == IDLE) && est_start) begin
-      wr_mac <= {1'b0, est_d};
-      wr_addr <= base_addr(est_d);
-    end else if (seq_advance8) begin
-      wr_mac <= (wr_mac >= 3'd2) ? wr_mac - 3'd2 : wr_mac + 3'd3;
-      wr_addr <= wr_addr + ((wr_mac >= 3'd2) ? 8'd2 : 8'd1);
-    end else if (skip_one || write_now) begin
+      job_d <= est_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_quot <= 6'((18'(req_pair) * 18'd205) >> 10);
+    wr_pair_low <= req_pair[2:0];
+  end
+
+  assign wr_rem = wr_pair_low - 3'(wr_quot[2:0] * 3'd5);
+  assign wr_sum = wr_rem + {1'b0, job_d};
+  assign wr_wrap = (wr_sum >= 3'd5);
+
+  always_ff @(posedge clk) begin
+    if (state == PREPARE) begin
+      wr_mac <= wr_wrap ? wr_sum - 3'd5 : wr_sum;
+      wr_addr <= base_addr(job_d) + {2'd0, wr_quot} + {7'd0, wr_wrap};
+    end else if (write_now) begin
       wr_mac <= (wr_mac == 3'd4) ? 3'd0 : wr_mac + 3'd1;
       wr_addr <= wr_addr + ((wr_mac == 3'd4) ? 8'd1 : 8'd0);
     end

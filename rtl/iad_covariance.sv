@@ -55,6 +55,8 @@ module iad_covariance #(
   logic [8:0]  pair_last;
   logic [7:0]  final_addr;
   logic [8:0]  skip_left;
+  logic        skip_eight;
+  logic        skip_any;
   logic        skip_one;
   logic        seq_ready;
   logic [1:0]  seq_bits;
@@ -64,7 +66,7 @@ module iad_covariance #(
   logic        resp_valid;
   logic [8:0]  resp_pair;
 
-  logic signed [15:0] y_line [CHANNEL_LATENCY][4];
+  logic [15:0] y_line [CHANNEL_LATENCY+1][4];
   logic [2:0]  s_line [CHANNEL_LATENCY-1];
   logic [1:0]  s_now;
   logic        odd;
@@ -72,14 +74,15 @@ module iad_covariance #(
 
   logic signed [15:0] h0 [4];
   logic signed [15:0] h1 [4];
-  logic signed [16:0] y_twice [4];
+  logic signed [15:0] y_now [4];
+  logic signed [18:0] y_twice [4];
   logic [3:0]  negate [4];
-  logic signed [18:0] twice_sum [4];
+  logic signed [18:0] t_minus_sum [4];
 
   logic        d_valid;
   logic        d_first;
   logic        d_last;
-  logic signed [18:0] twice_residual [4];
+  logic signed [18:0] t_minus [4];
 
   logic        r_valid;
   logic        r_first;
@@ -138,9 +141,9 @@ module iad_covariance #(
 
   // Job control
   assign resp_valid = (state == RUN) && gs_rd_valid;
-  assign prepared = seq_ready && (skip_left == 9'd0);
-  assign seq_advance8 = (state == PREPARE) && seq_ready && (skip_left >= 9'd8);
-  assign skip_one = (state == PREPARE) && seq_ready && (skip_left != 9'd0);
+  assign prepared = seq_ready && !skip_any;
+  assign seq_advance8 = (state == PREPARE) && seq_ready && skip_eight;
+  assign skip_one = (state == PREPARE) && seq_ready && skip_any;
   assign seq_advance = skip_one || resp_valid;
 
   always_ff @(posedge clk) begin
@@ -185,6 +188,19 @@ module iad_covariance #(
       skip_left <= skip_left - 9'd8;
     end else if (skip_one) begin
       skip_left <= skip_left - 9'd1;
+    end
+  end
+
+  // Keep the skip tests in flops, off the path to the sequence's step select
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && cov_start) begin
+      skip_eight <= cov_rb_lo >= 6'd2;
+      skip_any <= cov_rb_lo != 6'd0;
+    end else if (seq_advance8) begin
+      skip_eight <= (skip_left[8:3] != 6'd1);
+      skip_any <= (skip_left != 9'd8);
+    end else if (skip_one) begin
+      skip_any <= (skip_left != 9'd1);
     end
   end
 
@@ -234,14 +250,18 @@ module iad_covariance #(
   assign cvch_rd_des_d = job_d;
   assign cvch_rd_int_d = job_d;
 
-  // Delay the grid word and DMRS bits by the channel port's fixed latency
+  // Delay the grid word and DMRS bits by the channel port's fixed latency.
+  // The y line inverts at every stage: the flip-flops have only an inverted output, so a plain copy would cost an
+  // inverter per bit and stage.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       y_line[0][i] <= gs_rd_data[16*i +: 16];
     end
     s_line[0] <= {resp_pair[0], seq_bits};
-    for (int k = 1; k < CHANNEL_LATENCY; k++) begin
-      y_line[k] <= y_line[k-1];
+    for (int k = 1; k <= CHANNEL_LATENCY; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        y_line[k][i] <= ~y_line[k-1][i];
+      end
     end
     for (int k = 1; k < CHANNEL_LATENCY - 1; k++) begin
       s_line[k] <= s_line[k-1];
@@ -268,9 +288,9 @@ module iad_covariance #(
     end
   end
 
-  // Take y less half the estimate times the DMRS value, as one sum of signed terms.
-  // y - (t >>> 1) equals (2*y + 1 - t) >>> 1, and each negated term is its complement plus one, so the
-  // layers, the cover and the DMRS signs become one carry-save sum with no adder chain between them.
+  // Sum the negated product of the estimate and the DMRS value.
+  // Each negated term is its complement plus one, so that the layers, the cover and the DMRS signs make one
+  // carry-save sum with no adder chain between them.
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       h0[2*a] = cvch_rd_des[32*a +: 16];
@@ -278,22 +298,17 @@ module iad_covariance #(
       h1[2*a] = job_two_layers ? cvch_rd_des[64+32*a +: 16] : 16'd0;
       h1[2*a+1] = job_two_layers ? cvch_rd_des[64+32*a+16 +: 16] : 16'd0;
     end
-    for (int i = 0; i < 4; i++) begin
-      y_twice[i] = {y_line[CHANNEL_LATENCY-1][i], 1'b1};
-    end
     for (int a = 0; a < 2; a++) begin
-      twice_sum[2*a] = 19'(y_twice[2*a])
-                     + (19'(h0[2*a]) ^ {19{negate[2*a][0]}})
-                     + (19'(h1[2*a]) ^ {19{negate[2*a][1]}})
-                     + (19'(h0[2*a+1]) ^ {19{negate[2*a][2]}})
-                     + (19'(h1[2*a+1]) ^ {19{negate[2*a][3]}})
-                     + 19'(negate[2*a][0]) + 19'(negate[2*a][1]) + 19'(negate[2*a][2]) + 19'(negate[2*a][3]);
-      twice_sum[2*a+1] = 19'(y_twice[2*a+1])
-                       + (19'(h0[2*a+1]) ^ {19{negate[2*a+1][0]}})
-                       + (19'(h1[2*a+1]) ^ {19{negate[2*a+1][1]}})
-                       + (19'(h0[2*a]) ^ {19{negate[2*a+1][2]}})
-                       + (19'(h1[2*a]) ^ {19{negate[2*a+1][3]}})
-                       + 19'(negate[2*a+1][0]) + 19'(negate[2*a+1][1]) + 19'(negate[2*a+1][2]) + 19'(negate[2*a+1][3]);
+      t_minus_sum[2*a] = (19'(h0[2*a]) ^ {19{negate[2*a][0]}})
+                       + (19'(h1[2*a]) ^ {19{negate[2*a][1]}})
+                       + (19'(h0[2*a+1]) ^ {19{negate[2*a][2]}})
+                       + (19'(h1[2*a+1]) ^ {19{negate[2*a][3]}})
+                       + 19'(negate[2*a][0]) + 19'(negate[2*a][1]) + 19'(negate[2*a][2]) + 19'(negate[2*a][3]);
+      t_minus_sum[2*a+1] = (19'(h0[2*a+1]) ^ {19{negate[2*a+1][0]}})
+                         + (19'(h1[2*a+1]) ^ {19{negate[2*a+1][1]}})
+                         + (19'(h0[2*a]) ^ {19{negate[2*a+1][2]}})
+                         + (19'(h1[2*a]) ^ {19{negate[2*a+1][3]}})
+                         + 19'(negate[2*a+1][0]) + 19'(negate[2*a+1][1]) + 19'(negate[2*a+1][2]) + 19'(negate[2*a+1][3]);
     end
   end
 
@@ -308,13 +323,16 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     d_first <= (rb_pair == 3'd0);
     d_last <= (rb_pair == 3'd5);
-    twice_residual <= twice_sum;
+    t_minus <= t_minus_sum;
   end
 
-  // Saturate the residuals and form the sums whose squares give the cross products
+  // Form and saturate the residuals, and the sums whose squares give the cross products.
+  // y - (t >>> 1) equals (2*y + 1 - t) >>> 1.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      r_diff[i] = 18'(twice_residual[i] >>> 1);
+      y_now[i] = y_line[CHANNEL_LATENCY][i] ^ {16{CHANNEL_LATENCY % 2 == 1}};
+      y_twice[i] = {y_now[i][15], y_now[i][15], y_now[i], 1'b1};
+      r_diff[i] = 18'((y_twice[i] + t_minus[i]) >>> 1);
       if (r_diff[i] > 18'sd8191) begin
         r_sat[i] = 14'sd8191;
       end else if (r_diff[i] < -18'sd8192) begin

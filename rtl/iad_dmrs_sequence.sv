@@ -17,11 +17,16 @@ module iad_dmrs_sequence (
   logic [8:0]  line_index;
   logic [13:0] scramble;
   logic [15:0] nid_hold;
+  logic [13:0] product_low;
+  logic [10:0] product_mid;
+  logic [7:0]  product_high;
   logic [13:0] product;
   logic        load_product;
   logic        load_state;
   logic [30:0] c_init;
   logic [30:0] x2_start;
+  logic        step_one;
+  logic        step_eight;
   logic [30:0] x1;
   logic [30:0] x2;
   logic [30:0] x1_next2;
@@ -33,17 +38,22 @@ module iad_dmrs_sequence (
   always_ff @(posedge clk) begin
     if (start) begin
       line_index <= {slot, 4'd0} - {3'd0, slot, 1'b0} + {5'd0, sym} + 9'd1;
-      scramble <= {nid[12:0], 1'b1};
       nid_hold <= nid;
     end
   end
 
-  // Multiply modulo 2^14, the only part that reaches c_init
+  // Multiply modulo 2^14, the only part that reaches c_init.
+  // The partial products meet in the next cycle ahead of the jump, which leaves that cycle time for the add.
+  // Both factors hold from the start on, so the partial products need no load enable.
+  assign scramble = {nid_hold[12:0], 1'b1};
+
   always_ff @(posedge clk) begin
-    if (load_product) begin
-      product <= 14'(line_index * scramble);
-    end
+    product_low <= 14'(line_index[2:0] * scramble);
+    product_mid <= 11'(line_index[5:3] * scramble[10:0]);
+    product_high <= 8'(line_index[8:6] * scramble[7:0]);
   end
+
+  assign product = product_low + {product_mid, 3'd0} + {product_high, 6'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -84,19 +94,39 @@ module iad_dmrs_sequence (
     end
   end
 
+  // Apply each step a cycle late, from flops, and give the bits of the stepped state meanwhile.
+  // The step selects fan out to every state bit, and this keeps the requester's logic off that net.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_one <= 1'b0;
+      step_eight <= 1'b0;
+    end else begin
+      step_one <= advance && !advance8;
+      step_eight <= advance8;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_state) begin
       x1 <= X1_START;
       x2 <= x2_start;
-    end else if (advance8) begin
+    end else if (step_eight) begin
       x1 <= x1_next16;
       x2 <= x2_next16;
-    end else if (advance) begin
+    end else if (step_one) begin
       x1 <= x1_next2;
       x2 <= x2_next2;
     end
   end
 
-  assign bits = x1[1:0] ^ x2[1:0];
+  always_comb begin
+    if (step_eight) begin
+      bits = x1_next16[1:0] ^ x2_next16[1:0];
+    end else if (step_one) begin
+      bits = x1_next2[1:0] ^ x2_next2[1:0];
+    end else begin
+      bits = x1[1:0] ^ x2[1:0];
+    end
+  end
 
 endmodule

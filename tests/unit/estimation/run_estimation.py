@@ -18,6 +18,8 @@ RTL = [
     "rtl/iad_dmrs_sequence.sv",
     "rtl/iad_sram_256x128.sv",
     "rtl/iad_sram_256x64.sv",
+    "rtl/iad_clock_gate.sv",
+    "tb/cells/ICGx1_ASAP7_75t_L.v",
     "tb/models/fakeram_256x128.v",
     "tb/models/fakeram_256x64.v",
     "rtl/iad_channel_estimator.sv",
