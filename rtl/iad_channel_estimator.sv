@@ -114,6 +114,7 @@ module iad_channel_estimator (
   logic        mem_we;
   logic [7:0]  des_addr;
   logic [7:0]  int_addr;
+  logic        word_clk;
   logic [127:0] mem_wdata;
   logic [127:0] des_rdata [5];
   logic [63:0]  int_rdata [5];
@@ -148,8 +149,8 @@ module iad_channel_estimator (
   logic [63:0]  int_cap01;
   logic [63:0]  int_cap23;
   logic [63:0]  int_cap4;
-  logic [127:0] des_out;
-  logic [63:0]  int_out;
+  logic [127:0] des_out_inverted;
+  logic [63:0]  int_out_inverted;
 
   function automatic logic [7:0] base_addr(input logic [1:0] d);
     case (d)
@@ -425,10 +426,15 @@ module iad_channel_estimator (
   end
 
   // Write both pairs of each group
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      mem_wdata <= {h[7], h[6], h[5], h[4], h[3], h[2], h[1], h[0]};
-    end
+  iad_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (emit | rst),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    mem_wdata <= {h[7], h[6], h[5], h[4], h[3], h[2], h[1], h[0]};
   end
 
   always_ff @(posedge clk) begin
@@ -564,16 +570,17 @@ module iad_channel_estimator (
     int_cap4 <= int_rdata[4];
   end
 
+  // Hold the answer inverted, so that the flip-flops' inverted outputs drive the ports with no inverter
   always_ff @(posedge clk) begin
-    des_out <= des_mac5[1] ? des_cap4 : (des_mac5[0] ? des_cap23 : des_cap01);
-    int_out <= int_mac5[1] ? int_cap4 : (int_mac5[0] ? int_cap23 : int_cap01);
+    des_out_inverted <= ~(des_mac5[1] ? des_cap4 : (des_mac5[0] ? des_cap23 : des_cap01));
+    int_out_inverted <= ~(int_mac5[1] ? int_cap4 : (int_mac5[0] ? int_cap23 : int_cap01));
   end
 
   assign ch_rd_valid = rd_valid_pipe_ch[5];
   assign cvch_rd_valid = rd_valid_pipe_cv[5];
-  assign ch_rd_des = des_out;
-  assign ch_rd_int = int_out;
-  assign cvch_rd_des = des_out;
-  assign cvch_rd_int = int_out;
+  assign ch_rd_des = ~des_out_inverted;
+  assign ch_rd_int = ~int_out_inverted;
+  assign cvch_rd_des = ~des_out_inverted;
+  assign cvch_rd_int = ~int_out_inverted;
 
 endmodule
