@@ -4,9 +4,7 @@ module iad_covariance #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic         cov_start,
   input  logic         cov_two_layers,
@@ -108,6 +106,7 @@ module iad_covariance #(
   logic signed [21:0] q21_q;
 
   logic        acc_last;
+  logic        accumulator_clk;
   logic [23:0] acc11;
   logic [23:0] acc22;
   logic signed [23:0] acc21_i;
@@ -402,13 +401,18 @@ module iad_covariance #(
   end
 
   // Accumulate the RB, clearing on its first pair
-  always_ff @(posedge clk) begin
-    if (q_valid) begin
-      acc11 <= (q_first ? 24'd0 : acc11) + 24'(q11);
-      acc22 <= (q_first ? 24'd0 : acc22) + 24'(q22);
-      acc21_i <= (q_first ? 24'sd0 : acc21_i) + 24'(q21_i);
-      acc21_q <= (q_first ? 24'sd0 : acc21_q) + 24'(q21_q);
-    end
+  iad_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (q_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    acc11 <= (q_first ? 24'd0 : acc11) + 24'(q11);
+    acc22 <= (q_first ? 24'd0 : acc22) + 24'(q22);
+    acc21_i <= (q_first ? 24'sd0 : acc21_i) + 24'(q21_i);
+    acc21_q <= (q_first ? 24'sd0 : acc21_q) + 24'(q21_q);
   end
 
   always_ff @(posedge clk) begin
