@@ -18,7 +18,8 @@ module iad_dmrs_sequence (
   logic [13:0] scramble;
   logic [15:0] nid_hold;
   logic [13:0] product_low;
-  logic [10:0] product_mid;
+  logic [11:0] product_mid;
+  logic [9:0]  product_upper;
   logic [7:0]  product_high;
   logic [13:0] product;
   logic        load_product;
@@ -27,6 +28,7 @@ module iad_dmrs_sequence (
   logic [30:0] x2_start;
   logic        step_one;
   logic        step_eight;
+  logic [3:0]  select [2];
   logic [30:0] x1;
   logic [30:0] x2;
   logic [30:0] x1_next2;
@@ -48,12 +50,13 @@ module iad_dmrs_sequence (
   assign scramble = {nid_hold[12:0], 1'b1};
 
   always_ff @(posedge clk) begin
-    product_low <= 14'(line_index[2:0] * scramble);
-    product_mid <= 11'(line_index[5:3] * scramble[10:0]);
+    product_low <= 14'(line_index[1:0] * scramble);
+    product_mid <= 12'(line_index[3:2] * scramble[11:0]);
+    product_upper <= 10'(line_index[5:4] * scramble[9:0]);
     product_high <= 8'(line_index[8:6] * scramble[7:0]);
   end
 
-  assign product = product_low + {product_mid, 3'd0} + {product_high, 6'd0};
+  assign product = product_low + {product_mid, 2'd0} + {product_upper, 4'd0} + {product_high, 6'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,28 +98,33 @@ module iad_dmrs_sequence (
   end
 
   // Apply each step a cycle late, from flops, and give the bits of the stepped state meanwhile.
-  // The step selects fan out to every state bit, and this keeps the requester's logic off that net.
+  // The selects fan out to every state bit, so each state register has its own one-hot copy of them, straight
+  // from flops: load, eight pairs, one pair, hold. A load and a step never meet, since steps wait for ready.
   always_ff @(posedge clk) begin
     if (rst) begin
       step_one <= 1'b0;
       step_eight <= 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        select[k] <= 4'b1000;
+      end
     end else begin
       step_one <= advance && !advance8;
       step_eight <= advance8;
+      for (int k = 0; k < 2; k++) begin
+        select[k] <= {!(load_product || advance), advance && !advance8, advance8, load_product};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_state) begin
-      x1 <= X1_START;
-      x2 <= x2_start;
-    end else if (step_eight) begin
-      x1 <= x1_next16;
-      x2 <= x2_next16;
-    end else if (step_one) begin
-      x1 <= x1_next2;
-      x2 <= x2_next2;
-    end
+    x1 <= (X1_START & {31{select[0][0]}})
+        | (x1_next16 & {31{select[0][1]}})
+        | (x1_next2 & {31{select[0][2]}})
+        | (x1 & {31{select[0][3]}});
+    x2 <= (x2_start & {31{select[1][0]}})
+        | (x2_next16 & {31{select[1][1]}})
+        | (x2_next2 & {31{select[1][2]}})
+        | (x2 & {31{select[1][3]}});
   end
 
   always_comb begin
