@@ -106,6 +106,9 @@ module iad_channel_estimator (
   logic [2:0]  wr_rem;
   logic [2:0]  wr_sum;
   logic        wr_wrap;
+  logic        placing;
+  logic [2:0]  wr_mac_first;
+  logic [7:0]  wr_addr_first;
   logic [2:0]  wr_mac;
   logic [7:0]  wr_addr;
 
@@ -449,11 +452,21 @@ module iad_channel_estimator (
 
   assign write_now = emit || second_write;
 
-  // Place the span's first pair while the sequence is prepared, then step with each write.
-  // Preparing takes at least three cycles, which covers the two that the placement needs.
+  // Place the span's first pair, then step with each write.
+  // The placement takes two stages after the start and is loaded until the first write, which comes long after.
   always_ff @(posedge clk) begin
     if ((state == IDLE) && est_start) begin
       job_d <= est_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      placing <= 1'b0;
+    end else if ((state == IDLE) && est_start) begin
+      placing <= 1'b1;
+    end else if (write_now) begin
+      placing <= 1'b0;
     end
   end
 
@@ -467,12 +480,17 @@ module iad_channel_estimator (
   assign wr_wrap = (wr_sum >= 3'd5);
 
   always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
-      wr_mac <= wr_wrap ? wr_sum - 3'd5 : wr_sum;
-      wr_addr <= base_addr(job_d) + {2'd0, wr_quot} + {7'd0, wr_wrap};
-    end else if (write_now) begin
+    wr_mac_first <= wr_wrap ? wr_sum - 3'd5 : wr_sum;
+    wr_addr_first <= base_addr(job_d) + {2'd0, wr_quot} + {7'd0, wr_wrap};
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
       wr_mac <= (wr_mac == 3'd4) ? 3'd0 : wr_mac + 3'd1;
       wr_addr <= wr_addr + ((wr_mac == 3'd4) ? 8'd1 : 8'd0);
+    end else if (placing) begin
+      wr_mac <= wr_mac_first;
+      wr_addr <= wr_addr_first;
     end
   end
 
