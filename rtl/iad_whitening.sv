@@ -20,6 +20,7 @@ module iad_whitening (
   typedef logic signed [15:0] part_t;
   typedef logic signed [14:0] scaled_t;
   typedef logic signed [17:0] operand_t;
+  typedef logic signed [16:0] sum_t;
   typedef logic signed [33:0] dot_t;
   typedef logic [7:0][16:0] sums_t;
 
@@ -364,10 +365,10 @@ module iad_whitening (
       r11_step <= '0;
       re_u_step <= 1'b0;
     end else begin
-      scale_step <= group_at[7:4];
+      scale_step <= group_at[6:3];
       white_step <= '{default: group_at[15:8]};
       white_q_sum <= group_at[11] | group_at[14] | group_at[17];
-      dot_step <= '{default: group_at[24:17]};
+      dot_step <= '{default: group_at[23:16]};
       r11_step <= group_at[27:24];
       re_u_step <= at[13];
     end
@@ -670,9 +671,10 @@ module iad_whitening (
 
   assign desired_factor = scale_factor(mode[0].qd);
 
-  always_comb begin
+  // Select each operand a cycle ahead
+  always_ff @(posedge gated_clk) begin
     for (int m = 0; m < 2; m++) begin
-      scale_a[m] = (in_h1[2+m] & {16{scale_step[0]}}) | (in_h1[m] & {16{scale_step[1]}}) |
+      scale_a[m] <= (in_h1[2+m] & {16{scale_step[0]}}) | (in_h1[m] & {16{scale_step[1]}}) |
                    (in_h0[2+m] & {16{scale_step[2]}}) | (in_h0[m] & {16{scale_step[3]}});
     end
   end
@@ -845,19 +847,30 @@ module iad_whitening (
     end
   end
 
+  sums_t g1_sums_next;
+  sums_t g0_sums_next;
+  sums_t gi_vector_next;
+
+  assign g1_sums_next = channel_sums(g1_gs[0], g1_gs[1], g1_gs[2], g1_gs[3]);
+  assign g0_sums_next = channel_sums(g0_gs[0], g0_gs[1], g0_gs[2], g0_gs[3]);
+  assign gi_vector_next = vector_sums(gi[0], gi[1], gi[2], gi[3]);
+
   always_ff @(posedge load_clk[LOAD_SUMS_1]) begin
-    g1_sums <= channel_sums(g1_gs[0], g1_gs[1], g1_gs[2], g1_gs[3]);
-    gi_vector <= vector_sums(gi[0], gi[1], gi[2], gi[3]);
+    g1_sums <= g1_sums_next;
+    gi_vector <= gi_vector_next;
   end
 
   always_ff @(posedge load_clk[LOAD_SUMS_0]) begin
-    g0_sums <= channel_sums(g0_gs[0], g0_gs[1], g0_gs[2], g0_gs[3]);
+    g0_sums <= g0_sums_next;
     g0_vector <= vector_sums(g0[0], g0[1], g0[2], g0[3]);
   end
 
-  // Group dot products, cycles 18 to 25: squares of g1, gi by g1 sums, squares of g0, gi by g0 sums, g0 by g1 sums
-  operand_t          dot_a [4];
-  operand_t          dot_b [4];
+  // Group dot products, cycles 18 to 25: squares of g1, gi by g1 sums, squares of g0, gi by g0 sums, g0 by g1 sums.
+  // Operands are registered in the cycle before, from the inputs of the g and sum registers where these load then.
+  sum_t              dot_a [4];
+  sum_t              dot_b [4];
+  part_t             g1_square [4];
+  part_t             g0_square [4];
   dot_t              dot_product [4];
   logic [3:0][33:0]  dot_half;
   logic [3:0][33:0]  dot_result;
@@ -867,12 +880,21 @@ module iad_whitening (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      dot_a[k] = choose(dot_step[k], {18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k])), 18'(signed'(g0_sums[k+4])),
-                                   18'(signed'(g0_sums[k])), 18'(g0[k]), 18'(signed'(g1_sums[k+4])),
-                                   18'(signed'(g1_sums[k])), 18'(g1[k])});
-      dot_b[k] = choose(dot_step[k], {18'(signed'(g0_vector[k+4])), 18'(signed'(g0_vector[k])),
-                                   18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector[k])), 18'(g0[k]),
-                                   18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector[k])), 18'(g1[k])});
+      g1_square[k] = k == 3 ? w1 : g1[k];
+      g0_square[k] = k == 3 ? w1 : g0[k];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      dot_a[k] <= 17'(choose(dot_step[k], {18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k])),
+                                       18'(signed'(g0_sums[k+4])), 18'(signed'(g0_sums_next[k])), 18'(g0_square[k]),
+                                       18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums_next[k])),
+                                       18'(g1_square[k])}));
+      dot_b[k] <= 17'(choose(dot_step[k], {18'(signed'(g0_vector[k+4])), 18'(signed'(g0_vector[k])),
+                                       18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector[k])), 18'(g0_square[k]),
+                                       18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector_next[k])),
+                                       18'(g1_square[k])}));
     end
   end
 
@@ -1134,8 +1156,8 @@ module iad_whitening (
   end
 
   // RE dot products, cycles 21 to 24: ordering 1, then ordering 0, operands registered in 20 to 23
-  operand_t         re_dot_a [4];
-  operand_t         re_dot_b [4];
+  sum_t             re_dot_a [4];
+  sum_t             re_dot_b [4];
   dot_t             re_dot_product [4];
   logic [3:0][33:0] re_dot_half;
   logic [3:0][33:0] re_dot_result;
@@ -1143,9 +1165,9 @@ module iad_whitening (
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 4; k++) begin
-      re_dot_a[k] <= choose({4'b0, at[23:20]}, {72'd0, 18'(signed'(g0_sums[k+4])), 18'(signed'(g0_sums[k])),
-                                                18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k]))});
-      re_dot_b[k] <= 18'(signed'(at[21] | at[23] ? z_vector[k+4] : z_vector[k]));
+      re_dot_a[k] <= 17'(choose({4'b0, at[23:20]}, {72'd0, 18'(signed'(g0_sums[k+4])), 18'(signed'(g0_sums[k])),
+                                                    18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k]))}));
+      re_dot_b[k] <= signed'(at[21] | at[23] ? z_vector[k+4] : z_vector[k]);
     end
   end
 
