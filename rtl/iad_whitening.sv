@@ -198,8 +198,6 @@ module iad_whitening (
   logic [31:0]        group0_r22;
   logic [31:0]        group0_r12;
   logic [15:0]        group0_r11;
-  logic signed [34:0] re_u_q_0;
-  logic signed [34:0] re_u_q_1;
   part_t              z_q_0;
   part_t              z_q_1;
   part_t              z_q_2;
@@ -243,7 +241,7 @@ module iad_whitening (
   end
 
   // Clock gates of the loaded register banks, one per load cycle
-  localparam int LOADS = 45;
+  localparam int LOADS = 44;
   localparam int LOAD_CAPTURE = 0;
   localparam int LOAD_FOLD_A = 1;
   localparam int LOAD_FOLD_C = 2;
@@ -278,17 +276,16 @@ module iad_whitening (
   localparam int LOAD_RE_8 = 31;
   localparam int LOAD_RE_12 = 32;
   localparam int LOAD_RE_U_I = 33;
-  localparam int LOAD_RE_U_Q = 34;
-  localparam int LOAD_RE_16 = 35;
-  localparam int LOAD_RE_15 = 36;
-  localparam int LOAD_RE_19 = 37;
-  localparam int LOAD_RE_22 = 38;
-  localparam int LOAD_RE_DOT = 39;
-  localparam int LOAD_RE_29 = 40;
-  localparam int LOAD_RE_25 = 41;
-  localparam int LOAD_RE_26 = 42;
-  localparam int LOAD_RE_27 = 43;
-  localparam int LOAD_RE_28 = 44;
+  localparam int LOAD_RE_16 = 34;
+  localparam int LOAD_RE_15 = 35;
+  localparam int LOAD_RE_19 = 36;
+  localparam int LOAD_RE_22 = 37;
+  localparam int LOAD_RE_DOT = 38;
+  localparam int LOAD_RE_29 = 39;
+  localparam int LOAD_RE_25 = 40;
+  localparam int LOAD_RE_26 = 41;
+  localparam int LOAD_RE_27 = 42;
+  localparam int LOAD_RE_28 = 43;
 
   logic [LOADS-1:0] load;
   logic [LOADS-1:0] load_clk;
@@ -327,7 +324,6 @@ module iad_whitening (
   assign load[LOAD_RE_8] = at[8];
   assign load[LOAD_RE_12] = at[12];
   assign load[LOAD_RE_U_I] = at[12];
-  assign load[LOAD_RE_U_Q] = at[13] | at[14];
   assign load[LOAD_RE_16] = at[16];
   assign load[LOAD_RE_15] = at[15];
   assign load[LOAD_RE_19] = at[19];
@@ -354,7 +350,6 @@ module iad_whitening (
   logic       white_q_sum;
   logic [7:0] dot_step [4];
   logic [3:0] r11_step;
-  logic       re_u_step;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -363,14 +358,12 @@ module iad_whitening (
       white_q_sum <= 1'b0;
       dot_step <= '{default: '0};
       r11_step <= '0;
-      re_u_step <= 1'b0;
     end else begin
       scale_step <= group_at[6:3];
       white_step <= '{default: group_at[15:8]};
       white_q_sum <= group_at[11] | group_at[14] | group_at[17];
       dot_step <= '{default: group_at[23:16]};
       r11_step <= group_at[27:24];
-      re_u_step <= at[13];
     end
   end
 
@@ -1092,63 +1085,61 @@ module iad_whitening (
     group0_r11 <= two_layers_out ? r11_value : '0;
   end
 
-  // Whiten y, RE cycles 11 to 16, every operand registered in the cycle before its product: A*y1 in 11, B*y0 in
-  // 12 (I part) and 13 (Q part), y0*TA in 14; u*TD in 14 and 15
-  operand_t           re_coef [2];
-  operand_t           re_vector [2];
-  dot_t               re_product [2];
-  logic signed [34:0] re_u [2];
-  logic signed [34:0] re_u_ready;
+  // Whiten y on three multipliers, RE cycles 12 to 15, operands registered in the cycle before: A*y1I, BI*y0I and
+  // BQ*y0Q in 12, A*y1Q, BI*y0Q and BQ*y0I in 13, then u*TD in halves beside y0*TA. u is summed from the products
+  // straight into the operand registers.
+  operand_t           re_coef [3];
+  logic signed [16:0] re_vector [3];
+  logic signed [33:0] re_product [3];
+  logic signed [34:0] re_u;
   logic [4:0]         re_ta_shift;
-  logic [33:0]        re_u_td_low;
-  logic signed [32:0] re_u_td_high;
-  logic signed [51:0] re_u_td;
   logic [4:0]         re_u_td_shift;
+  logic signed [51:0] re_u_td;
+  part_t              re_z0;
+  part_t              re_z1;
   part_t              z [4];
   sums_t              z_vector;
 
-  always_ff @(posedge gated_clk) begin
-    re_coef[0] <= choose({4'b0, at[13:10]}, {72'd0, {2'b00, white_ta}, 18'(white_bi), 18'(white_bi), {2'b00, white_a}});
-    re_coef[1] <= choose({4'b0, at[13:10]}, {72'd0, {2'b00, white_ta}, 18'(white_bq), 18'(white_bq), {2'b00, white_a}});
-    re_vector[0] <= choose({4'b0, at[13:10]}, {72'd0, 18'(y0_late[0]), 18'(y_hold[1][1]), 18'(y_hold[1][0]),
-                                               18'(y_hold[1][2])});
-    re_vector[1] <= choose({4'b0, at[13:10]}, {72'd0, 18'(y0_late[1]), 18'(y_hold[1][0]), 18'(y_hold[1][1]),
-                                               18'(y_hold[1][3])});
-  end
+  assign re_u = at[13] ? 35'(re_product[0]) - 35'(re_product[1]) + 35'(re_product[2]) :
+                35'(re_product[0]) - 35'(re_product[1]) - 35'(re_product[2]);
 
+  // Keep TA in the third coefficient register for RE cycle 15, when its own register may already hold the next
+  // group's value.
   always_ff @(posedge gated_clk) begin
-    for (int m = 0; m < 2; m++) begin
-      re_product[m] <= re_coef[m] * 16'(re_vector[m]);
+    re_coef[0] <= at[11] | at[12] ? signed'({2'b00, white_a}) : signed'({1'b0, re_u[16:0]});
+    re_coef[1] <= at[11] | at[12] ? white_bi : re_u[34:17];
+    if (!at[14]) begin
+      re_coef[2] <= at[13] ? signed'({2'b00, white_ta}) : white_bq;
     end
-  end
-
-  always_ff @(posedge load_clk[LOAD_RE_U_I]) begin
-    re_u_q_0 <= 35'(re_product[0]);
-    re_u_q_1 <= 35'(re_product[1]);
-    re_ta_shift <= white_ta_shift;
-  end
-
-  always_ff @(posedge load_clk[LOAD_RE_U_Q]) begin
-    re_u_ready <= re_u_step ? re_u[1] - 35'(re_product[0]) - 35'(re_product[1]) :
-                  re_u[0] - 35'(re_product[0]) + 35'(re_product[1]);
+    re_vector[0] <= at[11] ? 17'(y_hold[1][2]) : at[12] ? 17'(y_hold[1][3]) : signed'({1'b0, td});
+    re_vector[1] <= at[11] ? 17'(y_hold[1][0]) : at[12] ? 17'(y_hold[1][1]) : signed'({1'b0, td});
+    re_vector[2] <= at[11] ? 17'(y_hold[1][1]) : at[12] ? 17'(y_hold[1][0]) :
+                    at[13] ? 17'(y0_late[0]) : 17'(y0_late[1]);
   end
 
   always_ff @(posedge gated_clk) begin
-    re_u_td_low <= re_u_ready[17:0] * td;
-    re_u_td_high <= signed'(re_u_ready[34:18]) * signed'({1'b0, td});
+    for (int m = 0; m < 3; m++) begin
+      re_product[m] <= 34'(re_coef[m] * re_vector[m]);
+    end
     re_u_td_shift <= td_shift;
   end
 
-  assign re_u_td = (52'(re_u_td_high) <<< 18) + 52'(re_u_td_low);
+  always_ff @(posedge load_clk[LOAD_RE_U_I]) begin
+    re_ta_shift <= white_ta_shift;
+  end
+
+  assign re_u_td = (52'(re_product[1]) <<< 17) + 52'(re_product[0]);
+  assign re_z0 = shift_saturate(52'(re_product[2]), 5'd14, re_ta_shift);
+  assign re_z1 = shift_saturate(re_u_td, 5'd14, re_u_td_shift);
 
   always_ff @(posedge load_clk[LOAD_RE_15]) begin
-    z_q_0 <= shift_saturate(52'(re_product[0]), 5'd14, re_ta_shift);
-    z_q_1 <= shift_saturate(52'(re_product[1]), 5'd14, re_ta_shift);
-    z_q_2 <= shift_saturate(re_u_td, 5'd14, re_u_td_shift);
+    z_q_0 <= re_z0;
+    z_q_2 <= re_z1;
   end
 
   always_ff @(posedge load_clk[LOAD_RE_16]) begin
-    z_q_3 <= shift_saturate(re_u_td, 5'd14, re_u_td_shift);
+    z_q_1 <= re_z0;
+    z_q_3 <= re_z1;
   end
 
   always_ff @(posedge load_clk[LOAD_RE_19]) begin
@@ -1296,8 +1287,6 @@ module iad_whitening (
   assign gi_hold[0][1] = gi_hold_q_0_1;
   assign gi_hold[0][2] = gi_hold_q_0_2;
   assign gi_hold[0][3] = gi_hold_q_0_3;
-  assign re_u[0] = re_u_q_0;
-  assign re_u[1] = re_u_q_1;
   assign z[0] = z_q_0;
   assign z[1] = z_q_1;
   assign z[2] = z_q_2;

@@ -21,7 +21,7 @@ if [ -n "$fault" ]; then
       sed 's/result\[3\] = half\[3\] - fourth;/result[3] = half[3] + fourth;/' "$root/rtl/iad_whitening.sv" > "$unit" ;;
     window)
       # read y0 I from its second register one cycle after its read window
-      sed "s/18'(y0_late\[0\])/18'(y_hold[1][0])/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
+      sed "s/17'(y0_late\[0\])/17'(y_hold[1][0])/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
     *)
       echo "unknown fault $fault (sign, window)"
       exit 2 ;;
