@@ -345,7 +345,7 @@ module iad_whitening (
   end
 
   // Bank selects, each from flops of its own
-  logic [3:0] scale_step;
+  logic [5:0] scale_step;
   logic [7:0] white_step [3];
   logic       white_q_sum;
   logic [7:0] dot_step [4];
@@ -359,7 +359,7 @@ module iad_whitening (
       dot_step <= '{default: '0};
       r11_step <= '0;
     end else begin
-      scale_step <= group_at[6:3];
+      scale_step <= group_at[6:1];
       white_step <= '{default: group_at[15:8]};
       white_q_sum <= group_at[11] | group_at[14] | group_at[17];
       dot_step <= '{default: group_at[23:16]};
@@ -376,6 +376,7 @@ module iad_whitening (
   part_t       in_bi;
   part_t       in_bq;
   mode_t       mode [5];
+  logic [14:0] desired_factor;
 
   always_ff @(posedge load_clk[LOAD_CAPTURE]) begin
     in_h0[0] <= re.h0a0[15:0];
@@ -395,6 +396,7 @@ module iad_whitening (
     in_bi <= re.cov[47:32];
     in_bq <= re.cov[63:48];
     mode_q_0 <= {re.llr_shift, re.cycles, re.two_layers, re.fold, re.enum_int, re.qd, re.qi};
+    desired_factor <= 15'(scale_factor(re.qd));
   end
 
   // Carry the mode in eight-cycle hops to the output
@@ -466,7 +468,7 @@ module iad_whitening (
   end
 
   // Fold, determinant and A*det products, group cycles 1 to 8: squares of hi0 and hi1, then conj(hi0)*hi1
-  // (enumerated interferer: hi times k_Qi instead), A*C, BI^2 and BQ^2, A*det in halves
+  // (enumerated interferer: hi times k_Qi instead), A*C, BI^2 and BQ^2, k_Qd times h0 antenna 0, A*det in halves
   logic               fold;
   part_t              interferer_factor;
   part_t              fold_hi [4];
@@ -502,14 +504,14 @@ module iad_whitening (
   // Register each operand a cycle ahead: the lists run from the operands of group cycle 8 (formed in 7) down to
   // those of cycle 1 (formed from the input in cycle 0). A, C, B and det come straight from their registers' inputs.
   always_comb begin
-    fold_a_next[0] = choose(group_at[7:0], {{2'b00, norm_a}, 18'd0, norm_bi_next, {2'b00, norm_a_next},
+    fold_a_next[0] = choose(group_at[7:0], {{2'b00, norm_a}, 18'(in_h0[0]), norm_bi_next, {2'b00, norm_a_next},
                                             18'(cross_a[0]), 18'(in_hi[0]), 18'(in_hi[2]), 18'(signed'(re.hi0[15:0]))});
-    fold_b_next[0] = choose(group_at[7:0], {{2'b00, det_next[15:0]}, 18'd0, norm_bi_next, {2'b00, norm_c_next},
+    fold_b_next[0] = choose(group_at[7:0], {{2'b00, det_next[15:0]}, {3'b000, desired_factor}, norm_bi_next, {2'b00, norm_c_next},
                                             18'(cross_b[0]), 18'(cross_b[1]), 18'(fold_hi[2]),
                                             re.fold ? 18'(signed'(re.hi0[15:0])) : 18'd0});
-    fold_a_next[1] = choose(group_at[7:0], {{2'b00, norm_a}, 18'd0, norm_bq_next, 18'd0, 18'(cross_a[1]),
+    fold_a_next[1] = choose(group_at[7:0], {{2'b00, norm_a}, 18'(in_h0[1]), norm_bq_next, 18'd0, 18'(cross_a[1]),
                                             18'(in_hi[1]), 18'(in_hi[3]), 18'(signed'(re.hi0[31:16]))});
-    fold_b_next[1] = choose(group_at[7:0], {{2'b00, det_next[31:16]}, 18'd0, norm_bq_next, 18'd0, 18'(cross_b[1]),
+    fold_b_next[1] = choose(group_at[7:0], {{2'b00, det_next[31:16]}, {3'b000, desired_factor}, norm_bq_next, 18'd0, 18'(cross_b[1]),
                                             18'(cross_b[0]), 18'(fold_hi[3]),
                                             re.fold ? 18'(signed'(re.hi0[31:16])) : 18'd0});
   end
@@ -655,47 +657,48 @@ module iad_whitening (
     td_shift <= rsqrt_cov_shift + 5'(norm_e_half);
   end
 
-  // Desired columns k_Qd*h >> 15, group cycles 5 to 8: h1 antenna 1, h1 antenna 0, h0 antenna 1, h0 antenna 0
-  part_t              desired_factor;
-  part_t              scale_a [2];
-  logic signed [31:0] scale_product [2];
+  // Desired columns k_Qd*h >> 15 on one multiplier, group cycles 3 to 8: h1 in the order antenna 1 I, antenna 0 I,
+  // antenna 1 Q, antenna 0 Q, then h0 antenna 1; h0 antenna 0 comes from the fold multipliers in cycle 7
+  part_t              scale_a;
+  logic signed [31:0] scale_product;
   scaled_t            f1 [4];
   scaled_t            f0 [4];
 
-  assign desired_factor = scale_factor(mode[0].qd);
-
   // Select each operand a cycle ahead
   always_ff @(posedge gated_clk) begin
-    for (int m = 0; m < 2; m++) begin
-      scale_a[m] <= (in_h1[2+m] & {16{scale_step[0]}}) | (in_h1[m] & {16{scale_step[1]}}) |
-                   (in_h0[2+m] & {16{scale_step[2]}}) | (in_h0[m] & {16{scale_step[3]}});
-    end
+    scale_a <= (in_h1[2] & {16{scale_step[0]}}) | (in_h1[0] & {16{scale_step[1]}}) |
+               (in_h1[3] & {16{scale_step[2]}}) | (in_h1[1] & {16{scale_step[3]}}) |
+               (in_h0[2] & {16{scale_step[4]}}) | (in_h0[3] & {16{scale_step[5]}});
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int m = 0; m < 2; m++) begin
-      scale_product[m] <= scale_a[m] * desired_factor;
-    end
+    scale_product <= scale_a * signed'({1'b0, desired_factor});
+  end
+
+  always_ff @(posedge load_clk[LOAD_NORM]) begin
+    f1_q_2 <= scale_product[29:15];
+  end
+
+  always_ff @(posedge load_clk[LOAD_NORM_B]) begin
+    f1_q_0 <= scale_product[29:15];
   end
 
   always_ff @(posedge load_clk[LOAD_TA]) begin
-    f1_q_2 <= scale_product[0][29:15];
-    f1_q_3 <= scale_product[1][29:15];
+    f1_q_3 <= scale_product[29:15];
   end
 
   always_ff @(posedge load_clk[LOAD_DET]) begin
-    f1_q_0 <= scale_product[0][29:15];
-    f1_q_1 <= scale_product[1][29:15];
+    f1_q_1 <= scale_product[29:15];
   end
 
   always_ff @(posedge load_clk[LOAD_HOP_8]) begin
-    f0_q_2 <= scale_product[0][29:15];
-    f0_q_3 <= scale_product[1][29:15];
+    f0_q_2 <= scale_product[29:15];
+    f0_q_0 <= fold_product[0][29:15];
+    f0_q_1 <= fold_product[1][29:15];
   end
 
   always_ff @(posedge load_clk[LOAD_A_DET]) begin
-    f0_q_0 <= scale_product[0][29:15];
-    f0_q_1 <= scale_product[1][29:15];
+    f0_q_3 <= scale_product[29:15];
   end
 
   // Whitening coefficients for group cycles 10 to 17 and RE cycles 10 to 13
