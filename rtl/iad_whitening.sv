@@ -208,8 +208,6 @@ module iad_whitening (
   part_t              z_order_q_1_3;
   part_t              z_order_q_0_0;
   part_t              z_order_q_0_1;
-  part_t              z_order_q_0_2;
-  part_t              z_order_q_0_3;
 
   // RE and group positions and clock gate
   logic [LATENCY:0]    at;
@@ -241,7 +239,7 @@ module iad_whitening (
   end
 
   // Clock gates of the loaded register banks, one per load cycle
-  localparam int LOADS = 44;
+  localparam int LOADS = 43;
   localparam int LOAD_CAPTURE = 0;
   localparam int LOAD_FOLD_A = 1;
   localparam int LOAD_FOLD_C = 2;
@@ -281,11 +279,10 @@ module iad_whitening (
   localparam int LOAD_RE_19 = 36;
   localparam int LOAD_RE_22 = 37;
   localparam int LOAD_RE_DOT = 38;
-  localparam int LOAD_RE_29 = 39;
-  localparam int LOAD_RE_25 = 40;
-  localparam int LOAD_RE_26 = 41;
-  localparam int LOAD_RE_27 = 42;
-  localparam int LOAD_RE_28 = 43;
+  localparam int LOAD_RE_25 = 39;
+  localparam int LOAD_RE_26 = 40;
+  localparam int LOAD_RE_27 = 41;
+  localparam int LOAD_RE_28 = 42;
 
   logic [LOADS-1:0] load;
   logic [LOADS-1:0] load_clk;
@@ -329,7 +326,6 @@ module iad_whitening (
   assign load[LOAD_RE_19] = at[19];
   assign load[LOAD_RE_22] = at[22];
   assign load[LOAD_RE_DOT] = at[23] | at[25];
-  assign load[LOAD_RE_29] = at[29];
   assign load[LOAD_RE_25] = at[25];
   assign load[LOAD_RE_26] = at[26];
   assign load[LOAD_RE_27] = at[27];
@@ -585,6 +581,7 @@ module iad_whitening (
   assign norm_a_next = shifted_a == '0 ? 16'd1 : shifted_a;
   assign norm_c_next = 16'(folded_c >> {e_half, 1'b0});
   assign norm_bi_next = 18'(folded_bi >>> {norm_e_half, 1'b0});
+
   assign norm_bq_next = 18'(folded_bq >>> (6'd10 + {2'b00, norm_e_half, 1'b0}));
 
   always_ff @(posedge load_clk[LOAD_NORM]) begin
@@ -627,12 +624,13 @@ module iad_whitening (
     a_det <= 48'(fold_product[0][31:0]) + {fold_product[1][31:0], 16'b0};
   end
 
-  // RSQ(A) from group cycle 5 and RSQ(A*det) from 10; sA/2 + e/2 and sD/2 + e/2 are kept, 14 is added later
+  // RSQ(A) from group cycle 5 and RSQ(A*det) from 10; sA/2 + e/2 and sD/2 + e/2 are kept, 14 is added later.
+  // A has 16 bits, so sA/2 + e/2 is at most 7 + 4 and fits four bits.
   logic [47:0] rsqrt_cov_value;
   logic [15:0] rsqrt_cov_mantissa;
   logic [4:0]  rsqrt_cov_shift;
   logic [15:0] ta;
-  logic [4:0]  ta_shift;
+  logic [3:0]  ta_shift;
   logic [15:0] td;
   logic [4:0]  td_shift;
 
@@ -649,7 +647,7 @@ module iad_whitening (
 
   always_ff @(posedge load_clk[LOAD_TA]) begin
     ta <= rsqrt_cov_mantissa;
-    ta_shift <= rsqrt_cov_shift + 5'(norm_e_half);
+    ta_shift <= 4'(rsqrt_cov_shift + 5'(norm_e_half));
   end
 
   always_ff @(posedge load_clk[LOAD_TD]) begin
@@ -706,7 +704,7 @@ module iad_whitening (
   operand_t    white_bi;
   operand_t    white_bq;
   logic [15:0] white_ta;
-  logic [4:0]  white_ta_shift;
+  logic [3:0]  white_ta_shift;
 
   always_ff @(posedge load_clk[LOAD_A_DET]) begin
     white_a <= norm_a;
@@ -787,9 +785,10 @@ module iad_whitening (
 
   assign u_td = (52'(u_td_high) <<< 18) + 52'(u_td_low);
 
+  // v0*TA fits 31 bits: |f| <= 2^14 and TA < 2^16.
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      w0[m] = shift_saturate(52'(white_product[m]), 5'd14, white_ta_shift);
+      w0[m] = shift_saturate(52'(signed'(white_product[m][30:0])), 5'd14, {1'b0, white_ta_shift});
     end
     w1 = shift_saturate(u_td, 5'd14, u_td_shift);
   end
@@ -1095,7 +1094,7 @@ module iad_whitening (
   logic signed [16:0] re_vector [3];
   logic signed [33:0] re_product [3];
   logic signed [34:0] re_u;
-  logic [4:0]         re_ta_shift;
+  logic [3:0]         re_ta_shift;
   logic [4:0]         re_u_td_shift;
   logic signed [51:0] re_u_td;
   part_t              re_z0;
@@ -1132,7 +1131,8 @@ module iad_whitening (
   end
 
   assign re_u_td = (52'(re_product[1]) <<< 17) + 52'(re_product[0]);
-  assign re_z0 = shift_saturate(52'(re_product[2]), 5'd14, re_ta_shift);
+  // y0*TA fits 32 bits
+  assign re_z0 = shift_saturate(52'(signed'(re_product[2][31:0])), 5'd14, {1'b0, re_ta_shift});
   assign re_z1 = shift_saturate(re_u_td, 5'd14, re_u_td_shift);
 
   always_ff @(posedge load_clk[LOAD_RE_15]) begin
@@ -1189,7 +1189,8 @@ module iad_whitening (
   logic signed [50:0] re_out_product [2];
   logic [4:0]         re_out_shift;
   part_t              re_scaled [2];
-  part_t              z_order [2][4];
+  part_t              z_order1 [4];
+  part_t              z_order0 [2];
   iad_pkg::order_t    order_re [2];
 
   always_ff @(posedge gated_clk) begin
@@ -1230,15 +1231,10 @@ module iad_whitening (
   end
 
   always_ff @(posedge load_clk[LOAD_RE_28]) begin
-    z_order_q_0_2 <= re_scaled[0];
-    z_order_q_0_3 <= re_scaled[1];
-  end
-
-  always_ff @(posedge load_clk[LOAD_RE_29]) begin
-    order_re[0].z1 <= {z_order[0][1], z_order[0][0]};
-    order_re[0].z2 <= {z_order[0][3], z_order[0][2]};
-    order_re[1].z1 <= mode[4].two_layers ? {z_order[1][1], z_order[1][0]} : '0;
-    order_re[1].z2 <= mode[4].two_layers ? {z_order[1][3], z_order[1][2]} : '0;
+    order_re[0].z1 <= {z_order0[1], z_order0[0]};
+    order_re[0].z2 <= {re_scaled[1], re_scaled[0]};
+    order_re[1].z1 <= mode[3].two_layers ? {z_order1[1], z_order1[0]} : '0;
+    order_re[1].z2 <= mode[3].two_layers ? {z_order1[3], z_order1[2]} : '0;
   end
 
   // Arrays of the registers above
@@ -1294,14 +1290,12 @@ module iad_whitening (
   assign z[1] = z_q_1;
   assign z[2] = z_q_2;
   assign z[3] = z_q_3;
-  assign z_order[1][0] = z_order_q_1_0;
-  assign z_order[1][1] = z_order_q_1_1;
-  assign z_order[1][2] = z_order_q_1_2;
-  assign z_order[1][3] = z_order_q_1_3;
-  assign z_order[0][0] = z_order_q_0_0;
-  assign z_order[0][1] = z_order_q_0_1;
-  assign z_order[0][2] = z_order_q_0_2;
-  assign z_order[0][3] = z_order_q_0_3;
+  assign z_order1[0] = z_order_q_1_0;
+  assign z_order1[1] = z_order_q_1_1;
+  assign z_order1[2] = z_order_q_1_2;
+  assign z_order1[3] = z_order_q_1_3;
+  assign z_order0[0] = z_order_q_0_0;
+  assign z_order0[1] = z_order_q_0_1;
 
   always_comb begin
     order_group[0] = '0;
