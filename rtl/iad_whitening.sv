@@ -720,11 +720,11 @@ module iad_whitening (
   operand_t           white_coef_next [3];
   operand_t           white_vector_next [3];
   operand_t           white_coef [3];
-  part_t              white_vector [3];
+  scaled_t            white_vector [3];
   logic               ta_cycle;
   logic               coef_from_norm;
   dot_t               white_product [3];
-  logic signed [34:0] u_sum;
+  logic signed [33:0] u_sum;
   logic [33:0]        u_td_low;
   logic signed [32:0] u_td_high;
   logic signed [51:0] u_td;
@@ -764,7 +764,7 @@ module iad_whitening (
   always_ff @(posedge gated_clk) begin
     for (int m = 0; m < 3; m++) begin
       white_coef[m] <= white_coef_next[m];
-      white_vector[m] <= 16'(white_vector_next[m]);
+      white_vector[m] <= 15'(white_vector_next[m]);
     end
   end
 
@@ -774,12 +774,13 @@ module iad_whitening (
     end
   end
 
-  // u = A*v1 - BI*v0I + BQ*v0Q for I, A*v1Q - BI*v0Q - BQ*v0I for Q; then u*TD from the low 18 and high 17 bits of u
+  // u = A*v1 - BI*v0I + BQ*v0Q for I, A*v1Q - BI*v0Q - BQ*v0I for Q; then u*TD from the low 18 and high 16 bits of u.
+  // u fits 34 bits: |A*v1| < 2^30 and |B*v0| <= 2^31 per product, since |f| <= 2^14.
   always_ff @(posedge gated_clk) begin
-    u_sum <= 35'(white_product[0]) - 35'(white_product[1]) +
-             (white_q_sum ? -35'(white_product[2]) : 35'(white_product[2]));
+    u_sum <= 34'(white_product[0]) - 34'(white_product[1]) +
+             (white_q_sum ? -34'(white_product[2]) : 34'(white_product[2]));
     u_td_low <= u_sum[17:0] * td;
-    u_td_high <= signed'(u_sum[34:18]) * signed'({1'b0, td});
+    u_td_high <= signed'(u_sum[33:18]) * signed'({1'b0, td});
     u_td_shift <= td_shift;
   end
 
