@@ -502,13 +502,13 @@ module iad_whitening (
   always_comb begin
     fold_a_next[0] = choose(group_at[7:0], {{2'b00, norm_a}, 18'(in_h0[0]), norm_bi_next, {2'b00, norm_a_next},
                                             18'(cross_a[0]), 18'(in_hi[0]), 18'(in_hi[2]), 18'(signed'(re.hi0[15:0]))});
-    fold_b_next[0] = choose(group_at[7:0], {{2'b00, det_next[15:0]}, {3'b000, desired_factor}, norm_bi_next, {2'b00, norm_c_next},
-                                            18'(cross_b[0]), 18'(cross_b[1]), 18'(fold_hi[2]),
+    fold_b_next[0] = choose(group_at[7:0], {{2'b00, det_next[15:0]}, {3'b000, desired_factor}, norm_bi_next,
+                                            {2'b00, norm_c_next}, 18'(cross_b[0]), 18'(cross_b[1]), 18'(fold_hi[2]),
                                             re.fold ? 18'(signed'(re.hi0[15:0])) : 18'd0});
     fold_a_next[1] = choose(group_at[7:0], {{2'b00, norm_a}, 18'(in_h0[1]), norm_bq_next, 18'd0, 18'(cross_a[1]),
                                             18'(in_hi[1]), 18'(in_hi[3]), 18'(signed'(re.hi0[31:16]))});
-    fold_b_next[1] = choose(group_at[7:0], {{2'b00, det_next[31:16]}, {3'b000, desired_factor}, norm_bq_next, 18'd0, 18'(cross_b[1]),
-                                            18'(cross_b[0]), 18'(fold_hi[3]),
+    fold_b_next[1] = choose(group_at[7:0], {{2'b00, det_next[31:16]}, {3'b000, desired_factor}, norm_bq_next, 18'd0,
+                                            18'(cross_b[1]), 18'(cross_b[0]), 18'(fold_hi[3]),
                                             re.fold ? 18'(signed'(re.hi0[31:16])) : 18'd0});
   end
 
@@ -581,7 +581,6 @@ module iad_whitening (
   assign norm_a_next = shifted_a == '0 ? 16'd1 : shifted_a;
   assign norm_c_next = 16'(folded_c >> {e_half, 1'b0});
   assign norm_bi_next = 18'(folded_bi >>> {norm_e_half, 1'b0});
-
   assign norm_bq_next = 18'(folded_bq >>> (6'd10 + {2'b00, norm_e_half, 1'b0}));
 
   always_ff @(posedge load_clk[LOAD_NORM]) begin
