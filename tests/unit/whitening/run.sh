@@ -34,7 +34,7 @@ if [ -n "$fault" ]; then
 fi
 
 echo "building the testbench"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   --top-module tb_whitening --Mdir "$build/obj" -o tb_whitening \
   "$root/rtl/iad_pkg.sv" "$root/rtl/iad_rsqrt_rom.sv" "$root/rtl/iad_rsqrt.sv" "$root/rtl/iad_clock_gate.sv" \
   "$unit" "$root/tests/unit/whitening/icg_model.sv" \
