@@ -20,6 +20,7 @@ module iad_whitening (
   typedef logic signed [15:0] part_t;
   typedef logic signed [14:0] scaled_t;
   typedef logic signed [17:0] operand_t;
+  typedef logic signed [16:0] sum_t;
   typedef logic signed [33:0] dot_t;
   typedef logic [7:0][16:0] sums_t;
 
@@ -197,8 +198,6 @@ module iad_whitening (
   logic [31:0]        group0_r22;
   logic [31:0]        group0_r12;
   logic [15:0]        group0_r11;
-  logic signed [34:0] re_u_q_0;
-  logic signed [34:0] re_u_q_1;
   part_t              z_q_0;
   part_t              z_q_1;
   part_t              z_q_2;
@@ -209,8 +208,6 @@ module iad_whitening (
   part_t              z_order_q_1_3;
   part_t              z_order_q_0_0;
   part_t              z_order_q_0_1;
-  part_t              z_order_q_0_2;
-  part_t              z_order_q_0_3;
 
   // RE and group positions and clock gate
   logic [LATENCY:0]    at;
@@ -242,7 +239,7 @@ module iad_whitening (
   end
 
   // Clock gates of the loaded register banks, one per load cycle
-  localparam int LOADS = 45;
+  localparam int LOADS = 43;
   localparam int LOAD_CAPTURE = 0;
   localparam int LOAD_FOLD_A = 1;
   localparam int LOAD_FOLD_C = 2;
@@ -277,17 +274,15 @@ module iad_whitening (
   localparam int LOAD_RE_8 = 31;
   localparam int LOAD_RE_12 = 32;
   localparam int LOAD_RE_U_I = 33;
-  localparam int LOAD_RE_U_Q = 34;
-  localparam int LOAD_RE_16 = 35;
-  localparam int LOAD_RE_15 = 36;
-  localparam int LOAD_RE_19 = 37;
-  localparam int LOAD_RE_22 = 38;
-  localparam int LOAD_RE_DOT = 39;
-  localparam int LOAD_RE_29 = 40;
-  localparam int LOAD_RE_25 = 41;
-  localparam int LOAD_RE_26 = 42;
-  localparam int LOAD_RE_27 = 43;
-  localparam int LOAD_RE_28 = 44;
+  localparam int LOAD_RE_16 = 34;
+  localparam int LOAD_RE_15 = 35;
+  localparam int LOAD_RE_19 = 36;
+  localparam int LOAD_RE_22 = 37;
+  localparam int LOAD_RE_DOT = 38;
+  localparam int LOAD_RE_25 = 39;
+  localparam int LOAD_RE_26 = 40;
+  localparam int LOAD_RE_27 = 41;
+  localparam int LOAD_RE_28 = 42;
 
   logic [LOADS-1:0] load;
   logic [LOADS-1:0] load_clk;
@@ -326,13 +321,11 @@ module iad_whitening (
   assign load[LOAD_RE_8] = at[8];
   assign load[LOAD_RE_12] = at[12];
   assign load[LOAD_RE_U_I] = at[12];
-  assign load[LOAD_RE_U_Q] = at[13] | at[14];
   assign load[LOAD_RE_16] = at[16];
   assign load[LOAD_RE_15] = at[15];
   assign load[LOAD_RE_19] = at[19];
   assign load[LOAD_RE_22] = at[22];
   assign load[LOAD_RE_DOT] = at[23] | at[25];
-  assign load[LOAD_RE_29] = at[29];
   assign load[LOAD_RE_25] = at[25];
   assign load[LOAD_RE_26] = at[26];
   assign load[LOAD_RE_27] = at[27];
@@ -348,12 +341,11 @@ module iad_whitening (
   end
 
   // Bank selects, each from flops of its own
-  logic [3:0] scale_step;
+  logic [5:0] scale_step;
   logic [7:0] white_step [3];
   logic       white_q_sum;
   logic [7:0] dot_step [4];
   logic [3:0] r11_step;
-  logic       re_u_step;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -362,14 +354,12 @@ module iad_whitening (
       white_q_sum <= 1'b0;
       dot_step <= '{default: '0};
       r11_step <= '0;
-      re_u_step <= 1'b0;
     end else begin
-      scale_step <= group_at[7:4];
+      scale_step <= group_at[6:1];
       white_step <= '{default: group_at[15:8]};
       white_q_sum <= group_at[11] | group_at[14] | group_at[17];
-      dot_step <= '{default: group_at[24:17]};
+      dot_step <= '{default: group_at[23:16]};
       r11_step <= group_at[27:24];
-      re_u_step <= at[13];
     end
   end
 
@@ -382,6 +372,7 @@ module iad_whitening (
   part_t       in_bi;
   part_t       in_bq;
   mode_t       mode [5];
+  logic [14:0] desired_factor;
 
   always_ff @(posedge load_clk[LOAD_CAPTURE]) begin
     in_h0[0] <= re.h0a0[15:0];
@@ -401,6 +392,7 @@ module iad_whitening (
     in_bi <= re.cov[47:32];
     in_bq <= re.cov[63:48];
     mode_q_0 <= {re.llr_shift, re.cycles, re.two_layers, re.fold, re.enum_int, re.qd, re.qi};
+    desired_factor <= 15'(scale_factor(re.qd));
   end
 
   // Carry the mode in eight-cycle hops to the output
@@ -472,7 +464,7 @@ module iad_whitening (
   end
 
   // Fold, determinant and A*det products, group cycles 1 to 8: squares of hi0 and hi1, then conj(hi0)*hi1
-  // (enumerated interferer: hi times k_Qi instead), A*C, BI^2 and BQ^2, A*det in halves
+  // (enumerated interferer: hi times k_Qi instead), A*C, BI^2 and BQ^2, k_Qd times h0 antenna 0, A*det in halves
   logic               fold;
   part_t              interferer_factor;
   part_t              fold_hi [4];
@@ -508,15 +500,15 @@ module iad_whitening (
   // Register each operand a cycle ahead: the lists run from the operands of group cycle 8 (formed in 7) down to
   // those of cycle 1 (formed from the input in cycle 0). A, C, B and det come straight from their registers' inputs.
   always_comb begin
-    fold_a_next[0] = choose(group_at[7:0], {{2'b00, norm_a}, 18'd0, norm_bi_next, {2'b00, norm_a_next},
+    fold_a_next[0] = choose(group_at[7:0], {{2'b00, norm_a}, 18'(in_h0[0]), norm_bi_next, {2'b00, norm_a_next},
                                             18'(cross_a[0]), 18'(in_hi[0]), 18'(in_hi[2]), 18'(signed'(re.hi0[15:0]))});
-    fold_b_next[0] = choose(group_at[7:0], {{2'b00, det_next[15:0]}, 18'd0, norm_bi_next, {2'b00, norm_c_next},
-                                            18'(cross_b[0]), 18'(cross_b[1]), 18'(fold_hi[2]),
+    fold_b_next[0] = choose(group_at[7:0], {{2'b00, det_next[15:0]}, {3'b000, desired_factor}, norm_bi_next,
+                                            {2'b00, norm_c_next}, 18'(cross_b[0]), 18'(cross_b[1]), 18'(fold_hi[2]),
                                             re.fold ? 18'(signed'(re.hi0[15:0])) : 18'd0});
-    fold_a_next[1] = choose(group_at[7:0], {{2'b00, norm_a}, 18'd0, norm_bq_next, 18'd0, 18'(cross_a[1]),
+    fold_a_next[1] = choose(group_at[7:0], {{2'b00, norm_a}, 18'(in_h0[1]), norm_bq_next, 18'd0, 18'(cross_a[1]),
                                             18'(in_hi[1]), 18'(in_hi[3]), 18'(signed'(re.hi0[31:16]))});
-    fold_b_next[1] = choose(group_at[7:0], {{2'b00, det_next[31:16]}, 18'd0, norm_bq_next, 18'd0, 18'(cross_b[1]),
-                                            18'(cross_b[0]), 18'(fold_hi[3]),
+    fold_b_next[1] = choose(group_at[7:0], {{2'b00, det_next[31:16]}, {3'b000, desired_factor}, norm_bq_next, 18'd0,
+                                            18'(cross_b[1]), 18'(cross_b[0]), 18'(fold_hi[3]),
                                             re.fold ? 18'(signed'(re.hi0[31:16])) : 18'd0});
   end
 
@@ -631,12 +623,13 @@ module iad_whitening (
     a_det <= 48'(fold_product[0][31:0]) + {fold_product[1][31:0], 16'b0};
   end
 
-  // RSQ(A) from group cycle 5 and RSQ(A*det) from 10; sA/2 + e/2 and sD/2 + e/2 are kept, 14 is added later
+  // RSQ(A) from group cycle 5 and RSQ(A*det) from 10; sA/2 + e/2 and sD/2 + e/2 are kept, 14 is added later.
+  // A has 16 bits, so sA/2 + e/2 is at most 7 + 4 and fits four bits.
   logic [47:0] rsqrt_cov_value;
   logic [15:0] rsqrt_cov_mantissa;
   logic [4:0]  rsqrt_cov_shift;
   logic [15:0] ta;
-  logic [4:0]  ta_shift;
+  logic [3:0]  ta_shift;
   logic [15:0] td;
   logic [4:0]  td_shift;
 
@@ -653,7 +646,7 @@ module iad_whitening (
 
   always_ff @(posedge load_clk[LOAD_TA]) begin
     ta <= rsqrt_cov_mantissa;
-    ta_shift <= rsqrt_cov_shift + 5'(norm_e_half);
+    ta_shift <= 4'(rsqrt_cov_shift + 5'(norm_e_half));
   end
 
   always_ff @(posedge load_clk[LOAD_TD]) begin
@@ -661,46 +654,48 @@ module iad_whitening (
     td_shift <= rsqrt_cov_shift + 5'(norm_e_half);
   end
 
-  // Desired columns k_Qd*h >> 15, group cycles 5 to 8: h1 antenna 1, h1 antenna 0, h0 antenna 1, h0 antenna 0
-  part_t              desired_factor;
-  part_t              scale_a [2];
-  logic signed [31:0] scale_product [2];
+  // Desired columns k_Qd*h >> 15 on one multiplier, group cycles 3 to 8: h1 in the order antenna 1 I, antenna 0 I,
+  // antenna 1 Q, antenna 0 Q, then h0 antenna 1; h0 antenna 0 comes from the fold multipliers in cycle 7
+  part_t              scale_a;
+  logic signed [31:0] scale_product;
   scaled_t            f1 [4];
   scaled_t            f0 [4];
 
-  assign desired_factor = scale_factor(mode[0].qd);
-
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      scale_a[m] = (in_h1[2+m] & {16{scale_step[0]}}) | (in_h1[m] & {16{scale_step[1]}}) |
-                   (in_h0[2+m] & {16{scale_step[2]}}) | (in_h0[m] & {16{scale_step[3]}});
-    end
+  // Select each operand a cycle ahead
+  always_ff @(posedge gated_clk) begin
+    scale_a <= (in_h1[2] & {16{scale_step[0]}}) | (in_h1[0] & {16{scale_step[1]}}) |
+               (in_h1[3] & {16{scale_step[2]}}) | (in_h1[1] & {16{scale_step[3]}}) |
+               (in_h0[2] & {16{scale_step[4]}}) | (in_h0[3] & {16{scale_step[5]}});
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int m = 0; m < 2; m++) begin
-      scale_product[m] <= scale_a[m] * desired_factor;
-    end
+    scale_product <= scale_a * signed'({1'b0, desired_factor});
+  end
+
+  always_ff @(posedge load_clk[LOAD_NORM]) begin
+    f1_q_2 <= scale_product[29:15];
+  end
+
+  always_ff @(posedge load_clk[LOAD_NORM_B]) begin
+    f1_q_0 <= scale_product[29:15];
   end
 
   always_ff @(posedge load_clk[LOAD_TA]) begin
-    f1_q_2 <= scale_product[0][29:15];
-    f1_q_3 <= scale_product[1][29:15];
+    f1_q_3 <= scale_product[29:15];
   end
 
   always_ff @(posedge load_clk[LOAD_DET]) begin
-    f1_q_0 <= scale_product[0][29:15];
-    f1_q_1 <= scale_product[1][29:15];
+    f1_q_1 <= scale_product[29:15];
   end
 
   always_ff @(posedge load_clk[LOAD_HOP_8]) begin
-    f0_q_2 <= scale_product[0][29:15];
-    f0_q_3 <= scale_product[1][29:15];
+    f0_q_2 <= scale_product[29:15];
+    f0_q_0 <= fold_product[0][29:15];
+    f0_q_1 <= fold_product[1][29:15];
   end
 
   always_ff @(posedge load_clk[LOAD_A_DET]) begin
-    f0_q_0 <= scale_product[0][29:15];
-    f0_q_1 <= scale_product[1][29:15];
+    f0_q_3 <= scale_product[29:15];
   end
 
   // Whitening coefficients for group cycles 10 to 17 and RE cycles 10 to 13
@@ -708,7 +703,7 @@ module iad_whitening (
   operand_t    white_bi;
   operand_t    white_bq;
   logic [15:0] white_ta;
-  logic [4:0]  white_ta_shift;
+  logic [3:0]  white_ta_shift;
 
   always_ff @(posedge load_clk[LOAD_A_DET]) begin
     white_a <= norm_a;
@@ -724,11 +719,11 @@ module iad_whitening (
   operand_t           white_coef_next [3];
   operand_t           white_vector_next [3];
   operand_t           white_coef [3];
-  part_t              white_vector [3];
+  scaled_t            white_vector [3];
   logic               ta_cycle;
   logic               coef_from_norm;
   dot_t               white_product [3];
-  logic signed [34:0] u_sum;
+  logic signed [33:0] u_sum;
   logic [33:0]        u_td_low;
   logic signed [32:0] u_td_high;
   logic signed [51:0] u_td;
@@ -768,7 +763,7 @@ module iad_whitening (
   always_ff @(posedge gated_clk) begin
     for (int m = 0; m < 3; m++) begin
       white_coef[m] <= white_coef_next[m];
-      white_vector[m] <= 16'(white_vector_next[m]);
+      white_vector[m] <= 15'(white_vector_next[m]);
     end
   end
 
@@ -778,20 +773,22 @@ module iad_whitening (
     end
   end
 
-  // u = A*v1 - BI*v0I + BQ*v0Q for I, A*v1Q - BI*v0Q - BQ*v0I for Q; then u*TD from the low 18 and high 17 bits of u
+  // u = A*v1 - BI*v0I + BQ*v0Q for I, A*v1Q - BI*v0Q - BQ*v0I for Q; then u*TD from the low 18 and high 16 bits of u.
+  // u fits 34 bits: |A*v1| < 2^30 and |B*v0| <= 2^31 per product, since |f| <= 2^14.
   always_ff @(posedge gated_clk) begin
-    u_sum <= 35'(white_product[0]) - 35'(white_product[1]) +
-             (white_q_sum ? -35'(white_product[2]) : 35'(white_product[2]));
+    u_sum <= 34'(white_product[0]) - 34'(white_product[1]) +
+             (white_q_sum ? -34'(white_product[2]) : 34'(white_product[2]));
     u_td_low <= u_sum[17:0] * td;
-    u_td_high <= signed'(u_sum[34:18]) * signed'({1'b0, td});
+    u_td_high <= signed'(u_sum[33:18]) * signed'({1'b0, td});
     u_td_shift <= td_shift;
   end
 
   assign u_td = (52'(u_td_high) <<< 18) + 52'(u_td_low);
 
+  // v0*TA fits 31 bits: |f| <= 2^14 and TA < 2^16.
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      w0[m] = shift_saturate(52'(white_product[m]), 5'd14, white_ta_shift);
+      w0[m] = shift_saturate(52'(signed'(white_product[m][30:0])), 5'd14, {1'b0, white_ta_shift});
     end
     w1 = shift_saturate(u_td, 5'd14, u_td_shift);
   end
@@ -845,19 +842,30 @@ module iad_whitening (
     end
   end
 
+  sums_t g1_sums_next;
+  sums_t g0_sums_next;
+  sums_t gi_vector_next;
+
+  assign g1_sums_next = channel_sums(g1_gs[0], g1_gs[1], g1_gs[2], g1_gs[3]);
+  assign g0_sums_next = channel_sums(g0_gs[0], g0_gs[1], g0_gs[2], g0_gs[3]);
+  assign gi_vector_next = vector_sums(gi[0], gi[1], gi[2], gi[3]);
+
   always_ff @(posedge load_clk[LOAD_SUMS_1]) begin
-    g1_sums <= channel_sums(g1_gs[0], g1_gs[1], g1_gs[2], g1_gs[3]);
-    gi_vector <= vector_sums(gi[0], gi[1], gi[2], gi[3]);
+    g1_sums <= g1_sums_next;
+    gi_vector <= gi_vector_next;
   end
 
   always_ff @(posedge load_clk[LOAD_SUMS_0]) begin
-    g0_sums <= channel_sums(g0_gs[0], g0_gs[1], g0_gs[2], g0_gs[3]);
+    g0_sums <= g0_sums_next;
     g0_vector <= vector_sums(g0[0], g0[1], g0[2], g0[3]);
   end
 
-  // Group dot products, cycles 18 to 25: squares of g1, gi by g1 sums, squares of g0, gi by g0 sums, g0 by g1 sums
-  operand_t          dot_a [4];
-  operand_t          dot_b [4];
+  // Group dot products, cycles 18 to 25: squares of g1, gi by g1 sums, squares of g0, gi by g0 sums, g0 by g1 sums.
+  // Operands are registered in the cycle before, from the inputs of the g and sum registers where these load then.
+  sum_t              dot_a [4];
+  sum_t              dot_b [4];
+  part_t             g1_square [4];
+  part_t             g0_square [4];
   dot_t              dot_product [4];
   logic [3:0][33:0]  dot_half;
   logic [3:0][33:0]  dot_result;
@@ -867,12 +875,21 @@ module iad_whitening (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      dot_a[k] = choose(dot_step[k], {18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k])), 18'(signed'(g0_sums[k+4])),
-                                   18'(signed'(g0_sums[k])), 18'(g0[k]), 18'(signed'(g1_sums[k+4])),
-                                   18'(signed'(g1_sums[k])), 18'(g1[k])});
-      dot_b[k] = choose(dot_step[k], {18'(signed'(g0_vector[k+4])), 18'(signed'(g0_vector[k])),
-                                   18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector[k])), 18'(g0[k]),
-                                   18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector[k])), 18'(g1[k])});
+      g1_square[k] = k == 3 ? w1 : g1[k];
+      g0_square[k] = k == 3 ? w1 : g0[k];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      dot_a[k] <= 17'(choose(dot_step[k], {18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k])),
+                                       18'(signed'(g0_sums[k+4])), 18'(signed'(g0_sums_next[k])), 18'(g0_square[k]),
+                                       18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums_next[k])),
+                                       18'(g1_square[k])}));
+      dot_b[k] <= 17'(choose(dot_step[k], {18'(signed'(g0_vector[k+4])), 18'(signed'(g0_vector[k])),
+                                       18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector[k])), 18'(g0_square[k]),
+                                       18'(signed'(gi_vector[k+4])), 18'(signed'(gi_vector_next[k])),
+                                       18'(g1_square[k])}));
     end
   end
 
@@ -1070,63 +1087,62 @@ module iad_whitening (
     group0_r11 <= two_layers_out ? r11_value : '0;
   end
 
-  // Whiten y, RE cycles 11 to 16, every operand registered in the cycle before its product: A*y1 in 11, B*y0 in
-  // 12 (I part) and 13 (Q part), y0*TA in 14; u*TD in 14 and 15
-  operand_t           re_coef [2];
-  operand_t           re_vector [2];
-  dot_t               re_product [2];
-  logic signed [34:0] re_u [2];
-  logic signed [34:0] re_u_ready;
-  logic [4:0]         re_ta_shift;
-  logic [33:0]        re_u_td_low;
-  logic signed [32:0] re_u_td_high;
-  logic signed [51:0] re_u_td;
+  // Whiten y on three multipliers, RE cycles 12 to 15, operands registered in the cycle before: A*y1I, BI*y0I and
+  // BQ*y0Q in 12, A*y1Q, BI*y0Q and BQ*y0I in 13, then u*TD in halves beside y0*TA. u is summed from the products
+  // straight into the operand registers.
+  operand_t           re_coef [3];
+  logic signed [16:0] re_vector [3];
+  logic signed [33:0] re_product [3];
+  logic signed [34:0] re_u;
+  logic [3:0]         re_ta_shift;
   logic [4:0]         re_u_td_shift;
+  logic signed [51:0] re_u_td;
+  part_t              re_z0;
+  part_t              re_z1;
   part_t              z [4];
   sums_t              z_vector;
 
-  always_ff @(posedge gated_clk) begin
-    re_coef[0] <= choose({4'b0, at[13:10]}, {72'd0, {2'b00, white_ta}, 18'(white_bi), 18'(white_bi), {2'b00, white_a}});
-    re_coef[1] <= choose({4'b0, at[13:10]}, {72'd0, {2'b00, white_ta}, 18'(white_bq), 18'(white_bq), {2'b00, white_a}});
-    re_vector[0] <= choose({4'b0, at[13:10]}, {72'd0, 18'(y0_late[0]), 18'(y_hold[1][1]), 18'(y_hold[1][0]),
-                                               18'(y_hold[1][2])});
-    re_vector[1] <= choose({4'b0, at[13:10]}, {72'd0, 18'(y0_late[1]), 18'(y_hold[1][0]), 18'(y_hold[1][1]),
-                                               18'(y_hold[1][3])});
-  end
+  assign re_u = at[13] ? 35'(re_product[0]) - 35'(re_product[1]) + 35'(re_product[2]) :
+                35'(re_product[0]) - 35'(re_product[1]) - 35'(re_product[2]);
 
+  // Keep TA in the third coefficient register for RE cycle 15, when its own register may already hold the next
+  // group's value.
   always_ff @(posedge gated_clk) begin
-    for (int m = 0; m < 2; m++) begin
-      re_product[m] <= re_coef[m] * 16'(re_vector[m]);
+    re_coef[0] <= at[11] | at[12] ? signed'({2'b00, white_a}) : signed'({1'b0, re_u[16:0]});
+    re_coef[1] <= at[11] | at[12] ? white_bi : re_u[34:17];
+    if (!at[14]) begin
+      re_coef[2] <= at[13] ? signed'({2'b00, white_ta}) : white_bq;
     end
-  end
-
-  always_ff @(posedge load_clk[LOAD_RE_U_I]) begin
-    re_u_q_0 <= 35'(re_product[0]);
-    re_u_q_1 <= 35'(re_product[1]);
-    re_ta_shift <= white_ta_shift;
-  end
-
-  always_ff @(posedge load_clk[LOAD_RE_U_Q]) begin
-    re_u_ready <= re_u_step ? re_u[1] - 35'(re_product[0]) - 35'(re_product[1]) :
-                  re_u[0] - 35'(re_product[0]) + 35'(re_product[1]);
+    re_vector[0] <= at[11] ? 17'(y_hold[1][2]) : at[12] ? 17'(y_hold[1][3]) : signed'({1'b0, td});
+    re_vector[1] <= at[11] ? 17'(y_hold[1][0]) : at[12] ? 17'(y_hold[1][1]) : signed'({1'b0, td});
+    re_vector[2] <= at[11] ? 17'(y_hold[1][1]) : at[12] ? 17'(y_hold[1][0]) :
+                    at[13] ? 17'(y0_late[0]) : 17'(y0_late[1]);
   end
 
   always_ff @(posedge gated_clk) begin
-    re_u_td_low <= re_u_ready[17:0] * td;
-    re_u_td_high <= signed'(re_u_ready[34:18]) * signed'({1'b0, td});
+    for (int m = 0; m < 3; m++) begin
+      re_product[m] <= 34'(re_coef[m] * re_vector[m]);
+    end
     re_u_td_shift <= td_shift;
   end
 
-  assign re_u_td = (52'(re_u_td_high) <<< 18) + 52'(re_u_td_low);
+  always_ff @(posedge load_clk[LOAD_RE_U_I]) begin
+    re_ta_shift <= white_ta_shift;
+  end
+
+  assign re_u_td = (52'(re_product[1]) <<< 17) + 52'(re_product[0]);
+  // y0*TA fits 32 bits
+  assign re_z0 = shift_saturate(52'(signed'(re_product[2][31:0])), 5'd14, {1'b0, re_ta_shift});
+  assign re_z1 = shift_saturate(re_u_td, 5'd14, re_u_td_shift);
 
   always_ff @(posedge load_clk[LOAD_RE_15]) begin
-    z_q_0 <= shift_saturate(52'(re_product[0]), 5'd14, re_ta_shift);
-    z_q_1 <= shift_saturate(52'(re_product[1]), 5'd14, re_ta_shift);
-    z_q_2 <= shift_saturate(re_u_td, 5'd14, re_u_td_shift);
+    z_q_0 <= re_z0;
+    z_q_2 <= re_z1;
   end
 
   always_ff @(posedge load_clk[LOAD_RE_16]) begin
-    z_q_3 <= shift_saturate(re_u_td, 5'd14, re_u_td_shift);
+    z_q_1 <= re_z0;
+    z_q_3 <= re_z1;
   end
 
   always_ff @(posedge load_clk[LOAD_RE_19]) begin
@@ -1134,8 +1150,8 @@ module iad_whitening (
   end
 
   // RE dot products, cycles 21 to 24: ordering 1, then ordering 0, operands registered in 20 to 23
-  operand_t         re_dot_a [4];
-  operand_t         re_dot_b [4];
+  sum_t             re_dot_a [4];
+  sum_t             re_dot_b [4];
   dot_t             re_dot_product [4];
   logic [3:0][33:0] re_dot_half;
   logic [3:0][33:0] re_dot_result;
@@ -1143,9 +1159,9 @@ module iad_whitening (
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 4; k++) begin
-      re_dot_a[k] <= choose({4'b0, at[23:20]}, {72'd0, 18'(signed'(g0_sums[k+4])), 18'(signed'(g0_sums[k])),
-                                                18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k]))});
-      re_dot_b[k] <= 18'(signed'(at[21] | at[23] ? z_vector[k+4] : z_vector[k]));
+      re_dot_a[k] <= 17'(choose({4'b0, at[23:20]}, {72'd0, 18'(signed'(g0_sums[k+4])), 18'(signed'(g0_sums[k])),
+                                                    18'(signed'(g1_sums[k+4])), 18'(signed'(g1_sums[k]))}));
+      re_dot_b[k] <= signed'(at[21] | at[23] ? z_vector[k+4] : z_vector[k]);
     end
   end
 
@@ -1173,7 +1189,8 @@ module iad_whitening (
   logic signed [50:0] re_out_product [2];
   logic [4:0]         re_out_shift;
   part_t              re_scaled [2];
-  part_t              z_order [2][4];
+  part_t              z_order1 [4];
+  part_t              z_order0 [2];
   iad_pkg::order_t    order_re [2];
 
   always_ff @(posedge gated_clk) begin
@@ -1214,15 +1231,10 @@ module iad_whitening (
   end
 
   always_ff @(posedge load_clk[LOAD_RE_28]) begin
-    z_order_q_0_2 <= re_scaled[0];
-    z_order_q_0_3 <= re_scaled[1];
-  end
-
-  always_ff @(posedge load_clk[LOAD_RE_29]) begin
-    order_re[0].z1 <= {z_order[0][1], z_order[0][0]};
-    order_re[0].z2 <= {z_order[0][3], z_order[0][2]};
-    order_re[1].z1 <= mode[4].two_layers ? {z_order[1][1], z_order[1][0]} : '0;
-    order_re[1].z2 <= mode[4].two_layers ? {z_order[1][3], z_order[1][2]} : '0;
+    order_re[0].z1 <= {z_order0[1], z_order0[0]};
+    order_re[0].z2 <= {re_scaled[1], re_scaled[0]};
+    order_re[1].z1 <= mode[3].two_layers ? {z_order1[1], z_order1[0]} : '0;
+    order_re[1].z2 <= mode[3].two_layers ? {z_order1[3], z_order1[2]} : '0;
   end
 
   // Arrays of the registers above
@@ -1274,20 +1286,16 @@ module iad_whitening (
   assign gi_hold[0][1] = gi_hold_q_0_1;
   assign gi_hold[0][2] = gi_hold_q_0_2;
   assign gi_hold[0][3] = gi_hold_q_0_3;
-  assign re_u[0] = re_u_q_0;
-  assign re_u[1] = re_u_q_1;
   assign z[0] = z_q_0;
   assign z[1] = z_q_1;
   assign z[2] = z_q_2;
   assign z[3] = z_q_3;
-  assign z_order[1][0] = z_order_q_1_0;
-  assign z_order[1][1] = z_order_q_1_1;
-  assign z_order[1][2] = z_order_q_1_2;
-  assign z_order[1][3] = z_order_q_1_3;
-  assign z_order[0][0] = z_order_q_0_0;
-  assign z_order[0][1] = z_order_q_0_1;
-  assign z_order[0][2] = z_order_q_0_2;
-  assign z_order[0][3] = z_order_q_0_3;
+  assign z_order1[0] = z_order_q_1_0;
+  assign z_order1[1] = z_order_q_1_1;
+  assign z_order1[2] = z_order_q_1_2;
+  assign z_order1[3] = z_order_q_1_3;
+  assign z_order0[0] = z_order_q_0_0;
+  assign z_order0[1] = z_order_q_0_1;
 
   always_comb begin
     order_group[0] = '0;

@@ -21,7 +21,7 @@ if [ -n "$fault" ]; then
       sed 's/result\[3\] = half\[3\] - fourth;/result[3] = half[3] + fourth;/' "$root/rtl/iad_whitening.sv" > "$unit" ;;
     window)
       # read y0 I from its second register one cycle after its read window
-      sed "s/18'(y0_late\[0\])/18'(y_hold[1][0])/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
+      sed "s/17'(y0_late\[0\])/17'(y_hold[1][0])/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
     *)
       echo "unknown fault $fault (sign, window)"
       exit 2 ;;
@@ -34,7 +34,7 @@ if [ -n "$fault" ]; then
 fi
 
 echo "building the testbench"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   --top-module tb_whitening --Mdir "$build/obj" -o tb_whitening \
   "$root/rtl/iad_pkg.sv" "$root/rtl/iad_rsqrt_rom.sv" "$root/rtl/iad_rsqrt.sv" "$root/rtl/iad_clock_gate.sv" \
   "$unit" "$root/tests/unit/whitening/icg_model.sv" \
