@@ -201,7 +201,9 @@ def read_lef_lines(path, lines, lef):
         index += 1
         if not words:
             continue
-        if words[0] == "LAYER" and len(words) == 2:
+        if words[0] == "PROPERTYDEFINITIONS":
+            _, index = block(lines, index, "PROPERTYDEFINITIONS", path)
+        elif words[0] == "LAYER" and len(words) == 2:
             name = words[1]
             body, index = block(lines, index, name, path)
             lef["layers"][name] = lef_layer(body)

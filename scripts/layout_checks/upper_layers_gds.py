@@ -1,0 +1,82 @@
+# No shapes above M7 in the GDS
+
+import argparse
+import re
+
+import klayout.db as db
+
+from layout_files import CannotRun, need_file, run_check
+
+ABOVE = ["V7", "M8", "V8", "M9", "V9"]
+STACK = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+
+
+def layer_numbers(lyt):
+    """{name: (layer, datatype)} from the stream layer map of the kit's KLayout technology."""
+    need_file(lyt, "layer table")
+    text = open(lyt).read()
+    maps = re.findall(r"<layer-map>layer_map\((.*?)\)</layer-map>", text, flags=re.S)
+    numbers = {}
+    for entry in "".join(maps).split(";"):
+        match = re.fullmatch(r"\s*'\s*([\w.]+)\s*:\s*(\d+)/(\d+)\s*'\s*", entry)
+        if entry.strip() and not match:
+            raise CannotRun(f"layer map entry {entry!r} not read")
+        if match:
+            numbers[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    missing = [name for name in ABOVE + STACK if name not in numbers]
+    if missing:
+        raise CannotRun(f"the layer table {lyt} names no {missing}")
+    return numbers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("gds")
+    parser.add_argument("--lyt", required=True)
+    args = parser.parse_args()
+    tag = "upper_layers_gds"
+
+    def body():
+        # Map the layer numbers
+        numbers = layer_numbers(args.lyt)
+        above = {numbers[name][0]: name for name in ABOVE}
+        stack = {numbers[name][0]: name for name in STACK}
+        print(f"{tag}: layers above M7 by number: " + ", ".join(f"{name} {layer}/*" for layer, name in above.items()))
+
+        # Count the shapes of every cell by layer
+        need_file(args.gds, "GDS")
+        print(f"{tag}: reading {args.gds}")
+        layout = db.Layout()
+        layout.read(args.gds)
+        tops = [cell.name for cell in layout.top_cells()]
+        print(f"{tag}: {layout.cells()} cells, top cells {tops}")
+        if not tops:
+            raise CannotRun("the GDS has no cells")
+        counts = {}
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            total = sum(cell.shapes(index).size() for cell in layout.each_cell())
+            counts[(info.layer, info.datatype)] = counts.get((info.layer, info.datatype), 0) + total
+
+        # Report the stack and the layers above
+        passed = True
+        for layer, name in stack.items():
+            drawn = sum(count for (number, datatype), count in counts.items() if number == layer)
+            print(f"{tag}: {name} ({layer}/*) {drawn} shapes, each cell counted once")
+            if drawn == 0:
+                print(f"{tag}: FAIL {name} has no shapes, so the stream is not a routed block")
+                passed = False
+        found = 0
+        for (number, datatype), count in sorted(counts.items()):
+            if number in above and count:
+                print(f"{tag}: found {count} shapes on {above[number]} ({number}/{datatype})")
+                found += count
+        verdict = "PASS" if found == 0 else "FAIL"
+        print(f"{tag}: {verdict} {found} shapes above M7 in the GDS (limit 0)")
+        return passed and found == 0
+
+    run_check(tag, body)
+
+
+if __name__ == "__main__":
+    main()
