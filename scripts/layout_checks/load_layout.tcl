@@ -35,19 +35,10 @@ foreach name [dict keys $masters] {
 }
 puts "$check_tag: $corner, [llength [$block getInsts]] instances read, [dict size $masters] masters, macros [join $macro_masters {, }]"
 
-# Read or extract the parasitics
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  if {![file isfile $::env(CHECK_SPEF)]} { error "parasitics $::env(CHECK_SPEF) missing" }
-  puts "$check_tag: reading parasitics $::env(CHECK_SPEF)"
-  read_spef $::env(CHECK_SPEF)
-} else {
-  puts "$check_tag: extracting parasitics with $::env(CHECK_RCX_RULES)"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES) -lef_res
-  write_spef $::env(CHECK_SPEF_OUT)
-  read_spef $::env(CHECK_SPEF_OUT)
-  puts "$check_tag: wrote $::env(CHECK_SPEF_OUT)"
-}
+# Read the parasitics
+if {![file isfile $::env(CHECK_SPEF)]} { error "parasitics $::env(CHECK_SPEF) missing" }
+puts "$check_tag: reading parasitics $::env(CHECK_SPEF)"
+read_spef $::env(CHECK_SPEF)
 
 # Read the mode's constraints with the clocks propagated
 read_sdc $::env(CHECK_SDC)

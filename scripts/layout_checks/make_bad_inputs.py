@@ -1,0 +1,233 @@
+# Faulty copies of the layout files for the checks' self-tests
+
+import argparse
+import re
+import sys
+
+
+def copy_lines(source, target, change):
+    """Copy a file line by line through change(line, section), which returns the lines to write."""
+    section = None
+    with open(source) as handle, open(target, "w") as out:
+        for line in handle:
+            words = line.split()
+            if words and words[0] in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS", "VIAS") and line.rstrip().endswith(";"):
+                section = words[0]
+            elif words[:1] == ["END"] and words[1:2] == [section]:
+                section = None
+            out.writelines(change(line, section))
+
+
+def slvt(args):
+    # Count the LVT cells, then turn enough of them to SLVT for a 40% share
+    lvt = slvt_count = other = 0
+    section = None
+    for line in open(args.source):
+        if line.startswith("COMPONENTS"):
+            section = "COMPONENTS"
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif section and line.lstrip().startswith("- "):
+            master = line.split()[2]
+            if re.match(r"TAPCELL|FILLER|DECAP|fakeram", master):
+                continue
+            if master.endswith("_ASAP7_75t_L"):
+                lvt += 1
+            elif master.endswith("_ASAP7_75t_SL"):
+                slvt_count += 1
+            else:
+                other += 1
+    total = lvt + slvt_count + other
+    wanted = int(0.40 * total) + 1 - slvt_count
+    if wanted <= 0 or wanted > lvt:
+        sys.exit(f"make_bad_inputs: cannot reach a 40% SLVT share from {slvt_count} of {total}")
+    turned = [0]
+
+    def change(line, section):
+        if section == "COMPONENTS" and turned[0] < wanted and line.lstrip().startswith("- "):
+            words = line.split()
+            if words[2].endswith("_ASAP7_75t_L") and not words[2].startswith("TAPCELL"):
+                turned[0] += 1
+                return [line.replace(words[2], words[2][:-1] + "SL", 1)]
+        return [line]
+
+    copy_lines(args.source, args.target, change)
+    print(f"make_bad_inputs: turned {turned[0]} LVT cells to SLVT, {slvt_count + turned[0]} of {total} cells SLVT")
+
+
+def upper(args):
+    # Move the first M7 wire of a signal net to M8
+    moved = [None]
+
+    def change(line, section):
+        if section == "NETS" and moved[0] is None and re.search(r"NEW M7 \( \d+ \d+ \) \( \S+ \S+ \)", line):
+            moved[0] = line.strip()
+            return [line.replace("NEW M7", "NEW M8", 1)]
+        return [line]
+
+    copy_lines(args.source, args.target, change)
+    if moved[0] is None:
+        sys.exit("make_bad_inputs: no M7 wire found")
+    print(f"make_bad_inputs: moved to M8: {moved[0]}")
+
+
+def grid(args):
+    # Add VDD straps across the core, on M6 every 1.728 um and on M7 every 3.456 um
+    rows = [line.split() for line in open(args.source) if line.startswith("ROW ")]
+    low_y = min(int(r[4]) for r in rows)
+    high_y = max(int(r[4]) for r in rows) + 270
+    low_x = min(int(r[3]) for r in rows)
+    high_x = max(int(r[3]) + int(r[7]) * int(r[11]) for r in rows)
+    straps = [f"      NEW M6 288 + SHAPE STRIPE ( {low_x} {y} ) ( {high_x} {y} )\n"
+              for y in range(low_y + 864, high_y - 864, 1728)]
+    straps += [f"      NEW M7 544 + SHAPE STRIPE ( {x} {low_y} ) ( {x} {high_y} )\n"
+               for x in range(low_x + 1728, high_x - 1728, 3456)]
+    state = {"net": None, "done": False}
+
+    def change(line, section):
+        if section == "SPECIALNETS" and line.lstrip().startswith("- "):
+            state["net"] = line.split()[1]
+        if section == "SPECIALNETS" and state["net"] == "VDD" and not state["done"] and "+ ROUTED" in line:
+            state["done"] = True
+            return [line] + straps
+        return [line]
+
+    copy_lines(args.source, args.target, change)
+    if not state["done"]:
+        sys.exit("make_bad_inputs: no VDD routing found")
+    print(f"make_bad_inputs: added {len(straps)} VDD straps on M6 and M7")
+
+
+def core(args):
+    # Drop the rows in the top 15% of the core, which shrinks it
+    rows = [int(line.split()[4]) for line in open(args.source) if line.startswith("ROW ")]
+    cut = min(rows) + 0.85 * (max(rows) - min(rows))
+    dropped = [0]
+
+    def change(line, section):
+        if section is None and line.startswith("ROW ") and int(line.split()[4]) > cut:
+            dropped[0] += 1
+            return []
+        return [line]
+
+    copy_lines(args.source, args.target, change)
+    print(f"make_bad_inputs: dropped {dropped[0]} rows above y = {cut / 1000:.2f} um")
+
+
+def truncate(args):
+    # Cut the DEF in the middle of its components
+    with open(args.source) as handle, open(args.target, "w") as out:
+        for line in handle:
+            out.write(line)
+            if line.startswith("COMPONENTS"):
+                for _ in range(1000):
+                    out.write(next(handle))
+                break
+    print("make_bad_inputs: cut the DEF after 1000 components")
+
+
+def spef(args):
+    # Raise the resistance of the first leaf clock net a thousandfold and list its register pins
+    names = {}
+    state = {"net": None, "section": None, "done": False, "map": False}
+    pins = []
+    with open(args.source) as handle, open(args.target, "w") as out:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["*NAME_MAP"]:
+                state["map"] = True
+            elif state["map"] and len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
+                names[words[0]] = words[1].replace("\\", "")
+            elif words[:1] == ["*D_NET"]:
+                state["map"] = False
+                state["net"] = None
+                if not state["done"] and names.get(words[1], words[1]).startswith("clknet_"):
+                    state["net"] = words[1]
+                    pins = []
+                state["section"] = None
+            elif state["net"] and words[:1] in (["*CONN"], ["*CAP"], ["*RES"]):
+                state["section"] = words[0]
+            elif state["net"] and words[:1] == ["*END"]:
+                if pins:
+                    state["done"] = True
+                    print(f"make_bad_inputs: leaf net {names.get(state['net'], state['net'])}")
+                state["net"] = None
+            elif state["net"] and state["section"] == "*CONN" and words[:1] == ["*I"] and words[1].endswith(":CLK"):
+                instance = words[1][:-4]
+                pins.append(names.get(instance, instance) + "/CLK")
+            elif state["net"] and state["section"] == "*RES" and len(words) == 4:
+                line = f"{words[0]} {words[1]} {words[2]} {float(words[3]) * 1000:g}\n"
+            out.write(line)
+    if not state["done"]:
+        sys.exit("make_bad_inputs: no leaf clock net found")
+    with open(args.pins, "w") as out:
+        out.write("\n".join(pins) + "\n")
+    print(f"make_bad_inputs: raised the resistance of the net to {len(pins)} register pins, listed in {args.pins}")
+
+
+def sdc(args):
+    # Add a clock-path transition limit that the trees miss
+    text = open(args.source).read()
+    with open(args.target, "w") as out:
+        out.write(text)
+        out.write(f"\n# Planted fault\nset_max_transition -clock_path {args.value} [get_clocks clk_core]\n")
+    print(f"make_bad_inputs: set a clock-path transition limit of {args.value} ps on clk_core")
+
+
+def gds(args):
+    import klayout.db as db
+    from upper_layers_gds import STACK, layer_numbers
+    numbers = layer_numbers(args.lyt)
+    layout = db.Layout()
+    layout.read(args.source)
+    top = layout.top_cell()
+    if args.fault == "m8":
+        # Copy one M7 shape of the top cell to M8
+        m7 = layout.find_layer(*numbers["M7"])
+        m8 = layout.layer(*numbers["M8"])
+        shape = next(iter(top.shapes(m7).each()), None) if m7 is not None else None
+        if shape is None:
+            sys.exit("make_bad_inputs: the top cell has no M7 shape")
+        top.shapes(m8).insert(shape.polygon)
+        print(f"make_bad_inputs: copied {shape.polygon} from M7 to M8 {numbers['M8']}")
+    else:
+        # Clear every shape on M1 to M7
+        metals = {numbers[name][0] for name in STACK}
+        cleared = 0
+        for index in layout.layer_indexes():
+            if layout.get_info(index).layer in metals:
+                for cell in layout.each_cell():
+                    cleared += cell.shapes(index).size()
+                    cell.shapes(index).clear()
+        print(f"make_bad_inputs: cleared {cleared} shapes on M1 to M7")
+    layout.write(args.target)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="fault", required=True)
+    for name in ("slvt", "upper", "grid", "core", "truncate"):
+        command = commands.add_parser(name)
+        command.add_argument("source")
+        command.add_argument("target")
+    command = commands.add_parser("spef")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("pins")
+    command = commands.add_parser("sdc")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--value", type=float, default=10.0)
+    for name in ("m8", "empty"):
+        command = commands.add_parser(name)
+        command.add_argument("source")
+        command.add_argument("target")
+        command.add_argument("--lyt", required=True)
+    args = parser.parse_args()
+    handlers = {"slvt": slvt, "upper": upper, "grid": grid, "core": core, "truncate": truncate, "spef": spef,
+                "sdc": sdc, "m8": gds, "empty": gds}
+    handlers[args.fault](args)
+
+
+if __name__ == "__main__":
+    main()
