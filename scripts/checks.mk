@@ -83,16 +83,17 @@ check-upper-gds:
 check-utilization:
 	$(call run_check,utilization,$(CHECK_DEF),$(UTILIZATION_CHECK) $(CHECK_DEF))
 
+# The fast corner runs first, since only the slow one can miss
 check-clock-tree: $(PARASITICS)
-	$(call run_check,clock_tree_SS,$(CHECK_DEF),$(call timing_env,$(PARASITICS)) CHECK_CORNER=SS $(CLOCK_TREE_CHECK))
 	$(call run_check,clock_tree_FF,$(CHECK_DEF),$(call timing_env,$(PARASITICS)) CHECK_CORNER=FF $(CLOCK_TREE_CHECK))
+	$(call run_check,clock_tree_SS,$(CHECK_DEF),$(call timing_env,$(PARASITICS)) CHECK_CORNER=SS $(CLOCK_TREE_CHECK))
 
 check-clock-slew: $(PARASITICS)
 	$(call run_check,clock_slew,$(CHECK_DEF),$(call timing_env,$(PARASITICS)) $(CLOCK_SLEW_CHECK) --out $(CHECKS_DIR) \
 	  --mode func constraints/func.sdc --mode shift constraints/shift.sdc)
 
 # Parasitics of the final layout
-$(CHECKS_DIR)/iad.spef: $(CHECK_DEF)
+$(CHECKS_DIR)/iad.spef: $(CHECK_DEF) $(CHECKS)/extract.tcl
 	$(call run_check,extract,$(CHECK_DEF),CHECK_TECH_LEF=$(CHECK_TECH_LEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_DEF) \
 	  CHECK_RCX_RULES=$(CHECK_RCX_RULES) CHECK_SPEF=$@.part openroad -no_init -exit $(CHECKS)/extract.tcl)
 	mv $@.part $@

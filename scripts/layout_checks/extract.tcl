@@ -8,7 +8,7 @@ if {[catch {
 
   # Extract with the kit's rules
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES) -lef_res
+  extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
   write_spef $::env(CHECK_SPEF)
 } error]} {
   puts "extract: FAIL cannot run: $error"

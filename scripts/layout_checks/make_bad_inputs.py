@@ -127,7 +127,7 @@ def truncate(args):
 
 
 def spef(args):
-    # Raise the resistance of the first leaf clock net a thousandfold and list its register pins
+    # Add 20 kOhm to every resistor of the first leaf clock net and list its register pins
     names = {}
     state = {"net": None, "section": None, "done": False, "map": False}
     pins = []
@@ -156,13 +156,13 @@ def spef(args):
                 instance = words[1][:-4]
                 pins.append(names.get(instance, instance) + "/CLK")
             elif state["net"] and state["section"] == "*RES" and len(words) == 4:
-                line = f"{words[0]} {words[1]} {words[2]} {float(words[3]) * 1000:g}\n"
+                line = f"{words[0]} {words[1]} {words[2]} {float(words[3]) + 20000:g}\n"
             out.write(line)
     if not state["done"]:
         sys.exit("make_bad_inputs: no leaf clock net found")
     with open(args.pins, "w") as out:
         out.write("\n".join(pins) + "\n")
-    print(f"make_bad_inputs: raised the resistance of the net to {len(pins)} register pins, listed in {args.pins}")
+    print(f"make_bad_inputs: added 20 kOhm to each resistor of the net to {len(pins)} register pins, listed in {args.pins}")
 
 
 def sdc(args):

@@ -71,8 +71,9 @@ def main():
             if number in above and count:
                 print(f"{tag}: found {count} shapes on {above[number]} ({number}/{datatype})")
                 found += count
-        verdict = "PASS" if found == 0 else "FAIL"
-        print(f"{tag}: {verdict} {found} shapes above M7 in the GDS (limit 0)")
+        verdict = "PASS" if found == 0 and passed else "FAIL"
+        empty = "" if passed else ", and M1 to M7 are not all drawn"
+        print(f"{tag}: {verdict} {found} shapes above M7 in the GDS (limit 0){empty}")
         return passed and found == 0
 
     run_check(tag, body)
