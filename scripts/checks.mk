@@ -4,6 +4,9 @@
 .PHONY: check-slvt check-grid check-upper check-upper-gds check-utilization check-clock-tree check-clock-slew
 .PHONY: selftest-slvt selftest-grid selftest-upper selftest-upper-gds selftest-utilization selftest-clock-tree selftest-clock-slew
 
+# Keep the including Makefile's default goal
+checks_default_goal := $(.DEFAULT_GOAL)
+
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -151,3 +154,5 @@ selftest-clock-slew: $(PARASITICS)
 	@mkdir -p $(FAULTY)
 	$(BAD_INPUT) sdc constraints/func.sdc $(FAULTY)/func_slew.sdc --value 10
 	$(call expect_fault,clock_slew,$(call timing_env,$(PARASITICS)) $(CLOCK_SLEW_CHECK) --out $(FAULTY) --mode func $(FAULTY)/func_slew.sdc --mode shift constraints/shift.sdc,1,"FAIL func SS clk_core" "FAIL func FF clk_core" "slew [0-9.]+ ps over 10\.0 ps")
+
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -89,7 +89,7 @@ dict for {clock_name edges} $limits {
   }
   set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
   if {[llength $over]} { set passed 0 }
-  puts [format "%s: %s %s %s %s: %d tree pins, worst slew %.1f ps at %s, %d over the limit (%s)" \
+  puts [format "%s: %s %s %s %s: %d tree pins, worst slew %.1f ps at %s, %d pin transitions over the limit (%s)" \
     $check_tag $verdict $mode $corner $clock_name [llength $pins] $worst $worst_pin [llength $over] $limit_text]
 }
 exit [expr {$passed ? 0 : 1}]

@@ -51,6 +51,7 @@ foreach clock_name $::env(CHECK_CLOCKS) {
   foreach item $latencies { set sum [expr {$sum + [lindex $item 0]}] }
   set mean [expr {$sum / [llength $latencies]}]
   set skew [expr {$late - $early}]
+  puts "$check_tag: $corner $clock_name: latencies of the port's rising edge, propagated, without the SDC's derates"
   puts [format "%s: %s %s: %d tree pins, %d sinks (%d registers, %d macro clock pins), %d other leaves" \
     $check_tag $corner $clock_name [llength $tree] [llength $latencies] [expr {[llength $latencies] - $macros}] $macros [llength $others]]
   set register_skew [expr {[llength $register_latencies] ? [tcl::mathfunc::max {*}$register_latencies] - [tcl::mathfunc::min {*}$register_latencies] : 0.0}]

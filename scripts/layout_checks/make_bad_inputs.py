@@ -127,7 +127,7 @@ def truncate(args):
 
 
 def spef(args):
-    # Add 20 kOhm to every resistor of the first leaf clock net and list its register pins
+    # Add 20 kOhm to every resistor of the first clock net that reaches registers, and list their pins
     names = {}
     state = {"net": None, "section": None, "done": False, "map": False}
     pins = []
@@ -150,7 +150,7 @@ def spef(args):
             elif state["net"] and words[:1] == ["*END"]:
                 if pins:
                     state["done"] = True
-                    print(f"make_bad_inputs: leaf net {names.get(state['net'], state['net'])}")
+                    print(f"make_bad_inputs: clock net {names.get(state['net'], state['net'])}")
                 state["net"] = None
             elif state["net"] and state["section"] == "*CONN" and words[:1] == ["*I"] and words[1].endswith(":CLK"):
                 instance = words[1][:-4]
@@ -159,7 +159,7 @@ def spef(args):
                 line = f"{words[0]} {words[1]} {words[2]} {float(words[3]) + 20000:g}\n"
             out.write(line)
     if not state["done"]:
-        sys.exit("make_bad_inputs: no leaf clock net found")
+        sys.exit("make_bad_inputs: no clock net reaches a register")
     with open(args.pins, "w") as out:
         out.write("\n".join(pins) + "\n")
     print(f"make_bad_inputs: added 20 kOhm to each resistor of the net to {len(pins)} register pins, listed in {args.pins}")
