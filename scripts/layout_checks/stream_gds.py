@@ -1,9 +1,8 @@
-# Stream a GDS from a routed DEF
-# Run as: klayout -zz -rd design=IN.def -rd gds=OUT.gds -rd lyt=KIT.lyt -rd lefs="TECH.lef CELLS.lef ..."
-#   -rd cell_gds="CELLS.gds ..." -r stream_gds.py
+# GDS stream of a routed DEF
 
 import pya
 
+# Take the settings from klayout's -rd options: design, gds, lyt, lefs and cell_gds
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options

@@ -92,7 +92,7 @@ def main():
                 if layer in ABOVE:
                     note("cell view", layer, master)
 
-        # Report
+        # Report the counts
         for (where, layer), count in sorted(counts.items(), key=lambda item: (item[0][0], (known_order(lef, item[0][1])))):
             print(f"{tag}: {where:17s} {layer:4s} {count}")
         print(f"{tag}: {len(used_vias)} via definitions used, {len(masters)} cell masters placed")
