@@ -23,10 +23,12 @@ foreach clock_name $::env(CHECK_CLOCKS) {
   # The rise is followed through the tree's inverters, so every sink is measured from the same edge.
   set latencies {}
   set register_latencies {}
+  set early_arrivals {}
   set macros 0
   foreach item $sinks {
     lassign $item pin inverted
     set arrival [get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+    lappend early_arrivals [get_property $pin [expr {$inverted ? "arrival_min_fall" : "arrival_min_rise"}]]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       puts "$check_tag: FAIL cannot run: no arrival of $clock_name at [get_full_name $pin]"
       exit 2
@@ -58,6 +60,8 @@ foreach clock_name $::env(CHECK_CLOCKS) {
   puts [format "%s: %s %s: insertion delay mean %.1f ps, max %.1f ps at %s, min %.1f ps at %s" \
     $check_tag $corner $clock_name $mean $late $late_pin $early $early_pin]
   puts [format "%s: %s %s: skew among the registers alone %.1f ps" $check_tag $corner $clock_name $register_skew]
+  puts [format "%s: %s %s: earliest early arrival %.1f ps, so %.1f ps from it to the latest late one" \
+    $check_tag $corner $clock_name [tcl::mathfunc::min {*}$early_arrivals] [expr {$late - [tcl::mathfunc::min {*}$early_arrivals]}]]
   if {$clock_name eq "clk_core" && $corner eq "SS"} {
     set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
     if {$skew > $skew_limit} { set passed 0 }
