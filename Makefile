@@ -129,6 +129,7 @@ $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/10_eco.odb FORCE
 include tools/flow.mk
 include tools/route.mk
 include scripts/sims.mk
+include scripts/checks.mk
 
 # Picture of the placement
 $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.py
