@@ -51,6 +51,7 @@ module iad #(
 
   logic          grid_ready_unit;
   logic          desc_ready_unit;
+  logic          port_held;
   logic          llr_valid_unit;
 
   logic               hold_valid;
@@ -257,9 +258,9 @@ module iad #(
     .b_rd_data  (b_rd_data)
   );
 
-  // Clock the queue while it holds a descriptor or one arrives. The pop comes late from the
-  // scheduler and is only possible while the queue holds one, so it stays out of the enable.
-  assign queue_enable = desc_valid | head_valid | rst;
+  // Clock the queue while it holds a descriptor, one waits in its port register or one arrives. The pop comes
+  // late from the scheduler and is only possible while the queue holds one, so it stays out of the enable.
+  assign queue_enable = desc_valid | port_held | head_valid | rst;
 
   iad_clock_gate u_queue_gate (
     .clk         (clk_core),
@@ -274,6 +275,7 @@ module iad #(
     .desc_data   (desc_data),
     .desc_valid  (desc_valid),
     .desc_ready  (desc_ready_unit),
+    .port_held   (port_held),
     .head_valid  (head_valid),
     .head        (head),
     .head_pop    (head_pop),
