@@ -93,13 +93,16 @@ module iad_re_fetch (
   logic         side_hi_zero [DEPTH];
   logic         side_last [DEPTH];
   logic         side_group [DEPTH];
+  logic         side_new_rb [DEPTH];
   logic [127:0] grid_word [DEPTH];
   logic [127:0] channel_des [DEPTH];
   logic [63:0]  channel_int [DEPTH];
-  logic [63:0]  covariance_word [DEPTH];
+  logic [63:0]  covariance_next;
 
   // issue side
   logic         half_issued;
+  logic         head_q0;
+  logic [1:0]   read_target;
   logic         first_pending;
   logic [4:0]   credits;
   logic [6:0]   gap;
@@ -110,6 +113,13 @@ module iad_re_fetch (
   logic         pop;
   logic [127:0] head_grid;
   logic [63:0]  head_int;
+  logic         issued_first;
+  logic         issued_last;
+  logic         issued_group;
+  logic [63:0]  issued_cov;
+  logic [63:0]  issued_int;
+  logic [127:0] issued_des;
+  logic [63:0]  issued_grid;
 
   // Choose each transmitter's estimate for an RB
   function automatic rb_choice_t choose(input logic [5:0] at);
@@ -203,6 +213,7 @@ module iad_re_fetch (
       side_hi_zero[side_pointer] <= choice.hi_zero;
       side_last[side_pointer] <= last_symbol & (remaining == 9'd1);
       side_group[side_pointer] <= fresh_span | ~gs_rd_pair[0];
+      side_new_rb[side_pointer] <= pair_in_rb == 3'd0;
     end
   end
 
@@ -215,8 +226,11 @@ module iad_re_fetch (
       channel_des[channel_pointer] <= ch_rd_des;
       channel_int[channel_pointer] <= ch_rd_int;
     end
-    if (cv_rd_valid) begin
-      covariance_word[covariance_pointer] <= cv_rd_data;
+    // Keep only the covariance word of an RB's first pair.
+    // The other pairs of the RB read the same word, because the covariance memory is written only between symbols,
+    // and four pairs in flight never reach past the first pair of the next RB.
+    if (cv_rd_valid & side_new_rb[covariance_pointer]) begin
+      covariance_next <= cv_rd_data;
     end
   end
 
@@ -256,8 +270,19 @@ module iad_re_fetch (
   // Issue one RE every T cycles while a credit is left
   assign head_complete = (grid_fill != 3'd0) & (channel_fill != 3'd0) & (covariance_fill != 3'd0);
   assign issue = head_complete & (credits != 5'd0) & gap_zero;
-  assign issue_q1 = half_issued | ~side_q0[read_pointer];
+  assign issue_q1 = half_issued | ~head_q0;
   assign pop = issue & issue_q1;
+
+  // Follow the head pair's q0 flag in a flop, so that the RE's half select leaves a flop
+  assign read_target = read_pointer + {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (take & (side_pointer == read_target)) begin
+      head_q0 <= q0_detect;
+    end else begin
+      head_q0 <= side_q0[read_target];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -295,26 +320,37 @@ module iad_re_fetch (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      re.first <= first_pending;
-      re.last <= side_last[read_pointer] & issue_q1;
-      re.new_group <= first_pending | (side_group[read_pointer] & ~half_issued);
-      re.llr_shift <= llr_shift;
-      re.cycles <= cycles;
-      re.two_layers <= two_layers;
-      re.fold <= fold;
-      re.enum_int <= enum_int;
-      re.qd <= qd;
-      re.qi <= qi;
-      re.cov <= covariance_word[read_pointer];
-      re.hi1 <= head_int[63:32];
-      re.hi0 <= head_int[31:0];
-      re.h1a1 <= channel_des[read_pointer][127:96];
-      re.h1a0 <= channel_des[read_pointer][95:64];
-      re.h0a1 <= channel_des[read_pointer][63:32];
-      re.h0a0 <= channel_des[read_pointer][31:0];
-      re.y1 <= issue_q1 ? head_grid[127:96] : head_grid[63:32];
-      re.y0 <= issue_q1 ? head_grid[95:64] : head_grid[31:0];
+      issued_first <= first_pending;
+      issued_last <= side_last[read_pointer] & issue_q1;
+      issued_group <= first_pending | (side_group[read_pointer] & ~half_issued);
+      issued_int <= head_int;
+      issued_des <= channel_des[read_pointer];
+      issued_grid <= issue_q1 ? head_grid[127:64] : head_grid[63:0];
+    end
+    if (issue & side_new_rb[read_pointer]) begin
+      issued_cov <= covariance_next;
     end
   end
+
+  // Take the transmission's settings from the scheduler, which holds them until the last RE has left the packer
+  assign re.first = issued_first;
+  assign re.last = issued_last;
+  assign re.new_group = issued_group;
+  assign re.llr_shift = llr_shift;
+  assign re.cycles = cycles;
+  assign re.two_layers = two_layers;
+  assign re.fold = fold;
+  assign re.enum_int = enum_int;
+  assign re.qd = qd;
+  assign re.qi = qi;
+  assign re.cov = issued_cov;
+  assign re.hi1 = issued_int[63:32];
+  assign re.hi0 = issued_int[31:0];
+  assign re.h1a1 = issued_des[127:96];
+  assign re.h1a0 = issued_des[95:64];
+  assign re.h0a1 = issued_des[63:32];
+  assign re.h0a0 = issued_des[31:0];
+  assign re.y1 = issued_grid[63:32];
+  assign re.y0 = issued_grid[31:0];
 
 endmodule

@@ -98,19 +98,23 @@ module iad_scheduler #(
     logic [1:0] d;
   } pick_t;
 
+  // descriptor fields read after the pop
+  typedef struct packed {
+    logic        last;
+    logic [15:0] int_nid;
+    logic [15:0] des_nid;
+    logic [1:0]  int_mod;
+    logic [1:0]  des_mod;
+    logic        two_layers;
+    logic [4:0]  slot;
+  } active_t;
+
   state_t          state;
   logic [2:0]      step;
   logic            at_latch;
   logic            at_setup;
   logic            at_est_start;
-  logic            at_cov_start;
-  logic [5:0]      subch_size;
-  logic [3:0]      pssch_len;
-  logic [5:0]      pscch_rb;
-  logic [1:0]      pscch_sym;
-  logic [3:0]      llr_shift;
-  logic [12:1]     pattern [4];
-  iad_pkg::desc_t  active;
+  active_t         active;
   logic            active_valid;
 
   // open slot and descriptor rules
@@ -164,6 +168,8 @@ module iad_scheduler #(
   logic [12:1]     up_to_last;
   logic [12:1]     des_pattern;
   logic [12:1]     int_pattern;
+  logic [12:1]     pattern [4];
+  logic [1:0]      pscch_sym;
 
   // symbol loop
   logic [3:0]      calc_sym;
@@ -421,14 +427,12 @@ module iad_scheduler #(
       at_latch <= 1'b0;
       at_setup <= 1'b0;
       at_est_start <= 1'b0;
-      at_cov_start <= 1'b0;
     end else begin
       est_start <= 1'b0;
       cov_start <= 1'b0;
       at_latch <= 1'b0;
       at_setup <= 1'b0;
       at_est_start <= 1'b0;
-      at_cov_start <= 1'b0;
       unique case (state)
         S_IDLE: begin
           if (head_valid & cfg_valid & head_takes) begin
@@ -456,7 +460,7 @@ module iad_scheduler #(
           end
         end
         S_DECIDE: begin
-          if (tx_start & (active.des_count != 3'd0)) begin
+          if (tx_start & (head.des_count != 3'd0)) begin
             state <= S_CALC;
             step <= 3'd0;
             active_valid <= 1'b1;
@@ -509,7 +513,6 @@ module iad_scheduler #(
         S_EST_WAIT: begin
           if (est_done & ~job.interferer) begin
             state <= S_COV_START;
-            at_cov_start <= 1'b1;
           end else if (est_done & (job_index == 2'd3)) begin
             state <= S_DETECT;
           end else if (est_done) begin
@@ -573,21 +576,26 @@ module iad_scheduler #(
     end
   end
 
-  // Latch the configuration and the descriptor once the configuration can no longer change
+  // Latch the descriptor once the configuration can no longer change
+  // The configuration is read straight from the core's copy, which changes only while the scheduler is idle. The
+  // head of the queue is read until the pop in S_DECIDE, so only the fields used after it are latched.
   always_ff @(posedge clk) begin
     if (at_latch) begin
-      subch_size <= cfg.subch_size;
-      pssch_len <= cfg.pssch_len;
-      pscch_rb <= cfg.pscch_rb;
-      pscch_sym <= cfg.pscch_sym;
-      llr_shift <= cfg.llr_shift;
-      pattern[0] <= cfg.pattern0;
-      pattern[1] <= cfg.pattern1;
-      pattern[2] <= cfg.pattern2;
-      pattern[3] <= cfg.pattern3;
-      active <= head;
+      active.last <= head.last;
+      active.int_nid <= head.int_nid;
+      active.des_nid <= head.des_nid;
+      active.int_mod <= head.int_mod;
+      active.des_mod <= head.des_mod;
+      active.two_layers <= head.two_layers;
+      active.slot <= head.slot;
     end
   end
+
+  assign pattern[0] = cfg.pattern0;
+  assign pattern[1] = cfg.pattern1;
+  assign pattern[2] = cfg.pattern2;
+  assign pattern[3] = cfg.pattern3;
+  assign pscch_sym = cfg.pscch_sym;
 
   // Work out the transmission's constants
   assign joint_bits = {4'd0, active.two_layers} + {1'b0, des_bits} + {1'b0, int_bits};
@@ -597,23 +605,23 @@ module iad_scheduler #(
     for (int l = 1; l <= 12; l++) begin
       up_to_last[l] = 4'(l) <= last_sym;
     end
-    des_pattern = pattern[active.des_pattern];
-    int_pattern = pattern[active.int_pattern];
+    des_pattern = pattern[head.des_pattern];
+    int_pattern = pattern[head.int_pattern];
   end
 
   always_ff @(posedge clk) begin
     if (at_setup) begin
       unique case (step)
         3'd0: begin
-          last_sym <= pssch_len - (active.psfch ? 4'd3 : 4'd0);
-          rb0_wide <= 6'(times_size({1'b0, active.des_first}, subch_size));
-          rb1_wide <= times_size(4'(active.des_first) + 4'(active.des_count), subch_size);
-          ri0_wide <= 9'(times_size({1'b0, active.int_first}, subch_size));
-          ri1_wide <= times_size(4'(active.int_first) + 4'(active.int_count), subch_size);
-          has_pscch <= (pscch_rb != 6'd0) & (pscch_sym != 2'd0);
-          has_int <= active.int_count != 3'd0;
-          des_bits <= {1'b0, active.des_mod, 1'b0} + 4'd2;
-          int_bits <= {1'b0, active.int_mod, 1'b0} + 4'd2;
+          last_sym <= cfg.pssch_len - (head.psfch ? 4'd3 : 4'd0);
+          rb0_wide <= 6'(times_size({1'b0, head.des_first}, cfg.subch_size));
+          rb1_wide <= times_size(4'(head.des_first) + 4'(head.des_count), cfg.subch_size);
+          ri0_wide <= 9'(times_size({1'b0, head.int_first}, cfg.subch_size));
+          ri1_wide <= times_size(4'(head.int_first) + 4'(head.int_count), cfg.subch_size);
+          has_pscch <= (cfg.pscch_rb != 6'd0) & (pscch_sym != 2'd0);
+          has_int <= head.int_count != 3'd0;
+          des_bits <= {1'b0, head.des_mod, 1'b0} + 4'd2;
+          int_bits <= {1'b0, head.int_mod, 1'b0} + 4'd2;
         end
         3'd1: begin
           range_bad <= rb1_wide > RB_LIMIT;
@@ -633,8 +641,8 @@ module iad_scheduler #(
           log2_candidates <= {3'd0, active.two_layers} + des_bits + (enum_int ? int_bits : 4'd0);
         end
         3'd3: begin
-          des_pscch_length <= has_pscch ? min6(pscch_rb, des_length) : 6'd0;
-          int_pscch_length <= has_pscch ? min6(pscch_rb, int_length) : 6'd0;
+          des_pscch_length <= has_pscch ? min6(cfg.pscch_rb, des_length) : 6'd0;
+          int_pscch_length <= has_pscch ? min6(cfg.pscch_rb, int_length) : 6'd0;
           unique case (log2_candidates)
             4'd2:    cycles <= cycles_for(2);
             4'd3:    cycles <= cycles_for(3);
@@ -799,27 +807,28 @@ module iad_scheduler #(
   end
 
   // Drive the estimator and covariance jobs
+  // Both units take a job's fields with its start pulse. Fields that the transmission or the job already holds in
+  // a flop are driven from it, and a covariance job always follows the estimate of its own symbol.
   always_ff @(posedge clk) begin
     if (at_est_start) begin
       est_interferer <= job.interferer;
-      est_two_layers <= ~job.interferer & active.two_layers;
-      est_slot <= active.slot;
       est_sym <= job.sym;
       est_d <= job.d;
-      est_nid <= job.interferer ? active.int_nid : active.des_nid;
       est_pair_lo <= times_six(job_rb_lo);
       est_pair_hi <= times_six(job_rb_hi);
     end
-    if (at_cov_start) begin
-      cov_two_layers <= active.two_layers;
-      cov_slot <= active.slot;
-      cov_sym <= job.sym;
-      cov_d <= job.d;
-      cov_nid <= active.des_nid;
-      cov_rb_lo <= job_rb_lo;
-      cov_rb_hi <= job_rb_hi;
-    end
   end
+
+  assign est_two_layers = ~est_interferer & active.two_layers;
+  assign est_slot = active.slot;
+  assign est_nid = est_interferer ? active.int_nid : active.des_nid;
+  assign cov_two_layers = active.two_layers;
+  assign cov_slot = active.slot;
+  assign cov_sym = est_sym;
+  assign cov_d = est_d;
+  assign cov_nid = active.des_nid;
+  assign cov_rb_lo = job_rb_lo;
+  assign cov_rb_hi = job_rb_hi;
 
   // Fetch and issue the symbol's REs
   assign fetch_start = state == S_FETCH_START;
@@ -846,7 +855,7 @@ module iad_scheduler #(
     .int_d_out      (c3_int_d_out),
     .int_in_zero    (c3_int_in_zero),
     .int_out_zero   (c3_int_out_zero),
-    .llr_shift      (llr_shift),
+    .llr_shift      (cfg.llr_shift),
     .cycles         (cycles),
     .two_layers     (active.two_layers),
     .fold           (fold),

@@ -31,8 +31,8 @@ MUTANTS = [
      "issue = head_complete & gap_zero;", "credits ignored"),
     ("iad_grid_store.sv", "assign b_rd_gnt = b_rd_req & b_base_ok & ~a_rd_req & ~b_hits_write;",
      "assign b_rd_gnt = b_rd_req & b_base_ok & ~a_rd_req;", "reader beats the writer"),
-    ("iad_scheduler.sv", "last_sym <= pssch_len - (active.psfch ? 4'd3 : 4'd0);",
-     "last_sym <= pssch_len;", "PSFCH ignored"),
+    ("iad_scheduler.sv", "last_sym <= cfg.pssch_len - (head.psfch ? 4'd3 : 4'd0);",
+     "last_sym <= cfg.pssch_len;", "PSFCH ignored"),
 ]
 
 

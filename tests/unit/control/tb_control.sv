@@ -507,7 +507,6 @@ module tb_control #(
       check(u_sched.at_latch == (u_sched.state == u_sched.S_LATCH), "at_latch follows the state");
       check(u_sched.at_setup == (u_sched.state == u_sched.S_SETUP), "at_setup follows the state");
       check(u_sched.at_est_start == (u_sched.state == u_sched.S_EST_START), "at_est_start follows the state");
-      check(u_sched.at_cov_start == (u_sched.state == u_sched.S_COV_START), "at_cov_start follows the state");
     end
   end
 
