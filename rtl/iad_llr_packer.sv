@@ -20,14 +20,14 @@ module iad_llr_packer (
 
   localparam int DEPTH = iad_pkg::CREDITS;
 
-  // Queue of records, one clock gate per entry
-  iad_pkg::llr_rec_t queue [DEPTH];
-  logic [4:0]        write_pointer;
-  logic [4:0]        read_pointer;
+  // Queue of LLRs, one clock gate per entry
+  logic [127:0] queue [DEPTH];
+  logic [4:0]   write_pointer;
+  logic [4:0]   read_pointer;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    iad_pkg::llr_rec_t entry;
-    logic              entry_clk;
+    logic [127:0] entry;
+    logic         entry_clk;
 
     iad_clock_gate u_entry_gate (
       .clk         (clk),
@@ -37,7 +37,7 @@ module iad_llr_packer (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= rec;
+      entry <= rec.llr;
     end
 
     assign queue[i] = entry;
@@ -51,25 +51,36 @@ module iad_llr_packer (
     end
   end
 
-  // Partial beat: fill LLRs held, zero above them
-  iad_pkg::llr_rec_t head;
-  logic              empty;
-  logic [119:0]      partial;
-  logic [3:0]        fill;
-  logic              flush;
-  logic              opening;
+  // Marks and count of the queued records
+  logic [4:1]   record_pairs;
+  logic         first_queued;
+  logic         last_queued;
+  logic         taken;
 
-  assign head = queue[read_pointer[3:0]];
+  // Partial beat: fill pairs of LLRs held, zero above them
+  // Every record holds an even number of LLRs (nl * md), so the fill moves in pairs.
+  logic [127:0] head_llr;
+  logic         head_first;
+  logic         head_last;
+  logic         empty;
+  logic [111:0] partial;
+  logic [2:0]   fill;
+  logic         flush;
+  logic         opening;
+
+  assign head_llr = queue[read_pointer[3:0]];
   assign empty = read_pointer == write_pointer;
+  assign head_first = first_queued;
+  assign head_last = last_queued && (write_pointer == read_pointer + 5'd1);
 
   // Append the head record to the partial beat
-  logic [247:0] combined;
-  logic [4:0]   total;
+  logic [239:0] combined;
+  logic [3:0]   total;
   logic         spill;
 
-  assign combined = {128'd0, partial} | ({120'd0, head.llr} << {fill, 3'b000});
-  assign total = {1'b0, fill} + head.count;
-  assign spill = total[4];
+  assign combined = {128'd0, partial} | ({112'd0, head_llr} << {fill, 4'b0000});
+  assign total = {1'b0, fill} + record_pairs;
+  assign spill = total[3];
 
   // Next beat and partial beat
   logic         emit;
@@ -77,8 +88,8 @@ module iad_llr_packer (
   logic [127:0] beat;
   logic         beat_first;
   logic         beat_last;
-  logic [119:0] next_partial;
-  logic [3:0]   next_fill;
+  logic [111:0] next_partial;
+  logic [2:0]   next_fill;
   logic         next_flush;
   logic         next_opening;
 
@@ -86,7 +97,7 @@ module iad_llr_packer (
     emit = 1'b0;
     take = 1'b0;
     beat = combined[127:0];
-    beat_first = opening | head.first;
+    beat_first = opening | head_first;
     beat_last = 1'b0;
     next_partial = partial;
     next_fill = fill;
@@ -94,31 +105,31 @@ module iad_llr_packer (
     next_opening = opening;
     if (flush) begin
       emit = 1'b1;
-      beat = {8'd0, partial};
+      beat = {16'd0, partial};
       beat_first = opening;
       beat_last = 1'b1;
-      next_partial = 120'd0;
-      next_fill = 4'd0;
+      next_partial = 112'd0;
+      next_fill = 3'd0;
       next_opening = 1'b0;
     end else if (!empty) begin
       take = 1'b1;
       if (spill) begin
         emit = 1'b1;
-        beat_last = head.last && total[3:0] == 4'd0;
-        next_partial = combined[247:128];
-        next_fill = total[3:0];
-        next_flush = head.last && total[3:0] != 4'd0;
+        beat_last = head_last && total[2:0] == 3'd0;
+        next_partial = combined[239:128];
+        next_fill = total[2:0];
+        next_flush = head_last && total[2:0] != 3'd0;
         next_opening = 1'b0;
-      end else if (head.last) begin
+      end else if (head_last) begin
         emit = 1'b1;
         beat_last = 1'b1;
-        next_partial = 120'd0;
-        next_fill = 4'd0;
+        next_partial = 112'd0;
+        next_fill = 3'd0;
         next_opening = 1'b0;
       end else begin
-        next_partial = combined[119:0];
-        next_fill = total[3:0];
-        next_opening = opening | head.first;
+        next_partial = combined[111:0];
+        next_fill = total[2:0];
+        next_opening = opening | head_first;
       end
     end
   end
@@ -128,10 +139,40 @@ module iad_llr_packer (
 
   assign advance = !llr_valid || llr_ready;
 
+  // Keep the marks and the count of the queued records
+  // The scheduler starts a transmission only after the last record of the one before has left the queue, so
+  // the queue holds records of one transmission: they share a count, the first record arrives at an empty queue,
+  // and the last one is the only record left when it reaches the head.
+  assign taken = advance && take;
+
+  always_ff @(posedge clk) begin
+    if (rec_valid) begin
+      record_pairs <= rec.count[4:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_queued <= 1'b0;
+      last_queued <= 1'b0;
+    end else begin
+      if (rec_valid && rec.first) begin
+        first_queued <= 1'b1;
+      end else if (taken) begin
+        first_queued <= 1'b0;
+      end
+      if (rec_valid && rec.last) begin
+        last_queued <= 1'b1;
+      end else if (taken && head_last) begin
+        last_queued <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= 5'd0;
-      fill <= 4'd0;
+      fill <= 3'd0;
       flush <= 1'b0;
       opening <= 1'b0;
       llr_valid <= 1'b0;
@@ -139,7 +180,7 @@ module iad_llr_packer (
       llr_last <= 1'b0;
       credit_return <= 1'b0;
     end else begin
-      credit_return <= advance && take;
+      credit_return <= taken;
       if (advance) begin
         read_pointer <= read_pointer + {4'd0, take};
         fill <= next_fill;
@@ -174,7 +215,7 @@ module iad_llr_packer (
 
   always_ff @(posedge partial_clk) begin
     if (rst) begin
-      partial <= 120'd0;
+      partial <= 112'd0;
     end else begin
       partial <= next_partial;
     end
