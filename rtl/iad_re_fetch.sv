@@ -95,8 +95,10 @@ module iad_re_fetch (
   logic         side_group [DEPTH];
   logic         side_new_rb [DEPTH];
   logic [127:0] grid_word [DEPTH];
-  logic [127:0] channel_des [DEPTH];
-  logic [63:0]  channel_int [DEPTH];
+  logic [127:0] channel_des [2];
+  logic [63:0]  channel_int [2];
+  logic         channel_write_slot;
+  logic         channel_read_slot;
   logic [63:0]  covariance_next;
 
   // issue side
@@ -113,6 +115,7 @@ module iad_re_fetch (
   logic         pop;
   logic [127:0] head_grid;
   logic [63:0]  head_int;
+  logic         head_new_group;
   logic         issued_first;
   logic         issued_last;
   logic         issued_group;
@@ -222,13 +225,14 @@ module iad_re_fetch (
     if (gs_rd_valid) begin
       grid_word[grid_pointer] <= gs_rd_data;
     end
-    if (ch_rd_valid) begin
-      channel_des[channel_pointer] <= ch_rd_des;
-      channel_int[channel_pointer] <= ch_rd_int;
+    // Keep only the channel words of an OCC group's first pair, and the covariance word of an RB's first pair.
+    // The estimator writes one estimate for both pairs of a group and the covariance one word per RB, and neither
+    // memory is written while a symbol's pairs are read. Four pairs in flight reach at most two groups past the
+    // one being issued, and never past the first pair of the next RB.
+    if (ch_rd_valid & side_group[channel_pointer]) begin
+      channel_des[channel_write_slot] <= ch_rd_des;
+      channel_int[channel_write_slot] <= ch_rd_int;
     end
-    // Keep only the covariance word of an RB's first pair.
-    // The other pairs of the RB read the same word, because the covariance memory is written only between symbols,
-    // and four pairs in flight never reach past the first pair of the next RB.
     if (cv_rd_valid & side_new_rb[covariance_pointer]) begin
       covariance_next <= cv_rd_data;
     end
@@ -237,6 +241,8 @@ module iad_re_fetch (
   always_ff @(posedge clk) begin
     if (rst) begin
       side_pointer <= 2'd0;
+      channel_write_slot <= 1'b0;
+      channel_read_slot <= 1'b0;
       grid_pointer <= 2'd0;
       channel_pointer <= 2'd0;
       covariance_pointer <= 2'd0;
@@ -250,6 +256,8 @@ module iad_re_fetch (
       pending_covariance <= 3'd0;
     end else begin
       side_pointer <= side_pointer + {1'b0, take};
+      channel_write_slot <= channel_write_slot ^ (ch_rd_valid & side_group[channel_pointer]);
+      channel_read_slot <= channel_read_slot ^ (issue & head_new_group);
       grid_pointer <= grid_pointer + {1'b0, gs_rd_valid};
       channel_pointer <= channel_pointer + {1'b0, ch_rd_valid};
       covariance_pointer <= covariance_pointer + {1'b0, cv_rd_valid};
@@ -316,16 +324,19 @@ module iad_re_fetch (
 
   // Build the RE from the head pair
   assign head_grid = grid_word[read_pointer];
-  assign head_int = side_hi_zero[read_pointer] ? 64'd0 : channel_int[read_pointer];
+  assign head_int = side_hi_zero[read_pointer] ? 64'd0 : channel_int[channel_read_slot];
+  assign head_new_group = side_group[read_pointer] & ~half_issued;
 
   always_ff @(posedge clk) begin
     if (issue) begin
       issued_first <= first_pending;
       issued_last <= side_last[read_pointer] & issue_q1;
-      issued_group <= first_pending | (side_group[read_pointer] & ~half_issued);
-      issued_int <= head_int;
-      issued_des <= channel_des[read_pointer];
+      issued_group <= first_pending | head_new_group;
       issued_grid <= issue_q1 ? head_grid[127:64] : head_grid[63:0];
+    end
+    if (issue & head_new_group) begin
+      issued_int <= head_int;
+      issued_des <= channel_des[channel_read_slot];
     end
     if (issue & side_new_rb[read_pointer]) begin
       issued_cov <= covariance_next;

@@ -258,10 +258,11 @@ module tb_control #(
     return w;
   endfunction
 
+  // The estimator writes one estimate for both pairs of an OCC group.
   function automatic logic [127:0] des_word(input int d, input int sym, input int pair);
     logic [127:0] w;
     for (int j = 0; j < 4; j++) begin
-      w[32*j +: 32] = {4'hA, 2'(d), 2'(j), 4'(sym), 11'h123, 9'(pair)};
+      w[32*j +: 32] = {4'hA, 2'(d), 2'(j), 4'(sym), 11'h123, 9'(pair / 2)};
     end
     return w;
   endfunction
@@ -269,7 +270,7 @@ module tb_control #(
   function automatic logic [63:0] int_word(input int d, input int sym, input int pair);
     logic [63:0] w;
     for (int j = 0; j < 2; j++) begin
-      w[32*j +: 32] = {4'hB, 2'(d), 2'(j), 4'(sym), 11'h321, 9'(pair)};
+      w[32*j +: 32] = {4'hB, 2'(d), 2'(j), 4'(sym), 11'h321, 9'(pair / 2)};
     end
     return w;
   endfunction
