@@ -82,7 +82,7 @@ module iad_re_fetch (
 
   // fetched pairs
   logic [1:0]   side_pointer;
-  logic [1:0]   grid_pointer;
+  logic [DEPTH-1:0] grid_select;
   logic [1:0]   channel_pointer;
   logic [1:0]   covariance_pointer;
   logic [1:0]   read_pointer;
@@ -98,7 +98,11 @@ module iad_re_fetch (
   logic [127:0] channel_des [2];
   logic [63:0]  channel_int [2];
   logic         channel_write_slot;
-  logic         channel_read_slot;
+  logic         channel_group;
+  logic         channel_hi_zero;
+  logic [1:0]   channel_target;
+  logic         des_read_slot;
+  logic         int_read_slot;
   logic [63:0]  covariance_next;
 
   // issue side
@@ -114,7 +118,6 @@ module iad_re_fetch (
   logic         issue_q1;
   logic         pop;
   logic [127:0] head_grid;
-  logic [63:0]  head_int;
   logic         head_new_group;
   logic         issued_first;
   logic         issued_last;
@@ -220,18 +223,33 @@ module iad_re_fetch (
     end
   end
 
+  // Follow the flags of the pair whose channel words come next in flops, so that the word enables leave flops
+  assign channel_target = channel_pointer + {1'b0, ch_rd_valid};
+
+  always_ff @(posedge clk) begin
+    if (take & (side_pointer == channel_target)) begin
+      channel_group <= fresh_span | ~gs_rd_pair[0];
+      channel_hi_zero <= choice.hi_zero;
+    end else begin
+      channel_group <= side_group[channel_target];
+      channel_hi_zero <= side_hi_zero[channel_target];
+    end
+  end
+
   // Queue the answers of each port in request order
   always_ff @(posedge clk) begin
-    if (gs_rd_valid) begin
-      grid_word[grid_pointer] <= gs_rd_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (gs_rd_valid & grid_select[i]) begin
+        grid_word[i] <= gs_rd_data;
+      end
     end
     // Keep only the channel words of an OCC group's first pair, and the covariance word of an RB's first pair.
     // The estimator writes one estimate for both pairs of a group and the covariance one word per RB, and neither
     // memory is written while a symbol's pairs are read. Four pairs in flight reach at most two groups past the
     // one being issued, and never past the first pair of the next RB.
-    if (ch_rd_valid & side_group[channel_pointer]) begin
+    if (ch_rd_valid & channel_group) begin
       channel_des[channel_write_slot] <= ch_rd_des;
-      channel_int[channel_write_slot] <= ch_rd_int;
+      channel_int[channel_write_slot] <= channel_hi_zero ? 64'd0 : ch_rd_int;
     end
     if (cv_rd_valid & side_new_rb[covariance_pointer]) begin
       covariance_next <= cv_rd_data;
@@ -242,8 +260,9 @@ module iad_re_fetch (
     if (rst) begin
       side_pointer <= 2'd0;
       channel_write_slot <= 1'b0;
-      channel_read_slot <= 1'b0;
-      grid_pointer <= 2'd0;
+      des_read_slot <= 1'b0;
+      int_read_slot <= 1'b0;
+      grid_select <= DEPTH'(1);
       channel_pointer <= 2'd0;
       covariance_pointer <= 2'd0;
       read_pointer <= 2'd0;
@@ -256,9 +275,13 @@ module iad_re_fetch (
       pending_covariance <= 3'd0;
     end else begin
       side_pointer <= side_pointer + {1'b0, take};
-      channel_write_slot <= channel_write_slot ^ (ch_rd_valid & side_group[channel_pointer]);
-      channel_read_slot <= channel_read_slot ^ (issue & head_new_group);
-      grid_pointer <= grid_pointer + {1'b0, gs_rd_valid};
+      channel_write_slot <= channel_write_slot ^ (ch_rd_valid & channel_group);
+      // The read slot is kept twice, so that each flop drives only one of the two word selects.
+      des_read_slot <= des_read_slot ^ (issue & head_new_group);
+      int_read_slot <= int_read_slot ^ (issue & head_new_group);
+      if (gs_rd_valid) begin
+        grid_select <= {grid_select[DEPTH-2:0], grid_select[DEPTH-1]};
+      end
       channel_pointer <= channel_pointer + {1'b0, ch_rd_valid};
       covariance_pointer <= covariance_pointer + {1'b0, cv_rd_valid};
       read_pointer <= read_pointer + {1'b0, pop};
@@ -324,7 +347,6 @@ module iad_re_fetch (
 
   // Build the RE from the head pair
   assign head_grid = grid_word[read_pointer];
-  assign head_int = side_hi_zero[read_pointer] ? 64'd0 : channel_int[channel_read_slot];
   assign head_new_group = side_group[read_pointer] & ~half_issued;
 
   always_ff @(posedge clk) begin
@@ -335,8 +357,8 @@ module iad_re_fetch (
       issued_grid <= issue_q1 ? head_grid[127:64] : head_grid[63:0];
     end
     if (issue & head_new_group) begin
-      issued_int <= head_int;
-      issued_des <= channel_des[channel_read_slot];
+      issued_int <= channel_int[int_read_slot];
+      issued_des <= channel_des[des_read_slot];
     end
     if (issue & side_new_rb[read_pointer]) begin
       issued_cov <= covariance_next;
