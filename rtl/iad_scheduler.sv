@@ -142,8 +142,6 @@ module iad_scheduler #(
   logic [5:0]      rb1;
   logic [5:0]      ri0;
   logic [5:0]      ri1;
-  logic [5:0]      des_length;
-  logic [5:0]      int_length;
   logic [5:0]      des_pscch_length;
   logic [5:0]      int_pscch_length;
   logic [5:0]      des_pscch_end;
@@ -598,6 +596,12 @@ module iad_scheduler #(
   assign pscch_sym = cfg.pscch_sym;
 
   // Work out the transmission's constants
+  // The bounds are read once the setup has clipped them, and they hold for the whole transmission.
+  assign rb0 = rb0_wide;
+  assign rb1 = rb1_wide[5:0];
+  assign ri0 = ri0_wide[5:0];
+  assign ri1 = ri1_wide[5:0];
+
   assign joint_bits = {4'd0, active.two_layers} + {1'b0, des_bits} + {1'b0, int_bits};
 
   always_comb begin
@@ -625,10 +629,7 @@ module iad_scheduler #(
         end
         3'd1: begin
           range_bad <= rb1_wide > RB_LIMIT;
-          rb0 <= rb0_wide;
-          rb1 <= rb1_wide[5:0];
-          ri0 <= ri0_wide[5:0];
-          ri1 <= (ri1_wide > RB_LIMIT) ? RB_LIMIT[5:0] : ri1_wide[5:0];
+          ri1_wide <= (ri1_wide > RB_LIMIT) ? RB_LIMIT : ri1_wide;
           has_int_alloc <= has_int & (ri0_wide < 9'(RB_LIMIT));
           fold <= has_int & (joint_bits > 5'd9);
           enum_int <= has_int & (joint_bits <= 5'd9);
@@ -636,13 +637,11 @@ module iad_scheduler #(
           int_remaining <= int_pattern & up_to_last;
         end
         3'd2: begin
-          des_length <= rb1 - rb0;
-          int_length <= has_int_alloc ? (ri1 - ri0) : 6'd0;
+          des_pscch_length <= has_pscch ? min6(cfg.pscch_rb, rb1 - rb0) : 6'd0;
+          int_pscch_length <= (has_pscch & has_int_alloc) ? min6(cfg.pscch_rb, ri1 - ri0) : 6'd0;
           log2_candidates <= {3'd0, active.two_layers} + des_bits + (enum_int ? int_bits : 4'd0);
         end
         3'd3: begin
-          des_pscch_length <= has_pscch ? min6(cfg.pscch_rb, des_length) : 6'd0;
-          int_pscch_length <= has_pscch ? min6(cfg.pscch_rb, int_length) : 6'd0;
           unique case (log2_candidates)
             4'd2:    cycles <= cycles_for(2);
             4'd3:    cycles <= cycles_for(3);
@@ -754,8 +753,6 @@ module iad_scheduler #(
     end
     c3_empty <= c2_det_lo >= rb1;
     c3_det_lo <= c2_det_lo;
-    c3_pair_lo <= times_six(c2_det_lo);
-    c3_pair_count <= times_six(rb1 - c2_det_lo);
     c3_q0_detect <= ~c2_des_dmrs;
     c3_last_symbol <= calc_sym == last_sym;
     c3_des_d_in <= c2_des_in.d;
@@ -831,6 +828,8 @@ module iad_scheduler #(
   assign cov_rb_hi = job_rb_hi;
 
   // Fetch and issue the symbol's REs
+  assign c3_pair_lo = times_six(c3_det_lo);
+  assign c3_pair_count = times_six(rb1 - c3_det_lo);
   assign fetch_start = state == S_FETCH_START;
 
   iad_re_fetch u_re_fetch (
