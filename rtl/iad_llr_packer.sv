@@ -57,13 +57,13 @@ module iad_llr_packer (
   logic         last_queued;
   logic         taken;
 
-  // Partial beat: fill pairs of LLRs held, zero above them
+  // Partial beat: the lowest fill pairs of LLRs are held, and the lanes above them are free
   // Every record holds an even number of LLRs (nl * md), so the fill moves in pairs.
   logic [127:0] head_llr;
   logic         head_first;
   logic         head_last;
   logic         empty;
-  logic [111:0] partial;
+  logic [6:0][15:0] partial;
   logic [2:0]   fill;
   logic         flush;
   logic         opening;
@@ -73,12 +73,27 @@ module iad_llr_packer (
   assign head_first = first_queued;
   assign head_last = last_queued && (write_pointer == read_pointer + 5'd1);
 
-  // Append the head record to the partial beat
-  logic [239:0] combined;
-  logic [3:0]   total;
-  logic         spill;
+  // Rotate the head record up to the fill and join it to the partial beat below the fill
+  logic [7:0][15:0] head_pairs;
+  logic [7:0][15:0] rotated;
+  logic [7:0]       below_fill;
+  logic [7:0][15:0] joined;
+  logic [3:0]       total;
+  logic             spill;
 
-  assign combined = {128'd0, partial} | ({112'd0, head_llr} << {fill, 4'b0000});
+  assign head_pairs = head_llr;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      rotated[k] = head_pairs[3'(k) - fill];
+      below_fill[k] = 3'(k) < fill;
+    end
+    for (int k = 0; k < 7; k++) begin
+      joined[k] = below_fill[k] ? partial[k] : (flush ? 16'd0 : rotated[k]);
+    end
+    joined[7] = flush ? 16'd0 : rotated[7];
+  end
+
   assign total = {1'b0, fill} + record_pairs;
   assign spill = total[3];
 
@@ -88,7 +103,7 @@ module iad_llr_packer (
   logic [127:0] beat;
   logic         beat_first;
   logic         beat_last;
-  logic [111:0] next_partial;
+  logic [6:0][15:0] next_partial;
   logic [2:0]   next_fill;
   logic         next_flush;
   logic         next_opening;
@@ -96,19 +111,16 @@ module iad_llr_packer (
   always_comb begin
     emit = 1'b0;
     take = 1'b0;
-    beat = combined[127:0];
+    beat = joined;
     beat_first = opening | head_first;
     beat_last = 1'b0;
-    next_partial = partial;
     next_fill = fill;
     next_flush = 1'b0;
     next_opening = opening;
     if (flush) begin
       emit = 1'b1;
-      beat = {16'd0, partial};
       beat_first = opening;
       beat_last = 1'b1;
-      next_partial = 112'd0;
       next_fill = 3'd0;
       next_opening = 1'b0;
     end else if (!empty) begin
@@ -116,21 +128,25 @@ module iad_llr_packer (
       if (spill) begin
         emit = 1'b1;
         beat_last = head_last && total[2:0] == 3'd0;
-        next_partial = combined[239:128];
         next_fill = total[2:0];
         next_flush = head_last && total[2:0] != 3'd0;
         next_opening = 1'b0;
       end else if (head_last) begin
         emit = 1'b1;
         beat_last = 1'b1;
-        next_partial = 112'd0;
         next_fill = 3'd0;
         next_opening = 1'b0;
       end else begin
-        next_partial = combined[111:0];
         next_fill = total[2:0];
         next_opening = opening | head_first;
       end
+    end
+  end
+
+  // Keep the lanes below the fill, or after a spill the record's pairs that passed the beat
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      next_partial[k] = (spill | ~below_fill[k]) ? rotated[k] : partial[k];
     end
   end
 
@@ -215,7 +231,7 @@ module iad_llr_packer (
 
   always_ff @(posedge partial_clk) begin
     if (rst) begin
-      partial <= 112'd0;
+      partial <= '0;
     end else begin
       partial <= next_partial;
     end
