@@ -2,6 +2,7 @@
 """Control mutants: plant one fault at a time in copies of the control RTL and expect the bench to fail."""
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -9,7 +10,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 WORK = ROOT / "build" / "control" / "mutants"
 SOURCES = ["iad_pkg.sv", "iad_sram_256x128.sv", "iad_grid_writer.sv", "iad_grid_store.sv",
-           "iad_descriptor_queue.sv", "iad_re_fetch.sv", "iad_scheduler.sv"]
+           "iad_descriptor_queue.sv", "iad_re_fetch.sv", "iad_scheduler.sv", "iad_clock_gate.sv", "iad_llr_packer.sv"]
 
 # file, original text, faulty text, what it breaks
 MUTANTS = [
@@ -33,6 +34,14 @@ MUTANTS = [
      "assign b_rd_gnt = b_rd_req & b_base_ok & ~a_rd_req;", "reader beats the writer"),
     ("iad_scheduler.sv", "last_sym <= cfg.pssch_len - (head.psfch ? 4'd3 : 4'd0);",
      "last_sym <= cfg.pssch_len;", "PSFCH ignored"),
+    ("iad_re_fetch.sv", "channel_write_slot <= channel_write_slot ^ (ch_rd_valid & channel_group);",
+     "channel_write_slot <= channel_write_slot ^ ch_rd_valid;", "channel words kept per pair"),
+    ("iad_re_fetch.sv", "side_new_rb[side_pointer] <= pair_in_rb == 3'd0;", "side_new_rb[side_pointer] <= fresh_span;",
+     "covariance kept per span"),
+    ("iad_llr_packer.sv", "assign head_last = last_queued && (write_pointer == read_pointer + 5'd1);",
+     "assign head_last = last_queued;", "last mark taken early"),
+    ("iad_llr_packer.sv", "next_partial[k] = (spill | ~below_fill[k]) ? rotated[k] : partial[k];",
+     "next_partial[k] = spill ? rotated[k] : partial[k];", "partial beat loses the record"),
 ]
 
 
@@ -55,7 +64,7 @@ def main():
         environment = dict(os.environ, RTL_DIR=str(directory / "rtl"), OUT_DIR=str(directory / "run"), SEEDS="1")
         result = subprocess.run([str(ROOT / "tests" / "unit" / "control" / "run.sh")], env=environment,
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1800)
-        failed_run = result.returncode != 0 and "0 passed, 1 failed" in result.stdout
+        failed_run = result.returncode != 0 and re.search(r"^\d+ passed, [1-9]\d* failed$", result.stdout, re.M)
         if failed_run:
             caught += 1
             first = next((line for line in result.stdout.splitlines() if "ERROR" in line), "failed")

@@ -18,6 +18,10 @@ for top in iad_grid_writer iad_grid_store iad_descriptor_queue iad_scheduler; do
   echo "  $top: $(grep -c '^%Warning' "$out/lint_$top.log" || true) warnings, $(grep '^%Error' "$out/lint_$top.log" | grep -vc Exiting || true) errors"
 done
 
+verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module iad_llr_packer "$rtl/iad_pkg.sv" "$rtl/iad_clock_gate.sv" \
+  "$root/tb/cells/ICGx1_ASAP7_75t_L.v" "$rtl/iad_llr_packer.sv" > "$out/lint_iad_llr_packer.log" 2>&1 || true
+echo "  iad_llr_packer: $(grep '^%Warning' "$out/lint_iad_llr_packer.log" | grep -vc 'ICGx1_ASAP7_75t_L.v' || true) warnings, $(grep '^%Error' "$out/lint_iad_llr_packer.log" | grep -vc Exiting || true) errors"
+
 # Elaborate the units in Yosys
 echo "control unit: read_slang"
 for top in iad_grid_writer iad_grid_store iad_descriptor_queue iad_scheduler; do
@@ -36,6 +40,10 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --
   "$rtl/iad_grid_writer.sv" "$rtl/iad_grid_store.sv" "$rtl/iad_descriptor_queue.sv" \
   "$rtl/iad_re_fetch.sv" "$rtl/iad_scheduler.sv" \
   "$root/tests/unit/control/tb_control.sv" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+  -j 4 --Mdir "$out/obj_packer" --top-module tb_packer -o tb_packer \
+  "$rtl/iad_pkg.sv" "$rtl/iad_clock_gate.sv" "$root/tb/cells/ICGx1_ASAP7_75t_L.v" "$rtl/iad_llr_packer.sv" \
+  "$root/tests/unit/control/tb_packer.sv" > "$out/build_packer.log" 2>&1 || { tail -30 "$out/build_packer.log"; exit 1; }
 
 # Run each seed
 passed=0
@@ -50,6 +58,14 @@ for seed in $seeds; do
     grep -m 20 'ERROR' "$out/seed_$seed.log" || tail -5 "$out/seed_$seed.log"
   fi
   grep '^test \|checks,' "$out/seed_$seed.log" || true
+  if "$out/obj_packer/tb_packer" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$out/packer_$seed.log" 2>&1 \
+      && grep -q '^PASS$' "$out/packer_$seed.log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    grep -m 20 'ERROR' "$out/packer_$seed.log" || tail -5 "$out/packer_$seed.log"
+  fi
+  grep 'credits in use' "$out/packer_$seed.log" || true
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
