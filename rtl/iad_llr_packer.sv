@@ -24,6 +24,7 @@ module iad_llr_packer (
   logic [127:0] queue [DEPTH];
   logic [4:0]   write_pointer;
   logic [4:0]   read_pointer;
+  logic [DEPTH-1:0] read_select;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [127:0] entry;
@@ -68,7 +69,13 @@ module iad_llr_packer (
   logic         flush;
   logic         opening;
 
-  assign head_llr = queue[read_pointer[3:0]];
+  // Select the head entry by a one-hot copy of the read pointer
+  always_comb begin
+    head_llr = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_llr = head_llr | (queue[i] & {128{read_select[i]}});
+    end
+  end
   assign empty = read_pointer == write_pointer;
   assign head_first = first_queued;
   assign head_last = last_queued && (write_pointer == read_pointer + 5'd1);
@@ -188,6 +195,7 @@ module iad_llr_packer (
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= 5'd0;
+      read_select <= DEPTH'(1);
       fill <= 3'd0;
       flush <= 1'b0;
       opening <= 1'b0;
@@ -199,6 +207,9 @@ module iad_llr_packer (
       credit_return <= taken;
       if (advance) begin
         read_pointer <= read_pointer + {4'd0, take};
+        if (take) begin
+          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        end
         fill <= next_fill;
         flush <= next_flush;
         opening <= next_opening;
