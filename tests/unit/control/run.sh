@@ -32,6 +32,11 @@ for top in iad_grid_writer iad_grid_store iad_descriptor_queue iad_scheduler; do
   echo "  $top: $(grep -o 'Build succeeded.*' "$out/slang_$top.log")"
 done
 
+yosys -p "read_slang $rtl/iad_pkg.sv $rtl/iad_clock_gate.sv $root/tb/cells/ICGx1_ASAP7_75t_L.v $rtl/iad_llr_packer.sv \
+  --top iad_llr_packer; proc; check" > "$out/slang_iad_llr_packer.log" 2>&1 \
+  || { echo "  iad_llr_packer: read_slang failed"; tail -5 "$out/slang_iad_llr_packer.log"; exit 1; }
+echo "  iad_llr_packer: $(grep -o 'Build succeeded.*' "$out/slang_iad_llr_packer.log")"
+
 # Build once
 echo "control unit: building"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
