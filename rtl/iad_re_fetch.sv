@@ -82,7 +82,7 @@ module iad_re_fetch (
 
   // fetched pairs
   logic [1:0]   side_pointer;
-  logic [1:0]   grid_pointer;
+  logic [DEPTH-1:0] grid_select;
   logic [1:0]   channel_pointer;
   logic [1:0]   covariance_pointer;
   logic [1:0]   read_pointer;
@@ -93,13 +93,22 @@ module iad_re_fetch (
   logic         side_hi_zero [DEPTH];
   logic         side_last [DEPTH];
   logic         side_group [DEPTH];
+  logic         side_new_rb [DEPTH];
   logic [127:0] grid_word [DEPTH];
-  logic [127:0] channel_des [DEPTH];
-  logic [63:0]  channel_int [DEPTH];
-  logic [63:0]  covariance_word [DEPTH];
+  logic [127:0] channel_des [2];
+  logic [63:0]  channel_int [2];
+  logic         channel_write_slot;
+  logic         channel_group;
+  logic         channel_hi_zero;
+  logic [1:0]   channel_target;
+  logic         des_read_slot;
+  logic         int_read_slot;
+  logic [63:0]  covariance_next;
 
   // issue side
   logic         half_issued;
+  logic         head_q0;
+  logic [1:0]   read_target;
   logic         first_pending;
   logic [4:0]   credits;
   logic [6:0]   gap;
@@ -109,7 +118,14 @@ module iad_re_fetch (
   logic         issue_q1;
   logic         pop;
   logic [127:0] head_grid;
-  logic [63:0]  head_int;
+  logic         head_new_group;
+  logic         issued_first;
+  logic         issued_last;
+  logic         issued_group;
+  logic [63:0]  issued_cov;
+  logic [63:0]  issued_int;
+  logic [127:0] issued_des;
+  logic [63:0]  issued_grid;
 
   // Choose each transmitter's estimate for an RB
   function automatic rb_choice_t choose(input logic [5:0] at);
@@ -203,27 +219,50 @@ module iad_re_fetch (
       side_hi_zero[side_pointer] <= choice.hi_zero;
       side_last[side_pointer] <= last_symbol & (remaining == 9'd1);
       side_group[side_pointer] <= fresh_span | ~gs_rd_pair[0];
+      side_new_rb[side_pointer] <= pair_in_rb == 3'd0;
+    end
+  end
+
+  // Follow the flags of the pair whose channel words come next in flops, so that the word enables leave flops
+  assign channel_target = channel_pointer + {1'b0, ch_rd_valid};
+
+  always_ff @(posedge clk) begin
+    if (take & (side_pointer == channel_target)) begin
+      channel_group <= fresh_span | ~gs_rd_pair[0];
+      channel_hi_zero <= choice.hi_zero;
+    end else begin
+      channel_group <= side_group[channel_target];
+      channel_hi_zero <= side_hi_zero[channel_target];
     end
   end
 
   // Queue the answers of each port in request order
   always_ff @(posedge clk) begin
-    if (gs_rd_valid) begin
-      grid_word[grid_pointer] <= gs_rd_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (gs_rd_valid & grid_select[i]) begin
+        grid_word[i] <= gs_rd_data;
+      end
     end
-    if (ch_rd_valid) begin
-      channel_des[channel_pointer] <= ch_rd_des;
-      channel_int[channel_pointer] <= ch_rd_int;
+    // Keep only the channel words of an OCC group's first pair, and the covariance word of an RB's first pair.
+    // The estimator writes one estimate for both pairs of a group and the covariance one word per RB, and neither
+    // memory is written while a symbol's pairs are read. Four pairs in flight reach at most two groups past the
+    // one being issued, and never past the first pair of the next RB.
+    if (ch_rd_valid & channel_group) begin
+      channel_des[channel_write_slot] <= ch_rd_des;
+      channel_int[channel_write_slot] <= channel_hi_zero ? 64'd0 : ch_rd_int;
     end
-    if (cv_rd_valid) begin
-      covariance_word[covariance_pointer] <= cv_rd_data;
+    if (cv_rd_valid & side_new_rb[covariance_pointer]) begin
+      covariance_next <= cv_rd_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       side_pointer <= 2'd0;
-      grid_pointer <= 2'd0;
+      channel_write_slot <= 1'b0;
+      des_read_slot <= 1'b0;
+      int_read_slot <= 1'b0;
+      grid_select <= DEPTH'(1);
       channel_pointer <= 2'd0;
       covariance_pointer <= 2'd0;
       read_pointer <= 2'd0;
@@ -236,7 +275,13 @@ module iad_re_fetch (
       pending_covariance <= 3'd0;
     end else begin
       side_pointer <= side_pointer + {1'b0, take};
-      grid_pointer <= grid_pointer + {1'b0, gs_rd_valid};
+      channel_write_slot <= channel_write_slot ^ (ch_rd_valid & channel_group);
+      // The read slot is kept twice, so that each flop drives only one of the two word selects.
+      des_read_slot <= des_read_slot ^ (issue & head_new_group);
+      int_read_slot <= int_read_slot ^ (issue & head_new_group);
+      if (gs_rd_valid) begin
+        grid_select <= {grid_select[DEPTH-2:0], grid_select[DEPTH-1]};
+      end
       channel_pointer <= channel_pointer + {1'b0, ch_rd_valid};
       covariance_pointer <= covariance_pointer + {1'b0, cv_rd_valid};
       read_pointer <= read_pointer + {1'b0, pop};
@@ -256,8 +301,19 @@ module iad_re_fetch (
   // Issue one RE every T cycles while a credit is left
   assign head_complete = (grid_fill != 3'd0) & (channel_fill != 3'd0) & (covariance_fill != 3'd0);
   assign issue = head_complete & (credits != 5'd0) & gap_zero;
-  assign issue_q1 = half_issued | ~side_q0[read_pointer];
+  assign issue_q1 = half_issued | ~head_q0;
   assign pop = issue & issue_q1;
+
+  // Follow the head pair's q0 flag in a flop, so that the RE's half select leaves a flop
+  assign read_target = read_pointer + {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (take & (side_pointer == read_target)) begin
+      head_q0 <= q0_detect;
+    end else begin
+      head_q0 <= side_q0[read_target];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -291,30 +347,43 @@ module iad_re_fetch (
 
   // Build the RE from the head pair
   assign head_grid = grid_word[read_pointer];
-  assign head_int = side_hi_zero[read_pointer] ? 64'd0 : channel_int[read_pointer];
+  assign head_new_group = side_group[read_pointer] & ~half_issued;
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      re.first <= first_pending;
-      re.last <= side_last[read_pointer] & issue_q1;
-      re.new_group <= first_pending | (side_group[read_pointer] & ~half_issued);
-      re.llr_shift <= llr_shift;
-      re.cycles <= cycles;
-      re.two_layers <= two_layers;
-      re.fold <= fold;
-      re.enum_int <= enum_int;
-      re.qd <= qd;
-      re.qi <= qi;
-      re.cov <= covariance_word[read_pointer];
-      re.hi1 <= head_int[63:32];
-      re.hi0 <= head_int[31:0];
-      re.h1a1 <= channel_des[read_pointer][127:96];
-      re.h1a0 <= channel_des[read_pointer][95:64];
-      re.h0a1 <= channel_des[read_pointer][63:32];
-      re.h0a0 <= channel_des[read_pointer][31:0];
-      re.y1 <= issue_q1 ? head_grid[127:96] : head_grid[63:32];
-      re.y0 <= issue_q1 ? head_grid[95:64] : head_grid[31:0];
+      issued_first <= first_pending;
+      issued_last <= side_last[read_pointer] & issue_q1;
+      issued_group <= first_pending | head_new_group;
+      issued_grid <= issue_q1 ? head_grid[127:64] : head_grid[63:0];
+    end
+    if (issue & head_new_group) begin
+      issued_int <= channel_int[int_read_slot];
+      issued_des <= channel_des[des_read_slot];
+    end
+    if (issue & side_new_rb[read_pointer]) begin
+      issued_cov <= covariance_next;
     end
   end
+
+  // Take the transmission's settings from the scheduler, which holds them until the last RE has left the packer
+  assign re.first = issued_first;
+  assign re.last = issued_last;
+  assign re.new_group = issued_group;
+  assign re.llr_shift = llr_shift;
+  assign re.cycles = cycles;
+  assign re.two_layers = two_layers;
+  assign re.fold = fold;
+  assign re.enum_int = enum_int;
+  assign re.qd = qd;
+  assign re.qi = qi;
+  assign re.cov = issued_cov;
+  assign re.hi1 = issued_int[63:32];
+  assign re.hi0 = issued_int[31:0];
+  assign re.h1a1 = issued_des[127:96];
+  assign re.h1a0 = issued_des[95:64];
+  assign re.h0a1 = issued_des[63:32];
+  assign re.h0a0 = issued_des[31:0];
+  assign re.y1 = issued_grid[63:32];
+  assign re.y0 = issued_grid[31:0];
 
 endmodule
