@@ -32,7 +32,8 @@ read_sdc -read_dir /opt/signoff $constraints
 set_clock_uncertainty -setup [expr {20 + $::env(SYNTH_MARGIN)}] [get_clocks clk_core]
 
 # Build and report
-synthesize
+# Write the inner stages beside the netlist, as the equivalence check's hints. The netlist stays the same.
+synthesize -stages [file join [file dirname $netlist] stages]
 report_results
 report_cell_usage
 write_netlist -noattr $netlist
