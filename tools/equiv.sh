@@ -4,7 +4,8 @@ set -uo pipefail
 
 run_dir=$1
 netlist=$2
-plant=${3:-}
+shift 2
+copy_options=("$@")
 tools_dir=$(cd "$(dirname "$0")" && pwd)
 
 fail() {
@@ -31,7 +32,7 @@ echo "equiv: run folder $run_dir"
 
 # Copy the reference and the netlist one folder below
 cp "$EQUIV_REFERENCE/ref.v" "$EQUIV_REFERENCE/ref.v.boxes" "$run_dir/in/" || fail "cannot copy the reference"
-python3 "$tools_dir/equiv_netlist.py" "$netlist" "$run_dir/in/net.v" --top iad --remove-port scan_out $plant \
+python3 "$tools_dir/equiv_netlist.py" "$netlist" "$run_dir/in/net.v" --top iad --remove-port scan_out "${copy_options[@]}" \
   || fail "cannot prepare the netlist copy"
 
 # Fill in the job
@@ -47,7 +48,9 @@ cd "$run_dir" || fail "cannot enter $run_dir"
 /usr/bin/time -f "%e %M" -o time.txt eqcheck --config job.yaml 2>&1 | tee eqcheck.out | grep --line-buffered "search is at work"
 status=${PIPESTATUS[0]}
 echo "$status" > exit_code
-read -r seconds kilobytes < time.txt 2> /dev/null || { seconds=unknown; kilobytes=0; }
+# The last line of time.txt holds the figures, after a line on a non-zero exit
+read -r seconds kilobytes < <(tail -1 time.txt 2> /dev/null)
+[[ ${kilobytes:-} =~ ^[0-9]+$ ]] || { seconds=unknown; kilobytes=0; }
 echo "equiv: eqcheck ended with exit $status after $seconds s, peak memory $((kilobytes / 1024)) MB"
 grep -E "diagnosis:|Verdict:" eqcheck.out | sed 's/^.*\[eqcheck\] /equiv: /' | cut -c1-600
 

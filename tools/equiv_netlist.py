@@ -15,24 +15,33 @@ def fail(message):
     sys.exit(1)
 
 
-def plant_fault(text):
-    flop_inputs = {}
-    candidates = []
+SWAPS = [("INVx", "BUFx"), ("BUFx", "INVx"), ("AND2x", "OR2x"), ("OR2x", "AND2x"), ("XOR2x", "XNOR2x"), ("XNOR2x", "XOR2x")]
+
+
+def plant_fault(text, port):
+    drivers = {}
+    masters = set(re.findall(r"^[ \t]*(\w+_ASAP7_75t_\w+)[ \t]", text, re.M))
     for match in INSTANCE.finditer(text):
         master, name, body = match.groups()
-        pins = dict(PIN.findall(body))
-        if re.match(r"^(SDFH|DFFH)\w*_ASAP7", master) and "D" in pins:
-            flop_inputs[pins["D"]] = name
-        if re.match(r"^XOR2x\d_ASAP7", master) and "Y" in pins:
-            candidates.append((match.start(1), master, name, pins["Y"]))
+        output = dict(PIN.findall(body)).get("Y")
+        if output is not None:
+            drivers[output] = (match.start(1), master, name)
 
-    # Turn the first XOR gate that loads a flip-flop into an XNOR gate
-    for start, master, name, output in candidates:
-        if output in flop_inputs:
-            changed = master.replace("XOR2", "XNOR2")
-            print(f"equiv: planted fault: {name} changed from {master} to {changed}, its output {output} loads {flop_inputs[output]}")
-            return text[:start] + changed + text[start + len(master):]
-    fail("found no XOR gate that loads a flip-flop, so no fault was planted")
+    # Give the first gate that drives a bit of the port the opposite or another function
+    for bit in range(4096):
+        net = f"{port}[{bit}]"
+        if net not in drivers:
+            continue
+        start, master, name = drivers[net]
+        for old, new in SWAPS:
+            if master.startswith(old):
+                size = re.match(r"\w+?x(\w+?)_ASAP7", master).group(1)
+                suffix = master[master.index("_ASAP7"):]
+                for changed in (new + size + suffix, new + "2" + suffix):
+                    if changed in masters:
+                        print(f"equiv: planted fault: {name} drives {net} and is changed from {master} to {changed}")
+                        return text[:start] + changed + text[start + len(master):]
+    fail(f"found no gate driving a bit of {port} that could be changed, so no fault was planted")
 
 
 def main():
@@ -41,7 +50,7 @@ def main():
     parser.add_argument("copy")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
-    parser.add_argument("--plant", action="store_true")
+    parser.add_argument("--plant", metavar="PORT")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -69,7 +78,7 @@ def main():
     text = text[:start] + "\n" + new_header + text[end:]
 
     if arguments.plant:
-        text = plant_fault(text)
+        text = plant_fault(text, arguments.plant)
 
     # Drop pinless physical cells, which have no function and no Liberty view
     kept = []
