@@ -128,6 +128,7 @@ $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/10_eco.odb FORCE
 # The stages after placement have their own include, since synthesis's stamp covers tools/flow.mk.
 include tools/flow.mk
 include tools/route.mk
+include tools/equiv.mk
 include scripts/sims.mk
 include scripts/checks.mk
 
