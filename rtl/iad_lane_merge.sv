@@ -60,28 +60,53 @@ module iad_lane_merge (
   end
 
   // Form the LLR of each layer and bit
+  // With d = other - best, a best of bit 1 gives (-d) >>> s = ~((d - 1) >>> s), so one subtraction serves both signs.
   logic [1:0][7:0][7:0] layer_llr;
 
   for (genvar layer = 0; layer < 2; layer++) begin : g_layer
     for (genvar k = 0; k < 8; k++) begin : g_bit
-      logic signed [16:0] difference;
+      logic               bit_one;
+      logic signed [16:0] distance;
       logic signed [16:0] shifted;
+      logic signed [7:0]  limit;
+      logic signed [7:0]  magnitude;
 
-      // min1 - min0, with the least metric on the side of its own bit
-      assign difference = best_bits[layer][k] ? $signed({1'b0, best}) - $signed({1'b0, other[layer][k]})
-                                              : $signed({1'b0, other[layer][k]}) - $signed({1'b0, best});
-      assign shifted = difference >>> held_shift;
-      assign layer_llr[layer][k] = shifted > 17'sd127 ? 8'sd127 : shifted < -17'sd127 ? -8'sd127 : shifted[7:0];
+      assign bit_one = best_bits[layer][k];
+      assign distance = $signed({1'b0, other[layer][k]}) - $signed({1'b0, best}) - 17'(bit_one);
+      assign shifted = distance >>> held_shift;
+      assign limit = bit_one ? 8'sd126 : 8'sd127;
+      assign magnitude = shifted > 17'(limit) ? limit : shifted[7:0];
+      assign layer_llr[layer][k] = bit_one ? ~magnitude : magnitude;
     end
   end
 
-  // Register the LLRs and the RE fields of the record
-  logic                 record_clk;
-  logic [1:0][7:0][7:0] record_llr;
-  logic                 record_first;
-  logic                 record_last;
-  logic                 record_two_layers;
-  logic [1:0]           record_qd;
+  // Order the LLRs: layer 0's bits, then layer 1's
+  logic [3:0]       desired_bits;
+  logic [15:0][7:0] ordered;
+
+  assign desired_bits = {1'b0, held_qd, 1'b0} + 4'd2;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      ordered[j] = 8'd0;
+      if (j < 8 && 4'(j) < desired_bits) begin
+        ordered[j] = layer_llr[0][j % 8];
+      end else if (held_two_layers && 5'(j) < {desired_bits, 1'b0}) begin
+        for (int qd = 0; qd < 4; qd++) begin
+          if (held_qd == 2'(qd) && j >= 2 * qd + 2) begin
+            ordered[j] = layer_llr[1][(j - 2 * qd - 2) % 8];
+          end
+        end
+      end
+    end
+  end
+
+  // Register the record
+  logic             record_clk;
+  logic [15:0][7:0] record_llr;
+  logic             record_first;
+  logic             record_last;
+  logic [4:0]       record_count;
 
   iad_clock_gate u_record_gate (
     .clk         (clk),
@@ -91,11 +116,10 @@ module iad_lane_merge (
   );
 
   always_ff @(posedge record_clk) begin
-    record_llr <= layer_llr;
+    record_llr <= ordered;
     record_first <= held_first;
     record_last <= held_last;
-    record_two_layers <= held_two_layers;
-    record_qd <= held_qd;
+    record_count <= held_two_layers ? {desired_bits, 1'b0} : {1'b0, desired_bits};
   end
 
   always_ff @(posedge clk) begin
@@ -106,30 +130,9 @@ module iad_lane_merge (
     end
   end
 
-  // Order the LLRs: layer 0's bits, then layer 1's
-  logic [3:0]       desired_bits;
-  logic [15:0][7:0] ordered;
-
-  assign desired_bits = {1'b0, record_qd, 1'b0} + 4'd2;
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      ordered[j] = 8'd0;
-      if (j < 8 && 4'(j) < desired_bits) begin
-        ordered[j] = record_llr[0][j % 8];
-      end else if (record_two_layers && 5'(j) < {desired_bits, 1'b0}) begin
-        for (int qd = 0; qd < 4; qd++) begin
-          if (record_qd == 2'(qd) && j >= 2 * qd + 2) begin
-            ordered[j] = record_llr[1][(j - 2 * qd - 2) % 8];
-          end
-        end
-      end
-    end
-  end
-
   assign llr_rec.first = record_first;
   assign llr_rec.last = record_last;
-  assign llr_rec.count = record_two_layers ? {desired_bits, 1'b0} : {1'b0, desired_bits};
-  assign llr_rec.llr = ordered;
+  assign llr_rec.count = record_count;
+  assign llr_rec.llr = record_llr;
 
 endmodule

@@ -1,12 +1,12 @@
 #!/bin/bash
 # Lane array unit tests: vectors from the lane reference, bench in Verilator
-# usage: run.sh [LANES ...]   (default 8 16)
+# usage: run.sh [LANES ...]   (default 8 4 2 1 16)
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${LANES_OUT:-$root/build/lanes}
 mkdir -p "$out"
-lanes_list=${*:-"8 16"}
+lanes_list=${*:-"8 4 2 1 16"}
 model_arg=""
 if [ -f "$root/model/iad_model.py" ]; then
   model_arg="--model $root/model"
@@ -26,7 +26,7 @@ for lanes in $lanes_list; do
   # Build the bench for this lane count
   echo "== build LANES=$lanes"
   obj=$out/obj_$lanes
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-INITIALDLY \
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-INITIALDLY \
       --top-module tb_lane_array -GLANES="$lanes" --Mdir "$obj" -o tb $sources > "$out/build_$lanes.log" 2>&1; then
     echo "FAIL build LANES=$lanes (see $out/build_$lanes.log)"
     failed=$((failed + 1))

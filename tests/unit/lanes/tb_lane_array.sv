@@ -62,8 +62,14 @@ module tb_lane_array;
   logic   held_valid = 1'b0;
   logic [129:0] held_beat;
 
+  // T from the mode fields, since the seven bits of rec.cycles cannot hold T of 128 and more
   function automatic int record_cycles(input int i);
-    return int'(records[i][460:454]);
+    int count_log;
+    int cycles;
+    count_log = int'(records[i][453]) + 2 * int'(records[i][451:450]) + 2;
+    if (records[i][452]) count_log += 2 * int'(records[i][449:448]) + 2;
+    cycles = (1 << count_log) / LANES;
+    return cycles < 4 ? 4 : cycles;
   endfunction
 
   task automatic fail(input string what);
