@@ -669,12 +669,11 @@ module iad_candidate_lane #(
     r5_u2_power <= r4_u2_power;
   end
 
-  // Stage 6 registers: squares of e1, each below 2^26; an invalid slot counts as a saturated metric
+  // Stage 6 registers: |e1|^2; an invalid slot counts as a saturated metric
   logic            r6_first;
   logic            r6_last;
   logic [1:0][7:0] r6_bits;
-  logic [25:0]     r6_e1_square_i;
-  logic [25:0]     r6_e1_square_q;
+  logic [26:0]     r6_e1_power;
   logic            r6_far;
   logic [26:0]     r6_u2_power;
 
@@ -690,8 +689,7 @@ module iad_candidate_lane #(
 
   always_ff @(posedge lane_clk) begin
     r6_bits <= r5_bits;
-    r6_e1_square_i <= 26'(r5_e1_i * r5_e1_i);
-    r6_e1_square_q <= 26'(r5_e1_q * r5_e1_q);
+    r6_e1_power <= power(r5_e1_i, r5_e1_q);
     r6_far <= r5_e1_far || !r5_valid;
     r6_u2_power <= r5_u2_power;
   end
@@ -714,7 +712,7 @@ module iad_candidate_lane #(
 
   always_ff @(posedge lane_clk) begin
     r7_bits <= r6_bits;
-    r7_metric <= r6_far ? 16'hffff : metric_of({1'b0, r6_e1_square_i} + {1'b0, r6_e1_square_q}, r6_u2_power);
+    r7_metric <= r6_far ? 16'hffff : metric_of(r6_e1_power, r6_u2_power);
   end
 
   // Running minima: the least metric, its bits, and per layer and bit the least metric of the other value
@@ -767,25 +765,22 @@ module iad_candidate_lane #(
   for (genvar layer = 0; layer < 2; layer++) begin : g_layer
     for (genvar k = 0; k < 8; k++) begin : g_bit
       logic        differ;
-      logic [15:0] opposite;
-      logic [15:0] kept;
-      logic [15:0] kept_or_offer;
+      logic [15:0] winner_other;
+      logic [15:0] rival;
       logic [15:0] rival_minimum;
 
-      // The loser's least metric of the winner's other value, with both cases of a differing bit compared at once,
-      // so that only the last select waits for the winner.
+      // the loser's least metric of the winner's other value
       assign differ = best_bits[layer][k] ^ offer_bits[layer][k];
-      assign opposite = differ ? best : other[layer][k];
-      assign kept = offer_other[layer][k] < opposite ? offer_other[layer][k] : opposite;
-      assign kept_or_offer = offer_best < other[layer][k] ? offer_best : other[layer][k];
+      assign winner_other = offer_wins ? offer_other[layer][k] : other[layer][k];
+      assign rival = differ ? (offer_wins ? best : offer_best) : (offer_wins ? other[layer][k] : offer_other[layer][k]);
 
       always_ff @(posedge lane_clk) begin
         if (r7_first) begin
           rival_minimum <= offer_other[layer][k];
-        end else if (differ && !offer_wins) begin
-          rival_minimum <= kept_or_offer;
+        end else if (rival < winner_other) begin
+          rival_minimum <= rival;
         end else begin
-          rival_minimum <= kept;
+          rival_minimum <= winner_other;
         end
       end
 
