@@ -9,7 +9,6 @@ module iad_lane_array
   input  logic         scan_en,
 
   // lane constants, one RE every T cycles at most
-  // The lanes take T from the mode and leave rec.cycles unread, because its seven bits cannot hold T of 128 and more.
   input  logic         rec_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  rec_t         rec,

@@ -45,7 +45,7 @@ package iad_pkg;
     logic        last;          // last RE of the transmission
     logic        new_group;     // first RE issued of an OCC group
     logic [3:0]  llr_shift;
-    logic [6:0]  cycles;        // T, 4 to 64
+    logic [9:0]  cycles;        // T, 4 to 512
     logic        two_layers;
     logic        fold;
     logic        enum_int;      // interferer enumerated (Qe = Qi)
@@ -79,7 +79,7 @@ package iad_pkg;
     logic        first;
     logic        last;
     logic [3:0]  llr_shift;
-    logic [6:0]  cycles;
+    logic [9:0]  cycles;
     logic        two_layers;
     logic        enum_int;
     logic [1:0]  qd;

@@ -22,7 +22,7 @@ module iad_re_fetch (
   input  logic               int_in_zero,
   input  logic               int_out_zero,
   input  logic [3:0]         llr_shift,
-  input  logic [6:0]         cycles,
+  input  logic [9:0]         cycles,
   input  logic               two_layers,
   input  logic               fold,
   input  logic               enum_int,
@@ -111,7 +111,7 @@ module iad_re_fetch (
   logic [1:0]   read_target;
   logic         first_pending;
   logic [4:0]   credits;
-  logic [6:0]   gap;
+  logic [9:0]   gap;
   logic         gap_zero;
   logic         head_complete;
   logic         issue;
@@ -320,7 +320,7 @@ module iad_re_fetch (
       half_issued <= 1'b0;
       first_pending <= 1'b0;
       credits <= CREDITS;
-      gap <= 7'd0;
+      gap <= 10'd0;
       gap_zero <= 1'b1;
       re_valid <= 1'b0;
     end else begin
@@ -336,11 +336,11 @@ module iad_re_fetch (
       end
       credits <= credits - {4'd0, issue} + {4'd0, credit_return};
       if (issue) begin
-        gap <= cycles - 7'd1;
+        gap <= cycles - 10'd1;
       end else if (!gap_zero) begin
-        gap <= gap - 7'd1;
+        gap <= gap - 10'd1;
       end
-      gap_zero <= ~issue & (gap <= 7'd1);
+      gap_zero <= ~issue & (gap <= 10'd1);
       re_valid <= issue;
     end
   end

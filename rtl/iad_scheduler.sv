@@ -156,7 +156,7 @@ module iad_scheduler #(
   logic            fold;
   logic            enum_int;
   logic [3:0]      log2_candidates;
-  logic [6:0]      cycles;
+  logic [9:0]      cycles;
   logic [12:1]     des_remaining;
   logic [12:1]     int_remaining;
   logic [3:0]      des_s [4];
@@ -287,13 +287,13 @@ module iad_scheduler #(
   endfunction
 
   // Cycles of an RE for 2^n candidates
-  function automatic logic [6:0] cycles_for(input int n);
+  function automatic logic [9:0] cycles_for(input int n);
     int t;
     t = ((1 << n) + LANES - 1) / LANES;
     if (t < 4) begin
       t = 4;
     end
-    return 7'(t);
+    return 10'(t);
   endfunction
 
   // Judge the head of the queue against the open and the writer's slots

@@ -26,7 +26,7 @@ module iad_whitening (
 
   typedef struct packed {
     logic [3:0] llr_shift;
-    logic [6:0] cycles;
+    logic [9:0] cycles;
     logic       two_layers;
     logic       fold;
     logic       enum_int;
