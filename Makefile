@@ -90,13 +90,14 @@ $(FLOW_DIR)/standin/iad.sv: flow/standin.py
 	$(PYTHON) flow/standin.py $(FLOW_DIR)/standin
 
 # Seven-layer kit views
+REMOVED_LAYERS := -e M8 -e M9 -e V7 -e V8 -e V9 -e Pad
 $(FLOW_KIT)/stamp: FORCE
 	@$(PYTHON) flow/stamp.py $@ flow/tech_lef.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
+	  $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl "$(REMOVED_LAYERS)"
 $(FLOW_TECH_LEF): $(FLOW_KIT)/stamp
 	$(PYTHON) flow/tech_lef.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $@
-	grep -v -w -e M8 -e M9 $(PLATFORM_DIR)/openRoad/make_tracks.tcl > $(FLOW_KIT)/tracks.tcl
-	grep -v -w -e V7 -e V8 $(PLATFORM_DIR)/setRC.tcl > $(FLOW_KIT)/rc.tcl
+	grep -v -w $(REMOVED_LAYERS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl > $(FLOW_KIT)/tracks.tcl
+	grep -v -w $(REMOVED_LAYERS) $(PLATFORM_DIR)/setRC.tcl > $(FLOW_KIT)/rc.tcl
 
 # Stage stamps: a stage is redone when the content of its inputs or settings changes
 $(FLOW_DIR)/synth.stamp: $(DESIGN_FILES) FORCE
@@ -120,7 +121,7 @@ $(FLOW_DIR)/8_groute.stamp: $(FLOW_DIR)/7_cts.odb FORCE
 $(FLOW_DIR)/9_route.stamp: $(FLOW_DIR)/8_groute.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/8_groute.def $(FLOW_DIR)/8_groute.guide $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/route.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/10_eco.stamp: $(FLOW_DIR)/9_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/9_route.def constraints/func.sdc constraints/lockup.sdc flow/kit.tcl tools/eco.tcl "$(SETTINGS_TEXT)"
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/9_route.def constraints/func.sdc constraints/lockup.sdc constraints/shift.sdc flow/kit.tcl tools/eco.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/10_eco.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/10_eco.def flow/final.tcl flow/stream_gds.py "$(SETTINGS_TEXT)"
 

@@ -16,6 +16,9 @@ set_routing_layers -signal M2-M7 -clock M4-M6
 # Place globally for timing
 global_placement -timing_driven -density $::env(FLOW_DENSITY) -pad_left 1 -pad_right 1
 
+# Buffer every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Lift the channel density caps before legalization
 # The legalizer takes a capped area as closed and would push the macros' own registers out of the channels.
 foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }

@@ -463,12 +463,12 @@ def pack_llr_beats(llrs):
 
 # packed structs
 
-RE_FIELDS = [('first', 1), ('last', 1), ('new_group', 1), ('llr_shift', 4), ('cycles', 7), ('two_layers', 1), ('fold', 1),
+RE_FIELDS = [('first', 1), ('last', 1), ('new_group', 1), ('llr_shift', 4), ('cycles', 10), ('two_layers', 1), ('fold', 1),
              ('enum_int', 1), ('qd', 2), ('qi', 2), ('cov', 64), ('hi1', 32), ('hi0', 32), ('h1a1', 32),
              ('h1a0', 32), ('h0a1', 32), ('h0a0', 32), ('y1', 32), ('y0', 32)]
 ORDER_FIELDS = [('inv', 16), ('r11', 16), ('r22', 32), ('r12', 32), ('gi2', 32), ('gi1', 32), ('z2', 32),
                 ('z1', 32)]
-REC_FIELDS = [('first', 1), ('last', 1), ('llr_shift', 4), ('cycles', 7), ('two_layers', 1), ('enum_int', 1),
+REC_FIELDS = [('first', 1), ('last', 1), ('llr_shift', 4), ('cycles', 10), ('two_layers', 1), ('enum_int', 1),
               ('qd', 2), ('qi', 2), ('order1', 224), ('order0', 224)]
 LLR_REC_FIELDS = [('first', 1), ('last', 1), ('count', 5), ('llr', 128)]
 DESC_FIELDS = [('reserved', 4), ('last', 1), ('psfch', 1), ('int_nid', 16), ('des_nid', 16), ('int_pattern', 2),

@@ -116,7 +116,7 @@ def pack_order(k):
 
 def pack_rec(rec):
     word = 0
-    for name, width in (('first', 1), ('last', 1), ('llr_shift', 4), ('cycles', 7), ('two_layers', 1),
+    for name, width in (('first', 1), ('last', 1), ('llr_shift', 4), ('cycles', 10), ('two_layers', 1),
                         ('enum_int', 1), ('qd', 2), ('qi', 2)):
         word = (word << width) | (rec[name] & ((1 << width) - 1))
     word = (word << 224) | pack_order(rec['order1'])
@@ -272,7 +272,7 @@ def write_vectors(args):
                           f'{model.re_llrs(rec)} != {values}')
                     mismatches += 1
             stream.extend(values)
-            record_lines.append(f'{pack_rec(rec):0117x}')
+            record_lines.append(f'{pack_rec(rec):0118x}')
             rec_lines.append(f'{pack_llr_rec(rec, values):034x}')
         for first, last, data in beats(stream):
             beat_lines.append(f'{(int(first) << 129) | (int(last) << 128) | data:033x}')

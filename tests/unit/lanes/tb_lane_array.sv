@@ -36,7 +36,7 @@ module tb_lane_array;
   always #1 clk = ~clk;
 
   // vectors
-  logic [466:0] records [MAX_RECORDS];
+  logic [$bits(iad_pkg::rec_t)-1:0] records [MAX_RECORDS];
   logic [134:0] expected_recs [MAX_RECORDS];
   logic [129:0] expected_beats [MAX_BEATS];
   int           record_count;
@@ -62,7 +62,7 @@ module tb_lane_array;
   logic   held_valid = 1'b0;
   logic [129:0] held_beat;
 
-  // T from the mode fields, since the seven bits of rec.cycles cannot hold T of 128 and more
+  // T from the mode fields, as the lanes take it
   function automatic int record_cycles(input int i);
     int count_log;
     int cycles;

@@ -19,12 +19,12 @@ ROM = [min(65535, math.floor(65536 * math.sqrt(128 / (j + 128.5)) + 0.5)) for j 
 LATENCY = 32
 
 # packed layouts, most significant field first
-RE_FIELDS = [("first", 1), ("last", 1), ("new_group", 1), ("llr_shift", 4), ("cycles", 7), ("two_layers", 1),
+RE_FIELDS = [("first", 1), ("last", 1), ("new_group", 1), ("llr_shift", 4), ("cycles", 10), ("two_layers", 1),
              ("fold", 1), ("enum_int", 1), ("qd", 2), ("qi", 2), ("cov", 64), ("hi1", 32), ("hi0", 32), ("h1a1", 32),
              ("h1a0", 32), ("h0a1", 32), ("h0a0", 32), ("y1", 32), ("y0", 32)]
 ORDER_FIELDS = [("inv", 16), ("r11", 16), ("r22", 32), ("r12", 32), ("gi2", 32), ("gi1", 32), ("z2", 32),
                 ("z1", 32)]
-REC_HEAD = [("first", 1), ("last", 1), ("llr_shift", 4), ("cycles", 7), ("two_layers", 1), ("enum_int", 1),
+REC_HEAD = [("first", 1), ("last", 1), ("llr_shift", 4), ("cycles", 10), ("two_layers", 1), ("enum_int", 1),
             ("qd", 2), ("qi", 2)]
 REC_WIDTH = sum(w for _, w in REC_HEAD) + 2 * sum(w for _, w in ORDER_FIELDS)
 RE_WIDTH = sum(w for _, w in RE_FIELDS)
