@@ -6,26 +6,33 @@ source flow/kit.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
-# Read both corners and the routed block
+# Read both corners, the routed block and one mode's constraints
+# The functional round repairs setup, hold and limits; the shift round that follows repairs the chains' hold.
+set mode $::env(ECO_MODE)
 define_corners slow fast
 foreach file $liberty_files {
   read_liberty -corner slow $file
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
-read_db $out/9_route.odb
+read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-read_sdc constraints/lockup.sdc
+if {$mode eq "func"} {
+  read_sdc $::env(FLOW_SDC)
+  read_sdc constraints/lockup.sdc
+} else {
+  read_sdc constraints/shift.sdc
+}
 set_propagated_clock [all_clocks]
 set_dont_use $barred_cells
 
 # Take the fill out so that new and resized cells find room
 remove_fillers
 
-# Repair setup and hold on the extracted routes, with small margins
+# Repair on the extracted routes
+# The hold margin covers the few picoseconds by which sign-off's extraction reads hold worse at FF.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -extract_args $extraction -setup_margin 2 -hold_margin 3
-puts "eco: after repair"
+repair_routed_timing -extract_args $extraction -setup_margin 2 -hold_margin 8
+puts "eco: $mode mode after repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -37,5 +44,5 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 global_connect
 check_placement -verbose
-write_db $out/10_eco.odb
-write_def $out/10_eco.def
+write_db $::env(ECO_OUT).odb
+write_def $::env(ECO_OUT).def

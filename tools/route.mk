@@ -29,8 +29,10 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.stamp
 	@grep -E "^route:" $(FLOW_DIR)/route.log
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.stamp
-	$(call timed,eco,taskset -c $(CPUS) $(LAYPNR) -exit tools/eco.tcl)
-	@grep -E "^(eco:|worst slack|tns)|RCX-09(11|12|70)" $(FLOW_DIR)/eco.log
+	$(call timed,eco_func,ECO_MODE=func ECO_IN=$(FLOW_DIR)/9_route.odb ECO_OUT=$(FLOW_DIR)/10_eco_func taskset -c $(CPUS) $(LAYPNR) -exit tools/eco.tcl)
+	@grep -E "^(eco:|worst slack|tns)|RCX-09(11|12|70)" $(FLOW_DIR)/eco_func.log
+	$(call timed,eco_shift,ECO_MODE=shift ECO_IN=$(FLOW_DIR)/10_eco_func.odb ECO_OUT=$(FLOW_DIR)/10_eco taskset -c $(CPUS) $(LAYPNR) -exit tools/eco.tcl)
+	@grep -E "^(eco:|worst slack|tns)|RCX-09(11|12|70)" $(FLOW_DIR)/eco_shift.log
 
 # The stream must not lose a via: KLayout only warns where a LEF is missing
 $(FLOW_DIR)/final/iad.gds: $(FLOW_DIR)/final.stamp
