@@ -34,15 +34,28 @@ set_timing_derate -cell_delay -net_delay -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram_256x128 fakeram_256x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram_256x128 fakeram_256x64}]
 
-# Budget every port against both clocks
+# Budget each port against the clock of the registers behind it
+# Budgeting a core port against clk_ring as well made the hold repair pad the descriptor port's paths by the
+# difference of the two trees, and those pads then cost the functional mode 190 ps of setup.
+# Chain 15 begins with clk_ring registers, so scan_in[15] belongs to clk_ring; every chain ends on a clk_core
+# register. The resets reach both domains, since the shift mode takes them straight from the ports.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set ring_edge [at_mean_arrival clk_ring]
-set_input_delay {*}$core_edge -max 3000 $inputs
-set_input_delay {*}$core_edge -min 0 $inputs
-set_input_delay {*}$ring_edge -max 3000 -add_delay $inputs
-set_input_delay {*}$ring_edge -min 0 -add_delay $inputs
-set_output_delay {*}$core_edge -max 3000 $outputs
-set_output_delay {*}$core_edge -min 0 $outputs
-set_output_delay {*}$ring_edge -max 3000 -add_delay $outputs
-set_output_delay {*}$ring_edge -min 0 -add_delay $outputs
+set core_inputs [get_ports -regexp {grid_data.*|grid_valid|grid_first|grid_slot.*|desc_data.*|desc_valid|llr_ready|scan_in\[([0-9]|1[0-4])\]}]
+set ring_inputs [get_ports {ring_in_* scan_in[15]}]
+set resets [get_ports {rst_core_n rst_ring_n}]
+set core_outputs [get_ports {grid_ready desc_ready llr_data* llr_valid llr_first llr_last scan_out*}]
+set ring_outputs [get_ports {ring_out_*}]
+set_input_delay {*}$core_edge -max 3000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_input_delay {*}$ring_edge -max 3000 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_input_delay {*}$core_edge -max 3000 $resets
+set_input_delay {*}$core_edge -min 0 $resets
+set_input_delay {*}$ring_edge -max 3000 -add_delay $resets
+set_input_delay {*}$ring_edge -min 0 -add_delay $resets
+set_output_delay {*}$core_edge -max 3000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+set_output_delay {*}$ring_edge -max 3000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs

@@ -474,14 +474,22 @@ every four cycles at most, and lane 0 holds the next RE's constants while it
 finishes the current one, so the lanes start the next RE in the cycle after
 they finish.
 
-``LANES`` is a parameter of ``iad`` with the values 8, 11, 13, 16 and 19. Only
-these keep every candidate count within 5% of ``max(4, C / LANES)`` cycles.
-It is set from the first synthesis so that the placed cells come nearest
-85,000 (see the runs table). Where even the smallest of these gives more than
-the 110,000 synthesized cells that the sign-off run can take, ``LANES`` goes
-below the range, to 4, 2 or 1. These powers of two divide every candidate
-count above them, so they keep the 5% bound too, but a slot of 512-candidate
-REs then takes longer than one slot to clear.
+``LANES`` is a parameter of ``iad`` and a power of two, because the chain
+gives each ordering its own slots: where all candidates of an RE fit one
+slot, ordering 1 takes the second. Every power of two divides every
+candidate count above it, so each keeps the RE within 5% of
+``max(4, C / LANES)`` cycles. In the range that the requirements allow (6 to
+20) that leaves 8 and 16.
+
+The first synthesis gave 324,911 cells at 16 lanes and 199,005 at 8. With
+the units reduced, the whole block synthesizes to 129,171 cells at 4 lanes,
+105,252 at 2 and 99,290 at 1. A sign-off run takes about 110,000 synthesized
+cells on the sign-off machine, and layout adds buffers to that, so ``LANES``
+is 1, below the range, as the requirements allow where trial synthesis
+exceeds that size. It is also the value that comes nearest the planned
+85,000 placed cells. An RE then takes ``max(4, C)`` cycles. A full slot
+(7,344 REs) clears in 0.16 ms at 32 candidates and in 2.6 ms, about five
+slots, at 512, and the grid writer holds ``grid_ready`` low while it waits.
 
 Clocks, resets and modes
 ------------------------

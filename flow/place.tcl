@@ -13,6 +13,28 @@ set_dont_use $barred_cells
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M6
 
+# Keep the descriptor port's registers under the descriptor pins
+# Their loads are the queue entries, which the placer pulled 130 um away, and the port path then missed by 260 ps.
+set block [ord::get_db_block]
+set north_y [[$block getCoreArea] yMax]
+set desc_x {}
+foreach bterm [$block getBTerms] {
+  if {![string match desc_* [$bterm getName]]} continue
+  lappend desc_x [[lindex [$bterm getBPins] 0] getBBox] 
+}
+set desc_x [lmap box $desc_x { $box xMin }]
+set region [odb::dbRegion_create $block desc_port]
+odb::dbBox_create $region [tcl::mathfunc::min {*}$desc_x] [expr {$north_y - 8640}] [tcl::mathfunc::max {*}$desc_x] $north_y
+set group [odb::dbGroup_create $region desc_port]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match u_descriptor_queue.port_word* [$inst getName]] || [string match u_descriptor_queue.ready_port* [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+puts "place: $count descriptor port registers kept in the top 8.64 um under the descriptor pins"
+
 # Place globally for timing
 global_placement -timing_driven -density $::env(FLOW_DENSITY) -pad_left 1 -pad_right 1
 
