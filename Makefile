@@ -58,6 +58,8 @@ export FLOW_COVARIANCE_MACROS := *cov*
 RESET_SYNCS := $(shell grep -ho "iad_reset_sync *u_[A-Za-z0-9_]*" $(DESIGN_FILES) | awk '{print $$2}')
 export FLOW_SCAN_EXCLUDE := $(foreach name,$(RESET_SYNCS),*$(name).stage*)
 export FLOW_DENSITY := 0.65
+# Tree skew bound in ps; 15 left the routed skew at SS about the same and cost 7 ps of setup
+export FLOW_MAX_SKEW := 30
 export FLOW_THREADS := $(THREADS)
 FLOW_SETTINGS := $(sort $(filter FLOW_%,$(.VARIABLES)))
 SETTINGS_TEXT := $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
@@ -82,7 +84,7 @@ cts: $(FLOW_DIR)/7_cts.odb
 groute: $(FLOW_DIR)/8_groute.odb
 route: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
-final: $(FLOW_DIR)/final/iad.gds
+final: $(FLOW_DIR)/final/iad.gds $(FLOW_DIR)/final/iad.png
 views: $(FLOW_DIR)/final/views/iad_fast.lib
 
 # Stand-in top
@@ -137,6 +139,10 @@ include scripts/checks.mk
 $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.py
 	$(call timed,picture,$(PYTHON) flow/picture.py $(FLOW_DIR)/5_place.def $@ $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+
+# Picture of the final layout, fill left out
+$(FLOW_DIR)/final/iad.png: $(FLOW_DIR)/final/iad.gds flow/picture.py
+	$(call timed,picture_final,$(PYTHON) flow/picture.py $(FLOW_DIR)/final/iad.def $@ $(CELL_LEFS) $(MACRO_LEFS))
 
 # Floorplan and scan targets on the placed design
 check: $(FLOW_DIR)/final/iad.gds

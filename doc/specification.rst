@@ -529,25 +529,25 @@ Floorplan
 ---------
 
 The core is sized so that standard cells, taps and macros fill 60% of it,
-with a 1.6:1 outline and the long edge to the north. The first placed
-synthesis at 8 lanes gives 28,593 um2 of cells with scan flip-flops, 416 um2
-of taps and 33,708 um2 of macros, so the core is about 104,500 um2:
-408.24 x 257.04 um on the row and site grid, in a die of 412.56 x 261.36 um.
+with a 1.6:1 outline and the long edge to the north. The synthesis at 1 lane
+gives 15,441 um2 of cells with scan flip-flops, 354 um2 of taps and
+33,708 um2 of macros, so the core is 362.88 x 226.80 um on the row and site
+grid, in a die of 367.20 x 231.12 um.
 
 +------------------+--------------------------------------------------------------+
 | Region           | Contents                                                     |
 +==================+==============================================================+
 | West bank        | The 16 grid macros, two rows of four face-to-face pairs      |
 |                  | (FN on the left, N on the right), from the west and south    |
-|                  | core edges to x = 196.4 um and y = 170.16 um                 |
+|                  | core edges to x = 196.4 um and y = 174.48 um                 |
 +------------------+--------------------------------------------------------------+
 | East bank        | The 5 desired-channel, 5 interferer-channel and covariance   |
 |                  | macros in face-to-face pairs, flush with the east and south  |
-|                  | edges, from x = 313.3 um                                     |
+|                  | edges, from x = 267.9 um                                     |
 +------------------+--------------------------------------------------------------+
 | Centre           | Per-RE unit, estimators and scheduler, between the banks     |
 +------------------+--------------------------------------------------------------+
-| North strip      | The 87 um above the banks: grid writer and ring node in the  |
+| North strip      | The 54 um above the banks: grid writer and ring node in the  |
 |                  | west, descriptor queue in the middle, the lane chain and the |
 |                  | packer toward the east under the LLR pins                    |
 +------------------+--------------------------------------------------------------+
@@ -557,11 +557,15 @@ edges, 48.56 um in all, so four pairs take 194.24 um. The channel holds the
 macros' input and output registers, 128 read bits and 128 write bits on
 each side, at the M4 pin pitch of 0.288 um along 84 um. Macros are placed in
 N or FN only, because their pins lie on M4 along one vertical edge, and a
-macro abuts its neighbour only on its side without pins. Cells keep a halo
-of 0.54 um from every macro.
+macro abuts its neighbour only on its side without pins. Stacked macros
+keep eight rows (2.16 um) apart, because macros that touch top to bottom
+break the M4 spacing rule with their edge shapes. Cells keep a halo of
+0.54 um from every macro.
 
 North-edge pins are on M5 in the order grid, descriptor, LLR from west to
-east. The ring pins, ``clk_ring`` and ``rst_ring_n`` are on the west edge
+east, each stream spread evenly over its span in the neighbours' order (see
+the integration notes). The descriptor port's registers are kept in the
+top 8.64 um of the core under the descriptor pins. The ring pins, ``clk_ring`` and ``rst_ring_n`` are on the west edge
 (M4), and ``clk_core``, ``rst_core_n`` and the scan ports at the south
 centre (M5). Signals route on M2 to M7.
 

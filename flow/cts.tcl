@@ -58,7 +58,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Build the trees with bounded skew
-clock_tree_synthesis -max_skew 30
+clock_tree_synthesis -max_skew $::env(FLOW_MAX_SKEW)
 
 # Hang each macro on the tree beside its nearest register's leaf buffer
 # A macro's clock pin loads as much as fifty registers, so it gets a buffer of its own, driven from the net

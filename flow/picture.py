@@ -64,6 +64,7 @@ def main(def_path, png_path, lef_paths):
     # Paint each placed instance, macros last so their outlines stay visible
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     placed = re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", section)
+    placed = [item for item in placed if not item[1].startswith("FILLER")]
     placed.sort(key=lambda item: item[1].startswith("fakeram"))
     for instance, cell, x, y, orient in placed:
         w, h = sizes.get(cell, (0.054, 0.27))

@@ -41,6 +41,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch of chain 15 holds the last clk_ring flop's value for half a cycle before the first clk_core flop"
 
+[[allow]]
+what = "unread_input"
+names = ["desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "the descriptor layout uses bits 0 to 59; bits 60 to 63 are reserved and ignored, as the interface states"
+
 # IR-drop feed points on the M7 straps: a 50 um lattice for each rail, VSS 25 um east of VDD
 [power]
 # BEGIN feed points (written by flow/ir_sources.py from the layout's outline and M7 straps; do not edit)
