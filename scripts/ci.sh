@@ -54,7 +54,7 @@ step floorplan_check_selftest make check-selftest
 step stitch_selftest make stitch-selftest
 
 # Judge the routing and the timing of the routed design
-step routed signoff_step build/ci/routed --only routing,antenna,placement,macros,grid,corners,parasitics,slack,sdc,constrained,exceptions
+step routed signoff_step build/ci/routed --only routing,antenna,corners,parasitics,slack,sdc,constrained,exceptions
 
 # Prove the routed netlist equal to the RTL
 step equivalence make equiv

@@ -46,6 +46,10 @@ what = "unread_input"
 names = ["desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
 reason = "the descriptor layout uses bits 0 to 59; bits 60 to 63 are reserved and ignored, as the interface states"
 
+[[retimed]]
+registers = ["u_whitening.n0", "u_whitening.n1"]
+reason = "synthesis gave bits 0 and 32 of the two norm registers next-state functions that the register-by-register comparison refuses; the equivalence checker proves the final netlist equal to the RTL with registers free (make equiv, exit 0)"
+
 # IR-drop feed points on the M7 straps: a 50 um lattice for each rail, VSS 25 um east of VDD
 [power]
 # BEGIN feed points (written by flow/ir_sources.py from the layout's outline and M7 straps; do not edit)
