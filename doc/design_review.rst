@@ -28,8 +28,8 @@ Findings
 |     | DMRS processing overwrote channel words  |          | after every earlier one has finished    | other's interferer           |
 |     | that A still read.                       |          | detection.                              |                              |
 +-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
-| R4  | An RE takes whole cycles. At 12 lanes    | serious  | ``LANES`` is one of 8, 11, 13, 16, 19.  | The locked throughput goals, |
-|     | and 64 candidates it takes 6 cycles      |          |                                         | and bench run ``sweep`` at   |
+| R4  | An RE takes whole cycles. At 12 lanes    | serious  | ``LANES`` was one of 8, 11, 13, 16, 19; | The locked throughput goals, |
+|     | and 64 candidates it takes 6 cycles      |          | it is now a power of two (T1 below).    | and bench run ``sweep`` at   |
 |     | against 5.33.                            |          |                                         | every candidate count        |
 +-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
 | R5  | A toggle handshake reset from one side:  | serious  | Four-phase handshake; each reset also   | Bench run ``reset_transfer`` |
@@ -97,3 +97,33 @@ cases. Each was settled in the specification before the RTL was written.
 What was recomputed and found sound: the memory address ranges and macro
 area (33,708 um2), the register and macro read budgets at 689.6 ps, the port
 budgets, the two one-cycle loops, and the full-slot time at 16 lanes.
+
+Third review
+------------
+
+The size reduction changed the lane count, the descriptor port, the lane
+slots, the LLR packer's queue, the scheduler's reads and the estimators. A
+review of these changes ran all 11 bench runs at 1 lane and four at 8 and 16
+lanes (all pass) and traced the descriptor port, the lane slots, the merge,
+the packer at a transmission boundary and the RE fetch's words.
+
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| #   | Failing case                             | Severity | Fix, or the reason for none             | Test or run                  |
++=====+==========================================+==========+=========================================+==============================+
+| T1  | At one lane a full band of 128 or more   | serious  | None: one lane is what the sign-off     | Bench run ``workload``       |
+|     | candidates per RE takes longer than a    |          | run's size allows (specification,       | (``grid_ready`` held for     |
+|     | slot (2.27 ms at 512), so the FFT is     |          | *Units*). The specification now states  | 615,697 cycles). No run      |
+|     | held and descriptors of slot n+2 that    |          | the load that the block sustains and    | reaches the drop, since the  |
+|     | reach the queue's head meanwhile are     |          | what happens above it. The locked lane  | bench holds descriptors back |
+|     | dropped.                                 |          | goal stays open.                        | until their grid beats.      |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| T2  | The stated size limit (110,000           | moderate | The specification now chooses among the | Size-reduction record        |
+|     | synthesized cells) did not single out    |          | values under the limit by the placed    |                              |
+|     | one lane: two lanes synthesize to        |          | cells, as for the allowed values.       |                              |
+|     | 105,252.                                 |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| T3  | The specification still claimed that the | minor    | Restated with the load at one lane;     | Documents                    |
+|     | writer never holds ``grid_ready`` low    |          | the lane slots, the end of a            |                              |
+|     | under the planned load, and other        |          | transmission and ``desc_ready`` are     |                              |
+|     | statements no longer matched the RTL.    |          | described as built.                     |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+

@@ -151,8 +151,10 @@ and the last flag set.
 Descriptor acceptance
 ~~~~~~~~~~~~~~~~~~~~~
 
-``desc_ready`` is high while the four-entry queue has room and the core is
-out of reset. The scheduler examines the descriptor at the head of the queue:
+``desc_ready`` is high while the queue and the register that captures the
+port hold fewer than four descriptors together, and the core is out of reset.
+It is registered, so it falls in the cycle after the fourth descriptor is
+taken and rises in the cycle after a descriptor leaves the queue. The scheduler examines the descriptor at the head of the queue:
 
 - If it belongs to the open slot, it is processed.
 - If there is no open slot and it belongs to the writer's slot, that slot

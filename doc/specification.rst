@@ -323,7 +323,9 @@ transmission's processing is a loop over its symbols ``l = 1..last``:
 2. Symbol ``l`` waits until it is in the grid store, and its REs are issued
    to the per-RE unit, one RE each ``T`` cycles.
 
-A transmission ends when its last LLR beat has left. A descriptor with a
+A transmission ends when its last record has left the LLR packer's queue.
+Its last beat may still wait behind ``llr_ready`` while the next
+transmission starts. A descriptor with a
 desired subchannel count of 0, or one whose allocation holds no detected RE,
 ends at once and gives no LLRs. Because the
 channel and covariance memories hold one transmission's estimates and a
@@ -339,8 +341,12 @@ Throughput
 ~~~~~~~~~~
 
 In steady state, with ``llr_ready`` high, an RE takes ``T`` cycles. A full
-slot at 16 lanes and 512 candidates (7,344 REs of 51 RBs and 12 symbols less
-DMRS, at 32 cycles) takes about 0.16 ms at 1.45 GHz.
+slot of 51 RBs with DMRS in symbols 3 and 10 and the default PSCCH has 6,432
+detected REs. At one lane (``T = max(4, C)``) it takes 0.28 ms at 64
+candidates, 0.57 ms at 128 and 2.27 ms at 512. A slot lasts 0.5 ms, so at one
+lane the block keeps up with a full band of up to 64 candidates per RE.
+Above that load detection falls behind the grid stream (see the next
+section).
 
 Grid store and slots
 --------------------
@@ -375,9 +381,14 @@ it, and its LLRs from that symbol are undefined. This happens only when a
 slot is cut short by an early ``grid_first``. With gaps in the grid stream,
 ``grid_ready`` can fall one beat before the held symbol.
 
-Under the planned load (a slot's descriptors arrive before its symbol 12 is
-written, and a slot's detection takes less than one slot), the writer never
-holds ``grid_ready`` low.
+When a slot's descriptors arrive before its symbol 12 is written and its
+detection takes less than one slot (at one lane, a full band of up to 64
+candidates per RE), the writer never holds ``grid_ready`` low. Above that
+load the writer holds ``grid_ready`` low on slot ``n+1`` while slot ``n`` is
+detected, for up to about 4.5 slots at 512 candidates over the full band, and
+descriptors of slot ``n+2`` that reach the head of the queue in that time
+match neither the open slot nor the writer's slot, so they are dropped and
+counted in ``DROP_COUNT``.
 
 Memories
 --------
@@ -464,9 +475,12 @@ Units
 +-----------------------------+----------------------------------------------------------------+
 
 The lanes form a chain. An RE's constants enter lane 0 and move one lane per
-cycle, so lane ``j`` starts an RE one cycle after lane ``j-1``. Lane ``j``
-evaluates candidates ``j, j + LANES, j + 2*LANES, ...`` below ``C``, one per
-cycle, for ``T`` cycles. At the end of an RE each lane merges its minima with
+cycle, so lane ``j`` starts an RE one cycle after lane ``j-1``. The RE's
+cycles form slots of ``LANES`` candidates, and each ordering has slots of
+its own: ordering 0 from slot 0, and ordering 1 from slot
+``C / (2 * LANES)``, or from slot 1 where all of an ordering's candidates fit
+one slot. Lane ``j`` takes candidate ``j`` of each slot, so it holds the
+constants of one ordering at a time. At the end of an RE each lane merges its minima with
 those arriving from the lane before it and passes the result on, so no bus
 fans out to every lane. Each lane's running-minimum compare-select closes in
 one cycle. Everything else is feed-forward. The per-RE unit takes one RE
@@ -484,10 +498,11 @@ candidate count above it, so each keeps the RE within 5% of
 The first synthesis gave 324,911 cells at 16 lanes and 199,005 at 8. With
 the units reduced, the whole block synthesizes to 129,171 cells at 4 lanes,
 105,252 at 2 and 99,290 at 1. A sign-off run takes about 110,000 synthesized
-cells on the sign-off machine, and layout adds buffers to that, so ``LANES``
-is 1, below the range, as the requirements allow where trial synthesis
-exceeds that size. It is also the value that comes nearest the planned
-85,000 placed cells. An RE then takes ``max(4, C)`` cycles. A full slot
+cells on the sign-off machine, so ``LANES`` goes below the range, as the
+requirements allow where trial synthesis exceeds that size. Of the two
+values under that size, 1 comes nearest the planned 85,000 placed cells: it
+places at 116,396 cells, and 2 would place at about 123,000 (layout adds
+about 17%). An RE then takes ``max(4, C)`` cycles. A full slot
 (7,344 REs) clears in 0.16 ms at 32 candidates and in 2.6 ms, about five
 slots, at 512, and the grid writer holds ``grid_ready`` low while it waits.
 
@@ -533,6 +548,10 @@ with a 1.6:1 outline and the long edge to the north. The synthesis at 1 lane
 gives 15,441 um2 of cells with scan flip-flops, 354 um2 of taps and
 33,708 um2 of macros, so the core is 362.88 x 226.80 um on the row and site
 grid, in a die of 367.20 x 231.12 um.
+
+The RTL is frozen at commit 7d25355, and this outline is the one that the
+frozen RTL gives at 60% utilization. A later RTL change needs a reason from
+a report, a review or a failing test.
 
 +------------------+--------------------------------------------------------------+
 | Region           | Contents                                                     |
@@ -587,12 +606,16 @@ Power grid
 
 Standard cells have M1 rails with M2 followpins. VDD and VSS straps run on
 M7, 0.544 um wide with 0.544 um between them, in pairs at a pitch of
-10.8 um, and are the block's supply pins. On M7 (0.064 um pitch) a strap
-blocks 10 tracks, since a minimum-width wire within 0.032 um of it would
-break spacing, so the pairs take about 12% of the M7 tracks against the plan
-of 28% and the limit of 30%. M6 straps, 0.288 um wide at 10.8 um, run over
-the macro banks and join the macros' M4 supply pins. Over the rows an M6
-strap left the rails beside it without via stacks, so the M6 straps cover
-the banks only for now, and the M6 share, the via-stack pads and the IR drop
-at SS (limit 18.9 mV, fed at points on the M7 straps on a 50 um lattice)
-are still to be measured on the routed database.
+10.8 um, and are the block's supply pins. M6 straps, 0.288 um wide at
+10.8 um, run over the macro banks and join the macros' M4 supply pins. Over
+the rows an M6 strap left the rails beside it without via stacks (PDN-0179),
+so the M6 straps cover the banks only. A track counts as taken where a
+minimum-width wire on it would come closer to a grid shape than the
+technology LEF's spacing table allows at that shape's width (0.072 um beside
+the straps), with the via-stack pads on M6 counted. On the routed block the
+grid takes 13.5% of the M7 tracks and 6.0% of the M6 tracks, against the
+plan of 28% and 18% and the limits of 30% and 20%.
+
+Static IR drop is judged at SS (limit 18.9 mV, 3% of 0.63 V), with each rail
+fed at points on its M7 straps on a 50 um lattice, the VSS lattice 25 um
+east of the VDD lattice (see the integration notes).
