@@ -50,6 +50,41 @@ reason = "the descriptor layout uses bits 0 to 59; bits 60 to 63 are reserved an
 registers = ["u_whitening.n0", "u_whitening.n1"]
 reason = "synthesis gave bits 0 and 32 of the two norm registers next-state functions that the register-by-register comparison refuses; the equivalence checker proves the final netlist equal to the RTL with registers free (make equiv, exit 0)"
 
+# Clock-domain crossings in the functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.cfg_ack", "u_config_sync.status_req", "u_ring_node.cfg_req", "u_ring_node.status_ack"]
+modes = ["func"]
+reason = "four-phase handshakes of the configuration and status transfers: each request and acknowledge enters the other domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset_in_core.stage1"]
+modes = ["func"]
+reason = "the ring reset enters each domain through a reset synchronizer of that domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset_in_ring.stage1"]
+modes = ["func"]
+reason = "the core reset enters each domain through a reset synchronizer of that domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_data"]
+to = ["u_config_sync.cfg"]
+modes = ["func"]
+reason = "the committed snapshot is held from before the request until the acknowledge, and the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_data"]
+to = ["u_ring_node.drop_count"]
+modes = ["func"]
+reason = "the status word is held while its request is up, and the ring node loads it only on the synchronized request"
+
 # IR-drop feed points on the M7 straps: a 50 um lattice for each rail, VSS 25 um east of VDD
 [power]
 # BEGIN feed points (written by flow/ir_sources.py from the layout's outline and M7 straps; do not edit)
