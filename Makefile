@@ -10,8 +10,8 @@ PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 FLOW_DIR := build/flow
-CPUS ?= 4-7
-THREADS ?= 4
+CPUS ?= 0-7
+THREADS ?= 8
 PARAMETERS ?=
 
 # Design sources
