@@ -42,7 +42,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram_256x128 fakeram
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set ring_edge [at_mean_arrival clk_ring]
-set core_inputs [get_ports -regexp {grid_data.*|grid_valid|grid_first|grid_slot.*|desc_data.*|desc_valid|llr_ready|scan_in\[([0-9]|1[0-4])\]}]
+set core_inputs [get_ports {grid_data* grid_valid grid_first grid_slot* desc_data* desc_valid llr_ready scan_in[0] scan_in[1] scan_in[2]
+  scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+  scan_in[14]}]
 set ring_inputs [get_ports {ring_in_* scan_in[15]}]
 set resets [get_ports {rst_core_n rst_ring_n}]
 set core_outputs [get_ports {grid_ready desc_ready llr_data* llr_valid llr_first llr_last scan_out*}]
