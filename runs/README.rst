@@ -34,10 +34,29 @@ lists every recorded run, newest last.
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 | J   | 1dbc518    | global route     | -39.7    | -6,814   | -20.4 FF | 0        | not run   | 227,033   | 105,711 (core)       |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| K   | a54b3ab    | detailed route   |          |          |          | 0        | 21        | 213,808   | 105,711 (core)       |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| L   | bae464d    | detailed route   |          |          |          | 0        | 0         | 213,808   | 105,711 (core)       |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| M   | 0a56dc7    | timing ECO       | -470.9   |          | +3.2     | 0        | 0         | 213,808   | 105,711 (core)       |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| N   | f13afe8    | timing ECO       | -205.5   |          | +4.0     | 0        | 0         | 213,808   | 105,711 (core)       |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| O   | 9c55a3f    | timing ECO       | -263.2   | -15,125  | +8.9     | 0        | 0         | 116,396   | 82,301 (core)        |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| P   | 9c55a3f    | timing ECO       | -188.7   |          | +8.1     | 0        | 0         | 116,396   | 82,301 (core)        |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| Q   | 4a0e85f    | timing ECO,      | +2.4     | 0        | +8.3     | 0        | 0         | 116,396   | 82,301 (core)        |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+|     |            | sign-off         | +5.8     | 0        | +7.9     |          | 0         |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 
 S1 is recorded in the first synthesis record, A to D in the placed timing
-record and E to J in the record of scan chains, clock trees and global
-routing. Timing is at SS, with ideal clocks for the placements and the clock
+record, E to J in the record of scan chains, clock trees and global
+routing, the lane count in the size-reduction record, and K to Q in the
+routing record, with Q's whole sign-off run in the sign-off record. For K to
+Q the timing is the router's after the ECO (O and P of 1 lane, before the
+fixes that Q carries), and DRC is the router's count; the last row is
+sign-off's own extraction and timing of Q. Timing is at SS, with ideal clocks for the placements and the clock
 trees from E on; hold in I and J is the worse of SS and FF. Overflow is what
-global routing leaves; DRC comes with detailed routing, which no run has
-reached yet.
+global routing leaves.
