@@ -128,6 +128,7 @@ module iad_tb;
   bit desc_taken [0:DESC_MAX-1];
   int grid_epoch [0:GRID_MAX-1];
   longint beat_cycle [0:LLR_MAX-1];
+  longint grid_cycle [0:GRID_MAX-1];
 
   // register model
   logic [15:0] reg_value [0:255];
@@ -304,6 +305,26 @@ module iad_tb;
         if (ring_out_valid !== 1'b0)
           fail($sformatf("ring in reset but ring_out_valid %b", ring_out_valid));
       end
+    end
+  end
+
+  // Check that the writer holds grid_ready low only at the first beat of a stored symbol, or one beat before it.
+  // The position is the number of beats taken since the latest grid_first, unknown after a core reset.
+  int slot_position = -1;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || core_low_edges != 0) begin
+      slot_position = -1;
+    end else if (grid_valid === 1'b1 && grid_ready === 1'b1) begin
+      if (grid_first === 1'b1)
+        slot_position = 1;
+      else if (slot_position >= 0)
+        slot_position++;
+    end else if (checks_on && grid_valid === 1'b1 && grid_ready === 1'b0 && grid_first !== 1'b1 && slot_position >= 0
+                 && core_high_edges > 3) begin
+      if (slot_position < 305 || slot_position > 12 * 306 || (slot_position % 306 != 0 && slot_position % 306 != 305))
+        fail($sformatf("grid_ready low at beat %0d of a slot (symbol %0d, pair %0d), not at the start of a stored symbol",
+                       slot_position, slot_position / 306, slot_position % 306));
     end
   end
 
@@ -720,11 +741,6 @@ module iad_tb;
 
   task automatic load_case(input string name);
     string base;
-    int listed;
-    int list [0:DESC_MAX-1];
-    int open_start;
-    int writer_start;
-    logic [63:0] d;
     base = {case_dir, "/", name, "/"};
     case_name = name;
     foreach (meta[i])
@@ -755,6 +771,16 @@ module iad_tb;
       $readmemh({base, "llr.hex"}, llr_beats, 0, n_llr - 1);
     if (n_txn > 0)
       $readmemh({base, "txn.hex"}, txn_words, 0, n_txn - 1);
+    map_case();
+  endtask
+
+  // Find each transmission's descriptor and slot, and the drops, from the loaded or edited case.
+  task automatic map_case();
+    int listed;
+    int list [0:DESC_MAX-1];
+    int open_start;
+    int writer_start;
+    logic [63:0] d;
 
     // configuration that shapes the allocation
     case_subch_size = 10;
@@ -771,7 +797,7 @@ module iad_tb;
       txn_start[i] = int'(txn_words[i][15:0]);
       txn_beats[i] = int'(txn_words[i][31:16]);
       if (txn_beats[i] == 0 || txn_start[i] + txn_beats[i] > n_llr) begin
-        $display("BENCH FAIL %s: case %s has a bad txn.hex line %0d", test_name, name, i);
+        $display("BENCH FAIL %s: case %s has a bad txn.hex line %0d", test_name, case_name, i);
         $finish;
       end
     end
@@ -821,7 +847,7 @@ module iad_tb;
         expected_drops++;
     end
     if (meta_drops != 0 && meta_drops != expected_drops)
-      fail($sformatf("case %s: meta.hex gives %0d drops, the slot rules %0d", name, meta_drops, expected_drops));
+      fail($sformatf("case %s: meta.hex gives %0d drops, the slot rules %0d", case_name, meta_drops, expected_drops));
     for (int i = 0; i < n_txn; i++) begin
       txn_desc[i] = txn_mapped ? list[i] : -1;
       txn_slot[i] = -1;
@@ -834,9 +860,10 @@ module iad_tb;
     end
     if (!quiet_load)
       note($sformatf("case %s: %0d register writes, %0d grid beats in %0d slots, %0d descriptors, %0d transmissions of %0d beats",
-                     name, n_ring, n_grid, n_slots, n_desc, n_txn, n_llr));
+                     case_name, n_ring, n_grid, n_slots, n_desc, n_txn, n_llr));
     if (!txn_mapped)
-      note($sformatf("case %s: the slot rules give %0d transmissions, not %0d; the FFT runs unpaced", name, listed, n_txn));
+      note($sformatf("case %s: the slot rules give %0d transmissions, not %0d; the FFT runs unpaced", case_name, listed,
+                     n_txn));
   endtask
 
   // scoreboard control
@@ -929,6 +956,7 @@ module iad_tb;
       if (first_grid_edge < 0)
         first_grid_edge = core_reset_acted ? core_high_edges + 1 : -2;
       grid_epoch[grid_sent] = core_epoch;
+      grid_cycle[grid_sent] = core_cycle;
       grid_sent++;
       last_progress = core_cycle;
       #(DRIVE_NS);
@@ -1034,6 +1062,12 @@ module iad_tb;
   // Reset both sides, configure and play one case to its end.
   task automatic play_case(input string name, input int ready);
     load_case(name);
+    play_current(ready);
+  endtask
+
+  task automatic play_current(input int ready);
+    string name;
+    name = case_name;
     reset_pulse(1'b1, 1'b1, reset_ns);
     settle();
     configure(1'b1);
@@ -1182,6 +1216,22 @@ module iad_tb;
       play_case(names[i], ready);
   endtask
 
+  // An interferer that starts beyond RB 51 has an empty allocation after clipping, so its estimate is zero
+  // everywhere. At 256QAM it is folded, which then adds nothing, and the LLRs are those of no interferer.
+  task automatic run_interferer_beyond();
+    load_case("mod_none");
+    note("modulations: mod_none again with a folded interferer from subchannel 7 (beyond RB 51)");
+    for (int k = 0; k < n_desc; k++) begin
+      desc_words[k][16:14] = 3'd7;
+      desc_words[k][19:17] = 3'(k % 7 + 1);
+      desc_words[k][21:20] = 2'd3;
+      desc_words[k][25:24] = 2'(k % 4);
+      desc_words[k][57:42] = 16'h0BAD ^ 16'(k);
+    end
+    map_case();
+    play_current(READY_HIGH);
+  endtask
+
   task automatic run_slots();
     play_case("slots", READY_RANDOM);
     if (desc_stall_cycles == 0)
@@ -1192,6 +1242,45 @@ module iad_tb;
       fail("slots: grid_ready never went low, so the writer never waited");
     if (expected_drops == 0)
       fail("slots: the case drops no descriptor");
+    run_dropped_last();
+  endtask
+
+  // Drop the last-flagged descriptor of a slot for its allocation, so that the slot stays open until RELEASE_WAIT
+  // runs out. Until then the writer must hold the next slot at its symbol 1, because the slot still needs symbol 1.
+  task automatic run_dropped_last();
+    int first_beats;
+    int slot_number;
+    int last_line;
+    longint gap;
+    longint least;
+    load_case("cfg_default");
+    note("slots: cfg_default with its last descriptor dropped beyond RB 51, then its grid again as the next slot");
+    ring_words[n_ring] = {A_RELEASE_WAIT, 16'd2};
+    n_ring++;
+    desc_words[1] = desc_words[0];
+    desc_words[0][59] = 1'b0;
+    desc_words[1][7:5] = 3'd5;
+    desc_words[1][10:8] = 3'd2;
+    desc_words[1][59] = 1'b1;
+    n_desc = 2;
+    first_beats = n_grid;
+    slot_number = int'(grid_beats[0][132:128]);
+    for (int g = 0; g < first_beats; g++) begin
+      grid_beats[first_beats + g] = grid_beats[g];
+      grid_beats[first_beats + g][132:128] = 5'((slot_number + 1) % 20);
+    end
+    n_grid = 2 * first_beats;
+    meta_drops = 0;
+    map_case();
+    play_current(READY_HIGH);
+    last_line = txn_start[n_txn - 1] + txn_beats[n_txn - 1] - 1;
+    gap = grid_cycle[first_beats + 306] - beat_cycle[last_line];
+    least = 2 * 256 - 32;
+    note($sformatf("slots: symbol 1 of the next slot taken %0d cycles after the last LLR beat (at least %0d)", gap,
+                   least));
+    if (gap < least)
+      fail($sformatf("slots: the writer took symbol 1 of the next slot %0d cycles after the open slot's last LLR beat, before RELEASE_WAIT closed it",
+                     gap));
   endtask
 
   // Register map, commit rules and the ring's pass-through
@@ -1896,6 +1985,7 @@ module iad_tb;
       "modulations": begin
         modulation_cases = '{"mod_none", "mod_fold", "mod_int", "alloc_edges", "cand32"};
         run_cases(modulation_cases, READY_RANDOM);
+        run_interferer_beyond();
       end
       "slots": run_slots();
       "backpressure": run_backpressure();
