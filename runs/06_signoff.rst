@@ -43,6 +43,8 @@ report, in the order in which the checks ended:
     FAIL  ir           0 of 2 items passed, 6641 s
             fail drop/VDD: 119.93 % (at most 3), 756 mV at u_channel_estimator.g_macro[2].u_int.u_macro
             fail drop/VSS: 91.191 % (at most 3), 575 mV at u_channel_estimator.g_macro[0].u_int.u_macro
+    PASS  gatesim      22 of 22 items passed, 8018 s
+    PASS  routing      6 of 6 items passed, 8243 s
 
 What each miss led to
 ---------------------
@@ -75,9 +77,10 @@ What each miss led to
 Timing closed on sign-off's own extraction in both modes at SS, TT and FF
 (worst setup slack +5.8 ps and worst hold slack +7.9 ps, as CI's routed
 check reported on the same commit's layout), and the clock, electrical,
-LVS and equivalence checks passed. The router check of CI (six items) passed
-on that layout too.
+LVS, router, gate-level simulation and equivalence checks passed.
 
-The DRC, gate-level simulation and mutation checks of the whole run were
-still running when this record was written. The gate-level runs are slow at
-one lane, since the workload alone takes 1.26 million cycles.
+The DRC and mutation checks of the whole run were still running when this
+record was written. The gate-level runs were slow at one lane, since the
+workload alone takes 1.26 million cycles. A separate run of the function
+checks with the bench of commit 3515f52 caught 28 of 30 mutants and 20 of
+20 in control logic.
