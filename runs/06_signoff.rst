@@ -45,6 +45,18 @@ report, in the order in which the checks ended:
             fail drop/VSS: 91.191 % (at most 3), 575 mV at u_channel_estimator.g_macro[0].u_int.u_macro
     PASS  gatesim      22 of 22 items passed, 8018 s
     PASS  routing      6 of 6 items passed, 8243 s
+    PASS  drc          3 of 3 items passed, 9330 s
+            note: the deck ran on 178 of the die's 888 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 9469 s
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail bench_lanes/min: 1 (at least 6)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for iad: run once with --record, and commit it
+    figures: ... synth_cells=99263 die_area_um2=84867 core_area_um2=82301 cell_area_um2=17050
+             wire_length_um=9.7095e+05 power_mw=208.78 period_ns=0.6896 setup_slack_ns=0.005792
+             hold_slack_ns=0.007887 ... re_cycles_512_ratio=1 re_cycles_32_ratio=1
+    SIGNOFF FAIL iad (not signed off): 21 passed; failed: rtl, structure, crossings, ir, sdc,
+             constrained, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 What each miss led to
 ---------------------
@@ -69,6 +81,11 @@ What each miss led to
 |             | which no locked port limit covers; without them      | the fix is to gate the scan     |
 |             | check_setup finds them unconstrained                 | ports with ``scan_en``          |
 +-------------+------------------------------------------------------+---------------------------------+
+| goals       | One lane, below the locked range of 6 to 20          | Open in ``signoff/pending``     |
++-------------+------------------------------------------------------+---------------------------------+
+| record      | No earlier whole run wrote ``runs/signoff.csv``      | Open; the next whole run takes  |
+|             |                                                      | ``--record``                    |
++-------------+------------------------------------------------------+---------------------------------+
 | ir          | No M6 straps over the rows, so four of every five    | Open in ``signoff/pending``;    |
 |             | M7 straps reach a feed point only through the M1 and | M6 straps across the rows are   |
 |             | M2 rails                                             | needed                          |
@@ -79,8 +96,9 @@ Timing closed on sign-off's own extraction in both modes at SS, TT and FF
 check reported on the same commit's layout), and the clock, electrical,
 LVS, router, gate-level simulation and equivalence checks passed.
 
-The DRC and mutation checks of the whole run were still running when this
-record was written. The gate-level runs were slow at one lane, since the
-workload alone takes 1.26 million cycles. A separate run of the function
+The run took about 2 hours 40 minutes on four cores; the gate-level runs
+were slow at one lane, since the workload alone takes 1.26 million cycles.
+The mutation check caught 28 of 30 mutants and 17 of 20 in control logic
+with the bench of that commit. A separate run of the function
 checks with the bench of commit 3515f52 caught 28 of 30 mutants and 20 of
 20 in control logic.
