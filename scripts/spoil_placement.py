@@ -15,7 +15,8 @@ def main():
     # Swap the places of two north-edge pins
     places = {}
     for name in ("grid_data[0]", "grid_data[1]"):
-        pin = re.search(r"^(\s*- " + re.escape(name) + r" \+ NET .*?\+ PLACED \( )(\d+ \d+)( \) N ;)", text, flags=re.MULTILINE | re.DOTALL)
+        # Stay inside the pin's own statement, which ends at its semicolon
+        pin = re.search(r"^(\s*- " + re.escape(name) + r" \+ NET [^;]*?\+ (?:PLACED|FIXED) \( )(\d+ \d+)( \) N ;)", text, flags=re.MULTILINE)
         if not pin:
             sys.exit(f"spoil: no placed pin {name} in the DEF")
         places[name] = pin
