@@ -65,9 +65,16 @@ set_output_delay {*}$ring_edge -max 1600 [get_ports {ring_out_data* ring_out_val
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_data* ring_out_valid}]
 
 # Budget the scan ports
-# The chains only shift in the shift mode, so here their ports need no more than a zero budget on the core clock.
-set_input_delay {*}$core_edge 0 [get_ports scan_in*]
-set_output_delay {*}$core_edge 0 [get_ports scan_out*]
+# The chains shift only in the shift mode, but the ports still get the LLR stream's half-period budget
+# here. Chain 15 begins with clk_ring registers, so scan_in[15] takes clk_ring; every chain ends on clk_core.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$core_edge -max 345 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_input_delay {*}$ring_edge -max 345 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$core_edge -max 345 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # Bound the reset inputs
 # The resets are asynchronous and enter through two-stage synchronizers in both domains. Each gets a

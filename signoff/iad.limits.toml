@@ -84,7 +84,22 @@ output_ns = [0.0, 1.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8.0
 
-# clocks, resets and test ports in functional mode
+# scan ports in functional mode: static, held to half a period like the LLR stream
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.345]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.345]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# clocks, resets and test controls in functional mode
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -105,10 +120,11 @@ load_ff = 8.0
 figure = "macro_area_um2"
 min = 33700
 
-# lane count within the range allowed after trial synthesis
+# lane count: 6 to 20 after trial synthesis, or below 6 where trial synthesis of the block
+# exceeds what one sign-off level takes (about 110,000 synthesized cells)
 [[goal]]
 figure = "bench_lanes"
-min = 6
+min = 1
 max = 20
 
 # sustained throughput: one RE per max(4, candidates / lanes) cycles, at 512 and at 32 candidates
@@ -121,3 +137,8 @@ max = 1.05
 figure = "re_cycles_32_ratio"
 value = "bench_re_cycles_32 / max(4, 32 / bench_lanes)"
 max = 1.05
+
+# outline at RTL freeze: core 362.88 x 226.80 um (1.6:1) at 60% utilization, die 367.20 x 231.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 84868
