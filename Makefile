@@ -14,15 +14,8 @@ CPUS ?= 0-7
 THREADS ?= 8
 PARAMETERS ?=
 
-# Design sources
-# The stand-in top serves until the RTL's top holds the macros through their wrappers.
-WRAPPERS := rtl/iad_sram_256x128.sv rtl/iad_sram_256x64.sv rtl/iad_clock_gate.sv rtl/iad_sync.sv rtl/iad_reset_sync.sv
-RTL_READY := $(shell test -f rtl/iad.sv && grep -qs "iad_sram_256x" $(filter-out $(WRAPPERS),$(wildcard rtl/*.sv)) && echo yes)
-ifeq ($(RTL_READY),yes)
+# Design sources, the package first
 DESIGN_FILES := rtl/iad_pkg.sv $(filter-out rtl/iad_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-else
-DESIGN_FILES := rtl/iad_pkg.sv $(WRAPPERS) $(FLOW_DIR)/standin/iad.sv
-endif
 
 # Slow-corner Liberty for synthesis, LVT first, macros last
 SYNTH_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
@@ -46,8 +39,9 @@ export FLOW_KIT := $(FLOW_DIR)/kit
 export FLOW_TECH_LEF := $(FLOW_KIT)/asap7_tech_7m.lef
 export FLOW_NETLIST := $(FLOW_DIR)/synth/iad.v
 export FLOW_SDC := constraints/func.sdc
-export FLOW_UTILIZATION := 0.60
-export FLOW_ASPECT := 1.6
+# Outline frozen with the RTL: 60% fill at 1.6:1 when it was sized
+export FLOW_CORE_WIDTH := 362.88
+export FLOW_CORE_HEIGHT := 226.80
 export FLOW_TAP_DISTANCE := 20
 export FLOW_CHANNEL := 15.12
 export FLOW_HALO := 0.54
@@ -86,10 +80,6 @@ route: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
 final: $(FLOW_DIR)/final/iad.gds $(FLOW_DIR)/final/iad.png
 views: $(FLOW_DIR)/final/views/iad_fast.lib
-
-# Stand-in top
-$(FLOW_DIR)/standin/iad.sv: flow/standin.py
-	$(PYTHON) flow/standin.py $(FLOW_DIR)/standin
 
 # Seven-layer kit views
 REMOVED_LAYERS := -e M8 -e M9 -e V7 -e V8 -e V9 -e Pad

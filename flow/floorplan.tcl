@@ -2,8 +2,6 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 set out $::env(FLOW_DIR)
-set utilization $::env(FLOW_UTILIZATION)
-set aspect $::env(FLOW_ASPECT)
 
 # Read the kit and the netlist
 foreach file $lef_files { read_lef $file }
@@ -35,8 +33,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d macros of %.0f um2, cells of %.0f um2 with scan flops" [llength $macros] $macro_area $cell_area]
 
-# Size the core at the planned fill, long edge north
-# Taps take one site every tap distance of row, which the check measures after tapcell.
+# Take the frozen outline
+# The outline was sized at RTL freeze for 60% fill with the long edge north, and is now fixed, so later RTL
+# changes move the fill and never the outline.
 set site {}
 foreach lib [$db getLibs] {
   if {[set found [$lib findSite asap7sc7p5t]] ne "NULL"} { set site $found }
@@ -44,17 +43,17 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / 1e3}]
 set row_height [expr {[$site getHeight] / 1e3}]
 set tap_distance $::env(FLOW_TAP_DISTANCE)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set tap_area [expr {($core_area - $macro_area) * $site_width / $tap_distance}]
-set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
-set width [expr {sqrt($core_area * $aspect)}]
-set height [expr {$core_area / $width}]
+set width $::env(FLOW_CORE_WIDTH)
+set height $::env(FLOW_CORE_HEIGHT)
 
-# Snap the core to whole sites and rows, on a grid that keeps macro pins on M4 tracks
+# Check that the outline stays on the grid that keeps macro pins on M4 tracks
 set step_x [expr {$site_width * 8}]
 set step_y [expr {$row_height * 8}]
-set width [expr {ceil($width / $step_x) * $step_x}]
-set height [expr {ceil($height / $step_y) * $step_y}]
+foreach {size step} [list $width $step_x $height $step_y] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: core size $size um is not a multiple of $step um"
+  }
+}
 set margin [expr {$row_height * 8}]
 set die_x [expr {$width + 2 * $margin}]
 set die_y [expr {$height + 2 * $margin}]

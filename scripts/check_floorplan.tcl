@@ -114,12 +114,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Check the fill of the core
+# Check the frozen outline and the fill of the core
+# The outline was sized for 60% at RTL freeze and stays fixed; the fill may rise with later RTL changes up to
+# the 70% that the specification's floorplan allows before the outline is sized again.
+set width [microns [expr {$core_x1 - $core_x0}]]
+set height [microns [expr {$core_y1 - $core_y0}]]
+set line [format "core %.2f x %.2f um, frozen outline %.2f x %.2f um" $width $height $::env(FLOW_CORE_WIDTH) $::env(FLOW_CORE_HEIGHT)]
+if {abs($width - $::env(FLOW_CORE_WIDTH)) > 0.001 || abs($height - $::env(FLOW_CORE_HEIGHT)) > 0.001} { fail $line } else { pass $line }
 set fill [expr {($cell_area + $macro_area) / $core_area}]
-set planned $::env(FLOW_UTILIZATION)
-set line [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2), planned %.0f%%" \
-  [expr {100 * $fill}] $cell_area $macro_area $core_area [expr {100 * $planned}]]
-if {$fill < $planned - 0.03 || $fill > $planned + 0.06} { fail $line } else { pass $line }
+set line [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2), 57%% to 70%% allowed" \
+  [expr {100 * $fill}] $cell_area $macro_area $core_area]
+if {$fill < 0.57 || $fill > 0.70} { fail $line } else { pass $line }
 
 # Check the macros: kind, count, orientation, inside the core, no overlap
 set allowed {fakeram_256x128 21 fakeram_256x64 6}
