@@ -240,6 +240,7 @@ module iad #(
   iad_grid_store u_grid_store (
     .clk        (clk_core),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_macro   (wr_macro),
     .wr_addr    (wr_addr),

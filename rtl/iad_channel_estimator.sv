@@ -561,6 +561,7 @@ module iad_channel_estimator (
   for (genvar m = 0; m < 5; m++) begin : g_macro
     iad_sram_256x128 u_des (
       .clk   (clk),
+      .test_enable (scan_en),
       .ce    (des_ce[m]),
       .we    (mem_we),
       .addr  (des_addr),
@@ -570,6 +571,7 @@ module iad_channel_estimator (
 
     iad_sram_256x64 u_int (
       .clk   (clk),
+      .test_enable (scan_en),
       .ce    (int_ce[m]),
       .we    (mem_we),
       .addr  (int_addr),

@@ -463,6 +463,7 @@ module iad_covariance #(
 
   iad_sram_256x64 u_cov (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (mem_ce),
     .we    (mem_we),
     .addr  (mem_addr),

@@ -2,6 +2,7 @@
 module iad_grid_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         wr_valid,
   input  logic [3:0]   wr_macro,
   input  logic [7:0]   wr_addr,
@@ -186,6 +187,7 @@ module iad_grid_store (
 
     iad_sram_256x128 u_sram (
       .clk   (clk),
+      .test_enable (scan_en),
       .ce    (macro_ce[m]),
       .we    (macro_we[m]),
       .addr  (macro_addr[m]),

@@ -1,6 +1,7 @@
 // 256x128 SRAM wrapper
 module iad_sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -8,8 +9,20 @@ module iad_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic gated_clk;
+
+  // Clock the macro only in cycles that access it
+  // The macro's clock pin draws its internal power on every edge, enabled or not, and most cycles access no
+  // macro. ce comes straight from a register in every unit, so the gate's enable has nearly a whole period.
+  iad_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -12,7 +12,7 @@ mkdir -p "$out"
 echo "control unit: lint"
 for top in iad_grid_writer iad_grid_store iad_descriptor_queue iad_scheduler; do
   verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module "$top" \
-    "$rtl/iad_pkg.sv" "$rtl/iad_sram_256x128.sv" "$root/tb/models/fakeram_256x128.v" \
+    "$rtl/iad_pkg.sv" "$rtl/iad_clock_gate.sv" "$root/tb/cells/ICGx1_ASAP7_75t_L.v" "$rtl/iad_sram_256x128.sv" "$root/tb/models/fakeram_256x128.v" \
     "$rtl/iad_grid_writer.sv" "$rtl/iad_grid_store.sv" "$rtl/iad_descriptor_queue.sv" \
     "$rtl/iad_re_fetch.sv" "$rtl/iad_scheduler.sv" > "$out/lint_$top.log" 2>&1 || true
   echo "  $top: $(grep -c '^%Warning' "$out/lint_$top.log" || true) warnings, $(grep '^%Error' "$out/lint_$top.log" | grep -vc Exiting || true) errors"
@@ -25,7 +25,7 @@ echo "  iad_llr_packer: $(grep '^%Warning' "$out/lint_iad_llr_packer.log" | grep
 # Elaborate the units in Yosys
 echo "control unit: read_slang"
 for top in iad_grid_writer iad_grid_store iad_descriptor_queue iad_scheduler; do
-  yosys -p "read_slang $rtl/iad_pkg.sv $rtl/iad_sram_256x128.sv $root/tb/models/fakeram_256x128.v \
+  yosys -p "read_slang $rtl/iad_pkg.sv $rtl/iad_clock_gate.sv $root/tb/cells/ICGx1_ASAP7_75t_L.v $rtl/iad_sram_256x128.sv $root/tb/models/fakeram_256x128.v \
     $rtl/iad_grid_writer.sv $rtl/iad_grid_store.sv $rtl/iad_descriptor_queue.sv $rtl/iad_re_fetch.sv \
     $rtl/iad_scheduler.sv --top $top; proc; check" > "$out/slang_$top.log" 2>&1 \
     || { echo "  $top: read_slang failed"; tail -5 "$out/slang_$top.log"; exit 1; }
@@ -41,7 +41,7 @@ echo "  iad_llr_packer: $(grep -o 'Build succeeded.*' "$out/slang_iad_llr_packer
 echo "control unit: building"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   -j 4 --Mdir "$out/obj" --top-module tb_control -o tb_control -GLANES="$lanes" \
-  "$rtl/iad_pkg.sv" "$rtl/iad_sram_256x128.sv" "$root/tb/models/fakeram_256x128.v" \
+  "$rtl/iad_pkg.sv" "$rtl/iad_clock_gate.sv" "$root/tb/cells/ICGx1_ASAP7_75t_L.v" "$rtl/iad_sram_256x128.sv" "$root/tb/models/fakeram_256x128.v" \
   "$rtl/iad_grid_writer.sv" "$rtl/iad_grid_store.sv" "$rtl/iad_descriptor_queue.sv" \
   "$rtl/iad_re_fetch.sv" "$rtl/iad_scheduler.sv" \
   "$root/tests/unit/control/tb_control.sv" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }

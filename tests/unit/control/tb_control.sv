@@ -134,6 +134,7 @@ module tb_control #(
   iad_grid_store u_store (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (1'b0),
     .wr_valid   (wr_valid),
     .wr_macro   (wr_macro),
     .wr_addr    (wr_addr),
