@@ -499,12 +499,39 @@ The first synthesis gave 324,911 cells at 16 lanes and 199,005 at 8. With
 the units reduced, the whole block synthesizes to 129,171 cells at 4 lanes,
 105,252 at 2 and 99,290 at 1. A sign-off run takes about 110,000 synthesized
 cells on the sign-off machine, so ``LANES`` goes below the range, as the
-requirements allow where trial synthesis exceeds that size. Of the two
-values under that size, 1 comes nearest the planned 85,000 placed cells: it
-places at 116,396 cells, and 2 would place at about 123,000 (layout adds
-about 17%). An RE then takes ``max(4, C)`` cycles. A full slot
-(7,344 REs) clears in 0.16 ms at 32 candidates and in 2.6 ms, about five
-slots, at 512, and the grid writer holds ``grid_ready`` low while it waits.
+requirements allow where trial synthesis exceeds that size, and of the two
+values under it 1 gives the smaller block. An RE then takes ``max(4, C)``
+cycles. A full slot (7,344 REs) clears in 0.16 ms at 32 candidates and in
+2.6 ms, about five slots, at 512, and the grid writer holds ``grid_ready``
+low while it waits. One lane therefore sustains a full band only up to 64
+candidates per RE.
+
+The planned size is 116,396 placed cells at one lane (layout run Q, the 27
+macros included, fill and taps left out), not the 85,000 first estimated.
+The estimate predates the unit designs. The per-RE unit alone needs 28
+multipliers to take one RE every four cycles, and synthesis gives it 44,091
+cells. Placement, scan, the clock trees and timing and hold repair add about
+17% to the 99,290 synthesized cells. Each unit is at the size that its job
+and the 1.45 GHz clock need.
+
++-------------------------------+-----------------------+
+| Unit                          | Synthesized cells     |
++===============================+=======================+
+| Per-RE unit                   | 44,091                |
++-------------------------------+-----------------------+
+| Candidate lane and merge      | 10,472                |
++-------------------------------+-----------------------+
+| Scheduler with the RE fetch   | 7,768                 |
++-------------------------------+-----------------------+
+| Covariance estimator          | 7,580                 |
++-------------------------------+-----------------------+
+| Channel estimator             | 6,573                 |
++-------------------------------+-----------------------+
+| LLR packer                    | 4,361                 |
++-------------------------------+-----------------------+
+| Grid store, writer, queue,    | the rest, about 18,400|
+| ring node and synchronizers   |                       |
++-------------------------------+-----------------------+
 
 Clocks, resets and modes
 ------------------------
@@ -523,7 +550,10 @@ synchronized reset is used synchronously by every other register. While a
 domain's synchronized reset is asserted, its ready and valid outputs are held
 low from the synchronizer's output register. Every clock gate's enable is
 ORed with its domain's synchronized reset, so registers behind a closed gate
-are reset too. Each reset also reaches the other domain through a reset
+are reset too. Each macro has a clock gate of its own in its wrapper, opened
+by the macro's registered chip enable alone, because the macro's clock pin
+draws power on every edge whether or not the macro is enabled, and a macro
+needs no reset. Each reset also reaches the other domain through a reset
 synchronizer there, which clears that side's handshake registers. The
 interface document gives what each reset clears and its minimum length.
 
@@ -543,15 +573,16 @@ synchronizer's first stage, and the reset synchronizers are not scanned.
 Floorplan
 ---------
 
-The core is sized so that standard cells, taps and macros fill 60% of it,
+The core was sized so that standard cells, taps and macros fill 60% of it,
 with a 1.6:1 outline and the long edge to the north. The synthesis at 1 lane
-gives 15,441 um2 of cells with scan flip-flops, 354 um2 of taps and
+gave 15,441 um2 of cells with scan flip-flops, 354 um2 of taps and
 33,708 um2 of macros, so the core is 362.88 x 226.80 um on the row and site
 grid, in a die of 367.20 x 231.12 um.
 
-The RTL is frozen at commit 7d25355, and this outline is the one that the
-frozen RTL gives at 60% utilization. A later RTL change needs a reason from
-a report, a review or a failing test.
+The RTL was frozen at commit 7d25355 with this outline, and the outline is
+now fixed. A later RTL change raises the fill instead of moving the outline,
+and the floorplan check allows a fill of 57% to 70%. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 +------------------+--------------------------------------------------------------+
 | Region           | Contents                                                     |
