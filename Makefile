@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture early check check-selftest ci FORCE
-.PHONY: stitch stitch-selftest cts groute route eco final views signoff
+.PHONY: stitch stitch-selftest cts groute route eco final views signoff routed-gate routed-gate-selftest
 
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -103,7 +103,7 @@ $(FLOW_DIR)/3_pdn.stamp: $(FLOW_DIR)/2_pins.odb FORCE
 $(FLOW_DIR)/4_scan.stamp: $(FLOW_DIR)/3_pdn.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/3_pdn.def flow/scan_swap.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/5_place.stamp: $(FLOW_DIR)/4_scan.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_scan.def $(FLOW_KIT)/rc.tcl flow/place.tcl "$(SETTINGS_TEXT)"
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_scan.def $(FLOW_KIT)/rc.tcl flow/place.tcl flow/unit_cells.py "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/6_stitch.stamp: $(FLOW_DIR)/5_place.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_place.def $(FLOW_KIT)/rc.tcl constraints/func.sdc flow/kit.tcl flow/scan_chains.tcl flow/scan_stitch.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/7_cts.stamp: $(FLOW_DIR)/6_stitch.odb FORCE
@@ -152,6 +152,23 @@ check-selftest: $(FLOW_DIR)/final/iad.gds
 	grep -q "FAIL .*u_no_such_unit.* matches nothing" $(FLOW_DIR)/check_spoiled.log
 	grep -qF "north edge out of the neighbours' order at pin 0: grid_data[1] where grid_data[0] belongs" $(FLOW_DIR)/check_spoiled.log
 	@echo "check-selftest: the check failed the spoiled placement for all three planted faults, as it should"
+
+# Routed timing and router violations from the flow's own reports
+GATE_LOGS = --timing $(1)/timing_func.log $(1)/timing_shift.log --route $(1)/route.log --eco $(1)/eco_func.log $(1)/eco_shift.log
+routed-gate: $(FLOW_DIR)/final/timing_func.spef $(FLOW_DIR)/final/timing_shift.spef
+	$(PYTHON) scripts/routed_gate.py $(call GATE_LOGS,$(FLOW_DIR))
+
+# The gate must fail on a setup miss and on a router violation, for those reasons
+routed-gate-selftest: $(FLOW_DIR)/final/timing_func.spef $(FLOW_DIR)/final/timing_shift.spef
+	rm -rf $(FLOW_DIR)/gate_selftest && mkdir -p $(FLOW_DIR)/gate_selftest
+	cp $(FLOW_DIR)/timing_shift.log $(FLOW_DIR)/eco_func.log $(FLOW_DIR)/eco_shift.log $(FLOW_DIR)/gate_selftest/
+	sed '/^timing: func slow setup/{n;s/^worst slack max .*/worst slack max -12.3/}' $(FLOW_DIR)/timing_func.log > $(FLOW_DIR)/gate_selftest/timing_func.log
+	sed 's/^route: [0-9]* router violations/route: 3 router violations/' $(FLOW_DIR)/route.log > $(FLOW_DIR)/gate_selftest/route.log
+	if $(PYTHON) scripts/routed_gate.py $(call GATE_LOGS,$(FLOW_DIR)/gate_selftest) > $(FLOW_DIR)/gate_selftest.log 2>&1; then \
+	  echo "routed-gate-selftest: the gate passed a planted miss"; exit 1; fi
+	grep -F "FAIL func setup at slow worst -12.3 ps" $(FLOW_DIR)/gate_selftest.log
+	grep -F "FAIL detailed routing left 3 violations" $(FLOW_DIR)/gate_selftest.log
+	@echo "routed-gate-selftest: the gate failed both planted misses, as it should"
 
 # Sign-off's early run on the placed design
 early: $(FLOW_DIR)/7_cts.odb

@@ -5,21 +5,28 @@ import struct
 import sys
 import zlib
 
+from unit_cells import CLOCK_TREE, PORTS, RESETS, attribute
+
 SCALE = 4  # pixels per micron
 
-# Unit colours, by the instance name's first part
-COLOURS = [
-    ("u_lane_array", (230, 140, 30)),
-    ("u_whitening", (60, 110, 220)),
-    ("u_channel_estimator", (40, 170, 90)),
-    ("u_covariance", (150, 200, 60)),
-    ("u_scheduler", (200, 60, 160)),
-    ("u_grid_store", (230, 210, 60)),
-    ("u_grid_writer", (120, 220, 220)),
-    ("u_descriptor_queue", (170, 90, 220)),
-    ("u_ring_node", (220, 60, 60)),
-    ("u_config_sync", (240, 120, 120)),
-]
+# Unit colours, every cell given its unit by the netlist
+COLOURS = {
+    "lanes": (230, 140, 30),
+    "lane merge": (250, 190, 110),
+    "packer": (180, 90, 20),
+    "per-RE unit": (60, 110, 220),
+    "channel estimator": (40, 170, 90),
+    "covariance": (150, 200, 60),
+    "scheduler": (200, 60, 160),
+    "grid store": (230, 210, 60),
+    "grid writer": (120, 220, 220),
+    "descriptor queue": (170, 90, 220),
+    "ring node": (220, 60, 60),
+    "config sync": (240, 120, 120),
+    CLOCK_TREE: (255, 255, 255),
+    PORTS: (255, 255, 255),
+    RESETS: (255, 255, 255),
+}
 OTHER = (150, 150, 150)
 TAP = (70, 70, 70)
 MACRO = (235, 235, 235)
@@ -40,20 +47,17 @@ def lef_sizes(paths):
     return sizes
 
 
-def colour_of(instance, cell):
+def colour_of(unit, cell):
     if "TAPCELL" in cell:
         return TAP
     if cell.startswith("fakeram"):
         return MACRO
-    name = instance.lstrip("\\")
-    for prefix, colour in COLOURS:
-        if name.startswith(prefix):
-            return colour
-    return OTHER
+    return COLOURS.get(unit, OTHER)
 
 
 def main(def_path, png_path, lef_paths):
     sizes = lef_sizes(lef_paths)
+    unit, _ = attribute(def_path)
     text = open(def_path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
@@ -70,7 +74,7 @@ def main(def_path, png_path, lef_paths):
         w, h = sizes.get(cell, (0.054, 0.27))
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
-        colour = colour_of(instance, cell)
+        colour = colour_of(unit.get(instance), cell)
         x0 = int(int(x) / units * SCALE)
         y0 = int(int(y) / units * SCALE)
         x1 = max(x0 + 1, int((int(x) / units + w) * SCALE))

@@ -35,6 +35,42 @@ foreach inst [$block getInsts] {
 }
 puts "place: $count descriptor port registers kept in the top 8.64 um under the descriptor pins"
 
+# Keep the lanes in the north strip between the per-RE unit and the merge under the LLR pins
+# Left free, the lanes settled in the north-west beside the grid writer, because the per-RE unit's middle
+# stages took the strip between the banks, and the candidates' minima then crossed 150 um of the strip to
+# the merge and packer. The region holds every cell of the lanes, as the netlist attributes them, because
+# it keeps other cells out: with the registers alone in it, their logic stayed outside.
+set bank_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}] }
+}
+set llr_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match llr_* [$bterm getName]]} { lappend llr_x [[[lindex [$bterm getBPins] 0] getBBox] xMin] }
+}
+set lanes_x1 [expr {[tcl::mathfunc::min {*}$llr_x] + 25000}]
+set lanes_x0 [expr {$lanes_x1 - 65000}]
+set lanes_region [odb::dbRegion_create $block lanes]
+odb::dbBox_create $lanes_region $lanes_x0 $bank_top $lanes_x1 [expr {$north_y - 8640}]
+set lanes_group [odb::dbGroup_create $lanes_region lanes]
+set count 0
+set area 0.0
+set units [open $out/4_units.tsv]
+foreach line [split [read $units] "\n"] {
+  lassign [split $line "\t"] name unit
+  if {$unit ne "lanes"} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "place: the unit table names $name, which the database lacks" }
+  $lanes_group addInst $inst
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  incr count
+}
+close $units
+set box_area [expr {($lanes_x1 - $lanes_x0) * ($north_y - 8640 - $bank_top) / 1e6}]
+puts [format "place: %d lane cells of %.0f um2 kept in %.1f to %.1f um above the banks, %.0f%% full" $count $area \
+  [expr {$lanes_x0 / 1e3}] [expr {$lanes_x1 / 1e3}] [expr {100 * $area / $box_area}]]
+
 # Place globally for timing
 global_placement -timing_driven -density $::env(FLOW_DENSITY) -pad_left 1 -pad_right 1
 
@@ -56,6 +92,13 @@ estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -verbose
 detailed_placement
 check_placement -verbose
+
+# Free the lanes' region once they are placed
+# The region keeps every other cell out, clock buffers too, and with it kept the lanes' leaf buffers stood
+# outside it and the tree's skew rose from 16 to 52 ps.
+foreach inst [$lanes_group getInsts] { $lanes_group removeInst $inst }
+odb::dbGroup_destroy $lanes_group
+odb::dbRegion_destroy $lanes_region
 
 # Report placed timing at the slow corner
 estimate_parasitics -placement
