@@ -22,13 +22,20 @@ set_dont_use $barred_cells
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M6
 
-# Take the macros' clock pins off their nets, noting the nearest register on the same net
-# Left on, the macros would get a tree of their own, balanced apart from the registers around them.
+# Take the macros' clock gates off their nets, noting the nearest register on the same net
+# Each macro is clocked through a gate of its own. Left on, the gates would get a tree of their own,
+# balanced apart from the registers around them.
 set block [ord::get_db_block]
-set macro_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
+  set gated [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} { error "cts: [$inst getName] is not clocked through a gate" }
+  set pin [$gate findITerm CLK]
   set net [$pin getNet]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -46,11 +53,11 @@ foreach inst [$block getInsts] {
       set nearest [$other getName]
     }
   }
-  if {$nearest eq ""} { error "cts: no register shares the clock of [$inst getName]" }
-  dict set macro_pins [$inst getName] $nearest
+  if {$nearest eq ""} { error "cts: no register shares the clock of [$gate getName]" }
+  dict set macro_gates [$gate getName] $nearest
   $pin disconnect
 }
-puts "cts: [dict size $macro_pins] macro clock pins taken off their nets"
+puts "cts: [dict size $macro_gates] macro clock gates taken off their nets"
 
 # Report timing before the tree
 estimate_parasitics -placement
@@ -60,34 +67,32 @@ report_worst_slack -min -digits 1
 # Build the trees with bounded skew
 clock_tree_synthesis -max_skew $::env(FLOW_MAX_SKEW)
 
-# Hang each macro on the tree beside its nearest register's leaf buffer
-# A macro's clock pin loads as much as fifty registers, so it gets a buffer of its own, driven from the net
-# that drives the leaf buffer and placed at the pin: the macro is then as deep in the tree as its registers.
+# Hang each macro's gate one level above its nearest register's leaf buffer
+# A macro's clock pin loads as much as fifty registers, so its gate is sized up to drive it. Hung beside the
+# leaf buffer, the gate and that load still put the macro 45 ps behind the registers at SS, so the gate
+# takes the input of the buffer that drives the leaf buffer, where one is.
 set db [ord::get_db]
-set macro_buffer [$db findMaster BUFx6f_ASAP7_75t_SL]
-set index 0
-dict for {macro register} $macro_pins {
-  set pin [[$block findInst $macro] findITerm clk]
+set macro_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+dict for {gate register} $macro_gates {
+  set inst [$block findInst $gate]
   set leaf [[[$block findInst $register] findITerm CLK] getNet]
   set leaf_buffer ""
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
   }
   if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} { error "cts: the leaf net [$leaf getName] of $register has no buffer" }
-  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_buffer_$index]
-  set net [odb::dbNet_create $block clock_macro_net_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set box [$pin getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr index
+  set source [[$leaf_buffer findITerm A] getNet]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+      set source [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  $inst swapMaster $macro_gate_master
+  [$inst findITerm CLK] connect $source
 }
-puts "cts: [dict size $macro_pins] macro clock pins hung on the tree beside their nearest registers' leaf buffers"
+puts "cts: [dict size $macro_gates] macro clock gates hung on the tree one level above their nearest registers' leaf buffers"
 
-# Tie the macro buffers to the supplies and legalize them
+# Legalize the resized gates
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

@@ -22,10 +22,10 @@ proc scan_next {net polarity port} {
       set pin [[$iterm getMTerm] getName]
       if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
         lappend sinks [list $inst $polarity]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-          lappend queue [list [$output getNet] [expr {[string match INV* $master] ? !$polarity : $polarity}]]
+          lappend queue [list [$output getNet] [expr {[regexp {^(INV|CKINV)} $master] ? !$polarity : $polarity}]]
         }
       }
     }
