@@ -25,5 +25,6 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.stamp
 	@grep "^scan_swap:" $(FLOW_DIR)/scan_swap.log | cut -c1-160
 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.stamp
+	$(PYTHON) flow/unit_cells.py $(FLOW_DIR)/4_scan.def --table $(FLOW_DIR)/4_units.tsv | tail -1
 	$(call timed,place,taskset -c $(CPUS) $(LAYPNR) -exit flow/place.tcl)
 	@grep -E "^(worst slack|tns)" $(FLOW_DIR)/place.log
