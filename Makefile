@@ -154,7 +154,10 @@ check-selftest: $(FLOW_DIR)/final/iad.gds
 	@echo "check-selftest: the check failed the spoiled placement for all three planted faults, as it should"
 
 # Routed timing and router violations from the flow's own reports
-GATE_LOGS = --timing $(1)/timing_func.log $(1)/timing_shift.log --route $(1)/route.log --eco $(1)/eco_func.log $(1)/eco_shift.log
+# The descriptor's reserved bits are read by nothing, so they are the only unconstrained endpoints allowed.
+UNREAD_INPUTS := desc_data[60] desc_data[61] desc_data[62] desc_data[63]
+GATE_LOGS = --timing $(1)/timing_func.log $(1)/timing_shift.log --route $(1)/route.log --eco $(1)/eco_func.log $(1)/eco_shift.log \
+  --unread $(foreach port,$(UNREAD_INPUTS),'$(port)')
 routed-gate: $(FLOW_DIR)/final/timing_func.spef $(FLOW_DIR)/final/timing_shift.spef
 	$(PYTHON) scripts/routed_gate.py $(call GATE_LOGS,$(FLOW_DIR))
 
@@ -162,11 +165,11 @@ routed-gate: $(FLOW_DIR)/final/timing_func.spef $(FLOW_DIR)/final/timing_shift.s
 routed-gate-selftest: $(FLOW_DIR)/final/timing_func.spef $(FLOW_DIR)/final/timing_shift.spef
 	rm -rf $(FLOW_DIR)/gate_selftest && mkdir -p $(FLOW_DIR)/gate_selftest
 	cp $(FLOW_DIR)/timing_shift.log $(FLOW_DIR)/eco_func.log $(FLOW_DIR)/eco_shift.log $(FLOW_DIR)/gate_selftest/
-	sed '/^timing: func slow setup/{n;s/^worst slack max .*/worst slack max -12.3/}' $(FLOW_DIR)/timing_func.log > $(FLOW_DIR)/gate_selftest/timing_func.log
+	sed '/^timing: func setup/{n;s/^worst slack max .*/worst slack max -12.3/}' $(FLOW_DIR)/timing_func.log > $(FLOW_DIR)/gate_selftest/timing_func.log
 	sed 's/^route: [0-9]* router violations/route: 3 router violations/' $(FLOW_DIR)/route.log > $(FLOW_DIR)/gate_selftest/route.log
 	if $(PYTHON) scripts/routed_gate.py $(call GATE_LOGS,$(FLOW_DIR)/gate_selftest) > $(FLOW_DIR)/gate_selftest.log 2>&1; then \
 	  echo "routed-gate-selftest: the gate passed a planted miss"; exit 1; fi
-	grep -F "FAIL func setup at slow worst -12.3 ps" $(FLOW_DIR)/gate_selftest.log
+	grep -F "FAIL func setup worst -12.3 ps" $(FLOW_DIR)/gate_selftest.log
 	grep -F "FAIL detailed routing left 3 violations" $(FLOW_DIR)/gate_selftest.log
 	@echo "routed-gate-selftest: the gate failed both planted misses, as it should"
 

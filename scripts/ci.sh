@@ -53,8 +53,12 @@ step floorplan_check make check
 step floorplan_check_selftest make check-selftest
 step stitch_selftest make stitch-selftest
 
-# Judge the routing and the timing of the routed design
-step routed signoff_step build/ci/routed --only routing,antenna,corners,parasitics,slack,sdc,constrained,exceptions
+# Run sign-off's early checks on the placed design with its clock trees
+step early signoff_step build/ci/early --early build/flow/7_shift_hold.def
+
+# Gate negative slack and router violations on the flow's own routed reports
+step routed_gate make routed-gate
+step routed_gate_selftest make routed-gate-selftest
 
 # Prove the routed netlist equal to the RTL
 step equivalence make equiv

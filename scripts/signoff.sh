@@ -28,9 +28,9 @@ item flow make final views
 # Hold the feed points in the configuration to the final layout
 item ir_sources python3 flow/ir_sources.py build/flow/final/iad.def signoff/iad.toml --check
 
-# Run the sign-off command on the whole block; only SIGNOFF PASS passes
+# Run the sign-off command on the whole block and record it; only SIGNOFF PASS passes
 whole() {
-  signoff run signoff/iad.toml --out build/signoff/iad | tee build/signoff/iad.txt
+  signoff run signoff/iad.toml --out build/signoff/iad --record | tee build/signoff/iad.txt
   grep -q "^SIGNOFF PASS" build/signoff/iad.txt
 }
 item command whole

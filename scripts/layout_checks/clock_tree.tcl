@@ -60,6 +60,11 @@ foreach clock_name $::env(CHECK_CLOCKS) {
   puts [format "%s: %s %s: insertion delay mean %.1f ps, max %.1f ps at %s, min %.1f ps at %s" \
     $check_tag $corner $clock_name $mean $late $late_pin $early $early_pin]
   puts [format "%s: %s %s: skew among the registers alone %.1f ps" $check_tag $corner $clock_name $register_skew]
+  foreach {label items} [list earliest [lrange $sorted 0 4] latest [lrange $sorted end-4 end]] {
+    foreach item $items {
+      puts [format "%s: %s %s: %s %.1f ps at %s" $check_tag $corner $clock_name $label {*}$item]
+    }
+  }
   puts [format "%s: %s %s: earliest early arrival %.1f ps, so %.1f ps from it to the latest late one" \
     $check_tag $corner $clock_name [tcl::mathfunc::min {*}$early_arrivals] [expr {$late - [tcl::mathfunc::min {*}$early_arrivals]}]]
   if {$clock_name eq "clk_core" && $corner eq "SS"} {
