@@ -7,7 +7,8 @@ set out $::env(FLOW_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
 # Read both corners, the routed block and one mode's constraints
-# The functional round repairs setup, hold and limits; the shift round that follows repairs the chains' hold.
+# The shift round repairs the chains' hold first, and the functional round that follows repairs setup, hold
+# and limits: the other way round, the shift round's hold buffers left the descriptor port 14 ps short.
 set mode $::env(ECO_MODE)
 define_corners slow fast
 foreach file $liberty_files {

@@ -29,10 +29,10 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.stamp
 	@grep -E "^route:" $(FLOW_DIR)/route.log
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.stamp
-	$(call timed,eco_func,ECO_MODE=func ECO_IN=$(FLOW_DIR)/9_route.odb ECO_OUT=$(FLOW_DIR)/10_eco_func taskset -c $(CPUS) $(LAYPNR) -exit tools/eco.tcl)
-	@grep -E "^(eco:|worst slack|tns)|RCX-09(11|12|70)" $(FLOW_DIR)/eco_func.log
-	$(call timed,eco_shift,ECO_MODE=shift ECO_IN=$(FLOW_DIR)/10_eco_func.odb ECO_OUT=$(FLOW_DIR)/10_eco taskset -c $(CPUS) $(LAYPNR) -exit tools/eco.tcl)
+	$(call timed,eco_shift,ECO_MODE=shift ECO_IN=$(FLOW_DIR)/9_route.odb ECO_OUT=$(FLOW_DIR)/10_eco_shift taskset -c $(CPUS) $(LAYPNR) -exit tools/eco.tcl)
 	@grep -E "^(eco:|worst slack|tns)|RCX-09(11|12|70)" $(FLOW_DIR)/eco_shift.log
+	$(call timed,eco_func,ECO_MODE=func ECO_IN=$(FLOW_DIR)/10_eco_shift.odb ECO_OUT=$(FLOW_DIR)/10_eco taskset -c $(CPUS) $(LAYPNR) -exit tools/eco.tcl)
+	@grep -E "^(eco:|worst slack|tns)|RCX-09(11|12|70)" $(FLOW_DIR)/eco_func.log
 
 # The stream must not lose a via: KLayout only warns where a LEF is missing
 $(FLOW_DIR)/final/iad.gds: $(FLOW_DIR)/final.stamp
@@ -41,6 +41,11 @@ $(FLOW_DIR)/final/iad.gds: $(FLOW_DIR)/final.stamp
 	$(call timed,stream,$(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_DIR)/final/iad.def --top iad --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $@)
 	@if grep -E "Invalid via|Cannot determine|not found" $(FLOW_DIR)/stream.log; then echo "flow: the stream lost shapes"; rm -f $@; exit 1; fi
+
+# Routed timing of each mode, one session a mode
+$(FLOW_DIR)/final/timing_%.spef: $(FLOW_DIR)/final/iad.gds flow/timing_report.tcl
+	$(call timed,timing_$*,REPORT_MODE=$* taskset -c $(CPUS) $(LAYPNR) -exit flow/timing_report.tcl)
+	@grep -E "^timing:|^(worst slack|tns)" $(FLOW_DIR)/timing_$*.log | grep -v "end of"
 
 # Hand-off views, one session a corner
 $(FLOW_DIR)/final/views/iad_fast.lib: $(FLOW_DIR)/final/iad.gds flow/views.tcl constraints/func.sdc constraints/lockup.sdc
