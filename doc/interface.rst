@@ -247,6 +247,32 @@ addresses are ignored, and reads of unlisted addresses return 0.
 |          |                  |         |           | core reset, saturating                         |
 +----------+------------------+---------+-----------+------------------------------------------------+
 
+The core counts the drops and sends the count to the ring node by the status
+transfer, so ``DROP_COUNT`` shows a drop some ``clk_ring`` cycles after it
+happens. Count the rising edges of ``clk_ring`` after the ``clk_core`` edge at
+which the dropped descriptor leaves the queue (with four descriptors held,
+``desc_ready`` rises in the cycle after that edge). A read whose data word the
+node takes at the 11th of these edges or later includes the drop. The 5th edge
+is enough for the first drop after a core reset, and for a drop with no other
+drop in the 14 ``clk_ring`` cycles before it. Both bounds hold for a drop
+that comes 14 ``clk_ring`` cycles or more after ``rst_ring_n`` rises. A ring
+reset clears the node's copy, which reads 0 until the core has sent the count
+again.
+
+The bounds follow from the four-phase handshake of the status transfer
+(specification, *Clocks, resets and modes*). The core raises its request two
+``clk_core`` cycles after the count changes. Four ``clk_core`` cycles are
+shorter than one ``clk_ring`` cycle, so the request enters the node's first
+synchronizer stage at the first or second edge, and the node loads the count
+two edges later, where a read at the next edge sees it. A drop while a
+transfer is under way waits for that transfer, whose request can have risen
+one ``clk_core`` cycle after the drop. It is acknowledged at the 4th edge at
+the latest, the core lowers the request before the 5th, the node lowers the
+acknowledge at the 7th, and the new request is up before the 8th, so the new
+count is loaded at the 10th edge. That transfer ends when the core sees its
+acknowledge fall, before the 14th edge, and a core reset clears both sides of
+the handshake.
+
 Configuration
 ~~~~~~~~~~~~~
 

@@ -14,6 +14,11 @@ module iad_tb;
   localparam real RING_PERIOD_NS = 4.0;
   localparam int MAX_ERRORS = 20;
 
+  // DROP_COUNT shows a drop by these clk_ring edges after it (interface, Registers)
+  localparam int DROP_EDGES_QUIET = 5;
+  localparam int DROP_EDGES_ANY = 11;
+  localparam int DROP_QUIET_CYCLES = 14;
+
   // Inputs change this long after a clock edge, so that no edge sees them change.
   localparam real DRIVE_NS = 0.1;
 
@@ -177,15 +182,53 @@ module iad_tb;
 
   // ring driver and monitor
   logic [15:0] ring_expect_word [$];
-  bit ring_expect_capture [$];
+  int ring_expect_capture [$];
   longint ring_expect_sent [$];
   logic [15:0] ring_captured [$];
+  longint ring_words_sent;
+  longint ring_words_out;
+  bit ring_lock;
+  int ring_wanted;
   int ring_latency;
   bit ring_mid_frame;
   bit ring_aborted;
   int ring_data_gap;
   bit ring_background;
   int ring_background_reads;
+
+  // drop timing: descriptors taken since the last core reset, in queue order
+  bit drop_watch;
+  bit drop_timed;
+  string drop_label;
+  bit drop_poller_running;
+  bit desc_offer_drop;
+  int desc_offer_index;
+  bit drop_plan [$];
+  int drop_plan_desc [$];
+  longint drop_plan_taken_ps [$];
+  int drop_left;
+  int drop_ordinal;
+  longint drop_previous_ps;
+  longint drop_check_at [$];
+  int drop_check_count [$];
+  int drop_check_edges [$];
+  bit drop_check_exact [$];
+  int drop_check_seen [$];
+  longint drop_poll_at [$];
+  int drop_poll_epoch [$];
+  bit drop_poll_usable [$];
+  logic [15:0] drop_last_value;
+  int drop_reads;
+  int drop_checked_quiet;
+  int drop_checked_any;
+  int drop_seen_quiet;
+  int drop_seen_any;
+  int drop_judged_quiet;
+  bit desc_ready_seen;
+  longint core_edge_ps;
+  longint previous_core_edge_ps;
+  longint ring_first_edge_ps;
+  longint ring_release_ps;
 
   // Checkers wait for this, because a run may start from random or all-ones state.
   bit checks_on = 1'b0;
@@ -211,6 +254,10 @@ module iad_tb;
 
   function automatic real now_us();
     return $realtime / 1000.0;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
   endfunction
 
   // errors end the run once there are too many
@@ -247,8 +294,22 @@ module iad_tb;
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
 
-  always @(posedge clk_ring)
+  always @(posedge clk_ring) begin
     ring_cycle <= ring_cycle + 1;
+    if (ring_first_edge_ps < 0)
+      ring_first_edge_ps = now_ps();
+  end
+
+  // clk_ring edges in (from, to], from the edge times of the ring clock
+  function automatic longint ring_edges_upto(input longint at_ps);
+    if (ring_first_edge_ps < 0 || at_ps < ring_first_edge_ps)
+      return 0;
+    return (at_ps - ring_first_edge_ps) / longint'(RING_PERIOD_NS * 1000.0) + 1;
+  endfunction
+
+  function automatic int ring_edges_between(input longint from_ps, input longint to_ps);
+    return int'(ring_edges_upto(to_ps) - ring_edges_upto(from_ps));
+  endfunction
 
   // reset state as each domain sees it
   always @(posedge clk_core) begin
@@ -331,6 +392,14 @@ module iad_tb;
   // count epochs of the core reset for the scoreboard
   always @(posedge rst_core_n) begin
     core_epoch++;
+    drop_plan.delete();
+    drop_plan_desc.delete();
+    drop_plan_taken_ps.delete();
+    drop_left = 0;
+    drop_ordinal = 0;
+    drop_previous_ps = -1;
+    drop_last_value = 16'd0;
+    drop_checks_clear();
     if (sb_active) begin
       if (!sb_resync) begin
         sb_resync_from = (sb_beat > 0) ? sb_txn + 1 : sb_txn;
@@ -345,7 +414,16 @@ module iad_tb;
     ring_expect_word.delete();
     ring_expect_capture.delete();
     ring_expect_sent.delete();
+    ring_words_out = ring_words_sent;
+    drop_poll_at.delete();
+    drop_poll_epoch.delete();
+    drop_poll_usable.delete();
+    drop_last_value = 16'd0;
+    drop_checks_clear();
   end
+
+  always @(posedge rst_ring_n)
+    ring_release_ps = now_ps();
 
   // watchdog
   always @(posedge clk_core) begin
@@ -482,6 +560,8 @@ module iad_tb;
       fail($sformatf("%s: transmission %0d beat %0d (llr.hex line %0d): expected first %b last %b data %032h, got first %b last %b data %032h",
                      case_name, sb_txn, sb_beat, line, expected[129], expected[128], expected[127:0], first, last, data));
     beat_cycle[line] = core_cycle;
+    if (sb_beat == 0)
+      drop_follow_start(sb_txn);
     sb_beat++;
     if (sb_beat >= txn_beats[sb_txn]) begin
       sb_txn++;
@@ -489,10 +569,197 @@ module iad_tb;
     end
   endfunction
 
+  // Drop timing
+  // Every descriptor leaves the queue in the order taken, so a port event that shows one leaving bounds the time of
+  // each predicted drop before it. Each bound becomes a check on the DROP_COUNT reads that follow.
+  function automatic void drop_checks_clear();
+    drop_check_at.delete();
+    drop_check_count.delete();
+    drop_check_edges.delete();
+    drop_check_exact.delete();
+    drop_check_seen.delete();
+  endfunction
+
+  // The first count descriptors have left by at_ps; the one at exact left at that very edge.
+  function automatic void leave_known(input int count, input longint at_ps, input int exact);
+    longint quiet_ps;
+    longint earliest_ps;
+    bit quiet;
+    quiet_ps = longint'(DROP_QUIET_CYCLES * RING_PERIOD_NS * 1000.0);
+    for (int i = drop_left; i < count && i < drop_plan.size(); i++) begin
+      if (!drop_plan[i])
+        continue;
+      drop_ordinal++;
+      earliest_ps = (i == exact) ? at_ps : drop_plan_taken_ps[i];
+      quiet = i == exact && (drop_previous_ps < 0 || at_ps - drop_previous_ps >= quiet_ps);
+      if (drop_watch && rst_ring_n === 1'b1 && earliest_ps - ring_release_ps >= quiet_ps) begin
+        drop_check_at.push_back(at_ps);
+        drop_check_count.push_back(drop_ordinal);
+        drop_check_edges.push_back(quiet ? DROP_EDGES_QUIET : DROP_EDGES_ANY);
+        drop_check_exact.push_back(i == exact);
+        drop_check_seen.push_back(-1);
+      end
+      drop_previous_ps = at_ps;
+    end
+    if (count > drop_left)
+      drop_left = count;
+  endfunction
+
+  // A transmission's first LLR beat shows that its descriptor and all before it have left.
+  function automatic void drop_follow_start(input int t);
+    int k;
+    if (!txn_mapped || t >= n_txn)
+      return;
+    k = txn_desc[t];
+    for (int i = drop_left; i < drop_plan_desc.size(); i++) begin
+      if (drop_plan_desc[i] == k) begin
+        leave_known(i + 1, now_ps(), -1);
+        return;
+      end
+    end
+  endfunction
+
+  // With four descriptors held, desc_ready rises in the cycle after one leaves the queue.
+  always @(posedge clk_core) begin
+    previous_core_edge_ps = core_edge_ps;
+    core_edge_ps = now_ps();
+    if (rst_core_n === 1'b1) begin
+      if (desc_ready === 1'b1 && !desc_ready_seen && drop_plan.size() >= 4)
+        leave_known(drop_plan.size() - 3, previous_core_edge_ps, drop_plan.size() - 4);
+      if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
+        drop_plan.push_back(desc_offer_drop);
+        drop_plan_desc.push_back(desc_offer_index);
+        drop_plan_taken_ps.push_back(core_edge_ps);
+      end
+    end
+    desc_ready_seen = desc_ready === 1'b1;
+  end
+
+  // Judge one DROP_COUNT read against the pending checks.
+  function automatic void drop_read(input logic [15:0] value);
+    longint at_ps;
+    int epoch;
+    bit usable;
+    int edges;
+    int i;
+    string how;
+    at_ps = drop_poll_at.pop_front();
+    epoch = drop_poll_epoch.pop_front();
+    usable = drop_poll_usable.pop_front();
+    if (!usable || epoch != core_epoch || rst_core_n !== 1'b1)
+      return;
+    drop_reads++;
+    if ($isunknown(value)) begin
+      fail($sformatf("DROP_COUNT reads %04h", value));
+      return;
+    end
+    if (value < drop_last_value)
+      fail($sformatf("DROP_COUNT reads %0d after %0d with no reset between", value, drop_last_value));
+    drop_last_value = value;
+    i = 0;
+    while (i < drop_check_at.size()) begin
+      edges = ring_edges_between(drop_check_at[i], at_ps);
+      if (value >= drop_check_count[i] && drop_check_seen[i] < 0)
+        drop_check_seen[i] = edges;
+      if (edges < drop_check_edges[i]) begin
+        i++;
+        continue;
+      end
+      if (value < drop_check_count[i]) begin
+        how = drop_check_exact[i] ? "" : " at the latest";
+        fail($sformatf("%s: DROP_COUNT reads %0d at clk_ring edge %0d after drop %0d left the queue%s, limit %0d",
+                       drop_label, value, edges, drop_check_count[i], how, drop_check_edges[i]));
+      end
+      if (drop_check_edges[i] == DROP_EDGES_QUIET) begin
+        drop_checked_quiet++;
+        if (edges > drop_judged_quiet)
+          drop_judged_quiet = edges;
+        if (drop_check_seen[i] > drop_seen_quiet)
+          drop_seen_quiet = drop_check_seen[i];
+      end else begin
+        drop_checked_any++;
+        if (drop_check_exact[i] && drop_check_seen[i] > drop_seen_any)
+          drop_seen_any = drop_check_seen[i];
+      end
+      drop_check_at.delete(i);
+      drop_check_count.delete(i);
+      drop_check_edges.delete(i);
+      drop_check_exact.delete(i);
+      drop_check_seen.delete(i);
+    end
+  endfunction
+
+  // Read DROP_COUNT back to back while drop_watch is set, giving way to other frames.
+  task automatic drop_poller();
+    longint last;
+    drop_poller_running = 1'b1;
+    ring_edge();
+    while (drop_watch) begin
+      if (ring_lock || ring_wanted > 0 || rst_ring_n !== 1'b1) begin
+        ring_edge();
+        continue;
+      end
+      ring_lock = 1'b1;
+      ring_put({1'b0, NODE, A_DROP_COUNT}, 0);
+      ring_put(16'hA5C3, 2);
+      drop_poll_at.push_back(now_ps() - longint'(DRIVE_NS * 1000.0));
+      drop_poll_epoch.push_back(core_epoch);
+      drop_poll_usable.push_back(rst_core_n === 1'b1);
+      ring_lock = 1'b0;
+    end
+    last = ring_words_sent;
+    while (ring_words_out < last)
+      ring_edge();
+    drop_poller_running = 1'b0;
+  endtask
+
+  // Wait until the poller has read the expected count, or for 20 us, with the descriptors all offered.
+  task automatic wait_polled_drops(input logic [15:0] expected);
+    real started;
+    started = now_us();
+    while ((desc_busy || drop_last_value !== expected) && now_us() - started < 20.0)
+      @(posedge clk_ring);
+  endtask
+
+  // Fail a watch that judged no drop, or judged a drop at the shorter bound only from a late read.
+  task automatic check_drop_timing(input int quiet_needed);
+    if (drop_checked_quiet + drop_checked_any == 0)
+      fail($sformatf("%s: no drop was timed on DROP_COUNT", drop_label));
+    if (drop_checked_quiet < quiet_needed)
+      fail($sformatf("%s: %0d drops judged against %0d clk_ring edges, %0d needed", drop_label, drop_checked_quiet,
+                     DROP_EDGES_QUIET, quiet_needed));
+    if (drop_judged_quiet > DROP_EDGES_QUIET + 1)
+      fail($sformatf("%s: a drop judged against %0d clk_ring edges by a read at edge %0d", drop_label,
+                     DROP_EDGES_QUIET, drop_judged_quiet));
+  endtask
+
+  task automatic drop_watch_start(input string label);
+    drop_label = label;
+    drop_reads = 0;
+    drop_checked_quiet = 0;
+    drop_checked_any = 0;
+    drop_seen_quiet = 0;
+    drop_seen_any = 0;
+    drop_judged_quiet = 0;
+    drop_watch = 1'b1;
+    fork
+      drop_poller();
+    join_none
+  endtask
+
+  task automatic drop_watch_stop();
+    drop_watch = 1'b0;
+    while (drop_poller_running)
+      @(posedge clk_ring);
+    note($sformatf("%s: DROP_COUNT read %0d times; %0d drops judged against %0d clk_ring edges (shown by edge %0d, judged by edge %0d), %0d against %0d (exact ones shown by edge %0d), %0d left unjudged",
+                   drop_label, drop_reads, drop_checked_quiet, DROP_EDGES_QUIET, drop_seen_quiet, drop_judged_quiet,
+                   drop_checked_any, DROP_EDGES_ANY, drop_seen_any, drop_check_at.size()));
+  endtask
+
   // ring monitor
   always @(posedge clk_ring) begin
     logic [15:0] word;
-    bit capture;
+    int capture;
     longint sent;
     if (ring_out_valid === 1'b1 && rst_ring_n && ring_low_edges == 0 && !ring_monitor_off) begin
       last_progress = core_cycle;
@@ -502,6 +769,7 @@ module iad_tb;
         word = ring_expect_word.pop_front();
         capture = ring_expect_capture.pop_front();
         sent = ring_expect_sent.pop_front();
+        ring_words_out++;
         if (ring_latency < 0) begin
           ring_latency = int'(ring_cycle - sent);
           note($sformatf("ring words pass the node in %0d clk_ring cycles", ring_latency));
@@ -510,8 +778,10 @@ module iad_tb;
         end else if (ring_cycle - sent != longint'(ring_latency)) begin
           fail($sformatf("ring word %04h out after %0d cycles, not %0d", ring_out_data, ring_cycle - sent, ring_latency));
         end
-        if (capture)
+        if (capture == 1)
           ring_captured.push_back(ring_out_data);
+        else if (capture == 2)
+          drop_read(ring_out_data);
         else if (ring_out_data !== word)
           fail($sformatf("ring word out %04h, expected %04h", ring_out_data, word));
       end
@@ -524,42 +794,59 @@ module iad_tb;
     #(DRIVE_NS);
   endtask
 
-  task automatic ring_put(input logic [15:0] word, input bit capture);
+  // capture: 0 compare the word, 1 keep it for ring_frame, 2 a DROP_COUNT poll
+  task automatic ring_put(input logic [15:0] word, input int capture);
     ring_in_valid = 1'b1;
     ring_in_data = word;
     ring_expect_word.push_back(word);
     ring_expect_capture.push_back(capture);
     ring_expect_sent.push_back(ring_cycle);
+    ring_words_sent++;
     ring_edge();
     ring_in_valid = 1'b0;
     ring_in_data = 16'h0000;
+  endtask
+
+  // Take the ring for one frame; the DROP_COUNT poller gives way to waiting frames.
+  task automatic ring_acquire();
+    ring_wanted++;
+    while (ring_lock)
+      ring_edge();
+    ring_lock = 1'b1;
+    ring_wanted--;
   endtask
 
   task automatic ring_frame(input bit write, input logic [6:0] node, input logic [7:0] address,
                             input logic [15:0] data, output logic [15:0] value, output bit ok);
     bit capture;
     int waited;
+    longint last;
     capture = !write && node == NODE;
     ok = 1'b1;
     value = 16'h0000;
+    ring_acquire();
     ring_edge();
     if (!rst_ring_n) begin
+      ring_lock = 1'b0;
       ok = 1'b0;
       return;
     end
-    ring_put({write, node, address}, 1'b0);
+    ring_put({write, node, address}, 0);
     ring_mid_frame = 1'b1;
     for (int i = 0; i < ring_data_gap; i++)
       ring_edge();
     if (!rst_ring_n || ring_aborted) begin
       ring_mid_frame = 1'b0;
+      ring_lock = 1'b0;
       ok = 1'b0;
       return;
     end
     ring_put(capture ? 16'hA5C3 : data, capture);
     ring_mid_frame = 1'b0;
+    ring_lock = 1'b0;
+    last = ring_words_sent;
     waited = 0;
-    while (ring_expect_word.size() > 0 && waited < 12) begin
+    while (ring_words_out < last && waited < 12) begin
       ring_edge();
       waited++;
     end
@@ -567,12 +854,16 @@ module iad_tb;
       ok = 1'b0;
       return;
     end
-    if (ring_expect_word.size() > 0) begin
+    if (ring_words_out < last) begin
       fail($sformatf("ring frame %s %02h:%02h not returned within %0d cycles", write ? "write" : "read", node, address,
                      waited));
       ring_expect_word.delete();
       ring_expect_capture.delete();
       ring_expect_sent.delete();
+      ring_words_out = ring_words_sent;
+      drop_poll_at.delete();
+      drop_poll_epoch.delete();
+      drop_poll_usable.delete();
       ok = 1'b0;
       return;
     end
@@ -980,6 +1271,8 @@ module iad_tb;
         #(DRIVE_NS);
       end
       desc_present_now = 1'b0;
+      desc_offer_drop = desc_slot_beat[desc_sent] < 0;
+      desc_offer_index = desc_sent;
       desc_valid = 1'b1;
       desc_data = desc_words[desc_sent][63:0];
       @(posedge clk_core);
@@ -1071,6 +1364,8 @@ module iad_tb;
     reset_pulse(1'b1, 1'b1, reset_ns);
     settle();
     configure(1'b1);
+    if (drop_timed)
+      drop_watch_start(name);
     ready_mode = ready;
     scoreboard_start();
     note($sformatf("%s: configured, streaming", name));
@@ -1080,6 +1375,8 @@ module iad_tb;
                    name, sb_txn, beats_taken, grid_stall_cycles, desc_stall_cycles));
     if (sb_cut == 0 && sb_skipped == 0)
       check_drops();
+    if (drop_timed)
+      drop_watch_stop();
     sb_active = 1'b0;
   endtask
 
@@ -1233,7 +1530,9 @@ module iad_tb;
   endtask
 
   task automatic run_slots();
+    drop_timed = 1'b1;
     play_case("slots", READY_RANDOM);
+    check_drop_timing(0);
     if (desc_stall_cycles == 0)
       fail("slots: desc_ready never went low, so the queue was never full");
     else if (desc_before_stall < 4)
@@ -1391,13 +1690,15 @@ module iad_tb;
     settle();
     check_working_registers();
     reg_check(A_COMMIT);
+    drop_watch_start("registers, queue released by a commit");
     fill_queue(6, taken);
     if (taken != 4)
       fail($sformatf("registers: %0d descriptors taken while no configuration was committed, the queue holds four", taken));
     commit();
+    wait_polled_drops(16'd6);
+    drop_watch_stop();
+    check_drop_timing(1);
     wait_committed();
-    while (desc_busy)
-      @(posedge clk_core);
     wait_drop_count(16'd6);
 
     // A core reset alone clears DROP_COUNT and gets the committed reset values again.
@@ -1408,20 +1709,35 @@ module iad_tb;
     wait_committed();
     load_case("cfg_default");
     play_loaded(READY_HIGH);
+
+    // Fill the queue as a core reset ends. The snapshot sent again releases it, and the first drop finds the
+    // status transfer idle, since the reset cleared both of its sides.
+    note("registers: core reset with descriptors waiting as it ends; the first drop is timed");
+    drop_watch_start("registers, queue filled as a core reset ends");
+    rst_core_n = 1'b0;
+    repeat (4) @(posedge clk_core);
+    offer_dropped(6, 0);
+    #(reset_ns);
+    rst_core_n = 1'b1;
+    wait_polled_drops(16'd6);
+    drop_watch_stop();
+    check_drop_timing(1);
+    wait_drop_count(16'd6);
   endtask
 
-  // Offer descriptors for slot 17, which never comes, and count those taken before desc_ready stays low.
-  // They go out ten cycles apart, so that the queue also stands still with three entries.
-  task automatic fill_queue(input int count, output int taken);
-    int idle;
+  // Offer descriptors for slot 17, which never comes, gap cycles apart.
+  task automatic offer_dropped(input int count, input int gap);
+    queue_taken = 0;
     desc_busy = 1'b1;
     fork
       begin
         @(posedge clk_core);
         #(DRIVE_NS);
         for (int i = 0; i < count; i++) begin
-          repeat (10) @(posedge clk_core);
+          repeat (gap) @(posedge clk_core);
           #(DRIVE_NS);
+          desc_offer_drop = 1'b1;
+          desc_offer_index = -1;
           desc_valid = 1'b1;
           desc_data = 64'h0000_0000_0000_0111;
           @(posedge clk_core);
@@ -1434,7 +1750,13 @@ module iad_tb;
         desc_busy = 1'b0;
       end
     join_none
-    queue_taken = 0;
+  endtask
+
+  // Count the descriptors taken before desc_ready stays low. They go out ten cycles apart, so that the queue
+  // also stands still with three entries.
+  task automatic fill_queue(input int count, output int taken);
+    int idle;
+    offer_dropped(count, 10);
     idle = 0;
     while (idle < 300) begin
       @(posedge clk_core);
@@ -1915,6 +2237,31 @@ module iad_tb;
     ring_data_gap = 0;
     ring_background = 1'b0;
     ring_background_reads = 0;
+    ring_words_sent = 0;
+    ring_words_out = 0;
+    ring_lock = 1'b0;
+    ring_wanted = 0;
+    drop_watch = 1'b0;
+    drop_timed = 1'b0;
+    drop_label = "";
+    drop_poller_running = 1'b0;
+    desc_offer_drop = 1'b0;
+    desc_offer_index = -1;
+    drop_left = 0;
+    drop_ordinal = 0;
+    drop_previous_ps = -1;
+    drop_last_value = 16'd0;
+    drop_reads = 0;
+    drop_checked_quiet = 0;
+    drop_checked_any = 0;
+    drop_seen_quiet = 0;
+    drop_seen_any = 0;
+    drop_judged_quiet = 0;
+    desc_ready_seen = 1'b1;
+    core_edge_ps = 0;
+    previous_core_edge_ps = 0;
+    ring_first_edge_ps = -1;
+    ring_release_ps = 0;
     n_ring = 0;
     n_grid = 0;
     n_desc = 0;
