@@ -254,6 +254,15 @@ def case_review_pscch():
     return case
 
 
+def case_dmrs4():
+    case = Case('dmrs4', {'pscch_rb': 4}, 1018)
+    slot = case.slot(13, [transmitter(2, 1, 2, 1, 2, 1301), transmitter(1, 2, 1, 3, 0, 1302, -3.0),
+                          transmitter(3, 1, 2, 0, 2, 1303), transmitter(3, 2, 1, 1, 3, 1304, -3.0)], 20.0)
+    case.send(slot, 0, 1)
+    case.send(slot, 2, 3, last=1)
+    return case
+
+
 MODULATION_ORDER = [(1, 0), (2, 0), (1, 1), (2, 1), (1, 2), (2, 2), (1, 3), (2, 3)]
 
 
@@ -380,8 +389,8 @@ def case_cfg_default():
 
 
 CASES = [case_basic, case_workload, case_cand32, case_sweep, case_review_r1, case_review_r2, case_review_r3,
-         case_review_pscch, case_mod_none, case_mod_fold, case_mod_int, case_alloc_edges, case_slots, case_stream,
-         case_cfg_a, case_cfg_b, case_cfg_default]
+         case_review_pscch, case_dmrs4, case_mod_none, case_mod_fold, case_mod_int, case_alloc_edges, case_slots,
+         case_stream, case_cfg_a, case_cfg_b, case_cfg_default]
 
 
 # output

@@ -15,11 +15,26 @@ How the testbench plays a case:
 
 LLR_SHIFT is 5 in cfg_b and 9 in mod_int, so every bit of the shift is exercised.
 
-Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, mod_none, mod_fold,
-mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b, cfg_default.
+Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, dmrs4, mod_none,
+mod_fold, mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b, cfg_default.
+
+A desired transmitter with four DMRS symbols (1, 4, 7, 10) is in review_r1 (slot 11), review_pscch (two layers, QPSK
+interferer on 4, 8) and slots. dmrs4 adds two layers at 16QAM with a folded 256QAM interferer on symbols 3 and 10, and
+two layers at QPSK with an enumerated 16QAM interferer on symbols 4 and 8 (128 candidates), in one slot without PSFCH.
 
 Cases not yet generated (a gap in the test plan):
 
-1. dmrs4: one slot without PSFCH, PSSCH_LEN 12, a desired transmitter of two layers whose pattern has four DMRS
-   symbols (1, 4, 7, 10), with an interferer on a pattern of two symbols. No case yet has a desired transmitter with
-   four DMRS symbols, so the fourth covariance job is never run. The review run plays it once it exists.
+1. review_r13: desired DMRS REs that carry interferer data (design review R13). Its expected LLRs must come from
+   processing that removes the interferer's data from the covariance, so it is generated with that change. One slot
+   without PSFCH, PSSCH_LEN 12, PSCCH_RB 4, at 20 dB, each interferer at 0 dB over the whole desired allocation:
+   - one layer at 16QAM on pattern (3, 10) with an enumerated QPSK interferer on (4, 8), so every desired DMRS RE
+     carries interferer data (64 candidates), the case where the harm is largest;
+   - two layers at QPSK on (1, 4, 7, 10) with an enumerated QPSK interferer on (3, 10), so DMRS symbols 1, 4 and 7
+     carry its data and symbol 10 its DMRS (32 candidates);
+   - one layer at QPSK on (3, 10) with a 256QAM interferer on (4, 8), which is folded (4 candidates);
+   - one layer at QPSK with an enumerated QPSK interferer, both on (3, 10), where the desired DMRS REs carry the
+     interferer's DMRS only.
+
+   Every other case with an interferer already has different desired and interferer patterns (all but basic's
+   second transmission, where both are on 3 and 10). In review_r2, for example, the first transmission's DMRS symbol
+   3 and both of the second's carry interferer data. Their expected LLRs change with the same regeneration.
