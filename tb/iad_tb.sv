@@ -700,7 +700,7 @@ module iad_tb;
         continue;
       end
       ring_lock = 1'b1;
-      ring_put({1'b0, NODE, A_DROP_COUNT}, 0);
+      ring_put({1'b0, NODE, A_DROP_COUNT}, 3);
       ring_put(16'hA5C3, 2);
       drop_poll_at.push_back(now_ps() - longint'(DRIVE_NS * 1000.0));
       drop_poll_epoch.push_back(core_epoch);
@@ -762,7 +762,6 @@ module iad_tb;
     int capture;
     longint sent;
     if (ring_out_valid === 1'b1 && rst_ring_n && ring_low_edges == 0 && !ring_monitor_off) begin
-      last_progress = core_cycle;
       if (ring_expect_word.size() == 0) begin
         fail($sformatf("ring word %04h out with nothing sent", ring_out_data));
       end else begin
@@ -770,6 +769,10 @@ module iad_tb;
         capture = ring_expect_capture.pop_front();
         sent = ring_expect_sent.pop_front();
         ring_words_out++;
+
+        // DROP_COUNT polls run on their own, so they must not keep the watchdog quiet.
+        if (capture < 2)
+          last_progress = core_cycle;
         if (ring_latency < 0) begin
           ring_latency = int'(ring_cycle - sent);
           note($sformatf("ring words pass the node in %0d clk_ring cycles", ring_latency));
@@ -794,7 +797,7 @@ module iad_tb;
     #(DRIVE_NS);
   endtask
 
-  // capture: 0 compare the word, 1 keep it for ring_frame, 2 a DROP_COUNT poll
+  // capture: 0 compare the word, 1 keep it for ring_frame, 2 a DROP_COUNT poll's data word, 3 its header
   task automatic ring_put(input logic [15:0] word, input int capture);
     ring_in_valid = 1'b1;
     ring_in_data = word;
