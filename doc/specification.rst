@@ -632,6 +632,18 @@ one 2:1 selection before its capture register. Port paths meet one register
 inside the port: the input budgets (275 ps grid, 380 ps descriptor, 345 ps
 LLR ready) leave at least 300 ps, which a short wire to the register fills.
 
+The ``clk_core`` tree is held to 60 ps of skew at SS, measured on the routed
+block over every register and macro clock pin, propagated and without the
+derates. The plan first gave 25 ps, a figure taken before the tree had its
+units' clock gates and the macros their own. The skew serves only the paths
+between registers, and those are timed with the built tree at sign-off, so
+the budget is set by what the paths can give up. The tree spends its skew
+across gated branches that exchange little data (the covariance read
+registers earliest, the channel estimator's macros and output registers
+latest), and every path meets setup at SS and hold at SS and FF with the 20
+and 8 ps uncertainties on top. The 60 ps stay under a tenth of the period,
+and a tree over them is reworked.
+
 Power grid
 ----------
 

@@ -24,7 +24,7 @@ CHECK_LEFS ?= $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22
 CHECK_MACRO_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 CHECK_LYT ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CHECK_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
-CHECK_SKEW_LIMIT ?= 25
+CHECK_SKEW_LIMIT ?= 60
 # Sign-off's parasitics, where given, take the place of the extraction
 CHECK_SPEF ?=
 PARASITICS := $(if $(CHECK_SPEF),$(CHECK_SPEF),$(CHECKS_DIR)/iad.spef)
