@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture early check check-selftest ci FORCE
-.PHONY: stitch stitch-selftest cts groute route eco final views signoff
+.PHONY: kit stitch stitch-selftest cts groute route eco final views signoff
 
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -81,15 +81,21 @@ eco: $(FLOW_DIR)/10_eco.odb
 final: $(FLOW_DIR)/final/iad.gds $(FLOW_DIR)/final/iad.png
 views: $(FLOW_DIR)/final/views/iad_fast.lib
 
-# Seven-layer kit views
-REMOVED_LAYERS := -e M8 -e M9 -e V7 -e V8 -e V9 -e Pad
+# Seven-layer kit views, derived from the installed kit alone
+# V9 and the Pad layer sit on M9, so they go with it.
+KIT_REMOVED := M8 M9 V7 V8 V9 Pad
+KIT_LAYER_MAP := $(FLOW_KIT)/asap7_7m.map
+REMOVED_LAYERS := $(foreach layer,$(KIT_REMOVED),-e $(layer))
+kit: $(FLOW_TECH_LEF) $(KIT_LAYER_MAP)
 $(FLOW_KIT)/stamp: FORCE
-	@$(PYTHON) flow/stamp.py $@ flow/tech_lef.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl "$(REMOVED_LAYERS)"
+	@$(PYTHON) flow/stamp.py $@ flow/tech_lef.py flow/layer_map.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt "$(REMOVED_LAYERS)"
 $(FLOW_TECH_LEF): $(FLOW_KIT)/stamp
 	$(PYTHON) flow/tech_lef.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $@
 	grep -v -w $(REMOVED_LAYERS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl > $(FLOW_KIT)/tracks.tcl
 	grep -v -w $(REMOVED_LAYERS) $(PLATFORM_DIR)/setRC.tcl > $(FLOW_KIT)/rc.tcl
+$(KIT_LAYER_MAP): $(FLOW_KIT)/stamp
+	$(PYTHON_EXE) flow/layer_map.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --remove $(KIT_REMOVED) --out $@
 
 # Stage stamps: a stage is redone when the content of its inputs or settings changes
 $(FLOW_DIR)/synth.stamp: $(DESIGN_FILES) FORCE
@@ -114,8 +120,8 @@ $(FLOW_DIR)/9_route.stamp: $(FLOW_DIR)/8_groute.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/8_groute.def $(FLOW_DIR)/8_groute.guide $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/route.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/10_eco.stamp: $(FLOW_DIR)/9_route.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/9_route.def constraints/func.sdc constraints/lockup.sdc constraints/shift.sdc flow/kit.tcl tools/eco.tcl "$(SETTINGS_TEXT)"
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/10_eco.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/10_eco.def flow/final.tcl flow/stream_gds.py "$(SETTINGS_TEXT)"
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/10_eco.odb $(KIT_LAYER_MAP) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/10_eco.def $(KIT_LAYER_MAP) flow/final.tcl flow/stream_gds.py "$(SETTINGS_TEXT)"
 
 # Tool commands for each step
 # The stages after placement have their own include, since synthesis's stamp covers tools/flow.mk.

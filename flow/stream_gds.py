@@ -7,26 +7,13 @@ import sys
 
 import klayout.db as db
 
-REMOVED_LAYERS = {"M8", "M9", "V7", "V8", "V9", "Pad"}
-
-
-def seven_layer_map(config):
-    """Return the kit's LEF/DEF layer map without the layers that the stack removes."""
-    text = config.layer_map.to_string()
-    kept = []
-    for line in text.splitlines():
-        name = line.split(":")[0].strip().strip("'")
-        if name.split(".")[0] in REMOVED_LAYERS:
-            continue
-        kept.append(line.strip())
-    return db.LayerMap.from_string("\n".join(kept))
-
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--lyt", required=True)
+    parser.add_argument("--layer-map", required=True, help="the seven-layer map of the set-up")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--gds", action="append", required=True)
     parser.add_argument("--allow-empty", default="^$")
@@ -38,7 +25,7 @@ def main():
     technology.load(args.lyt)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.layer_map = seven_layer_map(config)
+    config.layer_map = db.LayerMap.from_string(open(args.layer_map).read())
     config.create_other_layers = False
     # LEF paths would count from the DEF's folder, so they are made absolute
     config.lef_files = [os.path.abspath(path) for path in args.lef]
