@@ -38,7 +38,7 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.stamp
 $(FLOW_DIR)/final/iad.gds: $(FLOW_DIR)/final.stamp
 	@mkdir -p $(FLOW_DIR)/final
 	$(call timed,final,taskset -c $(CPUS) $(LAYPNR) -exit flow/final.tcl)
-	$(call timed,stream,$(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_DIR)/final/iad.def --top iad --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(call timed,stream,$(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_DIR)/final/iad.def --top iad --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --layer-map $(KIT_LAYER_MAP) \
 	  $(foreach lef,$(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $@)
 	@if grep -E "Invalid via|Cannot determine|not found" $(FLOW_DIR)/stream.log; then echo "flow: the stream lost shapes"; rm -f $@; exit 1; fi
 
