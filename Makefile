@@ -58,6 +58,11 @@ export FLOW_THREADS := $(THREADS)
 FLOW_SETTINGS := $(sort $(filter FLOW_%,$(.VARIABLES)))
 SETTINGS_TEXT := $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
 
+# Hand-off views and the constraints of each mode
+export VIEW_DIR := $(FLOW_DIR)/final/views
+export VIEW_FUNC_SDC := $(FLOW_SDC) constraints/lockup.sdc
+export VIEW_SHIFT_SDC := constraints/shift.sdc
+
 # Run a step, keep its log and add its wall time to times.txt
 define timed
 	@mkdir -p $(FLOW_DIR)
@@ -79,7 +84,7 @@ groute: $(FLOW_DIR)/8_groute.odb
 route: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
 final: $(FLOW_DIR)/final/iad.gds $(FLOW_DIR)/final/iad.png
-views: $(FLOW_DIR)/final/views/iad_fast.lib
+views: $(VIEW_DIR)/iad.gds
 
 # Seven-layer kit views, derived from the installed kit alone
 # V9 and the Pad layer sit on M9, so they go with it.
