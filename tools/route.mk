@@ -42,7 +42,15 @@ $(FLOW_DIR)/final/iad.gds: $(FLOW_DIR)/final.stamp
 	  $(foreach lef,$(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $@)
 	@if grep -E "Invalid via|Cannot determine|not found" $(FLOW_DIR)/stream.log; then echo "flow: the stream lost shapes"; rm -f $@; exit 1; fi
 
-# Hand-off views, one session a corner
-$(FLOW_DIR)/final/views/iad_fast.lib: $(FLOW_DIR)/final/iad.gds flow/views.tcl constraints/func.sdc constraints/lockup.sdc
-	$(call timed,views_slow,VIEW_CORNER=slow taskset -c $(CPUS) $(LAYPNR) -exit flow/views.tcl)
-	$(call timed,views_fast,VIEW_CORNER=fast taskset -c $(CPUS) $(LAYPNR) -exit flow/views.tcl)
+# Hand-off views: a session for each corner's parasitics and timing model, then one for each mode
+# The GDS is copied last, so that it stands for a complete set.
+$(VIEW_DIR)/iad.gds: $(FLOW_DIR)/final/iad.gds flow/views.tcl flow/kit.tcl $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC)
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	$(call timed,views_SS,VIEW_SESSION=SS taskset -c $(CPUS) $(LAYPNR) -exit flow/views.tcl)
+	$(call timed,views_TT,VIEW_SESSION=TT taskset -c $(CPUS) $(LAYPNR) -exit flow/views.tcl)
+	$(call timed,views_FF,VIEW_SESSION=FF taskset -c $(CPUS) $(LAYPNR) -exit flow/views.tcl)
+	$(call timed,views_func,VIEW_SESSION=func taskset -c $(CPUS) $(LAYPNR) -exit flow/views.tcl)
+	$(call timed,views_shift,VIEW_SESSION=shift taskset -c $(CPUS) $(LAYPNR) -exit flow/views.tcl)
+	cp $(FLOW_DIR)/final/iad.odb $(FLOW_DIR)/final/iad.def $(VIEW_DIR)/
+	cp $(FLOW_DIR)/final/iad.gds $@
