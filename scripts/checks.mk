@@ -23,6 +23,7 @@ CHECK_LEFS ?= $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CHECK_MACRO_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 CHECK_LYT ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CHECK_LYP ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
 CHECK_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 CHECK_SKEW_LIMIT ?= 25
 # Sign-off's parasitics, where given, take the place of the extraction
@@ -37,7 +38,7 @@ timing_env = CHECK_PLATFORM_DIR=$(PLATFORM_DIR) CHECK_TECH_LEF=$(CHECK_TECH_LEF)
 SLVT_CHECK = $(PYTHON) $(CHECKS)/slvt_share.py
 GRID_CHECK = $(PYTHON) $(CHECKS)/grid_tracks.py --tech-lef $(CHECK_TECH_LEF) --lef $(CHECK_LEFS) --
 UPPER_CHECK = $(PYTHON) $(CHECKS)/upper_layers.py --tech-lef $(CHECK_TECH_LEF) --kit-lef $(CHECK_KIT_LEF) --lef $(CHECK_LEFS) --
-UPPER_GDS_CHECK = $(PYTHON_EXE) $(CHECKS)/upper_layers_gds.py --lyt $(CHECK_LYT)
+UPPER_GDS_CHECK = $(PYTHON_EXE) $(CHECKS)/upper_layers_gds.py --lyt $(CHECK_LYT) --lyp $(CHECK_LYP)
 UTILIZATION_CHECK = $(PYTHON) $(CHECKS)/utilization.py --lef $(CHECK_TECH_LEF) $(CHECK_LEFS) --
 CLOCK_TREE_CHECK = CHECK_SDC=constraints/func.sdc CHECK_CLOCKS="clk_core clk_ring" CHECK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) \
   openroad -no_init -exit $(CHECKS)/clock_tree.tcl
@@ -134,6 +135,10 @@ selftest-upper-gds:
 	$(call expect_fault,upper_gds_m8,$(UPPER_GDS_CHECK) $(FAULTY)/m8.gds,1,"found 1 shapes on M8" "FAIL 1 shapes above M7")
 	$(PYTHON_EXE) $(CHECKS)/make_bad_inputs.py empty $(CHECK_GDS) $(FAULTY)/empty.gds --lyt $(CHECK_LYT)
 	$(call expect_fault,upper_gds_empty,$(UPPER_GDS_CHECK) $(FAULTY)/empty.gds,1,"FAIL M1 has no shapes" "FAIL M7 has no shapes")
+	$(PYTHON_EXE) $(CHECKS)/make_bad_inputs.py v7pin $(CHECK_GDS) $(FAULTY)/v7pin.gds --lyt $(CHECK_LYT) --lyp $(CHECK_LYP)
+	$(call expect_fault,upper_gds_v7pin,$(UPPER_GDS_CHECK) $(FAULTY)/v7pin.gds,1,"found 1 shapes on V7 \(75/251\)" "FAIL 1 shapes above M7")
+	$(PYTHON_EXE) $(CHECKS)/make_bad_inputs.py unknown $(CHECK_GDS) $(FAULTY)/unknown.gds --lyt $(CHECK_LYT) --lyp $(CHECK_LYP)
+	$(call expect_fault,upper_gds_unknown,$(UPPER_GDS_CHECK) $(FAULTY)/unknown.gds,1,"FAIL 1 shapes on [0-9]+/7. which no kit map names")
 
 selftest-utilization:
 	@mkdir -p $(FAULTY)

@@ -31,7 +31,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs, for the row site")
-    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--nets", nargs="+", help="grid nets; default every special net of USE POWER or GROUND")
     parser.add_argument("--limit", nargs=2, action="append", metavar=("LAYER", "PERCENT"), default=[])
     args = parser.parse_args()
     tag = "grid_tracks"
@@ -70,7 +70,8 @@ def main():
                 vias[tokens[1]] = generated_via(tokens[2:])
             elif section == "SPECIALNETS":
                 net = tokens[1]
-                if net not in args.nets:
+                supply = any(tokens[i] == "USE" and tokens[i + 1] in ("POWER", "GROUND") for i in range(len(tokens) - 1))
+                if (args.nets and net not in args.nets) or (not args.nets and not supply):
                     continue
                 nets_seen.add(net)
                 for item in route_items(tokens, special=True):
@@ -88,9 +89,12 @@ def main():
                                 shapes[name].extend((b[0] + x, b[1] + y, b[2] + x, b[3] + y) for b in boxes)
         if units != 1000:
             raise CannotRun(f"the DEF has {units} units per micron; the LEF values are read at 1000")
-        missing = set(args.nets) - nets_seen
+        missing = set(args.nets or []) - nets_seen
         if missing:
             raise CannotRun(f"special nets {sorted(missing)} are not in the DEF")
+        if not nets_seen:
+            raise CannotRun("the DEF has no special net of USE POWER or GROUND")
+        print(f"{tag}: grid nets {', '.join(sorted(nets_seen))}")
         core = core_box(rows)
         print(f"{tag}: core ({core[0] / 1000:.3f} {core[1] / 1000:.3f}) ({core[2] / 1000:.3f} {core[3] / 1000:.3f}) um, "
               f"from the rows")

@@ -447,3 +447,92 @@ def wire_box(layer_width, p1, p2, special):
         low, high = (extend1, extend2) if (x1, y1) == (p1[0], p1[1]) else (extend2, extend1)
         return (x1 - half, y1 - low, x1 + half, y2 + high)
     raise CannotRun(f"diagonal wire {p1} {p2} is not read")
+
+
+# DEF pins
+
+def die_box(tokens):
+    """Box of a DIEAREA statement; a polygon gives its bounding box."""
+    values = [int(word) for word in tokens[1:] if word not in ("(", ")")]
+    xs, ys = values[0::2], values[1::2]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def placed_box(box, origin, orient):
+    """A pin shape's box, given about the pin's origin, turned and moved into place."""
+    x1, y1, x2, y2 = box
+    turned = {"N": (x1, y1, x2, y2), "S": (-x2, -y2, -x1, -y1), "W": (-y2, x1, -y1, x2), "E": (y1, -x2, y2, -x1),
+              "FN": (-x2, y1, -x1, y2), "FS": (x1, -y2, x2, -y1), "FW": (y1, x1, y2, x2), "FE": (-y2, -x2, -y1, -x1)}
+    if orient not in turned:
+        raise CannotRun(f"pin orientation {orient} not read")
+    a, b, c, d = turned[orient]
+    return (a + origin[0], b + origin[1], c + origin[0], d + origin[1])
+
+
+def def_pins(path):
+    """Die box and {pin: {net, direction, use, order, shapes [(layer, box)]}} of a DEF, in database units."""
+    die = None
+    units = None
+    pins = {}
+    for section, tokens in def_statements(path, wanted={"PINS"}):
+        if section is None:
+            units = def_units(tokens, units)
+            if tokens[0] == "DIEAREA":
+                die = die_box(tokens)
+            continue
+        if section != "PINS" or tokens[0] != "-":
+            continue
+        name = tokens[1]
+        pin = {"net": None, "direction": None, "use": "SIGNAL", "order": len(pins), "shapes": []}
+        ports = [[]]
+        index = 2
+        while index < len(tokens):
+            word = tokens[index]
+            following = tokens[index + 1] if index + 1 < len(tokens) else None
+            if word != "+":
+                index += 1
+                continue
+            if following == "NET":
+                pin["net"] = tokens[index + 2]
+            elif following == "DIRECTION":
+                pin["direction"] = tokens[index + 2]
+            elif following == "USE":
+                pin["use"] = tokens[index + 2]
+            elif following == "PORT":
+                if ports[-1]:
+                    ports.append([])
+            elif following == "LAYER":
+                at = tokens.index("(", index)
+                values = [int(v) for v in tokens[at:at + 8] if v not in ("(", ")")]
+                ports[-1].append(("shape", tokens[index + 2], tuple(values)))
+            elif following in ("PLACED", "FIXED", "COVER"):
+                at = tokens.index("(", index)
+                ports[-1].append(("place", (int(tokens[at + 1]), int(tokens[at + 2])), tokens[at + 4]))
+            elif following in ("POLYGON", "VIA"):
+                raise CannotRun(f"pin {name}: {following} shapes are not read")
+            index += 2
+        for port in ports:
+            places = [item for item in port if item[0] == "place"]
+            if len(places) != 1:
+                if any(item[0] == "shape" for item in port):
+                    raise CannotRun(f"pin {name} has a port with {len(places)} placements")
+                continue
+            _, origin, orient = places[0]
+            for item in port:
+                if item[0] == "shape":
+                    pin["shapes"].append((item[1], placed_box(item[2], origin, orient)))
+        pins[name] = pin
+    if die is None:
+        raise CannotRun(f"{path} has no DIEAREA")
+    if units is None:
+        raise CannotRun(f"{path} has no UNITS")
+    return die, units, pins
+
+
+def pin_side(box, die):
+    """Edge of the die that a pin shape touches, or None for a shape inside."""
+    sides = [side for side, touches in (("north", box[3] == die[3]), ("south", box[1] == die[1]),
+                                        ("west", box[0] == die[0]), ("east", box[2] == die[2])) if touches]
+    if len(sides) > 1:
+        raise CannotRun(f"a pin shape at {box} touches the {' and '.join(sides)} edges")
+    return sides[0] if sides else None

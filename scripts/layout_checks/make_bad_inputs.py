@@ -1,6 +1,7 @@
 # Faulty copies of the layout files for the checks' self-tests
 
 import argparse
+import os
 import re
 import sys
 
@@ -181,7 +182,25 @@ def gds(args):
     layout = db.Layout()
     layout.read(args.source)
     top = layout.top_cell()
-    if args.fault == "m8":
+    if args.fault in ("v7pin", "unknown"):
+        # Copy one M7 shape to V7's pin datatype, which only the layer properties name, or to a layer of no map
+        from upper_layers_gds import kit_layers
+        kit = kit_layers(args.lyt, args.lyp)
+        if args.fault == "v7pin":
+            pairs = sorted(kit["V7"] - set(numbers.values()))
+            if not pairs:
+                sys.exit("make_bad_inputs: every V7 datatype of the layer properties is in the layer map")
+            target = pairs[-1]
+        else:
+            known = set().union(*kit.values())
+            target = next((layer, 7) for layer in range(81, 255) if (layer, 7) not in known)
+        m7 = layout.find_layer(*numbers["M7"])
+        shape = next(iter(top.shapes(m7).each()), None) if m7 is not None else None
+        if shape is None:
+            sys.exit("make_bad_inputs: the top cell has no M7 shape")
+        top.shapes(layout.layer(*target)).insert(shape.polygon)
+        print(f"make_bad_inputs: copied {shape.polygon} from M7 to {target[0]}/{target[1]}")
+    elif args.fault == "m8":
         # Copy one M7 shape of the top cell to M8
         m7 = layout.find_layer(*numbers["M7"])
         m8 = layout.layer(*numbers["M8"])
@@ -203,6 +222,100 @@ def gds(args):
     layout.write(args.target)
 
 
+def pins(args):
+    # Swap the places of the two westmost north pins
+    from layout_files import def_pins, pin_side
+    die, _, placed = def_pins(args.source)
+    north = sorted((pin["shapes"][0][1][0], name) for name, pin in placed.items()
+                   if pin["use"] == "SIGNAL" and pin["shapes"] and pin_side(pin["shapes"][0][1], die) == "north")
+    if len(north) < 2:
+        sys.exit("make_bad_inputs: fewer than two north pins")
+    first, second = north[0][1], north[1][1]
+    places = {}
+    pattern = re.compile(r"^(\s*\+ (?:PLACED|FIXED) \( )(-?\d+ -?\d+)( \) \w+ ;)")
+    current = [None]
+
+    def find(line, section):
+        if section == "PINS":
+            if line.lstrip().startswith("- "):
+                current[0] = line.split()[1]
+            match = pattern.match(line)
+            if match and current[0] in (first, second):
+                places[current[0]] = match.group(2)
+        return []
+
+    copy_lines(args.source, os.devnull, find)
+    if len(places) != 2:
+        sys.exit(f"make_bad_inputs: found the places of {sorted(places)} only")
+
+    def change(line, section):
+        if section == "PINS":
+            if line.lstrip().startswith("- "):
+                current[0] = line.split()[1]
+            match = pattern.match(line)
+            if match and current[0] in (first, second):
+                other = second if current[0] == first else first
+                return [match.group(1) + places[other] + match.group(3) + line[match.end():]]
+        return [line]
+
+    copy_lines(args.source, args.target, change)
+    print(f"make_bad_inputs: swapped the north pins {first} and {second}")
+
+
+def lef(args):
+    # Move the westmost north pin of the abstract to the south edge, or drop it
+    text = open(args.source).read()
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, flags=re.M)
+    height = float(size.group(2))
+    candidates = []
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, flags=re.M | re.S):
+        if "USE SIGNAL" not in match.group(2):
+            continue
+        rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", match.group(2))
+        if rect and abs(float(rect.group(4)) - height) < 1e-6:
+            candidates.append((float(rect.group(1)), match))
+    if not candidates:
+        sys.exit("make_bad_inputs: no signal pin on the north edge of the abstract")
+    _, match = min(candidates, key=lambda item: item[0])
+    name = match.group(1)
+    if args.fault == "lef-drop":
+        changed = text[:match.start()] + text[match.end():]
+        print(f"make_bad_inputs: dropped pin {name} from the abstract")
+    else:
+        rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", match.group(0))
+        depth = float(rect.group(4)) - float(rect.group(2))
+        moved = f"RECT  {rect.group(1)} 0 {rect.group(3)} {depth:g} ;"
+        pin_text = match.group(0).replace(rect.group(0), moved, 1)
+        changed = text[:match.start()] + pin_text + text[match.end():]
+        print(f"make_bad_inputs: moved pin {name} of the abstract to the south edge")
+    with open(args.target, "w") as out:
+        out.write(changed)
+
+
+def liberty_arc(args):
+    # Add to both tables of one input's setup arc in a timing model
+    text = open(args.source).read()
+    for pin in re.finditer(r'^    pin\("([^"]+)"\) \{\n(.*?)^    \}\n', text, flags=re.M | re.S):
+        body = pin.group(2)
+        if "direction : input;" not in body:
+            continue
+        for timing in re.finditer(r"timing\(\) \{\n(.*?)^      \}\n", body, flags=re.M | re.S):
+            if "timing_type : setup_rising;" not in timing.group(1):
+                continue
+
+            def shifted(values):
+                return re.sub(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", lambda m: f"{float(m.group(0)) + args.value:g}", values.group(0))
+
+            arc = re.sub(r'values\((.*?)\);', shifted, timing.group(0), flags=re.S)
+            start = pin.start(2) + timing.start()
+            changed = text[:start] + arc + text[start + len(timing.group(0)):]
+            with open(args.target, "w") as out:
+                out.write(changed)
+            print(f"make_bad_inputs: added {args.value:g} ps to the setup arc of {pin.group(1)}")
+            return
+    sys.exit("make_bad_inputs: no input with a setup arc in the model")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="fault", required=True)
@@ -218,14 +331,23 @@ def main():
     command.add_argument("source")
     command.add_argument("target")
     command.add_argument("--value", type=float, default=10.0)
-    for name in ("m8", "empty"):
+    for name in ("m8", "empty", "v7pin", "unknown"):
         command = commands.add_parser(name)
         command.add_argument("source")
         command.add_argument("target")
         command.add_argument("--lyt", required=True)
+        command.add_argument("--lyp")
+    for name in ("pins", "lef-side", "lef-drop"):
+        command = commands.add_parser(name)
+        command.add_argument("source")
+        command.add_argument("target")
+    command = commands.add_parser("liberty-arc")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--value", type=float, default=30.0)
     args = parser.parse_args()
-    handlers = {"slvt": slvt, "upper": upper, "grid": grid, "core": core, "truncate": truncate, "spef": spef,
-                "sdc": sdc, "m8": gds, "empty": gds}
+    handlers = {"pins": pins, "lef-side": lef, "lef-drop": lef, "liberty-arc": liberty_arc, "slvt": slvt, "upper": upper, "grid": grid, "core": core, "truncate": truncate, "spef": spef,
+                "sdc": sdc, "m8": gds, "empty": gds, "v7pin": gds, "unknown": gds}
     handlers[args.fault](args)
 
 

@@ -29,19 +29,48 @@ def layer_numbers(lyt):
     return numbers
 
 
+def kit_layers(lyt, lyp):
+    """{name: {(layer, datatype)}} of every entry in the kit's stream layer map and layer properties."""
+    found = {}
+    for name, pair in layer_numbers(lyt).items():
+        found.setdefault(name.split(".")[0], set()).add(pair)
+    need_file(lyp, "layer properties")
+    text = open(lyp).read()
+    for properties in re.findall(r"<properties>(.*?)</properties>", text, flags=re.S):
+        name = re.search(r"<name>(.*?)</name>", properties, flags=re.S)
+        source = re.search(r"<source>(.*?)</source>", properties, flags=re.S)
+        if not name or not source:
+            continue
+        match = re.fullmatch(r"\s*(\d+)\s*/\s*(\d+)\s+(\S+)\b.*", name.group(1), flags=re.S)
+        pair = re.fullmatch(r"\s*(\d+)/(\d+)(@\d+)?\s*", source.group(1))
+        if not match or not pair:
+            raise CannotRun(f"layer properties entry {name.group(1)!r} ({source.group(1)!r}) not read")
+        if (match.group(1), match.group(2)) != (pair.group(1), pair.group(2)):
+            raise CannotRun(f"layer properties entry {name.group(1)!r} names another layer than its source")
+        found.setdefault(match.group(3), set()).add((int(pair.group(1)), int(pair.group(2))))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds")
     parser.add_argument("--lyt", required=True)
+    parser.add_argument("--lyp", required=True, help="the kit's layer properties, for datatypes that the map lacks")
     args = parser.parse_args()
     tag = "upper_layers_gds"
 
     def body():
         # Map the layer numbers
+        # Every datatype that the kit gives a layer above M7 counts, and so does any other datatype of its number.
         numbers = layer_numbers(args.lyt)
+        kit = kit_layers(args.lyt, args.lyp)
         above = {numbers[name][0]: name for name in ABOVE}
         stack = {numbers[name][0]: name for name in STACK}
+        above_pairs = {pair: name for name in ABOVE for pair in kit[name]}
+        known = set().union(*kit.values())
         print(f"{tag}: layers above M7 by number: " + ", ".join(f"{name} {layer}/*" for layer, name in above.items()))
+        print(f"{tag}: datatypes the kit gives them: " + ", ".join(
+            f"{name} " + " ".join(f"{l}/{d}" for l, d in sorted(kit[name])) for name in ABOVE))
 
         # Count the shapes of every cell by layer
         need_file(args.gds, "GDS")
@@ -68,11 +97,18 @@ def main():
                 passed = False
         found = 0
         for (number, datatype), count in sorted(counts.items()):
-            if number in above and count:
-                print(f"{tag}: found {count} shapes on {above[number]} ({number}/{datatype})")
+            name = above_pairs.get((number, datatype)) or above.get(number)
+            if name and count:
+                print(f"{tag}: found {count} shapes on {name} ({number}/{datatype})")
                 found += count
+
+        # Refuse layers that neither of the kit's maps names, since they cannot be judged
+        unknown = sorted(pair for pair, count in counts.items() if count and pair not in known)
+        for number, datatype in unknown:
+            print(f"{tag}: FAIL {counts[(number, datatype)]} shapes on {number}/{datatype}, which no kit map names")
+        passed = passed and not unknown
         verdict = "PASS" if found == 0 and passed else "FAIL"
-        empty = "" if passed else ", and M1 to M7 are not all drawn"
+        empty = "" if passed else ", and M1 to M7 are not all drawn or a layer is in no kit map"
         print(f"{tag}: {verdict} {found} shapes above M7 in the GDS (limit 0){empty}")
         return passed and found == 0
 
