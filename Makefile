@@ -135,6 +135,7 @@ include tools/route.mk
 include tools/equiv.mk
 include scripts/sims.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 # Picture of the placement
 $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.py

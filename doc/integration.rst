@@ -10,30 +10,80 @@ the clocks, resets and test ports as the chip must drive them.
 Views
 -----
 
-``make views`` writes the hand-off views to ``build/flow/final/views/`` from
-the routed database, each corner in a session of its own.
+``make views`` writes the hand-off views into ``final/views/`` under the
+build folder (``build/flow/final/views/`` by default). It starts from the
+routed database and rebuilds the whole folder whenever the GDS or the
+constraints change. Each corner's parasitics and timing model are written in
+a session that holds only that corner's Liberty, and each mode's constraints
+in a session of its own. The folder is never committed.
 
-+-------------------------+-------------------------------------------------------+
-| File                    | Contents                                              |
-+=========================+=======================================================+
-| ``iad.gds``             | Layout on the seven-layer map, SRAM macros as empty   |
-| (in ``final/``)         | cells named ``fakeram_256x128`` and ``fakeram_256x64``|
-+-------------------------+-------------------------------------------------------+
-| ``iad.def``,            | Routed DEF and database (in ``final/``)               |
-| ``iad.odb``             |                                                       |
-+-------------------------+-------------------------------------------------------+
-| ``iad.lef``             | Abstract with pins and obstructions                   |
-+-------------------------+-------------------------------------------------------+
-| ``iad_slow.lib``,       | Timing models at SS and FF, written from constraints  |
-| ``iad_fast.lib``        | without driving cells                                 |
-+-------------------------+-------------------------------------------------------+
-| ``iad_slow.spef``,      | Extracted parasitics                                  |
-| ``iad_fast.spef``       |                                                       |
-+-------------------------+-------------------------------------------------------+
-| ``iad.v``               | Netlist without fill and taps                         |
-+-------------------------+-------------------------------------------------------+
-| ``iad_func.sdc``        | Functional constraints as the timer read them         |
-+-------------------------+-------------------------------------------------------+
++------------------------+----------------------------------------------------------+
+| File                   | Contents                                                 |
++========================+==========================================================+
+| ``iad.odb``,           | Routed database and DEF                                  |
+| ``iad.def``            |                                                          |
++------------------------+----------------------------------------------------------+
+| ``iad.gds``            | Layout on the seven-layer map, SRAM macros as empty      |
+|                        | cells named ``fakeram_256x128`` and ``fakeram_256x64``   |
++------------------------+----------------------------------------------------------+
+| ``iad.v``              | Netlist without physical cells (every master of class    |
+|                        | CORE SPACER, CORE WELLTAP or ENDCAP: fill and taps)      |
++------------------------+----------------------------------------------------------+
+| ``iad_physical.v``     | Netlist with every cell, power and ground connected      |
++------------------------+----------------------------------------------------------+
+| ``iad_ss.spef``,       | Parasitics of the routed block. The kit has one set of   |
+| ``iad_tt.spef``,       | extraction rules, so the three files hold the same       |
+| ``iad_ff.spef``        | values.                                                  |
++------------------------+----------------------------------------------------------+
+| ``iad_func.sdc``,      | Constraints of the functional and shift modes as the     |
+| ``iad_shift.sdc``      | timer read them, port budgets resolved against this      |
+|                        | layout's clock tree                                      |
++------------------------+----------------------------------------------------------+
+| ``iad.lef``            | Abstract on the seven-layer stack: signal pins on their  |
+|                        | layers and edges, ``VDD`` and ``VSS`` on the M7 straps,  |
+|                        | obstructions over the whole block on M1 to M7            |
++------------------------+----------------------------------------------------------+
+| ``iad_ss.lib``,        | Timing models of the functional mode                     |
+| ``iad_tt.lib``,        |                                                          |
+| ``iad_ff.lib``         |                                                          |
++------------------------+----------------------------------------------------------+
+| ``model.sdc``          | The functional constraints that the models were written  |
+|                        | from                                                     |
++------------------------+----------------------------------------------------------+
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written from the functional constraints without driving
+cells and without derates. A driving cell on a clock port would be counted
+into every arc, and the chip applies its own drivers and derates to the
+model. Each input has a setup and a hold arc against the clock of its
+registers, and each output a late and an early clock-to-output arc (the
+early one in the timing group with an ``sdf_cond``). Note the following
+special cases:
+
+- ``rst_core_n`` and ``rst_ring_n`` have setup arcs against both clocks and
+  no hold arc. The block's bound of one core period on the reset paths has no
+  Liberty form, so the chip must set it again.
+- ``scan_en`` and ``scan_mode`` have no arcs, since the functional mode holds
+  them at 0. ``desc_data[60]`` to ``desc_data[63]`` have none because
+  nothing reads them.
+- The clock-to-output arcs of ``scan_out`` leave out the wire from the
+  chain's last cell to the pin, and are up to 65 ps early at SS. Time the
+  scan outputs from the netlist and parasitics, not from the models.
+
+``make views-check`` compares the views with the block. The abstract's
+signal pins must be exactly the ports of the RTL's top module, each on the
+layer and edge and at the place that the DEF gives it, with the supply pins
+inside the M7 straps of their nets and obstructions on every layer from M1
+to M7. OpenSTA then times the routed block at each corner from the DEF, the
+corner's parasitics and ``model.sdc``, with port delays and clock
+uncertainty taken off, no input slew and 4 fF on every output. Every arc of
+each model must lie within 15 ps of that figure, and every figure must have
+its arc. ``make views-check-selftest`` shows the check failing an abstract
+with a north pin moved to the south edge, one with a pin removed, and an SS
+model with one setup arc 30 ps late. The figures are in the record of the
+layer measurements and hand-off views.
 
 North-edge pin order
 --------------------
@@ -62,6 +112,854 @@ layout whose north pins are out of this order. The ring ports,
 bank, and ``clk_core``, ``rst_core_n`` and the scan ports at the south
 centre on M5.
 
+Pin table
+---------
+
+The table gives every pin of the routed block: the north edge in the
+neighbours' order, and each other pin with its edge, layer and place.
+
+.. pin table begin
+
+The tables below are generated from the routed DEF by ``scripts/pin_table.py``
+(``make pin-table``), and ``make pin-table-check`` fails where they differ from
+the DEF. Positions are pin centres from the block's lower-left corner, in um.
+
+North edge, west to east (334 pins):
+
++-------+--------------------+-------+---------+
+| Order | Pin                | Layer | x       |
++=======+====================+=======+=========+
+| 1     | ``grid_data[0]``   | M5    | 2.700   |
++-------+--------------------+-------+---------+
+| 2     | ``grid_data[1]``   | M5    | 4.140   |
++-------+--------------------+-------+---------+
+| 3     | ``grid_data[2]``   | M5    | 5.532   |
++-------+--------------------+-------+---------+
+| 4     | ``grid_data[3]``   | M5    | 6.972   |
++-------+--------------------+-------+---------+
+| 5     | ``grid_data[4]``   | M5    | 8.364   |
++-------+--------------------+-------+---------+
+| 6     | ``grid_data[5]``   | M5    | 9.804   |
++-------+--------------------+-------+---------+
+| 7     | ``grid_data[6]``   | M5    | 11.196  |
++-------+--------------------+-------+---------+
+| 8     | ``grid_data[7]``   | M5    | 12.588  |
++-------+--------------------+-------+---------+
+| 9     | ``grid_data[8]``   | M5    | 14.028  |
++-------+--------------------+-------+---------+
+| 10    | ``grid_data[9]``   | M5    | 15.420  |
++-------+--------------------+-------+---------+
+| 11    | ``grid_data[10]``  | M5    | 16.860  |
++-------+--------------------+-------+---------+
+| 12    | ``grid_data[11]``  | M5    | 18.252  |
++-------+--------------------+-------+---------+
+| 13    | ``grid_data[12]``  | M5    | 19.692  |
++-------+--------------------+-------+---------+
+| 14    | ``grid_data[13]``  | M5    | 21.084  |
++-------+--------------------+-------+---------+
+| 15    | ``grid_data[14]``  | M5    | 22.524  |
++-------+--------------------+-------+---------+
+| 16    | ``grid_data[15]``  | M5    | 23.916  |
++-------+--------------------+-------+---------+
+| 17    | ``grid_data[16]``  | M5    | 25.356  |
++-------+--------------------+-------+---------+
+| 18    | ``grid_data[17]``  | M5    | 26.748  |
++-------+--------------------+-------+---------+
+| 19    | ``grid_data[18]``  | M5    | 28.188  |
++-------+--------------------+-------+---------+
+| 20    | ``grid_data[19]``  | M5    | 29.580  |
++-------+--------------------+-------+---------+
+| 21    | ``grid_data[20]``  | M5    | 31.020  |
++-------+--------------------+-------+---------+
+| 22    | ``grid_data[21]``  | M5    | 32.412  |
++-------+--------------------+-------+---------+
+| 23    | ``grid_data[22]``  | M5    | 33.852  |
++-------+--------------------+-------+---------+
+| 24    | ``grid_data[23]``  | M5    | 35.244  |
++-------+--------------------+-------+---------+
+| 25    | ``grid_data[24]``  | M5    | 36.684  |
++-------+--------------------+-------+---------+
+| 26    | ``grid_data[25]``  | M5    | 38.076  |
++-------+--------------------+-------+---------+
+| 27    | ``grid_data[26]``  | M5    | 39.468  |
++-------+--------------------+-------+---------+
+| 28    | ``grid_data[27]``  | M5    | 40.908  |
++-------+--------------------+-------+---------+
+| 29    | ``grid_data[28]``  | M5    | 42.300  |
++-------+--------------------+-------+---------+
+| 30    | ``grid_data[29]``  | M5    | 43.740  |
++-------+--------------------+-------+---------+
+| 31    | ``grid_data[30]``  | M5    | 45.132  |
++-------+--------------------+-------+---------+
+| 32    | ``grid_data[31]``  | M5    | 46.572  |
++-------+--------------------+-------+---------+
+| 33    | ``grid_data[32]``  | M5    | 47.964  |
++-------+--------------------+-------+---------+
+| 34    | ``grid_data[33]``  | M5    | 49.404  |
++-------+--------------------+-------+---------+
+| 35    | ``grid_data[34]``  | M5    | 50.796  |
++-------+--------------------+-------+---------+
+| 36    | ``grid_data[35]``  | M5    | 52.236  |
++-------+--------------------+-------+---------+
+| 37    | ``grid_data[36]``  | M5    | 53.628  |
++-------+--------------------+-------+---------+
+| 38    | ``grid_data[37]``  | M5    | 55.068  |
++-------+--------------------+-------+---------+
+| 39    | ``grid_data[38]``  | M5    | 56.460  |
++-------+--------------------+-------+---------+
+| 40    | ``grid_data[39]``  | M5    | 57.900  |
++-------+--------------------+-------+---------+
+| 41    | ``grid_data[40]``  | M5    | 59.292  |
++-------+--------------------+-------+---------+
+| 42    | ``grid_data[41]``  | M5    | 60.732  |
++-------+--------------------+-------+---------+
+| 43    | ``grid_data[42]``  | M5    | 62.124  |
++-------+--------------------+-------+---------+
+| 44    | ``grid_data[43]``  | M5    | 63.516  |
++-------+--------------------+-------+---------+
+| 45    | ``grid_data[44]``  | M5    | 64.956  |
++-------+--------------------+-------+---------+
+| 46    | ``grid_data[45]``  | M5    | 66.348  |
++-------+--------------------+-------+---------+
+| 47    | ``grid_data[46]``  | M5    | 67.788  |
++-------+--------------------+-------+---------+
+| 48    | ``grid_data[47]``  | M5    | 69.180  |
++-------+--------------------+-------+---------+
+| 49    | ``grid_data[48]``  | M5    | 70.620  |
++-------+--------------------+-------+---------+
+| 50    | ``grid_data[49]``  | M5    | 72.012  |
++-------+--------------------+-------+---------+
+| 51    | ``grid_data[50]``  | M5    | 73.452  |
++-------+--------------------+-------+---------+
+| 52    | ``grid_data[51]``  | M5    | 74.844  |
++-------+--------------------+-------+---------+
+| 53    | ``grid_data[52]``  | M5    | 76.284  |
++-------+--------------------+-------+---------+
+| 54    | ``grid_data[53]``  | M5    | 77.676  |
++-------+--------------------+-------+---------+
+| 55    | ``grid_data[54]``  | M5    | 79.116  |
++-------+--------------------+-------+---------+
+| 56    | ``grid_data[55]``  | M5    | 80.508  |
++-------+--------------------+-------+---------+
+| 57    | ``grid_data[56]``  | M5    | 81.948  |
++-------+--------------------+-------+---------+
+| 58    | ``grid_data[57]``  | M5    | 83.340  |
++-------+--------------------+-------+---------+
+| 59    | ``grid_data[58]``  | M5    | 84.780  |
++-------+--------------------+-------+---------+
+| 60    | ``grid_data[59]``  | M5    | 86.172  |
++-------+--------------------+-------+---------+
+| 61    | ``grid_data[60]``  | M5    | 87.612  |
++-------+--------------------+-------+---------+
+| 62    | ``grid_data[61]``  | M5    | 89.004  |
++-------+--------------------+-------+---------+
+| 63    | ``grid_data[62]``  | M5    | 90.396  |
++-------+--------------------+-------+---------+
+| 64    | ``grid_data[63]``  | M5    | 91.836  |
++-------+--------------------+-------+---------+
+| 65    | ``grid_data[64]``  | M5    | 93.228  |
++-------+--------------------+-------+---------+
+| 66    | ``grid_data[65]``  | M5    | 94.668  |
++-------+--------------------+-------+---------+
+| 67    | ``grid_data[66]``  | M5    | 96.060  |
++-------+--------------------+-------+---------+
+| 68    | ``grid_data[67]``  | M5    | 97.500  |
++-------+--------------------+-------+---------+
+| 69    | ``grid_data[68]``  | M5    | 98.892  |
++-------+--------------------+-------+---------+
+| 70    | ``grid_data[69]``  | M5    | 100.332 |
++-------+--------------------+-------+---------+
+| 71    | ``grid_data[70]``  | M5    | 101.724 |
++-------+--------------------+-------+---------+
+| 72    | ``grid_data[71]``  | M5    | 103.164 |
++-------+--------------------+-------+---------+
+| 73    | ``grid_data[72]``  | M5    | 104.556 |
++-------+--------------------+-------+---------+
+| 74    | ``grid_data[73]``  | M5    | 105.996 |
++-------+--------------------+-------+---------+
+| 75    | ``grid_data[74]``  | M5    | 107.388 |
++-------+--------------------+-------+---------+
+| 76    | ``grid_data[75]``  | M5    | 108.828 |
++-------+--------------------+-------+---------+
+| 77    | ``grid_data[76]``  | M5    | 110.220 |
++-------+--------------------+-------+---------+
+| 78    | ``grid_data[77]``  | M5    | 111.660 |
++-------+--------------------+-------+---------+
+| 79    | ``grid_data[78]``  | M5    | 113.052 |
++-------+--------------------+-------+---------+
+| 80    | ``grid_data[79]``  | M5    | 114.492 |
++-------+--------------------+-------+---------+
+| 81    | ``grid_data[80]``  | M5    | 115.884 |
++-------+--------------------+-------+---------+
+| 82    | ``grid_data[81]``  | M5    | 117.276 |
++-------+--------------------+-------+---------+
+| 83    | ``grid_data[82]``  | M5    | 118.716 |
++-------+--------------------+-------+---------+
+| 84    | ``grid_data[83]``  | M5    | 120.108 |
++-------+--------------------+-------+---------+
+| 85    | ``grid_data[84]``  | M5    | 121.548 |
++-------+--------------------+-------+---------+
+| 86    | ``grid_data[85]``  | M5    | 122.940 |
++-------+--------------------+-------+---------+
+| 87    | ``grid_data[86]``  | M5    | 124.380 |
++-------+--------------------+-------+---------+
+| 88    | ``grid_data[87]``  | M5    | 125.772 |
++-------+--------------------+-------+---------+
+| 89    | ``grid_data[88]``  | M5    | 127.212 |
++-------+--------------------+-------+---------+
+| 90    | ``grid_data[89]``  | M5    | 128.604 |
++-------+--------------------+-------+---------+
+| 91    | ``grid_data[90]``  | M5    | 130.044 |
++-------+--------------------+-------+---------+
+| 92    | ``grid_data[91]``  | M5    | 131.436 |
++-------+--------------------+-------+---------+
+| 93    | ``grid_data[92]``  | M5    | 132.876 |
++-------+--------------------+-------+---------+
+| 94    | ``grid_data[93]``  | M5    | 134.268 |
++-------+--------------------+-------+---------+
+| 95    | ``grid_data[94]``  | M5    | 135.708 |
++-------+--------------------+-------+---------+
+| 96    | ``grid_data[95]``  | M5    | 137.100 |
++-------+--------------------+-------+---------+
+| 97    | ``grid_data[96]``  | M5    | 138.540 |
++-------+--------------------+-------+---------+
+| 98    | ``grid_data[97]``  | M5    | 139.932 |
++-------+--------------------+-------+---------+
+| 99    | ``grid_data[98]``  | M5    | 141.372 |
++-------+--------------------+-------+---------+
+| 100   | ``grid_data[99]``  | M5    | 142.764 |
++-------+--------------------+-------+---------+
+| 101   | ``grid_data[100]`` | M5    | 144.156 |
++-------+--------------------+-------+---------+
+| 102   | ``grid_data[101]`` | M5    | 145.596 |
++-------+--------------------+-------+---------+
+| 103   | ``grid_data[102]`` | M5    | 146.988 |
++-------+--------------------+-------+---------+
+| 104   | ``grid_data[103]`` | M5    | 148.428 |
++-------+--------------------+-------+---------+
+| 105   | ``grid_data[104]`` | M5    | 149.820 |
++-------+--------------------+-------+---------+
+| 106   | ``grid_data[105]`` | M5    | 151.260 |
++-------+--------------------+-------+---------+
+| 107   | ``grid_data[106]`` | M5    | 152.652 |
++-------+--------------------+-------+---------+
+| 108   | ``grid_data[107]`` | M5    | 154.092 |
++-------+--------------------+-------+---------+
+| 109   | ``grid_data[108]`` | M5    | 155.484 |
++-------+--------------------+-------+---------+
+| 110   | ``grid_data[109]`` | M5    | 156.924 |
++-------+--------------------+-------+---------+
+| 111   | ``grid_data[110]`` | M5    | 158.316 |
++-------+--------------------+-------+---------+
+| 112   | ``grid_data[111]`` | M5    | 159.756 |
++-------+--------------------+-------+---------+
+| 113   | ``grid_data[112]`` | M5    | 161.148 |
++-------+--------------------+-------+---------+
+| 114   | ``grid_data[113]`` | M5    | 162.588 |
++-------+--------------------+-------+---------+
+| 115   | ``grid_data[114]`` | M5    | 163.980 |
++-------+--------------------+-------+---------+
+| 116   | ``grid_data[115]`` | M5    | 165.420 |
++-------+--------------------+-------+---------+
+| 117   | ``grid_data[116]`` | M5    | 166.812 |
++-------+--------------------+-------+---------+
+| 118   | ``grid_data[117]`` | M5    | 168.204 |
++-------+--------------------+-------+---------+
+| 119   | ``grid_data[118]`` | M5    | 169.644 |
++-------+--------------------+-------+---------+
+| 120   | ``grid_data[119]`` | M5    | 171.036 |
++-------+--------------------+-------+---------+
+| 121   | ``grid_data[120]`` | M5    | 172.476 |
++-------+--------------------+-------+---------+
+| 122   | ``grid_data[121]`` | M5    | 173.868 |
++-------+--------------------+-------+---------+
+| 123   | ``grid_data[122]`` | M5    | 175.308 |
++-------+--------------------+-------+---------+
+| 124   | ``grid_data[123]`` | M5    | 176.700 |
++-------+--------------------+-------+---------+
+| 125   | ``grid_data[124]`` | M5    | 178.140 |
++-------+--------------------+-------+---------+
+| 126   | ``grid_data[125]`` | M5    | 179.532 |
++-------+--------------------+-------+---------+
+| 127   | ``grid_data[126]`` | M5    | 180.972 |
++-------+--------------------+-------+---------+
+| 128   | ``grid_data[127]`` | M5    | 182.364 |
++-------+--------------------+-------+---------+
+| 129   | ``grid_valid``     | M5    | 183.804 |
++-------+--------------------+-------+---------+
+| 130   | ``grid_first``     | M5    | 185.196 |
++-------+--------------------+-------+---------+
+| 131   | ``grid_slot[0]``   | M5    | 186.636 |
++-------+--------------------+-------+---------+
+| 132   | ``grid_slot[1]``   | M5    | 188.028 |
++-------+--------------------+-------+---------+
+| 133   | ``grid_slot[2]``   | M5    | 189.468 |
++-------+--------------------+-------+---------+
+| 134   | ``grid_slot[3]``   | M5    | 190.860 |
++-------+--------------------+-------+---------+
+| 135   | ``grid_slot[4]``   | M5    | 192.300 |
++-------+--------------------+-------+---------+
+| 136   | ``grid_ready``     | M5    | 193.692 |
++-------+--------------------+-------+---------+
+| 137   | ``desc_data[0]``   | M5    | 198.924 |
++-------+--------------------+-------+---------+
+| 138   | ``desc_data[1]``   | M5    | 199.932 |
++-------+--------------------+-------+---------+
+| 139   | ``desc_data[2]``   | M5    | 200.940 |
++-------+--------------------+-------+---------+
+| 140   | ``desc_data[3]``   | M5    | 201.996 |
++-------+--------------------+-------+---------+
+| 141   | ``desc_data[4]``   | M5    | 203.004 |
++-------+--------------------+-------+---------+
+| 142   | ``desc_data[5]``   | M5    | 204.012 |
++-------+--------------------+-------+---------+
+| 143   | ``desc_data[6]``   | M5    | 205.068 |
++-------+--------------------+-------+---------+
+| 144   | ``desc_data[7]``   | M5    | 206.076 |
++-------+--------------------+-------+---------+
+| 145   | ``desc_data[8]``   | M5    | 207.084 |
++-------+--------------------+-------+---------+
+| 146   | ``desc_data[9]``   | M5    | 208.140 |
++-------+--------------------+-------+---------+
+| 147   | ``desc_data[10]``  | M5    | 209.148 |
++-------+--------------------+-------+---------+
+| 148   | ``desc_data[11]``  | M5    | 210.156 |
++-------+--------------------+-------+---------+
+| 149   | ``desc_data[12]``  | M5    | 211.164 |
++-------+--------------------+-------+---------+
+| 150   | ``desc_data[13]``  | M5    | 212.220 |
++-------+--------------------+-------+---------+
+| 151   | ``desc_data[14]``  | M5    | 213.228 |
++-------+--------------------+-------+---------+
+| 152   | ``desc_data[15]``  | M5    | 214.236 |
++-------+--------------------+-------+---------+
+| 153   | ``desc_data[16]``  | M5    | 215.292 |
++-------+--------------------+-------+---------+
+| 154   | ``desc_data[17]``  | M5    | 216.300 |
++-------+--------------------+-------+---------+
+| 155   | ``desc_data[18]``  | M5    | 217.308 |
++-------+--------------------+-------+---------+
+| 156   | ``desc_data[19]``  | M5    | 218.364 |
++-------+--------------------+-------+---------+
+| 157   | ``desc_data[20]``  | M5    | 219.372 |
++-------+--------------------+-------+---------+
+| 158   | ``desc_data[21]``  | M5    | 220.380 |
++-------+--------------------+-------+---------+
+| 159   | ``desc_data[22]``  | M5    | 221.436 |
++-------+--------------------+-------+---------+
+| 160   | ``desc_data[23]``  | M5    | 222.444 |
++-------+--------------------+-------+---------+
+| 161   | ``desc_data[24]``  | M5    | 223.452 |
++-------+--------------------+-------+---------+
+| 162   | ``desc_data[25]``  | M5    | 224.508 |
++-------+--------------------+-------+---------+
+| 163   | ``desc_data[26]``  | M5    | 225.516 |
++-------+--------------------+-------+---------+
+| 164   | ``desc_data[27]``  | M5    | 226.524 |
++-------+--------------------+-------+---------+
+| 165   | ``desc_data[28]``  | M5    | 227.580 |
++-------+--------------------+-------+---------+
+| 166   | ``desc_data[29]``  | M5    | 228.588 |
++-------+--------------------+-------+---------+
+| 167   | ``desc_data[30]``  | M5    | 229.596 |
++-------+--------------------+-------+---------+
+| 168   | ``desc_data[31]``  | M5    | 230.604 |
++-------+--------------------+-------+---------+
+| 169   | ``desc_data[32]``  | M5    | 231.660 |
++-------+--------------------+-------+---------+
+| 170   | ``desc_data[33]``  | M5    | 232.668 |
++-------+--------------------+-------+---------+
+| 171   | ``desc_data[34]``  | M5    | 233.676 |
++-------+--------------------+-------+---------+
+| 172   | ``desc_data[35]``  | M5    | 234.732 |
++-------+--------------------+-------+---------+
+| 173   | ``desc_data[36]``  | M5    | 235.740 |
++-------+--------------------+-------+---------+
+| 174   | ``desc_data[37]``  | M5    | 236.748 |
++-------+--------------------+-------+---------+
+| 175   | ``desc_data[38]``  | M5    | 237.804 |
++-------+--------------------+-------+---------+
+| 176   | ``desc_data[39]``  | M5    | 238.812 |
++-------+--------------------+-------+---------+
+| 177   | ``desc_data[40]``  | M5    | 239.820 |
++-------+--------------------+-------+---------+
+| 178   | ``desc_data[41]``  | M5    | 240.876 |
++-------+--------------------+-------+---------+
+| 179   | ``desc_data[42]``  | M5    | 241.884 |
++-------+--------------------+-------+---------+
+| 180   | ``desc_data[43]``  | M5    | 242.892 |
++-------+--------------------+-------+---------+
+| 181   | ``desc_data[44]``  | M5    | 243.948 |
++-------+--------------------+-------+---------+
+| 182   | ``desc_data[45]``  | M5    | 244.956 |
++-------+--------------------+-------+---------+
+| 183   | ``desc_data[46]``  | M5    | 245.964 |
++-------+--------------------+-------+---------+
+| 184   | ``desc_data[47]``  | M5    | 246.972 |
++-------+--------------------+-------+---------+
+| 185   | ``desc_data[48]``  | M5    | 248.028 |
++-------+--------------------+-------+---------+
+| 186   | ``desc_data[49]``  | M5    | 249.036 |
++-------+--------------------+-------+---------+
+| 187   | ``desc_data[50]``  | M5    | 250.044 |
++-------+--------------------+-------+---------+
+| 188   | ``desc_data[51]``  | M5    | 251.100 |
++-------+--------------------+-------+---------+
+| 189   | ``desc_data[52]``  | M5    | 252.108 |
++-------+--------------------+-------+---------+
+| 190   | ``desc_data[53]``  | M5    | 253.116 |
++-------+--------------------+-------+---------+
+| 191   | ``desc_data[54]``  | M5    | 254.172 |
++-------+--------------------+-------+---------+
+| 192   | ``desc_data[55]``  | M5    | 255.180 |
++-------+--------------------+-------+---------+
+| 193   | ``desc_data[56]``  | M5    | 256.188 |
++-------+--------------------+-------+---------+
+| 194   | ``desc_data[57]``  | M5    | 257.244 |
++-------+--------------------+-------+---------+
+| 195   | ``desc_data[58]``  | M5    | 258.252 |
++-------+--------------------+-------+---------+
+| 196   | ``desc_data[59]``  | M5    | 259.260 |
++-------+--------------------+-------+---------+
+| 197   | ``desc_data[60]``  | M5    | 260.316 |
++-------+--------------------+-------+---------+
+| 198   | ``desc_data[61]``  | M5    | 261.324 |
++-------+--------------------+-------+---------+
+| 199   | ``desc_data[62]``  | M5    | 262.332 |
++-------+--------------------+-------+---------+
+| 200   | ``desc_data[63]``  | M5    | 263.340 |
++-------+--------------------+-------+---------+
+| 201   | ``desc_valid``     | M5    | 264.396 |
++-------+--------------------+-------+---------+
+| 202   | ``desc_ready``     | M5    | 265.404 |
++-------+--------------------+-------+---------+
+| 203   | ``llr_data[0]``    | M5    | 270.300 |
++-------+--------------------+-------+---------+
+| 204   | ``llr_data[1]``    | M5    | 271.020 |
++-------+--------------------+-------+---------+
+| 205   | ``llr_data[2]``    | M5    | 271.740 |
++-------+--------------------+-------+---------+
+| 206   | ``llr_data[3]``    | M5    | 272.460 |
++-------+--------------------+-------+---------+
+| 207   | ``llr_data[4]``    | M5    | 273.180 |
++-------+--------------------+-------+---------+
+| 208   | ``llr_data[5]``    | M5    | 273.900 |
++-------+--------------------+-------+---------+
+| 209   | ``llr_data[6]``    | M5    | 274.620 |
++-------+--------------------+-------+---------+
+| 210   | ``llr_data[7]``    | M5    | 275.340 |
++-------+--------------------+-------+---------+
+| 211   | ``llr_data[8]``    | M5    | 276.060 |
++-------+--------------------+-------+---------+
+| 212   | ``llr_data[9]``    | M5    | 276.780 |
++-------+--------------------+-------+---------+
+| 213   | ``llr_data[10]``   | M5    | 277.500 |
++-------+--------------------+-------+---------+
+| 214   | ``llr_data[11]``   | M5    | 278.220 |
++-------+--------------------+-------+---------+
+| 215   | ``llr_data[12]``   | M5    | 278.940 |
++-------+--------------------+-------+---------+
+| 216   | ``llr_data[13]``   | M5    | 279.660 |
++-------+--------------------+-------+---------+
+| 217   | ``llr_data[14]``   | M5    | 280.380 |
++-------+--------------------+-------+---------+
+| 218   | ``llr_data[15]``   | M5    | 281.100 |
++-------+--------------------+-------+---------+
+| 219   | ``llr_data[16]``   | M5    | 281.820 |
++-------+--------------------+-------+---------+
+| 220   | ``llr_data[17]``   | M5    | 282.540 |
++-------+--------------------+-------+---------+
+| 221   | ``llr_data[18]``   | M5    | 283.260 |
++-------+--------------------+-------+---------+
+| 222   | ``llr_data[19]``   | M5    | 283.980 |
++-------+--------------------+-------+---------+
+| 223   | ``llr_data[20]``   | M5    | 284.700 |
++-------+--------------------+-------+---------+
+| 224   | ``llr_data[21]``   | M5    | 285.420 |
++-------+--------------------+-------+---------+
+| 225   | ``llr_data[22]``   | M5    | 286.140 |
++-------+--------------------+-------+---------+
+| 226   | ``llr_data[23]``   | M5    | 286.860 |
++-------+--------------------+-------+---------+
+| 227   | ``llr_data[24]``   | M5    | 287.628 |
++-------+--------------------+-------+---------+
+| 228   | ``llr_data[25]``   | M5    | 288.348 |
++-------+--------------------+-------+---------+
+| 229   | ``llr_data[26]``   | M5    | 289.068 |
++-------+--------------------+-------+---------+
+| 230   | ``llr_data[27]``   | M5    | 289.788 |
++-------+--------------------+-------+---------+
+| 231   | ``llr_data[28]``   | M5    | 290.508 |
++-------+--------------------+-------+---------+
+| 232   | ``llr_data[29]``   | M5    | 291.228 |
++-------+--------------------+-------+---------+
+| 233   | ``llr_data[30]``   | M5    | 291.948 |
++-------+--------------------+-------+---------+
+| 234   | ``llr_data[31]``   | M5    | 292.668 |
++-------+--------------------+-------+---------+
+| 235   | ``llr_data[32]``   | M5    | 293.388 |
++-------+--------------------+-------+---------+
+| 236   | ``llr_data[33]``   | M5    | 294.108 |
++-------+--------------------+-------+---------+
+| 237   | ``llr_data[34]``   | M5    | 294.828 |
++-------+--------------------+-------+---------+
+| 238   | ``llr_data[35]``   | M5    | 295.548 |
++-------+--------------------+-------+---------+
+| 239   | ``llr_data[36]``   | M5    | 296.268 |
++-------+--------------------+-------+---------+
+| 240   | ``llr_data[37]``   | M5    | 296.988 |
++-------+--------------------+-------+---------+
+| 241   | ``llr_data[38]``   | M5    | 297.708 |
++-------+--------------------+-------+---------+
+| 242   | ``llr_data[39]``   | M5    | 298.428 |
++-------+--------------------+-------+---------+
+| 243   | ``llr_data[40]``   | M5    | 299.148 |
++-------+--------------------+-------+---------+
+| 244   | ``llr_data[41]``   | M5    | 299.868 |
++-------+--------------------+-------+---------+
+| 245   | ``llr_data[42]``   | M5    | 300.588 |
++-------+--------------------+-------+---------+
+| 246   | ``llr_data[43]``   | M5    | 301.308 |
++-------+--------------------+-------+---------+
+| 247   | ``llr_data[44]``   | M5    | 302.028 |
++-------+--------------------+-------+---------+
+| 248   | ``llr_data[45]``   | M5    | 302.748 |
++-------+--------------------+-------+---------+
+| 249   | ``llr_data[46]``   | M5    | 303.468 |
++-------+--------------------+-------+---------+
+| 250   | ``llr_data[47]``   | M5    | 304.188 |
++-------+--------------------+-------+---------+
+| 251   | ``llr_data[48]``   | M5    | 304.908 |
++-------+--------------------+-------+---------+
+| 252   | ``llr_data[49]``   | M5    | 305.628 |
++-------+--------------------+-------+---------+
+| 253   | ``llr_data[50]``   | M5    | 306.348 |
++-------+--------------------+-------+---------+
+| 254   | ``llr_data[51]``   | M5    | 307.116 |
++-------+--------------------+-------+---------+
+| 255   | ``llr_data[52]``   | M5    | 307.836 |
++-------+--------------------+-------+---------+
+| 256   | ``llr_data[53]``   | M5    | 308.556 |
++-------+--------------------+-------+---------+
+| 257   | ``llr_data[54]``   | M5    | 309.276 |
++-------+--------------------+-------+---------+
+| 258   | ``llr_data[55]``   | M5    | 309.996 |
++-------+--------------------+-------+---------+
+| 259   | ``llr_data[56]``   | M5    | 310.716 |
++-------+--------------------+-------+---------+
+| 260   | ``llr_data[57]``   | M5    | 311.436 |
++-------+--------------------+-------+---------+
+| 261   | ``llr_data[58]``   | M5    | 312.156 |
++-------+--------------------+-------+---------+
+| 262   | ``llr_data[59]``   | M5    | 312.876 |
++-------+--------------------+-------+---------+
+| 263   | ``llr_data[60]``   | M5    | 313.596 |
++-------+--------------------+-------+---------+
+| 264   | ``llr_data[61]``   | M5    | 314.316 |
++-------+--------------------+-------+---------+
+| 265   | ``llr_data[62]``   | M5    | 315.036 |
++-------+--------------------+-------+---------+
+| 266   | ``llr_data[63]``   | M5    | 315.756 |
++-------+--------------------+-------+---------+
+| 267   | ``llr_data[64]``   | M5    | 316.476 |
++-------+--------------------+-------+---------+
+| 268   | ``llr_data[65]``   | M5    | 317.196 |
++-------+--------------------+-------+---------+
+| 269   | ``llr_data[66]``   | M5    | 317.916 |
++-------+--------------------+-------+---------+
+| 270   | ``llr_data[67]``   | M5    | 318.636 |
++-------+--------------------+-------+---------+
+| 271   | ``llr_data[68]``   | M5    | 319.356 |
++-------+--------------------+-------+---------+
+| 272   | ``llr_data[69]``   | M5    | 320.076 |
++-------+--------------------+-------+---------+
+| 273   | ``llr_data[70]``   | M5    | 320.796 |
++-------+--------------------+-------+---------+
+| 274   | ``llr_data[71]``   | M5    | 321.516 |
++-------+--------------------+-------+---------+
+| 275   | ``llr_data[72]``   | M5    | 322.236 |
++-------+--------------------+-------+---------+
+| 276   | ``llr_data[73]``   | M5    | 322.956 |
++-------+--------------------+-------+---------+
+| 277   | ``llr_data[74]``   | M5    | 323.676 |
++-------+--------------------+-------+---------+
+| 278   | ``llr_data[75]``   | M5    | 324.396 |
++-------+--------------------+-------+---------+
+| 279   | ``llr_data[76]``   | M5    | 325.116 |
++-------+--------------------+-------+---------+
+| 280   | ``llr_data[77]``   | M5    | 325.884 |
++-------+--------------------+-------+---------+
+| 281   | ``llr_data[78]``   | M5    | 326.604 |
++-------+--------------------+-------+---------+
+| 282   | ``llr_data[79]``   | M5    | 327.324 |
++-------+--------------------+-------+---------+
+| 283   | ``llr_data[80]``   | M5    | 328.044 |
++-------+--------------------+-------+---------+
+| 284   | ``llr_data[81]``   | M5    | 328.764 |
++-------+--------------------+-------+---------+
+| 285   | ``llr_data[82]``   | M5    | 329.484 |
++-------+--------------------+-------+---------+
+| 286   | ``llr_data[83]``   | M5    | 330.204 |
++-------+--------------------+-------+---------+
+| 287   | ``llr_data[84]``   | M5    | 330.924 |
++-------+--------------------+-------+---------+
+| 288   | ``llr_data[85]``   | M5    | 331.644 |
++-------+--------------------+-------+---------+
+| 289   | ``llr_data[86]``   | M5    | 332.364 |
++-------+--------------------+-------+---------+
+| 290   | ``llr_data[87]``   | M5    | 333.084 |
++-------+--------------------+-------+---------+
+| 291   | ``llr_data[88]``   | M5    | 333.804 |
++-------+--------------------+-------+---------+
+| 292   | ``llr_data[89]``   | M5    | 334.524 |
++-------+--------------------+-------+---------+
+| 293   | ``llr_data[90]``   | M5    | 335.244 |
++-------+--------------------+-------+---------+
+| 294   | ``llr_data[91]``   | M5    | 335.964 |
++-------+--------------------+-------+---------+
+| 295   | ``llr_data[92]``   | M5    | 336.684 |
++-------+--------------------+-------+---------+
+| 296   | ``llr_data[93]``   | M5    | 337.404 |
++-------+--------------------+-------+---------+
+| 297   | ``llr_data[94]``   | M5    | 338.124 |
++-------+--------------------+-------+---------+
+| 298   | ``llr_data[95]``   | M5    | 338.844 |
++-------+--------------------+-------+---------+
+| 299   | ``llr_data[96]``   | M5    | 339.564 |
++-------+--------------------+-------+---------+
+| 300   | ``llr_data[97]``   | M5    | 340.284 |
++-------+--------------------+-------+---------+
+| 301   | ``llr_data[98]``   | M5    | 341.004 |
++-------+--------------------+-------+---------+
+| 302   | ``llr_data[99]``   | M5    | 341.724 |
++-------+--------------------+-------+---------+
+| 303   | ``llr_data[100]``  | M5    | 342.444 |
++-------+--------------------+-------+---------+
+| 304   | ``llr_data[101]``  | M5    | 343.164 |
++-------+--------------------+-------+---------+
+| 305   | ``llr_data[102]``  | M5    | 343.884 |
++-------+--------------------+-------+---------+
+| 306   | ``llr_data[103]``  | M5    | 344.652 |
++-------+--------------------+-------+---------+
+| 307   | ``llr_data[104]``  | M5    | 345.372 |
++-------+--------------------+-------+---------+
+| 308   | ``llr_data[105]``  | M5    | 346.092 |
++-------+--------------------+-------+---------+
+| 309   | ``llr_data[106]``  | M5    | 346.812 |
++-------+--------------------+-------+---------+
+| 310   | ``llr_data[107]``  | M5    | 347.532 |
++-------+--------------------+-------+---------+
+| 311   | ``llr_data[108]``  | M5    | 348.252 |
++-------+--------------------+-------+---------+
+| 312   | ``llr_data[109]``  | M5    | 348.972 |
++-------+--------------------+-------+---------+
+| 313   | ``llr_data[110]``  | M5    | 349.692 |
++-------+--------------------+-------+---------+
+| 314   | ``llr_data[111]``  | M5    | 350.412 |
++-------+--------------------+-------+---------+
+| 315   | ``llr_data[112]``  | M5    | 351.132 |
++-------+--------------------+-------+---------+
+| 316   | ``llr_data[113]``  | M5    | 351.852 |
++-------+--------------------+-------+---------+
+| 317   | ``llr_data[114]``  | M5    | 352.572 |
++-------+--------------------+-------+---------+
+| 318   | ``llr_data[115]``  | M5    | 353.292 |
++-------+--------------------+-------+---------+
+| 319   | ``llr_data[116]``  | M5    | 354.012 |
++-------+--------------------+-------+---------+
+| 320   | ``llr_data[117]``  | M5    | 354.732 |
++-------+--------------------+-------+---------+
+| 321   | ``llr_data[118]``  | M5    | 355.452 |
++-------+--------------------+-------+---------+
+| 322   | ``llr_data[119]``  | M5    | 356.172 |
++-------+--------------------+-------+---------+
+| 323   | ``llr_data[120]``  | M5    | 356.892 |
++-------+--------------------+-------+---------+
+| 324   | ``llr_data[121]``  | M5    | 357.612 |
++-------+--------------------+-------+---------+
+| 325   | ``llr_data[122]``  | M5    | 358.332 |
++-------+--------------------+-------+---------+
+| 326   | ``llr_data[123]``  | M5    | 359.052 |
++-------+--------------------+-------+---------+
+| 327   | ``llr_data[124]``  | M5    | 359.772 |
++-------+--------------------+-------+---------+
+| 328   | ``llr_data[125]``  | M5    | 360.492 |
++-------+--------------------+-------+---------+
+| 329   | ``llr_data[126]``  | M5    | 361.212 |
++-------+--------------------+-------+---------+
+| 330   | ``llr_data[127]``  | M5    | 361.932 |
++-------+--------------------+-------+---------+
+| 331   | ``llr_valid``      | M5    | 362.652 |
++-------+--------------------+-------+---------+
+| 332   | ``llr_first``      | M5    | 363.372 |
++-------+--------------------+-------+---------+
+| 333   | ``llr_last``       | M5    | 364.140 |
++-------+--------------------+-------+---------+
+| 334   | ``llr_ready``      | M5    | 364.860 |
++-------+--------------------+-------+---------+
+
+Other edges, the west edge from south to north, the south edge from west to east and the east edge from south to north (72 pins):
+
++-----------------------+-------+-------+---------+---------+
+| Pin                   | Side  | Layer | x       | y       |
++=======================+=======+=======+=========+=========+
+| ``clk_ring``          | west  | M4    | 0.042   | 202.956 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[8]``   | west  | M4    | 0.042   | 203.148 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[4]``   | west  | M4    | 0.042   | 203.244 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[7]``   | west  | M4    | 0.042   | 203.340 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[10]``  | west  | M4    | 0.042   | 203.436 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[12]``  | west  | M4    | 0.042   | 203.532 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[11]``  | west  | M4    | 0.042   | 203.628 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[9]``   | west  | M4    | 0.042   | 203.724 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[5]``   | west  | M4    | 0.042   | 203.820 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[6]``   | west  | M4    | 0.042   | 203.916 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[1]``   | west  | M4    | 0.042   | 204.012 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[2]``   | west  | M4    | 0.042   | 204.108 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[3]``   | west  | M4    | 0.042   | 204.396 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[0]``   | west  | M4    | 0.042   | 204.492 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[11]`` | west  | M4    | 0.042   | 204.684 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[10]`` | west  | M4    | 0.042   | 204.780 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[8]``  | west  | M4    | 0.042   | 204.876 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[7]``  | west  | M4    | 0.042   | 204.972 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[12]`` | west  | M4    | 0.042   | 205.068 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[9]``  | west  | M4    | 0.042   | 205.164 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[6]``  | west  | M4    | 0.042   | 205.260 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[4]``  | west  | M4    | 0.042   | 205.356 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[5]``  | west  | M4    | 0.042   | 205.452 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[1]``  | west  | M4    | 0.042   | 205.548 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[2]``  | west  | M4    | 0.042   | 205.644 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[3]``  | west  | M4    | 0.042   | 205.740 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[0]``  | west  | M4    | 0.042   | 205.836 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_valid``     | west  | M4    | 0.042   | 205.932 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[15]``  | west  | M4    | 0.042   | 206.028 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[13]``  | west  | M4    | 0.042   | 206.220 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_in_data[14]``  | west  | M4    | 0.042   | 206.316 |
++-----------------------+-------+-------+---------+---------+
+| ``rst_ring_n``        | west  | M4    | 0.042   | 206.604 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[15]`` | west  | M4    | 0.042   | 206.700 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[13]`` | west  | M4    | 0.042   | 206.796 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_data[14]`` | west  | M4    | 0.042   | 206.892 |
++-----------------------+-------+-------+---------+---------+
+| ``ring_out_valid``    | west  | M4    | 0.042   | 206.988 |
++-----------------------+-------+-------+---------+---------+
+| ``scan_mode``         | south | M5    | 198.444 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``rst_core_n``        | south | M5    | 198.540 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``clk_core``          | south | M5    | 198.636 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_en``           | south | M5    | 231.852 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[0]``       | south | M5    | 234.540 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[15]``      | south | M5    | 235.020 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[10]``      | south | M5    | 235.404 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[11]``      | south | M5    | 235.596 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[12]``      | south | M5    | 235.788 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[1]``       | south | M5    | 235.884 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[2]``       | south | M5    | 236.172 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[14]``      | south | M5    | 236.268 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[13]``      | south | M5    | 236.460 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[5]``       | south | M5    | 236.652 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[4]``       | south | M5    | 236.844 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[3]``       | south | M5    | 237.228 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[6]``       | south | M5    | 237.420 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[7]``       | south | M5    | 237.516 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[8]``       | south | M5    | 237.612 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_out[9]``       | south | M5    | 237.708 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[0]``        | south | M5    | 263.052 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[10]``       | south | M5    | 263.148 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[11]``       | south | M5    | 263.244 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[12]``       | south | M5    | 264.588 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[13]``       | south | M5    | 264.684 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[14]``       | south | M5    | 264.780 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[15]``       | south | M5    | 264.876 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[1]``        | south | M5    | 264.972 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[2]``        | south | M5    | 265.068 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[3]``        | south | M5    | 265.164 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[4]``        | south | M5    | 265.260 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[5]``        | south | M5    | 265.356 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[6]``        | south | M5    | 265.452 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[7]``        | south | M5    | 265.548 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[8]``        | south | M5    | 265.644 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+| ``scan_in[9]``        | south | M5    | 265.740 | 0.042   |
++-----------------------+-------+-------+---------+---------+
+
+Supply pins:
+
++---------+--------+-------+--------+
+| Pin     | Use    | Layer | Straps |
++=========+========+=======+========+
+| ``VDD`` | power  | M7    | 34     |
++---------+--------+-------+--------+
+| ``VSS`` | ground | M7    | 34     |
++---------+--------+-------+--------+
+
+.. pin table end
+
 Supply
 ------
 
@@ -81,3 +979,26 @@ each other. Both resets are asynchronous, active low, and must be held for at
 least 20 ns and eight cycles of each clock (see the interface document).
 ``scan_mode`` and ``scan_en`` must be held low in functional operation. In
 scan shift both clocks come from the tester in phase at up to 100 MHz.
+
+Kit set-up
+----------
+
+``make kit`` derives the seven-layer stack from the installed kit alone and
+writes it to ``kit/`` under the build folder. It needs nothing else built,
+and every layout stage depends on it.
+
++----------------------+-----------------------------------------------------------+
+| File                 | Contents                                                  |
++======================+===========================================================+
+| ``asap7_tech_7m.lef``| The kit's technology LEF without M8, M9, V7, V8, V9 and   |
+|                      | Pad, and without the vias and via rules that use them     |
++----------------------+-----------------------------------------------------------+
+| ``tracks.tcl``,      | The kit's routing tracks and layer RC without those       |
+| ``rc.tcl``           | layers                                                    |
++----------------------+-----------------------------------------------------------+
+| ``asap7_7m.map``     | GDS layer map of the stack, the kit's KLayout map without |
+|                      | those layers, which the stream reads                      |
++----------------------+-----------------------------------------------------------+
+
+The files are derived again whenever the kit's files or the list of removed
+layers change.

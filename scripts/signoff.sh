@@ -37,6 +37,7 @@ item command whole
 
 # Run the project's own checks and their self-tests
 for target in check check-selftest stitch-selftest layout-checks layout-checks-selftest \
+    views-check views-check-selftest pin-table-check pin-table-selftest \
     scan-sim scan-sim-selftest reset-x reset-x-selftest equiv equiv-selftest; do
   item "$target" make "$target"
 done
