@@ -50,11 +50,16 @@ lists every recorded run, newest last.
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 |     |            | sign-off         | +5.8     | 0        | +7.9     |          | 0         |           |                      |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| R   | 6901e2e    | timing ECO,      | +2.9     | 0        | +8.9     | 0        | 0         | 116,777   | 82,301 (core)        |
+|     |            | three threads,   |          |          |          |          |           |           |                      |
+|     |            | views            |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 
 S1 is recorded in the first synthesis record, A to D in the placed timing
 record, E to J in the record of scan chains, clock trees and global
 routing, the lane count in the size-reduction record, and K to Q in the
-routing record, with Q's whole sign-off run in the sign-off record. For K to
+routing record, with Q's whole sign-off run in the sign-off record, and R
+in the record of the layer measurements and hand-off views. For K to
 Q the timing is the router's after the ECO (O and P of 1 lane, before the
 fixes that Q carries), and DRC is the router's count; the last row is
 sign-off's own extraction and timing of Q. Timing is at SS, with ideal clocks for the placements and the clock
