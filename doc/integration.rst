@@ -974,11 +974,102 @@ chip's own drop adds to it. Nothing of the block lies on M8, M9, V7 or V8.
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 1.45 GHz and ``clk_ring`` at 250 MHz, asynchronous to
-each other. Both resets are asynchronous, active low, and must be held for at
-least 20 ns and eight cycles of each clock (see the interface document).
-``scan_mode`` and ``scan_en`` must be held low in functional operation. In
-scan shift both clocks come from the tester in phase at up to 100 MHz.
++--------------+----------------------+-----------------------------+-------------------+
+| Clock        | Period               | Uncertainty (setup, hold)   | Pin               |
++==============+======================+=============================+===================+
+| ``clk_core`` | 689.6 ps (1.45 GHz)  | 20 ps, 8 ps                 | south edge, M5    |
++--------------+----------------------+-----------------------------+-------------------+
+| ``clk_ring`` | 4 ns (250 MHz),      | 120 ps, 8 ps                | west edge, M4     |
+|              | asynchronous         |                             |                   |
++--------------+----------------------+-----------------------------+-------------------+
+
+The block's ``clk_core`` tree has an insertion delay of about 265 ps at SS
+(mean over every register and macro clock pin) and 60 ps of skew at most;
+the timing models carry the tree, so the chip balances its own clock to the
+models' clock pins. ``clk_ring`` has its own small tree in the north-west.
+
+Both resets are asynchronous and active low, and each must be held for at
+least 20 ns and eight cycles of each running clock (32 ns at the
+specification's clocks). A core reset alone cuts the transmission in flight
+and clears the core's configuration; the ring node then sends the committed
+snapshot again, and no transmission starts until it has arrived. A ring
+reset alone clears the registers and the snapshot, lets a running
+transmission finish, and no other starts until software commits again. The
+interface document gives the full table. ``scan_mode`` and ``scan_en`` must
+be held low in functional operation.
+
+Port budgets
+------------
+
+Each budget is the time that the neighbour takes outside the block, measured
+from the mean arrival of the block's own clock tree (the functional
+constraints set it with sign-off's helper ``at_mean_arrival``).
+
++-------------------------------+-------------------+------------------+----------------------------+
+| Interface                     | Input delay       | Output delay     | Driver and load            |
++===============================+===================+==================+============================+
+| Grid stream (``grid_*``)      | 0 to 275 ps       | 0 to 275 ps      | BUFx2, 4 fF                |
++-------------------------------+-------------------+------------------+----------------------------+
+| Descriptor (``desc_*``)       | 0 to 380 ps       | 0 to 380 ps      | BUFx2, 4 fF                |
++-------------------------------+-------------------+------------------+----------------------------+
+| LLR stream (``llr_*``)        | 0 to 345 ps       | 0 to 345 ps      | BUFx2, 4 fF                |
++-------------------------------+-------------------+------------------+----------------------------+
+| Ring (``ring_*``), on         | 0 to 1.6 ns       | 0 to 1.6 ns      | BUFx2, 8 fF                |
+| ``clk_ring``                  |                   |                  |                            |
++-------------------------------+-------------------+------------------+----------------------------+
+| Scan ports, functional mode   | 0 to 345 ps       | 0 to 345 ps      | BUFx4, 8 fF                |
++-------------------------------+-------------------+------------------+----------------------------+
+| Every port, shift mode        | 0 to 3 ns         | 0 to 3 ns        | BUFx4, 8 fF                |
++-------------------------------+-------------------+------------------+----------------------------+
+
+The resets are bounded by one core period from the port to every
+synchronizer and carry no hold check, since the synchronizers take any
+arrival.
+
+Load
+----
+
+The block runs one candidate lane. An RE takes ``max(4, C)`` cycles for
+``C`` candidates, so a full slot of 7,344 REs clears in 0.16 ms at 32
+candidates and in 2.6 ms, about five slots, at 512. Above 64 candidates per
+RE over the full band the block falls behind the FFT, and the grid writer
+holds ``grid_ready`` low until the slot it would overwrite has been
+detected; no beat is lost. The descriptor queue takes four descriptors and
+holds ``desc_ready`` low while it is full.
+
+Macros
+------
+
+The 27 SRAM macros have a typical timing view only, which the block derates
+by 10% each way, and no power data. Their timing and power are estimates:
+the IR-drop analysis counts 3 mW for each 256x128 and 2 mW for each 256x64
+while active, as the specification states. Each macro's clock is gated by
+its own registered chip enable.
+
+Scan
+----
+
+The block has 16 chains of 1,082 or 1,083 scan flip-flops, stitched by
+location. Chain 15 starts with the 312 ``clk_ring`` registers, then a
+lockup latch (``scan_lockup_15``, transparent while ``clk_ring`` is low)
+and then ``clk_core`` registers; every chain ends on a ``clk_core``
+register. A chain inverts from ``scan_in`` to ``scan_out`` where it holds an
+odd number of inverting links; the flow's chain report (``7_cts_chains.txt``)
+and the stitch log give each chain's order and polarity. In the shift mode ``scan_mode`` and ``scan_en`` are
+high, the resets come straight from the ports, every clock gate is open and
+both clocks run in phase at up to 100 MHz. The reset synchronizers are not
+scanned.
+
+Not run or not verified
+-----------------------
+
+The block was not signed off in the build that these notes describe; the
+README's status says which checks are open. The macros' timing and power
+are estimates from typical-only models. The timing models' clock-to-output
+arcs of the scan outputs read up to 65 ps early at SS (the model writer
+leaves out the last wire), so time ``scan_out`` from the netlist and
+parasitics. No ATPG pattern set was generated; the chains were shifted in
+simulation only.
 
 Kit set-up
 ----------
