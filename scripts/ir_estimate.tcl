@@ -14,7 +14,14 @@ set macro_mw [dict create fakeram_256x128 3.0 fakeram_256x64 2.0]
 set ohms [dict create M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401]
 file mkdir $out
 
-read_db $layout
+# Read the layout, a database or a DEF with the flow's LEF views
+if {[file extension $layout] eq ".def"} {
+  source [file join [file dirname [info script]] .. flow kit.tcl]
+  foreach lef $lef_files { read_lef $lef }
+  read_def $layout
+} else {
+  read_db $layout
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
