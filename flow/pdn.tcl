@@ -10,26 +10,86 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Lay rails and M7 straps over the core, pins on the M7 straps
+# Lay rails, M6 straps and M7 straps over the core, pins on the M7 straps
+# An M6 strap sits exactly over a rail of its own net, so the stacks of the other net's rails, 0.27 um away, clear it.
+# The offset places the centre of the first (VSS) strap on the VSS rail at 12.42 um; its VDD partner lies on the
+# VDD rail 0.81 um higher. At this offset and pitch a pair also falls in the gap rows between stacked macros.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.522 -pitch 10.8 -offset 10.26
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
 
-# Stack vias from the rails to M7
+# Join the rails to the straps
+# A rail under an M6 strap of its own net reaches M7 only through that strap, hence the M2-M6 connect. Its via is
+# held to four cuts: unbounded it runs the rail's whole length on M3 to M5 and blocks the channels' pin escapes.
 # The deck wants 45 nm between V6 cuts, which the default arrays break, so every connect through V6 sets its cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M6} -cut_pitch {0.08 0.08} -max_columns 4
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Lay M6 straps over the macros and stack vias from their M4 supply pins to M7
-# Over the rows an M6 strap cuts the rails beside it off their via stacks, so M6 straps run over the banks only.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.522 -pitch 10.8 -offset 2.7
+# The macro grid takes no halo: with the 0.54 um halo it claimed the ends of the channel rails, and the rails under
+# the M6 straps between facing macros lost their vias.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.522 -pitch 10.8 -offset 10.26
 add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Build, check and save
+# Build the grid
 pdngen -failed_via_report $out/3_pdn_failed_vias.rpt
+
+# Repeat the M2-M6 stack along every rail under an M6 strap
+# The grid generator gives such a rail one stack at its middle, and its M2-M7 stacks collide with the strap's own V6
+# array, so over a long rail the far ends would reach M6 only through the 18 nm rail.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set step [expr {round(2.16 * $units)}]
+set added 0
+foreach name {VDD VSS} {
+  set wire [lindex [[$block findNet $name] getSWires] 0]
+
+  # Note the M6 straps (not the patches at the stacks) and the vias below M6, by height
+  set straps {}
+  set stacks {}
+  foreach box [$wire getWires] {
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M2 M3 M4 M5}} continue
+      lassign [$box getViaXY] x y
+      dict lappend stacks $y [list $x $via]
+    } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getDY] == round(0.288 * $units)} {
+      dict lappend straps [$box yCenter] [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  # Copy the middle stack of each rail under a strap at every step
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} continue
+    set y [$box yCenter]
+    if {![dict exists $straps $y] || ![dict exists $stacks $y]} continue
+    set on_rail [lmap item [dict get $stacks $y] {
+      expr {[lindex $item 0] >= [$box xMin] && [lindex $item 0] <= [$box xMax] ? $item : [continue]}
+    }]
+    set middle ""
+    foreach item $on_rail {
+      lassign $item x via
+      if {[[$via getTopLayer] getName] eq "M6" && [[$via getBottomLayer] getName] eq "M5"} { set middle $x }
+    }
+    if {$middle eq ""} continue
+    set vias [lmap item $on_rail {expr {[lindex $item 0] == $middle ? [lindex $item 1] : [continue]}}]
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax] - $step / 2} {incr x $step} {
+      if {abs($x - $middle) < $step / 2} continue
+      foreach via $vias {
+        if {[odb::dbSBox_create $wire $via $x $y STRIPE] ne "NULL"} { incr added }
+      }
+    }
+  }
+}
+puts "pdn: $added vias added along the rails under M6 straps"
+
+# Check and save
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $out/3_pdn.odb
