@@ -18,7 +18,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.522 -pitch 10.8 -offset 10.26
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16
 
 # Join the rails to the straps
 # A rail under an M6 strap of its own net reaches M7 only through that strap, hence the M2-M6 connect. Its via is
@@ -29,22 +29,34 @@ add_pdn_connect -grid core -layers {M2 M6} -cut_pitch {0.08 0.08} -max_columns 4
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Lay M6 straps over the macros and stack vias from their M4 supply pins to M7
-# The macro grid takes no halo: with the 0.54 um halo it claimed the ends of the channel rails, and the rails under
-# the M6 straps between facing macros lost their vias.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.522 -pitch 10.8 -offset 10.26
-add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}
+# Lay M6 straps over the macros in line with the core's and stack vias from their M4 supply pins to M7
+# A macro grid's offset counts from the macro's own edge, so each row of macros gets a grid whose offset lands its
+# straps on the core's strap heights. The macro grids take no halo: with the 0.54 um halo they claimed the ends of
+# the channel rails, and the rails under the M6 straps between facing macros lost their vias.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core_y [[$block getCoreArea] yMin]
+set macro_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_rows [lindex [$inst getLocation] 1] [regsub -all {[][\\.*+?(){}^$|]} [$inst getName] {\\&}]
+  }
+}
+foreach y [lsort -integer [dict keys $macro_rows]] {
+  set offset [expr {fmod(10.26 - double($y - $core_y) / $units, 10.8)}]
+  if {$offset < 0} { set offset [expr {$offset + 10.8}] }
+  define_pdn_grid -name macros_$y -macro -instances [dict get $macro_rows $y] -voltage_domains CORE -halo 0
+  add_pdn_stripe -grid macros_$y -layer M6 -width 0.288 -spacing 0.522 -pitch 10.8 -offset $offset
+  add_pdn_connect -grid macros_$y -layers {M4 M7} -cut_pitch {0.08 0.08}
+  add_pdn_connect -grid macros_$y -layers {M6 M7} -cut_pitch {0.08 0.08}
+}
 
 # Build the grid
-pdngen -failed_via_report $out/3_pdn_failed_vias.rpt
+pdngen -skip_trim -failed_via_report $out/3_pdn_failed_vias.rpt
 
 # Repeat the M2-M6 stack along every rail under an M6 strap
 # The grid generator gives such a rail one stack at its middle, and its M2-M7 stacks collide with the strap's own V6
 # array, so over a long rail the far ends would reach M6 only through the 18 nm rail.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set step [expr {round(2.16 * $units)}]
 set added 0
 foreach name {VDD VSS} {
@@ -88,6 +100,32 @@ foreach name {VDD VSS} {
   }
 }
 puts "pdn: $added vias added along the rails under M6 straps"
+
+# Close the gaps between the core's M6 straps and the macros' at the macro edges
+# The generator keeps each grid 72 nm clear of the other, which leaves the two halves of a strap apart.
+set bridges 0
+foreach name {VDD VSS} {
+  set wire [lindex [[$block findNet $name] getSWires] 0]
+  set ends {}
+  foreach box [$wire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box getDY] == round(0.288 * $units)} {
+      dict lappend ends [$box yCenter] [list [$box xMin] [$box xMax]]
+    }
+  }
+  dict for {y spans} $ends {
+    set spans [lsort -integer -index 0 $spans]
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+      set left [lindex $spans $i-1 1]
+      set right [lindex $spans $i 0]
+      if {$right > $left && $right - $left <= round(0.2 * $units)} {
+        odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M6] $left [expr {$y - round(0.144 * $units)}] \
+          $right [expr {$y + round(0.144 * $units)}] STRIPE
+        incr bridges
+      }
+    }
+  }
+}
+puts "pdn: $bridges gaps closed between core and macro straps"
 
 # Check and save
 check_power_grid -net VDD

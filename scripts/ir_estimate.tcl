@@ -121,4 +121,4 @@ $pin setPlacementStatus FIRM
 puts "estimate: $points feed points on $net_name"
 
 # Solve the grid
-analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
+analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv {*}[expr {[info exists ::env(ESTIMATE_EM)] ? [list -enable_em -em_outfile $out/$net_name.current.csv] : {}}]

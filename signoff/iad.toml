@@ -88,6 +88,6 @@ reason = "the status word is held while its request is up, and the ring node loa
 # IR-drop feed points on the M7 straps: a 50 um lattice for each rail, VSS 25 um east of VDD
 [power]
 # BEGIN feed points (written by flow/ir_sources.py from the layout's outline and M7 straps; do not edit)
-sources.VDD = [["M7", 27.008, 25.000], ["M7", 70.208, 25.000], ["M7", 124.208, 25.000], ["M7", 178.208, 25.000], ["M7", 221.408, 25.000], ["M7", 275.408, 25.000], ["M7", 329.408, 25.000], ["M7", 27.008, 75.000], ["M7", 70.208, 75.000], ["M7", 124.208, 75.000], ["M7", 178.208, 75.000], ["M7", 221.408, 75.000], ["M7", 275.408, 75.000], ["M7", 329.408, 75.000], ["M7", 27.008, 125.000], ["M7", 70.208, 125.000], ["M7", 124.208, 125.000], ["M7", 178.208, 125.000], ["M7", 221.408, 125.000], ["M7", 275.408, 125.000], ["M7", 329.408, 125.000], ["M7", 27.008, 175.000], ["M7", 70.208, 175.000], ["M7", 124.208, 175.000], ["M7", 178.208, 175.000], ["M7", 221.408, 175.000], ["M7", 275.408, 175.000], ["M7", 329.408, 175.000], ["M7", 27.008, 225.000], ["M7", 70.208, 225.000], ["M7", 124.208, 225.000], ["M7", 178.208, 225.000], ["M7", 221.408, 225.000], ["M7", 275.408, 225.000], ["M7", 329.408, 225.000]]
-sources.VSS = [["M7", 47.520, 25.000], ["M7", 101.520, 25.000], ["M7", 144.720, 25.000], ["M7", 198.720, 25.000], ["M7", 252.720, 25.000], ["M7", 295.920, 25.000], ["M7", 349.920, 25.000], ["M7", 47.520, 75.000], ["M7", 101.520, 75.000], ["M7", 144.720, 75.000], ["M7", 198.720, 75.000], ["M7", 252.720, 75.000], ["M7", 295.920, 75.000], ["M7", 349.920, 75.000], ["M7", 47.520, 125.000], ["M7", 101.520, 125.000], ["M7", 144.720, 125.000], ["M7", 198.720, 125.000], ["M7", 252.720, 125.000], ["M7", 295.920, 125.000], ["M7", 349.920, 125.000], ["M7", 47.520, 175.000], ["M7", 101.520, 175.000], ["M7", 144.720, 175.000], ["M7", 198.720, 175.000], ["M7", 252.720, 175.000], ["M7", 295.920, 175.000], ["M7", 349.920, 175.000], ["M7", 47.520, 225.000], ["M7", 101.520, 225.000], ["M7", 144.720, 225.000], ["M7", 198.720, 225.000], ["M7", 252.720, 225.000], ["M7", 295.920, 225.000], ["M7", 349.920, 225.000]]
+sources.VDD = [["M7", 27.008, 25.000], ["M7", 75.608, 25.000], ["M7", 124.208, 25.000], ["M7", 172.808, 25.000], ["M7", 226.808, 25.000], ["M7", 275.408, 25.000], ["M7", 324.008, 25.000], ["M7", 27.008, 75.000], ["M7", 75.608, 75.000], ["M7", 124.208, 75.000], ["M7", 172.808, 75.000], ["M7", 226.808, 75.000], ["M7", 275.408, 75.000], ["M7", 324.008, 75.000], ["M7", 27.008, 125.000], ["M7", 75.608, 125.000], ["M7", 124.208, 125.000], ["M7", 172.808, 125.000], ["M7", 226.808, 125.000], ["M7", 275.408, 125.000], ["M7", 324.008, 125.000], ["M7", 27.008, 175.000], ["M7", 75.608, 175.000], ["M7", 124.208, 175.000], ["M7", 172.808, 175.000], ["M7", 226.808, 175.000], ["M7", 275.408, 175.000], ["M7", 324.008, 175.000], ["M7", 27.008, 225.000], ["M7", 75.608, 225.000], ["M7", 124.208, 225.000], ["M7", 172.808, 225.000], ["M7", 226.808, 225.000], ["M7", 275.408, 225.000], ["M7", 324.008, 225.000]]
+sources.VSS = [["M7", 47.520, 25.000], ["M7", 101.520, 25.000], ["M7", 150.120, 25.000], ["M7", 198.720, 25.000], ["M7", 247.320, 25.000], ["M7", 301.320, 25.000], ["M7", 349.920, 25.000], ["M7", 47.520, 75.000], ["M7", 101.520, 75.000], ["M7", 150.120, 75.000], ["M7", 198.720, 75.000], ["M7", 247.320, 75.000], ["M7", 301.320, 75.000], ["M7", 349.920, 75.000], ["M7", 47.520, 125.000], ["M7", 101.520, 125.000], ["M7", 150.120, 125.000], ["M7", 198.720, 125.000], ["M7", 247.320, 125.000], ["M7", 301.320, 125.000], ["M7", 349.920, 125.000], ["M7", 47.520, 175.000], ["M7", 101.520, 175.000], ["M7", 150.120, 175.000], ["M7", 198.720, 175.000], ["M7", 247.320, 175.000], ["M7", 301.320, 175.000], ["M7", 349.920, 175.000], ["M7", 47.520, 225.000], ["M7", 101.520, 225.000], ["M7", 150.120, 225.000], ["M7", 198.720, 225.000], ["M7", 247.320, 225.000], ["M7", 301.320, 225.000], ["M7", 349.920, 225.000]]
 # END feed points
