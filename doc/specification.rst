@@ -606,16 +606,42 @@ Power grid
 
 Standard cells have M1 rails with M2 followpins. VDD and VSS straps run on
 M7, 0.544 um wide with 0.544 um between them, in pairs at a pitch of
-10.8 um, and are the block's supply pins. M6 straps, 0.288 um wide at
-10.8 um, run over the macro banks and join the macros' M4 supply pins. Over
-the rows an M6 strap left the rails beside it without via stacks (PDN-0179),
-so the M6 straps cover the banks only. A track counts as taken where a
-minimum-width wire on it would come closer to a grid shape than the
-technology LEF's spacing table allows at that shape's width (0.072 um beside
-the straps), with the via-stack pads on M6 counted. On the routed block the
-grid takes 13.5% of the M7 tracks and 6.0% of the M6 tracks, against the
-plan of 28% and 18% and the limits of 30% and 20%.
+5.4 um, and are the block's supply pins. M6 straps, 0.288 um wide, cross
+the whole core, rows and macro banks alike. Each is centred on a rail of
+its own net: VSS on the VSS rail 12.42 um above the core edge and every
+10.8 um above it, VDD on the VDD rail 0.81 um higher. The rails of the
+other net lie 0.27 um from a strap's centre, so their via stacks, whose
+pads on M6 are 0.054 um tall, keep 0.099 um from the strap against the
+0.072 um that the spacing table asks, and no strap blocks a stack of the
+other net. At this offset one pair lies in each gap row between stacked
+macros.
+
+Rails join M7 through M2-M7 stacks where a strap of their net crosses
+them. A rail under an M6 strap of its own net can't, because its stack
+would meet the strap's own V6 array, so it joins the strap through M2-M6
+stacks of four cuts every 2.16 um. The M6 straps join M7 at every
+crossing, and the macros' M4 supply stripes join M7 through M4-M7 stacks.
+Every connect through V6 uses a cut pitch of 0.08 um, which keeps the
+deck's 45 nm between V6 cuts. Over each row of macros a macro grid without
+halo continues the M6 straps at the core's heights. A strap there covers
+one supply stripe of the other net in about every 10.8 um, whose stack is
+then left out.
+
+A track counts as taken where a minimum-width wire on it would come closer
+to a grid shape than the technology LEF's spacing table allows at that
+shape's width (0.072 um beside the straps), with the via-stack pads
+counted. On the routed block the grid takes 17.2% of the M6 tracks and
+26.3% of the M7 tracks, against the limits of 20% and 30% (layout check,
+commit 7e50b1e).
 
 Static IR drop is judged at SS (limit 18.9 mV, 3% of 0.63 V), with each rail
 fed at points on its M7 straps on a 50 um lattice, the VSS lattice 25 um
-east of the VDD lattice (see the integration notes).
+east of the VDD lattice (see the integration notes). On the routed block
+of commit 7e50b1e the sign-off check reads 92.6 mV (14.7%) on VDD and
+67.5 mV (10.7%) on VSS, so the grid does not meet the limit. The project's
+own estimate of that layout reads 39 mV and 32 mV without the macros' clock
+power. The
+drop is highest at the east column of 256x64 macros, 30 um east of the last
+VDD feed column, and at the west bank, 45 um west of the first VSS one
+(Run 07: power grid and static drop).
+
