@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture early check check-selftest ci FORCE
-.PHONY: kit stitch stitch-selftest cts groute route eco final views signoff routed-gate routed-gate-selftest
+.PHONY: ir-sources kit stitch stitch-selftest cts groute route eco final views signoff routed-gate routed-gate-selftest
 
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -184,6 +184,10 @@ routed-gate-selftest: $(FLOW_DIR)/final/timing_func.spef $(FLOW_DIR)/final/timin
 	grep -F "FAIL func setup worst -12.3 ps" $(FLOW_DIR)/gate_selftest.log
 	grep -F "FAIL detailed routing left 3 violations" $(FLOW_DIR)/gate_selftest.log
 	@echo "routed-gate-selftest: the gate failed both planted misses, as it should"
+
+# Feed points in the sign-off configuration, from the final layout's M7 straps
+ir-sources: $(FLOW_DIR)/final/iad.gds
+	$(PYTHON) flow/ir_sources.py $(FLOW_DIR)/final/iad.def signoff/iad.toml
 
 # Sign-off's early run on the placed design
 early: $(FLOW_DIR)/7_cts.odb

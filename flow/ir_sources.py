@@ -49,13 +49,23 @@ def read_straps(path):
     return die, scaled
 
 
+def first(low, centre):
+    """Return the lowest coordinate above low of a lattice line through centre."""
+    return centre - PITCH * int((centre - low) // PITCH)
+
+
 def lattice(die, straps, offset):
-    """Return feed points on a square lattice, each moved to the nearest strap of the net."""
+    """Return feed points on a square lattice, each moved to the nearest strap of the net.
+
+    The lattices are centred on the die: a VSS column and a row of both rails lie on the die's centre
+    lines and the VDD columns half a pitch to the side, so that each rail's lattice is symmetric about
+    the centre and neither edge of the block lies further from a feed column than the other.
+    """
     x0, y0, x1, y1 = die
     points = []
-    y = y0 + PITCH / 2
+    y = first(y0, (y0 + y1) / 2)
     while y < y1:
-        x = x0 + PITCH / 2 + offset
+        x = first(x0, (x0 + x1) / 2 + offset)
         while x < x1:
             strap = min(straps, key=lambda item: abs(item[0] - x))
             if strap[1] <= y <= strap[2]:
@@ -72,10 +82,10 @@ def main():
     parser.add_argument("--check", action="store_true", help="fail if the configuration's points differ")
     args = parser.parse_args()
 
-    # Lay the VDD lattice and the VSS lattice 25 um east of it
+    # Lay the VSS lattice on the die's centre lines and the VDD lattice 25 um west of it
     die, straps = read_straps(args.def_file)
     rows = []
-    for net, offset in (("VDD", 0.0), ("VSS", STAGGER)):
+    for net, offset in (("VDD", -STAGGER), ("VSS", 0.0)):
         points = lattice(die, straps[net], offset)
         if not points:
             sys.exit(f"ir_sources: no feed point of {net} falls on a strap")

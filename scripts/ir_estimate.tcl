@@ -9,7 +9,8 @@ set grid_script [expr {[info exists ::env(ESTIMATE_GRID)] ? $::env(ESTIMATE_GRID
 set macro_clock [expr {[info exists ::env(ESTIMATE_MACRO_CLOCK)] ? $::env(ESTIMATE_MACRO_CLOCK) : 1}]
 set supply 0.63
 set lattice 50.0
-set stagger [dict create VDD 0.0 VSS 25.0]
+# The lattices are centred on the die: VSS columns on the centre line, VDD columns 25 um west of them
+set stagger [dict create VDD -25.0 VSS 0.0]
 set macro_mw [dict create fakeram_256x128 3.0 fakeram_256x64 2.0]
 set ohms [dict create M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401]
 file mkdir $out
@@ -100,9 +101,15 @@ set pin [odb::dbBPin_create $port]
 set die [$block getDieArea]
 set m7 [$tech findLayer M7]
 set points 0
-for {set y [expr {[$die yMin] + $lattice / 2 * $units}]} {$y < [$die yMax]} {set y [expr {$y + $lattice * $units}]} {
-  set x [expr {[$die xMin] + ($lattice / 2 + [dict get $stagger $net_name]) * $units}]
-  for {} {$x < [$die xMax]} {set x [expr {$x + $lattice * $units}]} {
+# The lowest line of a lattice through centre that lies above low
+proc first_line {low centre step} {
+  return [expr {$centre - $step * floor(($centre - $low) / $step)}]
+}
+set step [expr {$lattice * $units}]
+set y_first [first_line [$die yMin] [expr {([$die yMin] + [$die yMax]) / 2.0}] $step]
+set x_first [first_line [$die xMin] [expr {([$die xMin] + [$die xMax]) / 2.0 + [dict get $stagger $net_name] * $units}] $step]
+for {set y $y_first} {$y < [$die yMax]} {set y [expr {$y + $step}]} {
+  for {set x $x_first} {$x < [$die xMax]} {set x [expr {$x + $step}]} {
     set best {}
     foreach strap $straps {
       lassign $strap x0 x1 y0 y1

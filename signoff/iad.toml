@@ -85,9 +85,9 @@ to = ["u_ring_node.drop_count"]
 modes = ["func"]
 reason = "the status word is held while its request is up, and the ring node loads it only on the synchronized request"
 
-# IR-drop feed points on the M7 straps: a 50 um lattice for each rail, VSS 25 um east of VDD
+# IR-drop feed points on the M7 straps: a 50 um lattice for each rail, VSS 25 um east of VDD, centred on the die
 [power]
 # BEGIN feed points (written by flow/ir_sources.py from the layout's outline and M7 straps; do not edit)
-sources.VDD = [["M7", 27.008, 25.000], ["M7", 75.608, 25.000], ["M7", 124.208, 25.000], ["M7", 172.808, 25.000], ["M7", 226.808, 25.000], ["M7", 275.408, 25.000], ["M7", 324.008, 25.000], ["M7", 27.008, 75.000], ["M7", 75.608, 75.000], ["M7", 124.208, 75.000], ["M7", 172.808, 75.000], ["M7", 226.808, 75.000], ["M7", 275.408, 75.000], ["M7", 324.008, 75.000], ["M7", 27.008, 125.000], ["M7", 75.608, 125.000], ["M7", 124.208, 125.000], ["M7", 172.808, 125.000], ["M7", 226.808, 125.000], ["M7", 275.408, 125.000], ["M7", 324.008, 125.000], ["M7", 27.008, 175.000], ["M7", 75.608, 175.000], ["M7", 124.208, 175.000], ["M7", 172.808, 175.000], ["M7", 226.808, 175.000], ["M7", 275.408, 175.000], ["M7", 324.008, 175.000], ["M7", 27.008, 225.000], ["M7", 75.608, 225.000], ["M7", 124.208, 225.000], ["M7", 172.808, 225.000], ["M7", 226.808, 225.000], ["M7", 275.408, 225.000], ["M7", 324.008, 225.000]]
-sources.VSS = [["M7", 47.520, 25.000], ["M7", 101.520, 25.000], ["M7", 150.120, 25.000], ["M7", 198.720, 25.000], ["M7", 247.320, 25.000], ["M7", 301.320, 25.000], ["M7", 349.920, 25.000], ["M7", 47.520, 75.000], ["M7", 101.520, 75.000], ["M7", 150.120, 75.000], ["M7", 198.720, 75.000], ["M7", 247.320, 75.000], ["M7", 301.320, 75.000], ["M7", 349.920, 75.000], ["M7", 47.520, 125.000], ["M7", 101.520, 125.000], ["M7", 150.120, 125.000], ["M7", 198.720, 125.000], ["M7", 247.320, 125.000], ["M7", 301.320, 125.000], ["M7", 349.920, 125.000], ["M7", 47.520, 175.000], ["M7", 101.520, 175.000], ["M7", 150.120, 175.000], ["M7", 198.720, 175.000], ["M7", 247.320, 175.000], ["M7", 301.320, 175.000], ["M7", 349.920, 175.000], ["M7", 47.520, 225.000], ["M7", 101.520, 225.000], ["M7", 150.120, 225.000], ["M7", 198.720, 225.000], ["M7", 247.320, 225.000], ["M7", 301.320, 225.000], ["M7", 349.920, 225.000]]
+sources.VDD = [["M7", 10.808, 15.560], ["M7", 59.408, 15.560], ["M7", 108.008, 15.560], ["M7", 156.608, 15.560], ["M7", 210.608, 15.560], ["M7", 259.208, 15.560], ["M7", 307.808, 15.560], ["M7", 356.408, 15.560], ["M7", 10.808, 65.560], ["M7", 59.408, 65.560], ["M7", 108.008, 65.560], ["M7", 156.608, 65.560], ["M7", 210.608, 65.560], ["M7", 259.208, 65.560], ["M7", 307.808, 65.560], ["M7", 356.408, 65.560], ["M7", 10.808, 115.560], ["M7", 59.408, 115.560], ["M7", 108.008, 115.560], ["M7", 156.608, 115.560], ["M7", 210.608, 115.560], ["M7", 259.208, 115.560], ["M7", 307.808, 115.560], ["M7", 356.408, 115.560], ["M7", 10.808, 165.560], ["M7", 59.408, 165.560], ["M7", 108.008, 165.560], ["M7", 156.608, 165.560], ["M7", 210.608, 165.560], ["M7", 259.208, 165.560], ["M7", 307.808, 165.560], ["M7", 356.408, 165.560], ["M7", 10.808, 215.560], ["M7", 59.408, 215.560], ["M7", 108.008, 215.560], ["M7", 156.608, 215.560], ["M7", 210.608, 215.560], ["M7", 259.208, 215.560], ["M7", 307.808, 215.560], ["M7", 356.408, 215.560]]
+sources.VSS = [["M7", 31.320, 15.560], ["M7", 85.320, 15.560], ["M7", 133.920, 15.560], ["M7", 182.520, 15.560], ["M7", 231.120, 15.560], ["M7", 285.120, 15.560], ["M7", 333.720, 15.560], ["M7", 31.320, 65.560], ["M7", 85.320, 65.560], ["M7", 133.920, 65.560], ["M7", 182.520, 65.560], ["M7", 231.120, 65.560], ["M7", 285.120, 65.560], ["M7", 333.720, 65.560], ["M7", 31.320, 115.560], ["M7", 85.320, 115.560], ["M7", 133.920, 115.560], ["M7", 182.520, 115.560], ["M7", 231.120, 115.560], ["M7", 285.120, 115.560], ["M7", 333.720, 115.560], ["M7", 31.320, 165.560], ["M7", 85.320, 165.560], ["M7", 133.920, 165.560], ["M7", 182.520, 165.560], ["M7", 231.120, 165.560], ["M7", 285.120, 165.560], ["M7", 333.720, 165.560], ["M7", 31.320, 215.560], ["M7", 85.320, 215.560], ["M7", 133.920, 215.560], ["M7", 182.520, 215.560], ["M7", 231.120, 215.560], ["M7", 285.120, 215.560], ["M7", 333.720, 215.560]]
 # END feed points
