@@ -803,117 +803,117 @@ Other edges, the west edge from south to north, the south edge from west to east
 +-----------------------+-------+-------+---------+---------+
 | Pin                   | Side  | Layer | x       | y       |
 +=======================+=======+=======+=========+=========+
-| ``clk_ring``          | west  | M4    | 0.042   | 202.956 |
+| ``clk_ring``          | west  | M4    | 0.042   | 206.316 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[8]``   | west  | M4    | 0.042   | 203.148 |
+| ``ring_in_data[9]``   | west  | M4    | 0.042   | 206.700 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[4]``   | west  | M4    | 0.042   | 203.244 |
+| ``ring_in_data[7]``   | west  | M4    | 0.042   | 206.796 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[7]``   | west  | M4    | 0.042   | 203.340 |
+| ``ring_in_data[8]``   | west  | M4    | 0.042   | 206.892 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[10]``  | west  | M4    | 0.042   | 203.436 |
+| ``ring_in_data[12]``  | west  | M4    | 0.042   | 206.988 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[12]``  | west  | M4    | 0.042   | 203.532 |
+| ``ring_in_data[10]``  | west  | M4    | 0.042   | 207.084 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[11]``  | west  | M4    | 0.042   | 203.628 |
+| ``ring_in_data[4]``   | west  | M4    | 0.042   | 207.180 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[9]``   | west  | M4    | 0.042   | 203.724 |
+| ``ring_in_data[6]``   | west  | M4    | 0.042   | 207.276 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[5]``   | west  | M4    | 0.042   | 203.820 |
+| ``ring_in_data[11]``  | west  | M4    | 0.042   | 207.372 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[6]``   | west  | M4    | 0.042   | 203.916 |
+| ``ring_in_data[5]``   | west  | M4    | 0.042   | 207.468 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[1]``   | west  | M4    | 0.042   | 204.012 |
+| ``ring_in_data[2]``   | west  | M4    | 0.042   | 207.564 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[2]``   | west  | M4    | 0.042   | 204.108 |
+| ``ring_in_data[3]``   | west  | M4    | 0.042   | 207.756 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[3]``   | west  | M4    | 0.042   | 204.396 |
+| ``ring_in_data[1]``   | west  | M4    | 0.042   | 207.852 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[0]``   | west  | M4    | 0.042   | 204.492 |
+| ``ring_in_data[0]``   | west  | M4    | 0.042   | 208.044 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[11]`` | west  | M4    | 0.042   | 204.684 |
+| ``ring_out_data[4]``  | west  | M4    | 0.042   | 208.140 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[10]`` | west  | M4    | 0.042   | 204.780 |
+| ``ring_out_data[8]``  | west  | M4    | 0.042   | 208.236 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[8]``  | west  | M4    | 0.042   | 204.876 |
+| ``ring_out_data[6]``  | west  | M4    | 0.042   | 208.332 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[7]``  | west  | M4    | 0.042   | 204.972 |
+| ``ring_out_data[10]`` | west  | M4    | 0.042   | 208.428 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[12]`` | west  | M4    | 0.042   | 205.068 |
+| ``ring_out_data[12]`` | west  | M4    | 0.042   | 208.524 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[9]``  | west  | M4    | 0.042   | 205.164 |
+| ``ring_out_data[9]``  | west  | M4    | 0.042   | 208.620 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[6]``  | west  | M4    | 0.042   | 205.260 |
+| ``ring_out_data[7]``  | west  | M4    | 0.042   | 208.716 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[4]``  | west  | M4    | 0.042   | 205.356 |
+| ``ring_out_data[11]`` | west  | M4    | 0.042   | 208.812 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[5]``  | west  | M4    | 0.042   | 205.452 |
+| ``ring_out_data[5]``  | west  | M4    | 0.042   | 208.908 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[1]``  | west  | M4    | 0.042   | 205.548 |
+| ``ring_out_data[1]``  | west  | M4    | 0.042   | 209.004 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[2]``  | west  | M4    | 0.042   | 205.644 |
+| ``ring_out_data[2]``  | west  | M4    | 0.042   | 209.100 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[3]``  | west  | M4    | 0.042   | 205.740 |
+| ``ring_out_data[3]``  | west  | M4    | 0.042   | 209.196 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[0]``  | west  | M4    | 0.042   | 205.836 |
+| ``ring_out_data[0]``  | west  | M4    | 0.042   | 209.292 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_valid``     | west  | M4    | 0.042   | 205.932 |
+| ``ring_in_valid``     | west  | M4    | 0.042   | 209.580 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[15]``  | west  | M4    | 0.042   | 206.028 |
+| ``ring_in_data[15]``  | west  | M4    | 0.042   | 209.676 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[13]``  | west  | M4    | 0.042   | 206.220 |
+| ``ring_in_data[13]``  | west  | M4    | 0.042   | 209.868 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[14]``  | west  | M4    | 0.042   | 206.316 |
+| ``ring_in_data[14]``  | west  | M4    | 0.042   | 209.964 |
 +-----------------------+-------+-------+---------+---------+
-| ``rst_ring_n``        | west  | M4    | 0.042   | 206.604 |
+| ``ring_out_data[15]`` | west  | M4    | 0.042   | 210.252 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[15]`` | west  | M4    | 0.042   | 206.700 |
+| ``ring_out_data[13]`` | west  | M4    | 0.042   | 210.348 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[13]`` | west  | M4    | 0.042   | 206.796 |
+| ``ring_out_data[14]`` | west  | M4    | 0.042   | 210.444 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[14]`` | west  | M4    | 0.042   | 206.892 |
+| ``ring_out_valid``    | west  | M4    | 0.042   | 210.540 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_valid``    | west  | M4    | 0.042   | 206.988 |
+| ``rst_ring_n``        | west  | M4    | 0.042   | 212.364 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_mode``         | south | M5    | 198.444 | 0.042   |
+| ``rst_core_n``        | south | M5    | 198.444 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``rst_core_n``        | south | M5    | 198.540 | 0.042   |
+| ``scan_mode``         | south | M5    | 198.540 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
 | ``clk_core``          | south | M5    | 198.636 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_en``           | south | M5    | 231.852 | 0.042   |
+| ``scan_en``           | south | M5    | 218.316 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[0]``       | south | M5    | 234.540 | 0.042   |
+| ``scan_out[10]``      | south | M5    | 230.796 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[15]``      | south | M5    | 235.020 | 0.042   |
+| ``scan_out[0]``       | south | M5    | 230.892 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[10]``      | south | M5    | 235.404 | 0.042   |
+| ``scan_out[11]``      | south | M5    | 231.084 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[11]``      | south | M5    | 235.596 | 0.042   |
+| ``scan_out[14]``      | south | M5    | 231.180 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[12]``      | south | M5    | 235.788 | 0.042   |
+| ``scan_out[12]``      | south | M5    | 231.468 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[1]``       | south | M5    | 235.884 | 0.042   |
+| ``scan_out[15]``      | south | M5    | 231.660 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[2]``       | south | M5    | 236.172 | 0.042   |
+| ``scan_out[3]``       | south | M5    | 231.852 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[14]``      | south | M5    | 236.268 | 0.042   |
+| ``scan_out[2]``       | south | M5    | 232.044 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[13]``      | south | M5    | 236.460 | 0.042   |
+| ``scan_out[1]``       | south | M5    | 232.332 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[5]``       | south | M5    | 236.652 | 0.042   |
+| ``scan_out[13]``      | south | M5    | 232.524 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[4]``       | south | M5    | 236.844 | 0.042   |
+| ``scan_out[4]``       | south | M5    | 232.620 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[3]``       | south | M5    | 237.228 | 0.042   |
+| ``scan_out[5]``       | south | M5    | 232.812 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[6]``       | south | M5    | 237.420 | 0.042   |
+| ``scan_out[7]``       | south | M5    | 233.004 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[7]``       | south | M5    | 237.516 | 0.042   |
+| ``scan_out[6]``       | south | M5    | 233.100 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[8]``       | south | M5    | 237.612 | 0.042   |
+| ``scan_out[9]``       | south | M5    | 233.292 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[9]``       | south | M5    | 237.708 | 0.042   |
+| ``scan_out[8]``       | south | M5    | 233.388 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
 | ``scan_in[0]``        | south | M5    | 263.052 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
@@ -953,9 +953,9 @@ Supply pins:
 +---------+--------+-------+--------+
 | Pin     | Use    | Layer | Straps |
 +=========+========+=======+========+
-| ``VDD`` | power  | M7    | 34     |
+| ``VDD`` | power  | M7    | 67     |
 +---------+--------+-------+--------+
-| ``VSS`` | ground | M7    | 34     |
+| ``VSS`` | ground | M7    | 67     |
 +---------+--------+-------+--------+
 
 .. pin table end
@@ -964,12 +964,22 @@ Supply
 ------
 
 The block's supply pins are its M7 straps, VDD and VSS in pairs at a pitch
-of 10.8 um. The IR-drop figures assume that the chip feeds each rail at
+of 5.4 um. The IR-drop figures assume that the chip feeds each rail at
 points on these straps on a 50 um lattice, with the VSS lattice 25 um east
-of the VDD lattice, as the chip's supply comes down on M7. The points are
-listed in the sign-off configuration under ``[power]``. A feed that is
-sparser than this lattice gives more drop than the block's figure, and the
-chip's own drop adds to it. Nothing of the block lies on M8, M9, V7 or V8.
+of the VDD lattice, as the chip's supply comes down on M7. The lattices are
+centred on the block: a VSS column lies on the block's vertical centre line,
+a row of both rails on its horizontal one, and the VDD columns 25 um west of
+the VSS columns. Each point sits on the strap of its net nearest to the
+lattice position. The points are listed in the sign-off configuration under
+``[power]``.
+
+With this feed, the block's own static drop at SS on the workload
+(103.6 mW) is 14.3 mV (2.27%) on VDD and 28.0 mV (4.45%) on VSS, against a
+budget of 3% (18.9 mV) for each rail. VSS misses it at the east column of
+256x64 macros, which lies 23 um east of the last VSS feed column. A feed
+that is sparser than this lattice, or offset from it, gives more drop, and
+the chip's own drop adds to it. Nothing of the block lies on M8, M9, V7 or
+V8.
 
 Clocks and resets
 -----------------

@@ -679,12 +679,15 @@ commit 7e50b1e).
 
 Static IR drop is judged at SS (limit 18.9 mV, 3% of 0.63 V), with each rail
 fed at points on its M7 straps on a 50 um lattice, the VSS lattice 25 um
-east of the VDD lattice (see the integration notes). On the routed block
-of commit 7e50b1e the sign-off check reads 92.6 mV (14.7%) on VDD and
-67.5 mV (10.7%) on VSS, so the grid does not meet the limit. The project's
-own estimate of that layout reads 39 mV and 32 mV without the macros' clock
-power. The
-drop is highest at the east column of 256x64 macros, 30 um east of the last
-VDD feed column, and at the west bank, 45 um west of the first VSS one
-(Run 07: power grid and static drop).
+east of the VDD lattice. The lattices are centred on the die, with a VSS
+column and a row of both rails on its centre lines, so that the VDD
+columns lie 10.8 um from both edges and the outer VSS columns 31 and
+33 um from them (see the integration notes). On the routed block of commit
+54d1afb, with every macro behind its clock gate, the sign-off check reads
+14.3 mV (2.27%) on VDD and 28.0 mV (4.45%) on VSS at 103.6 mW, so VDD
+meets the limit and VSS does not. The VSS drop is highest at the east
+column of 256x64 macros, 23 um east of the last VSS feed column, and
+75 mW of the block's power is the fixed macro power, which reaches the
+feed columns sideways on M6 (Run 07: power grid and static drop, and
+Run 10: clock-gated macros and the centred feed).
 

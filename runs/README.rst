@@ -54,12 +54,23 @@ lists every recorded run, newest last.
 |     |            | three threads,   |          |          |          |          |           |           |                      |
 |     |            | views            |          |          |          |          |           |           |                      |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| S   | 797779f    | timing ECO,      | +2.8     | 0        | +8.5     | 0        | 0         |           | 82,301 (core)        |
+|     |            | macro gates      |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| U   | 55dde86    | timing ECO,      | +3.7     | 0        | +11.0    | 0        | 0         |           | 82,301 (core)        |
+|     |            | shift first      |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| V   | 54d1afb    | timing ECO,      | +4.6     | 0        | +12.0    | 0        | 0         |           | 82,301 (core)        |
+|     |            | power, ir        |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 
 S1 is recorded in the first synthesis record, A to D in the placed timing
 record, E to J in the record of scan chains, clock trees and global
 routing, the lane count in the size-reduction record, and K to Q in the
 routing record, with Q's whole sign-off run in the sign-off record, and R
-in the record of the layer measurements and hand-off views. For K to
+in the record of the layer measurements and hand-off views, S to U in the
+record of lanes, macro clocks and the ECO order, and V in the record of
+power and the centred feed. For K to
 Q the timing is the router's after the ECO (O and P of 1 lane, before the
 fixes that Q carries), and DRC is the router's count; the last row is
 sign-off's own extraction and timing of Q. Timing is at SS, with ideal clocks for the placements and the clock
