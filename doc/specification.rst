@@ -579,10 +579,13 @@ gave 15,441 um2 of cells with scan flip-flops, 354 um2 of taps and
 33,708 um2 of macros, so the core is 362.88 x 226.80 um on the row and site
 grid, in a die of 367.20 x 231.12 um.
 
-The RTL was frozen at commit 7d25355 with this outline, and the outline is
-now fixed. A later RTL change raises the fill instead of moving the outline,
-and the floorplan check allows a fill of 57% to 70%. A later RTL change needs
-a reason from a report, a review or a failing test.
+The RTL was first frozen at commit 7d25355 with this outline, and the
+outline is now fixed. The freeze now stands at commit 797779f, which clocks
+each macro through its own clock gate to cut the macros' clock power
+(Run 10: power and the centred feed). A later RTL change raises the fill
+instead of moving the outline, and the floorplan check allows a fill of 57%
+to 70%. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 +------------------+--------------------------------------------------------------+
 | Region           | Contents                                                     |
