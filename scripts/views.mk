@@ -53,7 +53,8 @@ define expect_view_fault
 	echo "views-check-selftest: $(1): the check failed the faulty view for the planted reason"
 endef
 
-# The check must fail on an abstract with a north pin moved south or dropped, and on a model with one arc changed
+# The check must fail on an abstract with a north pin moved south or dropped, on a model with one arc changed,
+# and on one whose largest output capacitance is dropped
 views-check-selftest: $(VIEW_DIR)/iad.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/port_timing_$(corner).tsv)
 	@mkdir -p $(VIEWS_CHECK_DIR)/selftest/views
 	$(PYTHON) scripts/layout_checks/make_bad_inputs.py lef-side $(VIEW_DIR)/iad.lef $(VIEWS_CHECK_DIR)/selftest/side.lef
@@ -73,7 +74,18 @@ views-check-selftest: $(VIEW_DIR)/iad.gds $(foreach corner,$(VIEW_CORNERS),$(VIE
 	if grep -E "(TT|FF): FAIL" $(VIEWS_CHECK_DIR)/selftest/arc.log | grep -Fq -- "of $$pin against"; then \
 	  echo "views-check-selftest: arc: $$pin failed at a corner whose model was not changed"; exit 1; fi; \
 	echo "views-check-selftest: arc: the check failed the SS model with the setup arc of $$pin changed, and no other corner on it"
-	@echo "views-check-selftest: the check failed all three planted faults, as it should"
+	mkdir -p $(VIEWS_CHECK_DIR)/selftest/cap
+	cp $(VIEW_DIR)/iad_ss.lib $(VIEW_DIR)/iad_ff.lib $(VIEWS_CHECK_DIR)/selftest/cap/
+	$(PYTHON) scripts/layout_checks/make_bad_inputs.py liberty-cap $(VIEW_DIR)/iad_tt.lib $(VIEWS_CHECK_DIR)/selftest/cap/iad_tt.lib \
+	  | tee $(VIEWS_CHECK_DIR)/selftest/cap_fault.txt
+	@pin=$$(sed -n 's/.*capacitance of output //p' $(VIEWS_CHECK_DIR)/selftest/cap_fault.txt); \
+	code=0; $(VIEWS_TIMING_CHECK) $(call views_corners,$(VIEWS_CHECK_DIR)/selftest/cap) > $(VIEWS_CHECK_DIR)/selftest/cap.log 2>&1 || code=$$?; \
+	grep FAIL $(VIEWS_CHECK_DIR)/selftest/cap.log | head -5; \
+	if [ $$code -ne 1 ]; then echo "views-check-selftest: cap: the check ended with $$code, not 1"; exit 1; fi; \
+	grep -Fq -- "TT: FAIL clock_to_output_max rise of $$pin against" $(VIEWS_CHECK_DIR)/selftest/cap.log \
+	  || { echo "views-check-selftest: cap: no clock-to-output failure of $$pin at TT"; exit 1; }; \
+	echo "views-check-selftest: cap: the check failed the TT model with the own capacitance of $$pin dropped"
+	@echo "views-check-selftest: the check failed all four planted faults, as it should"
 
 # Pin table of the integration notes, from the final DEF
 pin-table: $(FLOW_DIR)/final/iad.gds

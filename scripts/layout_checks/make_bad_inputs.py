@@ -316,6 +316,24 @@ def liberty_arc(args):
     sys.exit("make_bad_inputs: no input with a setup arc in the model")
 
 
+def liberty_cap(args):
+    # Drop the own capacitance of the output with the most
+    text = open(args.source).read()
+    outputs = []
+    for pin in re.finditer(r'^    pin\("([^"]+)"\) \{\n(.*?)^    \}\n', text, flags=re.M | re.S):
+        own = re.search(r"^      capacitance : ([\d.]+);", pin.group(2), flags=re.M)
+        if "direction : output;" in pin.group(2) and own:
+            outputs.append((float(own.group(1)), pin))
+    if not outputs:
+        sys.exit("make_bad_inputs: no output with a capacitance in the model")
+    own, pin = max(outputs, key=lambda item: item[0])
+    body = re.sub(r"^(      (?:rise_|fall_)?capacitance : )[\d.]+;", r"\g<1>0;", pin.group(2), flags=re.M)
+    body = re.sub(r"^(      (?:rise|fall)_capacitance_range) \([^)]*\);", r"\1 (0, 0);", body, flags=re.M)
+    with open(args.target, "w") as out:
+        out.write(text[:pin.start(2)] + body + text[pin.end(2):])
+    print(f"make_bad_inputs: dropped the {own:g} fF capacitance of output {pin.group(1)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="fault", required=True)
@@ -345,8 +363,11 @@ def main():
     command.add_argument("source")
     command.add_argument("target")
     command.add_argument("--value", type=float, default=30.0)
+    command = commands.add_parser("liberty-cap")
+    command.add_argument("source")
+    command.add_argument("target")
     args = parser.parse_args()
-    handlers = {"pins": pins, "lef-side": lef, "lef-drop": lef, "liberty-arc": liberty_arc, "slvt": slvt, "upper": upper, "grid": grid, "core": core, "truncate": truncate, "spef": spef,
+    handlers = {"pins": pins, "lef-side": lef, "lef-drop": lef, "liberty-arc": liberty_arc, "liberty-cap": liberty_cap, "slvt": slvt, "upper": upper, "grid": grid, "core": core, "truncate": truncate, "spef": spef,
                 "sdc": sdc, "m8": gds, "empty": gds, "v7pin": gds, "unknown": gds}
     handlers[args.fault](args)
 

@@ -13,7 +13,8 @@ TABLES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "ri
 
 
 def model_arcs(path, cell_name, load):
-    """{(port, clock port, kind, edge): ps} of the model's data ports, at no input slew and the given load."""
+    """{(port, clock port, kind, edge): ps} of the model's data ports at no input slew and the given load, each
+    output's own capacitance added, with {port: direction} and {output: own fF}."""
     library = read_liberty(path)
     if library.attributes.get("time_unit") != "1ps":
         raise CannotRun(f"{path}: time unit {library.attributes.get('time_unit')}, not 1ps")
@@ -24,13 +25,22 @@ def model_arcs(path, cell_name, load):
     cells = [cell for cell in library.find("cell") if cell.name() == cell_name]
     if len(cells) != 1:
         raise CannotRun(f"{path}: {len(cells)} cells named {cell_name}")
-    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
-             "total_output_net_capacitance": load}
     arcs = {}
     ports = {}
+    own_loads = {}
     for pin in pins_of(cells[0]):
         name = pin.name()
         ports[name] = pin.attributes.get("direction")
+
+        # Add an output's own capacitance to the load
+        # The model writer puts the block's wire on the port into the output pin's capacitance and starts the
+        # load axis there, and the timer counts that capacitance into the net it drives.
+        own = 0.0
+        if ports[name] == "output":
+            own = float(pin.attributes.get("capacitance", "0"))
+            own_loads[name] = own
+        point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+                 "total_output_net_capacitance": load + own}
         for timing in pin.find("timing"):
             kind_name = timing.attributes.get("timing_type", "combinational")
             if kind_name in CLOCK_TYPES:
@@ -48,7 +58,7 @@ def model_arcs(path, cell_name, load):
                 if key in arcs:
                     raise CannotRun(f"{path}: two {kind} arcs of {name} against {clock}, {TABLES[table.kind]}")
                 arcs[key] = Table(table, templates).at(point)
-    return arcs, ports
+    return arcs, ports, own_loads
 
 
 def pins_of(cell):
@@ -86,9 +96,13 @@ def main():
         rows = []
         for corner, liberty, measured in args.corner:
             print(f"{tag}: {corner}: reading {liberty} and {measured}")
-            arcs, ports = model_arcs(liberty, args.cell, args.load)
+            arcs, ports, own_loads = model_arcs(liberty, args.cell, args.load)
             figures = measured_figures(measured)
             print(f"{tag}: {corner}: {len(arcs)} arcs in the model on {len(ports)} pins, {len(figures)} figures measured")
+            if own_loads:
+                largest = max(own_loads, key=own_loads.get)
+                print(f"{tag}: {corner}: outputs timed at {args.load:g} fF plus their own {min(own_loads.values()):.2f} "
+                      f"to {own_loads[largest]:.2f} fF (largest {largest})")
 
             # Match every arc with a figure of the block
             lacking = sorted(set(figures) - set(arcs))
