@@ -68,9 +68,11 @@ special cases:
 - ``scan_en`` and ``scan_mode`` have no arcs, since the functional mode holds
   them at 0. ``desc_data[60]`` to ``desc_data[63]`` have none because
   nothing reads them.
-- The clock-to-output arcs of ``scan_out`` leave out the wire from the
-  chain's last cell to the pin, and are up to 65 ps early at SS. Time the
-  scan outputs from the netlist and parasitics, not from the models.
+- Each output pin's capacitance is the block's own wire on that port (up to
+  14.3 fF on ``scan_out[5]``), and the load axis of its arcs starts there.
+  The timer adds that capacitance to your net's load, so the arcs read
+  right only in a tool that counts an output pin's capacitance into the net
+  it drives, as OpenSTA does.
 
 ``make views-check`` compares the views with the block. The abstract's
 signal pins must be exactly the ports of the RTL's top module, each on the
@@ -78,11 +80,13 @@ layer and edge and at the place that the DEF gives it, with the supply pins
 inside the M7 straps of their nets and obstructions on every layer from M1
 to M7. OpenSTA then times the routed block at each corner from the DEF, the
 corner's parasitics and ``model.sdc``, with port delays and clock
-uncertainty taken off, no input slew and 4 fF on every output. Every arc of
-each model must lie within 15 ps of that figure, and every figure must have
-its arc. ``make views-check-selftest`` shows the check failing an abstract
-with a north pin moved to the south edge, one with a pin removed, and an SS
-model with one setup arc 30 ps late. The figures are in the record of the
+uncertainty taken off, no input slew and 4 fF on every output. Each model's
+arcs are read at the same point, with each output pin's own capacitance added
+to the 4 fF. Every arc must lie within 15 ps of OpenSTA's figure, and every
+figure must have its arc. ``make views-check-selftest`` shows the check
+failing an abstract with a north pin moved to the south edge, one with a pin
+removed, an SS model with one setup arc 30 ps late, and a TT model with the
+capacitance of ``scan_out[5]`` dropped. The figures are in the record of the
 layer measurements and hand-off views.
 
 North-edge pin order
@@ -1065,10 +1069,7 @@ Not run or not verified
 
 The block was not signed off in the build that these notes describe; the
 README's status says which checks are open. The macros' timing and power
-are estimates from typical-only models. The timing models' clock-to-output
-arcs of the scan outputs read up to 65 ps early at SS (the model writer
-leaves out the last wire), so time ``scan_out`` from the netlist and
-parasitics. No ATPG pattern set was generated; the chains were shifted in
+are estimates from typical-only models. No ATPG pattern set was generated; the chains were shifted in
 simulation only.
 
 Kit set-up

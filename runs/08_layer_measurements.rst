@@ -116,6 +116,50 @@ late. Only that arc failed, and at SS alone.
 ``make pin-table-check`` passes on R's DEF. With ``grid_data[0]`` and
 ``grid_data[1]`` swapped in the DEF it fails on exactly those two rows.
 
+Scan output arcs
+----------------
+
+The reading above of the ``scan_out`` misses was wrong. The model writer
+keeps the block's wire on each output as that pin's capacitance and starts
+the load axis of its arcs there (14.32 fF on ``scan_out[5]``), and OpenSTA
+adds an output pin's capacitance to the net it drives. ``make views-check``
+read every table at 4 fF alone, below the start of the axis, so each arc was
+extrapolated short by the slope of the last buffer times its wire. The scan
+outputs have the longest last wires and the largest misses.
+
+On the layout of 54d1afb, rebuilt in full with ``make views views-check``,
+OpenSTA's TT path of ``scan_out[5]`` in the block runs from the port through
+the ICG of ``u_whitening`` to the clock pin of its last flop at 198.02 ps,
+then QN at 256.88 ps, the BUFx2 at 289.65 ps with 18.32 fF on its output
+(4 fF of port load and 14.32 fF of wire), and the port at 313.59 ps. The TT
+model instantiated at the top in OpenSTA, with the clock propagated and
+4 fF on the port, gives the same 313.59 ps and shows 18.32 fF on the net.
+The check read 279.08 ps from the same table. The clock gate is traced
+through correctly, and the model's SDC is the one that the block is timed
+with.
+
+The check now adds each output pin's capacitance to the 4 fF (6e78976),
+with no change to the views or the tolerance. Largest clock-to-output
+difference, model less block:
+
++--------+------------------------+-----------------------+-------------------+-------------------+
+| Corner | Before, late and early | After, late and early | Arcs within 15 ps,| Arcs within 15 ps,|
+|        |                        |                       | before            | after             |
++========+========================+=======================+===================+===================+
+| SS     | -42.87, -43.07 ps      | -2.45, -0.52 ps       | 1566 of 1592      | 1592 of 1592      |
++--------+------------------------+-----------------------+-------------------+-------------------+
+| TT     | -34.51, -34.48 ps      | -1.13, -0.39 ps       | 1584 of 1592      | 1592 of 1592      |
++--------+------------------------+-----------------------+-------------------+-------------------+
+| FF     | -30.48, -30.41 ps      | -0.80, -0.28 ps       | 1584 of 1592      | 1592 of 1592      |
++--------+------------------------+-----------------------+-------------------+-------------------+
+
+Setup and hold are unchanged, the worst being +13.16 ps of hold on
+``ring_in_data[5]`` at SS. ``make views-check-selftest`` passes with a
+fourth planted fault, the TT model with the capacitance of ``scan_out[5]``
+set to 0, which fails its four clock-to-output arcs at TT alone. The models
+are right only in a tool that counts an output pin's capacitance into its
+net, and no other consumer was tried.
+
 Not run
 -------
 
