@@ -1055,10 +1055,12 @@ Macros
 ------
 
 The 27 SRAM macros have a typical timing view only, which the block derates
-by 10% each way, and no power data. Their timing and power are estimates:
-the IR-drop analysis counts 3 mW for each 256x128 and 2 mW for each 256x64
-while active, as the specification states. Each macro's clock is gated by
-its own registered chip enable.
+by 10% each way, and no power data beyond the clock pin's energy per edge.
+Their timing and power are estimates: the IR-drop analysis counts 3 mW for
+each 256x128 and 2 mW for each 256x64 at all times, as the specification
+states, which is 75 mW of the block's 103.6 mW on the workload. Each
+macro's clock is gated by its own registered chip enable, and on the
+workload the macros are clocked in 0.05% of the cycles on average.
 
 Scan
 ----
