@@ -2,7 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. The table
-lists every recorded run, newest last.
+lists every recorded run, newest last. ``signoff.csv`` is generated: the
+sign-off command writes it in the whole run of ``make signoff``
+(``--record``), and the next whole run compares its figures with it.
 
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 | Run | Commit     | Stage reached    | WNS (ps) | TNS (ps) | Hold (ps)| Overflow | DRC       | Cells     | Area (um2)           |
