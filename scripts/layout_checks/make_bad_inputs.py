@@ -47,7 +47,7 @@ def slvt(args):
     def change(line, section):
         if section == "COMPONENTS" and turned[0] < wanted and line.lstrip().startswith("- "):
             words = line.split()
-            if words[2].endswith("_ASAP7_75t_L") and not words[2].startswith("TAPCELL"):
+            if words[2].endswith("_ASAP7_75t_L") and not re.match(r"TAPCELL|FILLER|DECAP", words[2]):
                 turned[0] += 1
                 return [line.replace(words[2], words[2][:-1] + "SL", 1)]
         return [line]
@@ -128,9 +128,10 @@ def truncate(args):
 
 
 def spef(args):
-    # Add 20 kOhm to every resistor of the first clock net that reaches registers, and list their pins
+    # Add 20 kOhm to every resistor of the first clock net that reaches registers alone, and list their pins
+    # A net that also feeds a buffer or a clock gate slows the registers behind it too, which the pin list would miss.
     names = {}
-    state = {"net": None, "section": None, "done": False, "map": False}
+    state = {"net": None, "section": None, "done": False, "map": False, "gate": False}
     pins = []
     with open(args.source) as handle, open(args.target, "w") as out:
         for line in handle:
@@ -144,19 +145,25 @@ def spef(args):
                 state["net"] = None
                 if not state["done"] and names.get(words[1], words[1]).startswith("clknet_"):
                     state["net"] = words[1]
+                    state["gate"] = False
                     pins = []
                 state["section"] = None
             elif state["net"] and words[:1] in (["*CONN"], ["*CAP"], ["*RES"]):
                 state["section"] = words[0]
             elif state["net"] and words[:1] == ["*END"]:
-                if pins:
+                if pins and not state["gate"]:
                     state["done"] = True
                     print(f"make_bad_inputs: clock net {names.get(state['net'], state['net'])}")
                 state["net"] = None
+            elif state["net"] and state["section"] == "*CONN" and words[:1] == ["*I"] and words[2:3] == ["I"] \
+                    and not words[1].endswith(":CLK"):
+                state["gate"] = True
             elif state["net"] and state["section"] == "*CONN" and words[:1] == ["*I"] and words[1].endswith(":CLK"):
                 instance = words[1][:-4]
                 pins.append(names.get(instance, instance) + "/CLK")
-            elif state["net"] and state["section"] == "*RES" and len(words) == 4:
+                if "*D" in words and words[words.index("*D") + 1].startswith("ICG"):
+                    state["gate"] = True
+            elif state["net"] and not state["gate"] and state["section"] == "*RES" and len(words) == 4:
                 line = f"{words[0]} {words[1]} {words[2]} {float(words[3]) + 20000:g}\n"
             out.write(line)
     if not state["done"]:
