@@ -1,0 +1,78 @@
+Blencathra-IAD release notes
+============================
+
+Release 1.0
+-----------
+
+Release 1.0 is the ``iad`` block: one level on the ASAP7
+kit with the seven-layer stack (M1 to M7), ``clk_core`` at 1.45 GHz and
+``clk_ring`` at 250 MHz, one candidate lane and 27 SRAM macros. Its figures
+come from the release run, a ``make signoff`` from a clean checkout of
+commit 8084e4d with an empty build folder (Run 11: release run). The
+commits after 8084e4d change the views' check, documents and records, and
+leave the layout unchanged.
+
+Contents
+~~~~~~~~
+
+The repository holds the RTL, the reference model with its test cases, the
+testbench and unit benches, the constraints of the functional and shift
+modes, the synthesis, scan, floorplan, power grid, placement, clock tree,
+routing and ECO scripts, and the sign-off configuration. ``make views``
+builds the hand-off views from the routed database: DEF and database, GDS,
+netlists with and without physical cells, SPEF and Liberty timing models at
+SS, TT and FF, an abstract LEF and the SDC of each mode (see the
+integration notes). No view is committed.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Nothing is signed off as a whole: the release run ends in SIGNOFF FAIL.
+Every check of the ``signoff`` command passed on the release layout except
+the static drop on VSS (open) and the record check, which failed only on the
+pending row of the record that this run was the first to write, which the pending list carries. The checks that passed include
+timing in both modes at SS, TT and FF (worst setup slack +3.1 ps, worst
+hold slack +10.9 ps), electrical limits, constraints and exceptions,
+crossings, routing, DRC, LVS, gate-level simulation, the equivalence of the
+final netlist with the RTL, coverage (99.3% of lines, 99.2% of branches) and mutants (28 of 30, and 20 of
+20 control).
+The project's own checks under ``make signoff`` passed in the release run
+but for two: the layout checks' self-test, whose SLVT and clock-tree faults
+were planted wrongly (fixed since, commit 4e952b4), and the views' check,
+which read the timing models without each output pin's own capacitance
+(fixed since, commit 6e78976, and passing on the same views).
+
+Open items
+~~~~~~~~~~
+
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Item                        | Figure                               | Cause and state                           |
++=============================+======================================+===========================================+
+| Static IR drop on VSS       | 4.45% (28.0 mV) at SS against 3%               | Fixed macro power (75 mW of 103.6 mW)     |
+|                             | (VDD 2.27%, met)                     | carried sideways on M6 to feed columns    |
+|                             |                                      | 23 um away at the east macro column;      |
+|                             |                                      | three attempts made                       |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Detection quality           | 1 of 8 bit-error limits met at 30 dB | Covariance word without a per-word        |
+|                             | (two-layer QPSK without interferer   | exponent, and cross-talk between the two  |
+|                             | 1.9e-2 against 5e-3)                 | transmitters' estimates; the model's fix  |
+|                             |                                      | is not yet in the RTL                     |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Interferer data in the      | not measured in the bench            | Design review R13, not fixed              |
+| covariance (R13)            |                                      |                                           |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Surviving mutant            | 28 of 30 caught (29 before)          | A grid macro's clock gate held open       |
+|                             |                                      | changes only power; no bench assertion on |
+|                             |                                      | the macros' clock edges yet               |
++-----------------------------+--------------------------------------+-------------------------------------------+
+
+The lane count of 1 is the requirements' allowance below 6, not an open
+item. It sustains the full band at up to 64 candidates per RE.
+
+Estimates
+~~~~~~~~~
+
+The macros have typical timing views only, derated by 10% each way, and the
+power analysis counts the specification's fixed macro power. Power and IR
+drop come from a simulated workload without cell delays. No ATPG pattern
+set was generated.
