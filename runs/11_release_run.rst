@@ -80,9 +80,11 @@ floorplan check and its self-test, the stitch self-test, the layout checks
 DEF or the GDS, utilization 61.8%, ``clk_core`` skew 49.3 ps at SS against
 60 ps, no clock-path transition limit set), the views' self-test, the pin
 table check and its self-test, the scan shift through all 16 chains, the
-reset check, both with their self-tests, and the equivalence proof (63 s).
-The equivalence self-test, whose proof may take up to 40 minutes, had not
-ended when this record was written.
+reset check, both with their self-tests, and the equivalence proof (63 s)
+with its self-test (821 s). The whole ``make signoff`` took 12,855 s and
+ended with::
+
+    signoff: failed: command layout-checks-selftest views-check
 
 Two failed:
 
@@ -91,8 +93,10 @@ Two failed:
   DEF now lists the fill first, so the check passed the faulty DEF. The
   clock-tree fault slowed a trunk net and every clock net before it, so the
   latest sink lay behind the slowed net's buffers and not on its pin list.
-  Both plants are fixed (commit 4e952b4); each check is a test input and
-  was not changed.
+  Both plants are fixed (commit 4e952b4), and ``make
+  layout-checks-selftest`` on the same layout now ends with
+  ``selftest: every check failed its faulty inputs``. The checks themselves
+  were not changed.
 - ``views-check``: the check of this commit read each output's table
   without the pin's own capacitance and failed on 26 ``scan_out`` arcs at
   SS, up to 43 ps. The check of commit 6e78976 passes on the same views
