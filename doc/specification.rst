@@ -421,7 +421,11 @@ word is captured in a flip-flop with at most one 2:1 selection between. The
 kit's macro model ORs a write into the old word, so the project's own model
 (``tb/models``) replaces it in simulation: a write stores the word, a read
 returns the word before any write of that cycle, and ``rd_out`` holds while
-``ce_in`` is low.
+``ce_in`` is low. The model also stops a simulation at a clock
+edge with ``ce_in`` low (after the macro's first two edges), since every
+macro's clock gate passes an edge only in a cycle that accesses it; a scan
+shift clocks the macros through the gates' test pin and turns this off with
+``+sram_clock_free``.
 
 Read latencies, from the request to the captured word, are 5 cycles for the
 grid store (from the grant), 6 for the channel memories and 3 for the

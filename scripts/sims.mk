@@ -37,7 +37,7 @@ scan-sim: $(SIMS_DIR)/cells/stamp
 	  --table $(SCAN_DIR)/chains.txt --include $(SCAN_DIR)/chains.svh | tee $(SCAN_DIR)/walk.log || exit 1; \
 	printf '%s\n' $(SCAN_NETLIST) $(SIMS_DIR)/cells/*.v $(SCAN_MACROS) tests/scan/scan_tb.sv > $(SCAN_DIR)/files.f; \
 	echo "scan-sim: shifting through every chain, log in $(SCAN_DIR)/shift.log"; \
-	$(call simulate,$(SCAN_DIR)/files.f,scan_tb,1,$(SCAN_DIR)/shift.log,+incdir+$(SCAN_DIR)); status=$$?; \
+	$(call simulate,$(SCAN_DIR)/files.f,scan_tb,1,$(SCAN_DIR)/shift.log,+incdir+$(SCAN_DIR) +sram_clock_free); status=$$?; \
 	grep "^scan-sim:" $(SCAN_DIR)/shift.log | grep -v "^scan-sim: cycle "; \
 	echo "scan-sim: walk and shift took $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ] || ! grep -q "^scan-sim: 16 passed, 0 failed" $(SCAN_DIR)/shift.log; then \
