@@ -53,9 +53,9 @@ def label(layers, mod, imod, gain, declared=True):
 
 
 def genie_cov(re, sent):
-    power = m.usat(round(6.0 * sent[0]['noise_power'] / 1024.0), 16)
+    power = round(6.0 * sent[0]['noise_power'] / (1 << m.COV_PRODUCT_SHIFT))
     exact = dict(re)
-    exact['cov'] = (power, power, 0, 0)
+    exact['cov'] = m.covariance_word(power, power, 0, 0)
     return exact
 
 

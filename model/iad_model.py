@@ -278,6 +278,19 @@ def estimate_interferer_span(symbol_values, dmrs, pair_lo, pair_hi):
 
 # covariance estimation
 
+COV_PRODUCT_SHIFT = 4
+COV_MANTISSA_BITS = 14
+
+
+def covariance_word(acc11, acc22, acc21i, acc21q):
+    half = 0
+    while max(acc11, acc22) >> (2 * half) >= 1 << COV_MANTISSA_BITS:
+        half += 1
+    shift = 2 * half
+    return (acc11 >> shift, acc22 >> shift, sat(acc21i >> shift, COV_MANTISSA_BITS + 1),
+            sat(acc21q >> shift, COV_MANTISSA_BITS + 1), half)
+
+
 def covariance_span(symbol_values, dmrs, channel, pair_lo, pair_hi, two_layers):
     words = {}
     for rb in range(pair_lo // 6, pair_hi // 6):
@@ -290,11 +303,11 @@ def covariance_span(symbol_values, dmrs, channel, pair_lo, pair_hi, two_layers):
                 t = cmul(x, dmrs[p])
                 r.append(csat(csub(symbol_values[2 * p][a], cshift(t, 1)), 14))
             r0, r1 = r
-            acc11 += cabs2(r0) >> 7
-            acc22 += cabs2(r1) >> 7
-            acc21i += (r1[0] * r0[0] + r1[1] * r0[1]) >> 7
-            acc21q += (r1[1] * r0[0] - r1[0] * r0[1]) >> 7
-        words[rb] = (usat(acc11 >> 3, 16), usat(acc22 >> 3, 16), sat(acc21i >> 3, 16), sat(acc21q >> 3, 16))
+            acc11 += cabs2(r0) >> COV_PRODUCT_SHIFT
+            acc22 += cabs2(r1) >> COV_PRODUCT_SHIFT
+            acc21i += (r1[0] * r0[0] + r1[1] * r0[1]) >> COV_PRODUCT_SHIFT
+            acc21q += (r1[1] * r0[0] - r1[0] * r0[1]) >> COV_PRODUCT_SHIFT
+        words[rb] = covariance_word(acc11, acc22, acc21i, acc21q)
     return words
 
 
@@ -304,10 +317,13 @@ def scale_column(h, k):
     return ((h[0] * k) >> 15, (h[1] * k) >> 15)
 
 
+WHITEN_SHIFT = 14 - (10 - COV_PRODUCT_SHIFT) // 2
+
+
 def whiten(v, A, B, TA, sA, TD, sD, e):
-    w0 = csat(cshift(cscale(v[0], TA), 14 + sA // 2 + e // 2), 16)
+    w0 = csat(cshift(cscale(v[0], TA), WHITEN_SHIFT + sA // 2 + e // 2), 16)
     u = csub(cscale(v[1], A), cmul(B, v[0]))
-    w1 = csat(cshift(cscale(u, TD), 14 + sD // 2 + e // 2), 16)
+    w1 = csat(cshift(cscale(u, TD), WHITEN_SHIFT + sD // 2 + e // 2), 16)
     return (w0, w1)
 
 
@@ -338,13 +354,15 @@ ZERO_ORDER = {'z1': (0, 0), 'z2': (0, 0), 'gi1': (0, 0), 'gi2': (0, 0), 'r12': (
 
 
 def per_re_unit(re):
-    a, c, bI, bQ = re['cov']
-    b = (bI, bQ)
+    a, c, bI, bQ, half = re['cov']
+    a <<= 2 * half
+    c <<= 2 * half
+    b = (bI << 2 * half, bQ << 2 * half)
     if re['fold']:
         hi0, hi1 = re['hi0'], re['hi1']
-        a += (3 * cabs2(hi0)) >> 10
-        c += (3 * cabs2(hi1)) >> 10
-        b = cadd(b, cshift(cscale(cmul_conj(hi0, hi1), 3), 10))
+        a += (3 * cabs2(hi0)) >> COV_PRODUCT_SHIFT
+        c += (3 * cabs2(hi1)) >> COV_PRODUCT_SHIFT
+        b = cadd(b, cshift(cscale(cmul_conj(hi0, hi1), 3), COV_PRODUCT_SHIFT))
 
     e = 0
     while max(a, c) >> e >= 1 << 16:
@@ -490,12 +508,16 @@ def unpack_complex(word):
     return (to_signed(word, 16), to_signed(word >> 16, 16))
 
 
+COV_FIELDS = [('half', 3), ('bQ', 15), ('bI', 15), ('c', 14), ('a', 14)]
+
+
 def pack_cov(cov):
-    return sum((part & 0xFFFF) << (16 * i) for i, part in enumerate(cov))
+    return pack_fields(COV_FIELDS, dict(zip(('a', 'c', 'bI', 'bQ', 'half'), cov)))
 
 
 def unpack_cov(word):
-    return (word & 0xFFFF, (word >> 16) & 0xFFFF, to_signed(word >> 32, 16), to_signed(word >> 48, 16))
+    values = unpack_fields(COV_FIELDS, word)
+    return (values['a'], values['c'], to_signed(values['bI'], 15), to_signed(values['bQ'], 15), values['half'])
 
 
 def pack_fields(fields, values):
@@ -786,8 +808,8 @@ def random_re(rng, lanes):
           'enum_int': int(enum_int), 'qd': qd, 'qi': qi}
     if rng.random() < 0.25:
         full = lambda: (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
-        re['cov'] = (rng.randrange(65536), rng.randrange(65536), rng.randrange(-32768, 32768),
-                     rng.randrange(-32768, 32768))
+        re['cov'] = (rng.randrange(1 << 14), rng.randrange(1 << 14), rng.randrange(-(1 << 14), 1 << 14),
+                     rng.randrange(-(1 << 14), 1 << 14), rng.randrange(7))
         for name in COMPLEX_RE_FIELDS:
             re[name] = full()
         if not two_layers:
@@ -827,11 +849,10 @@ def random_re(rng, lanes):
 
     residual_power = noise + (power if interferer and rng.random() < 0.3 else 0)
     samples = [[gauss(residual_power) for _ in range(2)] for _ in range(6)]
-    acc11 = sum(int(abs(s[0]) ** 2) >> 7 for s in samples)
-    acc22 = sum(int(abs(s[1]) ** 2) >> 7 for s in samples)
-    acc21 = sum(s[1] * s[0].conjugate() for s in samples) / 128
-    re['cov'] = (usat(acc11 >> 3, 16), usat(acc22 >> 3, 16), sat(int(acc21.real) >> 3, 16),
-                 sat(int(acc21.imag) >> 3, 16))
+    acc11 = sum(int(abs(s[0]) ** 2) >> COV_PRODUCT_SHIFT for s in samples)
+    acc22 = sum(int(abs(s[1]) ** 2) >> COV_PRODUCT_SHIFT for s in samples)
+    acc21 = sum(s[1] * s[0].conjugate() for s in samples) / (1 << COV_PRODUCT_SHIFT)
+    re['cov'] = covariance_word(acc11, acc22, int(acc21.real), int(acc21.imag))
     return re
 
 
