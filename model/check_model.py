@@ -13,18 +13,22 @@ import make_cases as mc
 SNR_DB = 30.0
 SLOTS = 3
 
-# layers, desired modulation, interferer modulation, interferer gain (dB against a desired layer), BER limit
-# Each limit is what a two-antenna receiver at 30 dB should meet, raised to about twice the genie BER where
-# three streams on two antennas leave the detector itself short of it.
+# layers, desired modulation, interferer modulation, interferer gain (dB against a desired layer), interferer DMRS
+# pattern, BER limit. Each limit is what a two-antenna receiver at 30 dB should meet, raised to about twice the genie
+# BER where three streams on two antennas leave the detector itself short of it. Pattern 1 (symbols 1, 6, 11) shares
+# no symbol with the desired pattern 0 (3, 10), pattern 0 shares both and pattern 2 (1, 4, 7, 10) shares symbol 10.
 SETTINGS = [
-    (1, 0, None, 0.0, 1e-3),
-    (1, 1, None, 0.0, 1e-3),
-    (2, 0, None, 0.0, 5e-3),
-    (2, 1, None, 0.0, 5e-3),
-    (1, 0, 0, 0.0, 5e-3),
-    (1, 1, 1, 0.0, 2e-2),
-    (2, 0, 0, 0.0, 2e-2),
-    (2, 1, 1, 0.0, 1e-1),
+    (1, 0, None, 0.0, 1, 1e-3),
+    (1, 1, None, 0.0, 1, 1e-3),
+    (2, 0, None, 0.0, 1, 5e-3),
+    (2, 1, None, 0.0, 1, 5e-3),
+    (1, 0, 0, 0.0, 1, 5e-3),
+    (1, 1, 1, 0.0, 1, 2e-2),
+    (2, 0, 0, 0.0, 1, 2e-2),
+    (2, 1, 1, 0.0, 1, 1e-1),
+    (1, 0, 0, 0.0, 0, 5e-3),
+    (2, 0, 0, 0.0, 0, 2e-2),
+    (1, 0, 0, 6.0, 2, 5e-3),
 ]
 
 # the same without a limit, and an interferer that the descriptor leaves out (gain in the fifth place)
@@ -41,7 +45,7 @@ REPORTED = [
 NAMES = ('QPSK', '16QAM', '64QAM', '256QAM')
 
 
-def label(layers, mod, imod, gain, declared=True):
+def label(layers, mod, imod, gain, declared=True, pattern=1):
     text = '%dL %-6s' % (layers, NAMES[mod])
     if imod is None:
         return text + ' no interferer'
@@ -49,6 +53,8 @@ def label(layers, mod, imod, gain, declared=True):
     mode = ' folded' if fold else ''
     if not declared:
         mode = ' undeclared'
+    if pattern != 1:
+        mode += ' pattern %d' % pattern
     return text + ' %-6s interferer %+3.0f dB%s' % (NAMES[imod], gain, mode)
 
 
@@ -59,7 +65,18 @@ def genie_cov(re, sent):
     return exact
 
 
-def genie_re(re, sent, interferer, layers):
+def interferer_present(config, interferer, re):
+    if interferer is None:
+        return False
+    rb = re['subcarrier'] // 12
+    size = config['subch_size']
+    rb0 = min(m.RBS, interferer['first'] * size)
+    rb1 = min(m.RBS, (interferer['first'] + interferer['count']) * size)
+    pscch_lo, pscch_hi = m.pscch_rbs(config, rb0, rb1)
+    return rb0 <= rb < rb1 and not (pscch_lo <= rb < pscch_hi and re['symbol'] <= config['pscch_sym'])
+
+
+def genie_re(re, sent, present, layers):
     k = re['subcarrier']
     channel = sent[0]['channel']
     scale = math.sqrt(2.0)
@@ -71,7 +88,7 @@ def genie_re(re, sent, interferer, layers):
     genie['h0a0'], genie['h0a1'] = estimate(channel[0][0][k]), estimate(channel[0][1][k])
     if layers == 2:
         genie['h1a0'], genie['h1a1'] = estimate(channel[1][0][k]), estimate(channel[1][1][k])
-    if interferer and re['hi0'] != (0, 0):
+    if present:
         ichannel = sent[1]['channel']
         genie['hi0'], genie['hi1'] = estimate(ichannel[0][0][k]), estimate(ichannel[0][1][k])
     return genie_cov(genie, sent)
@@ -85,7 +102,7 @@ def bit_errors(llrs, bits):
     return errors
 
 
-def run_setting(layers, mod, imod, gain, seed, declared=True):
+def run_setting(layers, mod, imod, gain, seed, declared=True, pattern=1):
     errors = cov_errors = genie_errors = total = 0
     llr_sum = 0
     saturated = 0
@@ -93,7 +110,7 @@ def run_setting(layers, mod, imod, gain, seed, declared=True):
         case = mc.Case('check', {'pscch_rb': 10}, seed * 100 + s)
         transmitters = [mc.transmitter(0, 2, layers, mod, 0, 100 + s)]
         if imod is not None:
-            transmitters.append(mc.transmitter(0, 2, 1, imod, 1, 200 + s, gain))
+            transmitters.append(mc.transmitter(0, 2, 1, imod, pattern, 200 + s, gain))
         handle = case.slot(s, transmitters, SNR_DB)
         interferer = transmitters[1] if imod is not None and declared else None
         desc = mc.descriptor(case.config, s, 0, transmitters[0], interferer, 1)
@@ -106,7 +123,8 @@ def run_setting(layers, mod, imod, gain, seed, declared=True):
             bits = [b for index in sent_index for b in m.index_bits(index, md)]
             llrs = m.re_llrs(m.per_re_unit(re))
             exact = m.re_llrs(m.per_re_unit(genie_cov(re, handle['sent'])))
-            genie = m.re_llrs(m.per_re_unit(genie_re(re, handle['sent'], interferer is not None, layers)))
+            present = interferer_present(case.config, interferer, re)
+            genie = m.re_llrs(m.per_re_unit(genie_re(re, handle['sent'], present, layers)))
             errors += bit_errors(llrs, bits)
             cov_errors += bit_errors(exact, bits)
             genie_errors += bit_errors(genie, bits)
@@ -119,35 +137,42 @@ def run_setting(layers, mod, imod, gain, seed, declared=True):
 def main():
     parser = argparse.ArgumentParser(prog='check_model.py')
     parser.add_argument('--quick', action='store_true')
+    parser.add_argument('--settings', help='comma-separated indices of the limited settings to run, none reported')
     args = parser.parse_args()
+    chosen = None if args.settings is None else {int(index) for index in args.settings.split(',')}
     global SLOTS
     if args.quick:
         SLOTS = 1
 
     print('self-check at %.0f dB SNR per desired layer, %d slots of 2 subchannels per setting' % (SNR_DB, SLOTS))
-    print('interferer on the same 2 subchannels with DMRS pattern 1 against the desired pattern 0')
+    print('interferer on the same 2 subchannels with DMRS pattern 1 against the desired pattern 0 unless labelled')
     print('BER is the model on the generated grid; exact-cov BER replaces the covariance word by the true noise')
     print('covariance; genie BER also replaces the channel estimates by the true channels. Neither applies where')
-    print('the descriptor leaves the interferer out, since its power then belongs in the covariance.')
-    print('%-45s %10s %10s %10s %8s %9s %6s' % ('setting', 'BER', 'exact-cov', 'genie', 'bits', 'mean|LLR|',
+    print('the descriptor leaves the interferer out, since its power then belongs in the covariance. Where the RE')
+    print('takes its covariance from a DMRS symbol that the interferer does not share, the model leaves the interferer')
+    print('to the covariance word, so exact-cov BER there detects without the interferer.')
+    print('%-52s %10s %10s %10s %8s %9s %6s' % ('setting', 'BER', 'exact-cov', 'genie', 'bits', 'mean|LLR|',
                                               'sat'))
     failures = 0
     passes = 0
-    for seed, (layers, mod, imod, gain, limit) in enumerate(SETTINGS):
+    for seed, (layers, mod, imod, gain, pattern, limit) in enumerate(SETTINGS):
+        if chosen is not None and seed not in chosen:
+            continue
         start = time.time()
-        ber, exact, genie, bits, mean, saturated = run_setting(layers, mod, imod, gain, seed + 1)
+        ber, exact, genie, bits, mean, saturated = run_setting(layers, mod, imod, gain, seed + 1, True, pattern)
         ok = ber <= limit
         passes += ok
         failures += not ok
-        print('%-45s %10.2e %10.2e %10.2e %8d %9.1f %6.3f  limit %.0e %s (%.0f s)' % (
-            label(layers, mod, imod, gain), ber, exact, genie, bits, mean, saturated, limit, 'pass' if ok else 'FAIL',
+        print('%-52s %10.2e %10.2e %10.2e %8d %9.1f %6.3f  limit %.0e %s (%.0f s)' % (
+            label(layers, mod, imod, gain, True, pattern), ber, exact, genie, bits, mean, saturated, limit,
+            'pass' if ok else 'FAIL',
             time.time() - start), flush=True)
     print('reported without a limit:')
-    for seed, (layers, mod, imod, gain, declared) in enumerate(REPORTED):
+    for seed, (layers, mod, imod, gain, declared) in enumerate(REPORTED if chosen is None else []):
         start = time.time()
         ber, exact, genie, bits, mean, saturated = run_setting(layers, mod, imod, gain, seed + 51, declared)
         exact_text = '%10.2e %10.2e' % (exact, genie) if declared else '%10s %10s' % ('n/a', 'n/a')
-        print('%-45s %10.2e %s %8d %9.1f %6.3f  (%.0f s)' % (
+        print('%-52s %10.2e %s %8d %9.1f %6.3f  (%.0f s)' % (
             label(layers, mod, imod, gain, declared), ber, exact_text, bits, mean, saturated, time.time() - start),
             flush=True)
     print('%d passed, %d failed' % (passes, failures))

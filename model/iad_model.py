@@ -276,6 +276,24 @@ def estimate_interferer_span(symbol_values, dmrs, pair_lo, pair_hi):
     return {p: (h[0], h[1]) for p, h in channel.items()}
 
 
+SHARED_PASSES = 3
+
+
+def cancel_dmrs(symbol_values, pair_lo, pair_hi, channel, dmrs, two_layers):
+    rows = list(symbol_values)
+    for p in range(pair_lo, pair_hi):
+        if p not in channel:
+            continue
+        h = channel[p]
+        for_antenna = [(h[0], h[2]), (h[1], h[3])] if two_layers else [(h[0], None), (h[1], None)]
+        parts = []
+        for a, (h0, h1) in enumerate(for_antenna):
+            x = cadd(h0, cscale(h1, cover(p))) if two_layers else h0
+            parts.append(csat(csub(symbol_values[2 * p][a], cshift(cmul(x, dmrs[p]), 1)), 16))
+        rows[2 * p] = tuple(parts)
+    return rows
+
+
 # covariance estimation
 
 COV_PRODUCT_SHIFT = 4
@@ -287,8 +305,15 @@ def covariance_word(acc11, acc22, acc21i, acc21q):
     while max(acc11, acc22) >> (2 * half) >= 1 << COV_MANTISSA_BITS:
         half += 1
     shift = 2 * half
-    return (acc11 >> shift, acc22 >> shift, sat(acc21i >> shift, COV_MANTISSA_BITS + 1),
-            sat(acc21q >> shift, COV_MANTISSA_BITS + 1), half)
+    ceiling = (1 << shift) - 1
+
+    # Round the diagonal up and the cross term toward zero, so that the word's determinant is never below the
+    # accumulators' own
+    def toward_zero(value):
+        return -((-value) >> shift) if value < 0 else value >> shift
+
+    return (usat((acc11 + ceiling) >> shift, COV_MANTISSA_BITS), usat((acc22 + ceiling) >> shift, COV_MANTISSA_BITS),
+            sat(toward_zero(acc21i), COV_MANTISSA_BITS + 1), sat(toward_zero(acc21q), COV_MANTISSA_BITS + 1), half)
 
 
 def covariance_span(symbol_values, dmrs, channel, pair_lo, pair_hi, two_layers):
@@ -701,13 +726,31 @@ def detect_transmission(config, desc, grid, lanes=16):
             lo, hi = span_pairs(config, rb0, rb1, l)
             values = grid.symbol(l)
             dmrs = dmrs_values(slot, l, desc['des_nid'])
-            des_channel[d] = estimate_span(values, dmrs, lo, hi, two_layers)
+            # Estimate each transmitter of a shared DMRS symbol from the grid less the other's DMRS, in turns
+            if l in int_symbols:
+                di = int_symbols.index(l)
+                ilo, ihi = span_pairs(config, irb0, irb1, l)
+                int_dmrs = dmrs_values(slot, l, desc['int_nid'])
+                desired = estimate_span(values, dmrs, lo, hi, two_layers)
+                values_clean = values
+                for _ in range(SHARED_PASSES):
+                    rows = cancel_dmrs(values, ilo, ihi, desired, dmrs, two_layers)
+                    int_channel[di] = estimate_interferer_span(rows, int_dmrs, ilo, ihi)
+                    values_clean = cancel_dmrs(values, lo, hi, int_channel[di], int_dmrs, False)
+                    desired = estimate_span(values_clean, dmrs, lo, hi, two_layers)
+                values = values_clean
+                des_channel[d] = desired
+            else:
+                des_channel[d] = estimate_span(values, dmrs, lo, hi, two_layers)
             covariance[d] = covariance_span(values, dmrs, des_channel[d], lo, hi, two_layers)
         return des_channel[d], covariance[d]
 
     def interferer_dmrs(d):
         if d not in int_channel:
             l = int_symbols[d]
+            if l in des_symbols:
+                desired_dmrs(des_symbols.index(l))
+                return int_channel[d]
             lo, hi = span_pairs(config, irb0, irb1, l)
             int_channel[d] = estimate_interferer_span(grid.symbol(l), dmrs_values(slot, l, desc['int_nid']), lo, hi)
         return int_channel[d]
@@ -730,9 +773,10 @@ def detect_transmission(config, desc, grid, lanes=16):
             h = channel[p]
             hi = ((0, 0), (0, 0))
             in_int_pscch = int_pscch[0] <= rb < int_pscch[1]
-            if interferer and irb0 <= rb < irb1 and not (in_int_pscch and l <= pscch_sym):
-                di = nearest_dmrs(int_symbols, l, in_int_pscch, pscch_sym)
-                hi = interferer_dmrs(di)[p]
+            # Take the interferer from the covariance word unless both transmitters sent DMRS on its REs
+            shared = des_symbols[d] in int_symbols and not (in_int_pscch and des_symbols[d] <= pscch_sym)
+            if interferer and irb0 <= rb < irb1 and not (in_int_pscch and l <= pscch_sym) and shared:
+                hi = interferer_dmrs(int_symbols.index(des_symbols[d]))[p]
             res.append({
                 'symbol': l, 'subcarrier': k,
                 'first': 0, 'last': 0, 'llr_shift': config['llr_shift'], 'cycles': cycles,
