@@ -81,11 +81,21 @@ cases. Each was settled in the specification before the RTL was written.
 |     | descriptors still wait, and they were    |          | are taken, per-symbol tags gate reads.  |                              |
 |     | dropped.                                 |          |                                         |                              |
 +-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
-| R13 | With different DMRS patterns, the        | serious  | Not fixed: the covariance still holds   | Open, listed in              |
-|     | desired DMRS REs carry interferer data,  |          | the interferer's data term. The         | signoff/pending              |
-|     | so the covariance holds h_i h_i^H and    |          | suggested fix (slice and subtract the   |                              |
-|     | whitening suppresses the interferer      |          | interferer symbol before accumulating)  |                              |
-|     | that the lanes enumerate.                |          | changes the covariance datapath.        |                              |
+| R13 | With different DMRS patterns, the        | serious  | In the specification and the model, not | Model check setting 10 (and  |
+|     | desired DMRS REs carry interferer data,  |          | yet in the RTL: an RE whose covariance  | 4 to 7); open in             |
+|     | so the covariance holds h_i h_i^H and    |          | symbol the interferer does not share    | signoff/pending until the    |
+|     | whitening suppresses the interferer      |          | takes the interferer from the           | RTL and its cases carry it   |
+|     | that the lanes enumerate.                |          | covariance word and does not enumerate  |                              |
+|     |                                          |          | it. On a shared symbol the two          |                              |
+|     |                                          |          | transmitters are estimated in turns     |                              |
+|     |                                          |          | and the interferer's DMRS is removed    |                              |
+|     |                                          |          | before the covariance. Slicing and      |                              |
+|     |                                          |          | subtracting the other transmitter's     |                              |
+|     |                                          |          | data was tried in the model and left    |                              |
+|     |                                          |          | out: decisions made with the corrupted  |                              |
+|     |                                          |          | first estimate left the interferer's    |                              |
+|     |                                          |          | estimate error at -13 to -5 dB, against |                              |
+|     |                                          |          | -29 dB from a clean grid.               |                              |
 +-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
 | R14 | After a ring reset or power-up the core  | serious  | A ``COMMIT`` register: only committed   | Bench run ``reset_transfer`` |
 |     | ran with reset-value configuration, and  |          | snapshots are sent, a ring reset clears |                              |

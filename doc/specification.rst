@@ -115,6 +115,37 @@ the first and the last group. ``h_n`` is written for both pairs of group
 transmission are written as 0. Because ``|s_p|^2 = 2``, an estimate is the
 channel times the square root of two.
 
+Shared DMRS symbols
+~~~~~~~~~~~~~~~~~~~
+
+A symbol that is a DMRS symbol of both transmitters is *shared*. Both send
+DMRS on its even subcarriers, and each estimate would take in the other's DMRS
+as noise of the other's full power, so the two are estimated in turns. The
+desired transmitter is first estimated from the grid as above. Three rounds
+follow, and each has two steps:
+
+1. The interferer is estimated over its span from the grid less the desired
+   transmitter's DMRS, ``y'_{2p,a} = sat_16(y_{2p,a} - (t_{p,a} >>> 1))``,
+   with ``t`` formed from the desired transmitter's latest estimate as in
+   *Covariance estimation*.
+2. The desired transmitter is estimated over its span from the grid less the
+   interferer's DMRS, ``y''_{2p,a} = sat_16(y_{2p,a} - ((hi_{p,a} * si_p) >>> 1))``,
+   with the interferer's estimate of step 1 and its DMRS value ``si_p``.
+
+The subtraction applies on the pairs of both spans, and elsewhere the grid is
+used as it is. Each step overwrites the estimates of the step before it in the
+channel memories, so those of round 3 remain. The covariance of a shared
+symbol is formed from ``y''`` of round 3.
+
+The estimator forms ``y'`` or ``y''`` in one added pipeline stage between the
+captured grid word and the despreading, from the other transmitter's channel
+word of the same pair. It reads that word from the other transmitter's macros
+while it writes its own, so no macro is read and written in one pass. The
+grid word is delayed one cycle to meet the channel read (6 cycles against
+5), and the interferer's DMRS bits come from a second sequence generator.
+A DMRS symbol of the interferer that is not shared is not estimated, because
+no RE uses it (see *Estimates used*).
+
 Covariance estimation
 ---------------------
 
@@ -126,26 +157,49 @@ antenna ``a``, forms the residual of the DMRS RE:
 - ``t_{p,a} = x_{p,a} * s_p``
 - ``r_{p,a} = sat_14(y_{2p,a} - (t_{p,a} >>> 1))``
 
-and per pair the products
+where ``y`` is ``y''`` of the last round on a shared symbol (see *Shared DMRS
+symbols*), and per pair the products
 
-- ``P11 = |r_0|^2 >>> 7``, ``P22 = |r_1|^2 >>> 7``
-- ``P21 = (r_1I*r_0I + r_1Q*r_0Q) >>> 7`` (I part) and
-  ``(r_1Q*r_0I - r_1I*r_0Q) >>> 7`` (Q part), which is ``conj(r_0)*r_1``
+- ``P11 = |r_0|^2 >>> 4``, ``P22 = |r_1|^2 >>> 4``
+- ``P21 = (r_1I*r_0I + r_1Q*r_0Q) >>> 4`` (I part) and
+  ``(r_1Q*r_0I - r_1I*r_0Q) >>> 4`` (Q part), which is ``conj(r_0)*r_1``
 
-Three 24-bit accumulators (four with the two parts of ``P21``) sum the six
-pairs of each RB. The accumulator is cleared on the RB's first pair, which is
-one of the two loops that close in one cycle. The covariance word of RB
-``rb`` is
+Two 26-bit unsigned accumulators (``acc11``, ``acc22``) and two 27-bit signed
+ones (the parts of ``P21``) sum the six pairs of each RB, so none can
+overflow (a product is at most ``2^23``). The accumulator is cleared on the
+RB's first pair, which is one of the two loops that close in one cycle.
 
-- ``a = usat_16(acc11 >>> 3)``, ``c = usat_16(acc22 >>> 3)``
-- ``bI = sat_16(acc21I_part >>> 3)``, ``bQ = sat_16(acc21Q_part >>> 3)``
+The covariance word of RB ``rb`` is written at word ``51*d + rb``. It holds
+four mantissas with one shared even exponent ``2x``:
 
-written at word ``51*d + rb``. The covariance is ``6/1024`` of the residual
-power per RB in grid units.
+- ``x`` is the smallest value with ``max(acc11, acc22) >> 2x < 2^14``
+  (0 to 6)
+- ``a = usat_14((acc11 + 2^(2x) - 1) >> 2x)``, ``c`` alike from ``acc22``
+- ``bI = sat_15(acc21I >> 2x)`` for a value of 0 or more and
+  ``sat_15(-((-acc21I) >> 2x))`` for a negative one, ``bQ`` alike
 
-The interferer's data on the desired DMRS REs is not removed. Where the
-interferer's DMRS symbols differ from the desired's, its data therefore adds
-``h_i h_i^H`` to the covariance, which the design review lists as open.
+The diagonal is rounded up and the cross term toward zero, so the word's
+determinant ``a*c - |b|^2`` is never below that of the accumulators scaled by
+``2^(-4x)``, and the covariance of six residuals never gives a negative
+determinant. The word times ``2^(2x)`` is ``6/16`` of the residual power per
+RB in grid units.
+
+The estimator forms the word from the accumulators in the cycle that they
+hold the RB's sum, between them and the macro's write-data register, so a
+write adds no cycle: a leading-one detect over bits 14 to
+25 of ``acc11 | acc22`` gives ``x``, four seven-way shifters give the
+mantissas, two 14-bit incrementers (taken when a dropped bit is 1) round the
+diagonal and two 15-bit incrementers round a negative cross term. The path is
+about as deep as the accumulator's add. If it misses timing, a copy of the
+four accumulators (106 flip-flops) moves it one cycle later, which the write
+address allows because the next RB's word is due six cycles on.
+
+Where the interferer sends data or its PSCCH on the desired DMRS REs of an
+RB, because the symbol is not shared or the RB lies in the interferer's PSCCH
+at that symbol, its power stays in the word. Such an RE takes the interferer
+from the covariance and does not enumerate it (see *Estimates used*). On a
+shared symbol the interferer's DMRS is removed before the residual, so the
+word holds the noise alone.
 
 Detection
 ---------
@@ -165,19 +219,33 @@ ascending subcarrier. This is also the order of the LLR stream.
 Estimates used
 ~~~~~~~~~~~~~~
 
-An RE uses, for each transmitter, the DMRS symbol nearest to ``l`` (the
-earlier one on a tie) among that transmitter's DMRS symbols. In the PSCCH RBs
-of a transmitter, DMRS symbols at or before ``PSCCH_SYM`` are left out of the
-choice. The covariance is the word of the desired DMRS symbol chosen and the
-RE's RB.
+An RE uses the desired transmitter's DMRS symbol nearest to ``l`` (the
+earlier one on a tie) among that transmitter's DMRS symbols. In the desired
+transmitter's PSCCH RBs, DMRS symbols at or before ``PSCCH_SYM`` are left out
+of the choice. The covariance is the word of the symbol chosen and the RE's
+RB. The interferer's estimate is that of the same symbol, where the symbol is
+shared and the RB lies in the interferer's span in it.
 
 Every DMRS pattern that the configuration uses must keep at least one DMRS
 symbol after ``PSCCH_SYM``. Otherwise the PSCCH RBs have no estimate and their
 LLRs are undefined.
 
-The interferer's estimate is taken as zero (``h_i = 0``) outside the
-interferer's allocation, in the interferer's PSCCH, and when the descriptor
-has no interferer. The interferer's PSCCH power is then left in the residual.
+The interferer's estimate is taken as zero (``h_i = 0``) everywhere else:
+outside the interferer's allocation, in the interferer's PSCCH, when the
+descriptor has no interferer, and where the covariance word holds the
+interferer (its symbol is not shared, or the RB lies in the interferer's PSCCH
+at that symbol). With a zero estimate every interferer candidate gives the
+same metric and the fold adds nothing, so the whitening alone suppresses the
+interferer. The RE keeps the candidate count and the cycles of its
+transmission, so the schedule does not change.
+
+The interferer is enumerated only with an estimate that the desired
+transmitter's data has not disturbed. A DMRS symbol of the interferer that
+the desired transmitter does not share carries desired data on the
+interferer's DMRS REs, and its estimate is as poor as the interferer's own
+power allows. The reference model shows that such an estimate does more harm
+than treating the interferer as part of the covariance (see *Detection
+quality*).
 
 Candidates and modes
 ~~~~~~~~~~~~~~~~~~~~
@@ -217,32 +285,47 @@ generated by the model's script.
 Covariance, fold and whitening
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The covariance word gives ``a``, ``c`` and ``b = (bI, bQ)``. When folded, with
-the unscaled interferer estimate ``h_i``:
+The covariance word gives ``x``, ``a``, ``c`` and ``b = (bI, bQ)``, which are
+first expanded: ``a0 = a << 2x``, ``c0 = c << 2x`` (26 bits) and
+``b0 = b << 2x`` per part (27 bits). When folded, with the unscaled
+interferer estimate ``h_i``:
 
-- ``a' = a + ((3 * |h_i0|^2) >>> 10)``, ``c' = c + ((3 * |h_i1|^2) >>> 10)``
-- ``b' = b + ((3 * conj(h_i0) * h_i1) >>> 10)`` per part
+- ``a' = a0 + ((3 * |h_i0|^2) >>> 4)``, ``c' = c0 + ((3 * |h_i1|^2) >>> 4)``
+- ``b' = b0 + ((3 * conj(h_i0) * h_i1) >>> 4)`` per part
 
-and otherwise ``a' = a``, ``c' = c``, ``b' = b``. The factor ``3/1024`` is
-``6/1024`` of the interferer's power, which is half of ``|h_i|^2``.
+and otherwise ``a' = a0``, ``c' = c0``, ``b' = b0``. The factor ``3/16`` is
+``6/16`` of the interferer's power, which is half of ``|h_i|^2``. ``a'`` and
+``c'`` stay below ``2^29`` and each part of ``b'`` within ``+-2^29``.
 
 The covariance is normalized by an even shift ``e``: ``e = 0`` if
 ``max(a', c') < 2^16``, else the smallest even ``e`` with
-``max(a', c') >> e < 2^16``. Then ``A = a' >> e`` (1 if that is 0),
-``C = c' >> e``, ``B = b' >>> e``, and
+``max(a', c') >> e < 2^16`` (at most 14). Then ``A = a' >> e`` (1 if that
+is 0), ``C = c' >> e``, ``B = b' >>> e``, and
 ``det = A*C - |B|^2`` (1 if below 1). ``(TA, sA) = RSQ(A)`` and
-``(TD, sD) = RSQ(A * det)``.
+``(TD, sD) = RSQ(A * det)``. Without a fold the shift undoes the expansion
+exactly (``e`` is ``2x - 2`` or 0), so ``A``, ``C`` and ``B`` keep every bit
+of the word.
 
 Each of the four vectors ``v`` in ``y``, ``f0``, ``f1`` and ``fi`` (antenna 0
 and 1) is whitened as
 
-- ``w_0 = sat_16((v_0 * TA) >>> (14 + sA/2 + e/2))``
+- ``w_0 = sat_16((v_0 * TA) >>> (11 + sA/2 + e/2))``
 - ``u = A * v_1 - B * v_0``
-- ``w_1 = sat_16((u * TD) >>> (14 + sD/2 + e/2))``
+- ``w_1 = sat_16((u * TD) >>> (11 + sD/2 + e/2))``
 
 which is the inverse Cholesky factor applied to ``v``, scaled so that the
 whitened noise has a standard deviation of about 52 per complex value. The
 results are ``z`` (from ``y``), ``g0``, ``g1`` and ``gi``.
+
+In the per-RE unit the expansion is three shifters between the covariance
+capture registers and the fold adders (group cycles 1 to 5), so no cycle is
+added. The fold and normalization registers widen from 23 to 29 bits
+(``a'``, ``c'``) and from 24 to 30 bits (each part of ``b'``), and the
+normalization's leading-one detect covers bits 16 to 28 and gives ``e/2`` up
+to 7. ``sA/2 + e/2`` (at most 14) still fits four bits and ``sD/2 + e/2`` (at
+most 30) five, and the fixed part of the whitening shift is 11. The
+multipliers, ``A``, ``C``, ``B``, ``det`` and everything after them keep their
+widths.
 
 Triangular factor
 ~~~~~~~~~~~~~~~~~
@@ -308,6 +391,76 @@ positive where bit 0 is the more likely. An RE gives ``nl * md`` LLRs: layer
 0's bits ``b0..b(md-1)``, then layer 1's. Every candidate is counted, so the
 minima do not depend on which lane evaluated it.
 
+Detection quality
+-----------------
+
+The reference model's check (``model/check_model.py``) measures the bit-error
+rate (BER) of the model's LLRs on generated slots and holds each setting to
+the limit below. A bit counts as an error where its LLR has the wrong sign or
+is 0. Every setting runs 3 slots at an SNR of 30 dB per desired layer. The
+desired transmitter has 2 subchannels (RBs 0 to 19 at ``SUBCH_SIZE`` 10) and
+DMRS pattern 0 (symbols 3 and 10), with ``PSCCH_RB`` 10 and the default
+configuration otherwise. The interferer has one layer on the same RBs and the
+pattern given in the table: pattern 1 (symbols 1, 6 and 11) shares no symbol
+with the desired transmitter, pattern 0 shares both and pattern 2 (1, 4, 7
+and 10) shares symbol 10. Each transmitter's channel on each antenna and
+layer has three taps at 0, 40 and 110 ns with powers of 0.6, 0.3 and 0.1,
+drawn anew for each slot and constant over it. A desired layer has a power of
+``2048^2`` per antenna in grid units, and the interferer's gain is given
+against it. Slot ``s`` of setting ``i`` (counted from 0) draws from seed
+``100*(i+1) + s``, with scrambling identities ``100 + s`` (desired) and
+``200 + s`` (interferer).
+
+A limit is the BER that a two-antenna receiver should reach at 30 dB for its
+layer count and interferer: 1e-3 for one layer alone, 5e-3 for two layers
+alone or one layer with a QPSK interferer, and 2e-2 for two QPSK layers with a
+QPSK interferer, where three streams share two antennas. Where the genie comes
+near that value, the limit is raised to about twice the genie's BER. The genie
+is the model's own detector given the true channels and the true noise
+covariance. A limit is never raised to let the model pass.
+
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| No.| Layers | Desired           | Interferer| Gain    | Int.  | Limit and basis              | BER     | Genie   |
+|    |        | modulation        |           | (dB)    | DMRS  |                              |         |         |
++====+========+===================+===========+=========+=======+==============================+=========+=========+
+| 0  | 1      | QPSK              | none      |         |       | 1e-3, one layer              | 0       | 0       |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 1  | 1      | 16QAM             | none      |         |       | 1e-3, one layer              | 2.5e-4  | 3.6e-5  |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 2  | 2      | QPSK              | none      |         |       | 5e-3, two layers             | 0       | 0       |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 3  | 2      | 16QAM             | none      |         |       | 5e-3, two layers             | 0       | 0       |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 4  | 1      | QPSK              | QPSK      | 0       | 1     | 5e-3, one layer and QPSK     | 0       | 0       |
+|    |        |                   |           |         |       | interferer                   |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 5  | 1      | 16QAM             | 16QAM     | 0       | 1     | 2e-2, twice the genie,       | 4.3e-4  | 6.7e-3  |
+|    |        |                   |           |         |       | rounded up                   |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 6  | 2      | QPSK              | QPSK      | 0       | 1     | 2e-2, three QPSK streams     | 7.9e-3  | 0       |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 7  | 2      | 16QAM             | 16QAM     | 0       | 1     | 1e-1, twice the genie,       | 4.3e-2  | 4.7e-2  |
+|    |        |                   |           |         |       | rounded up                   |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 8  | 1      | QPSK              | QPSK      | 0       | 0     | 5e-3, one layer and QPSK     | 7.1e-5  | 0       |
+|    |        |                   |           |         |       | interferer                   |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 9  | 2      | QPSK              | QPSK      | 0       | 0     | 2e-2, three QPSK streams     | 0       | 0       |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 10 | 1      | QPSK              | QPSK      | +6      | 2     | 5e-3, one layer and QPSK     | 7.1e-5  | 0       |
+|    |        |                   |           |         |       | interferer (design review    |         |         |
+|    |        |                   |           |         |       | R13)                         |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+
+The BER and genie columns come from the model check at commit eae2d89
+(``python3 model/check_model.py``, pinned to one CPU, 3 min 14 s), which
+meets all 11 limits. Setting 10 is the case of design review R13: with a
+strong interferer on a pattern that shares one symbol, the REs of symbol 3
+take the interferer from the covariance word and those near symbol 10
+enumerate it with the estimate of the shared rounds. The check also reports
+eight settings without a limit (weaker and stronger interferers, an
+interferer that the descriptor leaves out, 64QAM and two folded cases).
+
 Schedule
 --------
 
@@ -315,11 +468,12 @@ Transmissions are processed one at a time, in descriptor order, with the
 configuration that the core holds when the transmission starts. One
 transmission's processing is a loop over its symbols ``l = 1..last``:
 
-1. Every DMRS symbol (desired, then interferer, in ascending order) that a
-   detected RE of symbol ``l`` uses and that is not yet processed is
-   processed: it waits until that symbol of the transmission's slot is in the
-   grid store, the estimator writes it, and, for a desired DMRS symbol, the
-   covariance estimator then writes its covariance.
+1. Every desired DMRS symbol (in ascending order) that a detected RE of
+   symbol ``l`` uses and that is not yet processed is processed: it waits
+   until that symbol of the transmission's slot is in the grid store, the
+   estimator writes it, with the interferer's estimate in three rounds where
+   the symbol is shared, and the covariance estimator then writes its
+   covariance.
 2. Symbol ``l`` waits until it is in the grid store, and its REs are issued
    to the per-RE unit, one RE each ``T`` cycles.
 
@@ -331,6 +485,15 @@ ends at once and gives no LLRs. Because the
 channel and covariance memories hold one transmission's estimates and a
 transmission starts only after the one before it ends, no transmission's
 estimates are overwritten while they are still read.
+
+A DMRS symbol takes one pass of the estimator and one of the covariance
+estimator over its span, at one pair a cycle after the read latency. A shared
+symbol takes eight passes (the first estimate, two per round and the
+covariance), about 2,500 cycles over the full band. An interferer symbol that
+is not shared takes none. A transmission with two
+shared symbols over the full band therefore spends about 3,200 cycles more on
+DMRS than without the rounds, against 412,000 cycles of detection at 64
+candidates, and the stated throughput holds.
 
 Each issued RE holds one credit of the LLR packer's queue (16 entries) until
 its LLRs leave the queue, so the pipeline between the issue point and the
@@ -404,8 +567,9 @@ Memories
 +--------------------+--------------------------+----------------------------+------------------------------------+
 | Interferer channel | 5 x ``fakeram_256x64``   | 2 antennas x 32 bits       | as the desired channel             |
 +--------------------+--------------------------+----------------------------+------------------------------------+
-| Covariance         | 1 x ``fakeram_256x64``   | ``a``, ``c``, ``bI``,      | ``w = 51*d + rb``                  |
-|                    |                          | ``bQ`` at 16 bits          |                                    |
+| Covariance         | 1 x ``fakeram_256x64``   | ``a``, ``c`` at 14 bits,   | ``w = 51*d + rb``                  |
+|                    |                          | ``bI``, ``bQ`` at 15 bits, |                                    |
+|                    |                          | ``x`` at 3 bits            |                                    |
 +--------------------+--------------------------+----------------------------+------------------------------------+
 
 A 32-bit complex field holds I in its low 16 bits and Q in its high 16 bits.
@@ -413,7 +577,10 @@ A grid word holds, from bit 0: subcarrier ``2p`` antenna 0, ``2p`` antenna 1,
 ``2p+1`` antenna 0, ``2p+1`` antenna 1, as the grid beat does. A desired
 channel word holds layer 0 antenna 0, layer 0 antenna 1, layer 1 antenna 0,
 layer 1 antenna 1. An interferer word holds antenna 0, antenna 1. A
-covariance word holds ``a``, ``c``, ``bI`` and ``bQ`` from bit 0.
+covariance word holds ``a`` in bits 0 to 13, ``c`` in 14 to 27, ``bI`` in 28
+to 42, ``bQ`` in 43 to 57 and ``x`` in 58 to 60, and bits 61 to 63 are
+written as 0. The exponent needs no reset, because a word is read only after
+the transmission has written it.
 
 Each macro is single-ported, and reads return the old word when a write hits
 the same address. Every macro input comes from a flip-flop, and every read
@@ -448,11 +615,14 @@ Units
 +-----------------------------+----------------------------------------------------------------+
 | ``iad_dmrs_sequence``       | Gold sequence from ``c_init``, two bits a cycle                |
 +-----------------------------+----------------------------------------------------------------+
-| ``iad_channel_estimator``   | Despreading, smoothing, the channel macros and their read port |
+| ``iad_channel_estimator``   | Despreading, rounds of a shared DMRS symbol, smoothing, the    |
+|                             | channel macros and their read port                             |
 +-----------------------------+----------------------------------------------------------------+
-| ``iad_covariance``          | Residuals, per-RB accumulation, the covariance macro           |
+| ``iad_covariance``          | Residuals, per-RB accumulation, the word's exponent, the       |
+|                             | covariance macro                                               |
 +-----------------------------+----------------------------------------------------------------+
-| ``iad_whitening``           | Fold, normalization, whitening and triangular factors          |
+| ``iad_whitening``           | Word expansion, fold, normalization, whitening and triangular  |
+|                             | factors                                                        |
 +-----------------------------+----------------------------------------------------------------+
 | ``iad_rsqrt``               | Reciprocal square root with its ROM                            |
 +-----------------------------+----------------------------------------------------------------+
@@ -505,6 +675,35 @@ places at 116,396 cells, and 2 would place at about 123,000 (layout adds
 about 17%). An RE then takes ``max(4, C)`` cycles. A full slot
 (7,344 REs) clears in 0.16 ms at 32 candidates and in 2.6 ms, about five
 slots, at 512, and the grid writer holds ``grid_ready`` low while it waits.
+
+The covariance word's exponent, the rounds of shared DMRS symbols and the
+zero interferer estimate add about 4,300 cells, which puts the block at about
+103,600 synthesized cells at 1 lane. These are estimates from the logic
+listed, not from a synthesis.
+
++-----------------------------+------------------------------------------------------+--------+-------------+
+| Module                      | Added logic                                          | Cells  | Cycles      |
++=============================+======================================================+========+=============+
+| ``iad_channel_estimator``   | Other transmitter's channel word and DMRS bits       | 1,900  | +1 per pass |
+|                             | (second sequence generator), its DMRS term, subtract |        |             |
+|                             | and ``sat_16`` before despreading, round control     |        |             |
++-----------------------------+------------------------------------------------------+--------+-------------+
+| ``iad_covariance``          | Accumulators of 26 and 27 bits and product registers |  1,600 | +1 per pass |
+|                             | of 24, the word's exponent and rounding, the         |        |             |
+|                             | interferer's DMRS term in the residual of a shared   |        |             |
+|                             | symbol with its sequence generator                   |        |             |
++-----------------------------+------------------------------------------------------+--------+-------------+
+| ``iad_whitening``           | Word expansion, fold and normalization 6 bits wider  |    650 | none        |
++-----------------------------+------------------------------------------------------+--------+-------------+
+| ``iad_scheduler``,          | Shared-symbol rounds, the shared test and the zero   |    150 | none        |
+| ``iad_re_fetch``            | interferer estimate                                  |        |             |
++-----------------------------+------------------------------------------------------+--------+-------------+
+
+The estimator's and the covariance estimator's added stages lengthen each
+pass by one cycle and change no loop. The lanes, the packer, the ports and
+the 27 macros do not change. A core reset returns the round counter to its
+idle value with the estimator's other state, and the second sequence
+generators reset as the first ones do.
 
 Clocks, resets and modes
 ------------------------

@@ -51,7 +51,8 @@ lists every recorded run, newest last.
 |     |            | sign-off         | +5.8     | 0        | +7.9     |          | 0         |           |                      |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 
-S1 is recorded in the first synthesis record, A to D in the placed timing
+The detection-quality record holds the reference model's bit-error checks,
+which build no layout and so have no row. S1 is recorded in the first synthesis record, A to D in the placed timing
 record, E to J in the record of scan chains, clock trees and global
 routing, the lane count in the size-reduction record, and K to Q in the
 routing record, with Q's whole sign-off run in the sign-off record. For K to

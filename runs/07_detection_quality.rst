@@ -1,0 +1,109 @@
+Detection quality of the reference model
+========================================
+
+The model check (``python3 model/check_model.py``, pinned to one CPU) met 1
+of its 8 bit-error limits at commit 6901e2e. It takes 3 min 26 s, most of it
+in the two-layer 16QAM setting with 512 candidates per RE. The causes were
+measured on single slots of the check's own seeds, with grids in which each
+transmitter's contribution was kept apart, so that one transmitter could be
+estimated from a grid without the other.
+
+Causes
+------
+
+Covariance word. Without an interferer all errors were LLRs of 0. In setting
+0 all 88 errors of the first slot sat in one RB whose word read
+``a = 11``, ``c = 12``, ``b = -12 + 2j``: ``a*c`` fell below ``|b|^2``, the
+determinant was clamped to 1 and the second whitened antenna saturated. At
+30 dB the word held the noise in 4 to 5 bits (the true noise gives
+``a = 24.6``), and the products' shift of 7 and the word's shift of 3 each
+floored on their own. With the true noise covariance in its place the four
+settings read 0.
+
+Estimator cross-talk. With DMRS pattern 1 against pattern 0 each
+transmitter's DMRS REs carry the other's data. The error of the interferer's
+estimate was 0.2 to 1.6 dB above its channel's power (-29 dB from a grid
+without the desired transmitter), that of the desired one -15 dB (-38 dB
+without the interferer).
+Estimating only the interferer from a clean grid took settings 4, 5 and 6
+from 1.5e-2, 1.3e-1 and 2.9e-1 to 0, 1.3e-3 and 8.1e-3, and only the desired
+transmitter to 1.4e-2, 1.4e-1 and 4.2e-1. The interferer's estimate is the
+cause.
+
+R13. With the new covariance word and both estimates clean, taking the
+interferer's data out of the covariance moved setting 6 from 3.6e-2 to 0, but
+did not help the one-layer settings (setting 5 went from 1.2e-3 to 5.6e-3). With the interferer's estimate as it is,
+enumerating it does more harm than leaving it in the covariance: with the
+descriptor's interferer left out, settings 4 to 7 read 0, 5.3e-4, 1.0e-2 and
+7.9e-2 (two slots).
+
+Fix
+---
+
+The covariance word carries one even exponent for its four mantissas (commit
+fb99efe), which took settings 0 to 3 to their limits. Commit eae2d89 then
+estimates the two transmitters of a shared DMRS symbol in three rounds, each
+from the grid less the other's DMRS, forms that symbol's covariance from the
+grid less the interferer's DMRS, and takes the interferer from the covariance
+word wherever its estimate would come from a symbol that the desired
+transmitter does not share. The word's diagonal is rounded up and its cross
+term toward zero, which setting 10 needed: with a 6 dB interferer one RB's
+word read ``a*c - |b|^2 = -1,510`` after truncation, and its 132 bits all
+came out as LLRs of 0. The specification gives
+the formats, the stages and the cost (*Covariance estimation*, *Shared DMRS
+symbols*, *Estimates used*, *Covariance, fold and whitening*, *Detection
+quality*).
+
+Slicing the other transmitter's data and subtracting it before estimating
+again was tried first and left out. After three rounds the error of the
+interferer's estimate was -13 dB on two symbols and -5 dB on the third,
+because wrong decisions at the span edges explain themselves in the next
+estimate. Over one to three rounds, with and without leaving a group's own
+DMRS out of the estimate that slices it, settings 4, 5 and 6 read 5.1e-3 to
+1.3e-2, 9.5e-2 to 1.4e-1 and 1.2e-1 to 1.5e-1 on one slot, short of their
+limits, and the two-layer slicer needed a 2x2 inverse in the estimator.
+
+Results
+-------
+
++----+---------------------------------------------+--------+---------+-----------+---------+
+| No.| Setting                                     | Limit  | 6901e2e | fb99efe   | eae2d89 |
++====+=============================================+========+=========+===========+=========+
+| 0  | 1 layer QPSK                                | 1e-3   | 6.3e-3  | 0         | 0       |
++----+---------------------------------------------+--------+---------+-----------+---------+
+| 1  | 1 layer 16QAM                               | 1e-3   | 2.9e-4  | 2.5e-4    | 2.5e-4  |
++----+---------------------------------------------+--------+---------+-----------+---------+
+| 2  | 2 layers QPSK                               | 5e-3   | 1.9e-2  | 0         | 0       |
++----+---------------------------------------------+--------+---------+-----------+---------+
+| 3  | 2 layers 16QAM                              | 5e-3   | 1.8e-2  | 0         | 0       |
++----+---------------------------------------------+--------+---------+-----------+---------+
+| 4  | 1 layer QPSK, QPSK interferer 0 dB          | 5e-3   | 1.3e-2  | 1.4e-2    | 0       |
++----+---------------------------------------------+--------+---------+-----------+---------+
+| 5  | 1 layer 16QAM, 16QAM interferer 0 dB        | 2e-2   | 1.4e-1  | 1.5e-1    | 4.3e-4  |
++----+---------------------------------------------+--------+---------+-----------+---------+
+| 6  | 2 layers QPSK, QPSK interferer 0 dB         | 2e-2   | 3.0e-1  | 3.0e-1    | 7.9e-3  |
++----+---------------------------------------------+--------+---------+-----------+---------+
+| 7  | 2 layers 16QAM, 16QAM interferer 0 dB       | 1e-1   | 4.0e-1  | 4.0e-1    | 4.3e-2  |
++----+---------------------------------------------+--------+---------+-----------+---------+
+| 8  | as 4, interferer on pattern 0 (shared)      | 5e-3   | 4.9e-2  | not run   | 7.1e-5  |
++----+---------------------------------------------+--------+---------+-----------+---------+
+| 9  | as 6, interferer on pattern 0 (shared)      | 2e-2   | 3.1e-1  | not run   | 0       |
++----+---------------------------------------------+--------+---------+-----------+---------+
+| 10 | as 4 at +6 dB, pattern 2 (one shared), R13  | 5e-3   | 7.6e-1  | not run   | 7.1e-5  |
++----+---------------------------------------------+--------+---------+-----------+---------+
+
+Settings 8 to 10 at 6901e2e were run with that commit's model under the new
+check (``--settings 8,9,10``), with the genie's covariance word in the old
+format. The whole check at eae2d89 took 3 min 14 s and meets all 11 limits.
+The same two-layer settings with the true channels (genie) read 0 and
+4.7e-2, so setting 6 keeps 7.9e-3 because the interferer is whitened away
+rather than enumerated there.
+
+What is not done
+----------------
+
+The RTL, the unit vectors in ``tests/unit`` and the 17 cases in
+``tests/cases`` are unchanged. ``model/make_cases.py --check`` (51 s) finds
+the LLRs of all 17 cases changed and nothing else, so the cases must be
+written again together with the RTL. The cell and cycle figures of the
+specification are estimates from the logic listed, not from a synthesis.
