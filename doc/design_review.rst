@@ -137,3 +137,199 @@ the packer at a transmission boundary and the RE fetch's words.
 |     | under the planned load, and other        |          | transmission and ``desc_ready`` are     |                              |
 |     | statements no longer matched the RTL.    |          | described as built.                     |                              |
 +-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+
+Review of the detection-quality change
+--------------------------------------
+
+The detection-quality change gives the covariance word a shared exponent,
+estimates the two transmitters in three rounds on a shared DMRS symbol, and
+takes the interferer from the covariance word where the symbol is not shared
+(R13). It was reviewed from the requirements and the specification alone,
+before its RTL, by working the cases below through the arithmetic, the
+schedule and the memories. The timing and cell figures come from a
+stand-alone synthesis of each new step, written from the specification, at SS
+with LVT cells and the synthesis target of 609.6 ps, the period less 80 ps.
+After the findings were written, D1 to D3 were run on the reference model
+(commit eae2d89, 3 slots at 30 dB as in *Detection quality*) with descriptors
+and grid powers that its check does not hold. That synthesis, the worked
+cases and those runs are not kept in the repository.
+
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| #   | Failing case                             | Severity | Fix, or the reason for none             | Test or run                  |
++=====+==========================================+==========+=========================================+==============================+
+| D1  | The interferer's PSCCH is left           | serious  | Such an RE folds the interferer's       | Checked in the model:        |
+|     | unsuppressed where an RE's covariance    |          | estimate of the shared symbol into the  | pattern 2 on both gives a    |
+|     | symbol is shared and lies after          |          | covariance, with fi = 0, so its         | BER of 8.5e-2 on symbol 3 of |
+|     | PSCCH_SYM. With the default registers,   |          | candidate count and cycles stay as they | RBs 10-19 and none elsewhere |
+|     | both transmitters on pattern 2, the      |          | are. The rule goes into *Estimates      | (4.8e-3 in all), pattern 3   |
+|     | desired on RBs 0-19 and the interferer   |          | used* in place of the zero estimate for | on both 1.1e-2 in all, all   |
+|     | on RBs 10-29, the 120 REs of symbol 3 in |          | the interferer's PSCCH.                 | of it on symbols 1 to 3 of   |
+|     | RBs 10-19 use symbol 4. Its word holds   |          |                                         | RBs 10-19. The same          |
+|     | the noise alone, and h_i is 0 in the     |          |                                         | descriptors on the model     |
+|     | interferer's PSCCH, so the interferer is |          |                                         | before the change gave no    |
+|     | neither enumerated nor whitened. Before  |          |                                         | error there. Model check     |
+|     | the change the word held the             |          |                                         | setting and bench case with  |
+|     | interferer's DMRS. Pattern 3 on both     |          |                                         | these descriptors, to be     |
+|     | leaves symbols 1 to 3 so (360 REs), and  |          |                                         | written (every present       |
+|     | pattern 0 does at PSCCH_SYM 2. For these |          |                                         | setting puts both            |
+|     | REs the two rules of *Estimates used*    |          |                                         | transmitters on the same     |
+|     | also disagree.                           |          |                                         | RBs, so their PSCCH RBs      |
+|     |                                          |          |                                         | coincide).                   |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| D2  | The word's determinant can be negative,  | serious  | P11 and P22 are rounded up and each     | Checked in the model (one    |
+|     | although the specification says it never |          | part of P21 toward zero before          | QPSK layer, a 0 dB QPSK      |
+|     | is. P21 is floored, so an anti-parallel  |          | accumulation, which keeps every pair's  | interferer on pattern 1): at |
+|     | residual grows the magnitude of b while  |          | matrix, and so the sum, positive        | 20, 25 and 30 dB below the   |
+|     | P11 and P22 shrink. Residuals r0 = (5,   |          | semidefinite. x is chosen so that the   | nominal power the BER is     |
+|     | 0) and r1 = (-5, 0) on six pairs give    |          | rounded-up diagonal is below 2^14. With | 3.3e-2, 3.6e-1 and 5.1e-1,   |
+|     | P11 = P22 = 1 and P21I = -2, so x = 0, a |          | this no negative determinant appeared   | every error on an RE whose   |
+|     | = c = 6, bI = -12 and a determinant of   |          | in 28,000 words from -40 to +12 dB nor  | word has a negative          |
+|     | -108. With a 0 dB interferer's data in   |          | in a sweep of anti-parallel residuals.  | determinant, and 0 at the    |
+|     | the word at a received power 20, 25 and  |          |                                         | nominal power. With the fix  |
+|     | 30 dB below the nominal, 0.8%, 26% and   |          |                                         | in a copy of the model all   |
+|     | 62% of words came out negative in a      |          |                                         | three give 0, and the copy's |
+|     | worked case of 4,000 words each. The     |          |                                         | check meets all 11 limits    |
+|     | determinant is then clamped to 1 and w_1 |          |                                         | with the figures of          |
+|     | saturates in that RB. A diagonal that    |          |                                         | *Detection quality*. Unit    |
+|     | rounds up to 2^14 is also clamped down   |          |                                         | bench of the covariance word |
+|     | (acc11 = 65,535 gives a = 16,383 against |          |                                         | and a model check setting at |
+|     | 16,383.75).                              |          |                                         | -25 dB, to be written.       |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| D3  | The exponent covers every sum that the   | minor    | Either the interface states how far the | Checked in the model with a  |
+|     | residual allows (x = 6 at 6 x 2^23), but |          | grid may exceed the nominal RMS (6 dB   | 0 dB interferer on pattern   |
+|     | the residual is clamped to 14 bits       |          | keeps clipping near 0.5% of parts), or  | 1: one QPSK layer shows no   |
+|     | first, so it does not cover every power  |          | the residual is clamped to 16 bits: the | error at +6 or +12 dB, and   |
+|     | that the grid's 16 bits carry. With the  |          | products reach 2^27, the accumulators   | one 16QAM layer with a 16QAM |
+|     | grid 12 dB above the nominal RMS (8,192  |          | 30 and 31 bits, x runs to 8 in four     | interferer has a BER of      |
+|     | per part, which the grid holds at four   |          | bits (58 to 61, from the spare bits),   | 3.9e-4 at 0 and +6 dB and    |
+|     | standard deviations), a 0 dB             |          | and the expansion and fold widen by     | 2.6e-3 at +12 dB. A model    |
+|     | interferer's data in a word of a symbol  |          | four bits.                              | check setting at +12 dB is   |
+|     | that is not shared has an RMS of 5,793   |          |                                         | to be written.               |
+|     | per part and 16% of its parts are        |          |                                         |                              |
+|     | clipped at 8,192. The word then          |          |                                         |                              |
+|     | understates the interferer and loses its |          |                                         |                              |
+|     | rank-one shape, which R13's fix relies   |          |                                         |                              |
+|     | on.                                      |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| D4  | No rule keeps a pass from starting       | moderate | A pass starts only after the last write | Unit bench of the estimator  |
+|     | before the last write of the pass        |          | of the pass before, which adds the      | with the one-RB spans and a  |
+|     | before, and the stated 2,500 cycles for  |          | write tail (about 10 cycles) to each of | full-band shared symbol,     |
+|     | a full-band shared symbol (8 x 313)      |          | the eight passes. The specification's   | checking the channel macros' |
+|     | leave no time for the write tail. Pair   |          | cycle figure is restated with it.       | enables and the estimates    |
+|     | 305 and pair 0 of a DMRS symbol lie in   |          |                                         | against the model, to be     |
+|     | the same channel macro ((306d + 305) mod |          |                                         | written.                     |
+|     | 5 = (306d) mod 5), so step 1's last      |          |                                         |                              |
+|     | interferer write meets step 2's first    |          |                                         |                              |
+|     | interferer read on one single-port       |          |                                         |                              |
+|     | macro. With SUBCH_SIZE 11, both          |          |                                         |                              |
+|     | transmitters in subchannel 0 and pattern |          |                                         |                              |
+|     | 0, both spans at symbol 3 are RB 10      |          |                                         |                              |
+|     | alone (6 pairs), and step 2 can read     |          |                                         |                              |
+|     | interferer words before step 1 has       |          |                                         |                              |
+|     | written them.                            |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| D5  | The interferer's channel address is      | moderate | The interferer's estimate of a shared   | Bench case with patterns 0   |
+|     | given as that of the desired channel (w  |          | symbol is written and read at the       | and 2 compared with the      |
+|     | = 306d + p), without saying whose d      |          | desired transmitter's d, since the      | model's LLRs, to be written. |
+|     | applies to a shared symbol. With the     |          | interferer is now estimated only on     | Model check setting 10       |
+|     | desired on pattern 0 and the interferer  |          | symbols that the desired transmitter    | covers the pair on the       |
+|     | on pattern 2, symbol 10 is the desired's |          | has.                                    | model's side.                |
+|     | d = 1 and the interferer's d = 3. An     |          |                                         |                              |
+|     | estimator that writes word 918 + p and   |          |                                         |                              |
+|     | an RE fetch that reads word 306 + p use  |          |                                         |                              |
+|     | a word that the transmission never       |          |                                         |                              |
+|     | wrote.                                   |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| D6  | The estimator's added stage does not fit | moderate | t >>> 1 is formed in the cycle after    | Trial synthesis of the RTL   |
+|     | one cycle as described. Formed directly  |          | the channel word's capture and          | with the timing of these     |
+|     | (x = h0 + w*h1, x*s, y - (t >>> 1),      |          | subtracted in the next, with the grid   | stages, to be run when the   |
+|     | sat_16) for one antenna, it misses the   |          | word delayed two cycles instead of one  | RTL exists.                  |
+|     | 689.6 ps period at SS by 52 ps before    |          | (one more cycle a pass). The            |                              |
+|     | any wire, and meets the target only with |          | 106-flip-flop copy of the accumulators  |                              |
+|     | 72% of its cells SLVT. Written as one    |          | is planned from the start, since the    |                              |
+|     | sum of five terms it meets by 61 ps      |          | word's path has no room for wires.      |                              |
+|     | without wires and misses the 609.6 ps    |          |                                         |                              |
+|     | target by 15 ps on the synthesis         |          |                                         |                              |
+|     | estimate with wires. The covariance word |          |                                         |                              |
+|     | (leading-one detect, seven-way shifts,   |          |                                         |                              |
+|     | rounding, saturation) meets the target   |          |                                         |                              |
+|     | by 3 ps, where the 26-bit accumulator    |          |                                         |                              |
+|     | with clear has about 255 ps to spare, so |          |                                         |                              |
+|     | it is far deeper than the accumulator's  |          |                                         |                              |
+|     | add.                                     |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| D7  | The cell estimate is low. Alone, the     | minor    | None needed for the ceiling: the change | Trial synthesis of the RTL,  |
+|     | covariance word synthesized to 1,171     |          | comes to about 6,500 cells, about       | to be run.                   |
+|     | cells (167 of them its input and output  |          | 105,800 synthesized at 1 lane, which    |                              |
+|     | registers) and the added estimator stage |          | stays under 110,000 by about 4,000. The |                              |
+|     | to 1,054 to 1,373 cells an antenna (131  |          | specification's estimate should be      |                              |
+|     | of them registers), before the grid      |          | restated.                               |                              |
+|     | delay (128 flip-flops) and the second    |          |                                         |                              |
+|     | sequence generator. The estimator's row  |          |                                         |                              |
+|     | is thus nearer 3,000 cells than 1,900    |          |                                         |                              |
+|     | and the covariance estimator's nearer    |          |                                         |                              |
+|     | 2,500 than 1,600.                        |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| D8  | A symbol is shared by the patterns       | minor    | A symbol is shared only where the       | Bench case with no           |
+|     | alone, and the descriptor names an       |          | interferer's span in it is not empty,   | interferer and equal pattern |
+|     | interferer pattern even with no          |          | so no pass runs over no pair.           | indices, counting the        |
+|     | interferer. A descriptor with no         |          |                                         | transmission's cycles, to be |
+|     | interferer (count 0), or with an         |          |                                         | written.                     |
+|     | interferer beyond RB 51, and pattern     |          |                                         |                              |
+|     | index 0 for both runs eight passes per   |          |                                         |                              |
+|     | DMRS symbol, three of them over no pair. |          |                                         |                              |
+|     | At one QPSK layer over the full band (C  |          |                                         |                              |
+|     | = 4, 6,432 REs) DMRS then takes about    |          |                                         |                              |
+|     | 3,170 cycles instead of 1,250, 12% of    |          |                                         |                              |
+|     | the transmission instead of 5%, for the  |          |                                         |                              |
+|     | same estimates.                          |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| D9  | The specification shows the throughput   | minor    | None in the design: the rule of one RE  | Bench run ``sweep`` measures |
+|     | at 64 candidates only. At C = 4 with     |          | per max(4, C / LANES) cycles holds      | the rate within a symbol. A  |
+|     | shared symbols (one QPSK layer, a 256QAM |          | within a symbol, and the specification  | count over a whole           |
+|     | interferer that is folded, patterns 2    |          | should say so and give the DMRS time of | transmission at C = 4 with   |
+|     | and 2, 51 RBs, 5,820 REs) detection      |          | a transmission apart from it.           | shared symbols is to be      |
+|     | takes 23,280 cycles and DMRS 9,536       |          |                                         | written.                     |
+|     | (3,564 before the change), so a          |          |                                         |                              |
+|     | transmission takes 5.64 cycles a RE      |          |                                         |                              |
+|     | (1.41 x 4), against 4.61 before. At 16   |          |                                         |                              |
+|     | candidates the ratio is 1.10 against     |          |                                         |                              |
+|     | 1.04. The slot budget still holds        |          |                                         |                              |
+|     | (32,816 of 725,000 cycles).              |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| D10 | The new stage delays the grid word one   | minor    | The specification says that the other   | Unit bench of the estimator  |
+|     | cycle on the assumption that the grid    |          | transmitter's channel read is issued    | with grid beats written      |
+|     | and channel reads start together. A grid |          | with the grid grant.                    | during the rounds, to be     |
+|     | read that meets a write waits a cycle    |          |                                         | written.                     |
+|     | for its grant, so a channel read issued  |          |                                         |                              |
+|     | with the request returns one cycle       |          |                                         |                              |
+|     | early, and pair p's grid word meets pair |          |                                         |                              |
+|     | p+1's channel word.                      |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+
+What was recomputed and found sound:
+
+- Widths. A residual of at most 8,192 per part gives products of at most
+  2^23 and sums within 26 bits (diagonal) and 27 bits (cross term), so no
+  accumulator overflows. ``x`` reaches 6 at the largest sum, and the word
+  fills bits 0 to 60. At the nominal power a noise-only word (30 dB a layer)
+  has ``a`` near 1,570 at ``x = 0``, where the old word had about 25, and a
+  word that holds a +6 dB interferer's data has ``x = 5``. ``a'`` and ``c'``
+  stay below 7 x 2^26, ``e`` reaches 14, and ``sA/2 + e/2`` and
+  ``sD/2 + e/2`` fit their four and five bits. Without a fold ``e`` is
+  ``2x - 2`` or 0 as stated, and the whitened noise keeps its standard
+  deviation of about 52.
+- Memories. Within a pass no macro is read and written in one cycle. With four
+  DMRS symbols the channel memories hold 1,224 of their 1,280 words and the
+  covariance memory 204 of 256.
+- Budgets. A full-band shared symbol takes about 2,500 cycles, and four of
+  them at 64 candidates bring a full band to about 382,000 of the slot's
+  725,000 cycles. A fold add, a leading-one detect and a shift of 29 bits
+  together meet the synthesis target by 2 ps, so that step is one cycle, with
+  no margin.
+- Resets. A core reset during the rounds, or in the cycle of a covariance
+  write, leaves the channel and covariance macros holding a mixture of
+  rounds. No later transmission reads a word before it writes it (with the
+  fix of D5), and a write lands whole or not at all, because every macro input
+  comes from a flip-flop. The round counter and both sequence generators
+  restart with the estimator.
