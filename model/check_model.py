@@ -17,6 +17,8 @@ SLOTS = 3
 # pattern, BER limit. Each limit is what a two-antenna receiver at 30 dB should meet, raised to about twice the genie
 # BER where three streams on two antennas leave the detector itself short of it. Pattern 1 (symbols 1, 6, 11) shares
 # no symbol with the desired pattern 0 (3, 10), pattern 0 shares both and pattern 2 (1, 4, 7, 10) shares symbol 10.
+# A seventh place may set the desired pattern, the interferer's first subchannel and the grid's level (dB against the
+# nominal power).
 SETTINGS = [
     (1, 0, None, 0.0, 1, 1e-3),
     (1, 1, None, 0.0, 1, 1e-3),
@@ -29,6 +31,8 @@ SETTINGS = [
     (1, 0, 0, 0.0, 0, 5e-3),
     (2, 0, 0, 0.0, 0, 2e-2),
     (1, 0, 0, 6.0, 2, 5e-3),
+    (1, 0, 0, 0.0, 2, 5e-3, {'desired_pattern': 2, 'int_first': 1}),
+    (1, 0, 0, 0.0, 1, 5e-3, {'level': -25.0}),
 ]
 
 # the same without a limit, and an interferer that the descriptor leaves out (gain in the fifth place)
@@ -45,7 +49,8 @@ REPORTED = [
 NAMES = ('QPSK', '16QAM', '64QAM', '256QAM')
 
 
-def label(layers, mod, imod, gain, declared=True, pattern=1):
+def label(layers, mod, imod, gain, declared=True, pattern=1, options=None):
+    options = options or {}
     text = '%dL %-6s' % (layers, NAMES[mod])
     if imod is None:
         return text + ' no interferer'
@@ -55,6 +60,10 @@ def label(layers, mod, imod, gain, declared=True, pattern=1):
         mode = ' undeclared'
     if pattern != 1:
         mode += ' pattern %d' % pattern
+    if 'desired_pattern' in options:
+        mode += ' on %d, RBs %d-%d' % (options['desired_pattern'], 10 * options['int_first'], 10 * options['int_first'] + 19)
+    if 'level' in options:
+        mode += ' at %+.0f dB' % options['level']
     return text + ' %-6s interferer %+3.0f dB%s' % (NAMES[imod], gain, mode)
 
 
@@ -72,8 +81,7 @@ def interferer_present(config, interferer, re):
     size = config['subch_size']
     rb0 = min(m.RBS, interferer['first'] * size)
     rb1 = min(m.RBS, (interferer['first'] + interferer['count']) * size)
-    pscch_lo, pscch_hi = m.pscch_rbs(config, rb0, rb1)
-    return rb0 <= rb < rb1 and not (pscch_lo <= rb < pscch_hi and re['symbol'] <= config['pscch_sym'])
+    return rb0 <= rb < rb1
 
 
 def genie_re(re, sent, present, layers):
@@ -90,6 +98,7 @@ def genie_re(re, sent, present, layers):
         genie['h1a0'], genie['h1a1'] = estimate(channel[1][0][k]), estimate(channel[1][1][k])
     if present:
         ichannel = sent[1]['channel']
+        genie['fold'] = int(not re['enum_int'])
         genie['hi0'], genie['hi1'] = estimate(ichannel[0][0][k]), estimate(ichannel[0][1][k])
     return genie_cov(genie, sent)
 
@@ -102,16 +111,17 @@ def bit_errors(llrs, bits):
     return errors
 
 
-def run_setting(layers, mod, imod, gain, seed, declared=True, pattern=1):
+def run_setting(layers, mod, imod, gain, seed, declared=True, pattern=1, options=None):
+    options = options or {}
     errors = cov_errors = genie_errors = total = 0
     llr_sum = 0
     saturated = 0
     for s in range(SLOTS):
         case = mc.Case('check', {'pscch_rb': 10}, seed * 100 + s)
-        transmitters = [mc.transmitter(0, 2, layers, mod, 0, 100 + s)]
+        transmitters = [mc.transmitter(0, 2, layers, mod, options.get('desired_pattern', 0), 100 + s)]
         if imod is not None:
-            transmitters.append(mc.transmitter(0, 2, 1, imod, pattern, 200 + s, gain))
-        handle = case.slot(s, transmitters, SNR_DB)
+            transmitters.append(mc.transmitter(options.get('int_first', 0), 2, 1, imod, pattern, 200 + s, gain))
+        handle = case.slot(s, transmitters, SNR_DB, level_db=options.get('level', 0.0))
         interferer = transmitters[1] if imod is not None and declared else None
         desc = mc.descriptor(case.config, s, 0, transmitters[0], interferer, 1)
         grid = m.SlotGrid(s)
@@ -155,16 +165,19 @@ def main():
                                               'sat'))
     failures = 0
     passes = 0
-    for seed, (layers, mod, imod, gain, pattern, limit) in enumerate(SETTINGS):
+    for seed, setting in enumerate(SETTINGS):
+        layers, mod, imod, gain, pattern, limit = setting[:6]
+        options = setting[6] if len(setting) > 6 else {}
         if chosen is not None and seed not in chosen:
             continue
         start = time.time()
-        ber, exact, genie, bits, mean, saturated = run_setting(layers, mod, imod, gain, seed + 1, True, pattern)
+        ber, exact, genie, bits, mean, saturated = run_setting(layers, mod, imod, gain, seed + 1, True, pattern,
+                                                               options)
         ok = ber <= limit
         passes += ok
         failures += not ok
         print('%-52s %10.2e %10.2e %10.2e %8d %9.1f %6.3f  limit %.0e %s (%.0f s)' % (
-            label(layers, mod, imod, gain, True, pattern), ber, exact, genie, bits, mean, saturated, limit,
+            label(layers, mod, imod, gain, True, pattern, options), ber, exact, genie, bits, mean, saturated, limit,
             'pass' if ok else 'FAIL',
             time.time() - start), flush=True)
     print('reported without a limit:')

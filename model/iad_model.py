@@ -300,20 +300,28 @@ COV_PRODUCT_SHIFT = 4
 COV_MANTISSA_BITS = 14
 
 
+def toward_zero(value, shift):
+    return -((-value) >> shift) if value < 0 else value >> shift
+
+
+# Round each pair's diagonal products up and its cross products toward zero, so that every pair's matrix, and so
+# the sum, stays positive semidefinite
+def covariance_products(r0, r1):
+    ceiling = (1 << COV_PRODUCT_SHIFT) - 1
+    return ((cabs2(r0) + ceiling) >> COV_PRODUCT_SHIFT, (cabs2(r1) + ceiling) >> COV_PRODUCT_SHIFT,
+            toward_zero(r1[0] * r0[0] + r1[1] * r0[1], COV_PRODUCT_SHIFT),
+            toward_zero(r1[1] * r0[0] - r1[0] * r0[1], COV_PRODUCT_SHIFT))
+
+
 def covariance_word(acc11, acc22, acc21i, acc21q):
     half = 0
-    while max(acc11, acc22) >> (2 * half) >= 1 << COV_MANTISSA_BITS:
+    while (max(acc11, acc22) + (1 << (2 * half)) - 1) >> (2 * half) >= 1 << COV_MANTISSA_BITS:
         half += 1
     shift = 2 * half
     ceiling = (1 << shift) - 1
-
-    # Round the diagonal up and the cross term toward zero, so that the word's determinant is never below the
-    # accumulators' own
-    def toward_zero(value):
-        return -((-value) >> shift) if value < 0 else value >> shift
-
     return (usat((acc11 + ceiling) >> shift, COV_MANTISSA_BITS), usat((acc22 + ceiling) >> shift, COV_MANTISSA_BITS),
-            sat(toward_zero(acc21i), COV_MANTISSA_BITS + 1), sat(toward_zero(acc21q), COV_MANTISSA_BITS + 1), half)
+            sat(toward_zero(acc21i, shift), COV_MANTISSA_BITS + 1), sat(toward_zero(acc21q, shift), COV_MANTISSA_BITS + 1),
+            half)
 
 
 def covariance_span(symbol_values, dmrs, channel, pair_lo, pair_hi, two_layers):
@@ -328,10 +336,11 @@ def covariance_span(symbol_values, dmrs, channel, pair_lo, pair_hi, two_layers):
                 t = cmul(x, dmrs[p])
                 r.append(csat(csub(symbol_values[2 * p][a], cshift(t, 1)), 14))
             r0, r1 = r
-            acc11 += cabs2(r0) >> COV_PRODUCT_SHIFT
-            acc22 += cabs2(r1) >> COV_PRODUCT_SHIFT
-            acc21i += (r1[0] * r0[0] + r1[1] * r0[1]) >> COV_PRODUCT_SHIFT
-            acc21q += (r1[1] * r0[0] - r1[0] * r0[1]) >> COV_PRODUCT_SHIFT
+            p11, p22, p21i, p21q = covariance_products(r0, r1)
+            acc11 += p11
+            acc22 += p22
+            acc21i += p21i
+            acc21q += p21q
         words[rb] = covariance_word(acc11, acc22, acc21i, acc21q)
     return words
 
@@ -408,7 +417,7 @@ def per_re_unit(re):
     y = (re['y0'], re['y1'])
     f0 = (scale_column(re['h0a0'], kd), scale_column(re['h0a1'], kd))
     f1 = (scale_column(re['h1a0'], kd), scale_column(re['h1a1'], kd))
-    if re['enum_int']:
+    if re['enum_int'] and not re['fold']:
         fi = (scale_column(re['hi0'], ki), scale_column(re['hi1'], ki))
     else:
         fi = ((0, 0), (0, 0))
@@ -775,12 +784,16 @@ def detect_transmission(config, desc, grid, lanes=16):
             in_int_pscch = int_pscch[0] <= rb < int_pscch[1]
             # Take the interferer from the covariance word unless both transmitters sent DMRS on its REs
             shared = des_symbols[d] in int_symbols and not (in_int_pscch and des_symbols[d] <= pscch_sym)
-            if interferer and irb0 <= rb < irb1 and not (in_int_pscch and l <= pscch_sym) and shared:
+            re_fold = fold
+            if interferer and irb0 <= rb < irb1 and shared:
                 hi = interferer_dmrs(int_symbols.index(des_symbols[d]))[p]
+                # The interferer's PSCCH is absent from a shared symbol's word, so fold it in without enumerating it
+                if in_int_pscch and l <= pscch_sym:
+                    re_fold = True
             res.append({
                 'symbol': l, 'subcarrier': k,
                 'first': 0, 'last': 0, 'llr_shift': config['llr_shift'], 'cycles': cycles,
-                'two_layers': two_layers, 'fold': int(fold), 'enum_int': int(enum_int), 'qd': qd, 'qi': qi,
+                'two_layers': two_layers, 'fold': int(re_fold), 'enum_int': int(enum_int), 'qd': qd, 'qi': qi,
                 'cov': cov[rb], 'hi1': hi[1], 'hi0': hi[0], 'h1a1': h[3], 'h1a0': h[2], 'h0a1': h[1],
                 'h0a0': h[0], 'y1': values[k][1], 'y0': values[k][0],
             })
@@ -892,11 +905,9 @@ def random_re(rng, lanes):
         re['hi0'] = re['hi1'] = (0, 0)
 
     residual_power = noise + (power if interferer and rng.random() < 0.3 else 0)
-    samples = [[gauss(residual_power) for _ in range(2)] for _ in range(6)]
-    acc11 = sum(int(abs(s[0]) ** 2) >> COV_PRODUCT_SHIFT for s in samples)
-    acc22 = sum(int(abs(s[1]) ** 2) >> COV_PRODUCT_SHIFT for s in samples)
-    acc21 = sum(s[1] * s[0].conjugate() for s in samples) / (1 << COV_PRODUCT_SHIFT)
-    re['cov'] = covariance_word(acc11, acc22, int(acc21.real), int(acc21.imag))
+    residuals = [[csat(grid_int(gauss(residual_power)), 14) for _ in range(2)] for _ in range(6)]
+    products = [covariance_products(r0, r1) for r0, r1 in residuals]
+    re['cov'] = covariance_word(*(sum(column) for column in zip(*products)))
     return re
 
 

@@ -61,16 +61,17 @@ def unit_point(index, qam):
     return complex(point[0], point[1]) / math.sqrt(m.QAM_ENERGY[qam])
 
 
-def build_slot(config, slot, psfch, transmitters, snr_db, noise):
+def build_slot(config, slot, psfch, transmitters, snr_db, noise, level_db=0.0):
     last = m.pssch_last(config, psfch)
-    noise_power = LAYER_POWER / 10 ** (snr_db / 10.0)
+    layer_power = LAYER_POWER * 10 ** (level_db / 10.0)
+    noise_power = layer_power / 10 ** (snr_db / 10.0)
     grid = [[[0j, 0j] for _ in range(m.SUBCARRIERS)] for _ in range(m.SYMBOLS)]
     sent = []
     for tx in transmitters:
         size = config['subch_size']
         rb0 = min(m.RBS, tx['first'] * size)
         rb1 = min(m.RBS, (tx['first'] + tx['count']) * size)
-        power = LAYER_POWER * 10 ** (tx['gain_db'] / 10.0)
+        power = layer_power * 10 ** (tx['gain_db'] / 10.0)
         channel = [[channel_response(noise, power) for _ in range(2)] for _ in range(tx['layers'])]
         symbols = m.dmrs_symbols(config['pattern%d' % tx['pattern']], last)
         pscch_lo, pscch_hi = m.pscch_rbs(config, rb0, rb1)
@@ -96,7 +97,7 @@ def build_slot(config, slot, psfch, transmitters, snr_db, noise):
     for l in range(last + 1, 13):
         for k in range(m.SUBCARRIERS):
             for a in range(2):
-                grid[l][k][a] += noise.complex(LAYER_POWER)
+                grid[l][k][a] += noise.complex(layer_power)
     for k in range(m.SUBCARRIERS):
         grid[0][k] = list(grid[1][k])
 
@@ -142,9 +143,9 @@ class Case:
             data = sum(self.noise.integer(1 << 16) << (16 * i) for i in range(8))
             self.beats.append((0, 0, data))
 
-    def slot(self, slot, transmitters, snr_db, psfch=0):
+    def slot(self, slot, transmitters, snr_db, psfch=0, level_db=0.0):
         start = len(self.beats)
-        words, sent = build_slot(self.config, slot, psfch, transmitters, snr_db, self.noise)
+        words, sent = build_slot(self.config, slot, psfch, transmitters, snr_db, self.noise, level_db)
         for i, data in enumerate(words):
             self.beats.append((int(i == 0), slot, data))
         handle = {'slot': slot, 'psfch': psfch, 'start': start, 'tx': transmitters, 'sent': sent}
