@@ -137,12 +137,23 @@ used as it is. Each step overwrites the estimates of the step before it in the
 channel memories, so those of round 3 remain. The covariance of a shared
 symbol is formed from ``y''`` of round 3.
 
-The estimator forms ``y'`` or ``y''`` in one added pipeline stage between the
-captured grid word and the despreading, from the other transmitter's channel
-word of the same pair. It reads that word from the other transmitter's macros
-while it writes its own, so no macro is read and written in one pass. The
-grid word is delayed one cycle to meet the channel read (6 cycles against
-5), and the interferer's DMRS bits come from a second sequence generator.
+The estimator forms ``y'`` or ``y''`` in two added pipeline stages between
+the captured grid word and the despreading, from the other transmitter's
+channel word of the same pair. The term ``t >>> 1`` (or
+``(hi * si) >>> 1``) is registered in the cycle after that word's capture
+and subtracted and saturated in the next, because the two together miss the
+clock at the slow corner. The grid word is therefore delayed two cycles
+(7 cycles from the grant to the despreading, against 5), and the
+interferer's DMRS bits come from a second sequence generator.
+
+The estimator reads the other transmitter's word from that transmitter's
+macros while it writes its own, so no macro is read and written by one pass.
+The read of pair ``p`` is issued in the cycle that the grid store grants the
+grid read of pair ``p``, not with the request, so a grid read that waits a
+cycle behind a grid write keeps its channel word. A pass starts only after
+the last write of the pass before it. Pair 305 and pair 0 of a symbol lie in
+the same channel macro, and with one-RB spans the next pass would otherwise
+read words that are still to be written.
 A DMRS symbol of the interferer that is not shared is not estimated, because
 no RE uses it (see *Estimates used*).
 
@@ -160,9 +171,16 @@ antenna ``a``, forms the residual of the DMRS RE:
 where ``y`` is ``y''`` of the last round on a shared symbol (see *Shared DMRS
 symbols*), and per pair the products
 
-- ``P11 = |r_0|^2 >>> 4``, ``P22 = |r_1|^2 >>> 4``
-- ``P21 = (r_1I*r_0I + r_1Q*r_0Q) >>> 4`` (I part) and
-  ``(r_1Q*r_0I - r_1I*r_0Q) >>> 4`` (Q part), which is ``conj(r_0)*r_1``
+- ``P11 = (|r_0|^2 + 15) >> 4``, ``P22 = (|r_1|^2 + 15) >> 4``
+- ``P21 = rz_4(r_1I*r_0I + r_1Q*r_0Q)`` (I part) and
+  ``rz_4(r_1Q*r_0I - r_1I*r_0Q)`` (Q part), which is ``conj(r_0)*r_1``
+
+where ``rz_n(v)`` is ``v >> n`` for ``v >= 0`` and ``-((-v) >> n)`` for a
+negative ``v``, a shift that rounds toward zero. Each pair's diagonal is
+rounded up and its cross term toward zero, so every pair's matrix is positive
+semidefinite, and so is their sum. A product that is floored instead can make
+the word's determinant negative at a low received power, where the residuals
+are a few units.
 
 Two 26-bit unsigned accumulators (``acc11``, ``acc22``) and two 27-bit signed
 ones (the parts of ``P21``) sum the six pairs of each RB, so none can
@@ -172,27 +190,24 @@ RB's first pair, which is one of the two loops that close in one cycle.
 The covariance word of RB ``rb`` is written at word ``51*d + rb``. It holds
 four mantissas with one shared even exponent ``2x``:
 
-- ``x`` is the smallest value with ``max(acc11, acc22) >> 2x < 2^14``
-  (0 to 6)
-- ``a = usat_14((acc11 + 2^(2x) - 1) >> 2x)``, ``c`` alike from ``acc22``
-- ``bI = sat_15(acc21I >> 2x)`` for a value of 0 or more and
-  ``sat_15(-((-acc21I) >> 2x))`` for a negative one, ``bQ`` alike
+- ``x`` is the smallest value with
+  ``(max(acc11, acc22) + 2^(2x) - 1) >> 2x < 2^14`` (0 to 6)
+- ``a = (acc11 + 2^(2x) - 1) >> 2x``, ``c`` alike from ``acc22``
+- ``bI = sat_15(rz_2x(acc21I))``, ``bQ`` alike
 
-The diagonal is rounded up and the cross term toward zero, so the word's
-determinant ``a*c - |b|^2`` is never below that of the accumulators scaled by
-``2^(-4x)``, and the covariance of six residuals never gives a negative
-determinant. The word times ``2^(2x)`` is ``6/16`` of the residual power per
+The exponent is taken from the rounded-up diagonal, so ``a`` and ``c`` never
+saturate (``acc11 = 65,535`` gives ``x = 2`` and ``a = 4,096``). The diagonal
+is rounded up and the cross term toward zero, so the word's determinant
+``a*c - |b|^2`` is never below that of the accumulators scaled by
+``2^(-4x)``, which is never negative. The word times ``2^(2x)`` is ``6/16`` of the residual power per
 RB in grid units.
 
-The estimator forms the word from the accumulators in the cycle that they
-hold the RB's sum, between them and the macro's write-data register, so a
-write adds no cycle: a leading-one detect over bits 14 to
-25 of ``acc11 | acc22`` gives ``x``, four seven-way shifters give the
-mantissas, two 14-bit incrementers (taken when a dropped bit is 1) round the
-diagonal and two 15-bit incrementers round a negative cross term. The path is
-about as deep as the accumulator's add. If it misses timing, a copy of the
-four accumulators (106 flip-flops) moves it one cycle later, which the write
-address allows because the next RB's word is due six cycles on.
+The covariance estimator forms the word in two cycles after the RB's last
+sum. A copy of the four accumulators (106 flip-flops) is taken in the cycle
+after the sum, and the exponent, the seven-way shifts and the rounding are
+formed from the copy into the macro's write-data register. The next RB's
+word is due six cycles later, so the copy is never overwritten while it is
+read.
 
 Where the interferer sends data or its PSCCH on the desired DMRS REs of an
 RB, because the symbol is not shared or the RB lies in the interferer's PSCCH
@@ -224,17 +239,25 @@ earlier one on a tie) among that transmitter's DMRS symbols. In the desired
 transmitter's PSCCH RBs, DMRS symbols at or before ``PSCCH_SYM`` are left out
 of the choice. The covariance is the word of the symbol chosen and the RE's
 RB. The interferer's estimate is that of the same symbol, where the symbol is
-shared and the RB lies in the interferer's span in it.
+shared and the RB lies in the interferer's span in it. That estimate is
+written and read at the desired transmitter's ``d`` (see *Memories*).
 
 Every DMRS pattern that the configuration uses must keep at least one DMRS
 symbol after ``PSCCH_SYM``. Otherwise the PSCCH RBs have no estimate and their
 LLRs are undefined.
 
+Where the interferer sends its PSCCH on the RE (the RB lies in the
+interferer's PSCCH and ``l <= PSCCH_SYM``) and the covariance symbol is
+shared and lies after ``PSCCH_SYM``, the word holds the noise alone, because
+the interferer's DMRS was removed from it. Such an RE takes the interferer's
+estimate of the shared symbol and folds it into the covariance, with
+``fi = 0``, whatever the transmission's mode. Its candidate count and cycles
+stay as they are.
+
 The interferer's estimate is taken as zero (``h_i = 0``) everywhere else:
-outside the interferer's allocation, in the interferer's PSCCH, when the
-descriptor has no interferer, and where the covariance word holds the
-interferer (its symbol is not shared, or the RB lies in the interferer's PSCCH
-at that symbol). With a zero estimate every interferer candidate gives the
+outside the interferer's allocation, when the descriptor has no interferer,
+and where the covariance word holds the interferer (its symbol is not shared,
+or the RB lies in the interferer's PSCCH at that symbol). With a zero estimate every interferer candidate gives the
 same metric and the fold adds nothing, so the whitening alone suppresses the
 interferer. The RE keeps the candidate count and the cycles of its
 transmission, so the schedule does not change.
@@ -265,7 +288,7 @@ Constellation points are odd integers per part. Each channel column is scaled
 by ``k_Q`` of its modulation: ``f = (h * k_Q) >>> 15`` per part, with ``k_Q``
 of 16384, 7327, 3575 and 1777 for QPSK, 16QAM, 64QAM and 256QAM. This gives
 ``f0`` and ``f1`` (desired layers, ``k_Qd``) and ``fi`` (interferer, ``k_Qi``;
-zero when the interferer is not enumerated).
+zero when the interferer is not enumerated or the RE folds it).
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +430,10 @@ and 10) shares symbol 10. Each transmitter's channel on each antenna and
 layer has three taps at 0, 40 and 110 ns with powers of 0.6, 0.3 and 0.1,
 drawn anew for each slot and constant over it. A desired layer has a power of
 ``2048^2`` per antenna in grid units, and the interferer's gain is given
-against it. Slot ``s`` of setting ``i`` (counted from 0) draws from seed
+against it. Setting 11 puts both transmitters on pattern 2 and the
+interferer on RBs 10 to 29, so that its PSCCH meets desired data, and setting
+12 lowers the whole grid, signal and noise, 25 dB below that power. Slot
+``s`` of setting ``i`` (counted from 0) draws from seed
 ``100*(i+1) + s``, with scrambling identities ``100 + s`` (desired) and
 ``200 + s`` (interferer).
 
@@ -417,7 +443,8 @@ alone or one layer with a QPSK interferer, and 2e-2 for two QPSK layers with a
 QPSK interferer, where three streams share two antennas. Where the genie comes
 near that value, the limit is raised to about twice the genie's BER. The genie
 is the model's own detector given the true channels and the true noise
-covariance. A limit is never raised to let the model pass.
+covariance. It enumerates the interferer wherever the interferer sends (its
+PSCCH included) and the transmission's mode enumerates it. A limit is never raised to let the model pass.
 
 +----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
 | No.| Layers | Desired           | Interferer| Gain    | Int.  | Limit and basis              | BER     | Genie   |
@@ -451,10 +478,19 @@ covariance. A limit is never raised to let the model pass.
 |    |        |                   |           |         |       | interferer (design review    |         |         |
 |    |        |                   |           |         |       | R13)                         |         |         |
 +----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 11 | 1      | QPSK (pattern 2)  | QPSK, RBs | 0       | 2     | 5e-3, one layer and QPSK     | 7.9e-5  | 0       |
+|    |        |                   | 10-29     |         |       | interferer (design review    |         |         |
+|    |        |                   |           |         |       | D1)                          |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 12 | 1      | QPSK, grid at     | QPSK      | 0       | 1     | 5e-3, one layer and QPSK     | 0       | 0       |
+|    |        | -25 dB            |           |         |       | interferer (design review    |         |         |
+|    |        |                   |           |         |       | D2)                          |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
 
-The BER and genie columns come from the model check at commit eae2d89
-(``python3 model/check_model.py``, pinned to one CPU, 3 min 14 s), which
-meets all 11 limits. Setting 10 is the case of design review R13: with a
+The BER and genie columns come from the model check at commit ab3bbc9
+(``python3 model/check_model.py``, pinned to one CPU, about 3 minutes), which
+meets all 13 limits. Settings 11 and 12 fail on the model before design
+review D1 and D2 were fixed (7.0e-3 and 2.1e-1). Setting 10 is the case of design review R13: with a
 strong interferer on a pattern that shares one symbol, the REs of symbol 3
 take the interferer from the covariance word and those near symbol 10
 enumerate it with the estimate of the shared rounds. The check also reports
@@ -489,10 +525,10 @@ estimates are overwritten while they are still read.
 A DMRS symbol takes one pass of the estimator and one of the covariance
 estimator over its span, at one pair a cycle after the read latency. A shared
 symbol takes eight passes (the first estimate, two per round and the
-covariance), about 2,500 cycles over the full band. An interferer symbol that
-is not shared takes none. A transmission with two
-shared symbols over the full band therefore spends about 3,200 cycles more on
-DMRS than without the rounds, against 412,000 cycles of detection at 64
+covariance), and each waits for the last write of the one before, about
+2,600 cycles over the full band. An interferer symbol that is not shared
+takes none. A transmission with two shared symbols over the full band
+therefore spends about 3,900 cycles more on DMRS than without the rounds, against 412,000 cycles of detection at 64
 candidates, and the stated throughput holds.
 
 Each issued RE holds one credit of the LLR packer's queue (16 entries) until
@@ -565,7 +601,8 @@ Memories
 | Desired channel    | 5 x ``fakeram_256x128``  | 2 layers x 2 antennas x    | ``w = 306*d + p``, macro           |
 |                    |                          | 32 bits                    | ``w mod 5``, address ``w div 5``   |
 +--------------------+--------------------------+----------------------------+------------------------------------+
-| Interferer channel | 5 x ``fakeram_256x64``   | 2 antennas x 32 bits       | as the desired channel             |
+| Interferer channel | 5 x ``fakeram_256x64``   | 2 antennas x 32 bits       | as the desired channel, with the   |
+|                    |                          |                            | desired transmitter's ``d``        |
 +--------------------+--------------------------+----------------------------+------------------------------------+
 | Covariance         | 1 x ``fakeram_256x64``   | ``a``, ``c`` at 14 bits,   | ``w = 51*d + rb``                  |
 |                    |                          | ``bI``, ``bQ`` at 15 bits, |                                    |
