@@ -100,25 +100,39 @@ module iad_covariance #(
   logic        q_valid;
   logic        q_first;
   logic        q_last;
-  logic [20:0] q11;
-  logic [20:0] q22;
-  logic signed [21:0] q21_i;
-  logic signed [21:0] q21_q;
+  logic [23:0] q11;
+  logic [23:0] q22;
+  logic signed [29:0] q21_i;
+  logic signed [29:0] q21_q;
+
+  logic        u_valid;
+  logic        u_first;
+  logic        u_last;
+  logic [23:0] u11;
+  logic [23:0] u22;
+  logic signed [24:0] u21_i;
+  logic signed [24:0] u21_q;
 
   logic        acc_last;
   logic        accumulator_clk;
-  logic [23:0] acc11;
-  logic [23:0] acc22;
-  logic signed [23:0] acc21_i;
-  logic signed [23:0] acc21_q;
-  logic [20:0] acc11_shift;
-  logic [20:0] acc22_shift;
-  logic signed [20:0] acc21_i_shift;
-  logic signed [20:0] acc21_q_shift;
-  logic [15:0] word_a;
-  logic [15:0] word_c;
-  logic [15:0] word_bi;
-  logic [15:0] word_bq;
+  logic [25:0] acc11;
+  logic [25:0] acc22;
+  logic signed [26:0] acc21_i;
+  logic signed [26:0] acc21_q;
+  logic [6:0]  fits;
+  logic [2:0]  exponent;
+
+  logic        copy_last;
+  logic [25:0] copy11;
+  logic [25:0] copy22;
+  logic signed [26:0] copy21_i;
+  logic signed [26:0] copy21_q;
+  logic [2:0]  copy_exponent;
+  logic [25:0] dropped_mask;
+  logic [13:0] word_a;
+  logic [13:0] word_c;
+  logic [14:0] word_bi;
+  logic [14:0] word_bq;
 
   logic [7:0]  wr_addr;
   logic        final_write;
@@ -136,6 +150,19 @@ module iad_covariance #(
       2'd2: base_addr = 8'd102;
       default: base_addr = 8'd153;
     endcase
+  endfunction
+
+  function automatic logic [14:0] toward_zero(input logic signed [26:0] sum, input logic [2:0] exponent,
+                                              input logic [25:0] dropped_mask);
+    logic signed [26:0] shifted;
+    shifted = (sum >>> {exponent, 1'b0}) + signed'({26'd0, sum[26] && (|(26'(sum) & dropped_mask))});
+    if (shifted > 27'sd16383) begin
+      toward_zero = 15'h3fff;
+    end else if (shifted < -27'sd16384) begin
+      toward_zero = 15'h4000;
+    end else begin
+      toward_zero = 15'(shifted);
+    end
   endfunction
 
   // Job control
@@ -382,7 +409,7 @@ module iad_covariance #(
     end
   end
 
-  // Take the pair products apart, halving the doubled cross products with the shift
+  // Round the diagonal products up and take the doubled cross products apart
   always_ff @(posedge clk) begin
     if (rst) begin
       q_valid <= 1'b0;
@@ -394,49 +421,93 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     q_first <= p_first;
     q_last <= p_last;
-    q11 <= n11[27:7];
-    q22 <= n22[27:7];
-    q21_i <= 22'((31'(square[4]) + 31'(square[5]) - 31'(n11) - 31'(n22)) >> 8);
-    q21_q <= 22'((31'(n11) + 31'(n22) - 31'(square[6]) - 31'(square[7])) >> 8);
+    q11 <= 24'((29'(n11) + 29'd15) >> 4);
+    q22 <= 24'((29'(n22) + 29'd15) >> 4);
+    q21_i <= 30'(31'(square[4]) + 31'(square[5]) - 31'(n11) - 31'(n22));
+    q21_q <= 30'(31'(n11) + 31'(n22) - 31'(square[6]) - 31'(square[7]));
+  end
+
+  // Round the cross products toward zero, halving the doubled values with the shift
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      u_valid <= 1'b0;
+    end else begin
+      u_valid <= q_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    u_first <= q_first;
+    u_last <= q_last;
+    u11 <= q11;
+    u22 <= q22;
+    u21_i <= 25'((q21_i + signed'({25'd0, {5{q21_i[29]}}})) >>> 5);
+    u21_q <= 25'((q21_q + signed'({25'd0, {5{q21_q[29]}}})) >>> 5);
   end
 
   // Accumulate the RB, clearing on its first pair
   iad_clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (q_valid | rst),
+    .enable      (u_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clk)
   );
 
   always_ff @(posedge accumulator_clk) begin
-    acc11 <= (q_first ? 24'd0 : acc11) + 24'(q11);
-    acc22 <= (q_first ? 24'd0 : acc22) + 24'(q22);
-    acc21_i <= (q_first ? 24'sd0 : acc21_i) + 24'(q21_i);
-    acc21_q <= (q_first ? 24'sd0 : acc21_q) + 24'(q21_q);
+    acc11 <= (u_first ? 26'd0 : acc11) + 26'(u11);
+    acc22 <= (u_first ? 26'd0 : acc22) + 26'(u22);
+    acc21_i <= (u_first ? 27'sd0 : acc21_i) + 27'(u21_i);
+    acc21_q <= (u_first ? 27'sd0 : acc21_q) + 27'(u21_q);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       acc_last <= 1'b0;
+      copy_last <= 1'b0;
     end else begin
-      acc_last <= q_valid && q_last;
+      acc_last <= u_valid && u_last;
+      copy_last <= acc_last;
     end
   end
 
-  // Scale and saturate the RB's word
-  assign acc11_shift = acc11[23:3];
-  assign acc22_shift = acc22[23:3];
-  assign acc21_i_shift = acc21_i[23:3];
-  assign acc21_q_shift = acc21_q[23:3];
-  assign word_a = (acc11_shift > 21'd65535) ? 16'hffff : acc11_shift[15:0];
-  assign word_c = (acc22_shift > 21'd65535) ? 16'hffff : acc22_shift[15:0];
-  assign word_bi = (acc21_i_shift > 21'sd32767) ? 16'h7fff : ((acc21_i_shift < -21'sd32768) ? 16'h8000 : acc21_i_shift[15:0]);
-  assign word_bq = (acc21_q_shift > 21'sd32767) ? 16'h7fff : ((acc21_q_shift < -21'sd32768) ? 16'h8000 : acc21_q_shift[15:0]);
+  // Find the word's exponent: the smallest x whose rounded-up diagonal stays below 2^14
+  always_comb begin
+    for (int x = 0; x < 7; x++) begin
+      fits[x] = (28'(acc11) + (28'd1 << (2 * x)) - 28'd1) < (28'd1 << (14 + 2 * x))
+             && (28'(acc22) + (28'd1 << (2 * x)) - 28'd1) < (28'd1 << (14 + 2 * x));
+    end
+    exponent = 3'd6;
+    for (int x = 5; x >= 0; x--) begin
+      if (fits[x]) begin
+        exponent = 3'(x);
+      end
+    end
+  end
+
+  // Copy the RB's sums, so that the shifts and rounding have a cycle of their own
+  always_ff @(posedge clk) begin
+    if (acc_last) begin
+      copy11 <= acc11;
+      copy22 <= acc22;
+      copy21_i <= acc21_i;
+      copy21_q <= acc21_q;
+      copy_exponent <= exponent;
+    end
+  end
+
+  // Shift the sums, rounding the diagonal up and the cross term toward zero
+  always_comb begin
+    dropped_mask = (26'd1 << {copy_exponent, 1'b0}) - 26'd1;
+    word_a = 14'((copy11 >> {copy_exponent, 1'b0}) + 26'(|(copy11 & dropped_mask)));
+    word_c = 14'((copy22 >> {copy_exponent, 1'b0}) + 26'(|(copy22 & dropped_mask)));
+    word_bi = toward_zero(copy21_i, copy_exponent, dropped_mask);
+    word_bq = toward_zero(copy21_q, copy_exponent, dropped_mask);
+  end
 
   always_ff @(posedge clk) begin
     if ((state == IDLE) && cov_start) begin
       wr_addr <= base_addr(cov_d) + {2'd0, cov_rb_lo};
-    end else if (acc_last) begin
+    end else if (copy_last) begin
       wr_addr <= wr_addr + 8'd1;
     end
   end
@@ -448,16 +519,16 @@ module iad_covariance #(
       mem_we <= 1'b0;
       final_write <= 1'b0;
     end else begin
-      mem_ce <= acc_last || cv_rd_req;
-      mem_we <= acc_last;
-      final_write <= acc_last && (wr_addr == final_addr);
+      mem_ce <= copy_last || cv_rd_req;
+      mem_we <= copy_last;
+      final_write <= copy_last && (wr_addr == final_addr);
     end
   end
 
   always_ff @(posedge clk) begin
-    mem_addr <= acc_last ? wr_addr : base_addr(cv_rd_d) + {2'd0, cv_rd_rb};
-    if (acc_last) begin
-      mem_wdata <= {word_bq, word_bi, word_c, word_a};
+    mem_addr <= copy_last ? wr_addr : base_addr(cv_rd_d) + {2'd0, cv_rd_rb};
+    if (copy_last) begin
+      mem_wdata <= {3'd0, copy_exponent, word_bq, word_bi, word_c, word_a};
     end
   end
 

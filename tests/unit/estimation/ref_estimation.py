@@ -14,6 +14,14 @@ def usat(x, bits):
     return max(0, min((1 << bits) - 1, x))
 
 
+def ceil_div(value, divisor):
+    return -(-value // divisor)
+
+
+def trunc_div(value, divisor):
+    return value // divisor if value >= 0 else -(-value // divisor)
+
+
 def c_init(slot, sym, nid):
     return ((1 << 17) * (14 * slot + sym + 1) * (2 * nid + 1) + 2 * nid) % (1 << 31)
 
@@ -106,13 +114,18 @@ def covariance_span(grid_words, channel_words, s, rb_lo, rb_hi, two_layers):
                 t = mul(x, s[p])
                 y = field(grid_words[p], a)
                 r.append(tuple(sat(y[k] - (t[k] >> 1), 14) for k in range(2)))
-            acc[0] += (r[0][0] * r[0][0] + r[0][1] * r[0][1]) >> 7
-            acc[1] += (r[1][0] * r[1][0] + r[1][1] * r[1][1]) >> 7
-            acc[2] += (r[1][0] * r[0][0] + r[1][1] * r[0][1]) >> 7
-            acc[3] += (r[1][1] * r[0][0] - r[1][0] * r[0][1]) >> 7
-        a = usat(acc[0] >> 3, 16)
-        c = usat(acc[1] >> 3, 16)
-        b_i = sat(acc[2] >> 3, 16)
-        b_q = sat(acc[3] >> 3, 16)
-        words[rb] = (a & 0xFFFF) | ((c & 0xFFFF) << 16) | ((b_i & 0xFFFF) << 32) | ((b_q & 0xFFFF) << 48)
+            cross_i = r[1][0] * r[0][0] + r[1][1] * r[0][1]
+            cross_q = r[1][1] * r[0][0] - r[1][0] * r[0][1]
+            acc[0] += ceil_div(r[0][0] * r[0][0] + r[0][1] * r[0][1], 16)
+            acc[1] += ceil_div(r[1][0] * r[1][0] + r[1][1] * r[1][1], 16)
+            acc[2] += trunc_div(cross_i, 16)
+            acc[3] += trunc_div(cross_q, 16)
+        x = 0
+        while ceil_div(max(acc[0], acc[1]), 4 ** x) >= 1 << 14:
+            x += 1
+        a = ceil_div(acc[0], 4 ** x)
+        c = ceil_div(acc[1], 4 ** x)
+        b_i = sat(trunc_div(acc[2], 4 ** x), 15)
+        b_q = sat(trunc_div(acc[3], 4 ** x), 15)
+        words[rb] = a | (c << 14) | ((b_i & 0x7FFF) << 28) | ((b_q & 0x7FFF) << 43) | (x << 58)
     return words

@@ -50,11 +50,12 @@ def make_grid(rng, symbol_ids):
     grid = [0] * (12 * 306)
     kinds = {}
     for sym in range(1, 13):
-        kind = rng.choice(["random", "extreme", "dmrs", "dmrs", "dmrs_strong"])
+        kind = rng.choice(["random", "extreme", "dmrs", "dmrs", "dmrs_strong", "dmrs_quiet"])
         kinds[sym] = kind
         slot, nid, two_layers = symbol_ids[sym]
         s = ref.dmrs(slot, sym, nid)
-        sigma = 9000 if kind == "dmrs_strong" else 1448
+        sigma = {"dmrs_strong": 9000, "dmrs_quiet": 46}.get(kind, 1448)
+        noise_sigma = 2 if kind == "dmrs_quiet" else 40
         h0 = [complex_gauss(rng, sigma) for _ in range(2)]
         h1 = [complex_gauss(rng, sigma) for _ in range(2)] if two_layers else [(0, 0), (0, 0)]
         drift = [complex_gauss(rng, 20) for _ in range(2)]
@@ -69,7 +70,7 @@ def make_grid(rng, symbol_ids):
                     w = -1 if p & 1 else 1
                     x = (h0[a][0] + drift[a][0] * p // 16 + w * h1[a][0], h0[a][1] + drift[a][1] * p // 16 + w * h1[a][1])
                     t = ref.mul(x, s[p])
-                    noise = complex_gauss(rng, 40)
+                    noise = complex_gauss(rng, noise_sigma)
                     fields.append((clip16(t[0] + noise[0]), clip16(t[1] + noise[1])))
             for a in range(2):
                 fields.append((rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)))
