@@ -815,10 +815,13 @@ gave 15,441 um2 of cells with scan flip-flops, 354 um2 of taps and
 33,708 um2 of macros, so the core is 362.88 x 226.80 um on the row and site
 grid, in a die of 367.20 x 231.12 um.
 
-The RTL was frozen at commit 7d25355 with this outline, and the outline is
-now fixed. A later RTL change raises the fill instead of moving the outline,
-and the floorplan check allows a fill of 57% to 70%. A later RTL change needs
-a reason from a report, a review or a failing test.
+The RTL was first frozen at commit 7d25355 with this outline, and the
+outline is now fixed. The freeze now stands at commit 797779f, which clocks
+each macro through its own clock gate to cut the macros' clock power
+(Run 10: power and the centred feed). A later RTL change raises the fill
+instead of moving the outline, and the floorplan check allows a fill of 57%
+to 70%. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 +------------------+--------------------------------------------------------------+
 | Region           | Contents                                                     |
@@ -868,21 +871,62 @@ one 2:1 selection before its capture register. Port paths meet one register
 inside the port: the input budgets (275 ps grid, 380 ps descriptor, 345 ps
 LLR ready) leave at least 300 ps, which a short wire to the register fills.
 
+The ``clk_core`` tree is held to 60 ps of skew at SS, measured on the routed
+block over every register and macro clock pin, propagated and without the
+derates. The plan first gave 25 ps, a figure taken before the tree had its
+units' clock gates and the macros their own. The skew serves only the paths
+between registers, and those are timed with the built tree at sign-off, so
+the budget is set by what the paths can give up. The tree spends its skew
+across gated branches that exchange little data (the covariance read
+registers earliest, the channel estimator's macros and output registers
+latest), and every path meets setup at SS and hold at SS and FF with the 20
+and 8 ps uncertainties on top. The 60 ps stay under a tenth of the period,
+and a tree over them is reworked.
+
 Power grid
 ----------
 
 Standard cells have M1 rails with M2 followpins. VDD and VSS straps run on
 M7, 0.544 um wide with 0.544 um between them, in pairs at a pitch of
-10.8 um, and are the block's supply pins. M6 straps, 0.288 um wide at
-10.8 um, run over the macro banks and join the macros' M4 supply pins. Over
-the rows an M6 strap left the rails beside it without via stacks (PDN-0179),
-so the M6 straps cover the banks only. A track counts as taken where a
-minimum-width wire on it would come closer to a grid shape than the
-technology LEF's spacing table allows at that shape's width (0.072 um beside
-the straps), with the via-stack pads on M6 counted. On the routed block the
-grid takes 13.5% of the M7 tracks and 6.0% of the M6 tracks, against the
-plan of 28% and 18% and the limits of 30% and 20%.
+5.4 um, and are the block's supply pins. M6 straps, 0.288 um wide, cross
+the whole core, rows and macro banks alike. Each is centred on a rail of
+its own net: VSS on the VSS rail 12.42 um above the core edge and every
+10.8 um above it, VDD on the VDD rail 0.81 um higher. The rails of the
+other net lie 0.27 um from a strap's centre, so their via stacks, whose
+pads on M6 are 0.054 um tall, keep 0.099 um from the strap against the
+0.072 um that the spacing table asks, and no strap blocks a stack of the
+other net. At this offset one pair lies in each gap row between stacked
+macros.
+
+Rails join M7 through M2-M7 stacks where a strap of their net crosses
+them. A rail under an M6 strap of its own net can't, because its stack
+would meet the strap's own V6 array, so it joins the strap through M2-M6
+stacks of four cuts every 2.16 um. The M6 straps join M7 at every
+crossing, and the macros' M4 supply stripes join M7 through M4-M7 stacks.
+Every connect through V6 uses a cut pitch of 0.08 um, which keeps the
+deck's 45 nm between V6 cuts. Over each row of macros a macro grid without
+halo continues the M6 straps at the core's heights. A strap there covers
+one supply stripe of the other net in about every 10.8 um, whose stack is
+then left out.
+
+A track counts as taken where a minimum-width wire on it would come closer
+to a grid shape than the technology LEF's spacing table allows at that
+shape's width (0.072 um beside the straps), with the via-stack pads
+counted. On the routed block the grid takes 17.2% of the M6 tracks and
+26.3% of the M7 tracks, against the limits of 20% and 30% (layout check,
+commit 7e50b1e).
 
 Static IR drop is judged at SS (limit 18.9 mV, 3% of 0.63 V), with each rail
 fed at points on its M7 straps on a 50 um lattice, the VSS lattice 25 um
-east of the VDD lattice (see the integration notes).
+east of the VDD lattice. The lattices are centred on the die, with a VSS
+column and a row of both rails on its centre lines, so that the VDD
+columns lie 10.8 um from both edges and the outer VSS columns 31 and
+33 um from them (see the integration notes). On the routed block of commit
+54d1afb, with every macro behind its clock gate, the sign-off check reads
+14.3 mV (2.27%) on VDD and 28.0 mV (4.45%) on VSS at 103.6 mW, so VDD
+meets the limit and VSS does not. The VSS drop is highest at the east
+column of 256x64 macros, 23 um east of the last VSS feed column, and
+75 mW of the block's power is the fixed macro power, which reaches the
+feed columns sideways on M6 (Run 07: power grid and static drop, and
+Run 10: clock-gated macros and the centred feed).
+

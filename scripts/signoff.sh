@@ -28,15 +28,17 @@ item flow make final views
 # Hold the feed points in the configuration to the final layout
 item ir_sources python3 flow/ir_sources.py build/flow/final/iad.def signoff/iad.toml --check
 
-# Run the sign-off command on the whole block; only SIGNOFF PASS passes
+# Run the sign-off command on the whole block and record it; only SIGNOFF PASS passes
+# Four cores keep the run inside the machine's 48 GB at this size.
 whole() {
-  signoff run signoff/iad.toml --out build/signoff/iad | tee build/signoff/iad.txt
+  signoff run signoff/iad.toml -j "${SIGNOFF_JOBS:-4}" --out build/signoff/iad --record | tee build/signoff/iad.txt
   grep -q "^SIGNOFF PASS" build/signoff/iad.txt
 }
 item command whole
 
 # Run the project's own checks and their self-tests
 for target in check check-selftest stitch-selftest layout-checks layout-checks-selftest \
+    views-check views-check-selftest pin-table-check pin-table-selftest \
     scan-sim scan-sim-selftest reset-x reset-x-selftest equiv equiv-selftest; do
   item "$target" make "$target"
 done
