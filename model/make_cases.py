@@ -264,6 +264,19 @@ def case_dmrs4():
     return case
 
 
+def case_review_r13():
+    case = Case('review_r13', {'pssch_len': 12, 'pscch_rb': 4}, 1019)
+    slot = case.slot(14, [transmitter(0, 1, 1, 1, 0, 1401), transmitter(1, 1, 2, 0, 2, 1402),
+                          transmitter(2, 1, 1, 0, 0, 1403), transmitter(3, 2, 1, 0, 0, 1404),
+                          transmitter(0, 1, 1, 0, 3, 1411), transmitter(1, 1, 1, 0, 0, 1412),
+                          transmitter(2, 1, 1, 3, 3, 1413), transmitter(4, 1, 1, 0, 0, 1414)], 20.0)
+    case.send(slot, 0, 4)
+    case.send(slot, 1, 5)
+    case.send(slot, 2, 6)
+    case.send(slot, 3, 7, last=1)
+    return case
+
+
 MODULATION_ORDER = [(1, 0), (2, 0), (1, 1), (2, 1), (1, 2), (2, 2), (1, 3), (2, 3)]
 
 
@@ -390,7 +403,7 @@ def case_cfg_default():
 
 
 CASES = [case_basic, case_workload, case_cand32, case_sweep, case_review_r1, case_review_r2, case_review_r3,
-         case_review_pscch, case_dmrs4, case_mod_none, case_mod_fold, case_mod_int, case_alloc_edges, case_slots,
+         case_review_pscch, case_dmrs4, case_review_r13, case_mod_none, case_mod_fold, case_mod_int, case_alloc_edges, case_slots,
          case_stream, case_cfg_a, case_cfg_b, case_cfg_default]
 
 

@@ -15,26 +15,24 @@ How the testbench plays a case:
 
 LLR_SHIFT is 5 in cfg_b and 9 in mod_int, so every bit of the shift is exercised.
 
-Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, dmrs4, mod_none,
+Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, dmrs4, review_r13, mod_none,
 mod_fold, mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b, cfg_default.
 
 A desired transmitter with four DMRS symbols (1, 4, 7, 10) is in review_r1 (slot 11), review_pscch (two layers, QPSK
 interferer on 4, 8) and slots. dmrs4 adds two layers at 16QAM with a folded 256QAM interferer on symbols 3 and 10, and
 two layers at QPSK with an enumerated 16QAM interferer on symbols 4 and 8 (128 candidates), in one slot without PSFCH.
 
-Cases not yet generated (a gap in the test plan):
+review_r13 holds the desired DMRS REs that carry interferer data (design review R13) and the interferer's PSCCH
+over desired data (design review D1), in one slot without PSFCH, PSSCH_LEN 12, PSCCH_RB 4, at 20 dB, each interferer
+at 0 dB:
 
-1. review_r13: desired DMRS REs that carry interferer data (design review R13). Its expected LLRs must come from
-   processing that removes the interferer's data from the covariance, so it is generated with that change. One slot
-   without PSFCH, PSSCH_LEN 12, PSCCH_RB 4, at 20 dB, each interferer at 0 dB over the whole desired allocation:
-   - one layer at 16QAM on pattern (3, 10) with an enumerated QPSK interferer on (4, 8), so every desired DMRS RE
-     carries interferer data (64 candidates), the case where the harm is largest;
-   - two layers at QPSK on (1, 4, 7, 10) with an enumerated QPSK interferer on (3, 10), so DMRS symbols 1, 4 and 7
-     carry its data and symbol 10 its DMRS (32 candidates);
-   - one layer at QPSK on (3, 10) with a 256QAM interferer on (4, 8), which is folded (4 candidates);
-   - one layer at QPSK with an enumerated QPSK interferer, both on (3, 10), where the desired DMRS REs carry the
-     interferer's DMRS only.
+- one layer at 16QAM on (3, 10) with an enumerated QPSK interferer on (4, 8) over the same subchannel, so every
+  desired DMRS RE carries interferer data and the interferer is taken from the covariance word (64 candidates);
+- two layers at QPSK on (1, 4, 7, 10) with an enumerated QPSK interferer on (3, 10), so symbols 1, 4 and 7 carry its
+  data and the shared symbol 10 its DMRS (32 candidates);
+- one layer at QPSK on (3, 10) with a folded 256QAM interferer on (4, 8) (4 candidates);
+- one layer at QPSK on (3, 10) over subchannels 3 and 4 with an enumerated QPSK interferer on (3, 10) in subchannel 4
+  only, so the interferer's PSCCH lies on desired data and both symbols are shared (16 candidates).
 
-   Every other case with an interferer already has different desired and interferer patterns (all but basic's
-   second transmission, where both are on 3 and 10). In review_r2, for example, the first transmission's DMRS symbol
-   3 and both of the second's carry interferer data. Their expected LLRs change with the same regeneration.
+The expected LLRs of every case come from the model with the covariance word's exponent, the rounds of shared
+symbols and the interferer's choice.
