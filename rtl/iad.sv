@@ -86,7 +86,6 @@ module iad #(
   logic [127:0]       b_rd_data;
 
   logic               est_start;
-  logic               est_interferer;
   logic               est_two_layers;
   logic [4:0]         est_slot;
   logic [3:0]         est_sym;
@@ -94,6 +93,10 @@ module iad #(
   logic [15:0]        est_nid;
   logic [8:0]         est_pair_lo;
   logic [8:0]         est_pair_hi;
+  logic               est_shared;
+  logic [15:0]        est_int_nid;
+  logic [8:0]         est_int_pair_lo;
+  logic [8:0]         est_int_pair_hi;
   logic               est_done;
   logic               est_gs_rd_req;
   logic [3:0]         est_gs_rd_sym;
@@ -107,6 +110,10 @@ module iad #(
   logic [15:0]        cov_nid;
   logic [5:0]         cov_rb_lo;
   logic [5:0]         cov_rb_hi;
+  logic               cov_shared;
+  logic [15:0]        cov_int_nid;
+  logic [5:0]         cov_int_rb_lo;
+  logic [5:0]         cov_int_rb_hi;
   logic               cov_done;
   logic               cov_gs_rd_req;
   logic [3:0]         cov_gs_rd_sym;
@@ -125,10 +132,7 @@ module iad #(
   logic [8:0]         cvch_rd_pair;
   logic               cvch_rd_valid;
   logic [127:0]       cvch_rd_des;
-  // The covariance reads only the desired channel through its port.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]        cvch_rd_int;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic               cv_rd_req;
   logic [1:0]         cv_rd_d;
   logic [5:0]         cv_rd_rb;
@@ -307,7 +311,6 @@ module iad #(
     .hold_slot      (hold_slot),
     .hold_from      (hold_from),
     .est_start      (est_start),
-    .est_interferer (est_interferer),
     .est_two_layers (est_two_layers),
     .est_slot       (est_slot),
     .est_sym        (est_sym),
@@ -315,6 +318,10 @@ module iad #(
     .est_nid        (est_nid),
     .est_pair_lo    (est_pair_lo),
     .est_pair_hi    (est_pair_hi),
+    .est_shared     (est_shared),
+    .est_int_nid    (est_int_nid),
+    .est_int_pair_lo (est_int_pair_lo),
+    .est_int_pair_hi (est_int_pair_hi),
     .est_done       (est_done),
     .cov_start      (cov_start),
     .cov_two_layers (cov_two_layers),
@@ -324,6 +331,10 @@ module iad #(
     .cov_nid        (cov_nid),
     .cov_rb_lo      (cov_rb_lo),
     .cov_rb_hi      (cov_rb_hi),
+    .cov_shared     (cov_shared),
+    .cov_int_nid    (cov_int_nid),
+    .cov_int_rb_lo  (cov_int_rb_lo),
+    .cov_int_rb_hi  (cov_int_rb_hi),
     .cov_done       (cov_done),
     .gs_rd_req      (b_rd_req),
     .gs_rd_sym      (b_rd_sym),
@@ -363,7 +374,6 @@ module iad #(
     .rst            (rst),
     .scan_en        (scan_en),
     .est_start      (est_start),
-    .est_interferer (est_interferer),
     .est_two_layers (est_two_layers),
     .est_slot       (est_slot),
     .est_sym        (est_sym),
@@ -371,6 +381,10 @@ module iad #(
     .est_nid        (est_nid),
     .est_pair_lo    (est_pair_lo),
     .est_pair_hi    (est_pair_hi),
+    .est_shared     (est_shared),
+    .est_int_nid    (est_int_nid),
+    .est_int_pair_lo (est_int_pair_lo),
+    .est_int_pair_hi (est_int_pair_hi),
     .est_done       (est_done),
     .gs_rd_req      (est_gs_rd_req),
     .gs_rd_sym      (est_gs_rd_sym),
@@ -413,6 +427,10 @@ module iad #(
     .cov_nid        (cov_nid),
     .cov_rb_lo      (cov_rb_lo),
     .cov_rb_hi      (cov_rb_hi),
+    .cov_shared     (cov_shared),
+    .cov_int_nid    (cov_int_nid),
+    .cov_int_rb_lo  (cov_int_rb_lo),
+    .cov_int_rb_hi  (cov_int_rb_hi),
     .cov_done       (cov_done),
     .gs_rd_req      (cov_gs_rd_req),
     .gs_rd_sym      (cov_gs_rd_sym),
@@ -426,6 +444,7 @@ module iad #(
     .cvch_rd_pair   (cvch_rd_pair),
     .cvch_rd_valid  (cvch_rd_valid),
     .cvch_rd_des    (cvch_rd_des),
+    .cvch_rd_int    (cvch_rd_int),
     .cv_rd_req      (cv_rd_req),
     .cv_rd_d        (cv_rd_d),
     .cv_rd_rb       (cv_rd_rb),

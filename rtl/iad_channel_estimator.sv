@@ -5,7 +5,6 @@ module iad_channel_estimator (
   input  logic         scan_en,
 
   input  logic         est_start,
-  input  logic         est_interferer,
   input  logic         est_two_layers,
   input  logic [4:0]   est_slot,
   input  logic [3:0]   est_sym,
@@ -13,6 +12,10 @@ module iad_channel_estimator (
   input  logic [15:0]  est_nid,
   input  logic [8:0]   est_pair_lo,
   input  logic [8:0]   est_pair_hi,
+  input  logic         est_shared,
+  input  logic [15:0]  est_int_nid,
+  input  logic [8:0]   est_int_pair_lo,
+  input  logic [8:0]   est_int_pair_hi,
   output logic         est_done,
 
   output logic         gs_rd_req,
@@ -41,13 +44,34 @@ module iad_channel_estimator (
 
   typedef enum logic [1:0] {
     IDLE,
+    LOAD,
     PREPARE,
     RUN
   } state_t;
 
+  localparam logic [2:0] LAST_PASS = 3'd6;
+
   state_t      state;
+  logic [2:0]  pass;
+  logic        pass_start;
+  logic        job_shared;
+  logic        job_des_two_layers;
+  logic [4:0]  job_slot;
+  logic [3:0]  job_sym;
+  logic [15:0] des_nid;
+  logic [15:0] int_nid;
+  logic [8:0]  des_pair_lo;
+  logic [8:0]  des_pair_hi;
+  logic [8:0]  int_pair_lo;
+  logic [8:0]  int_pair_hi;
+  logic [8:0]  own_pair_lo;
+  logic [8:0]  own_pair_hi;
   logic        job_interferer;
   logic        job_two_layers;
+  logic        other_two_layers;
+  logic        subtract;
+  logic [8:0]  other_lo;
+  logic [8:0]  other_hi;
   logic [8:0]  pair_last;
   logic [8:0]  skip_left;
   logic        skip_eight;
@@ -56,13 +80,39 @@ module iad_channel_estimator (
   logic [1:0]  seq_bits;
   logic        seq_advance;
   logic        seq_advance8;
+  logic        other_ready;
+  logic [1:0]  other_bits;
+  logic        other_advance;
   logic        skip_one;
   logic        prepared;
 
-  logic [3:0]  req_sym;
   logic [8:0]  req_pair;
+  logic        word_valid;
+  logic        word_valid1;
   logic        resp_valid;
   logic [8:0]  resp_pair;
+
+  logic        granted;
+  logic        in_other;
+  logic [2:0]  rq_mac;
+  logic [7:0]  rq_addr;
+  logic        own_rd_valid;
+  logic [2:0]  own_rd_mac;
+  logic [7:0]  own_rd_addr;
+  logic [3:0]  grant_pipe;
+  logic [3:0]  other_on;
+  logic [3:0]  other_odd;
+  logic        term_on;
+  logic [3:0]  term_negate_i;
+  logic [3:0]  term_negate_q;
+  logic [127:0] other_word;
+  logic signed [15:0] other_h0 [4];
+  logic signed [15:0] other_h1 [4];
+  logic signed [18:0] term_sum [4];
+  logic signed [17:0] term_half [4];
+  logic signed [15:0] y_delay [4];
+  logic signed [18:0] y_diff [4];
+  logic [15:0] y_clean [4];
 
   logic        a_valid;
   logic        a_odd;
@@ -112,9 +162,15 @@ module iad_channel_estimator (
   logic [2:0]  wr_mac;
   logic [7:0]  wr_addr;
 
+  logic        port_read;
+  logic        des_write;
+  logic        int_write;
+  logic        des_read;
+  logic        int_read;
   logic [4:0]  des_ce;
   logic [4:0]  int_ce;
-  logic        mem_we;
+  logic        des_we;
+  logic        int_we;
   logic [7:0]  des_addr;
   logic [7:0]  int_addr;
   logic        word_clk;
@@ -165,25 +221,34 @@ module iad_channel_estimator (
   endfunction
 
   // Job control
-  assign resp_valid = (state == RUN) && gs_rd_valid;
-  assign prepared = seq_ready && !skip_any;
+  // A shared symbol runs seven passes at one d: the desired transmitter, then three rounds of the interferer less
+  // the desired DMRS and the desired transmitter less the interferer's. Odd passes are the interferer's.
+  assign pass_start = state == LOAD;
+  assign word_valid = (state == RUN) && gs_rd_valid;
+  assign prepared = seq_ready && other_ready && !skip_any;
   assign seq_advance8 = (state == PREPARE) && seq_ready && skip_eight;
   assign skip_one = (state == PREPARE) && seq_ready && skip_any;
   assign seq_advance = skip_one || resp_valid;
+  assign other_advance = skip_one || grant_pipe[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      pass <= 3'd0;
       est_done <= 1'b0;
     end else begin
       est_done <= 1'b0;
       case (state)
         IDLE: begin
+          pass <= 3'd0;
           if (est_start && (est_pair_lo == est_pair_hi)) begin
             est_done <= 1'b1;
           end else if (est_start) begin
-            state <= PREPARE;
+            state <= LOAD;
           end
+        end
+        LOAD: begin
+          state <= PREPARE;
         end
         PREPARE: begin
           if (prepared) begin
@@ -191,9 +256,12 @@ module iad_channel_estimator (
           end
         end
         default: begin
-          if (final_write) begin
+          if (final_write && (!job_shared || (pass == LAST_PASS))) begin
             state <= IDLE;
             est_done <= 1'b1;
+          end else if (final_write) begin
+            state <= LOAD;
+            pass <= pass + 3'd1;
           end
         end
       endcase
@@ -202,10 +270,40 @@ module iad_channel_estimator (
 
   always_ff @(posedge clk) begin
     if ((state == IDLE) && est_start) begin
-      job_interferer <= est_interferer;
-      job_two_layers <= est_two_layers && !est_interferer;
-      pair_last <= est_pair_hi - 9'd1;
-      skip_left <= est_pair_lo;
+      job_shared <= est_shared && (est_int_pair_lo != est_int_pair_hi);
+      job_des_two_layers <= est_two_layers;
+      job_slot <= est_slot;
+      job_sym <= est_sym;
+      job_d <= est_d;
+      des_nid <= est_nid;
+      int_nid <= est_int_nid;
+      des_pair_lo <= est_pair_lo;
+      des_pair_hi <= est_pair_hi;
+      int_pair_lo <= est_int_pair_lo;
+      int_pair_hi <= est_int_pair_hi;
+    end
+  end
+
+  // Set up each pass from the job
+  assign own_pair_lo = pass[0] ? int_pair_lo : des_pair_lo;
+  assign own_pair_hi = pass[0] ? int_pair_hi : des_pair_hi;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      job_interferer <= pass[0];
+      job_two_layers <= job_des_two_layers && !pass[0];
+      other_two_layers <= job_des_two_layers && pass[0];
+      subtract <= pass != 3'd0;
+      other_lo <= pass[0] ? des_pair_lo : int_pair_lo;
+      other_hi <= pass[0] ? des_pair_hi : int_pair_hi;
+      pair_last <= own_pair_hi - 9'd1;
+      req_pair <= own_pair_lo;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      skip_left <= own_pair_lo;
     end else if (seq_advance8) begin
       skip_left <= skip_left - 9'd8;
     end else if (skip_one) begin
@@ -215,9 +313,9 @@ module iad_channel_estimator (
 
   // Keep the skip tests in flops, off the path to the sequence's step select
   always_ff @(posedge clk) begin
-    if ((state == IDLE) && est_start) begin
-      skip_eight <= est_pair_lo >= 9'd8;
-      skip_any <= est_pair_lo != 9'd0;
+    if (pass_start) begin
+      skip_eight <= own_pair_lo >= 9'd8;
+      skip_any <= own_pair_lo != 9'd0;
     end else if (seq_advance8) begin
       skip_eight <= (skip_left[8:3] != 6'd1);
       skip_any <= (skip_left != 9'd8);
@@ -226,17 +324,31 @@ module iad_channel_estimator (
     end
   end
 
+  // Generate the pass's own DMRS and the other transmitter's, skipped together to the span's first pair
   iad_dmrs_sequence u_sequence (
     .clk      (clk),
     .rst      (rst),
-    .start    ((state == IDLE) && est_start),
-    .slot     (est_slot),
-    .sym      (est_sym),
-    .nid      (est_nid),
+    .start    (pass_start),
+    .slot     (job_slot),
+    .sym      (job_sym),
+    .nid      (pass[0] ? int_nid : des_nid),
     .advance  (seq_advance),
     .advance8 (seq_advance8),
     .ready    (seq_ready),
     .bits     (seq_bits)
+  );
+
+  iad_dmrs_sequence u_other_sequence (
+    .clk      (clk),
+    .rst      (rst),
+    .start    (pass_start),
+    .slot     (job_slot),
+    .sym      (job_sym),
+    .nid      (pass[0] ? des_nid : int_nid),
+    .advance  (other_advance),
+    .advance8 (seq_advance8),
+    .ready    (other_ready),
+    .bits     (other_bits)
   );
 
   // Request the span's grid words
@@ -247,7 +359,7 @@ module iad_channel_estimator (
       gs_rd_pair <= 9'd0;
     end else if ((state == PREPARE) && prepared) begin
       gs_rd_req <= 1'b1;
-      gs_rd_sym <= req_sym;
+      gs_rd_sym <= job_sym;
       gs_rd_pair <= req_pair;
     end else if (gs_rd_req && gs_rd_gnt && (gs_rd_pair == pair_last)) begin
       gs_rd_req <= 1'b0;
@@ -258,10 +370,103 @@ module iad_channel_estimator (
     end
   end
 
+  // Read the other transmitter's word of each granted pair, from the same place in the other memory.
+  // The read goes with the grant, not the request, so that a grant that waits behind a grid write keeps its pair.
+  assign granted = (state == RUN) && gs_rd_req && gs_rd_gnt;
+  assign in_other = subtract && (gs_rd_pair >= other_lo) && (gs_rd_pair < other_hi);
+
   always_ff @(posedge clk) begin
-    if ((state == IDLE) && est_start) begin
-      req_sym <= est_sym;
-      req_pair <= est_pair_lo;
+    if (state == PREPARE) begin
+      rq_mac <= wr_mac_first;
+      rq_addr <= wr_addr_first;
+    end else if (granted) begin
+      rq_mac <= (rq_mac == 3'd4) ? 3'd0 : rq_mac + 3'd1;
+      rq_addr <= rq_addr + ((rq_mac == 3'd4) ? 8'd1 : 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_rd_valid <= 1'b0;
+      grant_pipe <= 4'd0;
+    end else begin
+      own_rd_valid <= granted && in_other;
+      grant_pipe <= {grant_pipe[2:0], granted};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_rd_mac <= rq_mac;
+    own_rd_addr <= rq_addr;
+    other_on <= {other_on[2:0], granted && in_other};
+    other_odd <= {other_odd[2:0], gs_rd_pair[0]};
+  end
+
+  // Set the signs of the other transmitter's DMRS term a cycle ahead, from its DMRS bits and the pair's cover.
+  // The term is x*s with x = h0 + w*h1, and each part sums four terms of the word.
+  always_ff @(posedge clk) begin
+    term_on <= other_on[3];
+    term_negate_i <= {~(other_bits[1] ^ other_odd[3]), ~other_bits[1], other_bits[0] ^ other_odd[3], other_bits[0]};
+    term_negate_q <= {other_bits[0] ^ other_odd[3], other_bits[0], other_bits[1] ^ other_odd[3], other_bits[1]};
+  end
+
+  // Form the term from the captured word and halve it
+  assign other_word = job_interferer ? ch_rd_des : {64'd0, ch_rd_int};
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      other_h0[2*a] = other_word[32*a +: 16];
+      other_h0[2*a+1] = other_word[32*a+16 +: 16];
+      other_h1[2*a] = other_two_layers ? other_word[64+32*a +: 16] : 16'd0;
+      other_h1[2*a+1] = other_two_layers ? other_word[64+32*a+16 +: 16] : 16'd0;
+    end
+    for (int a = 0; a < 2; a++) begin
+      term_sum[2*a] = (19'(other_h0[2*a]) ^ {19{term_negate_i[0]}})
+                    + (19'(other_h1[2*a]) ^ {19{term_negate_i[1]}})
+                    + (19'(other_h0[2*a+1]) ^ {19{term_negate_i[2]}})
+                    + (19'(other_h1[2*a+1]) ^ {19{term_negate_i[3]}})
+                    + 19'(term_negate_i[0]) + 19'(term_negate_i[1]) + 19'(term_negate_i[2]) + 19'(term_negate_i[3]);
+      term_sum[2*a+1] = (19'(other_h0[2*a]) ^ {19{term_negate_q[0]}})
+                      + (19'(other_h1[2*a]) ^ {19{term_negate_q[1]}})
+                      + (19'(other_h0[2*a+1]) ^ {19{term_negate_q[2]}})
+                      + (19'(other_h1[2*a+1]) ^ {19{term_negate_q[3]}})
+                      + 19'(term_negate_q[0]) + 19'(term_negate_q[1]) + 19'(term_negate_q[2]) + 19'(term_negate_q[3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      term_half[i] <= term_on ? 18'(term_sum[i] >>> 1) : 18'sd0;
+      y_delay[i] <= gs_rd_data[16*i +: 16];
+    end
+  end
+
+  // Subtract the term and saturate, a cycle after it is formed, since the two together miss the clock
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      y_diff[i] = 19'(y_delay[i]) - 19'(term_half[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (y_diff[i] > 19'sd32767) begin
+        y_clean[i] <= 16'h7fff;
+      end else if (y_diff[i] < -19'sd32768) begin
+        y_clean[i] <= 16'h8000;
+      end else begin
+        y_clean[i] <= y_diff[i][15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid1 <= 1'b0;
+      resp_valid <= 1'b0;
+    end else begin
+      word_valid1 <= word_valid;
+      resp_valid <= word_valid1;
     end
   end
 
@@ -279,11 +484,11 @@ module iad_channel_estimator (
   // and leaves the next stage a plain sum.
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      y_part[2*a][0] = gs_rd_data[32*a +: 16] ^ {16{seq_bits[0]}};
-      y_part[2*a][1] = gs_rd_data[32*a+16 +: 16] ^ {16{seq_bits[1]}};
+      y_part[2*a][0] = y_clean[2*a] ^ {16{seq_bits[0]}};
+      y_part[2*a][1] = y_clean[2*a+1] ^ {16{seq_bits[1]}};
       y_carry[2*a] = seq_bits;
-      y_part[2*a+1][0] = gs_rd_data[32*a+16 +: 16] ^ {16{seq_bits[0]}};
-      y_part[2*a+1][1] = gs_rd_data[32*a +: 16] ^ {16{~seq_bits[1]}};
+      y_part[2*a+1][0] = y_clean[2*a+1] ^ {16{seq_bits[0]}};
+      y_part[2*a+1][1] = y_clean[2*a] ^ {16{~seq_bits[1]}};
       y_carry[2*a+1] = {~seq_bits[1], seq_bits[0]};
     end
   end
@@ -370,7 +575,7 @@ module iad_channel_estimator (
     end else begin
       flush_pipe <= {flush_pipe[2:0], c_valid && c_last};
       window_start <= c_valid && window_empty;
-      if ((state == IDLE) && est_start) begin
+      if (pass_start) begin
         window_empty <= 1'b1;
       end else if (c_valid) begin
         window_empty <= 1'b0;
@@ -453,17 +658,12 @@ module iad_channel_estimator (
   assign write_now = emit || second_write;
 
   // Place the span's first pair, then step with each write.
-  // The placement takes two stages after the start and is loaded until the first write, which comes long after.
-  always_ff @(posedge clk) begin
-    if ((state == IDLE) && est_start) begin
-      job_d <= est_d;
-    end
-  end
-
+  // The placement takes two stages after the pass starts and is loaded until the first write, which comes long
+  // after. The other transmitter's reads take the same placement before the first grant.
   always_ff @(posedge clk) begin
     if (rst) begin
       placing <= 1'b0;
-    end else if ((state == IDLE) && est_start) begin
+    end else if (pass_start) begin
       placing <= 1'b1;
     end else if (write_now) begin
       placing <= 1'b0;
@@ -519,37 +719,42 @@ module iad_channel_estimator (
     rd2_int_d <= rd1_int_d;
   end
 
-  // Place the words of both memories
+  // Place the words of both memories, or take the other transmitter's word of a pass
   assign rd2_rem = rd2_pair_low - 3'(rd2_quot[2:0] * 3'd5);
   assign des_sum = rd2_rem + {1'b0, rd2_des_d};
   assign int_sum = rd2_rem + {1'b0, rd2_int_d};
   assign des_wrap = (des_sum >= 3'd5);
   assign int_wrap = (int_sum >= 3'd5);
-  assign rd_des_mac = des_wrap ? des_sum - 3'd5 : des_sum;
-  assign rd_int_mac = int_wrap ? int_sum - 3'd5 : int_sum;
-  assign rd_des_addr = base_addr(rd2_des_d) + {2'd0, rd2_quot} + {7'd0, des_wrap};
-  assign rd_int_addr = base_addr(rd2_int_d) + {2'd0, rd2_quot} + {7'd0, int_wrap};
+  assign rd_des_mac = own_rd_valid ? own_rd_mac : (des_wrap ? des_sum - 3'd5 : des_sum);
+  assign rd_int_mac = own_rd_valid ? own_rd_mac : (int_wrap ? int_sum - 3'd5 : int_sum);
+  assign rd_des_addr = own_rd_valid ? own_rd_addr : base_addr(rd2_des_d) + {2'd0, rd2_quot} + {7'd0, des_wrap};
+  assign rd_int_addr = own_rd_valid ? own_rd_addr : base_addr(rd2_int_d) + {2'd0, rd2_quot} + {7'd0, int_wrap};
 
-  // Drive the macro inputs, writes first
+  // Drive the macro inputs, writes first.
+  // A pass writes its own memory and reads the other, so the two never meet on a macro.
+  assign port_read = rd_valid_pipe_ch[1] || rd_valid_pipe_cv[1];
+  assign des_write = write_now && !job_interferer;
+  assign int_write = write_now && job_interferer;
+  assign des_read = port_read || (own_rd_valid && job_interferer);
+  assign int_read = port_read || (own_rd_valid && !job_interferer);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       des_ce <= 5'd0;
       int_ce <= 5'd0;
-      mem_we <= 1'b0;
-    end else if (write_now) begin
-      des_ce <= job_interferer ? 5'd0 : 5'(5'd1 << wr_mac);
-      int_ce <= job_interferer ? 5'(5'd1 << wr_mac) : 5'd0;
-      mem_we <= 1'b1;
+      des_we <= 1'b0;
+      int_we <= 1'b0;
     end else begin
-      des_ce <= (rd_valid_pipe_ch[1] || rd_valid_pipe_cv[1]) ? 5'(5'd1 << rd_des_mac) : 5'd0;
-      int_ce <= (rd_valid_pipe_ch[1] || rd_valid_pipe_cv[1]) ? 5'(5'd1 << rd_int_mac) : 5'd0;
-      mem_we <= 1'b0;
+      des_ce <= des_write ? 5'(5'd1 << wr_mac) : (des_read ? 5'(5'd1 << rd_des_mac) : 5'd0);
+      int_ce <= int_write ? 5'(5'd1 << wr_mac) : (int_read ? 5'(5'd1 << rd_int_mac) : 5'd0);
+      des_we <= des_write;
+      int_we <= int_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    des_addr <= write_now ? wr_addr : rd_des_addr;
-    int_addr <= write_now ? wr_addr : rd_int_addr;
+    des_addr <= des_write ? wr_addr : rd_des_addr;
+    int_addr <= int_write ? wr_addr : rd_int_addr;
     des_mac3 <= rd_des_mac;
     int_mac3 <= rd_int_mac;
     des_mac4 <= des_mac3;
@@ -563,7 +768,7 @@ module iad_channel_estimator (
       .clk   (clk),
       .test_enable (scan_en),
       .ce    (des_ce[m]),
-      .we    (mem_we),
+      .we    (des_we),
       .addr  (des_addr),
       .wdata (mem_wdata),
       .rdata (des_rdata[m])
@@ -573,7 +778,7 @@ module iad_channel_estimator (
       .clk   (clk),
       .test_enable (scan_en),
       .ce    (int_ce[m]),
-      .we    (mem_we),
+      .we    (int_we),
       .addr  (int_addr),
       .wdata (mem_wdata[63:0]),
       .rdata (int_rdata[m])

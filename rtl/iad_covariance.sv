@@ -14,6 +14,10 @@ module iad_covariance #(
   input  logic [15:0]  cov_nid,
   input  logic [5:0]   cov_rb_lo,
   input  logic [5:0]   cov_rb_hi,
+  input  logic         cov_shared,
+  input  logic [15:0]  cov_int_nid,
+  input  logic [5:0]   cov_int_rb_lo,
+  input  logic [5:0]   cov_int_rb_hi,
   output logic         cov_done,
 
   output logic         gs_rd_req,
@@ -31,6 +35,7 @@ module iad_covariance #(
   output logic [8:0]   cvch_rd_pair,
   input  logic         cvch_rd_valid,
   input  logic [127:0] cvch_rd_des,
+  input  logic [63:0]  cvch_rd_int,
 
   input  logic         cv_rd_req,
   input  logic [1:0]   cv_rd_d,
@@ -47,6 +52,9 @@ module iad_covariance #(
 
   state_t      state;
   logic        job_two_layers;
+  logic        job_shared;
+  logic [8:0]  int_pair_lo;
+  logic [8:0]  int_pair_hi;
   logic [1:0]  job_d;
   logic [3:0]  job_sym;
   logic [8:0]  pair_lo;
@@ -60,27 +68,45 @@ module iad_covariance #(
   logic [1:0]  seq_bits;
   logic        seq_advance;
   logic        seq_advance8;
+  logic        int_ready;
+  logic [1:0]  int_bits;
+  logic        in_int;
   logic        prepared;
   logic        resp_valid;
   logic [8:0]  resp_pair;
 
   logic [15:0] y_line [CHANNEL_LATENCY+1][4];
-  logic [2:0]  s_line [CHANNEL_LATENCY-1];
+  logic [5:0]  s_line [CHANNEL_LATENCY-1];
   logic [1:0]  s_now;
+  logic [1:0]  s_int;
   logic        odd;
+  logic        int_now;
   logic [2:0]  rb_pair;
 
   logic signed [15:0] h0 [4];
   logic signed [15:0] h1 [4];
   logic signed [15:0] y_now [4];
-  logic signed [18:0] y_twice [4];
+  logic signed [18:0] y_clean_twice [4];
   logic [3:0]  negate [4];
   logic signed [18:0] t_minus_sum [4];
+  logic [1:0]  negate_int [4];
+  logic        int_on;
+  logic signed [15:0] hi [4];
+  logic signed [18:0] ti_minus_sum [4];
 
   logic        d_valid;
   logic        d_first;
   logic        d_last;
   logic signed [18:0] t_minus [4];
+  logic signed [18:0] ti_minus [4];
+
+  logic        e_valid;
+  logic        e_first;
+  logic        e_last;
+  logic signed [18:0] t_minus_late [4];
+  logic signed [18:0] y_twice [4];
+  logic signed [17:0] y_diff [4];
+  logic [15:0] y_clean [4];
 
   logic        r_valid;
   logic        r_first;
@@ -152,10 +178,10 @@ module iad_covariance #(
     endcase
   endfunction
 
-  function automatic logic [14:0] toward_zero(input logic signed [26:0] sum, input logic [2:0] exponent,
-                                              input logic [25:0] dropped_mask);
+  function automatic logic [14:0] toward_zero(input logic signed [26:0] sum, input logic [2:0] half_shift,
+                                              input logic [25:0] mask);
     logic signed [26:0] shifted;
-    shifted = (sum >>> {exponent, 1'b0}) + signed'({26'd0, sum[26] && (|(26'(sum) & dropped_mask))});
+    shifted = (sum >>> {half_shift, 1'b0}) + signed'({26'd0, sum[26] && (|(26'(sum) & mask))});
     if (shifted > 27'sd16383) begin
       toward_zero = 15'h3fff;
     end else if (shifted < -27'sd16384) begin
@@ -167,7 +193,7 @@ module iad_covariance #(
 
   // Job control
   assign resp_valid = (state == RUN) && gs_rd_valid;
-  assign prepared = seq_ready && !skip_any;
+  assign prepared = seq_ready && int_ready && !skip_any;
   assign seq_advance8 = (state == PREPARE) && seq_ready && skip_eight;
   assign skip_one = (state == PREPARE) && seq_ready && skip_any;
   assign seq_advance = skip_one || resp_valid;
@@ -204,6 +230,9 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     if ((state == IDLE) && cov_start) begin
       job_two_layers <= cov_two_layers;
+      job_shared <= cov_shared;
+      int_pair_lo <= {1'b0, cov_int_rb_lo, 2'd0} + {2'd0, cov_int_rb_lo, 1'b0};
+      int_pair_hi <= {1'b0, cov_int_rb_hi, 2'd0} + {2'd0, cov_int_rb_hi, 1'b0};
       job_d <= cov_d;
       job_sym <= cov_sym;
       pair_lo <= {1'b0, cov_rb_lo, 2'd0} + {2'd0, cov_rb_lo, 1'b0};
@@ -243,6 +272,20 @@ module iad_covariance #(
     .bits     (seq_bits)
   );
 
+  // Generate the interferer's DMRS of a shared symbol alongside
+  iad_dmrs_sequence u_int_sequence (
+    .clk      (clk),
+    .rst      (rst),
+    .start    ((state == IDLE) && cov_start),
+    .slot     (cov_slot),
+    .sym      (cov_sym),
+    .nid      (cov_int_nid),
+    .advance  (seq_advance),
+    .advance8 (seq_advance8),
+    .ready    (int_ready),
+    .bits     (int_bits)
+  );
+
   // Request the span's grid words
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -277,13 +320,14 @@ module iad_covariance #(
   assign cvch_rd_int_d = job_d;
 
   // Delay the grid word and DMRS bits by the channel port's fixed latency.
+  // A pair in the interferer's span of a shared symbol has the interferer's DMRS removed first.
   // The y line inverts at every stage: the flip-flops have only an inverted output, so a plain copy would cost an
   // inverter per bit and stage.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       y_line[0][i] <= gs_rd_data[16*i +: 16];
     end
-    s_line[0] <= {resp_pair[0], seq_bits};
+    s_line[0] <= {in_int, int_bits, resp_pair[0], seq_bits};
     for (int k = 1; k <= CHANNEL_LATENCY; k++) begin
       for (int i = 0; i < 4; i++) begin
         y_line[k][i] <= ~y_line[k-1][i];
@@ -295,14 +339,20 @@ module iad_covariance #(
   end
 
   // Set the term signs a cycle ahead from the DMRS bits and the pair's cover, one copy per residual
+  assign in_int = job_shared && (resp_pair >= int_pair_lo) && (resp_pair < int_pair_hi);
   assign s_now = s_line[CHANNEL_LATENCY-2][1:0];
   assign odd = s_line[CHANNEL_LATENCY-2][2];
+  assign s_int = s_line[CHANNEL_LATENCY-2][4:3];
+  assign int_now = s_line[CHANNEL_LATENCY-2][5];
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       negate[2*a] <= {job_two_layers & (s_now[1] ^ odd), s_now[1], job_two_layers & ~(s_now[0] ^ odd), ~s_now[0]};
       negate[2*a+1] <= {job_two_layers & ~(s_now[1] ^ odd), ~s_now[1], job_two_layers & ~(s_now[0] ^ odd), ~s_now[0]};
+      negate_int[2*a] <= {s_int[1], ~s_int[0]};
+      negate_int[2*a+1] <= {~s_int[0], ~s_int[1]};
     end
+    int_on <= int_now;
   end
 
   // Count the pairs of each RB
@@ -338,6 +388,20 @@ module iad_covariance #(
     end
   end
 
+  // Sum the negated product of the interferer's estimate and its DMRS value
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      hi[2*a] = int_on ? cvch_rd_int[32*a +: 16] : 16'd0;
+      hi[2*a+1] = int_on ? cvch_rd_int[32*a+16 +: 16] : 16'd0;
+    end
+    for (int a = 0; a < 2; a++) begin
+      ti_minus_sum[2*a] = (19'(hi[2*a]) ^ {19{negate_int[2*a][0]}}) + (19'(hi[2*a+1]) ^ {19{negate_int[2*a][1]}})
+                        + 19'(negate_int[2*a][0]) + 19'(negate_int[2*a][1]);
+      ti_minus_sum[2*a+1] = (19'(hi[2*a]) ^ {19{negate_int[2*a+1][0]}}) + (19'(hi[2*a+1]) ^ {19{negate_int[2*a+1][1]}})
+                          + 19'(negate_int[2*a+1][0]) + 19'(negate_int[2*a+1][1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       d_valid <= 1'b0;
@@ -350,15 +414,47 @@ module iad_covariance #(
     d_first <= (rb_pair == 3'd0);
     d_last <= (rb_pair == 3'd5);
     t_minus <= t_minus_sum;
+    ti_minus <= ti_minus_sum;
+  end
+
+  // Remove the interferer's DMRS, y'' = sat_16((2*y + 1 - ti) >>> 1), a cycle ahead of the residual
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      y_now[i] = y_line[CHANNEL_LATENCY][i] ^ {16{CHANNEL_LATENCY % 2 == 1}};
+      y_twice[i] = {y_now[i][15], y_now[i][15], y_now[i], 1'b1};
+      y_diff[i] = 18'((y_twice[i] + ti_minus[i]) >>> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e_valid <= 1'b0;
+    end else begin
+      e_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e_first <= d_first;
+    e_last <= d_last;
+    t_minus_late <= t_minus;
+    for (int i = 0; i < 4; i++) begin
+      if (y_diff[i] > 18'sd32767) begin
+        y_clean[i] <= 16'h7fff;
+      end else if (y_diff[i] < -18'sd32768) begin
+        y_clean[i] <= 16'h8000;
+      end else begin
+        y_clean[i] <= y_diff[i][15:0];
+      end
+    end
   end
 
   // Form and saturate the residuals, and the sums whose squares give the cross products.
   // y - (t >>> 1) equals (2*y + 1 - t) >>> 1.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      y_now[i] = y_line[CHANNEL_LATENCY][i] ^ {16{CHANNEL_LATENCY % 2 == 1}};
-      y_twice[i] = {y_now[i][15], y_now[i][15], y_now[i], 1'b1};
-      r_diff[i] = 18'((y_twice[i] + t_minus[i]) >>> 1);
+      y_clean_twice[i] = {y_clean[i][15], y_clean[i][15], y_clean[i], 1'b1};
+      r_diff[i] = 18'((y_clean_twice[i] + t_minus_late[i]) >>> 1);
       if (r_diff[i] > 18'sd8191) begin
         r_sat[i] = 14'sd8191;
       end else if (r_diff[i] < -18'sd8192) begin
@@ -378,13 +474,13 @@ module iad_covariance #(
     if (rst) begin
       r_valid <= 1'b0;
     end else begin
-      r_valid <= d_valid;
+      r_valid <= e_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    r_first <= d_first;
-    r_last <= d_last;
+    r_first <= e_first;
+    r_last <= e_last;
     root <= root_sum;
   end
 

@@ -21,7 +21,6 @@ module iad_scheduler #(
   output logic [4:0]         hold_slot,
   output logic [3:0]         hold_from,
   output logic               est_start,
-  output logic               est_interferer,
   output logic               est_two_layers,
   output logic [4:0]         est_slot,
   output logic [3:0]         est_sym,
@@ -29,6 +28,10 @@ module iad_scheduler #(
   output logic [15:0]        est_nid,
   output logic [8:0]         est_pair_lo,
   output logic [8:0]         est_pair_hi,
+  output logic               est_shared,
+  output logic [15:0]        est_int_nid,
+  output logic [8:0]         est_int_pair_lo,
+  output logic [8:0]         est_int_pair_hi,
   input  logic               est_done,
   output logic               cov_start,
   output logic               cov_two_layers,
@@ -38,6 +41,10 @@ module iad_scheduler #(
   output logic [15:0]        cov_nid,
   output logic [5:0]         cov_rb_lo,
   output logic [5:0]         cov_rb_hi,
+  output logic               cov_shared,
+  output logic [15:0]        cov_int_nid,
+  output logic [5:0]         cov_int_rb_lo,
+  output logic [5:0]         cov_int_rb_hi,
   input  logic               cov_done,
   output logic               gs_rd_req,
   output logic [3:0]         gs_rd_sym,
@@ -177,10 +184,11 @@ module iad_scheduler #(
   job_t            job;
   logic [5:0]      job_rb_lo;
   logic [5:0]      job_rb_hi;
+  logic [5:0]      job_int_rb_lo;
+  logic [5:0]      job_int_rb_hi;
+  logic            job_shared;
   logic [3:0]      des_used;
-  logic [3:0]      int_used;
   logic [3:0]      des_done;
-  logic [3:0]      int_done;
   logic [3:0]      hold_need;
   logic            fetch_start;
   logic            tx_start;
@@ -376,21 +384,16 @@ module iad_scheduler #(
     end
   end
 
-  // Keep the lowest symbol the active transmission still reads
+  // Keep the lowest DMRS symbol the active transmission still reads
   always_ff @(posedge clk) begin
     logic [3:0] lowest_des;
-    logic [3:0] lowest_int;
     lowest_des = 4'd15;
-    lowest_int = 4'd15;
     for (int k = 3; k >= 0; k--) begin
       if (des_used[k] & ~des_done[k]) begin
         lowest_des = des_s[k];
       end
-      if (int_used[k] & ~int_done[k]) begin
-        lowest_int = int_s[k];
-      end
     end
-    hold_need <= (lowest_des < lowest_int) ? lowest_des : lowest_int;
+    hold_need <= lowest_des;
   end
 
   always_ff @(posedge clk) begin
@@ -490,7 +493,7 @@ module iad_scheduler #(
           end
         end
         S_JOB: begin
-          if (job.valid & ~(job.interferer ? int_done[job.d] : des_done[job.d])) begin
+          if (job.valid & ~job.interferer & ~des_done[job.d]) begin
             state <= S_JOB_WAIT_SYM;
           end else if (job_index == 2'd3) begin
             state <= S_DETECT;
@@ -509,13 +512,8 @@ module iad_scheduler #(
           state <= S_EST_WAIT;
         end
         S_EST_WAIT: begin
-          if (est_done & ~job.interferer) begin
+          if (est_done) begin
             state <= S_COV_START;
-          end else if (est_done & (job_index == 2'd3)) begin
-            state <= S_DETECT;
-          end else if (est_done) begin
-            state <= S_JOB;
-            job_index <= job_index + 2'd1;
           end
         end
         S_COV_START: begin
@@ -763,24 +761,18 @@ module iad_scheduler #(
     c3_int_out_zero <= c2_int_out.none;
   end
 
-  // Mark DMRS symbols used in the first pass and processed in the second
+  // Mark desired DMRS symbols used in the first pass and processed in the second.
+  // The interferer has no jobs of its own: its estimate of a shared symbol comes with the desired job's rounds.
   always_ff @(posedge clk) begin
     if (tx_start) begin
       des_used <= 4'd0;
-      int_used <= 4'd0;
       des_done <= 4'd0;
-      int_done <= 4'd0;
     end else if ((state == S_CALC) & prepass & (step == 3'(CALC_STEPS))) begin
       for (int k = 0; k < 4; k++) begin
-        if (c3_job[k].valid & c3_job[k].interferer) begin
-          int_used[c3_job[k].d] <= 1'b1;
-        end
         if (c3_job[k].valid & ~c3_job[k].interferer) begin
           des_used[c3_job[k].d] <= 1'b1;
         end
       end
-    end else if ((state == S_EST_WAIT) & est_done & job.interferer) begin
-      int_done[job.d] <= 1'b1;
     end else if ((state == S_COV_WAIT) & cov_done) begin
       des_done[job.d] <= 1'b1;
     end
@@ -789,17 +781,24 @@ module iad_scheduler #(
   // Pick the job and its span
   assign job = c3_job[job_index];
 
+  // A symbol is shared where it is also one of the interferer's DMRS symbols and the interferer's span in it holds
+  // a pair, so that no round runs over no pair.
   always_ff @(posedge clk) begin
     logic pscch_span;
+    logic int_dmrs;
+    logic [5:0] int_lo;
     pscch_span = has_pscch & (job.sym <= {2'b00, pscch_sym});
+    int_dmrs = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      int_dmrs = int_dmrs | (int_v[k] & (int_s[k] == job.sym));
+    end
+    int_lo = pscch_span ? int_pscch_end : ri0;
     if (state == S_JOB) begin
-      if (job.interferer) begin
-        job_rb_lo <= pscch_span ? int_pscch_end : ri0;
-        job_rb_hi <= ri1;
-      end else begin
-        job_rb_lo <= pscch_span ? des_pscch_end : rb0;
-        job_rb_hi <= rb1;
-      end
+      job_rb_lo <= pscch_span ? des_pscch_end : rb0;
+      job_rb_hi <= rb1;
+      job_int_rb_lo <= int_lo;
+      job_int_rb_hi <= ri1;
+      job_shared <= has_int_alloc & int_dmrs & (int_lo < ri1);
     end
   end
 
@@ -808,17 +807,20 @@ module iad_scheduler #(
   // a flop are driven from it, and a covariance job always follows the estimate of its own symbol.
   always_ff @(posedge clk) begin
     if (at_est_start) begin
-      est_interferer <= job.interferer;
       est_sym <= job.sym;
       est_d <= job.d;
       est_pair_lo <= times_six(job_rb_lo);
       est_pair_hi <= times_six(job_rb_hi);
+      est_shared <= job_shared;
+      est_int_pair_lo <= times_six(job_int_rb_lo);
+      est_int_pair_hi <= times_six(job_int_rb_hi);
     end
   end
 
-  assign est_two_layers = ~est_interferer & active.two_layers;
+  assign est_two_layers = active.two_layers;
   assign est_slot = active.slot;
-  assign est_nid = est_interferer ? active.int_nid : active.des_nid;
+  assign est_nid = active.des_nid;
+  assign est_int_nid = active.int_nid;
   assign cov_two_layers = active.two_layers;
   assign cov_slot = active.slot;
   assign cov_sym = est_sym;
@@ -826,6 +828,10 @@ module iad_scheduler #(
   assign cov_nid = active.des_nid;
   assign cov_rb_lo = job_rb_lo;
   assign cov_rb_hi = job_rb_hi;
+  assign cov_shared = est_shared;
+  assign cov_int_nid = active.int_nid;
+  assign cov_int_rb_lo = job_int_rb_lo;
+  assign cov_int_rb_hi = job_int_rb_hi;
 
   // Fetch and issue the symbol's REs
   assign c3_pair_lo = times_six(c3_det_lo);

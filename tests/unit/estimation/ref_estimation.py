@@ -129,3 +129,43 @@ def covariance_span(grid_words, channel_words, s, rb_lo, rb_hi, two_layers):
         b_q = sat(trunc_div(acc[3], 4 ** x), 15)
         words[rb] = a | (c << 14) | ((b_i & 0x7FFF) << 28) | ((b_q & 0x7FFF) << 43) | (x << 58)
     return words
+
+
+ROUNDS = 3
+
+
+def cancel(grid_words, channel_words, s, pair_lo, pair_hi, two_layers):
+    """Grid words less the DMRS of the channel words on pairs [pair_lo, pair_hi), on the even subcarrier."""
+    out = list(grid_words)
+    for p in range(pair_lo, pair_hi):
+        w = -1 if p & 1 else 1
+        fields = [field(grid_words[p], k) for k in range(4)]
+        for a in range(2):
+            h0 = field(channel_words[p], a)
+            h1 = field(channel_words[p], 2 + a)
+            x = (h0[0] + w * h1[0], h0[1] + w * h1[1]) if two_layers else h0
+            t = mul(x, s[p])
+            fields[a] = tuple(sat(fields[a][k] - (t[k] >> 1), 16) for k in range(2))
+        out[p] = pack(fields)
+    return out
+
+
+def shared_span(grid_words, s_des, s_int, pair_lo, pair_hi, int_lo, int_hi, two_layers):
+    """Desired and interferer channel words of a shared symbol after the rounds."""
+    desired = channel_span(grid_words, s_des, pair_lo, pair_hi, two_layers, False)
+    interferer = {}
+    if int_lo == int_hi:
+        return desired, interferer
+    for _ in range(ROUNDS):
+        less_desired = cancel(grid_words, desired, s_des, pair_lo, pair_hi, two_layers)
+        interferer = channel_span(less_desired, s_int, int_lo, int_hi, False, True)
+        less_interferer = cancel(grid_words, interferer, s_int, int_lo, int_hi, False)
+        desired = channel_span(less_interferer, s_des, pair_lo, pair_hi, two_layers, False)
+    return desired, interferer
+
+
+def shared_covariance_span(grid_words, channel_words, int_words, s, s_int, rb_lo, rb_hi, int_rb_lo, int_rb_hi,
+                           two_layers):
+    """Covariance words of a shared symbol, from the grid less the interferer's DMRS."""
+    less_interferer = cancel(grid_words, int_words, s_int, 6 * int_rb_lo, 6 * int_rb_hi, False)
+    return covariance_span(less_interferer, channel_words, s, rb_lo, rb_hi, two_layers)

@@ -45,12 +45,15 @@ def clip16(v):
     return max(-32768, min(32767, v))
 
 
-def make_grid(rng, symbol_ids):
+def make_grid(rng, symbol_ids, int_ids=None):
     """Grid words [(sym-1)*306 + p] with a random kind of content per symbol."""
     grid = [0] * (12 * 306)
     kinds = {}
     for sym in range(1, 13):
-        kind = rng.choice(["random", "extreme", "dmrs", "dmrs", "dmrs_strong", "dmrs_quiet"])
+        kinds_here = ["random", "extreme", "dmrs", "dmrs", "dmrs_strong", "dmrs_quiet"]
+        if int_ids is not None:
+            kinds_here += ["shared", "shared", "shared_strong"]
+        kind = rng.choice(kinds_here)
         kinds[sym] = kind
         slot, nid, two_layers = symbol_ids[sym]
         s = ref.dmrs(slot, sym, nid)
@@ -59,6 +62,10 @@ def make_grid(rng, symbol_ids):
         h0 = [complex_gauss(rng, sigma) for _ in range(2)]
         h1 = [complex_gauss(rng, sigma) for _ in range(2)] if two_layers else [(0, 0), (0, 0)]
         drift = [complex_gauss(rng, 20) for _ in range(2)]
+        # A shared symbol also carries an interferer's DMRS, of equal power or 6 dB above
+        if kind.startswith("shared"):
+            s_int = ref.dmrs(slot, sym, int_ids[sym])
+            hi = [complex_gauss(rng, 2 * sigma if kind == "shared_strong" else sigma) for _ in range(2)]
         for p in range(306):
             fields = []
             for a in range(2):
@@ -70,6 +77,9 @@ def make_grid(rng, symbol_ids):
                     w = -1 if p & 1 else 1
                     x = (h0[a][0] + drift[a][0] * p // 16 + w * h1[a][0], h0[a][1] + drift[a][1] * p // 16 + w * h1[a][1])
                     t = ref.mul(x, s[p])
+                    if kind.startswith("shared"):
+                        ti = ref.mul(hi[a], s_int[p])
+                        t = (t[0] + ti[0], t[1] + ti[1])
                     noise = complex_gauss(rng, noise_sigma)
                     fields.append((clip16(t[0] + noise[0]), clip16(t[1] + noise[1])))
             for a in range(2):
@@ -78,41 +88,62 @@ def make_grid(rng, symbol_ids):
     return grid, kinds
 
 
-def make_jobs(rng, count, symbol_ids):
+def random_span(rng):
+    roll = rng.random()
+    if roll < 0.1:
+        return 0, 51
+    if roll < 0.15:
+        rb_lo = rng.randrange(52)
+        return rb_lo, rb_lo
+    if roll < 0.25:
+        rb_lo = rng.choice([0, 50, rng.randrange(51)])
+        return rb_lo, rb_lo + 1
+    rb_lo = rng.randrange(51)
+    return rb_lo, rng.randrange(rb_lo + 1, 52)
+
+
+def interferer_span(rng, rb_lo, rb_hi):
+    """An interferer span that meets the desired one in most jobs, and is empty in a few."""
+    roll = rng.random()
+    if roll < 0.15:
+        return rb_lo, rb_hi
+    if roll < 0.25 and rb_lo < rb_hi:
+        return rb_lo, rb_lo + 1
+    if roll < 0.3:
+        int_lo = rng.randrange(52)
+        return int_lo, int_lo
+    return random_span(rng)
+
+
+def make_jobs(rng, count, symbol_ids, int_ids):
     jobs = []
     while len(jobs) < count:
         sym = rng.randrange(1, 13)
         slot, nid, two_layers = symbol_ids[sym]
+        int_nid = int_ids[sym]
         if rng.random() < 0.2:
             slot = rng.randrange(20)
             nid = rng.randrange(1 << 16)
+            int_nid = rng.randrange(1 << 16)
             two_layers = rng.randrange(2)
-        roll = rng.random()
-        if roll < 0.1:
-            rb_lo, rb_hi = 0, 51
-        elif roll < 0.15:
-            rb_lo = rng.randrange(52)
-            rb_hi = rb_lo
-        elif roll < 0.25:
-            rb_lo = rng.choice([0, 50, rng.randrange(51)])
-            rb_hi = rb_lo + 1
-        else:
-            rb_lo = rng.randrange(51)
-            rb_hi = rng.randrange(rb_lo + 1, 52)
+        rb_lo, rb_hi = random_span(rng)
+        shared = 1 if rng.random() < 0.4 else 0
+        int_lo, int_hi = interferer_span(rng, rb_lo, rb_hi) if shared else (0, 0)
         d = rng.randrange(4)
-        interferer = 1 if rng.random() < 0.3 else 0
-        job = dict(kind=0, interferer=interferer, two_layers=two_layers if not interferer else rng.randrange(2),
-                   slot=slot, sym=sym, d=d, nid=nid, lo=6 * rb_lo, hi=6 * rb_hi)
-        jobs.append(job)
-        if not interferer and rng.random() < 0.7:
-            jobs.append(dict(kind=1, interferer=0, two_layers=two_layers, slot=slot, sym=sym, d=d, nid=nid,
-                             lo=rb_lo, hi=rb_hi))
+        jobs.append(dict(kind=0, shared=shared, two_layers=two_layers, slot=slot, sym=sym, d=d, nid=nid,
+                         lo=6 * rb_lo, hi=6 * rb_hi, int_nid=int_nid, int_lo=6 * int_lo, int_hi=6 * int_hi))
+        if rng.random() < 0.7:
+            cov_shared = shared and int_lo < int_hi
+            jobs.append(dict(kind=1, shared=int(cov_shared), two_layers=two_layers, slot=slot, sym=sym, d=d, nid=nid,
+                             lo=rb_lo, hi=rb_hi, int_nid=int_nid, int_lo=int_lo if cov_shared else 0,
+                             int_hi=int_hi if cov_shared else 0))
     return jobs[:count]
 
 
 def job_word(job):
-    return (job["kind"] | job["interferer"] << 1 | job["two_layers"] << 2 | job["slot"] << 3 | job["sym"] << 8
-            | job["d"] << 12 | job["nid"] << 14 | job["lo"] << 30 | job["hi"] << 39)
+    return (job["kind"] | job["shared"] << 1 | job["two_layers"] << 2 | job["slot"] << 3 | job["sym"] << 8
+            | job["d"] << 12 | job["nid"] << 14 | job["lo"] << 30 | job["hi"] << 39 | job["int_nid"] << 48
+            | job["int_lo"] << 64 | job["int_hi"] << 73)
 
 
 class Memory:
@@ -125,18 +156,27 @@ class Memory:
 def expected_after(memory, job, grid, model):
     words_of = [grid[(job["sym"] - 1) * 306 + p] for p in range(306)]
     s = model.dmrs(job["slot"], job["sym"], job["nid"])
+    s_int = model.dmrs(job["slot"], job["sym"], job["int_nid"])
+    if job["lo"] == job["hi"]:
+        return
     if job["kind"] == 0:
-        if job["lo"] == job["hi"]:
-            return
-        words = model.channel_span(words_of, s, job["lo"], job["hi"], job["two_layers"], job["interferer"])
-        target = memory.intf if job["interferer"] else memory.des
-        for p, w in words.items():
-            target[job["d"]][p] = w
+        if job["shared"]:
+            desired, interferer = model.shared_span(words_of, s, s_int, job["lo"], job["hi"], job["int_lo"],
+                                                    job["int_hi"], job["two_layers"])
+        else:
+            desired = model.channel_span(words_of, s, job["lo"], job["hi"], job["two_layers"], False)
+            interferer = {}
+        for p, w in desired.items():
+            memory.des[job["d"]][p] = w
+        for p, w in interferer.items():
+            memory.intf[job["d"]][p] = w
     else:
-        if job["lo"] == job["hi"]:
-            return
         channel = memory.des[job["d"]]
-        words = model.covariance_span(words_of, channel, s, job["lo"], job["hi"], job["two_layers"])
+        if job["shared"]:
+            words = model.shared_covariance_span(words_of, channel, memory.intf[job["d"]], s, s_int, job["lo"],
+                                                 job["hi"], job["int_lo"], job["int_hi"], job["two_layers"])
+        else:
+            words = model.covariance_span(words_of, channel, s, job["lo"], job["hi"], job["two_layers"])
         for rb, w in words.items():
             memory.cov[job["d"]][rb] = w
 
@@ -144,11 +184,12 @@ def expected_after(memory, job, grid, model):
 def run_case(binary, run_dir, seed, job_count, latency, withhold, model, log_limit):
     rng = random.Random(seed)
     symbol_ids = {sym: (rng.randrange(20), rng.randrange(1 << 16), rng.randrange(2)) for sym in range(1, 13)}
-    grid, kinds = make_grid(rng, symbol_ids)
-    jobs = make_jobs(rng, job_count, symbol_ids)
+    int_ids = {sym: rng.randrange(1 << 16) for sym in range(1, 13)}
+    grid, kinds = make_grid(rng, symbol_ids, int_ids)
+    jobs = make_jobs(rng, job_count, symbol_ids, int_ids)
     run_dir.mkdir(parents=True, exist_ok=True)
     (run_dir / "grid.hex").write_text("".join(f"{w:032x}\n" for w in grid))
-    (run_dir / "jobs.hex").write_text(f"{len(jobs):016x}\n" + "".join(f"{job_word(j):016x}\n" for j in jobs))
+    (run_dir / "jobs.hex").write_text(f"{len(jobs):032x}\n" + "".join(f"{job_word(j):032x}\n" for j in jobs))
     out = run_dir / "out.txt"
     if out.exists():
         out.unlink()

@@ -9,7 +9,6 @@ module tb;
   logic rst = 1'b1;
 
   logic         est_start = 1'b0;
-  logic         est_interferer = 1'b0;
   logic         est_two_layers = 1'b0;
   logic [4:0]   est_slot = '0;
   logic [3:0]   est_sym = '0;
@@ -17,6 +16,10 @@ module tb;
   logic [15:0]  est_nid = '0;
   logic [8:0]   est_pair_lo = '0;
   logic [8:0]   est_pair_hi = '0;
+  logic         est_shared = 1'b0;
+  logic [15:0]  est_int_nid = '0;
+  logic [8:0]   est_int_pair_lo = '0;
+  logic [8:0]   est_int_pair_hi = '0;
   logic         est_done;
 
   logic         cov_start = 1'b0;
@@ -27,6 +30,10 @@ module tb;
   logic [15:0]  cov_nid = '0;
   logic [5:0]   cov_rb_lo = '0;
   logic [5:0]   cov_rb_hi = '0;
+  logic         cov_shared = 1'b0;
+  logic [15:0]  cov_int_nid = '0;
+  logic [5:0]   cov_int_rb_lo = '0;
+  logic [5:0]   cov_int_rb_hi = '0;
   logic         cov_done;
 
   logic         est_gs_req;
@@ -65,10 +72,11 @@ module tb;
   logic [63:0]  cv_rd_data;
 
   logic [127:0] grid [GRID_WORDS];
-  logic [63:0]  jobs [MAX_JOBS + 1];
+  logic [127:0] jobs [MAX_JOBS + 1];
   logic [MAX_LATENCY-1:0] pipe_valid = '0;
   int           pipe_index [MAX_LATENCY];
   int           latency;
+  int           job_latency;
   int           withhold;
   int           seed;
   int           out_file;
@@ -87,7 +95,6 @@ module tb;
     .rst            (rst),
     .scan_en        (1'b0),
     .est_start      (est_start),
-    .est_interferer (est_interferer),
     .est_two_layers (est_two_layers),
     .est_slot       (est_slot),
     .est_sym        (est_sym),
@@ -95,6 +102,10 @@ module tb;
     .est_nid        (est_nid),
     .est_pair_lo    (est_pair_lo),
     .est_pair_hi    (est_pair_hi),
+    .est_shared     (est_shared),
+    .est_int_nid    (est_int_nid),
+    .est_int_pair_lo (est_int_pair_lo),
+    .est_int_pair_hi (est_int_pair_hi),
     .est_done       (est_done),
     .gs_rd_req      (est_gs_req),
     .gs_rd_sym      (est_gs_sym),
@@ -130,6 +141,10 @@ module tb;
     .cov_nid        (cov_nid),
     .cov_rb_lo      (cov_rb_lo),
     .cov_rb_hi      (cov_rb_hi),
+    .cov_shared     (cov_shared),
+    .cov_int_nid    (cov_int_nid),
+    .cov_int_rb_lo  (cov_int_rb_lo),
+    .cov_int_rb_hi  (cov_int_rb_hi),
     .cov_done       (cov_done),
     .gs_rd_req      (cov_gs_req),
     .gs_rd_sym      (cov_gs_sym),
@@ -143,6 +158,7 @@ module tb;
     .cvch_rd_pair   (cvch_rd_pair),
     .cvch_rd_valid  (cvch_rd_valid),
     .cvch_rd_des    (cvch_rd_des),
+    .cvch_rd_int    (cvch_rd_int),
     .cv_rd_req      (cv_rd_req),
     .cv_rd_d        (cv_rd_d),
     .cv_rd_rb       (cv_rd_rb),
@@ -155,7 +171,9 @@ module tb;
   assign gs_sym = est_gs_sym | cov_gs_sym;
   assign gs_pair = est_gs_pair | cov_gs_pair;
 
-  // Grid store with a fixed latency and random withheld grants
+  // Grid store with a fixed latency and random withheld grants.
+  // The channel estimator reads the other transmitter's word with the grant and counts on the grid store's five
+  // cycles, so its jobs run at that latency; covariance jobs take the seed's latency.
   always @(posedge clk) begin
     hold <= ($urandom % 100) < withhold;
   end
@@ -170,8 +188,8 @@ module tb;
     pipe_index[0] <= (int'(gs_sym) - 1) * 306 + int'(gs_pair);
   end
 
-  assign gs_valid = pipe_valid[latency-1];
-  assign gs_data = gs_valid ? grid[pipe_index[latency-1]] : {4{32'hdeadbeef}};
+  assign gs_valid = pipe_valid[job_latency-1];
+  assign gs_data = gs_valid ? grid[pipe_index[job_latency-1]] : {4{32'hdeadbeef}};
 
   // Check that an idle requester drives zeros and the requesters never overlap
   always @(posedge clk) begin
@@ -191,6 +209,40 @@ module tb;
       if (gs_req && (gs_sym < 1 || gs_sym > 12 || gs_pair > 305)) begin
         $display("ERROR cycle %0d: request out of the grid, sym %0d pair %0d", cycle, gs_sym, gs_pair);
         errors++;
+      end
+    end
+  end
+
+  // Check the channel macros' enables through the passes of a job.
+  // No write may land once the next pass has started, and no pass may read the memory it writes.
+  bit pass_reads_des = 1'b0;
+  bit pass_reads_int = 1'b0;
+  bit pass_writes_des = 1'b0;
+  bit pass_writes_int = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if ((u_estimator.state == u_estimator.LOAD || u_estimator.state == u_estimator.PREPARE)
+          && ((|u_estimator.des_ce && u_estimator.des_we) || (|u_estimator.int_ce && u_estimator.int_we))) begin
+        $display("ERROR cycle %0d: a channel write after the next pass started", cycle);
+        errors++;
+      end
+      if (u_estimator.state == u_estimator.LOAD) begin
+        pass_reads_des = 1'b0;
+        pass_reads_int = 1'b0;
+        pass_writes_des = 1'b0;
+        pass_writes_int = 1'b0;
+      end else if (u_estimator.state != u_estimator.IDLE) begin
+        pass_reads_des |= |u_estimator.des_ce && !u_estimator.des_we;
+        pass_reads_int |= |u_estimator.int_ce && !u_estimator.int_we;
+        pass_writes_des |= |u_estimator.des_ce && u_estimator.des_we;
+        pass_writes_int |= |u_estimator.int_ce && u_estimator.int_we;
+        if ((pass_reads_des && pass_writes_des) || (pass_reads_int && pass_writes_int)) begin
+          $display("ERROR cycle %0d: pass %0d reads a memory that it writes", cycle, u_estimator.pass);
+          errors++;
+          pass_reads_des = 1'b0;
+          pass_reads_int = 1'b0;
+        end
       end
     end
   end
@@ -280,7 +332,7 @@ module tb;
     string out_name;
     int job_count;
     int cycles;
-    logic [63:0] job;
+    logic [127:0] job;
 
     if (!$value$plusargs("grid=%s", grid_name)) grid_name = "grid.hex";
     if (!$value$plusargs("jobs=%s", jobs_name)) jobs_name = "jobs.hex";
@@ -289,6 +341,7 @@ module tb;
     if (!$value$plusargs("withhold=%d", withhold)) withhold = 20;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    job_latency = latency;
     if (latency < 1 || latency > MAX_LATENCY) begin
       $display("ERROR: latency %0d out of range", latency);
       $fatal(1);
@@ -308,6 +361,7 @@ module tb;
       job = jobs[j];
       @(negedge clk);
       if (job[0]) begin
+        job_latency = latency;
         cov_start = 1'b1;
         cov_two_layers = job[2];
         cov_slot = job[7:3];
@@ -316,6 +370,10 @@ module tb;
         cov_nid = job[29:14];
         cov_rb_lo = job[35:30];
         cov_rb_hi = job[44:39];
+        cov_shared = job[1];
+        cov_int_nid = job[63:48];
+        cov_int_rb_lo = job[69:64];
+        cov_int_rb_hi = job[78:73];
         @(negedge clk);
         cov_start = 1'b0;
         cov_two_layers = 1'b0;
@@ -325,10 +383,15 @@ module tb;
         cov_nid = '0;
         cov_rb_lo = '0;
         cov_rb_hi = '0;
+        cov_shared = 1'b0;
+        cov_int_nid = '0;
+        cov_int_rb_lo = '0;
+        cov_int_rb_hi = '0;
         wait_done(1'b1, cycles);
       end else begin
+        job_latency = 5;
         est_start = 1'b1;
-        est_interferer = job[1];
+        est_shared = job[1];
         est_two_layers = job[2];
         est_slot = job[7:3];
         est_sym = job[11:8];
@@ -336,9 +399,15 @@ module tb;
         est_nid = job[29:14];
         est_pair_lo = job[38:30];
         est_pair_hi = job[47:39];
+        est_int_nid = job[63:48];
+        est_int_pair_lo = job[72:64];
+        est_int_pair_hi = job[81:73];
         @(negedge clk);
         est_start = 1'b0;
-        est_interferer = 1'b0;
+        est_shared = 1'b0;
+        est_int_nid = '0;
+        est_int_pair_lo = '0;
+        est_int_pair_hi = '0;
         est_two_layers = 1'b0;
         est_slot = '0;
         est_sym = '0;
