@@ -65,7 +65,6 @@ module tb_control #(
   logic [127:0]        b_rd_data;
 
   logic                est_start;
-  logic                est_interferer;
   logic                est_two_layers;
   logic [4:0]          est_slot;
   logic [3:0]          est_sym;
@@ -73,6 +72,10 @@ module tb_control #(
   logic [15:0]         est_nid;
   logic [8:0]          est_pair_lo;
   logic [8:0]          est_pair_hi;
+  logic                est_shared;
+  logic [15:0]         est_int_nid;
+  logic [8:0]          est_int_pair_lo;
+  logic [8:0]          est_int_pair_hi;
   logic                est_done = 1'b0;
   logic                cov_start;
   logic                cov_two_layers;
@@ -82,6 +85,10 @@ module tb_control #(
   logic [15:0]         cov_nid;
   logic [5:0]          cov_rb_lo;
   logic [5:0]          cov_rb_hi;
+  logic                cov_shared;
+  logic [15:0]         cov_int_nid;
+  logic [5:0]          cov_int_rb_lo;
+  logic [5:0]          cov_int_rb_hi;
   logic                cov_done = 1'b0;
 
   logic                ch_rd_req;
@@ -188,7 +195,6 @@ module tb_control #(
     .hold_slot      (hold_slot),
     .hold_from      (hold_from),
     .est_start      (est_start),
-    .est_interferer (est_interferer),
     .est_two_layers (est_two_layers),
     .est_slot       (est_slot),
     .est_sym        (est_sym),
@@ -196,6 +202,10 @@ module tb_control #(
     .est_nid        (est_nid),
     .est_pair_lo    (est_pair_lo),
     .est_pair_hi    (est_pair_hi),
+    .est_shared     (est_shared),
+    .est_int_nid    (est_int_nid),
+    .est_int_pair_lo (est_int_pair_lo),
+    .est_int_pair_hi (est_int_pair_hi),
     .est_done       (est_done),
     .cov_start      (cov_start),
     .cov_two_layers (cov_two_layers),
@@ -205,6 +215,10 @@ module tb_control #(
     .cov_nid        (cov_nid),
     .cov_rb_lo      (cov_rb_lo),
     .cov_rb_hi      (cov_rb_hi),
+    .cov_shared     (cov_shared),
+    .cov_int_nid    (cov_int_nid),
+    .cov_int_rb_lo  (cov_int_rb_lo),
+    .cov_int_rb_hi  (cov_int_rb_hi),
     .cov_done       (cov_done),
     .gs_rd_req      (b_rd_req),
     .gs_rd_sym      (b_rd_sym),
@@ -379,7 +393,6 @@ module tb_control #(
     int dn;
     int in_;
     int done_d [4];
-    int done_i [4];
     int md;
     int mi;
     int fold;
@@ -415,7 +428,6 @@ module tb_control #(
     end
     for (int k = 0; k < 4; k++) begin
       done_d[k] = 0;
-      done_i[k] = 0;
     end
     md = 2 * (int'(d.des_mod) + 1);
     mi = 2 * (int'(d.int_mod) + 1);
@@ -429,11 +441,9 @@ module tb_control #(
     if (d.des_count == 0) return;
     for (int l = 1; l <= last; l++) begin
       int use_d [4];
-      int use_i [4];
       int is_dmrs;
       for (int k = 0; k < 4; k++) begin
         use_d[k] = 0;
-        use_i[k] = 0;
       end
       is_dmrs = 0;
       for (int k = 0; k < dn; k++) if (dlist[k] == l) is_dmrs = 1;
@@ -462,7 +472,6 @@ module tb_control #(
           end
         end
         if (dd >= 0) use_d[dd] = 1;
-        if (di >= 0) use_i[di] = 1;
         r = '0;
         r.llr_shift = c.llr_shift;
         r.cycles = 7'(t);
@@ -482,17 +491,22 @@ module tb_control #(
         expected_re.push_back(r);
         expected_loose.push_back(loose_predict);
       end
-      // DMRS jobs: desired then interferer, ascending, each once
+      // DMRS jobs: desired symbols, ascending, each once. A symbol that is also the interferer's, with an
+      // interferer span that holds a pair, is shared and carries that span.
       for (int k = 0; k < 4; k++) begin
         if (use_d[k] && !done_d[k]) begin
+          int code;
+          int ilo;
+          bit shared;
           done_d[k] = 1;
-          expected_job.push_back(k * 16 + dlist[k]);
-        end
-      end
-      for (int k = 0; k < 4; k++) begin
-        if (use_i[k] && !done_i[k]) begin
-          done_i[k] = 1;
-          expected_job.push_back(256 + k * 16 + ilist[k]);
+          ilo = (has_pscch && dlist[k] <= int'(c.pscch_sym)) ? ri0 + pl_i : ri0;
+          shared = 0;
+          for (int j = 0; j < in_; j++) begin
+            if (ilist[j] == dlist[k]) shared = has_int_alloc && ilo < ri1;
+          end
+          code = k * 16 + dlist[k];
+          if (shared) code += 256 + 512 * (6 * ilo) + 512 * 512 * (6 * ri1);
+          expected_job.push_back(code);
         end
       end
     end
@@ -527,6 +541,8 @@ module tb_control #(
   int   des_sym [4];
   int   int_sym [4];
   int   cov_sym_of [4];
+  bit   est_shared_of [4];
+  int   est_int_of [4];
   logic est_req = 1'b0;
   logic [3:0] est_req_sym = '0;
   logic [8:0] est_req_pair = '0;
@@ -593,16 +609,20 @@ module tb_control #(
         int code;
         int expect_code;
         est_jobs++;
-        code = (est_interferer ? 256 : 0) + int'(est_d) * 16 + int'(est_sym);
+        code = int'(est_d) * 16 + int'(est_sym);
+        if (est_shared) code += 256 + 512 * int'(est_int_pair_lo) + 512 * 512 * int'(est_int_pair_hi);
         expect_code = (expected_job.size() != 0) ? expected_job.pop_front() : -1;
         check(code == expect_code, $sformatf("estimator job %0h, expected %0h", code, expect_code));
         check(est_slot == head_slot_of_active(), "estimator job slot");
+        check(est_nid == u_sched.active.des_nid && est_int_nid == u_sched.active.int_nid, "estimator job identities");
+        est_shared_of[est_d] = est_shared;
+        est_int_of[est_d] = 512 * int'(est_int_pair_lo) + int'(est_int_pair_hi);
         read_span(0, int'(est_slot), int'(est_sym), int'(est_pair_lo), int'(est_pair_hi));
         repeat (3) @(negedge clk);
-        if (est_interferer) begin
+        // A shared job writes the interferer's estimate at the desired d
+        des_sym[est_d] = int'(est_sym);
+        if (est_shared) begin
           int_sym[est_d] = int'(est_sym);
-        end else begin
-          des_sym[est_d] = int'(est_sym);
         end
         est_done = 1'b1;
         @(negedge clk);
@@ -617,6 +637,9 @@ module tb_control #(
       if (!rst && cov_start) begin
         cov_jobs++;
         check(cov_sym == 4'(des_sym[cov_d]), "covariance job follows the estimate of its symbol");
+        check(cov_shared == est_shared_of[cov_d] && (!cov_shared || (cov_int_nid == u_sched.active.int_nid
+              && 512 * 6 * int'(cov_int_rb_lo) + 6 * int'(cov_int_rb_hi) == est_int_of[cov_d])),
+              "covariance job takes the shared test and interferer span of its estimate");
         read_span(1, int'(cov_slot), int'(cov_sym), 6 * int'(cov_rb_lo), 6 * int'(cov_rb_hi));
         cov_sym_of[cov_d] = int'(cov_sym);
         cov_done = 1'b1;
@@ -1107,6 +1130,21 @@ module tb_control #(
     join
     settle(400000);
     end_test(0, 1);
+
+    // An interferer beyond RB 51 on the desired pattern shares no symbol, and its first RB of 70 must not wrap
+    begin_test("beyond");
+    reset_units();
+    cfg_valid = 1'b1;
+    fork
+      send_slot(17, 4284, 0);
+      begin
+        repeat (50) @(negedge clk);
+        send_desc(make_desc(17, 0, 2, 0, 0, 7, 1, 0, 0, 0, 0, 0));
+        send_desc(make_desc(17, 2, 2, 1, 1, 1, 2, 1, 2, 2, 0, 1));
+      end
+    join
+    settle(400000);
+    end_test(0, 2);
 
     $display("largest number of REs holding credits: %0d", max_in_flight);
     $display("%0d checks, %0d errors", checks, errors);
