@@ -130,20 +130,24 @@ def make_jobs(rng, count, symbol_ids, int_ids):
         shared = 1 if rng.random() < 0.4 else 0
         int_lo, int_hi = interferer_span(rng, rb_lo, rb_hi) if shared else (0, 0)
         d = rng.randrange(4)
+        # A few jobs meet a core reset part way, most of them in the rounds
+        reset_after = rng.randrange(1, 2000) if rng.random() < 0.08 and rb_lo < rb_hi else 0
         jobs.append(dict(kind=0, shared=shared, two_layers=two_layers, slot=slot, sym=sym, d=d, nid=nid,
-                         lo=6 * rb_lo, hi=6 * rb_hi, int_nid=int_nid, int_lo=6 * int_lo, int_hi=6 * int_hi))
-        if rng.random() < 0.7:
+                         lo=6 * rb_lo, hi=6 * rb_hi, int_nid=int_nid, int_lo=6 * int_lo, int_hi=6 * int_hi,
+                         reset_after=reset_after))
+        if reset_after == 0 and rng.random() < 0.7:
             cov_shared = shared and int_lo < int_hi
             jobs.append(dict(kind=1, shared=int(cov_shared), two_layers=two_layers, slot=slot, sym=sym, d=d, nid=nid,
                              lo=rb_lo, hi=rb_hi, int_nid=int_nid, int_lo=int_lo if cov_shared else 0,
-                             int_hi=int_hi if cov_shared else 0))
+                             int_hi=int_hi if cov_shared else 0,
+                             reset_after=rng.randrange(1, 300) if rng.random() < 0.05 else 0))
     return jobs[:count]
 
 
 def job_word(job):
     return (job["kind"] | job["shared"] << 1 | job["two_layers"] << 2 | job["slot"] << 3 | job["sym"] << 8
             | job["d"] << 12 | job["nid"] << 14 | job["lo"] << 30 | job["hi"] << 39 | job["int_nid"] << 48
-            | job["int_lo"] << 64 | job["int_hi"] << 73)
+            | job["int_lo"] << 64 | job["int_hi"] << 73 | job["reset_after"] << 84)
 
 
 class Memory:
@@ -158,6 +162,17 @@ def expected_after(memory, job, grid, model):
     s = model.dmrs(job["slot"], job["sym"], job["nid"])
     s_int = model.dmrs(job["slot"], job["sym"], job["int_nid"])
     if job["lo"] == job["hi"]:
+        return
+    # A reset leaves the job's words written or not, so they are not checked until written again
+    if job["reset_after"] and job["kind"] == 0:
+        for p in range(job["lo"], job["hi"]):
+            memory.des[job["d"]][p] = None
+        for p in range(job["int_lo"], job["int_hi"]) if job["shared"] else ():
+            memory.intf[job["d"]][p] = None
+        return
+    if job["reset_after"]:
+        for rb in range(job["lo"], job["hi"]):
+            memory.cov[job["d"]][rb] = None
         return
     if job["kind"] == 0:
         if job["shared"]:
@@ -287,10 +302,12 @@ def main():
         mismatches, stats = run_case(binary, build_dir / f"run_{seed}", seed, args.jobs, latency, args.withhold,
                                      model, 10)
         total += mismatches
+        resets = sum(1 for job in stats.get("jobs", []) if job["reset_after"])
         est_cycles = [c for j, c in stats.get("cycles", {}).items() if stats["jobs"][j - 1]["kind"] == 0]
         cov_cycles = [c for j, c in stats.get("cycles", {}).items() if stats["jobs"][j - 1]["kind"] == 1]
         print(f"seed {seed}: grid latency {latency}, {stats.get('checked', 0)} words checked, {mismatches} mismatches, "
-              f"estimation up to {max(est_cycles, default=0)} cycles, covariance up to {max(cov_cycles, default=0)} cycles")
+              f"estimation up to {max(est_cycles, default=0)} cycles, covariance up to {max(cov_cycles, default=0)} cycles, "
+              f"{resets} jobs reset part way")
     print(f"estimation unit test: {'PASS' if total == 0 else 'FAIL'} ({total} mismatches)")
     return 0 if total == 0 else 1
 

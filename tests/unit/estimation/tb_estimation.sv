@@ -247,6 +247,20 @@ module tb;
     end
   end
 
+  // Reset the units in the middle of a job, and check that the estimator's passes return to idle
+  task automatic reset_midway(input int after);
+    repeat (after) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    if (u_estimator.state != u_estimator.IDLE || u_estimator.pass != 3'd0 || u_estimator.u_other_sequence.ready) begin
+      $display("ERROR cycle %0d: estimator not idle after a reset", cycle);
+      errors++;
+    end
+    repeat (2) @(negedge clk);
+  endtask
+
   task automatic wait_done(input bit is_cov, output int cycles);
     int count;
     count = 0;
@@ -387,7 +401,12 @@ module tb;
         cov_int_nid = '0;
         cov_int_rb_lo = '0;
         cov_int_rb_hi = '0;
-        wait_done(1'b1, cycles);
+        if (job[95:84] != 0) begin
+          reset_midway(int'(job[95:84]));
+          cycles = 0;
+        end else begin
+          wait_done(1'b1, cycles);
+        end
       end else begin
         job_latency = 5;
         est_start = 1'b1;
@@ -415,7 +434,12 @@ module tb;
         est_nid = '0;
         est_pair_lo = '0;
         est_pair_hi = '0;
-        wait_done(1'b0, cycles);
+        if (job[95:84] != 0) begin
+          reset_midway(int'(job[95:84]));
+          cycles = 0;
+        end else begin
+          wait_done(1'b0, cycles);
+        end
       end
       $fwrite(out_file, "J %0d %0d\n", j, cycles);
       if (j % 10 == 0 || j == job_count) begin
