@@ -118,7 +118,8 @@ channel times the square root of two.
 Shared DMRS symbols
 ~~~~~~~~~~~~~~~~~~~
 
-A symbol that is a DMRS symbol of both transmitters is *shared*. Both send
+A symbol that is a DMRS symbol of both transmitters, and in which the
+interferer's span holds at least one pair, is *shared*. Both send
 DMRS on its even subcarriers, and each estimate would take in the other's DMRS
 as noise of the other's full power, so the two are estimated in turns. The
 desired transmitter is first estimated from the grid as above. Three rounds
@@ -156,6 +157,16 @@ the same channel macro, and with one-RB spans the next pass would otherwise
 read words that are still to be written.
 A DMRS symbol of the interferer that is not shared is not estimated, because
 no RE uses it (see *Estimates used*).
+
+The scheduler gives the estimator one job for each desired DMRS symbol, with
+the shared flag, the interferer's span and its scrambling identity. The
+estimator's round counter then runs the seven passes of a shared symbol
+itself (the desired transmitter, then the interferer and the desired
+transmitter in each round) at the desired transmitter's ``d``, and reports
+the job done after the last write of the last pass. A pass of ``n`` pairs from
+pair ``p0`` takes ``n + p0 div 8 + p0 mod 8 + 19`` cycles, and a job one cycle
+more than its passes, so a full-band shared symbol takes 2,276 cycles in the
+estimator and 330 in the covariance estimator.
 
 Covariance estimation
 ---------------------
@@ -748,8 +759,8 @@ listed, not from a synthesis.
 +-----------------------------+------------------------------------------------------+--------+-------------+
 | Module                      | Added logic                                          | Cells  | Cycles      |
 +=============================+======================================================+========+=============+
-| ``iad_channel_estimator``   | Other transmitter's channel word and DMRS bits       | 1,900  | +1 per pass |
-|                             | (second sequence generator), its DMRS term, subtract |        |             |
+| ``iad_channel_estimator``   | Other transmitter's channel word and DMRS bits       | 1,900  | +2 per pass,|
+|                             | (second sequence generator), its DMRS term, subtract |        | +1 per job  |
 |                             | and ``sat_16`` before despreading, round control     |        |             |
 +-----------------------------+------------------------------------------------------+--------+-------------+
 | ``iad_covariance``          | Accumulators of 26 and 27 bits and product registers |  1,600 | +1 per pass |
@@ -763,8 +774,10 @@ listed, not from a synthesis.
 | ``iad_re_fetch``            | interferer estimate                                  |        |             |
 +-----------------------------+------------------------------------------------------+--------+-------------+
 
-The estimator's and the covariance estimator's added stages lengthen each
-pass by one cycle and change no loop. The lanes, the packer, the ports and
+The estimator's two added stages lengthen each of its passes by two cycles,
+and the set-up of each pass from the job's registers adds one cycle to a job.
+The covariance estimator's added stage lengthens its pass by one cycle.
+Neither changes a loop. The lanes, the packer, the ports and
 the 27 macros do not change. A core reset returns the round counter to its
 idle value with the estimator's other state, and the second sequence
 generators reset as the first ones do.
