@@ -774,6 +774,16 @@ listed, not from a synthesis.
 | ``iad_re_fetch``            | interferer estimate                                  |        |             |
 +-----------------------------+------------------------------------------------------+--------+-------------+
 
+A stand-alone synthesis of the two estimators (the synthesis script with a
+clock on ``clk`` alone, no port delays, commit 5312118 against dc59341) puts
+the estimator at 9,816 cells against 6,555 and the covariance estimator at
+11,059 against 9,056, so the rounds add about 5,300 cells to these two units
+instead of the 3,500 listed. Against the synthesis target the estimator's
+worst path, from the pass's transmitter select through the DMRS term, misses
+by 29.6 ps (36.4 ps before, on the group estimate), and the covariance
+estimator's by 20.0 ps (25.7 ps before). Both meet the full clock by the
+synthesis's own estimate of the layout.
+
 The estimator's two added stages lengthen each of its passes by two cycles,
 and the set-up of each pass from the job's registers adds one cycle to a job.
 The covariance estimator's added stage lengthens its pass by one cycle.
