@@ -775,14 +775,17 @@ listed, not from a synthesis.
 +-----------------------------+------------------------------------------------------+--------+-------------+
 
 A stand-alone synthesis of the two estimators (the synthesis script with a
-clock on ``clk`` alone, no port delays, commit 5312118 against dc59341) puts
-the estimator at 9,816 cells against 6,555 and the covariance estimator at
-11,059 against 9,056, so the rounds add about 5,300 cells to these two units
-instead of the 3,500 listed. Against the synthesis target the estimator's
-worst path, from the pass's transmitter select through the DMRS term, misses
-by 29.6 ps (36.4 ps before, on the group estimate), and the covariance
-estimator's by 20.0 ps (25.7 ps before). Both meet the full clock by the
-synthesis's own estimate of the layout.
+clock on ``clk`` alone and no port delays) puts the estimator at 9,619 cells
+against 6,555 at commit dc59341 and the covariance estimator at 11,059
+against 9,056, so the rounds add about 5,100 cells to these two units instead
+of the 3,500 listed. The interferer's word of a desired pass is routed into
+the estimator's desired answer register, and each antenna has its own copy of
+the term's signs, so that the DMRS term starts from flip-flops with no select
+in front of its adders. Against the synthesis target the estimator's worst
+path, into the halved term, then misses by 0.7 ps (36.4 ps before the change,
+on the group estimate), and the covariance estimator's by 20.0 ps (25.7 ps
+before, in the squares). By the synthesis's own estimate of the layout, both
+meet the full clock, by 15 and 11 ps.
 
 The estimator's two added stages lengthen each of its passes by two cycles,
 and the set-up of each pass from the job's registers adds one cycle to a job.

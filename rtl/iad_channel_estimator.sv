@@ -103,8 +103,9 @@ module iad_channel_estimator (
   logic [3:0]  other_on;
   logic [3:0]  other_odd;
   logic        term_on;
-  logic [3:0]  term_negate_i;
-  logic [3:0]  term_negate_q;
+  logic [3:0]  term_negate_i [2];
+  logic [3:0]  term_negate_q [2];
+  logic        int_into_des;
   logic [127:0] other_word;
   logic signed [15:0] other_h0 [4];
   logic signed [15:0] other_h1 [4];
@@ -403,15 +404,18 @@ module iad_channel_estimator (
   end
 
   // Set the signs of the other transmitter's DMRS term a cycle ahead, from its DMRS bits and the pair's cover.
-  // The term is x*s with x = h0 + w*h1, and each part sums four terms of the word.
+  // The term is x*s with x = h0 + w*h1, and each part sums four terms of the word. Each antenna has its own copy
+  // of the signs, which keeps their fan-out off the term's path.
   always_ff @(posedge clk) begin
     term_on <= other_on[3];
-    term_negate_i <= {~(other_bits[1] ^ other_odd[3]), ~other_bits[1], other_bits[0] ^ other_odd[3], other_bits[0]};
-    term_negate_q <= {other_bits[0] ^ other_odd[3], other_bits[0], other_bits[1] ^ other_odd[3], other_bits[1]};
+    for (int a = 0; a < 2; a++) begin
+      term_negate_i[a] <= {~(other_bits[1] ^ other_odd[3]), ~other_bits[1], other_bits[0] ^ other_odd[3], other_bits[0]};
+      term_negate_q[a] <= {other_bits[0] ^ other_odd[3], other_bits[0], other_bits[1] ^ other_odd[3], other_bits[1]};
+    end
   end
 
   // Form the term from the captured word and halve it
-  assign other_word = job_interferer ? ch_rd_des : {64'd0, ch_rd_int};
+  assign other_word = ch_rd_des;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
@@ -421,16 +425,16 @@ module iad_channel_estimator (
       other_h1[2*a+1] = other_two_layers ? other_word[64+32*a+16 +: 16] : 16'd0;
     end
     for (int a = 0; a < 2; a++) begin
-      term_sum[2*a] = (19'(other_h0[2*a]) ^ {19{term_negate_i[0]}})
-                    + (19'(other_h1[2*a]) ^ {19{term_negate_i[1]}})
-                    + (19'(other_h0[2*a+1]) ^ {19{term_negate_i[2]}})
-                    + (19'(other_h1[2*a+1]) ^ {19{term_negate_i[3]}})
-                    + 19'(term_negate_i[0]) + 19'(term_negate_i[1]) + 19'(term_negate_i[2]) + 19'(term_negate_i[3]);
-      term_sum[2*a+1] = (19'(other_h0[2*a]) ^ {19{term_negate_q[0]}})
-                      + (19'(other_h1[2*a]) ^ {19{term_negate_q[1]}})
-                      + (19'(other_h0[2*a+1]) ^ {19{term_negate_q[2]}})
-                      + (19'(other_h1[2*a+1]) ^ {19{term_negate_q[3]}})
-                      + 19'(term_negate_q[0]) + 19'(term_negate_q[1]) + 19'(term_negate_q[2]) + 19'(term_negate_q[3]);
+      term_sum[2*a] = (19'(other_h0[2*a]) ^ {19{term_negate_i[a][0]}})
+                    + (19'(other_h1[2*a]) ^ {19{term_negate_i[a][1]}})
+                    + (19'(other_h0[2*a+1]) ^ {19{term_negate_i[a][2]}})
+                    + (19'(other_h1[2*a+1]) ^ {19{term_negate_i[a][3]}})
+                    + 19'(term_negate_i[a][0]) + 19'(term_negate_i[a][1]) + 19'(term_negate_i[a][2]) + 19'(term_negate_i[a][3]);
+      term_sum[2*a+1] = (19'(other_h0[2*a]) ^ {19{term_negate_q[a][0]}})
+                      + (19'(other_h1[2*a]) ^ {19{term_negate_q[a][1]}})
+                      + (19'(other_h0[2*a+1]) ^ {19{term_negate_q[a][2]}})
+                      + (19'(other_h1[2*a+1]) ^ {19{term_negate_q[a][3]}})
+                      + 19'(term_negate_q[a][0]) + 19'(term_negate_q[a][1]) + 19'(term_negate_q[a][2]) + 19'(term_negate_q[a][3]);
     end
   end
 
@@ -795,9 +799,23 @@ module iad_channel_estimator (
     int_cap4 <= int_rdata[4];
   end
 
+  // Route the interferer's word of a desired pass into the desired answer, so that the DMRS term of every pass
+  // starts from one flop with no select in front of its adders. Neither port reads during a pass.
+  always_ff @(posedge clk) begin
+    if (rst || (state == IDLE)) begin
+      int_into_des <= 1'b0;
+    end else if (pass_start) begin
+      int_into_des <= (pass != 3'd0) && !pass[0];
+    end
+  end
+
   // Hold the answer inverted, so that the flip-flops' inverted outputs drive the ports with no inverter
   always_ff @(posedge clk) begin
-    des_out_inverted <= ~(des_mac5[1] ? des_cap4 : (des_mac5[0] ? des_cap23 : des_cap01));
+    if (int_into_des) begin
+      des_out_inverted <= ~{64'd0, int_mac5[1] ? int_cap4 : (int_mac5[0] ? int_cap23 : int_cap01)};
+    end else begin
+      des_out_inverted <= ~(des_mac5[1] ? des_cap4 : (des_mac5[0] ? des_cap23 : des_cap01));
+    end
     int_out_inverted <= ~(int_mac5[1] ? int_cap4 : (int_mac5[0] ? int_cap23 : int_cap01));
   end
 
