@@ -333,3 +333,23 @@ What was recomputed and found sound:
   fix of D5), and a write lands whole or not at all, because every macro input
   comes from a flip-flop. The round counter and both sequence generators
   restart with the estimator.
+
+Tests of the detection-quality change
+-------------------------------------
+
+The RTL of the rounds now exists, and these findings have the tests that
+their last column asked for:
+
+- D4 and D10. The estimation unit bench runs shared symbols with full-band,
+  one-RB and disjoint spans against the model, withholds a quarter of the
+  grid grants, and fails a channel write that lands once the next pass has
+  started or a pass that reads a memory it writes. A pass that starts one
+  cycle early, and a channel read issued with the request instead of the
+  grant, both fail it.
+- D6 and D7. A stand-alone synthesis of the two estimators is given in the
+  specification (*Units*). The estimator's term misses the synthesis target
+  by 0.7 ps there, and the two units grow by about 5,100 cells.
+- D8. The control unit bench checks the shared flag and the interferer span
+  of every estimator job, and a test with an interferer beyond RB 51 on the
+  desired pattern fails a scheduler that leaves out the allocation test. The
+  transmission's cycle count asked for in D8 and D9 is not yet written.
