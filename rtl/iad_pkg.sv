@@ -51,7 +51,7 @@ package iad_pkg;
     logic        enum_int;      // interferer enumerated (Qe = Qi)
     logic [1:0]  qd;
     logic [1:0]  qi;
-    logic [63:0] cov;           // a, c, bI, bQ from bit 0
+    logic [63:0] cov;           // a, c, bI, bQ, x from bit 0
     logic [31:0] hi1;           // interferer, antenna 1 (zero where h_i = 0)
     logic [31:0] hi0;
     logic [31:0] h1a1;          // desired layer 1, antenna 1

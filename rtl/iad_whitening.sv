@@ -34,7 +34,7 @@ module iad_whitening (
     logic [1:0] qi;
   } mode_t;
 
-  // Shift right by a fixed base (14 or 16) plus a variable part and saturate. The shifter only has to deliver 16
+  // Shift right by a fixed base (11 or 16) plus a variable part and saturate. The shifter only has to deliver 16
   // bits: the quotient overflows exactly when a bit from the total shift + 15 up differs from the sign.
   function automatic part_t shift_saturate(input logic signed [51:0] value, input logic [4:0] base,
                                            input logic [4:0] shift);
@@ -367,10 +367,11 @@ module iad_whitening (
   part_t       in_h0 [4];
   part_t       in_h1 [4];
   part_t       in_hi [4];
-  logic [15:0] in_a;
-  logic [15:0] in_c;
-  part_t       in_bi;
-  part_t       in_bq;
+  logic [13:0]        in_a;
+  logic [13:0]        in_c;
+  logic signed [14:0] in_bi;
+  logic signed [14:0] in_bq;
+  logic [2:0]         in_x;
   mode_t       mode [5];
   logic [14:0] desired_factor;
 
@@ -387,10 +388,11 @@ module iad_whitening (
     in_hi[1] <= re.hi0[31:16];
     in_hi[2] <= re.hi1[15:0];
     in_hi[3] <= re.hi1[31:16];
-    in_a <= re.cov[15:0];
-    in_c <= re.cov[31:16];
-    in_bi <= re.cov[47:32];
-    in_bq <= re.cov[63:48];
+    in_a <= re.cov[13:0];
+    in_c <= re.cov[27:14];
+    in_bi <= re.cov[42:28];
+    in_bq <= re.cov[57:43];
+    in_x <= re.cov[60:58];
     mode_q_0 <= {re.llr_shift, re.cycles, re.two_layers, re.fold, re.enum_int, re.qd, re.qi};
     desired_factor <= 15'(scale_factor(re.qd));
   end
@@ -523,45 +525,63 @@ module iad_whitening (
     end
   end
 
-  // Fold the interferer into the covariance: a in group cycle 2, c in 3, bI in 4
+  // Expand the word and fold the interferer in: a in group cycle 2, c in 3, bI in 4
+  logic [25:0]        expanded_a;
+  logic [25:0]        expanded_c;
+  logic signed [26:0] expanded_bi;
+  logic signed [26:0] expanded_bq;
+  logic [25:0]        expanded_diagonal;
   logic [31:0]        fold_square;
+  logic [28:0]        fold_diagonal;
   logic signed [35:0] fold_cross [2];
-  logic [22:0]        fold_c_sum;
-  logic [22:0]        folded_a;
-  logic [22:0]        folded_c;
-  logic signed [23:0] folded_bi;
+  logic [28:0]        folded_a;
+  logic [28:0]        folded_c;
+  logic signed [29:0] folded_bi;
 
-  // Adding the covariance at bit 10 before the shift gives the same floor as adding it after.
+  assign expanded_a = 26'(in_a) << {in_x, 1'b0};
+  assign expanded_c = 26'(in_c) << {in_x, 1'b0};
+  assign expanded_bi = 27'(in_bi) <<< {in_x, 1'b0};
+  assign expanded_bq = 27'(in_bq) <<< {in_x, 1'b0};
+  assign expanded_diagonal = group_at[3] ? expanded_c : expanded_a;
+
+  // Add the expanded word at bit 4, ahead of the shift, so that each fold is one sum. Without a fold the squares
+  // are zero, because the products of group cycles 0 and 1 take a zero operand.
   assign fold_square = fold_product[0][31:0] + fold_product[1][31:0];
-  assign fold_c_sum = 23'((34'(fold_square) + (34'(fold_square) << 1)) >> 10);
+  assign fold_diagonal = 29'((33'(fold_square) + (33'(fold_square) << 1) + (33'(expanded_diagonal) << 4)) >> 4);
   assign fold_cross[0] = fold_product[0] + fold_product[1] + ((fold_product[0] + fold_product[1]) <<< 1) +
-                         (36'(in_bi) <<< 10);
+                         (36'(expanded_bi) <<< 4);
   assign fold_cross[1] = fold_product[0] - fold_product[1] + ((fold_product[0] - fold_product[1]) <<< 1) +
-                         (36'(in_bq) <<< 10);
+                         (36'(expanded_bq) <<< 4);
 
   always_ff @(posedge load_clk[LOAD_FOLD_A]) begin
-    folded_a <= fold ? 23'(in_a) + fold_c_sum : 23'(in_a);
+    folded_a <= fold_diagonal;
   end
 
   always_ff @(posedge load_clk[LOAD_FOLD_C]) begin
-    folded_c <= fold ? 23'(in_c) + fold_c_sum : 23'(in_c);
+    folded_c <= fold_diagonal;
   end
 
   always_ff @(posedge load_clk[LOAD_NORM]) begin
-    folded_bi <= fold ? fold_cross[0][33:10] : 24'(in_bi);
+    folded_bi <= fold ? fold_cross[0][33:4] : 30'(expanded_bi);
   end
 
   // Normalize by an even shift: A, C and e in group cycle 4, B in 5
-  logic [22:16]       magnitude;
+  logic [28:16]       magnitude;
   logic [2:0]         e_half;
   logic [2:0]         norm_e_half;
   logic [15:0]        shifted_a;
   logic signed [35:0] folded_bq;
 
-  assign magnitude = folded_a[22:16] | folded_c[22:16];
+  assign magnitude = folded_a[28:16] | folded_c[28:16];
 
   always_comb begin
-    if (magnitude[22]) begin
+    if (magnitude[28]) begin
+      e_half = 3'd7;
+    end else if (|magnitude[27:26]) begin
+      e_half = 3'd6;
+    end else if (|magnitude[25:24]) begin
+      e_half = 3'd5;
+    end else if (|magnitude[23:22]) begin
       e_half = 3'd4;
     end else if (|magnitude[21:20]) begin
       e_half = 3'd3;
@@ -575,13 +595,14 @@ module iad_whitening (
   end
 
   assign shifted_a = 16'(folded_a >> {e_half, 1'b0});
-  assign folded_bq = fold ? fold_cross[1] : 36'(in_bq) <<< 10;
+  assign folded_bq = fold ? fold_cross[1] : 36'(expanded_bq) <<< 4;
 
-  // B stays within 18 bits: the fold adds at most max(a', c') + 2 to each part of b.
+  // B stays within 18 bits for every word that the covariance estimator writes (a*c >= |b|^2): the fold adds at
+  // most max(a', c') + 2 to each part of b.
   assign norm_a_next = shifted_a == '0 ? 16'd1 : shifted_a;
   assign norm_c_next = 16'(folded_c >> {e_half, 1'b0});
   assign norm_bi_next = 18'(folded_bi >>> {norm_e_half, 1'b0});
-  assign norm_bq_next = 18'(folded_bq >>> (6'd10 + {2'b00, norm_e_half, 1'b0}));
+  assign norm_bq_next = 18'(folded_bq >>> (5'd4 + {1'b0, norm_e_half, 1'b0}));
 
   always_ff @(posedge load_clk[LOAD_NORM]) begin
     norm_a <= norm_a_next;
@@ -595,15 +616,19 @@ module iad_whitening (
 
   // Interferer column k_Qi*hi >> 15 from group cycles 3 and 4
   scaled_t fi [4];
+  logic    interferer_column;
+
+  // An RE that folds the interferer has no interferer column, even where the transmission enumerates it.
+  assign interferer_column = mode[0].enum_int & ~fold;
 
   always_ff @(posedge load_clk[LOAD_NORM]) begin
-    fi_q_0 <= mode[0].enum_int ? fold_product[0][29:15] : '0;
-    fi_q_1 <= mode[0].enum_int ? fold_product[1][29:15] : '0;
+    fi_q_0 <= interferer_column ? fold_product[0][29:15] : '0;
+    fi_q_1 <= interferer_column ? fold_product[1][29:15] : '0;
   end
 
   always_ff @(posedge load_clk[LOAD_NORM_B]) begin
-    fi_q_2 <= mode[0].enum_int ? fold_product[0][29:15] : '0;
-    fi_q_3 <= mode[0].enum_int ? fold_product[1][29:15] : '0;
+    fi_q_2 <= interferer_column ? fold_product[0][29:15] : '0;
+    fi_q_3 <= interferer_column ? fold_product[1][29:15] : '0;
   end
 
   // det = A*C - |B|^2 (1 if below 1) in group cycle 7, A*det in 9
@@ -623,8 +648,8 @@ module iad_whitening (
     a_det <= 48'(fold_product[0][31:0]) + {fold_product[1][31:0], 16'b0};
   end
 
-  // RSQ(A) from group cycle 5 and RSQ(A*det) from 10; sA/2 + e/2 and sD/2 + e/2 are kept, 14 is added later.
-  // A has 16 bits, so sA/2 + e/2 is at most 7 + 4 and fits four bits.
+  // RSQ(A) from group cycle 5 and RSQ(A*det) from 10; sA/2 + e/2 and sD/2 + e/2 are kept, 11 is added later.
+  // A has 16 bits, so sA/2 + e/2 is at most 7 + 7 and fits four bits.
   logic [47:0] rsqrt_cov_value;
   logic [15:0] rsqrt_cov_mantissa;
   logic [4:0]  rsqrt_cov_shift;
@@ -788,9 +813,9 @@ module iad_whitening (
   // v0*TA fits 31 bits: |f| <= 2^14 and TA < 2^16.
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      w0[m] = shift_saturate(52'(signed'(white_product[m][30:0])), 5'd14, {1'b0, white_ta_shift});
+      w0[m] = shift_saturate(52'(signed'(white_product[m][30:0])), 5'd11, {1'b0, white_ta_shift});
     end
-    w1 = shift_saturate(u_td, 5'd14, u_td_shift);
+    w1 = shift_saturate(u_td, 5'd11, u_td_shift);
   end
 
   always_ff @(posedge load_clk[LOAD_G_13]) begin
@@ -1132,8 +1157,8 @@ module iad_whitening (
 
   assign re_u_td = (52'(re_product[1]) <<< 17) + 52'(re_product[0]);
   // y0*TA fits 32 bits
-  assign re_z0 = shift_saturate(52'(signed'(re_product[2][31:0])), 5'd14, {1'b0, re_ta_shift});
-  assign re_z1 = shift_saturate(re_u_td, 5'd14, re_u_td_shift);
+  assign re_z0 = shift_saturate(52'(signed'(re_product[2][31:0])), 5'd11, {1'b0, re_ta_shift});
+  assign re_z1 = shift_saturate(re_u_td, 5'd11, re_u_td_shift);
 
   always_ff @(posedge load_clk[LOAD_RE_15]) begin
     z_q_0 <= re_z0;

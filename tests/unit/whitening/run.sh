@@ -22,8 +22,14 @@ if [ -n "$fault" ]; then
     window)
       # read y0 I from its second register one cycle after its read window
       sed "s/17'(y0_late\[0\])/17'(y_hold[1][0])/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
+    column)
+      # keep the interferer column on an RE that folds the interferer
+      sed 's/assign interferer_column = mode\[0\].enum_int & ~fold;/assign interferer_column = mode[0].enum_int;/' "$root/rtl/iad_whitening.sv" > "$unit" ;;
+    expand)
+      # expand the cross term of the word by x instead of 2x
+      sed "s/assign expanded_bq = 27'(in_bq) <<< {in_x, 1'b0};/assign expanded_bq = 27'(in_bq) <<< in_x;/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
     *)
-      echo "unknown fault $fault (sign, window)"
+      echo "unknown fault $fault (sign, window, column, expand)"
       exit 2 ;;
   esac
   if cmp -s "$unit" "$root/rtl/iad_whitening.sv"; then

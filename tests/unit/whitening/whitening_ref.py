@@ -75,6 +75,45 @@ def pack_complex(c):
     return (c[0] & 0xFFFF) | ((c[1] & 0xFFFF) << 16)
 
 
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def cov_parts(word):
+    """Covariance word fields: a, c, bI, bQ and the exponent x."""
+    return (word & 0x3FFF, (word >> 14) & 0x3FFF, signed(word >> 28, 15), signed(word >> 43, 15), (word >> 58) & 7)
+
+
+def cov_word(a, c, bi, bq, x):
+    assert cov_written(a, c, bi, bq, x), (a, c, bi, bq, x)
+    return a | (c << 14) | ((bi & 0x7FFF) << 28) | ((bq & 0x7FFF) << 43) | (x << 58)
+
+
+def cov_written(a, c, bi, bq, x):
+    """A word that the covariance estimator can write: determinant not negative and the smallest exponent."""
+    return (0 <= a < 1 << 14 and 0 <= c < 1 << 14 and x <= 6 and bi * bi + bq * bq <= a * c
+            and (x == 0 or max(a, c) >= 1 << 12))
+
+
+def normalized_b(re):
+    """B of an RE after the fold and normalization, for the width check."""
+    a, c, bi, bq, x = cov_parts(re["cov"])
+    hi = [unpack_complex(re["hi0"]), unpack_complex(re["hi1"])]
+    a <<= 2 * x
+    c <<= 2 * x
+    b = (bi << 2 * x, bq << 2 * x)
+    if re["fold"]:
+        a += (3 * (hi[0][0] ** 2 + hi[0][1] ** 2)) >> 4
+        c += (3 * (hi[1][0] ** 2 + hi[1][1] ** 2)) >> 4
+        cross = cjmul(hi[0], hi[1])
+        b = (b[0] + ((3 * cross[0]) >> 4), b[1] + ((3 * cross[1]) >> 4))
+    e = 0
+    while max(a, c) >> e >= 1 << 16:
+        e += 2
+    return (b[0] >> e, b[1] >> e), max(a, c), e
+
+
 def per_re(re):
     """Return the lane constants of one RE as a dict of rec_t fields (complex fields as (I, Q))."""
     y = [unpack_complex(re["y0"]), unpack_complex(re["y1"])]
@@ -89,17 +128,17 @@ def per_re(re):
 
     f0 = scale(h0, kd)
     f1 = scale(h1, kd)
-    fi = scale(hi, ki) if re["enum_int"] else [(0, 0), (0, 0)]
+    fi = scale(hi, ki) if re["enum_int"] and not re["fold"] else [(0, 0), (0, 0)]
 
-    cov = re["cov"]
-    a = cov & 0xFFFF
-    c = (cov >> 16) & 0xFFFF
-    b = (signed16(cov >> 32), signed16(cov >> 48))
+    a, c, bi, bq, x = cov_parts(re["cov"])
+    a <<= 2 * x
+    c <<= 2 * x
+    b = (bi << 2 * x, bq << 2 * x)
     if re["fold"]:
-        a += (3 * (hi[0][0] ** 2 + hi[0][1] ** 2)) >> 10
-        c += (3 * (hi[1][0] ** 2 + hi[1][1] ** 2)) >> 10
-        x = cjmul(hi[0], hi[1])
-        b = (b[0] + ((3 * x[0]) >> 10), b[1] + ((3 * x[1]) >> 10))
+        a += (3 * (hi[0][0] ** 2 + hi[0][1] ** 2)) >> 4
+        c += (3 * (hi[1][0] ** 2 + hi[1][1] ** 2)) >> 4
+        cross = cjmul(hi[0], hi[1])
+        b = (b[0] + ((3 * cross[0]) >> 4), b[1] + ((3 * cross[1]) >> 4))
     e = 0
     while max(a, c) >> e >= 1 << 16:
         e += 2
@@ -113,9 +152,9 @@ def per_re(re):
     td, sd = rsq(big_a * det)
 
     def whiten(v):
-        w0 = tuple(sat((p * ta) >> (14 + sa // 2 + e // 2), 16) for p in v[0])
+        w0 = tuple(sat((p * ta) >> (11 + sa // 2 + e // 2), 16) for p in v[0])
         u = csub((big_a * v[1][0], big_a * v[1][1]), cmul(big_b, v[0]))
-        w1 = tuple(sat((p * td) >> (14 + sd // 2 + e // 2), 16) for p in u)
+        w1 = tuple(sat((p * td) >> (11 + sd // 2 + e // 2), 16) for p in u)
         return [w0, w1]
 
     z = whiten(y)
@@ -219,24 +258,36 @@ def random_complex(rng, style):
 
 def random_cov(rng, style):
     if style == "zero":
-        a, c, bi, bq = 0, 0, 0, 0
-    elif style == "full":
-        a, c = rng.randint(0, 65535), rng.randint(0, 65535)
-        bi, bq = rng.randint(-32768, 32767), rng.randint(-32768, 32767)
+        return 0
+    if style == "small":
+        a, c, x = rng.randint(0, 20), rng.randint(0, 20), 0
     elif style == "extreme":
-        a, c = rng.choice((0, 1, 65535, 32768)), rng.choice((0, 1, 65535, 32768))
-        bi, bq = rng.choice(EXTREMES), rng.choice(EXTREMES)
-    elif style == "small":
-        a, c = rng.randint(0, 20), rng.randint(0, 20)
-        bi, bq = rng.randint(-20, 20), rng.randint(-20, 20)
+        x = rng.choice((0, 1, 6))
+        floor = 0 if x == 0 else 1 << 12
+        a = rng.choice((floor, floor + 1, (1 << 14) - 1))
+        c = rng.choice((0, 1, 1 << 12, (1 << 14) - 1)) if a >= 1 << 12 or x == 0 else (1 << 14) - 1
+    elif style == "full":
+        x = rng.randint(0, 6)
+        a, c = rng.randint(0, (1 << 14) - 1), rng.randint(0, (1 << 14) - 1)
+        if x and max(a, c) < 1 << 12:
+            a = rng.randint(1 << 12, (1 << 14) - 1)
     else:
-        # positive semidefinite, near the noise level of a typical grid
-        a, c = rng.randint(1, 4000), rng.randint(1, 4000)
-        limit = int(math.sqrt(a * c))
+        # near the noise level of a typical grid
+        x = rng.choice((0, 0, 1, 2))
+        low = 1 if x == 0 else 1 << 12
+        a, c = rng.randint(low, 8000), rng.randint(1, 8000)
+    limit = math.isqrt(a * c)
+    if style == "extreme" and rng.random() < 0.5:
+        # a cross term on the determinant's limit
+        bi = rng.choice((-limit, limit))
+        bq = 0
+        if rng.random() < 0.5:
+            bi, bq = bq, bi
+    else:
         bi = rng.randint(-limit, limit)
-        rest = int(math.sqrt(max(0, a * c - bi * bi)))
+        rest = math.isqrt(a * c - bi * bi)
         bq = rng.randint(-rest, rest)
-    return (a & 0xFFFF) | ((c & 0xFFFF) << 16) | ((bi & 0xFFFF) << 32) | ((bq & 0xFFFF) << 48)
+    return cov_word(a, c, bi, bq, x)
 
 
 STYLES = ("full", "extreme", "small", "zero", "typical")
@@ -248,7 +299,7 @@ def random_re(rng):
         "cycles": rng.randint(4, 64), "two_layers": rng.randint(0, 1), "qd": rng.randint(0, 3),
         "qi": rng.randint(0, 3),
     }
-    interferer = rng.choice(("none", "present", "present", "zero_estimate"))
+    interferer = rng.choice(("none", "present", "present", "zero_estimate", "pscch"))
     if interferer == "none":
         re["fold"] = 0
         re["enum_int"] = 0
@@ -256,11 +307,14 @@ def random_re(rng):
         joint = (2 if re["two_layers"] else 1) * (4 << (2 * re["qd"])) * (4 << (2 * re["qi"]))
         re["fold"] = int(joint > 512)
         re["enum_int"] = 1 - re["fold"]
+        # the interferer's PSCCH on a shared symbol's word: folded whatever the mode
+        if interferer == "pscch":
+            re["fold"] = 1
     style = rng.choice(STYLES)
     mixed = rng.random() < 0.3
     for name in ("y0", "y1", "h0a0", "h0a1", "h1a0", "h1a1", "hi0", "hi1"):
         re[name] = random_complex(rng, rng.choice(STYLES) if mixed else style)
-    if interferer != "present":
+    if interferer in ("none", "zero_estimate"):
         re["hi0"] = 0
         re["hi1"] = 0
     if not re["two_layers"] and rng.random() < 0.7:
@@ -273,39 +327,73 @@ def random_re(rng):
 def directed_res():
     """Every layer count, modulation pair and interferer case with all-zero, extreme and full-scale values."""
     res = []
+    edge = 11584
     fills = {
-        "zero": (0, 0, 0),
-        "minimum": (pack_complex((-32768, -32768)), 0xFFFF, -32768),
-        "maximum": (pack_complex((32767, 32767)), 0xFFFF, 32767),
-        "mixed": (pack_complex((-32768, 32767)), 0x0001, 32767),
+        "zero": (0, 0, cov_word(0, 0, 0, 0, 0)),
+        "minimum": (pack_complex((-32768, -32768)), pack_complex((-32768, -32768)),
+                    cov_word(16383, 16383, -edge, -edge, 6)),
+        "maximum": (pack_complex((32767, 32767)), pack_complex((32767, 32767)), cov_word(16383, 16383, edge, edge, 6)),
+        "mixed": (pack_complex((-32768, 32767)), pack_complex((32767, -32768)), cov_word(4096, 1, 64, 0, 1)),
     }
     for two_layers in (0, 1):
         for qd in range(4):
             for qi in range(4):
-                for interferer in (0, 1):
-                    for fill, (part, diagonal, cross) in fills.items():
+                for interferer in ("none", "present", "pscch"):
+                    for fill, (part, other, cov) in fills.items():
                         joint = (2 if two_layers else 1) * (4 << (2 * qd)) * (4 << (2 * qi))
-                        fold = int(interferer and joint > 512)
+                        fold = int(interferer != "none" and joint > 512)
                         re = {"first": 1, "last": 0, "llr_shift": 2, "cycles": 4, "two_layers": two_layers,
-                              "fold": fold, "enum_int": int(interferer and not fold), "qd": qd, "qi": qi}
-                        for name in ("y0", "y1", "h0a0", "h0a1", "h1a0", "h1a1", "hi0", "hi1"):
+                              "fold": int(fold or interferer == "pscch"),
+                              "enum_int": int(interferer != "none" and not fold), "qd": qd, "qi": qi}
+                        for name in ("y0", "y1", "h0a0", "h0a1", "h1a0", "h1a1", "hi0"):
                             re[name] = part
-                        if not interferer:
+                        re["hi1"] = other
+                        if interferer == "none":
                             re["hi0"] = re["hi1"] = 0
-                        re["cov"] = diagonal | (diagonal << 16) | ((cross & 0xFFFF) << 32) | ((cross & 0xFFFF) << 48)
+                        re["cov"] = cov
                         res.append(re)
-    # a folded interferer that drives B to its largest magnitude at each normalization shift
-    for magnitude in (4655, 4674, 6600, 9350, 13200, 18700, 26400, 32767):
+    res.extend(widest_fold_res())
+    return res
+
+
+def widest_fold_res():
+    """Folds at full scale, and folds that drive B to its largest magnitude at each normalization shift."""
+    res = []
+
+    def folded(cov, hi0, hi1, enum_int=0):
+        re = {"first": 0, "last": 1, "llr_shift": 0, "cycles": 8, "two_layers": 1, "fold": 1, "enum_int": enum_int,
+              "qd": 3, "qi": 3 if not enum_int else 0}
+        for name in ("y0", "y1", "h0a0", "h0a1", "h1a0", "h1a1"):
+            re[name] = pack_complex((1000, -1000))
+        re["hi0"] = pack_complex(hi0)
+        re["hi1"] = pack_complex(hi1)
+        re["cov"] = cov
+        return re
+
+    # the largest a', c' and |b'|: every part at full scale, the word at its largest
+    for hi0 in ((-32768, -32768), (32767, -32768)):
+        for hi1 in ((-32768, -32768), (32767, 32767), (-32768, 32767)):
+            for cov in (cov_word(16383, 16383, 16383, 0, 6), cov_word(16383, 16383, -16383, 0, 6),
+                        cov_word(16383, 16383, 0, -16383, 6), cov_word(0, 0, 0, 0, 0)):
+                res.append(folded(cov, hi0, hi1))
+                res.append(folded(cov, hi0, hi1, enum_int=1))
+    # at each e, a' just below the next shift with b' on the determinant's limit, both signs
+    for e_half in range(8):
+        top = (1 << (16 + 2 * e_half)) - 1
         for sign in (1, -1):
-            for cross in (32767, -32768):
-                re = {"first": 0, "last": 1, "llr_shift": 0, "cycles": 8, "two_layers": 1, "fold": 1,
-                      "enum_int": 0, "qd": 3, "qi": 3}
-                for name in ("y0", "y1", "h0a0", "h0a1", "h1a0", "h1a1"):
-                    re[name] = pack_complex((1000, -1000))
-                re["hi0"] = pack_complex((magnitude, 0))
-                re["hi1"] = pack_complex((sign * magnitude, 0))
-                re["cov"] = ((cross & 0xFFFF) << 32) | ((cross & 0xFFFF) << 48)
-                res.append(re)
+            for word_share in (0, 1):
+                x = 6 if word_share else 0
+                a = min((1 << 14) - 1, top >> (2 * x + 1)) if word_share else 0
+                if x and a < 1 << 12:
+                    x, a = 0, min((1 << 14) - 1, top >> 1)
+                fold_room = top - (a << 2 * x)
+                # 3 * (m^2 + m^2) / 16 = fold_room
+                m = min(32767, math.isqrt(fold_room * 16 // 6))
+                if m == 0:
+                    continue
+                cov = cov_word(a, a, sign * a, 0, x)
+                res.append(folded(cov, (m, m), (sign * m, sign * m)))
+                res.append(folded(cov, (m, -m), (sign * m, -sign * m)))
     return res
 
 
@@ -314,9 +402,17 @@ GROUP_FIELDS = ("llr_shift", "cycles", "two_layers", "fold", "enum_int", "qd", "
                 "h1a0", "h0a1", "h0a0")
 
 
+MODEL_SKIPPED = [0]
+
+
 def model_re(rng):
-    word = iad_model.pack_re(iad_model.random_re(rng, 16))
-    return unpack(iad_model.RE_FIELDS, word)
+    """An RE from the reference model's generator whose covariance word the estimator could have written."""
+    while True:
+        word = iad_model.pack_re(iad_model.random_re(rng, 16))
+        re = unpack(iad_model.RE_FIELDS, word)
+        if cov_written(*cov_parts(re["cov"])):
+            return re
+        MODEL_SKIPPED[0] += 1
 
 
 def group_sizes(rng, style):
@@ -347,6 +443,9 @@ def transmissions(args):
             base = random_re(rng) if source == "own" else model_re(model_rng)
             for name in ("llr_shift", "cycles", "two_layers", "fold", "enum_int", "qd", "qi"):
                 base[name] = mode[name]
+            # a group in the interferer's PSCCH folds it, with no interferer column
+            if mode["enum_int"] and rng.random() < 0.2:
+                base["fold"] = 1
             if not base["fold"] and not base["enum_int"]:
                 base["hi0"] = base["hi1"] = 0
             group = []
@@ -398,6 +497,18 @@ def generate(args):
     res = res[:args.count]
     gaps = gaps[:args.count]
     words = [pack(RE_FIELDS, re) for re in res]
+    widest = [0, 0, 0]
+    too_wide = 0
+    for re in res:
+        b, top, e = normalized_b(re)
+        widest = [max(widest[0], top), max(widest[1], abs(b[0]), abs(b[1])), max(widest[2], e)]
+        if not all(-(1 << 17) <= part < 1 << 17 for part in b):
+            too_wide += 1
+    print(f"widest fold: max(a', c') {widest[0]} ({widest[0].bit_length()} bits), |B| up to {widest[1]}, "
+          f"e up to {widest[2]}, {too_wide} REs with B beyond 18 bits")
+    print(f"model REs with a word the estimator never writes, drawn again: {MODEL_SKIPPED[0]}")
+    folds = sum(1 for re in res if re["fold"] and re["enum_int"])
+    print(f"REs that fold an enumerated interferer: {folds}")
     disagreements = 0
     expected = []
     for index, re in enumerate(res):
@@ -424,7 +535,7 @@ def generate(args):
           f"{sum(1 for g in gaps if g == 4)} gaps of 4 cycles, {tight} groups 8 cycles after the one before")
     print(f"group sizes: " + ", ".join(f"{n}: {sizes.count(n)}" for n in sorted(set(sizes))))
     print(f"reference model against the unit's formulas: {disagreements} disagreements")
-    return 1 if disagreements else 0
+    return 1 if disagreements or too_wide else 0
 
 
 def compare(args):
