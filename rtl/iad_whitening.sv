@@ -526,8 +526,6 @@ module iad_whitening (
   end
 
   // Expand the word and fold the interferer in: a in group cycle 2, c in 3, bI in 4
-  logic [25:0]        expanded_a;
-  logic [25:0]        expanded_c;
   logic signed [26:0] expanded_bi;
   logic signed [26:0] expanded_bq;
   logic [25:0]        expanded_diagonal;
@@ -538,11 +536,9 @@ module iad_whitening (
   logic [28:0]        folded_c;
   logic signed [29:0] folded_bi;
 
-  assign expanded_a = 26'(in_a) << {in_x, 1'b0};
-  assign expanded_c = 26'(in_c) << {in_x, 1'b0};
+  assign expanded_diagonal = 26'(group_at[3] ? in_c : in_a) << {in_x, 1'b0};
   assign expanded_bi = 27'(in_bi) <<< {in_x, 1'b0};
   assign expanded_bq = 27'(in_bq) <<< {in_x, 1'b0};
-  assign expanded_diagonal = group_at[3] ? expanded_c : expanded_a;
 
   // Add the expanded word at bit 4, ahead of the shift, so that each fold is one sum. Without a fold the squares
   // are zero, because the products of group cycles 0 and 1 take a zero operand.
