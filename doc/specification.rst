@@ -340,12 +340,14 @@ which is the inverse Cholesky factor applied to ``v``, scaled so that the
 whitened noise has a standard deviation of about 52 per complex value. The
 results are ``z`` (from ``y``), ``g0``, ``g1`` and ``gi``.
 
-In the per-RE unit the expansion is three shifters between the covariance
-capture registers and the fold adders (group cycles 1 to 5), so no cycle is
-added. The fold and normalization registers widen from 23 to 29 bits
-(``a'``, ``c'``) and from 24 to 30 bits (each part of ``b'``), and the
-normalization's leading-one detect covers bits 16 to 28 and gives ``e/2`` up
-to 7. ``sA/2 + e/2`` (at most 14) still fits four bits and ``sD/2 + e/2`` (at
+In the per-RE unit the word is expanded by four shifters ahead of its
+capture registers, in the cycle that captures the group's first RE, and the
+fold adds ``a0`` (group cycle 2) and ``c0`` (cycle 3) from a register loaded
+a cycle ahead, so no cycle is added and no shifter or select lies on a fold
+path. The capture registers widen from 14 and 15 bits to 26 and 27 bits. The
+fold and normalization registers widen from 23 to 29 bits (``a'``, ``c'``)
+and from 24 to 30 bits (each part of ``b'``), and the normalization's
+leading-one detect covers bits 16 to 28 and gives ``e/2`` up to 7. ``sA/2 + e/2`` (at most 14) still fits four bits and ``sD/2 + e/2`` (at
 most 30) five, and the fixed part of the whitening shift is 11. The
 multipliers, ``A``, ``C``, ``B``, ``det`` and everything after them keep their
 widths.

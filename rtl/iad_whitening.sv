@@ -363,17 +363,19 @@ module iad_whitening (
     end
   end
 
-  // Capture the group's channel, covariance and mode
+  // Capture the group's channel, covariance and mode, the word expanded to a0, c0 and b0
   part_t       in_h0 [4];
   part_t       in_h1 [4];
   part_t       in_hi [4];
-  logic [13:0]        in_a;
-  logic [13:0]        in_c;
-  logic signed [14:0] in_bi;
-  logic signed [14:0] in_bq;
-  logic [2:0]         in_x;
+  logic [25:0]        in_a;
+  logic [25:0]        in_c;
+  logic signed [26:0] in_bi;
+  logic signed [26:0] in_bq;
+  logic [3:0]         cov_shift;
   mode_t       mode [5];
   logic [14:0] desired_factor;
+
+  assign cov_shift = {re.cov[60:58], 1'b0};
 
   always_ff @(posedge load_clk[LOAD_CAPTURE]) begin
     in_h0[0] <= re.h0a0[15:0];
@@ -388,11 +390,10 @@ module iad_whitening (
     in_hi[1] <= re.hi0[31:16];
     in_hi[2] <= re.hi1[15:0];
     in_hi[3] <= re.hi1[31:16];
-    in_a <= re.cov[13:0];
-    in_c <= re.cov[27:14];
-    in_bi <= re.cov[42:28];
-    in_bq <= re.cov[57:43];
-    in_x <= re.cov[60:58];
+    in_a <= 26'(re.cov[13:0]) << cov_shift;
+    in_c <= 26'(re.cov[27:14]) << cov_shift;
+    in_bi <= 27'(signed'(re.cov[42:28])) <<< cov_shift;
+    in_bq <= 27'(signed'(re.cov[57:43])) <<< cov_shift;
     mode_q_0 <= {re.llr_shift, re.cycles, re.two_layers, re.fold, re.enum_int, re.qd, re.qi};
     desired_factor <= 15'(scale_factor(re.qd));
   end
@@ -525,10 +526,8 @@ module iad_whitening (
     end
   end
 
-  // Expand the word and fold the interferer in: a in group cycle 2, c in 3, bI in 4
-  logic signed [26:0] expanded_bi;
-  logic signed [26:0] expanded_bq;
-  logic [25:0]        expanded_diagonal;
+  // Fold the interferer into the covariance: a in group cycle 2, c in 3, bI in 4
+  logic [25:0]        diagonal;
   logic [31:0]        fold_square;
   logic [28:0]        fold_diagonal;
   logic signed [35:0] fold_cross [2];
@@ -536,18 +535,19 @@ module iad_whitening (
   logic [28:0]        folded_c;
   logic signed [29:0] folded_bi;
 
-  assign expanded_diagonal = 26'(group_at[3] ? in_c : in_a) << {in_x, 1'b0};
-  assign expanded_bi = 27'(in_bi) <<< {in_x, 1'b0};
-  assign expanded_bq = 27'(in_bq) <<< {in_x, 1'b0};
+  // Register a0 for group cycle 2 and c0 for 3, so that no select lies on the fold's path
+  always_ff @(posedge gated_clk) begin
+    diagonal <= group_at[2] ? in_c : in_a;
+  end
 
   // Add the expanded word at bit 4, ahead of the shift, so that each fold is one sum. Without a fold the squares
   // are zero, because the products of group cycles 0 and 1 take a zero operand.
   assign fold_square = fold_product[0][31:0] + fold_product[1][31:0];
-  assign fold_diagonal = 29'((33'(fold_square) + (33'(fold_square) << 1) + (33'(expanded_diagonal) << 4)) >> 4);
+  assign fold_diagonal = 29'((33'(fold_square) + (33'(fold_square) << 1) + (33'(diagonal) << 4)) >> 4);
   assign fold_cross[0] = fold_product[0] + fold_product[1] + ((fold_product[0] + fold_product[1]) <<< 1) +
-                         (36'(expanded_bi) <<< 4);
+                         (36'(in_bi) <<< 4);
   assign fold_cross[1] = fold_product[0] - fold_product[1] + ((fold_product[0] - fold_product[1]) <<< 1) +
-                         (36'(expanded_bq) <<< 4);
+                         (36'(in_bq) <<< 4);
 
   always_ff @(posedge load_clk[LOAD_FOLD_A]) begin
     folded_a <= fold_diagonal;
@@ -558,7 +558,7 @@ module iad_whitening (
   end
 
   always_ff @(posedge load_clk[LOAD_NORM]) begin
-    folded_bi <= fold ? fold_cross[0][33:4] : 30'(expanded_bi);
+    folded_bi <= fold ? fold_cross[0][33:4] : 30'(in_bi);
   end
 
   // Normalize by an even shift: A, C and e in group cycle 4, B in 5
@@ -591,7 +591,7 @@ module iad_whitening (
   end
 
   assign shifted_a = 16'(folded_a >> {e_half, 1'b0});
-  assign folded_bq = fold ? fold_cross[1] : 36'(expanded_bq) <<< 4;
+  assign folded_bq = fold ? fold_cross[1] : 36'(in_bq) <<< 4;
 
   // B stays within 18 bits for every word that the covariance estimator writes (a*c >= |b|^2): the fold adds at
   // most max(a', c') + 2 to each part of b.

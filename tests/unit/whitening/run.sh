@@ -27,7 +27,7 @@ if [ -n "$fault" ]; then
       sed 's/assign interferer_column = mode\[0\].enum_int & ~fold;/assign interferer_column = mode[0].enum_int;/' "$root/rtl/iad_whitening.sv" > "$unit" ;;
     expand)
       # expand the cross term of the word by x instead of 2x
-      sed "s/assign expanded_bq = 27'(in_bq) <<< {in_x, 1'b0};/assign expanded_bq = 27'(in_bq) <<< in_x;/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
+      sed "s/in_bq <= 27'(signed'(re.cov\[57:43\])) <<< cov_shift;/in_bq <= 27'(signed'(re.cov[57:43])) <<< re.cov[60:58];/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
     *)
       echo "unknown fault $fault (sign, window, column, expand)"
       exit 2 ;;
