@@ -17,10 +17,11 @@ module iad_re_fetch (
   input  logic [5:0]         int_lo,
   input  logic [5:0]         int_pscch_end,
   input  logic [5:0]         int_hi,
-  input  logic [1:0]         int_d_in,
-  input  logic [1:0]         int_d_out,
-  input  logic               int_in_zero,
-  input  logic               int_out_zero,
+  input  logic               shared_in,
+  input  logic               shared_out,
+  input  logic               early_in,
+  input  logic               early_out,
+  input  logic               pscch_symbol,
   input  logic [3:0]         llr_shift,
   input  logic [9:0]         cycles,
   input  logic               two_layers,
@@ -58,8 +59,8 @@ module iad_re_fetch (
 
   typedef struct packed {
     logic [1:0] des_d;
-    logic [1:0] int_d;
     logic       hi_zero;
+    logic       fold;
   } rb_choice_t;
 
   // request side
@@ -91,6 +92,7 @@ module iad_re_fetch (
   logic [2:0]   covariance_fill;
   logic         side_q0 [DEPTH];
   logic         side_hi_zero [DEPTH];
+  logic         side_fold [DEPTH];
   logic         side_last [DEPTH];
   logic         side_group [DEPTH];
   logic         side_new_rb [DEPTH];
@@ -124,19 +126,30 @@ module iad_re_fetch (
   logic         issued_group;
   logic [63:0]  issued_cov;
   logic [63:0]  issued_int;
+  logic         issued_fold;
   logic [127:0] issued_des;
   logic [63:0]  issued_grid;
 
-  // Choose each transmitter's estimate for an RB
+  // Choose the estimates of an RB
+  // The interferer's estimate is that of the desired transmitter's symbol, read at the same d, where both sent
+  // DMRS on the RB. In the interferer's PSCCH that symbol's word holds no interferer, so the RE folds it in.
   function automatic rb_choice_t choose(input logic [5:0] at);
     rb_choice_t c;
+    logic in_des_pscch;
     logic in_int;
     logic in_int_pscch;
+    logic shared;
+    logic early;
+    logic int_dmrs;
+    in_des_pscch = at < des_pscch_end;
     in_int = int_valid & (at >= int_lo) & (at < int_hi);
     in_int_pscch = at < int_pscch_end;
-    c.des_d = (at < des_pscch_end) ? des_d_in : des_d_out;
-    c.int_d = in_int_pscch ? int_d_in : int_d_out;
-    c.hi_zero = ~in_int | (in_int_pscch ? int_in_zero : int_out_zero);
+    shared = in_des_pscch ? shared_in : shared_out;
+    early = in_des_pscch ? early_in : early_out;
+    int_dmrs = in_int & shared & ~(in_int_pscch & early);
+    c.des_d = in_des_pscch ? des_d_in : des_d_out;
+    c.hi_zero = ~int_dmrs;
+    c.fold = int_dmrs & in_int_pscch & pscch_symbol;
     return c;
   endfunction
 
@@ -205,7 +218,7 @@ module iad_re_fetch (
   always_ff @(posedge clk) begin
     if (take) begin
       ch_rd_des_d <= choice.des_d;
-      ch_rd_int_d <= choice.int_d;
+      ch_rd_int_d <= choice.des_d;
       ch_rd_pair <= gs_rd_pair;
       cv_rd_d <= choice.des_d;
       cv_rd_rb <= rb;
@@ -217,6 +230,7 @@ module iad_re_fetch (
     if (take) begin
       side_q0[side_pointer] <= q0_detect;
       side_hi_zero[side_pointer] <= choice.hi_zero;
+      side_fold[side_pointer] <= choice.fold;
       side_last[side_pointer] <= last_symbol & (remaining == 9'd1);
       side_group[side_pointer] <= fresh_span | ~gs_rd_pair[0];
       side_new_rb[side_pointer] <= pair_in_rb == 3'd0;
@@ -359,6 +373,7 @@ module iad_re_fetch (
     if (issue & head_new_group) begin
       issued_int <= channel_int[int_read_slot];
       issued_des <= channel_des[des_read_slot];
+      issued_fold <= fold | side_fold[read_pointer];
     end
     if (issue & side_new_rb[read_pointer]) begin
       issued_cov <= covariance_next;
@@ -372,7 +387,7 @@ module iad_re_fetch (
   assign re.llr_shift = llr_shift;
   assign re.cycles = cycles;
   assign re.two_layers = two_layers;
-  assign re.fold = fold;
+  assign re.fold = issued_fold;
   assign re.enum_int = enum_int;
   assign re.qd = qd;
   assign re.qi = qi;

@@ -195,6 +195,8 @@ module iad_scheduler #(
   logic            c1_des_dmrs;
   logic            c1_pscch_sym;
   logic [5:0]      c1_det_lo;
+  logic [3:0]      c1_shared;
+  logic [3:0]      c1_early;
 
   // symbol calculation, stage 2
   pick_t           c2_des_out;
@@ -219,10 +221,11 @@ module iad_scheduler #(
   logic            c3_last_symbol;
   logic [1:0]      c3_des_d_in;
   logic [1:0]      c3_des_d_out;
-  logic [1:0]      c3_int_d_in;
-  logic [1:0]      c3_int_d_out;
-  logic            c3_int_in_zero;
-  logic            c3_int_out_zero;
+  logic            c3_shared_in;
+  logic            c3_shared_out;
+  logic            c3_early_in;
+  logic            c3_early_out;
+  logic            c3_pscch_sym;
 
   // Multiply a subchannel index by the subchannel size
   function automatic logic [9:0] times_size(input logic [3:0] n, input logic [5:0] size);
@@ -693,6 +696,15 @@ module iad_scheduler #(
     c1_det_lo <= (has_pscch & (calc_sym <= {2'b00, pscch_sym})) ? des_pscch_end : rb0;
   end
 
+  // Mark the desired DMRS symbols that the interferer shares, and those in the PSCCH symbols
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      c1_shared[k] <= des_v[k] & ((int_v[0] & (int_s[0] == des_s[k])) | (int_v[1] & (int_s[1] == des_s[k]))
+                                | (int_v[2] & (int_s[2] == des_s[k])) | (int_v[3] & (int_s[3] == des_s[k])));
+      c1_early[k] <= has_pscch & (des_s[k] <= {2'b00, pscch_sym});
+    end
+  end
+
   // Calculate a symbol: nearest DMRS symbols and what the detected REs need
   always_ff @(posedge clk) begin
     pick_t des_in;
@@ -757,10 +769,11 @@ module iad_scheduler #(
     c3_last_symbol <= calc_sym == last_sym;
     c3_des_d_in <= c2_des_in.d;
     c3_des_d_out <= c2_des_out.d;
-    c3_int_d_in <= c2_int_in.d;
-    c3_int_d_out <= c2_int_out.d;
-    c3_int_in_zero <= c2_pscch_sym | c2_int_in.none;
-    c3_int_out_zero <= c2_int_out.none;
+    c3_shared_in <= c1_shared[c2_des_in.d];
+    c3_shared_out <= c1_shared[c2_des_out.d];
+    c3_early_in <= c1_early[c2_des_in.d];
+    c3_early_out <= c1_early[c2_des_out.d];
+    c3_pscch_sym <= c2_pscch_sym;
   end
 
   // Mark DMRS symbols used in the first pass and processed in the second
@@ -850,10 +863,11 @@ module iad_scheduler #(
     .int_lo         (ri0),
     .int_pscch_end  (int_pscch_end),
     .int_hi         (ri1),
-    .int_d_in       (c3_int_d_in),
-    .int_d_out      (c3_int_d_out),
-    .int_in_zero    (c3_int_in_zero),
-    .int_out_zero   (c3_int_out_zero),
+    .shared_in      (c3_shared_in),
+    .shared_out     (c3_shared_out),
+    .early_in       (c3_early_in),
+    .early_out      (c3_early_out),
+    .pscch_symbol   (c3_pscch_sym),
     .llr_shift      (cfg.llr_shift),
     .cycles         (cycles),
     .two_layers     (active.two_layers),
