@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-WORK = ROOT / "build" / "control" / "mutants"
+WORK = pathlib.Path(os.environ.get("MUTANT_DIR", ROOT / "build" / "control" / "mutants"))
 SOURCES = ["iad_pkg.sv", "iad_sram_256x128.sv", "iad_grid_writer.sv", "iad_grid_store.sv",
            "iad_descriptor_queue.sv", "iad_re_fetch.sv", "iad_scheduler.sv", "iad_clock_gate.sv", "iad_llr_packer.sv"]
 
@@ -18,12 +18,20 @@ MUTANTS = [
      "low_d = (ok[0] & (~ok[1] | (far[0] < far[1]))) ? 2'd0 : 2'd1;", "later DMRS on a tie"),
     ("iad_grid_writer.sv", "      ready <= ~hazard;", "      ready <= 1'b1;", "no hold"),
     ("iad_scheduler.sv", "drop_count <= drop_count + 16'd1;", "drop_count <= drop_count;", "drops not counted"),
-    ("iad_re_fetch.sv", "gap <= cycles - 7'd1;", "gap <= cycles - 7'd2;", "RE every T-1 cycles"),
-    ("iad_descriptor_queue.sv", "      ready_port <= ~fill_next[ENTRIES];", "      ready_port <= 1'b1;", "queue overfills"),
+    ("iad_re_fetch.sv", "gap <= cycles - 10'd1;", "gap <= cycles - 10'd2;", "RE every T-1 cycles"),
+    ("iad_descriptor_queue.sv", "ready_port <= ~fill_next[ENTRIES] & ~(fill_next[ENTRIES-1] & port_held_next);",
+     "ready_port <= 1'b1;", "queue overfills"),
     ("iad_scheduler.sv", "release_due <= release_high == cfg.release_wait;", "release_due <= 1'b1;",
      "slot closes at once"),
-    ("iad_re_fetch.sv", "c.hi_zero = ~in_int | (in_int_pscch ? int_in_zero : int_out_zero);",
-     "c.hi_zero = ~in_int;", "interferer PSCCH kept"),
+    ("iad_re_fetch.sv", "int_dmrs = in_int & shared & ~(in_int_pscch & early);",
+     "int_dmrs = in_int & shared;", "interferer PSCCH kept"),
+    ("iad_re_fetch.sv", "c.fold = int_dmrs & in_int_pscch & pscch_symbol;", "c.fold = 1'b0;",
+     "interferer PSCCH not folded"),
+    ("iad_re_fetch.sv", "shared = in_des_pscch ? shared_in : shared_out;", "shared = 1'b1;",
+     "interferer estimate of a symbol not shared"),
+    ("iad_scheduler.sv", "c3_shared_out <= c1_shared[c2_des_out.d];", "c3_shared_out <= c1_shared[c2_des_in.d];",
+     "shared flag from the symbol of the PSCCH RBs"),
+    ("iad_re_fetch.sv", "ch_rd_int_d <= choice.des_d;", "ch_rd_int_d <= 2'd0;", "interferer read at d = 0"),
     ("iad_scheduler.sv", "c2_need_des_in <= (des_pscch_length != 6'd0) & ~c1_pscch_sym;",
      "c2_need_des_in <= 1'b0;", "PSCCH-RB estimate skipped"),
     ("iad_grid_writer.sv", "      end else if (beat & beat_first & (tag_slot[l] == beat_slot)) begin",

@@ -6,6 +6,7 @@ rtl="${RTL_DIR:-$root/rtl}"
 out="${OUT_DIR:-$root/build/control/unit}"
 seeds="${SEEDS:-1 2}"
 lanes="${LANES:-16}"
+threads="${THREADS:-4}"
 mkdir -p "$out"
 
 # Lint the units on their own
@@ -40,13 +41,13 @@ echo "  iad_llr_packer: $(grep -o 'Build succeeded.*' "$out/slang_iad_llr_packer
 # Build once
 echo "control unit: building"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-  -j 4 --Mdir "$out/obj" --top-module tb_control -o tb_control -GLANES="$lanes" \
+  -j "$threads" --Mdir "$out/obj" --top-module tb_control -o tb_control -GLANES="$lanes" \
   "$rtl/iad_pkg.sv" "$rtl/iad_clock_gate.sv" "$root/tb/cells/ICGx1_ASAP7_75t_L.v" "$rtl/iad_sram_256x128.sv" "$root/tb/models/fakeram_256x128.v" \
   "$rtl/iad_grid_writer.sv" "$rtl/iad_grid_store.sv" "$rtl/iad_descriptor_queue.sv" \
   "$rtl/iad_re_fetch.sv" "$rtl/iad_scheduler.sv" \
   "$root/tests/unit/control/tb_control.sv" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-  -j 4 --Mdir "$out/obj_packer" --top-module tb_packer -o tb_packer \
+  -j "$threads" --Mdir "$out/obj_packer" --top-module tb_packer -o tb_packer \
   "$rtl/iad_pkg.sv" "$rtl/iad_clock_gate.sv" "$root/tb/cells/ICGx1_ASAP7_75t_L.v" "$rtl/iad_llr_packer.sv" \
   "$root/tests/unit/control/tb_packer.sv" > "$out/build_packer.log" 2>&1 || { tail -30 "$out/build_packer.log"; exit 1; }
 

@@ -333,6 +333,18 @@ module tb_control #(
   int           started [$];
   int           tx_count = 0;
 
+  // REs expected in each branch of the interferer's estimate choice
+  typedef enum int {
+    HI_NONE,
+    HI_OUTSIDE,
+    HI_NOT_SHARED,
+    HI_PSCCH_EARLY,
+    HI_SHARED,
+    HI_PSCCH_FOLD
+  } hi_case_t;
+
+  int           hi_cases [6];
+
   function automatic int pattern_of(input iad_pkg::cfg_t c, input int index, input int l);
     logic [12:1] p;
     case (index)
@@ -475,8 +487,27 @@ module tb_control #(
         group_key = l * 1024 + sc / 4;
         {r.y1, r.y0} = q ? grid_word(int'(d.slot), l, p)[127:64] : grid_word(int'(d.slot), l, p)[63:0];
         {r.h1a1, r.h1a0, r.h0a1, r.h0a0} = des_word(dd, dlist[dd], p);
-        if (di >= 0) begin
-          {r.hi1, r.hi0} = int_word(di, ilist[di], p);
+        // The interferer's estimate is that of the desired symbol, at its d, where both sent DMRS on the RB
+        begin
+          int shared;
+          int in_ipscch;
+          hi_case_t hi_case;
+          shared = 0;
+          for (int k = 0; k < in_; k++) if (ilist[k] == dlist[dd]) shared = 1;
+          in_ipscch = has_pscch && rb >= ri0 && rb < ri0 + pl_i;
+          if (!has_int) hi_case = HI_NONE;
+          else if (!has_int_alloc || rb < ri0 || rb >= ri1) hi_case = HI_OUTSIDE;
+          else if (!shared) hi_case = HI_NOT_SHARED;
+          else if (in_ipscch && dlist[dd] <= int'(c.pscch_sym)) hi_case = HI_PSCCH_EARLY;
+          else if (in_ipscch && l <= int'(c.pscch_sym)) hi_case = HI_PSCCH_FOLD;
+          else hi_case = HI_SHARED;
+          hi_cases[hi_case]++;
+          if (hi_case == HI_SHARED || hi_case == HI_PSCCH_FOLD) begin
+            {r.hi1, r.hi0} = int_word(dd, dlist[dd], p);
+          end
+          if (hi_case == HI_PSCCH_FOLD) begin
+            r.fold = 1'b1;
+          end
         end
         r.cov = cov_word(dd, dlist[dd], rb);
         expected_re.push_back(r);
@@ -640,7 +671,8 @@ module tb_control #(
   always @(posedge clk) begin
     ch_pipe_valid <= {ch_pipe_valid[CH_LATENCY-2:0], ch_rd_req};
     ch_pipe_des[0] <= des_word(int'(ch_rd_des_d), des_sym[ch_rd_des_d], int'(ch_rd_pair));
-    ch_pipe_int[0] <= int_word(int'(ch_rd_int_d), int_sym[ch_rd_int_d], int'(ch_rd_pair));
+    // The interferer's estimate of a shared symbol sits at the desired transmitter's d.
+    ch_pipe_int[0] <= int_word(int'(ch_rd_int_d), des_sym[ch_rd_int_d], int'(ch_rd_pair));
     for (int i = 1; i < CH_LATENCY; i++) begin
       ch_pipe_des[i] <= ch_pipe_des[i-1];
       ch_pipe_int[i] <= ch_pipe_int[i-1];
@@ -698,9 +730,9 @@ module tb_control #(
             want.hi1 = re.hi1;
             want.cov = re.cov;
           end
-          check(re == want, $sformatf("RE %0d: got y0 %h h0a0 %h hi0 %h cov %h first %0d last %0d T %0d, want y0 %h h0a0 %h hi0 %h cov %h first %0d last %0d T %0d",
-                issued, re.y0, re.h0a0, re.hi0, re.cov[15:0], re.first, re.last, re.cycles,
-                want.y0, want.h0a0, want.hi0, want.cov[15:0], want.first, want.last, want.cycles));
+          check(re == want, $sformatf("RE %0d: got y0 %h h0a0 %h hi0 %h cov %h first %0d last %0d T %0d fold %0d, want y0 %h h0a0 %h hi0 %h cov %h first %0d last %0d T %0d fold %0d",
+                issued, re.y0, re.h0a0, re.hi0, re.cov[15:0], re.first, re.last, re.cycles, re.fold,
+                want.y0, want.h0a0, want.hi0, want.cov[15:0], want.first, want.last, want.cycles, want.fold));
         end
         if (last_issue >= 0 && !re.first) begin
           check(cycle - last_issue >= longint'(last_cycles), $sformatf("RE spacing %0d below T %0d", cycle - last_issue, last_cycles));
@@ -843,6 +875,12 @@ module tb_control #(
     $display("test %s: %0d REs, %0d paced at exactly T, %0d grid stalls (%0d unjustified), drops %0d, errors so far %0d",
              test_name, issued, paced, grid_stalls, bad_stalls, drop_count, errors);
     check(bad_stalls == 0, "every grid stall is at a held symbol");
+    $display("test %s: interferer estimate by RE: none %0d, outside %0d, not shared %0d, PSCCH early %0d, shared %0d, PSCCH fold %0d",
+             test_name, hi_cases[HI_NONE], hi_cases[HI_OUTSIDE], hi_cases[HI_NOT_SHARED], hi_cases[HI_PSCCH_EARLY],
+             hi_cases[HI_SHARED], hi_cases[HI_PSCCH_FOLD]);
+    for (int k = 0; k < 6; k++) begin
+      hi_cases[k] = 0;
+    end
     issued = 0;
     paced = 0;
     grid_stalls = 0;
@@ -1107,6 +1145,32 @@ module tb_control #(
     join
     settle(400000);
     end_test(0, 1);
+
+    // Interferer estimates: shared symbols in and out of the interferer's span, symbols not shared, the
+    // interferer's PSCCH before and after PSCCH_SYM, with and without a folded mode, and no interferer
+    begin_test("estimates");
+    reset_units();
+    cfg_valid = 1'b1;
+    fork
+      send_slot(20, 4284, 0);
+      begin
+        repeat (50) @(negedge clk);
+        send_desc(make_desc(20, 0, 2, 0, 0, 1, 2, 0, 2, 2, 0, 0));
+        send_desc(make_desc(20, 0, 2, 1, 0, 0, 2, 0, 0, 0, 0, 0));
+        send_desc(make_desc(20, 0, 3, 0, 1, 1, 2, 1, 0, 2, 0, 0));
+        send_desc(make_desc(20, 0, 3, 1, 2, 1, 2, 2, 2, 2, 0, 0));
+        send_desc(make_desc(20, 2, 2, 0, 2, 0, 0, 0, 1, 1, 0, 0));
+        send_desc(make_desc(20, 3, 1, 0, 0, 6, 1, 0, 0, 0, 0, 1));
+      end
+      begin
+        wait (started.size() == 6);
+        for (int k = 0; k < 6; k++) begin
+          check(hi_cases[k] != 0, $sformatf("interferer estimate branch %0d met", k));
+        end
+      end
+    join
+    settle(400000);
+    end_test(0, 6);
 
     $display("largest number of REs holding credits: %0d", max_in_flight);
     $display("%0d checks, %0d errors", checks, errors);
