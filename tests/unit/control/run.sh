@@ -56,7 +56,8 @@ passed=0
 failed=0
 for seed in $seeds; do
   echo "control unit: seed $seed"
-  if "$out/obj/tb_control" +verilator+rand+reset+2 +verilator+seed+"$seed" ${PLUSARGS:-} > "$out/seed_$seed.log" 2>&1 \
+  if "$out/obj/tb_control" +verilator+rand+reset+2 +verilator+seed+"$seed" +choice="$out/choice_$seed.txt" ${PLUSARGS:-} \
+      > "$out/seed_$seed.log" 2>&1 \
       && grep -q '^PASS$' "$out/seed_$seed.log"; then
     passed=$((passed + 1))
   else
@@ -64,6 +65,14 @@ for seed in $seeds; do
     grep -m 20 'ERROR' "$out/seed_$seed.log" || tail -5 "$out/seed_$seed.log"
   fi
   grep '^test \|checks,' "$out/seed_$seed.log" || true
+  # Check the interferer estimate choice against the model
+  if python3 "$root/tests/unit/control/model_choice.py" "$out/choice_$seed.txt" > "$out/choice_$seed.log" 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    head -20 "$out/choice_$seed.log"
+  fi
+  tail -1 "$out/choice_$seed.log"
   if "$out/obj_packer/tb_packer" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$out/packer_$seed.log" 2>&1 \
       && grep -q '^PASS$' "$out/packer_$seed.log"; then
     passed=$((passed + 1))

@@ -751,6 +751,27 @@ module tb_control #(
     end
   end
 
+  // Log each transmission and the interferer estimate and fold flag of each RE, for the model's check
+  int choice_file = 0;
+
+  initial begin
+    string choice_path;
+    if ($value$plusargs("choice=%s", choice_path)) begin
+      choice_file = $fopen(choice_path, "w");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && choice_file != 0) begin
+      if (u_sched.tx_start) begin
+        $fwrite(choice_file, "tx %h %h %0d\n", cfg, head, loose_predict);
+      end
+      if (re_valid) begin
+        $fwrite(choice_file, "re %0d %0d\n", (re.hi0 != '0) || (re.hi1 != '0), re.fold);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- grid and descriptor drivers
 
   int      grid_stalls = 0;
@@ -1172,6 +1193,9 @@ module tb_control #(
     settle(400000);
     end_test(0, 6);
 
+    if (choice_file != 0) begin
+      $fclose(choice_file);
+    end
     $display("largest number of REs holding credits: %0d", max_in_flight);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
