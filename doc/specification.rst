@@ -758,9 +758,13 @@ and the 1.45 GHz clock need.
 +-------------------------------+-----------------------+
 
 The covariance word's exponent, the rounds of shared DMRS symbols and the
-zero interferer estimate add about 4,300 cells, which puts the block at about
-103,600 synthesized cells at 1 lane. These are estimates from the logic
-listed, not from a synthesis.
+zero interferer estimate were first estimated at about 4,300 cells from the
+logic listed below. The flow's synthesis of the RTL of commit dded37c gives
+103,916 cells at 1 lane, against 96,533 for the RTL of commit 797779f. By the
+flow's own attribution of the scan netlist's cells to units, the channel
+estimator grows from 7,302 to 11,239 cells, the covariance estimator from
+7,797 to 10,876, the scheduler with the RE fetch from 5,696 to 6,081 and the
+per-RE unit from 49,280 to 49,683.
 
 +-----------------------------+------------------------------------------------------+--------+-------------+
 | Module                      | Added logic                                          | Cells  | Cycles      |
@@ -848,9 +852,11 @@ gave 15,441 um2 of cells with scan flip-flops, 354 um2 of taps and
 grid, in a die of 367.20 x 231.12 um.
 
 The RTL was first frozen at commit 7d25355 with this outline, and the
-outline is now fixed. The freeze now stands at commit 797779f, which clocks
+outline is now fixed. The freeze stood at commit 797779f, which clocks
 each macro through its own clock gate to cut the macros' clock power
-(Run 10: power and the centred feed). A later RTL change raises the fill
+(Run 10: power and the centred feed), and now stands at commit dded37c,
+which carries the covariance word's exponent, the rounds of shared DMRS
+symbols and the interferer's estimate choice (*Detection quality*). A later RTL change raises the fill
 instead of moving the outline, and the floorplan check allows a fill of 57%
 to 70%. A later RTL change needs a reason from a report, a review or a
 failing test.

@@ -99,11 +99,52 @@ The same two-layer settings with the true channels (genie) read 0 and
 4.7e-2, so setting 6 keeps 7.9e-3 because the interferer is whitened away
 rather than enumerated there.
 
-What is not done
-----------------
+RTL
+---
 
-The RTL, the unit vectors in ``tests/unit`` and the 17 cases in
-``tests/cases`` are unchanged. ``model/make_cases.py --check`` (51 s) finds
-the LLRs of all 17 cases changed and nothing else, so the cases must be
-written again together with the RTL. The cell and cycle figures of the
-specification are estimates from the logic listed, not from a synthesis.
+The RTL follows the model from commit dded37c. The covariance estimator
+writes the word with its exponent (commit 5bb418f) and, on a shared symbol,
+forms the residual from the grid less the interferer's DMRS. The channel
+estimator runs the desired pass and three rounds on a shared symbol, in two
+added stages before the despreading, and the scheduler issues desired DMRS
+jobs only. The RE fetch reads the interferer's estimate of the desired
+symbol at the desired ``d`` where the symbol is shared and the RB lies in the
+interferer's span, folds it with ``fi = 0`` in the interferer's PSCCH, and
+takes zero elsewhere. The per-RE unit expands the word ahead of its capture
+registers and folds and normalizes 6 bits wider.
+
+The 17 cases were written again from the model, and ``review_r13`` was
+added to the review run (design review R13 and D1). Every LLR beat of the
+18 cases matches, in all 11 runs of the testbench (sign-off's bench check on
+the RTL of dded37c, 15 of 15 items passed). The unit benches pass on the
+same commit: estimation (6 seeds, 0 mismatches, with cores reset part way
+through jobs), control (6 runs, 2,924,605 checks, every branch of the
+interferer's choice met), whitening (3 seeds of 4,000 REs), ring, and the
+cases' check against a fresh generation (19 passed).
+
++--------------------------+-------------------+-------------------+
+| Figure                   | RTL of 797779f    | RTL of dded37c    |
++==========================+===================+===================+
+| Synthesized cells        | 96,533            | 103,916           |
++--------------------------+-------------------+-------------------+
+| Flow's routed func setup | +4.6 ps           | +3.5 ps           |
+| at SS                    |                   |                   |
++--------------------------+-------------------+-------------------+
+| Flow's routed func hold  | +12.0 ps          | +11.8 ps          |
++--------------------------+-------------------+-------------------+
+| Router violations        | 0                 | 0                 |
++--------------------------+-------------------+-------------------+
+| Bench runs, all together | 66 s              | 92 s              |
++--------------------------+-------------------+-------------------+
+
+The flow figures come from ``make final`` and ``make routed-gate`` (which
+passed on both): for 797779f in the release run of Run 11, for dded37c in a
+flow run of that RTL to the GDS. The whole sign-off
+run of that commit is recorded in Run 12.
+
+Weak points: the model takes any 61-bit covariance word, but the per-RE
+unit matches it only for words that the covariance estimator can write
+(determinant not negative, the smallest ``x``, ``x`` at most 6), because
+``B`` keeps 18 bits; the whitening bench draws the other words too and
+counts them. The estimator relies on the grid store's fixed 5 cycles from
+grant to data, so its unit bench runs estimator jobs at that latency only.
