@@ -353,3 +353,15 @@ their last column asked for:
   of every estimator job, and a test with an interferer beyond RB 51 on the
   desired pattern fails a scheduler that leaves out the allocation test. The
   transmission's cycle count asked for in D8 and D9 is not yet written.
+- D1. Model check setting 11 (both transmitters on pattern 2, the
+  interferer on RBs 10 to 29) reads 7.9e-5 against 5e-3. The testbench case
+  ``review_r13`` puts the interferer's PSCCH on desired data with both
+  symbols shared, and the control unit bench's ``estimates`` test meets the
+  interferer's PSCCH before and after ``PSCCH_SYM`` with and without a fold.
+- D2. Model check setting 12 (the grid 25 dB below the nominal power) reads
+  0 against 5e-3, and the estimation unit bench has a grid kind of weak
+  residuals, compared word by word with the model.
+- D5. ``review_r13`` holds two QPSK layers on pattern 2 against an
+  interferer on pattern 0, which shares symbol 10 at different ``d``. Its
+  LLRs match the model in every beat.
+- D3. The model check setting at +12 dB that D3 asked for is not written.
