@@ -807,117 +807,117 @@ Other edges, the west edge from south to north, the south edge from west to east
 +-----------------------+-------+-------+---------+---------+
 | Pin                   | Side  | Layer | x       | y       |
 +=======================+=======+=======+=========+=========+
-| ``clk_ring``          | west  | M4    | 0.042   | 206.316 |
+| ``ring_out_valid``    | west  | M4    | 0.042   | 197.580 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[9]``   | west  | M4    | 0.042   | 206.700 |
+| ``ring_in_data[9]``   | west  | M4    | 0.042   | 197.772 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[7]``   | west  | M4    | 0.042   | 206.796 |
+| ``ring_in_data[12]``  | west  | M4    | 0.042   | 197.868 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[8]``   | west  | M4    | 0.042   | 206.892 |
+| ``ring_in_data[10]``  | west  | M4    | 0.042   | 197.964 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[12]``  | west  | M4    | 0.042   | 206.988 |
+| ``ring_in_valid``     | west  | M4    | 0.042   | 198.060 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[10]``  | west  | M4    | 0.042   | 207.084 |
+| ``ring_in_data[7]``   | west  | M4    | 0.042   | 198.156 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[4]``   | west  | M4    | 0.042   | 207.180 |
+| ``ring_in_data[8]``   | west  | M4    | 0.042   | 198.252 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[6]``   | west  | M4    | 0.042   | 207.276 |
+| ``ring_in_data[6]``   | west  | M4    | 0.042   | 198.348 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[11]``  | west  | M4    | 0.042   | 207.372 |
+| ``ring_in_data[4]``   | west  | M4    | 0.042   | 198.444 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[5]``   | west  | M4    | 0.042   | 207.468 |
+| ``ring_in_data[2]``   | west  | M4    | 0.042   | 198.540 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[2]``   | west  | M4    | 0.042   | 207.564 |
+| ``ring_in_data[15]``  | west  | M4    | 0.042   | 198.636 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[3]``   | west  | M4    | 0.042   | 207.756 |
+| ``ring_in_data[1]``   | west  | M4    | 0.042   | 198.732 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[1]``   | west  | M4    | 0.042   | 207.852 |
+| ``clk_ring``          | west  | M4    | 0.042   | 198.828 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[0]``   | west  | M4    | 0.042   | 208.044 |
+| ``ring_out_data[12]`` | west  | M4    | 0.042   | 198.924 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[4]``  | west  | M4    | 0.042   | 208.140 |
+| ``ring_out_data[7]``  | west  | M4    | 0.042   | 199.020 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[8]``  | west  | M4    | 0.042   | 208.236 |
+| ``ring_out_data[10]`` | west  | M4    | 0.042   | 199.116 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[6]``  | west  | M4    | 0.042   | 208.332 |
+| ``ring_out_data[9]``  | west  | M4    | 0.042   | 199.212 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[10]`` | west  | M4    | 0.042   | 208.428 |
+| ``ring_out_data[8]``  | west  | M4    | 0.042   | 199.308 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[12]`` | west  | M4    | 0.042   | 208.524 |
+| ``ring_out_data[6]``  | west  | M4    | 0.042   | 199.404 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[9]``  | west  | M4    | 0.042   | 208.620 |
+| ``ring_in_data[13]``  | west  | M4    | 0.042   | 199.500 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[7]``  | west  | M4    | 0.042   | 208.716 |
+| ``ring_in_data[14]``  | west  | M4    | 0.042   | 199.596 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[11]`` | west  | M4    | 0.042   | 208.812 |
+| ``ring_out_data[11]`` | west  | M4    | 0.042   | 199.692 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[5]``  | west  | M4    | 0.042   | 208.908 |
+| ``ring_out_data[3]``  | west  | M4    | 0.042   | 199.788 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[1]``  | west  | M4    | 0.042   | 209.004 |
+| ``ring_out_data[1]``  | west  | M4    | 0.042   | 199.884 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[2]``  | west  | M4    | 0.042   | 209.100 |
+| ``ring_out_data[4]``  | west  | M4    | 0.042   | 199.980 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[3]``  | west  | M4    | 0.042   | 209.196 |
+| ``ring_out_data[2]``  | west  | M4    | 0.042   | 200.076 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[0]``  | west  | M4    | 0.042   | 209.292 |
+| ``ring_out_data[5]``  | west  | M4    | 0.042   | 200.172 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_valid``     | west  | M4    | 0.042   | 209.580 |
+| ``ring_out_data[0]``  | west  | M4    | 0.042   | 200.268 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[15]``  | west  | M4    | 0.042   | 209.676 |
+| ``ring_out_data[13]`` | west  | M4    | 0.042   | 200.364 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[13]``  | west  | M4    | 0.042   | 209.868 |
+| ``ring_out_data[14]`` | west  | M4    | 0.042   | 200.460 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[14]``  | west  | M4    | 0.042   | 209.964 |
+| ``ring_out_data[15]`` | west  | M4    | 0.042   | 200.556 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[15]`` | west  | M4    | 0.042   | 210.252 |
+| ``ring_in_data[11]``  | west  | M4    | 0.042   | 200.652 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[13]`` | west  | M4    | 0.042   | 210.348 |
+| ``ring_in_data[5]``   | west  | M4    | 0.042   | 200.748 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[14]`` | west  | M4    | 0.042   | 210.444 |
+| ``ring_in_data[0]``   | west  | M4    | 0.042   | 201.036 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_valid``    | west  | M4    | 0.042   | 210.540 |
+| ``ring_in_data[3]``   | west  | M4    | 0.042   | 201.132 |
 +-----------------------+-------+-------+---------+---------+
-| ``rst_ring_n``        | west  | M4    | 0.042   | 212.364 |
+| ``rst_ring_n``        | west  | M4    | 0.042   | 201.996 |
 +-----------------------+-------+-------+---------+---------+
-| ``rst_core_n``        | south | M5    | 198.444 | 0.042   |
+| ``scan_mode``         | south | M5    | 198.444 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_mode``         | south | M5    | 198.540 | 0.042   |
+| ``rst_core_n``        | south | M5    | 198.540 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
 | ``clk_core``          | south | M5    | 198.636 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_en``           | south | M5    | 218.316 | 0.042   |
+| ``scan_en``           | south | M5    | 212.268 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[10]``      | south | M5    | 230.796 | 0.042   |
+| ``scan_out[0]``       | south | M5    | 229.164 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[0]``       | south | M5    | 230.892 | 0.042   |
+| ``scan_out[11]``      | south | M5    | 229.356 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[11]``      | south | M5    | 231.084 | 0.042   |
+| ``scan_out[10]``      | south | M5    | 229.452 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[14]``      | south | M5    | 231.180 | 0.042   |
+| ``scan_out[12]``      | south | M5    | 229.548 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[12]``      | south | M5    | 231.468 | 0.042   |
+| ``scan_out[13]``      | south | M5    | 229.836 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[15]``      | south | M5    | 231.660 | 0.042   |
+| ``scan_out[14]``      | south | M5    | 229.932 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[3]``       | south | M5    | 231.852 | 0.042   |
+| ``scan_out[3]``       | south | M5    | 230.124 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[2]``       | south | M5    | 232.044 | 0.042   |
+| ``scan_out[1]``       | south | M5    | 230.316 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[1]``       | south | M5    | 232.332 | 0.042   |
+| ``scan_out[15]``      | south | M5    | 230.508 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[13]``      | south | M5    | 232.524 | 0.042   |
+| ``scan_out[8]``       | south | M5    | 230.604 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[4]``       | south | M5    | 232.620 | 0.042   |
+| ``scan_out[5]``       | south | M5    | 230.796 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[5]``       | south | M5    | 232.812 | 0.042   |
+| ``scan_out[4]``       | south | M5    | 230.988 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[7]``       | south | M5    | 233.004 | 0.042   |
+| ``scan_out[9]``       | south | M5    | 231.180 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[6]``       | south | M5    | 233.100 | 0.042   |
+| ``scan_out[7]``       | south | M5    | 231.372 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[9]``       | south | M5    | 233.292 | 0.042   |
+| ``scan_out[6]``       | south | M5    | 231.564 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[8]``       | south | M5    | 233.388 | 0.042   |
+| ``scan_out[2]``       | south | M5    | 231.660 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
 | ``scan_in[0]``        | south | M5    | 263.052 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
