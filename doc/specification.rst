@@ -738,6 +738,11 @@ cells. Placement, scan, the clock trees and timing and hold repair add about
 17% to the 99,290 synthesized cells. Each unit is at the size that its job
 and the 1.45 GHz clock need.
 
+With the detection-quality change the block places at 122,710 standard
+cells (Run 12, fill and taps left out), against 114,690 on the layout of
+release 1.0. Of the 8,020 more, 7,383 are cells that the change adds to
+synthesis, and the rest is tree, scan and repair.
+
 +-------------------------------+-----------------------+
 | Unit                          | Synthesized cells     |
 +===============================+=======================+

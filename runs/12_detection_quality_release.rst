@@ -58,12 +58,24 @@ nothing in this tool. Every path still meets setup and hold with the built
 tree, but the specification holds the tree to 60 ps, so ``clock_skew`` is
 on the pending list until the estimator's branch is balanced.
 
+The same late branch fails sign-off's port-register skew in the stopped
+run of dded37c::
+
+    FAIL  clocks       15 of 16 items passed, 5033 s
+            fail port_skew/func/SS/clk_core: 0.04053 ns (at most 0.03448),
+            u_channel_estimator.int_cap01[15]$_DFF_P_/CLK at 0.3128, mean 0.2723; 2 of 389 port registers over
+
+The chains are stitched by location, and chains 0, 1, 3 and 4 begin or end
+on the estimator's registers beside the scan ports (``int_cap01[15]`` is the
+last flop of chain 3). The row ``iad:clocks`` of the pending list holds it.
+
 Other results on these layouts
 ------------------------------
 
 The stopped run of dded37c passed lock, size, structure, design, crossings,
 bench, grid, coverage, equivalence, RTL, placement, LVS, electrical,
-parasitics, corners, power, macros and constraints before it was stopped,
+parasitics, corners, power, macros, exceptions, constrained and sdc before
+it was stopped,
 and read the static drop on VSS at 4.41% (27.8 mV, the same macro column),
 against 4.45% on the release layout. The ring pins on the west edge moved
 8.7 um south, so the integration notes' pin table was written again.
