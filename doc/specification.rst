@@ -115,6 +115,59 @@ the first and the last group. ``h_n`` is written for both pairs of group
 transmission are written as 0. Because ``|s_p|^2 = 2``, an estimate is the
 channel times the square root of two.
 
+Shared DMRS symbols
+~~~~~~~~~~~~~~~~~~~
+
+A symbol that is a DMRS symbol of both transmitters, and in which the
+interferer's span holds at least one pair, is *shared*. Both send
+DMRS on its even subcarriers, and each estimate would take in the other's DMRS
+as noise of the other's full power, so the two are estimated in turns. The
+desired transmitter is first estimated from the grid as above. Three rounds
+follow, and each has two steps:
+
+1. The interferer is estimated over its span from the grid less the desired
+   transmitter's DMRS, ``y'_{2p,a} = sat_16(y_{2p,a} - (t_{p,a} >>> 1))``,
+   with ``t`` formed from the desired transmitter's latest estimate as in
+   *Covariance estimation*.
+2. The desired transmitter is estimated over its span from the grid less the
+   interferer's DMRS, ``y''_{2p,a} = sat_16(y_{2p,a} - ((hi_{p,a} * si_p) >>> 1))``,
+   with the interferer's estimate of step 1 and its DMRS value ``si_p``.
+
+The subtraction applies on the pairs of both spans, and elsewhere the grid is
+used as it is. Each step overwrites the estimates of the step before it in the
+channel memories, so those of round 3 remain. The covariance of a shared
+symbol is formed from ``y''`` of round 3.
+
+The estimator forms ``y'`` or ``y''`` in two added pipeline stages between
+the captured grid word and the despreading, from the other transmitter's
+channel word of the same pair. The term ``t >>> 1`` (or
+``(hi * si) >>> 1``) is registered in the cycle after that word's capture
+and subtracted and saturated in the next, because the two together miss the
+clock at the slow corner. The grid word is therefore delayed two cycles
+(7 cycles from the grant to the despreading, against 5), and the
+interferer's DMRS bits come from a second sequence generator.
+
+The estimator reads the other transmitter's word from that transmitter's
+macros while it writes its own, so no macro is read and written by one pass.
+The read of pair ``p`` is issued in the cycle that the grid store grants the
+grid read of pair ``p``, not with the request, so a grid read that waits a
+cycle behind a grid write keeps its channel word. A pass starts only after
+the last write of the pass before it. Pair 305 and pair 0 of a symbol lie in
+the same channel macro, and with one-RB spans the next pass would otherwise
+read words that are still to be written.
+A DMRS symbol of the interferer that is not shared is not estimated, because
+no RE uses it (see *Estimates used*).
+
+The scheduler gives the estimator one job for each desired DMRS symbol, with
+the shared flag, the interferer's span and its scrambling identity. The
+estimator's round counter then runs the seven passes of a shared symbol
+itself (the desired transmitter, then the interferer and the desired
+transmitter in each round) at the desired transmitter's ``d``, and reports
+the job done after the last write of the last pass. A pass of ``n`` pairs from
+pair ``p0`` takes ``n + p0 div 8 + p0 mod 8 + 19`` cycles, and a job one cycle
+more than its passes, so a full-band shared symbol takes 2,276 cycles in the
+estimator and 330 in the covariance estimator.
+
 Covariance estimation
 ---------------------
 
@@ -126,26 +179,53 @@ antenna ``a``, forms the residual of the DMRS RE:
 - ``t_{p,a} = x_{p,a} * s_p``
 - ``r_{p,a} = sat_14(y_{2p,a} - (t_{p,a} >>> 1))``
 
-and per pair the products
+where ``y`` is ``y''`` of the last round on a shared symbol (see *Shared DMRS
+symbols*), and per pair the products
 
-- ``P11 = |r_0|^2 >>> 7``, ``P22 = |r_1|^2 >>> 7``
-- ``P21 = (r_1I*r_0I + r_1Q*r_0Q) >>> 7`` (I part) and
-  ``(r_1Q*r_0I - r_1I*r_0Q) >>> 7`` (Q part), which is ``conj(r_0)*r_1``
+- ``P11 = (|r_0|^2 + 15) >> 4``, ``P22 = (|r_1|^2 + 15) >> 4``
+- ``P21 = rz_4(r_1I*r_0I + r_1Q*r_0Q)`` (I part) and
+  ``rz_4(r_1Q*r_0I - r_1I*r_0Q)`` (Q part), which is ``conj(r_0)*r_1``
 
-Three 24-bit accumulators (four with the two parts of ``P21``) sum the six
-pairs of each RB. The accumulator is cleared on the RB's first pair, which is
-one of the two loops that close in one cycle. The covariance word of RB
-``rb`` is
+where ``rz_n(v)`` is ``v >> n`` for ``v >= 0`` and ``-((-v) >> n)`` for a
+negative ``v``, a shift that rounds toward zero. Each pair's diagonal is
+rounded up and its cross term toward zero, so every pair's matrix is positive
+semidefinite, and so is their sum. A product that is floored instead can make
+the word's determinant negative at a low received power, where the residuals
+are a few units.
 
-- ``a = usat_16(acc11 >>> 3)``, ``c = usat_16(acc22 >>> 3)``
-- ``bI = sat_16(acc21I_part >>> 3)``, ``bQ = sat_16(acc21Q_part >>> 3)``
+Two 26-bit unsigned accumulators (``acc11``, ``acc22``) and two 27-bit signed
+ones (the parts of ``P21``) sum the six pairs of each RB, so none can
+overflow (a product is at most ``2^23``). The accumulator is cleared on the
+RB's first pair, which is one of the two loops that close in one cycle.
 
-written at word ``51*d + rb``. The covariance is ``6/1024`` of the residual
-power per RB in grid units.
+The covariance word of RB ``rb`` is written at word ``51*d + rb``. It holds
+four mantissas with one shared even exponent ``2x``:
 
-The interferer's data on the desired DMRS REs is not removed. Where the
-interferer's DMRS symbols differ from the desired's, its data therefore adds
-``h_i h_i^H`` to the covariance, which the design review lists as open.
+- ``x`` is the smallest value with
+  ``(max(acc11, acc22) + 2^(2x) - 1) >> 2x < 2^14`` (0 to 6)
+- ``a = (acc11 + 2^(2x) - 1) >> 2x``, ``c`` alike from ``acc22``
+- ``bI = sat_15(rz_2x(acc21I))``, ``bQ`` alike
+
+The exponent is taken from the rounded-up diagonal, so ``a`` and ``c`` never
+saturate (``acc11 = 65,535`` gives ``x = 2`` and ``a = 4,096``). The diagonal
+is rounded up and the cross term toward zero, so the word's determinant
+``a*c - |b|^2`` is never below that of the accumulators scaled by
+``2^(-4x)``, which is never negative. The word times ``2^(2x)`` is ``6/16`` of the residual power per
+RB in grid units.
+
+The covariance estimator forms the word in two cycles after the RB's last
+sum. A copy of the four accumulators (106 flip-flops) is taken in the cycle
+after the sum, and the exponent, the seven-way shifts and the rounding are
+formed from the copy into the macro's write-data register. The next RB's
+word is due six cycles later, so the copy is never overwritten while it is
+read.
+
+Where the interferer sends data or its PSCCH on the desired DMRS REs of an
+RB, because the symbol is not shared or the RB lies in the interferer's PSCCH
+at that symbol, its power stays in the word. Such an RE takes the interferer
+from the covariance and does not enumerate it (see *Estimates used*). On a
+shared symbol the interferer's DMRS is removed before the residual, so the
+word holds the noise alone.
 
 Detection
 ---------
@@ -165,19 +245,41 @@ ascending subcarrier. This is also the order of the LLR stream.
 Estimates used
 ~~~~~~~~~~~~~~
 
-An RE uses, for each transmitter, the DMRS symbol nearest to ``l`` (the
-earlier one on a tie) among that transmitter's DMRS symbols. In the PSCCH RBs
-of a transmitter, DMRS symbols at or before ``PSCCH_SYM`` are left out of the
-choice. The covariance is the word of the desired DMRS symbol chosen and the
-RE's RB.
+An RE uses the desired transmitter's DMRS symbol nearest to ``l`` (the
+earlier one on a tie) among that transmitter's DMRS symbols. In the desired
+transmitter's PSCCH RBs, DMRS symbols at or before ``PSCCH_SYM`` are left out
+of the choice. The covariance is the word of the symbol chosen and the RE's
+RB. The interferer's estimate is that of the same symbol, where the symbol is
+shared and the RB lies in the interferer's span in it. That estimate is
+written and read at the desired transmitter's ``d`` (see *Memories*).
 
 Every DMRS pattern that the configuration uses must keep at least one DMRS
 symbol after ``PSCCH_SYM``. Otherwise the PSCCH RBs have no estimate and their
 LLRs are undefined.
 
-The interferer's estimate is taken as zero (``h_i = 0``) outside the
-interferer's allocation, in the interferer's PSCCH, and when the descriptor
-has no interferer. The interferer's PSCCH power is then left in the residual.
+Where the interferer sends its PSCCH on the RE (the RB lies in the
+interferer's PSCCH and ``l <= PSCCH_SYM``) and the covariance symbol is
+shared and lies after ``PSCCH_SYM``, the word holds the noise alone, because
+the interferer's DMRS was removed from it. Such an RE takes the interferer's
+estimate of the shared symbol and folds it into the covariance, with
+``fi = 0``, whatever the transmission's mode. Its candidate count and cycles
+stay as they are.
+
+The interferer's estimate is taken as zero (``h_i = 0``) everywhere else:
+outside the interferer's allocation, when the descriptor has no interferer,
+and where the covariance word holds the interferer (its symbol is not shared,
+or the RB lies in the interferer's PSCCH at that symbol). With a zero estimate every interferer candidate gives the
+same metric and the fold adds nothing, so the whitening alone suppresses the
+interferer. The RE keeps the candidate count and the cycles of its
+transmission, so the schedule does not change.
+
+The interferer is enumerated only with an estimate that the desired
+transmitter's data has not disturbed. A DMRS symbol of the interferer that
+the desired transmitter does not share carries desired data on the
+interferer's DMRS REs, and its estimate is as poor as the interferer's own
+power allows. The reference model shows that such an estimate does more harm
+than treating the interferer as part of the covariance (see *Detection
+quality*).
 
 Candidates and modes
 ~~~~~~~~~~~~~~~~~~~~
@@ -197,7 +299,7 @@ Constellation points are odd integers per part. Each channel column is scaled
 by ``k_Q`` of its modulation: ``f = (h * k_Q) >>> 15`` per part, with ``k_Q``
 of 16384, 7327, 3575 and 1777 for QPSK, 16QAM, 64QAM and 256QAM. This gives
 ``f0`` and ``f1`` (desired layers, ``k_Qd``) and ``fi`` (interferer, ``k_Qi``;
-zero when the interferer is not enumerated).
+zero when the interferer is not enumerated or the RE folds it).
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -217,32 +319,49 @@ generated by the model's script.
 Covariance, fold and whitening
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The covariance word gives ``a``, ``c`` and ``b = (bI, bQ)``. When folded, with
-the unscaled interferer estimate ``h_i``:
+The covariance word gives ``x``, ``a``, ``c`` and ``b = (bI, bQ)``, which are
+first expanded: ``a0 = a << 2x``, ``c0 = c << 2x`` (26 bits) and
+``b0 = b << 2x`` per part (27 bits). When folded, with the unscaled
+interferer estimate ``h_i``:
 
-- ``a' = a + ((3 * |h_i0|^2) >>> 10)``, ``c' = c + ((3 * |h_i1|^2) >>> 10)``
-- ``b' = b + ((3 * conj(h_i0) * h_i1) >>> 10)`` per part
+- ``a' = a0 + ((3 * |h_i0|^2) >>> 4)``, ``c' = c0 + ((3 * |h_i1|^2) >>> 4)``
+- ``b' = b0 + ((3 * conj(h_i0) * h_i1) >>> 4)`` per part
 
-and otherwise ``a' = a``, ``c' = c``, ``b' = b``. The factor ``3/1024`` is
-``6/1024`` of the interferer's power, which is half of ``|h_i|^2``.
+and otherwise ``a' = a0``, ``c' = c0``, ``b' = b0``. The factor ``3/16`` is
+``6/16`` of the interferer's power, which is half of ``|h_i|^2``. ``a'`` and
+``c'`` stay below ``2^29`` and each part of ``b'`` within ``+-2^29``.
 
 The covariance is normalized by an even shift ``e``: ``e = 0`` if
 ``max(a', c') < 2^16``, else the smallest even ``e`` with
-``max(a', c') >> e < 2^16``. Then ``A = a' >> e`` (1 if that is 0),
-``C = c' >> e``, ``B = b' >>> e``, and
+``max(a', c') >> e < 2^16`` (at most 14). Then ``A = a' >> e`` (1 if that
+is 0), ``C = c' >> e``, ``B = b' >>> e``, and
 ``det = A*C - |B|^2`` (1 if below 1). ``(TA, sA) = RSQ(A)`` and
-``(TD, sD) = RSQ(A * det)``.
+``(TD, sD) = RSQ(A * det)``. Without a fold the shift undoes the expansion
+exactly (``e`` is ``2x - 2`` or 0), so ``A``, ``C`` and ``B`` keep every bit
+of the word.
 
 Each of the four vectors ``v`` in ``y``, ``f0``, ``f1`` and ``fi`` (antenna 0
 and 1) is whitened as
 
-- ``w_0 = sat_16((v_0 * TA) >>> (14 + sA/2 + e/2))``
+- ``w_0 = sat_16((v_0 * TA) >>> (11 + sA/2 + e/2))``
 - ``u = A * v_1 - B * v_0``
-- ``w_1 = sat_16((u * TD) >>> (14 + sD/2 + e/2))``
+- ``w_1 = sat_16((u * TD) >>> (11 + sD/2 + e/2))``
 
 which is the inverse Cholesky factor applied to ``v``, scaled so that the
 whitened noise has a standard deviation of about 52 per complex value. The
 results are ``z`` (from ``y``), ``g0``, ``g1`` and ``gi``.
+
+In the per-RE unit the word is expanded by four shifters ahead of its
+capture registers, in the cycle that captures the group's first RE, and the
+fold adds ``a0`` (group cycle 2) and ``c0`` (cycle 3) from a register loaded
+a cycle ahead, so no cycle is added and no shifter or select lies on a fold
+path. The capture registers widen from 14 and 15 bits to 26 and 27 bits. The
+fold and normalization registers widen from 23 to 29 bits (``a'``, ``c'``)
+and from 24 to 30 bits (each part of ``b'``), and the normalization's
+leading-one detect covers bits 16 to 28 and gives ``e/2`` up to 7. ``sA/2 + e/2`` (at most 14) still fits four bits and ``sD/2 + e/2`` (at
+most 30) five, and the fixed part of the whitening shift is 11. The
+multipliers, ``A``, ``C``, ``B``, ``det`` and everything after them keep their
+widths.
 
 Triangular factor
 ~~~~~~~~~~~~~~~~~
@@ -308,6 +427,89 @@ positive where bit 0 is the more likely. An RE gives ``nl * md`` LLRs: layer
 0's bits ``b0..b(md-1)``, then layer 1's. Every candidate is counted, so the
 minima do not depend on which lane evaluated it.
 
+Detection quality
+-----------------
+
+The reference model's check (``model/check_model.py``) measures the bit-error
+rate (BER) of the model's LLRs on generated slots and holds each setting to
+the limit below. A bit counts as an error where its LLR has the wrong sign or
+is 0. Every setting runs 3 slots at an SNR of 30 dB per desired layer. The
+desired transmitter has 2 subchannels (RBs 0 to 19 at ``SUBCH_SIZE`` 10) and
+DMRS pattern 0 (symbols 3 and 10), with ``PSCCH_RB`` 10 and the default
+configuration otherwise. The interferer has one layer on the same RBs and the
+pattern given in the table: pattern 1 (symbols 1, 6 and 11) shares no symbol
+with the desired transmitter, pattern 0 shares both and pattern 2 (1, 4, 7
+and 10) shares symbol 10. Each transmitter's channel on each antenna and
+layer has three taps at 0, 40 and 110 ns with powers of 0.6, 0.3 and 0.1,
+drawn anew for each slot and constant over it. A desired layer has a power of
+``2048^2`` per antenna in grid units, and the interferer's gain is given
+against it. Setting 11 puts both transmitters on pattern 2 and the
+interferer on RBs 10 to 29, so that its PSCCH meets desired data, and setting
+12 lowers the whole grid, signal and noise, 25 dB below that power. Slot
+``s`` of setting ``i`` (counted from 0) draws from seed
+``100*(i+1) + s``, with scrambling identities ``100 + s`` (desired) and
+``200 + s`` (interferer).
+
+A limit is the BER that a two-antenna receiver should reach at 30 dB for its
+layer count and interferer: 1e-3 for one layer alone, 5e-3 for two layers
+alone or one layer with a QPSK interferer, and 2e-2 for two QPSK layers with a
+QPSK interferer, where three streams share two antennas. Where the genie comes
+near that value, the limit is raised to about twice the genie's BER. The genie
+is the model's own detector given the true channels and the true noise
+covariance. It enumerates the interferer wherever the interferer sends (its
+PSCCH included) and the transmission's mode enumerates it. A limit is never raised to let the model pass.
+
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| No.| Layers | Desired           | Interferer| Gain    | Int.  | Limit and basis              | BER     | Genie   |
+|    |        | modulation        |           | (dB)    | DMRS  |                              |         |         |
++====+========+===================+===========+=========+=======+==============================+=========+=========+
+| 0  | 1      | QPSK              | none      |         |       | 1e-3, one layer              | 0       | 0       |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 1  | 1      | 16QAM             | none      |         |       | 1e-3, one layer              | 2.5e-4  | 3.6e-5  |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 2  | 2      | QPSK              | none      |         |       | 5e-3, two layers             | 0       | 0       |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 3  | 2      | 16QAM             | none      |         |       | 5e-3, two layers             | 0       | 0       |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 4  | 1      | QPSK              | QPSK      | 0       | 1     | 5e-3, one layer and QPSK     | 0       | 0       |
+|    |        |                   |           |         |       | interferer                   |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 5  | 1      | 16QAM             | 16QAM     | 0       | 1     | 2e-2, twice the genie,       | 4.3e-4  | 6.7e-3  |
+|    |        |                   |           |         |       | rounded up                   |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 6  | 2      | QPSK              | QPSK      | 0       | 1     | 2e-2, three QPSK streams     | 7.9e-3  | 0       |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 7  | 2      | 16QAM             | 16QAM     | 0       | 1     | 1e-1, twice the genie,       | 4.3e-2  | 4.7e-2  |
+|    |        |                   |           |         |       | rounded up                   |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 8  | 1      | QPSK              | QPSK      | 0       | 0     | 5e-3, one layer and QPSK     | 7.1e-5  | 0       |
+|    |        |                   |           |         |       | interferer                   |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 9  | 2      | QPSK              | QPSK      | 0       | 0     | 2e-2, three QPSK streams     | 0       | 0       |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 10 | 1      | QPSK              | QPSK      | +6      | 2     | 5e-3, one layer and QPSK     | 7.1e-5  | 0       |
+|    |        |                   |           |         |       | interferer (design review    |         |         |
+|    |        |                   |           |         |       | R13)                         |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 11 | 1      | QPSK (pattern 2)  | QPSK, RBs | 0       | 2     | 5e-3, one layer and QPSK     | 7.9e-5  | 0       |
+|    |        |                   | 10-29     |         |       | interferer (design review    |         |         |
+|    |        |                   |           |         |       | D1)                          |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 12 | 1      | QPSK, grid at     | QPSK      | 0       | 1     | 5e-3, one layer and QPSK     | 0       | 0       |
+|    |        | -25 dB            |           |         |       | interferer (design review    |         |         |
+|    |        |                   |           |         |       | D2)                          |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+
+The BER and genie columns come from the model check at commit ab3bbc9
+(``python3 model/check_model.py``, pinned to one CPU, about 3 minutes), which
+meets all 13 limits. Settings 11 and 12 fail on the model before design
+review D1 and D2 were fixed (7.0e-3 and 2.1e-1). Setting 10 is the case of design review R13: with a
+strong interferer on a pattern that shares one symbol, the REs of symbol 3
+take the interferer from the covariance word and those near symbol 10
+enumerate it with the estimate of the shared rounds. The check also reports
+eight settings without a limit (weaker and stronger interferers, an
+interferer that the descriptor leaves out, 64QAM and two folded cases).
+
 Schedule
 --------
 
@@ -315,11 +517,12 @@ Transmissions are processed one at a time, in descriptor order, with the
 configuration that the core holds when the transmission starts. One
 transmission's processing is a loop over its symbols ``l = 1..last``:
 
-1. Every DMRS symbol (desired, then interferer, in ascending order) that a
-   detected RE of symbol ``l`` uses and that is not yet processed is
-   processed: it waits until that symbol of the transmission's slot is in the
-   grid store, the estimator writes it, and, for a desired DMRS symbol, the
-   covariance estimator then writes its covariance.
+1. Every desired DMRS symbol (in ascending order) that a detected RE of
+   symbol ``l`` uses and that is not yet processed is processed: it waits
+   until that symbol of the transmission's slot is in the grid store, the
+   estimator writes it, with the interferer's estimate in three rounds where
+   the symbol is shared, and the covariance estimator then writes its
+   covariance.
 2. Symbol ``l`` waits until it is in the grid store, and its REs are issued
    to the per-RE unit, one RE each ``T`` cycles.
 
@@ -331,6 +534,15 @@ ends at once and gives no LLRs. Because the
 channel and covariance memories hold one transmission's estimates and a
 transmission starts only after the one before it ends, no transmission's
 estimates are overwritten while they are still read.
+
+A DMRS symbol takes one pass of the estimator and one of the covariance
+estimator over its span, at one pair a cycle after the read latency. A shared
+symbol takes eight passes (the first estimate, two per round and the
+covariance), and each waits for the last write of the one before, about
+2,600 cycles over the full band. An interferer symbol that is not shared
+takes none. A transmission with two shared symbols over the full band
+therefore spends about 3,900 cycles more on DMRS than without the rounds, against 412,000 cycles of detection at 64
+candidates, and the stated throughput holds.
 
 Each issued RE holds one credit of the LLR packer's queue (16 entries) until
 its LLRs leave the queue, so the pipeline between the issue point and the
@@ -402,10 +614,12 @@ Memories
 | Desired channel    | 5 x ``fakeram_256x128``  | 2 layers x 2 antennas x    | ``w = 306*d + p``, macro           |
 |                    |                          | 32 bits                    | ``w mod 5``, address ``w div 5``   |
 +--------------------+--------------------------+----------------------------+------------------------------------+
-| Interferer channel | 5 x ``fakeram_256x64``   | 2 antennas x 32 bits       | as the desired channel             |
+| Interferer channel | 5 x ``fakeram_256x64``   | 2 antennas x 32 bits       | as the desired channel, with the   |
+|                    |                          |                            | desired transmitter's ``d``        |
 +--------------------+--------------------------+----------------------------+------------------------------------+
-| Covariance         | 1 x ``fakeram_256x64``   | ``a``, ``c``, ``bI``,      | ``w = 51*d + rb``                  |
-|                    |                          | ``bQ`` at 16 bits          |                                    |
+| Covariance         | 1 x ``fakeram_256x64``   | ``a``, ``c`` at 14 bits,   | ``w = 51*d + rb``                  |
+|                    |                          | ``bI``, ``bQ`` at 15 bits, |                                    |
+|                    |                          | ``x`` at 3 bits            |                                    |
 +--------------------+--------------------------+----------------------------+------------------------------------+
 
 A 32-bit complex field holds I in its low 16 bits and Q in its high 16 bits.
@@ -413,7 +627,10 @@ A grid word holds, from bit 0: subcarrier ``2p`` antenna 0, ``2p`` antenna 1,
 ``2p+1`` antenna 0, ``2p+1`` antenna 1, as the grid beat does. A desired
 channel word holds layer 0 antenna 0, layer 0 antenna 1, layer 1 antenna 0,
 layer 1 antenna 1. An interferer word holds antenna 0, antenna 1. A
-covariance word holds ``a``, ``c``, ``bI`` and ``bQ`` from bit 0.
+covariance word holds ``a`` in bits 0 to 13, ``c`` in 14 to 27, ``bI`` in 28
+to 42, ``bQ`` in 43 to 57 and ``x`` in 58 to 60, and bits 61 to 63 are
+written as 0. The exponent needs no reset, because a word is read only after
+the transmission has written it.
 
 Each macro is single-ported, and reads return the old word when a write hits
 the same address. Every macro input comes from a flip-flop, and every read
@@ -452,11 +669,14 @@ Units
 +-----------------------------+----------------------------------------------------------------+
 | ``iad_dmrs_sequence``       | Gold sequence from ``c_init``, two bits a cycle                |
 +-----------------------------+----------------------------------------------------------------+
-| ``iad_channel_estimator``   | Despreading, smoothing, the channel macros and their read port |
+| ``iad_channel_estimator``   | Despreading, rounds of a shared DMRS symbol, smoothing, the    |
+|                             | channel macros and their read port                             |
 +-----------------------------+----------------------------------------------------------------+
-| ``iad_covariance``          | Residuals, per-RB accumulation, the covariance macro           |
+| ``iad_covariance``          | Residuals, per-RB accumulation, the word's exponent, the       |
+|                             | covariance macro                                               |
 +-----------------------------+----------------------------------------------------------------+
-| ``iad_whitening``           | Fold, normalization, whitening and triangular factors          |
+| ``iad_whitening``           | Word expansion, fold, normalization, whitening and triangular  |
+|                             | factors                                                        |
 +-----------------------------+----------------------------------------------------------------+
 | ``iad_rsqrt``               | Reciprocal square root with its ROM                            |
 +-----------------------------+----------------------------------------------------------------+
@@ -518,6 +738,11 @@ cells. Placement, scan, the clock trees and timing and hold repair add about
 17% to the 99,290 synthesized cells. Each unit is at the size that its job
 and the 1.45 GHz clock need.
 
+With the detection-quality change the block places at 122,710 standard
+cells (Run 12, fill and taps left out), against 114,690 on the layout of
+release 1.0. Of the 8,020 more, 7,383 are cells that the change adds to
+synthesis, and the rest is tree, scan and repair.
+
 +-------------------------------+-----------------------+
 | Unit                          | Synthesized cells     |
 +===============================+=======================+
@@ -536,6 +761,54 @@ and the 1.45 GHz clock need.
 | Grid store, writer, queue,    | the rest, about 18,400|
 | ring node and synchronizers   |                       |
 +-------------------------------+-----------------------+
+
+The covariance word's exponent, the rounds of shared DMRS symbols and the
+zero interferer estimate were first estimated at about 4,300 cells from the
+logic listed below. The flow's synthesis of the RTL of commit dded37c gives
+103,916 cells at 1 lane, against 96,533 for the RTL of commit 797779f. By the
+flow's own attribution of the scan netlist's cells to units, the channel
+estimator grows from 7,302 to 11,239 cells, the covariance estimator from
+7,797 to 10,876, the scheduler with the RE fetch from 5,696 to 6,081 and the
+per-RE unit from 49,280 to 49,683.
+
++-----------------------------+------------------------------------------------------+--------+-------------+
+| Module                      | Added logic                                          | Cells  | Cycles      |
++=============================+======================================================+========+=============+
+| ``iad_channel_estimator``   | Other transmitter's channel word and DMRS bits       | 1,900  | +2 per pass,|
+|                             | (second sequence generator), its DMRS term, subtract |        | +1 per job  |
+|                             | and ``sat_16`` before despreading, round control     |        |             |
++-----------------------------+------------------------------------------------------+--------+-------------+
+| ``iad_covariance``          | Accumulators of 26 and 27 bits and product registers |  1,600 | +1 per pass |
+|                             | of 24, the word's exponent and rounding, the         |        |             |
+|                             | interferer's DMRS term in the residual of a shared   |        |             |
+|                             | symbol with its sequence generator                   |        |             |
++-----------------------------+------------------------------------------------------+--------+-------------+
+| ``iad_whitening``           | Word expansion, fold and normalization 6 bits wider  |    650 | none        |
++-----------------------------+------------------------------------------------------+--------+-------------+
+| ``iad_scheduler``,          | Shared-symbol rounds, the shared test and the zero   |    150 | none        |
+| ``iad_re_fetch``            | interferer estimate                                  |        |             |
++-----------------------------+------------------------------------------------------+--------+-------------+
+
+A stand-alone synthesis of the two estimators (the synthesis script with a
+clock on ``clk`` alone and no port delays) puts the estimator at 9,619 cells
+against 6,555 at commit dc59341 and the covariance estimator at 11,059
+against 9,056, so the rounds add about 5,100 cells to these two units instead
+of the 3,500 listed. The interferer's word of a desired pass is routed into
+the estimator's desired answer register, and each antenna has its own copy of
+the term's signs, so that the DMRS term starts from flip-flops with no select
+in front of its adders. Against the synthesis target the estimator's worst
+path, into the halved term, then misses by 0.7 ps (36.4 ps before the change,
+on the group estimate), and the covariance estimator's by 20.0 ps (25.7 ps
+before, in the squares). By the synthesis's own estimate of the layout, both
+meet the full clock, by 15 and 11 ps.
+
+The estimator's two added stages lengthen each of its passes by two cycles,
+and the set-up of each pass from the job's registers adds one cycle to a job.
+The covariance estimator's added stage lengthens its pass by one cycle.
+Neither changes a loop. The lanes, the packer, the ports and
+the 27 macros do not change. A core reset returns the round counter to its
+idle value with the estimator's other state, and the second sequence
+generators reset as the first ones do.
 
 Clocks, resets and modes
 ------------------------
@@ -584,9 +857,11 @@ gave 15,441 um2 of cells with scan flip-flops, 354 um2 of taps and
 grid, in a die of 367.20 x 231.12 um.
 
 The RTL was first frozen at commit 7d25355 with this outline, and the
-outline is now fixed. The freeze now stands at commit 797779f, which clocks
+outline is now fixed. The freeze stood at commit 797779f, which clocks
 each macro through its own clock gate to cut the macros' clock power
-(Run 10: power and the centred feed). A later RTL change raises the fill
+(Run 10: power and the centred feed), and now stands at commit dded37c,
+which carries the covariance word's exponent, the rounds of shared DMRS
+symbols and the interferer's estimate choice (*Detection quality*). A later RTL change raises the fill
 instead of moving the outline, and the floorplan check allows a fill of 57%
 to 70%. A later RTL change needs a reason from a report, a review or a
 failing test.

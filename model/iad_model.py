@@ -276,7 +276,53 @@ def estimate_interferer_span(symbol_values, dmrs, pair_lo, pair_hi):
     return {p: (h[0], h[1]) for p, h in channel.items()}
 
 
+SHARED_PASSES = 3
+
+
+def cancel_dmrs(symbol_values, pair_lo, pair_hi, channel, dmrs, two_layers):
+    rows = list(symbol_values)
+    for p in range(pair_lo, pair_hi):
+        if p not in channel:
+            continue
+        h = channel[p]
+        for_antenna = [(h[0], h[2]), (h[1], h[3])] if two_layers else [(h[0], None), (h[1], None)]
+        parts = []
+        for a, (h0, h1) in enumerate(for_antenna):
+            x = cadd(h0, cscale(h1, cover(p))) if two_layers else h0
+            parts.append(csat(csub(symbol_values[2 * p][a], cshift(cmul(x, dmrs[p]), 1)), 16))
+        rows[2 * p] = tuple(parts)
+    return rows
+
+
 # covariance estimation
+
+COV_PRODUCT_SHIFT = 4
+COV_MANTISSA_BITS = 14
+
+
+def toward_zero(value, shift):
+    return -((-value) >> shift) if value < 0 else value >> shift
+
+
+# Round each pair's diagonal products up and its cross products toward zero, so that every pair's matrix, and so
+# the sum, stays positive semidefinite
+def covariance_products(r0, r1):
+    ceiling = (1 << COV_PRODUCT_SHIFT) - 1
+    return ((cabs2(r0) + ceiling) >> COV_PRODUCT_SHIFT, (cabs2(r1) + ceiling) >> COV_PRODUCT_SHIFT,
+            toward_zero(r1[0] * r0[0] + r1[1] * r0[1], COV_PRODUCT_SHIFT),
+            toward_zero(r1[1] * r0[0] - r1[0] * r0[1], COV_PRODUCT_SHIFT))
+
+
+def covariance_word(acc11, acc22, acc21i, acc21q):
+    half = 0
+    while (max(acc11, acc22) + (1 << (2 * half)) - 1) >> (2 * half) >= 1 << COV_MANTISSA_BITS:
+        half += 1
+    shift = 2 * half
+    ceiling = (1 << shift) - 1
+    return (usat((acc11 + ceiling) >> shift, COV_MANTISSA_BITS), usat((acc22 + ceiling) >> shift, COV_MANTISSA_BITS),
+            sat(toward_zero(acc21i, shift), COV_MANTISSA_BITS + 1), sat(toward_zero(acc21q, shift), COV_MANTISSA_BITS + 1),
+            half)
+
 
 def covariance_span(symbol_values, dmrs, channel, pair_lo, pair_hi, two_layers):
     words = {}
@@ -290,11 +336,12 @@ def covariance_span(symbol_values, dmrs, channel, pair_lo, pair_hi, two_layers):
                 t = cmul(x, dmrs[p])
                 r.append(csat(csub(symbol_values[2 * p][a], cshift(t, 1)), 14))
             r0, r1 = r
-            acc11 += cabs2(r0) >> 7
-            acc22 += cabs2(r1) >> 7
-            acc21i += (r1[0] * r0[0] + r1[1] * r0[1]) >> 7
-            acc21q += (r1[1] * r0[0] - r1[0] * r0[1]) >> 7
-        words[rb] = (usat(acc11 >> 3, 16), usat(acc22 >> 3, 16), sat(acc21i >> 3, 16), sat(acc21q >> 3, 16))
+            p11, p22, p21i, p21q = covariance_products(r0, r1)
+            acc11 += p11
+            acc22 += p22
+            acc21i += p21i
+            acc21q += p21q
+        words[rb] = covariance_word(acc11, acc22, acc21i, acc21q)
     return words
 
 
@@ -304,10 +351,13 @@ def scale_column(h, k):
     return ((h[0] * k) >> 15, (h[1] * k) >> 15)
 
 
+WHITEN_SHIFT = 14 - (10 - COV_PRODUCT_SHIFT) // 2
+
+
 def whiten(v, A, B, TA, sA, TD, sD, e):
-    w0 = csat(cshift(cscale(v[0], TA), 14 + sA // 2 + e // 2), 16)
+    w0 = csat(cshift(cscale(v[0], TA), WHITEN_SHIFT + sA // 2 + e // 2), 16)
     u = csub(cscale(v[1], A), cmul(B, v[0]))
-    w1 = csat(cshift(cscale(u, TD), 14 + sD // 2 + e // 2), 16)
+    w1 = csat(cshift(cscale(u, TD), WHITEN_SHIFT + sD // 2 + e // 2), 16)
     return (w0, w1)
 
 
@@ -338,13 +388,15 @@ ZERO_ORDER = {'z1': (0, 0), 'z2': (0, 0), 'gi1': (0, 0), 'gi2': (0, 0), 'r12': (
 
 
 def per_re_unit(re):
-    a, c, bI, bQ = re['cov']
-    b = (bI, bQ)
+    a, c, bI, bQ, half = re['cov']
+    a <<= 2 * half
+    c <<= 2 * half
+    b = (bI << 2 * half, bQ << 2 * half)
     if re['fold']:
         hi0, hi1 = re['hi0'], re['hi1']
-        a += (3 * cabs2(hi0)) >> 10
-        c += (3 * cabs2(hi1)) >> 10
-        b = cadd(b, cshift(cscale(cmul_conj(hi0, hi1), 3), 10))
+        a += (3 * cabs2(hi0)) >> COV_PRODUCT_SHIFT
+        c += (3 * cabs2(hi1)) >> COV_PRODUCT_SHIFT
+        b = cadd(b, cshift(cscale(cmul_conj(hi0, hi1), 3), COV_PRODUCT_SHIFT))
 
     e = 0
     while max(a, c) >> e >= 1 << 16:
@@ -365,7 +417,7 @@ def per_re_unit(re):
     y = (re['y0'], re['y1'])
     f0 = (scale_column(re['h0a0'], kd), scale_column(re['h0a1'], kd))
     f1 = (scale_column(re['h1a0'], kd), scale_column(re['h1a1'], kd))
-    if re['enum_int']:
+    if re['enum_int'] and not re['fold']:
         fi = (scale_column(re['hi0'], ki), scale_column(re['hi1'], ki))
     else:
         fi = ((0, 0), (0, 0))
@@ -490,12 +542,16 @@ def unpack_complex(word):
     return (to_signed(word, 16), to_signed(word >> 16, 16))
 
 
+COV_FIELDS = [('half', 3), ('bQ', 15), ('bI', 15), ('c', 14), ('a', 14)]
+
+
 def pack_cov(cov):
-    return sum((part & 0xFFFF) << (16 * i) for i, part in enumerate(cov))
+    return pack_fields(COV_FIELDS, dict(zip(('a', 'c', 'bI', 'bQ', 'half'), cov)))
 
 
 def unpack_cov(word):
-    return (word & 0xFFFF, (word >> 16) & 0xFFFF, to_signed(word >> 32, 16), to_signed(word >> 48, 16))
+    values = unpack_fields(COV_FIELDS, word)
+    return (values['a'], values['c'], to_signed(values['bI'], 15), to_signed(values['bQ'], 15), values['half'])
 
 
 def pack_fields(fields, values):
@@ -679,13 +735,31 @@ def detect_transmission(config, desc, grid, lanes=16):
             lo, hi = span_pairs(config, rb0, rb1, l)
             values = grid.symbol(l)
             dmrs = dmrs_values(slot, l, desc['des_nid'])
-            des_channel[d] = estimate_span(values, dmrs, lo, hi, two_layers)
+            # Estimate each transmitter of a shared DMRS symbol from the grid less the other's DMRS, in turns
+            if l in int_symbols:
+                di = int_symbols.index(l)
+                ilo, ihi = span_pairs(config, irb0, irb1, l)
+                int_dmrs = dmrs_values(slot, l, desc['int_nid'])
+                desired = estimate_span(values, dmrs, lo, hi, two_layers)
+                values_clean = values
+                for _ in range(SHARED_PASSES):
+                    rows = cancel_dmrs(values, ilo, ihi, desired, dmrs, two_layers)
+                    int_channel[di] = estimate_interferer_span(rows, int_dmrs, ilo, ihi)
+                    values_clean = cancel_dmrs(values, lo, hi, int_channel[di], int_dmrs, False)
+                    desired = estimate_span(values_clean, dmrs, lo, hi, two_layers)
+                values = values_clean
+                des_channel[d] = desired
+            else:
+                des_channel[d] = estimate_span(values, dmrs, lo, hi, two_layers)
             covariance[d] = covariance_span(values, dmrs, des_channel[d], lo, hi, two_layers)
         return des_channel[d], covariance[d]
 
     def interferer_dmrs(d):
         if d not in int_channel:
             l = int_symbols[d]
+            if l in des_symbols:
+                desired_dmrs(des_symbols.index(l))
+                return int_channel[d]
             lo, hi = span_pairs(config, irb0, irb1, l)
             int_channel[d] = estimate_interferer_span(grid.symbol(l), dmrs_values(slot, l, desc['int_nid']), lo, hi)
         return int_channel[d]
@@ -708,13 +782,18 @@ def detect_transmission(config, desc, grid, lanes=16):
             h = channel[p]
             hi = ((0, 0), (0, 0))
             in_int_pscch = int_pscch[0] <= rb < int_pscch[1]
-            if interferer and irb0 <= rb < irb1 and not (in_int_pscch and l <= pscch_sym):
-                di = nearest_dmrs(int_symbols, l, in_int_pscch, pscch_sym)
-                hi = interferer_dmrs(di)[p]
+            # Take the interferer from the covariance word unless both transmitters sent DMRS on its REs
+            shared = des_symbols[d] in int_symbols and not (in_int_pscch and des_symbols[d] <= pscch_sym)
+            re_fold = fold
+            if interferer and irb0 <= rb < irb1 and shared:
+                hi = interferer_dmrs(int_symbols.index(des_symbols[d]))[p]
+                # The interferer's PSCCH is absent from a shared symbol's word, so fold it in without enumerating it
+                if in_int_pscch and l <= pscch_sym:
+                    re_fold = True
             res.append({
                 'symbol': l, 'subcarrier': k,
                 'first': 0, 'last': 0, 'llr_shift': config['llr_shift'], 'cycles': cycles,
-                'two_layers': two_layers, 'fold': int(fold), 'enum_int': int(enum_int), 'qd': qd, 'qi': qi,
+                'two_layers': two_layers, 'fold': int(re_fold), 'enum_int': int(enum_int), 'qd': qd, 'qi': qi,
                 'cov': cov[rb], 'hi1': hi[1], 'hi0': hi[0], 'h1a1': h[3], 'h1a0': h[2], 'h0a1': h[1],
                 'h0a0': h[0], 'y1': values[k][1], 'y0': values[k][0],
             })
@@ -786,8 +865,8 @@ def random_re(rng, lanes):
           'enum_int': int(enum_int), 'qd': qd, 'qi': qi}
     if rng.random() < 0.25:
         full = lambda: (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
-        re['cov'] = (rng.randrange(65536), rng.randrange(65536), rng.randrange(-32768, 32768),
-                     rng.randrange(-32768, 32768))
+        re['cov'] = (rng.randrange(1 << 14), rng.randrange(1 << 14), rng.randrange(-(1 << 14), 1 << 14),
+                     rng.randrange(-(1 << 14), 1 << 14), rng.randrange(7))
         for name in COMPLEX_RE_FIELDS:
             re[name] = full()
         if not two_layers:
@@ -826,12 +905,9 @@ def random_re(rng, lanes):
         re['hi0'] = re['hi1'] = (0, 0)
 
     residual_power = noise + (power if interferer and rng.random() < 0.3 else 0)
-    samples = [[gauss(residual_power) for _ in range(2)] for _ in range(6)]
-    acc11 = sum(int(abs(s[0]) ** 2) >> 7 for s in samples)
-    acc22 = sum(int(abs(s[1]) ** 2) >> 7 for s in samples)
-    acc21 = sum(s[1] * s[0].conjugate() for s in samples) / 128
-    re['cov'] = (usat(acc11 >> 3, 16), usat(acc22 >> 3, 16), sat(int(acc21.real) >> 3, 16),
-                 sat(int(acc21.imag) >> 3, 16))
+    residuals = [[csat(grid_int(gauss(residual_power)), 14) for _ in range(2)] for _ in range(6)]
+    products = [covariance_products(r0, r1) for r0, r1 in residuals]
+    re['cov'] = covariance_word(*(sum(column) for column in zip(*products)))
     return re
 
 

@@ -14,6 +14,10 @@ module iad_covariance #(
   input  logic [15:0]  cov_nid,
   input  logic [5:0]   cov_rb_lo,
   input  logic [5:0]   cov_rb_hi,
+  input  logic         cov_shared,
+  input  logic [15:0]  cov_int_nid,
+  input  logic [5:0]   cov_int_rb_lo,
+  input  logic [5:0]   cov_int_rb_hi,
   output logic         cov_done,
 
   output logic         gs_rd_req,
@@ -31,6 +35,7 @@ module iad_covariance #(
   output logic [8:0]   cvch_rd_pair,
   input  logic         cvch_rd_valid,
   input  logic [127:0] cvch_rd_des,
+  input  logic [63:0]  cvch_rd_int,
 
   input  logic         cv_rd_req,
   input  logic [1:0]   cv_rd_d,
@@ -47,6 +52,9 @@ module iad_covariance #(
 
   state_t      state;
   logic        job_two_layers;
+  logic        job_shared;
+  logic [8:0]  int_pair_lo;
+  logic [8:0]  int_pair_hi;
   logic [1:0]  job_d;
   logic [3:0]  job_sym;
   logic [8:0]  pair_lo;
@@ -60,27 +68,45 @@ module iad_covariance #(
   logic [1:0]  seq_bits;
   logic        seq_advance;
   logic        seq_advance8;
+  logic        int_ready;
+  logic [1:0]  int_bits;
+  logic        in_int;
   logic        prepared;
   logic        resp_valid;
   logic [8:0]  resp_pair;
 
   logic [15:0] y_line [CHANNEL_LATENCY+1][4];
-  logic [2:0]  s_line [CHANNEL_LATENCY-1];
+  logic [5:0]  s_line [CHANNEL_LATENCY-1];
   logic [1:0]  s_now;
+  logic [1:0]  s_int;
   logic        odd;
+  logic        int_now;
   logic [2:0]  rb_pair;
 
   logic signed [15:0] h0 [4];
   logic signed [15:0] h1 [4];
   logic signed [15:0] y_now [4];
-  logic signed [18:0] y_twice [4];
+  logic signed [18:0] y_clean_twice [4];
   logic [3:0]  negate [4];
   logic signed [18:0] t_minus_sum [4];
+  logic [1:0]  negate_int [4];
+  logic        int_on;
+  logic signed [15:0] hi [4];
+  logic signed [18:0] ti_minus_sum [4];
 
   logic        d_valid;
   logic        d_first;
   logic        d_last;
   logic signed [18:0] t_minus [4];
+  logic signed [18:0] ti_minus [4];
+
+  logic        e_valid;
+  logic        e_first;
+  logic        e_last;
+  logic signed [18:0] t_minus_late [4];
+  logic signed [18:0] y_twice [4];
+  logic signed [17:0] y_diff [4];
+  logic [15:0] y_clean [4];
 
   logic        r_valid;
   logic        r_first;
@@ -100,25 +126,39 @@ module iad_covariance #(
   logic        q_valid;
   logic        q_first;
   logic        q_last;
-  logic [20:0] q11;
-  logic [20:0] q22;
-  logic signed [21:0] q21_i;
-  logic signed [21:0] q21_q;
+  logic [23:0] q11;
+  logic [23:0] q22;
+  logic signed [29:0] q21_i;
+  logic signed [29:0] q21_q;
+
+  logic        u_valid;
+  logic        u_first;
+  logic        u_last;
+  logic [23:0] u11;
+  logic [23:0] u22;
+  logic signed [24:0] u21_i;
+  logic signed [24:0] u21_q;
 
   logic        acc_last;
   logic        accumulator_clk;
-  logic [23:0] acc11;
-  logic [23:0] acc22;
-  logic signed [23:0] acc21_i;
-  logic signed [23:0] acc21_q;
-  logic [20:0] acc11_shift;
-  logic [20:0] acc22_shift;
-  logic signed [20:0] acc21_i_shift;
-  logic signed [20:0] acc21_q_shift;
-  logic [15:0] word_a;
-  logic [15:0] word_c;
-  logic [15:0] word_bi;
-  logic [15:0] word_bq;
+  logic [25:0] acc11;
+  logic [25:0] acc22;
+  logic signed [26:0] acc21_i;
+  logic signed [26:0] acc21_q;
+  logic [6:0]  fits;
+  logic [2:0]  exponent;
+
+  logic        copy_last;
+  logic [25:0] copy11;
+  logic [25:0] copy22;
+  logic signed [26:0] copy21_i;
+  logic signed [26:0] copy21_q;
+  logic [2:0]  copy_exponent;
+  logic [25:0] dropped_mask;
+  logic [13:0] word_a;
+  logic [13:0] word_c;
+  logic [14:0] word_bi;
+  logic [14:0] word_bq;
 
   logic [7:0]  wr_addr;
   logic        final_write;
@@ -138,9 +178,22 @@ module iad_covariance #(
     endcase
   endfunction
 
+  function automatic logic [14:0] toward_zero(input logic signed [26:0] sum, input logic [2:0] half_shift,
+                                              input logic [25:0] mask);
+    logic signed [26:0] shifted;
+    shifted = (sum >>> {half_shift, 1'b0}) + signed'({26'd0, sum[26] && (|(26'(sum) & mask))});
+    if (shifted > 27'sd16383) begin
+      toward_zero = 15'h3fff;
+    end else if (shifted < -27'sd16384) begin
+      toward_zero = 15'h4000;
+    end else begin
+      toward_zero = 15'(shifted);
+    end
+  endfunction
+
   // Job control
   assign resp_valid = (state == RUN) && gs_rd_valid;
-  assign prepared = seq_ready && !skip_any;
+  assign prepared = seq_ready && int_ready && !skip_any;
   assign seq_advance8 = (state == PREPARE) && seq_ready && skip_eight;
   assign skip_one = (state == PREPARE) && seq_ready && skip_any;
   assign seq_advance = skip_one || resp_valid;
@@ -177,6 +230,9 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     if ((state == IDLE) && cov_start) begin
       job_two_layers <= cov_two_layers;
+      job_shared <= cov_shared;
+      int_pair_lo <= {1'b0, cov_int_rb_lo, 2'd0} + {2'd0, cov_int_rb_lo, 1'b0};
+      int_pair_hi <= {1'b0, cov_int_rb_hi, 2'd0} + {2'd0, cov_int_rb_hi, 1'b0};
       job_d <= cov_d;
       job_sym <= cov_sym;
       pair_lo <= {1'b0, cov_rb_lo, 2'd0} + {2'd0, cov_rb_lo, 1'b0};
@@ -216,6 +272,20 @@ module iad_covariance #(
     .bits     (seq_bits)
   );
 
+  // Generate the interferer's DMRS of a shared symbol alongside
+  iad_dmrs_sequence u_int_sequence (
+    .clk      (clk),
+    .rst      (rst),
+    .start    ((state == IDLE) && cov_start),
+    .slot     (cov_slot),
+    .sym      (cov_sym),
+    .nid      (cov_int_nid),
+    .advance  (seq_advance),
+    .advance8 (seq_advance8),
+    .ready    (int_ready),
+    .bits     (int_bits)
+  );
+
   // Request the span's grid words
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -250,13 +320,14 @@ module iad_covariance #(
   assign cvch_rd_int_d = job_d;
 
   // Delay the grid word and DMRS bits by the channel port's fixed latency.
+  // A pair in the interferer's span of a shared symbol has the interferer's DMRS removed first.
   // The y line inverts at every stage: the flip-flops have only an inverted output, so a plain copy would cost an
   // inverter per bit and stage.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       y_line[0][i] <= gs_rd_data[16*i +: 16];
     end
-    s_line[0] <= {resp_pair[0], seq_bits};
+    s_line[0] <= {in_int, int_bits, resp_pair[0], seq_bits};
     for (int k = 1; k <= CHANNEL_LATENCY; k++) begin
       for (int i = 0; i < 4; i++) begin
         y_line[k][i] <= ~y_line[k-1][i];
@@ -268,14 +339,20 @@ module iad_covariance #(
   end
 
   // Set the term signs a cycle ahead from the DMRS bits and the pair's cover, one copy per residual
+  assign in_int = job_shared && (resp_pair >= int_pair_lo) && (resp_pair < int_pair_hi);
   assign s_now = s_line[CHANNEL_LATENCY-2][1:0];
   assign odd = s_line[CHANNEL_LATENCY-2][2];
+  assign s_int = s_line[CHANNEL_LATENCY-2][4:3];
+  assign int_now = s_line[CHANNEL_LATENCY-2][5];
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       negate[2*a] <= {job_two_layers & (s_now[1] ^ odd), s_now[1], job_two_layers & ~(s_now[0] ^ odd), ~s_now[0]};
       negate[2*a+1] <= {job_two_layers & ~(s_now[1] ^ odd), ~s_now[1], job_two_layers & ~(s_now[0] ^ odd), ~s_now[0]};
+      negate_int[2*a] <= {s_int[1], ~s_int[0]};
+      negate_int[2*a+1] <= {~s_int[0], ~s_int[1]};
     end
+    int_on <= int_now;
   end
 
   // Count the pairs of each RB
@@ -311,6 +388,20 @@ module iad_covariance #(
     end
   end
 
+  // Sum the negated product of the interferer's estimate and its DMRS value
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      hi[2*a] = int_on ? cvch_rd_int[32*a +: 16] : 16'd0;
+      hi[2*a+1] = int_on ? cvch_rd_int[32*a+16 +: 16] : 16'd0;
+    end
+    for (int a = 0; a < 2; a++) begin
+      ti_minus_sum[2*a] = (19'(hi[2*a]) ^ {19{negate_int[2*a][0]}}) + (19'(hi[2*a+1]) ^ {19{negate_int[2*a][1]}})
+                        + 19'(negate_int[2*a][0]) + 19'(negate_int[2*a][1]);
+      ti_minus_sum[2*a+1] = (19'(hi[2*a]) ^ {19{negate_int[2*a+1][0]}}) + (19'(hi[2*a+1]) ^ {19{negate_int[2*a+1][1]}})
+                          + 19'(negate_int[2*a+1][0]) + 19'(negate_int[2*a+1][1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       d_valid <= 1'b0;
@@ -323,15 +414,47 @@ module iad_covariance #(
     d_first <= (rb_pair == 3'd0);
     d_last <= (rb_pair == 3'd5);
     t_minus <= t_minus_sum;
+    ti_minus <= ti_minus_sum;
+  end
+
+  // Remove the interferer's DMRS, y'' = sat_16((2*y + 1 - ti) >>> 1), a cycle ahead of the residual
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      y_now[i] = y_line[CHANNEL_LATENCY][i] ^ {16{CHANNEL_LATENCY % 2 == 1}};
+      y_twice[i] = {y_now[i][15], y_now[i][15], y_now[i], 1'b1};
+      y_diff[i] = 18'((y_twice[i] + ti_minus[i]) >>> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e_valid <= 1'b0;
+    end else begin
+      e_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e_first <= d_first;
+    e_last <= d_last;
+    t_minus_late <= t_minus;
+    for (int i = 0; i < 4; i++) begin
+      if (y_diff[i] > 18'sd32767) begin
+        y_clean[i] <= 16'h7fff;
+      end else if (y_diff[i] < -18'sd32768) begin
+        y_clean[i] <= 16'h8000;
+      end else begin
+        y_clean[i] <= y_diff[i][15:0];
+      end
+    end
   end
 
   // Form and saturate the residuals, and the sums whose squares give the cross products.
   // y - (t >>> 1) equals (2*y + 1 - t) >>> 1.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      y_now[i] = y_line[CHANNEL_LATENCY][i] ^ {16{CHANNEL_LATENCY % 2 == 1}};
-      y_twice[i] = {y_now[i][15], y_now[i][15], y_now[i], 1'b1};
-      r_diff[i] = 18'((y_twice[i] + t_minus[i]) >>> 1);
+      y_clean_twice[i] = {y_clean[i][15], y_clean[i][15], y_clean[i], 1'b1};
+      r_diff[i] = 18'((y_clean_twice[i] + t_minus_late[i]) >>> 1);
       if (r_diff[i] > 18'sd8191) begin
         r_sat[i] = 14'sd8191;
       end else if (r_diff[i] < -18'sd8192) begin
@@ -351,13 +474,13 @@ module iad_covariance #(
     if (rst) begin
       r_valid <= 1'b0;
     end else begin
-      r_valid <= d_valid;
+      r_valid <= e_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    r_first <= d_first;
-    r_last <= d_last;
+    r_first <= e_first;
+    r_last <= e_last;
     root <= root_sum;
   end
 
@@ -382,7 +505,7 @@ module iad_covariance #(
     end
   end
 
-  // Take the pair products apart, halving the doubled cross products with the shift
+  // Round the diagonal products up and take the doubled cross products apart
   always_ff @(posedge clk) begin
     if (rst) begin
       q_valid <= 1'b0;
@@ -394,49 +517,93 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     q_first <= p_first;
     q_last <= p_last;
-    q11 <= n11[27:7];
-    q22 <= n22[27:7];
-    q21_i <= 22'((31'(square[4]) + 31'(square[5]) - 31'(n11) - 31'(n22)) >> 8);
-    q21_q <= 22'((31'(n11) + 31'(n22) - 31'(square[6]) - 31'(square[7])) >> 8);
+    q11 <= 24'((29'(n11) + 29'd15) >> 4);
+    q22 <= 24'((29'(n22) + 29'd15) >> 4);
+    q21_i <= 30'(31'(square[4]) + 31'(square[5]) - 31'(n11) - 31'(n22));
+    q21_q <= 30'(31'(n11) + 31'(n22) - 31'(square[6]) - 31'(square[7]));
+  end
+
+  // Round the cross products toward zero, halving the doubled values with the shift
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      u_valid <= 1'b0;
+    end else begin
+      u_valid <= q_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    u_first <= q_first;
+    u_last <= q_last;
+    u11 <= q11;
+    u22 <= q22;
+    u21_i <= 25'((q21_i + signed'({25'd0, {5{q21_i[29]}}})) >>> 5);
+    u21_q <= 25'((q21_q + signed'({25'd0, {5{q21_q[29]}}})) >>> 5);
   end
 
   // Accumulate the RB, clearing on its first pair
   iad_clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (q_valid | rst),
+    .enable      (u_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clk)
   );
 
   always_ff @(posedge accumulator_clk) begin
-    acc11 <= (q_first ? 24'd0 : acc11) + 24'(q11);
-    acc22 <= (q_first ? 24'd0 : acc22) + 24'(q22);
-    acc21_i <= (q_first ? 24'sd0 : acc21_i) + 24'(q21_i);
-    acc21_q <= (q_first ? 24'sd0 : acc21_q) + 24'(q21_q);
+    acc11 <= (u_first ? 26'd0 : acc11) + 26'(u11);
+    acc22 <= (u_first ? 26'd0 : acc22) + 26'(u22);
+    acc21_i <= (u_first ? 27'sd0 : acc21_i) + 27'(u21_i);
+    acc21_q <= (u_first ? 27'sd0 : acc21_q) + 27'(u21_q);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       acc_last <= 1'b0;
+      copy_last <= 1'b0;
     end else begin
-      acc_last <= q_valid && q_last;
+      acc_last <= u_valid && u_last;
+      copy_last <= acc_last;
     end
   end
 
-  // Scale and saturate the RB's word
-  assign acc11_shift = acc11[23:3];
-  assign acc22_shift = acc22[23:3];
-  assign acc21_i_shift = acc21_i[23:3];
-  assign acc21_q_shift = acc21_q[23:3];
-  assign word_a = (acc11_shift > 21'd65535) ? 16'hffff : acc11_shift[15:0];
-  assign word_c = (acc22_shift > 21'd65535) ? 16'hffff : acc22_shift[15:0];
-  assign word_bi = (acc21_i_shift > 21'sd32767) ? 16'h7fff : ((acc21_i_shift < -21'sd32768) ? 16'h8000 : acc21_i_shift[15:0]);
-  assign word_bq = (acc21_q_shift > 21'sd32767) ? 16'h7fff : ((acc21_q_shift < -21'sd32768) ? 16'h8000 : acc21_q_shift[15:0]);
+  // Find the word's exponent: the smallest x whose rounded-up diagonal stays below 2^14
+  always_comb begin
+    for (int x = 0; x < 7; x++) begin
+      fits[x] = (28'(acc11) + (28'd1 << (2 * x)) - 28'd1) < (28'd1 << (14 + 2 * x))
+             && (28'(acc22) + (28'd1 << (2 * x)) - 28'd1) < (28'd1 << (14 + 2 * x));
+    end
+    exponent = 3'd6;
+    for (int x = 5; x >= 0; x--) begin
+      if (fits[x]) begin
+        exponent = 3'(x);
+      end
+    end
+  end
+
+  // Copy the RB's sums, so that the shifts and rounding have a cycle of their own
+  always_ff @(posedge clk) begin
+    if (acc_last) begin
+      copy11 <= acc11;
+      copy22 <= acc22;
+      copy21_i <= acc21_i;
+      copy21_q <= acc21_q;
+      copy_exponent <= exponent;
+    end
+  end
+
+  // Shift the sums, rounding the diagonal up and the cross term toward zero
+  always_comb begin
+    dropped_mask = (26'd1 << {copy_exponent, 1'b0}) - 26'd1;
+    word_a = 14'((copy11 >> {copy_exponent, 1'b0}) + 26'(|(copy11 & dropped_mask)));
+    word_c = 14'((copy22 >> {copy_exponent, 1'b0}) + 26'(|(copy22 & dropped_mask)));
+    word_bi = toward_zero(copy21_i, copy_exponent, dropped_mask);
+    word_bq = toward_zero(copy21_q, copy_exponent, dropped_mask);
+  end
 
   always_ff @(posedge clk) begin
     if ((state == IDLE) && cov_start) begin
       wr_addr <= base_addr(cov_d) + {2'd0, cov_rb_lo};
-    end else if (acc_last) begin
+    end else if (copy_last) begin
       wr_addr <= wr_addr + 8'd1;
     end
   end
@@ -448,16 +615,16 @@ module iad_covariance #(
       mem_we <= 1'b0;
       final_write <= 1'b0;
     end else begin
-      mem_ce <= acc_last || cv_rd_req;
-      mem_we <= acc_last;
-      final_write <= acc_last && (wr_addr == final_addr);
+      mem_ce <= copy_last || cv_rd_req;
+      mem_we <= copy_last;
+      final_write <= copy_last && (wr_addr == final_addr);
     end
   end
 
   always_ff @(posedge clk) begin
-    mem_addr <= acc_last ? wr_addr : base_addr(cv_rd_d) + {2'd0, cv_rd_rb};
-    if (acc_last) begin
-      mem_wdata <= {word_bq, word_bi, word_c, word_a};
+    mem_addr <= copy_last ? wr_addr : base_addr(cv_rd_d) + {2'd0, cv_rd_rb};
+    if (copy_last) begin
+      mem_wdata <= {3'd0, copy_exponent, word_bq, word_bi, word_c, word_a};
     end
   end
 

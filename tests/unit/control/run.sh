@@ -6,6 +6,7 @@ rtl="${RTL_DIR:-$root/rtl}"
 out="${OUT_DIR:-$root/build/control/unit}"
 seeds="${SEEDS:-1 2}"
 lanes="${LANES:-16}"
+threads="${THREADS:-4}"
 mkdir -p "$out"
 
 # Lint the units on their own
@@ -40,13 +41,13 @@ echo "  iad_llr_packer: $(grep -o 'Build succeeded.*' "$out/slang_iad_llr_packer
 # Build once
 echo "control unit: building"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-  -j 4 --Mdir "$out/obj" --top-module tb_control -o tb_control -GLANES="$lanes" \
+  -j "$threads" --Mdir "$out/obj" --top-module tb_control -o tb_control -GLANES="$lanes" \
   "$rtl/iad_pkg.sv" "$rtl/iad_clock_gate.sv" "$root/tb/cells/ICGx1_ASAP7_75t_L.v" "$rtl/iad_sram_256x128.sv" "$root/tb/models/fakeram_256x128.v" \
   "$rtl/iad_grid_writer.sv" "$rtl/iad_grid_store.sv" "$rtl/iad_descriptor_queue.sv" \
   "$rtl/iad_re_fetch.sv" "$rtl/iad_scheduler.sv" \
   "$root/tests/unit/control/tb_control.sv" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-  -j 4 --Mdir "$out/obj_packer" --top-module tb_packer -o tb_packer \
+  -j "$threads" --Mdir "$out/obj_packer" --top-module tb_packer -o tb_packer \
   "$rtl/iad_pkg.sv" "$rtl/iad_clock_gate.sv" "$root/tb/cells/ICGx1_ASAP7_75t_L.v" "$rtl/iad_llr_packer.sv" \
   "$root/tests/unit/control/tb_packer.sv" > "$out/build_packer.log" 2>&1 || { tail -30 "$out/build_packer.log"; exit 1; }
 
@@ -55,7 +56,8 @@ passed=0
 failed=0
 for seed in $seeds; do
   echo "control unit: seed $seed"
-  if "$out/obj/tb_control" +verilator+rand+reset+2 +verilator+seed+"$seed" ${PLUSARGS:-} > "$out/seed_$seed.log" 2>&1 \
+  if "$out/obj/tb_control" +verilator+rand+reset+2 +verilator+seed+"$seed" +choice="$out/choice_$seed.txt" ${PLUSARGS:-} \
+      > "$out/seed_$seed.log" 2>&1 \
       && grep -q '^PASS$' "$out/seed_$seed.log"; then
     passed=$((passed + 1))
   else
@@ -63,6 +65,14 @@ for seed in $seeds; do
     grep -m 20 'ERROR' "$out/seed_$seed.log" || tail -5 "$out/seed_$seed.log"
   fi
   grep '^test \|checks,' "$out/seed_$seed.log" || true
+  # Check the interferer estimate choice against the model
+  if python3 "$root/tests/unit/control/model_choice.py" "$out/choice_$seed.txt" > "$out/choice_$seed.log" 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    head -20 "$out/choice_$seed.log"
+  fi
+  tail -1 "$out/choice_$seed.log"
   if "$out/obj_packer/tb_packer" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$out/packer_$seed.log" 2>&1 \
       && grep -q '^PASS$' "$out/packer_$seed.log"; then
     passed=$((passed + 1))

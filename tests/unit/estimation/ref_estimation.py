@@ -14,6 +14,14 @@ def usat(x, bits):
     return max(0, min((1 << bits) - 1, x))
 
 
+def ceil_div(value, divisor):
+    return -(-value // divisor)
+
+
+def trunc_div(value, divisor):
+    return value // divisor if value >= 0 else -(-value // divisor)
+
+
 def c_init(slot, sym, nid):
     return ((1 << 17) * (14 * slot + sym + 1) * (2 * nid + 1) + 2 * nid) % (1 << 31)
 
@@ -106,13 +114,58 @@ def covariance_span(grid_words, channel_words, s, rb_lo, rb_hi, two_layers):
                 t = mul(x, s[p])
                 y = field(grid_words[p], a)
                 r.append(tuple(sat(y[k] - (t[k] >> 1), 14) for k in range(2)))
-            acc[0] += (r[0][0] * r[0][0] + r[0][1] * r[0][1]) >> 7
-            acc[1] += (r[1][0] * r[1][0] + r[1][1] * r[1][1]) >> 7
-            acc[2] += (r[1][0] * r[0][0] + r[1][1] * r[0][1]) >> 7
-            acc[3] += (r[1][1] * r[0][0] - r[1][0] * r[0][1]) >> 7
-        a = usat(acc[0] >> 3, 16)
-        c = usat(acc[1] >> 3, 16)
-        b_i = sat(acc[2] >> 3, 16)
-        b_q = sat(acc[3] >> 3, 16)
-        words[rb] = (a & 0xFFFF) | ((c & 0xFFFF) << 16) | ((b_i & 0xFFFF) << 32) | ((b_q & 0xFFFF) << 48)
+            cross_i = r[1][0] * r[0][0] + r[1][1] * r[0][1]
+            cross_q = r[1][1] * r[0][0] - r[1][0] * r[0][1]
+            acc[0] += ceil_div(r[0][0] * r[0][0] + r[0][1] * r[0][1], 16)
+            acc[1] += ceil_div(r[1][0] * r[1][0] + r[1][1] * r[1][1], 16)
+            acc[2] += trunc_div(cross_i, 16)
+            acc[3] += trunc_div(cross_q, 16)
+        x = 0
+        while ceil_div(max(acc[0], acc[1]), 4 ** x) >= 1 << 14:
+            x += 1
+        a = ceil_div(acc[0], 4 ** x)
+        c = ceil_div(acc[1], 4 ** x)
+        b_i = sat(trunc_div(acc[2], 4 ** x), 15)
+        b_q = sat(trunc_div(acc[3], 4 ** x), 15)
+        words[rb] = a | (c << 14) | ((b_i & 0x7FFF) << 28) | ((b_q & 0x7FFF) << 43) | (x << 58)
     return words
+
+
+ROUNDS = 3
+
+
+def cancel(grid_words, channel_words, s, pair_lo, pair_hi, two_layers):
+    """Grid words less the DMRS of the channel words on pairs [pair_lo, pair_hi), on the even subcarrier."""
+    out = list(grid_words)
+    for p in range(pair_lo, pair_hi):
+        w = -1 if p & 1 else 1
+        fields = [field(grid_words[p], k) for k in range(4)]
+        for a in range(2):
+            h0 = field(channel_words[p], a)
+            h1 = field(channel_words[p], 2 + a)
+            x = (h0[0] + w * h1[0], h0[1] + w * h1[1]) if two_layers else h0
+            t = mul(x, s[p])
+            fields[a] = tuple(sat(fields[a][k] - (t[k] >> 1), 16) for k in range(2))
+        out[p] = pack(fields)
+    return out
+
+
+def shared_span(grid_words, s_des, s_int, pair_lo, pair_hi, int_lo, int_hi, two_layers):
+    """Desired and interferer channel words of a shared symbol after the rounds."""
+    desired = channel_span(grid_words, s_des, pair_lo, pair_hi, two_layers, False)
+    interferer = {}
+    if int_lo == int_hi:
+        return desired, interferer
+    for _ in range(ROUNDS):
+        less_desired = cancel(grid_words, desired, s_des, pair_lo, pair_hi, two_layers)
+        interferer = channel_span(less_desired, s_int, int_lo, int_hi, False, True)
+        less_interferer = cancel(grid_words, interferer, s_int, int_lo, int_hi, False)
+        desired = channel_span(less_interferer, s_des, pair_lo, pair_hi, two_layers, False)
+    return desired, interferer
+
+
+def shared_covariance_span(grid_words, channel_words, int_words, s, s_int, rb_lo, rb_hi, int_rb_lo, int_rb_hi,
+                           two_layers):
+    """Covariance words of a shared symbol, from the grid less the interferer's DMRS."""
+    less_interferer = cancel(grid_words, int_words, s_int, 6 * int_rb_lo, 6 * int_rb_hi, False)
+    return covariance_span(less_interferer, channel_words, s, rb_lo, rb_hi, two_layers)
