@@ -1,6 +1,67 @@
 Blencathra-IAD release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 carries the detection-quality change into the RTL: the
+covariance word's exponent, the rounds of shared DMRS symbols and the
+interferer's estimate choice, with the wider fold and whitening. Its
+figures come from ``make signoff`` on a clean checkout of commit f848a73
+(Run 12: the detection-quality RTL on the layout).
+
+What changed
+~~~~~~~~~~~~
+
+- The model meets all 13 bit-error limits of the specification at 30 dB,
+  against 1 of 8 in release 1.0, and the RTL's LLRs equal the model's in
+  every beat of the 18 test cases, the new ``review_r13`` included (design
+  review R13 and D1).
+- The block synthesizes to 103,916 cells (96,533) and places 122,710
+  standard cells at 63.3% utilization in the same outline.
+- The timing ECO repairs setup to a 10 ps margin, since sign-off's
+  extraction read the descriptor port's path into its queue's clock gate
+  6.4 ps worse than the flow's.
+- The macro models stop a simulation at a clock edge with the chip enable
+  low, which catches a macro clock gate held open.
+- The ring pins on the west edge moved 8.7 um south; the pin table in the
+  integration notes is written again. No other port moved.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Nothing is signed off as a whole: the whole run ends in SIGNOFF FAIL (26 passed, clocks failed,
+ir open).
+Every other check of the ``signoff`` command passed on the layout of
+f848a73: timing in both modes at SS, TT and FF (worst setup slack +6.1 ps,
+worst hold slack +11.7 ps), electrical limits, constraints and exceptions,
+crossings, routing, DRC, LVS, gate-level simulation, the equivalence of the
+final netlist with the RTL, coverage (99.3% of lines, 99.0% of branches) and
+mutants (29 of 30, and 17 of 20 control). Power on the workload is
+104.2 mW. The project's own checks all passed on the same commit but the
+clock check (``make layout-checks``, skew 75.4 ps against 60 ps).
+
+Open items
+~~~~~~~~~~
+
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Item                        | Figure                               | Cause and state                           |
++=============================+======================================+===========================================+
+| ``clk_core`` skew           | 75.4 ps at SS against 60 ps (49.3 ps | The channel estimator's gated branch      |
+|                             | in release 1.0)                      | arrives latest since the rounds enlarged  |
+|                             |                                      | it; not yet rebalanced                    |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Port-register skew          | two chain ends 40.5 ps from the mean | Same branch; chains 0, 1, 3 and 4 begin   |
+|                             | arrival against 34.5 ps              | or end on its registers                   |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Static IR drop on VSS       | 4.41% (27.8 mV) at SS against 3%     | Fixed macro power carried sideways on M6  |
+|                             |                                      | to feed columns 23 um away at the east    |
+|                             |                                      | macro column; three attempts made         |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Control mutants             | 17 of 20 caught (20 in release 1.0)  | Three new survivors in the estimators; no |
+|                             |                                      | test answers them yet                     |
++-----------------------------+--------------------------------------+-------------------------------------------+
+
 Release 1.0
 -----------
 
@@ -48,10 +109,10 @@ Open items
 +-----------------------------+--------------------------------------+-------------------------------------------+
 | Item                        | Figure                               | Cause and state                           |
 +=============================+======================================+===========================================+
-| Static IR drop on VSS       | 4.45% (28.0 mV) at SS against 3%               | Fixed macro power (75 mW of 103.6 mW)     |
-|                             | (VDD 2.27%, met)                     | carried sideways on M6 to feed columns    |
-|                             |                                      | 23 um away at the east macro column;      |
-|                             |                                      | three attempts made                       |
+| Static IR drop on VSS       | 4.45% (28.0 mV) at SS against 3%     | Fixed macro power (75 mW of 103.6 mW)     |
+|                             | (VDD 2.27%, met)                     | carried sideways on M6 to feed columns 23 |
+|                             |                                      | um away at the east macro column; three   |
+|                             |                                      | attempts made                             |
 +-----------------------------+--------------------------------------+-------------------------------------------+
 | Detection quality           | 1 of 8 bit-error limits met at 30 dB | Covariance word without a per-word        |
 |                             | (two-layer QPSK without interferer   | exponent, and cross-talk between the two  |

@@ -966,7 +966,9 @@ column and a row of both rails on its centre lines, so that the VDD
 columns lie 10.8 um from both edges and the outer VSS columns 31 and
 33 um from them (see the integration notes). On the routed block of commit
 54d1afb, with every macro behind its clock gate, the sign-off check reads
-14.3 mV (2.27%) on VDD and 28.0 mV (4.45%) on VSS at 103.6 mW, so VDD
+14.3 mV (2.27%) on VDD and 28.0 mV (4.45%) on VSS at 103.6 mW, and on that
+of commit f848a73, with the detection-quality RTL, 14.5 mV (2.29%) and
+27.8 mV (4.41%) at 104.2 mW, so VDD
 meets the limit and VSS does not. The VSS drop is highest at the east
 column of 256x64 macros, 23 um east of the last VSS feed column, and
 75 mW of the block's power is the fixed macro power, which reaches the
