@@ -119,7 +119,9 @@ views-check-selftest, pin-table-check, pin-table-selftest, scan-sim,
 scan-sim-selftest, reset-x, reset-x-selftest, equiv (57 s) and
 equiv-selftest (838 s) passed, and layout-checks failed on the clock skew
 alone (75.4 ps at SS; SLVT 24.7%, utilization 63.3%, M6 17.2% and M7 26.3%
-of the tracks). ``make ci`` passed on f848a73 in 2,442 s with five cores
+of the tracks). The same checks under that ``make signoff``, after the
+whole run, gave the same results (passed: flow, ir_sources and every check
+above; failed: command and layout-checks). ``make ci`` passed on f848a73 in 2,442 s with five cores
 and the flow on four threads.
 
 +-------------------------------+----------------+----------------+
