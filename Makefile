@@ -54,6 +54,9 @@ export FLOW_SCAN_EXCLUDE := $(foreach name,$(RESET_SYNCS),*$(name).stage*)
 export FLOW_DENSITY := 0.65
 # Tree skew bound in ps; 15 left the routed skew at SS about the same and cost 7 ps of setup
 export FLOW_MAX_SKEW := 30
+# Evening-out of the built tree: skew limit in ps and rounds
+export FLOW_TREE_SKEW := 12
+export FLOW_TREE_ROUNDS := 6
 export FLOW_THREADS := $(THREADS)
 FLOW_SETTINGS := $(sort $(filter FLOW_%,$(.VARIABLES)))
 SETTINGS_TEXT := $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
@@ -118,7 +121,7 @@ $(FLOW_DIR)/5_place.stamp: $(FLOW_DIR)/4_scan.odb FORCE
 $(FLOW_DIR)/6_stitch.stamp: $(FLOW_DIR)/5_place.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_place.def $(FLOW_KIT)/rc.tcl constraints/func.sdc flow/kit.tcl flow/scan_chains.tcl flow/scan_stitch.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/7_cts.stamp: $(FLOW_DIR)/6_stitch.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_stitch.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc constraints/shift.sdc flow/kit.tcl flow/scan_chains.tcl flow/cts.tcl flow/shift_hold.tcl "$(SETTINGS_TEXT)"
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_stitch.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc constraints/shift.sdc flow/kit.tcl flow/scan_chains.tcl flow/clock_report.tcl tools/tree_repair.tcl flow/cts.tcl flow/shift_hold.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/8_groute.stamp: $(FLOW_DIR)/7_cts.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/7_shift_hold.def $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/groute.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/9_route.stamp: $(FLOW_DIR)/8_groute.odb FORCE

@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+source tools/tree_repair.tcl
 set out $::env(FLOW_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -96,6 +98,18 @@ puts "cts: [dict size $macro_gates] macro clock gates hung on the tree one level
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+detailed_placement
+
+# Even out the trees with the macros' gates hung, then legalize
+# The tree is balanced with each gated branch as one sink, and the channel estimator's gated branch spreads over
+# the east half: its sinks arrived up to 60 ps after the tree's mean, and its scan-chain ends broke the port
+# registers' skew.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_report cts clk_core 3
+even_clock_trees $::env(FLOW_TREE_SKEW) $::env(FLOW_TREE_ROUNDS)
+estimate_parasitics -placement
+clock_report cts clk_core 3
 detailed_placement
 
 # Read the constraints again, with the port budgets at the trees' mean arrival
