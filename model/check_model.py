@@ -33,6 +33,7 @@ SETTINGS = [
     (1, 0, 0, 6.0, 2, 5e-3),
     (1, 0, 0, 0.0, 2, 5e-3, {'desired_pattern': 2, 'int_first': 1}),
     (1, 0, 0, 0.0, 1, 5e-3, {'level': -25.0}),
+    (1, 1, 1, 0.0, 1, 4e-2, {'level': 12.0}),
 ]
 
 # the same without a limit, and an interferer that the descriptor leaves out (gain in the fifth place)
