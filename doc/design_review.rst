@@ -364,4 +364,10 @@ their last column asked for:
 - D5. ``review_r13`` holds two QPSK layers on pattern 2 against an
   interferer on pattern 0, which shares symbol 10 at different ``d``. Its
   LLRs match the model in every beat.
-- D3. The model check setting at +12 dB that D3 asked for is not written.
+- D3. Model check setting 13 (one 16QAM layer and a 0 dB 16QAM interferer
+  on pattern 1, the grid 12 dB above the nominal power) reads 4.2e-2 against
+  its limit of 4e-2, twice its genie BER of 1.6e-2 rounded up, so it is a
+  listed miss. The clamp of the residual to 14 bits is still in the model and
+  the RTL, and neither fix of D3 is made. On the same seeds the model reads
+  3.9e-3 at 0 dB and 3.8e-3 at +6 dB with the same genie (Run 7: detection
+  quality of the reference model).

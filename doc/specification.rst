@@ -444,8 +444,10 @@ layer has three taps at 0, 40 and 110 ns with powers of 0.6, 0.3 and 0.1,
 drawn anew for each slot and constant over it. A desired layer has a power of
 ``2048^2`` per antenna in grid units, and the interferer's gain is given
 against it. Setting 11 puts both transmitters on pattern 2 and the
-interferer on RBs 10 to 29, so that its PSCCH meets desired data, and setting
-12 lowers the whole grid, signal and noise, 25 dB below that power. Slot
+interferer on RBs 10 to 29, so that its PSCCH meets desired data. Setting
+12 lowers the whole grid, signal and noise, 25 dB below that power, and
+setting 13 raises it 12 dB above, so that with its 0 dB interferer the grid
+has an RMS of about 8,192 per part. Slot
 ``s`` of setting ``i`` (counted from 0) draws from seed
 ``100*(i+1) + s``, with scrambling identities ``100 + s`` (desired) and
 ``200 + s`` (interferer).
@@ -499,12 +501,23 @@ PSCCH included) and the transmission's mode enumerates it. A limit is never rais
 |    |        | -25 dB            |           |         |       | interferer (design review    |         |         |
 |    |        |                   |           |         |       | D2)                          |         |         |
 +----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
+| 13 | 1      | 16QAM, grid at    | 16QAM     | 0       | 1     | 4e-2, twice the genie,       | 4.2e-2  | 1.6e-2  |
+|    |        | +12 dB            |           |         |       | rounded up (design review    | (miss)  |         |
+|    |        |                   |           |         |       | D3)                          |         |         |
++----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
 
-The BER and genie columns come from the model check at commit ab3bbc9
-(``python3 model/check_model.py``, pinned to one CPU, about 3 minutes), which
-meets all 13 limits. Settings 11 and 12 fail on the model before design
-review D1 and D2 were fixed (7.0e-3 and 2.1e-1). Setting 10 is the case of design review R13: with a
-strong interferer on a pattern that shares one symbol, the REs of symbol 3
+The BER and genie columns come from the model check at commit ed6c710
+(``python3 model/check_model.py``, pinned to one CPU, about 5 minutes). It
+meets 13 of the 14 limits, and settings 0 to 12 read as they did at commit
+ab3bbc9, the last change to the model. Setting 13 misses its limit, and the
+check exits with a failure until it is met. The loss comes from the 14-bit
+clamp of the residual (*Covariance estimation*), which clips the interferer's
+data in the covariance word at this power (Run 7: detection quality of the
+reference model). Either a 16-bit residual or a bound on the grid's power
+stated at the interface would close it, and neither is made. Settings 11
+and 12 fail on the model before design review D1 and D2 were fixed (7.0e-3
+and 2.1e-1). Setting 10 is the case of design review R13: with a strong
+interferer on a pattern that shares one symbol, the REs of symbol 3
 take the interferer from the covariance word and those near symbol 10
 enumerate it with the estimate of the shared rounds. The check also reports
 eight settings without a limit (weaker and stronger interferers, an

@@ -66,31 +66,38 @@ limits, and the two-layer slicer needed a 2x2 inverse in the estimator.
 Results
 -------
 
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| No.| Setting                                     | Limit  | 6901e2e | fb99efe   | eae2d89 |
-+====+=============================================+========+=========+===========+=========+
-| 0  | 1 layer QPSK                                | 1e-3   | 6.3e-3  | 0         | 0       |
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| 1  | 1 layer 16QAM                               | 1e-3   | 2.9e-4  | 2.5e-4    | 2.5e-4  |
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| 2  | 2 layers QPSK                               | 5e-3   | 1.9e-2  | 0         | 0       |
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| 3  | 2 layers 16QAM                              | 5e-3   | 1.8e-2  | 0         | 0       |
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| 4  | 1 layer QPSK, QPSK interferer 0 dB          | 5e-3   | 1.3e-2  | 1.4e-2    | 0       |
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| 5  | 1 layer 16QAM, 16QAM interferer 0 dB        | 2e-2   | 1.4e-1  | 1.5e-1    | 4.3e-4  |
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| 6  | 2 layers QPSK, QPSK interferer 0 dB         | 2e-2   | 3.0e-1  | 3.0e-1    | 7.9e-3  |
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| 7  | 2 layers 16QAM, 16QAM interferer 0 dB       | 1e-1   | 4.0e-1  | 4.0e-1    | 4.3e-2  |
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| 8  | as 4, interferer on pattern 0 (shared)      | 5e-3   | 4.9e-2  | not run   | 7.1e-5  |
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| 9  | as 6, interferer on pattern 0 (shared)      | 2e-2   | 3.1e-1  | not run   | 0       |
-+----+---------------------------------------------+--------+---------+-----------+---------+
-| 10 | as 4 at +6 dB, pattern 2 (one shared), R13  | 5e-3   | 7.6e-1  | not run   | 7.1e-5  |
-+----+---------------------------------------------+--------+---------+-----------+---------+
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| No.| Setting                                     | Limit  | 6901e2e | fb99efe   | eae2d89 | ed6c710       |
++====+=============================================+========+=========+===========+=========+===============+
+| 0  | 1 layer QPSK                                | 1e-3   | 6.3e-3  | 0         | 0       | 0             |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 1  | 1 layer 16QAM                               | 1e-3   | 2.9e-4  | 2.5e-4    | 2.5e-4  | 2.5e-4        |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 2  | 2 layers QPSK                               | 5e-3   | 1.9e-2  | 0         | 0       | 0             |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 3  | 2 layers 16QAM                              | 5e-3   | 1.8e-2  | 0         | 0       | 0             |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 4  | 1 layer QPSK, QPSK interferer 0 dB          | 5e-3   | 1.3e-2  | 1.4e-2    | 0       | 0             |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 5  | 1 layer 16QAM, 16QAM interferer 0 dB        | 2e-2   | 1.4e-1  | 1.5e-1    | 4.3e-4  | 4.3e-4        |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 6  | 2 layers QPSK, QPSK interferer 0 dB         | 2e-2   | 3.0e-1  | 3.0e-1    | 7.9e-3  | 7.9e-3        |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 7  | 2 layers 16QAM, 16QAM interferer 0 dB       | 1e-1   | 4.0e-1  | 4.0e-1    | 4.3e-2  | 4.3e-2        |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 8  | as 4, interferer on pattern 0 (shared)      | 5e-3   | 4.9e-2  | not run   | 7.1e-5  | 7.1e-5        |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 9  | as 6, interferer on pattern 0 (shared)      | 2e-2   | 3.1e-1  | not run   | 0       | 0             |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 10 | as 4 at +6 dB, pattern 2 (one shared), R13  | 5e-3   | 7.6e-1  | not run   | 7.1e-5  | 7.1e-5        |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 11 | as 4, both on pattern 2, interferer on RBs  | 5e-3   | not run | not run   | not run | 7.9e-5        |
+|    | 10-29 (design review D1)                    |        |         |           |         |               |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 12 | as 4, grid at -25 dB (design review D2)     | 5e-3   | not run | not run   | not run | 0             |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
+| 13 | as 5, grid at +12 dB (design review D3)     | 4e-2   | not run | not run   | 4.2e-2  | 4.2e-2 (miss) |
++----+---------------------------------------------+--------+---------+-----------+---------+---------------+
 
 Settings 8 to 10 at 6901e2e were run with that commit's model under the new
 check (``--settings 8,9,10``), with the genie's covariance word in the old
@@ -98,6 +105,66 @@ format. The whole check at eae2d89 took 3 min 14 s and meets all 11 limits.
 The same two-layer settings with the true channels (genie) read 0 and
 4.7e-2, so setting 6 keeps 7.9e-3 because the interferer is whitened away
 rather than enumerated there.
+
+Grid 12 dB above the nominal power
+----------------------------------
+
+Setting 13 is the case of design review D3: one 16QAM layer with a 0 dB
+16QAM interferer on pattern 1, and the whole grid 12 dB above the nominal
+power, on the check's own seeds for that index (1400 to 1402). Its limit of
+4e-2 is twice its genie BER of 1.57e-2 rounded up, the rule that gives
+setting 5 its 2e-2. The whole check at commit ed6c710
+(``taskset -c 12 python3 model/check_model.py``) gave the ed6c710 column
+above. Setting 13 misses its limit, every other setting reads as at eae2d89,
+and the check exits with 1:
+
+.. code-block:: text
+
+   1L 16QAM  16QAM  interferer  +0 dB                     4.27e-04   1.40e-01   6.73e-03    28080     119.7  0.880  limit 2e-02 pass (35 s)
+   1L 16QAM  16QAM  interferer  +0 dB at +12 dB           4.21e-02   2.74e-01   1.57e-02    28080      65.2  0.326  limit 4e-02 FAIL (38 s)
+   13 passed, 1 failed
+
+The eae2d89 figure of setting 13 is that commit's model under the check of
+ed6c710 (``--settings 13``). D3 read 2.6e-3 at +12 dB on that model, with
+seeds that were not kept.
+
+The residual is clamped to 14 bits before the covariance products. With
+pattern 1 against pattern 0 the desired DMRS REs carry the interferer's data,
+which the covariance word must hold (R13), and at +12 dB that data clips. To
+place the loss, the setting was run at three grid levels through the check's
+``run_setting`` with a wrapper that counts the residual parts clipped by the
+14-bit saturation. That script is not kept in the repository.
+
++------------+---------+---------+------------------------+-----------+
+| Grid level | BER     | Genie   | Residual parts clipped | Mean LLR  |
+|            |         |         |                        | magnitude |
++============+=========+=========+========================+===========+
+| 0 dB       | 3.95e-3 | 1.56e-2 | 0 of 2,160             | 96.0      |
++------------+---------+---------+------------------------+-----------+
+| +6 dB      | 3.77e-3 | 1.57e-2 | 0 of 2,160             | 95.8      |
++------------+---------+---------+------------------------+-----------+
+| +12 dB     | 4.21e-2 | 1.57e-2 | 208 of 2,160 (9.6%)    | 65.2      |
++------------+---------+---------+------------------------+-----------+
+
+The genie does not move, so the detector and the SNR are not the cause, and
+the BER rises tenfold at the level where the residual starts to clip. On the
+seeds of setting 5 the same probe read 4.3e-4 at 0 dB and 3.9e-3 at +12 dB,
+with 128 of 2,160 parts clipped.
+
+No fix is made, and the model and the RTL are unchanged. D3 gives two: a
+residual clamped to 16 bits, which widens the products, accumulators,
+exponent, expansion and fold in the model and the RTL, or a bound on the
+grid's power stated at the interface, with the setting moved to that bound.
+Until one is made, setting 13 stays in as a listed miss.
+
+Not checked: the RTL at this power, since no bench case drives a grid above
+the nominal power. The check's ``--quick`` mode runs one slot, in which
+setting 13 reads 1.9e-2 and passes, so that mode does not show the miss.
+Nothing in the Makefile, ``scripts/ci.sh`` or ``.ci/run`` runs the model
+check, so continuous integration does not see the miss either. The whole
+check took 4 min 53 s with setting 13 (38 s of it) and 3 min 56 s at 1930214
+without it, both pinned to one CPU of a loaded machine, where the two-layer
+16QAM setting alone went from 98 s to 107 s.
 
 RTL
 ---
