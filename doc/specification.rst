@@ -932,12 +932,15 @@ block over every register and macro clock pin, propagated and without the
 derates. The plan first gave 25 ps, a figure taken before the tree had its
 units' clock gates and the macros their own. The skew serves only the paths
 between registers, and those are timed with the built tree at sign-off, so
-the budget is set by what the paths can give up. The tree spends its skew
-across gated branches that exchange little data (the covariance read
-registers earliest, the channel estimator's macros and output registers
-latest), and every path meets setup at SS and hold at SS and FF with the 20
-and 8 ps uncertainties on top. The 60 ps stay under a tenth of the period,
-and a tree over them is reworked.
+the budget is set by what the paths can give up. The tree builder
+balances each unit's gated branch as one sink, so the tree stage evens
+out the built tree once more with the gates' own branches in view (Run 13:
+the core tree evened out after the macros' gates are hung). The channel estimator's gated branch, which
+spreads over the east half, arrived up to 60 ps after the mean before
+that step. What skew is left lies between gated branches that exchange
+little data, and every path meets setup at SS and hold at SS and FF with
+the 20 and 8 ps uncertainties on top. The 60 ps stay under a tenth of the
+period, and a tree over them is reworked.
 
 Power grid
 ----------
