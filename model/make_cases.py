@@ -137,6 +137,7 @@ class Case:
         self.descriptors = []
         self.slots = []
         self.all_registers = True
+        self.clamp_needed = False
 
     def junk(self, count):
         for _ in range(count):
@@ -277,6 +278,18 @@ def case_review_r13():
     return case
 
 
+# Put a near 256QAM transmitter 12 dB above the desired one, in a grid 12 dB above the nominal power, on the same
+# DMRS symbols. Its strongest REs lie beyond full scale, so the grid less the desired DMRS term passes +32767 in the
+# rounds and the estimator's saturation must act, which it never does at the nominal power.
+def case_full_scale():
+    case = Case('full_scale', {'pssch_len': 12, 'pscch_rb': 4}, 1020)
+    case.clamp_needed = True
+    slot = case.slot(15, [transmitter(0, 5, 1, 0, 0, 1501), transmitter(0, 5, 1, 3, 0, 1502, 12.0)], 20.0,
+                     level_db=12.0)
+    case.send(slot, 0, 1, last=1)
+    return case
+
+
 MODULATION_ORDER = [(1, 0), (2, 0), (1, 1), (2, 1), (1, 2), (2, 2), (1, 3), (2, 3)]
 
 
@@ -403,8 +416,8 @@ def case_cfg_default():
 
 
 CASES = [case_basic, case_workload, case_cand32, case_sweep, case_review_r1, case_review_r2, case_review_r3,
-         case_review_pscch, case_dmrs4, case_review_r13, case_mod_none, case_mod_fold, case_mod_int, case_alloc_edges, case_slots,
-         case_stream, case_cfg_a, case_cfg_b, case_cfg_default]
+         case_review_pscch, case_dmrs4, case_review_r13, case_full_scale, case_mod_none, case_mod_fold, case_mod_int,
+         case_alloc_edges, case_slots, case_stream, case_cfg_a, case_cfg_b, case_cfg_default]
 
 
 # output
@@ -416,12 +429,40 @@ def write_lines(path, words, digits):
             handle.write('%0*x\n' % (digits, word))
 
 
+def counting_cancel(cancel, counts):
+    # Form each part of y - (t >>> 1) ahead of the model's saturation and check the saturated part against its row
+    def counted(symbol_values, pair_lo, pair_hi, channel, dmrs, two_layers):
+        rows = cancel(symbol_values, pair_lo, pair_hi, channel, dmrs, two_layers)
+        for p in range(pair_lo, pair_hi):
+            if p not in channel:
+                continue
+            h = channel[p]
+            for a in range(2):
+                x = m.cadd(h[a], m.cscale(h[2 + a], m.cover(p))) if two_layers else h[a]
+                value = m.csub(symbol_values[2 * p][a], m.cshift(m.cmul(x, dmrs[p]), 1))
+                if m.csat(value, 16) != rows[2 * p][a]:
+                    raise ValueError('pair %d antenna %d: the clamp count does not follow the model' % (p, a))
+                counts['above'] += sum(part > 32767 for part in value)
+                counts['below'] += sum(part < -32768 for part in value)
+        return rows
+    return counted
+
+
 def expected(case):
-    return m.run_block(case.config, case.beats, case.descriptors)
+    counts = {'above': 0, 'below': 0}
+    cancel = m.cancel_dmrs
+    m.cancel_dmrs = counting_cancel(cancel, counts)
+    try:
+        transmissions, dropped = m.run_block(case.config, case.beats, case.descriptors)
+    finally:
+        m.cancel_dmrs = cancel
+    return transmissions, dropped, counts
 
 
 def write_case(case, out_dir):
-    transmissions, dropped = expected(case)
+    transmissions, dropped, clamps = expected(case)
+    if case.clamp_needed and clamps['above'] == 0:
+        raise ValueError('%s: no DMRS RE less the other transmitter\'s term passes +32767' % case.name)
     folder = os.path.join(out_dir, case.name)
     os.makedirs(folder, exist_ok=True)
 
@@ -446,10 +487,10 @@ def write_case(case, out_dir):
     write_lines(os.path.join(folder, 'desc.hex'), desc, 24)
     write_lines(os.path.join(folder, 'llr.hex'), llr, 33)
     write_lines(os.path.join(folder, 'txn.hex'), txn, 8)
-    return transmissions, dropped
+    return transmissions, dropped, clamps
 
 
-def summary(case, transmissions, dropped, folder):
+def summary(case, transmissions, dropped, clamps, folder):
     size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
     parts = []
     for t in transmissions:
@@ -457,8 +498,9 @@ def summary(case, transmissions, dropped, folder):
         count, fold, enum_int = m.candidate_count(d['two_layers'], d['des_mod'], d['int_mod'], d['int_count'] > 0)
         parts.append('%d REs C=%d%s %d beats' % (t['res'], count, ' folded' if fold else '', len(t['beats'])))
     beats = sum(len(t['beats']) for t in transmissions)
-    return '%-9s %7.0f kB  %5d grid beats  %5d LLR beats  %d transmissions, %d dropped: %s' % (
-        case.name, size / 1024.0, len(case.beats), beats, len(transmissions), len(dropped), '; '.join(parts))
+    return '%-9s %7.0f kB  %5d grid beats  %5d LLR beats  %d transmissions, %d dropped: %s; clamped %d high, %d low' % (
+        case.name, size / 1024.0, len(case.beats), beats, len(transmissions), len(dropped), '; '.join(parts),
+        clamps['above'], clamps['below'])
 
 
 def generate(out_dir, names):
@@ -466,8 +508,8 @@ def generate(out_dir, names):
         case = build()
         if names and case.name not in names:
             continue
-        transmissions, dropped = write_case(case, out_dir)
-        print(summary(case, transmissions, dropped, os.path.join(out_dir, case.name)), flush=True)
+        transmissions, dropped, clamps = write_case(case, out_dir)
+        print(summary(case, transmissions, dropped, clamps, os.path.join(out_dir, case.name)), flush=True)
 
 
 def main():

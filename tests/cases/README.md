@@ -34,5 +34,13 @@ at 0 dB:
 - one layer at QPSK on (3, 10) over subchannels 3 and 4 with an enumerated QPSK interferer on (3, 10) in subchannel 4
   only, so the interferer's PSCCH lies on desired data and both symbols are shared (16 candidates).
 
+full_scale has a grid that runs near full scale, in one slot without PSFCH, PSSCH_LEN 12, PSCCH_RB 4, at 20 dB:
+one layer at QPSK on (3, 10) over subchannels 0 to 4 and a folded 256QAM interferer on the same RBs and pattern, 12 dB
+stronger, with the whole grid 12 dB above the nominal power (4 candidates). The interferer's strongest REs are clipped.
+On both shared symbols the grid less the other transmitter's DMRS term lies above +32767 in 68 parts and below -32768
+in 52, so both saturations of the estimator's rounds act. It exists because no other case reaches either of them, and
+a wrap-around in their place went unseen. The generator prints both counts for every case and fails if full_scale has
+none above +32767.
+
 The expected LLRs of every case come from the model with the covariance word's exponent, the rounds of shared
 symbols and the interferer's choice.
