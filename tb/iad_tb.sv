@@ -2329,7 +2329,8 @@ module iad_tb;
       "workload": run_workload();
       "sweep": run_sweep();
       "review": begin
-        review_cases = '{"review_r1", "review_r2", "review_r3", "review_pscch", "basic", "dmrs4", "review_r13"};
+        review_cases = '{"review_r1", "review_r2", "review_r3", "review_pscch", "basic", "dmrs4", "review_r13",
+                         "full_scale"};
         run_cases(review_cases, READY_RANDOM);
       end
       "modulations": begin

@@ -15,8 +15,8 @@ How the testbench plays a case:
 
 LLR_SHIFT is 5 in cfg_b and 9 in mod_int, so every bit of the shift is exercised.
 
-Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, dmrs4, review_r13, mod_none,
-mod_fold, mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b, cfg_default.
+Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, dmrs4, review_r13,
+full_scale, mod_none, mod_fold, mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b, cfg_default.
 
 A desired transmitter with four DMRS symbols (1, 4, 7, 10) is in review_r1 (slot 11), review_pscch (two layers, QPSK
 interferer on 4, 8) and slots. dmrs4 adds two layers at 16QAM with a folded 256QAM interferer on symbols 3 and 10, and
