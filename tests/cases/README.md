@@ -15,8 +15,8 @@ How the testbench plays a case:
 
 LLR_SHIFT is 5 in cfg_b and 9 in mod_int, so every bit of the shift is exercised.
 
-Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, dmrs4, review_r13, mod_none,
-mod_fold, mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b, cfg_default.
+Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, dmrs4, review_r13,
+full_scale, mod_none, mod_fold, mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b, cfg_default.
 
 A desired transmitter with four DMRS symbols (1, 4, 7, 10) is in review_r1 (slot 11), review_pscch (two layers, QPSK
 interferer on 4, 8) and slots. dmrs4 adds two layers at 16QAM with a folded 256QAM interferer on symbols 3 and 10, and
@@ -33,6 +33,14 @@ at 0 dB:
 - one layer at QPSK on (3, 10) with a folded 256QAM interferer on (4, 8) (4 candidates);
 - one layer at QPSK on (3, 10) over subchannels 3 and 4 with an enumerated QPSK interferer on (3, 10) in subchannel 4
   only, so the interferer's PSCCH lies on desired data and both symbols are shared (16 candidates).
+
+full_scale has a grid that runs near full scale, in one slot without PSFCH, PSSCH_LEN 12, PSCCH_RB 4, at 20 dB:
+one layer at QPSK on (3, 10) over subchannels 0 to 4 and a folded 256QAM interferer on the same RBs and pattern, 12 dB
+stronger, with the whole grid 12 dB above the nominal power (4 candidates). The interferer's strongest REs are clipped.
+On both shared symbols the grid less the other transmitter's DMRS term lies above +32767 in 68 parts and below -32768
+in 52, so both saturations of the estimator's rounds act. It exists because no other case reaches either of them, and
+a wrap-around in their place went unseen. The generator prints both counts for every case and fails if full_scale has
+none above +32767.
 
 The expected LLRs of every case come from the model with the covariance word's exponent, the rounds of shared
 symbols and the interferer's choice.
