@@ -560,6 +560,53 @@ lane the block keeps up with a full band of up to 64 candidates per RE.
 Above that load detection falls behind the grid stream (see the next
 section).
 
+The rule of one RE every ``T`` cycles holds within a symbol. No RE is issued
+while a DMRS symbol is processed, so a transmission of ``N`` detected REs
+takes its DMRS time on top of ``N * T`` cycles of detection. The DMRS time
+is the sum of the jobs of the desired DMRS symbols that its REs use. A job
+is the estimator's passes over the symbol's spans, one cycle more, and then
+one covariance pass over the desired span. An estimator pass takes the
+cycles given in *Shared DMRS symbols*, and a covariance pass over ``n`` pairs
+from pair ``p0`` takes five more, ``n + p0 div 8 + p0 mod 8 + 24``. A symbol
+that is not shared has one estimator pass. A shared symbol has seven, four
+over the desired span and three over the interferer's.
+
+The table works this out for two transmissions of one QPSK layer over the
+full band (``SUBCH_SIZE`` 17, subchannels 0 to 2) with the default PSCCH, so
+``C = 4`` and ``T = 4`` at every lane count. A DMRS symbol in the PSCCH
+symbols leaves out the 10 PSCCH RBs (``p0 = 60``, ``n = 246``, an estimator
+pass of 276 cycles and a covariance pass of 281), and one after them spans
+the full band (``p0 = 0``, ``n = 306``, 325 and 330 cycles).
+
++------------------------------+-------+-----------+-----------------------------+--------+--------+
+| Transmission                 | REs   | Detection | Jobs (estimator +           | DMRS   | Sum    |
+|                              |       |           | covariance)                 |        |        |
++==============================+=======+===========+=============================+========+========+
+| No interferer, or one beyond | 6,432 | 25,728    | Symbol 3: 277 + 281.        | 1,214  | 26,942 |
+| RB 51, and pattern 0 (3, 10) |       |           | Symbol 10: 326 + 330.       |        |        |
+| for both                     |       |           |                             |        |        |
++------------------------------+-------+-----------+-----------------------------+--------+--------+
+| A 256QAM interferer on the   | 5,820 | 23,280    | Symbol 1: 1,933 + 281.      | 10,032 | 33,312 |
+| same RBs, folded, and        |       |           | Symbols 4, 7 and 10: 2,276  |        |        |
+| pattern 2 (1, 4, 7, 10) for  |       |           | + 330 each.                 |        |        |
+| both, so every symbol is     |       |           |                             |        |        |
+| shared                       |       |           |                             |        |        |
++------------------------------+-------+-----------+-----------------------------+--------+--------+
+
+The first transmission takes 4.19 cycles an RE. The second takes 5.72
+(1.43 ``T``), of which 1.72 are DMRS time. With pattern 0 the job of symbol 3
+comes before the first RE and that of symbol 10 before symbol 4, whose PSCCH
+RBs leave symbol 3 out. With pattern 2 the job of symbol 1 comes first, and
+those of symbols 4, 7 and 10 before symbols 3, 6 and 9.
+
+When the transmission's grid is stored before its descriptor arrives and
+``llr_ready`` is high, it takes the sum in the table from the descriptor to
+its last LLR beat. The scheduler's set-up, its hand-offs between jobs and
+symbols and the latency from an RE's issue to its beat come on top, and
+together they must stay within 1% of the sum (269 and 333 cycles). The DMRS
+time and the detection time that the LLR stream shows must each lie within
+the same number of cycles of their figures.
+
 Grid store and slots
 --------------------
 
