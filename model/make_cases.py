@@ -277,6 +277,20 @@ def case_review_r13():
     return case
 
 
+def case_transmission_none():
+    case = Case('transmission_none', {'subch_size': 17}, 1020)
+    slot = case.slot(20, [transmitter(0, 3, 1, 0, 0, 2001)], 20.0)
+    case.send(slot, 0, last=1, delay=m.SYMBOLS * m.PAIRS)
+    return case
+
+
+def case_transmission_shared():
+    case = Case('transmission_shared', {'subch_size': 17}, 1021)
+    slot = case.slot(21, [transmitter(0, 3, 1, 0, 2, 2101), transmitter(0, 3, 1, 3, 2, 2111, -3.0)], 20.0)
+    case.send(slot, 0, 1, last=1, delay=m.SYMBOLS * m.PAIRS)
+    return case
+
+
 MODULATION_ORDER = [(1, 0), (2, 0), (1, 1), (2, 1), (1, 2), (2, 2), (1, 3), (2, 3)]
 
 
@@ -403,8 +417,9 @@ def case_cfg_default():
 
 
 CASES = [case_basic, case_workload, case_cand32, case_sweep, case_review_r1, case_review_r2, case_review_r3,
-         case_review_pscch, case_dmrs4, case_review_r13, case_mod_none, case_mod_fold, case_mod_int, case_alloc_edges, case_slots,
-         case_stream, case_cfg_a, case_cfg_b, case_cfg_default]
+         case_review_pscch, case_dmrs4, case_review_r13, case_transmission_none, case_transmission_shared,
+         case_mod_none, case_mod_fold, case_mod_int, case_alloc_edges, case_slots, case_stream, case_cfg_a, case_cfg_b,
+         case_cfg_default]
 
 
 # output

@@ -15,8 +15,9 @@ How the testbench plays a case:
 
 LLR_SHIFT is 5 in cfg_b and 9 in mod_int, so every bit of the shift is exercised.
 
-Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, dmrs4, review_r13, mod_none,
-mod_fold, mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b, cfg_default.
+Cases read by the runs: workload, sweep, review_r1, review_r2, review_r3, review_pscch, basic, dmrs4, review_r13,
+transmission_none, transmission_shared, mod_none, mod_fold, mod_int, alloc_edges, cand32, slots, stream, cfg_a, cfg_b,
+cfg_default.
 
 A desired transmitter with four DMRS symbols (1, 4, 7, 10) is in review_r1 (slot 11), review_pscch (two layers, QPSK
 interferer on 4, 8) and slots. dmrs4 adds two layers at 16QAM with a folded 256QAM interferer on symbols 3 and 10, and
@@ -33,6 +34,12 @@ at 0 dB:
 - one layer at QPSK on (3, 10) with a folded 256QAM interferer on (4, 8) (4 candidates);
 - one layer at QPSK on (3, 10) over subchannels 3 and 4 with an enumerated QPSK interferer on (3, 10) in subchannel 4
   only, so the interferer's PSCCH lies on desired data and both symbols are shared (16 candidates).
+
+transmission_none and transmission_shared each hold one slot and one descriptor of one QPSK layer over RBs 0 to 50
+(SUBCH_SIZE 17, three subchannels) with the default PSCCH, at 20 dB. The descriptor has beat index 4284, so it goes out
+after the slot's last grid beat and the transmission never waits for the grid. transmission_none has no interferer and
+both pattern indices 0 (symbols 3 and 10, 6,432 REs). transmission_shared has a 256QAM interferer at -3 dB on the same
+RBs, which is folded, and both transmitters on pattern 2 (symbols 1, 4, 7 and 10, all shared, 5,820 REs).
 
 The expected LLRs of every case come from the model with the covariance word's exponent, the rounds of shared
 symbols and the interferer's choice.
