@@ -134,6 +134,7 @@ module iad_tb;
   int grid_epoch [0:GRID_MAX-1];
   longint beat_cycle [0:LLR_MAX-1];
   longint grid_cycle [0:GRID_MAX-1];
+  longint desc_cycle [0:DESC_MAX-1];
 
   // register model
   logic [15:0] reg_value [0:255];
@@ -1290,6 +1291,7 @@ module iad_tb;
       if (first_desc_edge < 0)
         first_desc_edge = core_reset_acted ? core_high_edges + 1 : -2;
       desc_taken[desc_sent] = 1'b1;
+      desc_cycle[desc_sent] = core_cycle;
       desc_epoch[desc_sent] = core_epoch;
       desc_sent++;
       last_progress = core_cycle;
@@ -1509,6 +1511,104 @@ module iad_tb;
     end
     if (measured.exists(32))
       $display("FIGURE re_cycles_32 %0.3f", measured[32]);
+  endtask
+
+  // Split a transmission's time at the LLR port into DMRS time and detection time
+  // The regular gap is the median gap between beats. The first beat's delay and every gap above three regular gaps,
+  // each less one regular gap, make the DMRS time, which so also holds the set-up and the pipeline's latency.
+  task automatic count_transmission(input int res, input int dmrs_cycles, input int stalls_expected);
+    int nl;
+    int md;
+    int candidates;
+    int first;
+    int count;
+    int stalls;
+    longint gaps [$];
+    longint sorted [$];
+    longint regular;
+    longint total;
+    longint dmrs;
+    longint detection;
+    longint detection_cycles;
+    longint sum;
+    longint margin;
+    if (!txn_mapped || n_txn != 1) begin
+      fail($sformatf("%s: %0d transmissions, or not mapped onto descriptors; one is counted", case_name, n_txn));
+      return;
+    end
+    if (sb_txn != 1) begin
+      fail($sformatf("%s: the transmission did not arrive, nothing to count", case_name));
+      return;
+    end
+    decode(desc_words[txn_desc[0]][63:0], nl, md, candidates);
+    first = txn_start[0];
+    count = txn_beats[0];
+    if (candidates != 4 || count != (res * nl * md + 15) / 16) begin
+      fail($sformatf("%s: %0d candidates and %0d beats, not 4 candidates and the beats of %0d REs", case_name,
+                     candidates, count, res));
+      return;
+    end
+
+    // Gaps between beats
+    for (int b = 1; b < count; b++)
+      gaps.push_back(beat_cycle[first + b] - beat_cycle[first + b - 1]);
+    sorted = gaps;
+    sorted.sort();
+    regular = sorted[sorted.size() / 2];
+
+    // DMRS time and detection time
+    total = beat_cycle[first + count - 1] - desc_cycle[txn_desc[0]];
+    dmrs = beat_cycle[first] - desc_cycle[txn_desc[0]] - regular;
+    stalls = 0;
+    foreach (gaps[i]) begin
+      if (gaps[i] > 3 * regular) begin
+        dmrs += gaps[i] - regular;
+        stalls++;
+      end
+    end
+    detection = total - dmrs;
+    detection_cycles = 4 * longint'(res);
+    sum = longint'(dmrs_cycles) + detection_cycles;
+    margin = sum / 100;
+    note($sformatf("%s: %0d cycles from descriptor to last beat against %0d, DMRS %0d against %0d, detection %0d against %0d",
+                   case_name, total, sum, dmrs, dmrs_cycles, detection, detection_cycles));
+    note($sformatf("%s: margin %0d cycles each", case_name, margin));
+    note($sformatf("%s: %0d beats, regular gap %0d cycles, %0d stalls, %0.3f cycles per RE", case_name, count, regular,
+                   stalls, real'(total) / real'(res)));
+
+    // Hold each figure to its bound
+    if (regular != 4 * 16 / (nl * md))
+      fail($sformatf("%s: regular gap %0d cycles, not %0d (4 cycles an RE)", case_name, regular, 4 * 16 / (nl * md)));
+    if (stalls != stalls_expected)
+      fail($sformatf("%s: %0d stalls in the LLR stream, expected %0d", case_name, stalls, stalls_expected));
+    if (total > sum + margin || total < sum - margin)
+      fail($sformatf("%s: %0d cycles from descriptor to last beat, outside %0d +- %0d", case_name, total, sum, margin));
+    if (dmrs > dmrs_cycles + margin || dmrs < dmrs_cycles - margin)
+      fail($sformatf("%s: DMRS time %0d cycles, outside %0d +- %0d", case_name, dmrs, dmrs_cycles, margin));
+    if (detection > detection_cycles + margin || detection < detection_cycles - margin)
+      fail($sformatf("%s: detection time %0d cycles, outside %0d +- %0d", case_name, detection, detection_cycles,
+                     margin));
+  endtask
+
+  // Count whole transmissions at 4 candidates over the full band
+  task automatic run_transmission();
+    play_case("transmission_none", READY_HIGH);
+    count_transmission(6432, 1214, 1);
+
+    // An interferer that starts at RB 51 has no span, so no symbol is shared and the count stays.
+    load_case("transmission_none");
+    note("transmission: transmission_none again with a folded interferer from subchannel 3 (RB 51) on pattern 0");
+    desc_words[0][16:14] = 3'd3;
+    desc_words[0][19:17] = 3'd2;
+    desc_words[0][21:20] = 2'd3;
+    desc_words[0][25:24] = 2'd0;
+    desc_words[0][57:42] = 16'h0BAD;
+    map_case();
+    play_current(READY_HIGH);
+    count_transmission(6432, 1214, 1);
+
+    play_case("transmission_shared", READY_HIGH);
+    count_transmission(5820, 10032, 3);
   endtask
 
   task automatic run_cases(input string names [$], input int ready);
@@ -2337,6 +2437,7 @@ module iad_tb;
         run_cases(modulation_cases, READY_RANDOM);
         run_interferer_beyond();
       end
+      "transmission": run_transmission();
       "slots": run_slots();
       "backpressure": run_backpressure();
       "registers": run_registers();
