@@ -67,6 +67,7 @@
       "+test=sweep",
       "+test=review",
       "+test=modulations",
+      "+test=transmission",
       "+test=slots",
       "+test=backpressure",
       "+test=registers",
