@@ -349,10 +349,32 @@ their last column asked for:
 - D6 and D7. A stand-alone synthesis of the two estimators is given in the
   specification (*Units*). The estimator's term misses the synthesis target
   by 0.7 ps there, and the two units grow by about 5,100 cells.
-- D8. The control unit bench checks the shared flag and the interferer span
-  of every estimator job, and a test with an interferer beyond RB 51 on the
+- D8. The control unit bench checks the shared flag and the interferer span of
+  every estimator job, and a test with an interferer beyond RB 51 on the
   desired pattern fails a scheduler that leaves out the allocation test. The
-  transmission's cycle count asked for in D8 and D9 is not yet written.
+  testbench run ``transmission`` (RTL of commit dded37c, Verilator 5.046)
+  counts a transmission of one QPSK layer over 51 RBs with no interferer and
+  both pattern indices 0, from the descriptor to the last LLR beat, and then
+  the same with a folded interferer from RB 51. Both take 27,101 cycles
+  against the 26,942 of the specification (*Throughput*, held within 269), of
+  which 1,362 are DMRS time against 1,214, so no pass runs over no pair. A
+  copy of the RTL whose scheduler and estimator both mark a symbol shared by
+  the patterns alone still gives the right LLRs, but takes 32,090 and 32,330
+  cycles (6,351 and 6,591 of DMRS time) and fails the run. The scheduler's
+  allocation test and the estimator's test of an empty interferer span each
+  keep the rounds off an empty span alone, so the run passes with only the
+  scheduler's test left out, and the control unit bench remains the test of
+  that one.
+- D9. The same run counts a transmission with a 256QAM interferer on the same
+  RBs, which is folded, and both transmitters on pattern 2, so that every DMRS
+  symbol is shared (5,820 REs at C = 4). It takes 33,490 cycles against 33,312
+  (held within 333), with 10,166 of DMRS time against 10,032 and 23,324 of
+  detection against 23,280, so 5.75 cycles an RE. The specification now states
+  that the rule of one RE every ``T`` cycles holds within a symbol and gives
+  the DMRS time of a transmission apart from it, from the passes as built.
+  That gives 10,032 DMRS cycles where the finding estimated 9,536, and 5.72
+  cycles an RE (1.43 x 4) where it estimated 5.64. Every regular gap of the
+  LLR stream is 32 cycles, one RE every 4 cycles.
 - D1. Model check setting 11 (both transmitters on pattern 2, the
   interferer on RBs 10 to 29) reads 7.9e-5 against 5e-3. The testbench case
   ``review_r13`` puts the interferer's PSCCH on desired data with both
