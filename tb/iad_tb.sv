@@ -1514,8 +1514,8 @@ module iad_tb;
   endtask
 
   // Split a transmission's time at the LLR port into DMRS time and detection time
-  // The regular gap is the median gap between beats. The first beat's delay and every gap above three regular gaps,
-  // each less one regular gap, make the DMRS time, which so also holds the set-up and the pipeline's latency.
+  // The first beat's delay and every gap above three regular gaps, each less one regular gap, count as DMRS time,
+  // so the set-up and the pipeline's latency land there too.
   task automatic count_transmission(input int res, input int dmrs_cycles, input int stalls_expected);
     int nl;
     int md;
@@ -1549,7 +1549,7 @@ module iad_tb;
       return;
     end
 
-    // Gaps between beats
+    // Gaps between beats, the median one regular
     for (int b = 1; b < count; b++)
       gaps.push_back(beat_cycle[first + b] - beat_cycle[first + b - 1]);
     sorted = gaps;
