@@ -374,7 +374,14 @@ their last column asked for:
   the DMRS time of a transmission apart from it, from the passes as built.
   That gives 10,032 DMRS cycles where the finding estimated 9,536, and 5.72
   cycles an RE (1.43 x 4) where it estimated 5.64. Every regular gap of the
-  LLR stream is 32 cycles, one RE every 4 cycles.
+  LLR stream is 32 cycles, one RE every 4 cycles. A build at 16 lanes, made
+  from a copy of the bench with the parameter set, fails the run. There every
+  16th RE waits two cycles for a credit of the LLR packer's queue (1,160 gaps
+  of 6 cycles between issued REs against 17,510 of 4), so the regular gap is
+  34 cycles, 4.25 cycles an RE, above the 4.2 that the sweep allows at 4
+  candidates. The three transmissions then take 27,916, 27,916 and 34,221
+  cycles. The sweep itself reads 4.154 there and passes. The runs build one
+  lane, where the rule holds exactly, and this miss at 16 lanes is open.
 - D1. Model check setting 11 (both transmitters on pattern 2, the
   interferer on RBs 10 to 29) reads 7.9e-5 against 5e-3. The testbench case
   ``review_r13`` puts the interferer's PSCCH on desired data with both
