@@ -94,3 +94,57 @@ pending row, which it asks to remove::
 The port-register skew of the functional mode at SS falls from 40.5 ps to
 11.2 ps (10.3 ps at FF, 8.6 ps at TT). The ``clock_skew`` and
 ``iad:clocks`` rows are dropped from the pending list.
+
+Whole run of 275a664
+--------------------
+
+``make signoff`` from a clean checkout of commit 275a664 with an empty build
+folder (the flow on 8 threads, ``signoff`` with ``-j 6``, 7,080 s) built the
+same layout (final DEF MD5 8363c10b...) and wrote ``runs/signoff.csv``::
+
+    figures: bench_lanes=1 bench_re_cycles_512=512 bench_cycles=1.2561e+06 bench_re_cycles_32=32
+            synth_cells=1.0389e+05 die_area_um2=84867 core_area_um2=82301 cell_area_um2=17977
+            wire_length_um=1.035e+06 power_mw=103.82 period_ns=0.6896 setup_slack_ns=0.015084
+            hold_slack_ns=0.007925 timed_endpoints=81546 exceptions=12 excepted_endpoints=226
+            max_delays_ns=0.6896 re_cycles_512_ratio=1 re_cycles_32_ratio=1
+    SIGNOFF OPEN iad (not signed off): 27 passed; open: ir; not applicable: frozen, antenna,
+            rebuilt, levels, faults, record
+
+    PASS  clocks       16 of 16 items passed, 5497 s
+    PASS  slack        36 of 36 items passed, 3029 s
+    OPEN  ir           1 of 2 items passed, 5102 s
+            fail drop/VSS: 4.4046 % (at most 3), 27.7 mV at u_channel_estimator.g_macro[2].u_int.u_macro (356.68, 22.944)
+    PASS  mutants      2 of 2 items passed, 7063 s
+            note: survivor 12 (all), survivors 90, 102 and 105 (control)
+
+Every check passed but the static drop on VSS, which is on the pending list:
+lock, size, structure, design, crossings, placement, equivalence, coverage,
+bench (15 of 15), power, LVS, electrical, parasitics, slack, corners, grid,
+macros, RTL, exceptions, constrained, clocks, SDC, gate-level simulation (22
+of 22), routing, DRC (178 of 888 windows), mutants (29 of 30, 17 of 20
+control) and goals. Setup at SS is +15.1 ps on the descriptor port's path
+into its queue's clock gate, the worst hold +7.9 ps (shift mode at FF,
+``desc_data[56]`` into the descriptor queue's port register), and VDD reads 14.3 mV
+(2.27%). The flow's own routed timing read +10.2 ps of setup and +11.1 ps of
+hold with no router violation, on 122,170 standard cells (63.2%
+utilization).
+
++-------------------------------+----------------+----------------+
+| Figure                        | f848a73        | 275a664        |
++===============================+================+================+
+| Verdict                       | FAIL (clocks)  | OPEN (ir)      |
++-------------------------------+----------------+----------------+
+| Port-register skew, func SS   | 40.5 ps        | 11.2 ps        |
++-------------------------------+----------------+----------------+
+| clk_core skew at SS (project) | 75.4 ps        | 36.8 ps        |
++-------------------------------+----------------+----------------+
+| Setup at SS, sign-off         | +6.1 ps        | +15.1 ps       |
++-------------------------------+----------------+----------------+
+| Hold, sign-off                | +11.7 ps       | +7.9 ps        |
++-------------------------------+----------------+----------------+
+| Power on the workload         | 104.2 mW       | 103.8 mW       |
++-------------------------------+----------------+----------------+
+| Static drop VDD / VSS         | 2.29% / 4.41%  | 2.27% / 4.40%  |
++-------------------------------+----------------+----------------+
+| Standard cells placed         | 122,710        | 122,170        |
++-------------------------------+----------------+----------------+

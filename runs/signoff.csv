@@ -3,18 +3,18 @@ iad,bench_cycles,1.25614e+06
 iad,bench_lanes,1
 iad,bench_re_cycles_32,32
 iad,bench_re_cycles_512,512
-iad,cell_area_um2,18034.8
+iad,cell_area_um2,17976.8
 iad,core_area_um2,82301.2
 iad,die_area_um2,84867.3
 iad,excepted_endpoints,226
 iad,exceptions,12
-iad,hold_slack_ns,0.011704
+iad,hold_slack_ns,0.007925
 iad,max_delays_ns,0.6896
 iad,period_ns,0.6896
-iad,power_mw,104.181
+iad,power_mw,103.817
 iad,re_cycles_32_ratio,1
 iad,re_cycles_512_ratio,1
-iad,setup_slack_ns,0.006122
+iad,setup_slack_ns,0.015084
 iad,synth_cells,103889
 iad,timed_endpoints,81546
-iad,wire_length_um,1.03668e+06
+iad,wire_length_um,1.03497e+06
