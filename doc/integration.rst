@@ -978,7 +978,7 @@ lattice position. The points are listed in the sign-off configuration under
 ``[power]``.
 
 With this feed, the block's own static drop at SS on the workload
-(104.2 mW) is 14.5 mV (2.29%) on VDD and 27.8 mV (4.41%) on VSS, against a
+(103.8 mW) is 14.3 mV (2.27%) on VDD and 27.7 mV (4.40%) on VSS, against a
 budget of 3% (18.9 mV) for each rail. VSS misses it at the east column of
 256x64 macros, which lies 23 um east of the last VSS feed column. A feed
 that is sparser than this lattice, or offset from it, gives more drop, and
@@ -1058,7 +1058,7 @@ The 27 SRAM macros have a typical timing view only, which the block derates
 by 10% each way, and no power data beyond the clock pin's energy per edge.
 Their timing and power are estimates: the IR-drop analysis counts 3 mW for
 each 256x128 and 2 mW for each 256x64 at all times, as the specification
-states, which is 75 mW of the block's 104.2 mW on the workload. Each
+states, which is 75 mW of the block's 103.8 mW on the workload. Each
 macro's clock is gated by its own registered chip enable, and on the
 workload the macros are clocked in 0.05% of the cycles on average.
 

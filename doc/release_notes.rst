@@ -1,6 +1,60 @@
 Blencathra-IAD release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 evens out the ``clk_core`` tree once it is built, which closes
+the clock skew and the port-register skew of release 1.1. Its layout
+figures come from ``make signoff`` on a clean checkout of commit 275a664
+(Run 13: the core tree evened out after the macros' gates are hung). The
+RTL and the outline are those of release 1.1.
+
+What changed
+~~~~~~~~~~~~
+
+- The tree stage evens out the built trees once the macros' gates are hung
+  on them. ``clk_core`` skew at SS falls from 75.4 to 36.8 ps and the
+  port-register skew in the functional mode from 40.5 to 11.2 ps.
+- The testbench case ``full_scale`` drives the grid near full scale, so
+  that the channel estimator's saturation of the grid less the DMRS term
+  acts; the control mutants caught rise from 17 to 18 of 20.
+- The testbench run ``transmission`` counts a whole transmission's DMRS and
+  detection cycles against the bounds that the specification's throughput
+  section now gives (design review D8 and D9).
+- The model check gains setting 13, the grid 12 dB above the nominal power
+  (design review D3), which misses its limit.
+- CI runs the RTL steps beside the layout steps where the machine has
+  twelve cores or more.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Nothing is signed off as a whole: the whole run ends in SIGNOFF OPEN (27
+passed, ir open). Every other check of the ``signoff`` command passed on the
+layout of 275a664: timing in both modes at SS, TT and FF (worst setup slack
++15.1 ps, worst hold slack +7.9 ps), the clock trees and port-register
+skew, electrical limits, constraints and exceptions, crossings, routing,
+DRC, LVS, gate-level simulation, the equivalence of the final netlist with
+the RTL, coverage and mutants. Power on the workload is 103.8 mW.
+
+Open items
+~~~~~~~~~~
+
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Item                        | Figure                               | Cause and state                           |
++=============================+======================================+===========================================+
+| Static IR drop on VSS       | 4.40% (27.7 mV) at SS against 3%     | Fixed macro power carried sideways on M6  |
+|                             |                                      | to feed columns 23 um away at the east    |
+|                             |                                      | macro column; three attempts made         |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Model check setting 13      | BER 4.21e-2 against 4e-2, grid at    | The covariance residual's 14-bit clamp    |
+|                             | +12 dB                               | clips; no fix made                        |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Control mutants             | 18 of 20 caught (20 in release 1.0)  | Two survivors load job registers that the |
+|                             |                                      | scheduler holds; no test answers them     |
++-----------------------------+--------------------------------------+-------------------------------------------+
+
 Release 1.1
 -----------
 

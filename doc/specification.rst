@@ -798,9 +798,9 @@ cells. Placement, scan, the clock trees and timing and hold repair add about
 17% to the 99,290 synthesized cells. Each unit is at the size that its job
 and the 1.45 GHz clock need.
 
-With the detection-quality change the block places at 122,710 standard
+With the detection-quality change the block placed at 122,710 standard
 cells (Run 12, fill and taps left out), against 114,690 on the layout of
-release 1.0. Of the 8,020 more, 7,383 are cells that the change adds to
+release 1.0, and at 122,170 once the tree is evened out (Run 13). Of the 8,020 more, 7,383 are cells that the change adds to
 synthesis, and the rest is tree, scan and repair.
 
 +-------------------------------+-----------------------+
@@ -1030,8 +1030,8 @@ columns lie 10.8 um from both edges and the outer VSS columns 31 and
 33 um from them (see the integration notes). On the routed block of commit
 54d1afb, with every macro behind its clock gate, the sign-off check reads
 14.3 mV (2.27%) on VDD and 28.0 mV (4.45%) on VSS at 103.6 mW, and on that
-of commit f848a73, with the detection-quality RTL, 14.5 mV (2.29%) and
-27.8 mV (4.41%) at 104.2 mW, so VDD
+of commit 275a664, with the detection-quality RTL and the tree evened out,
+14.3 mV (2.27%) and 27.7 mV (4.40%) at 103.8 mW, so VDD
 meets the limit and VSS does not. The VSS drop is highest at the east
 column of 256x64 macros, 23 um east of the last VSS feed column, and
 75 mW of the block's power is the fixed macro power, which reaches the
