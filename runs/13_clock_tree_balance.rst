@@ -129,6 +129,15 @@ into its queue's clock gate, the worst hold +7.9 ps (shift mode at FF,
 hold with no router violation, on 122,170 standard cells (63.2%
 utilization).
 
+The project's checks under the same ``make signoff`` passed after the whole
+run: check, check-selftest, stitch-selftest, layout-checks (SLVT 24.5%,
+M6 17.2% and M7 26.3% of the tracks, utilization 63.2%, ``clk_core`` skew
+36.8 ps), layout-checks-selftest, views-check, views-check-selftest,
+pin-table-check (the pin table unchanged), pin-table-selftest, scan-sim,
+scan-sim-selftest, reset-x, reset-x-selftest, equiv and equiv-selftest.
+``make signoff`` took 2 h 46 min and listed as failed only the command,
+whose verdict is OPEN rather than PASS.
+
 +-------------------------------+----------------+----------------+
 | Figure                        | f848a73        | 275a664        |
 +===============================+================+================+
