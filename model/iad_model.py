@@ -298,6 +298,7 @@ def cancel_dmrs(symbol_values, pair_lo, pair_hi, channel, dmrs, two_layers):
 
 COV_PRODUCT_SHIFT = 4
 COV_MANTISSA_BITS = 14
+RESIDUAL_BITS = 16
 
 
 def toward_zero(value, shift):
@@ -334,7 +335,7 @@ def covariance_span(symbol_values, dmrs, channel, pair_lo, pair_hi, two_layers):
             for a, (h0, h1) in enumerate(((h0a0, h1a0), (h0a1, h1a1))):
                 x = cadd(h0, cscale(h1, cover(p))) if two_layers else h0
                 t = cmul(x, dmrs[p])
-                r.append(csat(csub(symbol_values[2 * p][a], cshift(t, 1)), 14))
+                r.append(csat(csub(symbol_values[2 * p][a], cshift(t, 1)), RESIDUAL_BITS))
             r0, r1 = r
             p11, p22, p21i, p21q = covariance_products(r0, r1)
             acc11 += p11
@@ -542,7 +543,7 @@ def unpack_complex(word):
     return (to_signed(word, 16), to_signed(word >> 16, 16))
 
 
-COV_FIELDS = [('half', 3), ('bQ', 15), ('bI', 15), ('c', 14), ('a', 14)]
+COV_FIELDS = [('half', 4), ('bQ', 15), ('bI', 15), ('c', 14), ('a', 14)]
 
 
 def pack_cov(cov):
@@ -866,7 +867,7 @@ def random_re(rng, lanes):
     if rng.random() < 0.25:
         full = lambda: (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
         re['cov'] = (rng.randrange(1 << 14), rng.randrange(1 << 14), rng.randrange(-(1 << 14), 1 << 14),
-                     rng.randrange(-(1 << 14), 1 << 14), rng.randrange(7))
+                     rng.randrange(-(1 << 14), 1 << 14), rng.randrange(9))
         for name in COMPLEX_RE_FIELDS:
             re[name] = full()
         if not two_layers:
@@ -905,7 +906,7 @@ def random_re(rng, lanes):
         re['hi0'] = re['hi1'] = (0, 0)
 
     residual_power = noise + (power if interferer and rng.random() < 0.3 else 0)
-    residuals = [[csat(grid_int(gauss(residual_power)), 14) for _ in range(2)] for _ in range(6)]
+    residuals = [[csat(grid_int(gauss(residual_power)), RESIDUAL_BITS) for _ in range(2)] for _ in range(6)]
     products = [covariance_products(r0, r1) for r0, r1 in residuals]
     re['cov'] = covariance_word(*(sum(column) for column in zip(*products)))
     return re
