@@ -177,7 +177,7 @@ antenna ``a``, forms the residual of the DMRS RE:
 
 - ``x_{p,a} = h0_{p,a} + w_p * h1_{p,a}`` (one layer: ``h0_{p,a}``)
 - ``t_{p,a} = x_{p,a} * s_p``
-- ``r_{p,a} = sat_14(y_{2p,a} - (t_{p,a} >>> 1))``
+- ``r_{p,a} = sat_16(y_{2p,a} - (t_{p,a} >>> 1))``
 
 where ``y`` is ``y''`` of the last round on a shared symbol (see *Shared DMRS
 symbols*), and per pair the products
@@ -193,16 +193,18 @@ semidefinite, and so is their sum. A product that is floored instead can make
 the word's determinant negative at a low received power, where the residuals
 are a few units.
 
-Two 26-bit unsigned accumulators (``acc11``, ``acc22``) and two 27-bit signed
+Two 30-bit unsigned accumulators (``acc11``, ``acc22``) and two 31-bit signed
 ones (the parts of ``P21``) sum the six pairs of each RB, so none can
-overflow (a product is at most ``2^23``). The accumulator is cleared on the
+overflow (a product is at most ``2^27``). The accumulator is cleared on the
 RB's first pair, which is one of the two loops that close in one cycle.
+The residual keeps the 16 bits of the grid, so a grid 12 dB above the nominal
+power does not clip the interferer's data in the word (design review D3).
 
 The covariance word of RB ``rb`` is written at word ``51*d + rb``. It holds
 four mantissas with one shared even exponent ``2x``:
 
 - ``x`` is the smallest value with
-  ``(max(acc11, acc22) + 2^(2x) - 1) >> 2x < 2^14`` (0 to 6)
+  ``(max(acc11, acc22) + 2^(2x) - 1) >> 2x < 2^14`` (0 to 8)
 - ``a = (acc11 + 2^(2x) - 1) >> 2x``, ``c`` alike from ``acc22``
 - ``bI = sat_15(rz_2x(acc21I))``, ``bQ`` alike
 
@@ -214,8 +216,8 @@ is rounded up and the cross term toward zero, so the word's determinant
 RB in grid units.
 
 The covariance estimator forms the word in two cycles after the RB's last
-sum. A copy of the four accumulators (106 flip-flops) is taken in the cycle
-after the sum, and the exponent, the seven-way shifts and the rounding are
+sum. A copy of the four accumulators (122 flip-flops) is taken in the cycle
+after the sum, and the exponent, the nine-way shifts and the rounding are
 formed from the copy into the macro's write-data register. The next RB's
 word is due six cycles later, so the copy is never overwritten while it is
 read.
@@ -320,8 +322,8 @@ Covariance, fold and whitening
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The covariance word gives ``x``, ``a``, ``c`` and ``b = (bI, bQ)``, which are
-first expanded: ``a0 = a << 2x``, ``c0 = c << 2x`` (26 bits) and
-``b0 = b << 2x`` per part (27 bits). When folded, with the unscaled
+first expanded: ``a0 = a << 2x``, ``c0 = c << 2x`` (30 bits) and
+``b0 = b << 2x`` per part (31 bits). When folded, with the unscaled
 interferer estimate ``h_i``:
 
 - ``a' = a0 + ((3 * |h_i0|^2) >>> 4)``, ``c' = c0 + ((3 * |h_i1|^2) >>> 4)``
@@ -329,11 +331,11 @@ interferer estimate ``h_i``:
 
 and otherwise ``a' = a0``, ``c' = c0``, ``b' = b0``. The factor ``3/16`` is
 ``6/16`` of the interferer's power, which is half of ``|h_i|^2``. ``a'`` and
-``c'`` stay below ``2^29`` and each part of ``b'`` within ``+-2^29``.
+``c'`` stay below ``2^31`` and each part of ``b'`` within ``+-2^31``.
 
 The covariance is normalized by an even shift ``e``: ``e = 0`` if
 ``max(a', c') < 2^16``, else the smallest even ``e`` with
-``max(a', c') >> e < 2^16`` (at most 14). Then ``A = a' >> e`` (1 if that
+``max(a', c') >> e < 2^16`` (at most 16). Then ``A = a' >> e`` (1 if that
 is 0), ``C = c' >> e``, ``B = b' >>> e``, and
 ``det = A*C - |B|^2`` (1 if below 1). ``(TA, sA) = RSQ(A)`` and
 ``(TD, sD) = RSQ(A * det)``. Without a fold the shift undoes the expansion
@@ -355,13 +357,13 @@ In the per-RE unit the word is expanded by four shifters ahead of its
 capture registers, in the cycle that captures the group's first RE, and the
 fold adds ``a0`` (group cycle 2) and ``c0`` (cycle 3) from a register loaded
 a cycle ahead, so no cycle is added and no shifter or select lies on a fold
-path. The capture registers widen from 14 and 15 bits to 26 and 27 bits. The
-fold and normalization registers widen from 23 to 29 bits (``a'``, ``c'``)
-and from 24 to 30 bits (each part of ``b'``), and the normalization's
-leading-one detect covers bits 16 to 28 and gives ``e/2`` up to 7. ``sA/2 + e/2`` (at most 14) still fits four bits and ``sD/2 + e/2`` (at
-most 30) five, and the fixed part of the whitening shift is 11. The
-multipliers, ``A``, ``C``, ``B``, ``det`` and everything after them keep their
-widths.
+path. The capture registers hold 30 bits (``a0``, ``c0``) and 31 bits (each
+part of ``b0``). The fold and normalization registers hold 31 bits (``a'``,
+``c'``) and 32 bits (each part of ``b'``), and the normalization's leading-one
+detect covers bits 16 to 30 and gives ``e/2`` up to 8. ``sA/2 + e/2`` (at most
+15) fits four bits and ``sD/2 + e/2`` (at most 31) five, and the fixed part of
+the whitening shift is 11. The multipliers, ``A``, ``C``, ``B``, ``det`` and
+everything after them keep their widths.
 
 Triangular factor
 ~~~~~~~~~~~~~~~~~
@@ -679,7 +681,7 @@ Memories
 +--------------------+--------------------------+----------------------------+------------------------------------+
 | Covariance         | 1 x ``fakeram_256x64``   | ``a``, ``c`` at 14 bits,   | ``w = 51*d + rb``                  |
 |                    |                          | ``bI``, ``bQ`` at 15 bits, |                                    |
-|                    |                          | ``x`` at 3 bits            |                                    |
+|                    |                          | ``x`` at 4 bits            |                                    |
 +--------------------+--------------------------+----------------------------+------------------------------------+
 
 A 32-bit complex field holds I in its low 16 bits and Q in its high 16 bits.
@@ -688,7 +690,7 @@ A grid word holds, from bit 0: subcarrier ``2p`` antenna 0, ``2p`` antenna 1,
 channel word holds layer 0 antenna 0, layer 0 antenna 1, layer 1 antenna 0,
 layer 1 antenna 1. An interferer word holds antenna 0, antenna 1. A
 covariance word holds ``a`` in bits 0 to 13, ``c`` in 14 to 27, ``bI`` in 28
-to 42, ``bQ`` in 43 to 57 and ``x`` in 58 to 60, and bits 61 to 63 are
+to 42, ``bQ`` in 43 to 57 and ``x`` in 58 to 61, and bits 62 and 63 are
 written as 0. The exponent needs no reset, because a word is read only after
 the transmission has written it.
 

@@ -286,6 +286,11 @@ def case_full_scale():
     case.clamp_needed = True
     slot = case.slot(15, [transmitter(0, 5, 1, 0, 0, 1501), transmitter(0, 5, 1, 3, 0, 1502, 12.0)], 20.0,
                      level_db=12.0)
+    case.send(slot, 0, 1)
+
+    # Put a strong interferer's data in the covariance words, so that the residual passes 14 bits and x reaches 8
+    slot = case.slot(16, [transmitter(0, 2, 1, 0, 0, 1503), transmitter(0, 2, 1, 0, 1, 1504, 13.0)], 20.0,
+                     level_db=12.0)
     case.send(slot, 0, 1, last=1)
     return case
 

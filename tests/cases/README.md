@@ -38,6 +38,9 @@ at 0 dB:
 full_scale has a grid that runs near full scale, in one slot without PSFCH, PSSCH_LEN 12, PSCCH_RB 4, at 20 dB:
 one layer at QPSK on (3, 10) over subchannels 0 to 4 and a folded 256QAM interferer on the same RBs and pattern, 12 dB
 stronger, with the whole grid 12 dB above the nominal power (4 candidates). The interferer's strongest REs are clipped.
+A second slot, also 12 dB above the nominal power, holds one layer at QPSK on (3, 10) over subchannels 0 and 1 and an
+enumerated QPSK interferer 13 dB stronger on (1, 6, 11), whose data lies in the covariance words (16 candidates). Its
+residuals pass 14 bits, and 28 of its words have x = 7 and 8 have x = 8 (design review D3).
 On both shared symbols the grid less the other transmitter's DMRS term lies above +32767 in 68 parts and below -32768
 in 52, so both saturations of the estimator's rounds act. It exists because no other case reaches either of them, and
 a wrap-around in their place went unseen. The generator prints both counts for every case and fails if full_scale has
