@@ -394,9 +394,12 @@ their last column asked for:
   interferer on pattern 0, which shares symbol 10 at different ``d``. Its
   LLRs match the model in every beat.
 - D3. Model check setting 13 (one 16QAM layer and a 0 dB 16QAM interferer
-  on pattern 1, the grid 12 dB above the nominal power) reads 4.2e-2 against
-  its limit of 4e-2, twice its genie BER of 1.6e-2 rounded up, so it is a
-  listed miss. The clamp of the residual to 14 bits is still in the model and
-  the RTL, and neither fix of D3 is made. On the same seeds the model reads
-  3.9e-3 at 0 dB and 3.8e-3 at +6 dB with the same genie (Run 7: detection
-  quality of the reference model).
+  on pattern 1, the grid 12 dB above the nominal power) read 4.2e-2 against
+  its limit of 4e-2, twice its genie BER of 1.6e-2 rounded up, with the
+  residual clamped to 14 bits. The second fix of D3 is made: the residual
+  is clamped to 16 bits in the model and the RTL, the accumulators have 30
+  and 31 bits and ``x`` runs to 8 in bits 58 to 61. Setting 13 then reads
+  4.0e-3 (model check of commit c242edb). The testbench case ``full_scale``
+  has a slot whose residuals pass 14 bits, with words at ``x`` = 7 and 8,
+  and the estimation and whitening unit benches draw such words (Run 14:
+  the 16-bit covariance residual).

@@ -503,20 +503,18 @@ PSCCH included) and the transmission's mode enumerates it. A limit is never rais
 |    |        | -25 dB            |           |         |       | interferer (design review    |         |         |
 |    |        |                   |           |         |       | D2)                          |         |         |
 +----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
-| 13 | 1      | 16QAM, grid at    | 16QAM     | 0       | 1     | 4e-2, twice the genie,       | 4.2e-2  | 1.6e-2  |
-|    |        | +12 dB            |           |         |       | rounded up (design review    | (miss)  |         |
+| 13 | 1      | 16QAM, grid at    | 16QAM     | 0       | 1     | 4e-2, twice the genie,       | 4.0e-3  | 1.6e-2  |
+|    |        | +12 dB            |           |         |       | rounded up (design review    |         |         |
 |    |        |                   |           |         |       | D3)                          |         |         |
 +----+--------+-------------------+-----------+---------+-------+------------------------------+---------+---------+
 
-The BER and genie columns come from the model check at commit ed6c710
-(``python3 model/check_model.py``, pinned to one CPU, about 5 minutes). It
-meets 13 of the 14 limits, and settings 0 to 12 read as they did at commit
-ab3bbc9, the last change to the model. Setting 13 misses its limit, and the
-check exits with a failure until it is met. The loss comes from the 14-bit
-clamp of the residual (*Covariance estimation*), which clips the interferer's
-data in the covariance word at this power (Run 7: detection quality of the
-reference model). Either a 16-bit residual or a bound on the grid's power
-stated at the interface would close it, and neither is made. Settings 11
+The BER and genie columns come from the model check at commit c242edb
+(``python3 model/check_model.py``, pinned to one CPU, about 6 minutes). It
+meets all 14 limits, and settings 0 to 12 read as they did at commit
+ab3bbc9. Setting 13 read 4.2e-2 while the residual was clamped to 14 bits,
+because the clamp clipped the interferer's data in the covariance word at
+this power (Run 7: detection quality of the reference model), and the
+16-bit residual of *Covariance estimation* closed it. Settings 11
 and 12 fail on the model before design review D1 and D2 were fixed (7.0e-3
 and 2.1e-1). Setting 10 is the case of design review R13: with a strong
 interferer on a pattern that shares one symbol, the REs of symbol 3

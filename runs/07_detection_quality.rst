@@ -157,6 +157,15 @@ exponent, expansion and fold in the model and the RTL, or a bound on the
 grid's power stated at the interface, with the setting moved to that bound.
 Until one is made, setting 13 stays in as a listed miss.
 
+The first fix was made later, at commit c242edb, and setting 13 then read
+4.0e-3 with settings 0 to 12 unchanged (Run 14: the 16-bit covariance
+residual):
+
+.. code-block:: text
+
+   1L 16QAM  16QAM  interferer  +0 dB at +12 dB           4.02e-03   2.74e-01   1.57e-02    28080      95.6  0.564  limit 4e-02 pass (38 s)
+   14 passed, 0 failed
+
 Not checked: the RTL at this power, since no bench case drives a grid above
 the nominal power. The check's ``--quick`` mode runs one slot, in which
 setting 13 reads 1.9e-2 and passes, so that mode does not show the miss.
