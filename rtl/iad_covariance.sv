@@ -112,49 +112,49 @@ module iad_covariance #(
   logic        r_first;
   logic        r_last;
   logic signed [17:0] r_diff [4];
-  logic signed [13:0] r_sat [4];
-  logic signed [14:0] root_sum [8];
-  logic signed [14:0] root [8];
+  logic signed [15:0] r_sat [4];
+  logic signed [16:0] root_sum [8];
+  logic signed [16:0] root [8];
 
   logic        p_valid;
   logic        p_first;
   logic        p_last;
-  logic [27:0] n11;
-  logic [27:0] n22;
-  logic [28:0] square [4:7];
+  logic [31:0] n11;
+  logic [31:0] n22;
+  logic [32:0] square [4:7];
 
   logic        q_valid;
   logic        q_first;
   logic        q_last;
-  logic [23:0] q11;
-  logic [23:0] q22;
-  logic signed [29:0] q21_i;
-  logic signed [29:0] q21_q;
+  logic [27:0] q11;
+  logic [27:0] q22;
+  logic signed [33:0] q21_i;
+  logic signed [33:0] q21_q;
 
   logic        u_valid;
   logic        u_first;
   logic        u_last;
-  logic [23:0] u11;
-  logic [23:0] u22;
-  logic signed [24:0] u21_i;
-  logic signed [24:0] u21_q;
+  logic [27:0] u11;
+  logic [27:0] u22;
+  logic signed [28:0] u21_i;
+  logic signed [28:0] u21_q;
 
   logic        acc_last;
   logic        accumulator_clk;
-  logic [25:0] acc11;
-  logic [25:0] acc22;
-  logic signed [26:0] acc21_i;
-  logic signed [26:0] acc21_q;
-  logic [6:0]  fits;
-  logic [2:0]  exponent;
+  logic [29:0] acc11;
+  logic [29:0] acc22;
+  logic signed [30:0] acc21_i;
+  logic signed [30:0] acc21_q;
+  logic [8:0]  fits;
+  logic [3:0]  exponent;
 
   logic        copy_last;
-  logic [25:0] copy11;
-  logic [25:0] copy22;
-  logic signed [26:0] copy21_i;
-  logic signed [26:0] copy21_q;
-  logic [2:0]  copy_exponent;
-  logic [25:0] dropped_mask;
+  logic [29:0] copy11;
+  logic [29:0] copy22;
+  logic signed [30:0] copy21_i;
+  logic signed [30:0] copy21_q;
+  logic [3:0]  copy_exponent;
+  logic [15:0] dropped_mask;
   logic [13:0] word_a;
   logic [13:0] word_c;
   logic [14:0] word_bi;
@@ -178,13 +178,13 @@ module iad_covariance #(
     endcase
   endfunction
 
-  function automatic logic [14:0] toward_zero(input logic signed [26:0] sum, input logic [2:0] half_shift,
-                                              input logic [25:0] mask);
-    logic signed [26:0] shifted;
-    shifted = (sum >>> {half_shift, 1'b0}) + signed'({26'd0, sum[26] && (|(26'(sum) & mask))});
-    if (shifted > 27'sd16383) begin
+  function automatic logic [14:0] toward_zero(input logic signed [30:0] sum, input logic [3:0] half_shift,
+                                              input logic [15:0] mask);
+    logic signed [30:0] shifted;
+    shifted = (sum >>> {half_shift, 1'b0}) + signed'({30'd0, sum[30] && (|(16'(sum) & mask))});
+    if (shifted > 31'sd16383) begin
       toward_zero = 15'h3fff;
-    end else if (shifted < -27'sd16384) begin
+    end else if (shifted < -31'sd16384) begin
       toward_zero = 15'h4000;
     end else begin
       toward_zero = 15'(shifted);
@@ -455,19 +455,19 @@ module iad_covariance #(
     for (int i = 0; i < 4; i++) begin
       y_clean_twice[i] = {y_clean[i][15], y_clean[i][15], y_clean[i], 1'b1};
       r_diff[i] = 18'((y_clean_twice[i] + t_minus_late[i]) >>> 1);
-      if (r_diff[i] > 18'sd8191) begin
-        r_sat[i] = 14'sd8191;
-      end else if (r_diff[i] < -18'sd8192) begin
-        r_sat[i] = -14'sd8192;
+      if (r_diff[i] > 18'sd32767) begin
+        r_sat[i] = 16'sd32767;
+      end else if (r_diff[i] < -18'sd32768) begin
+        r_sat[i] = -16'sd32768;
       end else begin
-        r_sat[i] = 14'(r_diff[i]);
+        r_sat[i] = 16'(r_diff[i]);
       end
-      root_sum[i] = 15'(r_sat[i]);
+      root_sum[i] = 17'(r_sat[i]);
     end
-    root_sum[4] = 15'(r_sat[0]) + 15'(r_sat[2]);
-    root_sum[5] = 15'(r_sat[1]) + 15'(r_sat[3]);
-    root_sum[6] = 15'(r_sat[0]) - 15'(r_sat[3]);
-    root_sum[7] = 15'(r_sat[1]) + 15'(r_sat[2]);
+    root_sum[4] = 17'(r_sat[0]) + 17'(r_sat[2]);
+    root_sum[5] = 17'(r_sat[1]) + 17'(r_sat[3]);
+    root_sum[6] = 17'(r_sat[0]) - 17'(r_sat[3]);
+    root_sum[7] = 17'(r_sat[1]) + 17'(r_sat[2]);
   end
 
   always_ff @(posedge clk) begin
@@ -498,10 +498,10 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     p_first <= r_first;
     p_last <= r_last;
-    n11 <= 28'(30'(root[0]) * 30'(root[0]) + 30'(root[1]) * 30'(root[1]));
-    n22 <= 28'(30'(root[2]) * 30'(root[2]) + 30'(root[3]) * 30'(root[3]));
+    n11 <= 32'(34'(root[0]) * 34'(root[0]) + 34'(root[1]) * 34'(root[1]));
+    n22 <= 32'(34'(root[2]) * 34'(root[2]) + 34'(root[3]) * 34'(root[3]));
     for (int k = 4; k < 8; k++) begin
-      square[k] <= 29'(30'(root[k]) * 30'(root[k]));
+      square[k] <= 33'(34'(root[k]) * 34'(root[k]));
     end
   end
 
@@ -517,10 +517,10 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     q_first <= p_first;
     q_last <= p_last;
-    q11 <= 24'((29'(n11) + 29'd15) >> 4);
-    q22 <= 24'((29'(n22) + 29'd15) >> 4);
-    q21_i <= 30'(31'(square[4]) + 31'(square[5]) - 31'(n11) - 31'(n22));
-    q21_q <= 30'(31'(n11) + 31'(n22) - 31'(square[6]) - 31'(square[7]));
+    q11 <= 28'((33'(n11) + 33'd15) >> 4);
+    q22 <= 28'((33'(n22) + 33'd15) >> 4);
+    q21_i <= 34'(35'(square[4]) + 35'(square[5]) - 35'(n11) - 35'(n22));
+    q21_q <= 34'(35'(n11) + 35'(n22) - 35'(square[6]) - 35'(square[7]));
   end
 
   // Round the cross products toward zero, halving the doubled values with the shift
@@ -537,8 +537,8 @@ module iad_covariance #(
     u_last <= q_last;
     u11 <= q11;
     u22 <= q22;
-    u21_i <= 25'((q21_i + signed'({25'd0, {5{q21_i[29]}}})) >>> 5);
-    u21_q <= 25'((q21_q + signed'({25'd0, {5{q21_q[29]}}})) >>> 5);
+    u21_i <= 29'((q21_i + signed'({29'd0, {5{q21_i[33]}}})) >>> 5);
+    u21_q <= 29'((q21_q + signed'({29'd0, {5{q21_q[33]}}})) >>> 5);
   end
 
   // Accumulate the RB, clearing on its first pair
@@ -550,10 +550,10 @@ module iad_covariance #(
   );
 
   always_ff @(posedge accumulator_clk) begin
-    acc11 <= (u_first ? 26'd0 : acc11) + 26'(u11);
-    acc22 <= (u_first ? 26'd0 : acc22) + 26'(u22);
-    acc21_i <= (u_first ? 27'sd0 : acc21_i) + 27'(u21_i);
-    acc21_q <= (u_first ? 27'sd0 : acc21_q) + 27'(u21_q);
+    acc11 <= (u_first ? 30'd0 : acc11) + 30'(u11);
+    acc22 <= (u_first ? 30'd0 : acc22) + 30'(u22);
+    acc21_i <= (u_first ? 31'sd0 : acc21_i) + 31'(u21_i);
+    acc21_q <= (u_first ? 31'sd0 : acc21_q) + 31'(u21_q);
   end
 
   always_ff @(posedge clk) begin
@@ -568,14 +568,14 @@ module iad_covariance #(
 
   // Find the word's exponent: the smallest x whose rounded-up diagonal stays below 2^14
   always_comb begin
-    for (int x = 0; x < 7; x++) begin
-      fits[x] = (28'(acc11) + (28'd1 << (2 * x)) - 28'd1) < (28'd1 << (14 + 2 * x))
-             && (28'(acc22) + (28'd1 << (2 * x)) - 28'd1) < (28'd1 << (14 + 2 * x));
+    for (int x = 0; x < 9; x++) begin
+      fits[x] = (32'(acc11) + (32'd1 << (2 * x)) - 32'd1) < (32'd1 << (14 + 2 * x))
+             && (32'(acc22) + (32'd1 << (2 * x)) - 32'd1) < (32'd1 << (14 + 2 * x));
     end
-    exponent = 3'd6;
-    for (int x = 5; x >= 0; x--) begin
+    exponent = 4'd8;
+    for (int x = 7; x >= 0; x--) begin
       if (fits[x]) begin
-        exponent = 3'(x);
+        exponent = 4'(x);
       end
     end
   end
@@ -593,9 +593,9 @@ module iad_covariance #(
 
   // Shift the sums, rounding the diagonal up and the cross term toward zero
   always_comb begin
-    dropped_mask = (26'd1 << {copy_exponent, 1'b0}) - 26'd1;
-    word_a = 14'((copy11 >> {copy_exponent, 1'b0}) + 26'(|(copy11 & dropped_mask)));
-    word_c = 14'((copy22 >> {copy_exponent, 1'b0}) + 26'(|(copy22 & dropped_mask)));
+    dropped_mask = 16'((17'd1 << {copy_exponent, 1'b0}) - 17'd1);
+    word_a = 14'((copy11 >> {copy_exponent, 1'b0}) + 30'(|(copy11[15:0] & dropped_mask)));
+    word_c = 14'((copy22 >> {copy_exponent, 1'b0}) + 30'(|(copy22[15:0] & dropped_mask)));
     word_bi = toward_zero(copy21_i, copy_exponent, dropped_mask);
     word_bq = toward_zero(copy21_q, copy_exponent, dropped_mask);
   end
@@ -624,7 +624,7 @@ module iad_covariance #(
   always_ff @(posedge clk) begin
     mem_addr <= copy_last ? wr_addr : base_addr(cv_rd_d) + {2'd0, cv_rd_rb};
     if (copy_last) begin
-      mem_wdata <= {3'd0, copy_exponent, word_bq, word_bi, word_c, word_a};
+      mem_wdata <= {2'd0, copy_exponent, word_bq, word_bi, word_c, word_a};
     end
   end
 
