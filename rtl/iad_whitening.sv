@@ -367,15 +367,15 @@ module iad_whitening (
   part_t       in_h0 [4];
   part_t       in_h1 [4];
   part_t       in_hi [4];
-  logic [25:0]        in_a;
-  logic [25:0]        in_c;
-  logic signed [26:0] in_bi;
-  logic signed [26:0] in_bq;
-  logic [3:0]         cov_shift;
+  logic [29:0]        in_a;
+  logic [29:0]        in_c;
+  logic signed [30:0] in_bi;
+  logic signed [30:0] in_bq;
+  logic [4:0]         cov_shift;
   mode_t       mode [5];
   logic [14:0] desired_factor;
 
-  assign cov_shift = {re.cov[60:58], 1'b0};
+  assign cov_shift = {re.cov[61:58], 1'b0};
 
   always_ff @(posedge load_clk[LOAD_CAPTURE]) begin
     in_h0[0] <= re.h0a0[15:0];
@@ -390,10 +390,10 @@ module iad_whitening (
     in_hi[1] <= re.hi0[31:16];
     in_hi[2] <= re.hi1[15:0];
     in_hi[3] <= re.hi1[31:16];
-    in_a <= 26'(re.cov[13:0]) << cov_shift;
-    in_c <= 26'(re.cov[27:14]) << cov_shift;
-    in_bi <= 27'(signed'(re.cov[42:28])) <<< cov_shift;
-    in_bq <= 27'(signed'(re.cov[57:43])) <<< cov_shift;
+    in_a <= 30'(re.cov[13:0]) << cov_shift;
+    in_c <= 30'(re.cov[27:14]) << cov_shift;
+    in_bi <= 31'(signed'(re.cov[42:28])) <<< cov_shift;
+    in_bq <= 31'(signed'(re.cov[57:43])) <<< cov_shift;
     mode_q_0 <= {re.llr_shift, re.cycles, re.two_layers, re.fold, re.enum_int, re.qd, re.qi};
     desired_factor <= 15'(scale_factor(re.qd));
   end
@@ -527,13 +527,13 @@ module iad_whitening (
   end
 
   // Fold the interferer into the covariance: a in group cycle 2, c in 3, bI in 4
-  logic [25:0]        diagonal;
+  logic [29:0]        diagonal;
   logic [31:0]        fold_square;
-  logic [28:0]        fold_diagonal;
+  logic [30:0]        fold_diagonal;
   logic signed [35:0] fold_cross [2];
-  logic [28:0]        folded_a;
-  logic [28:0]        folded_c;
-  logic signed [29:0] folded_bi;
+  logic [30:0]        folded_a;
+  logic [30:0]        folded_c;
+  logic signed [31:0] folded_bi;
 
   // Register a0 for group cycle 2 and c0 for 3, so that no select lies on the fold's path
   always_ff @(posedge gated_clk) begin
@@ -543,7 +543,7 @@ module iad_whitening (
   // Add the expanded word at bit 4, ahead of the shift, so that each fold is one sum. Without a fold the squares
   // are zero, because the products of group cycles 0 and 1 take a zero operand.
   assign fold_square = fold_product[0][31:0] + fold_product[1][31:0];
-  assign fold_diagonal = 29'((33'(fold_square) + (33'(fold_square) << 1) + (33'(diagonal) << 4)) >> 4);
+  assign fold_diagonal = 31'((35'(fold_square) + (35'(fold_square) << 1) + (35'(diagonal) << 4)) >> 4);
   assign fold_cross[0] = fold_product[0] + fold_product[1] + ((fold_product[0] + fold_product[1]) <<< 1) +
                          (36'(in_bi) <<< 4);
   assign fold_cross[1] = fold_product[0] - fold_product[1] + ((fold_product[0] - fold_product[1]) <<< 1) +
@@ -558,35 +558,37 @@ module iad_whitening (
   end
 
   always_ff @(posedge load_clk[LOAD_NORM]) begin
-    folded_bi <= fold ? fold_cross[0][33:4] : 30'(in_bi);
+    folded_bi <= fold ? fold_cross[0][35:4] : 32'(in_bi);
   end
 
   // Normalize by an even shift: A, C and e in group cycle 4, B in 5
-  logic [28:16]       magnitude;
-  logic [2:0]         e_half;
-  logic [2:0]         norm_e_half;
+  logic [30:16]       magnitude;
+  logic [3:0]         e_half;
+  logic [3:0]         norm_e_half;
   logic [15:0]        shifted_a;
   logic signed [35:0] folded_bq;
 
-  assign magnitude = folded_a[28:16] | folded_c[28:16];
+  assign magnitude = folded_a[30:16] | folded_c[30:16];
 
   always_comb begin
-    if (magnitude[28]) begin
-      e_half = 3'd7;
+    if (magnitude[30]) begin
+      e_half = 4'd8;
+    end else if (|magnitude[29:28]) begin
+      e_half = 4'd7;
     end else if (|magnitude[27:26]) begin
-      e_half = 3'd6;
+      e_half = 4'd6;
     end else if (|magnitude[25:24]) begin
-      e_half = 3'd5;
+      e_half = 4'd5;
     end else if (|magnitude[23:22]) begin
-      e_half = 3'd4;
+      e_half = 4'd4;
     end else if (|magnitude[21:20]) begin
-      e_half = 3'd3;
+      e_half = 4'd3;
     end else if (|magnitude[19:18]) begin
-      e_half = 3'd2;
+      e_half = 4'd2;
     end else if (|magnitude[17:16]) begin
-      e_half = 3'd1;
+      e_half = 4'd1;
     end else begin
-      e_half = 3'd0;
+      e_half = 4'd0;
     end
   end
 
@@ -598,7 +600,7 @@ module iad_whitening (
   assign norm_a_next = shifted_a == '0 ? 16'd1 : shifted_a;
   assign norm_c_next = 16'(folded_c >> {e_half, 1'b0});
   assign norm_bi_next = 18'(folded_bi >>> {norm_e_half, 1'b0});
-  assign norm_bq_next = 18'(folded_bq >>> (5'd4 + {1'b0, norm_e_half, 1'b0}));
+  assign norm_bq_next = 18'(folded_bq >>> (5'd4 + {norm_e_half, 1'b0}));
 
   always_ff @(posedge load_clk[LOAD_NORM]) begin
     norm_a <= norm_a_next;
@@ -645,7 +647,7 @@ module iad_whitening (
   end
 
   // RSQ(A) from group cycle 5 and RSQ(A*det) from 10; sA/2 + e/2 and sD/2 + e/2 are kept, 11 is added later.
-  // A has 16 bits, so sA/2 + e/2 is at most 7 + 7 and fits four bits.
+  // A has 16 bits, so sA/2 + e/2 is at most 7 + 8 and fits four bits.
   logic [47:0] rsqrt_cov_value;
   logic [15:0] rsqrt_cov_mantissa;
   logic [4:0]  rsqrt_cov_shift;
