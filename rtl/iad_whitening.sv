@@ -647,7 +647,8 @@ module iad_whitening (
   end
 
   // RSQ(A) from group cycle 5 and RSQ(A*det) from 10; sA/2 + e/2 and sD/2 + e/2 are kept, 11 is added later.
-  // A has 16 bits, so sA/2 + e/2 is at most 7 + 8 and fits four bits.
+  // A has 16 bits and A*det 48, so sA/2 + e/2 is at most 7 + 8 and fits four bits, and sD/2 + e/2 is at most
+  // 23 + 8 and fits five.
   logic [47:0] rsqrt_cov_value;
   logic [15:0] rsqrt_cov_mantissa;
   logic [4:0]  rsqrt_cov_shift;
