@@ -3,6 +3,18 @@
 PAIRS = 306
 RBS = 51
 
+# covariance word
+RESIDUAL_BITS = 16
+SQUARE_BITS = 30
+CROSS_BITS = 31
+MANTISSA_BITS = 14
+EXPONENT_MAX = 8
+EXPONENT_LSB = 58
+EXPONENT_BITS = 4
+
+# residual parts seen by covariance_span, by magnitude
+RESIDUAL_PARTS = {"within 14 bits": 0, "beyond 14 bits": 0, "at the 16-bit clamp": 0}
+
 
 def sat(x, bits):
     lo = -(1 << (bits - 1))
@@ -113,22 +125,40 @@ def covariance_span(grid_words, channel_words, s, rb_lo, rb_hi, two_layers):
                 x = (h0[0] + w * h1[0], h0[1] + w * h1[1]) if two_layers else h0
                 t = mul(x, s[p])
                 y = field(grid_words[p], a)
-                r.append(tuple(sat(y[k] - (t[k] >> 1), 14) for k in range(2)))
+                r.append(tuple(sat(y[k] - (t[k] >> 1), RESIDUAL_BITS) for k in range(2)))
+                for part in r[-1]:
+                    if part in (-(1 << 15), (1 << 15) - 1):
+                        RESIDUAL_PARTS["at the 16-bit clamp"] += 1
+                    elif -(1 << 13) <= part < 1 << 13:
+                        RESIDUAL_PARTS["within 14 bits"] += 1
+                    else:
+                        RESIDUAL_PARTS["beyond 14 bits"] += 1
             cross_i = r[1][0] * r[0][0] + r[1][1] * r[0][1]
             cross_q = r[1][1] * r[0][0] - r[1][0] * r[0][1]
             acc[0] += ceil_div(r[0][0] * r[0][0] + r[0][1] * r[0][1], 16)
             acc[1] += ceil_div(r[1][0] * r[1][0] + r[1][1] * r[1][1], 16)
             acc[2] += trunc_div(cross_i, 16)
             acc[3] += trunc_div(cross_q, 16)
+
+        # check the accumulators against their register widths
+        assert all(0 <= v < 1 << SQUARE_BITS for v in acc[:2]), acc
+        assert all(-(1 << (CROSS_BITS - 1)) <= v < 1 << (CROSS_BITS - 1) for v in acc[2:]), acc
+
         x = 0
-        while ceil_div(max(acc[0], acc[1]), 4 ** x) >= 1 << 14:
+        while ceil_div(max(acc[0], acc[1]), 4 ** x) >= 1 << MANTISSA_BITS:
             x += 1
+        assert x <= EXPONENT_MAX, acc
         a = ceil_div(acc[0], 4 ** x)
         c = ceil_div(acc[1], 4 ** x)
-        b_i = sat(trunc_div(acc[2], 4 ** x), 15)
-        b_q = sat(trunc_div(acc[3], 4 ** x), 15)
-        words[rb] = a | (c << 14) | ((b_i & 0x7FFF) << 28) | ((b_q & 0x7FFF) << 43) | (x << 58)
+        b_i = sat(trunc_div(acc[2], 4 ** x), MANTISSA_BITS + 1)
+        b_q = sat(trunc_div(acc[3], 4 ** x), MANTISSA_BITS + 1)
+        words[rb] = a | (c << 14) | ((b_i & 0x7FFF) << 28) | ((b_q & 0x7FFF) << 43) | (x << EXPONENT_LSB)
     return words
+
+
+def exponent(word):
+    """The exponent x of a covariance word."""
+    return (word >> EXPONENT_LSB) & ((1 << EXPONENT_BITS) - 1)
 
 
 ROUNDS = 3

@@ -2,6 +2,8 @@
 """Random channel and covariance estimation jobs through the RTL, checked word by word."""
 
 import argparse
+import cmath
+import math
 import pathlib
 import random
 import subprocess
@@ -50,7 +52,7 @@ def make_grid(rng, symbol_ids, int_ids=None):
     grid = [0] * (12 * 306)
     kinds = {}
     for sym in range(1, 13):
-        kinds_here = ["random", "extreme", "dmrs", "dmrs", "dmrs_strong", "dmrs_quiet"]
+        kinds_here = ["random", "extreme", "dmrs", "dmrs", "dmrs_strong", "dmrs_quiet", "data_strong", "data_strong"]
         if int_ids is not None:
             kinds_here += ["shared", "shared", "shared_strong"]
         kind = rng.choice(kinds_here)
@@ -62,6 +64,13 @@ def make_grid(rng, symbol_ids, int_ids=None):
         h0 = [complex_gauss(rng, sigma) for _ in range(2)]
         h1 = [complex_gauss(rng, sigma) for _ in range(2)] if two_layers else [(0, 0), (0, 0)]
         drift = [complex_gauss(rng, 20) for _ in range(2)]
+
+        # Interferer data near full scale leaves the residual up to the 16-bit clamp, at a level set per RB
+        if kind == "data_strong":
+            levels = [rng.uniform(6000, 34000) for _ in range(51)]
+            rotations = [cmath.exp(2j * math.pi * rng.random()) for _ in range(2)]
+            points = rng.choice([(-1, 1), (-3, -1, 1, 3)])
+
         # A shared symbol also carries an interferer's DMRS, of equal power or 6 dB above
         if kind.startswith("shared"):
             s_int = ref.dmrs(slot, sym, int_ids[sym])
@@ -80,6 +89,10 @@ def make_grid(rng, symbol_ids, int_ids=None):
                     if kind.startswith("shared"):
                         ti = ref.mul(hi[a], s_int[p])
                         t = (t[0] + ti[0], t[1] + ti[1])
+                    if kind == "data_strong":
+                        scale = levels[p // 6] / points[-1]
+                        data = complex(rng.choice(points), rng.choice(points)) * scale * rotations[a]
+                        t = (t[0] + round(data.real), t[1] + round(data.imag))
                     noise = complex_gauss(rng, noise_sigma)
                     fields.append((clip16(t[0] + noise[0]), clip16(t[1] + noise[1])))
             for a in range(2):
@@ -155,6 +168,7 @@ class Memory:
         self.des = [[None] * 306 for _ in range(4)]
         self.intf = [[None] * 306 for _ in range(4)]
         self.cov = [[None] * 51 for _ in range(4)]
+        self.fresh_cov = set()
 
 
 def expected_after(memory, job, grid, model):
@@ -194,6 +208,7 @@ def expected_after(memory, job, grid, model):
             words = model.covariance_span(words_of, channel, s, job["lo"], job["hi"], job["two_layers"])
         for rb, w in words.items():
             memory.cov[job["d"]][rb] = w
+            memory.fresh_cov.add((job["d"], rb))
 
 
 def run_case(binary, run_dir, seed, job_count, latency, withhold, model, log_limit):
@@ -220,6 +235,8 @@ def run_case(binary, run_dir, seed, job_count, latency, withhold, model, log_lim
     mismatches = 0
     checked = 0
     cycles = {}
+    exponents = [0] * (ref.EXPONENT_MAX + 1)
+    wrong_by_exponent = [0] * (ref.EXPONENT_MAX + 1)
     finished = False
     job_index = 0
     for line in lines:
@@ -255,8 +272,14 @@ def run_case(binary, run_dir, seed, job_count, latency, withhold, model, log_lim
             if want is None:
                 continue
             checked += 1
+
+            # count each written word once, at its first read back
+            if (d, rb) in memory.fresh_cov:
+                memory.fresh_cov.discard((d, rb))
+                exponents[ref.exponent(want)] += 1
             if want != got:
                 mismatches += 1
+                wrong_by_exponent[ref.exponent(want)] += 1
                 if mismatches <= log_limit:
                     print(f"  seed {seed} after job {job_index} {jobs[job_index - 1]}: covariance d {d} rb {rb}: "
                           f"got {got:016x} want {want:016x}")
@@ -268,7 +291,10 @@ def run_case(binary, run_dir, seed, job_count, latency, withhold, model, log_lim
     if not finished or job_index != len(jobs):
         print(f"  seed {seed}: bench output incomplete ({job_index} of {len(jobs)} jobs)")
         mismatches += 1
-    stats = dict(checked=checked, cycles=cycles, jobs=jobs, kinds=kinds)
+    if any(wrong_by_exponent):
+        print(f"  seed {seed}: covariance mismatches by the expected x: "
+              + ", ".join(f"{x}: {n}" for x, n in enumerate(wrong_by_exponent)))
+    stats = dict(checked=checked, cycles=cycles, jobs=jobs, kinds=kinds, exponents=exponents)
     return mismatches, stats
 
 
@@ -297,6 +323,7 @@ def main():
         model = ref
 
     total = 0
+    exponents = [0] * (ref.EXPONENT_MAX + 1)
     for seed in range(args.first_seed, args.first_seed + args.seeds):
         latency = [1, 2, 3, 4, 7, 12][seed % 6]
         mismatches, stats = run_case(binary, build_dir / f"run_{seed}", seed, args.jobs, latency, args.withhold,
@@ -308,8 +335,21 @@ def main():
         print(f"seed {seed}: grid latency {latency}, {stats.get('checked', 0)} words checked, {mismatches} mismatches, "
               f"estimation up to {max(est_cycles, default=0)} cycles, covariance up to {max(cov_cycles, default=0)} cycles, "
               f"{resets} jobs reset part way")
-    print(f"estimation unit test: {'PASS' if total == 0 else 'FAIL'} ({total} mismatches)")
-    return 0 if total == 0 else 1
+        exponents = [sum(pair) for pair in zip(exponents, stats.get("exponents", [0] * (ref.EXPONENT_MAX + 1)))]
+
+    # The top exponents need residuals beyond the old 14-bit clamp
+    print("covariance words written and checked, by x: " + ", ".join(f"{x}: {n}" for x, n in enumerate(exponents)))
+    if args.model == "reference":
+        print("residual parts in the reference: " + ", ".join(f"{k} {v}" for k, v in ref.RESIDUAL_PARTS.items()))
+    else:
+        print("residual parts not counted with --model project")
+    missing = [x for x in (7, 8) if exponents[x] == 0]
+    if missing:
+        print(f"no covariance word with x = {' or '.join(map(str, missing))}")
+    failed = total or missing
+    print(f"estimation unit test: {'FAIL' if failed else 'PASS'} ({total} mismatches, "
+          f"{exponents[7]} words with x = 7, {exponents[8]} with x = 8)")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
