@@ -17,6 +17,7 @@ import iad_model  # noqa: E402
 K_Q = (16384, 7327, 3575, 1777)
 ROM = [min(65535, math.floor(65536 * math.sqrt(128 / (j + 128.5)) + 0.5)) for j in range(384)]
 LATENCY = 32
+EXPONENT_MAX = 8
 
 # packed layouts, most significant field first
 RE_FIELDS = [("first", 1), ("last", 1), ("new_group", 1), ("llr_shift", 4), ("cycles", 10), ("two_layers", 1),
@@ -82,7 +83,7 @@ def signed(value, bits):
 
 def cov_parts(word):
     """Covariance word fields: a, c, bI, bQ and the exponent x."""
-    return (word & 0x3FFF, (word >> 14) & 0x3FFF, signed(word >> 28, 15), signed(word >> 43, 15), (word >> 58) & 7)
+    return (word & 0x3FFF, (word >> 14) & 0x3FFF, signed(word >> 28, 15), signed(word >> 43, 15), (word >> 58) & 0xF)
 
 
 def cov_word(a, c, bi, bq, x):
@@ -92,7 +93,7 @@ def cov_word(a, c, bi, bq, x):
 
 def cov_written(a, c, bi, bq, x):
     """A word that the covariance estimator can write: determinant not negative and the smallest exponent."""
-    return (0 <= a < 1 << 14 and 0 <= c < 1 << 14 and x <= 6 and bi * bi + bq * bq <= a * c
+    return (0 <= a < 1 << 14 and 0 <= c < 1 << 14 and x <= EXPONENT_MAX and bi * bi + bq * bq <= a * c
             and (x == 0 or max(a, c) >= 1 << 12))
 
 
@@ -262,12 +263,12 @@ def random_cov(rng, style):
     if style == "small":
         a, c, x = rng.randint(0, 20), rng.randint(0, 20), 0
     elif style == "extreme":
-        x = rng.choice((0, 1, 6))
+        x = rng.choice((0, 1, 6, 7, 8))
         floor = 0 if x == 0 else 1 << 12
         a = rng.choice((floor, floor + 1, (1 << 14) - 1))
         c = rng.choice((0, 1, 1 << 12, (1 << 14) - 1)) if a >= 1 << 12 or x == 0 else (1 << 14) - 1
     elif style == "full":
-        x = rng.randint(0, 6)
+        x = rng.randint(0, EXPONENT_MAX)
         a, c = rng.randint(0, (1 << 14) - 1), rng.randint(0, (1 << 14) - 1)
         if x and max(a, c) < 1 << 12:
             a = rng.randint(1 << 12, (1 << 14) - 1)
@@ -331,8 +332,8 @@ def directed_res():
     fills = {
         "zero": (0, 0, cov_word(0, 0, 0, 0, 0)),
         "minimum": (pack_complex((-32768, -32768)), pack_complex((-32768, -32768)),
-                    cov_word(16383, 16383, -edge, -edge, 6)),
-        "maximum": (pack_complex((32767, 32767)), pack_complex((32767, 32767)), cov_word(16383, 16383, edge, edge, 6)),
+                    cov_word(16383, 16383, -edge, -edge, 8)),
+        "maximum": (pack_complex((32767, 32767)), pack_complex((32767, 32767)), cov_word(16383, 16383, edge, edge, 8)),
         "mixed": (pack_complex((-32768, 32767)), pack_complex((32767, -32768)), cov_word(4096, 1, 64, 0, 1)),
     }
     for two_layers in (0, 1):
@@ -357,12 +358,14 @@ def directed_res():
 
 
 def widest_fold_res():
-    """Folds at full scale, and folds that drive B to its largest magnitude at each normalization shift."""
+    """Folds at full scale, folds that drive B to its largest magnitude at each normalization shift, and the
+    largest words without a fold."""
     res = []
 
-    def folded(cov, hi0, hi1, enum_int=0):
-        re = {"first": 0, "last": 1, "llr_shift": 0, "cycles": 8, "two_layers": 1, "fold": 1, "enum_int": enum_int,
-              "qd": 3, "qi": 3 if not enum_int else 0}
+    def folded(cov, hi0, hi1, enum_int=0, fold=1):
+        qd, qi = (3, 0 if enum_int else 3) if fold else (1, 1)
+        re = {"first": 0, "last": 1, "llr_shift": 0, "cycles": 8, "two_layers": 1, "fold": fold,
+              "enum_int": enum_int, "qd": qd, "qi": qi}
         for name in ("y0", "y1", "h0a0", "h0a1", "h1a0", "h1a1"):
             re[name] = pack_complex((1000, -1000))
         re["hi0"] = pack_complex(hi0)
@@ -373,19 +376,23 @@ def widest_fold_res():
     # the largest a', c' and |b'|: every part at full scale, the word at its largest
     for hi0 in ((-32768, -32768), (32767, -32768)):
         for hi1 in ((-32768, -32768), (32767, 32767), (-32768, 32767)):
-            for cov in (cov_word(16383, 16383, 16383, 0, 6), cov_word(16383, 16383, -16383, 0, 6),
-                        cov_word(16383, 16383, 0, -16383, 6), cov_word(0, 0, 0, 0, 0)):
+            for cov in (cov_word(16383, 16383, 16383, 0, 8), cov_word(16383, 16383, -16383, 0, 8),
+                        cov_word(16383, 16383, 0, -16383, 8), cov_word(16383, 16383, -16383, 0, 7),
+                        cov_word(0, 0, 0, 0, 0)):
                 res.append(folded(cov, hi0, hi1))
                 res.append(folded(cov, hi0, hi1, enum_int=1))
+
     # at each e, a' just below the next shift with b' on the determinant's limit, both signs
-    for e_half in range(8):
+    for e_half in range(EXPONENT_MAX + 1):
         top = (1 << (16 + 2 * e_half)) - 1
         for sign in (1, -1):
             for word_share in (0, 1):
-                x = 6 if word_share else 0
-                a = min((1 << 14) - 1, top >> (2 * x + 1)) if word_share else 0
-                if x and a < 1 << 12:
-                    x, a = 0, min((1 << 14) - 1, top >> 1)
+                x, a = 0, 0
+                if word_share:
+                    for x in range(EXPONENT_MAX, -1, -1):
+                        a = min((1 << 14) - 1, top >> (2 * x + 1))
+                        if x == 0 or a >= 1 << 12:
+                            break
                 fold_room = top - (a << 2 * x)
                 # 3 * (m^2 + m^2) / 16 = fold_room
                 m = min(32767, math.isqrt(fold_room * 16 // 6))
@@ -394,6 +401,14 @@ def widest_fold_res():
                 cov = cov_word(a, a, sign * a, 0, x)
                 res.append(folded(cov, (m, m), (sign * m, sign * m)))
                 res.append(folded(cov, (m, -m), (sign * m, -sign * m)))
+
+    # Without a fold a' stays below 2^30, so e/2 = 7 is the most these reach
+    hi = (-32768, 32767)
+    for x in (7, 8):
+        for cov in (cov_word(16383, 16383, 16383, 0, x), cov_word(16383, 16383, 0, -16383, x),
+                    cov_word(16383, 4096, -8191, 0, x), cov_word(4096, 16383, 0, 8191, x)):
+            res.append(folded(cov, (0, 0), (0, 0), fold=0))
+            res.append(folded(cov, hi, hi, enum_int=1, fold=0))
     return res
 
 
@@ -499,13 +514,25 @@ def generate(args):
     words = [pack(RE_FIELDS, re) for re in res]
     widest = [0, 0, 0]
     too_wide = 0
+    shifts = {fold: [0] * (EXPONENT_MAX + 1) for fold in (0, 1)}
+    exponents = [0] * (EXPONENT_MAX + 1)
     for re in res:
         b, top, e = normalized_b(re)
         widest = [max(widest[0], top), max(widest[1], abs(b[0]), abs(b[1])), max(widest[2], e)]
         if not all(-(1 << 17) <= part < 1 << 17 for part in b):
             too_wide += 1
+        shifts[re["fold"]][e // 2] += 1
+        exponents[cov_parts(re["cov"])[4]] += 1
     print(f"widest fold: max(a', c') {widest[0]} ({widest[0].bit_length()} bits), |B| up to {widest[1]}, "
           f"e up to {widest[2]}, {too_wide} REs with B beyond 18 bits")
+    print("REs by the word's x: " + ", ".join(f"{x}: {n}" for x, n in enumerate(exponents)))
+    for fold, label in ((0, "without"), (1, "with")):
+        print(f"REs by e/2 {label} a fold: " + ", ".join(f"{h}: {n}" for h, n in enumerate(shifts[fold])))
+
+    # e/2 = 8 needs a fold on a word at x = 8
+    top_shift = shifts[0][EXPONENT_MAX] + shifts[1][EXPONENT_MAX]
+    if not top_shift:
+        print(f"no RE reached e/2 = {EXPONENT_MAX}")
     print(f"model REs with a word the estimator never writes, drawn again: {MODEL_SKIPPED[0]}")
     folds = sum(1 for re in res if re["fold"] and re["enum_int"])
     print(f"REs that fold an enumerated interferer: {folds}")
@@ -535,7 +562,7 @@ def generate(args):
           f"{sum(1 for g in gaps if g == 4)} gaps of 4 cycles, {tight} groups 8 cycles after the one before")
     print(f"group sizes: " + ", ".join(f"{n}: {sizes.count(n)}" for n in sorted(set(sizes))))
     print(f"reference model against the unit's formulas: {disagreements} disagreements")
-    return 1 if disagreements or too_wide else 0
+    return 1 if disagreements or too_wide or not top_shift else 0
 
 
 def compare(args):
@@ -547,6 +574,7 @@ def compare(args):
         observed.append((int(latency), int(word, 16)))
     failed = 0
     shown = 0
+    failed_by = {}
     if len(observed) != len(expected):
         print(f"FAIL: {len(observed)} outputs for {len(expected)} REs")
         failed += abs(len(observed) - len(expected))
@@ -561,13 +589,17 @@ def compare(args):
                 problems.append(f"{name}: got {got_fields[name]}, expected {value}")
         if problems:
             failed += 1
+            re = unpack(RE_FIELDS, inputs[index])
+            key = (cov_parts(re["cov"])[4], normalized_b(re)[2] // 2, re["fold"])
+            failed_by[key] = failed_by.get(key, 0) + 1
             if shown < args.show:
                 shown += 1
-                re = unpack(RE_FIELDS, inputs[index])
                 print(f"RE {index}: " + ", ".join(f"{k}={v:#x}" for k, v in re.items()))
                 for problem in problems:
                     print(f"  {problem}")
     passed = len(expected) - failed if failed <= len(expected) else 0
+    if failed_by:
+        print("failed REs by x, e/2 and fold: " + ", ".join(f"{x}/{h}/{f}: {n}" for (x, h, f), n in sorted(failed_by.items())))
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
