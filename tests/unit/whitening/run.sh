@@ -27,9 +27,12 @@ if [ -n "$fault" ]; then
       sed 's/assign interferer_column = mode\[0\].enum_int & ~fold;/assign interferer_column = mode[0].enum_int;/' "$root/rtl/iad_whitening.sv" > "$unit" ;;
     expand)
       # expand the cross term of the word by x instead of 2x
-      sed "s/in_bq <= 27'(signed'(re.cov\[57:43\])) <<< cov_shift;/in_bq <= 27'(signed'(re.cov[57:43])) <<< re.cov[60:58];/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
+      sed "s/in_bq <= \([0-9]*\)'(signed'(re.cov\[57:43\])) <<< cov_shift;/in_bq <= \1'(signed'(re.cov[57:43])) <<< re.cov[61:58];/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
+    exponent)
+      # drop the top bit of the word's exponent, so x = 8 reads as 0
+      sed "s/assign cov_shift = {re.cov\[61:58\], 1'b0};/assign cov_shift = {1'b0, re.cov[60:58], 1'b0};/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
     *)
-      echo "unknown fault $fault (sign, window, column, expand)"
+      echo "unknown fault $fault (sign, window, column, expand, exponent)"
       exit 2 ;;
   esac
   if cmp -s "$unit" "$root/rtl/iad_whitening.sv"; then
