@@ -67,9 +67,17 @@ def make_grid(rng, symbol_ids, int_ids=None):
 
         # Interferer data near full scale leaves the residual up to the 16-bit clamp, at a level set per RB
         if kind == "data_strong":
-            levels = [rng.uniform(6000, 34000) for _ in range(51)]
-            rotations = [cmath.exp(2j * math.pi * rng.random()) for _ in range(2)]
+            levels = [rng.uniform(6000, 48000) for _ in range(51)]
+            gains = [rng.uniform(0.7, 1) * cmath.exp(2j * math.pi * rng.random()) for _ in range(2)]
             points = rng.choice([(-1, 1), (-3, -1, 1, 3)])
+
+            # On half of them the data is the desired DMRS with a sign that alternates within each pair of pairs.
+            # A one-layer estimate then cancels it, so the residual stays at the clamp and the accumulators reach
+            # their top bits.
+            hidden = rng.random() < 0.5
+            if hidden:
+                gains = [1j ** rng.randrange(4) for _ in range(2)]
+                signs = [rng.choice((-1, 1)) for _ in range(153)]
 
         # A shared symbol also carries an interferer's DMRS, of equal power or 6 dB above
         if kind.startswith("shared"):
@@ -77,6 +85,10 @@ def make_grid(rng, symbol_ids, int_ids=None):
             hi = [complex_gauss(rng, 2 * sigma if kind == "shared_strong" else sigma) for _ in range(2)]
         for p in range(306):
             fields = []
+            if kind == "data_strong" and hidden:
+                symbol = complex(*s[p]) * signs[p // 2] * (-1) ** p * levels[p // 6]
+            elif kind == "data_strong":
+                symbol = complex(rng.choice(points), rng.choice(points)) * levels[p // 6] / points[-1]
             for a in range(2):
                 if kind == "random":
                     fields.append((rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)))
@@ -90,8 +102,7 @@ def make_grid(rng, symbol_ids, int_ids=None):
                         ti = ref.mul(hi[a], s_int[p])
                         t = (t[0] + ti[0], t[1] + ti[1])
                     if kind == "data_strong":
-                        scale = levels[p // 6] / points[-1]
-                        data = complex(rng.choice(points), rng.choice(points)) * scale * rotations[a]
+                        data = symbol * gains[a]
                         t = (t[0] + round(data.real), t[1] + round(data.imag))
                     noise = complex_gauss(rng, noise_sigma)
                     fields.append((clip16(t[0] + noise[0]), clip16(t[1] + noise[1])))
