@@ -31,8 +31,11 @@ if [ -n "$fault" ]; then
     exponent)
       # drop the top bit of the word's exponent, so x = 8 reads as 0
       sed "s/assign cov_shift = {re.cov\[61:58\], 1'b0};/assign cov_shift = {1'b0, re.cov[60:58], 1'b0};/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
+    normalize)
+      # stop the normalization shift at e/2 = 7
+      sed "s/e_half = 4'd8;/e_half = 4'd7;/" "$root/rtl/iad_whitening.sv" > "$unit" ;;
     *)
-      echo "unknown fault $fault (sign, window, column, expand, exponent)"
+      echo "unknown fault $fault (sign, window, column, expand, exponent, normalize)"
       exit 2 ;;
   esac
   if cmp -s "$unit" "$root/rtl/iad_whitening.sv"; then
