@@ -919,9 +919,11 @@ grid, in a die of 367.20 x 231.12 um.
 The RTL was first frozen at commit 7d25355 with this outline, and the
 outline is now fixed. The freeze stood at commit 797779f, which clocks
 each macro through its own clock gate to cut the macros' clock power
-(Run 10: power and the centred feed), and now stands at commit dded37c,
-which carries the covariance word's exponent, the rounds of shared DMRS
-symbols and the interferer's estimate choice (*Detection quality*). A later RTL change raises the fill
+(Run 10: power and the centred feed), then at commit dded37c, which
+carries the covariance word's exponent, the rounds of shared DMRS symbols
+and the interferer's estimate choice (*Detection quality*), and now stands
+at commit 863f31f, which widens the covariance residual to 16 bits (design
+review D3, Run 14: the 16-bit covariance residual). A later RTL change raises the fill
 instead of moving the outline, and the floorplan check allows a fill of 57%
 to 70%. A later RTL change needs a reason from a report, a review or a
 failing test.
