@@ -807,77 +807,77 @@ Other edges, the west edge from south to north, the south edge from west to east
 +-----------------------+-------+-------+---------+---------+
 | Pin                   | Side  | Layer | x       | y       |
 +=======================+=======+=======+=========+=========+
-| ``ring_out_valid``    | west  | M4    | 0.042   | 197.580 |
+| ``clk_ring``          | west  | M4    | 0.042   | 194.508 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[9]``   | west  | M4    | 0.042   | 197.772 |
+| ``ring_in_data[10]``  | west  | M4    | 0.042   | 194.604 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[12]``  | west  | M4    | 0.042   | 197.868 |
+| ``ring_in_data[7]``   | west  | M4    | 0.042   | 194.700 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[10]``  | west  | M4    | 0.042   | 197.964 |
+| ``ring_in_data[9]``   | west  | M4    | 0.042   | 194.796 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_valid``     | west  | M4    | 0.042   | 198.060 |
+| ``ring_in_data[4]``   | west  | M4    | 0.042   | 194.892 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[7]``   | west  | M4    | 0.042   | 198.156 |
+| ``ring_in_data[11]``  | west  | M4    | 0.042   | 194.988 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[8]``   | west  | M4    | 0.042   | 198.252 |
+| ``ring_out_data[10]`` | west  | M4    | 0.042   | 195.084 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[6]``   | west  | M4    | 0.042   | 198.348 |
+| ``ring_out_data[9]``  | west  | M4    | 0.042   | 195.180 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[4]``   | west  | M4    | 0.042   | 198.444 |
+| ``ring_out_data[4]``  | west  | M4    | 0.042   | 195.276 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[2]``   | west  | M4    | 0.042   | 198.540 |
+| ``ring_in_data[6]``   | west  | M4    | 0.042   | 195.372 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[15]``  | west  | M4    | 0.042   | 198.636 |
+| ``ring_out_data[11]`` | west  | M4    | 0.042   | 195.468 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[1]``   | west  | M4    | 0.042   | 198.732 |
+| ``ring_out_data[7]``  | west  | M4    | 0.042   | 195.564 |
 +-----------------------+-------+-------+---------+---------+
-| ``clk_ring``          | west  | M4    | 0.042   | 198.828 |
+| ``ring_out_data[6]``  | west  | M4    | 0.042   | 195.660 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[12]`` | west  | M4    | 0.042   | 198.924 |
+| ``ring_in_data[5]``   | west  | M4    | 0.042   | 195.756 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[7]``  | west  | M4    | 0.042   | 199.020 |
+| ``ring_in_data[2]``   | west  | M4    | 0.042   | 195.852 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[10]`` | west  | M4    | 0.042   | 199.116 |
+| ``ring_out_data[12]`` | west  | M4    | 0.042   | 195.948 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[9]``  | west  | M4    | 0.042   | 199.212 |
+| ``ring_out_data[5]``  | west  | M4    | 0.042   | 196.044 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[8]``  | west  | M4    | 0.042   | 199.308 |
+| ``ring_in_data[12]``  | west  | M4    | 0.042   | 196.140 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[6]``  | west  | M4    | 0.042   | 199.404 |
+| ``ring_out_data[2]``  | west  | M4    | 0.042   | 196.236 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[13]``  | west  | M4    | 0.042   | 199.500 |
+| ``ring_in_data[8]``   | west  | M4    | 0.042   | 196.332 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[14]``  | west  | M4    | 0.042   | 199.596 |
+| ``ring_in_data[3]``   | west  | M4    | 0.042   | 196.428 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[11]`` | west  | M4    | 0.042   | 199.692 |
+| ``ring_out_data[8]``  | west  | M4    | 0.042   | 196.524 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[3]``  | west  | M4    | 0.042   | 199.788 |
+| ``ring_out_data[3]``  | west  | M4    | 0.042   | 196.620 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[1]``  | west  | M4    | 0.042   | 199.884 |
+| ``ring_out_data[1]``  | west  | M4    | 0.042   | 196.716 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[4]``  | west  | M4    | 0.042   | 199.980 |
+| ``ring_in_data[1]``   | west  | M4    | 0.042   | 196.812 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[2]``  | west  | M4    | 0.042   | 200.076 |
+| ``ring_in_data[0]``   | west  | M4    | 0.042   | 196.908 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[5]``  | west  | M4    | 0.042   | 200.172 |
+| ``ring_out_data[0]``  | west  | M4    | 0.042   | 197.100 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[0]``  | west  | M4    | 0.042   | 200.268 |
+| ``ring_in_valid``     | west  | M4    | 0.042   | 197.196 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[13]`` | west  | M4    | 0.042   | 200.364 |
+| ``ring_in_data[13]``  | west  | M4    | 0.042   | 197.292 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[14]`` | west  | M4    | 0.042   | 200.460 |
+| ``ring_in_data[15]``  | west  | M4    | 0.042   | 197.388 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[15]`` | west  | M4    | 0.042   | 200.556 |
+| ``ring_in_data[14]``  | west  | M4    | 0.042   | 197.484 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[11]``  | west  | M4    | 0.042   | 200.652 |
+| ``ring_out_data[13]`` | west  | M4    | 0.042   | 197.580 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[5]``   | west  | M4    | 0.042   | 200.748 |
+| ``ring_out_data[15]`` | west  | M4    | 0.042   | 197.676 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[0]``   | west  | M4    | 0.042   | 201.036 |
+| ``ring_out_data[14]`` | west  | M4    | 0.042   | 197.772 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[3]``   | west  | M4    | 0.042   | 201.132 |
+| ``ring_out_valid``    | west  | M4    | 0.042   | 198.348 |
 +-----------------------+-------+-------+---------+---------+
-| ``rst_ring_n``        | west  | M4    | 0.042   | 201.996 |
+| ``rst_ring_n``        | west  | M4    | 0.042   | 200.460 |
 +-----------------------+-------+-------+---------+---------+
 | ``scan_mode``         | south | M5    | 198.444 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
@@ -885,39 +885,39 @@ Other edges, the west edge from south to north, the south edge from west to east
 +-----------------------+-------+-------+---------+---------+
 | ``clk_core``          | south | M5    | 198.636 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_en``           | south | M5    | 212.268 | 0.042   |
+| ``scan_en``           | south | M5    | 219.084 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[0]``       | south | M5    | 229.164 | 0.042   |
+| ``scan_out[10]``      | south | M5    | 227.340 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[11]``      | south | M5    | 229.356 | 0.042   |
+| ``scan_out[15]``      | south | M5    | 227.436 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[10]``      | south | M5    | 229.452 | 0.042   |
+| ``scan_out[0]``       | south | M5    | 227.532 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[12]``      | south | M5    | 229.548 | 0.042   |
+| ``scan_out[11]``      | south | M5    | 227.724 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[13]``      | south | M5    | 229.836 | 0.042   |
+| ``scan_out[13]``      | south | M5    | 227.820 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[14]``      | south | M5    | 229.932 | 0.042   |
+| ``scan_out[8]``       | south | M5    | 228.012 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[3]``       | south | M5    | 230.124 | 0.042   |
+| ``scan_out[9]``       | south | M5    | 228.108 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[1]``       | south | M5    | 230.316 | 0.042   |
+| ``scan_out[6]``       | south | M5    | 228.204 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[15]``      | south | M5    | 230.508 | 0.042   |
+| ``scan_out[7]``       | south | M5    | 228.396 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[8]``       | south | M5    | 230.604 | 0.042   |
+| ``scan_out[3]``       | south | M5    | 228.492 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[5]``       | south | M5    | 230.796 | 0.042   |
+| ``scan_out[4]``       | south | M5    | 228.588 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[4]``       | south | M5    | 230.988 | 0.042   |
+| ``scan_out[5]``       | south | M5    | 228.780 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[9]``       | south | M5    | 231.180 | 0.042   |
+| ``scan_out[14]``      | south | M5    | 228.876 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[7]``       | south | M5    | 231.372 | 0.042   |
+| ``scan_out[2]``       | south | M5    | 228.972 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[6]``       | south | M5    | 231.564 | 0.042   |
+| ``scan_out[1]``       | south | M5    | 229.068 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[2]``       | south | M5    | 231.660 | 0.042   |
+| ``scan_out[12]``      | south | M5    | 229.164 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
 | ``scan_in[0]``        | south | M5    | 263.052 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
@@ -978,7 +978,7 @@ lattice position. The points are listed in the sign-off configuration under
 ``[power]``.
 
 With this feed, the block's own static drop at SS on the workload
-(103.8 mW) is 14.3 mV (2.27%) on VDD and 27.7 mV (4.40%) on VSS, against a
+(103.4 mW) is 15.2 mV (2.41%) on VDD and 27.6 mV (4.38%) on VSS, against a
 budget of 3% (18.9 mV) for each rail. VSS misses it at the east column of
 256x64 macros, which lies 23 um east of the last VSS feed column. A feed
 that is sparser than this lattice, or offset from it, gives more drop, and
@@ -1058,7 +1058,7 @@ The 27 SRAM macros have a typical timing view only, which the block derates
 by 10% each way, and no power data beyond the clock pin's energy per edge.
 Their timing and power are estimates: the IR-drop analysis counts 3 mW for
 each 256x128 and 2 mW for each 256x64 at all times, as the specification
-states, which is 75 mW of the block's 103.8 mW on the workload. Each
+states, which is 75 mW of the block's 103.4 mW on the workload. Each
 macro's clock is gated by its own registered chip enable, and on the
 workload the macros are clocked in 0.05% of the cycles on average.
 

@@ -1,6 +1,59 @@
 Blencathra-IAD release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 clamps the covariance residual to 16 bits instead of 14, which
+closes the last bit-error limit of the specification (design review D3).
+Its figures come from ``make signoff`` on a clean checkout of commit
+6e325e8 (Run 14: the 16-bit covariance residual). The RTL is frozen at
+commit 863f31f, and the outline is that of release 1.2.
+
+What changed
+~~~~~~~~~~~~
+
+- The residual keeps the grid's 16 bits, the covariance accumulators have
+  30 and 31 bits, and the word's exponent ``x`` runs to 8 in bits 58 to 61.
+  The per-RE unit's expansion, fold and normalization widen to match. The
+  pipelines keep their cycle counts.
+- The model check meets all 14 limits at 30 dB. Setting 13, the grid 12 dB
+  above the nominal power, reads 4.0e-3 against 4e-2 (4.2e-2 in release
+  1.2).
+- The case ``full_scale`` gains a slot whose residuals pass 14 bits, with
+  covariance words at ``x`` = 7 and 8, and the estimation and per-RE unit
+  benches draw such words.
+- The block synthesizes to 105,990 cells (103,916) and places 124,619
+  standard cells at 63.6% utilization in the same outline.
+- The ring pins on the west edge moved by about 3 um with the new netlist,
+  and the integration notes' pin table follows them.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Nothing is signed off as a whole: the whole run ends in SIGNOFF OPEN (27
+passed, ir open). Every other check of the ``signoff`` command passed on the
+layout of 6e325e8: timing in both modes at SS, TT and FF (worst setup slack
++10.2 ps, worst hold slack +4.5 ps), the clock trees and port-register skew
+(13.0 ps), electrical limits, constraints and exceptions, crossings,
+routing, DRC, LVS, gate-level simulation (24 of 24), the equivalence of the
+final netlist with the RTL, coverage (99.4% and 99.1%) and mutants (29 of 30,
+18 of 20 control). Power on the workload is 103.4 mW.
+
+Open items
+~~~~~~~~~~
+
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Item                        | Figure                               | Cause and state                           |
++=============================+======================================+===========================================+
+| Static IR drop on VSS       | 4.38% (27.6 mV) at SS against 3%     | Fixed macro power carried sideways on M6  |
+|                             |                                      | to feed columns 23 um away at the east    |
+|                             |                                      | macro column; three attempts made         |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Control mutants             | 18 of 20 caught (20 in release 1.0)  | Two survivors load job registers that the |
+|                             |                                      | scheduler holds; no test answers them     |
++-----------------------------+--------------------------------------+-------------------------------------------+
+
 Release 1.2
 -----------
 

@@ -801,7 +801,10 @@ and the 1.45 GHz clock need.
 With the detection-quality change the block placed at 122,710 standard
 cells (Run 12, fill and taps left out), against 114,690 on the layout of
 release 1.0, and at 122,170 once the tree is evened out (Run 13). Of the 8,020 more, 7,383 are cells that the change adds to
-synthesis, and the rest is tree, scan and repair.
+synthesis, and the rest is tree, scan and repair. The 16-bit covariance
+residual adds 2,074 synthesized cells (105,990) and places at 124,619
+standard cells and 63.6% utilization (Run 14: the 16-bit covariance
+residual).
 
 +-------------------------------+-----------------------+
 | Unit                          | Synthesized cells     |
@@ -1033,7 +1036,9 @@ columns lie 10.8 um from both edges and the outer VSS columns 31 and
 54d1afb, with every macro behind its clock gate, the sign-off check reads
 14.3 mV (2.27%) on VDD and 28.0 mV (4.45%) on VSS at 103.6 mW, and on that
 of commit 275a664, with the detection-quality RTL and the tree evened out,
-14.3 mV (2.27%) and 27.7 mV (4.40%) at 103.8 mW, so VDD
+14.3 mV (2.27%) and 27.7 mV (4.40%) at 103.8 mW, and on that of commit
+6e325e8, with the 16-bit residual, 15.2 mV (2.41%) and 27.6 mV (4.38%) at
+103.4 mW, so VDD
 meets the limit and VSS does not. The VSS drop is highest at the east
 column of 256x64 macros, 23 um east of the last VSS feed column, and
 75 mW of the block's power is the fixed macro power, which reaches the

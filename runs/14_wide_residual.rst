@@ -117,3 +117,53 @@ setup path after the change is an input path of the descriptor queue
 on it), outside the changed units. The worst paths inside them read
 +10.2 ps (per-RE unit, ``u_td_low``) and +10.7 ps (covariance estimator,
 ``root``).
+
+Whole run
+---------
+
+``make signoff`` on a clean checkout of commit 6e325e8 with an empty build
+folder (``SIGNOFF_JOBS=6``, cores 0 to 11; 2 h 33 min in all) built the flow in 268 s, with a
+final DEF identical to that of the trial run of the same RTL, and the
+sign-off command took 6,570 s::
+
+    PASS  slack        36 of 36 items passed, 2700 s
+    PASS  clocks       16 of 16 items passed, 3958 s
+    OPEN  ir           1 of 2 items passed, 4755 s
+            fail drop/VSS: 4.3767 % (at most 3), 27.6 mV at u_channel_estimator.g_macro[2].u_int.u_macro (356.68, 22.944)
+    PASS  gatesim      24 of 24 items passed, 5998 s
+    PASS  mutants      2 of 2 items passed, 6555 s
+    SIGNOFF OPEN iad (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
++------------------------------------+-------------------+-------------------+
+| Sign-off figure                    | 275a664           | 6e325e8           |
++====================================+===================+===================+
+| Setup slack (func, SS)             | +15.1 ps          | +10.2 ps          |
++------------------------------------+-------------------+-------------------+
+| Hold slack (FF)                    | +7.9 ps           | +4.5 ps           |
++------------------------------------+-------------------+-------------------+
+| Port-register skew (func, SS)      | 11.2 ps           | 13.0 ps           |
++------------------------------------+-------------------+-------------------+
+| Power on the workload at SS        | 103.8 mW          | 103.4 mW          |
++------------------------------------+-------------------+-------------------+
+| Static drop VDD / VSS              | 2.27% / 4.40%     | 2.41% / 4.38%     |
++------------------------------------+-------------------+-------------------+
+| Synthesized cells (sign-off)       | 103,889           | 105,963           |
++------------------------------------+-------------------+-------------------+
+| Coverage, lines and branches       | 99.31% and 99.04% | 99.38% and 99.11% |
++------------------------------------+-------------------+-------------------+
+| Mutants, all and control           | 29/30 and 17/20   | 29/30 and 18/20   |
++------------------------------------+-------------------+-------------------+
+| Gate-level runs                    | 22 of 22          | 24 of 24          |
++------------------------------------+-------------------+-------------------+
+
+The worst setup path is the descriptor port's input path of the flow's
+trial, and the worst hold path a grid macro's write-data pin
+(``u_grid_store.macro_wdata[58]`` to ``g_macro_input[15]``), both inside
+their limits. The project's checks on the same build: 124,619 placed
+standard cells, SLVT 22.5%, M6 17.2% and M7 26.3% of the tracks,
+utilization 63.6%, ``clk_core`` skew 32.2 ps at SS. Every project check and
+self-test passed but ``pin-table-check`` and ``pin-table-selftest``: the
+west edge's ring pins, which the pin placer sets from the netlist, moved by
+about 3 um, and the integration notes' table still held the layout of
+275a664. The table was written again from the final DEF, and both targets
+then passed on the same build.
