@@ -166,4 +166,8 @@ self-test passed but ``pin-table-check`` and ``pin-table-selftest``: the
 west edge's ring pins, which the pin placer sets from the netlist, moved by
 about 3 um, and the integration notes' table still held the layout of
 275a664. The table was written again from the final DEF, and both targets
-then passed on the same build.
+then passed on the same build. The flow and every project check and
+self-test of ``make signoff`` were then run again, without the sign-off
+command, on a clean checkout of commit af9b931 with an empty build folder
+(49 min): the final DEF was identical to that of 6e325e8 (MD5 c33aa3a9),
+the feed points matched, and all 15 checks and self-tests passed.
