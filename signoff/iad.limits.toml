@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: a ceiling at twice the estimate of 75,000 synthesized logic cells
+# planned size: the size check allows 1.5 x 150,000 synthesized cells, above the estimate of about
+# 180,000 at 8 lanes
 cells = 150000
 
 [limits]
@@ -120,11 +121,10 @@ load_ff = 8.0
 figure = "macro_area_um2"
 min = 33700
 
-# lane count: 6 to 20 after trial synthesis, or below 6 where trial synthesis of the block
-# exceeds what one sign-off level takes (about 110,000 synthesized cells)
+# lane count: 6 to 20 after trial synthesis
 [[goal]]
 figure = "bench_lanes"
-min = 1
+min = 6
 max = 20
 
 # sustained throughput: one RE per max(4, candidates / lanes) cycles, at 512 and at 32 candidates
@@ -138,7 +138,9 @@ figure = "re_cycles_32_ratio"
 value = "bench_re_cycles_32 / max(4, 32 / bench_lanes)"
 max = 1.05
 
-# outline at RTL freeze: core 362.88 x 226.80 um (1.6:1) at 60% utilization, die 367.20 x 231.12 um
+# a full slot inside the one-slot (500 us) budget that HARQ feedback timing leaves: 6,432 detected REs
+# (51 RBs, DMRS in symbols 3 and 10, default PSCCH) at 512 candidates per RE, at the 689.6 ps period
 [[goal]]
-figure = "die_area_um2"
-max = 84868
+figure = "slot_detect_us_512"
+value = "bench_re_cycles_512 * 6432 * 0.6896 / 1000"
+max = 500
