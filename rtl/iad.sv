@@ -1,6 +1,6 @@
 // Blencathra-IAD top level
 module iad #(
-  parameter int LANES = 1
+  parameter int LANES = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
