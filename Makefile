@@ -40,8 +40,8 @@ export FLOW_TECH_LEF := $(FLOW_KIT)/asap7_tech_7m.lef
 export FLOW_NETLIST := $(FLOW_DIR)/synth/iad.v
 export FLOW_SDC := constraints/func.sdc
 # Outline frozen with the RTL: 60% fill at 1.6:1 when it was sized
-export FLOW_CORE_WIDTH := 362.88
-export FLOW_CORE_HEIGHT := 226.80
+export FLOW_CORE_WIDTH := 403.92
+export FLOW_CORE_HEIGHT := 252.72
 export FLOW_TAP_DISTANCE := 20
 export FLOW_CHANNEL := 15.12
 export FLOW_HALO := 0.54
@@ -52,6 +52,8 @@ export FLOW_COVARIANCE_MACROS := *cov*
 RESET_SYNCS := $(shell grep -ho "iad_reset_sync *u_[A-Za-z0-9_]*" $(DESIGN_FILES) | awk '{print $$2}')
 export FLOW_SCAN_EXCLUDE := $(foreach name,$(RESET_SYNCS),*$(name).stage*)
 export FLOW_DENSITY := 0.65
+# Density of the lane array in its region at the start of placement
+export FLOW_LANES_DENSITY := 0.65
 # Tree skew bound in ps; 15 left the routed skew at SS about the same and cost 7 ps of setup
 export FLOW_MAX_SKEW := 30
 # Evening-out of the built tree: skew limit in ps and rounds

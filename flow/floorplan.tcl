@@ -104,11 +104,12 @@ set pair_width [expr {2 * $macro_width + $channel}]
 set macro_gap [expr {8 * $row_height}]
 set row_pitch [expr {$macro_height + 2 * $macro_gap}]
 set west_right [expr {$core_x0 + 4 * $pair_width}]
-set east_left [expr {$core_x1 - 2 * $pair_width}]
+set east_left [expr {$core_x1 - 4 * $pair_width}]
 set bank_top [expr {$core_y0 + $row_pitch + $macro_height}]
-puts [format "floorplan: west bank to x %.2f, east bank from x %.2f, banks to y %.2f" $west_right $east_left $bank_top]
-if {$east_left - $west_right < 20.0 || $core_y1 - $bank_top < 20.0} {
-  error "floorplan: the core leaves under 20 um between the banks or above them"
+set east_top [expr {$core_y0 + $macro_height}]
+puts [format "floorplan: grid bank to x %.2f and y %.2f, channel bank from x %.2f to y %.2f" $west_right $bank_top $east_left $east_top]
+if {$east_left - $west_right < 10.0 || $core_y1 - $bank_top < 60.0 || $core_y1 - $east_top < 140.0} {
+  error "floorplan: the core leaves too little room between the banks or above them"
 }
 
 # Place a macro in a bank slot, slots counted along each row of face-to-face pairs
@@ -132,34 +133,38 @@ foreach inst $grid_macros {
   incr index
 }
 
-# Place the channel bank, two rows of two pairs at the east edge
-# Each desired macro faces the interferer macros of its neighbouring address, and two short macros share a slot.
+# Place the channel bank, one row of four pairs at the east edge
+# One row leaves the north-east free for the lanes above it. Each desired macro faces the interferer macros of its
+# neighbouring address, and two short macros share a slot.
+set east_middle [expr {$east_left + 2 * $pair_width}]
 place_in_slot [lindex $desired_macros 0] $east_left 0 0
 place_in_slot [lindex $interferer_macros 0] $east_left 1 0
 place_in_slot [lindex $interferer_macros 1] $east_left 1 1
 place_in_slot [lindex $desired_macros 1] $east_left 2 0
 place_in_slot [lindex $interferer_macros 2] $east_left 3 0
 place_in_slot [lindex $interferer_macros 3] $east_left 3 1
-place_in_slot [lindex $desired_macros 2] $east_left 4 0
-place_in_slot [lindex $desired_macros 3] $east_left 5 0
-place_in_slot [lindex $desired_macros 4] $east_left 6 0
-place_in_slot [lindex $interferer_macros 4] $east_left 7 0
-place_in_slot [lindex $covariance_macros 0] $east_left 7 1
+place_in_slot [lindex $desired_macros 2] $east_middle 0 0
+place_in_slot [lindex $desired_macros 3] $east_middle 1 0
+place_in_slot [lindex $desired_macros 4] $east_middle 2 0
+place_in_slot [lindex $interferer_macros 4] $east_middle 3 0
+place_in_slot [lindex $covariance_macros 0] $east_middle 3 1
 
 # Cut the rows around the macros and place taps and end caps
 set halo $::env(FLOW_HALO)
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# Cap the density in the channels
+# Cap the density in the channels and in the strip between the banks
 # The channels hold the macros' own registers; a cap keeps the placer from filling them with unrelated logic.
 set channel_density $::env(FLOW_CHANNEL_DENSITY)
-foreach bank_left [list $core_x0 [expr {$core_x0 + 2 * $pair_width}] $east_left] {
+foreach {bank_left top} [list $core_x0 $bank_top [expr {$core_x0 + 2 * $pair_width}] $bank_top \
+    $east_left $east_top $east_middle $east_top] {
   foreach pair {0 1} {
     set x [expr {$bank_left + $pair * $pair_width + $macro_width}]
-    create_blockage -region [list $x $core_y0 [expr {$x + $channel}] $bank_top] -max_density $channel_density
+    create_blockage -region [list $x $core_y0 [expr {$x + $channel}] $top] -max_density $channel_density
   }
 }
+create_blockage -region [list $west_right $core_y0 $east_left $east_top] -max_density $channel_density
 
 # Report and save
 set tap_area 0.0

@@ -11,7 +11,7 @@ SCALE = 4  # pixels per micron
 
 # Unit colours, every cell given its unit by the netlist
 COLOURS = {
-    "lanes": (230, 140, 30),
+    "lane control": (230, 140, 30),
     "lane merge": (250, 190, 110),
     "packer": (180, 90, 20),
     "per-RE unit": (60, 110, 220),
@@ -27,6 +27,19 @@ COLOURS = {
     PORTS: (255, 255, 255),
     RESETS: (255, 255, 255),
 }
+# The lanes alternate between two families of warm colours, so that neighbours differ
+LANE_COLOURS = [(230, 140, 30), (250, 220, 80), (200, 90, 40), (255, 180, 120),
+                (240, 110, 60), (220, 200, 40), (170, 70, 20), (250, 150, 90)]
+LABEL = (0, 0, 0)
+# Digits of 3 x 5 dots, one string a row, for the lane labels
+DIGITS = {
+    "0": ["111", "101", "101", "101", "111"], "1": ["010", "110", "010", "010", "111"],
+    "2": ["111", "001", "111", "100", "111"], "3": ["111", "001", "111", "001", "111"],
+    "4": ["101", "101", "111", "001", "001"], "5": ["111", "100", "111", "001", "111"],
+    "6": ["111", "100", "111", "101", "111"], "7": ["111", "001", "010", "010", "010"],
+    "8": ["111", "101", "111", "101", "111"], "9": ["111", "101", "111", "001", "111"],
+}
+DOT = 6  # pixels per label dot
 OTHER = (150, 150, 150)
 TAP = (70, 70, 70)
 MACRO = (235, 235, 235)
@@ -52,7 +65,30 @@ def colour_of(unit, cell):
         return TAP
     if cell.startswith("fakeram"):
         return MACRO
+    if unit and unit.startswith("lane ") and unit[5:].isdigit():
+        return LANE_COLOURS[int(unit[5:]) % len(LANE_COLOURS)]
     return COLOURS.get(unit, OTHER)
+
+
+def draw_label(pixels, text, x_centre, y_centre):
+    """Write digits in black dots, centred on a pixel position."""
+    height = len(pixels)
+    left = x_centre - (4 * len(text) - 1) * DOT // 2
+    top = y_centre - 5 * DOT // 2
+    for index, character in enumerate(text):
+        for row, bits in enumerate(DIGITS[character]):
+            for column, bit in enumerate(bits):
+                if bit != "1":
+                    continue
+                for dy in range(DOT):
+                    line_index = top + row * DOT + dy
+                    if not 0 <= line_index < height:
+                        continue
+                    line = pixels[line_index]
+                    for dx in range(DOT):
+                        x = left + (4 * index + column) * DOT + dx
+                        if 0 <= x < len(line) // 3:
+                            line[3 * x:3 * x + 3] = bytes(LABEL)
 
 
 def main(def_path, png_path, lef_paths):
@@ -84,6 +120,18 @@ def main(def_path, png_path, lef_paths):
             for column in range(max(0, x0), min(width, x1)):
                 edge = cell.startswith("fakeram") and (row in (y0, y1 - 1) or column in (x0, x1 - 1))
                 line[3 * column:3 * column + 3] = bytes(EDGE if edge else colour)
+
+    # Label each lane with its index at the middle of its cells
+    centres = {}
+    for instance, cell, x, y, orient in placed:
+        found = unit.get(instance)
+        if found and found.startswith("lane ") and found[5:].isdigit():
+            entry = centres.setdefault(found[5:], [0.0, 0.0, 0])
+            entry[0] += int(x) / units
+            entry[1] += int(y) / units
+            entry[2] += 1
+    for index, (x_sum, y_sum, count) in sorted(centres.items()):
+        draw_label(pixels, index, int(x_sum / count * SCALE), height - 1 - int(y_sum / count * SCALE))
 
     # Write the PNG
     raw = b"".join(b"\x00" + bytes(line) for line in pixels)

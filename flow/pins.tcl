@@ -14,6 +14,7 @@ set die_y [expr {[$die yMax] / 1e3}]
 set west_right 0.0
 set east_left $die_x
 set bank_top 0.0
+set east_top 0.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -23,10 +24,11 @@ foreach inst [$block getInsts] {
     set west_right [expr {max($west_right, $x1)}]
   } else {
     set east_left [expr {min($east_left, $x0)}]
+    set east_top [expr {max($east_top, [$box yMax] / 1e3)}]
   }
   set bank_top [expr {max($bank_top, [$box yMax] / 1e3)}]
 }
-puts [format "pins: west bank ends at %.2f, east bank starts at %.2f, banks reach %.2f" $west_right $east_left $bank_top]
+puts [format "pins: grid bank ends at %.2f, channel bank starts at %.2f, banks reach %.2f and %.2f" $west_right $east_left $bank_top $east_top]
 
 # Collect the ports of each interface
 proc ports_matching {pattern} {
@@ -41,8 +43,9 @@ set grid_ports [concat [ports_matching grid_data*] grid_valid grid_first [ports_
 set desc_ports [concat [ports_matching desc_data*] desc_valid desc_ready]
 set llr_ports [concat [ports_matching llr_data*] llr_valid llr_first llr_last llr_ready]
 set ring_ports [concat [ports_matching ring_*] clk_ring rst_ring_n]
-set south_ports [concat clk_core rst_core_n [ports_matching scan_*]]
-puts "pins: [llength $grid_ports] grid, [llength $desc_ports] desc, [llength $llr_ports] llr, [llength $ring_ports] ring, [llength $south_ports] south"
+set south_ports [list clk_core rst_core_n]
+set scan_ports [ports_matching scan_*]
+puts "pins: [llength $grid_ports] grid, [llength $desc_ports] desc, [llength $llr_ports] llr, [llength $ring_ports] ring, [llength $south_ports] south, [llength $scan_ports] scan"
 
 # Spread each stream evenly over its span of the north edge, in order, on M5 tracks
 # Packed together by the pin placer, the pins of one stream left its wires to detour for hundreds of picoseconds.
@@ -58,14 +61,19 @@ proc spread_north {ports x0 x1 y} {
 }
 set gap 2.0
 spread_north $grid_ports $gap [expr {$west_right - $gap}] $die_y
-spread_north $desc_ports [expr {$west_right + $gap}] [expr {$east_left - $gap}] $die_y
-spread_north $llr_ports [expr {$east_left + $gap}] [expr {$die_x - $gap}] $die_y
+# The descriptor takes 50 um beside the grid bank, and the LLRs the last 100 um, over the packer at the chain's end.
+spread_north $desc_ports [expr {$west_right + $gap}] [expr {$west_right + 50.0 - $gap}] $die_y
+spread_north $llr_ports [expr {$die_x - 100.0 + $gap}] [expr {$die_x - $gap}] $die_y
 
 # Put the ring on the west edge beside the ring node, above the grid bank
 set_io_pin_constraint -pin_names $ring_ports -region [format "left:%.3f-%.3f" [expr {$bank_top + $gap}] [expr {$die_y - $gap}]]
 
-# Put the core clock, reset and scan ports at the south centre
+# Put the core clock and reset at the south centre, in the strip between the banks
+# From there the clock tree's root lies about as far from the grid bank's west edge as from the lanes' north-east.
 set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" [expr {$west_right + $gap}] [expr {$east_left - $gap}]]
+
+# Put the scan ports on the east edge above the channel bank
+set_io_pin_constraint -pin_names $scan_ports -region [format "right:%.3f-%.3f" [expr {$east_top + $gap}] [expr {$die_y - $gap}]]
 
 # Place on M5 north and south, M4 west
 place_pins -hor_layers M4 -ver_layers M5

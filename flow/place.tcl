@@ -35,41 +35,42 @@ foreach inst [$block getInsts] {
 }
 puts "place: $count descriptor port registers kept in the top 8.64 um under the descriptor pins"
 
-# Keep the lanes in the north strip between the per-RE unit and the merge under the LLR pins
-# Left free, the lanes settled in the north-west beside the grid writer, because the per-RE unit's middle
-# stages took the strip between the banks, and the candidates' minima then crossed 150 um of the strip to
-# the merge and packer. The region holds every cell of the lanes, as the netlist attributes them, because
-# it keeps other cells out: with the registers alone in it, their logic stayed outside.
-set bank_top 0
+# Keep the lane array in the north-east, above the channel bank and under the LLR pins
+# The lanes form a chain from the per-RE unit's double buffer to the merge and packer, so their region spans the
+# north-east from the channel bank's east edge to the grid bank, and the placer orders the chain inside it. The
+# region holds every cell of the lanes, merge and packer, as the netlist attributes them, because it keeps other
+# cells out: with the registers alone in it, their logic stayed outside. Its height gives the array the density
+# set in the flow's settings.
+set east_left [[$block getCoreArea] xMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}] }
+  if {[[$inst getMaster] isBlock] && ![string match $::env(FLOW_GRID_MACROS) [$inst getName]]} {
+    set east_left [expr {min($east_left, [[$inst getBBox] xMin])}]
+  }
 }
-set llr_x {}
-foreach bterm [$block getBTerms] {
-  if {[string match llr_* [$bterm getName]]} { lappend llr_x [[[lindex [$bterm getBPins] 0] getBBox] xMin] }
-}
-set lanes_x1 [expr {[tcl::mathfunc::min {*}$llr_x] + 25000}]
-set lanes_x0 [expr {$lanes_x1 - 65000}]
-set lanes_region [odb::dbRegion_create $block lanes]
-odb::dbBox_create $lanes_region $lanes_x0 $bank_top $lanes_x1 [expr {$north_y - 8640}]
-set lanes_group [odb::dbGroup_create $lanes_region lanes]
-set count 0
+set lanes_x0 $east_left
+set lanes_x1 [[$block getCoreArea] xMax]
+set members {}
 set area 0.0
 set units [open $out/4_units.tsv]
 foreach line [split [read $units] "\n"] {
   lassign [split $line "\t"] name unit
-  if {$unit ne "lanes"} continue
+  if {![regexp {^(lane [0-9]+|lane control|lane merge|packer)$} $unit]} continue
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "place: the unit table names $name, which the database lacks" }
-  $lanes_group addInst $inst
+  lappend members $inst
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-  incr count
 }
 close $units
-set box_area [expr {($lanes_x1 - $lanes_x0) * ($north_y - 8640 - $bank_top) / 1e6}]
-puts [format "place: %d lane cells of %.0f um2 kept in %.1f to %.1f um above the banks, %.0f%% full" $count $area \
-  [expr {$lanes_x0 / 1e3}] [expr {$lanes_x1 / 1e3}] [expr {100 * $area / $box_area}]]
+set lanes_height [expr {round($area / $::env(FLOW_LANES_DENSITY) / (($lanes_x1 - $lanes_x0) / 1e3) / 0.27) * 270}]
+set lanes_y0 [expr {$north_y - $lanes_height}]
+set lanes_region [odb::dbRegion_create $block lanes]
+odb::dbBox_create $lanes_region $lanes_x0 $lanes_y0 $lanes_x1 $north_y
+set lanes_group [odb::dbGroup_create $lanes_region lanes]
+foreach inst $members { $lanes_group addInst $inst }
+set count [llength $members]
+puts [format "place: %d lane array cells of %.0f um2 kept in x %.1f to %.1f, y %.1f to %.1f um" $count $area \
+  [expr {$lanes_x0 / 1e3}] [expr {$lanes_x1 / 1e3}] [expr {$lanes_y0 / 1e3}] [expr {$north_y / 1e3}]]
 
 # Place globally for timing
 global_placement -timing_driven -density $::env(FLOW_DENSITY) -pad_left 1 -pad_right 1

@@ -14,11 +14,11 @@ FANOUT_LIMIT = 64
 LEFT_OUT = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 CLOCK_CELLS = re.compile(r"^(clkbuf_|clkload|clock_|cts_)")
 
-# Units, by the instance name's first parts; the lane array splits into its lanes, merge and packer
+# Units, by the instance name's first parts; the lane array splits into its lanes (each by index), merge and packer
 UNITS = [
     ("u_lane_array.u_packer.", "packer"),
     ("u_lane_array.u_merge.", "lane merge"),
-    ("u_lane_array.", "lanes"),
+    ("u_lane_array.", "lane control"),
     ("u_whitening.", "per-RE unit"),
     ("u_channel_estimator.", "channel estimator"),
     ("u_covariance.", "covariance"),
@@ -29,6 +29,7 @@ UNITS = [
     ("u_ring_node.", "ring node"),
     ("u_config_sync.", "config sync"),
 ]
+LANE = re.compile(r"^u_lane_array\.g_lane\[(\d+)\]\.")
 CLOCK_TREE = "clock tree"
 PORTS = "port buffers"
 RESETS = "resets and test"
@@ -36,6 +37,9 @@ RESETS = "resets and test"
 
 def unit_of_name(name):
     name = name.lstrip("\\").replace("\\", "")
+    lane = LANE.match(name)
+    if lane:
+        return f"lane {lane.group(1)}"
     for prefix, unit in UNITS:
         if name.startswith(prefix):
             return unit
