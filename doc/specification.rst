@@ -554,24 +554,87 @@ symbol takes eight passes (the first estimate, two per round and the
 covariance), and each waits for the last write of the one before, about
 2,600 cycles over the full band. An interferer symbol that is not shared
 takes none. A transmission with two shared symbols over the full band
-therefore spends about 3,900 cycles more on DMRS than without the rounds, against 412,000 cycles of detection at 64
-candidates, and the stated throughput holds.
+therefore spends about 3,900 cycles more on DMRS than without the rounds,
+against 25,728 cycles of detection at up to 32 candidates and 411,648 at
+512, and the slot budget of *Throughput* still holds.
 
 Each issued RE holds one credit of the LLR packer's queue (16 entries) until
 its LLRs leave the queue, so the pipeline between the issue point and the
 packer never stalls. ``llr_ready`` low stops the issue of REs once the
-credits are spent.
+credits are spent. With ``llr_ready`` high, the time that a credit takes to
+come back bounds the lane count (see *Throughput*).
 
 Throughput
 ~~~~~~~~~~
 
-In steady state, with ``llr_ready`` high, an RE takes ``T`` cycles. A full
-slot of 51 RBs with DMRS in symbols 3 and 10 and the default PSCCH has 6,432
-detected REs. At one lane (``T = max(4, C)``) it takes 0.28 ms at 64
-candidates, 0.57 ms at 128 and 2.27 ms at 512. A slot lasts 0.5 ms, so at one
-lane the block keeps up with a full band of up to 64 candidates per RE.
-Above that load detection falls behind the grid stream (see the next
-section).
+In steady state, with ``llr_ready`` high, an RE takes
+``T = max(4, C / LANES)`` cycles. The block is built with 8 lanes, so ``T``
+is 4 cycles up to 32 candidates and 8, 16, 32 and 64 cycles at 64, 128, 256
+and 512 candidates. The lane array counts the RE's slots from its mode (four
+slots up to 32 candidates and ``C / 8`` above), and the fetch spaces the
+issue by the ``T`` of the transmission, so the two always agree. Two layers
+double ``C``, and a folded interferer leaves ``Qe = 1``. An RE that folds the
+interferer in the interferer's PSCCH keeps the count and the cycles of its
+transmission. Below 32 candidates some lanes and slots hold no candidate.
+They give the saturated metric, which never changes a minimum.
+
+A full slot of 51 RBs with DMRS in symbols 3 and 10 and the default PSCCH has
+6,432 detected REs. At the 689.6 ps period its detection takes:
+
++-----------------+--------------+-------------+-------------+
+| Candidates      | ``T``        | Cycles      | Time (us)   |
++=================+==============+=============+=============+
+| 4 to 32         | 4            | 25,728      | 17.7        |
++-----------------+--------------+-------------+-------------+
+| 64              | 8            | 51,456      | 35.5        |
++-----------------+--------------+-------------+-------------+
+| 128             | 16           | 102,912     | 71.0        |
++-----------------+--------------+-------------+-------------+
+| 256             | 32           | 205,824     | 141.9       |
++-----------------+--------------+-------------+-------------+
+| 512             | 64           | 411,648     | 283.9       |
++-----------------+--------------+-------------+-------------+
+
+HARQ feedback timing leaves one slot (500 us) to detect a slot, so the block
+keeps up with a full band at every candidate count. The sign-off goal
+``slot_detect_us_512`` takes the measured cycles per RE at 512 candidates
+times 6,432 REs and the period, and must stay at or below 500 us. The
+bench's ``workload`` run measures 64.000 cycles an RE there, which gives
+283.9 us (Run 15: eight lanes). At 512 candidates even every RE of
+symbols 1 to 12 (7,344) would take 324.1 us. The DMRS time of each
+transmission comes on top, as described below.
+
+Each credit of the LLR packer's queue can be used again ``T + LANES + 46``
+cycles after the issue of its RE, when ``llr_ready`` is high:
+
++------------------------------------------------------+---------------+
+| Step                                                 | Cycles        |
++======================================================+===============+
+| Into the per-RE unit's input register                | 1             |
++------------------------------------------------------+---------------+
+| Through the per-RE unit                              | 32            |
++------------------------------------------------------+---------------+
+| The RE's further slots in lane 0                     | ``T - 1``     |
++------------------------------------------------------+---------------+
+| Down the chain to the last lane                      | ``LANES - 1`` |
++------------------------------------------------------+---------------+
+| Lane stages to the last lane's final minima          | 7             |
++------------------------------------------------------+---------------+
+| The merge's four quarters and its record register    | 5             |
++------------------------------------------------------+---------------+
+| In the packer's queue                                | 1             |
++------------------------------------------------------+---------------+
+| Credit returned, then the count updated              | 2             |
++------------------------------------------------------+---------------+
+
+The sixteenth RE after an RE needs that RE's credit, so one RE every ``T``
+cycles needs ``16 T >= T + LANES + 46``. The tightest case is ``T = 4``,
+which allows at most 14 lanes. At 8 lanes a credit comes back 58 cycles
+after its issue, six cycles before it is needed, and no RE waits. At 16
+lanes it would come back after 66 cycles, and every 16th RE would wait two
+cycles (4.125 cycles an RE on average up to 64 candidates). A pipeline stage
+added between the issue and the queue's exit uses up one of the six spare
+cycles at 8 lanes.
 
 The rule of one RE every ``T`` cycles holds within a symbol. No RE is issued
 while a DMRS symbol is processed, so a transmission of ``N`` detected REs
@@ -620,6 +683,11 @@ together they must stay within 1% of the sum (269 and 333 cycles). The DMRS
 time and the detection time that the LLR stream shows must each lie within
 the same number of cycles of their figures.
 
+The testbench run ``transmission`` (RTL of commit 25f565f, 8 lanes) counts
+27,108 cycles for the first transmission, of which 1,369 are DMRS time and
+25,739 detection, and 33,497 for the second. Every regular gap of its LLR
+stream is 32 cycles, one RE every 4 cycles (Run 15: eight lanes).
+
 Grid store and slots
 --------------------
 
@@ -654,13 +722,14 @@ slot is cut short by an early ``grid_first``. With gaps in the grid stream,
 ``grid_ready`` can fall one beat before the held symbol.
 
 When a slot's descriptors arrive before its symbol 12 is written and its
-detection takes less than one slot (at one lane, a full band of up to 64
-candidates per RE), the writer never holds ``grid_ready`` low. Above that
-load the writer holds ``grid_ready`` low on slot ``n+1`` while slot ``n`` is
-detected, for up to about 4.5 slots at 512 candidates over the full band, and
-descriptors of slot ``n+2`` that reach the head of the queue in that time
-match neither the open slot nor the writer's slot, so they are dropped and
-counted in ``DROP_COUNT``.
+detection takes less than one slot, the writer never holds ``grid_ready``
+low. At 8 lanes a full band takes less than one slot at every candidate
+count (*Throughput*). Where the transmissions of one slot together take
+longer, for example two full-band transmissions at 512 candidates (more
+than 567 us), the writer holds ``grid_ready`` low on slot ``n+1`` while slot
+``n`` is detected. Descriptors of slot ``n+2`` that reach the head of the
+queue in that time match neither the open slot nor the writer's slot, so
+they are dropped and counted in ``DROP_COUNT``.
 
 Memories
 --------
@@ -777,53 +846,74 @@ gives each ordering its own slots: where all candidates of an RE fit one
 slot, ordering 1 takes the second. Every power of two divides every
 candidate count above it, so each keeps the RE within 5% of
 ``max(4, C / LANES)`` cycles. In the range that the requirements allow (6 to
-20) that leaves 8 and 16.
+20) that leaves 8 and 16, and the sign-off limits hold the lane count to
+that range.
 
-The first synthesis gave 324,911 cells at 16 lanes and 199,005 at 8. With
-the units reduced, the whole block synthesizes to 129,171 cells at 4 lanes,
-105,252 at 2 and 99,290 at 1. A sign-off run takes about 110,000 synthesized
-cells on the sign-off machine, so ``LANES`` goes below the range, as the
-requirements allow where trial synthesis exceeds that size, and of the two
-values under it 1 gives the smaller block. An RE then takes ``max(4, C)``
-cycles. A full slot (7,344 REs) clears in 0.16 ms at 32 candidates and in
-2.6 ms, about five slots, at 512, and the grid writer holds ``grid_ready``
-low while it waits. One lane therefore sustains a full band only up to 64
-candidates per RE.
+The block is built with 8 lanes. At 16 lanes the packer's credits would not
+come back in time (*Throughput*), and at about 10,400 synthesized cells a
+lane the block would come to about 262,000 cells, above the 225,000
+(1.5 x 150,000) that the size check allows. The first synthesis gave
+324,911 cells at 16 lanes and 199,005 at 8, before the units were reduced
+(size-reduction record).
 
-The planned size is 116,396 placed cells at one lane (layout run Q, the 27
-macros included, fill and taps left out), not the 85,000 first estimated.
-The estimate predates the unit designs. The per-RE unit alone needs 28
-multipliers to take one RE every four cycles, and synthesis gives it 44,091
-cells. Placement, scan, the clock trees and timing and hold repair add about
-17% to the 99,290 synthesized cells. Each unit is at the size that its job
-and the 1.45 GHz clock need.
+The planned size is that of the synthesis at 8 lanes (commit 25f565f, Run
+15: eight lanes): 178,785 cells, of which 27,080 are registers and 27
+are the macros, and 58,116 um2 of cell area, of which the macros take
+33,708 um2. The per-RE unit needs 28 multipliers to take one RE every four
+cycles, and each lane evaluates one candidate a cycle, so the per-RE unit
+and the eight lanes make up three quarters of the cells. Each unit is at the
+size that its job and the 1.45 GHz clock need. Note that one sign-off level
+was found to take about 110,000 synthesized cells on the sign-off machine,
+and no whole sign-off run has been made at 178,785, so its time and memory
+are not known. At one lane the routed block had 1.18 times the synthesized
+cells (124,619 standard cells against 105,963, Run 14: the 16-bit
+covariance residual), which would put the block at about 210,000 standard
+cells. That figure is an estimate until the layout at eight lanes is built.
 
-With the detection-quality change the block placed at 122,710 standard
-cells (Run 12, fill and taps left out), against 114,690 on the layout of
-release 1.0, and at 122,170 once the tree is evened out (Run 13). Of the 8,020 more, 7,383 are cells that the change adds to
-synthesis, and the rest is tree, scan and repair. The 16-bit covariance
-residual adds 2,074 synthesized cells (105,990) and places at 124,619
-standard cells and 63.6% utilization (Run 14: the 16-bit covariance
-residual).
+The table gives the standard cells of each unit at 8 lanes, from the flow's
+attribution of the synthesized netlist read into the floorplan (commit
+31fb9e0). Registers, clock gates and macros carry their unit's name, and
+every other cell counts to the unit of the nearest named cell. The areas
+are those of the floorplan's database and sum to 25,083 um2, against the
+24,408 um2 of standard cells in the synthesis report. That difference was
+not traced.
 
-+-------------------------------+-----------------------+
-| Unit                          | Synthesized cells     |
-+===============================+=======================+
-| Per-RE unit                   | 44,091                |
-+-------------------------------+-----------------------+
-| Candidate lane and merge      | 10,472                |
-+-------------------------------+-----------------------+
-| Scheduler with the RE fetch   | 7,768                 |
-+-------------------------------+-----------------------+
-| Covariance estimator          | 7,580                 |
-+-------------------------------+-----------------------+
-| Channel estimator             | 6,573                 |
-+-------------------------------+-----------------------+
-| LLR packer                    | 4,361                 |
-+-------------------------------+-----------------------+
-| Grid store, writer, queue,    | the rest, about 18,400|
-| ring node and synchronizers   |                       |
-+-------------------------------+-----------------------+
++-------------------------------+--------------------------+-------------+
+| Unit                          | Cells                    | Area (um2)  |
++===============================+==========================+=============+
+| Per-RE unit                   | 48,439                   | 6,444       |
++-------------------------------+--------------------------+-------------+
+| Candidate lanes 1 to 7        | 76,122 (10,638 to 11,379 | 10,342      |
+|                               | each)                    |             |
++-------------------------------+--------------------------+-------------+
+| Candidate lane 0              | 8,071                    | 1,065       |
++-------------------------------+--------------------------+-------------+
+| Covariance estimator          | 11,952                   | 1,710       |
++-------------------------------+--------------------------+-------------+
+| Channel estimator             | 11,081                   | 1,676       |
++-------------------------------+--------------------------+-------------+
+| Scheduler with the RE fetch   | 6,119                    | 967         |
++-------------------------------+--------------------------+-------------+
+| LLR packer                    | 4,682                    | 958         |
++-------------------------------+--------------------------+-------------+
+| Grid store                    | 4,350                    | 771         |
++-------------------------------+--------------------------+-------------+
+| Lane control                  | 2,400                    | 341         |
++-------------------------------+--------------------------+-------------+
+| Lane merge                    | 1,950                    | 284         |
++-------------------------------+--------------------------+-------------+
+| Descriptor queue, ring node,  | 3,519                    | 525         |
+| grid writer, config sync      |                          |             |
++-------------------------------+--------------------------+-------------+
+| Resets, test, clock and       | 73                       |             |
+| unreached                     |                          |             |
++-------------------------------+--------------------------+-------------+
+| Total                         | 178,758                  | 25,083      |
++-------------------------------+--------------------------+-------------+
+
+Lane 0 is smaller than the others because it takes its slot marks and its
+ordering's terms from the lane array without registers of its own, and the
+minima that enter it are constants.
 
 The covariance word's exponent, the rounds of shared DMRS symbols and the
 zero interferer estimate were first estimated at about 4,300 cells from the
