@@ -1007,7 +1007,10 @@ The core was sized so that standard cells, taps and macros fill 60% of it,
 with a 1.6:1 outline and the long edge to the north. The synthesis at 1 lane
 gave 15,441 um2 of cells with scan flip-flops, 354 um2 of taps and
 33,708 um2 of macros, so the core is 362.88 x 226.80 um on the row and site
-grid, in a die of 367.20 x 231.12 um.
+grid, in a die of 367.20 x 231.12 um. This outline holds one lane. At
+eight lanes it can hold neither the cells within the fill that the
+floorplan check allows nor the lanes within its north strip (design review
+L1 and L2).
 
 The RTL was first frozen at commit 7d25355 with this outline, and the
 outline is now fixed. The freeze stood at commit 797779f, which clocks
