@@ -1043,13 +1043,45 @@ arrival.
 Load
 ----
 
-The block runs one candidate lane. An RE takes ``max(4, C)`` cycles for
-``C`` candidates, so a full slot of 7,344 REs clears in 0.16 ms at 32
-candidates and in 2.6 ms, about five slots, at 512. Above 64 candidates per
-RE over the full band the block falls behind the FFT, and the grid writer
-holds ``grid_ready`` low until the slot it would overwrite has been
-detected; no beat is lost. The descriptor queue takes four descriptors and
-holds ``desc_ready`` low while it is full.
+The block runs eight candidate lanes. With ``llr_ready`` high, an RE of
+``C`` candidates takes ``T = max(4, C / 8)`` cycles. A full slot of 51 RBs
+with DMRS in symbols 3 and 10 and the default PSCCH has 6,432 detected REs,
+and its detection takes these times at the 689.6 ps period:
+
++-----------------+--------------+-------------+-------------+
+| Candidates      | ``T``        | Cycles      | Time (us)   |
++=================+==============+=============+=============+
+| 4 to 32         | 4            | 25,728      | 17.7        |
++-----------------+--------------+-------------+-------------+
+| 64              | 8            | 51,456      | 35.5        |
++-----------------+--------------+-------------+-------------+
+| 128             | 16           | 102,912     | 71.0        |
++-----------------+--------------+-------------+-------------+
+| 256             | 32           | 205,824     | 141.9       |
++-----------------+--------------+-------------+-------------+
+| 512             | 64           | 411,648     | 283.9       |
++-----------------+--------------+-------------+-------------+
+
+Every candidate count up to 512 therefore fits a full band inside the
+500 us that HARQ feedback timing leaves for one slot. The bench measures 64
+cycles an RE at 512 candidates, so ``slot_detect_us_512`` reads 283.9 us
+against its limit of 500 us (RTL of commit 25f565f). Each transmission's
+DMRS time comes on top, about 1,200 cycles with two DMRS symbols that the
+interferer does not share and about 10,000 with four shared ones (the
+specification's *Throughput*).
+
+You can keep ``grid_ready`` high as long as the transmissions of a slot
+take less than one slot together. Where they take longer, for example two
+full-band transmissions at 512 candidates, the grid writer holds
+``grid_ready`` low until the slot it would overwrite has been detected, and
+no beat is lost. Descriptors of slot n+2 that reach the head of the queue
+in that time are dropped and counted in ``DROP_COUNT``. The descriptor
+queue takes four descriptors and holds ``desc_ready`` low while it is full.
+
+The rate holds only while ``llr_ready`` stays high. Each RE takes one of
+the LLR packer's 16 credits at its issue and returns it when its LLRs leave
+the packer's queue, so with ``llr_ready`` low the block stops issuing REs
+once 16 are in flight or queued.
 
 Macros
 ------
