@@ -403,3 +403,152 @@ their last column asked for:
   has a slot whose residuals pass 14 bits, with words at ``x`` = 7 and 8,
   and the estimation and whitening unit benches draw such words (Run 14:
   the 16-bit covariance residual).
+
+Review of the eight-lane build
+------------------------------
+
+The build at eight lanes (commit 25f565f) changes only the default of
+``LANES`` in ``iad``, from 1 to 8. The review read the RTL of the issue
+point, the per-RE unit's pipeline, the lane array, the candidate lane, the
+merge and the packer, worked the cases below through it and confirmed the
+counts in simulation. Three kinds of run were made:
+
+- Verilator 5.046 builds of the testbench with copies of the RTL at
+  ``LANES`` = 4, 8 and 16. A probe module bound into ``iad`` stamps each
+  RE's issue, the per-RE unit's output, the merge's record and the returned
+  credit, and counts the cycles in which an RE was ready but had no credit.
+  At 8 lanes it also records the lane state that a core reset meets and any
+  LLR record that leaves the merge after a reset before a new RE has
+  entered the lanes.
+- ``make reset-x`` on commit 25f565f.
+- A split by unit of the power table of release 1.3, made with the flow's
+  unit attribution.
+
+The probe and these runs are not kept in the repository. Timing beyond the
+synthesis estimate, placement, routing, power and IR analysis, gate-level
+simulation, mutants, coverage, equivalence and scan were not run at 8
+lanes. The cell, area and bench figures come from the synthesis and the
+bench check of commit 25f565f (Run 15: eight lanes).
+
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| #   | Failing case                             | Severity | Fix, or the reason for none             | Test or run                  |
++=====+==========================================+==========+=========================================+==============================+
+| L1  | The outline of release 1.3 (core 362.88  | serious  | Being fixed in the layout. Commit       | The floorplan check on an    |
+|     | x 226.80 um, 82,301 um2) cannot hold 8   |          | 31fb9e0 sizes a new outline for 8       | 8-lane placed build, not yet |
+|     | lanes. Synthesis gives 58,116 um2 with   |          | lanes, and this finding is the written  | run.                         |
+|     | 33,708 um2 of macros, which with the 354 |          | reason for moving the frozen outline.   |                              |
+|     | um2 of taps fills 71.0% before scan      |          |                                         |                              |
+|     | flip-flops, repair buffers and the clock |          |                                         |                              |
+|     | tree. At 1 lane the routed block had     |          |                                         |                              |
+|     | 1.26 times the synthesized standard-cell |          |                                         |                              |
+|     | area, which here gives about 79%. The    |          |                                         |                              |
+|     | floorplan check fails any fill above     |          |                                         |                              |
+|     | 70%.                                     |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| L2  | The lanes' placement region is a fixed   | serious  | Being fixed in the layout. Commit       | The placement stage's fill   |
+|     | box 65 um wide and 43.68 um tall (2,839  |          | 31fb9e0 sizes the lane array's region   | of the lane region and the   |
+|     | um2) under the north edge. Eight lanes   |          | from its cells.                         | floorplan check on an 8-lane |
+|     | put at least 11,571 um2 of lane cells    |          |                                         | build, not yet run.          |
+|     | into it (1,631 um2 at 1 lane and 1,420   |          |                                         |                              |
+|     | um2 for each added lane), about four     |          |                                         |                              |
+|     | times its area. At the flow's density of |          |                                         |                              |
+|     | 0.65 they need about 17,800 um2, 94% of  |          |                                         |                              |
+|     | the whole north strip above the banks.   |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| L3  | Workload power and static drop at 8      | moderate | None in the RTL. Open until the         | Sign-off ``power`` and       |
+|     | lanes, estimated from release 1.3's      |          | layout's power and IR runs at 8 lanes,  | ``ir`` on the 8-lane routed  |
+|     | power table by unit (103.4 mW at SS).    |          | and the VDD drop is not quoted as       | block.                       |
+|     | Seven more lanes add about 14.6 mW, the  |          | passing at 8 lanes before then.         |                              |
+|     | clock tree of about 6,800 more registers |          |                                         |                              |
+|     | 5 to 7 mW, the per-RE unit's longer duty |          |                                         |                              |
+|     | 3.3 mW and the merge and packer 0.9 mW,  |          |                                         |                              |
+|     | so 123 to 133 mW in all. Scaled with the |          |                                         |                              |
+|     | power, the VDD drop (15.2 mV, limit 18.9 |          |                                         |                              |
+|     | mV) reaches 18.1 to 19.6 mV, and VSS     |          |                                         |                              |
+|     | (27.6 mV, already open) about 33 to 35   |          |                                         |                              |
+|     | mV.                                      |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| L4  | The packer's credits at 8 lanes. A       | none     | Correct, with 6 cycles to spare. With   | Bench run ``transmission``   |
+|     | credit comes back T + LANES + 46 cycles  |          | ``llr_ready`` high no RE waited for a   | (regular gap of 32 cycles,   |
+|     | after its RE's issue (specification,     |          | credit in any run, and at least 2       | sums within 1%), which fails |
+|     | *Throughput*), 58 cycles at T = 4,       |          | credits were left at every issue. The   | the 16-lane copy at 27,916   |
+|     | against the 64 cycles after which the    |          | 16-lane copy waits as the count         | cycles. Probe stamps of the  |
+|     | sixteenth issue needs it.                |          | predicts (credit returned at +65, 1,160 | merge's record and the       |
+|     |                                          |          | gaps of 6 cycles).                      | returned credit at +55 and   |
+|     |                                          |          |                                         | +57 at 8 lanes.              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| L5  | Cells. 178,785 synthesized at 8 lanes    | none     | 79% of the size check's ceiling of      | The size check and the time  |
+|     | against 105,990 at 1 lane, so each added |          | 225,000. It is 1.63 times the 110,000   | of the next sign-off run.    |
+|     | lane is about 10,400 cells, 1,193        |          | synthesized cells that one sign-off     |                              |
+|     | registers and 1,420 um2. With the 1-lane |          | level was found to take, and no whole   |                              |
+|     | ratio of placed to synthesized cells the |          | sign-off run has been made at this      |                              |
+|     | block places at about 210,000 standard   |          | size, so its time and memory are not    |                              |
+|     | cells.                                   |          | known.                                  |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| L6  | Cycles per RE at every candidate count.  | none     | Correct. The lane array counts the RE's | Bench run ``sweep`` (4.041,  |
+|     | T = max(4, C / 8) is 4 up to 32          |          | slots from its mode, apart from the     | 4.037, 4.038, 4.037, 8.000,  |
+|     | candidates and 8, 16, 32 and 64 at 64 to |          | fetch's spacing, and the two agree at   | 15.964, 32.000 and 64.000    |
+|     | 512. At 8 lanes two layers, enumerated   |          | every count, with two layers and with a | cycles an RE) and            |
+|     | interferers and folds run at T = 4 for   |          | fold.                                   | ``modulations``, every LLR   |
+|     | the first time (C = 8, 16 and 32).       |          |                                         | checked.                     |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| L7  | A full slot at 512 candidates takes 64 x | none     | Correct, with 216 us to spare. 8 is the | Bench run ``workload``       |
+|     | 6,432 x 0.6896 ns = 283.9 us against 500 |          | only power of two in the range of 6 to  | (``FIGURE re_cycles_512      |
+|     | us. All 7,344 REs of symbols 1 to 12     |          | 20 that keeps the credits (L4), and 4   | 64``) and the goal           |
+|     | would take 324.1 us, and four full-band  |          | lanes would take 567.7 us.              | ``slot_detect_us_512``.      |
+|     | shared DMRS symbols add at most 7.2 us.  |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| L8  | The lane chain at its ends and below 8   | none     | Correct.                                | Bench runs ``sweep`` and     |
+|     | candidates. Lane 0's incoming minima are |          |                                         | ``modulations`` (4 and 8     |
+|     | constants and its stage 0 has no         |          |                                         | candidates over 8 lanes,     |
+|     | register. At 4 candidates lanes 4 to 7   |          |                                         | every LLR checked).          |
+|     | and slots 1 to 3 hold no valid candidate |          |                                         |                              |
+|     | and carry the metric 65535, which never  |          |                                         |                              |
+|     | wins a strict compare, and an RE whose   |          |                                         |                              |
+|     | metrics all saturate gives LLR 0 in      |          |                                         |                              |
+|     | either bit order, as the reference does. |          |                                         |                              |
+|     | The slot index reaches 504 at 512        |          |                                         |                              |
+|     | candidates, within its 10 bits, and the  |          |                                         |                              |
+|     | merge holds its fields for T >= 4 cycles |          |                                         |                              |
+|     | at any lane count.                       |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| L9  | A core reset in mid-RE, with all eight   | none     | Correct. No LLR record left the merge   | Bench runs ``reset_core``,   |
+|     | lanes busy, the merge in its third       |          | after a reset before a new RE had       | ``reset_streams``,           |
+|     | quarter and 15 REs in flight             |          | entered the lanes, and the bench        | ``first_cycle`` and          |
+|     | (``reset_core``), and twice with 3 and 6 |          | checked every beat after each           | ``reset_transfer``, and      |
+|     | slots left in lane 0                     |          | resynchronization. ``make reset-x``     | ``make reset-x``.            |
+|     | (``reset_streams``). The slot marks, the |          | passed 6 of 6 with no unknown control   |                              |
+|     | slot count, the per-RE unit's positions, |          | output.                                 |                              |
+|     | the merge's quarters, the packer and the |          |                                         |                              |
+|     | credits reset in that cycle, and the     |          |                                         |                              |
+|     | reset opens every gate. The minima and   |          |                                         |                              |
+|     | the lane array's held fields have no     |          |                                         |                              |
+|     | reset. The first slot of the next RE     |          |                                         |                              |
+|     | writes the minima, and the held fields   |          |                                         |                              |
+|     | act only through gates that stay closed  |          |                                         |                              |
+|     | until the next RE's record overrides     |          |                                         |                              |
+|     | them.                                    |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| L10 | The bench's run time. At 8 lanes the     | none     | Faster. The rest of the check's 118 s   | The bench check's time in    |
+|     | simulations of the bench check take 34.4 |          | is taken to be the build, which was not | the next sign-off run.       |
+|     | s in all, under the 40 s above which     |          | timed. Gate-level runs and mutants were |                              |
+|     | sign-off notes them, against 72 s in     |          | not run at 8 lanes.                     |                              |
+|     | release 1.3's whole run, because the     |          |                                         |                              |
+|     | workload needs 159,450 cycles instead of |          |                                         |                              |
+|     | 1,256,140.                               |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+| L11 | The documents still described one lane:  | minor    | Restated for 8 lanes.                   | Documents                    |
+|     | the specification's *Units*,             |          |                                         |                              |
+|     | *Throughput* and *Grid store and slots*, |          |                                         |                              |
+|     | the integration notes' load, the         |          |                                         |                              |
+|     | README's targets and open items, and T1  |          |                                         |                              |
+|     | of the third review. The 4.25 cycles an  |          |                                         |                              |
+|     | RE that D9 gives for 16 lanes is the     |          |                                         |                              |
+|     | median beat gap (34 / 8). The mean is    |          |                                         |                              |
+|     | 4.125.                                   |          |                                         |                              |
++-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
+
+This build settles T1 of the third review: at 8 lanes the block keeps up
+with a full band at every candidate count (L7), and the lane count is
+inside the range that the sign-off limits hold. The miss at 16 lanes that
+the tests of D9 record follows from the credits' bound of 14 lanes (L4).
