@@ -77,6 +77,9 @@ sign-off command writes it in the whole run of ``make signoff``
 | Z   | 6e325e8    | timing ECO,      | +5.3     | 0        | +8.6     | 0        | 0         | 124,619   | 82,301 (core)        |
 |     |            | 16-bit residual  |          |          |          |          |           |           |                      |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| S2  | 25f565f    | synthesis, 8     | -272 est.|          |          |          |           | 178,785   | 58,116 (cells)       |
+|     |            | lanes            |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 
 The detection-quality record holds the reference model's bit-error checks,
 which build no layout and so have no row. S1 is recorded in the first synthesis record, A to D in the placed timing
@@ -87,8 +90,10 @@ in the record of the layer measurements and hand-off views, S to U in the
 record of lanes, macro clocks and the ECO order, V in the record of
 power and the centred feed, W and X in the record of the detection-quality
 RTL on the layout, Y, with its whole sign-off run, in the record of the
-core tree evened out, and Z, with its whole sign-off run, in the record of
-the 16-bit covariance residual. For K to
+core tree evened out, Z, with its whole sign-off run, in the record of
+the 16-bit covariance residual, and S2, whose slack is the synthesis
+estimate with 100 ps of setup uncertainty, in the record of eight lanes.
+For K to
 Q the timing is the router's after the ECO (O and P of 1 lane, before the
 fixes that Q carries), and DRC is the router's count; the last row is
 sign-off's own extraction and timing of Q. Timing is at SS, with ideal clocks for the placements and the clock
