@@ -53,7 +53,7 @@ RESET_SYNCS := $(shell grep -ho "iad_reset_sync *u_[A-Za-z0-9_]*" $(DESIGN_FILES
 export FLOW_SCAN_EXCLUDE := $(foreach name,$(RESET_SYNCS),*$(name).stage*)
 export FLOW_DENSITY := 0.65
 # Density of the lane array in its region at the start of placement
-export FLOW_LANES_DENSITY := 0.65
+export FLOW_LANES_DENSITY := 0.6
 # Tree skew bound in ps; 15 left the routed skew at SS about the same and cost 7 ps of setup
 export FLOW_MAX_SKEW := 30
 # Evening-out of the built tree: skew limit in ps and rounds

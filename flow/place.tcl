@@ -35,45 +35,98 @@ foreach inst [$block getInsts] {
 }
 puts "place: $count descriptor port registers kept in the top 8.64 um under the descriptor pins"
 
-# Keep the lane array in the north-east, above the channel bank and under the LLR pins
-# The lanes form a chain from the per-RE unit's double buffer to the merge and packer, so their region spans the
-# north-east from the channel bank's east edge to the grid bank, and the placer orders the chain inside it. The
-# region holds every cell of the lanes, merge and packer, as the netlist attributes them, because it keeps other
-# cells out: with the registers alone in it, their logic stayed outside. Its height gives the array the density
-# set in the flow's settings.
-set east_left [[$block getCoreArea] xMax]
+# Keep the lanes in strips side by side in the north-east above the channel bank, and the merge and packer under
+# the LLR pins
+# The lanes form a chain from the per-RE unit's double buffer to the merge and packer, so lane 0's strip lies
+# west, beside the per-RE unit, and lane 7's east, below the packer. Each lane sits beside the one before, and the
+# chain's links cross the long sides of the strips. Left in one region the lanes interleaved, and a lane's running
+# minimum spread over 100 um and missed by 180 ps; in boxes of two columns the links crossed the middle four times
+# and overflowed global routing there. With the packer in the lanes' region its control settled 150 um west of the
+# LLR pins, towards the issue point, and the input path from llr_ready missed by 260 ps. Each region holds every
+# cell of its unit, as the netlist attributes them, because it keeps other cells out: with the registers alone in
+# it, their logic stayed outside. The strips' height gives the lanes, and the packer's box gives the merge and
+# packer, the density set in the flow's settings.
+set core [$block getCoreArea]
+set east_left [$core xMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![string match $::env(FLOW_GRID_MACROS) [$inst getName]]} {
     set east_left [expr {min($east_left, [[$inst getBBox] xMin])}]
   }
 }
-set lanes_x0 $east_left
-set lanes_x1 [[$block getCoreArea] xMax]
-set members {}
-set area 0.0
+set llr_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match llr_* [$bterm getName]]} { lappend llr_x [[[lindex [$bterm getBPins] 0] getBBox] xMin] }
+}
+set packer_x0 [expr {[tcl::mathfunc::min {*}$llr_x] - 2160}]
+
+# Sort the lane array's cells by region, the lane array's own control with lane 0
+set members [dict create]
+set areas [dict create]
 set units [open $out/4_units.tsv]
 foreach line [split [read $units] "\n"] {
   lassign [split $line "\t"] name unit
-  if {![regexp {^(lane [0-9]+|lane control|lane merge|packer)$} $unit]} continue
+  if {[regexp {^lane ([0-9]+)$} $unit -> lane]} {
+    set region lane_$lane
+  } elseif {$unit eq "lane control"} {
+    set region lane_0
+  } elseif {$unit in {"lane merge" packer}} {
+    set region packer
+  } else {
+    continue
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "place: the unit table names $name, which the database lacks" }
-  lappend members $inst
+  dict lappend members $region $inst
   set master [$inst getMaster]
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  if {![dict exists $areas $region]} { dict set areas $region 0.0 }
+  dict set areas $region [expr {[dict get $areas $region] + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 close $units
-set lanes_height [expr {round($area / $::env(FLOW_LANES_DENSITY) / (($lanes_x1 - $lanes_x0) / 1e3) / 0.27) * 270}]
-set lanes_y0 [expr {$north_y - $lanes_height}]
-set lanes_region [odb::dbRegion_create $block lanes]
-odb::dbBox_create $lanes_region $lanes_x0 $lanes_y0 $lanes_x1 $north_y
-set lanes_group [odb::dbGroup_create $lanes_region lanes]
-foreach inst $members { $lanes_group addInst $inst }
-set count [llength $members]
-puts [format "place: %d lane array cells of %.0f um2 kept in x %.1f to %.1f, y %.1f to %.1f um" $count $area \
-  [expr {$lanes_x0 / 1e3}] [expr {$lanes_x1 / 1e3}] [expr {$lanes_y0 / 1e3}] [expr {$north_y / 1e3}]]
+set lanes [llength [lsearch -all -glob [dict keys $members] lane_*]]
+if {$lanes != 8} { error "place: the unit table has $lanes lanes, and the boxes are laid out for 8" }
+
+# Size the packer's box under the LLR pins, then the lanes' strips below it, each as wide as its share of the area
+set density $::env(FLOW_LANES_DENSITY)
+set row 270
+set packer_width [expr {([$core xMax] - $packer_x0) / 1e3}]
+set packer_height [expr {round([dict get $areas packer] / $density / $packer_width / 0.27) * $row}]
+set packer_y0 [expr {$north_y - $packer_height}]
+set lanes_area 0.0
+foreach region [dict keys $areas lane_*] { set lanes_area [expr {$lanes_area + [dict get $areas $region]}] }
+set lanes_width [expr {([$core xMax] - $east_left) / 1e3}]
+set lanes_y0 [expr {$packer_y0 - round($lanes_area / $density / $lanes_width / 0.27) * $row}]
+set boxes [dict create packer [list $packer_x0 $packer_y0 [$core xMax] $north_y]]
+set x0 $east_left
+set done 0.0
+foreach lane {0 1 2 3 4 5 6 7} {
+  set done [expr {$done + [dict get $areas lane_$lane]}]
+  set x1 [expr {$lane == 7 ? [$core xMax] : $east_left + round($done / $lanes_area * $lanes_width / 0.054) * 54}]
+  dict set boxes lane_$lane [list $x0 $lanes_y0 $x1 $packer_y0]
+  set x0 $x1
+}
+set groups {}
+foreach region [lsort -dictionary [dict keys $boxes]] {
+  set handle [odb::dbRegion_create $block $region]
+  odb::dbBox_create $handle {*}[dict get $boxes $region]
+  set group [odb::dbGroup_create $handle $region]
+  foreach inst [dict get $members $region] { $group addInst $inst }
+  lappend groups $group $handle
+  puts [format "place: %d %s cells of %.0f um2 kept in %s" [llength [dict get $members $region]] $region \
+    [dict get $areas $region] [lmap value [dict get $boxes $region] { expr {$value / 1e3} }]]
+}
 
 # Place globally for timing
 global_placement -timing_driven -density $::env(FLOW_DENSITY) -pad_left 1 -pad_right 1
+
+# Free the lane array's regions once it is placed globally
+# Repair buffers join no group, so with the regions kept the legalizer pushed those of the lanes out of the column,
+# up to 100 um away. A region also keeps clock buffers out, and with one kept the lanes' leaf buffers stood outside
+# it and the tree's skew rose from 16 to 52 ps.
+foreach {group handle} $groups {
+  foreach inst [$group getInsts] { $group removeInst $inst }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $handle
+}
 
 # Buffer every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
@@ -93,13 +146,6 @@ estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -verbose
 detailed_placement
 check_placement -verbose
-
-# Free the lanes' region once they are placed
-# The region keeps every other cell out, clock buffers too, and with it kept the lanes' leaf buffers stood
-# outside it and the tree's skew rose from 16 to 52 ps.
-foreach inst [$lanes_group getInsts] { $lanes_group removeInst $inst }
-odb::dbGroup_destroy $lanes_group
-odb::dbRegion_destroy $lanes_region
 
 # Report placed timing at the slow corner
 estimate_parasitics -placement
