@@ -33,7 +33,7 @@ remove_fillers
 # The hold margin covers the few picoseconds by which sign-off's extraction reads hold worse at FF, and the setup
 # margin the 6.4 ps by which it read the descriptor port's path into its queue's clock gate worse at SS.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -extract_args $extraction -setup_margin 10 -hold_margin 8 -all_gains
+repair_routed_timing -extract_args $extraction -setup_margin 20 -hold_margin 8 -all_gains
 puts "eco: $mode mode after repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
