@@ -20,33 +20,67 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.522 -pitch 10.8 -offset 10.26
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16
 
+# Add M6 straps where the supply current converges
+# Each feed point sits on one M7 strap, and its current leaves that strap only at the M6 crossings. Where the regular
+# pairs miss a feed row (die y 28.52, 128.52 and 178.52) an extra pair is laid on the rails nearest the row.
+# VDD has one feed column fewer than VSS, so it also gets one more strap in every other pitch, on the VDD rail
+# 5.4 um above a regular VDD strap.
+set feed_pairs {25.92 126.36 176.04}
+foreach offset $feed_pairs {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.522 -pitch 10.8 -offset $offset -number_of_straps 1
+}
+add_pdn_stripe -grid core -layer M6 -nets VDD -width 0.288 -pitch 21.6 -offset 16.47
+
 # Join the rails to the straps
 # A rail under an M6 strap of its own net reaches M7 only through that strap, hence the M2-M6 connect. Its via is
 # held to four cuts: unbounded it runs the rail's whole length on M3 to M5 and blocks the channels' pin escapes.
+# The M2-M7 stacks are held to four cuts too. Their M6 pads take most of the M6 tracks over the logic, and the
+# narrower pads leave room in the M6 budget for the extra straps above.
 # The deck wants 45 nm between V6 cuts, which the default arrays break, so every connect through V6 sets its cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M6} -cut_pitch {0.08 0.08} -max_columns 4
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 4
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Lay M6 straps over the macros in line with the core's and stack vias from their M4 supply pins to M7
 # A macro grid's offset counts from the macro's own edge, so each row of macros gets a grid whose offset lands its
 # straps on the core's strap heights. The macro grids take no halo: with the 0.54 um halo they claimed the ends of
 # the channel rails, and the rails under the M6 straps between facing macros lost their vias.
+# Over the macros the VDD straps are 0.544 um wide, because no rail limits them there and most of the current
+# crosses the banks on M6. The VSS straps stay at 0.288 um to keep the M6 budget.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core_y [[$block getCoreArea] yMin]
 set macro_rows [dict create]
+set macro_heights [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    dict lappend macro_rows [lindex [$inst getLocation] 1] [regsub -all {[][\\.*+?(){}^$|]} [$inst getName] {\\&}]
+    set y [lindex [$inst getLocation] 1]
+    dict lappend macro_rows $y [regsub -all {[][\\.*+?(){}^$|]} [$inst getName] {\\&}]
+    dict set macro_heights $y [expr {double([[$inst getMaster] getHeight]) / $units}]
   }
 }
 foreach y [lsort -integer [dict keys $macro_rows]] {
-  set offset [expr {fmod(10.26 - double($y - $core_y) / $units, 10.8)}]
+  set base [expr {double($y - $core_y) / $units}]
+  set height [dict get $macro_heights $y]
+  set offset [expr {fmod(10.26 - $base, 10.8)}]
   if {$offset < 0} { set offset [expr {$offset + 10.8}] }
+  set vdd_offset [expr {fmod(16.47 - $base, 21.6)}]
+  if {$vdd_offset < 0} { set vdd_offset [expr {$vdd_offset + 21.6}] }
   define_pdn_grid -name macros_$y -macro -instances [dict get $macro_rows $y] -voltage_domains CORE -halo 0
-  add_pdn_stripe -grid macros_$y -layer M6 -width 0.288 -spacing 0.522 -pitch 10.8 -offset $offset
+  add_pdn_stripe -grid macros_$y -layer M6 -nets VSS -width 0.288 -pitch 10.8 -offset $offset
+  add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.544 -pitch 10.8 -offset [expr {$offset + 0.81}]
+  add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.544 -pitch 21.6 -offset $vdd_offset
+
+  # Continue the feed-row pairs that cross this row of macros
+  foreach pair $feed_pairs {
+    set feed_offset [expr {$pair - $base}]
+    if {$feed_offset < 1 || $feed_offset > $height - 1} continue
+    add_pdn_stripe -grid macros_$y -layer M6 -nets VSS -width 0.288 -pitch 10.8 -offset $feed_offset -number_of_straps 1
+    add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.544 -pitch 10.8 -offset [expr {$feed_offset + 0.81}] \
+      -number_of_straps 1
+  }
+
   add_pdn_connect -grid macros_$y -layers {M4 M7} -cut_pitch {0.08 0.08}
   add_pdn_connect -grid macros_$y -layers {M6 M7} -cut_pitch {0.08 0.08}
 }
@@ -102,13 +136,16 @@ foreach name {VDD VSS} {
 puts "pdn: $added vias added along the rails under M6 straps"
 
 # Close the gaps between the core's M6 straps and the macros' at the macro edges
-# The generator keeps each grid 72 nm clear of the other, which leaves the two halves of a strap apart.
+# The generator keeps each grid 72 nm clear of the other, which leaves the two halves of a strap apart. A bridge
+# takes the core strap's 0.288 um width, also where the macro's strap is wider.
 set bridges 0
+set strap_widths [list [expr {round(0.288 * $units)}] [expr {round(0.544 * $units)}]]
 foreach name {VDD VSS} {
   set wire [lindex [[$block findNet $name] getSWires] 0]
   set ends {}
   foreach box [$wire getWires] {
-    if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box getDY] == round(0.288 * $units)} {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getDX] < 5 * $units} continue
+    if {[$box getDY] in $strap_widths} {
       dict lappend ends [$box yCenter] [list [$box xMin] [$box xMax]]
     }
   }
