@@ -135,19 +135,21 @@ foreach inst $grid_macros {
 
 # Place the channel bank, one row of four pairs at the east edge
 # One row leaves the north-east free for the lanes above it. Each desired macro faces the interferer macros of its
-# neighbouring address, and two short macros share a slot.
+# neighbouring address, and two short macros share a slot. The slots of two short macros draw 4 mW against 3 mW
+# for a tall one, so they take the west side of their pairs, which the VDD feed columns cross: on the east side
+# they lay over the VSS columns, and VDD, which has one feed column fewer, read 19.5 mV there.
 set east_middle [expr {$east_left + 2 * $pair_width}]
-place_in_slot [lindex $desired_macros 0] $east_left 0 0
-place_in_slot [lindex $interferer_macros 0] $east_left 1 0
-place_in_slot [lindex $interferer_macros 1] $east_left 1 1
-place_in_slot [lindex $desired_macros 1] $east_left 2 0
-place_in_slot [lindex $interferer_macros 2] $east_left 3 0
-place_in_slot [lindex $interferer_macros 3] $east_left 3 1
+place_in_slot [lindex $interferer_macros 0] $east_left 0 0
+place_in_slot [lindex $interferer_macros 1] $east_left 0 1
+place_in_slot [lindex $desired_macros 0] $east_left 1 0
+place_in_slot [lindex $interferer_macros 2] $east_left 2 0
+place_in_slot [lindex $interferer_macros 3] $east_left 2 1
+place_in_slot [lindex $desired_macros 1] $east_left 3 0
 place_in_slot [lindex $desired_macros 2] $east_middle 0 0
 place_in_slot [lindex $desired_macros 3] $east_middle 1 0
-place_in_slot [lindex $desired_macros 4] $east_middle 2 0
-place_in_slot [lindex $interferer_macros 4] $east_middle 3 0
-place_in_slot [lindex $covariance_macros 0] $east_middle 3 1
+place_in_slot [lindex $interferer_macros 4] $east_middle 2 0
+place_in_slot [lindex $covariance_macros 0] $east_middle 2 1
+place_in_slot [lindex $desired_macros 4] $east_middle 3 0
 
 # Cut the rows around the macros and place taps and end caps
 set halo $::env(FLOW_HALO)

@@ -69,15 +69,15 @@ foreach y [lsort -integer [dict keys $macro_rows]] {
   if {$vdd_offset < 0} { set vdd_offset [expr {$vdd_offset + 21.6}] }
   define_pdn_grid -name macros_$y -macro -instances [dict get $macro_rows $y] -voltage_domains CORE -halo 0
   add_pdn_stripe -grid macros_$y -layer M6 -nets VSS -width 0.288 -pitch 10.8 -offset $offset
-  add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.544 -pitch 10.8 -offset [expr {$offset + 0.81}]
-  add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.544 -pitch 21.6 -offset $vdd_offset
+  add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.288 -pitch 10.8 -offset [expr {$offset + 0.81}]
+  add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.288 -pitch 21.6 -offset $vdd_offset
 
   # Continue the feed-row pairs that cross this row of macros
   foreach pair $feed_pairs {
     set feed_offset [expr {$pair - $base}]
     if {$feed_offset < 1 || $feed_offset > $height - 1} continue
     add_pdn_stripe -grid macros_$y -layer M6 -nets VSS -width 0.288 -pitch 10.8 -offset $feed_offset -number_of_straps 1
-    add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.544 -pitch 10.8 -offset [expr {$feed_offset + 0.81}] \
+    add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.288 -pitch 10.8 -offset [expr {$feed_offset + 0.81}] \
       -number_of_straps 1
   }
 

@@ -243,6 +243,8 @@ foreach bterm [$block getBTerms] {
     set want {north M5}
   } elseif {[string match ring_* $name] || $name in {clk_ring rst_ring_n}} {
     set want {west M4}
+  } elseif {[string match scan_* $name]} {
+    set want {east M4}
   } else {
     set want {south M5}
   }
@@ -295,7 +297,7 @@ if {$found eq $expected} {
   fail "north edge out of the neighbours' order at pin $index: [lindex $found $index] where [lindex $expected $index] belongs"
 }
 
-foreach group {clk rst scan} {
+foreach group {clk rst} {
   if {![dict exists $edges $group]} continue
   foreach point [dict get $edges $group] {
     lassign $point x y
@@ -303,6 +305,14 @@ foreach group {clk rst scan} {
       if {$x < $west_right || $x > $east_left} { fail "a $group pin at x [microns $x] um is not between the banks" }
     }
   }
+}
+if {[dict exists $edges scan]} {
+  set channel_top $core_y0
+  foreach inst $macros {
+    if {![string match $::env(FLOW_GRID_MACROS) [$inst getName]]} { set channel_top [expr {max($channel_top, [[$inst getBBox] yMax])}] }
+  }
+  lassign [span $edges scan 1] scan_min scan_max
+  if {$scan_min < $channel_top} { fail "a scan pin lies beside the channel bank" } else { pass "scan pins on the east edge above the channel bank" }
 }
 lassign [span $edges ring 1] ring_min ring_max
 if {$ring_min < $bank_top} { fail "a ring pin lies beside the grid bank, not in the north-west" } else { pass "ring pins on the west edge above the grid bank" }

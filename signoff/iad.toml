@@ -88,6 +88,6 @@ reason = "the status word is held while its request is up, and the ring node loa
 # IR-drop feed points on the M7 straps: a 50 um lattice for each rail, VSS 25 um east of VDD, centred on the die
 [power]
 # BEGIN feed points (written by flow/ir_sources.py from the layout's outline and M7 straps; do not edit)
-sources.VDD = [["M7", 10.808, 15.560], ["M7", 59.408, 15.560], ["M7", 108.008, 15.560], ["M7", 156.608, 15.560], ["M7", 210.608, 15.560], ["M7", 259.208, 15.560], ["M7", 307.808, 15.560], ["M7", 356.408, 15.560], ["M7", 10.808, 65.560], ["M7", 59.408, 65.560], ["M7", 108.008, 65.560], ["M7", 156.608, 65.560], ["M7", 210.608, 65.560], ["M7", 259.208, 65.560], ["M7", 307.808, 65.560], ["M7", 356.408, 65.560], ["M7", 10.808, 115.560], ["M7", 59.408, 115.560], ["M7", 108.008, 115.560], ["M7", 156.608, 115.560], ["M7", 210.608, 115.560], ["M7", 259.208, 115.560], ["M7", 307.808, 115.560], ["M7", 356.408, 115.560], ["M7", 10.808, 165.560], ["M7", 59.408, 165.560], ["M7", 108.008, 165.560], ["M7", 156.608, 165.560], ["M7", 210.608, 165.560], ["M7", 259.208, 165.560], ["M7", 307.808, 165.560], ["M7", 356.408, 165.560], ["M7", 10.808, 215.560], ["M7", 59.408, 215.560], ["M7", 108.008, 215.560], ["M7", 156.608, 215.560], ["M7", 210.608, 215.560], ["M7", 259.208, 215.560], ["M7", 307.808, 215.560], ["M7", 356.408, 215.560]]
-sources.VSS = [["M7", 31.320, 15.560], ["M7", 85.320, 15.560], ["M7", 133.920, 15.560], ["M7", 182.520, 15.560], ["M7", 231.120, 15.560], ["M7", 285.120, 15.560], ["M7", 333.720, 15.560], ["M7", 31.320, 65.560], ["M7", 85.320, 65.560], ["M7", 133.920, 65.560], ["M7", 182.520, 65.560], ["M7", 231.120, 65.560], ["M7", 285.120, 65.560], ["M7", 333.720, 65.560], ["M7", 31.320, 115.560], ["M7", 85.320, 115.560], ["M7", 133.920, 115.560], ["M7", 182.520, 115.560], ["M7", 231.120, 115.560], ["M7", 285.120, 115.560], ["M7", 333.720, 115.560], ["M7", 31.320, 165.560], ["M7", 85.320, 165.560], ["M7", 133.920, 165.560], ["M7", 182.520, 165.560], ["M7", 231.120, 165.560], ["M7", 285.120, 165.560], ["M7", 333.720, 165.560], ["M7", 31.320, 215.560], ["M7", 85.320, 215.560], ["M7", 133.920, 215.560], ["M7", 182.520, 215.560], ["M7", 231.120, 215.560], ["M7", 285.120, 215.560], ["M7", 333.720, 215.560]]
+sources.VDD = [["M7", 27.008, 28.520], ["M7", 81.008, 28.520], ["M7", 129.608, 28.520], ["M7", 178.208, 28.520], ["M7", 226.808, 28.520], ["M7", 280.808, 28.520], ["M7", 329.408, 28.520], ["M7", 378.008, 28.520], ["M7", 27.008, 78.520], ["M7", 81.008, 78.520], ["M7", 129.608, 78.520], ["M7", 178.208, 78.520], ["M7", 226.808, 78.520], ["M7", 280.808, 78.520], ["M7", 329.408, 78.520], ["M7", 378.008, 78.520], ["M7", 27.008, 128.520], ["M7", 81.008, 128.520], ["M7", 129.608, 128.520], ["M7", 178.208, 128.520], ["M7", 226.808, 128.520], ["M7", 280.808, 128.520], ["M7", 329.408, 128.520], ["M7", 378.008, 128.520], ["M7", 27.008, 178.520], ["M7", 81.008, 178.520], ["M7", 129.608, 178.520], ["M7", 178.208, 178.520], ["M7", 226.808, 178.520], ["M7", 280.808, 178.520], ["M7", 329.408, 178.520], ["M7", 378.008, 178.520], ["M7", 27.008, 228.520], ["M7", 81.008, 228.520], ["M7", 129.608, 228.520], ["M7", 178.208, 228.520], ["M7", 226.808, 228.520], ["M7", 280.808, 228.520], ["M7", 329.408, 228.520], ["M7", 378.008, 228.520]]
+sources.VSS = [["M7", 4.320, 28.520], ["M7", 52.920, 28.520], ["M7", 101.520, 28.520], ["M7", 155.520, 28.520], ["M7", 204.120, 28.520], ["M7", 252.720, 28.520], ["M7", 306.720, 28.520], ["M7", 355.320, 28.520], ["M7", 403.920, 28.520], ["M7", 4.320, 78.520], ["M7", 52.920, 78.520], ["M7", 101.520, 78.520], ["M7", 155.520, 78.520], ["M7", 204.120, 78.520], ["M7", 252.720, 78.520], ["M7", 306.720, 78.520], ["M7", 355.320, 78.520], ["M7", 403.920, 78.520], ["M7", 4.320, 128.520], ["M7", 52.920, 128.520], ["M7", 101.520, 128.520], ["M7", 155.520, 128.520], ["M7", 204.120, 128.520], ["M7", 252.720, 128.520], ["M7", 306.720, 128.520], ["M7", 355.320, 128.520], ["M7", 403.920, 128.520], ["M7", 4.320, 178.520], ["M7", 52.920, 178.520], ["M7", 101.520, 178.520], ["M7", 155.520, 178.520], ["M7", 204.120, 178.520], ["M7", 252.720, 178.520], ["M7", 306.720, 178.520], ["M7", 355.320, 178.520], ["M7", 403.920, 178.520], ["M7", 4.320, 228.520], ["M7", 52.920, 228.520], ["M7", 101.520, 228.520], ["M7", 155.520, 228.520], ["M7", 204.120, 228.520], ["M7", 252.720, 228.520], ["M7", 306.720, 228.520], ["M7", 355.320, 228.520], ["M7", 403.920, 228.520]]
 # END feed points
