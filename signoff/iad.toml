@@ -29,6 +29,12 @@ sdc = ["constraints/func.sdc", "constraints/lockup.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The top-level bench again, with a check on every SRAM macro's clock edges bound into the design
+[[extra_bench]]
+top = "iad_tb"
+files = ["tb/iad_tb.sv", "tb/iad_macro_clock_check.sv"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=first_cycle +verilator+rand+reset+2 +verilator+seed+7"]
+
 # Scan chains, stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
