@@ -5,7 +5,7 @@ root="$(cd "$(dirname "$0")/../../.." && pwd)"
 rtl="${RTL_DIR:-$root/rtl}"
 out="${OUT_DIR:-$root/build/control/unit}"
 seeds="${SEEDS:-1 2}"
-lanes="${LANES:-16}"
+lanes="${LANES:-8}"
 threads="${THREADS:-4}"
 mkdir -p "$out"
 

@@ -486,7 +486,7 @@ module tb_control #(
         if (dd >= 0) use_d[dd] = 1;
         r = '0;
         r.llr_shift = c.llr_shift;
-        r.cycles = 7'(t);
+        r.cycles = 10'(t);
         r.two_layers = d.two_layers;
         r.fold = 1'(fold);
         r.enum_int = 1'(enum_int);
@@ -548,12 +548,14 @@ module tb_control #(
   endtask
 
   // Check that the scheduler's enable flops follow its state.
-  // These checks live here because the bench, unlike the block, starts in reset.
+  // These checks live here because the bench, unlike the block, starts in reset. They compare the state by name,
+  // because Verilator 5.046 stops with an internal error on a reference to the enum's items once LANES differs
+  // from the scheduler's default.
   always @(posedge clk) begin
     if (!rst) begin
-      check(u_sched.at_latch == (u_sched.state == u_sched.S_LATCH), "at_latch follows the state");
-      check(u_sched.at_setup == (u_sched.state == u_sched.S_SETUP), "at_setup follows the state");
-      check(u_sched.at_est_start == (u_sched.state == u_sched.S_EST_START), "at_est_start follows the state");
+      check(u_sched.at_latch == (u_sched.state.name() == "S_LATCH"), "at_latch follows the state");
+      check(u_sched.at_setup == (u_sched.state.name() == "S_SETUP"), "at_setup follows the state");
+      check(u_sched.at_est_start == (u_sched.state.name() == "S_EST_START"), "at_est_start follows the state");
     end
   end
 
@@ -894,8 +896,12 @@ module tb_control #(
   endtask
 
   // Wait until everything sent has been worked off
-  task automatic settle(input int limit);
+  // The limits were set at 16 lanes. Fewer lanes take up to 16/LANES times the cycles for an RE, so the limit grows
+  // by that factor.
+  task automatic settle(input int limit_at_16);
+    int limit;
     int waited;
+    limit = limit_at_16 * ((16 + LANES - 1) / LANES);
     waited = 0;
     while (waited < limit && !(sched_idle && !head_valid && expected_re.size() == 0 && credit_due.size() == 0
                               && u_sched.u_re_fetch.idle)) begin
