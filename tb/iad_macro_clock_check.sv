@@ -7,31 +7,32 @@ endpackage
 
 module iad_macro_clock_check (
   input logic clk,
-  input logic gated_clk,
-  input logic ce,
-  input logic test_enable
+  input logic ce
 );
 
   string path;
   int    dot;
   string macro;
-  logic  settled = 1'b0;
+  bit    judge = 1'b1;
+  int    edges = 0;
 
-  // Name the macro beside this checker
+  // Name the macro that holds this checker
   initial begin
     path = $sformatf("%m");
     dot = path.len() - 1;
     while (dot > 0 && path[dot] != ".") dot--;
-    macro = {path.substr(0, dot), "u_macro"};
+    macro = path.substr(0, dot - 1);
     iad_macro_clock_check_pkg::macros++;
+    if ($test$plusargs("sram_clock_free")) judge = 1'b0;
   end
 
-  // Judge no edge before the first low phase, which is when the gate's latch first takes its enable
-  always @(negedge clk) settled <= 1'b1;
-
-  // Flag an edge that the gate passed with the access enable and the test pin both low
-  always @(posedge gated_clk) begin
-    if (settled && ce === 1'b0 && test_enable === 1'b0)
+  // Flag an edge that comes with ce low
+  // The first edge is not judged, because the gate's latch may still hold its power-up value. By the second edge the
+  // clock has been low, so the latch has taken its enable.
+  always @(posedge clk) begin
+    if (edges < 1)
+      edges <= edges + 1;
+    else if (judge && ce === 1'b0)
       $error("macro clock check: %s clocked with ce low at %0.3f ns", macro, $realtime);
   end
 
@@ -43,7 +44,7 @@ module iad_macro_clock_count (
 
   localparam int MACROS = 27;
 
-  logic reported = 1'b0;
+  bit reported = 1'b0;
 
   // Report how many macros are watched, once, and fail if the binds missed one
   always @(posedge clk) begin
@@ -59,18 +60,14 @@ module iad_macro_clock_count (
 
 endmodule
 
-bind iad_sram_256x128 iad_macro_clock_check u_macro_clock_check (
-  .clk         (clk),
-  .gated_clk   (gated_clk),
-  .ce          (ce),
-  .test_enable (test_enable)
+bind fakeram_256x128 iad_macro_clock_check u_macro_clock_check (
+  .clk (clk),
+  .ce  (ce_in)
 );
 
-bind iad_sram_256x64 iad_macro_clock_check u_macro_clock_check (
-  .clk         (clk),
-  .gated_clk   (gated_clk),
-  .ce          (ce),
-  .test_enable (test_enable)
+bind fakeram_256x64 iad_macro_clock_check u_macro_clock_check (
+  .clk (clk),
+  .ce  (ce_in)
 );
 
 bind iad iad_macro_clock_count u_macro_clock_count (
