@@ -51,8 +51,9 @@ def candidate_count(rec):
     return (2 if rec['two_layers'] else 1) * qd_size * qe_size
 
 
-def evaluate(rec, c):
-    """Metric and bits (layer 0's, then layer 1's) of candidate c."""
+def evaluate(rec, c, wrap=None):
+    """Metric and bits (layer 0's, then layer 1's) of candidate c. wrap = (part, side) lets u1's part (0 for I,
+    1 for Q) wrap past that side (-1 or 1) of 16 bits instead of saturating, as a lane that lost that bound would."""
     qd, qi = rec['qd'], rec['qi']
     qd_size = 1 << QAM_BITS[qd]
     qe_size = (1 << QAM_BITS[qi]) if rec['enum_int'] else 1
@@ -66,7 +67,13 @@ def evaluate(rec, c):
     gi2_xi = cmul(k['gi2'], xi)
     r12_xe = cmul(k['r12'], xe)
     r22_xe = cmul(k['r22'], xe)
-    u1 = tuple(sat(k['z1'][p] - gi1_xi[p] - r12_xe[p], 16) for p in range(2))
+    u1_sum = tuple(k['z1'][p] - gi1_xi[p] - r12_xe[p] for p in range(2))
+    u1 = tuple(sat(v, 16) for v in u1_sum)
+    u1_e = list(u1)
+    if wrap is not None:
+        part, side = wrap
+        if side * u1_sum[part] > 32767 + (side < 0):
+            u1_e[part] = wrap16(u1_sum[part])
     u2 = tuple(sat(k['z2'][p] - gi2_xi[p] - r22_xe[p], 16) for p in range(2))
     md = QAM_BITS[qd]
     enumerated = [(ie >> (md - 1 - i)) & 1 for i in range(md)]
@@ -77,26 +84,34 @@ def evaluate(rec, c):
             v = (u1[p] * k['inv']) >> 14
             xs.append(max(-(m - 1), min(m - 1, 2 * (v >> 5) + 1)))
         xs = tuple(xs)
-        e1 = tuple(sat(u1[p] - k['r11'] * xs[p], 16) for p in range(2))
+        e1 = tuple(sat(u1_e[p] - k['r11'] * xs[p], 16) for p in range(2))
         sliced = point_bits(xs, qd)
         # ordering 0 slices layer 0 (gs = g0) and enumerates layer 1
         layers = (sliced, enumerated) if o == 0 else (enumerated, sliced)
     else:
-        e1 = u1
+        e1 = tuple(u1_e)
         layers = (enumerated,)
     metric = usat((e1[0] ** 2 + e1[1] ** 2 + u2[0] ** 2 + u2[1] ** 2) >> 10, 16)
     return metric, [b for layer in layers for b in layer]
 
 
 def llrs(rec):
+    return llr_values(rec, [evaluate(rec, c) for c in range(candidate_count(rec))])
+
+
+def llr_values(rec, candidates):
+    """LLRs from the metric and bits of every candidate."""
     md = QAM_BITS[rec['qd']]
     count = (2 if rec['two_layers'] else 1) * md
     minimum = [[65535, 65535] for _ in range(count)]
-    for c in range(candidate_count(rec)):
-        metric, bits = evaluate(rec, c)
+    for metric, bits in candidates:
         for j, b in enumerate(bits):
             minimum[j][b] = min(minimum[j][b], metric)
     return [max(-127, min(127, (m[1] - m[0]) >> rec['llr_shift'])) for m in minimum]
+
+
+def wrap16(x):
+    return ((x + 32768) & 0xFFFF) - 32768
 
 
 # packing, field order of iad_pkg::rec_t and llr_rec_t (first field most significant)
@@ -188,6 +203,68 @@ def random_order(rng, two_layers, qd, qi, enum_int, style):
     return k
 
 
+def clamp_order(rng, two_layers, qd, qi, enum_int):
+    """Terms that take u1 up to twice past 16 bits on either side, with u2 kept small."""
+    top_d = (1 << (QAM_BITS[qd] // 2)) - 1
+    top_i = (1 << (QAM_BITS[qi] // 2)) - 1
+    k = {'z1': random_complex(rng, 32767), 'r12': random_complex(rng, min(32767, 49152 // top_d)),
+         'gi1': random_complex(rng, min(32767, 49152 // top_i)) if enum_int else (0, 0)}
+    for name in ('z2', 'gi2', 'r22'):
+        k[name] = random_complex(rng, 64)
+    k['r11'] = rng.randint(1, 65535 // top_d) if two_layers else 0
+    k['inv'] = min(65535, (1 << 18) // k['r11']) if two_layers else 0
+    return k
+
+
+def clamp_effects(rec, lanes):
+    """Lane, part and side of every saturation bound of u1 whose loss would change this RE's LLRs."""
+    count = candidate_count(rec)
+    base = [evaluate(rec, c) for c in range(count)]
+    want = llr_values(rec, base)
+    found = set()
+    for part in (0, 1):
+        for side in (-1, 1):
+            changed = {}
+            for c in range(count):
+                metric = evaluate(rec, c, (part, side))[0]
+                if metric != base[c][0]:
+                    changed[c] = metric
+            for lane in sorted({c % lanes for c in changed}):
+                candidates = [(changed[c] if c in changed and c % lanes == lane else base[c][0], base[c][1])
+                              for c in range(count)]
+                if llr_values(rec, candidates) != want:
+                    found.add((lane, part, side))
+    return found
+
+
+def clamp_plan(rng, lanes, tries=3000):
+    """One-RE transmissions, kept while each finds a lane, part and side of u1's saturation not yet shown to
+    matter; every lane must end with all four."""
+    every = [mode for mode in modes() if mode[2] < 3 and candidate_count(
+        {'two_layers': mode[0], 'qd': mode[1], 'qi': mode[2], 'enum_int': mode[3]}) >= lanes]
+    wanted = {(lane, part, side) for lane in range(lanes) for part in (0, 1) for side in (-1, 1)}
+    shown = set()
+    out = []
+    for _ in range(tries):
+        if shown == wanted:
+            break
+        two_layers, qd, qi, enum_int = rng.choice(every)
+        rec = {'first': 1, 'last': 1, 'llr_shift': rng.choice((0, 1, 2)), 'two_layers': two_layers,
+               'enum_int': enum_int, 'qd': qd, 'qi': qi}
+        rec['order0'] = clamp_order(rng, two_layers, qd, qi, enum_int)
+        rec['order1'] = clamp_order(rng, two_layers, qd, qi, enum_int) if two_layers else dict(ZERO_ORDER)
+        rec['cycles'] = cycles_for(candidate_count(rec), lanes)
+        new = clamp_effects(rec, lanes) - shown
+        if new:
+            shown |= new
+            out.append([rec])
+    print(f'clamp suite: {len(shown)} of {len(wanted)} lane, part and side bounds of u1 change the LLRs of some RE')
+    if shown != wanted:
+        missing = sorted(wanted - shown)
+        raise ValueError(f'no RE found whose LLRs depend on u1 bounds {missing[:8]}')
+    return out
+
+
 def modes():
     """Every mode: layers, desired and interferer modulation, interferer enumerated or not."""
     out = []
@@ -242,6 +319,8 @@ def plan(rng, lanes, suite):
     elif suite == 'steady':
         for mode in every:
             out.append(transmission(rng, lanes, mode, 24, ['plausible']))
+    elif suite == 'clamp':
+        out = clamp_plan(rng, lanes)
     else:
         raise ValueError(suite)
     return out

@@ -34,7 +34,8 @@ for lanes in $lanes_list; do
   fi
 
   # Run each suite
-  for run in "modes random 11 70" "random random 12 50" "random random 13 100" "steady steady 14 100"; do
+  for run in "modes random 11 70" "random random 12 50" "random random 13 100" "steady steady 14 100" \
+      "clamp random 15 100"; do
     set -- $run
     suite=$1 mode=$2 seed=$3 ready=$4
     name="${suite}_${mode}_${lanes}_${seed}"
