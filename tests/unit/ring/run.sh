@@ -27,7 +27,7 @@ for seed in $seeds; do
     failed=$((failed + 1))
     grep -m 20 'ERROR' "$out/seed_$seed.log" || tail -5 "$out/seed_$seed.log"
   fi
-  grep 'checks,' "$out/seed_$seed.log" || true
+  grep -E 'checks,|handshake side checked' "$out/seed_$seed.log" || true
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

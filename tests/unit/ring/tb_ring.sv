@@ -352,6 +352,21 @@ module tb_ring;
     previous_rst = rst;
   end
 
+  // Check that a reset of either domain leaves the core's handshake side clear, as the interface states
+  // The flops took their reset at the edge before, so their values ahead of this edge are the reset values.
+  int   handshake_reset_cycles = 0;
+  logic previous_handshake_rst = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (previous_handshake_rst) begin
+      handshake_reset_cycles++;
+      check(!u_config_sync.cfg_req_sync && !cfg_ack && !status_req && !u_config_sync.status_ack_sync,
+            $sformatf("core handshake side not clear in reset: cfg_req_sync %b, cfg_ack %b, status_req %b, status_ack_sync %b",
+                      u_config_sync.cfg_req_sync, cfg_ack, status_req, u_config_sync.status_ack_sync));
+    end
+    previous_handshake_rst = rst | ring_rst_core;
+  end
+
   // Scheduler stand-in: idle pattern and a saturating drop count
   int  busy_percent = 0;
   bit  count_enable = 1'b1;
@@ -653,6 +668,8 @@ module tb_ring;
              core_resets_in_transfer, ring_resets_in_transfer);
     $display("ring bench: resets within a status transfer: core %0d, ring %0d",
              status_core_resets_in_transfer, status_resets_in_transfer);
+    $display("ring bench: core handshake side checked in %0d reset cycles", handshake_reset_cycles);
+    check(handshake_reset_cycles > 0, "no reset cycle checked the core handshake side");
     $display("ring bench: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("PASS");
