@@ -109,12 +109,13 @@ neighbours' pins. From west to east the order is:
 |       | ``llr_first``, ``llr_last``, ``llr_ready``                  |
 +-------+-------------------------------------------------------------+
 
-The grid group lies over the grid bank, the descriptor group between the
-banks and the LLR group over the channel bank. The floorplan check fails a
-layout whose north pins are out of this order. The ring ports,
-``clk_ring`` and ``rst_ring_n`` are on the west edge on M4 above the grid
-bank, and ``clk_core``, ``rst_core_n`` and the scan ports at the south
-centre on M5.
+The grid group lies over the grid bank, the descriptor group over the
+50 um east of it and the LLR group over the last 100 um of the edge, above
+the packer. The floorplan check fails a layout whose north pins are out of
+this order. The ring ports, ``clk_ring`` and ``rst_ring_n`` are on the
+west edge on M4 above the grid bank, ``clk_core`` and ``rst_core_n`` at the
+south on M5 in the 15 um between the macro banks, and the scan ports on the
+east edge on M4 above the channel bank.
 
 Pin table
 ---------
@@ -405,401 +406,401 @@ North edge, west to east (334 pins):
 +-------+--------------------+-------+---------+
 | 136   | ``grid_ready``     | M5    | 193.692 |
 +-------+--------------------+-------+---------+
-| 137   | ``desc_data[0]``   | M5    | 198.924 |
+| 137   | ``desc_data[0]``   | M5    | 198.732 |
 +-------+--------------------+-------+---------+
-| 138   | ``desc_data[1]``   | M5    | 199.932 |
+| 138   | ``desc_data[1]``   | M5    | 199.452 |
 +-------+--------------------+-------+---------+
-| 139   | ``desc_data[2]``   | M5    | 200.940 |
+| 139   | ``desc_data[2]``   | M5    | 200.124 |
 +-------+--------------------+-------+---------+
-| 140   | ``desc_data[3]``   | M5    | 201.996 |
+| 140   | ``desc_data[3]``   | M5    | 200.844 |
 +-------+--------------------+-------+---------+
-| 141   | ``desc_data[4]``   | M5    | 203.004 |
+| 141   | ``desc_data[4]``   | M5    | 201.516 |
 +-------+--------------------+-------+---------+
-| 142   | ``desc_data[5]``   | M5    | 204.012 |
+| 142   | ``desc_data[5]``   | M5    | 202.236 |
 +-------+--------------------+-------+---------+
-| 143   | ``desc_data[6]``   | M5    | 205.068 |
+| 143   | ``desc_data[6]``   | M5    | 202.908 |
 +-------+--------------------+-------+---------+
-| 144   | ``desc_data[7]``   | M5    | 206.076 |
+| 144   | ``desc_data[7]``   | M5    | 203.628 |
 +-------+--------------------+-------+---------+
-| 145   | ``desc_data[8]``   | M5    | 207.084 |
+| 145   | ``desc_data[8]``   | M5    | 204.348 |
 +-------+--------------------+-------+---------+
-| 146   | ``desc_data[9]``   | M5    | 208.140 |
+| 146   | ``desc_data[9]``   | M5    | 205.020 |
 +-------+--------------------+-------+---------+
-| 147   | ``desc_data[10]``  | M5    | 209.148 |
+| 147   | ``desc_data[10]``  | M5    | 205.740 |
 +-------+--------------------+-------+---------+
-| 148   | ``desc_data[11]``  | M5    | 210.156 |
+| 148   | ``desc_data[11]``  | M5    | 206.412 |
 +-------+--------------------+-------+---------+
-| 149   | ``desc_data[12]``  | M5    | 211.164 |
+| 149   | ``desc_data[12]``  | M5    | 207.132 |
 +-------+--------------------+-------+---------+
-| 150   | ``desc_data[13]``  | M5    | 212.220 |
+| 150   | ``desc_data[13]``  | M5    | 207.804 |
 +-------+--------------------+-------+---------+
-| 151   | ``desc_data[14]``  | M5    | 213.228 |
+| 151   | ``desc_data[14]``  | M5    | 208.524 |
 +-------+--------------------+-------+---------+
-| 152   | ``desc_data[15]``  | M5    | 214.236 |
+| 152   | ``desc_data[15]``  | M5    | 209.196 |
 +-------+--------------------+-------+---------+
-| 153   | ``desc_data[16]``  | M5    | 215.292 |
+| 153   | ``desc_data[16]``  | M5    | 209.916 |
 +-------+--------------------+-------+---------+
-| 154   | ``desc_data[17]``  | M5    | 216.300 |
+| 154   | ``desc_data[17]``  | M5    | 210.588 |
 +-------+--------------------+-------+---------+
-| 155   | ``desc_data[18]``  | M5    | 217.308 |
+| 155   | ``desc_data[18]``  | M5    | 211.308 |
 +-------+--------------------+-------+---------+
-| 156   | ``desc_data[19]``  | M5    | 218.364 |
+| 156   | ``desc_data[19]``  | M5    | 211.980 |
 +-------+--------------------+-------+---------+
-| 157   | ``desc_data[20]``  | M5    | 219.372 |
+| 157   | ``desc_data[20]``  | M5    | 212.700 |
 +-------+--------------------+-------+---------+
-| 158   | ``desc_data[21]``  | M5    | 220.380 |
+| 158   | ``desc_data[21]``  | M5    | 213.372 |
 +-------+--------------------+-------+---------+
-| 159   | ``desc_data[22]``  | M5    | 221.436 |
+| 159   | ``desc_data[22]``  | M5    | 214.092 |
 +-------+--------------------+-------+---------+
-| 160   | ``desc_data[23]``  | M5    | 222.444 |
+| 160   | ``desc_data[23]``  | M5    | 214.764 |
 +-------+--------------------+-------+---------+
-| 161   | ``desc_data[24]``  | M5    | 223.452 |
+| 161   | ``desc_data[24]``  | M5    | 215.484 |
 +-------+--------------------+-------+---------+
-| 162   | ``desc_data[25]``  | M5    | 224.508 |
+| 162   | ``desc_data[25]``  | M5    | 216.156 |
 +-------+--------------------+-------+---------+
-| 163   | ``desc_data[26]``  | M5    | 225.516 |
+| 163   | ``desc_data[26]``  | M5    | 216.876 |
 +-------+--------------------+-------+---------+
-| 164   | ``desc_data[27]``  | M5    | 226.524 |
+| 164   | ``desc_data[27]``  | M5    | 217.548 |
 +-------+--------------------+-------+---------+
-| 165   | ``desc_data[28]``  | M5    | 227.580 |
+| 165   | ``desc_data[28]``  | M5    | 218.268 |
 +-------+--------------------+-------+---------+
-| 166   | ``desc_data[29]``  | M5    | 228.588 |
+| 166   | ``desc_data[29]``  | M5    | 218.940 |
 +-------+--------------------+-------+---------+
-| 167   | ``desc_data[30]``  | M5    | 229.596 |
+| 167   | ``desc_data[30]``  | M5    | 219.660 |
 +-------+--------------------+-------+---------+
-| 168   | ``desc_data[31]``  | M5    | 230.604 |
+| 168   | ``desc_data[31]``  | M5    | 220.332 |
 +-------+--------------------+-------+---------+
-| 169   | ``desc_data[32]``  | M5    | 231.660 |
+| 169   | ``desc_data[32]``  | M5    | 221.052 |
 +-------+--------------------+-------+---------+
-| 170   | ``desc_data[33]``  | M5    | 232.668 |
+| 170   | ``desc_data[33]``  | M5    | 221.772 |
 +-------+--------------------+-------+---------+
-| 171   | ``desc_data[34]``  | M5    | 233.676 |
+| 171   | ``desc_data[34]``  | M5    | 222.444 |
 +-------+--------------------+-------+---------+
-| 172   | ``desc_data[35]``  | M5    | 234.732 |
+| 172   | ``desc_data[35]``  | M5    | 223.164 |
 +-------+--------------------+-------+---------+
-| 173   | ``desc_data[36]``  | M5    | 235.740 |
+| 173   | ``desc_data[36]``  | M5    | 223.836 |
 +-------+--------------------+-------+---------+
-| 174   | ``desc_data[37]``  | M5    | 236.748 |
+| 174   | ``desc_data[37]``  | M5    | 224.556 |
 +-------+--------------------+-------+---------+
-| 175   | ``desc_data[38]``  | M5    | 237.804 |
+| 175   | ``desc_data[38]``  | M5    | 225.228 |
 +-------+--------------------+-------+---------+
-| 176   | ``desc_data[39]``  | M5    | 238.812 |
+| 176   | ``desc_data[39]``  | M5    | 225.948 |
 +-------+--------------------+-------+---------+
-| 177   | ``desc_data[40]``  | M5    | 239.820 |
+| 177   | ``desc_data[40]``  | M5    | 226.620 |
 +-------+--------------------+-------+---------+
-| 178   | ``desc_data[41]``  | M5    | 240.876 |
+| 178   | ``desc_data[41]``  | M5    | 227.340 |
 +-------+--------------------+-------+---------+
-| 179   | ``desc_data[42]``  | M5    | 241.884 |
+| 179   | ``desc_data[42]``  | M5    | 228.012 |
 +-------+--------------------+-------+---------+
-| 180   | ``desc_data[43]``  | M5    | 242.892 |
+| 180   | ``desc_data[43]``  | M5    | 228.732 |
 +-------+--------------------+-------+---------+
-| 181   | ``desc_data[44]``  | M5    | 243.948 |
+| 181   | ``desc_data[44]``  | M5    | 229.404 |
 +-------+--------------------+-------+---------+
-| 182   | ``desc_data[45]``  | M5    | 244.956 |
+| 182   | ``desc_data[45]``  | M5    | 230.124 |
 +-------+--------------------+-------+---------+
-| 183   | ``desc_data[46]``  | M5    | 245.964 |
+| 183   | ``desc_data[46]``  | M5    | 230.796 |
 +-------+--------------------+-------+---------+
-| 184   | ``desc_data[47]``  | M5    | 246.972 |
+| 184   | ``desc_data[47]``  | M5    | 231.516 |
 +-------+--------------------+-------+---------+
-| 185   | ``desc_data[48]``  | M5    | 248.028 |
+| 185   | ``desc_data[48]``  | M5    | 232.188 |
 +-------+--------------------+-------+---------+
-| 186   | ``desc_data[49]``  | M5    | 249.036 |
+| 186   | ``desc_data[49]``  | M5    | 232.908 |
 +-------+--------------------+-------+---------+
-| 187   | ``desc_data[50]``  | M5    | 250.044 |
+| 187   | ``desc_data[50]``  | M5    | 233.580 |
 +-------+--------------------+-------+---------+
-| 188   | ``desc_data[51]``  | M5    | 251.100 |
+| 188   | ``desc_data[51]``  | M5    | 234.300 |
 +-------+--------------------+-------+---------+
-| 189   | ``desc_data[52]``  | M5    | 252.108 |
+| 189   | ``desc_data[52]``  | M5    | 234.972 |
 +-------+--------------------+-------+---------+
-| 190   | ``desc_data[53]``  | M5    | 253.116 |
+| 190   | ``desc_data[53]``  | M5    | 235.692 |
 +-------+--------------------+-------+---------+
-| 191   | ``desc_data[54]``  | M5    | 254.172 |
+| 191   | ``desc_data[54]``  | M5    | 236.364 |
 +-------+--------------------+-------+---------+
-| 192   | ``desc_data[55]``  | M5    | 255.180 |
+| 192   | ``desc_data[55]``  | M5    | 237.084 |
 +-------+--------------------+-------+---------+
-| 193   | ``desc_data[56]``  | M5    | 256.188 |
+| 193   | ``desc_data[56]``  | M5    | 237.756 |
 +-------+--------------------+-------+---------+
-| 194   | ``desc_data[57]``  | M5    | 257.244 |
+| 194   | ``desc_data[57]``  | M5    | 238.476 |
 +-------+--------------------+-------+---------+
-| 195   | ``desc_data[58]``  | M5    | 258.252 |
+| 195   | ``desc_data[58]``  | M5    | 239.196 |
 +-------+--------------------+-------+---------+
-| 196   | ``desc_data[59]``  | M5    | 259.260 |
+| 196   | ``desc_data[59]``  | M5    | 239.868 |
 +-------+--------------------+-------+---------+
-| 197   | ``desc_data[60]``  | M5    | 260.316 |
+| 197   | ``desc_data[60]``  | M5    | 240.588 |
 +-------+--------------------+-------+---------+
-| 198   | ``desc_data[61]``  | M5    | 261.324 |
+| 198   | ``desc_data[61]``  | M5    | 241.260 |
 +-------+--------------------+-------+---------+
-| 199   | ``desc_data[62]``  | M5    | 262.332 |
+| 199   | ``desc_data[62]``  | M5    | 241.980 |
 +-------+--------------------+-------+---------+
-| 200   | ``desc_data[63]``  | M5    | 263.340 |
+| 200   | ``desc_data[63]``  | M5    | 242.652 |
 +-------+--------------------+-------+---------+
-| 201   | ``desc_valid``     | M5    | 264.396 |
+| 201   | ``desc_valid``     | M5    | 243.372 |
 +-------+--------------------+-------+---------+
-| 202   | ``desc_ready``     | M5    | 265.404 |
+| 202   | ``desc_ready``     | M5    | 244.044 |
 +-------+--------------------+-------+---------+
-| 203   | ``llr_data[0]``    | M5    | 270.300 |
+| 203   | ``llr_data[0]``    | M5    | 310.620 |
 +-------+--------------------+-------+---------+
-| 204   | ``llr_data[1]``    | M5    | 271.020 |
+| 204   | ``llr_data[1]``    | M5    | 311.340 |
 +-------+--------------------+-------+---------+
-| 205   | ``llr_data[2]``    | M5    | 271.740 |
+| 205   | ``llr_data[2]``    | M5    | 312.060 |
 +-------+--------------------+-------+---------+
-| 206   | ``llr_data[3]``    | M5    | 272.460 |
+| 206   | ``llr_data[3]``    | M5    | 312.780 |
 +-------+--------------------+-------+---------+
-| 207   | ``llr_data[4]``    | M5    | 273.180 |
+| 207   | ``llr_data[4]``    | M5    | 313.500 |
 +-------+--------------------+-------+---------+
-| 208   | ``llr_data[5]``    | M5    | 273.900 |
+| 208   | ``llr_data[5]``    | M5    | 314.220 |
 +-------+--------------------+-------+---------+
-| 209   | ``llr_data[6]``    | M5    | 274.620 |
+| 209   | ``llr_data[6]``    | M5    | 314.988 |
 +-------+--------------------+-------+---------+
-| 210   | ``llr_data[7]``    | M5    | 275.340 |
+| 210   | ``llr_data[7]``    | M5    | 315.708 |
 +-------+--------------------+-------+---------+
-| 211   | ``llr_data[8]``    | M5    | 276.060 |
+| 211   | ``llr_data[8]``    | M5    | 316.428 |
 +-------+--------------------+-------+---------+
-| 212   | ``llr_data[9]``    | M5    | 276.780 |
+| 212   | ``llr_data[9]``    | M5    | 317.148 |
 +-------+--------------------+-------+---------+
-| 213   | ``llr_data[10]``   | M5    | 277.500 |
+| 213   | ``llr_data[10]``   | M5    | 317.868 |
 +-------+--------------------+-------+---------+
-| 214   | ``llr_data[11]``   | M5    | 278.220 |
+| 214   | ``llr_data[11]``   | M5    | 318.588 |
 +-------+--------------------+-------+---------+
-| 215   | ``llr_data[12]``   | M5    | 278.940 |
+| 215   | ``llr_data[12]``   | M5    | 319.308 |
 +-------+--------------------+-------+---------+
-| 216   | ``llr_data[13]``   | M5    | 279.660 |
+| 216   | ``llr_data[13]``   | M5    | 320.076 |
 +-------+--------------------+-------+---------+
-| 217   | ``llr_data[14]``   | M5    | 280.380 |
+| 217   | ``llr_data[14]``   | M5    | 320.796 |
 +-------+--------------------+-------+---------+
-| 218   | ``llr_data[15]``   | M5    | 281.100 |
+| 218   | ``llr_data[15]``   | M5    | 321.516 |
 +-------+--------------------+-------+---------+
-| 219   | ``llr_data[16]``   | M5    | 281.820 |
+| 219   | ``llr_data[16]``   | M5    | 322.236 |
 +-------+--------------------+-------+---------+
-| 220   | ``llr_data[17]``   | M5    | 282.540 |
+| 220   | ``llr_data[17]``   | M5    | 322.956 |
 +-------+--------------------+-------+---------+
-| 221   | ``llr_data[18]``   | M5    | 283.260 |
+| 221   | ``llr_data[18]``   | M5    | 323.676 |
 +-------+--------------------+-------+---------+
-| 222   | ``llr_data[19]``   | M5    | 283.980 |
+| 222   | ``llr_data[19]``   | M5    | 324.444 |
 +-------+--------------------+-------+---------+
-| 223   | ``llr_data[20]``   | M5    | 284.700 |
+| 223   | ``llr_data[20]``   | M5    | 325.164 |
 +-------+--------------------+-------+---------+
-| 224   | ``llr_data[21]``   | M5    | 285.420 |
+| 224   | ``llr_data[21]``   | M5    | 325.884 |
 +-------+--------------------+-------+---------+
-| 225   | ``llr_data[22]``   | M5    | 286.140 |
+| 225   | ``llr_data[22]``   | M5    | 326.604 |
 +-------+--------------------+-------+---------+
-| 226   | ``llr_data[23]``   | M5    | 286.860 |
+| 226   | ``llr_data[23]``   | M5    | 327.324 |
 +-------+--------------------+-------+---------+
-| 227   | ``llr_data[24]``   | M5    | 287.628 |
+| 227   | ``llr_data[24]``   | M5    | 328.044 |
 +-------+--------------------+-------+---------+
-| 228   | ``llr_data[25]``   | M5    | 288.348 |
+| 228   | ``llr_data[25]``   | M5    | 328.764 |
 +-------+--------------------+-------+---------+
-| 229   | ``llr_data[26]``   | M5    | 289.068 |
+| 229   | ``llr_data[26]``   | M5    | 329.532 |
 +-------+--------------------+-------+---------+
-| 230   | ``llr_data[27]``   | M5    | 289.788 |
+| 230   | ``llr_data[27]``   | M5    | 330.252 |
 +-------+--------------------+-------+---------+
-| 231   | ``llr_data[28]``   | M5    | 290.508 |
+| 231   | ``llr_data[28]``   | M5    | 330.972 |
 +-------+--------------------+-------+---------+
-| 232   | ``llr_data[29]``   | M5    | 291.228 |
+| 232   | ``llr_data[29]``   | M5    | 331.692 |
 +-------+--------------------+-------+---------+
-| 233   | ``llr_data[30]``   | M5    | 291.948 |
+| 233   | ``llr_data[30]``   | M5    | 332.412 |
 +-------+--------------------+-------+---------+
-| 234   | ``llr_data[31]``   | M5    | 292.668 |
+| 234   | ``llr_data[31]``   | M5    | 333.132 |
 +-------+--------------------+-------+---------+
-| 235   | ``llr_data[32]``   | M5    | 293.388 |
+| 235   | ``llr_data[32]``   | M5    | 333.900 |
 +-------+--------------------+-------+---------+
-| 236   | ``llr_data[33]``   | M5    | 294.108 |
+| 236   | ``llr_data[33]``   | M5    | 334.620 |
 +-------+--------------------+-------+---------+
-| 237   | ``llr_data[34]``   | M5    | 294.828 |
+| 237   | ``llr_data[34]``   | M5    | 335.340 |
 +-------+--------------------+-------+---------+
-| 238   | ``llr_data[35]``   | M5    | 295.548 |
+| 238   | ``llr_data[35]``   | M5    | 336.060 |
 +-------+--------------------+-------+---------+
-| 239   | ``llr_data[36]``   | M5    | 296.268 |
+| 239   | ``llr_data[36]``   | M5    | 336.780 |
 +-------+--------------------+-------+---------+
-| 240   | ``llr_data[37]``   | M5    | 296.988 |
+| 240   | ``llr_data[37]``   | M5    | 337.500 |
 +-------+--------------------+-------+---------+
-| 241   | ``llr_data[38]``   | M5    | 297.708 |
+| 241   | ``llr_data[38]``   | M5    | 338.220 |
 +-------+--------------------+-------+---------+
-| 242   | ``llr_data[39]``   | M5    | 298.428 |
+| 242   | ``llr_data[39]``   | M5    | 338.988 |
 +-------+--------------------+-------+---------+
-| 243   | ``llr_data[40]``   | M5    | 299.148 |
+| 243   | ``llr_data[40]``   | M5    | 339.708 |
 +-------+--------------------+-------+---------+
-| 244   | ``llr_data[41]``   | M5    | 299.868 |
+| 244   | ``llr_data[41]``   | M5    | 340.428 |
 +-------+--------------------+-------+---------+
-| 245   | ``llr_data[42]``   | M5    | 300.588 |
+| 245   | ``llr_data[42]``   | M5    | 341.148 |
 +-------+--------------------+-------+---------+
-| 246   | ``llr_data[43]``   | M5    | 301.308 |
+| 246   | ``llr_data[43]``   | M5    | 341.868 |
 +-------+--------------------+-------+---------+
-| 247   | ``llr_data[44]``   | M5    | 302.028 |
+| 247   | ``llr_data[44]``   | M5    | 342.588 |
 +-------+--------------------+-------+---------+
-| 248   | ``llr_data[45]``   | M5    | 302.748 |
+| 248   | ``llr_data[45]``   | M5    | 343.308 |
 +-------+--------------------+-------+---------+
-| 249   | ``llr_data[46]``   | M5    | 303.468 |
+| 249   | ``llr_data[46]``   | M5    | 344.076 |
 +-------+--------------------+-------+---------+
-| 250   | ``llr_data[47]``   | M5    | 304.188 |
+| 250   | ``llr_data[47]``   | M5    | 344.796 |
 +-------+--------------------+-------+---------+
-| 251   | ``llr_data[48]``   | M5    | 304.908 |
+| 251   | ``llr_data[48]``   | M5    | 345.516 |
 +-------+--------------------+-------+---------+
-| 252   | ``llr_data[49]``   | M5    | 305.628 |
+| 252   | ``llr_data[49]``   | M5    | 346.236 |
 +-------+--------------------+-------+---------+
-| 253   | ``llr_data[50]``   | M5    | 306.348 |
+| 253   | ``llr_data[50]``   | M5    | 346.956 |
 +-------+--------------------+-------+---------+
-| 254   | ``llr_data[51]``   | M5    | 307.116 |
+| 254   | ``llr_data[51]``   | M5    | 347.676 |
 +-------+--------------------+-------+---------+
-| 255   | ``llr_data[52]``   | M5    | 307.836 |
+| 255   | ``llr_data[52]``   | M5    | 348.444 |
 +-------+--------------------+-------+---------+
-| 256   | ``llr_data[53]``   | M5    | 308.556 |
+| 256   | ``llr_data[53]``   | M5    | 349.164 |
 +-------+--------------------+-------+---------+
-| 257   | ``llr_data[54]``   | M5    | 309.276 |
+| 257   | ``llr_data[54]``   | M5    | 349.884 |
 +-------+--------------------+-------+---------+
-| 258   | ``llr_data[55]``   | M5    | 309.996 |
+| 258   | ``llr_data[55]``   | M5    | 350.604 |
 +-------+--------------------+-------+---------+
-| 259   | ``llr_data[56]``   | M5    | 310.716 |
+| 259   | ``llr_data[56]``   | M5    | 351.324 |
 +-------+--------------------+-------+---------+
-| 260   | ``llr_data[57]``   | M5    | 311.436 |
+| 260   | ``llr_data[57]``   | M5    | 352.044 |
 +-------+--------------------+-------+---------+
-| 261   | ``llr_data[58]``   | M5    | 312.156 |
+| 261   | ``llr_data[58]``   | M5    | 352.764 |
 +-------+--------------------+-------+---------+
-| 262   | ``llr_data[59]``   | M5    | 312.876 |
+| 262   | ``llr_data[59]``   | M5    | 353.532 |
 +-------+--------------------+-------+---------+
-| 263   | ``llr_data[60]``   | M5    | 313.596 |
+| 263   | ``llr_data[60]``   | M5    | 354.252 |
 +-------+--------------------+-------+---------+
-| 264   | ``llr_data[61]``   | M5    | 314.316 |
+| 264   | ``llr_data[61]``   | M5    | 354.972 |
 +-------+--------------------+-------+---------+
-| 265   | ``llr_data[62]``   | M5    | 315.036 |
+| 265   | ``llr_data[62]``   | M5    | 355.692 |
 +-------+--------------------+-------+---------+
-| 266   | ``llr_data[63]``   | M5    | 315.756 |
+| 266   | ``llr_data[63]``   | M5    | 356.412 |
 +-------+--------------------+-------+---------+
-| 267   | ``llr_data[64]``   | M5    | 316.476 |
+| 267   | ``llr_data[64]``   | M5    | 357.132 |
 +-------+--------------------+-------+---------+
-| 268   | ``llr_data[65]``   | M5    | 317.196 |
+| 268   | ``llr_data[65]``   | M5    | 357.900 |
 +-------+--------------------+-------+---------+
-| 269   | ``llr_data[66]``   | M5    | 317.916 |
+| 269   | ``llr_data[66]``   | M5    | 358.620 |
 +-------+--------------------+-------+---------+
-| 270   | ``llr_data[67]``   | M5    | 318.636 |
+| 270   | ``llr_data[67]``   | M5    | 359.340 |
 +-------+--------------------+-------+---------+
-| 271   | ``llr_data[68]``   | M5    | 319.356 |
+| 271   | ``llr_data[68]``   | M5    | 360.060 |
 +-------+--------------------+-------+---------+
-| 272   | ``llr_data[69]``   | M5    | 320.076 |
+| 272   | ``llr_data[69]``   | M5    | 360.780 |
 +-------+--------------------+-------+---------+
-| 273   | ``llr_data[70]``   | M5    | 320.796 |
+| 273   | ``llr_data[70]``   | M5    | 361.500 |
 +-------+--------------------+-------+---------+
-| 274   | ``llr_data[71]``   | M5    | 321.516 |
+| 274   | ``llr_data[71]``   | M5    | 362.220 |
 +-------+--------------------+-------+---------+
-| 275   | ``llr_data[72]``   | M5    | 322.236 |
+| 275   | ``llr_data[72]``   | M5    | 362.988 |
 +-------+--------------------+-------+---------+
-| 276   | ``llr_data[73]``   | M5    | 322.956 |
+| 276   | ``llr_data[73]``   | M5    | 363.708 |
 +-------+--------------------+-------+---------+
-| 277   | ``llr_data[74]``   | M5    | 323.676 |
+| 277   | ``llr_data[74]``   | M5    | 364.428 |
 +-------+--------------------+-------+---------+
-| 278   | ``llr_data[75]``   | M5    | 324.396 |
+| 278   | ``llr_data[75]``   | M5    | 365.148 |
 +-------+--------------------+-------+---------+
-| 279   | ``llr_data[76]``   | M5    | 325.116 |
+| 279   | ``llr_data[76]``   | M5    | 365.868 |
 +-------+--------------------+-------+---------+
-| 280   | ``llr_data[77]``   | M5    | 325.884 |
+| 280   | ``llr_data[77]``   | M5    | 366.588 |
 +-------+--------------------+-------+---------+
-| 281   | ``llr_data[78]``   | M5    | 326.604 |
+| 281   | ``llr_data[78]``   | M5    | 367.308 |
 +-------+--------------------+-------+---------+
-| 282   | ``llr_data[79]``   | M5    | 327.324 |
+| 282   | ``llr_data[79]``   | M5    | 368.076 |
 +-------+--------------------+-------+---------+
-| 283   | ``llr_data[80]``   | M5    | 328.044 |
+| 283   | ``llr_data[80]``   | M5    | 368.796 |
 +-------+--------------------+-------+---------+
-| 284   | ``llr_data[81]``   | M5    | 328.764 |
+| 284   | ``llr_data[81]``   | M5    | 369.516 |
 +-------+--------------------+-------+---------+
-| 285   | ``llr_data[82]``   | M5    | 329.484 |
+| 285   | ``llr_data[82]``   | M5    | 370.236 |
 +-------+--------------------+-------+---------+
-| 286   | ``llr_data[83]``   | M5    | 330.204 |
+| 286   | ``llr_data[83]``   | M5    | 370.956 |
 +-------+--------------------+-------+---------+
-| 287   | ``llr_data[84]``   | M5    | 330.924 |
+| 287   | ``llr_data[84]``   | M5    | 371.676 |
 +-------+--------------------+-------+---------+
-| 288   | ``llr_data[85]``   | M5    | 331.644 |
+| 288   | ``llr_data[85]``   | M5    | 372.444 |
 +-------+--------------------+-------+---------+
-| 289   | ``llr_data[86]``   | M5    | 332.364 |
+| 289   | ``llr_data[86]``   | M5    | 373.164 |
 +-------+--------------------+-------+---------+
-| 290   | ``llr_data[87]``   | M5    | 333.084 |
+| 290   | ``llr_data[87]``   | M5    | 373.884 |
 +-------+--------------------+-------+---------+
-| 291   | ``llr_data[88]``   | M5    | 333.804 |
+| 291   | ``llr_data[88]``   | M5    | 374.604 |
 +-------+--------------------+-------+---------+
-| 292   | ``llr_data[89]``   | M5    | 334.524 |
+| 292   | ``llr_data[89]``   | M5    | 375.324 |
 +-------+--------------------+-------+---------+
-| 293   | ``llr_data[90]``   | M5    | 335.244 |
+| 293   | ``llr_data[90]``   | M5    | 376.044 |
 +-------+--------------------+-------+---------+
-| 294   | ``llr_data[91]``   | M5    | 335.964 |
+| 294   | ``llr_data[91]``   | M5    | 376.764 |
 +-------+--------------------+-------+---------+
-| 295   | ``llr_data[92]``   | M5    | 336.684 |
+| 295   | ``llr_data[92]``   | M5    | 377.532 |
 +-------+--------------------+-------+---------+
-| 296   | ``llr_data[93]``   | M5    | 337.404 |
+| 296   | ``llr_data[93]``   | M5    | 378.252 |
 +-------+--------------------+-------+---------+
-| 297   | ``llr_data[94]``   | M5    | 338.124 |
+| 297   | ``llr_data[94]``   | M5    | 378.972 |
 +-------+--------------------+-------+---------+
-| 298   | ``llr_data[95]``   | M5    | 338.844 |
+| 298   | ``llr_data[95]``   | M5    | 379.692 |
 +-------+--------------------+-------+---------+
-| 299   | ``llr_data[96]``   | M5    | 339.564 |
+| 299   | ``llr_data[96]``   | M5    | 380.412 |
 +-------+--------------------+-------+---------+
-| 300   | ``llr_data[97]``   | M5    | 340.284 |
+| 300   | ``llr_data[97]``   | M5    | 381.132 |
 +-------+--------------------+-------+---------+
-| 301   | ``llr_data[98]``   | M5    | 341.004 |
+| 301   | ``llr_data[98]``   | M5    | 381.900 |
 +-------+--------------------+-------+---------+
-| 302   | ``llr_data[99]``   | M5    | 341.724 |
+| 302   | ``llr_data[99]``   | M5    | 382.620 |
 +-------+--------------------+-------+---------+
-| 303   | ``llr_data[100]``  | M5    | 342.444 |
+| 303   | ``llr_data[100]``  | M5    | 383.340 |
 +-------+--------------------+-------+---------+
-| 304   | ``llr_data[101]``  | M5    | 343.164 |
+| 304   | ``llr_data[101]``  | M5    | 384.060 |
 +-------+--------------------+-------+---------+
-| 305   | ``llr_data[102]``  | M5    | 343.884 |
+| 305   | ``llr_data[102]``  | M5    | 384.780 |
 +-------+--------------------+-------+---------+
-| 306   | ``llr_data[103]``  | M5    | 344.652 |
+| 306   | ``llr_data[103]``  | M5    | 385.500 |
 +-------+--------------------+-------+---------+
-| 307   | ``llr_data[104]``  | M5    | 345.372 |
+| 307   | ``llr_data[104]``  | M5    | 386.220 |
 +-------+--------------------+-------+---------+
-| 308   | ``llr_data[105]``  | M5    | 346.092 |
+| 308   | ``llr_data[105]``  | M5    | 386.988 |
 +-------+--------------------+-------+---------+
-| 309   | ``llr_data[106]``  | M5    | 346.812 |
+| 309   | ``llr_data[106]``  | M5    | 387.708 |
 +-------+--------------------+-------+---------+
-| 310   | ``llr_data[107]``  | M5    | 347.532 |
+| 310   | ``llr_data[107]``  | M5    | 388.428 |
 +-------+--------------------+-------+---------+
-| 311   | ``llr_data[108]``  | M5    | 348.252 |
+| 311   | ``llr_data[108]``  | M5    | 389.148 |
 +-------+--------------------+-------+---------+
-| 312   | ``llr_data[109]``  | M5    | 348.972 |
+| 312   | ``llr_data[109]``  | M5    | 389.868 |
 +-------+--------------------+-------+---------+
-| 313   | ``llr_data[110]``  | M5    | 349.692 |
+| 313   | ``llr_data[110]``  | M5    | 390.588 |
 +-------+--------------------+-------+---------+
-| 314   | ``llr_data[111]``  | M5    | 350.412 |
+| 314   | ``llr_data[111]``  | M5    | 391.308 |
 +-------+--------------------+-------+---------+
-| 315   | ``llr_data[112]``  | M5    | 351.132 |
+| 315   | ``llr_data[112]``  | M5    | 392.076 |
 +-------+--------------------+-------+---------+
-| 316   | ``llr_data[113]``  | M5    | 351.852 |
+| 316   | ``llr_data[113]``  | M5    | 392.796 |
 +-------+--------------------+-------+---------+
-| 317   | ``llr_data[114]``  | M5    | 352.572 |
+| 317   | ``llr_data[114]``  | M5    | 393.516 |
 +-------+--------------------+-------+---------+
-| 318   | ``llr_data[115]``  | M5    | 353.292 |
+| 318   | ``llr_data[115]``  | M5    | 394.236 |
 +-------+--------------------+-------+---------+
-| 319   | ``llr_data[116]``  | M5    | 354.012 |
+| 319   | ``llr_data[116]``  | M5    | 394.956 |
 +-------+--------------------+-------+---------+
-| 320   | ``llr_data[117]``  | M5    | 354.732 |
+| 320   | ``llr_data[117]``  | M5    | 395.676 |
 +-------+--------------------+-------+---------+
-| 321   | ``llr_data[118]``  | M5    | 355.452 |
+| 321   | ``llr_data[118]``  | M5    | 396.444 |
 +-------+--------------------+-------+---------+
-| 322   | ``llr_data[119]``  | M5    | 356.172 |
+| 322   | ``llr_data[119]``  | M5    | 397.164 |
 +-------+--------------------+-------+---------+
-| 323   | ``llr_data[120]``  | M5    | 356.892 |
+| 323   | ``llr_data[120]``  | M5    | 397.884 |
 +-------+--------------------+-------+---------+
-| 324   | ``llr_data[121]``  | M5    | 357.612 |
+| 324   | ``llr_data[121]``  | M5    | 398.604 |
 +-------+--------------------+-------+---------+
-| 325   | ``llr_data[122]``  | M5    | 358.332 |
+| 325   | ``llr_data[122]``  | M5    | 399.324 |
 +-------+--------------------+-------+---------+
-| 326   | ``llr_data[123]``  | M5    | 359.052 |
+| 326   | ``llr_data[123]``  | M5    | 400.044 |
 +-------+--------------------+-------+---------+
-| 327   | ``llr_data[124]``  | M5    | 359.772 |
+| 327   | ``llr_data[124]``  | M5    | 400.764 |
 +-------+--------------------+-------+---------+
-| 328   | ``llr_data[125]``  | M5    | 360.492 |
+| 328   | ``llr_data[125]``  | M5    | 401.532 |
 +-------+--------------------+-------+---------+
-| 329   | ``llr_data[126]``  | M5    | 361.212 |
+| 329   | ``llr_data[126]``  | M5    | 402.252 |
 +-------+--------------------+-------+---------+
-| 330   | ``llr_data[127]``  | M5    | 361.932 |
+| 330   | ``llr_data[127]``  | M5    | 402.972 |
 +-------+--------------------+-------+---------+
-| 331   | ``llr_valid``      | M5    | 362.652 |
+| 331   | ``llr_valid``      | M5    | 403.692 |
 +-------+--------------------+-------+---------+
-| 332   | ``llr_first``      | M5    | 363.372 |
+| 332   | ``llr_first``      | M5    | 404.412 |
 +-------+--------------------+-------+---------+
-| 333   | ``llr_last``       | M5    | 364.140 |
+| 333   | ``llr_last``       | M5    | 405.132 |
 +-------+--------------------+-------+---------+
-| 334   | ``llr_ready``      | M5    | 364.860 |
+| 334   | ``llr_ready``      | M5    | 405.900 |
 +-------+--------------------+-------+---------+
 
 Other edges, the west edge from south to north, the south edge from west to east and the east edge from south to north (72 pins):
@@ -807,149 +808,149 @@ Other edges, the west edge from south to north, the south edge from west to east
 +-----------------------+-------+-------+---------+---------+
 | Pin                   | Side  | Layer | x       | y       |
 +=======================+=======+=======+=========+=========+
-| ``clk_ring``          | west  | M4    | 0.042   | 194.508 |
+| ``ring_in_data[11]``  | west  | M4    | 0.042   | 195.276 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[10]``  | west  | M4    | 0.042   | 194.604 |
+| ``ring_in_data[7]``   | west  | M4    | 0.042   | 195.372 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[7]``   | west  | M4    | 0.042   | 194.700 |
+| ``clk_ring``          | west  | M4    | 0.042   | 195.468 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[9]``   | west  | M4    | 0.042   | 194.796 |
+| ``ring_in_data[6]``   | west  | M4    | 0.042   | 195.564 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[4]``   | west  | M4    | 0.042   | 194.892 |
+| ``ring_in_data[10]``  | west  | M4    | 0.042   | 195.660 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[11]``  | west  | M4    | 0.042   | 194.988 |
+| ``ring_in_data[8]``   | west  | M4    | 0.042   | 195.756 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[10]`` | west  | M4    | 0.042   | 195.084 |
+| ``ring_in_data[12]``  | west  | M4    | 0.042   | 195.852 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[9]``  | west  | M4    | 0.042   | 195.180 |
+| ``ring_in_data[9]``   | west  | M4    | 0.042   | 195.948 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[4]``  | west  | M4    | 0.042   | 195.276 |
+| ``ring_in_data[5]``   | west  | M4    | 0.042   | 196.044 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[6]``   | west  | M4    | 0.042   | 195.372 |
+| ``ring_out_data[5]``  | west  | M4    | 0.042   | 196.140 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[11]`` | west  | M4    | 0.042   | 195.468 |
+| ``ring_out_data[12]`` | west  | M4    | 0.042   | 196.236 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[7]``  | west  | M4    | 0.042   | 195.564 |
+| ``ring_out_data[11]`` | west  | M4    | 0.042   | 196.332 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[6]``  | west  | M4    | 0.042   | 195.660 |
+| ``ring_in_data[4]``   | west  | M4    | 0.042   | 196.428 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[5]``   | west  | M4    | 0.042   | 195.756 |
+| ``ring_in_data[3]``   | west  | M4    | 0.042   | 196.524 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[2]``   | west  | M4    | 0.042   | 195.852 |
+| ``ring_in_data[2]``   | west  | M4    | 0.042   | 196.620 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[12]`` | west  | M4    | 0.042   | 195.948 |
+| ``ring_out_data[4]``  | west  | M4    | 0.042   | 196.716 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[5]``  | west  | M4    | 0.042   | 196.044 |
+| ``ring_out_data[9]``  | west  | M4    | 0.042   | 196.812 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[12]``  | west  | M4    | 0.042   | 196.140 |
+| ``ring_out_data[8]``  | west  | M4    | 0.042   | 196.908 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[2]``  | west  | M4    | 0.042   | 196.236 |
+| ``ring_out_data[7]``  | west  | M4    | 0.042   | 197.004 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[8]``   | west  | M4    | 0.042   | 196.332 |
+| ``ring_out_data[10]`` | west  | M4    | 0.042   | 197.100 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[3]``   | west  | M4    | 0.042   | 196.428 |
+| ``ring_out_data[6]``  | west  | M4    | 0.042   | 197.196 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[8]``  | west  | M4    | 0.042   | 196.524 |
+| ``ring_out_data[1]``  | west  | M4    | 0.042   | 197.292 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[3]``  | west  | M4    | 0.042   | 196.620 |
+| ``ring_out_data[0]``  | west  | M4    | 0.042   | 197.388 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[1]``  | west  | M4    | 0.042   | 196.716 |
+| ``ring_out_data[2]``  | west  | M4    | 0.042   | 197.484 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[1]``   | west  | M4    | 0.042   | 196.812 |
+| ``ring_out_data[3]``  | west  | M4    | 0.042   | 197.580 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[0]``   | west  | M4    | 0.042   | 196.908 |
+| ``ring_in_data[1]``   | west  | M4    | 0.042   | 197.676 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[0]``  | west  | M4    | 0.042   | 197.100 |
+| ``ring_in_data[0]``   | west  | M4    | 0.042   | 197.772 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_valid``     | west  | M4    | 0.042   | 197.196 |
+| ``ring_in_data[13]``  | west  | M4    | 0.042   | 198.060 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[13]``  | west  | M4    | 0.042   | 197.292 |
+| ``ring_in_valid``     | west  | M4    | 0.042   | 198.156 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[15]``  | west  | M4    | 0.042   | 197.388 |
+| ``ring_in_data[15]``  | west  | M4    | 0.042   | 198.252 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[14]``  | west  | M4    | 0.042   | 197.484 |
+| ``ring_in_data[14]``  | west  | M4    | 0.042   | 198.348 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[13]`` | west  | M4    | 0.042   | 197.580 |
+| ``ring_out_data[13]`` | west  | M4    | 0.042   | 198.636 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[15]`` | west  | M4    | 0.042   | 197.676 |
+| ``ring_out_data[14]`` | west  | M4    | 0.042   | 198.732 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[14]`` | west  | M4    | 0.042   | 197.772 |
+| ``ring_out_data[15]`` | west  | M4    | 0.042   | 198.828 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_valid``    | west  | M4    | 0.042   | 198.348 |
+| ``ring_out_valid``    | west  | M4    | 0.042   | 199.404 |
 +-----------------------+-------+-------+---------+---------+
-| ``rst_ring_n``        | west  | M4    | 0.042   | 200.460 |
+| ``rst_ring_n``        | west  | M4    | 0.042   | 202.860 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_mode``         | south | M5    | 198.444 | 0.042   |
+| ``rst_core_n``        | south | M5    | 198.444 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``rst_core_n``        | south | M5    | 198.540 | 0.042   |
+| ``clk_core``          | south | M5    | 198.540 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
-| ``clk_core``          | south | M5    | 198.636 | 0.042   |
+| ``scan_in[0]``        | east  | M4    | 408.198 | 90.348  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_en``           | south | M5    | 219.084 | 0.042   |
+| ``scan_in[10]``       | east  | M4    | 408.198 | 90.444  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[10]``      | south | M5    | 227.340 | 0.042   |
+| ``scan_in[11]``       | east  | M4    | 408.198 | 90.540  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[15]``      | south | M5    | 227.436 | 0.042   |
+| ``scan_in[12]``       | east  | M4    | 408.198 | 90.636  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[0]``       | south | M5    | 227.532 | 0.042   |
+| ``scan_in[13]``       | east  | M4    | 408.198 | 90.732  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[11]``      | south | M5    | 227.724 | 0.042   |
+| ``scan_in[14]``       | east  | M4    | 408.198 | 90.828  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[13]``      | south | M5    | 227.820 | 0.042   |
+| ``scan_in[15]``       | east  | M4    | 408.198 | 90.924  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[8]``       | south | M5    | 228.012 | 0.042   |
+| ``scan_in[1]``        | east  | M4    | 408.198 | 91.020  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[9]``       | south | M5    | 228.108 | 0.042   |
+| ``scan_in[2]``        | east  | M4    | 408.198 | 91.116  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[6]``       | south | M5    | 228.204 | 0.042   |
+| ``scan_in[3]``        | east  | M4    | 408.198 | 91.212  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[7]``       | south | M5    | 228.396 | 0.042   |
+| ``scan_in[4]``        | east  | M4    | 408.198 | 91.308  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[3]``       | south | M5    | 228.492 | 0.042   |
+| ``scan_in[5]``        | east  | M4    | 408.198 | 91.404  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[4]``       | south | M5    | 228.588 | 0.042   |
+| ``scan_out[6]``       | east  | M4    | 408.198 | 137.676 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[5]``       | south | M5    | 228.780 | 0.042   |
+| ``scan_out[13]``      | east  | M4    | 408.198 | 137.772 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[14]``      | south | M5    | 228.876 | 0.042   |
+| ``scan_out[1]``       | east  | M4    | 408.198 | 137.868 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[2]``       | south | M5    | 228.972 | 0.042   |
+| ``scan_out[2]``       | east  | M4    | 408.198 | 137.964 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[1]``       | south | M5    | 229.068 | 0.042   |
+| ``scan_out[5]``       | east  | M4    | 408.198 | 138.252 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[12]``      | south | M5    | 229.164 | 0.042   |
+| ``scan_out[14]``      | east  | M4    | 408.198 | 138.444 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[0]``        | south | M5    | 263.052 | 0.042   |
+| ``scan_out[9]``       | east  | M4    | 408.198 | 138.636 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[10]``       | south | M5    | 263.148 | 0.042   |
+| ``scan_out[3]``       | east  | M4    | 408.198 | 138.828 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[11]``       | south | M5    | 263.244 | 0.042   |
+| ``scan_out[12]``      | east  | M4    | 408.198 | 139.020 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[12]``       | south | M5    | 264.588 | 0.042   |
+| ``scan_out[10]``      | east  | M4    | 408.198 | 139.116 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[13]``       | south | M5    | 264.684 | 0.042   |
+| ``scan_out[15]``      | east  | M4    | 408.198 | 139.308 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[14]``       | south | M5    | 264.780 | 0.042   |
+| ``scan_out[4]``       | east  | M4    | 408.198 | 139.500 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[15]``       | south | M5    | 264.876 | 0.042   |
+| ``scan_out[8]``       | east  | M4    | 408.198 | 139.692 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[1]``        | south | M5    | 264.972 | 0.042   |
+| ``scan_out[0]``       | east  | M4    | 408.198 | 139.884 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[2]``        | south | M5    | 265.068 | 0.042   |
+| ``scan_out[7]``       | east  | M4    | 408.198 | 140.076 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[3]``        | south | M5    | 265.164 | 0.042   |
+| ``scan_out[11]``      | east  | M4    | 408.198 | 140.268 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[4]``        | south | M5    | 265.260 | 0.042   |
+| ``scan_en``           | east  | M4    | 408.198 | 164.172 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[5]``        | south | M5    | 265.356 | 0.042   |
+| ``scan_mode``         | east  | M4    | 408.198 | 202.476 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[6]``        | south | M5    | 265.452 | 0.042   |
+| ``scan_in[6]``        | east  | M4    | 408.198 | 254.316 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[7]``        | south | M5    | 265.548 | 0.042   |
+| ``scan_in[7]``        | east  | M4    | 408.198 | 254.412 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[8]``        | south | M5    | 265.644 | 0.042   |
+| ``scan_in[8]``        | east  | M4    | 408.198 | 254.508 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_in[9]``        | south | M5    | 265.740 | 0.042   |
+| ``scan_in[9]``        | east  | M4    | 408.198 | 254.604 |
 +-----------------------+-------+-------+---------+---------+
 
 Supply pins:
@@ -957,9 +958,9 @@ Supply pins:
 +---------+--------+-------+--------+
 | Pin     | Use    | Layer | Straps |
 +=========+========+=======+========+
-| ``VDD`` | power  | M7    | 67     |
+| ``VDD`` | power  | M7    | 75     |
 +---------+--------+-------+--------+
-| ``VSS`` | ground | M7    | 67     |
+| ``VSS`` | ground | M7    | 75     |
 +---------+--------+-------+--------+
 
 .. pin table end
@@ -997,7 +998,7 @@ Clocks and resets
 |              | asynchronous         |                             |                   |
 +--------------+----------------------+-----------------------------+-------------------+
 
-The block's ``clk_core`` tree has an insertion delay of about 272 ps at SS
+The block's ``clk_core`` tree has an insertion delay of about 292 ps at SS
 (mean over every register and macro clock pin) and 60 ps of skew at most;
 the timing models carry the tree, so the chip balances its own clock to the
 models' clock pins. ``clk_ring`` has its own small tree in the north-west.
@@ -1097,7 +1098,7 @@ workload the macros are clocked in 0.05% of the cycles on average.
 Scan
 ----
 
-The block has 16 chains of 1,082 or 1,083 scan flip-flops, stitched by
+The block has 16 chains of 1,692 scan flip-flops, stitched by
 location. Chain 15 starts with the 312 ``clk_ring`` registers, then a
 lockup latch (``scan_lockup_15``, transparent while ``clk_ring`` is low)
 and then ``clk_core`` registers; every chain ends on a ``clk_core``

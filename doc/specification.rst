@@ -1003,44 +1003,46 @@ synchronizer's first stage, and the reset synchronizers are not scanned.
 Floorplan
 ---------
 
-The core was sized so that standard cells, taps and macros fill 60% of it,
-with a 1.6:1 outline and the long edge to the north. The synthesis at 1 lane
-gave 15,441 um2 of cells with scan flip-flops, 354 um2 of taps and
-33,708 um2 of macros, so the core is 362.88 x 226.80 um on the row and site
-grid, in a die of 367.20 x 231.12 um. This outline holds one lane. At
-eight lanes it can hold neither the cells within the fill that the
-floorplan check allows nor the lanes within its north strip (design review
-L1 and L2).
-
-The RTL was first frozen at commit 7d25355 with this outline, and the
-outline is now fixed. The freeze stood at commit 797779f, which clocks
-each macro through its own clock gate to cut the macros' clock power
-(Run 10: power and the centred feed), then at commit dded37c, which
-carries the covariance word's exponent, the rounds of shared DMRS symbols
-and the interferer's estimate choice (*Detection quality*), and now stands
-at commit 863f31f, which widens the covariance residual to 16 bits (design
-review D3, Run 14: the 16-bit covariance residual). A later RTL change raises the fill
-instead of moving the outline, and the floorplan check allows a fill of 57%
-to 70%. A later RTL change needs a reason from a report, a review or a
-failing test.
+The core is sized so that standard cells, taps and macros fill 60% of it at
+the start of placement, with a 1.6:1 outline and the long edge to the
+north. The synthesis at eight lanes gives 27,067 um2 of cells with scan
+flip-flops, about 412 um2 of taps and 33,708 um2 of macros, so the core is
+403.92 x 252.72 um on the row and site grid (59.9% planned fill, ratio
+1.598), in a die of 408.24 x 257.04 um. The RTL is frozen at commit
+25f565f, which sets ``LANES`` to 8, and the outline is fixed with it. A
+later RTL change needs a reason from a report, a review or a failing test,
+and raises the fill instead of moving the outline. The floorplan check
+allows a fill of 57% to 70%.
 
 +------------------+--------------------------------------------------------------+
 | Region           | Contents                                                     |
 +==================+==============================================================+
-| West bank        | The 16 grid macros, two rows of four face-to-face pairs      |
+| Grid bank        | The 16 grid macros, two rows of four face-to-face pairs      |
 |                  | (FN on the left, N on the right), from the west and south    |
 |                  | core edges to x = 196.4 um and y = 174.48 um                 |
 +------------------+--------------------------------------------------------------+
-| East bank        | The 5 desired-channel, 5 interferer-channel and covariance   |
-|                  | macros in face-to-face pairs, flush with the east and south  |
-|                  | edges, from x = 267.9 um                                     |
+| Channel bank     | The 5 desired-channel, 5 interferer-channel and covariance   |
+|                  | macros in one row of four face-to-face pairs, flush with the |
+|                  | east and south edges, from x = 211.8 um to y = 86.2 um       |
 +------------------+--------------------------------------------------------------+
-| Centre           | Per-RE unit, estimators and scheduler, between the banks     |
+| North-west       | The 78 um above the grid bank: ring node and grid writer in  |
+|                  | the west, scheduler and per-RE unit toward the middle, the   |
+|                  | descriptor queue under its pins                              |
 +------------------+--------------------------------------------------------------+
-| North strip      | The 54 um above the banks: grid writer and ring node in the  |
-|                  | west, descriptor queue in the middle, the lane chain and the |
-|                  | packer toward the east under the LLR pins                    |
+| Lanes            | Eight strips side by side above the channel bank, lane 0 in  |
+|                  | the west beside the per-RE unit and lane 7 at the east edge, |
+|                  | with the merge and packer above them under the LLR pins      |
 +------------------+--------------------------------------------------------------+
+| Between          | Estimators and the rest of the per-RE unit, in the band      |
+|                  | between the channel bank and the lanes and in the channels   |
++------------------+--------------------------------------------------------------+
+
+The grid bank and the per-RE unit between the macro banks follow the plan
+of the one-lane block. The channel bank lies in one row, not two, because
+eight lanes need about 21,000 um2 at the lanes' planned density, which the
+54 um strip above two rows of macros could not give them beside the
+control units. In one row the channel bank leaves the north-east free for
+the lanes above it, under the LLR pins.
 
 A pair is two 16.72 um macros with a 15.12 um channel between their pin
 edges, 48.56 um in all, so four pairs take 194.24 um. The channel holds the
@@ -1050,14 +1052,28 @@ N or FN only, because their pins lie on M4 along one vertical edge, and a
 macro abuts its neighbour only on its side without pins. Stacked macros
 keep eight rows (2.16 um) apart, because macros that touch top to bottom
 break the M4 spacing rule with their edge shapes. Cells keep a halo of
-0.54 um from every macro.
+0.54 um from every macro. In the channel bank the three slots of two
+stacked 256x64 macros, which draw 4 mW against 3 mW for a 256x128 macro,
+take the west side of their pairs, where the VDD feed columns cross them
+(see *Power grid*).
+
+The lanes form a chain, so each lane is placed in a strip of its own, as
+wide as its share of the lanes' cell area, at a density of 60% at the start
+of placement. The chain's links cross the long sides of the strips, and a
+lane's running minimum stays within its strip. The merge and packer take a
+box of their own under the LLR pins, so that the ``llr_ready`` input path
+stays short. The strips and the box hold only at global placement, so that
+repair and clock buffers find room beside their lanes.
 
 North-edge pins are on M5 in the order grid, descriptor, LLR from west to
 east, each stream spread evenly over its span in the neighbours' order (see
-the integration notes). The descriptor port's registers are kept in the
-top 8.64 um of the core under the descriptor pins. The ring pins, ``clk_ring`` and ``rst_ring_n`` are on the west edge
-(M4), and ``clk_core``, ``rst_core_n`` and the scan ports at the south
-centre (M5). Signals route on M2 to M7.
+the integration notes): the grid stream over the grid bank, the descriptor
+over 50 um beside it, and the LLR stream over the last 100 um. The
+descriptor port's registers are kept in the top 8.64 um of the core under
+the descriptor pins. The ring pins, ``clk_ring`` and ``rst_ring_n`` are on
+the west edge (M4) above the grid bank, ``clk_core`` and ``rst_core_n`` at
+the south in the 15 um between the banks (M5), and the scan ports on the
+east edge above the channel bank (M4). Signals route on M2 to M7.
 
 Timing budget
 -------------
@@ -1100,12 +1116,21 @@ other net lie 0.27 um from a strap's centre, so their via stacks, whose
 pads on M6 are 0.054 um tall, keep 0.099 um from the strap against the
 0.072 um that the spacing table asks, and no strap blocks a stack of the
 other net. At this offset one pair lies in each gap row between stacked
-macros.
+macros. The technology LEF allows no M6 or M7 wire wider than 0.544 um,
+and a strap must keep one width along its length, because every shape on
+M6 must be a rectangle.
 
-Rails join M7 through M2-M7 stacks where a strap of their net crosses
-them. A rail under an M6 strap of its own net can't, because its stack
-would meet the strap's own V6 array, so it joins the strap through M2-M6
-stacks of four cuts every 2.16 um. The M6 straps join M7 at every
+Each feed point lies on one M7 strap, and its current reaches that strap
+only where M6 straps of its net cross it. Where the regular pairs miss a
+feed row (die y = 28.52, 128.52 and 178.52 um), one more pair is laid on
+the rails nearest the row, in the core and over the macros. VDD has one
+feed column fewer than VSS (see below), so it has one more M6 strap in
+every other pitch, on the VDD rail 5.4 um above a regular VDD strap.
+
+Rails join M7 through M2-M7 stacks of four cuts where a strap of their net
+crosses them. A rail under an M6 strap of its own net can't, because its
+stack would meet the strap's own V6 array, so it joins the strap through
+M2-M6 stacks of four cuts every 2.16 um. The M6 straps join M7 at every
 crossing, and the macros' M4 supply stripes join M7 through M4-M7 stacks.
 Every connect through V6 uses a cut pitch of 0.08 um, which keeps the
 deck's 45 nm between V6 cuts. Over each row of macros a macro grid without
@@ -1116,25 +1141,19 @@ then left out.
 A track counts as taken where a minimum-width wire on it would come closer
 to a grid shape than the technology LEF's spacing table allows at that
 shape's width (0.072 um beside the straps), with the via-stack pads
-counted. On the routed block the grid takes 17.2% of the M6 tracks and
-26.3% of the M7 tracks, against the limits of 20% and 30% (layout check,
-commit 7e50b1e).
+counted. The grid takes 18.0% of the M6 tracks and 26.4% of the M7 tracks,
+against the limits of 20% and 30% (layout check, commit b315e8f).
 
 Static IR drop is judged at SS (limit 18.9 mV, 3% of 0.63 V), with each rail
 fed at points on its M7 straps on a 50 um lattice, the VSS lattice 25 um
 east of the VDD lattice. The lattices are centred on the die, with a VSS
-column and a row of both rails on its centre lines, so that the VDD
-columns lie 10.8 um from both edges and the outer VSS columns 31 and
-33 um from them (see the integration notes). On the routed block of commit
-54d1afb, with every macro behind its clock gate, the sign-off check reads
-14.3 mV (2.27%) on VDD and 28.0 mV (4.45%) on VSS at 103.6 mW, and on that
-of commit 275a664, with the detection-quality RTL and the tree evened out,
-14.3 mV (2.27%) and 27.7 mV (4.40%) at 103.8 mW, and on that of commit
-6e325e8, with the 16-bit residual, 15.2 mV (2.41%) and 27.6 mV (4.38%) at
-103.4 mW, so VDD
-meets the limit and VSS does not. The VSS drop is highest at the east
-column of 256x64 macros, 23 um east of the last VSS feed column, and
-75 mW of the block's power is the fixed macro power, which reaches the
-feed columns sideways on M6 (Run 07: power grid and static drop, and
-Run 10: clock-gated macros and the centred feed).
+column and a row of both rails on its centre lines. On the die of
+408.24 um the outer VSS columns lie 4 um inside both edges and the outer
+VDD columns 29 um inside them, so VDD has eight columns against nine of
+VSS (see the integration notes). The macros draw 75 mW of the block's
+power as fixed estimates, so the channel bank's slots of two 256x64 macros
+are placed on the VDD columns (see *Floorplan*). The estimate on the
+routed block of commit b315e8f, with the sign-off power table of the
+eight-lane block (141 mW), reads 2.70% on VDD and 2.67% on VSS (Run 15:
+eight lanes).
 

@@ -46,8 +46,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # A macro grid's offset counts from the macro's own edge, so each row of macros gets a grid whose offset lands its
 # straps on the core's strap heights. The macro grids take no halo: with the 0.54 um halo they claimed the ends of
 # the channel rails, and the rails under the M6 straps between facing macros lost their vias.
-# Over the macros the VDD straps are 0.544 um wide, because no rail limits them there and most of the current
-# crosses the banks on M6. The VSS straps stay at 0.288 um to keep the M6 budget.
+# The macros' straps keep the core's 0.288 um width: where a wider strap met the core's, the union of the two
+# broke the layer's rule that every shape be a rectangle (1,070 router markers).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core_y [[$block getCoreArea] yMin]
@@ -136,16 +136,14 @@ foreach name {VDD VSS} {
 puts "pdn: $added vias added along the rails under M6 straps"
 
 # Close the gaps between the core's M6 straps and the macros' at the macro edges
-# The generator keeps each grid 72 nm clear of the other, which leaves the two halves of a strap apart. A bridge
-# takes the core strap's 0.288 um width, also where the macro's strap is wider.
+# The generator keeps each grid 72 nm clear of the other, which leaves the two halves of a strap apart.
 set bridges 0
-set strap_widths [list [expr {round(0.288 * $units)}] [expr {round(0.544 * $units)}]]
 foreach name {VDD VSS} {
   set wire [lindex [[$block findNet $name] getSWires] 0]
   set ends {}
   foreach box [$wire getWires] {
     if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getDX] < 5 * $units} continue
-    if {[$box getDY] in $strap_widths} {
+    if {[$box getDY] == round(0.288 * $units)} {
       dict lappend ends [$box yCenter] [list [$box xMin] [$box xMax]]
     }
   }

@@ -189,15 +189,199 @@ credit can be used, one after its return. At 8 lanes no RE waited for a credit i
 the run's three transmissions) and fails the run ``transmission`` with
 27,916 cycles for the first transmission.
 
-Not run
--------
+Tests at eight lanes
+--------------------
 
-At 8 lanes nothing after synthesis has been run: placement, routing, timing
-on the layout, power and IR (design review L3 estimates 123 to 133 mW),
-gate-level simulation, coverage, mutants, equivalence and scan. The probe
-and its runs are not kept in the repository.
+The unit benches pass at 8 lanes: control (now built at 8 lanes, 6
+tests), ring (3), lanes (LANES 8, 4, 2, 1 and 16, 31 runs), whitening (3
+seeds) and estimation. The control bench held the expected ``T`` in seven
+signed bits and its settling limits were sized for 16 lanes, both its own
+faults, which are mended.
+
+A new bench file, ``tb/iad_macro_clock_check.sv``, binds a checker into
+every macro's model and fails a run in which any of the 27 macros is
+clocked while its enable and test enable are low, naming the macro. With
+one grid macro's clock-gate enable held at 1 in a scratch copy, the run
+``workload`` stops with::
+
+    macro clock check: iad_tb.dut.u_grid_store.g_macro_input[3].u_sram.u_macro clocked with ce low at 1.035 ns
+
+The sign-off command runs it as a second bench of the block with the runs
+``workload``, ``reset_core`` and ``first_cycle`` (from a random start). A
+second bench counts for coverage and mutants but not at a release, and the
+same mutant (17) is also caught by the locked macro models' own message.
+
+Coverage and mutants at 8 lanes (``signoff run --only
+design,bench,coverage,mutants -j 4``, 1,395 s):
+
++--------------------------------+------------------------+------------------------+
+| Figure                         | Release 1.3            | 8 lanes                |
++================================+========================+========================+
+| Lines                          | 99.38%                 | 99.45% (2,915 of 2,931)|
++--------------------------------+------------------------+------------------------+
+| Branches                       | 99.11%                 | 99.26% (1,348 of 1,358)|
++--------------------------------+------------------------+------------------------+
+| Mutants                        | 29 of 30               | 27 of 30               |
++--------------------------------+------------------------+------------------------+
+| Control mutants                | 18 of 20               | 18 of 20               |
++--------------------------------+------------------------+------------------------+
+
+The mutants are drawn from the netlist, so the draw at 8 lanes differs.
+Three survive in the top-level bench. Mutant 12 resets the status
+acknowledge synchronizer to 1, which delays the drop-count resend after a
+ring reset by a cycle that no interface bound fixes, and mutants 27 and 29
+change lane 7's saturation of ``u1`` and a bit of ``r1_plus_hi``. Each is
+now caught by a unit bench (the ring bench's check of the handshake after
+every reset cycle, and the lane bench's new ``clamp`` suite and its
+``steady`` suite), which the sign-off command does not count, so the
+figure stays at 27 of 30 above the bar of 85%. The control survivors 90
+and 104 load job registers that the scheduler holds for the whole job and
+are equivalent at the top level by reasoning only.
 
 Layout
 ------
 
-The layout at eight lanes is recorded below as it is built.
+Outline
+~~~~~~~
+
+Synthesis gives 27,067 um2 of cells with their scan flip-flops and
+33,708 um2 of macros. With about 412 um2 of taps, 60% fill at 1.6:1 gives
+a core of 403.92 x 252.72 um on the row and site grid (planned fill 59.9%)
+and a die of 408.24 x 257.04 um. The first trial placement filled 62.6% of
+the core with 208,793 standard cells once placed, routed and repaired
+(layout check, commit b315e8f).
+
+Floorplan
+~~~~~~~~~
+
+The grid bank keeps release 1.3's two rows of four pairs at the west. The
+channel bank moves to one row of four pairs at the south-east, because the
+lanes need about 21,000 um2 at 60% and the 54 um strip above two rows of
+macros, which also holds the ring node, grid writer, scheduler and
+descriptor queue, could not give it. The lanes' placement went through
+these steps, each judged at placement and global routing:
+
++------------------------------------------+-------------+-----------------------------------+
+| Lanes' placement                         | Placed      | Outcome                           |
+|                                          | setup       |                                   |
++==========================================+=============+===================================+
+| One region of lanes, merge and packer in | -147 ps     | lanes in order west to east, the  |
+| the north-east                           |             | packer's control 150 um from      |
+|                                          |             | ``llr_ready``                     |
++------------------------------------------+-------------+-----------------------------------+
+| Packer in a box under the LLR pins, the  | -277 ps     | lanes interleaved in stripes, a   |
+| lanes' region an L around it             |             | lane's running minimum over       |
+|                                          |             | 100 um                            |
++------------------------------------------+-------------+-----------------------------------+
+| A box a lane, two columns of four        | -716 ps     | repair buffers pushed out of the  |
+|                                          |             | boxes, up to 100 um               |
++------------------------------------------+-------------+-----------------------------------+
+| The same, boxes freed after global       | -10 ps      | global routing overflows where the|
+| placement                                |             | chain crosses between the columns |
++------------------------------------------+-------------+-----------------------------------+
+| A strip a lane, side by side, lane 0     | -18 ps      | routes with no overflow and no    |
+| west and lane 7 east under the packer    |             | router violation                  |
++------------------------------------------+-------------+-----------------------------------+
+
+In the last floorplan the chain's links cross the strips' long sides, each
+lane's running minimum stays in its strip, and the per-RE unit takes the
+north-west above the grid bank and the band between the banks, beside
+lane 0 (the layout picture in ``doc/``). ``clk_core`` and ``rst_core_n`` sit
+in the 15 um between the banks at the south, so that the tree's root lies
+about as far from the grid bank's west edge as from the lanes, and the scan
+ports on the east edge above the channel bank.
+
+Timing
+~~~~~~
+
+After global routing setup stood at -61 to -80 ps, and the routed ECO
+stopped at once: its rounds are made only while setup lies within 2% of
+the period of its target, unless every gain is taken. With rounds for any
+gain and a target of 20 ps above zero it keeps three rounds. The flow's
+own routed reports (``make routed-gate``, commit b315e8f)::
+
+    routed_gate: func setup at SS and FF: worst 7.8 ps, total 0.0 ps, met
+    routed_gate: func hold at SS and FF: worst 11.4 ps, total 0.0 ps, met
+    routed_gate: shift hold at SS and FF: worst 11.4 ps, total 0.0 ps, met
+    routed_gate: detailed routing left 0 violations
+
+On the layout of commit 6aa8138 (the same floorplan before the grid below)
+the sign-off command's slack check read +7.9 ps of setup and +28.7 ps of
+hold in the functional mode at SS.
+
+Power grid and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check on an early layout at eight lanes reads 141.3 mW
+on the workload at SS, against 103.4 mW at one lane: macros 78.8 mW,
+registers 26.9 mW, logic 21.1 mW and the clock network 14.4 mW
+(``scripts/power_report.py``). Most of the added power is in the lanes'
+registers and logic and the larger tree.
+
+``scripts/ir_estimate.tcl`` on each candidate grid, with that power table
+(its instances matched by name), gives:
+
++-------------------------------------------------+-----------+-----------+---------+---------+
+| Grid                                            | VDD       | VSS       | M6      | M7      |
++=================================================+===========+===========+=========+=========+
+| Release 1.3's grid on the new floorplan,        | 3.62%     | 2.31%     | 17.5%   | 26.4%   |
+| logic table scaled from release 1.3             |           |           |         |         |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| M6 pairs through the feed rows, an extra VDD    | 3.09%     | 2.29%     | 18.0%   | 26.4%   |
+| strap every 21.6 um, four-cut M2-M7 stacks      |           |           |         |         |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| The same with the channel bank's slots of two   | 2.59%     | 2.53%     | 18.0%   | 26.4%   |
+| short macros on the VDD columns (placement)     |           |           |         |         |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| The same on the routed block (commit b315e8f)   | 2.70%     | 2.67%     | 18.0%   | 26.4%   |
++-------------------------------------------------+-----------+-----------+---------+---------+
+
+The current into each feed point reaches it along one M7 strap and leaves
+that strap only where M6 straps of its net cross it. On release 1.3's
+grid a feed strap carried 2.2 to 3.7 mA for 4.5 to 6.3 um before such a
+crossing, and the M6 mesh (about 14 ohm a square for each net, against
+4 on M7) carried the rest sideways. The pairs through the feed rows put a
+crossing at each point. VDD is the weaker rail by the lattice, with eight
+columns and 29 um bands at the edges against nine columns of VSS, so it
+gets the extra strap, and the three 4 mW slots of the channel bank, which
+lay on VSS columns, now lie on VDD columns. Tried and not kept: a second
+and third set of M6 straps over the macros alone (VDD unchanged), M6 or M7
+straps wider than 0.544 um (the technology LEF allows none), a strap
+widened by a second shape on the same layer (the solver does not join
+them without a via), fewer M7 straps (VDD 3.82%), the M7 straps near each
+column given to its net (VDD 3.65%), and 0.544 um VDD straps over the
+macros (VDD 2.56% on placement, but their ends broke M6's
+rectangles-only rule at 1,070 places where they met the core's 0.288 um
+straps).
+
+Run time
+~~~~~~~~
+
+A whole sign-off run on an early layout of this floorplan (``-j 4``,
+beside the flow's runs) gave these check times, with the machine's memory
+in use peaking at 38.2 GB:
+
++----------------+-----------+----------------+-----------+
+| Check          | Seconds   | Check          | Seconds   |
++================+===========+================+===========+
+| design         | 56        | placement      | 3,574     |
++----------------+-----------+----------------+-----------+
+| size           | 58        | power          | 4,250     |
++----------------+-----------+----------------+-----------+
+| structure      | 104       | gatesim        | 5,162     |
++----------------+-----------+----------------+-----------+
+| equiv          | 252       | grid           | 5,555     |
++----------------+-----------+----------------+-----------+
+| coverage       | 677       | rtl            | 6,232     |
++----------------+-----------+----------------+-----------+
+| lvs            | 733       |                |           |
++----------------+-----------+----------------+-----------+
+| bench          | 1,156     |                |           |
++----------------+-----------+----------------+-----------+
+| crossings      | 2,089     |                |           |
++----------------+-----------+----------------+-----------+
+
+The times are those at which each check ended. That run was stopped after
+1 h 45 min to judge the final grid instead, so its mutants, DRC, IR and
+timing checks have no time here.
+
