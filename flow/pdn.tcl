@@ -23,13 +23,15 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offs
 # Add M6 straps where the supply current converges
 # Each feed point sits on one M7 strap, and its current leaves that strap only at the M6 crossings. Where the regular
 # pairs miss a feed row (die y 28.52, 128.52 and 178.52) an extra pair is laid on the rails nearest the row.
-# VDD has one feed column fewer than VSS, so it also gets one more strap in every other pitch, on the VDD rail
-# 5.4 um above a regular VDD strap.
+# Each rail also gets one more strap in every other pitch, on its rail 5.4 um above a regular strap of its net:
+# VDD, which has one feed column fewer than VSS, over the whole core, and VSS over the rows alone, where the
+# lanes' registers and logic draw most of the logic's current.
 set feed_pairs {25.92 126.36 176.04}
 foreach offset $feed_pairs {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.522 -pitch 10.8 -offset $offset -number_of_straps 1
 }
 add_pdn_stripe -grid core -layer M6 -nets VDD -width 0.288 -pitch 21.6 -offset 16.47
+add_pdn_stripe -grid core -layer M6 -nets VSS -width 0.288 -pitch 21.6 -offset 15.66
 
 # Join the rails to the straps
 # A rail under an M6 strap of its own net reaches M7 only through that strap, hence the M2-M6 connect. Its via is
