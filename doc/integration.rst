@@ -979,12 +979,13 @@ lattice position. The points are listed in the sign-off configuration under
 ``[power]``.
 
 With this feed, the block's own static drop at SS on the workload
-(103.4 mW) is 15.2 mV (2.41%) on VDD and 27.6 mV (4.38%) on VSS, against a
-budget of 3% (18.9 mV) for each rail. VSS misses it at the east column of
-256x64 macros, which lies 23 um east of the last VSS feed column. A feed
-that is sparser than this lattice, or offset from it, gives more drop, and
-the chip's own drop adds to it. Nothing of the block lies on M8, M9, V7 or
-V8.
+(145.1 mW) is 17.9 mV (2.84%) on VDD and 19.0 mV (3.02%) on VSS in the
+whole sign-off run of commit b315e8f, against a budget of 3% (18.9 mV) for
+each rail. VSS misses it by 0.1 mV in the lanes' strips in the north-east.
+Commit 71bd061 adds VSS straps over the rows, and the estimate with the same
+power reads 2.76% on VDD and 2.70% on VSS there. A feed that is sparser
+than this lattice, or offset from it, gives more drop, and the chip's own
+drop adds to it. Nothing of the block lies on M8, M9, V7 or V8.
 
 Clocks and resets
 -----------------
@@ -1091,9 +1092,9 @@ The 27 SRAM macros have a typical timing view only, which the block derates
 by 10% each way, and no power data beyond the clock pin's energy per edge.
 Their timing and power are estimates: the IR-drop analysis counts 3 mW for
 each 256x128 and 2 mW for each 256x64 at all times, as the specification
-states, which is 75 mW of the block's 103.4 mW on the workload. Each
+states, which is 75 mW of the block's 145.1 mW on the workload. Each
 macro's clock is gated by its own registered chip enable, and on the
-workload the macros are clocked in 0.05% of the cycles on average.
+workload the macros are clocked in 0.32% of the cycles on average.
 
 Scan
 ----

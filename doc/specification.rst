@@ -1123,9 +1123,11 @@ M6 must be a rectangle.
 Each feed point lies on one M7 strap, and its current reaches that strap
 only where M6 straps of its net cross it. Where the regular pairs miss a
 feed row (die y = 28.52, 128.52 and 178.52 um), one more pair is laid on
-the rails nearest the row, in the core and over the macros. VDD has one
-feed column fewer than VSS (see below), so it has one more M6 strap in
-every other pitch, on the VDD rail 5.4 um above a regular VDD strap.
+the rails nearest the row, in the core and over the macros. Each rail has
+one more M6 strap in every other pitch, on its rail 5.4 um above a regular
+strap of its net: VDD, which has one feed column fewer than VSS (see
+below), over the whole core, and VSS over the rows alone, where the lanes'
+registers and logic draw most of the logic's current.
 
 Rails join M7 through M2-M7 stacks of four cuts where a strap of their net
 crosses them. A rail under an M6 strap of its own net can't, because its
@@ -1141,8 +1143,8 @@ then left out.
 A track counts as taken where a minimum-width wire on it would come closer
 to a grid shape than the technology LEF's spacing table allows at that
 shape's width (0.072 um beside the straps), with the via-stack pads
-counted. The grid takes 18.0% of the M6 tracks and 26.4% of the M7 tracks,
-against the limits of 20% and 30% (layout check, commit b315e8f).
+counted. The grid takes 19.2% of the M6 tracks and 26.4% of the M7 tracks,
+against the limits of 20% and 30% (layout check, commit 71bd061).
 
 Static IR drop is judged at SS (limit 18.9 mV, 3% of 0.63 V), with each rail
 fed at points on its M7 straps on a 50 um lattice, the VSS lattice 25 um
@@ -1152,8 +1154,8 @@ column and a row of both rails on its centre lines. On the die of
 VDD columns 29 um inside them, so VDD has eight columns against nine of
 VSS (see the integration notes). The macros draw 75 mW of the block's
 power as fixed estimates, so the channel bank's slots of two 256x64 macros
-are placed on the VDD columns (see *Floorplan*). The estimate on the
-routed block of commit b315e8f, with the sign-off power table of the
-eight-lane block (141 mW), reads 2.70% on VDD and 2.67% on VSS (Run 15:
-eight lanes).
-
+are placed on the VDD columns (see *Floorplan*). The sign-off check on the
+routed block of commit b315e8f, before the extra VSS straps, reads
+17.9 mV (2.84%) on VDD and 19.0 mV (3.02%) on VSS at 145.1 mW, and the
+estimate with that run's power table on the routed block of commit
+71bd061 reads 2.76% and 2.70% (Run 15: eight lanes).

@@ -354,6 +354,61 @@ macros (VDD 2.56% on placement, but their ends broke M6's
 rectangles-only rule at 1,070 places where they met the core's 0.288 um
 straps).
 
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+A whole ``signoff run -j 5`` (without ``--record``) on the layout of commit
+b315e8f, with the flow's final DEF, GDS and synthesized netlist of that
+commit, ends in SIGNOFF OPEN: every check passes but ``ir``, whose VSS
+item misses by 0.02 points::
+
+    OPEN  ir           1 of 2 items passed, 7100 s
+            fail drop/VSS: 3.019 % (at most 3), 19 mV at rebuffer15884 (276.21, 153.9)
+    PASS  slack        36 of 36 items passed, 5676 s
+    PASS  mutants      2 of 2 items passed, 4259 s
+    PASS  drc          3 of 3 items passed, 4358 s
+
++--------------------------------+--------------------------------------------+
+| Figure                         | b315e8f                                    |
++================================+============================================+
+| Setup, worst                   | +13.3 ps (functional mode, SS)             |
++--------------------------------+--------------------------------------------+
+| Hold, worst                    | +10.2 ps (FF)                              |
++--------------------------------+--------------------------------------------+
+| Power on the workload at SS    | 145.1 mW (macros 78.8, registers 27.7,     |
+|                                | logic 24.9, clock network 13.6)            |
++--------------------------------+--------------------------------------------+
+| Static drop                    | VDD 17.9 mV (2.84%), VSS 19.0 mV (3.02%)   |
++--------------------------------+--------------------------------------------+
+| DRC                            | pass, on 214 of 1,066 windows              |
++--------------------------------+--------------------------------------------+
+| Gate-level simulation          | 24 of 24                                   |
++--------------------------------+--------------------------------------------+
+| Coverage, mutants              | pass (27 of 30, 18 of 20 control)          |
++--------------------------------+--------------------------------------------+
+
+The estimate with the run's own power table read the same drops, 2.84% on
+VDD and 3.02% on VSS, whose worst point lies in the lanes' strips, where
+the lanes' registers and logic draw most of the logic's current. Commit
+71bd061 adds one VSS strap in every other M6 pitch over the rows (not
+over the macros, to keep the M6 share at 19.2%), and the estimate on its
+routed block with the same table reads 2.76% on VDD and 2.70% on VSS. No
+whole run has been made on 71bd061. Its flow's routed reports read setup
++7.4 ps, hold +11.5 ps and no router violation.
+
+The project's own checks and self-tests all passed on the layout of
+b315e8f (``check``, ``check-selftest``, ``stitch-selftest``,
+``layout-checks`` and its self-test, ``views``, ``views-check`` and its
+self-test, ``pin-table-check`` and its self-test, ``scan-sim`` and its
+self-test, ``reset-x`` and its self-test, ``equiv`` and its self-test,
+``routed-gate-selftest``). The layout checks read SLVT 29.3%, utilization
+62.6%, ``clk_core`` skew 36.9 ps at SS among the registers and an
+insertion delay of 292 ps.
+
+``make ci`` passed on a clean clone of commit 71bd061 in 19 min 23 s (15
+of 15 steps; the flow 305 s, the function checks with mutants 757 s),
+beside the whole run above.
+
 Run time
 ~~~~~~~~
 

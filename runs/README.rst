@@ -80,6 +80,12 @@ sign-off command writes it in the whole run of ``make signoff``
 | S2  | 25f565f    | synthesis, 8     | -272 est.|          |          |          |           | 178,785   | 58,116 (cells)       |
 |     |            | lanes            |          |          |          |          |           |           |                      |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| AA  | b315e8f    | timing ECO, 8    | +7.8     | 0        | +11.4    | 0        | 0         | 208,793   | 102,079 (core)       |
+|     |            | lanes            |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| AB  | 71bd061    | timing ECO, VSS  | +7.4     | 0        | +11.5    | 0        | 0         |           | 102,079 (core)       |
+|     |            | straps           |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 
 The detection-quality record holds the reference model's bit-error checks,
 which build no layout and so have no row. S1 is recorded in the first synthesis record, A to D in the placed timing
@@ -92,7 +98,8 @@ power and the centred feed, W and X in the record of the detection-quality
 RTL on the layout, Y, with its whole sign-off run, in the record of the
 core tree evened out, Z, with its whole sign-off run, in the record of
 the 16-bit covariance residual, and S2, whose slack is the synthesis
-estimate with 100 ps of setup uncertainty, in the record of eight lanes.
+estimate with 100 ps of setup uncertainty, AA, with its whole sign-off run,
+and AB in the record of eight lanes.
 For K to
 Q the timing is the router's after the ECO (O and P of 1 lane, before the
 fixes that Q carries), and DRC is the router's count; the last row is
