@@ -8,7 +8,9 @@ Release 1.3 clamps the covariance residual to 16 bits instead of 14, which
 closes the last bit-error limit of the specification (design review D3).
 Its figures come from ``make signoff`` on a clean checkout of commit
 6e325e8 (Run 14: the 16-bit covariance residual). The RTL is frozen at
-commit 863f31f, and the outline is that of release 1.2.
+commit 863f31f, and the outline is that of release 1.2. Commit f38a2bb, the
+last of release 1.3, builds it at one lane; later commits build the block
+at eight lanes in a new outline.
 
 What changed
 ~~~~~~~~~~~~

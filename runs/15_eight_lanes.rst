@@ -359,8 +359,11 @@ Whole sign-off run
 
 A whole ``signoff run -j 5`` (without ``--record``) on the layout of commit
 b315e8f, with the flow's final DEF, GDS and synthesized netlist of that
-commit, ends in SIGNOFF OPEN: every check passes but ``ir``, whose VSS
-item misses by 0.02 points::
+commit, passes 27 checks. Its ``ir`` check misses on VSS by 0.02 points,
+and its ``record`` check fails because, run without ``--record``, it
+compares the block's figures with release 1.3's ``runs/signoff.csv``
+(178,760 synthesized cells against 105,960, for one), so the verdict is
+SIGNOFF FAIL::
 
     OPEN  ir           1 of 2 items passed, 7100 s
             fail drop/VSS: 3.019 % (at most 3), 19 mV at rebuffer15884 (276.21, 153.9)
@@ -374,6 +377,9 @@ item misses by 0.02 points::
 | Setup, worst                   | +13.3 ps (functional mode, SS)             |
 +--------------------------------+--------------------------------------------+
 | Hold, worst                    | +10.2 ps (FF)                              |
++--------------------------------+--------------------------------------------+
+| Port-register skew             | 14.6 ps at SS against 34.5 ps (390 port    |
+|                                | registers)                                 |
 +--------------------------------+--------------------------------------------+
 | Power on the workload at SS    | 145.1 mW (macros 78.8, registers 27.7,     |
 |                                | logic 24.9, clock network 13.6)            |
@@ -437,6 +443,10 @@ in use peaking at 38.2 GB:
 +----------------+-----------+----------------+-----------+
 
 The times are those at which each check ended. That run was stopped after
-1 h 45 min to judge the final grid instead, so its mutants, DRC, IR and
-timing checks have no time here.
+1 h 45 min to judge the final grid instead. The whole run of b315e8f above
+took 2 h 30 min at ``-j 5`` (routing ended last, at 9,014 s, then the sdc
+audit at 8,384 s and ir at 7,100 s), with the machine's memory in use
+peaking at 32.7 GB while the CI clone's flow and a layout run shared the
+machine. A whole run therefore fits a session at ``-j 5`` or more, and the
+configuration's ``patience`` of 3 left no check timed out.
 
