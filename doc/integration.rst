@@ -999,7 +999,7 @@ Clocks and resets
 |              | asynchronous         |                             |                   |
 +--------------+----------------------+-----------------------------+-------------------+
 
-The block's ``clk_core`` tree has an insertion delay of about 292 ps at SS
+The block's ``clk_core`` tree has an insertion delay of about 304 ps at SS
 (mean over every register and macro clock pin) and 60 ps of skew at most;
 the timing models carry the tree, so the chip balances its own clock to the
 models' clock pins. ``clk_ring`` has its own small tree in the north-west.
