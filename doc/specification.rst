@@ -1156,6 +1156,8 @@ VSS (see the integration notes). The macros draw 75 mW of the block's
 power as fixed estimates, so the channel bank's slots of two 256x64 macros
 are placed on the VDD columns (see *Floorplan*). The sign-off check on the
 routed block of commit b315e8f, before the extra VSS straps, reads
-17.9 mV (2.84%) on VDD and 19.0 mV (3.02%) on VSS at 145.1 mW, and the
-estimate with that run's power table on the routed block of commit
-71bd061 reads 2.76% and 2.70% (Run 15: eight lanes).
+17.9 mV (2.84%) on VDD and 19.0 mV (3.02%) on VSS at 145.1 mW. On the
+routed block of commit 71bd061, with the power table of its own sign-off
+power check (145.9 mW), the estimate reads 2.94% on VDD and 3.02% on VSS,
+whose worst point is a large clock buffer in a channel of the channel bank
+(Run 15: eight lanes).

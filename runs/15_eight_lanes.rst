@@ -333,7 +333,14 @@ registers and logic and the larger tree.
 | The same with the channel bank's slots of two   | 2.59%     | 2.53%     | 18.0%   | 26.4%   |
 | short macros on the VDD columns (placement)     |           |           |         |         |
 +-------------------------------------------------+-----------+-----------+---------+---------+
-| The same on the routed block (commit b315e8f)   | 2.70%     | 2.67%     | 18.0%   | 26.4%   |
+| The same on the routed block (commit b315e8f),  | 2.70%     | 2.67%     | 18.0%   | 26.4%   |
+| with the early layout's power table             |           |           |         |         |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| The same, with its own run's table (sign-off    | 2.84%     | 3.02%     | 18.0%   | 26.4%   |
+| ir on b315e8f read the same)                    |           |           |         |         |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| One more VSS strap in every other pitch over    | 2.94%     | 3.02%     | 19.2%   | 26.4%   |
+| the rows (71bd061, its own run's table)         |           |           |         |         |
 +-------------------------------------------------+-----------+-----------+---------+---------+
 
 The current into each feed point reaches it along one M7 strap and leaves
@@ -397,10 +404,17 @@ The estimate with the run's own power table read the same drops, 2.84% on
 VDD and 3.02% on VSS, whose worst point lies in the lanes' strips, where
 the lanes' registers and logic draw most of the logic's current. Commit
 71bd061 adds one VSS strap in every other M6 pitch over the rows (not
-over the macros, to keep the M6 share at 19.2%), and the estimate on its
-routed block with the same table reads 2.76% on VDD and 2.70% on VSS. No
-whole run has been made on 71bd061. Its flow's routed reports read setup
-+7.4 ps, hold +11.5 ps and no router violation.
+over the macros, to keep the M6 share at 19.2%). With the power table of
+b315e8f's run the estimate on its routed block read 2.76% on VDD and 2.70%
+on VSS, but that table matched only 141.1 mW of its instances, because the
+buffers' names differ between the two layouts. With the table of a sign-off
+power check on 71bd061 itself (145.9 mW, 145.6 mW matched) it reads 2.94%
+on VDD and 3.02% on VSS. The lanes' strips fell to 17.9 mV, and the worst
+VSS point (19.0 mV) is now ``clkbuf_2_1__f__030260_``, a large buffer of
+the channel estimator's gated clock branch, in a channel of the channel
+bank at (261.9, 45.4) um, whose current reaches the grid along the
+channel's rails. So the extra straps did not close the drop. Its flow's
+routed reports read setup +7.4 ps, hold +11.5 ps and no router violation.
 
 The project's own checks and self-tests all passed on the layout of
 b315e8f (``check``, ``check-selftest``, ``stitch-selftest``,
