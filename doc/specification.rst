@@ -1052,7 +1052,9 @@ N or FN only, because their pins lie on M4 along one vertical edge, and a
 macro abuts its neighbour only on its side without pins. Stacked macros
 keep eight rows (2.16 um) apart, because macros that touch top to bottom
 break the M4 spacing rule with their edge shapes. Cells keep a halo of
-0.54 um from every macro. In the channel bank the three slots of two
+0.54 um from every macro, and none are placed in the gap between two
+stacked macros, whose four rows lie between two macros' grids and draw
+their current from them poorly. In the channel bank the three slots of two
 stacked 256x64 macros, which draw 4 mW against 3 mW for a 256x128 macro,
 take the west side of their pairs, where the VDD feed columns cross them
 (see *Power grid*).
@@ -1127,12 +1129,23 @@ the rails nearest the row, in the core and over the macros. Each rail has
 one more M6 strap in every other pitch, on its rail 5.4 um above a regular
 strap of its net: VDD, which has one feed column fewer than VSS (see
 below), over the whole core, and VSS over the rows alone, where the lanes'
-registers and logic draw most of the logic's current.
+registers and logic draw most of the logic's current. Beside each feed row
+each net has one more strap, on the nearest of its rails that keeps 0.8 um
+from the other net's straps (core y = 25.38, 76.68, 125.82, 175.5 and
+225.72 um for VSS; 27.27, 77.49, 125.01, 177.39 and 227.61 um for VDD), in
+the core and over the macros. Most of the drop is spent within about 10 um
+of a feed point, where its whole current still runs in the one M7 strap
+and the M6 straps that cross there, so these straps double the M6 metal
+that leaves each point.
 
-Rails join M7 through M2-M7 stacks of four cuts where a strap of their net
+Rails join M7 through M2-M7 stacks of two cuts where a strap of their net
 crosses them. A rail under an M6 strap of its own net can't, because its
 stack would meet the strap's own V6 array, so it joins the strap through
-M2-M6 stacks of four cuts every 2.16 um. The M6 straps join M7 at every
+M2-M6 stacks of two cuts every 2.16 um. The stacks' M6 pads take about half
+of the grid's M6 tracks; at two cuts (against four before) they leave the
+M6 budget room for the straps beside the feed rows. A stack carries a few
+microamperes (about 230 mA over some 57,000 stacks), which is about 0.1 mV
+across two cuts at the kit's via resistances, worked by hand. The M6 straps join M7 at every
 crossing, and the macros' M4 supply stripes join M7 through M4-M7 stacks.
 Every connect through V6 uses a cut pitch of 0.08 um, which keeps the
 deck's 45 nm between V6 cuts. Over each row of macros a macro grid without

@@ -168,6 +168,25 @@ foreach {bank_left top} [list $core_x0 $bank_top [expr {$core_x0 + 2 * $pair_wid
 }
 create_blockage -region [list $west_right $core_y0 $east_left $east_top] -max_density $channel_density
 
+# Keep cells out of the gap between two stacked short macros
+# Its four rows lie between two macros' grids and away from the feed rows; a clock buffer placed there had the
+# block's worst VSS drop (17.6 mV in the estimate, against 16.7 mV at the next worst place).
+set gaps 0
+foreach lower $macros {
+  if {[[$lower getMaster] getName] ne "fakeram_256x64"} continue
+  lassign [$lower getLocation] x y
+  set top [expr {$y + [[$lower getMaster] getHeight]}]
+  foreach upper $macros {
+    lassign [$upper getLocation] ux uy
+    if {$upper ne $lower && $ux == $x && $uy > $top && $uy - $top <= round($macro_gap * 1e3)} {
+      create_blockage -region [list [expr {$x / 1e3}] [expr {$top / 1e3}] [expr {($x + [[$lower getMaster] getWidth]) / 1e3}] \
+        [expr {$uy / 1e3}]]
+      incr gaps
+    }
+  }
+}
+puts "floorplan: $gaps gaps between stacked macros blocked"
+
 # Report and save
 set tap_area 0.0
 set taps 0

@@ -33,15 +33,25 @@ foreach offset $feed_pairs {
 add_pdn_stripe -grid core -layer M6 -nets VDD -width 0.288 -pitch 21.6 -offset 16.47
 add_pdn_stripe -grid core -layer M6 -nets VSS -width 0.288 -pitch 21.6 -offset 15.66
 
+# Add one strap of each net beside each feed row
+# Most of the drop is spent within 10 um of a feed point, where its whole current still runs in the one M7 strap and
+# the one M6 strap that cross there. A second M6 strap of the net, on the nearest of its rails that clears the other
+# net's straps by 0.8 um, doubles the M6 metal that leaves the point (core y; the feed rows lie at 26.36 + 50 k).
+set feed_plates {VSS 25.38 VDD 27.27 VSS 76.68 VDD 77.49 VSS 125.82 VDD 125.01 VSS 175.5 VDD 177.39 VSS 225.72 VDD 227.61}
+foreach {net offset} $feed_plates {
+  add_pdn_stripe -grid core -layer M6 -nets $net -width 0.288 -pitch 10.8 -offset $offset -number_of_straps 1
+}
+
 # Join the rails to the straps
 # A rail under an M6 strap of its own net reaches M7 only through that strap, hence the M2-M6 connect. Its via is
-# held to four cuts: unbounded it runs the rail's whole length on M3 to M5 and blocks the channels' pin escapes.
-# The M2-M7 stacks are held to four cuts too. Their M6 pads take most of the M6 tracks over the logic, and the
-# narrower pads leave room in the M6 budget for the extra straps above.
+# held to two cuts: unbounded it runs the rail's whole length on M3 to M5 and blocks the channels' pin escapes.
+# The M2-M7 stacks are held to two cuts. Their M6 pads take half of the grid's M6 tracks over the logic; at two cuts
+# they leave room in the M6 budget for the extra straps above, and a stack still carries its few microamperes with
+# under a millivolt across it.
 # The deck wants 45 nm between V6 cuts, which the default arrays break, so every connect through V6 sets its cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M6} -cut_pitch {0.08 0.08} -max_columns 4
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 4
+add_pdn_connect -grid core -layers {M2 M6} -cut_pitch {0.08 0.08} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Lay M6 straps over the macros in line with the core's and stack vias from their M4 supply pins to M7
@@ -55,15 +65,16 @@ set units [$block getDbUnitsPerMicron]
 set core_y [[$block getCoreArea] yMin]
 set macro_rows [dict create]
 set macro_heights [dict create]
+# Macros are grouped by their base and their height, since a tall and a short macro can stand on one base.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set y [lindex [$inst getLocation] 1]
+    set y [lindex [$inst getLocation] 1]_[[$inst getMaster] getHeight]
     dict lappend macro_rows $y [regsub -all {[][\\.*+?(){}^$|]} [$inst getName] {\\&}]
     dict set macro_heights $y [expr {double([[$inst getMaster] getHeight]) / $units}]
   }
 }
-foreach y [lsort -integer [dict keys $macro_rows]] {
-  set base [expr {double($y - $core_y) / $units}]
+foreach y [lsort [dict keys $macro_rows]] {
+  set base [expr {double([lindex [split $y _] 0] - $core_y) / $units}]
   set height [dict get $macro_heights $y]
   set offset [expr {fmod(10.26 - $base, 10.8)}]
   if {$offset < 0} { set offset [expr {$offset + 10.8}] }
@@ -74,7 +85,12 @@ foreach y [lsort -integer [dict keys $macro_rows]] {
   add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.288 -pitch 10.8 -offset [expr {$offset + 0.81}]
   add_pdn_stripe -grid macros_$y -layer M6 -nets VDD -width 0.288 -pitch 21.6 -offset $vdd_offset
 
-  # Continue the feed-row pairs that cross this row of macros
+  # Continue the feed-row pairs and their added straps that cross this row of macros
+  foreach {net plate} $feed_plates {
+    set plate_offset [expr {$plate - $base}]
+    if {$plate_offset < 1 || $plate_offset > $height - 1} continue
+    add_pdn_stripe -grid macros_$y -layer M6 -nets $net -width 0.288 -pitch 10.8 -offset $plate_offset -number_of_straps 1
+  }
   foreach pair $feed_pairs {
     set feed_offset [expr {$pair - $base}]
     if {$feed_offset < 1 || $feed_offset > $height - 1} continue
