@@ -343,6 +343,57 @@ registers and logic and the larger tree.
 | the rows (71bd061, its own run's table)         |           |           |         |         |
 +-------------------------------------------------+-----------+-----------+---------+---------+
 
+Past commit 71bd061 each candidate grid was built by the flow's grid step
+on the floorplan (for its track shares, by the layout check's script) and
+spliced onto the routed block of 71bd061, whose cells and fill stay where
+they are, for the estimate with that block's own power table (145.6 mW
+matched):
+
++-------------------------------------------------+-----------+-----------+---------+---------+
+| Grid on the routed block of 71bd061             | VDD       | VSS       | M6      | M7      |
++=================================================+===========+===========+=========+=========+
+| 71bd061's own grid, built again                 | 2.94%     | 3.02%     | 19.2%   | 26.4%   |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| M2-M6 and M2-M7 stacks of three cuts            | 2.97%     | 3.06%     | 18.4%   | 26.4%   |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| Stacks of two cuts                              | 3.02%     | 3.13%     | 17.7%   | 26.4%   |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| Two cuts, the VSS strap in every other pitch    | 3.02%     | 2.92%     | 18.3%   | 26.4%   |
+| over the macros too                             |           |           |         |         |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| Two cuts, VSS straps every 5.4 um over the      | 3.02%     | 2.97%     | 19.5%   | 26.4%   |
+| whole core                                      |           |           |         |         |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| Two cuts, one more strap of each net beside     | 2.73%     | 2.79%     | 19.4%   | 26.4%   |
+| each feed row (kept)                            |           |           |         |         |
++-------------------------------------------------+-----------+-----------+---------+---------+
+| Two cuts, two more straps of each net beside    | not run   | not run   | 20.4%   | 26.4%   |
+| each feed row                                   |           |           |         |         |
++-------------------------------------------------+-----------+-----------+---------+---------+
+
+The drop of 71bd061 is spent mostly near the feed points. Binned by the
+distance from the nearest VSS feed point, its cells' median drop is
+3.4 mV within 2.5 um, 9.0 mV at 10 um and 11.4 mV at 20 um, so most of a
+typical cell's drop is spent within 10 um of a point, where the whole
+current of a point (about 5 mA) still runs in the one M7 strap under it
+and the one or two M6 straps of its net that cross there. A strap spread
+evenly over the core (the last two rows but one) lowers the far part only.
+The stacks' M6 pads took half of the grid's M6 tracks (9.6 of 19.2
+points, measured by leaving the straps out of the layout check's count),
+and a stack carries only a few microamperes, so stacks of two cuts free
+1.5 points of M6 for one more strap of each net beside each of the five
+feed rows, which double the M6 metal that leaves every point: 1.3 mV less
+on VSS and VDD alike. Stacks of one cut would have freed 2.2 points, but the
+estimate of that grid read hundreds of millivolts in the north, so parts of
+it were no longer joined; it was not pursued. Two more straps of each net
+beside each row exceed the M6 budget.
+
+With the kept grid the worst VSS point (17.6 mV) was the clock buffer
+``clkbuf_2_1__f__030260_`` in the 2.16 um gap between two stacked 256x64
+macros of the channel bank, against 16.7 mV at the next worst place, and
+its cells' current reaches the grid only through the short rails in that
+gap. The floorplan now places no cell in such gaps (three of them).
+
 The current into each feed point reaches it along one M7 strap and leaves
 that strap only where M6 straps of its net cross it. On release 1.3's
 grid a feed strap carried 2.2 to 3.7 mA for 4.5 to 6.3 um before such a

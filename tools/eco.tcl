@@ -32,8 +32,12 @@ remove_fillers
 # Repair on the extracted routes
 # The hold margin covers the few picoseconds by which sign-off's extraction reads hold worse at FF, and the setup
 # margin the 6.4 ps by which it read the descriptor port's path into its queue's clock gate worse at SS.
+# The functional round repairs at high effort: at normal effort the layout of the feed-row straps ended 2.3 ps short
+# on one whitening register (its third round undone for too little gain, with or without the added rounds), and at
+# high effort it ended 9.8 ps over, in about the same time. The shift round repairs hold alone.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -extract_args $extraction -setup_margin 20 -hold_margin 8 -all_gains
+if {$mode eq "func"} { set_effort high }
+repair_routed_timing -extract_args $extraction -setup_margin 20 -hold_margin 8 -all_gains -more_rounds
 puts "eco: $mode mode after repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
