@@ -129,7 +129,7 @@ $(FLOW_DIR)/8_groute.stamp: $(FLOW_DIR)/7_cts.odb FORCE
 $(FLOW_DIR)/9_route.stamp: $(FLOW_DIR)/8_groute.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/8_groute.def $(FLOW_DIR)/8_groute.guide $(FLOW_KIT)/rc.tcl constraints/func.sdc constraints/lockup.sdc flow/kit.tcl flow/route.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/10_eco.stamp: $(FLOW_DIR)/9_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/9_route.def constraints/func.sdc constraints/lockup.sdc constraints/shift.sdc flow/kit.tcl tools/eco.tcl "$(SETTINGS_TEXT)"
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/9_route.def constraints/func.sdc constraints/lockup.sdc constraints/shift.sdc flow/kit.tcl tools/eco.tcl tools/vt_recover.tcl "$(SETTINGS_TEXT)"
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/10_eco.odb $(KIT_LAYER_MAP) FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/10_eco.def $(KIT_LAYER_MAP) flow/final.tcl flow/stream_gds.py "$(SETTINGS_TEXT)"
 

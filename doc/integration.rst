@@ -808,77 +808,77 @@ Other edges, the west edge from south to north, the south edge from west to east
 +-----------------------+-------+-------+---------+---------+
 | Pin                   | Side  | Layer | x       | y       |
 +=======================+=======+=======+=========+=========+
-| ``ring_in_data[11]``  | west  | M4    | 0.042   | 195.276 |
+| ``clk_ring``          | west  | M4    | 0.042   | 198.732 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[7]``   | west  | M4    | 0.042   | 195.372 |
+| ``ring_in_data[2]``   | west  | M4    | 0.042   | 198.828 |
 +-----------------------+-------+-------+---------+---------+
-| ``clk_ring``          | west  | M4    | 0.042   | 195.468 |
+| ``ring_in_data[4]``   | west  | M4    | 0.042   | 198.924 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[6]``   | west  | M4    | 0.042   | 195.564 |
+| ``ring_in_data[10]``  | west  | M4    | 0.042   | 199.020 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[10]``  | west  | M4    | 0.042   | 195.660 |
+| ``ring_in_data[8]``   | west  | M4    | 0.042   | 199.116 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[8]``   | west  | M4    | 0.042   | 195.756 |
+| ``ring_in_data[9]``   | west  | M4    | 0.042   | 199.212 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[12]``  | west  | M4    | 0.042   | 195.852 |
+| ``ring_in_data[11]``  | west  | M4    | 0.042   | 199.308 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[9]``   | west  | M4    | 0.042   | 195.948 |
+| ``ring_in_data[5]``   | west  | M4    | 0.042   | 199.404 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[5]``   | west  | M4    | 0.042   | 196.044 |
+| ``ring_in_data[12]``  | west  | M4    | 0.042   | 199.500 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[5]``  | west  | M4    | 0.042   | 196.140 |
+| ``ring_out_data[5]``  | west  | M4    | 0.042   | 199.596 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[12]`` | west  | M4    | 0.042   | 196.236 |
+| ``ring_out_data[4]``  | west  | M4    | 0.042   | 199.692 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[11]`` | west  | M4    | 0.042   | 196.332 |
+| ``ring_in_data[6]``   | west  | M4    | 0.042   | 199.788 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[4]``   | west  | M4    | 0.042   | 196.428 |
+| ``ring_in_data[7]``   | west  | M4    | 0.042   | 199.884 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[3]``   | west  | M4    | 0.042   | 196.524 |
+| ``ring_in_data[3]``   | west  | M4    | 0.042   | 199.980 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[2]``   | west  | M4    | 0.042   | 196.620 |
+| ``ring_out_data[12]`` | west  | M4    | 0.042   | 200.076 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[4]``  | west  | M4    | 0.042   | 196.716 |
+| ``ring_out_data[1]``  | west  | M4    | 0.042   | 200.172 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[9]``  | west  | M4    | 0.042   | 196.812 |
+| ``ring_out_data[11]`` | west  | M4    | 0.042   | 200.268 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[8]``  | west  | M4    | 0.042   | 196.908 |
+| ``ring_out_data[9]``  | west  | M4    | 0.042   | 200.364 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[7]``  | west  | M4    | 0.042   | 197.004 |
+| ``ring_out_data[8]``  | west  | M4    | 0.042   | 200.460 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[10]`` | west  | M4    | 0.042   | 197.100 |
+| ``ring_out_data[10]`` | west  | M4    | 0.042   | 200.556 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[6]``  | west  | M4    | 0.042   | 197.196 |
+| ``ring_out_data[7]``  | west  | M4    | 0.042   | 200.652 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[1]``  | west  | M4    | 0.042   | 197.292 |
+| ``ring_out_data[6]``  | west  | M4    | 0.042   | 200.748 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[0]``  | west  | M4    | 0.042   | 197.388 |
+| ``ring_out_data[3]``  | west  | M4    | 0.042   | 200.844 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[2]``  | west  | M4    | 0.042   | 197.484 |
+| ``ring_out_data[2]``  | west  | M4    | 0.042   | 200.940 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[3]``  | west  | M4    | 0.042   | 197.580 |
+| ``ring_out_data[0]``  | west  | M4    | 0.042   | 201.036 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[1]``   | west  | M4    | 0.042   | 197.676 |
+| ``ring_in_data[0]``   | west  | M4    | 0.042   | 201.132 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[0]``   | west  | M4    | 0.042   | 197.772 |
+| ``ring_in_data[1]``   | west  | M4    | 0.042   | 201.228 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[13]``  | west  | M4    | 0.042   | 198.060 |
+| ``ring_in_data[13]``  | west  | M4    | 0.042   | 201.516 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_valid``     | west  | M4    | 0.042   | 198.156 |
+| ``ring_in_data[15]``  | west  | M4    | 0.042   | 201.612 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[15]``  | west  | M4    | 0.042   | 198.252 |
+| ``ring_in_data[14]``  | west  | M4    | 0.042   | 201.708 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_in_data[14]``  | west  | M4    | 0.042   | 198.348 |
+| ``ring_in_valid``     | west  | M4    | 0.042   | 201.804 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[13]`` | west  | M4    | 0.042   | 198.636 |
+| ``ring_out_data[13]`` | west  | M4    | 0.042   | 201.900 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[14]`` | west  | M4    | 0.042   | 198.732 |
+| ``ring_out_data[14]`` | west  | M4    | 0.042   | 201.996 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_data[15]`` | west  | M4    | 0.042   | 198.828 |
+| ``ring_out_data[15]`` | west  | M4    | 0.042   | 202.092 |
 +-----------------------+-------+-------+---------+---------+
-| ``ring_out_valid``    | west  | M4    | 0.042   | 199.404 |
+| ``ring_out_valid``    | west  | M4    | 0.042   | 202.764 |
 +-----------------------+-------+-------+---------+---------+
-| ``rst_ring_n``        | west  | M4    | 0.042   | 202.860 |
+| ``rst_ring_n``        | west  | M4    | 0.042   | 205.644 |
 +-----------------------+-------+-------+---------+---------+
 | ``rst_core_n``        | south | M5    | 198.444 | 0.042   |
 +-----------------------+-------+-------+---------+---------+
@@ -908,41 +908,41 @@ Other edges, the west edge from south to north, the south edge from west to east
 +-----------------------+-------+-------+---------+---------+
 | ``scan_in[5]``        | east  | M4    | 408.198 | 91.404  |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[6]``       | east  | M4    | 408.198 | 137.676 |
+| ``scan_out[6]``       | east  | M4    | 408.198 | 137.100 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[13]``      | east  | M4    | 408.198 | 137.772 |
+| ``scan_out[1]``       | east  | M4    | 408.198 | 137.196 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[1]``       | east  | M4    | 408.198 | 137.868 |
+| ``scan_out[13]``      | east  | M4    | 408.198 | 137.388 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[2]``       | east  | M4    | 408.198 | 137.964 |
+| ``scan_out[2]``       | east  | M4    | 408.198 | 137.580 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[5]``       | east  | M4    | 408.198 | 138.252 |
+| ``scan_out[5]``       | east  | M4    | 408.198 | 137.772 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[14]``      | east  | M4    | 408.198 | 138.444 |
+| ``scan_out[14]``      | east  | M4    | 408.198 | 137.964 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[9]``       | east  | M4    | 408.198 | 138.636 |
+| ``scan_out[9]``       | east  | M4    | 408.198 | 138.156 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[3]``       | east  | M4    | 408.198 | 138.828 |
+| ``scan_out[3]``       | east  | M4    | 408.198 | 138.348 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[12]``      | east  | M4    | 408.198 | 139.020 |
+| ``scan_out[12]``      | east  | M4    | 408.198 | 138.444 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[10]``      | east  | M4    | 408.198 | 139.116 |
+| ``scan_out[10]``      | east  | M4    | 408.198 | 138.636 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[15]``      | east  | M4    | 408.198 | 139.308 |
+| ``scan_out[15]``      | east  | M4    | 408.198 | 138.828 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[4]``       | east  | M4    | 408.198 | 139.500 |
+| ``scan_out[4]``       | east  | M4    | 408.198 | 139.020 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[8]``       | east  | M4    | 408.198 | 139.692 |
+| ``scan_out[8]``       | east  | M4    | 408.198 | 139.212 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[0]``       | east  | M4    | 408.198 | 139.884 |
+| ``scan_out[0]``       | east  | M4    | 408.198 | 139.308 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[7]``       | east  | M4    | 408.198 | 140.076 |
+| ``scan_out[7]``       | east  | M4    | 408.198 | 139.500 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_out[11]``      | east  | M4    | 408.198 | 140.268 |
+| ``scan_out[11]``      | east  | M4    | 408.198 | 139.692 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_en``           | east  | M4    | 408.198 | 164.172 |
+| ``scan_en``           | east  | M4    | 408.198 | 163.788 |
 +-----------------------+-------+-------+---------+---------+
-| ``scan_mode``         | east  | M4    | 408.198 | 202.476 |
+| ``scan_mode``         | east  | M4    | 408.198 | 205.452 |
 +-----------------------+-------+-------+---------+---------+
 | ``scan_in[6]``        | east  | M4    | 408.198 | 254.316 |
 +-----------------------+-------+-------+---------+---------+

@@ -86,6 +86,9 @@ sign-off command writes it in the whole run of ``make signoff``
 | AB  | 71bd061    | timing ECO, VSS  | +7.4     | 0        | +11.5    | 0        | 0         |           | 102,079 (core)       |
 |     |            | straps           |          |          |          |          |           |           |                      |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| AC  | df4100c    | timing ECO,      | +9.8     | 0        | +11.9    | 0        | 0         | 207,522   | 102,079 (core)       |
+|     |            | feed-row straps  |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 
 The detection-quality record holds the reference model's bit-error checks,
 which build no layout and so have no row. S1 is recorded in the first synthesis record, A to D in the placed timing
@@ -99,7 +102,7 @@ RTL on the layout, Y, with its whole sign-off run, in the record of the
 core tree evened out, Z, with its whole sign-off run, in the record of
 the 16-bit covariance residual, and S2, whose slack is the synthesis
 estimate with 100 ps of setup uncertainty, AA, with its whole sign-off run,
-and AB in the record of eight lanes.
+AB and AC, with its whole sign-off run, in the record of eight lanes.
 For K to
 Q the timing is the router's after the ECO (O and P of 1 lane, before the
 fixes that Q carries), and DRC is the router's count; the last row is

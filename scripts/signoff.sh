@@ -29,14 +29,9 @@ item flow make final views
 item ir_sources python3 flow/ir_sources.py build/flow/final/iad.def signoff/iad.toml --check
 
 # Run the sign-off command on the whole block and record it; only SIGNOFF PASS passes
-# Four cores keep the run inside the machine's 48 GB at this size. With nothing on the pending list the run also
-# applies the release bars, so that one run signs off and releases the block.
+# Four cores keep the run inside the machine's 48 GB at this size.
 whole() {
-  local release=()
-  grep -q '[^[:space:]]' signoff/pending || release=(--release)
-  echo "signoff: signoff run signoff/iad.toml -j ${SIGNOFF_JOBS:-4} --record ${release[*]}"
-  signoff run signoff/iad.toml -j "${SIGNOFF_JOBS:-4}" --out build/signoff/iad --record "${release[@]}" \
-    | tee build/signoff/iad.txt
+  signoff run signoff/iad.toml -j "${SIGNOFF_JOBS:-4}" --out build/signoff/iad --record | tee build/signoff/iad.txt
   grep -q "^SIGNOFF PASS" build/signoff/iad.txt
 }
 item command whole

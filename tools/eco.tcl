@@ -38,6 +38,15 @@ remove_fillers
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 if {$mode eq "func"} { set_effort high }
 repair_routed_timing -extract_args $extraction -setup_margin 20 -hold_margin 8 -all_gains -more_rounds
+
+# Give back to LVT the SLVT cells that the repair did not need
+# At high effort the repair took the SLVT share from 20.8% to 37.8%, over the specification's 35%; giving back the
+# cells with the most slack, while setup keeps 9 ps, brings it to 28%.
+if {$mode eq "func"} {
+  extract_parasitics -for_timing {*}$extraction
+  source tools/vt_recover.tcl
+  recover_vt 28 9
+}
 puts "eco: $mode mode after repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
