@@ -1,6 +1,62 @@
 Blencathra-IAD release notes
 ============================
 
+Release 2.0
+-----------
+
+Release 2.0 builds the block at eight candidate lanes in a new outline, with
+the static drop inside 3% on both rails. Its figures come from ``make
+signoff`` on a clean checkout of commit @@SIGNOFF_COMMIT@@ with an empty build
+folder, and from the release run (``signoff run --release``) on the same
+layout (Run 16: release 2.0). The RTL is frozen at commit 25f565f, which sets
+the lane count to 8, and the outline with it. Commit f38a2bb, the last of
+release 1.3, still builds the block at one lane.
+
+What changed
+~~~~~~~~~~~~
+
+- Eight lanes, within the requirements' range of 6 to 20. A full slot at
+  512 candidates per RE takes 283.9 us against the 500 us that HARQ
+  feedback leaves (2.27 ms at one lane), and every candidate count up to
+  512 sustains the full band. The packer's credits come back 6 cycles
+  before they are needed, so eight lanes do not stall (design review L4
+  to L10).
+- The block synthesizes to 178,785 cells (105,990 at one lane), against
+  1.5 x 150,000, and places @@PLACED@@ standard cells at @@UTIL@@ utilization.
+- A new outline: a core of 403.92 x 252.72 um (die 408.24 x 257.04 um),
+  1.6:1 at 60% planned fill. The channel bank lies in one row at the
+  south-east, each lane in a strip of its own above it, lane 0 beside the
+  per-RE unit and lane 7 under the packer, and the merge and packer under
+  the LLR pins. The north-edge streams keep the neighbours' order: the
+  grid stream over the grid bank, the descriptor over 50 um beside it and
+  the LLR stream over the last 100 um. The ring pins stay on the west
+  edge, ``clk_core`` and ``rst_core_n`` lie at the south between the banks,
+  and the scan ports on the east edge. The integration notes' pin table
+  follows the new layout.
+- The power grid is designed against the feed lattice: M6 pairs through the
+  feed rows and one more strap of each net beside each of them, one more
+  strap in every other pitch (VDD over the whole core, VSS over the rows),
+  two-cut stacks from the rails, and the channel bank's 4 mW slots on the
+  VDD columns. No cell stands in the gaps between stacked macros. The grid
+  takes 19.4% of the M6 tracks and 26.4% of the M7 tracks.
+- The routed ECO repairs the functional mode at high effort and then gives
+  back to LVT the SLVT cells whose slack it did not need (SLVT 28.0%).
+- A second bench checks that no macro sees a clock edge while its enable
+  is low; unit benches at eight lanes answer the top-level bench's
+  surviving mutants 12, 27 and 29.
+- The sign-off configuration takes the new lock: lanes 6 to 20, the slot
+  goal ``slot_detect_us_512`` and the size bound of 1.5 x 150,000 cells.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+@@SIGNED@@
+
+Open items
+~~~~~~~~~~
+
+@@OPEN@@
+
 Release 1.3
 -----------
 
@@ -236,8 +292,9 @@ Open items
 |                             |                                      | the macros' clock edges yet               |
 +-----------------------------+--------------------------------------+-------------------------------------------+
 
-The lane count of 1 is the requirements' allowance below 6, not an open
-item. It sustains the full band at up to 64 candidates per RE.
+The lane count of 1 was then taken as an allowance below 6 that the
+requirements have since withdrawn; release 2.0 builds 8 lanes. One lane
+sustains the full band at up to 64 candidates per RE.
 
 Estimates
 ~~~~~~~~~

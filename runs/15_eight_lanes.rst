@@ -309,6 +309,57 @@ On the layout of commit 6aa8138 (the same floorplan before the grid below)
 the sign-off command's slack check read +7.9 ps of setup and +28.7 ps of
 hold in the functional mode at SS.
 
+With the feed-row straps and the blocked gaps (commit 0fed3a6) global
+routing left setup at -91.8 ps, and the ECO at normal effort kept two
+rounds and ended 2.3 ps short on one register of the per-RE unit
+(``u_whitening.norm_bq[17]``, 509 ps of logic, its capture clock 41 ps
+earlier than its launch clock); its third round was undone for too little
+gain, with or without the added rounds. Five trials of the functional ECO
+were run from the same shift-mode database (flow's extraction at SS and
+FF):
+
++------------------------------------------+-----------+-----------+-----------+
+| Functional ECO                           | Setup     | Hold      | SLVT      |
++==========================================+===========+===========+===========+
+| Normal effort, 20 ps target              | -2.4 ps   | +8.7 ps   | 24.1%     |
++------------------------------------------+-----------+-----------+-----------+
+| High effort, 20 ps target                | +9.8 ps   | +11.9 ps  | 37.8%     |
++------------------------------------------+-----------+-----------+-----------+
+| High effort, 8 ps target                 | +6.0 ps   | +11.7 ps  | 36.4%     |
++------------------------------------------+-----------+-----------+-----------+
+| High effort, no threshold swaps          | -40.5 ps  | +8.1 ps   | 20.6%     |
++------------------------------------------+-----------+-----------+-----------+
+| Normal effort, then high effort at 8 ps  | -1.1 ps   | +12.0 ps  | not read  |
++------------------------------------------+-----------+-----------+-----------+
+| High effort, 20 ps target, then the      | +9.2 ps   | +11.9 ps  | 28.0%     |
+| threshold recovery (commit 32be4fb)      |           |           |           |
++------------------------------------------+-----------+-----------+-----------+
+| The same with the slew repair aimed at   | +9.0 ps   | +9.7 ps   | 28.0%     |
+| 288 ps (kept, commit @@ECO_COMMIT@@)     |           |           |           |
++------------------------------------------+-----------+-----------+-----------+
+
+At high effort the repair swaps cells to SLVT far beyond the paths that
+need it (20.8% before the functional round), over the specification's
+35%. The recovery (``tools/vt_recover.tcl``) ranks the SLVT cells off
+the clock networks by the worst setup slack at their outputs and gives
+them back to LVT one at a time, each kept only while the block's setup
+slack stays at 9 ps or more, until the share is 28%. Swaps taken in
+batches had failed: cells with 88 ps of slack each lay on the same carry
+chains, and a batch of 42 took setup to -12 ps. One at a time, 20,595
+swaps took about two minutes, 103 were refused, and no slew, capacitance
+or fanout limit broke. An LVT cell has the same footprint and pins as its SLVT twin,
+so the swaps need no routing. Cells with an untimed output, which lie in
+the clock networks, keep their threshold.
+
+The whole sign-off run on the layout of commit 32be4fb failed its
+electrical check: 28 scan-enable pins of one net of 64 flops in lane 6
+read 330 ps of slew at SS against Liberty's 320 ps, where the flow's
+extraction read 308 ps; its driver, a BUFx12f, was LVT before the
+recovery too. The ECO now aims the slew repair at 288 ps (90% of the
+limit) in both modes, which finds 108 pins to repair on the flow's
+extraction, and a threshold swap must keep the slew on its cell's nets
+within the same 288 ps.
+
 Power grid and static drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

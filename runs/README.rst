@@ -86,7 +86,7 @@ sign-off command writes it in the whole run of ``make signoff``
 | AB  | 71bd061    | timing ECO, VSS  | +7.4     | 0        | +11.5    | 0        | 0         |           | 102,079 (core)       |
 |     |            | straps           |          |          |          |          |           |           |                      |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
-| AC  | df4100c    | timing ECO,      | +9.8     | 0        | +11.9    | 0        | 0         | 207,522   | 102,079 (core)       |
+| AC  | 32be4fb    | timing ECO,      | +9.2     | 0        | +11.9    | 0        | 0         | 210,823   | 102,079 (core)       |
 |     |            | feed-row straps  |          |          |          |          |           |           |                      |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 

@@ -26,6 +26,11 @@ if {$mode eq "func"} {
 set_propagated_clock [all_clocks]
 set_dont_use $barred_cells
 
+# Aim the slew repair at 90% of Liberty's 320 ps limit at the flops' pins
+# Sign-off's extraction read up to 7% more slew than the flow's on long nets: a scan-enable net of 64 flops in lane 6
+# read 308 ps here and 330 ps there. At 288 ps the flow's extraction finds 108 pins to repair.
+set_max_transition 288 [current_design]
+
 # Take the fill out so that new and resized cells find room
 remove_fillers
 
@@ -41,11 +46,12 @@ repair_routed_timing -extract_args $extraction -setup_margin 20 -hold_margin 8 -
 
 # Give back to LVT the SLVT cells that the repair did not need
 # At high effort the repair took the SLVT share from 20.8% to 37.8%, over the specification's 35%; giving back the
-# cells with the most slack, while setup keeps 9 ps, brings it to 28%.
+# cells with the most slack, while setup keeps 9 ps, brings it to 28%. A swap must leave the slew on its nets within
+# the 288 ps that the repair aims at.
 if {$mode eq "func"} {
   extract_parasitics -for_timing {*}$extraction
   source tools/vt_recover.tcl
-  recover_vt 28 9
+  recover_vt 28 9 288
 }
 puts "eco: $mode mode after repair"
 report_worst_slack -max -digits 1

@@ -1,14 +1,14 @@
 # Threshold-voltage recovery on the routed database
 # The functional ECO at high effort closes setup by swapping many cells to SLVT, also where slack is ample. This
 # gives back to LVT the SLVT cells with the most slack, one at a time, until the SLVT share is down to a target. A swap
-# is kept only while setup stays at the floor, and a chunk of swaps that breaks a slew, capacitance or fanout limit
-# is taken back. An LVT cell
+# is kept only while setup stays at the floor and the slew on the cell's nets stays under a bound below the limits,
+# and a chunk of swaps that breaks a slew, capacitance or fanout limit is taken back. An LVT cell
 # of ASAP7 has the same footprint and pins as its SLVT twin, so the swaps need no new routing. Cells on clock nets,
 # and cells with an untimed output, which lie in the clock networks, keep their threshold, so that the trees keep
 # their latencies.
 #
-# recover_vt share floor: share is the SLVT share of the standard cells to reach (percent), floor the setup slack
-# that the block keeps (time units).
+# recover_vt share floor slew: share is the SLVT share of the standard cells to reach (percent), floor the setup
+# slack that the block keeps, and slew the most that a swap may leave on the nets of the cell (time units).
 
 proc vt_counts {} {
   set slvt 0
@@ -27,12 +27,25 @@ proc worst_setup {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 
+# The worst slew on the nets that a cell drives, at the driver and at every load
+proc worst_output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    foreach other [$net getITerms] {
+      set value [get_property [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]] slew_max]
+      if {[string is double -strict $value] && $value > $worst} { set worst $value }
+    }
+  }
+  return $worst
+}
+
 proc limit_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
 }
 
-proc recover_vt {share floor} {
+proc recover_vt {share floor slew} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   lassign [vt_counts] slvt total
@@ -73,7 +86,7 @@ proc recover_vt {share floor} {
       lassign $item slack inst twin
       set master [$inst getMaster]
       $inst swapMaster $twin
-      if {[worst_setup] < $floor} {
+      if {[worst_setup] < $floor || [worst_output_slew $inst] > $slew} {
         $inst swapMaster $master
         dict set refused [$inst getName] 1
       } else {
