@@ -978,15 +978,13 @@ the VSS columns. Each point sits on the strap of its net nearest to the
 lattice position. The points are listed in the sign-off configuration under
 ``[power]``.
 
-With this feed, the block's own static drop at SS on the workload
-(145.1 mW) is 17.9 mV (2.84%) on VDD and 19.0 mV (3.02%) on VSS in the
-whole sign-off run of commit b315e8f, against a budget of 3% (18.9 mV) for
-each rail. VSS misses it by 0.1 mV in the lanes' strips in the north-east.
-Commit 71bd061 adds VSS straps over the rows, which lower the lanes' strips
-to 17.9 mV, and its estimate reads 2.94% on VDD and 3.02% on VSS, the worst
-point at a clock buffer in a channel of the channel bank. A feed that is sparser
-than this lattice, or offset from it, gives more drop, and the chip's own
-drop adds to it. Nothing of the block lies on M8, M9, V7 or V8.
+With this feed, the block's own static drop at SS on the workload is
+17.0 mV (2.69%) on VDD and 16.8 mV (2.67%) on VSS (146.9 mW) in the whole sign-off run of commit 25c23b7, against a budget
+of 3% (18.9 mV) for each rail. The grid takes 19.4% of the M6 tracks and
+26.4% of the M7 tracks. A feed that is sparser than this lattice, or offset
+from it, gives more drop, and the chip's own drop adds to it: in a
+hierarchy the 3% is shared out between the levels. Nothing of the block
+lies on M8, M9, V7 or V8.
 
 Clocks and resets
 -----------------

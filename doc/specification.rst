@@ -1156,8 +1156,8 @@ then left out.
 A track counts as taken where a minimum-width wire on it would come closer
 to a grid shape than the technology LEF's spacing table allows at that
 shape's width (0.072 um beside the straps), with the via-stack pads
-counted. The grid takes 19.2% of the M6 tracks and 26.4% of the M7 tracks,
-against the limits of 20% and 30% (layout check, commit 71bd061).
+counted. The grid takes 19.4% of the M6 tracks and 26.4% of the M7 tracks,
+against the limits of 20% and 30% (layout check, commit 25c23b7).
 
 Static IR drop is judged at SS (limit 18.9 mV, 3% of 0.63 V), with each rail
 fed at points on its M7 straps on a 50 um lattice, the VSS lattice 25 um
@@ -1168,9 +1168,8 @@ VDD columns 29 um inside them, so VDD has eight columns against nine of
 VSS (see the integration notes). The macros draw 75 mW of the block's
 power as fixed estimates, so the channel bank's slots of two 256x64 macros
 are placed on the VDD columns (see *Floorplan*). The sign-off check on the
-routed block of commit b315e8f, before the extra VSS straps, reads
-17.9 mV (2.84%) on VDD and 19.0 mV (3.02%) on VSS at 145.1 mW. On the
-routed block of commit 71bd061, with the power table of its own sign-off
-power check (145.9 mW), the estimate reads 2.94% on VDD and 3.02% on VSS,
-whose worst point is a large clock buffer in a channel of the channel bank
+routed block of commit 25c23b7 reads 17.0 mV (2.69%) on VDD and 16.8 mV (2.67%) on VSS
+at 146.9 mW (Run 16: release 2.0).
+Before the straps beside the feed rows, the two-cut stacks and the blocked
+gaps, the routed block of commit b315e8f read 2.84% on VDD and 3.02% on VSS
 (Run 15: eight lanes).

@@ -335,7 +335,7 @@ FF):
 | threshold recovery (commit 32be4fb)      |           |           |           |
 +------------------------------------------+-----------+-----------+-----------+
 | The same with the slew repair aimed at   | +9.0 ps   | +9.7 ps   | 28.0%     |
-| 288 ps (kept, commit @@ECO_COMMIT@@)     |           |           |           |
+| 288 ps (kept, commit 25c23b7)            |           |           |           |
 +------------------------------------------+-----------+-----------+-----------+
 
 At high effort the repair swaps cells to SLVT far beyond the paths that

@@ -1,20 +1,21 @@
 name,figure,value
-iad,bench_cycles,1.25614e+06
-iad,bench_lanes,1
-iad,bench_re_cycles_32,32
-iad,bench_re_cycles_512,512
-iad,cell_area_um2,18304.1
-iad,core_area_um2,82301.2
-iad,die_area_um2,84867.3
+iad,bench_cycles,159452
+iad,bench_lanes,8
+iad,bench_re_cycles_32,4.037
+iad,bench_re_cycles_512,64
+iad,cell_area_um2,30203.8
+iad,core_area_um2,102079
+iad,die_area_um2,104934
 iad,excepted_endpoints,226
 iad,exceptions,12
-iad,hold_slack_ns,0.004486
+iad,hold_slack_ns,0.009226
 iad,max_delays_ns,0.6896
 iad,period_ns,0.6896
-iad,power_mw,103.404
-iad,re_cycles_32_ratio,1
+iad,power_mw,146.856
+iad,re_cycles_32_ratio,1.00925
 iad,re_cycles_512_ratio,1
-iad,setup_slack_ns,0.010174
-iad,synth_cells,105963
-iad,timed_endpoints,82086
-iad,wire_length_um,1.01448e+06
+iad,setup_slack_ns,0.013876
+iad,slot_detect_us_512,283.872
+iad,synth_cells,178758
+iad,timed_endpoints,115476
+iad,wire_length_um,1.52377e+06
