@@ -6,9 +6,9 @@ Release 2.0
 
 Release 2.0 builds the block at eight candidate lanes in a new outline, with
 the static drop inside 3% on both rails. Its figures come from ``make
-signoff`` on a clean checkout of commit @@SIGNOFF_COMMIT@@ with an empty build
-folder, and from the release run (``signoff run --release``) on the same
-layout (Run 16: release 2.0). The RTL is frozen at commit 25f565f, which sets
+signoff`` on a clean checkout of commit 25c23b7 with an empty build
+folder (Run 16: release 2.0). The release bars (``signoff run --release``)
+have not been run on it yet. The RTL is frozen at commit 25f565f, which sets
 the lane count to 8, and the outline with it. Commit f38a2bb, the last of
 release 1.3, still builds the block at one lane.
 
@@ -22,7 +22,7 @@ What changed
   before they are needed, so eight lanes do not stall (design review L4
   to L10).
 - The block synthesizes to 178,785 cells (105,990 at one lane), against
-  1.5 x 150,000, and places @@PLACED@@ standard cells at @@UTIL@@ utilization.
+  1.5 x 150,000, and places 210,863 standard cells at 63.0% utilization.
 - A new outline: a core of 403.92 x 252.72 um (die 408.24 x 257.04 um),
   1.6:1 at 60% planned fill. The channel bank lies in one row at the
   south-east, each lane in a strip of its own above it, lane 0 beside the
@@ -50,12 +50,38 @@ What changed
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-@@SIGNED@@
+The block is signed off: the whole run of ``make signoff`` on a clean
+checkout of commit 25c23b7 ends in SIGNOFF PASS (28 checks passed; frozen,
+antenna, rebuilt, levels and faults do not apply, and ``record`` wrote
+``runs/signoff.csv``).
+Its checks include timing in both modes at SS, TT and FF (worst setup slack
++13.9 ps, worst hold slack +9.2 ps), the port-register skew
+(10.7 ps against 34.5 ps), electrical limits (worst slew 299 ps at SS and 303 ps at FF against 320 ps),
+constraints and exceptions, crossings, routing, DRC (on 214 of 1,066
+windows), LVS, gate-level simulation (24 of 24), the equivalence of the final
+netlist with the RTL, coverage (99.5% and 99.3%) and mutants (27 of 30, and 18 of 20 control). Power on
+the workload is 146.9 mW, and the static drop is 17.0 mV (2.69%) on VDD and
+16.8 mV (2.67%) on VSS against 3%. The project's own checks and self-tests passed on the
+same layout (Run 16).
 
 Open items
 ~~~~~~~~~~
 
-@@OPEN@@
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Item                        | Figure                               | Cause and state                           |
++=============================+======================================+===========================================+
+| Release bars                | not run                              | ``signoff run --release`` needs a run of  |
+|                             |                                      | its own after the record (2 h 30 min);    |
+|                             |                                      | the next run on this layout               |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Mutants of the top-level    | 27 of 30 caught (29 of 30 in release | Survivors 12, 27 and 29 are answered by   |
+| bench                       | 1.3, another draw)                   | unit-bench tests, which sign-off does not |
+|                             |                                      | count                                     |
++-----------------------------+--------------------------------------+-------------------------------------------+
+| Control mutants             | 18 of 20 caught                      | Survivors 90 and 104 load job registers   |
+|                             |                                      | that the scheduler holds; equivalent at   |
+|                             |                                      | the top level by reasoning only           |
++-----------------------------+--------------------------------------+-------------------------------------------+
 
 Release 1.3
 -----------

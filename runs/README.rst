@@ -89,6 +89,11 @@ sign-off command writes it in the whole run of ``make signoff``
 | AC  | 32be4fb    | timing ECO,      | +9.2     | 0        | +11.9    | 0        | 0         | 210,823   | 102,079 (core)       |
 |     |            | feed-row straps  |          |          |          |          |           |           |                      |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| AD  | 25c23b7    | timing ECO, slew | +9.0     | 0        | +9.7     | 0        | 0         | 210,863   | 102,079 (core)       |
+|     |            | aimed at 288 ps  |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| AD  | 25c23b7    | sign-off         | +13.9    | 0        | +9.2     |          | 0         |           | 102,079 (core)       |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 
 The detection-quality record holds the reference model's bit-error checks,
 which build no layout and so have no row. S1 is recorded in the first synthesis record, A to D in the placed timing
@@ -102,7 +107,9 @@ RTL on the layout, Y, with its whole sign-off run, in the record of the
 core tree evened out, Z, with its whole sign-off run, in the record of
 the 16-bit covariance residual, and S2, whose slack is the synthesis
 estimate with 100 ps of setup uncertainty, AA, with its whole sign-off run,
-AB and AC, with its whole sign-off run, in the record of eight lanes.
+AB and AC (whose whole sign-off run failed its electrical check) in the
+record of eight lanes, and AD, with its whole sign-off run, in the record of
+release 2.0.
 For K to
 Q the timing is the router's after the ECO (O and P of 1 lane, before the
 fixes that Q carries), and DRC is the router's count; the last row is
