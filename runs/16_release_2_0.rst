@@ -148,9 +148,9 @@ GDS, utilization 63.0% (210,863 standard cells), ``clk_core`` skew
 on average). The flow's routed gate reads setup +9.0 ps and hold +9.7 ps
 and no router violation.
 
-``make signoff`` then ran the same checks after its whole run. When this
-record was written ``check`` (374 s), ``check-selftest`` (177 s), ``stitch-selftest`` (3 s), ``layout-checks`` (456 s), ``layout-checks-selftest`` (577 s), ``views-check`` (601 s), ``views-check-selftest`` (15 s), ``pin-table-check`` (7 s), ``pin-table-selftest`` (16 s), ``scan-sim`` (11 s), ``scan-sim-selftest`` (32 s), ``reset-x`` (1 s), ``reset-x-selftest`` (2 s), ``equiv`` (123 s) had passed, and
-``equiv-selftest`` was running.
+``make signoff`` then ran the same checks after its whole run: ``check`` (374 s), ``check-selftest`` (177 s), ``stitch-selftest`` (3 s), ``layout-checks`` (456 s), ``layout-checks-selftest`` (577 s), ``views-check`` (601 s), ``views-check-selftest`` (15 s), ``pin-table-check`` (7 s), ``pin-table-selftest`` (16 s), ``scan-sim`` (11 s), ``scan-sim-selftest`` (32 s), ``reset-x`` (1 s), ``reset-x-selftest`` (2 s), ``equiv`` (123 s), ``equiv-selftest`` (958 s)
+passed. It ended with
+``signoff: failed: none``.
 
 ``make ci`` passed on a clean clone of commit 32be4fb (15 of 15 steps) in
 31 min 42 s, on 7 of the machine's cores shared by both of its groups and
