@@ -1003,9 +1003,12 @@ The block's ``clk_core`` tree has an insertion delay of about 304 ps at SS
 the timing models carry the tree, so the chip balances its own clock to the
 models' clock pins. ``clk_ring`` has its own small tree in the north-west.
 
-Both resets are asynchronous and active low, and each must be held for at
-least 20 ns and eight cycles of each running clock (32 ns at the
-specification's clocks). A core reset alone cuts the transmission in flight
+Both resets are active low and may change at any time; each is synchronized
+inside the block. Each must be held low for at least 20 ns and for at least 8
+cycles of each clock, with both clocks running (32 ns at the specification's
+clocks), at power-up too. A reset acts at clock edges only. It takes effect
+at the second rising edge of each clock after the port falls, and a transfer
+at that edge or earlier is taken and then lost with the reset. A core reset alone cuts the transmission in flight
 and clears the core's configuration; the ring node then sends the committed
 snapshot again, and no transmission starts until it has arrived. A ring
 reset alone clears the registers and the snapshot, lets a running

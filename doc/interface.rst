@@ -18,11 +18,13 @@ the transfer, and a sink may change ready at any edge.
 +=======================+=====+=======+==============+===============================================+
 | ``clk_core``          | in  | 1     |              | Core clock, 689.6 ps                          |
 +-----------------------+-----+-------+--------------+-----------------------------------------------+
-| ``rst_core_n``        | in  | 1     | async        | Core reset, active low                        |
+| ``rst_core_n``        | in  | 1     | async,       | Core reset, active low                        |
+|                       |     |       | synchronized |                                               |
 +-----------------------+-----+-------+--------------+-----------------------------------------------+
 | ``clk_ring``          | in  | 1     |              | Ring clock, 4 ns                              |
 +-----------------------+-----+-------+--------------+-----------------------------------------------+
-| ``rst_ring_n``        | in  | 1     | async        | Ring reset, active low                        |
+| ``rst_ring_n``        | in  | 1     | async,       | Ring reset, active low                        |
+|                       |     |       | synchronized |                                               |
 +-----------------------+-----+-------+--------------+-----------------------------------------------+
 | ``grid_data``         | in  | 128   | ``clk_core`` | Grid beat                                     |
 +-----------------------+-----+-------+--------------+-----------------------------------------------+
@@ -106,7 +108,8 @@ should be scaled so that the received signal has an RMS near 2048 per part.
 
 ``grid_ready`` is low only during a core reset and while the writer waits to
 overwrite a symbol that the open slot still needs (specification, *Grid store
-and slots*).
+and slots*). Once low at a held symbol, it stays low until the hold clears,
+even where the next beat has ``grid_first``.
 
 Descriptor
 ----------
@@ -161,13 +164,15 @@ taken and rises in the cycle after a descriptor leaves the queue. The scheduler 
   opens and it is processed.
 - If it belongs to the writer's slot while another slot is open, it waits at
   the head until the open slot closes.
-- Otherwise, or if its desired allocation ends beyond RB 51, it is dropped
-  and counted in ``DROP_COUNT``.
+- Otherwise, or if its desired allocation ends beyond RB 51 (also with a
+  count of 0, where the first subchannel starts beyond it), it is dropped and
+  counted in ``DROP_COUNT``.
 
 No descriptor starts, and queued ones wait, until the core holds a committed
 configuration (see *Configuration*). A descriptor's slot number need not
-match a slot that is still to come: one that arrives before its slot's first
-beat is dropped.
+match a slot that is still to come. A descriptor is judged when it reaches
+the head of the queue, so one whose slot's first beat has not come by then is
+dropped.
 
 LLR stream
 ----------
@@ -203,7 +208,9 @@ The node passes every word to ``ring_out`` one ``clk_ring`` cycle later. In a
 frame addressed to ``0x2A``, a write stores the data word in the register and
 passes the frame on unchanged, and a read replaces the data word with the
 register's value. Other frames pass unchanged. A ring reset returns the node
-to expect a header.
+to expect a header. Send no ring word before the fourth rising edge of
+``clk_ring`` after ``rst_ring_n`` rises. The node drops earlier words and can
+lose the framing.
 
 Registers
 ~~~~~~~~~
@@ -257,7 +264,9 @@ is enough for the first drop after a core reset, and for a drop with no other
 drop in the 14 ``clk_ring`` cycles before it. Both bounds hold for a drop
 that comes 14 ``clk_ring`` cycles or more after ``rst_ring_n`` rises. A ring
 reset clears the node's copy, which reads 0 until the core has sent the count
-again.
+again. The core sends it again as soon as the ring reset ends, and a read
+whose data word the node takes at the 7th ``clk_ring`` edge after
+``rst_ring_n`` rises, or later, returns it.
 
 The bounds follow from the four-phase handshake of the status transfer
 (specification, *Clocks, resets and modes*). The core raises its request two
@@ -312,9 +321,13 @@ valid outputs are low. ``grid_ready`` and ``desc_ready`` rise in the first
 cycle after the synchronized core reset releases, and a transfer in that
 cycle is taken.
 
-Each reset must be held low for at least 20 ns, and for at least 8 cycles of
-each clock that is running. This covers the two-stage synchronizer in each
-domain, the clock-gate latency and both sides of each handshake.
+Each reset must be held low for at least 20 ns and for at least 8 cycles of
+each clock, with both clocks running (32 ns at the specification's clocks),
+at power-up too. A reset acts at clock edges only. It takes effect at the
+second rising edge of each clock after the port falls, and a transfer at that
+edge or earlier is taken and then lost with the reset. This covers the
+two-stage synchronizer in each domain, the clock-gate latency and both sides
+of each handshake.
 
 Where requests meet
 -------------------
@@ -334,6 +347,9 @@ Where requests meet
 +--------------------------------------------+--------------------------------------------------------+
 | Commit or configuration transfer during a  | The running transmission keeps its configuration; the  |
 | transmission                               | new one applies from the next                          |
++--------------------------------------------+--------------------------------------------------------+
+| Two commits during one transmission        | The next transmission uses the first or the second     |
+|                                            | snapshot, and every later one the second               |
 +--------------------------------------------+--------------------------------------------------------+
 | Ring write to a register while a snapshot  | The snapshot is unchanged; the write is in the next    |
 | is in transfer                             | commit                                                 |

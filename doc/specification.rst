@@ -133,7 +133,7 @@ follow, and each has two steps:
    interferer's DMRS, ``y''_{2p,a} = sat_16(y_{2p,a} - ((hi_{p,a} * si_p) >>> 1))``,
    with the interferer's estimate of step 1 and its DMRS value ``si_p``.
 
-The subtraction applies on the pairs of both spans, and elsewhere the grid is
+The subtraction applies on the pairs that lie in both spans, and elsewhere the grid is
 used as it is. Each step overwrites the estimates of the step before it in the
 channel memories, so those of round 3 remain. The covariance of a shared
 symbol is formed from ``y''`` of round 3.
@@ -289,8 +289,9 @@ Candidates and modes
 ``Qd`` and ``Qi`` are the desired and interferer constellation sizes (4, 16,
 64, 256), ``md = log2(Qd)`` and ``nl`` the desired layer count. The joint
 count is ``nl * Qd * Qi``. If it exceeds 512 the interferer is *folded* into
-the covariance and not enumerated. With no interferer, or folded, ``Qe = 1``,
-otherwise ``Qe = Qi``. The candidates per RE are ``C = nl * Qd * Qe``, a power
+the covariance and not enumerated. With no interferer (count 0), or folded,
+``Qe = 1``, otherwise ``Qe = Qi``, also where the interferer's allocation lies
+beyond RB 51. The candidates per RE are ``C = nl * Qd * Qe``, a power
 of two from 4 to 512, and the RE takes ``T = max(4, ceil(C / LANES))``
 cycles in the lanes.
 
@@ -658,9 +659,8 @@ the full band (``p0 = 0``, ``n = 306``, 325 and 330 cycles).
 | Transmission                 | REs   | Detection | Jobs (estimator +           | DMRS   | Sum    |
 |                              |       |           | covariance)                 |        |        |
 +==============================+=======+===========+=============================+========+========+
-| No interferer, or one beyond | 6,432 | 25,728    | Symbol 3: 277 + 281.        | 1,214  | 26,942 |
-| RB 51, and pattern 0 (3, 10) |       |           | Symbol 10: 326 + 330.       |        |        |
-| for both                     |       |           |                             |        |        |
+| No interferer, and pattern 0 | 6,432 | 25,728    | Symbol 3: 277 + 281.        | 1,214  | 26,942 |
+| (3, 10) for both             |       |           | Symbol 10: 326 + 330.       |        |        |
 +------------------------------+-------+-----------+-----------------------------+--------+--------+
 | A 256QAM interferer on the   | 5,820 | 23,280    | Symbol 1: 1,933 + 281.      | 10,032 | 33,312 |
 | same RBs, folded, and        |       |           | Symbols 4, 7 and 10: 2,276  |        |        |
@@ -681,7 +681,9 @@ its last LLR beat. The scheduler's set-up, its hand-offs between jobs and
 symbols and the latency from an RE's issue to its beat come on top, and
 together they must stay within 1% of the sum (269 and 333 cycles). The DMRS
 time and the detection time that the LLR stream shows must each lie within
-the same number of cycles of their figures.
+the same number of cycles of their figures. These figures are for 8 lanes.
+At 16 lanes the detection time is N x 4.125 cycles, and the 1% applies to
+that sum.
 
 The testbench run ``transmission`` (RTL of commit 25f565f, 8 lanes) counts
 27,108 cycles for the first transmission, of which 1,369 are DMRS time and
@@ -709,7 +711,9 @@ one waits in the queue, or the last-flagged descriptor of slot ``D`` has not
 started, and otherwise the lower of the symbol that the active transmission is
 detecting and its lowest DMRS symbol not yet processed.
 A ``grid_first`` also clears every tag that carries its slot number, so an
-earlier pass of that slot number is never taken for new data. Slot ``D``
+earlier pass of that slot number is never taken for new data. If a
+``grid_first`` of the open slot's number comes while one of its transmissions
+runs, that transmission's LLRs are undefined from then on. Slot ``D``
 closes when its last-flagged descriptor ends, or when no
 descriptor of slot ``D`` is active or at the head of the queue for
 ``RELEASE_WAIT * 256`` cycles. The interface document gives the descriptor
