@@ -158,7 +158,8 @@ check: $(FLOW_DIR)/final/iad.gds
 	CHECK_DEF=$(FLOW_DIR)/final/iad.def CHECK_SDC=constraints/shift.sdc taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl \
 	  | tee $(FLOW_DIR)/check_shift.log | grep "^check:"
 
-# The check must fail on a placement with a macro turned to S, two north pins swapped and an SDC with a dead name, for those reasons
+# The check must fail on a placement with a macro turned to S, two north pins swapped, a buffer in a gap between stacked
+# macros and an SDC with a dead name, for those reasons
 check-selftest: $(FLOW_DIR)/final/iad.gds
 	$(PYTHON) scripts/spoil_placement.py $(FLOW_DIR)/final/iad.def $(FLOW_DIR)/spoiled.def $(FLOW_SDC) $(FLOW_DIR)/spoiled.sdc
 	if CHECK_DEF=$(FLOW_DIR)/spoiled.def CHECK_SDC=$(FLOW_DIR)/spoiled.sdc taskset -c $(CPUS) openroad -no_init -exit scripts/check_floorplan.tcl \
@@ -168,7 +169,8 @@ check-selftest: $(FLOW_DIR)/final/iad.gds
 	grep -q "FAIL .* is turned R180" $(FLOW_DIR)/check_spoiled.log
 	grep -q "FAIL .*u_no_such_unit.* matches nothing" $(FLOW_DIR)/check_spoiled.log
 	grep -qF "north edge out of the neighbours' order at pin 0: grid_data[1] where grid_data[0] belongs" $(FLOW_DIR)/check_spoiled.log
-	@echo "check-selftest: the check failed the spoiled placement for all three planted faults, as it should"
+	grep -q "FAIL .* lies in the gap between" $(FLOW_DIR)/check_spoiled.log
+	@echo "check-selftest: the check failed the spoiled placement for all four planted faults, as it should"
 
 # Routed timing and router violations from the flow's own reports
 # The descriptor's reserved bits are read by nothing, so they are the only unconstrained endpoints allowed.

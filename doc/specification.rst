@@ -1056,9 +1056,10 @@ N or FN only, because their pins lie on M4 along one vertical edge, and a
 macro abuts its neighbour only on its side without pins. Stacked macros
 keep eight rows (2.16 um) apart, because macros that touch top to bottom
 break the M4 spacing rule with their edge shapes. Cells keep a halo of
-0.54 um from every macro, and none are placed in the gap between two
-stacked macros, whose four rows lie between two macros' grids and draw
-their current from them poorly. In the channel bank the three slots of two
+0.54 um from every macro. The gap between two stacked macros holds no cell,
+tap or fill: its four rows lie between two macros' grids and would draw
+their current from them poorly, so a hard blockage covers it and its rows
+are cut after global placement. In the channel bank the three slots of two
 stacked 256x64 macros, which draw 4 mW against 3 mW for a 256x128 macro,
 take the west side of their pairs, where the VDD feed columns cross them
 (see *Power grid*).

@@ -131,9 +131,51 @@ foreach {group handle} $groups {
 # Buffer every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
-# Lift the channel density caps before legalization
+# Lift the channel density caps before legalization, and close the gaps between stacked macros for good
 # The legalizer takes a capped area as closed and would push the macros' own registers out of the channels.
-foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+# The gaps' hard blockages carry no density and stay. Their taps and end caps are taken out and their rows cut, so
+# that legalization moves out the cells that global placement left there, and no cell stands in a gap through
+# repair, the clock tree and the ECO. The cut rows keep a tap within 15 um of every site.
+proc cut_rows_at {box} {
+  set block [ord::get_db_block]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+      if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
+    }
+  }
+  foreach row [$block getRows] {
+    set span [$row getBBox]
+    if {[$span yMin] < [$box yMin] || [$span yMin] >= [$box yMax] || [$span xMax] <= $x0 || [$span xMin] >= $x1} continue
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites [$row getSiteCount]
+    set west [expr {($x0 - $origin_x) / $pitch}]
+    set east [expr {($x1 - $origin_x + $pitch - 1) / $pitch}]
+    odb::dbRow_destroy $row
+    if {$west > 0} { odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west $pitch }
+    if {$sites > $east} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east * $pitch}] $origin_y $orient HORIZONTAL \
+        [expr {$sites - $east}] $pitch
+    }
+  }
+}
+set kept 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  } else {
+    cut_rows_at [$blockage getBBox]
+    incr kept
+  }
+}
+puts "place: $kept gaps between stacked macros kept blocked, their taps taken out and their rows cut"
+if {$kept != 3} { error "place: $kept hard blockages, the floorplan lays one in each of the three gaps between stacked macros" }
 
 # Repair slew and load, the scan enable's tree included, then legalize
 estimate_parasitics -placement

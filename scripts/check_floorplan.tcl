@@ -212,6 +212,45 @@ foreach inst [$block getInsts] {
 }
 if {$intruders} { fail "$intruders cells within a macro halo" } else { pass "no cell within $::env(FLOW_HALO) um of a macro" }
 
+# Check the gaps between stacked macros: no standard cell of any kind, taps and fill included
+# A gap is at most eight rows high between two macros one above the other; its rows lie between two macros' grids.
+set gap_rows 8
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gaps 0
+set gap_logic {}
+set gap_physical 0
+foreach lower $macros {
+  set below [$lower getBBox]
+  foreach upper $macros {
+    set above [$upper getBBox]
+    if {[$above xMin] >= [$below xMax] || [$above xMax] <= [$below xMin]} continue
+    set space [expr {[$above yMin] - [$below yMax]}]
+    if {$space <= 0 || $space > $gap_rows * $row_height} continue
+    incr gaps
+    set x0 [expr {max([$below xMin], [$above xMin])}]
+    set x1 [expr {min([$below xMax], [$above xMax])}]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > [$below yMax] && [$box yMin] < [$above yMin]} {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+          incr gap_physical
+        } else {
+          lappend gap_logic [format "%s (%s) lies in the gap between %s and %s at x %.2f um, y %.2f um" [$inst getName] \
+            [$master getName] [$lower getName] [$upper getName] [microns [$box xMin]] [microns [$box yMin]]]
+        }
+      }
+    }
+  }
+}
+foreach line [lrange $gap_logic 0 4] { fail $line }
+if {[llength $gap_logic] || $gap_physical} {
+  fail "[expr {[llength $gap_logic] + $gap_physical}] cells in the $gaps gaps between stacked macros: [llength $gap_logic] logic cells, $gap_physical taps, end caps and fill"
+} else {
+  pass "no cell in the $gaps gaps between stacked macros"
+}
+
 # Check each pin's edge and layer
 proc pin_box {bterm} {
   set boxes [lmap pin [$bterm getBPins] { lindex [$pin getBoxes] 0 }]

@@ -25,6 +25,20 @@ def main():
     for match, place in edits:
         text = text[:match.start(2)] + place + text[match.end(2):]
     print("spoil: swapped the places of grid_data[0] and grid_data[1]")
+    # Move a buffer into the gap between two stacked 256x64 macros, four rows under the upper one
+    shorts = re.findall(r"^\s*- \S+ fakeram_256x64 \+ (?:FIRM|FIXED|PLACED) \( (\d+) (\d+) \)", text, flags=re.MULTILINE)
+    lows = {}
+    for x, y in shorts:
+        lows.setdefault(int(x), []).append(int(y))
+    stacks = sorted((x, max(ys)) for x, ys in lows.items() if len(ys) > 1)
+    if not stacks:
+        sys.exit("spoil: no two stacked fakeram_256x64 macros in the DEF")
+    gap_x, upper_y = stacks[0]
+    cell = re.search(r"^(\s*- (\S+) BUF\S* \+ PLACED \( )(\d+ \d+)( \) \S+ ;)", text, flags=re.MULTILINE)
+    if not cell:
+        sys.exit("spoil: no placed buffer in the DEF")
+    text = text[:cell.start(3)] + f"{gap_x + 5000} {upper_y - 1080}" + text[cell.end(3):]
+    print(f"spoil: moved {cell.group(2)} into the gap under the macro at ({gap_x} {upper_y})")
     open(spoiled, "w").write(text)
     print(f"spoil: turned{macro.group(1).split('+')[0].strip()[1:]} to S in {spoiled}")
 
