@@ -979,7 +979,7 @@ lattice position. The points are listed in the sign-off configuration under
 ``[power]``.
 
 With this feed, the block's own static drop at SS on the workload is
-17.0 mV (2.69%) on VDD and 16.8 mV (2.67%) on VSS (146.9 mW) in the whole sign-off run of commit 25c23b7, against a budget
+17.8 mV (2.83%) on VDD and 17.3 mV (2.74%) on VSS (148.1 mW) in the whole sign-off run of commit 351083b, against a budget
 of 3% (18.9 mV) for each rail. The grid takes 19.4% of the M6 tracks and
 26.4% of the M7 tracks. A feed that is sparser than this lattice, or offset
 from it, gives more drop, and the chip's own drop adds to it: in a
@@ -998,7 +998,7 @@ Clocks and resets
 |              | asynchronous         |                             |                   |
 +--------------+----------------------+-----------------------------+-------------------+
 
-The block's ``clk_core`` tree has an insertion delay of about 304 ps at SS
+The block's ``clk_core`` tree has an insertion delay of about 332 ps at SS
 (mean over every register and macro clock pin) and 60 ps of skew at most;
 the timing models carry the tree, so the chip balances its own clock to the
 models' clock pins. ``clk_ring`` has its own small tree in the north-west.

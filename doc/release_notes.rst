@@ -1,6 +1,46 @@
 Blencathra-IAD release notes
 ============================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's block laid out again with the gaps between
+stacked macros kept empty, as the specification's floorplan has them. The
+RTL, constraints, outline, pins and power grid are those of release 2.0.
+Its figures come from ``make signoff`` on a clean checkout of commit
+351083b (Run 17: the gaps between stacked macros kept empty). The release
+bars (``signoff run --release``) have not been run on it.
+
+What changed
+~~~~~~~~~~~~
+
+- Placement keeps the hard blockages over the three gaps between stacked
+  256x64 macros through every stage and cuts the gaps' rows after global
+  placement, so no cell, tap or fill stands there. Release 2.0's layout had
+  eight logic cells in the gaps, two of them clock buffers.
+- The floorplan check fails on any cell in a gap between stacked macros,
+  and its self-test plants one.
+- The documents state how the resets act (at clock edges only, with both
+  clocks running), when the first ring word and ``DROP_COUNT`` may follow a
+  ring reset, and several outcomes that the interface left open.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The whole run of ``make signoff`` on commit 351083b ends in SIGNOFF PASS
+(28 checks passed; frozen, antenna, rebuilt, levels and faults do not
+apply, and ``record`` wrote ``runs/signoff.csv``): worst setup slack
++10.8 ps at SS, worst hold slack +8.0 ps at FF, port-register skew 7.0 ps
+against 34.5 ps, worst slew 305 ps at SS and 309 ps at FF against 320 ps,
+DRC (on 214 of 1,066 windows), LVS, routing, gate-level simulation (24 of
+24), equivalence, coverage (99.5% and 99.3%) and mutants (27 of 30, and
+18 of 20 control). Power on the workload is 148.1 mW, and the static drop
+is 17.8 mV (2.83%) on VDD and 17.3 mV (2.74%) on VSS against 3%. The
+layout checks read SLVT 33.5% against 35% (28.0% in release 2.0, since the
+routed ECO ended at +5.2 ps and the threshold recovery, which keeps 9 ps,
+swapped no cell), ``clk_core`` skew 36.3 ps at SS and 214,641 standard
+cells at 63.3% utilization.
+
 Release 2.0
 -----------
 
@@ -37,8 +77,10 @@ What changed
   feed rows and one more strap of each net beside each of them, one more
   strap in every other pitch (VDD over the whole core, VSS over the rows),
   two-cut stacks from the rails, and the channel bank's 4 mW slots on the
-  VDD columns. No cell stands in the gaps between stacked macros. The grid
-  takes 19.4% of the M6 tracks and 26.4% of the M7 tracks.
+  VDD columns. The grid takes 19.4% of the M6 tracks and 26.4% of the M7
+  tracks. The gaps between stacked macros were meant to hold no cell, but
+  placement lifted their blockages, and the layout of release 2.0 has eight
+  logic cells in them, two of them clock buffers (release 2.1 mends this).
 - The routed ECO repairs the functional mode at high effort and then gives
   back to LVT the SLVT cells whose slack it did not need (SLVT 28.0%).
 - A second bench checks that no macro sees a clock edge while its enable

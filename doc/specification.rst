@@ -1162,7 +1162,7 @@ A track counts as taken where a minimum-width wire on it would come closer
 to a grid shape than the technology LEF's spacing table allows at that
 shape's width (0.072 um beside the straps), with the via-stack pads
 counted. The grid takes 19.4% of the M6 tracks and 26.4% of the M7 tracks,
-against the limits of 20% and 30% (layout check, commit 25c23b7).
+against the limits of 20% and 30% (layout check, commit 351083b).
 
 Static IR drop is judged at SS (limit 18.9 mV, 3% of 0.63 V), with each rail
 fed at points on its M7 straps on a 50 um lattice, the VSS lattice 25 um
@@ -1170,11 +1170,11 @@ east of the VDD lattice. The lattices are centred on the die, with a VSS
 column and a row of both rails on its centre lines. On the die of
 408.24 um the outer VSS columns lie 4 um inside both edges and the outer
 VDD columns 29 um inside them, so VDD has eight columns against nine of
-VSS (see the integration notes). The macros draw 75 mW of the block's
-power as fixed estimates, so the channel bank's slots of two 256x64 macros
+VSS (see the integration notes). The macros draw 79 mW of the block's
+power as estimates (sign-off power, commit 351083b), so the channel bank's slots of two 256x64 macros
 are placed on the VDD columns (see *Floorplan*). The sign-off check on the
-routed block of commit 25c23b7 reads 17.0 mV (2.69%) on VDD and 16.8 mV (2.67%) on VSS
-at 146.9 mW (Run 16: release 2.0).
+routed block of commit 351083b reads 17.8 mV (2.83%) on VDD and 17.3 mV (2.74%) on VSS
+at 148.1 mW (Run 17: the gaps between stacked macros kept empty).
 Before the straps beside the feed rows, the two-cut stacks and the blocked
 gaps, the routed block of commit b315e8f read 2.84% on VDD and 3.02% on VSS
 (Run 15: eight lanes).

@@ -94,6 +94,11 @@ sign-off command writes it in the whole run of ``make signoff``
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 | AD  | 25c23b7    | sign-off         | +13.9    | 0        | +9.2     |          | 0         |           | 102,079 (core)       |
 +-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| AE  | 351083b    | timing ECO, gaps | +5.2     | 0        | +8.6     | 0        | 0         | 214,641   | 102,079 (core)       |
+|     |            | kept empty       |          |          |          |          |           |           |                      |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
+| AE  | 351083b    | sign-off         | +10.8    | 0        | +8.0     |          | 0         |           | 102,079 (core)       |
++-----+------------+------------------+----------+----------+----------+----------+-----------+-----------+----------------------+
 
 The detection-quality record holds the reference model's bit-error checks,
 which build no layout and so have no row. S1 is recorded in the first synthesis record, A to D in the placed timing
@@ -108,8 +113,9 @@ core tree evened out, Z, with its whole sign-off run, in the record of
 the 16-bit covariance residual, and S2, whose slack is the synthesis
 estimate with 100 ps of setup uncertainty, AA, with its whole sign-off run,
 AB and AC (whose whole sign-off run failed its electrical check) in the
-record of eight lanes, and AD, with its whole sign-off run, in the record of
-release 2.0.
+record of eight lanes, AD, with its whole sign-off run, in the record of
+release 2.0, and AE, with its whole sign-off run, in the record of the gaps
+between stacked macros kept empty.
 For K to
 Q the timing is the router's after the ECO (O and P of 1 lane, before the
 fixes that Q carries), and DRC is the router's count; the last row is
