@@ -435,7 +435,7 @@ bench check of commit 25f565f (Run 15: eight lanes).
 +=====+==========================================+==========+=========================================+==============================+
 | L1  | The outline of release 1.3 (core 362.88  | serious  | Being fixed in the layout. Commit       | The floorplan check on an    |
 |     | x 226.80 um, 82,301 um2) cannot hold 8   |          | 31fb9e0 sizes a new outline for 8       | 8-lane placed build: passed  |
-|     | lanes. Synthesis gives 58,116 um2 with   |          | lanes, and this finding is the written  | on 25c23b7 (Run 16).         |
+|     | lanes. Synthesis gives 58,116 um2 with   |          | lanes, and this finding is the written  | on 351083b (Run 17).         |
 |     | 33,708 um2 of macros, which with the 354 |          | reason for moving the frozen outline.   |                              |
 |     | um2 of taps fills 71.0% before scan      |          |                                         |                              |
 |     | flip-flops, repair buffers and the clock |          |                                         |                              |
@@ -448,8 +448,8 @@ bench check of commit 25f565f (Run 15: eight lanes).
 | L2  | The lanes' placement region is a fixed   | serious  | Being fixed in the layout. Commit       | The placement stage's fill   |
 |     | box 65 um wide and 43.68 um tall (2,839  |          | 31fb9e0 sizes the lane array's region   | of the lane region and the   |
 |     | um2) under the north edge. Eight lanes   |          | from its cells.                         | floorplan check on an 8-lane |
-|     | put at least 11,571 um2 of lane cells    |          |                                         | build: passed on 25c23b7     |
-|     | into it (1,631 um2 at 1 lane and 1,420   |          |                                         | (Run 16).                    |
+|     | put at least 11,571 um2 of lane cells    |          |                                         | build: passed on 351083b     |
+|     | into it (1,631 um2 at 1 lane and 1,420   |          |                                         | (Run 17).                    |
 |     | um2 for each added lane), about four     |          |                                         |                              |
 |     | times its area. At the flow's density of |          |                                         |                              |
 |     | 0.65 they need about 17,800 um2, 94% of  |          |                                         |                              |
@@ -457,9 +457,9 @@ bench check of commit 25f565f (Run 15: eight lanes).
 +-----+------------------------------------------+----------+-----------------------------------------+------------------------------+
 | L3  | Workload power and static drop at 8      | moderate | None in the RTL. Open until the         | Sign-off ``power`` and       |
 |     | lanes, estimated from release 1.3's      |          | layout's power and IR runs at 8 lanes,  | ``ir`` on the 8-lane routed  |
-|     | power table by unit (103.4 mW at SS).    |          | and the VDD drop is not quoted as       | block of 25c23b7: 146.9 mW,  |
-|     | Seven more lanes add about 14.6 mW, the  |          | passing at 8 lanes before then.         | VDD 2.69%, VSS 2.67% (Run    |
-|     | clock tree of about 6,800 more registers |          |                                         | 16).                         |
+|     | power table by unit (103.4 mW at SS).    |          | and the VDD drop is not quoted as       | block of 351083b: 148.1 mW,  |
+|     | Seven more lanes add about 14.6 mW, the  |          | passing at 8 lanes before then.         | VDD 2.83%, VSS 2.74% (Run    |
+|     | clock tree of about 6,800 more registers |          |                                         | 17).                         |
 |     | 5 to 7 mW, the per-RE unit's longer duty |          |                                         |                              |
 |     | 3.3 mW and the merge and packer 0.9 mW,  |          |                                         |                              |
 |     | so 123 to 133 mW in all. Scaled with the |          |                                         |                              |

@@ -166,3 +166,33 @@ more standard cells and a higher SLVT share, and the worst points moved
 with the placement; no run separates these causes.
 
 ``runs/signoff.csv`` is committed from this run.
+
+Project checks
+--------------
+
+In the main build, on the same layout, on one core beside the whole run:
+``check`` (both modes), ``check-selftest``, ``early`` (sign-off's early
+checks on the placed design with its clock trees, SIGNOFF PARTIAL with
+lock, placement, constrained, exceptions and sdc passed), ``routed-gate``,
+``layout-checks``, ``stitch-selftest``, ``views`` (252 s),
+``views-check`` (924 s), ``pin-table-check``, ``scan-sim``, ``reset-x``
+and ``equiv`` (277 s) passed. The layout checks read SLVT 33.47%, M6
+19.38% and M7 26.43% of the tracks, nothing above M7 in the DEF or the GDS,
+utilization 63.29% (214,641 standard cells), ``clk_core`` skew 36.3 ps at
+SS (33.2 ps among the registers alone, insertion delay 331.7 ps on
+average). The pin table did not change.
+
+``make signoff`` then ran the same checks after its whole run:
+``check`` (653 s), ``check-selftest`` (307 s), ``stitch-selftest`` (4 s),
+``layout-checks`` (668 s), ``layout-checks-selftest`` (742 s),
+``views-check`` (868 s), ``views-check-selftest`` (21 s),
+``pin-table-check`` (7 s), ``pin-table-selftest`` (22 s), ``scan-sim``
+(13 s), ``scan-sim-selftest`` (41 s), ``reset-x`` (2 s),
+``reset-x-selftest`` (2 s), ``equiv`` (180 s) and ``equiv-selftest``
+(1,147 s) passed. It ended with ``signoff: failed: none``.
+
+The release bars (``signoff run --release``) need a run of their own after
+the record and were not run on this layout. ``make ci`` was not run on it;
+its steps that the change touches (the flow, ``check``,
+``check-selftest``, ``early``, ``routed-gate`` and ``equiv``) passed in
+the main build as listed above.
